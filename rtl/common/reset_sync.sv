@@ -1,0 +1,27 @@
+// ============================================================================
+// reset_sync.sv
+// Reset synchronizer, asynchronous assert, synchronous release
+// ============================================================================
+
+module reset_sync (
+    input  logic clk,
+    input  logic reset_in,
+    output logic reset_out
+);
+
+    (* async_reg = "true" *) logic first_stage;
+    (* async_reg = "true" *) logic second_stage;
+
+    always_ff @(posedge clk or posedge reset_in) begin
+        if (reset_in) begin
+            first_stage  <= 1'b1;
+            second_stage <= 1'b1;
+        end else begin
+            first_stage  <= 1'b0;
+            second_stage <= first_stage;
+        end
+    end
+
+    assign reset_out = second_stage;
+
+endmodule

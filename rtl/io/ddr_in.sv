@@ -1,0 +1,47 @@
+// ============================================================================
+// ddr_in.sv
+// Double-data-rate input registers
+// ============================================================================
+
+module ddr_in #(
+    parameter int WIDTH = 1
+) (
+    input  logic             clk,
+    input  logic [WIDTH-1:0] pad,
+    output logic [WIDTH-1:0] rise,
+    output logic [WIDTH-1:0] fall
+);
+
+`ifdef SYNTHESIS
+
+    for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : gen_bit
+        IDDRX1F register_pair (
+            .D    (pad[bit_index]),
+            .SCLK (clk),
+            .RST  (1'b0),
+            .Q0   (rise[bit_index]),
+            .Q1   (fall[bit_index])
+        );
+    end
+
+`else
+
+    // Behavioral model: rise is the bit sampled at one rising edge, fall the
+    // bit at the falling edge after it, both presented at the next rising edge
+    logic [WIDTH-1:0] rise_sample;
+    logic [WIDTH-1:0] fall_sample;
+
+    always_ff @(posedge clk)
+        rise_sample <= pad;
+
+    always_ff @(negedge clk)
+        fall_sample <= pad;
+
+    always_ff @(posedge clk) begin
+        rise <= rise_sample;
+        fall <= fall_sample;
+    end
+
+`endif
+
+endmodule
