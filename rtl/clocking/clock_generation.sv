@@ -37,6 +37,8 @@ module clock_generation (
 
 `else
 
+    /* verilator lint_off PINCONNECTEMPTY */
+
     // ------------------------------------------------------------------------
     // Sample PLL, 40 MHz in, VCO 560 MHz
     // ------------------------------------------------------------------------
@@ -138,6 +140,8 @@ module clock_generation (
         .REFCLK       (),
         .CLKINTFB     ()
     );
+
+    /* verilator lint_on PINCONNECTEMPTY */
 
 `endif
 

@@ -109,7 +109,7 @@ module clock_monitor #(
         .measured(meter_measured[2]), .measured_count(adc_count)
     );
 
-    clock_meter #(.PRESENCE_MINIMUM(15), .FREQUENCY_LOW(2450), .FREQUENCY_HIGH(2550)) eth_rx_meter (
+    clock_meter #(.PRESENCE_MINIMUM(15), .FREQUENCY_LOW(3063), .FREQUENCY_HIGH(3187)) eth_rx_meter (
         .clk_ctl, .reset_ctl, .toggle(eth_rx_toggle), .window_end, .measure_end,
         .present(eth_rx_present), .frequency_ok(eth_rx_frequency_ok),
         .measured(meter_measured[3]), .measured_count(eth_rx_count)

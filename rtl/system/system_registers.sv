@@ -95,9 +95,15 @@ module system_registers #(
     logic [13:0] sticky_clear;
     logic        enable_write;
 
-    assign request_ready = !response_valid;
+    logic [1:0]  requested_enable;
+    logic [13:0] requested_clear;
+
+    assign requested_enable = request_data[1:0];
+    assign requested_clear  = request_data[13:0];
+    assign request_ready    = !response_valid;
     assign accepted      = request_valid && request_ready;
     assign {hold_eth_rx, hold_eth, hold_adc, hold_sample} = hold;
+
 
     always_comb begin
         read_value   = '0;
@@ -116,12 +122,12 @@ module system_registers #(
             24'h000100: begin
                 read_value   = {30'd0, transmit_enable};
                 enable_write = request_write;
-                write_error  = (mute || sample_in_reset) && request_data[1:0] != 2'b00;
+                write_error  = (mute || sample_in_reset) && requested_enable != 2'b00;
             end
             24'h000104: begin read_value = {18'd0, status};          write_error = 1'b1; end
             24'h000108: begin
                 read_value   = {18'd0, sticky};
-                sticky_clear = request_write ? request_data[13:0] : '0;
+                sticky_clear = request_write ? requested_clear : '0;
             end
             24'h00010C: begin read_value = {16'd0, reference_count}; write_error = 1'b1; end
             24'h000110: begin read_value = {16'd0, sample_count};    write_error = 1'b1; end

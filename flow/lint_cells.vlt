@@ -1,0 +1,8 @@
+// ============================================================================
+// lint_cells.vlt
+// Lint waivers for the installed ECP5 cell library
+// ============================================================================
+
+`verilator_config
+
+lint_off -file "*/ecp5/cells_bb.v"

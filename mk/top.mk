@@ -1,0 +1,54 @@
+# ============================================================================
+# top.mk
+# Unit tests of the top-level modules and the pin plan check
+# ============================================================================
+
+TOP_UNIT_BUILD := $(BUILD)/unit/top
+IVERILOG       := iverilog -g2012
+
+TOP_UNIT_RTL := rtl/common/*.sv rtl/io/*.sv rtl/system/*.sv rtl/transmit/dac_interface.sv
+
+# ----------------------------------------------------------------------------
+# Unit tests
+# ----------------------------------------------------------------------------
+
+# tb_observation runs at four ADC clock phases and both frame phases
+unit-top:
+	@mkdir -p $(TOP_UNIT_BUILD)
+	set -e; for bench in tb_cdc tb_clock_monitor tb_dac_interface tb_spi_master; do \
+	    $(IVERILOG) -o $(TOP_UNIT_BUILD)/$$bench $(TOP_UNIT_RTL) tests/unit/top/$$bench.sv; \
+	    vvp -n $(TOP_UNIT_BUILD)/$$bench | grep -E 'PASSED|FAILED|us|checked|counts|sent'; \
+	done
+	set -e; for delay in 0.0 3.7 6.2 12.45; do for phase in 0 1; do \
+	    $(IVERILOG) -Ptb_observation.ADC_DELAY=$$delay -Ptb_observation.FRAME_PHASE=$$phase \
+	        -o $(TOP_UNIT_BUILD)/tb_observation $(TOP_UNIT_RTL) tests/unit/top/tb_observation.sv; \
+	    echo "ADC delay $$delay ns, frame phase $$phase"; \
+	    vvp -n $(TOP_UNIT_BUILD)/tb_observation | grep -E 'PASSED|FAILED|slip:'; \
+	done; done
+	@echo "Planted fault: occupancy check disabled, the missed ADC edge must be reported"
+	$(IVERILOG) -Ptb_observation.SLIP_THRESHOLD=4096 -o $(TOP_UNIT_BUILD)/tb_observation_planted \
+	    $(TOP_UNIT_RTL) tests/unit/top/tb_observation.sv
+	! vvp -n $(TOP_UNIT_BUILD)/tb_observation_planted > $(TOP_UNIT_BUILD)/tb_observation_planted.log
+	@echo "unit-top: all benches passed, planted fault caught"
+
+# ----------------------------------------------------------------------------
+# Pin plan
+# ----------------------------------------------------------------------------
+
+# The committed constraints must be what the generator writes now, and
+# every bad placement in the case list must be refused
+pins:
+	@mkdir -p $(BUILD)/flow
+	python3 flow/pinplan.py --lpf $(BUILD)/flow/flagtail.lpf --table $(BUILD)/flow/pins_table.rst
+	diff -u flow/flagtail.lpf $(BUILD)/flow/flagtail.lpf
+	diff -u doc/interface/pins_table.rst $(BUILD)/flow/pins_table.rst
+	@refused=0; while read -r move; do \
+	    if python3 flow/pinplan.py --move "$$move" 2> $(BUILD)/flow/pinplan_bad.log; then \
+	        echo "pins: bad placement $$move accepted"; exit 1; \
+	    fi; \
+	    refused=$$((refused+1)); echo "pins: refused $$move: $$(head -1 $(BUILD)/flow/pinplan_bad.log)"; \
+	done < tests/cases/pinplan_bad.txt; echo "pins: $$refused bad placements refused"
+
+CHECKS += unit-top pins
+
+.PHONY: unit-top pins
