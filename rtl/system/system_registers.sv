@@ -94,16 +94,14 @@ module system_registers #(
     logic        write_error;
     logic [13:0] sticky_clear;
     logic        enable_write;
-
     logic [1:0]  requested_enable;
     logic [13:0] requested_clear;
 
     assign requested_enable = request_data[1:0];
     assign requested_clear  = request_data[13:0];
     assign request_ready    = !response_valid;
-    assign accepted      = request_valid && request_ready;
+    assign accepted         = request_valid && request_ready;
     assign {hold_eth_rx, hold_eth, hold_adc, hold_sample} = hold;
-
 
     always_comb begin
         read_value   = '0;

@@ -1,0 +1,179 @@
+#!/usr/bin/env python3
+# ============================================================================
+# flow_report.py
+# Checks and summaries of synthesis, pack and route
+# ============================================================================
+"""Reads the reports of one flow stage, prints a summary and exits non-zero
+when a report is missing, cannot be parsed or shows a failure."""
+
+import json
+import re
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import pinplan  # noqa: E402
+
+SYNTH_CELLS = ["LUT4", "CCU2C", "TRELLIS_FF", "TRELLIS_DPR16X4", "DP16KD", "MULT18X18D",
+               "ALU54B", "IDDRX1F", "ODDRX1F", "EHXPLLL"]
+
+# Clock nets named as nextpnr reports them, with their constraints in MHz
+EXPECTED_CLOCKS = {
+    "clk_sample": 80.0,
+    "clk_ctl":    50.0,
+    "clk_eth":    125.0,
+    "adc_clock":  80.0,
+    "rgmii_rx_clock": 125.0,
+}
+
+
+def fail(message):
+    sys.exit(f"flow_report: {message}")
+
+
+def read(path):
+    if not path.is_file():
+        fail(f"missing report {path}")
+    return path.read_text()
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+def synth(build):
+    stat = read(build / "synth_stat.txt")
+    check = read(build / "synth_check.txt")
+
+    problems = re.search(r"Found and reported (\d+) problems", check)
+    if not problems:
+        fail("no problem count in synth_check.txt")
+
+    counts = {}
+    for cell in SYNTH_CELLS:
+        match = re.search(rf"^\s+(\d+)\s+{cell}\s*$", stat, re.MULTILINE)
+        counts[cell] = int(match.group(1)) if match else 0
+    if counts["TRELLIS_FF"] == 0 or counts["LUT4"] == 0:
+        fail("no LUT4 or TRELLIS_FF in synth_stat.txt")
+
+    lines = [f"{cell:18} {count:8}" for cell, count in counts.items()]
+    lines.append(f"{'check problems':18} {problems.group(1):>8}")
+    (build / "synth_summary.txt").write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    if int(problems.group(1)) != 0:
+        fail(f"yosys check reported {problems.group(1)} problems, see synth_check.txt")
+
+# ----------------------------------------------------------------------------
+# Pack
+# ----------------------------------------------------------------------------
+
+def utilisation(log):
+    table = {}
+    for name, used, available in re.findall(r"Info:\s+(\w+):\s+(\d+)/\s*(\d+)\s+\d+%", log):
+        table[name] = (int(used), int(available))
+    return table
+
+
+def pack(build):
+    log = read(build / "pack.log")
+    table = utilisation(log)
+    if "TRELLIS_IO" not in table:
+        fail("no device utilisation table in pack.log")
+
+    port_bits = len(pinplan.PLAN)
+    constrained = len(re.findall(r"Info: pin '.*' constrained to Bel", log))
+    used_io = table["TRELLIS_IO"][0]
+    for name in ("TRELLIS_IO", "IOLOGIC", "DP16KD", "MULT18X18D", "EHXPLLL", "DCCA"):
+        used, available = table.get(name, (0, 0))
+        print(f"{name:12} {used:6} / {available}")
+    total_luts = re.search(r"Total LUT4s:\s+(\d+)/", log)
+    total_dffs = re.search(r"Total DFFs:\s+(\d+)/", log)
+    if not total_luts or not total_dffs:
+        fail("no LUT4 or DFF totals in pack.log")
+    print(f"{'LUT4':12} {int(total_luts.group(1)):6}")
+    print(f"{'DFF':12} {int(total_dffs.group(1)):6}")
+
+    if used_io != port_bits or constrained != port_bits:
+        fail(f"{used_io} I/O cells and {constrained} placed pins for {port_bits} port bits")
+    print(f"pack: {port_bits} port bits on their pins")
+
+# ----------------------------------------------------------------------------
+# Place and route
+# ----------------------------------------------------------------------------
+
+def clock_name(net):
+    name = net.replace("$glbnet$", "")
+    return re.sub(r"\$TRELLIS_IO_(IN|OUT)$", "", name)
+
+
+def pnr(build):
+    report = json.loads(read(build / "report.json"))
+    log = read(build / "pnr.log")
+    if "fmax" not in report or "utilization" not in report:
+        fail("report.json has no fmax or utilization")
+
+    lines = []
+    failures = []
+    seen = set()
+    for net, figures in sorted(report["fmax"].items()):
+        name = clock_name(net)
+        seen.add(name)
+        achieved, constraint = figures["achieved"], figures["constraint"]
+        status = "met" if achieved >= constraint else "FAILED"
+        if achieved < constraint:
+            failures.append(name)
+        lines.append(f"{name:24} {constraint:8.2f} {achieved:10.2f}  {status}")
+
+    for name in EXPECTED_CLOCKS:
+        if name not in seen and not (name == "clk_eth" and "rgmii_tx_clock" in seen):
+            failures.append(f"{name} not timed")
+            lines.append(f"{name:24} {EXPECTED_CLOCKS[name]:8.2f} {'-':>10}  NOT TIMED")
+
+    for path in report.get("critical_paths", []):
+        if path["from"] == path["to"] and path["path"]:
+            delay = sum(step["delay"] for step in path["path"])
+            lines.append(f"worst {clock_name(path['from'].split()[-1]):18} {delay:6.2f} ns, "
+                         f"{len(path['path'])} steps, ends at {path['path'][-1]['to']['cell']}")
+
+    use = report["utilization"]
+    for name in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D", "TRELLIS_IO", "EHXPLLL"):
+        lines.append(f"{name:14} {use[name]['used']:6} / {use[name]['available']}")
+
+    if "Max frequency for clock" not in log:
+        fail("no timing summary in pnr.log")
+    (build / "pnr_summary.txt").write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    if failures:
+        fail("timing not met: " + ", ".join(failures))
+
+
+def seeds(build, seed_list):
+    lines = []
+    for seed in seed_list:
+        summary = build / f"seed{seed}" / "pnr_summary.txt"
+        if not summary.is_file():
+            lines.append(f"seed {seed}: no summary, run failed")
+            continue
+        clocks = [line for line in summary.read_text().splitlines() if line.endswith(("met", "FAILED"))]
+        lines.append(f"seed {seed}: " + "; ".join(" ".join(line.split()[:3:2] + line.split()[3:]) for line in clocks))
+    (build / "seeds_summary.txt").write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+
+
+def main():
+    if len(sys.argv) < 3:
+        fail("usage: flow_report.py synth|pack|pnr|seeds BUILD [SEEDS]")
+    stage, build = sys.argv[1], Path(sys.argv[2])
+    if stage == "synth":
+        synth(build)
+    elif stage == "pack":
+        pack(build)
+    elif stage == "pnr":
+        pnr(build)
+    elif stage == "seeds":
+        seeds(build, sys.argv[3:])
+    else:
+        fail(f"unknown stage {stage}")
+
+
+if __name__ == "__main__":
+    main()
