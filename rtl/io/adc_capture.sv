@@ -23,7 +23,7 @@ module adc_capture #(
     logic       frame_rise;
     logic       frame_fall;
 
-    ddr_in #(.WIDTH(8)) pads (
+    ddr_in #(.WIDTH(8), .CENTERED(1'b1)) pads (
         .clk  (clk_adc),
         .pad  ({adc_frame, adc_data}),
         .rise ({frame_rise, data_rise}),

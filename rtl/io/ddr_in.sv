@@ -4,7 +4,10 @@
 // ============================================================================
 
 module ddr_in #(
-    parameter int WIDTH = 1
+    parameter int WIDTH    = 1,
+    /* verilator lint_off UNUSEDPARAM */
+    parameter bit CENTERED = 1'b0
+    /* verilator lint_on UNUSEDPARAM */
 ) (
     input  logic             clk,
     input  logic [WIDTH-1:0] pad,
@@ -15,8 +18,21 @@ module ddr_in #(
 `ifdef SYNTHESIS
 
     for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : gen_bit
+        logic delayed;
+
+        // Centre-aligned inputs are delayed by the clock injection delay of
+        // the primary clock, so the edge still falls in the middle of the bit
+        if (CENTERED) begin : gen_delay
+            DELAYG #(.DEL_MODE("SCLK_CENTERED")) input_delay (
+                .A (pad[bit_index]),
+                .Z (delayed)
+            );
+        end else begin : gen_direct
+            assign delayed = pad[bit_index];
+        end
+
         IDDRX1F register_pair (
-            .D    (pad[bit_index]),
+            .D    (delayed),
             .SCLK (clk),
             .RST  (1'b0),
             .Q0   (rise[bit_index]),
