@@ -17,7 +17,7 @@ unit-top:
 	@mkdir -p $(TOP_UNIT_BUILD)
 	set -e; for bench in tb_cdc tb_clock_monitor tb_dac_interface tb_spi_master; do \
 	    $(IVERILOG) -o $(TOP_UNIT_BUILD)/$$bench $(TOP_UNIT_RTL) tests/unit/top/$$bench.sv; \
-	    vvp -n $(TOP_UNIT_BUILD)/$$bench | grep -E 'PASSED|FAILED|us|checked|counts|sent'; \
+	    vvp -n $(TOP_UNIT_BUILD)/$$bench | grep -E 'PASSED|FAILED|us|checked|counts|sent|slow'; \
 	done
 	set -e; for delay in 0.0 3.7 6.2 12.45; do for phase in 0 1; do \
 	    $(IVERILOG) -Ptb_observation.ADC_DELAY=$$delay -Ptb_observation.FRAME_PHASE=$$phase \

@@ -1,0 +1,114 @@
+.. ============================================================================
+.. system.rst
+.. System, clock monitor and SPI registers
+.. ============================================================================
+
+System registers
+================
+
+The system, clock monitor and SPI blocks are in ``clk_ctl`` and answer every
+request in the cycle after it is accepted. They are never in reset while the
+register bus runs, because they share ``reset_ctl`` with it. A write to a
+read-only register, or to an address of these blocks that is not listed,
+responds with an error and changes nothing. A read of an unlisted address
+returns zero with an error.
+
+System block
+------------
+
+The registers at base ``0x000000`` are listed below.
+
+==========  ==========  ======  ===========  ==============================================
+Address     Name        Access  Reset        Contents
+==========  ==========  ======  ===========  ==============================================
+0x000000    identity    R       0x46544450   ASCII "FTDP"
+0x000004    version     R       0x00010000   major version in bits 31:16, minor in 15:0
+0x000008    scratch     RW      0            no effect on the design
+0x00000C    reset_hold  RW      0            bit 0 sample, 1 ADC, 2 Ethernet, 3 Ethernet
+                                             receive; 1 holds that domain in reset
+0x000010    reset_state R       \-           same bits, 1 while that reset is asserted
+0x000014    coupler     RW      0            bit 0 drives ``coupler_select``, 0 = path 0
+==========  ==========  ======  ===========  ==============================================
+
+A write to ``coupler`` also pulses ``coupler_changed`` for one cycle, even if
+the value is unchanged, so that the adaptation logic marks the current block
+invalid. ``reset_state`` is synchronized into ``clk_ctl`` and follows a
+reset two or three cycles late.
+
+Clock monitor block
+-------------------
+
+The registers at base ``0x000100`` are listed below.
+
+==========  ===============  ======  =====  ================================================
+Address     Name             Access  Reset  Contents
+==========  ===============  ======  =====  ================================================
+0x000100    transmit_enable  RW      0      bit 0 drives ``dac0_transmit_enable``, bit 1
+                                            ``dac1_transmit_enable``
+0x000104    clock_status     R       \-     status bits, table below
+0x000108    clock_faults     RW1C    0      sticky fault bits, table below
+0x00010C    reference_count  R       0      reference toggle transitions in the last 100 us
+0x000110    sample_count     R       0      ``clk_sample`` transitions in the last 100 us
+0x000114    adc_count        R       0      ``clk_adc`` transitions in the last 100 us
+0x000118    eth_rx_count     R       0      ``clk_eth_rx`` transitions in the last 100 us
+==========  ===============  ======  =====  ================================================
+
+``transmit_enable`` is cleared by hardware while the mute condition of the
+specification holds or ``reset_sample`` is asserted. A write that sets
+either bit during that time responds with an error and leaves both bits at
+zero. A write of zero is always accepted. When a clear by hardware and a
+write fall in the same cycle, the clear wins.
+
+The bits of ``clock_status`` and ``clock_faults`` are given below. A status
+bit of 1 means the condition holds now. A fault bit is set in every cycle in
+which its condition is false and is cleared by writing 1 to it.
+
+=====  ================================  ====================================
+Bit    ``clock_status``                  ``clock_faults``
+=====  ================================  ====================================
+0      reference present                 reference missing
+1      reference frequency in limits     reference frequency out of limits
+2      sample PLL locked                 sample PLL unlocked
+3      ``clk_sample`` present            ``clk_sample`` missing
+4      ``clk_sample`` frequency in       ``clk_sample`` frequency out of
+       limits                            limits
+5      ``clk_adc`` present               ``clk_adc`` missing
+6      ``clk_adc`` frequency in limits   ``clk_adc`` frequency out of limits
+7      ``clk_eth_rx`` present            ``clk_eth_rx`` missing
+8      ``clk_eth_rx`` frequency in       ``clk_eth_rx`` frequency out of
+       limits                            limits
+9      Ethernet PLL locked               \-
+10     first 100 us window measured      \-
+11     mute condition holds              mute condition has held
+12     transmit enable bit 0             \-
+13     transmit enable bit 1             \-
+=====  ================================  ====================================
+
+SPI master
+----------
+
+One SPI master in mode 0 serves both DACs and the ADC over the shared
+``spi_clock``, ``spi_mosi`` and ``spi_miso``. Data is sent MSB first. Its
+registers at base ``0x000200`` are listed below.
+
+==========  ==========  ======  ==========  ===============================================
+Address     Name        Access  Reset       Contents
+==========  ==========  ======  ==========  ===============================================
+0x000200    control     RW      0x00041000  bits 1:0 device (0 DAC 0, 1 DAC 1, 2 ADC),
+                                            bits 13:8 length in bits (1 to 32),
+                                            bits 23:16 divider
+0x000204    transmit    W       \-          write starts a transfer of the top ``length``
+                                            bits
+0x000208    receive     R       0           bits received by the last transfer, the last
+                                            one in bit 0
+0x00020C    status      R       0           bit 0 busy
+==========  ==========  ======  ==========  ===============================================
+
+Each half period of ``spi_clock`` lasts divider + 1 cycles of ``clk_ctl``,
+so the reset value gives 5 MHz. The select of the chosen device is low from
+the start of the transfer until one half period after the last falling edge.
+``spi_miso`` is synchronized and sampled at the end of each high phase, so a
+device must drive each bit within one ``spi_clock`` period less 60 ns of the
+falling edge before it. A write to
+``control`` or ``transmit`` while busy, a device number of 3, or a length of
+0 or above 32 responds with an error and changes nothing.

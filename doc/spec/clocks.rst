@@ -1,0 +1,210 @@
+.. ============================================================================
+.. clocks.rst
+.. Clocks, resets, monitors and crossings
+.. ============================================================================
+
+Clocks and resets
+=================
+
+Clock generation
+----------------
+
+Two EHXPLLL blocks make the internal clocks. The sample PLL is fed from the
+40 MHz radio reference on the lower-left PLL input pin and is placed at the
+lower-left PLL site. The Ethernet PLL is fed from the 25 MHz board
+oscillator on the upper-left PLL input pin and is placed at the upper-left
+site. Both use CLKOP as feedback. Their settings are listed below.
+
+==============  ===========  ========  =========  ======  ======  ==========
+PLL             Input        CLKI_DIV  CLKFB_DIV  VCO     Output  Divider
+==============  ===========  ========  =========  ======  ======  ==========
+sample          40 MHz       1         2          560     CLKOP   7 (80 MHz)
+sample                                                    CLKOS   7, +90 deg
+Ethernet        25 MHz       1         5          500     CLKOP   4 (125 MHz)
+Ethernet                                                  CLKOS   10 (50 MHz)
+==============  ===========  ========  =========  ======  ======  ==========
+
+The VCO column is in MHz. ``clk_dac`` is CLKOS of the sample PLL with
+``CLKOS_CPHASE`` one step above ``CLKOP_CPHASE`` and ``CLKOS_FPHASE`` at 6,
+which delays it by 1.75 VCO periods (3.125 ns, 90 degrees at 80 MHz).
+``clk_ctl`` and ``clk_eth`` come from one PLL but are treated as
+asynchronous, and every path between them goes through a synchronizer.
+
+In a testbench build (``FLAGTAIL_SIM``) the two PLLs are replaced by the
+ports ``sim_clk_sample``, ``sim_clk_dac``, ``sim_clk_eth``, ``sim_clk_ctl``,
+``sim_sample_pll_locked`` and ``sim_eth_pll_locked`` of ``flagtail_top``.
+
+Resets
+------
+
+Every domain has one active-high reset from a ``reset_sync``, asserted
+asynchronously and released on the second edge of its own clock after its
+sources have all gone low. The sources of each reset and the effect of that
+reset alone are given below. ``clk_dac`` has no reset, because it clocks only
+the constant patterns of the two DAC clock pairs.
+
+==================  ====================================  ==========================================
+Reset               Sources                               Effect of this reset alone
+==================  ====================================  ==========================================
+``reset_sample``    board reset, sample PLL unlocked,     Transmit and observation DSP and the
+                    reference fault, hold bit 0           timebase restart. The DACs receive zero
+                                                          words with the frame pin low, and their
+                                                          clock pairs keep running. Both transmit
+                                                          enables are cleared and stay cleared until
+                                                          written again. The observation crossing
+                                                          restarts, so both paths' alignment is
+                                                          invalid.
+``reset_adc``       board reset, ADC clock missing,       Frame alignment restarts (16 cycles). The
+                    hold bit 1                            crossing reports a fault, then restarts,
+                                                          so both paths' alignment is invalid.
+``reset_eth``       board reset, Ethernet PLL unlocked,   Ethernet transmit side and the write side
+                    hold bit 2                            of the carrier FIFOs, as specified in the
+                                                          Ethernet section.
+``reset_eth_rx``    board reset, hold bit 3               RGMII receive registers and the receive
+                                                          elastic buffer.
+``reset_ctl``       board reset, Ethernet PLL unlocked    Monitors restart and report no frequency
+                                                          result for the first 100 us. Registers of
+                                                          the system block return to their reset
+                                                          values, which clears both transmit enables
+                                                          and releases every hold bit. The other
+                                                          domains keep running.
+==================  ====================================  ==========================================
+
+The reference fault is the OR of the reference presence and frequency
+faults of the monitor below. The sample reset is therefore held from the
+first missing window until a full 100 us window has measured the reference
+within its limits again, and its PLL has locked.
+
+A reset of ``clk_ctl`` never resets another domain. Its monitors start with
+every clock reported present and in range, and they correct that after the
+first 1 us and 100 us windows.
+
+Clock monitors
+--------------
+
+A three-bit counter in each monitored clock drives a divide-by-eight toggle.
+Each toggle is synchronized into ``clk_ctl`` and its transitions are
+counted. The count of each 1 us window (50 cycles of ``clk_ctl``) decides
+presence, and the count of each 100 us window decides frequency. One
+transition of the reference is 0.1% of its 100 us count, so the frequency
+check resolves 1% with margin. The limits are given below.
+
+=================  =========  ===================  ========  =================  =============
+Clock              Nominal    Transitions in 1 us  Minimum   Transitions in     Limits
+                                                             100 us
+=================  =========  ===================  ========  =================  =============
+reference          40 MHz     10                   5         1000               980 to 1020
+``clk_sample``     80 MHz     20                   10        2000               1960 to 2040
+``clk_adc``        80 MHz     20                   10        2000               1960 to 2040
+``clk_eth_rx``     125 MHz    31.25                15        3125               3063 to 3187
+=================  =========  ===================  ========  =================  =============
+
+The frequency limits are 2% either side of nominal. Each count and status
+bit is readable in the clock monitor block of the register map.
+
+Transmit mute
+-------------
+
+Both DAC transmit-enable pins are driven from one register in ``clk_ctl``,
+gated at the pin by the lock output of the Ethernet PLL, so that a stopped
+oscillator also mutes. The register is cleared by hardware, and a write of a
+one is refused, while any of the following holds:
+
+* the reference is missing or outside its frequency limits,
+* the sample PLL is unlocked,
+* ``clk_sample`` is missing,
+* ``reset_sample`` is asserted.
+
+A reference that stops during a window can still reach the presence
+minimum in that window, so the fault is seen at the end of the next one. The
+bound is two windows and six ``clk_ctl`` cycles of synchronizer and
+registers, 2.12 us, against the requirement of 10 us. A reference out of
+its frequency limits is seen at the end of the first full 100 us window
+after the change, within 200.1 us. An unlocked sample PLL drops the pins
+within five ``clk_ctl`` cycles.
+
+The unit testbench ``tb_clock_monitor`` measured these times, recorded in
+``runs/unit-top``.
+
+=========================  ===========  ========
+Case                       Measured     Limit
+=========================  ===========  ========
+reference stopped          1.52 us      3 us
+reference 3% fast          87.8 us      200 us
+reference 0.5% slow        no mute      no mute
+=========================  ===========  ========
+
+Clock crossings
+---------------
+
+Every signal that changes clock domain is listed below with its
+synchronizer. No path is constrained as false or multicycle. Each crossing
+is either a single bit into a two-flop ``cdc_sync``, a Gray-coded pointer, a
+four-phase ``cdc_handshake``, or an asynchronous reset assertion.
+
+=======================  ===============  ===============================  ===================================
+From                     To               Signal                           Synchronizer
+=======================  ===============  ===============================  ===================================
+reference                ``clk_ctl``      divide-by-eight toggle           ``cdc_sync``
+``clk_sample``           ``clk_ctl``      divide-by-eight toggle           ``cdc_sync``
+``clk_adc``              ``clk_ctl``      divide-by-eight toggle           ``cdc_sync``
+``clk_eth_rx``           ``clk_ctl``      divide-by-eight toggle           ``cdc_sync``
+PLL lock outputs         ``clk_ctl``      sample and Ethernet lock         ``cdc_sync``
+``spi_miso`` pad         ``clk_ctl``      SPI read data                    ``cdc_sync``
+every domain             ``clk_ctl``      reset status                     ``cdc_sync``
+``clk_ctl``, pads, PLLs  every domain     reset requests                   ``reset_sync``
+``clk_adc``              ``clk_sample``   observation samples              Gray pointer FIFO, see below
+``clk_adc``              ``clk_sample``   frame alignment, ``reset_adc``   ``cdc_sync``
+``clk_ctl``              pins             transmit enable                  none, output register
+=======================  ===============  ===============================  ===================================
+
+The crossings inside the Ethernet subsystem, the register bus bridges and
+the bank state are listed in their own sections.
+
+Observation crossing
+--------------------
+
+ADC words cross into ``clk_sample`` through a 16-entry ring in LUT RAM. The
+writer in ``clk_adc`` stores each word with the low four bits of its write
+count and passes its five-bit write pointer in Gray code. The reader starts
+once the writer is aligned and has written 16 words. It then sets its read
+pointer eight entries behind the synchronized write pointer and reads one
+entry on every cycle. The ADC clock is frequency-locked to the reference on
+the board, so the latency stays fixed while both sides run. A restart can
+come up one sample earlier or later, and every restart is reported.
+
+Two checks report a slip:
+
+* The difference between the carried count and the reader's own cycle count
+  is recorded at the first read. Any later change is a slip. This catches a
+  read of an empty ring.
+* The occupancy seen by the reader (synchronized write pointer minus read
+  pointer) is summed over 64 cycles. The first sum after a start is the
+  reference. A sum that differs from it by 32 or more (half an entry) in two
+  windows in a row is a slip. This catches a missed or extra ADC clock edge,
+  after which the writer's counts pause with the writes and the count check
+  stays silent while the latency changes by one sample.
+
+A slip stops the reader, which then restarts as above. The outputs to the
+freeze logic are listed below.
+
+========================  =====  ================================================
+Signal                    Width  Meaning
+========================  =====  ================================================
+``observation_strobe``    1      one sample in this cycle, 80 MS/s
+``observation_sample``    14     two's complement ADC sample
+``observation_count``     4      carried write count, for the fs/4 mixer phase
+``observation_valid``     1      crossing running with no slip since its start
+``observation_restart``   1      one-cycle strobe at each start
+``observation_slip``      1      one-cycle strobe at each slip
+``observation_fault``     1      writer not aligned or in reset
+========================  =====  ================================================
+
+The writer has no full flag. About eleven entries are in use while it runs,
+so a word would overwrite an unread entry only after the occupancy had
+drifted by five, and the occupancy check reports a drift of one.
+
+``tb_observation`` runs the crossing at four ADC clock phases and both frame
+phases. In each case a missed ADC clock edge was reported by the occupancy
+check 1.6 us after the edge, with no count slip, and the crossing restarted.
+With the occupancy check disabled the same testbench fails.

@@ -1,0 +1,94 @@
+.. ============================================================================
+.. dac.rst
+.. DAC and ADC interfaces
+.. ============================================================================
+
+Converter interfaces
+====================
+
+DAC interface
+-------------
+
+Each path ends in one ``dac_interface``. It takes the 40 MS/s predistorter
+output (16-bit I and Q, valid on every second ``clk_sample`` cycle) and
+sends one 16-bit word per 80 MHz cycle, the I word in the cycle after the
+input strobe and the Q word in the cycle after that. Eight LVDS pairs carry
+two bits each per cycle through ODDRX1F output registers in ``clk_sample``.
+The bit on each pair while the clock is high and while it is low is given
+below.
+
+===========  ====================  ===================
+Pair         Clock high (first)    Clock low (second)
+===========  ====================  ===================
+data[k]      word bit k+8          word bit k
+frame        1 for I, 0 for Q      same as first half
+clock        1                     0
+===========  ====================  ===================
+
+The frame pin is single-ended (LVCMOS25) and goes through an ODDRX1F in
+``clk_sample`` like the data, so it changes with the data at the same
+output-register timing. The clock pair is an ODDRX1F in ``clk_dac`` with the
+constant pattern 1 then 0, so it is ``clk_dac`` itself, 90 degrees after the
+data launch. Its rising edge falls in the middle of the first half of the
+word and its falling edge in the middle of the second.
+
+The I word of a sample reaches the pads two cycles after its input strobe,
+and the Q word three cycles after it. The input strobe is in phase with
+``sample_strobe``, which restarts with ``reset_sample``, so the word phase on
+the pins is the same after every reset. During ``reset_sample`` the data
+pairs carry zero and the frame pin is low, and the clock pairs keep running.
+
+The DAC is assumed to take two's complement words and to use the frame pin
+to pair each I word with the Q word that follows it. Both are assumed
+figures of the board interface.
+
+DAC timing budget
+-----------------
+
+The data pairs run at 160 Mb/s, a bit period of 6.25 ns. With the clock
+edge in the middle of the bit, 3.125 ns is available on each side of it at
+the pins. The figures below are assumed (A) or taken from the routed design
+(R). Every assumed figure must be confirmed against the board and the DAC
+data sheet.
+
+==========================================  ======  =========
+Term                                        Source  Each side
+==========================================  ======  =========
+Half bit period                                     3.125 ns
+Output skew, data pairs to clock pair       A       -0.30 ns
+Phase error of CLKOS against CLKOP          A       -0.10 ns
+PLL output jitter, peak                     A       -0.10 ns
+Board trace mismatch                        A       -0.10 ns
+DAC setup or hold time                      A       -0.50 ns
+Remaining margin                                    2.025 ns
+==========================================  ======  =========
+
+Bit 7 of ``dac1_data`` is placed in bank 6 and the rest of that DAC in
+bank 7, because the left side has 20 A/B pairs for the 18 output pairs. The
+output skew term covers the two banks together, which is also an
+assumption.
+
+ADC capture
+-----------
+
+The ADC sends 14-bit offset-binary words at 80 MS/s on seven LVDS data
+pairs, with its frame pair and a forwarded clock pair. Each data pair
+carries bit k+7 of the word first and bit k second. The frame pair is high
+during the first half of the word. ``adc_capture`` captures data and frame
+with IDDRX1F registers in ``clk_adc``. Each input passes a DELAYG in
+``SCLK_CENTERED`` mode, which adds the injection delay of the primary clock
+network, because the ADC data is assumed centre-aligned to its clock.
+
+The frame samples decide the word phase. A rising-edge sample of 1 and a
+falling-edge sample of 0 place the word within one cycle (phase 0). The
+opposite pattern places its first half on the falling edge of the cycle
+before (phase 1). After 16 consecutive cycles of one valid pattern the
+capture is aligned and writes one word per cycle to the observation
+crossing, with the MSB inverted to give two's complement. Any other pattern
+while aligned drops the alignment, raises ``frame_error`` for one cycle and
+starts the search again. The words then cross into ``clk_sample`` as
+described in the observation crossing section.
+
+The ADC input timing is an assumed figure of the interface. The DELAYG
+delay and the routed clock injection delay are not timed by nextpnr, so the
+capture window is not verified by the flow.
