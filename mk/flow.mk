@@ -42,8 +42,10 @@ pnr: $(FLOW_BUILD)/$(FLOW_TOP).json
 	    --report $(FLOW_BUILD)/seed$(PNR_SEED)/report.json \
 	    --write $(FLOW_BUILD)/seed$(PNR_SEED)/routed.json \
 	    --textcfg $(FLOW_BUILD)/seed$(PNR_SEED)/flagtail.config \
+	    --sdf $(FLOW_BUILD)/seed$(PNR_SEED)/routed.sdf \
 	    --log $(FLOW_BUILD)/seed$(PNR_SEED)/pnr.log > /dev/null
 	python3 flow/flow_report.py pnr $(FLOW_BUILD)/seed$(PNR_SEED)
+	python3 flow/hold_check.py $(FLOW_BUILD)/seed$(PNR_SEED)/routed.sdf $(FLOW_BUILD)/seed$(PNR_SEED)/hold_summary.txt
 
 # The committed seed and three others, side by side
 pnr-seeds: $(FLOW_BUILD)/$(FLOW_TOP).json
@@ -60,9 +62,22 @@ bitstream: pnr
 placement: pnr
 	python3 flow/placement.py $(FLOW_BUILD)/seed$(PNR_SEED)/routed.json $(FLOW_BUILD)/placement.png
 
-CHECKS       += synth pack
+# ----------------------------------------------------------------------------
+# Flow checkers on bad input
+# ----------------------------------------------------------------------------
+
+# Each report checker must refuse a planted failure
+flow-selftest:
+	@mkdir -p $(FLOW_BUILD)
+	! python3 flow/hold_check.py tests/cases/hold_violation.sdf $(FLOW_BUILD)/hold_violation.txt
+	rm -rf $(FLOW_BUILD)/selftest && cp -r tests/cases/pnr_timing_failure $(FLOW_BUILD)/selftest
+	! python3 flow/flow_report.py pnr $(FLOW_BUILD)/selftest
+	! python3 flow/flow_report.py pnr $(FLOW_BUILD)/no_such_run
+	@echo "flow-selftest: hold violation, missed clock and missing report all refused"
+
+CHECKS       += flow-selftest synth pack
 RELEASE_RUNS += pnr-seeds bitstream placement
 
 FORCE:
 
-.PHONY: synth pack pnr pnr-seeds bitstream placement FORCE
+.PHONY: flow-selftest synth pack pnr pnr-seeds bitstream placement FORCE
