@@ -9,8 +9,11 @@ module reset_sync (
     output logic reset_out
 );
 
+    // Consumers may use the output as a synchronous or an asynchronous reset
     (* async_reg = "true" *) logic first_stage;
+    /* verilator lint_off SYNCASYNCNET */
     (* async_reg = "true" *) logic second_stage;
+    /* verilator lint_on SYNCASYNCNET */
 
     always_ff @(posedge clk or posedge reset_in) begin
         if (reset_in) begin

@@ -48,6 +48,13 @@ module system_registers #(
     input  logic [15:0] adc_count,
     input  logic [15:0] eth_rx_count,
     input  logic        mute,
+    input  logic        bank_ready,
+
+    // Observation crossing, strobes already in clk_ctl
+    input  logic        observation_valid,
+    input  logic        observation_fault,
+    input  logic        observation_slip,
+    input  logic        adc_frame_error,
 
     output logic [1:0]  transmit_enable
 );
@@ -70,7 +77,9 @@ module system_registers #(
         .out (reset_synced)
     );
 
-    assign sample_in_reset = reset_synced[0];
+    // Transmission waits for the sample domain to leave reset with its table
+    // and pulse banks loaded
+    assign sample_in_reset = reset_synced[0] || !bank_ready;
 
     assign status = {transmit_enable, mute, measured, eth_pll_locked,
                      eth_rx_frequency_ok, eth_rx_present, adc_frequency_ok, adc_present,
@@ -94,6 +103,8 @@ module system_registers #(
     logic        write_error;
     logic [13:0] sticky_clear;
     logic        enable_write;
+    logic [15:0] slip_count;
+    logic [15:0] frame_error_count;
     logic [1:0]  requested_enable;
     logic [13:0] requested_clear;
 
@@ -131,6 +142,9 @@ module system_registers #(
             24'h000110: begin read_value = {16'd0, sample_count};    write_error = 1'b1; end
             24'h000114: begin read_value = {16'd0, adc_count};       write_error = 1'b1; end
             24'h000118: begin read_value = {16'd0, eth_rx_count};    write_error = 1'b1; end
+            24'h00011C: begin read_value = {30'd0, observation_fault, observation_valid}; write_error = 1'b1; end
+            24'h000120: begin read_value = {16'd0, slip_count};         write_error = 1'b1; end
+            24'h000124: begin read_value = {16'd0, frame_error_count};  write_error = 1'b1; end
             default:    begin read_error = 1'b1;                     write_error = 1'b1; end
         endcase
     end
@@ -139,15 +153,23 @@ module system_registers #(
         coupler_changed <= 1'b0;
 
         if (reset_ctl) begin
-            response_valid  <= 1'b0;
-            response_data   <= '0;
-            response_error  <= 1'b0;
-            scratch         <= '0;
-            hold            <= '0;
-            coupler_select  <= 1'b0;
-            transmit_enable <= '0;
-            sticky          <= '0;
+            response_valid    <= 1'b0;
+            response_data     <= '0;
+            response_error    <= 1'b0;
+            scratch           <= '0;
+            hold              <= '0;
+            coupler_select    <= 1'b0;
+            transmit_enable   <= '0;
+            sticky            <= '0;
+            slip_count        <= '0;
+            frame_error_count <= '0;
         end else begin
+            // Counters saturate
+            if (observation_slip && slip_count != '1)
+                slip_count <= slip_count + 1'b1;
+            if (adc_frame_error && frame_error_count != '1)
+                frame_error_count <= frame_error_count + 1'b1;
+
             response_valid <= accepted;
             response_data  <= (accepted && !request_write) ? read_value : '0;
             response_error <= accepted && (request_write ? write_error : read_error);

@@ -66,6 +66,8 @@ module tb_clock_monitor;
         .adc_present, .adc_frequency_ok, .eth_rx_present, .eth_rx_frequency_ok,
         .sample_pll_locked(sample_pll_locked_synced), .eth_pll_locked(eth_pll_locked_synced),
         .measured, .reference_count, .sample_count, .adc_count, .eth_rx_count, .mute,
+        .bank_ready(1'b1), .observation_valid(1'b0), .observation_fault(1'b0), .observation_slip(1'b0),
+        .adc_frame_error(1'b0),
         .transmit_enable
     );
 

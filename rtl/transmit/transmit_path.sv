@@ -1,0 +1,222 @@
+// ============================================================================
+// transmit_path.sv
+// One transmit chain from carrier symbols to DAC pins
+// ============================================================================
+
+module transmit_path #(
+    parameter logic PATH = 1'b0,
+    parameter int   TAPS = 3
+) (
+    input  logic             clk_sample,
+    input  logic             clk_dac,
+    input  logic             reset_sample,
+
+    // Timebase
+    input  logic             sample_strobe,
+    input  logic [47:0]      sample_count,
+    input  logic             shape_strobe,
+    input  logic [6:0]       shape_phase,
+    input  logic             symbol_tick,
+    input  logic             slot_boundary,
+
+    // Symbols from the carrier FIFOs
+    input  logic             symbol_valid,
+    input  logic [7:0][1:0]  symbol_dibit,
+    input  logic [7:0]       symbol_present,
+
+    // Shadow register writes of this path
+    input  logic             shadow_write,
+    input  logic [2:0]       shadow_kind,
+    input  logic [23:0]      shadow_address,
+    input  logic [31:0]      shadow_data,
+    input  logic             shadow_read,
+    input  logic [15:0]      shadow_read_address,
+    output logic [31:0]      shadow_read_data,
+
+    input  logic             table_bank_select,
+    input  logic             pulse_bank_select,
+
+    // Table and pulse ports in clk_ctl
+    input  logic             clk_ctl,
+    input  logic             reset_ctl,
+    input  logic             table_write,
+    input  logic             table_read,
+    input  logic             table_bank,
+    input  logic [1:0]       table_tap,
+    input  logic [7:0]       table_entry,
+    input  logic [17:0]      table_i,
+    input  logic [17:0]      table_q,
+    output logic [17:0]      table_read_i,
+    output logic [17:0]      table_read_q,
+    input  logic             pulse_write,
+    input  logic             pulse_bank,
+    input  logic [9:0]       pulse_index,
+    input  logic [17:0]      pulse_i,
+    input  logic [17:0]      pulse_q,
+
+    output logic [7:0]       dac_data,
+    output logic             dac_clock,
+    output logic             dac_frame
+);
+
+    // ------------------------------------------------------------------------
+    // Carrier shaping, combiner and interpolators
+    // ------------------------------------------------------------------------
+
+    logic        composite_valid;
+    logic [17:0] composite_i;
+    logic [17:0] composite_q;
+
+    baseband_path #(.PATH(PATH)) baseband (
+        .clk_sample     (clk_sample),
+        .reset_sample   (reset_sample),
+        .sample_strobe  (sample_strobe),
+        .sample_count   (sample_count),
+        .shape_strobe   (shape_strobe),
+        .shape_phase    (shape_phase),
+        .symbol_tick    (symbol_tick),
+        .slot_boundary  (slot_boundary),
+        .symbol_valid   (symbol_valid),
+        .symbol_dibit   (symbol_dibit),
+        .symbol_present (symbol_present),
+        .shadow_write   (shadow_write),
+        .shadow_kind    (shadow_kind),
+        .shadow_address (shadow_address),
+        .shadow_data    (shadow_data),
+        .out_valid      (composite_valid),
+        .out_i          (composite_i),
+        .out_q          (composite_q)
+    );
+
+    // ------------------------------------------------------------------------
+    // Peak cancellation
+    // ------------------------------------------------------------------------
+
+    // Peak cancellation region of the path block
+    localparam logic [15:0] THRESHOLD_OFFSET = 16'h0400;
+    localparam logic [15:0] PEAKS_OFFSET     = 16'h0404;
+    localparam logic [15:0] DROPPED_OFFSET   = 16'h0408;
+    localparam logic [15:0] BANK_OFFSET      = 16'h040C;
+
+    logic [16:0] threshold;
+    logic [1:0]  pulse_bank_in_use;
+    logic        peak_detected;
+    logic        peak_dropped;
+
+    always_ff @(posedge clk_sample) begin
+        if (reset_sample)
+            threshold <= '1;
+        else if (shadow_write && shadow_address[15:0] == THRESHOLD_OFFSET)
+            threshold <= shadow_data[16:0];
+    end
+
+    // Read back one cycle after the request
+    logic [31:0] peak_count;
+    logic [31:0] dropped_count;
+
+    always_ff @(posedge clk_sample) begin
+        shadow_read_data <= '0;
+        if (shadow_read) begin
+            case (shadow_read_address)
+                THRESHOLD_OFFSET: shadow_read_data <= {15'd0, threshold};
+                PEAKS_OFFSET:     shadow_read_data <= peak_count;
+                DROPPED_OFFSET:   shadow_read_data <= dropped_count;
+                BANK_OFFSET:      shadow_read_data <= {30'd0, pulse_bank_in_use};
+                default: ;
+            endcase
+        end
+    end
+
+    logic        clipped_valid;
+    logic [17:0] clipped_i;
+    logic [17:0] clipped_q;
+
+    peak_cancellation cancellation (
+        .clk_sample        (clk_sample),
+        .reset_sample      (reset_sample),
+        .in_valid          (composite_valid),
+        .in_i              (composite_i),
+        .in_q              (composite_q),
+        .out_valid         (clipped_valid),
+        .out_i             (clipped_i),
+        .out_q             (clipped_q),
+        .threshold         (threshold),
+        .pulse_bank_select (pulse_bank_select),
+        .pulse_bank_in_use (pulse_bank_in_use),
+        .peak_detected     (peak_detected),
+        .peak_dropped      (peak_dropped),
+        .clk_ctl           (clk_ctl),
+        .pulse_write       (pulse_write),
+        .pulse_bank        (pulse_bank),
+        .pulse_index       (pulse_index),
+        .pulse_i           (pulse_i),
+        .pulse_q           (pulse_q)
+    );
+
+    always_ff @(posedge clk_sample) begin
+        if (reset_sample) begin
+            peak_count    <= '0;
+            dropped_count <= '0;
+        end else begin
+            peak_count    <= peak_count + 32'(peak_detected);
+            dropped_count <= dropped_count + 32'(peak_dropped);
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Predistorter
+    // ------------------------------------------------------------------------
+
+    logic        predistorted_valid;
+    logic [15:0] predistorted_i;
+    logic [15:0] predistorted_q;
+    logic [35:0] table_read_data;
+
+    // Reads return at a fixed latency, so the strobe is not needed
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic        table_read_valid;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    predistorter #(.TAPS(TAPS)) predistortion (
+        .clk_sample        (clk_sample),
+        .reset_sample      (reset_sample),
+        .in_valid          (clipped_valid),
+        .in_i              (clipped_i),
+        .in_q              (clipped_q),
+        .table_bank_select (table_bank_select),
+        .out_valid         (predistorted_valid),
+        .out_i             (predistorted_i),
+        .out_q             (predistorted_q),
+        .clk_ctl           (clk_ctl),
+        .reset_ctl         (reset_ctl),
+        .table_write       (table_write),
+        .table_read        (table_read),
+        .table_bank        (table_bank),
+        .table_tap         (table_tap),
+        .table_entry       (table_entry),
+        .table_i           (table_i),
+        .table_q           (table_q),
+        .table_read_valid  (table_read_valid),
+        .table_read_data   (table_read_data)
+    );
+
+    assign table_read_i = table_read_data[17:0];
+    assign table_read_q = table_read_data[35:18];
+
+    // ------------------------------------------------------------------------
+    // DAC
+    // ------------------------------------------------------------------------
+
+    dac_interface dac (
+        .clk_sample   (clk_sample),
+        .clk_dac      (clk_dac),
+        .reset_sample (reset_sample),
+        .input_valid  (predistorted_valid),
+        .input_i      (predistorted_i),
+        .input_q      (predistorted_q),
+        .dac_data     (dac_data),
+        .dac_clock    (dac_clock),
+        .dac_frame    (dac_frame)
+    );
+
+endmodule
