@@ -51,10 +51,17 @@ Address     Name             Access  Reset  Contents
 0x000110    sample_count     R       0      ``clk_sample`` transitions in the last 100 us
 0x000114    adc_count        R       0      ``clk_adc`` transitions in the last 100 us
 0x000118    eth_rx_count     R       0      ``clk_eth_rx`` transitions in the last 100 us
+0x00011C    observation      R       \-     bit 0 crossing valid, bit 1 ADC writer not
+                                            aligned or in reset
+0x000120    slip_count       R       0      slips and restarts of the observation
+                                            crossing, saturating
+0x000124    frame_errors     R       0      ADC frame errors while aligned, saturating
 ==========  ===============  ======  =====  ================================================
 
 ``transmit_enable`` is cleared by hardware while the mute condition of the
-specification holds or ``reset_sample`` is asserted. A write that sets
+specification holds, while ``reset_sample`` is asserted, and until the
+control unit reports the table and pulse banks of the sample domain loaded
+(``bank_ready``). A write that sets
 either bit during that time responds with an error and leaves both bits at
 zero. A write of zero is always accepted. When a clear by hardware and a
 write fall in the same cycle, the clear wins.

@@ -113,7 +113,9 @@ one is refused, while any of the following holds:
 * the reference is missing or outside its frequency limits,
 * the sample PLL is unlocked,
 * ``clk_sample`` is missing,
-* ``reset_sample`` is asserted.
+* ``reset_sample`` is asserted,
+* the control unit has not yet loaded the bank state of the sample domain
+  (``bank_ready`` low).
 
 A reference that stops during a window can still reach the presence
 minimum in that window, so the fault is seen at the end of the next one. The
@@ -155,6 +157,9 @@ every domain             ``clk_ctl``      reset status                     ``cdc
 ``clk_ctl``, pads, PLLs  every domain     reset requests                   ``reset_sync``
 ``clk_adc``              ``clk_sample``   observation samples              Gray pointer FIFO, see below
 ``clk_adc``              ``clk_sample``   frame alignment, ``reset_adc``   ``cdc_sync``
+``clk_adc``              ``clk_ctl``      frame error strobe               ``cdc_pulse`` (toggle)
+``clk_sample``           ``clk_ctl``      crossing valid and fault         ``cdc_sync``
+``clk_sample``           ``clk_ctl``      slip and restart strobes         ``cdc_pulse`` (toggle)
 ``clk_ctl``              pins             transmit enable                  none, output register
 =======================  ===============  ===============================  ===================================
 
@@ -185,8 +190,12 @@ Two checks report a slip:
   after which the writer's counts pause with the writes and the count check
   stays silent while the latency changes by one sample.
 
-A slip stops the reader, which then restarts as above. The outputs to the
-freeze logic are listed below.
+A slip stops the reader, which then restarts as above. In ``clk_ctl`` the
+control unit receives the crossing's valid level, ANDed with the presence of
+``clk_adc``, and one strobe for each slip or restart, through a toggle
+(``cdc_pulse``). Strobes closer than three ``clk_ctl`` cycles merge, which
+the freeze logic tolerates because one strobe already invalidates the
+alignment. The outputs of the crossing in ``clk_sample`` are listed below.
 
 ========================  =====  ================================================
 Signal                    Width  Meaning
