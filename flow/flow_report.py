@@ -140,6 +140,22 @@ def pnr(build):
 
     if "Max frequency for clock" not in log:
         fail("no timing summary in pnr.log")
+
+    # Crossings: the routed delay of every path between two clocks must stay
+    # under the shorter period, which bounds the skew of a Gray pointer and
+    # the age of a synchronized bit to one cycle
+    periods = {clock_name(net): 1000.0 / figures["constraint"] for net, figures in report["fmax"].items()}
+    crossings = {}
+    for source, dest, delay in re.findall(r"Max delay (?:posedge|negedge) (\S+)\s+-> (?:posedge|negedge) (\S+)\s*: ([\d.]+) ns", log):
+        crossings[(clock_name(source), clock_name(dest))] = float(delay)
+    for (source, dest), delay in sorted(crossings.items()):
+        if source not in periods or dest not in periods:
+            continue
+        bound = min(periods[source], periods[dest])
+        status = "within" if delay < bound else "EXCEEDS"
+        if delay >= bound:
+            failures.append(f"crossing {source} -> {dest}")
+        lines.append(f"crossing {source:16} -> {dest:16} {delay:6.2f} ns  bound {bound:6.2f} ns  {status}")
     (build / "pnr_summary.txt").write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
     if failures:
