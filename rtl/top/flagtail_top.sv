@@ -183,8 +183,8 @@ module flagtail_top #(
     logic        slot_boundary;
 
     timebase timing (
-        .clk_sample    (clk_sample),
-        .reset_sample  (reset_sample),
+        .clk           (clk_sample),
+        .reset         (reset_sample),
         .sample_strobe (sample_strobe),
         .sample_count  (sample_count),
         .shape_strobe  (shape_strobe),
@@ -268,7 +268,11 @@ module flagtail_top #(
     logic              shadow_write;
     logic [2:0]        shadow_kind;
     logic              shadow_path;
+
+    // The block bits repeat shadow_path
+    /* verilator lint_off UNUSEDSIGNAL */
     logic [23:0]       shadow_address;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic [31:0]       shadow_data;
     logic              shadow_read;
     logic [23:0]       shadow_read_address;
@@ -547,12 +551,11 @@ module flagtail_top #(
     assign shadow_read_data = path_read_data[read_path];
 
     for (genvar path = 0; path < 2; path++) begin : gen_path
-        transmit_path #(.PATH(path), .TAPS(TAPS)) chain (
+        transmit_path #(.TAPS(TAPS)) chain (
             .clk_sample          (clk_sample),
             .clk_dac             (clk_dac),
             .reset_sample        (reset_sample),
             .sample_strobe       (sample_strobe),
-            .sample_count        (sample_count),
             .shape_strobe        (shape_strobe),
             .shape_phase         (shape_phase),
             .symbol_tick         (symbol_tick),
@@ -562,7 +565,7 @@ module flagtail_top #(
             .symbol_present      (symbol_present[path]),
             .shadow_write        (shadow_write && shadow_path == 1'(path)),
             .shadow_kind         (shadow_kind),
-            .shadow_address      (shadow_address),
+            .shadow_address      (shadow_address[15:0]),
             .shadow_data         (shadow_data),
             .shadow_read         (shadow_read && shadow_read_address[23:16] == 8'(path + 1)),
             .shadow_read_address (shadow_read_address[15:0]),

@@ -4,16 +4,18 @@
 // ============================================================================
 
 module transmit_path #(
-    parameter logic PATH = 1'b0,
-    parameter int   TAPS = 3
+    parameter int TAPS = 3
 ) (
     input  logic             clk_sample,
     input  logic             clk_dac,
+
+    // The predistorter resets asynchronously, the other units synchronously
+    /* verilator lint_off SYNCASYNCNET */
     input  logic             reset_sample,
+    /* verilator lint_on SYNCASYNCNET */
 
     // Timebase
     input  logic             sample_strobe,
-    input  logic [47:0]      sample_count,
     input  logic             shape_strobe,
     input  logic [6:0]       shape_phase,
     input  logic             symbol_tick,
@@ -27,7 +29,7 @@ module transmit_path #(
     // Shadow register writes of this path
     input  logic             shadow_write,
     input  logic [2:0]       shadow_kind,
-    input  logic [23:0]      shadow_address,
+    input  logic [15:0]      shadow_address,
     input  logic [31:0]      shadow_data,
     input  logic             shadow_read,
     input  logic [15:0]      shadow_read_address,
@@ -60,6 +62,34 @@ module transmit_path #(
 );
 
     // ------------------------------------------------------------------------
+    // Carrier settings
+    // ------------------------------------------------------------------------
+
+    logic [7:0]   carrier_pending;
+    logic [7:0]   carrier_enable;
+    logic [255:0] carrier_frequency;
+    logic [127:0] carrier_gain;
+    logic [7:0]   carrier_taken;
+    logic [31:0]  carrier_read_data;
+
+    carrier_settings carriers (
+        .clk_sample          (clk_sample),
+        .reset_sample        (reset_sample),
+        .shadow_write        (shadow_write),
+        .shadow_kind         (shadow_kind),
+        .shadow_address      (shadow_address),
+        .shadow_data         (shadow_data),
+        .shadow_read         (shadow_read),
+        .shadow_read_address (shadow_read_address),
+        .shadow_read_data    (carrier_read_data),
+        .carrier_taken       (carrier_taken),
+        .carrier_pending     (carrier_pending),
+        .carrier_enable      (carrier_enable),
+        .carrier_frequency   (carrier_frequency),
+        .carrier_gain        (carrier_gain)
+    );
+
+    // ------------------------------------------------------------------------
     // Carrier shaping, combiner and interpolators
     // ------------------------------------------------------------------------
 
@@ -67,25 +97,25 @@ module transmit_path #(
     logic [17:0] composite_i;
     logic [17:0] composite_q;
 
-    baseband_path #(.PATH(PATH)) baseband (
-        .clk_sample     (clk_sample),
-        .reset_sample   (reset_sample),
-        .sample_strobe  (sample_strobe),
-        .sample_count   (sample_count),
-        .shape_strobe   (shape_strobe),
-        .shape_phase    (shape_phase),
-        .symbol_tick    (symbol_tick),
-        .slot_boundary  (slot_boundary),
-        .symbol_valid   (symbol_valid),
-        .symbol_dibit   (symbol_dibit),
-        .symbol_present (symbol_present),
-        .shadow_write   (shadow_write),
-        .shadow_kind    (shadow_kind),
-        .shadow_address (shadow_address),
-        .shadow_data    (shadow_data),
-        .out_valid      (composite_valid),
-        .out_i          (composite_i),
-        .out_q          (composite_q)
+    baseband_path baseband (
+        .clk               (clk_sample),
+        .reset             (reset_sample),
+        .sample_strobe     (sample_strobe),
+        .shape_strobe      (shape_strobe),
+        .shape_phase       (shape_phase),
+        .symbol_tick       (symbol_tick),
+        .slot_boundary     (slot_boundary),
+        .symbol_valid      (symbol_valid),
+        .symbol_dibit      (symbol_dibit),
+        .symbol_present    (symbol_present),
+        .carrier_pending   (carrier_pending),
+        .carrier_enable    (carrier_enable),
+        .carrier_frequency (carrier_frequency),
+        .carrier_gain      (carrier_gain),
+        .carrier_taken     (carrier_taken),
+        .baseband_valid    (composite_valid),
+        .baseband_i        (composite_i),
+        .baseband_q        (composite_q)
     );
 
     // ------------------------------------------------------------------------
@@ -113,19 +143,22 @@ module transmit_path #(
     // Read back one cycle after the request
     logic [31:0] peak_count;
     logic [31:0] dropped_count;
+    logic [31:0] cancellation_read_data;
 
     always_ff @(posedge clk_sample) begin
-        shadow_read_data <= '0;
+        cancellation_read_data <= '0;
         if (shadow_read) begin
             case (shadow_read_address)
-                THRESHOLD_OFFSET: shadow_read_data <= {15'd0, threshold};
-                PEAKS_OFFSET:     shadow_read_data <= peak_count;
-                DROPPED_OFFSET:   shadow_read_data <= dropped_count;
-                BANK_OFFSET:      shadow_read_data <= {30'd0, pulse_bank_in_use};
+                THRESHOLD_OFFSET: cancellation_read_data <= {15'd0, threshold};
+                PEAKS_OFFSET:     cancellation_read_data <= peak_count;
+                DROPPED_OFFSET:   cancellation_read_data <= dropped_count;
+                BANK_OFFSET:      cancellation_read_data <= {30'd0, pulse_bank_in_use};
                 default: ;
             endcase
         end
     end
+
+    assign shadow_read_data = carrier_read_data | cancellation_read_data;
 
     logic        clipped_valid;
     logic [17:0] clipped_i;
