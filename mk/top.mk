@@ -6,7 +6,8 @@
 TOP_UNIT_BUILD := $(BUILD)/unit/top
 IVERILOG       := iverilog -g2012
 
-TOP_UNIT_RTL := rtl/common/*.sv rtl/io/*.sv rtl/system/*.sv rtl/transmit/dac_interface.sv
+TOP_UNIT_RTL := rtl/common/*.sv rtl/io/*.sv rtl/system/*.sv rtl/transmit/dac_interface.sv \
+                rtl/transmit/carrier_settings.sv
 
 # ----------------------------------------------------------------------------
 # Unit tests
@@ -15,7 +16,7 @@ TOP_UNIT_RTL := rtl/common/*.sv rtl/io/*.sv rtl/system/*.sv rtl/transmit/dac_int
 # tb_observation runs at four ADC clock phases and both frame phases
 unit-top:
 	@mkdir -p $(TOP_UNIT_BUILD)
-	set -e; for bench in tb_cdc tb_clock_monitor tb_dac_interface tb_spi_master; do \
+	set -e; for bench in tb_cdc tb_clock_monitor tb_dac_interface tb_spi_master tb_carrier_settings; do \
 	    $(IVERILOG) -o $(TOP_UNIT_BUILD)/$$bench $(TOP_UNIT_RTL) tests/unit/top/$$bench.sv; \
 	    vvp -n $(TOP_UNIT_BUILD)/$$bench | grep -E 'PASSED|FAILED|us|checked|counts|sent|slow'; \
 	done
