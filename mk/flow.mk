@@ -35,31 +35,38 @@ pack: $(FLOW_BUILD)/$(FLOW_TOP).json
 	$(NEXTPNR) --json $< --pack-only --log $(FLOW_BUILD)/pack.log > /dev/null
 	python3 flow/flow_report.py pack $(FLOW_BUILD)
 
-# Full run on one seed: timing must close on every clock
-pnr: $(FLOW_BUILD)/$(FLOW_TOP).json
-	mkdir -p $(FLOW_BUILD)/seed$(PNR_SEED)
-	$(NEXTPNR) --json $< --placer static --seed $(PNR_SEED) --freq 80 \
-	    --report $(FLOW_BUILD)/seed$(PNR_SEED)/report.json \
-	    --write $(FLOW_BUILD)/seed$(PNR_SEED)/routed.json \
-	    --textcfg $(FLOW_BUILD)/seed$(PNR_SEED)/flagtail.config \
-	    --sdf $(FLOW_BUILD)/seed$(PNR_SEED)/routed.sdf \
-	    --log $(FLOW_BUILD)/seed$(PNR_SEED)/pnr.log > /dev/null
-	python3 flow/flow_report.py pnr $(FLOW_BUILD)/seed$(PNR_SEED)
-	python3 flow/hold_check.py $(FLOW_BUILD)/seed$(PNR_SEED)/routed.sdf $(FLOW_BUILD)/seed$(PNR_SEED)/hold_summary.txt
+# Full run on one seed: timing must close on every clock, hold included
+define run_pnr
+	mkdir -p $(FLOW_BUILD)/seed$(1)
+	$(NEXTPNR) --json $(FLOW_BUILD)/$(FLOW_TOP).json --placer static --seed $(1) --freq 80 \
+	    --report $(FLOW_BUILD)/seed$(1)/report.json \
+	    --write $(FLOW_BUILD)/seed$(1)/routed.json \
+	    --textcfg $(FLOW_BUILD)/seed$(1)/flagtail.config \
+	    --sdf $(FLOW_BUILD)/seed$(1)/routed.sdf \
+	    --log $(FLOW_BUILD)/seed$(1)/pnr.log > /dev/null; \
+	echo $$? > $(FLOW_BUILD)/seed$(1)/nextpnr_status
+	python3 flow/flow_report.py pnr $(FLOW_BUILD)/seed$(1)
+	python3 flow/hold_check.py $(FLOW_BUILD)/seed$(1)/routed.sdf $(FLOW_BUILD)/seed$(1)/hold_summary.txt
+	test "$$(cat $(FLOW_BUILD)/seed$(1)/nextpnr_status)" = 0
+endef
 
-# The committed seed and three others, side by side
+pnr: $(FLOW_BUILD)/$(FLOW_TOP).json
+	$(call run_pnr,$(PNR_SEED))
+
+# The committed seed and three others side by side, one core each
 pnr-seeds: $(FLOW_BUILD)/$(FLOW_TOP).json
 	$(MAKE) -k -j4 $(addprefix pnr-seed-,$(PNR_SEEDS)); \
 	status=$$?; python3 flow/flow_report.py seeds $(FLOW_BUILD) $(PNR_SEEDS); exit $$status
 
 pnr-seed-%:
-	$(MAKE) pnr PNR_SEED=$*
+	$(call run_pnr,$*)
 
-bitstream: pnr
+# Both use the run of the committed seed, which must have been made first
+bitstream:
 	ecppack --compress $(FLOW_BUILD)/seed$(PNR_SEED)/flagtail.config $(FLOW_BUILD)/flagtail.bit
 	@ls -l $(FLOW_BUILD)/flagtail.bit
 
-placement: pnr
+placement:
 	python3 flow/placement.py $(FLOW_BUILD)/seed$(PNR_SEED)/routed.json $(FLOW_BUILD)/placement.png
 
 # ----------------------------------------------------------------------------

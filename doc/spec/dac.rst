@@ -92,3 +92,34 @@ described in the observation crossing section.
 The ADC input timing is an assumed figure of the interface. The DELAYG
 delay and the routed clock injection delay are not timed by nextpnr, so the
 capture window is not verified by the flow.
+
+Transmit path assembly
+----------------------
+
+Each ``transmit_path`` chains ``baseband_path``, ``peak_cancellation``,
+``predistorter`` and ``dac_interface`` in ``clk_sample``, with no
+back-pressure between them, so its latency is the sum of the unit
+latencies. It also holds the shadow registers of its path that the units
+read. The control unit writes and reads them through its shadow bus at the
+path offsets below, and a read returns one cycle after the request. All of
+them return to zero at ``reset_sample``, except the threshold, which returns
+to its maximum so that nothing is cancelled until it is written.
+
+===============  =================  ==============================================
+Offset           Name               Contents
+===============  =================  ==============================================
+0x0000 + 16c     carrier c control  bit 0 enable; bit 1 reads 1 while the settings
+                                    wait for a slot boundary
+0x0004 + 16c     carrier c freq     32-bit frequency word
+0x0008 + 16c     carrier c gain     16-bit gain, unity 0x8000
+0x0400           threshold          17-bit peak cancellation threshold
+0x0404           peaks              peaks detected since reset, read only
+0x0408           peaks dropped      peaks with no free generator, read only
+0x040C           pulse bank         pulse bank in use, read only
+===============  =================  ==============================================
+
+Writes to the carrier words are accepted only with the carrier event kind
+of the shadow bus. A write of the control word commits the frequency and
+gain written before it, and the shaping bank takes the three together at
+the next slot boundary. Frequency or gain written without a following
+control word is never applied.
