@@ -1,0 +1,66 @@
+# ============================================================================
+# dpd.mk
+# Predistorter unit targets
+# ============================================================================
+
+DPD_RTL      := rtl/dpd/predistorter.sv \
+                rtl/dpd/predistorter_table_ram.sv \
+                rtl/dpd/predistorter_address_rom.sv
+DPD_BUILD    := $(BUILD)/dpd
+DPD_TAPS     := 3 4
+
+# ----------------------------------------------------------------------------
+# Generated address ROM
+# ----------------------------------------------------------------------------
+
+dpd-rom: refmodel
+	$(BUILD)/model/bin/predistorter_rom > rtl/dpd/predistorter_address_rom.sv
+
+dpd-rom-check: refmodel
+	@mkdir -p $(DPD_BUILD)
+	$(BUILD)/model/bin/predistorter_rom > $(DPD_BUILD)/predistorter_address_rom.sv
+	diff -q $(DPD_BUILD)/predistorter_address_rom.sv rtl/dpd/predistorter_address_rom.sv
+
+# ----------------------------------------------------------------------------
+# Lint
+# ----------------------------------------------------------------------------
+
+dpd-lint:
+	for taps in $(DPD_TAPS); do \
+	    verilator --lint-only -Wall -GTAPS=$$taps --top-module predistorter $(DPD_RTL) || exit 1; \
+	done
+
+# ----------------------------------------------------------------------------
+# Unit testbench against the model
+# ----------------------------------------------------------------------------
+
+DPD_TB_FLAGS := -std=c++17 -O1 -ffp-contract=off -fno-fast-math \
+                -I$(ROOT)/model/include -I$(ROOT)/firmware/dsp
+
+$(DPD_BUILD)/tb%/predistorter_tb: $(DPD_RTL) tests/unit/dpd/predistorter_tb.cpp \
+                                   $(BUILD)/model/libflagtail.a | refmodel
+	@mkdir -p $(DPD_BUILD)
+	verilator --cc --exe --build -j 2 -Wall -GTAPS=$* --top-module predistorter \
+	    -Mdir $(DPD_BUILD)/tb$* -o predistorter_tb \
+	    -CFLAGS "$(DPD_TB_FLAGS) -DTB_TAPS=$*" -LDFLAGS "$(BUILD)/model/libflagtail.a" \
+	    $(DPD_RTL) $(ROOT)/tests/unit/dpd/predistorter_tb.cpp > $(DPD_BUILD)/tb$*.build.log
+
+$(BUILD)/model/libflagtail.a: | refmodel
+
+dpd-tb-3: $(DPD_BUILD)/tb3/predistorter_tb
+	$<
+
+dpd-tb-4: $(DPD_BUILD)/tb4/predistorter_tb
+	$<
+
+# The model applies one bank swap a sample late, so the bench must fail
+dpd-tb-fault: $(DPD_BUILD)/tb4/predistorter_tb
+	@if $< --inject-fault > $(DPD_BUILD)/tb-fault.log; then \
+	    echo "dpd-tb-fault: bench passed an injected fault"; exit 1; \
+	else \
+	    grep -m 3 MISMATCH $(DPD_BUILD)/tb-fault.log; echo "dpd-tb-fault: injected fault caught"; \
+	fi
+
+CHECKS += dpd-rom-check dpd-lint dpd-tb-3 dpd-tb-4 dpd-tb-fault
+
+.PHONY: dpd-rom dpd-rom-check dpd-lint dpd-tb-3 dpd-tb-4 dpd-tb-fault
