@@ -9,6 +9,8 @@ DPD_RTL      := rtl/dpd/predistorter.sv \
 DPD_BUILD    := $(BUILD)/dpd
 DPD_TAPS     := 3 4
 
+.SECONDEXPANSION:
+
 # ----------------------------------------------------------------------------
 # Generated address ROM
 # ----------------------------------------------------------------------------
@@ -61,6 +63,42 @@ dpd-tb-fault: $(DPD_BUILD)/tb4/predistorter_tb
 	    grep -m 3 MISMATCH $(DPD_BUILD)/tb-fault.log; echo "dpd-tb-fault: injected fault caught"; \
 	fi
 
-CHECKS += dpd-rom-check dpd-lint dpd-tb-3 dpd-tb-4 dpd-tb-fault
+# ----------------------------------------------------------------------------
+# Synthesis at three and four taps
+# ----------------------------------------------------------------------------
 
-.PHONY: dpd-rom dpd-rom-check dpd-lint dpd-tb-3 dpd-tb-4 dpd-tb-fault
+$(DPD_BUILD)/synth/predistorter_t%.json: $(DPD_RTL)
+	@mkdir -p $(dir $@)
+	yosys -q -l $(DPD_BUILD)/synth/synth_t$*.log \
+	    -p "read_slang $(DPD_RTL) --top predistorter -G TAPS=$*" \
+	    -p "synth_ecp5 -nowidelut -top predistorter -json $@" \
+	    -p "tee -q -o $(DPD_BUILD)/synth/stat_t$*.json stat -json"
+
+dpd-synth: $(DPD_BUILD)/synth/predistorter_t3.json $(DPD_BUILD)/synth/predistorter_t4.json
+	python3 flow/dpd/predistorter_report.py synth \
+	    $(DPD_BUILD)/synth/stat_t3.json $(DPD_BUILD)/synth/stat_t4.json
+
+# ----------------------------------------------------------------------------
+# Out-of-context place and route, four seeds at each tap count
+# ----------------------------------------------------------------------------
+
+DPD_SEEDS   := 1 2 3 4
+DPD_REPORTS := $(foreach taps,$(DPD_TAPS),$(foreach seed,$(DPD_SEEDS),\
+                   $(DPD_BUILD)/ooc/report_t$(taps)_s$(seed).json))
+
+$(DPD_BUILD)/ooc/report_t%.json: $(DPD_BUILD)/synth/predistorter_t$$(firstword $$(subst _s, ,$$*)).json
+	@mkdir -p $(dir $@)
+	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static \
+	    --json $< --pre-pack flow/dpd/predistorter_clocks.py \
+	    --seed $(lastword $(subst _s, ,$*)) --report $@ \
+	    > $(DPD_BUILD)/ooc/pnr_t$*.log 2>&1
+
+dpd-ooc: dpd-synth
+	rm -f $(DPD_REPORTS)
+	$(MAKE) -j4 $(DPD_REPORTS)
+	python3 flow/dpd/predistorter_report.py pnr $(DPD_BUILD)/ooc
+
+CHECKS       += dpd-rom-check dpd-lint dpd-tb-3 dpd-tb-4 dpd-tb-fault dpd-synth
+RELEASE_RUNS += dpd-ooc
+
+.PHONY: dpd-rom dpd-rom-check dpd-lint dpd-tb-3 dpd-tb-4 dpd-tb-fault dpd-synth dpd-ooc

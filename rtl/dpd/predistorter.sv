@@ -34,7 +34,7 @@ module predistorter #(
     localparam int ENGINES         = (TAPS + 1) / 2;
     localparam int LATENCY         = 16;
     localparam int SUM_WIDTH       = 37;
-    localparam int OPERAND_DEPTH   = 4 * ENGINES + 5;
+    localparam int OPERAND_DEPTH   = 2 * ENGINES + 3;
     localparam int ADDRESS_DEPTH   = 4 * ENGINES - 3;
     localparam int BANK_DEPTH      = 5;
 
@@ -77,10 +77,10 @@ module predistorter #(
         end
     end
 
-    // Operand history, one entry per cycle, so every engine finds its two taps
-    // at one fixed position on alternate cycles
+    // Operand history, one entry per sample. Engine e reads entry 4 + 2e,
+    // which holds the odd tap's operand for the cycle after its table read
+    // and the even tap's for the cycle after that.
     logic signed [16:0] history_i          [OPERAND_DEPTH];
-    logic signed [16:0] history_q          [OPERAND_DEPTH];
     logic signed [17:0] history_sum        [OPERAND_DEPTH];
     logic signed [17:0] history_difference [OPERAND_DEPTH];
 
@@ -88,22 +88,21 @@ module predistorter #(
         if (reset_sample) begin
             for (int k = 0; k < OPERAND_DEPTH; k++) begin
                 history_i[k]          <= '0;
-                history_q[k]          <= '0;
                 history_sum[k]        <= '0;
                 history_difference[k] <= '0;
             end
         end else begin
             if (stage[1]) begin
                 history_i[0]          <= operand_i;
-                history_q[0]          <= operand_q;
                 history_sum[0]        <= 18'(operand_i) + 18'(operand_q);
                 history_difference[0] <= 18'(operand_q) - 18'(operand_i);
             end
             for (int k = 1; k < OPERAND_DEPTH; k++) begin
-                history_i[k]          <= history_i[k-1];
-                history_q[k]          <= history_q[k-1];
-                history_sum[k]        <= history_sum[k-1];
-                history_difference[k] <= history_difference[k-1];
+                if (stage[2*k+1]) begin
+                    history_i[k]          <= history_i[k-1];
+                    history_sum[k]        <= history_sum[k-1];
+                    history_difference[k] <= history_difference[k-1];
+                end
             end
         end
     end
@@ -288,9 +287,9 @@ module predistorter #(
             gain_i_delayed <= gain_i;
             gain_q_delayed <= gain_q;
 
-            product_1 <= history_i[8+4*engine] * gain_sum;
-            product_2 <= gain_q_delayed * history_sum[8+4*engine];
-            product_3 <= gain_i_delayed * history_difference[8+4*engine];
+            product_1 <= history_i[4+2*engine] * gain_sum;
+            product_2 <= gain_q_delayed * history_sum[4+2*engine];
+            product_3 <= gain_i_delayed * history_difference[4+2*engine];
 
             part_i[engine] <= 36'(product_1) - product_2;
             part_q[engine] <= 36'(product_1) + product_3;
