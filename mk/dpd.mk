@@ -63,6 +63,25 @@ dpd-tb-fault: $(DPD_BUILD)/tb4/predistorter_tb
 	    grep -m 3 MISMATCH $(DPD_BUILD)/tb-fault.log; echo "dpd-tb-fault: injected fault caught"; \
 	fi
 
+# Line coverage of the bench at four taps
+$(DPD_BUILD)/coverage/predistorter_tb: $(DPD_RTL) tests/unit/dpd/predistorter_tb.cpp \
+                                       $(BUILD)/model/libflagtail.a | refmodel
+	@mkdir -p $(DPD_BUILD)/coverage
+	verilator --cc --exe --build -j 2 --coverage-line -GTAPS=4 --top-module predistorter \
+	    -Mdir $(DPD_BUILD)/coverage -o predistorter_tb \
+	    -CFLAGS "$(DPD_TB_FLAGS) -DTB_TAPS=4" -LDFLAGS "$(BUILD)/model/libflagtail.a" \
+	    $(DPD_RTL) $(ROOT)/tests/unit/dpd/predistorter_tb.cpp > $(DPD_BUILD)/coverage.build.log
+
+dpd-coverage: $(DPD_BUILD)/coverage/predistorter_tb
+	rm -f $(DPD_BUILD)/coverage/predistorter_coverage.dat
+	cd $(DPD_BUILD)/coverage && ./predistorter_tb > bench.log
+	verilator_coverage --annotate-min 1 --annotate $(DPD_BUILD)/coverage/annotated \
+	    $(DPD_BUILD)/coverage/predistorter_coverage.dat | tee $(DPD_BUILD)/coverage/summary.txt
+	@awk '/Total coverage/ { split($$3, part, "/"); gsub(/[()]/, "", part[1]); gsub(/[()]/, "", part[2]); \
+	    found = 1; if (part[1] * 10 < part[2] * 9) { print "dpd-coverage: below 90%"; exit 1 } } \
+	    END { if (!found) { print "dpd-coverage: no total in the report"; exit 1 } }' \
+	    $(DPD_BUILD)/coverage/summary.txt
+
 # ----------------------------------------------------------------------------
 # Synthesis at three and four taps
 # ----------------------------------------------------------------------------
@@ -98,7 +117,7 @@ dpd-ooc: dpd-synth
 	$(MAKE) -j4 $(DPD_REPORTS)
 	python3 flow/dpd/predistorter_report.py pnr $(DPD_BUILD)/ooc
 
-CHECKS       += dpd-rom-check dpd-lint dpd-tb-3 dpd-tb-4 dpd-tb-fault dpd-synth
+CHECKS       += dpd-rom-check dpd-lint dpd-tb-3 dpd-tb-4 dpd-tb-fault dpd-coverage dpd-synth
 RELEASE_RUNS += dpd-ooc
 
-.PHONY: dpd-rom dpd-rom-check dpd-lint dpd-tb-3 dpd-tb-4 dpd-tb-fault dpd-synth dpd-ooc
+.PHONY: dpd-rom dpd-rom-check dpd-lint dpd-tb-3 dpd-tb-4 dpd-tb-fault dpd-coverage dpd-synth dpd-ooc

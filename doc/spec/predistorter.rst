@@ -18,7 +18,7 @@ in Wireless Communication Systems, section 5.2.1. It computes
    x(n) = \sum_{m=0}^{T-1} G_m\bigl(|u(n-m)|\bigr)\, u(n-m)
 
 with T taps, set by the parameter ``TAPS`` (3 in the first release, 4 in
-the second). Each tap has its own table of 256 complex gains in each of two
+the second, and no other value). Each tap has its own table of 256 complex gains in each of two
 banks, addressed by the magnitude of the sample that the tap multiplies.
 
 The unit runs in ``clk_sample`` and has two 80 MHz cycles for every sample.
@@ -210,6 +210,13 @@ The squarer's slots are one cycle after the input strobe and the next,
 independent of the engines' slots. Products per sample are 14 of 14 slots
 at four taps and 11 of 14 at three.
 
+The operand history advances with the input strobes, and the address
+history with the clock. The two stay aligned only while a strobe arrives on
+every second cycle, so a gap in the stream corrupts the outputs whose taps
+span it.
+Before the first strobe after a reset a gap does no harm, because both
+histories hold zero operands until then.
+
 Gain RAMs and table port
 ------------------------
 
@@ -306,6 +313,7 @@ Target              Check
 ``dpd-tb-4``        bench at four taps
 ``dpd-tb-fault``    bench with the model applying each swap a sample late,
                     which must fail
+``dpd-coverage``    bench at four taps with line coverage, fails below 90%
 ``dpd-synth``       synthesis at both tap counts, growth of each resource
                     within a tenth
 ==================  ========================================================

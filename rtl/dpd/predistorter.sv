@@ -38,8 +38,8 @@ module predistorter #(
     localparam int ADDRESS_DEPTH   = 4 * ENGINES - 3;
     localparam int BANK_DEPTH      = 5;
 
-    if (TAPS < 1 || TAPS > 4) begin : gen_taps_check
-        $error("predistorter: TAPS must be 1 to 4");
+    if (TAPS < 3 || TAPS > 4) begin : gen_taps_check
+        $error("predistorter: TAPS must be 3 or 4");
     end
 
     // ========================================================================
@@ -193,9 +193,12 @@ module predistorter #(
     logic [17:0] port_read_q [ENGINES];
 
     function automatic logic [17:0] limit_gain(input logic [17:0] part);
-        if (part[17] != part[16])
-            return part[17] ? 18'h30000 : 18'h0ffff;
-        return part;
+        if (part[17] == part[16])
+            limit_gain = part;
+        else if (part[17])
+            limit_gain = 18'h30000;
+        else
+            limit_gain = 18'h0ffff;
     endfunction
 
     assign port_write   = table_write && !reset_ctl;
@@ -215,12 +218,8 @@ module predistorter #(
 
     always_ff @(posedge clk_ctl) begin
         port_read_pair <= table_tap[1];
-        if (port_read_pending) begin
-            if (int'(port_read_pair) < ENGINES)
-                table_read_data <= {port_read_q[int'(port_read_pair)], port_read_i[int'(port_read_pair)]};
-            else
-                table_read_data <= '0;
-        end
+        if (port_read_pending)
+            table_read_data <= {port_read_q[port_read_pair], port_read_i[port_read_pair]};
     end
 
     // ========================================================================
@@ -342,10 +341,11 @@ module predistorter #(
 
     function automatic logic [15:0] limit_output(input logic signed [21:0] value);
         if (value > 22'sd32767)
-            return 16'h7fff;
-        if (value < -22'sd32768)
-            return 16'h8000;
-        return value[15:0];
+            limit_output = 16'h7fff;
+        else if (value < -22'sd32768)
+            limit_output = 16'h8000;
+        else
+            limit_output = value[15:0];
     endfunction
 
     always_ff @(posedge clk_sample or posedge reset_sample) begin

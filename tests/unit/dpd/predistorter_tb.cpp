@@ -15,6 +15,9 @@
 #include "Vpredistorter.h"
 #include "flagtail/predistorter.hpp"
 #include "verilated.h"
+#if VM_COVERAGE
+#include "verilated_cov.h"
+#endif
 
 using flagtail::Predistorter;
 using flagtail::Sample;
@@ -486,5 +489,9 @@ int main(int argc, char** argv) {
         if (std::strcmp(argv[n], "--inject-fault") == 0) inject_fault = true;
         else if (std::strncmp(argv[n], "--seed=", 7) == 0) seed = static_cast<uint32_t>(std::strtoul(argv[n] + 7, nullptr, 10));
     }
-    return run(TB_TAPS, seed, inject_fault);
+    const int result = run(TB_TAPS, seed, inject_fault);
+#if VM_COVERAGE
+    Verilated::threadContextp()->coveragep()->write("predistorter_coverage.dat");
+#endif
+    return result;
 }
