@@ -1,0 +1,230 @@
+#!/usr/bin/env python3
+# ============================================================================
+# cfr_leakage.py
+# Peak-cancellation leakage, EVM and crest-factor measurement
+# ============================================================================
+"""Generates 8-carrier TETRA composites, runs the bit-exact peak-cancellation
+model over them and measures what the cancellation alone adds.
+
+usage: cfr_leakage.py --tool BUILD/model/bin/peak_cancellation_run --work DIR
+                      [--sweep] [--threshold-db X] [--length N] [--generators N]
+                      [--window hann|blackman] [--samples N] [--check]
+"""
+
+import argparse
+import pathlib
+import subprocess
+import sys
+
+import numpy as np
+
+SAMPLE_RATE = 40_000_000
+SYMBOL_RATE = 18_000
+ROLL_OFF = 0.35
+CHANNEL_SPACING = 25_000
+FULL_SCALE = (1 << 17) - 1
+LEVEL_DBFS = -14.0
+
+CARRIER_SETS = {
+    "spread":    [-2_475_000, -1_800_000, -1_125_000, -425_000, 275_000, 950_000, 1_700_000, 2_475_000],
+    "clustered": [1_500_000, 1_625_000, 1_750_000, 1_850_000, 2_000_000, 2_150_000, 2_300_000, 2_475_000],
+}
+
+# Limits that the cancellation alone must meet
+LEAKAGE_LIMIT_DBC = -59.0
+EVM_LIMIT_PERCENT = 1.0
+
+
+# ----------------------------------------------------------------------------
+# Root-raised-cosine amplitude response, peak one
+# ----------------------------------------------------------------------------
+
+def rrc_response(frequency):
+    f = np.abs(frequency)
+    low = SYMBOL_RATE * (1 - ROLL_OFF) / 2
+    high = SYMBOL_RATE * (1 + ROLL_OFF) / 2
+    response = np.zeros_like(f)
+    response[f <= low] = 1.0
+    edge = (f > low) & (f < high)
+    response[edge] = np.sqrt(0.5 * (1 + np.cos(np.pi / (ROLL_OFF * SYMBOL_RATE) * (f[edge] - low))))
+    return response
+
+
+# ----------------------------------------------------------------------------
+# Cyclic composite of pi/4-DQPSK carriers
+# ----------------------------------------------------------------------------
+
+def composite(frequencies, samples, seed):
+    if (samples * SYMBOL_RATE) % SAMPLE_RATE != 0:
+        sys.exit("error: the sample count must hold a whole number of symbols")
+    symbols = samples * SYMBOL_RATE // SAMPLE_RATE
+    bin_width = SAMPLE_RATE / samples
+    generator = np.random.default_rng(seed)
+    spectrum = np.zeros(samples, dtype=complex)
+    half_width = int(np.ceil(SYMBOL_RATE * (1 + ROLL_OFF) / 2 / bin_width))
+    offsets = np.arange(-half_width, half_width + 1)
+    shape = rrc_response(offsets * bin_width)
+
+    for frequency in frequencies:
+        steps = generator.choice(np.array([1, 3, 5, 7]) * np.pi / 4, size=symbols)
+        phase = np.cumsum(steps) + generator.uniform(0, 2 * np.pi)
+        symbol_spectrum = np.fft.fft(np.exp(1j * phase))
+        centre = int(round(frequency / bin_width))
+        spectrum[(centre + offsets) % samples] += shape * symbol_spectrum[offsets % symbols]
+
+    signal = np.fft.ifft(spectrum)
+    rms = np.sqrt(np.mean(np.abs(signal) ** 2))
+    signal *= FULL_SCALE * 10 ** (LEVEL_DBFS / 20) / rms
+    quantized = np.round(signal.real) + 1j * np.round(signal.imag)
+    return np.clip(quantized.real, -FULL_SCALE - 1, FULL_SCALE) + 1j * np.clip(quantized.imag, -FULL_SCALE - 1, FULL_SCALE)
+
+
+# ----------------------------------------------------------------------------
+# Model run, with a cyclic extension so that the seam is cancelled too
+# ----------------------------------------------------------------------------
+
+def run_model(tool, work, signal, threshold, length, generators, window, frequencies):
+    extension = 2 * length
+    extended = np.concatenate([signal[-extension:], signal, signal[:extension]])
+    words = np.empty(2 * len(extended), dtype="<i4")
+    words[0::2] = extended.real
+    words[1::2] = extended.imag
+    input_file = work / "input.bin"
+    output_file = work / "output.bin"
+    words.tofile(input_file)
+
+    command = [str(tool), "--input", str(input_file), "--output", str(output_file),
+               "--threshold", str(threshold), "--length", str(length),
+               "--generators", str(generators), "--window", window]
+    for frequency in frequencies:
+        command += ["--carrier", f"{frequency}:16384"]
+    result = subprocess.run(command, capture_output=True, text=True)
+    if result.returncode != 0:
+        sys.exit(f"error: model run failed: {result.stderr.strip()}")
+    fields = result.stdout.split()
+    counts = {fields[k]: int(fields[k + 1]) for k in range(0, len(fields), 2)}
+
+    words = np.fromfile(output_file, dtype="<i4")
+    if len(words) != 2 * len(extended):
+        sys.exit("error: model output has the wrong length")
+    output = (words[0::2] + 1j * words[1::2])[extension:extension + len(signal)]
+    return output, counts
+
+
+# ----------------------------------------------------------------------------
+# Figures of merit
+# ----------------------------------------------------------------------------
+
+def measure(signal, output, frequencies):
+    samples = len(signal)
+    frequency = np.fft.fftfreq(samples, 1 / SAMPLE_RATE)
+    signal_power = np.abs(np.fft.fft(signal)) ** 2
+    error_power = np.abs(np.fft.fft(output - signal)) ** 2
+
+    carriers = []
+    for centre in frequencies:
+        weight = rrc_response(frequency - centre) ** 2
+        carrier = np.sum(signal_power * weight)
+        in_channel = np.sum(error_power * weight)
+        leakage = [np.sum(error_power * rrc_response(frequency - centre - side) ** 2)
+                   for side in (-CHANNEL_SPACING, CHANNEL_SPACING)]
+        carriers.append({
+            "frequency": centre,
+            "leakage_dbc": 10 * np.log10(max(max(leakage), 1e-30) / carrier),
+            "evm_percent": 100 * np.sqrt(in_channel / carrier),
+        })
+
+    # Worst unoccupied raster channel within 3 MHz, against the mean carrier
+    mean_carrier = np.mean([np.sum(signal_power * rrc_response(frequency - centre) ** 2) for centre in frequencies])
+    occupied = {int(round(centre / CHANNEL_SPACING)) for centre in frequencies}
+    free = []
+    for channel in range(-3_000_000 // CHANNEL_SPACING, 3_000_000 // CHANNEL_SPACING + 1):
+        if channel not in occupied:
+            weight = rrc_response(frequency - channel * CHANNEL_SPACING) ** 2
+            free.append(np.sum(error_power * weight))
+    free_dbc = 10 * np.log10(max(max(free), 1e-30) / mean_carrier)
+
+    def crest(x, probability):
+        power = np.abs(x) ** 2
+        mean = np.mean(power)
+        level = np.quantile(power, 1 - probability)
+        return 10 * np.log10(np.max(power) / mean), 10 * np.log10(level / mean)
+
+    return carriers, free_dbc, crest(signal, 1e-4), crest(output, 1e-4)
+
+
+def threshold_code(threshold_db):
+    return int(round(FULL_SCALE * 10 ** ((LEVEL_DBFS + threshold_db) / 20)))
+
+
+def report(name, threshold_db, length, generators, window, counts, carriers, free_dbc, before, after):
+    worst_leakage = max(c["leakage_dbc"] for c in carriers)
+    worst_evm = max(c["evm_percent"] for c in carriers)
+    print(f"{name:9s} T {threshold_db:5.2f} dB  L {length:4d} G {generators:2d} {window:8s} "
+          f"peaks {counts['detected']:6d} dropped {counts['dropped']:5d}  "
+          f"PAPR {before[0]:5.2f}->{after[0]:5.2f} dB (1e-4 {before[1]:5.2f}->{after[1]:5.2f})  "
+          f"leak {worst_leakage:7.2f} dBc  EVM {worst_evm:5.3f} %  free {free_dbc:7.2f} dBc")
+    return worst_leakage, worst_evm
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--tool", required=True)
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--samples", type=int, default=4_000_000)
+    parser.add_argument("--threshold-db", type=float, action="append")
+    parser.add_argument("--length", type=int, action="append")
+    parser.add_argument("--generators", type=int, action="append")
+    parser.add_argument("--window", action="append")
+    parser.add_argument("--per-carrier", action="store_true")
+    parser.add_argument("--check", action="store_true")
+    arguments = parser.parse_args()
+
+    tool = pathlib.Path(arguments.tool)
+    if not tool.is_file():
+        sys.exit(f"error: missing model tool {tool}")
+    work = pathlib.Path(arguments.work)
+    work.mkdir(parents=True, exist_ok=True)
+
+    thresholds = arguments.threshold_db or [8.5]
+    lengths = arguments.length or [1024]
+    generator_counts = arguments.generators or [4]
+    windows = arguments.window or ["hann"]
+
+    failures = 0
+    checks = 0
+    for seed, (name, frequencies) in enumerate(CARRIER_SETS.items()):
+        signal = composite(frequencies, arguments.samples, seed + 1)
+        for length in lengths:
+            for window in windows:
+                for generators in generator_counts:
+                    for threshold_db in thresholds:
+                        output, counts = run_model(tool, work, signal, threshold_code(threshold_db), length,
+                                                   generators, window, frequencies)
+                        carriers, free_dbc, before, after = measure(signal, output, frequencies)
+                        leakage, evm = report(name, threshold_db, length, generators, window,
+                                              counts, carriers, free_dbc, before, after)
+                        if arguments.per_carrier:
+                            for carrier in carriers:
+                                print(f"    {carrier['frequency'] / 1e3:8.1f} kHz  leak {carrier['leakage_dbc']:7.2f} dBc"
+                                      f"  EVM {carrier['evm_percent']:6.3f} %")
+                        if arguments.check:
+                            checks += 2
+                            if leakage > LEAKAGE_LIMIT_DBC:
+                                failures += 1
+                                print(f"    MISS leakage {leakage:.2f} dBc above {LEAKAGE_LIMIT_DBC} dBc")
+                            if evm > EVM_LIMIT_PERCENT:
+                                failures += 1
+                                print(f"    MISS EVM {evm:.3f} % above {EVM_LIMIT_PERCENT} %")
+                            if counts["detected"] == 0:
+                                failures += 1
+                                print("    MISS no peak was cancelled")
+
+    if arguments.check:
+        print(f"leakage checks: {checks - failures} passed, {failures} failed")
+        return 1 if failures else 0
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
