@@ -1,0 +1,491 @@
+// ============================================================================
+// peak_cancellation.sv
+// Peak-cancellation crest-factor reduction for one path
+// ============================================================================
+
+module peak_cancellation #(
+    parameter int PULSE_LENGTH = 256,
+    parameter int GENERATORS   = 4
+) (
+    input  logic               clk_sample,
+    input  logic               reset_sample,
+
+    input  logic               in_valid,
+    input  logic signed [17:0] in_i,
+    input  logic signed [17:0] in_q,
+
+    output logic               out_valid,
+    output logic signed [17:0] out_i,
+    output logic signed [17:0] out_q,
+
+    input  logic [16:0]        threshold,
+    input  logic               pulse_bank_select,
+    output logic [1:0]         pulse_bank_in_use,
+    output logic               peak_detected,
+    output logic               peak_dropped,
+
+    input  logic               clk_ctl,
+    input  logic               pulse_write,
+    input  logic               pulse_bank,
+    input  logic [9:0]         pulse_index,
+    input  logic signed [17:0] pulse_i,
+    input  logic signed [17:0] pulse_q
+);
+
+    // ------------------------------------------------------------------------
+    // Sizes
+    // ------------------------------------------------------------------------
+
+    localparam int TAP_BITS     = $clog2(PULSE_LENGTH);
+    localparam int PAIRS        = (GENERATORS + 1) / 2;
+    localparam int OVERHEAD     = 12;
+    localparam int LATENCY      = PULSE_LENGTH / 2 + OVERHEAD;
+    localparam int DELAY_READ   = LATENCY - 2;
+    localparam int DELAY_BITS   = $clog2(DELAY_READ + 2);
+    localparam int HOLD         = LATENCY + PULSE_LENGTH;
+    localparam int HOLD_BITS    = $clog2(HOLD + 1);
+    localparam int START_BITS   = $clog2(LATENCY + 1);
+
+    // Stage valid bits, one per cycle after the input strobe
+    logic [21:1] valid;
+
+    always_ff @(posedge clk_sample) begin
+        if (reset_sample) valid <= '0;
+        else              valid <= {valid[20:1], in_valid};
+    end
+
+    // ------------------------------------------------------------------------
+    // Input registers
+    // ------------------------------------------------------------------------
+
+    logic signed [17:0] sample_i_1, sample_q_1;
+    logic [16:0]        threshold_1;
+    logic               bank_1;
+
+    always_ff @(posedge clk_sample) begin
+        sample_i_1  <= in_i;
+        sample_q_1  <= in_q;
+        threshold_1 <= threshold;
+        bank_1      <= pulse_bank_select;
+    end
+
+    // ------------------------------------------------------------------------
+    // Power and squared threshold
+    // ------------------------------------------------------------------------
+
+    logic signed [35:0] square_i_2, square_q_2;
+    logic [33:0]        threshold_square_2;
+    logic signed [17:0] sample_i_2, sample_q_2;
+    logic [16:0]        threshold_2;
+    logic               bank_2;
+
+    always_ff @(posedge clk_sample) begin
+        square_i_2         <= sample_i_1 * sample_i_1;
+        square_q_2         <= sample_q_1 * sample_q_1;
+        threshold_square_2 <= threshold_1 * threshold_1;
+        sample_i_2         <= sample_i_1;
+        sample_q_2         <= sample_q_1;
+        threshold_2        <= threshold_1;
+        bank_2             <= bank_1;
+    end
+
+    logic [35:0]        power_3;
+    logic [33:0]        threshold_square_3;
+    logic signed [17:0] sample_i_3, sample_q_3;
+    logic [16:0]        threshold_3;
+    logic               bank_3;
+
+    always_ff @(posedge clk_sample) begin
+        power_3            <= 36'(square_i_2) + 36'(square_q_2);
+        threshold_square_3 <= threshold_square_2;
+        sample_i_3         <= sample_i_2;
+        sample_q_3         <= sample_q_2;
+        threshold_3        <= threshold_2;
+        bank_3             <= bank_2;
+    end
+
+    // ------------------------------------------------------------------------
+    // Sample history: newest, candidate, oldest
+    // ------------------------------------------------------------------------
+
+    logic [35:0]        power_new, power_candidate, power_old;
+    logic [33:0]        threshold_square_candidate;
+    logic [16:0]        threshold_candidate;
+    logic signed [17:0] sample_i_candidate, sample_q_candidate;
+    logic signed [17:0] sample_i_new, sample_q_new;
+    logic [33:0]        threshold_square_new;
+    logic [16:0]        threshold_new;
+    logic               bank_new, bank_candidate;
+
+    always_ff @(posedge clk_sample) begin
+        if (reset_sample) begin
+            power_new                  <= '0;
+            power_candidate            <= '0;
+            power_old                  <= '0;
+            threshold_square_new       <= '0;
+            threshold_square_candidate <= '0;
+            threshold_new              <= '0;
+            threshold_candidate        <= '0;
+        end else if (valid[3]) begin
+            power_new                  <= power_3;
+            power_candidate            <= power_new;
+            power_old                  <= power_candidate;
+            threshold_square_new       <= threshold_square_3;
+            threshold_square_candidate <= threshold_square_new;
+            threshold_new              <= threshold_3;
+            threshold_candidate        <= threshold_new;
+        end
+    end
+
+    always_ff @(posedge clk_sample) begin
+        if (valid[3]) begin
+            sample_i_new       <= sample_i_3;
+            sample_q_new       <= sample_q_3;
+            sample_i_candidate <= sample_i_new;
+            sample_q_candidate <= sample_q_new;
+            bank_new           <= bank_3;
+            bank_candidate     <= bank_new;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Peak test and exponent of the candidate power
+    // ------------------------------------------------------------------------
+
+    logic [5:0] power_length;
+
+    always_comb begin
+        power_length = '0;
+        for (int bit_index = 0; bit_index < 36; bit_index++)
+            if (power_candidate[bit_index]) power_length = 6'(bit_index + 1);
+    end
+
+    logic               peak_5;
+    logic [3:0]         exponent_5;
+    logic [35:0]        power_5;
+    logic [16:0]        threshold_5;
+    logic signed [17:0] sample_i_5, sample_q_5;
+    logic               bank_5;
+
+    always_ff @(posedge clk_sample) begin
+        peak_5      <= valid[4] && threshold_candidate != '0 &&
+                       power_candidate > 36'(threshold_square_candidate) &&
+                       power_candidate >= power_old &&
+                       power_candidate > power_new;
+        exponent_5  <= power_length > 6'd10 ? 4'((power_length - 6'd9) >> 1) : 4'd0;
+        power_5     <= power_candidate;
+        threshold_5 <= threshold_candidate;
+        sample_i_5  <= sample_i_candidate;
+        sample_q_5  <= sample_q_candidate;
+        bank_5      <= bank_candidate;
+    end
+
+    // ------------------------------------------------------------------------
+    // Excess scale 1 - threshold / |x|
+    // ------------------------------------------------------------------------
+
+    logic [9:0] mantissa;
+
+    assign mantissa = 10'(power_5 >> (2 * exponent_5));
+
+    logic [9:0]  rsqrt_address_6;
+    logic [16:0] rsqrt_7;
+
+    always_ff @(posedge clk_sample)
+        rsqrt_address_6 <= mantissa[9:8] != 2'b00 ? mantissa - 10'd256 : 10'd0;
+
+    peak_cancellation_rsqrt rsqrt_rom (
+        .clk     (clk_sample),
+        .address (rsqrt_address_6),
+        .value   (rsqrt_7)
+    );
+
+    // Candidate fields ride alongside the scale pipeline
+    logic               peak_pipe     [6:13];
+    logic               bank_pipe     [6:13];
+    logic [3:0]         exponent_pipe [6:13];
+    logic [16:0]        threshold_pipe[6:13];
+    logic signed [17:0] sample_i_pipe [6:13];
+    logic signed [17:0] sample_q_pipe [6:13];
+
+    always_ff @(posedge clk_sample) begin
+        peak_pipe[6]      <= peak_5;
+        bank_pipe[6]      <= bank_5;
+        exponent_pipe[6]  <= exponent_5;
+        threshold_pipe[6] <= threshold_5;
+        sample_i_pipe[6]  <= sample_i_5;
+        sample_q_pipe[6]  <= sample_q_5;
+        for (int stage = 7; stage <= 13; stage++) begin
+            peak_pipe[stage]      <= peak_pipe[stage - 1];
+            bank_pipe[stage]      <= bank_pipe[stage - 1];
+            exponent_pipe[stage]  <= exponent_pipe[stage - 1];
+            threshold_pipe[stage] <= threshold_pipe[stage - 1];
+            sample_i_pipe[stage]  <= sample_i_pipe[stage - 1];
+            sample_q_pipe[stage]  <= sample_q_pipe[stage - 1];
+        end
+    end
+
+    logic [33:0]        ratio_product_8;
+    logic [34:0]        ratio_rounded_9;
+    logic [34:0]        ratio_10;
+    logic signed [17:0] scale_11;
+    logic signed [35:0] excess_product_i_12, excess_product_q_12;
+    logic signed [17:0] excess_i_13, excess_q_13;
+
+    logic signed [35:0] scale_wide;
+    assign scale_wide = 36'sd131072 - $signed({1'b0, ratio_10});
+
+    always_ff @(posedge clk_sample) begin
+        ratio_product_8     <= threshold_pipe[7] * rsqrt_7;
+        ratio_rounded_9     <= 35'(ratio_product_8) + (35'd8 << exponent_pipe[8]);
+        ratio_10            <= ratio_rounded_9 >> (4 + exponent_pipe[9]);
+        scale_11            <= scale_wide < 0 ? 18'sd0 :
+                               scale_wide > 36'sd131071 ? 18'sd131071 : 18'(scale_wide);
+        excess_product_i_12 <= sample_i_pipe[11] * scale_11;
+        excess_product_q_12 <= sample_q_pipe[11] * scale_11;
+        excess_i_13         <= 18'((excess_product_i_12 + 36'sd65536) >>> 17);
+        excess_q_13         <= 18'((excess_product_q_12 + 36'sd65536) >>> 17);
+    end
+
+    // ------------------------------------------------------------------------
+    // Generator pool
+    // ------------------------------------------------------------------------
+
+    logic [GENERATORS-1:0] generator_busy;
+    logic [TAP_BITS-1:0]   generator_tap    [GENERATORS];
+    logic                  generator_bank   [GENERATORS];
+    logic signed [17:0]    generator_excess_i [GENERATORS];
+    logic signed [17:0]    generator_excess_q [GENERATORS];
+
+    logic [GENERATORS-1:0] generator_free;
+    logic [GENERATORS-1:0] generator_start;
+
+    always_comb begin
+        for (int index = 0; index < GENERATORS; index++)
+            generator_free[index] = !generator_busy[index] ||
+                                    generator_tap[index] == TAP_BITS'(PULSE_LENGTH - 1);
+        generator_start = '0;
+        for (int index = GENERATORS - 1; index >= 0; index--)
+            if (generator_free[index]) generator_start = GENERATORS'(1) << index;
+        if (!(valid[13] && peak_pipe[13])) generator_start = '0;
+    end
+
+    always_ff @(posedge clk_sample) begin
+        if (reset_sample) begin
+            peak_detected <= 1'b0;
+            peak_dropped  <= 1'b0;
+        end else begin
+            peak_detected <= valid[13] && peak_pipe[13];
+            peak_dropped  <= valid[13] && peak_pipe[13] && generator_free == '0;
+        end
+    end
+
+    for (genvar index = 0; index < GENERATORS; index++) begin : generator
+        always_ff @(posedge clk_sample) begin
+            if (reset_sample) begin
+                generator_busy[index]     <= 1'b0;
+                generator_tap[index]      <= '0;
+                generator_bank[index]     <= 1'b0;
+                generator_excess_i[index] <= '0;
+                generator_excess_q[index] <= '0;
+            end else if (valid[13]) begin
+                if (generator_start[index]) begin
+                    generator_busy[index]     <= 1'b1;
+                    generator_tap[index]      <= '0;
+                    generator_bank[index]     <= bank_pipe[13];
+                    generator_excess_i[index] <= excess_i_13;
+                    generator_excess_q[index] <= excess_q_13;
+                end else if (generator_busy[index]) begin
+                    if (generator_tap[index] == TAP_BITS'(PULSE_LENGTH - 1)) begin
+                        generator_busy[index]     <= 1'b0;
+                        generator_excess_i[index] <= '0;
+                        generator_excess_q[index] <= '0;
+                    end else begin
+                        generator_tap[index] <= generator_tap[index] + 1'b1;
+                    end
+                end
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Pulse RAM, one copy per generator pair
+    // ------------------------------------------------------------------------
+
+    logic signed [17:0] pulse_tap_i [GENERATORS];
+    logic signed [17:0] pulse_tap_q [GENERATORS];
+
+    logic                write_enable;
+    logic [TAP_BITS:0]   write_address;
+
+    assign write_enable  = pulse_write && (pulse_index >> TAP_BITS) == '0;
+    assign write_address = {pulse_bank, pulse_index[TAP_BITS-1:0]};
+
+    for (genvar pair = 0; pair < PAIRS; pair++) begin : pulse_ram
+        localparam int EVEN = 2 * pair;
+        localparam int ODD  = 2 * pair + 1 < GENERATORS ? 2 * pair + 1 : 2 * pair;
+
+        logic [35:0]       memory [2 * PULSE_LENGTH];
+        logic [TAP_BITS:0] read_address;
+        logic [35:0]       read_data;
+        logic [35:0]       even_hold;
+
+        always_ff @(posedge clk_ctl)
+            if (write_enable) memory[write_address] <= {pulse_i, pulse_q};
+
+        // Even generator reads in the first cycle after the pool strobe, odd in the second
+        assign read_address = valid[14] ? {generator_bank[EVEN], generator_tap[EVEN]}
+                                        : {generator_bank[ODD], generator_tap[ODD]};
+
+        always_ff @(posedge clk_sample)
+            read_data <= memory[read_address];
+
+        always_ff @(posedge clk_sample) begin
+            if (valid[15]) even_hold <= read_data;
+            if (valid[16]) begin
+                pulse_tap_i[EVEN] <= even_hold[35:18];
+                pulse_tap_q[EVEN] <= even_hold[17:0];
+                if (ODD != EVEN) begin
+                    pulse_tap_i[ODD] <= read_data[35:18];
+                    pulse_tap_q[ODD] <= read_data[17:0];
+                end
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Complex products, real part then imaginary part on one multiplier pair
+    // ------------------------------------------------------------------------
+
+    logic signed [20:0] product_real [GENERATORS];
+    logic signed [20:0] product_imag [GENERATORS];
+
+    for (genvar index = 0; index < GENERATORS; index++) begin : product
+        logic signed [17:0] excess_i_delay [3];
+        logic signed [17:0] excess_q_delay [3];
+        logic signed [17:0] tap_first, tap_second;
+        logic signed [35:0] multiply_first, multiply_second;
+        logic signed [36:0] combined;
+
+        // The excess lags the generator by three cycles to meet its own taps
+        always_ff @(posedge clk_sample) begin
+            excess_i_delay[0] <= generator_excess_i[index];
+            excess_q_delay[0] <= generator_excess_q[index];
+            excess_i_delay[1] <= excess_i_delay[0];
+            excess_q_delay[1] <= excess_q_delay[0];
+            excess_i_delay[2] <= excess_i_delay[1];
+            excess_q_delay[2] <= excess_q_delay[1];
+        end
+
+        assign tap_first  = valid[17] ? pulse_tap_i[index] : pulse_tap_q[index];
+        assign tap_second = valid[17] ? pulse_tap_q[index] : pulse_tap_i[index];
+
+        always_ff @(posedge clk_sample) begin
+            multiply_first  <= excess_i_delay[2] * tap_first;
+            multiply_second <= excess_q_delay[2] * tap_second;
+        end
+
+        assign combined = valid[18] ? 37'(multiply_first) - 37'(multiply_second)
+                                    : 37'(multiply_first) + 37'(multiply_second);
+
+        always_ff @(posedge clk_sample) begin
+            if (valid[18]) product_real[index] <= 21'((combined + 37'sd32768) >>> 16);
+            if (valid[19]) product_imag[index] <= 21'((combined + 37'sd32768) >>> 16);
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Cancellation sum
+    // ------------------------------------------------------------------------
+
+    logic signed [23:0] cancel_i_21, cancel_q_21;
+
+    always_ff @(posedge clk_sample) begin
+        logic signed [23:0] sum_i, sum_q;
+        sum_i = '0;
+        sum_q = '0;
+        for (int index = 0; index < GENERATORS; index++) begin
+            sum_i = sum_i + 24'(product_real[index]);
+            sum_q = sum_q + 24'(product_imag[index]);
+        end
+        cancel_i_21 <= sum_i;
+        cancel_q_21 <= sum_q;
+    end
+
+    // ------------------------------------------------------------------------
+    // Main path delay
+    // ------------------------------------------------------------------------
+
+    logic [35:0]           delay_memory [2 ** DELAY_BITS];
+    logic [DELAY_BITS-1:0] delay_write_pointer;
+    logic [35:0]           delay_read_data;
+    logic [35:0]           delay_stage [2];
+
+    always_ff @(posedge clk_sample) begin
+        if (reset_sample)  delay_write_pointer <= '0;
+        else if (valid[1]) delay_write_pointer <= delay_write_pointer + 1'b1;
+    end
+
+    always_ff @(posedge clk_sample)
+        if (valid[1]) delay_memory[delay_write_pointer] <= {sample_i_1, sample_q_1};
+
+    always_ff @(posedge clk_sample) begin
+        delay_read_data <= delay_memory[delay_write_pointer - DELAY_BITS'(DELAY_READ)];
+        delay_stage[0]  <= delay_read_data;
+        delay_stage[1]  <= delay_stage[0];
+    end
+
+    // ------------------------------------------------------------------------
+    // Output
+    // ------------------------------------------------------------------------
+
+    function automatic logic signed [17:0] saturate(input logic signed [24:0] value);
+        if (value > 25'sd131071)       return 18'sd131071;
+        else if (value < -25'sd131072) return -18'sd131072;
+        else                           return 18'(value);
+    endfunction
+
+    logic [START_BITS-1:0] start_count;
+
+    always_ff @(posedge clk_sample) begin
+        if (reset_sample)
+            start_count <= '0;
+        else if (valid[21] && start_count != START_BITS'(LATENCY - 11))
+            start_count <= start_count + 1'b1;
+    end
+
+    always_ff @(posedge clk_sample) begin
+        if (reset_sample) out_valid <= 1'b0;
+        else              out_valid <= valid[21] && start_count == START_BITS'(LATENCY - 11);
+    end
+
+    always_ff @(posedge clk_sample) begin
+        if (valid[21]) begin
+            out_i <= saturate(25'($signed(delay_stage[1][35:18])) - 25'(cancel_i_21));
+            out_q <= saturate(25'($signed(delay_stage[1][17:0])) - 25'(cancel_q_21));
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Pulse bank state
+    // ------------------------------------------------------------------------
+
+    logic [HOLD_BITS-1:0] bank_hold [2];
+
+    for (genvar bank = 0; bank < 2; bank++) begin : hold
+        logic [HOLD_BITS-1:0] hold_next;
+        assign hold_next = pulse_bank_select == 1'(bank) ? HOLD_BITS'(HOLD) :
+                           bank_hold[bank] != '0 ? bank_hold[bank] - 1'b1 : '0;
+
+        always_ff @(posedge clk_sample) begin
+            if (reset_sample) begin
+                bank_hold[bank]         <= '0;
+                pulse_bank_in_use[bank] <= 1'b0;
+            end else if (in_valid) begin
+                bank_hold[bank]         <= hold_next;
+                pulse_bank_in_use[bank] <= hold_next != '0;
+            end
+        end
+    end
+
+endmodule
