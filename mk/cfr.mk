@@ -37,3 +37,23 @@ cfr-tb: $(CFR_TB)
 CHECKS += cfr-lint cfr-tb
 
 .PHONY: cfr-lint cfr-tb
+
+# ----------------------------------------------------------------------------
+# Out-of-context timing, seed 1 unless CFR_SEED is given
+# ----------------------------------------------------------------------------
+
+CFR_SEED ?= 1
+CFR_OOC  := $(CFR_BUILD)/ooc_$(CFR_LENGTH)_$(CFR_GENERATORS)
+
+cfr-timing: $(CFR_RTL) flow/cfr/peak_cancellation.tcl flow/cfr/peak_cancellation_clocks.py
+	@mkdir -p $(CFR_OOC)
+	CFR_LENGTH=$(CFR_LENGTH) CFR_GENERATORS=$(CFR_GENERATORS) CFR_OOC=$(CFR_OOC) \
+	    yosys -q -l $(CFR_OOC)/yosys.log -c flow/cfr/peak_cancellation.tcl
+	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static \
+	    --json $(CFR_OOC)/peak_cancellation.json --pre-pack flow/cfr/peak_cancellation_clocks.py \
+	    --seed $(CFR_SEED) --report $(CFR_OOC)/report_$(CFR_SEED).json --log $(CFR_OOC)/nextpnr_$(CFR_SEED).log
+	grep -E "Max frequency for clock" $(CFR_OOC)/nextpnr_$(CFR_SEED).log | tail -2
+
+RELEASE_RUNS += cfr-timing
+
+.PHONY: cfr-timing

@@ -160,7 +160,7 @@ def threshold_code(threshold_db):
 def report(name, threshold_db, length, generators, window, counts, carriers, free_dbc, before, after):
     worst_leakage = max(c["leakage_dbc"] for c in carriers)
     worst_evm = max(c["evm_percent"] for c in carriers)
-    print(f"{name:9s} T {threshold_db:5.2f} dB  L {length:4d} G {generators:2d} {window:8s} "
+    print(f"{name:11s} T {threshold_db:5.2f} dB  L {length:4d} G {generators:2d} {window:8s} "
           f"peaks {counts['detected']:6d} dropped {counts['dropped']:5d}  "
           f"PAPR {before[0]:5.2f}->{after[0]:5.2f} dB (1e-4 {before[1]:5.2f}->{after[1]:5.2f})  "
           f"leak {worst_leakage:7.2f} dBc  EVM {worst_evm:5.3f} %  free {free_dbc:7.2f} dBc")
@@ -176,6 +176,7 @@ def main():
     parser.add_argument("--length", type=int, action="append")
     parser.add_argument("--generators", type=int, action="append")
     parser.add_argument("--window", action="append")
+    parser.add_argument("--seeds", type=int, default=1)
     parser.add_argument("--per-carrier", action="store_true")
     parser.add_argument("--check", action="store_true")
     arguments = parser.parse_args()
@@ -193,8 +194,10 @@ def main():
 
     failures = 0
     checks = 0
-    for seed, (name, frequencies) in enumerate(CARRIER_SETS.items()):
-        signal = composite(frequencies, arguments.samples, seed + 1)
+    for set_index, seed in ((k, seed) for k in range(len(CARRIER_SETS)) for seed in range(arguments.seeds)):
+        name, frequencies = list(CARRIER_SETS.items())[set_index]
+        signal = composite(frequencies, arguments.samples, 1 + set_index + 2 * seed)
+        name_seed = f"{name}/{seed}"
         for length in lengths:
             for window in windows:
                 for generators in generator_counts:
@@ -202,14 +205,14 @@ def main():
                         output, counts = run_model(tool, work, signal, threshold_code(threshold_db), length,
                                                    generators, window, frequencies)
                         carriers, free_dbc, before, after = measure(signal, output, frequencies)
-                        leakage, evm = report(name, threshold_db, length, generators, window,
+                        leakage, evm = report(name_seed, threshold_db, length, generators, window,
                                               counts, carriers, free_dbc, before, after)
                         if arguments.per_carrier:
                             for carrier in carriers:
                                 print(f"    {carrier['frequency'] / 1e3:8.1f} kHz  leak {carrier['leakage_dbc']:7.2f} dBc"
                                       f"  EVM {carrier['evm_percent']:6.3f} %")
                         if arguments.check:
-                            checks += 2
+                            checks += 3
                             if leakage > LEAKAGE_LIMIT_DBC:
                                 failures += 1
                                 print(f"    MISS leakage {leakage:.2f} dBc above {LEAKAGE_LIMIT_DBC} dBc")

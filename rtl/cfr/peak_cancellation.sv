@@ -38,7 +38,7 @@ module peak_cancellation #(
 
     localparam int TAP_BITS     = $clog2(PULSE_LENGTH);
     localparam int PAIRS        = (GENERATORS + 1) / 2;
-    localparam int OVERHEAD     = 12;
+    localparam int OVERHEAD     = 13;
     localparam int LATENCY      = PULSE_LENGTH / 2 + OVERHEAD;
     localparam int DELAY_READ   = LATENCY - 2;
     localparam int DELAY_BITS   = $clog2(DELAY_READ + 2);
@@ -47,11 +47,11 @@ module peak_cancellation #(
     localparam int START_BITS   = $clog2(LATENCY + 1);
 
     // Stage valid bits, one per cycle after the input strobe
-    logic [21:1] valid;
+    logic [23:1] valid;
 
     always_ff @(posedge clk_sample) begin
         if (reset_sample) valid <= '0;
-        else              valid <= {valid[20:1], in_valid};
+        else              valid <= {valid[22:1], in_valid};
     end
 
     // ------------------------------------------------------------------------
@@ -152,15 +152,21 @@ module peak_cancellation #(
     // Peak test and exponent of the candidate power
     // ------------------------------------------------------------------------
 
-    logic [5:0] power_length;
+    // Exponent e is the smallest with power < 2^(10 + 2e), kept one-hot
+    logic [13:1] power_above;
+    logic [13:0] exponent_onehot;
 
     always_comb begin
-        power_length = '0;
-        for (int bit_index = 0; bit_index < 36; bit_index++)
-            if (power_candidate[bit_index]) power_length = 6'(bit_index + 1);
+        for (int step = 1; step <= 13; step++)
+            power_above[step] = (power_candidate >> (8 + 2 * step)) != '0;
+        exponent_onehot[0] = !power_above[1];
+        for (int step = 1; step < 13; step++)
+            exponent_onehot[step] = power_above[step] && !power_above[step + 1];
+        exponent_onehot[13] = power_above[13];
     end
 
     logic               peak_5;
+    logic [13:0]        exponent_onehot_5;
     logic [3:0]         exponent_5;
     logic [35:0]        power_5;
     logic [16:0]        threshold_5;
@@ -172,7 +178,10 @@ module peak_cancellation #(
                        power_candidate > 36'(threshold_square_candidate) &&
                        power_candidate >= power_old &&
                        power_candidate > power_new;
-        exponent_5  <= power_length > 6'd10 ? 4'((power_length - 6'd9) >> 1) : 4'd0;
+        exponent_onehot_5 <= exponent_onehot;
+        exponent_5  <= '0;
+        for (int step = 1; step <= 13; step++)
+            if (exponent_onehot[step]) exponent_5 <= 4'(step);
         power_5     <= power_candidate;
         threshold_5 <= threshold_candidate;
         sample_i_5  <= sample_i_candidate;
@@ -186,13 +195,18 @@ module peak_cancellation #(
 
     logic [9:0] mantissa;
 
-    assign mantissa = 10'(power_5 >> (2 * exponent_5));
+    always_comb begin
+        mantissa = '0;
+        for (int step = 0; step <= 13; step++)
+            if (exponent_onehot_5[step]) mantissa = mantissa | power_5[2 * step +: 10];
+    end
 
     logic [9:0]  rsqrt_address_6;
     logic [16:0] rsqrt_7;
+    logic [16:0] rsqrt_8;
 
     always_ff @(posedge clk_sample)
-        rsqrt_address_6 <= mantissa[9:8] != 2'b00 ? mantissa - 10'd256 : 10'd0;
+        rsqrt_address_6 <= mantissa[9:8] != 2'b00 ? {mantissa[9:8] - 2'd1, mantissa[7:0]} : 10'd0;
 
     peak_cancellation_rsqrt rsqrt_rom (
         .clk     (clk_sample),
@@ -201,12 +215,12 @@ module peak_cancellation #(
     );
 
     // Candidate fields ride alongside the scale pipeline
-    logic               peak_pipe     [6:13];
-    logic               bank_pipe     [6:13];
-    logic [3:0]         exponent_pipe [6:13];
-    logic [16:0]        threshold_pipe[6:13];
-    logic signed [17:0] sample_i_pipe [6:13];
-    logic signed [17:0] sample_q_pipe [6:13];
+    logic               peak_pipe     [6:14];
+    logic               bank_pipe     [6:14];
+    logic [3:0]         exponent_pipe [6:14];
+    logic [16:0]        threshold_pipe[6:14];
+    logic signed [17:0] sample_i_pipe [6:14];
+    logic signed [17:0] sample_q_pipe [6:14];
 
     always_ff @(posedge clk_sample) begin
         peak_pipe[6]      <= peak_5;
@@ -215,7 +229,7 @@ module peak_cancellation #(
         threshold_pipe[6] <= threshold_5;
         sample_i_pipe[6]  <= sample_i_5;
         sample_q_pipe[6]  <= sample_q_5;
-        for (int stage = 7; stage <= 13; stage++) begin
+        for (int stage = 7; stage <= 14; stage++) begin
             peak_pipe[stage]      <= peak_pipe[stage - 1];
             bank_pipe[stage]      <= bank_pipe[stage - 1];
             exponent_pipe[stage]  <= exponent_pipe[stage - 1];
@@ -225,26 +239,28 @@ module peak_cancellation #(
         end
     end
 
-    logic [33:0]        ratio_product_8;
-    logic [34:0]        ratio_rounded_9;
-    logic [34:0]        ratio_10;
-    logic signed [17:0] scale_11;
-    logic signed [35:0] excess_product_i_12, excess_product_q_12;
-    logic signed [17:0] excess_i_13, excess_q_13;
+    logic [33:0]        ratio_product_9;
+    logic [34:0]        ratio_rounded_10;
+    logic [34:0]        ratio_11;
+    logic signed [17:0] scale_12;
+    logic signed [35:0] excess_product_i_13, excess_product_q_13;
+    logic signed [17:0] excess_i_14, excess_q_14;
 
     logic signed [35:0] scale_wide;
-    assign scale_wide = 36'sd131072 - $signed({1'b0, ratio_10});
+    assign scale_wide = 36'sd131072 - $signed({1'b0, ratio_11});
 
+    // Block RAM output is registered again before the multiplier for timing
     always_ff @(posedge clk_sample) begin
-        ratio_product_8     <= threshold_pipe[7] * rsqrt_7;
-        ratio_rounded_9     <= 35'(ratio_product_8) + (35'd8 << exponent_pipe[8]);
-        ratio_10            <= ratio_rounded_9 >> (4 + exponent_pipe[9]);
-        scale_11            <= scale_wide < 0 ? 18'sd0 :
+        rsqrt_8             <= rsqrt_7;
+        ratio_product_9     <= threshold_pipe[8] * rsqrt_8;
+        ratio_rounded_10    <= 35'(ratio_product_9) + (35'd8 << exponent_pipe[9]);
+        ratio_11            <= ratio_rounded_10 >> (4 + exponent_pipe[10]);
+        scale_12            <= scale_wide < 0 ? 18'sd0 :
                                scale_wide > 36'sd131071 ? 18'sd131071 : 18'(scale_wide);
-        excess_product_i_12 <= sample_i_pipe[11] * scale_11;
-        excess_product_q_12 <= sample_q_pipe[11] * scale_11;
-        excess_i_13         <= 18'((excess_product_i_12 + 36'sd65536) >>> 17);
-        excess_q_13         <= 18'((excess_product_q_12 + 36'sd65536) >>> 17);
+        excess_product_i_13 <= sample_i_pipe[12] * scale_12;
+        excess_product_q_13 <= sample_q_pipe[12] * scale_12;
+        excess_i_14         <= 18'((excess_product_i_13 + 36'sd65536) >>> 17);
+        excess_q_14         <= 18'((excess_product_q_13 + 36'sd65536) >>> 17);
     end
 
     // ------------------------------------------------------------------------
@@ -267,7 +283,7 @@ module peak_cancellation #(
         generator_start = '0;
         for (int index = GENERATORS - 1; index >= 0; index--)
             if (generator_free[index]) generator_start = GENERATORS'(1) << index;
-        if (!(valid[13] && peak_pipe[13])) generator_start = '0;
+        if (!(valid[14] && peak_pipe[14])) generator_start = '0;
     end
 
     always_ff @(posedge clk_sample) begin
@@ -275,8 +291,8 @@ module peak_cancellation #(
             peak_detected <= 1'b0;
             peak_dropped  <= 1'b0;
         end else begin
-            peak_detected <= valid[13] && peak_pipe[13];
-            peak_dropped  <= valid[13] && peak_pipe[13] && generator_free == '0;
+            peak_detected <= valid[14] && peak_pipe[14];
+            peak_dropped  <= valid[14] && peak_pipe[14] && generator_free == '0;
         end
     end
 
@@ -288,13 +304,13 @@ module peak_cancellation #(
                 generator_bank[index]     <= 1'b0;
                 generator_excess_i[index] <= '0;
                 generator_excess_q[index] <= '0;
-            end else if (valid[13]) begin
+            end else if (valid[14]) begin
                 if (generator_start[index]) begin
                     generator_busy[index]     <= 1'b1;
                     generator_tap[index]      <= '0;
-                    generator_bank[index]     <= bank_pipe[13];
-                    generator_excess_i[index] <= excess_i_13;
-                    generator_excess_q[index] <= excess_q_13;
+                    generator_bank[index]     <= bank_pipe[14];
+                    generator_excess_i[index] <= excess_i_14;
+                    generator_excess_q[index] <= excess_q_14;
                 end else if (generator_busy[index]) begin
                     if (generator_tap[index] == TAP_BITS'(PULSE_LENGTH - 1)) begin
                         generator_busy[index]     <= 1'b0;
@@ -334,15 +350,15 @@ module peak_cancellation #(
             if (write_enable) memory[write_address] <= {pulse_i, pulse_q};
 
         // Even generator reads in the first cycle after the pool strobe, odd in the second
-        assign read_address = valid[14] ? {generator_bank[EVEN], generator_tap[EVEN]}
+        assign read_address = valid[15] ? {generator_bank[EVEN], generator_tap[EVEN]}
                                         : {generator_bank[ODD], generator_tap[ODD]};
 
         always_ff @(posedge clk_sample)
             read_data <= memory[read_address];
 
         always_ff @(posedge clk_sample) begin
-            if (valid[15]) even_hold <= read_data;
-            if (valid[16]) begin
+            if (valid[16]) even_hold <= read_data;
+            if (valid[17]) begin
                 pulse_tap_i[EVEN] <= even_hold[35:18];
                 pulse_tap_q[EVEN] <= even_hold[17:0];
                 if (ODD != EVEN) begin
@@ -377,20 +393,20 @@ module peak_cancellation #(
             excess_q_delay[2] <= excess_q_delay[1];
         end
 
-        assign tap_first  = valid[17] ? pulse_tap_i[index] : pulse_tap_q[index];
-        assign tap_second = valid[17] ? pulse_tap_q[index] : pulse_tap_i[index];
+        assign tap_first  = valid[18] ? pulse_tap_i[index] : pulse_tap_q[index];
+        assign tap_second = valid[18] ? pulse_tap_q[index] : pulse_tap_i[index];
 
         always_ff @(posedge clk_sample) begin
             multiply_first  <= excess_i_delay[2] * tap_first;
             multiply_second <= excess_q_delay[2] * tap_second;
         end
 
-        assign combined = valid[18] ? 37'(multiply_first) - 37'(multiply_second)
+        assign combined = valid[19] ? 37'(multiply_first) - 37'(multiply_second)
                                     : 37'(multiply_first) + 37'(multiply_second);
 
         always_ff @(posedge clk_sample) begin
-            if (valid[18]) product_real[index] <= 21'((combined + 37'sd32768) >>> 16);
-            if (valid[19]) product_imag[index] <= 21'((combined + 37'sd32768) >>> 16);
+            if (valid[19]) product_real[index] <= 21'((combined + 37'sd32768) >>> 16);
+            if (valid[20]) product_imag[index] <= 21'((combined + 37'sd32768) >>> 16);
         end
     end
 
@@ -398,18 +414,26 @@ module peak_cancellation #(
     // Cancellation sum
     // ------------------------------------------------------------------------
 
-    logic signed [23:0] cancel_i_21, cancel_q_21;
+    localparam int HALF = (GENERATORS + 1) / 2;
+
+    logic signed [22:0] partial_i [2];
+    logic signed [22:0] partial_q [2];
+    logic signed [23:0] cancel_i_23, cancel_q_23;
 
     always_ff @(posedge clk_sample) begin
-        logic signed [23:0] sum_i, sum_q;
-        sum_i = '0;
-        sum_q = '0;
-        for (int index = 0; index < GENERATORS; index++) begin
-            sum_i = sum_i + 24'(product_real[index]);
-            sum_q = sum_q + 24'(product_imag[index]);
+        for (int half = 0; half < 2; half++) begin
+            logic signed [22:0] sum_i, sum_q;
+            sum_i = '0;
+            sum_q = '0;
+            for (int index = half * HALF; index < (half + 1) * HALF && index < GENERATORS; index++) begin
+                sum_i = sum_i + 23'(product_real[index]);
+                sum_q = sum_q + 23'(product_imag[index]);
+            end
+            partial_i[half] <= sum_i;
+            partial_q[half] <= sum_q;
         end
-        cancel_i_21 <= sum_i;
-        cancel_q_21 <= sum_q;
+        cancel_i_23 <= 24'(partial_i[0]) + 24'(partial_i[1]);
+        cancel_q_23 <= 24'(partial_q[0]) + 24'(partial_q[1]);
     end
 
     // ------------------------------------------------------------------------
@@ -450,19 +474,19 @@ module peak_cancellation #(
     always_ff @(posedge clk_sample) begin
         if (reset_sample)
             start_count <= '0;
-        else if (valid[21] && start_count != START_BITS'(LATENCY - 11))
+        else if (valid[23] && start_count != START_BITS'(LATENCY - 12))
             start_count <= start_count + 1'b1;
     end
 
     always_ff @(posedge clk_sample) begin
         if (reset_sample) out_valid <= 1'b0;
-        else              out_valid <= valid[21] && start_count == START_BITS'(LATENCY - 11);
+        else              out_valid <= valid[23] && start_count == START_BITS'(LATENCY - 12);
     end
 
     always_ff @(posedge clk_sample) begin
-        if (valid[21]) begin
-            out_i <= saturate(25'($signed(delay_stage[1][35:18])) - 25'(cancel_i_21));
-            out_q <= saturate(25'($signed(delay_stage[1][17:0])) - 25'(cancel_q_21));
+        if (valid[23]) begin
+            out_i <= saturate(25'($signed(delay_stage[1][35:18])) - 25'(cancel_i_23));
+            out_q <= saturate(25'($signed(delay_stage[1][17:0])) - 25'(cancel_q_23));
         end
     end
 

@@ -38,7 +38,7 @@ public:
     static constexpr int kRsqrtEntries  = 768;
 
     // Pipeline overhead of the RTL beyond half the pulse, in samples
-    static constexpr int kOverheadSamples = 12;
+    static constexpr int kOverheadSamples = 13;
 
     static const uint32_t rsqrt_table[kRsqrtEntries];
 

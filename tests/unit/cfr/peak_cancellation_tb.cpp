@@ -166,6 +166,8 @@ int main(int argc, char** argv)
     const int64_t rewrite_bank = first_sample + 26000;
     const int64_t swap_back = first_sample + 34000;
     const int64_t reset_at = first_sample + 42000;
+    const int64_t quiet_start = first_sample + 48000;
+    const int64_t quiet_end = first_sample + 52000;
     const int64_t end_sample = first_sample + 56000;
     const uint32_t threshold_low = static_cast<uint32_t>(131071 * std::pow(10.0, (-14.0 + 5.0) / 20.0));
     const uint32_t threshold_high = static_cast<uint32_t>(131071 * std::pow(10.0, (-14.0 + 6.0) / 20.0));
@@ -346,7 +348,16 @@ int main(int argc, char** argv)
         if (sample == threshold_change)
             threshold = threshold_high;
 
-        const Sample in = stimulus.next();
+        Sample in = stimulus.next();
+
+        // A quiet stretch with a tiny threshold reaches the smallest exponents
+        if (sample >= quiet_start && sample < quiet_end) {
+            in.i >>= 8 + (sample / 500) % 8;
+            in.q >>= 8 + (sample / 500) % 8;
+            threshold = 1 + (sample / 250) % 3;
+        } else if (sample == quiet_end) {
+            threshold = threshold_high;
+        }
         top.in_i = in.i & 0x3FFFF;
         top.in_q = in.q & 0x3FFFF;
         top.threshold = threshold;
