@@ -5,8 +5,6 @@
 
 CFR_BUILD       := $(BUILD)/cfr
 CFR_RTL         := rtl/cfr/peak_cancellation.sv rtl/cfr/peak_cancellation_rsqrt.sv
-CFR_LENGTH      ?= 256
-CFR_GENERATORS  ?= 4
 
 # ----------------------------------------------------------------------------
 # Lint
@@ -17,33 +15,58 @@ cfr-lint:
 	verilator --lint-only -Wall --top-module peak_cancellation -GPULSE_LENGTH=1024 -GGENERATORS=3 $(CFR_RTL)
 
 # ----------------------------------------------------------------------------
-# Unit testbench against the model
+# Unit testbench against the model, production size and a long odd pool
 # ----------------------------------------------------------------------------
 
-CFR_TB := $(CFR_BUILD)/tb_$(CFR_LENGTH)_$(CFR_GENERATORS)/Vpeak_cancellation
+CFR_TB_SIZES := 128_4 1024_3
 
-$(CFR_TB): $(CFR_RTL) tests/unit/cfr/peak_cancellation_tb.cpp refmodel
+$(CFR_BUILD)/tb_%/Vpeak_cancellation: $(CFR_RTL) tests/unit/cfr/peak_cancellation_tb.cpp refmodel
 	@mkdir -p $(dir $@)
 	verilator --cc --exe --build -j 2 -O2 --top-module peak_cancellation \
-	    -GPULSE_LENGTH=$(CFR_LENGTH) -GGENERATORS=$(CFR_GENERATORS) \
+	    -GPULSE_LENGTH=$(word 1,$(subst _, ,$*)) -GGENERATORS=$(word 2,$(subst _, ,$*)) \
 	    -Mdir $(dir $@) \
-	    -CFLAGS "-std=c++17 -ffp-contract=off -I$(ROOT)/model/include -I$(ROOT)/firmware/dsp -DPULSE_LENGTH=$(CFR_LENGTH) -DGENERATORS=$(CFR_GENERATORS)" \
+	    -CFLAGS "-std=c++17 -ffp-contract=off -I$(ROOT)/model/include -I$(ROOT)/firmware/dsp -DPULSE_LENGTH=$(word 1,$(subst _, ,$*)) -DGENERATORS=$(word 2,$(subst _, ,$*))" \
 	    -LDFLAGS "$(BUILD)/model/libflagtail.a" \
 	    $(CFR_RTL) $(ROOT)/tests/unit/cfr/peak_cancellation_tb.cpp
 
-cfr-tb: $(CFR_TB)
-	$(CFR_TB)
+cfr-tb: $(foreach size,$(CFR_TB_SIZES),$(CFR_BUILD)/tb_$(size)/Vpeak_cancellation)
+	@for size in $(CFR_TB_SIZES); do \
+	    echo "peak_cancellation testbench $$size"; \
+	    $(CFR_BUILD)/tb_$$size/Vpeak_cancellation || exit 1; \
+	done
 
-CHECKS += cfr-lint cfr-tb
+# ----------------------------------------------------------------------------
+# Cancellation leakage and EVM against fixed limits
+# ----------------------------------------------------------------------------
 
-.PHONY: cfr-lint cfr-tb
+CFR_STUDY := python3 scripts/cfr_leakage.py --tool $(BUILD)/model/bin/peak_cancellation_run
+
+# Short form for CI, one 50 ms composite per carrier set
+cfr-leakage-check: refmodel
+	$(CFR_STUDY) --work $(CFR_BUILD)/leakage_check --check --samples 2000000 \
+	    --threshold-db 9 --length 128 --generators 4 --window blackman
+
+# Full run behind the record in runs/cfr-leakage
+cfr-leakage: refmodel
+	$(CFR_STUDY) --work $(CFR_BUILD)/leakage --seeds 3 --check --per-carrier \
+	    --threshold-db 9 --length 128 --generators 4 --window blackman | tee $(CFR_BUILD)/leakage.txt
+	$(CFR_STUDY) --work $(CFR_BUILD)/leakage --seeds 3 \
+	    --threshold-db 8.75 --threshold-db 9 --threshold-db 9.25 --length 64 --length 128 --length 256 \
+	    --generators 2 --generators 4 --window blackman --window hann | tee $(CFR_BUILD)/leakage_sweep.txt
+
+CHECKS += cfr-lint cfr-tb cfr-leakage-check
+RELEASE_RUNS += cfr-leakage
+
+.PHONY: cfr-lint cfr-tb cfr-leakage-check cfr-leakage
 
 # ----------------------------------------------------------------------------
 # Out-of-context timing, seed 1 unless CFR_SEED is given
 # ----------------------------------------------------------------------------
 
-CFR_SEED ?= 1
-CFR_OOC  := $(CFR_BUILD)/ooc_$(CFR_LENGTH)_$(CFR_GENERATORS)
+CFR_LENGTH     ?= 128
+CFR_GENERATORS ?= 4
+CFR_SEED       ?= 1
+CFR_OOC        := $(CFR_BUILD)/ooc_$(CFR_LENGTH)_$(CFR_GENERATORS)
 
 cfr-timing: $(CFR_RTL) flow/cfr/peak_cancellation.tcl flow/cfr/peak_cancellation_clocks.py
 	@mkdir -p $(CFR_OOC)

@@ -117,17 +117,23 @@ def run_model(tool, work, signal, threshold, length, generators, window, frequen
 
 def measure(signal, output, frequencies):
     samples = len(signal)
-    frequency = np.fft.fftfreq(samples, 1 / SAMPLE_RATE)
+    bin_width = SAMPLE_RATE / samples
     signal_power = np.abs(np.fft.fft(signal)) ** 2
     error_power = np.abs(np.fft.fft(output - signal)) ** 2
 
+    # Channel filter over the bins that it passes
+    half_width = int(np.ceil(SYMBOL_RATE * (1 + ROLL_OFF) / 2 / bin_width))
+    offsets = np.arange(-half_width, half_width + 1)
+    weight = rrc_response(offsets * bin_width) ** 2
+
+    def channel(power, centre):
+        return np.sum(power[(int(round(centre / bin_width)) + offsets) % samples] * weight)
+
     carriers = []
     for centre in frequencies:
-        weight = rrc_response(frequency - centre) ** 2
-        carrier = np.sum(signal_power * weight)
-        in_channel = np.sum(error_power * weight)
-        leakage = [np.sum(error_power * rrc_response(frequency - centre - side) ** 2)
-                   for side in (-CHANNEL_SPACING, CHANNEL_SPACING)]
+        carrier = channel(signal_power, centre)
+        in_channel = channel(error_power, centre)
+        leakage = [channel(error_power, centre + side) for side in (-CHANNEL_SPACING, CHANNEL_SPACING)]
         carriers.append({
             "frequency": centre,
             "leakage_dbc": 10 * np.log10(max(max(leakage), 1e-30) / carrier),
@@ -135,13 +141,11 @@ def measure(signal, output, frequencies):
         })
 
     # Worst unoccupied raster channel within 3 MHz, against the mean carrier
-    mean_carrier = np.mean([np.sum(signal_power * rrc_response(frequency - centre) ** 2) for centre in frequencies])
+    mean_carrier = np.mean([channel(signal_power, centre) for centre in frequencies])
     occupied = {int(round(centre / CHANNEL_SPACING)) for centre in frequencies}
-    free = []
-    for channel in range(-3_000_000 // CHANNEL_SPACING, 3_000_000 // CHANNEL_SPACING + 1):
-        if channel not in occupied:
-            weight = rrc_response(frequency - channel * CHANNEL_SPACING) ** 2
-            free.append(np.sum(error_power * weight))
+    free = [channel(error_power, index * CHANNEL_SPACING)
+            for index in range(-3_000_000 // CHANNEL_SPACING, 3_000_000 // CHANNEL_SPACING + 1)
+            if index not in occupied]
     free_dbc = 10 * np.log10(max(max(free), 1e-30) / mean_carrier)
 
     def crest(x, probability):

@@ -4,7 +4,7 @@
 // ============================================================================
 
 module peak_cancellation #(
-    parameter int PULSE_LENGTH = 256,
+    parameter int PULSE_LENGTH = 128,
     parameter int GENERATORS   = 4
 ) (
     input  logic               clk_sample,

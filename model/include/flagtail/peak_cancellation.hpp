@@ -14,7 +14,7 @@
 namespace flagtail {
 
 struct PeakCancellationConfig {
-    int pulse_length = 1024;
+    int pulse_length = 128;
     int generators = 4;
 };
 

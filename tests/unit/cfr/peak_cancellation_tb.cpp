@@ -18,7 +18,7 @@
 #include "verilated.h"
 
 #ifndef PULSE_LENGTH
-#define PULSE_LENGTH 256
+#define PULSE_LENGTH 128
 #endif
 #ifndef GENERATORS
 #define GENERATORS 4
