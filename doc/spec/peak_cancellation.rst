@@ -1,0 +1,205 @@
+.. ============================================================================
+.. peak_cancellation.rst
+.. Peak-cancellation crest-factor reduction
+.. ============================================================================
+
+Peak cancellation
+=================
+
+Each path clips its 40 MS/s composite by peak cancellation before the
+predistorter. A peak detector finds local maxima of the squared magnitude
+above a threshold. For each peak a free pulse generator scales a stored
+complex pulse by the peak's complex excess and subtracts it from the main
+signal, which is delayed by half the pulse length so that the pulse is
+centred on the peak. One stage is used. The pulse is computed by the control
+core from the active carrier set and held in a double-buffered pulse RAM.
+The unit is ``peak_cancellation`` (``rtl/cfr/peak_cancellation.sv``) and its
+bit-exact model is ``flagtail::PeakCancellation``.
+
+Operating point
+---------------
+
+The operating point below was chosen from the model runs recorded in
+``runs/cfr-leakage``. It is the production configuration of the RTL
+parameters and of the control firmware.
+
+=========================  ==============  ====================================
+Item                       Value           Reason
+=========================  ==============  ====================================
+Pulse length               128 taps        leakage margin on both carrier sets
+Window                     Blackman        1 to 1.5 dB less leakage than Hann
+Generators                 4               no peak dropped, 2 generators drop
+Stages                     1               peaks leave at the threshold +0.01 dB
+Threshold                  9.0 dB          rms nominal -14 dBFS, code 73706
+=========================  ==============  ====================================
+
+The plan assumed that a long pulse, concentrated on the carriers, would keep
+the cancellation out of the adjacent channels. The model shows the opposite
+at the 25 kHz spacing. Every pulse of up to 1024 taps at 40 MS/s has a main
+lobe many channels wide, so the adjacent channel receives nearly the same
+share as the carrier's own channel, while the energy of a pulse with a
+centre tap of one grows with its length. At a 9.0 dB threshold the worst
+carrier leaks -51.8 dBc with 1024 taps, -62.2 dBc with 256 and -67.2 dBc with
+128 (spread set, Blackman). Pulses shorter than 128 taps gain little more
+and spread the noise further from the carriers.
+
+With a fixed threshold the peak-to-average ratio falls from about 9.9 dB to
+9.0 dB, which is little reduction. A lower threshold fails the leakage limit
+on the clustered set (-58.1 dBc at 8.75 dB), so no lower value is allowed
+without a pulse that confines its noise to the carrier channels, which would
+need more than 3200 taps.
+
+Algorithm
+---------
+
+For every input sample x(n) the power P(n) = I² + Q² is formed. Sample n-1
+is a peak when all of the following hold, with T the threshold in force for
+sample n-1:
+
+* T is not zero.
+* P(n-1) > T².
+* P(n-1) >= P(n-2) and P(n-1) > P(n).
+
+The excess of a peak is c = x(n-1) (1 - T/|x(n-1)|). The reciprocal square
+root comes from a ROM. P is normalized by an even shift 2e, where e is the
+smallest value with P < 2^(10+2e), leaving a mantissa m of 256 to 1023. The
+ROM holds R(m) = round(2^17 sqrt(256/(m+0.5))), so that T/|x| is
+T R(m) 2^-(21+e). The scale s = 2^17 - round(T R 2^-(4+e)) is clamped to 0
+to 2^17-1, and c = round(x s 2^-17) for each part. The worst error of s
+against 1 - T/|x| is 0.001 over the whole range (model test).
+
+A detected peak starts the lowest-numbered free generator, which then
+produces one pulse tap p(k) per sample for k = 0 to L-1. Tap k is subtracted
+from the main sample n-1-L/2+k, so tap L/2 lands on the peak. The output is
+
+  y(j) = saturate18( x(j) - sum over generators of round(c p(k) 2^-16) )
+
+where each generator's complex product is rounded separately, real and
+imaginary parts each, before the sum. A generator is busy for exactly L
+samples from its start and is free again for a peak detected L samples
+later. A peak that finds no free generator is dropped and counted. Rounding
+is round half up throughout (add half, then an arithmetic shift).
+
+Threshold
+---------
+
+The threshold is a 17-bit unsigned magnitude in the LSBs of the input
+sample. The value for a ratio of r dB above the composite rms is
+round(131071 10^((r-14)/20)) at the interface level of -14 dBFS rms. Zero
+turns detection off, so the unit becomes a pure delay. The smallest useful
+non-zero value is 16. A new value is used for peak candidates from the first
+sample that enters the unit at or after the event that changed it.
+
+Pulse
+-----
+
+Each tap is a pair of 18-bit two's complement parts with 16 fractional bits,
+so the centre tap of one is 65536. The RAM has two banks. The bank read for
+a peak is the value of ``pulse_bank_select`` when the peak sample entered the
+unit, and a generator keeps that bank for its whole pulse. A swap takes
+effect on the first sample at the unit input at or after the event.
+
+The pulse is computed by ``cfr_pulse_compute`` in ``firmware/dsp/cfr_pulse.c``
+with integer arithmetic only. For carriers at offsets f_k with amplitudes
+a_k, the weights g_k = round(65536 a_k / sum a) are adjusted so that they sum
+to exactly 65536, and
+
+  p(k) = round( w(k) sum over carriers of g_k exp(j 2π f_k (k - L/2) / 40 MHz) 2^-34 )
+
+with the phasors and the window taken from a 1025-entry quarter-wave sine
+table (2^17 full scale, linear interpolation) indexed by a 32-bit phase. The
+phase of each carrier is its increment times the tap offset, so there is no
+accumulated error. The table is written by ``scripts/cfr_tables.py``. The
+window is Hann or Blackman (0.42, 0.5, 0.08 rounded to sum exactly to one),
+with w(L/2) = 1. Weights proportional to the carrier amplitudes give every
+carrier the same leakage and EVM in dBc. Lengths are powers of two from 16 to
+1024. Bad input returns an error code and leaves the taps untouched.
+
+Writes into the pulse RAM come from ``clk_ctl`` on the second RAM port. Taps
+with an index of L or more are discarded. A bank may be written only while
+``pulse_bank_in_use`` shows it free. That output is set while the bank is
+selected and for L + latency samples after it was last selected, which covers
+every generator still reading it.
+
+Ports
+-----
+
+The unit has the ports below. All are in ``clk_sample`` unless stated.
+
+=======================  ======  ===========  =======================================
+Port                     Width   Direction    Meaning
+=======================  ======  ===========  =======================================
+``in_valid``             1       in           40 MS/s strobe, every second cycle
+``in_i``, ``in_q``       18      in           input sample
+``out_valid``            1       out          output strobe, in phase with the input
+``out_i``, ``out_q``     18      out          output sample
+``threshold``            17      in           shadow register, event-loaded
+``pulse_bank_select``    1       in           read bank, event-loaded
+``pulse_bank_in_use``    2       out          bank b read or selected (bit b)
+``peak_detected``        1       out          one-cycle strobe per peak
+``peak_dropped``         1       out          one-cycle strobe per peak without a generator
+``pulse_write``          1       in           ``clk_ctl``, write strobe
+``pulse_bank``           1       in           ``clk_ctl``, bank written
+``pulse_index``          10      in           ``clk_ctl``, tap index
+``pulse_i``, ``pulse_q`` 18      in           ``clk_ctl``, tap value
+=======================  ======  ===========  =======================================
+
+Latency and formats
+-------------------
+
+The latency is L/2 + 13 samples, 77 samples or 154 cycles for L = 128, and is
+exported by the model as ``latency_samples()``. The 13 samples are the
+detection of a peak one sample after it, the scale pipeline, the RAM read,
+the complex product and the output sum. ``out_valid`` is first asserted
+2 (L/2 + 13) cycles after the first ``in_valid`` following a reset and then
+on every second cycle. The internal words are listed below.
+
+===================  =========  ============================================
+Word                 Bits       Derivation
+===================  =========  ============================================
+Power                36 u       2 x 2^34, the largest square of an 18-bit part
+Exponent e           0 to 13    P < 2^36 = 2^(10 + 2 x 13)
+ROM entry            17 u       R < 2^17 because m >= 256
+T R product          34 u       17 x 17 bits
+Scale s              17 u       0 to 2^17-1
+Excess c             18 s       abs(c) <= abs(x)
+Generator product    21 s       2 x 2^34 / 2^16 for each part
+Cancellation sum     24 s       four products of 21 bits, with margin
+===================  =========  ============================================
+
+Sizes
+-----
+
+The resources follow from the operating point. Two generators share one pulse
+RAM, reading on the two cycles of a sample, and one multiplier pair forms the
+real part of a complex product in the first cycle and the imaginary part in
+the second.
+
+===================  ===========================================  =======
+Item                 Arithmetic                                   Count
+===================  ===========================================  =======
+Pulse RAM            2 pairs, 2 banks x 128 taps x 36 bits each   2
+Main delay           L/2 + 11 = 75 words of 36 bits, 128 deep     1
+Reciprocal ROM       768 x 17 bits                                1
+Multipliers          I², Q², T², T R, x s (2), 4 generators x 2   14
+===================  ===========================================  =======
+
+This is 4 block RAMs and 14 multipliers per path against the requirement's
+estimate of 6 and 8. The timing, LUT and flip-flop counts of the unit alone
+are recorded in ``runs/cfr-timing``.
+
+Resets
+------
+
+A reset of ``clk_sample`` alone clears the history, the generators, the bank
+hold counters and the output strobe. The pulse RAM is not reset and keeps
+both banks, so the bank select restored from ``clk_ctl`` during the reset
+points at valid taps. The main delay RAM is not reset either, and no output
+is given until it holds new samples. A reset of ``clk_ctl`` alone does not
+affect the unit. The RAM write port has no state of its own.
+
+Registers
+---------
+
+The registers of the unit are in the path block at offset ``0x0400``, listed
+in the interface description, section "Peak cancellation".
