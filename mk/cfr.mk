@@ -35,6 +35,20 @@ cfr-tb: $(foreach size,$(CFR_TB_SIZES),$(CFR_BUILD)/tb_$(size)/Vpeak_cancellatio
 	    $(CFR_BUILD)/tb_$$size/Vpeak_cancellation || exit 1; \
 	done
 
+# Planted faults that the testbench must catch
+cfr-faults: refmodel
+	python3 tests/unit/cfr/mutants.py --build $(CFR_BUILD)/faults --library $(BUILD)/model/libflagtail.a
+
+# ----------------------------------------------------------------------------
+# Four-state run of the control outputs after reset (Icarus)
+# ----------------------------------------------------------------------------
+
+cfr-xcheck: $(CFR_RTL) tests/unit/cfr/peak_cancellation_xcheck.sv
+	@mkdir -p $(CFR_BUILD)
+	iverilog -g2012 -o $(CFR_BUILD)/xcheck.vvp -s peak_cancellation_xcheck \
+	    tests/unit/cfr/peak_cancellation_xcheck.sv $(CFR_RTL)
+	vvp -n $(CFR_BUILD)/xcheck.vvp
+
 # ----------------------------------------------------------------------------
 # Cancellation leakage and EVM against fixed limits
 # ----------------------------------------------------------------------------
@@ -54,10 +68,10 @@ cfr-leakage: refmodel
 	    --threshold-db 8.75 --threshold-db 9 --threshold-db 9.25 --length 64 --length 128 --length 256 \
 	    --generators 2 --generators 4 --window blackman --window hann | tee $(CFR_BUILD)/leakage_sweep.txt
 
-CHECKS += cfr-lint cfr-tb cfr-leakage-check
+CHECKS += cfr-lint cfr-tb cfr-faults cfr-xcheck cfr-leakage-check
 RELEASE_RUNS += cfr-leakage
 
-.PHONY: cfr-lint cfr-tb cfr-leakage-check cfr-leakage
+.PHONY: cfr-lint cfr-tb cfr-faults cfr-xcheck cfr-leakage-check cfr-leakage
 
 # ----------------------------------------------------------------------------
 # Out-of-context timing, seed 1 unless CFR_SEED is given

@@ -156,14 +156,15 @@ module peak_cancellation #(
     logic [13:1] power_above;
     logic [13:0] exponent_onehot;
 
-    always_comb begin
-        for (int step = 1; step <= 13; step++)
-            power_above[step] = (power_candidate >> (8 + 2 * step)) != '0;
-        exponent_onehot[0] = !power_above[1];
-        for (int step = 1; step < 13; step++)
-            exponent_onehot[step] = power_above[step] && !power_above[step + 1];
-        exponent_onehot[13] = power_above[13];
+    for (genvar step = 1; step <= 13; step++) begin : exponent_step
+        assign power_above[step] = (power_candidate >> (8 + 2 * step)) != '0;
+        if (step < 13) begin : middle
+            assign exponent_onehot[step] = power_above[step] && !power_above[step + 1];
+        end
     end
+
+    assign exponent_onehot[0]  = !power_above[1];
+    assign exponent_onehot[13] = power_above[13];
 
     logic               peak_5;
     logic [13:0]        exponent_onehot_5;
@@ -275,6 +276,9 @@ module peak_cancellation #(
 
     logic [GENERATORS-1:0] generator_free;
     logic [GENERATORS-1:0] generator_start;
+    logic                  start_request;
+
+    assign start_request = valid[14] && peak_pipe[14];
 
     always_comb begin
         for (int index = 0; index < GENERATORS; index++)
@@ -283,7 +287,7 @@ module peak_cancellation #(
         generator_start = '0;
         for (int index = GENERATORS - 1; index >= 0; index--)
             if (generator_free[index]) generator_start = GENERATORS'(1) << index;
-        if (!(valid[14] && peak_pipe[14])) generator_start = '0;
+        if (!start_request) generator_start = '0;
     end
 
     always_ff @(posedge clk_sample) begin
@@ -425,9 +429,11 @@ module peak_cancellation #(
             logic signed [22:0] sum_i, sum_q;
             sum_i = '0;
             sum_q = '0;
-            for (int index = half * HALF; index < (half + 1) * HALF && index < GENERATORS; index++) begin
-                sum_i = sum_i + 23'(product_real[index]);
-                sum_q = sum_q + 23'(product_imag[index]);
+            for (int index = 0; index < GENERATORS; index++) begin
+                if (index / HALF == half) begin
+                    sum_i = sum_i + 23'(product_real[index]);
+                    sum_q = sum_q + 23'(product_imag[index]);
+                end
             end
             partial_i[half] <= sum_i;
             partial_q[half] <= sum_q;
