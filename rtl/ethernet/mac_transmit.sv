@@ -1,0 +1,142 @@
+// ============================================================================
+// mac_transmit.sv
+// Transmit MAC with padding, FCS and RGMII pins
+// ============================================================================
+
+module mac_transmit
+    import ethernet_pkg::*;
+(
+    input  logic        clk_eth,
+    input  logic        reset_eth,
+
+    input  logic        tx_write,
+    input  logic [10:0] tx_address,
+    input  logic [7:0]  tx_data,
+    input  logic        tx_start,
+    input  logic [10:0] tx_length,
+    output logic        tx_busy,
+    output logic        count_sent,
+
+    output logic        rgmii_tx_clock,
+    output logic        rgmii_tx_control,
+    output logic [3:0]  rgmii_tx_data
+);
+
+    // ------------------------------------------------------------------------
+    // Frame buffer
+    // ------------------------------------------------------------------------
+
+    logic [7:0]  buffer [2048];
+    logic [10:0] read_address;
+    logic [7:0]  read_data;
+
+    always_ff @(posedge clk_eth) begin
+        if (tx_write)
+            buffer[tx_address] <= tx_data;
+        read_data <= buffer[read_address];
+    end
+
+    // ------------------------------------------------------------------------
+    // Sequencer
+    // ------------------------------------------------------------------------
+
+    typedef enum logic [2:0] {IDLE, PREAMBLE, DATA, PAD, FCS, GAP} state_t;
+
+    state_t      state;
+    logic [10:0] length;
+    logic [10:0] index;
+    logic [10:0] index_next;
+    logic [31:0] crc;
+    logic [7:0]  byte_out;
+    logic        enable_out;
+    logic [7:0]  data_byte;
+
+    assign tx_busy    = state != IDLE || tx_start;
+    assign data_byte  = state == PAD ? 8'd0 : read_data;
+    assign index_next = index + 11'd1;
+
+    // The read address runs one byte ahead of the byte being sent
+    assign read_address = state == PREAMBLE ? 11'd0 : index_next;
+
+    always_ff @(posedge clk_eth) begin
+        count_sent <= 1'b0;
+        if (reset_eth) begin
+            state      <= IDLE;
+            enable_out <= 1'b0;
+            byte_out   <= '0;
+        end else begin
+            case (state)
+                IDLE: begin
+                    enable_out <= 1'b0;
+                    if (tx_start) begin
+                        length <= tx_length;
+                        index  <= '0;
+                        state  <= PREAMBLE;
+                    end
+                end
+
+                PREAMBLE: begin
+                    enable_out <= 1'b1;
+                    byte_out   <= index == 11'd7 ? 8'hD5 : 8'h55;
+                    crc        <= '1;
+                    index      <= index == 11'd7 ? '0 : index_next;
+                    if (index == 11'd7)
+                        state <= DATA;
+                end
+
+                DATA, PAD: begin
+                    byte_out <= data_byte;
+                    crc      <= crc_byte(crc, data_byte);
+                    index    <= index_next;
+                    if (index_next >= 11'(FRAME_MIN - 4) && index_next >= length) begin
+                        index <= '0;
+                        state <= FCS;
+                    end else if (index_next >= length) begin
+                        state <= PAD;
+                    end
+                end
+
+                FCS: begin
+                    byte_out <= ~crc[7:0];
+                    crc      <= {8'd0, crc[31:8]};
+                    index    <= index_next;
+                    if (index == 11'd3) begin
+                        index <= '0;
+                        state <= GAP;
+                    end
+                end
+
+                GAP: begin
+                    enable_out <= 1'b0;
+                    index      <= index_next;
+                    if (index == 11'd11) begin
+                        state      <= IDLE;
+                        count_sent <= 1'b1;
+                    end
+                end
+
+                default: state <= IDLE;
+            endcase
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Pins
+    // ------------------------------------------------------------------------
+
+    ddr_out #(.WIDTH(5)) data_pins (
+        .clk  (clk_eth),
+        .rise ({enable_out, byte_out[3:0]}),
+        .fall ({enable_out, byte_out[7:4]}),
+        .pad  ({rgmii_tx_control, rgmii_tx_data})
+    );
+
+    // Forwarded edge-aligned, the PHY's own transmit delay centres it
+    ddr_out #(.WIDTH(1)) clock_pin (
+        .clk  (clk_eth),
+        .rise (1'b1),
+        .fall (1'b0),
+        .pad  (rgmii_tx_clock)
+    );
+
+endmodule

@@ -1,0 +1,500 @@
+// ============================================================================
+// carrier_fifo.sv
+// Sixteen carrier FIFOs placed by symbol stamp
+// ============================================================================
+
+module carrier_fifo #(
+    parameter int DEPTH_LOG2 = 11
+) (
+    // Symbol blocks from the frame parser
+    input  logic                  clk_eth,
+    input  logic                  reset_eth,
+    input  logic                  block_valid,
+    output logic                  block_ready,
+    input  logic                  block_path,
+    input  logic [2:0]            block_carrier,
+    input  logic [15:0]           block_epoch,
+    input  logic [31:0]           block_stamp,
+    input  logic [7:0]            block_count,
+    input  logic                  dibit_valid,
+    output logic                  dibit_ready,
+    input  logic [1:0]            dibit_value,
+
+    // Symbols to the shaping banks
+    input  logic                  clk_sample,
+    input  logic                  reset_sample,
+    input  logic                  symbol_tick,
+    input  logic [31:0]           symbol_count,
+    output logic                  symbol_valid,
+    output logic [1:0][7:0][1:0]  symbol_dibit,
+    output logic [1:0][7:0]       symbol_present,
+
+    // Epoch and registers
+    input  logic                  clk_ctl,
+    input  logic                  reset_ctl,
+    input  logic [15:0]           sample_epoch,
+    input  logic                  request_valid,
+    output logic                  request_ready,
+    input  logic                  request_write,
+    input  logic [23:0]           request_address,
+    input  logic [31:0]           request_data,
+    output logic                  response_valid,
+    output logic [31:0]           response_data,
+    output logic                  response_error
+);
+
+    localparam int DEPTH = 1 << DEPTH_LOG2;
+
+    // ========================================================================
+    // Store
+    // ========================================================================
+
+    // One word per symbol count holds all sixteen carriers: present bits in
+    // 47:32 and dibits in 31:0, carrier k = 8 path + carrier
+    /* verilator lint_off MULTIDRIVEN */
+    logic [47:0]           store [DEPTH];
+    /* verilator lint_on MULTIDRIVEN */
+
+    logic [DEPTH_LOG2-1:0] write_address;
+    logic                  write_enable;
+    logic [47:0]           write_word;
+    logic [47:0]           write_read_word;
+
+    logic [DEPTH_LOG2-1:0] read_address;
+    logic                  clear_enable;
+    logic [47:0]           read_word;
+
+    always_ff @(posedge clk_eth) begin
+        if (write_enable)
+            store[write_address] <= write_word;
+        write_read_word <= store[write_address];
+    end
+
+    always_ff @(posedge clk_sample) begin
+        if (clear_enable)
+            store[read_address] <= '0;
+        read_word <= store[read_address];
+    end
+
+    // ========================================================================
+    // Read side (clk_sample)
+    // ========================================================================
+
+    logic        acknowledge_level;
+    logic        acknowledge_in_sample;
+    logic        request_level;
+    logic        reader_valid;
+    logic        clearing;
+    logic [DEPTH_LOG2-1:0] tick_address;
+    logic [31:0] position;
+    logic [31:0] position_gray;
+    logic [7:0]  gaps_event [2];
+
+    cdc_sync acknowledge_sync (
+        .clk (clk_sample),
+        .in  (acknowledge_level),
+        .out (acknowledge_in_sample)
+    );
+
+    // Flush handshake: the request is raised only after the acknowledge is
+    // seen low, so every acknowledge that validates the reader follows a
+    // sweep that started after this reader left reset
+    always_ff @(posedge clk_sample) begin
+        if (reset_sample) begin
+            request_level <= 1'b0;
+            reader_valid  <= 1'b0;
+        end else begin
+            if (!request_level && !acknowledge_in_sample)
+                request_level <= 1'b1;
+            reader_valid <= request_level && acknowledge_in_sample;
+        end
+    end
+
+    assign read_address = symbol_tick ? symbol_count[DEPTH_LOG2-1:0] : tick_address;
+    assign clear_enable = clearing;
+
+    // Symbol read two cycles after the tick, entry cleared behind it
+    always_ff @(posedge clk_sample) begin
+        symbol_valid <= 1'b0;
+        gaps_event   <= '{default: '0};
+        if (reset_sample) begin
+            clearing      <= 1'b0;
+            position      <= '0;
+            position_gray <= '0;
+        end else begin
+            clearing <= symbol_tick;
+            if (symbol_tick)
+                tick_address <= symbol_count[DEPTH_LOG2-1:0];
+
+            if (clearing) begin
+                symbol_valid <= 1'b1;
+                for (int path = 0; path < 2; path++) begin
+                    for (int carrier = 0; carrier < 8; carrier++) begin
+                        symbol_present[path][carrier] <= reader_valid && read_word[32 + 8 * path + carrier];
+                        symbol_dibit[path][carrier]   <= reader_valid && read_word[32 + 8 * path + carrier] ?
+                                                         read_word[2 * (8 * path + carrier) +: 2] : 2'b00;
+                        gaps_event[path][carrier]     <= !(reader_valid && read_word[32 + 8 * path + carrier]);
+                    end
+                end
+            end
+
+            // The writer sees the position only once the clear has landed
+            if (!symbol_tick && !clearing) begin
+                position      <= symbol_count;
+                position_gray <= symbol_count ^ (symbol_count >> 1);
+            end
+        end
+    end
+
+    // ========================================================================
+    // Write side (clk_eth)
+    // ========================================================================
+
+    // ------------------------------------------------------------------------
+    // Read position and epoch
+    // ------------------------------------------------------------------------
+
+    logic [31:0] position_gray_eth;
+    logic [31:0] position_eth;
+    logic        request_in_eth;
+    logic        epoch_arrived;
+    logic [15:0] epoch_message;
+    logic [15:0] epoch_eth;
+    logic        epoch_ready;
+
+    cdc_sync #(.WIDTH(32)) position_sync (
+        .clk (clk_eth),
+        .in  (position_gray),
+        .out (position_gray_eth)
+    );
+
+    always_ff @(posedge clk_eth) begin
+        for (int bit_index = 0; bit_index < 32; bit_index++)
+            position_eth[bit_index] <= ^(position_gray_eth >> bit_index);
+    end
+
+    cdc_sync request_sync (
+        .clk (clk_eth),
+        .in  (request_level),
+        .out (request_in_eth)
+    );
+
+    // The epoch is sent round and round from clk_ctl
+    cdc_handshake #(.WIDTH(16)) epoch_crossing (
+        .source_clk   (clk_ctl),
+        .source_reset (reset_ctl),
+        .source_valid (1'b1),
+        .source_ready (epoch_ready),
+        .source_data  (sample_epoch),
+        .dest_clk     (clk_eth),
+        .dest_reset   (reset_eth),
+        .dest_valid   (epoch_arrived),
+        .dest_data    (epoch_message)
+    );
+
+    always_ff @(posedge clk_eth) begin
+        if (reset_eth)
+            epoch_eth <= '0;
+        else if (epoch_arrived)
+            epoch_eth <= epoch_message;
+    end
+
+    // ------------------------------------------------------------------------
+    // Flush
+    // ------------------------------------------------------------------------
+
+    typedef enum logic [1:0] {DOWN, SWEEP, WAIT_EPOCH, READY} flush_t;
+
+    flush_t                flush_state;
+    logic [DEPTH_LOG2-1:0] sweep_address;
+    logic                  writing;
+
+    // The store is declared ready only on an epoch that left clk_ctl after
+    // the sweep, which itself started after the reader asked for it
+    always_ff @(posedge clk_eth) begin
+        if (reset_eth) begin
+            flush_state       <= DOWN;
+            acknowledge_level <= 1'b0;
+        end else if (!request_in_eth) begin
+            flush_state       <= DOWN;
+            acknowledge_level <= 1'b0;
+        end else begin
+            case (flush_state)
+                DOWN: begin
+                    if (!writing) begin
+                        flush_state   <= SWEEP;
+                        sweep_address <= '0;
+                    end
+                end
+
+                SWEEP: begin
+                    sweep_address <= sweep_address + 1'b1;
+                    if (&sweep_address)
+                        flush_state <= WAIT_EPOCH;
+                end
+
+                WAIT_EPOCH: begin
+                    if (epoch_arrived) begin
+                        flush_state       <= READY;
+                        acknowledge_level <= 1'b1;
+                    end
+                end
+
+                READY: ;
+
+                default: flush_state <= DOWN;
+            endcase
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Block decision and placement
+    // ------------------------------------------------------------------------
+
+    typedef enum logic [1:0] {IDLE, FETCH, MODIFY, DISCARD} block_t;
+
+    block_t                block_state;
+    logic [31:0]           lead;
+    logic [32:0]           last_lead;
+    logic                  late;
+    logic                  ahead;
+    logic                  old_epoch;
+    logic                  refused;
+    logic [DEPTH_LOG2-1:0] entry;
+    logic [7:0]            left;
+    logic [3:0]            carrier_index;
+    logic [4:0]            drop_event [2];
+
+    assign lead      = block_stamp - position_eth;
+    assign last_lead = {1'b0, lead} + 33'(block_count) - 33'd1;
+    assign late      = lead == '0 || lead[31];
+    assign ahead     = last_lead >= 33'(DEPTH);
+    assign old_epoch = block_epoch != epoch_eth;
+    assign refused   = flush_state != READY || !request_in_eth;
+
+    assign writing     = block_state == FETCH || block_state == MODIFY;
+    assign block_ready = block_state == IDLE;
+    assign dibit_ready = block_state == MODIFY || block_state == DISCARD;
+
+    always_ff @(posedge clk_eth) begin
+        drop_event <= '{default: '0};
+        if (reset_eth) begin
+            block_state <= IDLE;
+        end else begin
+            case (block_state)
+                IDLE: begin
+                    if (block_valid) begin
+                        entry         <= block_stamp[DEPTH_LOG2-1:0];
+                        left          <= block_count;
+                        carrier_index <= {block_path, block_carrier};
+                        block_state   <= DISCARD;
+                        if (refused)
+                            drop_event[block_path][4] <= 1'b1;
+                        else if (old_epoch)
+                            drop_event[block_path][1] <= 1'b1;
+                        else if (late)
+                            drop_event[block_path][2] <= 1'b1;
+                        else if (ahead)
+                            drop_event[block_path][3] <= 1'b1;
+                        else begin
+                            drop_event[block_path][0] <= 1'b1;
+                            block_state <= FETCH;
+                        end
+                    end
+                end
+
+                FETCH: begin
+                    if (dibit_valid)
+                        block_state <= MODIFY;
+                end
+
+                MODIFY: begin
+                    entry       <= entry + 1'b1;
+                    left        <= left - 8'd1;
+                    block_state <= left == 8'd1 ? IDLE : FETCH;
+                end
+
+                DISCARD: begin
+                    if (dibit_valid) begin
+                        left <= left - 8'd1;
+                        if (left == 8'd1)
+                            block_state <= IDLE;
+                    end
+                end
+
+                default: block_state <= IDLE;
+            endcase
+        end
+    end
+
+    // Port A serves the sweep or one read-modify-write per dibit
+    always_comb begin
+        write_address = entry;
+        write_enable  = 1'b0;
+        write_word    = write_read_word;
+        if (flush_state == SWEEP) begin
+            write_address = sweep_address;
+            write_enable  = 1'b1;
+            write_word    = '0;
+        end else if (block_state == MODIFY) begin
+            write_enable = 1'b1;
+            write_word[32 + 6'(carrier_index)] = 1'b1;
+            write_word[2 * carrier_index +: 2]  = dibit_value;
+        end
+    end
+
+    // ========================================================================
+    // Counters and registers
+    // ========================================================================
+
+    logic [31:0] drop_counters [2][5];
+    logic [31:0] gap_counters  [2][8];
+
+    always_ff @(posedge clk_eth) begin
+        for (int path = 0; path < 2; path++)
+            for (int kind = 0; kind < 5; kind++)
+                if (reset_eth)
+                    drop_counters[path][kind] <= '0;
+                else if (drop_event[path][kind])
+                    drop_counters[path][kind] <= drop_counters[path][kind] + 32'd1;
+    end
+
+    always_ff @(posedge clk_sample) begin
+        for (int path = 0; path < 2; path++)
+            for (int carrier = 0; carrier < 8; carrier++)
+                if (reset_sample)
+                    gap_counters[path][carrier] <= '0;
+                else if (gaps_event[path][carrier])
+                    gap_counters[path][carrier] <= gap_counters[path][carrier] + 32'd1;
+    end
+
+    // ------------------------------------------------------------------------
+    // Register split by side
+    // ------------------------------------------------------------------------
+
+    // Local address: path in bit 7, offset within the 0x100 window in 5:0
+    logic [23:0] local_request_address;
+    logic        select_sample;
+    logic        eth_request_valid;
+    logic        eth_request_ready;
+    logic        eth_response_valid;
+    logic [31:0] eth_response_data;
+    logic        eth_response_error;
+    logic        sample_request_valid;
+    logic        sample_request_ready;
+    logic        sample_response_valid;
+    logic [31:0] sample_response_data;
+    logic        sample_response_error;
+    logic        window_hit;
+    logic        miss_response;
+
+    assign local_request_address = {16'd0, request_address[17], 1'b0, request_address[5:0]};
+    assign select_sample         = request_address[6];
+    assign window_hit            = request_address[15:7] == 9'b000000010;
+    assign eth_request_valid     = request_valid && window_hit && !select_sample;
+    assign sample_request_valid  = request_valid && window_hit && select_sample;
+    assign request_ready         = !window_hit ? !reset_ctl :
+                                   select_sample ? sample_request_ready : eth_request_ready;
+
+    always_ff @(posedge clk_ctl) begin
+        miss_response <= !reset_ctl && request_valid && !window_hit;
+    end
+
+    assign response_valid = eth_response_valid || sample_response_valid || miss_response;
+    assign response_data  = eth_response_valid ? eth_response_data :
+                            sample_response_valid ? sample_response_data : '0;
+    assign response_error = eth_response_valid ? eth_response_error :
+                            sample_response_valid ? sample_response_error : 1'b1;
+
+    // ------------------------------------------------------------------------
+    // Write-side registers
+    // ------------------------------------------------------------------------
+
+    logic        eth_local_valid;
+    logic        eth_local_write;
+    logic [7:0]  eth_local_address;
+    logic [31:0] eth_local_data;
+    logic [31:0] eth_read_data;
+    logic        eth_error;
+
+    register_crossing #(.ADDRESS_BITS(8)) eth_registers (
+        .clk_ctl         (clk_ctl),
+        .reset_ctl       (reset_ctl),
+        .request_valid   (eth_request_valid),
+        .request_ready   (eth_request_ready),
+        .request_write   (request_write),
+        .request_address (local_request_address),
+        .request_data    (request_data),
+        .response_valid  (eth_response_valid),
+        .response_data   (eth_response_data),
+        .response_error  (eth_response_error),
+        .clk_local       (clk_eth),
+        .reset_local     (reset_eth),
+        .local_valid     (eth_local_valid),
+        .local_write     (eth_local_write),
+        .local_address   (eth_local_address),
+        .local_data      (eth_local_data),
+        .local_read_data (eth_read_data),
+        .local_error     (eth_error)
+    );
+
+    always_comb begin
+        eth_read_data = '0;
+        eth_error     = eth_local_write;
+        case (eth_local_address[5:0])
+            6'h00:   eth_read_data = {epoch_eth, 15'd0, flush_state == READY};
+            6'h04:   eth_read_data = drop_counters[eth_local_address[7]][0];
+            6'h08:   eth_read_data = drop_counters[eth_local_address[7]][1];
+            6'h0C:   eth_read_data = drop_counters[eth_local_address[7]][2];
+            6'h10:   eth_read_data = drop_counters[eth_local_address[7]][3];
+            6'h14:   eth_read_data = drop_counters[eth_local_address[7]][4];
+            default: eth_error     = 1'b1;
+        endcase
+    end
+
+    // ------------------------------------------------------------------------
+    // Read-side registers
+    // ------------------------------------------------------------------------
+
+    logic        sample_local_valid;
+    logic        sample_local_write;
+    logic [7:0]  sample_local_address;
+    logic [31:0] sample_local_data;
+    logic [31:0] sample_read_data;
+    logic        sample_error;
+
+    register_crossing #(.ADDRESS_BITS(8)) sample_registers (
+        .clk_ctl         (clk_ctl),
+        .reset_ctl       (reset_ctl),
+        .request_valid   (sample_request_valid),
+        .request_ready   (sample_request_ready),
+        .request_write   (request_write),
+        .request_address (local_request_address),
+        .request_data    (request_data),
+        .response_valid  (sample_response_valid),
+        .response_data   (sample_response_data),
+        .response_error  (sample_response_error),
+        .clk_local       (clk_sample),
+        .reset_local     (reset_sample),
+        .local_valid     (sample_local_valid),
+        .local_write     (sample_local_write),
+        .local_address   (sample_local_address),
+        .local_data      (sample_local_data),
+        .local_read_data (sample_read_data),
+        .local_error     (sample_error)
+    );
+
+    always_comb begin
+        sample_read_data = '0;
+        sample_error     = sample_local_write;
+        if (sample_local_address[5:0] == 6'h00)
+            sample_read_data = {31'd0, reader_valid};
+        else if (sample_local_address[5:0] == 6'h04)
+            sample_read_data = position;
+        else if (sample_local_address[5])
+            sample_read_data = gap_counters[sample_local_address[7]][sample_local_address[4:2]];
+        else
+            sample_error = 1'b1;
+    end
+
+endmodule
