@@ -44,7 +44,9 @@ module ethernet_subsystem
     input  logic                 mac_request_valid,
     output logic                 mac_request_ready,
     input  logic                 mac_request_write,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  logic [23:0]          mac_request_address,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  logic [31:0]          mac_request_data,
     output logic                 mac_response_valid,
     output logic [31:0]          mac_response_data,
@@ -69,6 +71,7 @@ module ethernet_subsystem
     logic [7:0]  rx_data;
     logic        rx_last;
     logic        rx_error;
+    logic        rx_abort;
 
     rgmii_receive receive_pins (
         .clk_eth_rx       (clk_eth_rx),
@@ -80,7 +83,8 @@ module ethernet_subsystem
         .rx_valid         (rx_valid),
         .rx_data          (rx_data),
         .rx_last          (rx_last),
-        .rx_error         (rx_error)
+        .rx_error         (rx_error),
+        .rx_abort         (rx_abort)
     );
 
     logic        frame_available;
@@ -98,6 +102,7 @@ module ethernet_subsystem
         .rx_data         (rx_data),
         .rx_last         (rx_last),
         .rx_error        (rx_error),
+        .rx_abort        (rx_abort),
         .frame_available (frame_available),
         .frame_length    (frame_length),
         .frame_base      (frame_base),
@@ -241,7 +246,7 @@ module ethernet_subsystem
         .request_valid   (mac_request_valid),
         .request_ready   (mac_request_ready),
         .request_write   (mac_request_write),
-        .request_address (mac_request_address),
+        .request_address (mac_request_address[7:0]),
         .request_data    (mac_request_data),
         .response_valid  (mac_response_valid),
         .response_data   (mac_response_data),

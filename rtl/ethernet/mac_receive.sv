@@ -13,6 +13,7 @@ module mac_receive
     input  logic [7:0]  rx_data,
     input  logic        rx_last,
     input  logic        rx_error,
+    input  logic        rx_abort,
 
     output logic        frame_available,
     output logic [10:0] frame_length,
@@ -48,16 +49,17 @@ module mac_receive
     // Descriptors of committed frames
     // ------------------------------------------------------------------------
 
-    logic [10:0] descriptor [16];
-    logic [4:0]  descriptor_write;
-    logic [4:0]  descriptor_read;
+    // Enough descriptors for a buffer full of minimum frames
+    logic [10:0] descriptor [64];
+    logic [6:0]  descriptor_write;
+    logic [6:0]  descriptor_read;
     logic        descriptor_full;
     logic        commit;
     logic [10:0] length;
 
-    assign descriptor_full = descriptor_write == {~descriptor_read[4], descriptor_read[3:0]};
+    assign descriptor_full = descriptor_write == {~descriptor_read[6], descriptor_read[5:0]};
     assign frame_available = descriptor_write != descriptor_read;
-    assign frame_length    = descriptor[descriptor_read[3:0]] - 11'd4;
+    assign frame_length    = descriptor[descriptor_read[5:0]] - 11'd4;
     assign frame_base      = release_pointer;
 
     always_ff @(posedge clk_eth) begin
@@ -67,12 +69,12 @@ module mac_receive
             release_pointer  <= '0;
         end else begin
             if (commit) begin
-                descriptor[descriptor_write[3:0]] <= length + 11'd1;
-                descriptor_write <= descriptor_write + 5'd1;
+                descriptor[descriptor_write[5:0]] <= length + 11'd1;
+                descriptor_write <= descriptor_write + 7'd1;
             end
             if (frame_done && frame_available) begin
-                release_pointer <= release_pointer + 12'(descriptor[descriptor_read[3:0]]);
-                descriptor_read <= descriptor_read + 5'd1;
+                release_pointer <= release_pointer + 12'(descriptor[descriptor_read[5:0]]);
+                descriptor_read <= descriptor_read + 7'd1;
             end
         end
     end
@@ -113,6 +115,12 @@ module mac_receive
             crc            <= '1;
             length         <= '0;
             overflow       <= 1'b0;
+        end else if (rx_abort) begin
+            write_pointer  <= commit_pointer;
+            crc            <= '1;
+            length         <= '0;
+            overflow       <= 1'b0;
+            count_dropped  <= length != '0;
         end else if (rx_valid) begin
             if (rx_last) begin
                 crc      <= '1;

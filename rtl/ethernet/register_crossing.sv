@@ -12,7 +12,7 @@ module register_crossing #(
     input  logic                    request_valid,
     output logic                    request_ready,
     input  logic                    request_write,
-    input  logic [23:0]             request_address,
+    input  logic [ADDRESS_BITS-1:0] request_address,
     input  logic [31:0]             request_data,
     output logic                    response_valid,
     output logic [31:0]             response_data,
@@ -72,7 +72,7 @@ module register_crossing #(
                 tag        <= tag + 4'd1;
                 timer      <= '0;
                 send_valid <= 1'b1;
-                send_data  <= {tag + 4'd1, request_write, request_address[ADDRESS_BITS-1:0], request_data};
+                send_data  <= {tag + 4'd1, request_write, request_address, request_data};
             end
         end else begin
             timer <= timer + 1'b1;

@@ -14,7 +14,8 @@ module rgmii_receive (
     output logic       rx_valid,
     output logic [7:0] rx_data,
     output logic       rx_last,
-    output logic       rx_error
+    output logic       rx_error,
+    output logic       rx_abort
 );
 
     // ------------------------------------------------------------------------
@@ -64,6 +65,7 @@ module rgmii_receive (
 
     assign write_reset = reset_eth_rx || eth_reset_in_rx;
     assign read_reset  = reset_eth || rx_reset_in_eth;
+    assign rx_abort    = rx_reset_in_eth;
 
     // ------------------------------------------------------------------------
     // Preamble strip

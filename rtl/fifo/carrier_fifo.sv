@@ -36,7 +36,9 @@ module carrier_fifo #(
     input  logic                  request_valid,
     output logic                  request_ready,
     input  logic                  request_write,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  logic [23:0]           request_address,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  logic [31:0]           request_data,
     output logic                  response_valid,
     output logic [31:0]           response_data,
@@ -160,7 +162,9 @@ module carrier_fifo #(
     logic        epoch_arrived;
     logic [15:0] epoch_message;
     logic [15:0] epoch_eth;
+    /* verilator lint_off UNUSEDSIGNAL */
     logic        epoch_ready;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     cdc_sync #(.WIDTH(32)) position_sync (
         .clk (clk_eth),
@@ -373,7 +377,7 @@ module carrier_fifo #(
     // ------------------------------------------------------------------------
 
     // Local address: path in bit 7, offset within the 0x100 window in 5:0
-    logic [23:0] local_request_address;
+    logic [7:0]  local_request_address;
     logic        select_sample;
     logic        eth_request_valid;
     logic        eth_request_ready;
@@ -388,7 +392,7 @@ module carrier_fifo #(
     logic        window_hit;
     logic        miss_response;
 
-    assign local_request_address = {16'd0, request_address[17], 1'b0, request_address[5:0]};
+    assign local_request_address = {request_address[17], 1'b0, request_address[5:0]};
     assign select_sample         = request_address[6];
     assign window_hit            = request_address[15:7] == 9'b000000010;
     assign eth_request_valid     = request_valid && window_hit && !select_sample;
@@ -410,10 +414,12 @@ module carrier_fifo #(
     // Write-side registers
     // ------------------------------------------------------------------------
 
-    logic        eth_local_valid;
     logic        eth_local_write;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic        eth_local_valid;
     logic [7:0]  eth_local_address;
     logic [31:0] eth_local_data;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic [31:0] eth_read_data;
     logic        eth_error;
 
@@ -456,10 +462,12 @@ module carrier_fifo #(
     // Read-side registers
     // ------------------------------------------------------------------------
 
-    logic        sample_local_valid;
     logic        sample_local_write;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic        sample_local_valid;
     logic [7:0]  sample_local_address;
     logic [31:0] sample_local_data;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic [31:0] sample_read_data;
     logic        sample_error;
 
