@@ -38,3 +38,31 @@ ethernet-lint:
 CHECKS += ethernet-lint ethernet-unit
 
 .PHONY: ethernet-unit ethernet-lint
+
+# ----------------------------------------------------------------------------
+# Out-of-context timing
+# ----------------------------------------------------------------------------
+
+ETHERNET_TIMING      := $(ETHERNET_BUILD)/timing
+ETHERNET_TIMING_RTL  := $(filter-out %/ddr_in.sv %/ddr_out.sv,$(ETHERNET_RTL)) \
+                        tests/unit/ethernet/timing/ddr_fabric.sv
+ETHERNET_SEED        ?= 1
+
+$(ETHERNET_TIMING)/ethernet_subsystem.json: $(ETHERNET_TIMING_RTL)
+	@mkdir -p $(ETHERNET_TIMING)
+	TMPDIR=/tmp yosys -q -l $(ETHERNET_TIMING)/synth.log -p \
+	    "read_slang -D SYNTHESIS $$(yosys-config --datdir)/ecp5/cells_bb.v $(ETHERNET_TIMING_RTL) --top ethernet_subsystem; \
+	     synth_ecp5 -top ethernet_subsystem -nowidelut -json $@; \
+	     tee -q -o $(ETHERNET_TIMING)/synth_stat.txt stat"
+
+ethernet-timing: $(ETHERNET_TIMING)/ethernet_subsystem.json
+	rm -f $(ETHERNET_TIMING)/report.json
+	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static \
+	    --seed $(ETHERNET_SEED) --json $< --pre-pack tests/unit/ethernet/timing/ethernet_clocks.py \
+	    --report $(ETHERNET_TIMING)/report.json --log $(ETHERNET_TIMING)/pnr.log > /dev/null 2>&1 || true
+	python3 tests/unit/ethernet/timing/timing_check.py $(ETHERNET_TIMING)/report.json \
+	    $(ETHERNET_TIMING)/summary.txt
+
+RELEASE_RUNS += ethernet-timing
+
+.PHONY: ethernet-timing

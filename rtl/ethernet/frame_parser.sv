@@ -55,8 +55,8 @@ module frame_parser
     output logic                    count_status
 );
 
-    typedef enum logic [3:0] {
-        IDLE, FETCH, DECODE, DISPATCH, BLOCK, DIBIT_FETCH, DIBIT_LOAD, DIBIT_SEND,
+    typedef enum logic [4:0] {
+        IDLE, FETCH, DECODE, CHECK, DISPATCH, BLOCK, DIBIT_FETCH, DIBIT_LOAD, DIBIT_SEND,
         OPERATION_FETCH, OPERATION_DECODE, OPERATION_WAIT, OPERATION_NEXT,
         STATUS_NEXT, HEADER, EMIT, FINISH
     } state_t;
@@ -68,13 +68,10 @@ module frame_parser
     // Byte fetch
     // ------------------------------------------------------------------------
 
-    logic [10:0]  offset;
     logic [4:0]   issue_left;
     logic [4:0]   capture_left;
     logic         pending;
     logic [223:0] shift;
-
-    assign read_address = frame_base + 12'(offset);
 
     function automatic logic [7:0] head_byte(input logic [223:0] head, input int index);
         return head[(27 - index) * 8 +: 8];
@@ -98,6 +95,10 @@ module frame_parser
     logic         addressed;
     logic         symbols_fit;
     logic         operations_fit;
+    logic         version_good;
+    logic         is_symbols;
+    logic         is_request;
+    logic         is_status;
 
     assign destination     = head[223:176];
     assign source          = head[175:128];
@@ -110,11 +111,18 @@ module frame_parser
     assign body_count      = head_byte(head, 26);
     assign operation_count = head_byte(head, 18);
 
-    assign addressed       = ethertype == ETHERTYPE && (destination == own_mac || destination == '1);
-    assign symbols_fit     = body_path < 8'd2 && body_carrier < 8'd8 && body_count != 8'd0 &&
-                             11'd28 + ((11'(body_count) + 11'd3) >> 2) <= frame_length;
-    assign operations_fit  = operation_count != 8'd0 && operation_count <= 8'(OPERATIONS_MAX) &&
-                             11'd20 + {operation_count, 3'b000} <= frame_length;
+    // Field checks are registered ahead of the dispatch
+    always_ff @(posedge clk_eth) begin
+        addressed      <= ethertype == ETHERTYPE && (destination == own_mac || destination == '1);
+        version_good   <= version == VERSION;
+        is_symbols     <= frame_type == TYPE_SYMBOLS;
+        is_request     <= frame_type == TYPE_REQUEST;
+        is_status      <= frame_type == TYPE_STATUS;
+        symbols_fit    <= body_path < 8'd2 && body_carrier < 8'd8 && body_count != 8'd0 &&
+                          11'd28 + ((11'(body_count) + 11'd3) >> 2) <= frame_length;
+        operations_fit <= operation_count != 8'd0 && operation_count <= 8'(OPERATIONS_MAX) &&
+                          11'd20 + {operation_count, 3'b000} <= frame_length;
+    end
 
     assign block_path      = body_path[0];
     assign block_carrier   = body_carrier[2:0];
@@ -164,7 +172,7 @@ module frame_parser
             case (state)
                 IDLE: begin
                     if (frame_available && !frame_done) begin
-                        offset       <= '0;
+                        read_address <= frame_base;
                         issue_left   <= 5'd28;
                         capture_left <= 5'd28;
                         return_state <= DECODE;
@@ -175,7 +183,7 @@ module frame_parser
                 FETCH: begin
                     pending <= issue_left != 0;
                     if (issue_left != 0) begin
-                        offset     <= offset + 11'd1;
+                        read_address <= read_address + 12'd1;
                         issue_left <= issue_left - 5'd1;
                     end
                     if (pending) begin
@@ -188,24 +196,26 @@ module frame_parser
 
                 DECODE: begin
                     head  <= shift;
-                    state <= DISPATCH;
+                    state <= CHECK;
                 end
+
+                CHECK: state <= DISPATCH;
 
                 // Requests wait here until the transmit buffer is free
                 DISPATCH: begin
                     if (!addressed) begin
                         count_ignored <= 1'b1;
                         state         <= FINISH;
-                    end else if (version != VERSION) begin
+                    end else if (!version_good) begin
                         count_malformed <= 1'b1;
                         state           <= FINISH;
-                    end else if (frame_type == TYPE_SYMBOLS) begin
+                    end else if (is_symbols) begin
                         count_symbols   <= symbols_fit;
                         count_malformed <= !symbols_fit;
                         remaining       <= body_count;
-                        offset          <= 11'd28;
+                        read_address    <= frame_base + 12'd28;
                         state           <= symbols_fit ? BLOCK : FINISH;
-                    end else if (frame_type == TYPE_REQUEST) begin
+                    end else if (is_request) begin
                         if (!operations_fit) begin
                             count_malformed <= 1'b1;
                             state           <= FINISH;
@@ -213,11 +223,11 @@ module frame_parser
                             count_requests  <= 1'b1;
                             response_type   <= TYPE_RESPONSE;
                             operation_index <= '0;
-                            offset          <= 11'd20;
+                            read_address    <= frame_base + 12'd20;
                             tx_address      <= 11'd20;
                             state           <= OPERATION_FETCH;
                         end
-                    end else if (frame_type == TYPE_STATUS) begin
+                    end else if (is_status) begin
                         if (!tx_busy) begin
                             count_status  <= 1'b1;
                             response_type <= TYPE_STATUS;

@@ -57,52 +57,98 @@ module mac_receive
     logic        commit;
     logic [10:0] length;
 
-    assign descriptor_full = descriptor_write == {~descriptor_read[6], descriptor_read[5:0]};
-    assign frame_available = descriptor_write != descriptor_read;
-    assign frame_length    = descriptor[descriptor_read[5:0]] - 11'd4;
-    assign frame_base      = release_pointer;
+    assign frame_base = release_pointer;
 
+    // The head is registered, and withdrawn for one cycle after each release
+    // so that the parser never sees the released frame's length again
     always_ff @(posedge clk_eth) begin
         if (reset_eth) begin
             descriptor_write <= '0;
             descriptor_read  <= '0;
             release_pointer  <= '0;
+            frame_available  <= 1'b0;
+            descriptor_full  <= 1'b0;
         end else begin
             if (commit) begin
-                descriptor[descriptor_write[5:0]] <= length + 11'd1;
+                descriptor[descriptor_write[5:0]] <= length;
                 descriptor_write <= descriptor_write + 7'd1;
             end
             if (frame_done && frame_available) begin
                 release_pointer <= release_pointer + 12'(descriptor[descriptor_read[5:0]]);
                 descriptor_read <= descriptor_read + 7'd1;
             end
+            frame_available <= !frame_done && descriptor_write != descriptor_read;
+            frame_length    <= descriptor[descriptor_read[5:0]] - 11'd4;
+            descriptor_full <= descriptor_write[5:0] == descriptor_read[5:0] &&
+                               descriptor_write[6] != descriptor_read[6];
         end
     end
 
     // ------------------------------------------------------------------------
-    // Receive and check
+    // Receive
     // ------------------------------------------------------------------------
 
     logic [31:0] crc;
-    logic [31:0] crc_next;
     logic        overflow;
     logic        full;
+    logic        broken;
+    logic        ending;
+    logic        judging;
+    logic        good;
     logic        runt;
     logic        oversize;
     logic        bad_fcs;
     logic        lost;
 
-    assign crc_next = crc_byte(crc, rx_data);
-    assign full     = write_pointer + 12'd1 == release_pointer;
-    assign store    = rx_valid && !full && !overflow;
+    // Full is judged one byte early from registered pointers
+    assign store = rx_valid && !full && !overflow;
 
-    // Judged on the last byte, with the length counted before it
-    assign runt     = length < 11'(FRAME_MIN - 1);
-    assign oversize = length > 11'(FRAME_MAX - 1);
-    assign bad_fcs  = crc_next != CRC_RESIDUE;
-    assign lost     = rx_error || overflow || full || descriptor_full;
-    assign commit   = rx_valid && rx_last && !lost && !runt && !oversize && !bad_fcs;
+    always_ff @(posedge clk_eth) begin
+        if (reset_eth) begin
+            write_pointer <= '0;
+            crc           <= '1;
+            length        <= '0;
+            overflow      <= 1'b0;
+            broken        <= 1'b0;
+            ending        <= 1'b0;
+            full          <= 1'b0;
+        end else begin
+            full   <= release_pointer - write_pointer <= 12'd2 && release_pointer != write_pointer;
+            ending <= rx_valid && rx_last && !rx_abort;
 
+            if (rx_abort) begin
+                write_pointer <= commit_pointer;
+                crc           <= '1;
+                length        <= '0;
+                overflow      <= 1'b0;
+                broken        <= 1'b0;
+            end else if (rx_valid) begin
+                crc      <= crc_byte(crc, rx_data);
+                length   <= length == '1 ? length : length + 11'd1;
+                overflow <= overflow || full;
+                broken   <= broken || rx_error;
+                if (store)
+                    write_pointer <= write_pointer + 12'd1;
+            end
+
+            // Rewind for the next frame once the verdict is known
+            if (judging) begin
+                crc      <= '1;
+                length   <= '0;
+                overflow <= 1'b0;
+                broken   <= 1'b0;
+                if (!commit)
+                    write_pointer <= commit_pointer;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Verdict
+    // ------------------------------------------------------------------------
+
+    // Taken two cycles after the last byte. The next frame cannot start
+    // sooner because of its preamble and the inter-frame gap.
     always_ff @(posedge clk_eth) begin
         count_good     <= 1'b0;
         count_fcs      <= 1'b0;
@@ -110,41 +156,28 @@ module mac_receive
         count_oversize <= 1'b0;
         count_dropped  <= 1'b0;
         if (reset_eth) begin
-            write_pointer  <= '0;
+            judging        <= 1'b0;
             commit_pointer <= '0;
-            crc            <= '1;
-            length         <= '0;
-            overflow       <= 1'b0;
-        end else if (rx_abort) begin
-            write_pointer  <= commit_pointer;
-            crc            <= '1;
-            length         <= '0;
-            overflow       <= 1'b0;
-            count_dropped  <= length != '0;
-        end else if (rx_valid) begin
-            if (rx_last) begin
-                crc      <= '1;
-                length   <= '0;
-                overflow <= 1'b0;
-                if (commit) begin
-                    write_pointer  <= write_pointer + 12'd1;
-                    commit_pointer <= write_pointer + 12'd1;
-                end else begin
-                    write_pointer  <= commit_pointer;
-                end
+        end else begin
+            judging  <= ending;
+            lost     <= broken || overflow || descriptor_full;
+            runt     <= length < 11'(FRAME_MIN);
+            oversize <= length > 11'(FRAME_MAX);
+            bad_fcs  <= crc != CRC_RESIDUE;
+            good     <= !broken && !overflow && !descriptor_full && length >= 11'(FRAME_MIN) &&
+                        length <= 11'(FRAME_MAX) && crc == CRC_RESIDUE;
+            if (judging) begin
+                if (commit)
+                    commit_pointer <= write_pointer;
                 count_good     <= commit;
                 count_dropped  <= lost;
                 count_runt     <= !lost && runt;
                 count_oversize <= !lost && !runt && oversize;
                 count_fcs      <= !lost && !runt && !oversize && bad_fcs;
-            end else begin
-                crc      <= crc_next;
-                length   <= length == '1 ? length : length + 11'd1;
-                overflow <= overflow || full;
-                if (store)
-                    write_pointer <= write_pointer + 12'd1;
             end
         end
     end
+
+    assign commit = judging && good;
 
 endmodule

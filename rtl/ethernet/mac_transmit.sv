@@ -26,14 +26,18 @@ module mac_transmit
     // Frame buffer
     // ------------------------------------------------------------------------
 
+    // The RAM output is registered once more before any logic, so the fetch
+    // address runs two bytes ahead of the byte being sent
     logic [7:0]  buffer [2048];
-    logic [10:0] read_address;
+    logic [10:0] fetch_address;
     logic [7:0]  read_data;
+    logic [7:0]  fetched;
 
     always_ff @(posedge clk_eth) begin
         if (tx_write)
             buffer[tx_address] <= tx_data;
-        read_data <= buffer[read_address];
+        read_data <= buffer[fetch_address];
+        fetched   <= read_data;
     end
 
     // ------------------------------------------------------------------------
@@ -45,29 +49,34 @@ module mac_transmit
     state_t      state;
     logic [10:0] length;
     logic [10:0] index;
-    logic [10:0] index_next;
     logic [31:0] crc;
+    logic [31:0] crc_final;
     logic [7:0]  byte_out;
     logic        enable_out;
-    logic [7:0]  data_byte;
+    logic        last_data;
+    logic        last_byte;
+    logic        crc_pending;
 
-    assign tx_busy    = state != IDLE || tx_start;
-    assign data_byte  = state == PAD ? 8'd0 : read_data;
-    assign index_next = index + 11'd1;
+    assign tx_busy   = state != IDLE || tx_start;
+    assign crc_final = crc_byte(crc, byte_out);
 
-    // The read address runs one byte ahead of the byte being sent
-    assign read_address = state == PREAMBLE ? 11'd0 : index_next;
-
+    // The CRC takes each byte from byte_out one cycle after it is sent, and
+    // the first FCS byte folds in the last data byte on the way
     always_ff @(posedge clk_eth) begin
         count_sent <= 1'b0;
         if (reset_eth) begin
-            state      <= IDLE;
-            enable_out <= 1'b0;
-            byte_out   <= '0;
+            state       <= IDLE;
+            enable_out  <= 1'b0;
+            byte_out    <= '0;
+            crc_pending <= 1'b0;
         end else begin
+            if (crc_pending)
+                crc <= crc_final;
+
             case (state)
                 IDLE: begin
-                    enable_out <= 1'b0;
+                    enable_out    <= 1'b0;
+                    fetch_address <= '0;
                     if (tx_start) begin
                         length <= tx_length;
                         index  <= '0;
@@ -79,27 +88,40 @@ module mac_transmit
                     enable_out <= 1'b1;
                     byte_out   <= index == 11'd7 ? 8'hD5 : 8'h55;
                     crc        <= '1;
-                    index      <= index == 11'd7 ? '0 : index_next;
+                    index      <= index == 11'd7 ? '0 : index + 11'd1;
+                    if (index >= 11'd6)
+                        fetch_address <= fetch_address + 11'd1;
+                    last_data  <= length == 11'd1;
+                    last_byte  <= 1'b0;
                     if (index == 11'd7)
                         state <= DATA;
                 end
 
                 DATA, PAD: begin
-                    byte_out <= data_byte;
-                    crc      <= crc_byte(crc, data_byte);
-                    index    <= index_next;
-                    if (index_next >= 11'(FRAME_MIN - 4) && index_next >= length) begin
+                    byte_out      <= state == PAD ? 8'd0 : fetched;
+                    crc_pending   <= 1'b1;
+                    fetch_address <= fetch_address + 11'd1;
+                    index         <= index + 11'd1;
+                    last_data     <= index + 11'd2 == length;
+                    last_byte     <= index + 11'd2 >= 11'(FRAME_MIN - 4) && index + 11'd2 >= length;
+                    if (last_byte) begin
                         index <= '0;
                         state <= FCS;
-                    end else if (index_next >= length) begin
+                    end else if (last_data) begin
                         state <= PAD;
                     end
                 end
 
                 FCS: begin
-                    byte_out <= ~crc[7:0];
-                    crc      <= {8'd0, crc[31:8]};
-                    index    <= index_next;
+                    crc_pending <= 1'b0;
+                    index       <= index + 11'd1;
+                    if (index == 11'd0) begin
+                        byte_out <= ~crc_final[7:0];
+                        crc      <= {8'd0, crc_final[31:8]};
+                    end else begin
+                        byte_out <= ~crc[7:0];
+                        crc      <= {8'd0, crc[31:8]};
+                    end
                     if (index == 11'd3) begin
                         index <= '0;
                         state <= GAP;
@@ -108,7 +130,7 @@ module mac_transmit
 
                 GAP: begin
                     enable_out <= 1'b0;
-                    index      <= index_next;
+                    index      <= index + 11'd1;
                     if (index == 11'd11) begin
                         state      <= IDLE;
                         count_sent <= 1'b1;

@@ -79,11 +79,10 @@ module rgmii_receive (
     logic       frame_error;
     logic       push;
     logic [9:0] push_data;
-    logic       push_ready;
+    logic       crowded;
     logic       lost;
 
-    // A byte refused by a full buffer marks the frame bad
-    assign lost = push && !push_ready;
+    assign lost = push && crowded;
 
     always_ff @(posedge clk_eth_rx) begin
         push <= 1'b0;
@@ -140,23 +139,63 @@ module rgmii_receive (
     // Elastic buffer
     // ------------------------------------------------------------------------
 
-    logic [9:0] pop_data;
+    // The reader drains a byte every clk_eth cycle and the writer fills only
+    // inside frames, so occupancy stays near the synchronizer delay. Writes
+    // therefore skip the full test; a crowded buffer marks the frame bad.
+    logic [9:0] elastic [16];
+    logic [4:0] write_binary;
+    logic [4:0] write_gray;
+    logic [4:0] read_binary;
+    logic [4:0] read_gray;
+    logic [4:0] read_gray_in_rx;
+    logic [4:0] write_gray_in_eth;
+    logic [4:0] read_binary_in_rx;
 
-    cdc_fifo #(.WIDTH(10), .DEPTH_LOG2(4)) elastic (
-        .write_clk   (clk_eth_rx),
-        .write_reset (write_reset),
-        .write_valid (push),
-        .write_ready (push_ready),
-        .write_data  (push_data),
-        .read_clk    (clk_eth),
-        .read_reset  (read_reset),
-        .read_valid  (rx_valid),
-        .read_ready  (1'b1),
-        .read_data   (pop_data)
+    always_ff @(posedge clk_eth_rx) begin
+        if (push)
+            elastic[write_binary[3:0]] <= push_data;
+    end
+
+    always_ff @(posedge clk_eth_rx) begin
+        if (write_reset) begin
+            write_binary <= '0;
+            write_gray   <= '0;
+            crowded      <= 1'b0;
+        end else begin
+            write_binary <= write_binary + 5'(push);
+            write_gray   <= (write_binary + 5'(push)) ^ ((write_binary + 5'(push)) >> 1);
+            crowded      <= write_binary - read_binary_in_rx >= 5'd12;
+        end
+    end
+
+    cdc_sync #(.WIDTH(5)) read_pointer_sync (
+        .clk (clk_eth_rx),
+        .in  (read_gray),
+        .out (read_gray_in_rx)
     );
 
-    assign rx_last  = pop_data[9];
-    assign rx_error = pop_data[8];
-    assign rx_data  = pop_data[7:0];
+    always_comb begin
+        for (int bit_index = 0; bit_index < 5; bit_index++)
+            read_binary_in_rx[bit_index] = ^(read_gray_in_rx >> bit_index);
+    end
+
+    cdc_sync #(.WIDTH(5)) write_pointer_sync (
+        .clk (clk_eth),
+        .in  (write_gray),
+        .out (write_gray_in_eth)
+    );
+
+    always_ff @(posedge clk_eth) begin
+        rx_valid <= 1'b0;
+        if (read_reset) begin
+            read_binary <= '0;
+            read_gray   <= '0;
+        end else if (read_gray != write_gray_in_eth) begin
+            rx_valid    <= 1'b1;
+            {rx_last, rx_error, rx_data} <= elastic[read_binary[3:0]];
+            read_binary <= read_binary + 5'd1;
+            read_gray   <= (read_binary + 5'd1) ^ ((read_binary + 5'd1) >> 1);
+        end
+    end
 
 endmodule

@@ -255,31 +255,26 @@ module carrier_fifo #(
     // Block decision and placement
     // ------------------------------------------------------------------------
 
-    typedef enum logic [1:0] {IDLE, FETCH, MODIFY, DISCARD} block_t;
+    typedef enum logic [2:0] {IDLE, MEASURE, JUDGE, FETCH, MODIFY, DISCARD} block_t;
 
     block_t                block_state;
     logic [31:0]           lead;
-    logic [32:0]           last_lead;
+    logic [7:0]            last_offset;
     logic                  late;
     logic                  ahead;
     logic                  old_epoch;
     logic                  refused;
+    logic                  drop_path;
     logic [DEPTH_LOG2-1:0] entry;
     logic [7:0]            left;
     logic [3:0]            carrier_index;
     logic [4:0]            drop_event [2];
 
-    assign lead      = block_stamp - position_eth;
-    assign last_lead = {1'b0, lead} + 33'(block_count) - 33'd1;
-    assign late      = lead == '0 || lead[31];
-    assign ahead     = last_lead >= 33'(DEPTH);
-    assign old_epoch = block_epoch != epoch_eth;
-    assign refused   = flush_state != READY || !request_in_eth;
-
-    assign writing     = block_state == FETCH || block_state == MODIFY;
+    assign writing     = block_state inside {MEASURE, JUDGE, FETCH, MODIFY};
     assign block_ready = block_state == IDLE;
     assign dibit_ready = block_state == MODIFY || block_state == DISCARD;
 
+    // The verdict takes two registered steps: distance, then comparison
     always_ff @(posedge clk_eth) begin
         drop_event <= '{default: '0};
         if (reset_eth) begin
@@ -288,22 +283,38 @@ module carrier_fifo #(
             case (block_state)
                 IDLE: begin
                     if (block_valid) begin
+                        lead          <= block_stamp - position_eth;
+                        last_offset   <= block_count - 8'd1;
+                        old_epoch     <= block_epoch != epoch_eth;
+                        refused       <= flush_state != READY || !request_in_eth;
+                        drop_path     <= block_path;
                         entry         <= block_stamp[DEPTH_LOG2-1:0];
                         left          <= block_count;
                         carrier_index <= {block_path, block_carrier};
-                        block_state   <= DISCARD;
-                        if (refused)
-                            drop_event[block_path][4] <= 1'b1;
-                        else if (old_epoch)
-                            drop_event[block_path][1] <= 1'b1;
-                        else if (late)
-                            drop_event[block_path][2] <= 1'b1;
-                        else if (ahead)
-                            drop_event[block_path][3] <= 1'b1;
-                        else begin
-                            drop_event[block_path][0] <= 1'b1;
-                            block_state <= FETCH;
-                        end
+                        block_state   <= MEASURE;
+                    end
+                end
+
+                MEASURE: begin
+                    late        <= lead == '0 || lead[31];
+                    ahead       <= lead[31:DEPTH_LOG2] != '0 ||
+                                   {1'b0, lead[DEPTH_LOG2-1:0]} + (DEPTH_LOG2 + 1)'(last_offset) >= (DEPTH_LOG2 + 1)'(DEPTH);
+                    block_state <= JUDGE;
+                end
+
+                JUDGE: begin
+                    block_state <= DISCARD;
+                    if (refused)
+                        drop_event[drop_path][4] <= 1'b1;
+                    else if (old_epoch)
+                        drop_event[drop_path][1] <= 1'b1;
+                    else if (late)
+                        drop_event[drop_path][2] <= 1'b1;
+                    else if (ahead)
+                        drop_event[drop_path][3] <= 1'b1;
+                    else begin
+                        drop_event[drop_path][0] <= 1'b1;
+                        block_state <= FETCH;
                     end
                 end
 

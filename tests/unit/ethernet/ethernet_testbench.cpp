@@ -696,7 +696,10 @@ static void scenario_fifo(Bench& bench, std::mt19937& random, uint32_t rounds, b
             bench.queue_block(random_block(random, uint8_t(carrier / 8), uint8_t(carrier % 8),
                                            bench.epoch, stamp, count));
             cursor[carrier] = stamp + count + (random() % 4 == 0 ? random() % 12 : 0);
+
+            // Paced so that the writer, at two cycles a symbol, keeps up
             bench.wait_rx_idle();
+            bench.run_ns(500 + 30 * count);
         }
 
         if (specials) {
@@ -726,6 +729,9 @@ static void scenario_placement(Bench& bench, std::mt19937& random) {
     fifo_summary(bench, "placement over a full wrap");
 
     // Counters over Ethernet
+    std::printf("  MAC counters:");
+    for (int index = 0; index < 11; ++index) std::printf(" %u", mac_counter(bench, index));
+    std::printf("\n");
     bool counters_good = true;
     for (int path = 0; path < 2; ++path) {
         const uint32_t base = 0x010000 * uint32_t(path + 1) + 0x0100;
