@@ -1,0 +1,177 @@
+// ============================================================================
+// register_bus.sv
+// Two-master register bus with arbiter and block decoder
+// ============================================================================
+
+module register_bus #(
+    parameter int SLAVES          = 9,
+    parameter int TIMEOUT_CYCLES  = 1024,
+    parameter logic [SLAVES*24-1:0] SLAVE_BASE = {
+        24'h040000, 24'h030000, 24'h020000, 24'h010000, 24'h002000,
+        24'h001000, 24'h000200, 24'h000100, 24'h000000},
+    parameter logic [SLAVES*24-1:0] SLAVE_MASK = {
+        24'hFF0000, 24'hFF0000, 24'hFF0000, 24'hFF0000, 24'hFFF000,
+        24'hFFF000, 24'hFFFF00, 24'hFFFF00, 24'hFFFF00}
+) (
+    input  logic                     clk_ctl,
+    input  logic                     reset_ctl,
+
+    // Masters: 0 control core, 1 Ethernet bridge
+    input  logic [1:0]               master_request_valid,
+    output logic [1:0]               master_request_ready,
+    input  logic [1:0]               master_request_write,
+    input  logic [1:0][23:0]         master_request_address,
+    input  logic [1:0][31:0]         master_request_data,
+    output logic [1:0]               master_response_valid,
+    output logic [31:0]              master_response_data,
+    output logic                     master_response_error,
+
+    // Slaves, one per block of the register map
+    output logic [SLAVES-1:0]        slave_request_valid,
+    input  logic [SLAVES-1:0]        slave_request_ready,
+    output logic                     slave_request_write,
+    output logic [23:0]              slave_request_address,
+    output logic [31:0]              slave_request_data,
+    input  logic [SLAVES-1:0]        slave_response_valid,
+    input  logic [SLAVES-1:0][31:0]  slave_response_data,
+    input  logic [SLAVES-1:0]        slave_response_error,
+    input  logic [SLAVES-1:0]        slave_available,
+
+    output logic                     last_master
+);
+
+    typedef enum logic [1:0] {
+        IDLE,
+        OFFER,
+        WAIT,
+        RESPOND
+    } bus_state_t;
+
+    bus_state_t                     state;
+    logic                           owner;
+    logic                           write;
+    logic [23:0]                    address;
+    logic [31:0]                    data;
+    logic [SLAVES-1:0]              select;
+    logic [31:0]                    read_data;
+    logic                           error;
+    logic [$clog2(TIMEOUT_CYCLES):0] timer;
+
+    // ------------------------------------------------------------------------
+    // Round-robin grant
+    // ------------------------------------------------------------------------
+
+    logic grant_valid;
+    logic grant;
+
+    always_comb begin
+        grant_valid = |master_request_valid;
+        if (master_request_valid == 2'b11)
+            grant = !last_master;
+        else
+            grant = master_request_valid[1];
+    end
+
+    always_comb begin
+        master_request_ready = '0;
+        if (state == IDLE && grant_valid)
+            master_request_ready[grant] = 1'b1;
+    end
+
+    // ------------------------------------------------------------------------
+    // Block decode
+    // ------------------------------------------------------------------------
+
+    logic [SLAVES-1:0] decoded;
+
+    always_comb begin
+        for (int s = 0; s < SLAVES; s++)
+            decoded[s] = (master_request_address[grant] & SLAVE_MASK[s*24 +: 24])
+                         == SLAVE_BASE[s*24 +: 24];
+    end
+
+    // ------------------------------------------------------------------------
+    // Transfer
+    // ------------------------------------------------------------------------
+
+    always_ff @(posedge clk_ctl) begin
+        if (reset_ctl) begin
+            state       <= IDLE;
+            owner       <= 1'b0;
+            last_master <= 1'b1;
+            write       <= 1'b0;
+            address     <= '0;
+            data        <= '0;
+            select      <= '0;
+            read_data   <= '0;
+            error       <= 1'b0;
+            timer       <= '0;
+        end else begin
+            case (state)
+                IDLE: if (grant_valid) begin
+                    owner       <= grant;
+                    last_master <= grant;
+                    write       <= master_request_write[grant];
+                    address     <= master_request_address[grant];
+                    data        <= master_request_data[grant];
+                    select      <= decoded;
+                    read_data   <= '0;
+                    timer       <= '0;
+                    // Unmapped, misaligned or in reset: answer at once
+                    if (!(|(decoded & slave_available))
+                            || master_request_address[grant][1:0] != 2'b00) begin
+                        error <= 1'b1;
+                        state <= RESPOND;
+                    end else begin
+                        error <= 1'b0;
+                        state <= OFFER;
+                    end
+                end
+
+                OFFER: if (|(select & slave_request_ready))
+                    state <= WAIT;
+                else if (!(|(select & slave_available))) begin
+                    error <= 1'b1;
+                    state <= RESPOND;
+                end
+
+                WAIT: begin
+                    timer <= timer + 1'b1;
+                    if (|(select & slave_response_valid)) begin
+                        for (int s = 0; s < SLAVES; s++)
+                            if (select[s]) begin
+                                read_data <= write ? 32'd0 : slave_response_data[s];
+                                error     <= slave_response_error[s];
+                            end
+                        state <= RESPOND;
+                    end else if (timer == TIMEOUT_CYCLES[$clog2(TIMEOUT_CYCLES):0]) begin
+                        error <= 1'b1;
+                        state <= RESPOND;
+                    end
+                end
+
+                RESPOND: state <= IDLE;
+
+                default: state <= IDLE;
+            endcase
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Outputs
+    // ------------------------------------------------------------------------
+
+    assign slave_request_valid   = state == OFFER ? select & slave_available : '0;
+    assign slave_request_write   = write;
+    assign slave_request_address = address;
+    assign slave_request_data    = data;
+
+    always_comb begin
+        master_response_valid        = '0;
+        master_response_valid[owner] = state == RESPOND;
+    end
+
+    assign master_response_data  = error ? 32'd0 : read_data;
+    assign master_response_error = error;
+
+endmodule
