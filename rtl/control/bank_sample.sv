@@ -15,6 +15,7 @@ module bank_sample #(
     input  logic        want_select,
     input  logic        want_good,
     input  logic [47:0] swap_time,
+    input  logic        swap_asap,
 
     // Datapath
     output logic        bank_select,
@@ -40,6 +41,7 @@ module bank_sample #(
     logic                   want_select_synced;
     logic                   want_good_synced;
     logic [47:0]            time_held;
+    logic                   asap_held;
     logic [DRAIN_WIDTH-1:0] drain;
     logic                   first_strobe;
     logic                   due;
@@ -49,7 +51,7 @@ module bank_sample #(
     logic [47:0] difference;
 
     assign difference = sample_count - time_held;
-    assign due        = sample_strobe && !difference[47];
+    assign due        = sample_strobe && (asap_held || $signed(difference) >= 0);
 
     cdc_sync #(.WIDTH(2)) command_sync (
         .clk (clk_sample),
@@ -103,6 +105,7 @@ module bank_sample #(
         if (reset_sample) begin
             state            <= IDLE;
             time_held        <= '0;
+            asap_held        <= 1'b1;
             drain            <= '0;
             first_strobe     <= 1'b1;
             swap_event       <= 1'b0;
@@ -122,6 +125,7 @@ module bank_sample #(
             case (state)
                 IDLE: if (want_select_synced != select_register) begin
                     time_held <= swap_time;
+                    asap_held <= swap_asap;
                     state     <= SCHEDULED;
                 end
 

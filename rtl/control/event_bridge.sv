@@ -9,7 +9,10 @@ module event_bridge #(
 ) (
     // clk_ctl side
     input  logic             clk_ctl,
+    // Each reset also asserts a view of itself in the other clock
+    /* verilator lint_off SYNCASYNCNET */
     input  logic             reset_ctl,
+    /* verilator lint_on SYNCASYNCNET */
     output logic             sample_in_reset,
 
     input  logic             stage_valid,
@@ -33,7 +36,9 @@ module event_bridge #(
 
     // clk_sample side
     input  logic             clk_sample,
+    /* verilator lint_off SYNCASYNCNET */
     input  logic             reset_sample,
+    /* verilator lint_on SYNCASYNCNET */
     input  logic             sample_strobe,
     input  logic [47:0]      sample_count,
     input  logic             slot_boundary,
@@ -62,35 +67,45 @@ module event_bridge #(
     // Reset coupling
     // ------------------------------------------------------------------------
 
-    // Both ends of each queue are held in reset while either domain is, so
-    // that a reset of one side alone never leaves the pointers apart.
-    logic ctl_in_reset;
-    logic queue_reset_ctl;
-    logic queue_reset_sample;
+    // Both ends of each queue are held in reset while either domain is. The
+    // view of the other reset asserts asynchronously, so it arrives before
+    // that side's pointer returns to zero, and a reset of one side alone
+    // never leaves the pointers apart.
+    logic       ctl_in_reset;
+    logic       queue_reset_ctl;
+    logic       queue_reset_sample;
     logic [3:0] ctl_alive;
+    logic [3:0] sample_alive;
 
-    cdc_sync sample_reset_sync (
-        .clk (clk_ctl),
-        .in  (reset_sample),
-        .out (sample_in_reset)
+    reset_sync sample_reset_view (
+        .clk       (clk_ctl),
+        .reset_in  (reset_sample),
+        .reset_out (sample_in_reset)
     );
 
-    cdc_sync ctl_reset_sync (
-        .clk (clk_sample),
-        .in  (reset_ctl),
-        .out (ctl_in_reset)
+    reset_sync ctl_reset_view (
+        .clk       (clk_sample),
+        .reset_in  (reset_ctl),
+        .reset_out (ctl_in_reset)
     );
 
     assign queue_reset_ctl    = reset_ctl || sample_in_reset;
     assign queue_reset_sample = reset_sample || ctl_in_reset;
 
-    // Pop only after clk_ctl has been seen out of reset for four cycles, to
-    // stay clear of the write pointer returning to zero.
+    // Each read side waits four cycles after its coupled reset, until the
+    // synchronized write pointer of the other side has settled at zero.
     always_ff @(posedge clk_sample) begin
         if (queue_reset_sample)
             ctl_alive <= '0;
         else
             ctl_alive <= {ctl_alive[2:0], 1'b1};
+    end
+
+    always_ff @(posedge clk_ctl) begin
+        if (queue_reset_ctl)
+            sample_alive <= '0;
+        else
+            sample_alive <= {sample_alive[2:0], 1'b1};
     end
 
     // ------------------------------------------------------------------------
@@ -241,6 +256,7 @@ module event_bridge #(
     // ------------------------------------------------------------------------
 
     logic         log_ready;
+    logic         log_head;
     logic [108:0] log_word;
     logic         overflow_sample;
 
@@ -252,11 +268,12 @@ module event_bridge #(
         .write_data  (record),
         .read_clk    (clk_ctl),
         .read_reset  (queue_reset_ctl),
-        .read_valid  (log_valid),
-        .read_ready  (log_pop),
+        .read_valid  (log_head),
+        .read_ready  (log_pop && log_valid),
         .read_data   (log_word)
     );
 
+    assign log_valid = log_head && sample_alive[3];
     assign {log_count, log_kind, log_late, log_path, log_address, log_data} = log_word;
 
     // A record that finds the log full is lost, and the overflow flag stays

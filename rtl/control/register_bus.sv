@@ -35,9 +35,7 @@ module register_bus #(
     input  logic [SLAVES-1:0]        slave_response_valid,
     input  logic [SLAVES-1:0][31:0]  slave_response_data,
     input  logic [SLAVES-1:0]        slave_response_error,
-    input  logic [SLAVES-1:0]        slave_available,
-
-    output logic                     last_master
+    input  logic [SLAVES-1:0]        slave_available
 );
 
     typedef enum logic [1:0] {
@@ -48,6 +46,7 @@ module register_bus #(
     } bus_state_t;
 
     bus_state_t                     state;
+    logic                           last_master;
     logic                           owner;
     logic                           write;
     logic [23:0]                    address;

@@ -1,0 +1,142 @@
+// ============================================================================
+// event_registers.sv
+// Events block: event time, log, epoch and observation status
+// ============================================================================
+
+module event_registers (
+    input  logic        clk_ctl,
+    input  logic        reset_ctl,
+    input  logic        sample_in_reset,
+
+    // Register bus slave
+    input  logic        request_valid,
+    output logic        request_ready,
+    input  logic        request_write,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic [23:0] request_address,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  logic [31:0] request_data,
+    output logic        response_valid,
+    output logic [31:0] response_data,
+    output logic        response_error,
+
+    // Event time for staged writes and swaps
+    output logic [47:0] event_time,
+    output logic        event_asap,
+
+    // Event log
+    input  logic        log_valid,
+    output logic        log_pop,
+    input  logic [47:0] log_count,
+    input  logic [2:0]  log_kind,
+    input  logic        log_late,
+    input  logic        log_path,
+    input  logic [23:0] log_address,
+    input  logic [31:0] log_data,
+    input  logic        log_overflow,
+
+    // Observation status, already in clk_ctl
+    input  logic        observation_valid,
+    input  logic        slip,
+    output logic        observation_lost,
+
+    input  logic        bank_ready,
+    output logic [15:0] sample_epoch
+);
+
+    // ------------------------------------------------------------------------
+    // Sample epoch
+    // ------------------------------------------------------------------------
+
+    // Not cleared by reset_ctl, so that a reset of clk_ctl alone keeps the
+    // epoch that the carrier FIFOs compare against.
+    logic sample_reset_seen;
+
+    initial begin
+        sample_epoch      = '0;
+        sample_reset_seen = 1'b0;
+    end
+
+    always_ff @(posedge clk_ctl) begin
+        sample_reset_seen <= sample_in_reset;
+        if (sample_reset_seen && !sample_in_reset)
+            sample_epoch <= sample_epoch + 1'b1;
+    end
+
+    // ------------------------------------------------------------------------
+    // Slip and observation loss
+    // ------------------------------------------------------------------------
+
+    logic slip_sticky;
+    logic slip_clear;
+
+    always_ff @(posedge clk_ctl) begin
+        if (reset_ctl)
+            slip_sticky <= 1'b0;
+        else if (slip)
+            slip_sticky <= 1'b1;
+        else if (slip_clear)
+            slip_sticky <= 1'b0;
+    end
+
+    assign observation_lost = !observation_valid || slip_sticky;
+
+    // ------------------------------------------------------------------------
+    // Registers
+    // ------------------------------------------------------------------------
+
+    logic [5:0] word;
+
+    assign word          = request_address[7:2];
+    assign request_ready = !response_valid;
+    assign slip_clear    = request_valid && request_ready && request_write
+                           && word == 6'h0D && request_data[1];
+    assign log_pop       = request_valid && request_ready && !request_write
+                           && word == 6'h08 && log_valid;
+
+    always_ff @(posedge clk_ctl) begin
+        if (reset_ctl) begin
+            event_time     <= '0;
+            event_asap     <= 1'b1;
+            response_valid <= 1'b0;
+            response_data  <= '0;
+            response_error <= 1'b0;
+        end else begin
+            response_valid <= request_valid && request_ready;
+            response_data  <= '0;
+            response_error <= 1'b0;
+
+            if (request_valid && request_ready) begin
+                if (request_write) begin
+                    case (word)
+                        6'h00: event_time[31:0]  <= request_data;
+                        6'h01: event_time[47:32] <= request_data[15:0];
+                        6'h02: event_asap        <= request_data[0];
+                        6'h0D: ;
+                        default: response_error <= 1'b1;
+                    endcase
+                end else begin
+                    case (word)
+                        6'h00: response_data <= event_time[31:0];
+                        6'h01: response_data <= {16'd0, event_time[47:32]};
+                        6'h02: response_data <= {31'd0, event_asap};
+                        6'h04: response_data <= {30'd0, log_overflow, log_valid};
+                        6'h05: response_data <= log_valid ? log_count[31:0] : 32'd0;
+                        6'h06: response_data <= log_valid ? {11'd0, log_path, log_late, log_kind,
+                                                             log_count[47:32]} : 32'd0;
+                        6'h07: response_data <= log_valid ? {8'd0, log_address} : 32'd0;
+                        6'h08: if (log_valid)
+                                   response_data <= log_data;
+                               else
+                                   response_error <= 1'b1;
+                        6'h0C: response_data <= {16'd0, sample_epoch};
+                        6'h0D: response_data <= {28'd0, bank_ready, sample_in_reset,
+                                                 slip_sticky, observation_valid};
+                        default: response_error <= 1'b1;
+                    endcase
+                end
+            end
+        end
+    end
+
+endmodule
