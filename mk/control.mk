@@ -28,3 +28,34 @@ model: $(MURPHI_BUILD)/planted_no_drain.m $(MURPHI_BUILD)/planted_short_drain.m
 	verif/murphi/check.sh $(MURPHI_BUILD)/planted_short_drain.m fail $(MURPHI_BUILD)
 
 .PHONY: model
+
+# ----------------------------------------------------------------------------
+# Unit tests in Verilator
+# ----------------------------------------------------------------------------
+
+COMMON_RTL     ?= rtl/common
+CONTROL_RTL    := $(wildcard rtl/control/*.sv)
+CONTROL_TESTS  := $(wildcard tests/unit/control/*.sv tests/unit/control/*.svh)
+CONTROL_COMMON := $(addprefix $(COMMON_RTL)/,cdc_sync.sv cdc_fifo.sv cdc_handshake.sv reset_sync.sv)
+
+# Testbench style warnings only; the RTL itself is linted with -Wall below
+CONTROL_TB_WAIVE := -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
+                    -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND -Wno-INITIALDLY \
+                    -Wno-BLKSEQ -Wno-PROCASSINIT -Wno-SYNCASYNCNET
+
+control-lint: $(CONTROL_RTL) $(CONTROL_COMMON)
+	verilator --lint-only -Wall --top-module control $(CONTROL_RTL) $(CONTROL_COMMON)
+
+$(CONTROL_BUILD)/tb_control: $(CONTROL_RTL) $(CONTROL_TESTS) $(CONTROL_COMMON)
+	@mkdir -p $(CONTROL_BUILD)
+	verilator --binary --timing -Wall $(CONTROL_TB_WAIVE) --top-module tb_control \
+	    -Itests/unit/control --Mdir $(CONTROL_BUILD)/obj -o tb_control \
+	    tests/unit/control/tb_control.sv $(CONTROL_RTL) $(CONTROL_COMMON) > $(CONTROL_BUILD)/build.log
+	cp $(CONTROL_BUILD)/obj/tb_control $@
+
+control-test: control-lint $(CONTROL_BUILD)/tb_control
+	timeout 120 $(CONTROL_BUILD)/tb_control
+
+CHECKS += control-test
+
+.PHONY: control-lint control-test

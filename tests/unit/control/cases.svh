@@ -1,0 +1,267 @@
+// ============================================================================
+// cases.svh
+// Test cases of the control unit testbench
+// ============================================================================
+
+    logic [31:0] value;
+    logic [31:0] other;
+    logic        error;
+    logic        other_error;
+    int          refused;
+    int          count;
+    logic [47:0] target;
+    logic [15:0] epoch_before;
+
+    initial begin
+        #100000;
+        reset_ctl_request    = 1'b0;
+        reset_sample_request = 1'b0;
+        @(negedge reset_sample);
+        ctl_cycles(10);
+
+        // --------------------------------------------------------------------
+        // Arbiter and decoder
+        // --------------------------------------------------------------------
+
+        // Both masters write one address in the same cycle, then read it
+        fork
+            access(0, 1'b1, EVENT_TIME_LOW, 32'h0000_0AAA, value, error);
+            access(1, 1'b1, EVENT_TIME_LOW, 32'h0000_0BBB, other, other_error);
+        join
+        read(EVENT_TIME_LOW, value, error);
+        check(value == 32'h0BBB, "contention: second master of the pair lands last");
+
+        fork
+            access(0, 1'b1, EVENT_TIME_LOW, 32'h0000_0CCC, value, error);
+            access(1, 1'b1, EVENT_TIME_LOW, 32'h0000_0DDD, other, other_error);
+        join
+        read(EVENT_TIME_LOW, value, error);
+        check(value == 32'h0CCC, "contention: round robin alternates the first master");
+
+        fork
+            begin
+                access(0, 1'b1, EVENT_TIME_LOW, 32'h1234, value, error);
+                access(0, 1'b0, EVENT_TIME_LOW, 32'h0, value, error);
+            end
+            begin
+                access(1, 1'b1, EVENT_TIME_HIGH, 32'h55, other, other_error);
+                access(1, 1'b0, EVENT_TIME_HIGH, 32'h0, other, other_error);
+            end
+        join
+        check(value == 32'h1234 && other == 32'h55, "contention: each master reads its own write");
+
+        access(1, 1'b0, 24'h000204, 32'd0, value, error);
+        check(!error && value == 32'hB10C0002, "decode: SPI block served through its port");
+        access(0, 1'b0, PATH1 | 24'h000104, 32'd0, value, error);
+        check(!error && value == 32'hF1F00001, "decode: carrier FIFO status forwarded");
+
+        // --------------------------------------------------------------------
+        // Error responses
+        // --------------------------------------------------------------------
+
+        read(24'h050000, value, error);
+        check(error && value == 0, "error: address outside every block");
+        read(24'h0020FC, value, error);
+        check(error && value == 0, "error: unmapped address inside the events block");
+        access(0, 1'b0, 24'h002002, 32'd0, value, error);
+        check(error, "error: misaligned address");
+        read(24'h001000, value, error);
+        check(error && value == 0, "error: Ethernet block in reset answers at once");
+        // The banks loaded during reset are recorded at count 0
+        count = 0;
+        for (int r = 0; r < 4; r++) begin
+            status(LOG_COUNT_LOW, value);
+            status(LOG_COUNT_HIGH, other);
+            if (value == 0 && (other[18:16] == 3'd2 || other[18:16] == 3'd3))
+                count++;
+            read(LOG_DATA, value, error);
+        end
+        check(count == 4, "event: banks loaded during reset recorded at count 0");
+        read(LOG_DATA, value, error);
+        check(error, "error: log read when empty");
+        write(PATH0 | 24'h000C00, 32'd1, error);
+        check(error, "error: unmapped address inside a path block");
+        write(PATH0 | TABLE_CONTROL, 32'd3, error);
+        check(error, "error: swap and confirm in one write");
+
+        // --------------------------------------------------------------------
+        // Events at stated and recorded counts
+        // --------------------------------------------------------------------
+
+        drain_log(count);
+        applied_count.delete();
+        applied_address.delete();
+        applied_kind.delete();
+
+        target = sample_count + 400;
+        write(EVENT_TIME_LOW, target[31:0], error);
+        write(EVENT_TIME_HIGH, {16'd0, target[47:32]}, error);
+        write(EVENT_CONTROL, 32'd0, error);
+        write(PATH0 | 24'h000820, 32'hD0D0_0001, error);
+        check(!error, "event: staged write accepted");
+        sample_cycles(1000);
+        check(applied_count.size() == 1 && applied_count[0] == target
+              && applied_address[0] == 24'h010820,
+              "event: register write applied at the stated count");
+        status(LOG_COUNT_LOW, value);
+        status(LOG_COUNT_HIGH, other);
+        check(value == target[31:0] && other[18:16] == 3'd5 && !other[19],
+              "event: log records the stated count, kind and no lateness");
+        status(LOG_ADDRESS, value);
+        read(LOG_DATA, other, error);
+        check(value == 32'h010820 && other == 32'hD0D0_0001, "event: log records address and data");
+
+        // A count already past is applied at the first strobe and marked late
+        target = sample_count - 50;
+        write(EVENT_TIME_LOW, target[31:0], error);
+        write(EVENT_TIME_HIGH, {16'd0, target[47:32]}, error);
+        write(PATH1 | 24'h000420, 32'hC0C0_0002, error);
+        sample_cycles(100);
+        status(LOG_COUNT_LOW, value);
+        status(LOG_COUNT_HIGH, other);
+        check(applied_count.size() == 2 && applied_count[1] == {other[15:0], value}
+              && applied_count[1] > target && other[19] && other[20],
+              "event: past count applied at once, recorded with its count and marked late");
+        read(LOG_DATA, value, error);
+
+        // As soon as possible: the bridge chooses the count and records it
+        write(EVENT_CONTROL, 32'd1, error);
+        write(24'h030010, 32'h0B5E_0003, error);
+        sample_cycles(100);
+        status(LOG_COUNT_LOW, value);
+        status(LOG_COUNT_HIGH, other);
+        check(applied_count.size() == 3 && applied_count[2] == {other[15:0], value}
+              && !other[19], "event: as soon as possible, applied count recorded");
+        read(LOG_DATA, value, error);
+
+        // A carrier change waits for the first slot boundary at or after its count
+        target = sample_count + 10;
+        write(EVENT_TIME_LOW, target[31:0], error);
+        write(EVENT_TIME_HIGH, {16'd0, target[47:32]}, error);
+        write(EVENT_CONTROL, 32'd0, error);
+        write(PATH0 | 24'h000010, 32'h0000_CA11, error);
+        sample_cycles(4 * SLOT_STROBES + 100);
+        check(applied_count.size() == 4 && applied_count[3] % SLOT_STROBES == 0
+              && applied_count[3] >= target && applied_count[3] < target + SLOT_STROBES
+              && applied_kind[3] == 3'd1,
+              "event: carrier change applied at the next slot boundary");
+        write(EVENT_CONTROL, 32'd1, error);
+
+        write(24'h040000, 32'd1, error);
+        sample_cycles(100);
+        check(applied_kind.size() == 5 && applied_kind[4] == 3'd4, "event: capture start kind");
+        status(LOG_COUNT_HIGH, value);
+        drain_log(count);
+        check(count == 2 && value[18:16] == 3'd1, "event: log holds one record per applied event");
+
+        read(24'h030044, value, error);
+        check(!error && value == 32'h5A030044, "shadow read returns the sample-domain value");
+
+        // --------------------------------------------------------------------
+        // Write refusal and swaps
+        // --------------------------------------------------------------------
+
+        status(PATH0 | TABLE_STATUS, value);
+        check(value[ACTIVE] == 0 && value[GOOD] == 0 && value[WRITABLE],
+              "bank: configuration starts on bank 0, confirmed");
+
+        fill_table(PATH0, 4, 100, refused);
+        check(refused == 0 && table_writes[0][1] == 4, "bank: inactive bank 1 written");
+        read(PATH0 | TABLE_WINDOW | 24'h18, value, error);
+        read(PATH0 | TABLE_WINDOW | 24'h1C, other, error);
+        check(value == 103 && other == 97, "bank: read-back of the inactive bank");
+
+        write(PATH0 | TABLE_CONTROL, 32'd1, error);
+        check(!error, "bank: swap to bank 1 accepted");
+        fill_table(PATH0, 1, 7, refused);
+        check(refused == 2, "bank: write refused while the swap is pending");
+        write(PATH0 | TABLE_CONTROL, 32'd1, error);
+        check(error, "bank: second swap refused while pending");
+        settle(PATH0 | TABLE_STATUS);
+        status(PATH0 | TABLE_STATUS, value);
+        check(value[ACTIVE] == 1 && value[GOOD] == 0 && !value[CONFIRMED] && table_bank_select[0] == 1,
+              "bank: swap applied, bank 1 live and unconfirmed");
+        fill_table(PATH0, 1, 7, refused);
+        check(refused == 2, "bank: last good bank refused before confirmation");
+
+        write(PATH0 | TABLE_CONTROL, 32'd2, error);
+        check(!error, "bank: confirm accepted");
+        status(PATH0 | TABLE_STATUS, value);
+        fill_table(PATH0, 1, 7, refused);
+        check(!value[MARKING] || refused == 2, "bank: write refused while the mark is unacknowledged");
+        settle(PATH0 | TABLE_STATUS);
+        status(PATH0 | TABLE_STATUS, value);
+        check(value[ACTIVE] == 1 && value[GOOD] == 1 && value[CONFIRMED] && value[WRITABLE],
+              "bank: mark acknowledged, bank 1 confirmed");
+        fill_table(PATH0, 2, 300, refused);
+        check(refused == 0 && table_writes[0][0] >= 2, "bank: bank 0 writable after the mark");
+        write(PATH0 | TABLE_CONTROL, 32'd2, error);
+        check(error, "bank: confirm of a confirmed bank refused");
+
+        // Pulse banks follow the same rules with their own drain
+        write(PATH1 | PULSE_WINDOW, 32'd11, error);
+        write(PATH1 | PULSE_WINDOW | 24'h4, 32'd12, error);
+        check(!error && pulse_writes[1][1] == 1, "pulse: inactive bank written");
+        write(PATH1 | PULSE_CONTROL, 32'd1, error);
+        write(PATH1 | PULSE_WINDOW | 24'h4, 32'd12, error);
+        check(error, "pulse: write refused while the swap drains");
+        settle(PATH1 | PULSE_STATUS);
+        status(PATH1 | PULSE_STATUS, value);
+        check(value[ACTIVE] == 1 && pulse_bank_select[1] == 1, "pulse: swap applied after the drain");
+        write(PATH1 | PULSE_CONTROL, 32'd2, error);
+        settle(PATH1 | PULSE_STATUS);
+
+        // --------------------------------------------------------------------
+        // Freeze and rollback
+        // --------------------------------------------------------------------
+
+        fill_table(PATH1, 2, 500, refused);
+        write(PATH1 | TABLE_CONTROL, 32'd1, error);
+        settle(PATH1 | TABLE_STATUS);
+        observation_valid = 1'b0;
+        ctl_cycles(4);
+        write(PATH1 | TABLE_CONTROL, 32'd2, error);
+        check(error, "freeze: confirm refused while the observation is lost");
+        settle(PATH1 | TABLE_STATUS);
+        status(PATH1 | TABLE_STATUS, value);
+        check(value[ACTIVE] == 0 && value[GOOD] == 0 && value[31:16] == 1 && table_bank_select[1] == 0,
+              "freeze: unconfirmed bank rolled back to last good");
+        write(PATH1 | TABLE_CONTROL, 32'd1, error);
+        check(error, "freeze: swap refused while the observation is lost");
+        observation_valid = 1'b1;
+
+        write(PATH1 | TABLE_FREEZE, 32'd1, error);
+        write(PATH1 | TABLE_CONTROL, 32'd1, error);
+        check(error, "freeze: swap refused after a failed solve");
+        write(PATH1 | TABLE_FREEZE, 32'd0, error);
+
+        @(posedge clk_ctl);
+        #1 slip = 1'b1;
+        @(posedge clk_ctl);
+        #1 slip = 1'b0;
+        write(PATH1 | TABLE_CONTROL, 32'd1, error);
+        check(error, "freeze: swap refused after a slip");
+        status(OBSERVATION, value);
+        check(value[1], "freeze: slip is sticky");
+        write(OBSERVATION, 32'd2, error);
+        status(OBSERVATION, value);
+        check(!value[1], "freeze: slip cleared by writing one");
+
+        `include "cases_reset.svh"
+
+        // --------------------------------------------------------------------
+        // Summary
+        // --------------------------------------------------------------------
+
+        check(ownership_errors == 0, "no RAM write to a bank the datapath reads");
+        $display("control unit tests: %0d passed, %0d failed", passed, failed);
+        if (failed != 0)
+            $fatal(1, "control unit tests failed");
+        $finish;
+    end
+
+    initial begin
+        #50ms;
+        $display("FAIL time limit reached");
+        $fatal(1, "control unit tests timed out");
+    end
