@@ -73,7 +73,10 @@ double windowed_rrc(double t, double rolloff, double span_symbols) {
 // ----------------------------------------------------------------------------
 
 CarrierStandIn::CarrierStandIn(const CarrierSet& carriers, uint32_t seed, double rms_level)
-    : carriers_(carriers), random_state_(seed ? seed : 1) {
+    : carriers_(carriers) {
+    // One generator per carrier, so the symbols do not depend on the schedule
+    for (size_t c = 0; c < carriers_.frequency_hz.size(); ++c)
+        random_state_.push_back((seed ? seed : 1) * 2654435761u + uint32_t(c) * 40503u + 1u);
     pulse_.resize(2 * kHalfSpanNinths + 1);
     double energy = 0.0;
     for (int64_t d = -kHalfSpanNinths; d <= kHalfSpanNinths; ++d) {
@@ -96,13 +99,15 @@ void CarrierStandIn::set_carriers(const CarrierSet& carriers) {
 
 void CarrierStandIn::extend_symbols(int64_t index) {
     static const double kSteps[4] = {M_PI / 4.0, 3.0 * M_PI / 4.0, -M_PI / 4.0, -3.0 * M_PI / 4.0};
-    for (auto& list : symbols_) {
-        while (int64_t(list.size()) <= index) {
+    for (size_t c = 0; c < symbols_.size(); ++c) {
+        auto& list = symbols_[c];
+        uint32_t& state = random_state_[c];
+        while (symbol_base_ + int64_t(list.size()) <= index) {
             // xorshift32 dibits
-            random_state_ ^= random_state_ << 13;
-            random_state_ ^= random_state_ >> 17;
-            random_state_ ^= random_state_ << 5;
-            const double step = kSteps[random_state_ >> 30];
+            state ^= state << 13;
+            state ^= state >> 17;
+            state ^= state << 5;
+            const double step = kSteps[state >> 30];
             const std::complex<double> previous = list.empty() ? std::complex<double>(1.0, 0.0) : list.back();
             list.push_back(previous * std::polar(1.0, step));
         }
@@ -110,9 +115,19 @@ void CarrierStandIn::extend_symbols(int64_t index) {
 }
 
 std::complex<double> CarrierStandIn::symbol(int carrier, int64_t index) {
-    if (index < 0) return 0.0;
+    if (index < symbol_base_) return 0.0;
     extend_symbols(index);
-    return symbols_[carrier][index];
+    return symbols_[carrier][index - symbol_base_];
+}
+
+void CarrierStandIn::skip(uint64_t samples) {
+    sample_ += samples;
+    const int64_t first = (int64_t(sample_) * 9 - kHalfSpanNinths) / kNinthsPerSymbol - 4;
+    extend_symbols(first);
+    while (symbol_base_ < first) {
+        for (auto& list : symbols_) list.pop_front();
+        ++symbol_base_;
+    }
 }
 
 std::complex<double> CarrierStandIn::step() {
@@ -127,7 +142,7 @@ std::complex<double> CarrierStandIn::step() {
     for (size_t c = 0; c < carriers_.frequency_hz.size(); ++c) {
         std::complex<double> baseband = 0.0;
         for (int64_t k = first; k <= last; ++k)
-            baseband += symbols_[c][k] * pulse_[n9 - k * kNinthsPerSymbol + kHalfSpanNinths];
+            baseband += symbols_[c][k - symbol_base_] * pulse_[n9 - k * kNinthsPerSymbol + kHalfSpanNinths];
 
         // Phase wrapped per carrier to keep double precision over long runs
         const double cycles = carriers_.frequency_hz[c] * time;

@@ -138,7 +138,9 @@ double best_predistortion_nmse(const std::vector<Complex>& input, int taps, doub
 }  // namespace
 
 int main() {
-    const int length = 60000;
+    // Ten milliseconds (180 symbols) for the distortion, 1.5 ms for the fits
+    const int length = 400000;
+    const int fit_length = 60000;
 
     // AM-AM and AM-PM of the static branch
     Amplifier amplifier;
@@ -152,15 +154,16 @@ int main() {
     for (const char* set : {"spread", "adjacent", "clustered"}) {
         for (double limit : {8.0, 99.0}) {
             const std::vector<Complex> input = composite(set, length, limit);
+            const double nmse = nmse_db(amplify(input), input);
             char label[96];
             std::snprintf(label, sizeof label, "NMSE >= -25 dB, %s, peaks %s (dB)", set,
                           limit < 50.0 ? "limited to 8 dB" : "unlimited");
-            check(nmse_db(amplify(input), input) >= -25.0, label, nmse_db(amplify(input), input));
+            check(nmse >= -25.0, label, nmse);
         }
     }
 
     // Invertible in principle by a 3-tap memory polynomial, not by a memoryless one
-    const std::vector<Complex> input = composite("spread", length, 8.0);
+    const std::vector<Complex> input = composite("spread", fit_length, 8.0);
     const double three_taps = best_predistortion_nmse(input, 3, 0.85);
     const double one_tap = best_predistortion_nmse(input, 1, 0.85);
     check(three_taps <= -50.0, "floating-point 3-tap predistortion NMSE <= -50 dB", three_taps);

@@ -5,6 +5,7 @@
 #pragma once
 
 #include <complex>
+#include <deque>
 #include <cstdint>
 #include <string>
 #include <vector>
@@ -42,6 +43,10 @@ public:
     // Next 40 MS/s sample, scaled so that the composite rms is rms_level
     std::complex<double> step();
 
+    // Advances the sample count without computing samples, and forgets the
+    // symbols that can no longer be reached
+    void skip(uint64_t samples);
+
     // Switch carrier set at the current sample; symbols continue
     void set_carriers(const CarrierSet& carriers);
 
@@ -58,10 +63,11 @@ private:
     void extend_symbols(int64_t index);
 
     CarrierSet                                     carriers_;
-    std::vector<std::vector<std::complex<double>>> symbols_;
+    std::vector<std::deque<std::complex<double>>>  symbols_;
+    int64_t                                        symbol_base_ = 0;
     std::vector<double>                            pulse_;
     uint64_t                                       sample_ = 0;
-    uint32_t                                       random_state_;
+    std::vector<uint32_t>                          random_state_;
     double                                         scale_;
 };
 

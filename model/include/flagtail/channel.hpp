@@ -10,6 +10,7 @@
 #include <vector>
 
 #include "flagtail/amplifier.hpp"
+#include "flagtail/types.hpp"
 
 namespace flagtail {
 
@@ -41,5 +42,85 @@ private:
 
 // Windowed-sinc low-pass, odd length, unity DC gain
 std::vector<double> design_lowpass(int length, double cutoff_ratio, double kaiser_beta);
+
+}  // namespace flagtail
+
+namespace flagtail {
+
+// ----------------------------------------------------------------------------
+// Transmit channel
+// ----------------------------------------------------------------------------
+
+// DAC reconstruction and the frozen amplifier of one path, at 80 MS/s
+class TransmitChannel {
+public:
+    TransmitChannel();
+
+    // One DAC sample in, two amplifier output samples out
+    void step(int32_t dac_i, int32_t dac_q, Complex output[2]);
+
+    void reset();
+
+    const Amplifier& amplifier() const { return amplifier_; }
+
+private:
+    DacReconstruction reconstruction_;
+    Amplifier         amplifier_;
+};
+
+// ----------------------------------------------------------------------------
+// Observation channel
+// ----------------------------------------------------------------------------
+
+struct ObservationChannelSettings {
+    Complex coupling[2]      = {Complex(0.90, 0.0), std::polar(0.85, 0.7)};
+    double  loop_delay[2]    = {37.30, 51.65};     // channel samples, integer and fraction
+    Complex image            = std::polar(0.025, 0.9);
+    double  if_cutoff_ratio  = 18.0 / 80.0;
+    double  noise_lsb        = 1.0;                // rms, before quantization
+    double  clock_offset_ppm = 0.0;
+    double  clock_phase      = 0.0;                // ADC sampling phase, channel samples
+    uint32_t seed            = 12345;
+};
+
+// Coupler switch, IF filter with the image term, loop delay, real IF at
+// 20 MHz and the 14-bit ADC. One 80 MS/s input gives one ADC word with its
+// 4-bit write-side count.
+class ObservationChannel {
+public:
+    static constexpr int kIfTaps        = 33;
+    static constexpr int kFractionTaps  = 24;
+    static constexpr int kPhases        = 1024;
+    static constexpr int kLongestDelay  = 256;
+
+    explicit ObservationChannel(const ObservationChannelSettings& settings = ObservationChannelSettings());
+
+    void select(int path) { path_ = path & 1; }
+    int selected() const { return path_; }
+
+    // One channel sample of the selected path
+    void step(Complex amplifier_output, int32_t& value, uint8_t& count);
+
+    // Advances the ADC clock by samples without output, as while unobserved
+    void skip(uint64_t samples);
+
+    const ObservationChannelSettings& settings() const { return settings_; }
+
+private:
+    double gaussian();
+
+    ObservationChannelSettings     settings_;
+    std::vector<double>            if_taps_;
+    std::vector<std::vector<double>> fraction_taps_;
+    std::vector<Complex>           if_line_;
+    std::vector<Complex>           delay_line_;
+    int                            if_head_ = 0;
+    int                            delay_head_ = 0;
+    int                            path_ = 0;
+    uint64_t                       time_ = 0;
+    uint64_t                       state_;
+    bool                           spare_valid_ = false;
+    double                         spare_ = 0.0;
+};
 
 }  // namespace flagtail

@@ -1,0 +1,116 @@
+/* ============================================================================
+ * adaptation.c
+ * Adaptation block sequence, swap checks and rollback
+ * ============================================================================ */
+#include "adaptation.h"
+
+void dsp_adaptation_start(dsp_adaptation *state, int taps)
+{
+    dsp_adaptation cleared = {0};
+
+    *state = cleared;
+    state->taps = taps;
+    dsp_identity(taps, state->coefficients[0]);
+    dsp_identity(taps, state->coefficients[1]);
+    state->active_bank = 0;
+    state->good_bank = 0;
+}
+
+static int roll_back(dsp_adaptation *state, dsp_block_action *action)
+{
+    state->active_bank = state->good_bank;
+    state->pending = 0;
+    ++state->rolled_back;
+    action->swap = 1;
+    action->bank = state->good_bank;
+    return DSP_REASON_UNCONFIRMED;
+}
+
+int dsp_adaptation_observation_lost(dsp_adaptation *state, dsp_block_action *action)
+{
+    action->write = 0;
+    action->swap = 0;
+    if (!state->pending)
+        return DSP_REASON_NONE;
+    roll_back(state, action);
+    return DSP_REASON_INVALID;
+}
+
+int dsp_adaptation_block(dsp_adaptation *state, const dsp_adaptation_settings *settings,
+                         const dsp_statistics *statistics, int valid,
+                         const dsp_power_table *powers, const uint32_t magnitude[DSP_ENTRIES],
+                         dsp_block_action *action)
+{
+    dsp_complex next[DSP_MAX_FUNCTIONS];
+    double measured;
+    uint32_t last_entry;
+    int status;
+    int bank;
+    int k;
+
+    action->write = 0;
+    action->swap = 0;
+    action->bank = state->active_bank;
+    ++state->blocks;
+
+    /* Invalid block: never solved, and a pending bank is not trusted */
+    if (!valid) {
+        ++state->invalid_blocks;
+        if (state->pending)
+            roll_back(state, action);
+        return state->last_reason = DSP_REASON_INVALID;
+    }
+
+    measured = statistics->reference_energy > 0
+                   ? (double)statistics->error_energy / (double)statistics->reference_energy
+                   : 0.0;
+    state->last_residual = measured;
+
+    /* Confirm or reject the bank swapped in after the previous block */
+    if (state->pending) {
+        if (!(measured <= settings->confirm_margin * state->good_residual)) {
+            roll_back(state, action);
+            return state->last_reason = DSP_REASON_UNCONFIRMED;
+        }
+        state->good_bank = state->active_bank;
+        state->pending = 0;
+        ++state->confirmed;
+    }
+    state->good_residual = measured;
+
+    /* Solve from the active set */
+    ++state->solves;
+    status = dsp_solve(statistics, &settings->solver, state->coefficients[state->active_bank], next,
+                       &state->last_solve);
+    if (status != DSP_SOLVE_OK) {
+        ++state->rejected;
+        return state->last_reason = status == DSP_SOLVE_PIVOT ? DSP_REASON_PIVOT : DSP_REASON_EMPTY;
+    }
+
+    /* Expand and check before any write */
+    last_entry = statistics->peak_entry + settings->entry_margin;
+    dsp_table_expand(state->taps, next, powers, magnitude, last_entry, &action->table, &state->last_table);
+    if (state->last_table.saturated > 0) {
+        ++state->rejected;
+        return state->last_reason = DSP_REASON_GAIN;
+    }
+    if (state->last_table.output_bound > settings->output_limit) {
+        ++state->rejected;
+        return state->last_reason = DSP_REASON_PEAK;
+    }
+    if (!(state->last_solve.predicted_residual <= measured)) {
+        ++state->rejected;
+        return state->last_reason = DSP_REASON_RESIDUAL;
+    }
+
+    /* Write the inactive bank and swap it in, pending confirmation */
+    bank = 1 - state->active_bank;
+    for (k = 0; k < DSP_MAX_FUNCTIONS; ++k)
+        state->coefficients[bank][k] = next[k];
+    state->active_bank = bank;
+    state->pending = 1;
+    action->write = 1;
+    action->swap = 1;
+    action->bank = bank;
+    return state->last_reason = DSP_REASON_NONE;
+}

@@ -1,0 +1,77 @@
+/* ============================================================================
+ * adaptation.h
+ * Adaptation block sequence, swap checks and rollback
+ * ============================================================================ */
+#ifndef FLAGTAIL_ADAPTATION_H
+#define FLAGTAIL_ADAPTATION_H
+
+#include "solver.h"
+#include "statistics.h"
+#include "table.h"
+
+#ifdef __cplusplus
+extern "C" {
+#endif
+
+typedef struct {
+    dsp_solver_settings solver;
+    double   confirm_margin;    /* new bank kept while residual <= margin x good residual */
+    uint32_t entry_margin;      /* entries expanded above the block's peak entry */
+    uint32_t output_limit;      /* largest accepted output bound, 16-bit LSBs */
+} dsp_adaptation_settings;
+
+enum {
+    DSP_REASON_NONE = 0,
+    DSP_REASON_INVALID,          /* sticky invalid bit of the block was set */
+    DSP_REASON_EMPTY,            /* no usable sums */
+    DSP_REASON_PIVOT,            /* pivot below floor */
+    DSP_REASON_GAIN,             /* a table part would saturate */
+    DSP_REASON_PEAK,             /* output bound above DAC full scale */
+    DSP_REASON_RESIDUAL,         /* predicted residual above the measured one */
+    DSP_REASON_UNCONFIRMED       /* new bank did worse than the last good bank */
+};
+
+typedef struct {
+    int         taps;
+    int         active_bank;
+    int         good_bank;
+    int         pending;         /* active bank awaits confirmation */
+    dsp_complex coefficients[2][DSP_MAX_FUNCTIONS];
+    double      good_residual;
+    double      last_residual;
+    unsigned long blocks;
+    unsigned long invalid_blocks;
+    unsigned long solves;
+    unsigned long rejected;
+    unsigned long confirmed;
+    unsigned long rolled_back;
+    int         last_reason;
+    dsp_solve_report  last_solve;
+    dsp_table_report  last_table;
+} dsp_adaptation;
+
+/* What the control core does after a block: write then swap, or swap back */
+typedef struct {
+    int       write;
+    int       swap;
+    int       bank;              /* bank written and made active */
+    dsp_table table;
+} dsp_block_action;
+
+/* Both banks hold the identity and bank 0 is active and good */
+void dsp_adaptation_start(dsp_adaptation *state, int taps);
+
+/* One adaptation block. Returns a DSP_REASON_ code. */
+int dsp_adaptation_block(dsp_adaptation *state, const dsp_adaptation_settings *settings,
+                         const dsp_statistics *statistics, int valid,
+                         const dsp_power_table *powers, const uint32_t magnitude[DSP_ENTRIES],
+                         dsp_block_action *action);
+
+/* Observation lost: the last good bank is restored if a new one is pending */
+int dsp_adaptation_observation_lost(dsp_adaptation *state, dsp_block_action *action);
+
+#ifdef __cplusplus
+}
+#endif
+
+#endif

@@ -1,0 +1,293 @@
+/* ============================================================================
+ * alignment.c
+ * Delay, gain and I/Q imbalance estimates of the observation
+ * ============================================================================ */
+#include "alignment.h"
+
+/* ----------------------------------------------------------------------------
+ * Helpers
+ * ------------------------------------------------------------------------- */
+static int32_t to_word(double value, int fraction_bits)
+{
+    const double scaled = value * (double)(1 << fraction_bits);
+    const double high = 131071.0;
+    const double low = -131072.0;
+
+    if (scaled >= high)
+        return 131071;
+    if (scaled <= low)
+        return -131072;
+    return scaled >= 0.0 ? (int32_t)(scaled + 0.5) : -(int32_t)(0.5 - scaled);
+}
+
+static dsp_complex c_make(double re, double im)
+{
+    dsp_complex value;
+
+    value.re = re;
+    value.im = im;
+    return value;
+}
+
+static dsp_complex c_mul(dsp_complex a, dsp_complex b)
+{
+    return c_make(a.re * b.re - a.im * b.im, a.re * b.im + a.im * b.re);
+}
+
+static dsp_complex c_div(dsp_complex a, dsp_complex b)
+{
+    const double size = b.re * b.re + b.im * b.im;
+
+    return c_make((a.re * b.re + a.im * b.im) / size, (a.im * b.re - a.re * b.im) / size);
+}
+
+static dsp_complex c_conj(dsp_complex a) { return c_make(a.re, -a.im); }
+
+void dsp_alignment_default(dsp_alignment *alignment)
+{
+    alignment->delay = 0;
+    alignment->fraction = 0;
+    alignment->gain_i = 1 << DSP_GAIN_BITS;
+    alignment->gain_q = 0;
+    alignment->direct_i = 1 << DSP_IQ_BITS;
+    alignment->direct_q = 0;
+    alignment->image_i = 0;
+    alignment->image_q = 0;
+}
+
+/* ----------------------------------------------------------------------------
+ * Coarse lag by correlation
+ * ------------------------------------------------------------------------- */
+int dsp_estimate_lag(const dsp_sample *u, const dsp_sample *y, int length, double *lag, double *peak_ratio)
+{
+    double best = -1.0;
+    double total = 0.0;
+    double side[3] = {0.0, 0.0, 0.0};
+    int best_lag = 0;
+    int l;
+
+    *lag = 0.0;
+    *peak_ratio = 0.0;
+    if (length <= DSP_MAXIMUM_DELAY + 2)
+        return 0;
+
+    for (l = 0; l <= DSP_MAXIMUM_DELAY; ++l) {
+        int64_t re = 0;
+        int64_t im = 0;
+        double power;
+        int n;
+
+        /* y(n) conj(u(n - l)) on every fourth sample */
+        for (n = DSP_MAXIMUM_DELAY + 1; n < length; n += DSP_LAG_STRIDE) {
+            const dsp_sample a = y[n];
+            const dsp_sample b = u[n - l];
+            re += (int64_t)a.i * b.i + (int64_t)a.q * b.q;
+            im += (int64_t)a.q * b.i - (int64_t)a.i * b.q;
+        }
+        power = (double)re * (double)re + (double)im * (double)im;
+        total += power;
+        if (power > best) {
+            best = power;
+            best_lag = l;
+        }
+    }
+
+    /* Parabola through the peak and its neighbours */
+    for (l = -1; l <= 1; ++l) {
+        const int at = best_lag + l;
+        int64_t re = 0;
+        int64_t im = 0;
+        int n;
+
+        if (at < 0 || at > DSP_MAXIMUM_DELAY)
+            continue;
+        for (n = DSP_MAXIMUM_DELAY + 1; n < length; n += DSP_LAG_STRIDE) {
+            re += (int64_t)y[n].i * u[n - at].i + (int64_t)y[n].q * u[n - at].q;
+            im += (int64_t)y[n].q * u[n - at].i - (int64_t)y[n].i * u[n - at].q;
+        }
+        side[l + 1] = (double)re * (double)re + (double)im * (double)im;
+    }
+
+    *lag = (double)best_lag;
+    {
+        const double curve = side[0] - 2.0 * side[1] + side[2];
+        if (best_lag > 0 && best_lag < DSP_MAXIMUM_DELAY && curve < 0.0)
+            *lag += 0.5 * (side[0] - side[2]) / curve;
+    }
+    *peak_ratio = total > 0.0 ? best * (DSP_MAXIMUM_DELAY + 1) / total : 0.0;
+    return *peak_ratio > 16.0;
+}
+
+/* ----------------------------------------------------------------------------
+ * Fine delay by regression on the derivative
+ * ------------------------------------------------------------------------- */
+double dsp_estimate_residual_delay(const dsp_sample *u, const dsp_sample *y, int length)
+{
+    /* Normal equations of y = a u + b u', u' the central difference */
+    double uu = 0.0;
+    double dd = 0.0;
+    dsp_complex ud = c_make(0.0, 0.0);
+    dsp_complex uy = c_make(0.0, 0.0);
+    dsp_complex dy = c_make(0.0, 0.0);
+    dsp_complex a;
+    dsp_complex b;
+    dsp_complex determinant;
+    int n;
+
+    for (n = 1; n + 1 < length; ++n) {
+        const dsp_complex un = c_make(u[n].i, u[n].q);
+        const dsp_complex dn = c_make(0.5 * (u[n + 1].i - u[n - 1].i), 0.5 * (u[n + 1].q - u[n - 1].q));
+        const dsp_complex yn = c_make(y[n].i, y[n].q);
+        uu += un.re * un.re + un.im * un.im;
+        dd += dn.re * dn.re + dn.im * dn.im;
+        ud.re += un.re * dn.re + un.im * dn.im;
+        ud.im += un.re * dn.im - un.im * dn.re;
+        uy.re += un.re * yn.re + un.im * yn.im;
+        uy.im += un.re * yn.im - un.im * yn.re;
+        dy.re += dn.re * yn.re + dn.im * yn.im;
+        dy.im += dn.re * yn.im - dn.im * yn.re;
+    }
+
+    /* [uu ud; conj(ud) dd] [a; b] = [uy; dy] */
+    determinant = c_make(uu * dd - (ud.re * ud.re + ud.im * ud.im), 0.0);
+    if (determinant.re <= 0.0)
+        return 0.0;
+    a = c_div(c_make(dd * uy.re - (ud.re * dy.re - ud.im * dy.im), dd * uy.im - (ud.re * dy.im + ud.im * dy.re)),
+              determinant);
+    b = c_div(c_make(uu * dy.re - (ud.re * uy.re + ud.im * uy.im), uu * dy.im - (ud.re * uy.im - ud.im * uy.re)),
+              determinant);
+    if (a.re == 0.0 && a.im == 0.0)
+        return 0.0;
+    return -c_div(b, a).re;
+}
+
+/* ----------------------------------------------------------------------------
+ * Gain and image
+ * ------------------------------------------------------------------------- */
+void dsp_estimate_gain_image(const dsp_sample *u, const dsp_sample *y, int length, dsp_complex *a,
+                             dsp_complex *b)
+{
+    /* a S + b conj(Q) = P and a Q + b S = R, with S = sum |u|^2, Q = sum u^2,
+     * P = sum conj(u) y and R = sum u y */
+    double s = 0.0;
+    dsp_complex q = c_make(0.0, 0.0);
+    dsp_complex p = c_make(0.0, 0.0);
+    dsp_complex r = c_make(0.0, 0.0);
+    double determinant;
+    int n;
+
+    for (n = 0; n < length; ++n) {
+        const double ui = u[n].i;
+        const double uq = u[n].q;
+        const double yi = y[n].i;
+        const double yq = y[n].q;
+        s += ui * ui + uq * uq;
+        q.re += ui * ui - uq * uq;
+        q.im += 2.0 * ui * uq;
+        p.re += ui * yi + uq * yq;
+        p.im += ui * yq - uq * yi;
+        r.re += ui * yi - uq * yq;
+        r.im += ui * yq + uq * yi;
+    }
+
+    determinant = s * s - (q.re * q.re + q.im * q.im);
+    if (determinant <= 0.0) {
+        *a = c_make(0.0, 0.0);
+        *b = c_make(0.0, 0.0);
+        return;
+    }
+    {
+        const dsp_complex qc = c_conj(q);
+        const dsp_complex a_num = c_make(s * p.re - (qc.re * r.re - qc.im * r.im),
+                                         s * p.im - (qc.re * r.im + qc.im * r.re));
+        const dsp_complex b_num = c_make(s * r.re - (q.re * p.re - q.im * p.im),
+                                         s * r.im - (q.re * p.im + q.im * p.re));
+        *a = c_make(a_num.re / determinant, a_num.im / determinant);
+        *b = c_make(b_num.re / determinant, b_num.im / determinant);
+    }
+}
+
+/* ----------------------------------------------------------------------------
+ * Register updates
+ * ------------------------------------------------------------------------- */
+void dsp_alignment_set_lag(dsp_alignment *alignment, double lag)
+{
+    /* The Farrow stage adds one sample, so the reference waits lag + mu
+     * rounded up, with mu the remainder */
+    int32_t delay = (int32_t)lag;
+    double fraction;
+
+    if ((double)delay < lag)
+        ++delay;
+    fraction = (double)delay - lag;
+    if (delay < 0) {
+        delay = 0;
+        fraction = 0.0;
+    }
+    if (delay > DSP_MAXIMUM_DELAY)
+        delay = DSP_MAXIMUM_DELAY;
+    alignment->delay = (uint32_t)delay;
+    alignment->fraction = (uint32_t)(fraction * 65536.0 + 0.5);
+    if (alignment->fraction > 65535u)
+        alignment->fraction = 65535u;
+}
+
+void dsp_alignment_adjust_delay(dsp_alignment *alignment, double residual)
+{
+    double fraction = (double)alignment->fraction / 65536.0 - residual;
+    int32_t delay = (int32_t)alignment->delay;
+
+    while (fraction < 0.0) {
+        fraction += 1.0;
+        --delay;
+    }
+    while (fraction >= 1.0) {
+        fraction -= 1.0;
+        ++delay;
+    }
+    if (delay < 0)
+        delay = 0;
+    if (delay > DSP_MAXIMUM_DELAY)
+        delay = DSP_MAXIMUM_DELAY;
+    alignment->delay = (uint32_t)delay;
+    alignment->fraction = (uint32_t)(fraction * 65536.0 + 0.5);
+    if (alignment->fraction > 65535u)
+        alignment->fraction = 65535u;
+}
+
+void dsp_alignment_apply_gain(dsp_alignment *alignment, dsp_complex a, dsp_complex b, double target_ratio)
+{
+    const dsp_complex gain = c_make(alignment->gain_i / 4096.0, alignment->gain_q / 4096.0);
+    const dsp_complex w1 = c_make(alignment->direct_i / 65536.0, alignment->direct_q / 65536.0);
+    const dsp_complex w2 = c_make(alignment->image_i / 65536.0, alignment->image_q / 65536.0);
+    dsp_complex a_z;
+    dsp_complex b_z;
+    dsp_complex k;
+    dsp_complex w1_new;
+    dsp_complex w2_new;
+    dsp_complex remaining;
+    dsp_complex gain_new;
+
+    if ((a.re == 0.0 && a.im == 0.0) || (gain.re == 0.0 && gain.im == 0.0))
+        return;
+
+    /* Fit referred to the corrected observation z = y / gain */
+    a_z = c_div(a, gain);
+    b_z = c_div(b, gain);
+
+    /* z' = z - k conj(z) cancels the image, k = b_z / conj(a_z) */
+    k = c_div(b_z, c_conj(a_z));
+    w1_new = c_make(w1.re - c_mul(k, c_conj(w2)).re, w1.im - c_mul(k, c_conj(w2)).im);
+    w2_new = c_make(w2.re - c_mul(k, c_conj(w1)).re, w2.im - c_mul(k, c_conj(w1)).im);
+
+    /* Signal term left after the image removal sets the new gain */
+    remaining = c_make(a_z.re - c_mul(k, c_conj(b_z)).re, a_z.im - c_mul(k, c_conj(b_z)).im);
+    gain_new = c_div(c_make(1.0 / target_ratio, 0.0), remaining);
+
+    alignment->direct_i = to_word(w1_new.re, DSP_IQ_BITS);
+    alignment->direct_q = to_word(w1_new.im, DSP_IQ_BITS);
+    alignment->image_i = to_word(w2_new.re, DSP_IQ_BITS);
+    alignment->image_q = to_word(w2_new.im, DSP_IQ_BITS);
+    alignment->gain_i = to_word(gain_new.re, DSP_GAIN_BITS);
+    alignment->gain_q = to_word(gain_new.im, DSP_GAIN_BITS);
+}

@@ -1,0 +1,66 @@
+/* ============================================================================
+ * alignment.h
+ * Delay, gain and I/Q imbalance estimates of the observation
+ * ============================================================================ */
+#ifndef FLAGTAIL_ALIGNMENT_H
+#define FLAGTAIL_ALIGNMENT_H
+
+#include <stdint.h>
+
+#include "solver.h"
+
+#ifdef __cplusplus
+extern "C" {
+#endif
+
+#define DSP_MAXIMUM_DELAY    1023
+#define DSP_FRACTION_BITS    16
+#define DSP_GAIN_BITS        12
+#define DSP_IQ_BITS          16
+#define DSP_LAG_STRIDE       4
+
+typedef struct {
+    int32_t i;
+    int32_t q;
+} dsp_sample;
+
+/* Register values of one path's alignment */
+typedef struct {
+    uint32_t delay;          /* reference delay, samples */
+    uint32_t fraction;       /* Farrow mu, 16 fraction bits */
+    int32_t  gain_i;         /* complex gain, 12 fraction bits */
+    int32_t  gain_q;
+    int32_t  direct_i;       /* w1, 16 fraction bits */
+    int32_t  direct_q;
+    int32_t  image_i;        /* w2, 16 fraction bits */
+    int32_t  image_q;
+} dsp_alignment;
+
+/* Reset values: no delay, unity gain and no image correction */
+void dsp_alignment_default(dsp_alignment *alignment);
+
+/* Lag of y behind u over lags 0..1023, from a capture with delay 0 and
+ * fraction 0. Returns 0 when no clear peak is found. */
+int dsp_estimate_lag(const dsp_sample *u, const dsp_sample *y, int length, double *lag, double *peak_ratio);
+
+/* Remaining delay of y behind u after alignment, in samples */
+double dsp_estimate_residual_delay(const dsp_sample *u, const dsp_sample *y, int length);
+
+/* Least-squares fit y = a u + b conj(u) */
+void dsp_estimate_gain_image(const dsp_sample *u, const dsp_sample *y, int length, dsp_complex *a,
+                             dsp_complex *b);
+
+/* Reference delay and Farrow fraction for a total lag of y behind u */
+void dsp_alignment_set_lag(dsp_alignment *alignment, double lag);
+
+/* Moves the fraction by minus the residual delay, carrying into the delay */
+void dsp_alignment_adjust_delay(dsp_alignment *alignment, double residual);
+
+/* Image correction and gain such that y = u / target_ratio after the update */
+void dsp_alignment_apply_gain(dsp_alignment *alignment, dsp_complex a, dsp_complex b, double target_ratio);
+
+#ifdef __cplusplus
+}
+#endif
+
+#endif

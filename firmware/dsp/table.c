@@ -1,0 +1,133 @@
+/* ============================================================================
+ * table.c
+ * Integer expansion of coefficients into gain tables
+ * ============================================================================ */
+#include "table.h"
+
+uint32_t dsp_isqrt64(uint64_t value)
+{
+    uint64_t root = 0;
+    uint64_t bit = (uint64_t)1 << 62;
+
+    while (bit > value)
+        bit >>= 2;
+    while (bit != 0) {
+        if (value >= root + bit) {
+            value -= root + bit;
+            root = (root >> 1) + bit;
+        } else {
+            root >>= 1;
+        }
+        bit >>= 2;
+    }
+    return (uint32_t)root;
+}
+
+int64_t dsp_coefficient_word(double value)
+{
+    const double scaled = value * (double)((int64_t)1 << DSP_COEFFICIENT_BITS);
+    /* Words beyond 2^40 (coefficients beyond 65536) cannot come from a sane
+     * solve and are clamped so that the expansion cannot overflow. */
+    const double limit = 1099511627776.0;
+
+    if (scaled >= limit)
+        return (int64_t)limit;
+    if (scaled <= -limit)
+        return -(int64_t)limit;
+    return scaled >= 0.0 ? (int64_t)(scaled + 0.5) : -(int64_t)(0.5 - scaled);
+}
+
+static int64_t round_shift(int64_t value, int shift)
+{
+    return (value + ((int64_t)1 << (shift - 1))) >> shift;
+}
+
+void dsp_table_identity(int taps, dsp_table *table)
+{
+    int m;
+    int e;
+
+    table->taps = taps;
+    for (m = 0; m < DSP_MAX_TAPS; ++m) {
+        for (e = 0; e < DSP_ENTRIES; ++e) {
+            table->gain[m][e][0] = m == 0 ? DSP_TABLE_UNITY : 0;
+            table->gain[m][e][1] = 0;
+        }
+    }
+}
+
+void dsp_table_expand(int taps, const dsp_complex coefficients[DSP_MAX_FUNCTIONS],
+                      const dsp_power_table *powers, const uint32_t magnitude[DSP_ENTRIES],
+                      uint32_t last_entry, dsp_table *table, dsp_table_report *report)
+{
+    /* coefficient words times r^k in 16 fraction bits leave 40 fraction bits */
+    const int shift = DSP_COEFFICIENT_BITS + DSP_POWER_SHIFT - 15;
+    int64_t word_re[DSP_MAX_FUNCTIONS];
+    int64_t word_im[DSP_MAX_FUNCTIONS];
+    uint64_t bound = 0;
+    int m;
+    int k;
+    uint32_t e;
+
+    if (last_entry >= DSP_ENTRIES)
+        last_entry = DSP_ENTRIES - 1;
+    report->saturated = 0;
+    report->last_entry = last_entry;
+    table->taps = taps;
+
+    for (k = 0; k < taps * DSP_ORDERS; ++k) {
+        word_re[k] = dsp_coefficient_word(coefficients[k].re);
+        word_im[k] = dsp_coefficient_word(coefficients[k].im);
+    }
+
+    for (m = 0; m < DSP_MAX_TAPS; ++m) {
+        uint64_t tap_peak = 0;
+        for (e = 0; e < DSP_ENTRIES; ++e) {
+            int64_t part[2];
+            int p;
+
+            if (m >= taps) {
+                table->gain[m][e][0] = 0;
+                table->gain[m][e][1] = 0;
+                continue;
+            }
+            if (e > last_entry) {
+                table->gain[m][e][0] = table->gain[m][last_entry][0];
+                table->gain[m][e][1] = table->gain[m][last_entry][1];
+                continue;
+            }
+
+            /* Sum over orders, each term kept below 2^63 by the 24-bit words */
+            part[0] = 0;
+            part[1] = 0;
+            for (k = 0; k < DSP_ORDERS; ++k) {
+                const int64_t power = (int64_t)powers->power[e][k];
+                part[0] += word_re[DSP_FUNCTION(m, k)] * power;
+                part[1] += word_im[DSP_FUNCTION(m, k)] * power;
+            }
+            for (p = 0; p < 2; ++p) {
+                int64_t value = round_shift(part[p], shift);
+                if (value > DSP_TABLE_HIGH) {
+                    value = DSP_TABLE_HIGH;
+                    ++report->saturated;
+                } else if (value < DSP_TABLE_LOW) {
+                    value = DSP_TABLE_LOW;
+                    ++report->saturated;
+                }
+                table->gain[m][e][p] = (int32_t)value;
+            }
+
+            /* Output bound of this tap at the top of the entry */
+            {
+                const int64_t gi = table->gain[m][e][0];
+                const int64_t gq = table->gain[m][e][1];
+                const uint64_t size = dsp_isqrt64((uint64_t)(gi * gi + gq * gq)) + 1u;
+                const uint64_t peak = (size * ((magnitude[e] + 256u) >> 1)) >> 16;
+                if (peak > tap_peak)
+                    tap_peak = peak;
+            }
+        }
+        bound += tap_peak;
+    }
+    report->output_bound = bound > 0xffffffffu ? 0xffffffffu : (uint32_t)bound;
+}

@@ -1,0 +1,52 @@
+/* ============================================================================
+ * table.h
+ * Integer expansion of coefficients into gain tables
+ * ============================================================================ */
+#ifndef FLAGTAIL_TABLE_H
+#define FLAGTAIL_TABLE_H
+
+#include "solver.h"
+#include "statistics.h"
+
+#ifdef __cplusplus
+extern "C" {
+#endif
+
+#define DSP_TABLE_UNITY        32768
+#define DSP_TABLE_LOW          (-65536)
+#define DSP_TABLE_HIGH         65535
+#define DSP_COEFFICIENT_BITS   24
+#define DSP_DAC_FULL_SCALE     32767
+
+/* Gain table of one bank: [tap][entry][0 = I, 1 = Q] */
+typedef struct {
+    int     taps;
+    int32_t gain[DSP_MAX_TAPS][DSP_ENTRIES][2];
+} dsp_table;
+
+typedef struct {
+    int      saturated;       /* entries whose part was clamped */
+    uint32_t last_entry;      /* last entry computed; higher entries repeat it */
+    uint32_t output_bound;    /* largest output magnitude, 16-bit LSBs */
+} dsp_table_report;
+
+/* Coefficient in 24 fraction bits, rounded half away from zero */
+int64_t dsp_coefficient_word(double value);
+
+/* Expands coefficients over entries 0..last_entry and holds the last value
+ * above it. magnitude is the representative magnitude of every entry in
+ * LSBs of the 18-bit input. */
+void dsp_table_expand(int taps, const dsp_complex coefficients[DSP_MAX_FUNCTIONS],
+                      const dsp_power_table *powers, const uint32_t magnitude[DSP_ENTRIES],
+                      uint32_t last_entry, dsp_table *table, dsp_table_report *report);
+
+/* Unity table, as loaded at power-up */
+void dsp_table_identity(int taps, dsp_table *table);
+
+uint32_t dsp_isqrt64(uint64_t value);
+
+#ifdef __cplusplus
+}
+#endif
+
+#endif
