@@ -87,8 +87,12 @@ int dsp_adaptation_block(dsp_adaptation *state, const dsp_adaptation_settings *s
         return state->last_reason = status == DSP_SOLVE_PIVOT ? DSP_REASON_PIVOT : DSP_REASON_EMPTY;
     }
 
-    /* Expand and check before any write */
-    last_entry = statistics->peak_entry + settings->entry_margin;
+    /* Expand and check before any write. The range follows the highest peak
+     * seen so far, because a block with lower peaks would otherwise leave
+     * the entries of the next block's peaks at held values. */
+    if (statistics->peak_entry > state->highest_entry)
+        state->highest_entry = statistics->peak_entry;
+    last_entry = state->highest_entry + settings->entry_margin;
     dsp_table_expand(state->taps, next, powers, magnitude, last_entry, &action->table, &state->last_table);
     if (state->last_table.saturated > 0) {
         ++state->rejected;

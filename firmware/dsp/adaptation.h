@@ -16,7 +16,7 @@ extern "C" {
 typedef struct {
     dsp_solver_settings solver;
     double   confirm_margin;    /* new bank kept while residual <= margin x good residual */
-    uint32_t entry_margin;      /* entries expanded above the block's peak entry */
+    uint32_t entry_margin;      /* entries expanded above the highest peak entry */
     uint32_t output_limit;      /* largest accepted output bound, 16-bit LSBs */
 } dsp_adaptation_settings;
 
@@ -37,6 +37,7 @@ typedef struct {
     int         good_bank;
     int         pending;         /* active bank awaits confirmation */
     dsp_complex coefficients[2][DSP_MAX_FUNCTIONS];
+    uint32_t    highest_entry;   /* largest peak entry seen since the start */
     double      good_residual;
     double      last_residual;
     unsigned long blocks;

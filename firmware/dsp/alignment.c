@@ -58,64 +58,88 @@ void dsp_alignment_default(dsp_alignment *alignment)
 /* ----------------------------------------------------------------------------
  * Coarse lag by correlation
  * ------------------------------------------------------------------------- */
+/* |sum y(n) conj(u(n - lag))|^2 over sum |u(n - lag)|^2, which by the
+ * Cauchy-Schwarz inequality peaks at the true lag for a linear relation */
+static double lag_power(const dsp_sample *u, const dsp_sample *y, int length, int lag, int stride)
+{
+    int64_t re = 0;
+    int64_t im = 0;
+    double energy = 0.0;
+    int n;
+
+    for (n = DSP_MAXIMUM_DELAY + 1; n < length; n += stride) {
+        re += (int64_t)y[n].i * u[n - lag].i + (int64_t)y[n].q * u[n - lag].q;
+        im += (int64_t)y[n].q * u[n - lag].i - (int64_t)y[n].i * u[n - lag].q;
+        energy += (double)u[n - lag].i * u[n - lag].i + (double)u[n - lag].q * u[n - lag].q;
+    }
+    if (energy <= 0.0)
+        return 0.0;
+    return ((double)re * (double)re + (double)im * (double)im) / energy;
+}
+
+/* Vertex of the parabola through three equally spaced values */
+static void vertex(const double side[3], double *offset, double *value)
+{
+    const double curve = side[0] - 2.0 * side[1] + side[2];
+
+    *offset = 0.0;
+    *value = side[1];
+    if (curve < 0.0) {
+        *offset = 0.5 * (side[0] - side[2]) / curve;
+        if (*offset > 0.5)
+            *offset = 0.5;
+        if (*offset < -0.5)
+            *offset = -0.5;
+        *value = side[1] - 0.125 * (side[0] - side[2]) * (side[0] - side[2]) / curve;
+    }
+}
+
 int dsp_estimate_lag(const dsp_sample *u, const dsp_sample *y, int length, double *lag, double *peak_ratio)
 {
+    static double coarse[DSP_MAXIMUM_DELAY + 1];
     double best = -1.0;
-    double total = 0.0;
-    double side[3] = {0.0, 0.0, 0.0};
-    int best_lag = 0;
+    double decided = -1.0;
+    double energy_y = 0.0;
     int l;
+    int n;
 
     *lag = 0.0;
     *peak_ratio = 0.0;
     if (length <= DSP_MAXIMUM_DELAY + 2)
         return 0;
 
+    /* Coarse search on every fourth sample */
     for (l = 0; l <= DSP_MAXIMUM_DELAY; ++l) {
-        int64_t re = 0;
-        int64_t im = 0;
-        double power;
-        int n;
+        coarse[l] = lag_power(u, y, length, l, DSP_LAG_STRIDE);
+        if (coarse[l] > best)
+            best = coarse[l];
+    }
 
-        /* y(n) conj(u(n - l)) on every fourth sample */
-        for (n = DSP_MAXIMUM_DELAY + 1; n < length; n += DSP_LAG_STRIDE) {
-            const dsp_sample a = y[n];
-            const dsp_sample b = u[n - l];
-            re += (int64_t)a.i * b.i + (int64_t)a.q * b.q;
-            im += (int64_t)a.q * b.i - (int64_t)a.i * b.q;
-        }
-        power = (double)re * (double)re + (double)im * (double)im;
-        total += power;
-        if (power > best) {
-            best = power;
-            best_lag = l;
+    /* Evenly spaced carriers give secondary peaks at multiples of the inverse
+     * spacing, within about 1% of the true one and at other fractional
+     * offsets. Every local maximum within 10% of the best is therefore
+     * decided again on every sample, by the vertex of its parabola. */
+    for (l = 1; l < DSP_MAXIMUM_DELAY; ++l) {
+        if (coarse[l] >= 0.90 * best && coarse[l] >= coarse[l - 1] && coarse[l] >= coarse[l + 1]) {
+            double side[3];
+            double offset;
+            double value;
+            int k;
+            for (k = -1; k <= 1; ++k)
+                side[k + 1] = lag_power(u, y, length, l + k, 1);
+            vertex(side, &offset, &value);
+            if (value > decided) {
+                decided = value;
+                *lag = (double)l + offset;
+            }
         }
     }
 
-    /* Parabola through the peak and its neighbours */
-    for (l = -1; l <= 1; ++l) {
-        const int at = best_lag + l;
-        int64_t re = 0;
-        int64_t im = 0;
-        int n;
-
-        if (at < 0 || at > DSP_MAXIMUM_DELAY)
-            continue;
-        for (n = DSP_MAXIMUM_DELAY + 1; n < length; n += DSP_LAG_STRIDE) {
-            re += (int64_t)y[n].i * u[n - at].i + (int64_t)y[n].q * u[n - at].q;
-            im += (int64_t)y[n].q * u[n - at].i - (int64_t)y[n].i * u[n - at].q;
-        }
-        side[l + 1] = (double)re * (double)re + (double)im * (double)im;
-    }
-
-    *lag = (double)best_lag;
-    {
-        const double curve = side[0] - 2.0 * side[1] + side[2];
-        if (best_lag > 0 && best_lag < DSP_MAXIMUM_DELAY && curve < 0.0)
-            *lag += 0.5 * (side[0] - side[2]) / curve;
-    }
-    *peak_ratio = total > 0.0 ? best * (DSP_MAXIMUM_DELAY + 1) / total : 0.0;
-    return *peak_ratio > 16.0;
+    /* Squared correlation coefficient at the peak must show the signal */
+    for (n = DSP_MAXIMUM_DELAY + 1; n < length; ++n)
+        energy_y += (double)y[n].i * y[n].i + (double)y[n].q * y[n].q;
+    *peak_ratio = energy_y > 0.0 && decided > 0.0 ? decided / energy_y : 0.0;
+    return *peak_ratio > 0.25;
 }
 
 /* ----------------------------------------------------------------------------
@@ -148,9 +172,12 @@ double dsp_estimate_residual_delay(const dsp_sample *u, const dsp_sample *y, int
         dy.im += dn.re * yn.im - dn.im * yn.re;
     }
 
-    /* [uu ud; conj(ud) dd] [a; b] = [uy; dy] */
+    /* [uu ud; conj(ud) dd] [a; b] = [uy; dy]. A narrow signal leaves little
+     * of u' independent of u, where a delay looks like a phase, so the
+     * estimate is skipped below a bandwidth of about 1 MHz and each step is
+     * limited to half a sample. */
     determinant = c_make(uu * dd - (ud.re * ud.re + ud.im * ud.im), 0.0);
-    if (determinant.re <= 0.0)
+    if (determinant.re <= DSP_FINE_BANDWIDTH * uu * uu)
         return 0.0;
     a = c_div(c_make(dd * uy.re - (ud.re * dy.re - ud.im * dy.im), dd * uy.im - (ud.re * dy.im + ud.im * dy.re)),
               determinant);
@@ -158,7 +185,10 @@ double dsp_estimate_residual_delay(const dsp_sample *u, const dsp_sample *y, int
               determinant);
     if (a.re == 0.0 && a.im == 0.0)
         return 0.0;
-    return -c_div(b, a).re;
+    {
+        const double residual = -c_div(b, a).re;
+        return residual > 0.5 ? 0.5 : (residual < -0.5 ? -0.5 : residual);
+    }
 }
 
 /* ----------------------------------------------------------------------------

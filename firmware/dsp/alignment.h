@@ -18,6 +18,7 @@ extern "C" {
 #define DSP_GAIN_BITS        12
 #define DSP_IQ_BITS          16
 #define DSP_LAG_STRIDE       4
+#define DSP_FINE_BANDWIDTH   0.025     /* (2 pi 1 MHz / 40 MHz)^2 */
 
 typedef struct {
     int32_t i;
@@ -40,10 +41,12 @@ typedef struct {
 void dsp_alignment_default(dsp_alignment *alignment);
 
 /* Lag of y behind u over lags 0..1023, from a capture with delay 0 and
- * fraction 0. Returns 0 when no clear peak is found. */
+ * fraction 0. peak_ratio is the squared correlation coefficient at the
+ * peak. Returns 0 when it is below 0.25. */
 int dsp_estimate_lag(const dsp_sample *u, const dsp_sample *y, int length, double *lag, double *peak_ratio);
 
-/* Remaining delay of y behind u after alignment, in samples */
+/* Remaining delay of y behind u after alignment, in samples, limited to
+ * half a sample and zero for signals narrower than about 1 MHz */
 double dsp_estimate_residual_delay(const dsp_sample *u, const dsp_sample *y, int length);
 
 /* Least-squares fit y = a u + b conj(u) */

@@ -1,0 +1,246 @@
+// ============================================================================
+// flagtail_model.cpp
+// Command-line driver of the closed-loop model
+// ============================================================================
+#include <cmath>
+#include <cstdio>
+#include <cstdlib>
+#include <map>
+#include <stdexcept>
+#include <string>
+#include <sys/stat.h>
+#include <vector>
+
+#include "flagtail/closed_loop.hpp"
+#include "solver.h"
+
+using namespace flagtail;
+
+namespace {
+
+// ----------------------------------------------------------------------------
+// Options
+// ----------------------------------------------------------------------------
+
+struct Options {
+    std::map<std::string, std::string> values;
+
+    std::string text(const std::string& key, const std::string& fallback) const {
+        auto found = values.find(key);
+        return found == values.end() ? fallback : found->second;
+    }
+    double number(const std::string& key, double fallback) const {
+        auto found = values.find(key);
+        if (found == values.end()) return fallback;
+        char* end = nullptr;
+        const double value = std::strtod(found->second.c_str(), &end);
+        if (!end || *end) throw std::invalid_argument("option --" + key + " needs a number");
+        return value;
+    }
+    bool flag(const std::string& key) const { return values.count(key) != 0; }
+};
+
+Options parse(int argc, char** argv, int first, const std::vector<std::string>& known) {
+    Options options;
+    for (int k = first; k < argc; ++k) {
+        std::string key = argv[k];
+        if (key.rfind("--", 0) != 0) throw std::invalid_argument("unexpected argument " + key);
+        key = key.substr(2);
+        bool listed = false;
+        for (const std::string& name : known) listed = listed || name == key;
+        if (!listed) throw std::invalid_argument("unknown option --" + key);
+        if (k + 1 < argc && std::string(argv[k + 1]).rfind("--", 0) != 0) {
+            options.values[key] = argv[++k];
+        } else {
+            options.values[key] = "";
+        }
+    }
+    return options;
+}
+
+const char* reason_name(int reason) {
+    static const char* kNames[] = {"ok", "invalid", "empty", "pivot", "gain", "peak", "residual", "unconfirmed"};
+    return reason >= 0 && reason < 8 ? kNames[reason] : "?";
+}
+
+// ----------------------------------------------------------------------------
+// Convergence
+// ----------------------------------------------------------------------------
+
+// Final value is the mean of the last five blocks; convergence is the first
+// block from which every block is at or below the target and within 1 dB of
+// the final value
+int convergence_block(const std::vector<double>& nmse, double target, double* final_value) {
+    const int count = int(nmse.size());
+    const int tail = std::min(count, 5);
+    double sum = 0.0;
+    for (int k = count - tail; k < count; ++k) sum += nmse[k];
+    *final_value = tail ? sum / tail : 0.0;
+    int first = -1;
+    for (int k = count - 1; k >= 0; --k) {
+        if (nmse[k] <= target && nmse[k] <= *final_value + 1.0) first = k;
+        else break;
+    }
+    return first;
+}
+
+// ----------------------------------------------------------------------------
+// loop
+// ----------------------------------------------------------------------------
+
+int run_loop(const Options& options) {
+    ClosedLoopConfig config;
+    config.taps = int(options.number("taps", 3));
+    config.carriers = options.text("carriers", "spread");
+    config.captures = int(options.number("captures", 2));
+    config.seed = uint32_t(options.number("seed", 1));
+    config.channel.clock_offset_ppm = options.number("ppm", 0.0);
+    config.channel.image = std::polar(options.number("image", std::abs(config.channel.image)), 0.9);
+    config.channel.noise_lsb = options.number("noise", config.channel.noise_lsb);
+    config.adaptation.solver.step = options.number("step", config.adaptation.solver.step);
+    config.adaptation.solver.loading = options.number("loading", config.adaptation.solver.loading);
+    config.adaptation.solver.leakage = options.number("leakage", config.adaptation.solver.leakage);
+    config.target_ratio = options.number("target-ratio", config.target_ratio);
+    config.ideal_observation = options.flag("ideal-observation");
+    const int blocks = int(options.number("blocks", 20));
+    const int paths = int(options.number("paths", 2));
+    const int switch_after = int(options.number("switch-after", -1));
+    const std::string switch_to = options.text("switch-to", "spread");
+    const uint64_t evaluate = uint64_t(options.number("evaluate", 0));
+    const std::string out = options.text("out", "");
+    const double target = -40.0;
+    if (!out.empty()) mkdir(out.c_str(), 0755);
+
+    ClosedLoop loop(config);
+    for (int path = 0; path < paths; ++path) {
+        if (!loop.align(path)) {
+            std::printf("path %d: alignment found no correlation peak\n", path);
+            return 2;
+        }
+        const dsp_alignment& a = loop.alignment(path);
+        std::printf("path %d aligned: delay %u fraction %u gain (%d, %d) w1 (%d, %d) w2 (%d, %d)\n", path, a.delay,
+                    a.fraction, a.gain_i, a.gain_q, a.direct_i, a.direct_q, a.image_i, a.image_q);
+    }
+
+    FILE* csv = out.empty() ? nullptr : std::fopen((out + "/blocks.csv").c_str(), "w");
+    if (csv) std::fprintf(csv, "block,path,nmse_db,residual_db,reason,bank,saturated,bound,peak_entry,largest_gain\n");
+
+    std::vector<std::vector<double>> history(paths);
+    std::vector<std::vector<double>> after_switch(paths);
+    std::vector<int> saturated(paths, 0);
+    std::vector<double> largest(paths, 0.0);
+    std::printf("block path   NMSE(dB) resid(dB) result      bank sat bound peak gain\n");
+    for (int block = 0; block < blocks; ++block) {
+        if (block == switch_after) {
+            loop.change_carriers(switch_to);
+            std::printf("carriers switched to %s\n", switch_to.c_str());
+        }
+        for (int path = 0; path < paths; ++path) {
+            const BlockRecord r = loop.run_block(path, block);
+            history[path].push_back(r.nmse_db);
+            if (switch_after >= 0 && block >= switch_after) after_switch[path].push_back(r.nmse_db);
+            saturated[path] += r.saturated;
+            largest[path] = std::max(largest[path], r.largest_gain);
+            std::printf("%5d %4d %10.2f %9.2f %-11s %4d %3d %5u %4u %5.3f\n", block, path, r.nmse_db, r.residual_db,
+                        reason_name(r.reason), r.active_bank, r.saturated, r.output_bound, r.peak_entry,
+                        r.largest_gain);
+            if (csv)
+                std::fprintf(csv, "%d,%d,%.3f,%.3f,%s,%d,%d,%u,%u,%.4f\n", block, path, r.nmse_db, r.residual_db,
+                             reason_name(r.reason), r.active_bank, r.saturated, r.output_bound, r.peak_entry,
+                             r.largest_gain);
+        }
+    }
+    if (csv) std::fclose(csv);
+
+    // Summary per path
+    int failures = 0;
+    for (int path = 0; path < paths; ++path) {
+        const dsp_adaptation& f = loop.adaptation(path);
+        double final_value = 0.0;
+        const std::vector<double>& series = switch_after >= 0 ? after_switch[path] : history[path];
+        const int converged = convergence_block(series, target, &final_value);
+        std::printf("path %d summary: final NMSE %.2f dB, converged at block %d%s, solves %lu, rejected %lu, "
+                    "rolled back %lu, confirmed %lu, saturated entries %d, largest gain %.3f\n",
+                    path, final_value, converged, switch_after >= 0 ? " after the switch" : "", f.solves, f.rejected,
+                    f.rolled_back, f.confirmed, saturated[path], largest[path]);
+        if (evaluate > 0) {
+            const std::string prefix = out.empty() ? "" : out + "/path" + std::to_string(path);
+            const Evaluation e = loop.evaluate(path, evaluate, prefix);
+            std::printf("path %d evaluation: NMSE %.2f dB over %llu samples, output power %.5f, DAC peak %.3f\n", path,
+                        e.nmse_db, (unsigned long long)evaluate, e.output_power, e.peak_dac);
+        }
+        if (config.adapt && (converged < 0 || final_value > target)) ++failures;
+    }
+    return 0;
+}
+
+// ----------------------------------------------------------------------------
+// reference: no predistortion at a given output power
+// ----------------------------------------------------------------------------
+
+int run_reference(const Options& options) {
+    ClosedLoopConfig config;
+    config.taps = int(options.number("taps", 3));
+    config.carriers = options.text("carriers", "spread");
+    config.seed = uint32_t(options.number("seed", 1));
+    config.adapt = false;
+    const double power = options.number("power", 0.0);
+    const uint64_t evaluate = uint64_t(options.number("evaluate", 400000));
+    const int paths = int(options.number("paths", 2));
+    const std::string out = options.text("out", "");
+    if (power <= 0.0) throw std::invalid_argument("reference needs --power");
+    if (!out.empty()) mkdir(out.c_str(), 0755);
+
+    for (int path = 0; path < paths; ++path) {
+        // Input scale found by fixed-point iteration on the output power
+        double scale = 1.0;
+        for (int pass = 0; pass < 6; ++pass) {
+            config.input_scale = scale;
+            ClosedLoop trial(config);
+            const Evaluation e = trial.evaluate(path, 100000, "");
+            scale *= std::sqrt(power / e.output_power);
+        }
+        config.input_scale = scale;
+        ClosedLoop loop(config);
+        const std::string prefix = out.empty() ? "" : out + "/path" + std::to_string(path);
+        const Evaluation e = loop.evaluate(path, evaluate, prefix);
+        std::printf("path %d reference: input scale %.4f (%.2f dB), NMSE %.2f dB, output power %.5f, DAC peak %.3f\n",
+                    path, scale, 20.0 * std::log10(scale), e.nmse_db, e.output_power, e.peak_dac);
+    }
+    return 0;
+}
+
+// ----------------------------------------------------------------------------
+// budget: operation counts of the solve
+// ----------------------------------------------------------------------------
+
+int run_budget(const Options&) {
+    std::printf("functions additions multiplications divisions square_roots\n");
+    for (int functions : {15, 20}) {
+        dsp_operation_count count;
+        dsp_solve_operations(functions, &count);
+        std::printf("%9d %9lu %15lu %9lu %12lu\n", functions, count.additions, count.multiplications,
+                    count.divisions, count.square_roots);
+    }
+    return 0;
+}
+
+}  // namespace
+
+int main(int argc, char** argv) {
+    try {
+        const std::string command = argc > 1 ? argv[1] : "";
+        if (command == "loop")
+            return run_loop(parse(argc, argv, 2,
+                                  {"taps", "carriers", "captures", "seed", "ppm", "image", "noise", "step", "loading", "leakage",
+                                   "target-ratio", "ideal-observation", "blocks", "paths", "switch-after", "switch-to", "evaluate", "out"}));
+        if (command == "reference")
+            return run_reference(parse(argc, argv, 2, {"taps", "carriers", "seed", "power", "evaluate", "paths", "out"}));
+        if (command == "budget") return run_budget(parse(argc, argv, 2, {}));
+        std::fprintf(stderr, "usage: flagtail_model loop|reference|budget [--option value ...]\n");
+        return 2;
+    } catch (const std::exception& error) {
+        std::fprintf(stderr, "flagtail_model: %s\n", error.what());
+        return 2;
+    }
+}

@@ -1,0 +1,119 @@
+// ============================================================================
+// closed_loop.hpp
+// Two paths closed through the channel, observation and firmware
+// ============================================================================
+#pragma once
+
+#include <array>
+#include <cstdint>
+#include <memory>
+#include <string>
+#include <vector>
+
+#include "adaptation.h"
+#include "alignment.h"
+#include "flagtail/channel.hpp"
+#include "flagtail/correlator.hpp"
+#include "flagtail/observation.hpp"
+#include "flagtail/transmit_path.hpp"
+
+namespace flagtail {
+
+struct ClosedLoopConfig {
+    int         taps = 3;
+    std::string carriers = "spread";
+    int         captures = 2;                 // captures per adaptation block
+    uint64_t    block_interval = 400000;      // samples from block to block (10 ms)
+    int         warm_up = 512;                // samples simulated before a capture
+    uint32_t    seed = 1;
+    double      target_ratio = 0.85;          // linearized gain over the uncorrected gain
+    bool        adapt = true;
+    double      input_scale = 1.0;
+    bool        ideal_observation = false;    // diagnostic: y taken from the amplifier directly
+    ObservationChannelSettings channel;
+    dsp_adaptation_settings    adaptation = default_adaptation();
+
+    static dsp_adaptation_settings default_adaptation();
+};
+
+// One adaptation block of one path
+struct BlockRecord {
+    int      block = 0;
+    int      path = 0;
+    double   nmse_db = 0.0;          // amplifier output against the linear target
+    double   residual_db = 0.0;      // error over reference energy from the correlator
+    int      reason = 0;             // DSP_REASON_ code
+    int      active_bank = 0;
+    int      saturated = 0;
+    uint32_t output_bound = 0;
+    uint32_t peak_entry = 0;
+    double   largest_gain = 0.0;     // largest table part over unity
+    bool     valid = true;
+};
+
+// Result of a long run without adaptation, for the figures
+struct Evaluation {
+    double   nmse_db = 0.0;
+    double   output_power = 0.0;     // mean |amplifier output|^2
+    double   peak_dac = 0.0;         // largest DAC word over full scale
+    uint64_t first_sample = 0;       // sample_count of the first dumped sample
+};
+
+class ClosedLoop {
+public:
+    static constexpr int kPaths = 2;
+
+    explicit ClosedLoop(const ClosedLoopConfig& config);
+
+    // Alignment and I/Q estimate of one path, as the firmware runs them
+    bool align(int path);
+
+    // One adaptation block of one path
+    BlockRecord run_block(int path, int block);
+
+    // Carrier set change on both paths at the next sample
+    void change_carriers(const std::string& name);
+
+    // Long run of one path; with a prefix, dumps u, amplifier output and symbols
+    Evaluation evaluate(int path, uint64_t samples, const std::string& prefix);
+
+    const dsp_adaptation& adaptation(int path) const { return firmware_[path]; }
+    const dsp_alignment& alignment(int path) const { return alignment_[path]; }
+    TransmitPath& transmit(int path) { return *transmit_[path]; }
+
+    // Tables of the active bank, for the boundedness checks
+    double largest_table_part(int path) const;
+
+private:
+    // Amplifier output and linear target at 80 MS/s over the measured samples
+    struct Window {
+        std::vector<Complex> output;
+        std::vector<Complex> reference;
+        double nmse_db(double* delay = nullptr) const;
+        double output_power() const;
+    };
+
+    void select(int path);
+    void load_settings(int path);
+    void simulate(int path, int samples, Capture* capture, Window* window);
+    void skip_to(uint64_t sample_count);
+    static std::vector<dsp_sample> as_dsp(const std::vector<Sample>& samples);
+
+    ClosedLoopConfig                                   config_;
+    std::array<std::unique_ptr<TransmitPath>, kPaths>  transmit_;
+    std::array<TransmitChannel, kPaths>                channel_;
+    std::array<DacReconstruction, kPaths>              reference_;
+    ObservationChannel                                 observation_;
+    ObservationReceiver                                receiver_;
+    Alignment                                          aligner_;
+    Correlator                                         correlator_;
+    std::array<dsp_alignment, kPaths>                  alignment_;
+    std::array<dsp_adaptation, kPaths>                 firmware_;
+    std::array<uint32_t, DSP_ENTRIES>                  magnitude_;
+    int                                                selected_ = -1;
+    uint64_t                                           cycle_ = 0;
+    Sample                                             corrected_;
+    std::vector<Complex>                               amplified_history_;
+};
+
+}  // namespace flagtail

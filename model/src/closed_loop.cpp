@@ -1,0 +1,433 @@
+// ============================================================================
+// closed_loop.cpp
+// Two paths closed through the channel, observation and firmware
+// ============================================================================
+#include "flagtail/closed_loop.hpp"
+
+#include <algorithm>
+#include <cmath>
+#include <cstdio>
+#include <stdexcept>
+
+namespace flagtail {
+
+// ----------------------------------------------------------------------------
+// Settings
+// ----------------------------------------------------------------------------
+
+dsp_adaptation_settings ClosedLoopConfig::default_adaptation() {
+    dsp_adaptation_settings settings;
+    settings.solver.loading = 1.0e-6;
+    settings.solver.step = 0.8;
+    settings.solver.leakage = 1.0e-3;
+    settings.solver.pivot_floor = 1.0e-9;
+    settings.confirm_margin = 2.0;
+    settings.entry_margin = 8;
+    settings.output_limit = DSP_DAC_FULL_SCALE;
+    return settings;
+}
+
+// NMSE after the best complex gain and a delay searched over +-1 channel
+// sample in steps of 1/40, the time alignment that the figure assumes
+double ClosedLoop::Window::nmse_db(double* best_delay) const {
+    constexpr int kTaps = 32;
+    constexpr int kSteps = 40;
+    const size_t count = output.size();
+    if (count <= 2 * kTaps) return 0.0;
+    double best = 1e300;
+    for (int step = -kSteps; step <= kSteps; ++step) {
+        const double delay = double(step) / kSteps;
+        std::vector<double> taps(kTaps);
+        double sum = 0.0;
+        for (int k = 0; k < kTaps; ++k) {
+            const double t = k - (kTaps / 2 - 1) - delay;
+            const double sinc = std::fabs(t) < 1e-12 ? 1.0 : std::sin(M_PI * t) / (M_PI * t);
+            const double ratio = t / (kTaps / 2.0 + 1.0);
+            taps[k] = sinc * std::cyl_bessel_i(0.0, 8.0 * std::sqrt(std::max(0.0, 1.0 - ratio * ratio)));
+            sum += taps[k];
+        }
+        Complex cross = 0.0;
+        double energy_output = 0.0;
+        double energy_reference = 0.0;
+        for (size_t n = kTaps; n + kTaps < count; ++n) {
+            Complex shifted = 0.0;
+            for (int k = 0; k < kTaps; ++k) shifted += taps[k] * reference[n - k + kTaps / 2 - 1];
+            shifted /= sum;
+            cross += output[n] * std::conj(shifted);
+            energy_output += std::norm(output[n]);
+            energy_reference += std::norm(shifted);
+        }
+        const double fitted = std::norm(cross) / energy_reference;
+        const double value = std::max(energy_output - fitted, 1e-30) / fitted;
+        if (value < best) {
+            best = value;
+            if (best_delay) *best_delay = delay;
+        }
+    }
+    return 10.0 * std::log10(best);
+}
+
+double ClosedLoop::Window::output_power() const {
+    double sum = 0.0;
+    for (const Complex& value : output) sum += std::norm(value);
+    return output.empty() ? 0.0 : sum / double(output.size());
+}
+
+// ----------------------------------------------------------------------------
+// Construction
+// ----------------------------------------------------------------------------
+
+namespace {
+
+uint32_t entry_magnitude(int entry) { return PredistorterStandIn::magnitude(entry); }
+
+std::vector<uint32_t> magnitudes() {
+    std::vector<uint32_t> values(DSP_ENTRIES);
+    for (int e = 0; e < DSP_ENTRIES; ++e) values[e] = entry_magnitude(e);
+    return values;
+}
+
+}  // namespace
+
+ClosedLoop::ClosedLoop(const ClosedLoopConfig& config)
+    : config_(config),
+      observation_(config.channel),
+      correlator_(config.taps, &PredistorterStandIn::address, magnitudes().data()) {
+    for (int e = 0; e < DSP_ENTRIES; ++e) magnitude_[e] = entry_magnitude(e);
+    for (int path = 0; path < kPaths; ++path) {
+        TransmitPath::Config transmit;
+        transmit.path = path;
+        transmit.taps = config.taps;
+        transmit.carriers = carrier_set(config.carriers);
+        transmit.seed = config.seed * 7919u + uint32_t(path) * 104729u + 1u;
+        transmit_[path] = std::make_unique<TransmitPath>(transmit);
+        transmit_[path]->set_input_scale(config.input_scale);
+        dsp_alignment_default(&alignment_[path]);
+        dsp_adaptation_start(&firmware_[path], config.taps);
+    }
+}
+
+// ----------------------------------------------------------------------------
+// Simulation
+// ----------------------------------------------------------------------------
+
+void ClosedLoop::load_settings(int path) {
+    const dsp_alignment& a = alignment_[path];
+    ObservationSettings settings;
+    settings.iq_direct = Sample{a.direct_i, a.direct_q};
+    settings.iq_image = Sample{a.image_i, a.image_q};
+    settings.delay = a.delay;
+    settings.fraction = a.fraction;
+    settings.gain = Sample{a.gain_i, a.gain_q};
+    receiver_.set_settings(settings);
+    aligner_.set_settings(settings);
+}
+
+void ClosedLoop::select(int path) {
+    if (path != selected_) {
+        observation_.select(path);
+        selected_ = path;
+    }
+    load_settings(path);
+}
+
+void ClosedLoop::skip_to(uint64_t sample_count) {
+    for (int path = 0; path < kPaths; ++path) {
+        const uint64_t now = transmit_[path]->sample_count();
+        if (sample_count > now) transmit_[path]->skip(sample_count - now);
+        channel_[path].reset();
+        reference_[path].reset();
+    }
+    const uint64_t cycles = 2 * sample_count;
+    if (cycles > cycle_) {
+        observation_.skip(cycles - cycle_);
+        cycle_ = cycles;
+    }
+    receiver_.restart();
+    aligner_.reset();
+}
+
+void ClosedLoop::simulate(int path, int samples, Capture* capture, Window* window) {
+    TransmitPath& transmit = *transmit_[path];
+    for (int n = 0; n < samples; ++n) {
+        const DacWords words = transmit.step();
+        const Sample u = transmit.input();
+        const Sample x = transmit.output();
+
+        Complex amplified[2];
+        Complex reference[2];
+        channel_[path].step(words.word[0], words.word[1], amplified);
+        reference_[path].step(Complex(u.i, u.q) / 131072.0, reference);
+
+        for (int phase = 0; phase < 2; ++phase) {
+            AdcWord word;
+            observation_.step(amplified[phase], word.value, word.count);
+            Sample corrected;
+            if (receiver_.step(word, cycle_ % 2 == 0, corrected)) corrected_ = corrected;
+            ++cycle_;
+        }
+        AlignedSample aligned = aligner_.step(u, x, corrected_);
+        if (config_.ideal_observation) {
+            // Amplifier output of the sample that the delayed reference holds
+            amplified_history_.insert(amplified_history_.begin(), amplified[0]);
+            amplified_history_.resize(DSP_MAXIMUM_DELAY + 1);
+            const int age = std::max<int>(0, int(alignment_[path].delay) - DacReconstruction::kDelay / 2);
+            const Complex y = amplified_history_[age] * 131072.0 /
+                              (kAmplifierRatedDrive * config_.target_ratio);
+            aligned.y.i = int32_t(saturate(std::llround(y.real()), 18));
+            aligned.y.q = int32_t(saturate(std::llround(y.imag()), 18));
+        }
+
+        if (capture) {
+            capture->u.push_back(aligned.u);
+            capture->x.push_back(aligned.x);
+            capture->y.push_back(aligned.y);
+        }
+        if (window) {
+            for (int phase = 0; phase < 2; ++phase) {
+                window->output.push_back(amplified[phase]);
+                window->reference.push_back(reference[phase]);
+            }
+        }
+    }
+
+    // The other path runs unobserved
+    for (int other = 0; other < kPaths; ++other) {
+        if (other == path) continue;
+        const uint64_t now = transmit_[other]->sample_count();
+        const uint64_t target = transmit.sample_count();
+        if (target > now) transmit_[other]->skip(target - now);
+    }
+}
+
+std::vector<dsp_sample> ClosedLoop::as_dsp(const std::vector<Sample>& samples) {
+    std::vector<dsp_sample> result(samples.size());
+    for (size_t n = 0; n < samples.size(); ++n) result[n] = dsp_sample{samples[n].i, samples[n].q};
+    return result;
+}
+
+// ----------------------------------------------------------------------------
+// Alignment
+// ----------------------------------------------------------------------------
+
+bool ClosedLoop::align(int path) {
+    auto capture_once = [&](Capture& capture) {
+        select(path);
+        skip_to(transmit_[path]->sample_count() + config_.block_interval / 4);
+        simulate(path, config_.warm_up, nullptr, nullptr);
+        capture = Capture{};
+        simulate(path, Capture::kLength, &capture, nullptr);
+    };
+
+    // Coarse lag with no delay, unity gain and no image correction
+    dsp_alignment_default(&alignment_[path]);
+    Capture capture;
+    capture_once(capture);
+    std::vector<dsp_sample> u = as_dsp(capture.u);
+    std::vector<dsp_sample> y = as_dsp(capture.y);
+    double lag = 0.0;
+    double ratio = 0.0;
+    if (!dsp_estimate_lag(u.data(), y.data(), int(u.size()), &lag, &ratio)) return false;
+    dsp_alignment_set_lag(&alignment_[path], lag);
+
+    // Fine delay
+    for (int pass = 0; pass < 3; ++pass) {
+        capture_once(capture);
+        u = as_dsp(capture.u);
+        y = as_dsp(capture.y);
+        const double residual = dsp_estimate_residual_delay(u.data(), y.data(), int(u.size()));
+        dsp_alignment_adjust_delay(&alignment_[path], residual);
+    }
+
+    // Image and gain, normalized first, then set to the target ratio
+    const bool identity = firmware_[path].blocks == 0;
+    for (int pass = 0; pass < 2; ++pass) {
+        capture_once(capture);
+        u = as_dsp(capture.u);
+        y = as_dsp(capture.y);
+        dsp_complex a;
+        dsp_complex b;
+        dsp_estimate_gain_image(u.data(), y.data(), int(u.size()), &a, &b);
+        dsp_alignment_apply_gain(&alignment_[path], a, b, pass == 1 && identity ? config_.target_ratio : 1.0);
+    }
+    return true;
+}
+
+// ----------------------------------------------------------------------------
+// Adaptation block
+// ----------------------------------------------------------------------------
+
+BlockRecord ClosedLoop::run_block(int path, int block) {
+    BlockRecord record;
+    record.block = block;
+    record.path = path;
+
+    select(path);
+    dsp_statistics statistics;
+    correlator_.clear(statistics);
+    Window window;
+    bool valid = true;
+    const uint64_t gap = config_.block_interval / uint64_t(config_.captures + 1);
+    for (int c = 0; c < config_.captures; ++c) {
+        skip_to(transmit_[path]->sample_count() + gap);
+        simulate(path, config_.warm_up, nullptr, nullptr);
+        Capture capture;
+        simulate(path, Capture::kLength, &capture, &window);
+        valid = valid && !receiver_.slipped();
+        correlator_.accumulate(capture, statistics);
+    }
+    record.nmse_db = window.nmse_db();
+    record.valid = valid;
+    record.peak_entry = statistics.peak_entry;
+    record.residual_db = statistics.reference_energy > 0
+                             ? 10.0 * std::log10(std::max<double>(double(statistics.error_energy), 1.0) /
+                                                 double(statistics.reference_energy))
+                             : 0.0;
+
+    if (config_.adapt) {
+        dsp_block_action action;
+        record.reason = dsp_adaptation_block(&firmware_[path], &config_.adaptation, &statistics, valid ? 1 : 0,
+                                             &correlator_.powers(), magnitude_.data(), &action);
+        TransmitPath& transmit = *transmit_[path];
+        if (action.write) {
+            for (int m = 0; m < config_.taps; ++m)
+                for (int e = 0; e < DSP_ENTRIES; ++e)
+                    transmit.predistorter().write_table(action.bank, m, e,
+                                                        Sample{action.table.gain[m][e][0], action.table.gain[m][e][1]});
+        }
+        if (action.swap) {
+            Event event;
+            event.sample_count = transmit.sample_count() + 1;
+            event.kind = EventKind::TableSwap;
+            event.path = uint8_t(path);
+            event.data = uint32_t(action.bank);
+            transmit.schedule(event);
+        }
+        record.saturated = firmware_[path].last_table.saturated;
+        record.output_bound = firmware_[path].last_table.output_bound;
+    }
+    record.active_bank = firmware_[path].active_bank;
+    record.largest_gain = largest_table_part(path);
+    return record;
+}
+
+double ClosedLoop::largest_table_part(int path) const {
+    const TransmitPath& transmit = *transmit_[path];
+    PredistorterStandIn& predistorter = const_cast<TransmitPath&>(transmit).predistorter();
+    int32_t largest = 0;
+    for (int m = 0; m < config_.taps; ++m) {
+        for (int e = 0; e < DSP_ENTRIES; ++e) {
+            const Sample g = predistorter.read_table(firmware_[path].active_bank, m, e);
+            largest = std::max({largest, std::abs(g.i), std::abs(g.q)});
+        }
+    }
+    return double(largest) / DSP_TABLE_UNITY;
+}
+
+void ClosedLoop::change_carriers(const std::string& name) {
+    int index = 0;
+    if (name == "adjacent") index = 1;
+    else if (name == "clustered") index = 2;
+    else if (name != "spread") throw std::invalid_argument("unknown carrier set: " + name);
+    for (int path = 0; path < kPaths; ++path) {
+        Event event;
+        event.sample_count = transmit_[path]->sample_count();
+        event.kind = EventKind::CarrierChange;
+        event.path = uint8_t(path);
+        event.data = uint32_t(index);
+        transmit_[path]->schedule(event);
+    }
+}
+
+// ----------------------------------------------------------------------------
+// Evaluation
+// ----------------------------------------------------------------------------
+
+Evaluation ClosedLoop::evaluate(int path, uint64_t samples, const std::string& prefix) {
+    select(path);
+    skip_to(transmit_[path]->sample_count() + 1000);
+    simulate(path, config_.warm_up, nullptr, nullptr);
+
+    Evaluation result;
+    TransmitPath& transmit = *transmit_[path];
+    const int delay = DacReconstruction::kDelay / 2;
+    result.first_sample = transmit.sample_count() - delay;
+
+    std::vector<float> input;
+    std::vector<float> output;
+    if (!prefix.empty()) {
+        input.reserve(2 * samples);
+        output.reserve(2 * samples);
+    }
+    std::vector<Sample> history(delay + 1);
+    Window window;
+    double output_power = 0.0;
+    double peak = 0.0;
+    for (uint64_t n = 0; n < samples + delay; ++n) {
+        const DacWords words = transmit.step();
+        const Sample u = transmit.input();
+        peak = std::max({peak, std::fabs(words.word[0] / 32768.0), std::fabs(words.word[1] / 32768.0)});
+        Complex amplified[2];
+        Complex reference[2];
+        channel_[path].step(words.word[0], words.word[1], amplified);
+        reference_[path].step(Complex(u.i, u.q) / 131072.0, reference);
+        for (int k = delay; k > 0; --k) history[k] = history[k - 1];
+        history[0] = u;
+        if (n < uint64_t(delay)) continue;
+
+        if (n < uint64_t(delay) + 100000) {
+            for (int phase = 0; phase < 2; ++phase) {
+                window.output.push_back(amplified[phase]);
+                window.reference.push_back(reference[phase]);
+            }
+        }
+        output_power += std::norm(amplified[0]) + std::norm(amplified[1]);
+        if (!prefix.empty()) {
+            input.push_back(float(history[delay].i / 131072.0));
+            input.push_back(float(history[delay].q / 131072.0));
+            output.push_back(float(amplified[0].real()));
+            output.push_back(float(amplified[0].imag()));
+        }
+    }
+    result.nmse_db = window.nmse_db();
+    result.output_power = output_power / double(2 * samples);
+    result.peak_dac = peak;
+
+    if (!prefix.empty()) {
+        auto write = [](const std::string& name, const std::vector<float>& data) {
+            FILE* file = std::fopen(name.c_str(), "wb");
+            if (!file) throw std::runtime_error("cannot write " + name);
+            std::fwrite(data.data(), sizeof(float), data.size(), file);
+            std::fclose(file);
+        };
+        write(prefix + "_input.f32", input);
+        write(prefix + "_output.f32", output);
+
+        // Symbols of every carrier over the dumped window
+        CarrierStandIn& source = transmit.source();
+        const int64_t first = int64_t(result.first_sample * 9 / 20000);
+        const int64_t last = int64_t((result.first_sample + samples) * 9 / 20000) + 1;
+        std::vector<float> symbols;
+        for (size_t c = 0; c < source.carriers().frequency_hz.size(); ++c) {
+            for (int64_t k = first; k <= last; ++k) {
+                const std::complex<double> s = source.symbol(int(c), k);
+                symbols.push_back(float(s.real()));
+                symbols.push_back(float(s.imag()));
+            }
+        }
+        write(prefix + "_symbols.f32", symbols);
+
+        FILE* meta = std::fopen((prefix + "_meta.txt").c_str(), "w");
+        if (!meta) throw std::runtime_error("cannot write " + prefix + "_meta.txt");
+        std::fprintf(meta, "first_sample %llu\nsamples %llu\nfirst_symbol %lld\nsymbols %lld\n",
+                     (unsigned long long)result.first_sample, (unsigned long long)samples, (long long)first,
+                     (long long)(last - first + 1));
+        std::fprintf(meta, "carriers");
+        for (double f : source.carriers().frequency_hz) std::fprintf(meta, " %.1f", f);
+        std::fprintf(meta, "\n");
+        std::fclose(meta);
+    }
+    return result;
+}
+
+}  // namespace flagtail
