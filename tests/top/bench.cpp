@@ -1,0 +1,102 @@
+// ============================================================================
+// bench.cpp
+// Clocks, board and bus-functional models around flagtail_top
+// ============================================================================
+#include "bench.hpp"
+
+namespace tb {
+
+Bench::Bench(Device& device_under_test, const BenchConfig& settings)
+    : config(settings),
+      device(device_under_test),
+      reference("reference_clock", 40e6),
+      oscillator("oscillator_clock", 25e6, nanoseconds(7)),
+      eth_rx("clk_eth_rx", 125e6, static_cast<Time>(settings.eth_rx_phase * 8000.0)),
+      adc_free("adc_clock", 80e6, static_cast<Time>(settings.adc_phase * 12500.0)),
+      sample_pll("sample_pll", reference, settings.sample_lock_time, settings.sample_relock_time),
+      eth_pll("eth_pll", oscillator, settings.eth_lock_time, settings.eth_lock_time),
+      rx_phy_pll("phy_rx", eth_rx, 0, 0),
+      adc_pll("adc_board", reference, 0, 0),
+      clk_sample(sample_pll.add_output("clk_sample", 2, 0.0)),
+      clk_dac(sample_pll.add_output("clk_dac", 2, 0.25)),
+      clk_eth(eth_pll.add_output("clk_eth", 5, 0.0)),
+      clk_ctl(eth_pll.add_output("clk_ctl", 2, 0.0)),
+      rx_launch(rx_phy_pll.add_output("rgmii_rx_launch", 1, 0.75)),
+      adc_locked(adc_pll.add_output("adc_clock", 2, settings.adc_phase)) {
+    for (DacModel& model : dac) model = DacModel(config.dac_order);
+    sample_pll.set_free_run_offset(config.sample_free_run_ppm);
+
+    // Frequency profiles start just after time zero
+    if (config.reference_ppm != 0.0 || config.reference_drift != 0.0)
+        reference.set_offset(reference.horizon() + 1, config.reference_ppm, config.reference_drift);
+    if (config.oscillator_ppm != 0.0 || config.oscillator_drift != 0.0)
+        oscillator.set_offset(oscillator.horizon() + 1, config.oscillator_ppm, config.oscillator_drift);
+    if (config.eth_rx_ppm != 0.0) eth_rx.set_offset(eth_rx.horizon() + 1, config.eth_rx_ppm);
+    if (config.adc_ppm != 0.0) adc_free.set_offset(adc_free.horizon() + 1, config.adc_ppm);
+
+    // Board and PLL inputs
+    auto input = [this](uint8_t& pin) {
+        return [this, &pin](bool level) {
+            pin = level;
+            dirty_ = true;
+        };
+    };
+    scheduler.add(reference, input(pins.reference_clock));
+    scheduler.add(oscillator, input(pins.oscillator_clock));
+    scheduler.add(clk_sample, input(pins.sim_clk_sample));
+    scheduler.add(clk_dac, input(pins.sim_clk_dac));
+    scheduler.add(clk_eth, input(pins.sim_clk_eth));
+    scheduler.add(clk_ctl, input(pins.sim_clk_ctl));
+    scheduler.add(sample_pll.lock(), input(pins.sim_sample_pll_locked));
+    scheduler.add(eth_pll.lock(), input(pins.sim_eth_pll_locked));
+    if (config.adc_locked_to_reference)
+        scheduler.add(adc_locked, input(pins.adc_clock));
+    else
+        scheduler.add(adc_free, input(pins.adc_clock));
+
+    // PHY receive path
+    scheduler.add(eth_rx, input(pins.rgmii_rx_clock));
+    scheduler.add(rx_launch, [this](bool level) {
+        if (config.phy_waits_for_reset && !pins.phy_reset_n) {
+            pins.rgmii_rx_data = 0;
+            pins.rgmii_rx_control = 0;
+            return;
+        }
+        phy_source.launch(level, pins.rgmii_rx_data, pins.rgmii_rx_control);
+    });
+
+    pins.board_reset_n = 0;
+    scheduler.at(config.board_reset_release, [this] { set_board_reset(false); });
+    scheduler.on_settle([this] { settle(); });
+}
+
+void Bench::settle() {
+    before_ = pins;
+    if (dirty_) {
+        device.evaluate(pins, scheduler.now());
+        dirty_ = false;
+        ++evaluations_;
+    }
+    const Time now = scheduler.now();
+
+    // DAC pins, checked for data moving with the clock
+    for (int path = 0; path < 2; ++path) {
+        if (pins.dac_clock[path] == before_.dac_clock[path]) continue;
+        if (pins.dac_data[path] != before_.dac_data[path] || pins.dac_frame[path] != before_.dac_frame[path])
+            ++dac_setup_violations_[path];
+        dac[path].clock_edge(pins.dac_clock[path], pins.dac_data[path], pins.dac_frame[path], now);
+    }
+
+    // PHY transmit sampling point
+    if (pins.rgmii_tx_clock != before_.rgmii_tx_clock) {
+        const bool rising = pins.rgmii_tx_clock;
+        scheduler.at(now + config.rgmii_tx_sample_delay, [this, rising] {
+            phy_sink.sample(rising, pins.rgmii_tx_data, pins.rgmii_tx_control, scheduler.now());
+        });
+    }
+
+    enables.observe(0, pins.dac_transmit_enable[0], now);
+    enables.observe(1, pins.dac_transmit_enable[1], now);
+}
+
+}  // namespace tb

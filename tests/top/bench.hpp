@@ -1,0 +1,107 @@
+// ============================================================================
+// bench.hpp
+// Clocks, board and bus-functional models around flagtail_top
+// ============================================================================
+#pragma once
+
+#include <array>
+#include <memory>
+
+#include "clock_tree.hpp"
+#include "dac_model.hpp"
+#include "device.hpp"
+#include "enable_monitor.hpp"
+#include "pins.hpp"
+#include "rgmii.hpp"
+#include "scheduler.hpp"
+
+namespace tb {
+
+struct BenchConfig {
+    // Frequency errors in ppm, drift in ppm per millisecond
+    double reference_ppm = 0.0;
+    double reference_drift = 0.0;
+    double oscillator_ppm = 0.0;
+    double oscillator_drift = 0.0;
+    double eth_rx_ppm = 0.0;
+    double adc_ppm = 0.0;
+
+    // Phases in fractions of the clock's own period
+    double eth_rx_phase = 0.3;
+    double adc_phase = 0.4;
+    bool adc_locked_to_reference = true;
+
+    // PLL behaviour
+    Time sample_lock_time = microseconds(1);
+    Time sample_relock_time = microseconds(1);
+    Time eth_lock_time = microseconds(1);
+    double sample_free_run_ppm = 200.0;
+
+    // Board reset released after this time
+    Time board_reset_release = microseconds(0.5);
+
+    // PHY samples TXD this long after each TXC edge, as with its transmit delay on
+    Time rgmii_tx_sample_delay = nanoseconds(2);
+    bool phy_waits_for_reset = true;
+
+    DacBitOrder dac_order = DacBitOrder::HighByteFirst;
+};
+
+class Bench {
+public:
+    Bench(Device& device, const BenchConfig& config);
+
+    Time now() const { return scheduler.now(); }
+    void run_for(Time duration) { scheduler.run_until(scheduler.now() + duration); }
+    void run_until(Time time) { scheduler.run_until(time); }
+
+    // Drive a board input at a later time
+    void at(Time time, Scheduler::Action action) { scheduler.at(time, std::move(action)); }
+    void set_board_reset(bool asserted) {
+        pins.board_reset_n = asserted ? 0 : 1;
+        dirty_ = true;
+    }
+
+    // Stop the radio reference; the sample PLL free-runs and unlocks
+    void stop_reference(Time from, Time until) { reference.stop(from, until); }
+
+    uint64_t evaluations() const { return evaluations_; }
+    uint64_t dac_setup_violations(int path) const { return dac_setup_violations_[path]; }
+
+    BenchConfig config;
+    Device& device;
+    TopPins pins;
+    Scheduler scheduler;
+
+    // Clock sources
+    Oscillator reference;
+    Oscillator oscillator;
+    Oscillator eth_rx;
+    Oscillator adc_free;
+    Pll sample_pll;
+    Pll eth_pll;
+    Pll rx_phy_pll;
+    Pll adc_pll;
+    PllOutput& clk_sample;
+    PllOutput& clk_dac;
+    PllOutput& clk_eth;
+    PllOutput& clk_ctl;
+    PllOutput& rx_launch;
+    PllOutput& adc_locked;
+
+    // Bus-functional models
+    RgmiiSource phy_source;
+    RgmiiSink phy_sink;
+    std::array<DacModel, 2> dac;
+    EnableMonitor enables;
+
+private:
+    void settle();
+
+    bool dirty_ = true;
+    uint64_t evaluations_ = 0;
+    TopPins before_;
+    std::array<uint64_t, 2> dac_setup_violations_{};
+};
+
+}  // namespace tb
