@@ -29,4 +29,51 @@ tb-bfm: $(TB_BUILD)/bfm_selftest
 
 CHECKS += tb-bfm
 
-.PHONY: tb-bfm
+# ----------------------------------------------------------------------------
+# Verilator bench around flagtail_top
+# ----------------------------------------------------------------------------
+
+TB_CASES    := cases cases_transmit
+TB_SOURCES  := $(abspath $(patsubst %,$(TB_DIR)/%.cpp,tb_main verilated_top host protocol $(TB_CASES) $(TB_HARNESS)))
+TB_RTL      = $(sort $(shell find rtl -name '*_pkg.sv')) $(sort $(shell find rtl -name '*.sv' -not -name '*_pkg.sv'))
+TB_JOBS     ?= 4
+VERILATOR_TB = verilator --cc --exe --build -j $(TB_JOBS) --no-timing --pins-inout-enables \
+               -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP -DFLAGTAIL_SIM --top-module flagtail_top \
+               -CFLAGS "$(TB_CXXFLAGS) -I$(abspath $(TB_DIR))" -o tb_top
+
+# The design's own RTL; fails at once while rtl/top is not there
+$(TB_BUILD)/design/tb_top: $(TB_SOURCES) $(TB_HEADERS) $(shell find rtl -name '*.sv' 2>/dev/null)
+	@test -f rtl/top/flagtail_top.sv || { echo "rtl/top/flagtail_top.sv missing: no top-level case can run"; \
+	    echo "0 passed, $$(echo $(TB_CI_CASES) | wc -w) failed"; exit 1; }
+	@mkdir -p $(dir $@)
+	$(VERILATOR_TB) --Mdir $(dir $@) $(abspath $(TB_RTL)) $(TB_SOURCES) > $(dir $@)/verilator.log 2>&1 || \
+	    { tail -40 $(dir $@)/verilator.log; exit 1; }
+
+# Port-list stand-in: builds the harness against the fixed ports alone
+$(TB_BUILD)/stub/tb_top: $(TB_SOURCES) $(TB_HEADERS) $(TB_DIR)/stub/flagtail_top.sv
+	@mkdir -p $(dir $@)
+	$(VERILATOR_TB) --Mdir $(dir $@) $(abspath $(TB_DIR)/stub/flagtail_top.sv) $(TB_SOURCES) \
+	    > $(dir $@)/verilator.log 2>&1 || { tail -40 $(dir $@)/verilator.log; exit 1; }
+
+TB_CI_CASES :=
+
+# Short cases for CI
+tb-top: $(TB_BUILD)/design/tb_top
+	$< $(TB_CI_CASES)
+
+# Every case, with long frames and windows
+tb-top-full: $(TB_BUILD)/design/tb_top
+	$< --full
+
+# Every case against the stand-in, which must fail each one
+tb-stub: $(TB_BUILD)/stub/tb_top
+	$< > $(TB_BUILD)/stub/cases.log || true
+	@tail -1 $(TB_BUILD)/stub/cases.log
+	@grep -q '^0 passed, [1-9][0-9]* failed$$' $(TB_BUILD)/stub/cases.log || \
+	    { echo "tb-stub: a case passed against the port-list stand-in"; exit 1; }
+
+CHECKS += tb-stub
+
+RELEASE_RUNS += tb-top-full
+
+.PHONY: tb-bfm tb-top tb-top-full tb-stub

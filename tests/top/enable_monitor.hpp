@@ -28,19 +28,16 @@ public:
         return level;
     }
 
-    // First time at or after from when the pin is low and stays low to the end of the record
-    Time low_from(int path, Time from) const {
-        const std::vector<Change>& history = history_[path];
-        if (history.empty() || history.back().level) return never;
-        return std::max(history.back().time, from);
-    }
-
-    // Time both pins are low for good, measured from the fault
+    // Time from the fault until both pins are first low together
     Time mute_delay(Time fault) const {
-        const Time first = low_from(0, fault);
-        const Time second = low_from(1, fault);
-        if (first == never || second == never) return never;
-        return std::max(first, second) - fault;
+        std::vector<Time> times = {fault};
+        for (int path = 0; path < 2; ++path)
+            for (const Change& change : history_[path])
+                if (change.time > fault) times.push_back(change.time);
+        std::sort(times.begin(), times.end());
+        for (Time time : times)
+            if (!level_at(0, time) && !level_at(1, time)) return time - fault;
+        return never;
     }
 
     // Any low level on either pin in the window

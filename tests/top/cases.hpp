@@ -1,0 +1,50 @@
+// ============================================================================
+// cases.hpp
+// Top-level case registry and common bring-up
+// ============================================================================
+#pragma once
+
+#include <functional>
+#include <string>
+#include <vector>
+
+#include "bench.hpp"
+#include "checks.hpp"
+#include "host.hpp"
+#include "verilated_top.hpp"
+
+namespace tb {
+
+struct RunOptions {
+    bool full = false;  // long frames and windows
+    unsigned seed = 1;
+};
+
+struct Case {
+    std::string name;
+    std::string covers;
+    bool ci = false;
+    std::function<void(Checks&, const RunOptions&)> run;
+};
+
+std::vector<Case>& case_registry();
+
+struct CaseRegistration {
+    explicit CaseRegistration(Case entry) { case_registry().push_back(std::move(entry)); }
+};
+
+// Design, bench and host for one case
+struct Rig {
+    explicit Rig(const BenchConfig& config) : bench(device, config), host(bench) {}
+    VerilatedTop device;
+    Bench bench;
+    Host host;
+};
+
+// Clocks locked, PHY out of reset and a first register read answered
+bool bring_up(Rig& rig, Checks& checks, Time limit = microseconds(300));
+
+// Both transmit-enable pins high, waited for up to the limit
+bool transmitting(Rig& rig, Checks& checks, Time limit);
+
+}  // namespace tb

@@ -1,0 +1,80 @@
+// ============================================================================
+// flagtail_top.sv
+// Port-list stand-in for building the bench alone
+// ============================================================================
+
+module flagtail_top (
+    input  logic       reference_clock,
+    input  logic       oscillator_clock,
+    input  logic       board_reset_n,
+
+    output logic [7:0] dac0_data,
+    output logic [7:0] dac1_data,
+    output logic       dac0_clock,
+    output logic       dac1_clock,
+    output logic       dac0_frame,
+    output logic       dac1_frame,
+    output logic       dac0_transmit_enable,
+    output logic       dac1_transmit_enable,
+
+    input  logic       adc_clock,
+    input  logic       adc_frame,
+    input  logic [6:0] adc_data,
+
+    output logic       rgmii_tx_clock,
+    output logic       rgmii_tx_control,
+    output logic [3:0] rgmii_tx_data,
+    input  logic       rgmii_rx_clock,
+    input  logic       rgmii_rx_control,
+    input  logic [3:0] rgmii_rx_data,
+    output logic       mdio_clock,
+    inout  wire        mdio_data,
+    output logic       phy_reset_n,
+
+    output logic       spi_clock,
+    output logic       spi_mosi,
+    input  logic       spi_miso,
+    output logic       dac0_spi_select_n,
+    output logic       dac1_spi_select_n,
+    output logic       adc_spi_select_n,
+    output logic       coupler_select
+`ifdef FLAGTAIL_SIM
+    ,
+    input  logic       sim_clk_sample,
+    input  logic       sim_clk_dac,
+    input  logic       sim_clk_eth,
+    input  logic       sim_clk_ctl,
+    input  logic       sim_sample_pll_locked,
+    input  logic       sim_eth_pll_locked
+`endif
+);
+
+    // Clocks only, so that the bench's monitors see edges
+    assign dac0_clock           = sim_clk_dac;
+    assign dac1_clock           = sim_clk_dac;
+    assign rgmii_tx_clock       = sim_clk_eth;
+    assign phy_reset_n          = board_reset_n;
+
+    assign dac0_data            = '0;
+    assign dac1_data            = '0;
+    assign dac0_frame           = 1'b0;
+    assign dac1_frame           = 1'b0;
+    assign dac0_transmit_enable = 1'b0;
+    assign dac1_transmit_enable = 1'b0;
+    assign rgmii_tx_control     = 1'b0;
+    assign rgmii_tx_data        = '0;
+    assign mdio_clock           = 1'b0;
+    assign mdio_data            = 1'bz;
+    assign spi_clock            = 1'b0;
+    assign spi_mosi             = 1'b0;
+    assign dac0_spi_select_n    = 1'b1;
+    assign dac1_spi_select_n    = 1'b1;
+    assign adc_spi_select_n     = 1'b1;
+    assign coupler_select       = 1'b0;
+
+    logic unused;
+    assign unused = ^{reference_clock, oscillator_clock, adc_clock, adc_frame, adc_data, rgmii_rx_clock,
+                      rgmii_rx_control, rgmii_rx_data, spi_miso, mdio_data, sim_clk_sample, sim_clk_ctl,
+                      sim_sample_pll_locked, sim_eth_pll_locked};
+
+endmodule

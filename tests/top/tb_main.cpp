@@ -1,0 +1,78 @@
+// ============================================================================
+// tb_main.cpp
+// Top-level testbench entry point
+// ============================================================================
+#include <cstdio>
+#include <cstdlib>
+#include <cstring>
+#include <exception>
+#include <string>
+#include <vector>
+
+#include "cases.hpp"
+
+using namespace tb;
+
+int main(int argc, char** argv) {
+    RunOptions options;
+    std::vector<std::string> selected;
+    bool ci_only = false;
+
+    for (int n = 1; n < argc; ++n) {
+        const std::string argument = argv[n];
+        if (argument == "--full") {
+            options.full = true;
+        } else if (argument == "--ci") {
+            ci_only = true;
+        } else if (argument == "--seed" && n + 1 < argc) {
+            options.seed = static_cast<unsigned>(std::strtoul(argv[++n], nullptr, 0));
+        } else if (argument == "--list") {
+            for (const Case& entry : case_registry())
+                std::printf("%-32s %-4s %s\n", entry.name.c_str(), entry.ci ? "ci" : "-", entry.covers.c_str());
+            return 0;
+        } else if (argument.rfind("--", 0) != 0) {
+            selected.push_back(argument);
+        } else {
+            std::fprintf(stderr, "usage: %s [--ci] [--full] [--seed N] [--list] [case ...]\n", argv[0]);
+            return 2;
+        }
+    }
+
+    // Named cases that do not exist fail rather than vanish
+    int passed = 0;
+    int failed = 0;
+    for (const std::string& name : selected) {
+        bool found = false;
+        for (const Case& entry : case_registry()) found = found || entry.name == name;
+        if (!found) {
+            std::printf("case %s: FAIL, no such case\n", name.c_str());
+            ++failed;
+        }
+    }
+
+    for (const Case& entry : case_registry()) {
+        bool wanted = selected.empty() ? (!ci_only || entry.ci) : false;
+        for (const std::string& name : selected) wanted = wanted || name == entry.name;
+        if (!wanted) continue;
+
+        std::printf("case %s (%s)\n", entry.name.c_str(), entry.covers.c_str());
+        std::fflush(stdout);
+        Checks checks;
+        try {
+            entry.run(checks, options);
+        } catch (const std::exception& error) {
+            checks.fail("case ran to the end", error.what());
+        }
+        const bool good = checks.failed() == 0 && checks.passed() > 0;
+        if (checks.passed() == 0 && checks.failed() == 0) checks.fail("case made a check", "none made");
+        std::printf("case %s: %s, %d checks passed, %d failed\n", entry.name.c_str(), good ? "pass" : "FAIL",
+                    checks.passed(), checks.failed());
+        if (good)
+            ++passed;
+        else
+            ++failed;
+    }
+
+    std::printf("%d passed, %d failed\n", passed, failed);
+    return failed == 0 && passed > 0 ? 0 : 1;
+}

@@ -1,0 +1,73 @@
+// ============================================================================
+// verilated_top.cpp
+// flagtail_top under Verilator as a bench device
+// ============================================================================
+#include "verilated_top.hpp"
+
+#include "Vflagtail_top.h"
+#include "verilated.h"
+
+namespace tb {
+
+VerilatedTop::VerilatedTop() : context_(std::make_unique<VerilatedContext>()) {
+    context_->randReset(2);
+    top_ = std::make_unique<Vflagtail_top>(context_.get(), "flagtail_top");
+}
+
+VerilatedTop::~VerilatedTop() { close(); }
+
+void VerilatedTop::close() {
+    if (top_) top_->final();
+    top_.reset();
+}
+
+void VerilatedTop::evaluate(TopPins& pins, Time now) {
+    Vflagtail_top& top = *top_;
+    context_->time(static_cast<uint64_t>(now));
+
+    // Inputs
+    top.reference_clock = pins.reference_clock;
+    top.oscillator_clock = pins.oscillator_clock;
+    top.board_reset_n = pins.board_reset_n;
+    top.adc_clock = pins.adc_clock;
+    top.adc_frame = pins.adc_frame;
+    top.adc_data = pins.adc_data;
+    top.rgmii_rx_clock = pins.rgmii_rx_clock;
+    top.rgmii_rx_control = pins.rgmii_rx_control;
+    top.rgmii_rx_data = pins.rgmii_rx_data;
+    top.spi_miso = pins.spi_miso;
+    top.mdio_data = pins.mdio_data_in;
+    top.sim_clk_sample = pins.sim_clk_sample;
+    top.sim_clk_dac = pins.sim_clk_dac;
+    top.sim_clk_eth = pins.sim_clk_eth;
+    top.sim_clk_ctl = pins.sim_clk_ctl;
+    top.sim_sample_pll_locked = pins.sim_sample_pll_locked;
+    top.sim_eth_pll_locked = pins.sim_eth_pll_locked;
+
+    top.eval();
+
+    // Outputs
+    pins.dac_data[0] = top.dac0_data;
+    pins.dac_data[1] = top.dac1_data;
+    pins.dac_clock[0] = top.dac0_clock;
+    pins.dac_clock[1] = top.dac1_clock;
+    pins.dac_frame[0] = top.dac0_frame;
+    pins.dac_frame[1] = top.dac1_frame;
+    pins.dac_transmit_enable[0] = top.dac0_transmit_enable;
+    pins.dac_transmit_enable[1] = top.dac1_transmit_enable;
+    pins.rgmii_tx_clock = top.rgmii_tx_clock;
+    pins.rgmii_tx_control = top.rgmii_tx_control;
+    pins.rgmii_tx_data = top.rgmii_tx_data;
+    pins.mdio_clock = top.mdio_clock;
+    pins.mdio_data_out = top.mdio_data__out;
+    pins.mdio_data_enable = top.mdio_data__en;
+    pins.phy_reset_n = top.phy_reset_n;
+    pins.spi_clock = top.spi_clock;
+    pins.spi_mosi = top.spi_mosi;
+    pins.dac_spi_select_n[0] = top.dac0_spi_select_n;
+    pins.dac_spi_select_n[1] = top.dac1_spi_select_n;
+    pins.adc_spi_select_n = top.adc_spi_select_n;
+    pins.coupler_select = top.coupler_select;
+}
+
+}  // namespace tb

@@ -1,0 +1,30 @@
+// ============================================================================
+// verilated_top.hpp
+// flagtail_top under Verilator as a bench device
+// ============================================================================
+#pragma once
+
+#include <memory>
+
+#include "device.hpp"
+
+class Vflagtail_top;
+class VerilatedContext;
+
+namespace tb {
+
+class VerilatedTop : public Device {
+public:
+    VerilatedTop();
+    ~VerilatedTop() override;
+
+    void evaluate(TopPins& pins, Time now) override;
+    std::string name() const override { return "flagtail_top"; }
+    void close() override;
+
+private:
+    std::unique_ptr<VerilatedContext> context_;
+    std::unique_ptr<Vflagtail_top> top_;
+};
+
+}  // namespace tb
