@@ -12,7 +12,7 @@ TB_CXXFLAGS := -std=c++17 -O2 -ffp-contract=off -fno-fast-math -Wall -Wextra
 # Harness library, shared by the self-test and the Verilator bench
 # ----------------------------------------------------------------------------
 
-TB_HARNESS     := bench clock_tree dac_model frames rgmii scoreboard
+TB_HARNESS     := bench clock_tree dac_model frames host protocol rgmii scoreboard
 TB_HARNESS_OBJ := $(patsubst %,$(TB_BUILD)/obj/%.o,$(TB_HARNESS))
 TB_HEADERS     := $(wildcard $(TB_DIR)/*.hpp)
 
@@ -34,7 +34,7 @@ CHECKS += tb-bfm
 # ----------------------------------------------------------------------------
 
 TB_CASES    := cases cases_transmit
-TB_SOURCES  := $(abspath $(patsubst %,$(TB_DIR)/%.cpp,tb_main verilated_top host protocol $(TB_CASES) $(TB_HARNESS)))
+TB_SOURCES  := $(abspath $(patsubst %,$(TB_DIR)/%.cpp,tb_main verilated_top $(TB_CASES) $(TB_HARNESS)))
 TB_RTL      = $(sort $(shell find rtl -name '*_pkg.sv')) $(sort $(shell find rtl -name '*.sv' -not -name '*_pkg.sv'))
 TB_JOBS     ?= 4
 VERILATOR_TB = verilator --cc --exe --build -j $(TB_JOBS) --no-timing --pins-inout-enables \

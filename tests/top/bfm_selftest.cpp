@@ -10,6 +10,8 @@
 
 #include "bench.hpp"
 #include "checks.hpp"
+#include "host.hpp"
+#include "protocol.hpp"
 #include "scoreboard.hpp"
 
 using namespace tb;
@@ -422,6 +424,146 @@ void enable_tests(Checks& checks) {
     }
 }
 
+// ============================================================================
+// Host against a C++ register responder
+// ============================================================================
+
+// Answers register requests: reads return the address inverted, addresses
+// at 0x800000 and above answer a bus error
+class Responder : public Device {
+public:
+    std::string name() const override { return "responder"; }
+
+    void evaluate(TopPins& pins, Time now) override {
+        pins.phy_reset_n = pins.board_reset_n;
+        if (pins.rgmii_rx_clock != last_rx_) {
+            last_rx_ = pins.rgmii_rx_clock;
+            sink_.sample(pins.rgmii_rx_clock, pins.rgmii_rx_data, pins.rgmii_rx_control, now);
+            answer();
+        }
+        if (pins.sim_clk_eth != last_eth_) {
+            last_eth_ = pins.sim_clk_eth;
+            pins.rgmii_tx_clock = pins.sim_clk_eth;
+            source_.launch(pins.sim_clk_eth, pins.rgmii_tx_data, pins.rgmii_tx_control);
+        }
+    }
+
+    bool drop_responses = false;
+    bool corrupt_responses = false;
+    std::vector<SymbolBlock> blocks;
+
+private:
+    void answer() {
+        for (; handled_ < sink_.frames().size(); ++handled_) {
+            const ReceivedFrame& frame = sink_.frames()[handled_];
+            Payload payload;
+            if (!frame.fcs || !parse_payload(frame.body(), payload)) continue;
+            if (payload.type == type_symbol_block) blocks.push_back(decode_block(payload));
+            if (payload.type != type_register_request || drop_responses) continue;
+
+            Bytes response = common_header(type_register_response, payload.sequence);
+            const size_t count = payload.body.at(0);
+            put8(response, static_cast<uint32_t>(count));
+            put8(response, 0);
+            for (size_t n = 0; n < count; ++n) {
+                const size_t at = 2 + 8 * n;
+                const uint8_t command = payload.body.at(at);
+                const uint32_t address = get24(payload.body, at + 1);
+                const bool outside = address >= 0x800000;
+                put8(response, outside ? status_bus_error : status_done);
+                put24(response, address);
+                put32(response, command == command_read && !outside ? ~address : 0u);
+            }
+            Bytes reply = ethernet_frame(MacAddress{0x02, 0x00, 0x00, 0x00, 0x00, 0x10},
+                                         MacAddress{0x02, 0x46, 0x4C, 0x54, 0x44, 0x00}, flagtail_ethertype, response);
+            append_fcs(reply);
+            if (corrupt_responses) reply[20] ^= 0x04;
+            source_.queue(wire_frame(reply));
+        }
+    }
+
+    static SymbolBlock decode_block(const Payload& payload) {
+        SymbolBlock block;
+        block.path = payload.body.at(0);
+        block.carrier = payload.body.at(1);
+        block.epoch = static_cast<uint16_t>(get16(payload.body, 2));
+        block.stamp = get32(payload.body, 4);
+        const size_t count = payload.body.at(8);
+        for (size_t n = 0; n < count; ++n) block.dibits.push_back((payload.body.at(10 + n / 4) >> (6 - 2 * (n % 4))) & 3);
+        return block;
+    }
+
+    RgmiiSink sink_;
+    RgmiiSource source_;
+    size_t handled_ = 0;
+    uint8_t last_rx_ = 0;
+    uint8_t last_eth_ = 0;
+};
+
+void host_tests(Checks& checks) {
+    std::printf("host\n");
+    {
+        Responder device;
+        BenchConfig config;
+        config.eth_rx_ppm = 100.0;
+        config.oscillator_ppm = -50.0;
+        Bench bench(device, config);
+        Host host(bench);
+        bench.run_until(microseconds(2));
+
+        const auto read = host.read(0x000010);
+        checks.expect(read && read->status == status_done && read->data == ~0x000010u, "register read answered",
+                      read ? "" : "no response");
+        const auto write = host.write(0x000014, 0x12345678);
+        checks.expect(write && write->status == status_done && write->data == 0, "register write answered");
+        const auto outside = host.read(0x800000);
+        checks.expect(outside && outside->status == status_bus_error, "error status returned");
+
+        std::vector<RegisterOperation> batch;
+        for (uint32_t n = 0; n < 20; ++n) batch.push_back({command_read, 0x100 + 4 * n, 0, 0});
+        const auto answers = host.transact(batch);
+        bool ordered = answers && answers->size() == batch.size();
+        for (size_t n = 0; ordered && n < batch.size(); ++n) ordered = (*answers)[n].data == ~batch[n].address;
+        checks.expect(ordered, "batch of 20 answered in order");
+
+        SymbolBlock block;
+        block.path = 1;
+        block.carrier = 5;
+        block.epoch = 7;
+        block.stamp = 0x01020304;
+        for (int n = 0; n < 37; ++n) block.dibits.push_back(static_cast<uint8_t>((n * 7 + 1) & 3));
+        host.send_block(block);
+        host.send_block(block, SendOptions{true, true, minimum_gap});
+        bench.scheduler.run_while([&] { return !bench.phy_source.idle(); }, bench.now() + microseconds(20));
+        bench.run_for(microseconds(1));
+        checks.expect(device.blocks.size() == 1 && device.blocks[0].dibits == block.dibits &&
+                          device.blocks[0].stamp == block.stamp && device.blocks[0].carrier == 5,
+                      "symbol block packed and decoded, bad FCS copy refused",
+                      std::to_string(device.blocks.size()) + " blocks taken");
+        checks.expect(host.bad_frames() == 0, "no bad response frames");
+    }
+    {
+        Responder device;
+        device.drop_responses = true;
+        Bench bench(device, BenchConfig{});
+        Host host(bench);
+        bench.run_until(microseconds(2));
+        const Time start = bench.now();
+        checks.expect(!host.read(0x000010, microseconds(20)), "missing response caught");
+        checks.expect(bench.now() - start <= microseconds(21), "wait bounded by its time-out");
+    }
+    {
+        Responder device;
+        device.corrupt_responses = true;
+        Bench bench(device, BenchConfig{});
+        Host host(bench);
+        bench.run_until(microseconds(2));
+        const bool answered = host.read(0x000010, microseconds(20)).has_value();
+        checks.expect(!answered && host.bad_frames() == 1, "corrupt response caught",
+                      std::to_string(host.bad_frames()) + " bad frames");
+    }
+}
+
 }  // namespace
 
 int main() {
@@ -430,6 +572,7 @@ int main() {
     rgmii_tests(checks);
     dac_tests(checks);
     enable_tests(checks);
+    host_tests(checks);
     std::printf("%d passed, %d failed\n", checks.passed(), checks.failed());
     return checks.failed() == 0 ? 0 : 1;
 }
