@@ -1,6 +1,6 @@
 // ============================================================================
 // cases.cpp
-// Common bring-up and the clock and register cases
+// Bring-up, register, clock monitor and reset cases
 // ============================================================================
 #include "cases.hpp"
 
@@ -15,8 +15,6 @@ std::vector<Case>& case_registry() {
     return cases;
 }
 
-namespace {
-
 std::string microseconds_text(Time time) {
     if (time == never) return "never";
     char text[64];
@@ -24,10 +22,14 @@ std::string microseconds_text(Time time) {
     return text;
 }
 
-}  // namespace
+std::string hex(uint32_t value) {
+    char text[16];
+    std::snprintf(text, sizeof text, "0x%08X", value);
+    return text;
+}
 
 // ============================================================================
-// Bring-up
+// Common steps
 // ============================================================================
 
 bool bring_up(Rig& rig, Checks& checks, Time limit) {
@@ -37,31 +39,48 @@ bool bring_up(Rig& rig, Checks& checks, Time limit) {
         limit);
     if (!checks.expect(ready, "PLLs locked and PHY out of reset", "at " + microseconds_text(bench.now()))) return false;
 
-    // The first request may meet the Ethernet domain still leaving reset
-    for (int attempt = 0; attempt < 4; ++attempt) {
-        const auto identity = rig.host.read(registers::system_base, microseconds(50));
-        if (identity && identity->status == status_done) {
-            checks.expect(true, "first register read answered", "at " + microseconds_text(bench.now()));
+    // The first request may meet the Ethernet domains still leaving reset
+    while (bench.now() < limit) {
+        const auto identity = rig.host.read(registers::identity, microseconds(50));
+        if (identity && identity->status == status_done && identity->data == registers::identity_value) {
+            checks.expect(true, "identity read", "at " + microseconds_text(bench.now()));
             return true;
         }
-        if (bench.now() > limit) break;
     }
-    checks.fail("first register read answered", "no good response by " + microseconds_text(bench.now()));
+    checks.fail("identity read", "no good response by " + microseconds_text(bench.now()));
     return false;
 }
 
-bool transmitting(Rig& rig, Checks& checks, Time limit) {
-    Bench& bench = rig.bench;
-    const bool high = bench.scheduler.run_while(
-        [&] { return !(bench.pins.dac_transmit_enable[0] && bench.pins.dac_transmit_enable[1]); }, limit);
-    return checks.expect(high, "both transmit enables high", "at " + microseconds_text(bench.now()));
+std::optional<RegisterOperation> must_read(Rig& rig, Checks& checks, uint32_t address) {
+    const auto result = rig.host.read(address);
+    if (!result) checks.fail("read of " + hex(address) + " answered", "no response");
+    return result;
 }
+
+std::optional<RegisterOperation> must_write(Rig& rig, Checks& checks, uint32_t address, uint32_t data) {
+    const auto result = rig.host.write(address, data);
+    if (!result) checks.fail("write of " + hex(address) + " answered", "no response");
+    return result;
+}
+
+bool enable_transmit(Rig& rig, Checks& checks, Time limit) {
+    Bench& bench = rig.bench;
+    while (bench.now() < limit) {
+        const auto written = rig.host.write(registers::transmit_enable, 3);
+        if (written && written->status == status_done) break;
+        bench.run_for(microseconds(10));
+    }
+    const bool high = bench.scheduler.run_while(
+        [&] { return !(bench.pins.dac_transmit_enable[0] && bench.pins.dac_transmit_enable[1]); },
+        bench.now() + microseconds(2));
+    return checks.expect(high, "both transmit enables set", "at " + microseconds_text(bench.now()));
+}
+
+namespace {
 
 // ============================================================================
 // Register access over RGMII
 // ============================================================================
-
-namespace {
 
 void register_access(Checks& checks, const RunOptions&) {
     BenchConfig config;
@@ -71,71 +90,118 @@ void register_access(Checks& checks, const RunOptions&) {
     Rig rig(config);
     if (!bring_up(rig, checks)) return;
 
-    const auto identity = rig.host.read(registers::system_base);
-    const auto again = rig.host.read(registers::system_base);
-    checks.expect(identity && again && identity->data == again->data && identity->status == status_done,
-                  "identity reads the same twice");
+    const auto version = must_read(rig, checks, registers::version);
+    checks.expect(version && version->data == registers::version_value && version->status == status_done,
+                  "version register", version ? hex(version->data) : "");
 
-    const auto outside = rig.host.read(registers::unmapped);
-    checks.expect(outside && outside->status != status_done && outside->data == 0, "unmapped read answers an error",
-                  outside ? "status " + std::to_string(outside->status) : "no response");
+    // Scratch patterns, each read back in the same frame as its write
+    bool scratch = true;
+    for (uint32_t pattern : {0xA5A5A5A5u, 0x5A5A5A5Au, 0xFFFFFFFFu, 0x00000001u, 0u}) {
+        const auto answers = rig.host.transact({{command_write, registers::scratch, pattern, 0},
+                                                {command_read, registers::scratch, 0, 0}});
+        scratch = scratch && answers && (*answers)[0].status == status_done && (*answers)[0].data == 0 &&
+                  (*answers)[1].status == status_done && (*answers)[1].data == pattern;
+    }
+    checks.expect(scratch, "scratch written and read back in one frame");
 
-    // Several operations in one frame come back in order
+    // Refused and unmapped requests
+    const auto read_only = must_write(rig, checks, registers::identity, 0x12345678);
+    const auto identity = must_read(rig, checks, registers::identity);
+    checks.expect(read_only && read_only->status != status_done && identity &&
+                      identity->data == registers::identity_value,
+                  "write to a read-only register refused and ignored");
+    const auto unlisted = must_read(rig, checks, registers::system_unlisted);
+    checks.expect(unlisted && unlisted->status != status_done && unlisted->data == 0,
+                  "unlisted system address answers an error with zero");
+    const auto outside = must_read(rig, checks, registers::unmapped);
+    checks.expect(outside && outside->status != status_done && outside->data == 0,
+                  "address outside every block answers an error with zero");
+
+    // A long batch comes back in order
     std::vector<RegisterOperation> batch;
-    for (int n = 0; n < 8; ++n) batch.push_back({command_read, registers::system_base, 0, 0});
+    for (int n = 0; n < 16; ++n) batch.push_back({command_read, n % 2 ? registers::identity : registers::version, 0, 0});
     batch.push_back({command_read, registers::unmapped, 0, 0});
     const auto answers = rig.host.transact(batch);
     bool ordered = answers && answers->size() == batch.size();
-    for (size_t n = 0; ordered && n < batch.size(); ++n) ordered = (*answers)[n].address == batch[n].address;
-    checks.expect(ordered && answers->back().status != status_done, "batch answered in order");
+    for (size_t n = 0; ordered && n + 1 < batch.size(); ++n)
+        ordered = (*answers)[n].address == batch[n].address &&
+                  (*answers)[n].data == (n % 2 ? registers::identity_value : registers::version_value);
+    checks.expect(ordered && answers->back().status != status_done, "batch of 17 answered in order");
     checks.expect(rig.host.bad_frames() == 0, "every response frame has a good FCS",
                   std::to_string(rig.host.bad_frames()) + " bad");
 }
 
-CaseRegistration register_access_case({"top_register_access", "register bus, RGMII both ways", false, register_access});
+CaseRegistration register_access_case({"top_register_access", "register bus over RGMII", false, register_access});
 
 // ============================================================================
 // Reference loss and frequency error
 // ============================================================================
 
-constexpr Time mute_limit = microseconds(10);
+constexpr Time mute_requirement = microseconds(10);
+constexpr Time mute_bound_loss = microseconds(2.12);
+constexpr Time mute_bound_frequency = microseconds(200.1);
 
 void reference_loss(Checks& checks, const RunOptions&) {
     Rig rig(BenchConfig{});
     Bench& bench = rig.bench;
-    if (!bring_up(rig, checks)) return;
-    if (!transmitting(rig, checks, bench.now() + microseconds(200))) return;
+    if (!bring_up(rig, checks) || !enable_transmit(rig, checks)) return;
 
     const Time fault = bench.now() + microseconds(2);
-    bench.stop_reference(fault, fault + microseconds(30));
-    bench.run_until(fault + microseconds(25));
+    const Time restart = fault + microseconds(30);
+    bench.stop_reference(fault, restart);
+    bench.run_until(fault + microseconds(20));
     const Time delay = bench.enables.mute_delay(fault);
-    checks.expect(delay <= mute_limit, "both DACs muted within 10 us of reference loss", microseconds_text(delay));
-    checks.expect(!bench.enables.dropped_between(bench.now() - microseconds(50), fault), "no mute before the fault");
+    checks.expect(delay <= mute_requirement, "both DACs muted within 10 us of reference loss",
+                  microseconds_text(delay));
+    checks.expect(delay <= mute_bound_loss, "mute within the specified 2.12 us", microseconds_text(delay));
+    checks.expect(!bench.enables.dropped_between(fault - microseconds(20), fault), "no mute before the fault");
+
+    // A set is refused while the fault holds, a clear is always taken
+    const auto refused = must_write(rig, checks, registers::transmit_enable, 3);
+    const auto cleared = must_write(rig, checks, registers::transmit_enable, 0);
+    const auto state = must_read(rig, checks, registers::transmit_enable);
+    checks.expect(refused && refused->status != status_done && state && (state->data & 3) == 0,
+                  "enable refused during the fault");
+    checks.expect(cleared && cleared->status == status_done, "clear accepted during the fault");
+
+    // Cleared for good: the pins stay low after the reference returns
+    bench.run_until(restart + microseconds(250));
+    checks.expect(!bench.pins.dac_transmit_enable[0] && !bench.pins.dac_transmit_enable[1] &&
+                      bench.enables.mute_delay(restart) == 0,
+                  "enables stay cleared after the reference returns");
+    enable_transmit(rig, checks, bench.now() + microseconds(300));
 }
 
-CaseRegistration reference_loss_case({"top_reference_loss", "DR-10, mute within 10 us", false, reference_loss});
+CaseRegistration reference_loss_case({"top_reference_loss", "DR-10, requirement of 10 us", false, reference_loss});
 
 void reference_frequency(Checks& checks, double offset_ppm, bool expect_mute, Time window) {
     Rig rig(BenchConfig{});
     Bench& bench = rig.bench;
-    if (!bring_up(rig, checks)) return;
-    if (!transmitting(rig, checks, bench.now() + microseconds(200))) return;
+    if (!bring_up(rig, checks) || !enable_transmit(rig, checks)) return;
 
     const Time fault = bench.now() + microseconds(2);
     bench.reference.set_offset(fault, offset_ppm);
     bench.run_until(fault + window);
     const Time delay = bench.enables.mute_delay(fault);
-    if (expect_mute)
-        checks.expect(delay <= window, "muted with the reference off frequency", microseconds_text(delay));
-    else
-        checks.expect(!bench.enables.dropped_between(fault, bench.now()), "no mute with the reference off frequency",
+    const auto faults = must_read(rig, checks, registers::clock_faults);
+    if (expect_mute) {
+        checks.expect(delay <= mute_bound_frequency, "muted within 200.1 us", microseconds_text(delay));
+        checks.expect(faults && (faults->data & registers::reference_in_limits), "frequency fault recorded",
+                      faults ? hex(faults->data) : "");
+    } else {
+        checks.expect(!bench.enables.dropped_between(fault, bench.now()), "no mute",
                       "mute after " + microseconds_text(delay));
+        checks.expect(faults && !(faults->data & registers::reference_in_limits), "no frequency fault recorded",
+                      faults ? hex(faults->data) : "");
+        const auto count = must_read(rig, checks, registers::reference_count);
+        checks.expect(count && count->data >= 1003 && count->data <= 1007, "reference count 0.5% high",
+                      count ? std::to_string(count->data) : "");
+    }
 }
 
 CaseRegistration reference_fast_case({"top_reference_3_percent", "DR-10, 3% error mutes", false,
                                       [](Checks& checks, const RunOptions&) {
-                                          reference_frequency(checks, 30000.0, true, microseconds(200));
+                                          reference_frequency(checks, 30000.0, true, microseconds(210));
                                       }});
 
 CaseRegistration reference_close_case({"top_reference_half_percent", "DR-10, 0.5% error does not mute", false,
@@ -143,6 +209,132 @@ CaseRegistration reference_close_case({"top_reference_half_percent", "DR-10, 0.5
                                            reference_frequency(checks, 5000.0, false,
                                                                microseconds(options.full ? 1000 : 400));
                                        }});
+
+// ============================================================================
+// Resets of one domain
+// ============================================================================
+
+// Framing stretch of one DAC that starts after a time
+const DacFraming* stretch_after(const DacModel& dac, Time time) {
+    for (const DacSample& sample : dac.samples()) {
+        if (sample.time < time) continue;
+        for (const DacFraming& stretch : dac.framing())
+            if (stretch.first_counter <= sample.counter && sample.counter <= stretch.last_counter) return &stretch;
+    }
+    return nullptr;
+}
+
+// Zero data and frame low on both DACs over a window
+bool dac_quiet(const Bench& bench, Time from, Time to) {
+    bool quiet = true;
+    uint64_t seen = 0;
+    for (int path = 0; path < 2; ++path)
+        for (const DacWord& word : bench.dac[path].words())
+            if (word.time >= from && word.time <= to) {
+                ++seen;
+                quiet = quiet && word.word == 0 && !word.frame;
+            }
+    return quiet && seen > 0;
+}
+
+// Sample reset held from the register, released at eight phases of the
+// control clock against clk_sample, so that both DAC word phases are met
+void sample_reset_alone(Checks& checks, const RunOptions& options) {
+    BenchConfig config;
+    config.oscillator_ppm = 37.0;
+    Rig rig(config);
+    Bench& bench = rig.bench;
+    for (DacModel& dac : bench.dac) dac.keep_words = true;
+    if (!bring_up(rig, checks) || !enable_transmit(rig, checks)) return;
+
+    int phases_seen[2] = {0, 0};
+    const int repeats = options.full ? 16 : 8;
+    for (int repeat = 0; repeat < repeats; ++repeat) {
+        const std::string label = " (release " + std::to_string(repeat) + ")";
+        const auto hold = must_write(rig, checks, registers::reset_hold, registers::hold_sample);
+        const auto state = must_read(rig, checks, registers::reset_state);
+        if (!hold || !state) return;
+        checks.expect(hold->status == status_done && (state->data & registers::hold_sample), "sample reset held" + label);
+        const Time held = bench.now();
+        bench.run_for(microseconds(2));
+        checks.expect(dac_quiet(bench, held, bench.now()), "DACs at zero with the frame pin low" + label);
+        checks.expect(!bench.pins.dac_transmit_enable[0] && !bench.pins.dac_transmit_enable[1],
+                      "transmit enables cleared" + label);
+
+        // Step the release by 3 ns each time against the sample clock
+        bench.run_for(nanoseconds(3.0 * repeat));
+        const auto release = must_write(rig, checks, registers::reset_hold, 0);
+        const Time released = bench.now();
+        bench.run_for(microseconds(5));
+        const DacFraming* first = stretch_after(bench.dac[0], released - microseconds(1));
+        const DacFraming* second = stretch_after(bench.dac[1], released - microseconds(1));
+        const bool framed = first && second && first->last_counter >= first->first_counter + 300 &&
+                            second->first_counter == first->first_counter;
+        checks.expect(release && framed, "framing resumes together on both DACs" + label);
+        if (first) ++phases_seen[first->phase];
+        checks.expect(!bench.pins.dac_transmit_enable[0] && !bench.pins.dac_transmit_enable[1],
+                      "transmit enables stay cleared" + label);
+    }
+    checks.expect(phases_seen[0] > 0 && phases_seen[1] > 0, "both DAC word phases met after a release",
+                  std::to_string(phases_seen[0]) + " even, " + std::to_string(phases_seen[1]) + " odd");
+    checks.expect(bench.dac[0].irregular_frames() == bench.dac[1].irregular_frames(), "same framing on both DACs");
+}
+
+CaseRegistration sample_reset_case({"top_sample_reset_alone", "DR-9, reset of clk_sample alone", false,
+                                    sample_reset_alone});
+
+// The ADC reset must leave the transmit side untouched
+void adc_reset_alone(Checks& checks, const RunOptions&) {
+    Rig rig(BenchConfig{});
+    Bench& bench = rig.bench;
+    if (!bring_up(rig, checks) || !enable_transmit(rig, checks)) return;
+
+    const Time start = bench.now();
+    const size_t stretches = bench.dac[0].framing().size();
+    const auto hold = must_write(rig, checks, registers::reset_hold, registers::hold_adc);
+    const auto state = must_read(rig, checks, registers::reset_state);
+    checks.expect(hold && state && hold->status == status_done && (state->data & registers::hold_adc),
+                  "ADC reset held");
+    bench.run_for(microseconds(5));
+    const auto release = must_write(rig, checks, registers::reset_hold, 0);
+    bench.run_for(microseconds(5));
+    const auto after = must_read(rig, checks, registers::reset_state);
+    checks.expect(release && after && (after->data & registers::hold_adc) == 0, "ADC reset released");
+    checks.expect(bench.dac[0].framing().size() == stretches && bench.dac[1].samples().back().time > start,
+                  "DAC framing unbroken");
+    checks.expect(!bench.enables.dropped_between(start, bench.now()), "transmit enables kept");
+}
+
+CaseRegistration adc_reset_case({"top_adc_reset_alone", "reset of clk_adc alone", false, adc_reset_alone});
+
+// clk_ctl cannot be reset without clk_eth: the oscillator stops, so the
+// Ethernet PLL unlocks and both domains reset while clk_sample runs on
+void oscillator_loss(Checks& checks, const RunOptions&) {
+    Rig rig(BenchConfig{});
+    Bench& bench = rig.bench;
+    if (!bring_up(rig, checks) || !enable_transmit(rig, checks)) return;
+    must_write(rig, checks, registers::scratch, 0x600DF00D);
+
+    const Time fault = bench.now() + microseconds(2);
+    const size_t stretches = bench.dac[0].framing().size();
+    bench.oscillator.stop(fault, fault + microseconds(3));
+    bench.run_until(fault + microseconds(10));
+    const Time delay = bench.enables.mute_delay(fault);
+    checks.expect(delay <= microseconds(0.1), "transmit enables drop with the Ethernet PLL lock",
+                  microseconds_text(delay));
+    checks.expect(bench.dac[0].framing().size() == stretches && bench.dac[1].framing().size() == stretches,
+                  "sample domain runs on, DAC framing unbroken");
+
+    // The system block is back at its reset values
+    bool answered = false;
+    while (!answered && bench.now() < fault + microseconds(300)) answered = rig.host.read(registers::identity).has_value();
+    checks.expect(answered, "register bus answers after the reset", microseconds_text(bench.now()));
+    const auto scratch = must_read(rig, checks, registers::scratch);
+    const auto enables = must_read(rig, checks, registers::transmit_enable);
+    checks.expect(scratch && scratch->data == 0 && enables && enables->data == 0, "system registers at reset values");
+}
+
+CaseRegistration oscillator_loss_case({"top_oscillator_loss", "reset of clk_ctl with clk_eth", false, oscillator_loss});
 
 }  // namespace
 

@@ -44,7 +44,14 @@ struct Rig {
 // Clocks locked, PHY out of reset and a first register read answered
 bool bring_up(Rig& rig, Checks& checks, Time limit = microseconds(300));
 
-// Both transmit-enable pins high, waited for up to the limit
-bool transmitting(Rig& rig, Checks& checks, Time limit);
+// Write both transmit enables until accepted and wait for both pins high
+bool enable_transmit(Rig& rig, Checks& checks, Time limit = microseconds(300));
+
+// Register access that must be answered; a missing response is a failed check
+std::optional<RegisterOperation> must_read(Rig& rig, Checks& checks, uint32_t address);
+std::optional<RegisterOperation> must_write(Rig& rig, Checks& checks, uint32_t address, uint32_t data);
+
+std::string microseconds_text(Time time);
+std::string hex(uint32_t value);
 
 }  // namespace tb

@@ -21,6 +21,44 @@ constexpr uint32_t observation_base = 0x030000;
 constexpr uint32_t capture_base = 0x040000;
 
 // ----------------------------------------------------------------------------
+// System block
+// ----------------------------------------------------------------------------
+constexpr uint32_t identity = 0x000000;
+constexpr uint32_t version = 0x000004;
+constexpr uint32_t scratch = 0x000008;
+constexpr uint32_t reset_hold = 0x00000C;
+constexpr uint32_t reset_state = 0x000010;
+constexpr uint32_t coupler = 0x000014;
+constexpr uint32_t system_unlisted = 0x000018;
+
+constexpr uint32_t identity_value = 0x46544450;  // "FTDP"
+constexpr uint32_t version_value = 0x00010000;
+
+// reset_hold and reset_state bits
+constexpr uint32_t hold_sample = 1u << 0;
+constexpr uint32_t hold_adc = 1u << 1;
+constexpr uint32_t hold_eth = 1u << 2;
+constexpr uint32_t hold_eth_rx = 1u << 3;
+
+// ----------------------------------------------------------------------------
+// Clock monitor block
+// ----------------------------------------------------------------------------
+constexpr uint32_t transmit_enable = 0x000100;
+constexpr uint32_t clock_status = 0x000104;
+constexpr uint32_t clock_faults = 0x000108;
+constexpr uint32_t reference_count = 0x00010C;
+constexpr uint32_t sample_clock_count = 0x000110;
+constexpr uint32_t adc_clock_count = 0x000114;
+constexpr uint32_t eth_rx_clock_count = 0x000118;
+
+// clock_status and clock_faults bits
+constexpr uint32_t reference_present = 1u << 0;
+constexpr uint32_t reference_in_limits = 1u << 1;
+constexpr uint32_t sample_pll_locked = 1u << 2;
+constexpr uint32_t first_window_measured = 1u << 10;
+constexpr uint32_t mute_condition = 1u << 11;
+
+// ----------------------------------------------------------------------------
 // Transmit path layout, offsets from the path base
 // ----------------------------------------------------------------------------
 constexpr uint32_t carrier_settings = 0x0000;
