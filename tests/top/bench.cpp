@@ -4,6 +4,8 @@
 // ============================================================================
 #include "bench.hpp"
 
+#include <cmath>
+
 namespace tb {
 
 Bench::Bench(Device& device_under_test, const BenchConfig& settings)
@@ -17,12 +19,16 @@ Bench::Bench(Device& device_under_test, const BenchConfig& settings)
       eth_pll("eth_pll", oscillator, settings.eth_lock_time, settings.eth_lock_time),
       rx_phy_pll("phy_rx", eth_rx, 0, 0),
       adc_pll("adc_board", reference, 0, 0),
+      adc_free_pll("adc_launch", adc_free, 0, 0),
       clk_sample(sample_pll.add_output("clk_sample", 2, 0.0)),
       clk_dac(sample_pll.add_output("clk_dac", 2, 0.25)),
       clk_eth(eth_pll.add_output("clk_eth", 5, 0.0)),
       clk_ctl(eth_pll.add_output("clk_ctl", 2, 0.0)),
       rx_launch(rx_phy_pll.add_output("rgmii_rx_launch", 1, 0.75)),
-      adc_locked(adc_pll.add_output("adc_clock", 2, settings.adc_phase)) {
+      adc_locked(adc_pll.add_output("adc_clock", 2, settings.adc_phase)),
+      adc_launch(settings.adc_locked_to_reference
+                     ? adc_pll.add_output("adc_launch", 2, std::fmod(settings.adc_phase + 0.75, 1.0))
+                     : adc_free_pll.add_output("adc_launch", 1, 0.75)) {
     for (DacModel& model : dac) model = DacModel(config.dac_order);
     sample_pll.set_free_run_offset(config.sample_free_run_ppm);
 
@@ -53,6 +59,7 @@ Bench::Bench(Device& device_under_test, const BenchConfig& settings)
         scheduler.add(adc_locked, input(pins.adc_clock));
     else
         scheduler.add(adc_free, input(pins.adc_clock));
+    scheduler.add(adc_launch, [this](bool level) { adc.launch(level, pins.adc_data, pins.adc_frame); });
 
     // PHY receive path
     scheduler.add(eth_rx, input(pins.rgmii_rx_clock));

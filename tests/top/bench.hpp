@@ -7,6 +7,7 @@
 #include <array>
 #include <memory>
 
+#include "adc_model.hpp"
 #include "clock_tree.hpp"
 #include "dac_model.hpp"
 #include "device.hpp"
@@ -82,16 +83,19 @@ public:
     Pll eth_pll;
     Pll rx_phy_pll;
     Pll adc_pll;
+    Pll adc_free_pll;
     PllOutput& clk_sample;
     PllOutput& clk_dac;
     PllOutput& clk_eth;
     PllOutput& clk_ctl;
     PllOutput& rx_launch;
     PllOutput& adc_locked;
+    PllOutput& adc_launch;
 
     // Bus-functional models
     RgmiiSource phy_source;
     RgmiiSink phy_sink;
+    AdcModel adc;
     std::array<DacModel, 2> dac;
     EnableMonitor enables;
 

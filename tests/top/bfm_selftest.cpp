@@ -48,6 +48,19 @@ public:
         }
         pins.phy_reset_n = pins.board_reset_n;
 
+        // ADC pairs captured on both clock edges, the frame pin deciding the word
+        if (pins.adc_clock != last_adc_) {
+            last_adc_ = pins.adc_clock;
+            if (pins.adc_clock) {
+                adc_first_ = pins.adc_data;
+                adc_frame_first_ = pins.adc_frame;
+            } else if (adc_frame_first_ && !pins.adc_frame) {
+                adc_words.push_back(static_cast<uint16_t>((adc_first_ << 7) | pins.adc_data));
+            } else {
+                ++adc_misframed;
+            }
+        }
+
         // DAC words on both edges of clk_sample, clock pair from clk_dac
         if (pins.sim_clk_sample != last_sample_) {
             last_sample_ = pins.sim_clk_sample;
@@ -75,6 +88,8 @@ public:
     }
 
     int64_t first_word_counter = -1;
+    std::vector<uint16_t> adc_words;
+    uint64_t adc_misframed = 0;
 
 private:
     uint16_t next_word(Time now) {
@@ -94,6 +109,9 @@ private:
 
     LoopbackSettings settings_;
     uint8_t last_rx_clock_ = 0;
+    uint8_t last_adc_ = 0;
+    uint8_t adc_first_ = 0;
+    uint8_t adc_frame_first_ = 0;
     uint8_t last_sample_ = 0;
     uint16_t word_ = 0;
     bool frame_now_ = false;
@@ -398,6 +416,45 @@ void dac_tests(Checks& checks) {
 }
 
 // ============================================================================
+// ADC pairs against a capture in the loopback
+// ============================================================================
+
+void adc_tests(Checks& checks) {
+    std::printf("adc\n");
+    for (int frame_phase = 0; frame_phase < 2; ++frame_phase) {
+        for (bool locked : {true, false}) {
+            Loopback device({});
+            BenchConfig config;
+            config.adc_locked_to_reference = locked;
+            config.adc_ppm = locked ? 0.0 : 10.0;
+            config.adc_phase = 0.37;
+            Bench bench(device, config);
+            bench.adc.frame_phase = frame_phase;
+            bench.adc.source = [](uint64_t index) { return static_cast<uint16_t>((index * 2654435761u) >> 7); };
+            bench.run_until(microseconds(20));
+
+            // The capture pairs the halves by the frame pin, so at frame phase 1
+            // every word straddles two ADC words and none is framed
+            const std::string label = std::string(locked ? "locked" : "+10 ppm") + " ADC clock, frame phase " +
+                                      std::to_string(frame_phase);
+            if (frame_phase == 0) {
+                bool exact = device.adc_words.size() > 1500;
+                for (size_t n = 0; exact && n < device.adc_words.size(); ++n) {
+                    // The first launch may fall before the capture's first edge
+                    const uint64_t offset = device.adc_words[0] == (bench.adc.source(0) & 0x3FFF) ? 0 : 1;
+                    exact = device.adc_words[n] == (bench.adc.source(n + offset) & 0x3FFF);
+                }
+                // One cycle before the first launch can show no frame
+                checks.expect(exact && device.adc_misframed <= 1, "words captured, " + label,
+                              std::to_string(device.adc_words.size()) + " words");
+            } else {
+                checks.expect(device.adc_words.empty() && device.adc_misframed > 1500, "frame phase 1 seen, " + label);
+            }
+        }
+    }
+}
+
+// ============================================================================
 // Transmit-enable monitor
 // ============================================================================
 
@@ -571,6 +628,7 @@ int main() {
     clock_tests(checks);
     rgmii_tests(checks);
     dac_tests(checks);
+    adc_tests(checks);
     enable_tests(checks);
     host_tests(checks);
     std::printf("%d passed, %d failed\n", checks.passed(), checks.failed());
