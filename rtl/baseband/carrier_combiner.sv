@@ -1,0 +1,240 @@
+// ============================================================================
+// carrier_combiner.sv
+// CIC integrators, NCO mix and sum of eight carriers
+// ============================================================================
+`default_nettype none
+
+module carrier_combiner (
+    input  wire logic               clk,
+    input  wire logic               reset,
+    input  wire logic [8:0]         cycle,
+
+    input  wire logic               comb_valid,
+    input  wire logic [2:0]         comb_carrier,
+    input  wire logic signed [22:0] comb_i,
+    input  wire logic signed [22:0] comb_q,
+    input  wire logic [255:0]       active_frequency,
+    input  wire logic [7:0]         nco_restart,
+
+    output logic                    composite_valid,
+    output logic signed [17:0]      composite_i,
+    output logic signed [17:0]      composite_q
+);
+
+    localparam int INTEGRATOR_BITS = 41;
+    localparam logic [31:0] DITHER_SEED = 32'h9E3779B9;
+
+    // ------------------------------------------------------------------------
+    // Comb outputs held for the first round of the next shaping period
+    // ------------------------------------------------------------------------
+    logic signed [22:0] hold_i [8];
+    logic signed [22:0] hold_q [8];
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            for (int c = 0; c < 8; c++) begin
+                hold_i[c] <= '0;
+                hold_q[c] <= '0;
+            end
+        end else if (comb_valid) begin
+            hold_i[comb_carrier] <= comb_i;
+            hold_q[comb_carrier] <= comb_q;
+        end
+    end
+
+    // Carrier index and first-round flag travel with the data
+    wire       first_round = cycle[8:3] == 6'd0;
+    wire [2:0] carrier = cycle[2:0];
+
+    logic [2:0] carrier_delay [1:9];
+    logic       first_delay [1:9];
+    logic       valid_delay [1:9];
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            for (int n = 1; n <= 9; n++) begin
+                carrier_delay[n] <= '0;
+                first_delay[n]   <= 1'b0;
+                valid_delay[n]   <= 1'b0;
+            end
+        end else begin
+            carrier_delay[1] <= carrier;
+            first_delay[1]   <= first_round;
+            valid_delay[1]   <= 1'b1;
+            for (int n = 2; n <= 9; n++) begin
+                carrier_delay[n] <= carrier_delay[n-1];
+                first_delay[n]   <= first_delay[n-1];
+                valid_delay[n]   <= valid_delay[n-1];
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Zero-stuffed CIC integrators, eight carriers interleaved in each ring
+    // ------------------------------------------------------------------------
+    logic signed [INTEGRATOR_BITS-1:0] stuffed_i, stuffed_q;
+    logic signed [INTEGRATOR_BITS-1:0] ring_i [5][8];
+    logic signed [INTEGRATOR_BITS-1:0] ring_q [5][8];
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            stuffed_i <= '0;
+            stuffed_q <= '0;
+            for (int s = 0; s < 5; s++)
+                for (int n = 0; n < 8; n++) begin
+                    ring_i[s][n] <= '0;
+                    ring_q[s][n] <= '0;
+                end
+        end else begin
+            stuffed_i <= first_round ? INTEGRATOR_BITS'(hold_i[carrier]) : '0;
+            stuffed_q <= first_round ? INTEGRATOR_BITS'(hold_q[carrier]) : '0;
+
+            ring_i[0][0] <= ring_i[0][7] + stuffed_i;
+            ring_q[0][0] <= ring_q[0][7] + stuffed_q;
+            for (int s = 1; s < 5; s++) begin
+                ring_i[s][0] <= ring_i[s][7] + ring_i[s-1][0];
+                ring_q[s][0] <= ring_q[s][7] + ring_q[s-1][0];
+            end
+            for (int s = 0; s < 5; s++)
+                for (int n = 1; n < 8; n++) begin
+                    ring_i[s][n] <= ring_i[s][n-1];
+                    ring_q[s][n] <= ring_q[s][n-1];
+                end
+        end
+    end
+
+    logic signed [17:0] cic_i, cic_q, carrier_i, carrier_q;
+
+    baseband_round #(.WIDTH(INTEGRATOR_BITS), .SHIFT(24)) round_cic_i (.value(ring_i[4][0]), .result(cic_i));
+    baseband_round #(.WIDTH(INTEGRATOR_BITS), .SHIFT(24)) round_cic_q (.value(ring_q[4][0]), .result(cic_q));
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            carrier_i <= '0;
+            carrier_q <= '0;
+        end else begin
+            carrier_i <= cic_i;
+            carrier_q <= cic_q;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // NCO with dithered phase and quarter-wave table
+    // ------------------------------------------------------------------------
+    function automatic logic [31:0] xorshift(input logic [31:0] state);
+        logic [31:0] value;
+        value = state ^ (state << 13);
+        value = value ^ (value >> 17);
+        return value ^ (value << 5);
+    endfunction
+
+    logic [31:0] phase_ring [8];
+    logic [31:0] phase_used, phase_now, dither;
+    logic [11:0] table_address;
+    logic [1:0]  quadrant;
+
+    assign phase_now = first_delay[3] && nco_restart[carrier_delay[3]] ? 32'd0 : phase_ring[7];
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            for (int n = 0; n < 8; n++)
+                phase_ring[n] <= '0;
+            phase_used    <= '0;
+            dither        <= DITHER_SEED;
+            table_address <= '0;
+            quadrant      <= '0;
+        end else begin
+            phase_ring[0] <= phase_now + active_frequency[32*carrier_delay[3] +: 32];
+            for (int n = 1; n < 8; n++)
+                phase_ring[n] <= phase_ring[n-1];
+            phase_used <= phase_now;
+
+            // Dither below the table resolution spreads the truncation spurs
+            dither <= xorshift(dither);
+            table_address <= 12'((phase_used + {12'd0, dither[31:12]}) >> 20);
+            quadrant      <= table_address[11:10];
+        end
+    end
+
+    logic [16:0] nco_rom [1024];
+    logic [16:0] near_value, far_value;
+    logic [9:0]  near_index, far_index;
+
+    initial begin
+        for (int n = 0; n < 1024; n++)
+            nco_rom[n] = baseband_coefficients::NCO_QUARTER_WAVE[n];
+    end
+
+    assign near_index = table_address[9:0];
+    assign far_index  = ~table_address[9:0];
+
+    always_ff @(posedge clk) begin
+        near_value <= nco_rom[near_index];
+        far_value  <= nco_rom[far_index];
+    end
+
+    logic signed [17:0] sine, cosine;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            sine   <= '0;
+            cosine <= '0;
+        end else begin
+            case (quadrant)
+                2'd0: begin sine <=  18'(near_value); cosine <=  18'(far_value);  end
+                2'd1: begin sine <=  18'(far_value);  cosine <= -18'(near_value); end
+                2'd2: begin sine <= -18'(near_value); cosine <= -18'(far_value);  end
+                default: begin sine <= -18'(far_value); cosine <= 18'(near_value); end
+            endcase
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Complex mix and carrier sum
+    // ------------------------------------------------------------------------
+    logic signed [35:0] product_ic, product_qs, product_is, product_qc;
+    logic signed [36:0] mixed_i, mixed_q;
+    logic signed [39:0] sum_i, sum_q;
+    logic signed [17:0] rounded_i, rounded_q;
+
+    baseband_round #(.WIDTH(40), .SHIFT(17)) round_sum_i (.value(sum_i), .result(rounded_i));
+    baseband_round #(.WIDTH(40), .SHIFT(17)) round_sum_q (.value(sum_q), .result(rounded_q));
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            product_ic      <= '0;
+            product_qs      <= '0;
+            product_is      <= '0;
+            product_qc      <= '0;
+            mixed_i         <= '0;
+            mixed_q         <= '0;
+            sum_i           <= '0;
+            sum_q           <= '0;
+            composite_valid <= 1'b0;
+            composite_i     <= '0;
+            composite_q     <= '0;
+        end else begin
+            product_ic <= carrier_i * cosine;
+            product_qs <= carrier_q * sine;
+            product_is <= carrier_i * sine;
+            product_qc <= carrier_q * cosine;
+
+            mixed_i <= 37'(product_ic) - 37'(product_qs);
+            mixed_q <= 37'(product_is) + 37'(product_qc);
+
+            composite_valid <= valid_delay[9] && carrier_delay[9] == 3'd0;
+            if (carrier_delay[9] == 3'd0) begin
+                composite_i <= rounded_i;
+                composite_q <= rounded_q;
+                sum_i       <= 40'(mixed_i);
+                sum_q       <= 40'(mixed_q);
+            end else begin
+                sum_i <= sum_i + 40'(mixed_i);
+                sum_q <= sum_q + 40'(mixed_q);
+            end
+        end
+    end
+
+endmodule
+
+`default_nettype wire
