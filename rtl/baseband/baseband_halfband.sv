@@ -7,7 +7,7 @@
 module baseband_halfband #(
     parameter int TAPS = 7,
     parameter int PERIOD = 8,
-    parameter logic signed [17:0] COEFFICIENTS [TAPS] = '{TAPS{18'sd0}}
+    parameter logic [TAPS*18-1:0] COEFFICIENTS = '0
 ) (
     input  wire logic               clk,
     input  wire logic               reset,
@@ -66,7 +66,7 @@ module baseband_halfband #(
             if (strobes[k]) begin
                 pair_i = 19'(line_i[TAPS-1-k]) + 19'(line_i[TAPS+k]) + 19'sd1;
                 pair_q = 19'(line_q[TAPS-1-k]) + 19'(line_q[TAPS+k]) + 19'sd1;
-                next_coefficient = COEFFICIENTS[k];
+                next_coefficient = $signed(COEFFICIENTS[18*k +: 18]);
             end
         end
     end

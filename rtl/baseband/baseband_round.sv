@@ -22,12 +22,9 @@ module baseband_round #(
     assign extended = value + HALF;
     assign shifted  = extended[WIDTH:SHIFT];
 
-    always_comb begin
-        if (shifted[WIDTH-SHIFT:17] == {(WIDTH - SHIFT - 16){shifted[WIDTH-SHIFT]}})
-            result = shifted[17:0];
-        else
-            result = shifted[WIDTH-SHIFT] ? -18'sd131072 : 18'sd131071;
-    end
+    wire fits = shifted[WIDTH-SHIFT:17] == {(WIDTH - SHIFT - 16){shifted[WIDTH-SHIFT]}};
+
+    assign result = fits ? shifted[17:0] : (shifted[WIDTH-SHIFT] ? -18'sd131072 : 18'sd131071);
 
 endmodule
 

@@ -162,7 +162,7 @@ module carrier_combiner (
 
     initial begin
         for (int n = 0; n < 1024; n++)
-            nco_rom[n] = baseband_coefficients::NCO_QUARTER_WAVE[n];
+            nco_rom[n] = baseband_coefficients::NCO_QUARTER_WAVE[17*n +: 17];
     end
 
     assign near_index = table_address[9:0];

@@ -184,7 +184,7 @@ module carrier_shaping (
 
     initial begin
         for (int n = 0; n < 1600; n++)
-            coefficient_rom[n] = baseband_coefficients::RRC_COEFFICIENTS[n];
+            coefficient_rom[n] = $signed(baseband_coefficients::RRC_COEFFICIENTS[18*n +: 18]);
     end
 
     always_ff @(posedge clk)
@@ -237,12 +237,16 @@ module carrier_shaping (
     end
 
     // Symbol component from phase, gain and diagonal gain
+    logic signed [17:0] full, half;
+    logic [2:0]         angle;
+    logic               present;
+
+    assign full    = 18'(selected_full);
+    assign half    = 18'(selected_diagonal);
+    assign angle   = selected_quadrature ? selected_symbol[2:0] - 3'd2 : selected_symbol[2:0];
+    assign present = selected_symbol[3];
+
     always_comb begin
-        logic signed [17:0] full, half;
-        logic [2:0] angle;
-        full  = 18'(selected_full);
-        half  = 18'(selected_diagonal);
-        angle = selected_quadrature ? selected_symbol[2:0] - 3'd2 : selected_symbol[2:0];
         case (angle)
             3'd0:    component = full;
             3'd1:    component = half;
@@ -253,7 +257,7 @@ module carrier_shaping (
             3'd6:    component = '0;
             default: component = half;
         endcase
-        if (!selected_symbol[3])
+        if (!present)
             component = '0;
     end
 

@@ -1,0 +1,54 @@
+# ============================================================================
+# baseband.mk
+# Timebase and baseband path checks and runs
+# ============================================================================
+
+BASEBAND_RTL := rtl/baseband/baseband_coefficients.sv \
+                rtl/baseband/baseband_round.sv \
+                rtl/baseband/baseband_halfband.sv \
+                rtl/baseband/carrier_shaping.sv \
+                rtl/baseband/carrier_combiner.sv \
+                rtl/baseband/baseband_path.sv \
+                rtl/timebase/timebase.sv
+BASEBAND_BUILD := $(BUILD)/baseband
+
+# ----------------------------------------------------------------------------
+# Lint with Verilator and Icarus
+# ----------------------------------------------------------------------------
+baseband-lint:
+	@mkdir -p $(BASEBAND_BUILD)
+	verilator --lint-only -Wall --top-module baseband_path $(filter-out rtl/timebase/%,$(BASEBAND_RTL))
+	verilator --lint-only -Wall --top-module timebase rtl/timebase/timebase.sv
+	iverilog -g2012 -o $(BASEBAND_BUILD)/icarus.vvp -s baseband_unit $(BASEBAND_RTL) \
+	    tests/unit/baseband/baseband_unit.sv
+
+# ----------------------------------------------------------------------------
+# Generated tables must match their generator
+# ----------------------------------------------------------------------------
+baseband-coefficients-check:
+	@mkdir -p $(BASEBAND_BUILD)
+	python3 rtl/baseband/baseband_coefficients.py $(BASEBAND_BUILD)/baseband_coefficients.sv \
+	    $(BASEBAND_BUILD)/baseband_coefficients.inc
+	diff -q $(BASEBAND_BUILD)/baseband_coefficients.sv rtl/baseband/baseband_coefficients.sv
+	diff -q $(BASEBAND_BUILD)/baseband_coefficients.inc model/src/baseband_coefficients.inc
+
+# ----------------------------------------------------------------------------
+# RTL against the model, bit for bit
+# ----------------------------------------------------------------------------
+BASEBAND_UNIT := $(BASEBAND_BUILD)/unit/Vbaseband_unit
+
+$(BASEBAND_UNIT): $(BASEBAND_RTL) tests/unit/baseband/baseband_unit.sv \
+                  tests/unit/baseband/baseband_unit.cpp refmodel
+	verilator --cc --exe --build -j 2 -O2 -Wno-fatal --top-module baseband_unit \
+	    --Mdir $(BASEBAND_BUILD)/unit \
+	    -CFLAGS "-std=c++17 -O2 -ffp-contract=off -I$(ROOT)/model/include" \
+	    -LDFLAGS "$(BUILD)/model/libflagtail.a" \
+	    $(BASEBAND_RTL) tests/unit/baseband/baseband_unit.sv \
+	    $(ROOT)/tests/unit/baseband/baseband_unit.cpp
+
+baseband-unit: $(BASEBAND_UNIT)
+	$(BASEBAND_UNIT)
+
+CHECKS += baseband-lint baseband-coefficients-check baseband-unit
+
+.PHONY: baseband-lint baseband-coefficients-check baseband-unit

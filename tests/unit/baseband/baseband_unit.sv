@@ -1,0 +1,65 @@
+// ============================================================================
+// baseband_unit.sv
+// Timebase and one baseband path for the unit testbench
+// ============================================================================
+`default_nettype none
+
+module baseband_unit (
+    input  wire logic               clk,
+    input  wire logic               reset,
+    input  wire logic               symbol_valid,
+    input  wire logic [15:0]        symbol_dibit,
+    input  wire logic [7:0]         symbol_present,
+    input  wire logic [7:0]         carrier_pending,
+    input  wire logic [7:0]         carrier_enable,
+    input  wire logic [255:0]       carrier_frequency,
+    input  wire logic [127:0]       carrier_gain,
+    output logic [7:0]              carrier_taken,
+    output logic                    sample_strobe,
+    output logic [47:0]             sample_count,
+    output logic                    shape_strobe,
+    output logic [6:0]              shape_phase,
+    output logic                    symbol_tick,
+    output logic [31:0]             symbol_count,
+    output logic                    slot_boundary,
+    output logic                    baseband_valid,
+    output logic signed [17:0]      baseband_i,
+    output logic signed [17:0]      baseband_q
+);
+
+    timebase timing (
+        .clk           (clk),
+        .reset         (reset),
+        .sample_strobe (sample_strobe),
+        .sample_count  (sample_count),
+        .shape_strobe  (shape_strobe),
+        .shape_phase   (shape_phase),
+        .symbol_tick   (symbol_tick),
+        .symbol_count  (symbol_count),
+        .slot_boundary (slot_boundary)
+    );
+
+    baseband_path path (
+        .clk               (clk),
+        .reset             (reset),
+        .sample_strobe     (sample_strobe),
+        .shape_strobe      (shape_strobe),
+        .shape_phase       (shape_phase),
+        .symbol_tick       (symbol_tick),
+        .slot_boundary     (slot_boundary),
+        .symbol_valid      (symbol_valid),
+        .symbol_dibit      (symbol_dibit),
+        .symbol_present    (symbol_present),
+        .carrier_pending   (carrier_pending),
+        .carrier_enable    (carrier_enable),
+        .carrier_frequency (carrier_frequency),
+        .carrier_gain      (carrier_gain),
+        .carrier_taken     (carrier_taken),
+        .baseband_valid    (baseband_valid),
+        .baseband_i        (baseband_i),
+        .baseband_q        (baseband_q)
+    );
+
+endmodule
+
+`default_nettype wire
