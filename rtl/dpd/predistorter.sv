@@ -245,6 +245,9 @@ module predistorter #(
         logic signed [34:0] product_1;
         logic signed [35:0] product_2;
         logic signed [35:0] product_3;
+        logic signed [34:0] product_1_held;
+        logic signed [35:0] product_2_held;
+        logic signed [35:0] product_3_held;
 
         assign read_address    = {bank_history[BANK_DEPTH-1], stage[6], address_history[4*engine]};
         assign port_write_pair = port_write && (int'(table_tap[1]) == engine);
@@ -290,8 +293,12 @@ module predistorter #(
             product_2 <= gain_q_delayed * history_sum[4+2*engine];
             product_3 <= gain_i_delayed * history_difference[4+2*engine];
 
-            part_i[engine] <= 36'(product_1) - product_2;
-            part_q[engine] <= 36'(product_1) + product_3;
+            product_1_held <= product_1;
+            product_2_held <= product_2;
+            product_3_held <= product_3;
+
+            part_i[engine] <= 36'(product_1_held) - product_2_held;
+            part_q[engine] <= 36'(product_1_held) + product_3_held;
         end
     end
 
@@ -309,6 +316,9 @@ module predistorter #(
     /* verilator lint_on UNUSEDSIGNAL */
     logic signed [21:0]          rounded_i;
     logic signed [21:0]          rounded_q;
+
+    assign rounded_i = 22'($signed(sum_i[SUM_WIDTH-1:16])) + 22'(sum_i[15]);
+    assign rounded_q = 22'($signed(sum_q[SUM_WIDTH-1:16])) + 22'(sum_q[15]);
 
     logic signed [SUM_WIDTH-1:0] engines_i;
     logic signed [SUM_WIDTH-1:0] engines_q;
@@ -328,15 +338,11 @@ module predistorter #(
         total_i_previous <= total_i;
         total_q_previous <= total_q;
 
-        if (stage[13]) begin
+        if (stage[14]) begin
             sum_i <= total_i + total_i_previous;
             sum_q <= total_q + total_q_previous;
         end
 
-        if (stage[14]) begin
-            rounded_i <= 22'($signed(sum_i[SUM_WIDTH-1:16])) + 22'(sum_i[15]);
-            rounded_q <= 22'($signed(sum_q[SUM_WIDTH-1:16])) + 22'(sum_q[15]);
-        end
     end
 
     function automatic logic [15:0] limit_output(input logic signed [21:0] value);
