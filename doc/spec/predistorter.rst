@@ -44,10 +44,10 @@ adder.
 The plan had four-product engines at three taps and three-product engines
 at four. The three-product form is used at both counts instead, because the
 fourth tap then changes only the slot's zero forcing, and the unit grows by
-0.5% in logic and not at all in flip-flops, block RAMs or multipliers. The
+0.4% in logic and not at all in flip-flops, block RAMs or multipliers. The
 cost is carried by the three-tap build, which contains the four 18-bit
 pre-adders (a + b, b - a and c + d in each engine) that the four-product
-form would not need, about 72 of its 768 logic cells.
+form would not need, about 72 of its 765 logic cells.
 
 Ports
 -----
@@ -156,22 +156,22 @@ Resources
 ---------
 
 The table below gives the unit's resources at both tap counts, placed and
-routed alone (run ``runs/predistorter-ooc``, commit 62778b1).
+routed alone (run ``runs/predistorter-ooc``, commit c5608d1).
 
 ==============  ======  ======  ======
 Resource        3 taps  4 taps  Growth
 ==============  ======  ======  ======
-TRELLIS_COMB    768     772     0.5%
-TRELLIS_FF      1424    1424    0.0%
+TRELLIS_COMB    765     768     0.4%
+TRELLIS_FF      1594    1594    0.0%
 DP16KD          5       5       0.0%
 MULT18X18D      7       7       0.0%
 ==============  ======  ======  ======
 
 Both tap counts met 107 MHz on ``clk_sample`` on four seeds each, with
-134.2 MHz at worst. The worst path is a fabric register through an
-unregistered MULT18X18D into a fabric register. The unit has not been
-placed inside the full device. The two paths use 10 DP16KD and 14
-MULT18X18D.
+146.3 MHz at worst. The worst path runs from an operand register into an
+unregistered MULT18X18D and on to the product register beside it. The unit
+has not been placed inside the full device. The two paths use 10 DP16KD and
+14 MULT18X18D.
 
 Verification
 ------------

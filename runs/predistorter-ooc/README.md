@@ -8,79 +8,95 @@ routed alone with `nextpnr-ecp5 --85k --package CABGA554 --speed 7
 seeds 1 to 4 at each tap count four at a time and ends with
 `flow/dpd/predistorter_report.py pnr`.
 
-## First run
+## Flip-flops in the operand history
 
 The first build (commit 3bce812, seeds 1 and 2) met 107 MHz at both tap
-counts, with 144.6 MHz at worst. It used 1742 flip-flops for 768 logic
-cells, because the operand history shifted on every 80 MHz cycle and held
-13 entries of 70 bits.
-
-## Cause and fix
+counts. It used 1742 flip-flops for 768 logic cells, because the operand
+history shifted on every 80 MHz cycle and held 13 entries of 70 bits.
 
 An engine reads its odd tap in one cycle and its even tap in the next, and
-the operand it needs for the even tap of sample n is the one it needs for the
-odd tap of sample n + 1. The operand therefore changes only once per sample,
-and the history was changed to load once per sample with the stage strobes
-as clock enables. This removed six of the 13 entries and the unused Q part.
-The unit bench gave the same bit-exact results before and after.
+the operand it needs for the even tap of sample n is the one it needs for
+the odd tap of sample n + 1. The operand therefore changes only once per
+sample, and the history was changed to load once per sample, with the stage
+strobes as clock enables (commit 62778b1). This removed six of the 13
+entries and the unused Q part, for 1424 flip-flops.
 
-The table below compares the two builds at three taps.
+## Multiplier output routing
 
-| Build              | TRELLIS_COMB | TRELLIS_FF | Worst clk_sample Fmax  |
-|--------------------|-------------:|-----------:|-----------------------:|
-| 3bce812, 2 seeds   |          768 |       1742 |              144.8 MHz |
-| 62778b1, 4 seeds   |          768 |       1424 |              134.2 MHz |
+At commit 4725286 seed 3 at three taps reached only 128.7 MHz. Every seed's
+worst path ran from a fabric register through an unregistered MULT18X18D
+into a fabric register, and in this one both registers were placed 16 rows
+from the multiplier:
 
-Fmax on the same two seeds went from 149.7 and 144.8 MHz to 147.3 and
-134.2 MHz. The spread between seeds of one netlist is larger than that
-change, so the fix is taken as neutral for timing.
+```
+clk-to-q  0.46  0.46 Source history_sum_TRELLIS_FF_Q_60.Q
+ routing  1.97  2.43 Net history_sum[49] (80,50) -> (82,34)
+   logic  3.50  5.93 Source gen_engine[0].gain_q_delayed_MULT18X18D_A9.P10
+ routing  1.84  7.77 Net gen_engine[0].gain_q_delayed_MULT18X18D_A9_P9[10] (82,34) -> (82,50)
+   setup  0.00  7.77 Source gen_engine[0].product_2_TRELLIS_FF_Q_11.M
+3.96 ns logic, 3.81 ns routing
+```
 
-## Result at 62778b1
+The product register also fed the post-adders, which pulled it away from
+the multiplier. The products are now registered twice, so the first
+register has no other load and is placed beside its multiplier. To keep the
+latency at 16 cycles, rounding and saturation were merged into one stage
+(commit c5608d1). The worst path of the slowest seed is now:
+
+```
+clk-to-q  0.46  0.46 Source gen_engine[1].gain_sum_TRELLIS_FF_Q_6.Q
+ routing  1.54  2.00 Net gen_engine[1].gain_sum[17] (81,35) -> (91,34)
+   logic  3.50  5.50 Source gen_engine[1].gain_sum_MULT18X18D_A9.P20
+ routing  1.34  6.84 Net gen_engine[1].gain_sum_MULT18X18D_A9_P9[20] (91,34) -> (91,36)
+   setup  0.00  6.84 Source gen_engine[1].product_1_TRELLIS_FF_Q_22.M
+3.96 ns logic, 2.88 ns routing
+```
+
+The table below compares the builds. Logic cells and flip-flops are those
+of the three-tap build.
+
+| Commit  | Seeds | TRELLIS_COMB | TRELLIS_FF | Worst clk_sample | Best clk_sample |
+|---------|------:|-------------:|-----------:|-----------------:|----------------:|
+| 3bce812 |     2 |          768 |       1742 |        144.6 MHz |       149.7 MHz |
+| 62778b1 |     4 |          768 |       1424 |        134.2 MHz |       151.2 MHz |
+| 4725286 |     4 |          770 |       1424 |        128.7 MHz |       149.1 MHz |
+| c5608d1 |     4 |          765 |       1594 |        146.3 MHz |       152.6 MHz |
+
+The first fix was neutral for timing, because the spread between seeds of
+one netlist is larger than the changes between 3bce812 and 4725286. The
+second raised the worst seed by 18 MHz for 170 flip-flops.
+
+## Result at c5608d1
 
 Every seed meets 107 MHz on `clk_sample`, as the table below shows.
 
 | Taps | Seed | clk_sample MHz | clk_ctl MHz |
 |-----:|-----:|---------------:|------------:|
-|    3 |    1 |          147.3 |       160.0 |
-|    3 |    2 |          134.2 |       156.7 |
-|    3 |    3 |          146.8 |       156.7 |
-|    3 |    4 |          151.2 |       157.2 |
-|    4 |    1 |          149.7 |       160.4 |
-|    4 |    2 |          145.9 |       156.3 |
-|    4 |    3 |          147.9 |       160.0 |
-|    4 |    4 |          141.2 |       154.4 |
+|    3 |    1 |          150.5 |       152.6 |
+|    3 |    2 |          151.6 |       158.7 |
+|    3 |    3 |          152.6 |       156.0 |
+|    3 |    4 |          146.3 |       153.8 |
+|    4 |    1 |          149.1 |       159.7 |
+|    4 |    2 |          147.0 |       153.8 |
+|    4 |    3 |          148.8 |       158.4 |
+|    4 |    4 |          150.1 |       157.0 |
 
 The placed resources at both tap counts are listed below. The yosys counts
-of the same netlists are 690 and 692 logic cells (LUT4 plus two per CCU2C).
+of the same netlists are 687 and 690 logic cells (LUT4 plus two per CCU2C).
 
 | Resource     | 3 taps | 4 taps | Growth |
 |--------------|-------:|-------:|-------:|
-| TRELLIS_COMB |    768 |    772 |   0.5% |
-| TRELLIS_FF   |   1424 |   1424 |   0.0% |
+| TRELLIS_COMB |    765 |    768 |   0.4% |
+| TRELLIS_FF   |   1594 |   1594 |   0.0% |
 | DP16KD       |      5 |      5 |   0.0% |
 | MULT18X18D   |      7 |      7 |   0.0% |
-
-The worst path of every seed runs from a fabric register through an
-unregistered MULT18X18D into a fabric register. In the slowest run (three
-taps, seed 2) the product register was placed 16 rows from the multiplier:
-
-```
-clk-to-q  0.46  0.46 Source gen_engine[0].gain_i_delayed_TRELLIS_FF_Q_12.Q
- routing  1.25  1.71 Net gen_engine[0].gain_i_delayed[12] (73,37) -> (73,34)
-   logic  3.50  5.20 Source gen_engine[0].gain_i_delayed_MULT18X18D_A9.P15
- routing  2.25  7.45 Net gen_engine[0].gain_i_delayed_MULT18X18D_A9_P9[15] (73,34) -> (73,50)
-   setup  0.00  7.45 Source gen_engine[0].product_3_TRELLIS_FF_Q_15.M
-```
-
-No change was made for it. The path has 1.9 ns of slack at 107 MHz, and the
-multiplier's own input and output registers are reached only by instancing
-MULT18X18D, which the coding rules leave to plain `*`.
 
 ## Not checked
 
 Hold time was not examined, because the out-of-context flow reports setup
-only. Port timing is not part of these runs. Every input except the table
-port enters a register directly, and the table port drives the RAM's second
-port through the gain limiter in `clk_ctl`. The unit has not yet been placed
-inside the full device, where the routing from the multiplier columns will
-be longer.
+only. Port timing is not part of these runs. Every sample-domain input
+enters a register directly, and the table port drives the RAM's second port
+through the gain limiter in `clk_ctl`. The route into a multiplier from
+its operand register, placed up to ten columns away, is now the worst path. The unit has
+not been placed inside the full device, where the routing from the
+multiplier columns will be longer.
