@@ -56,7 +56,129 @@ The unit has the ports below. The stream ports follow the interface
 description. The table port is in ``clk_ctl`` and is driven by the bank
 state logic of the path's registers.
 
-==========================  =====  ======  ===========  ========================================================================
+==========================  =====  ======  ===========  ==================================================
+Port                        Dir    Width   Clock        Meaning
+==========================  =====  ======  ===========  ==================================================
+``clk_sample``              in     1                    80 MHz sample clock
+``reset_sample``            in     1       clk_sample   sample-domain reset
+``in_valid``                in     1       clk_sample   input strobe, every second cycle
+``in_i``, ``in_q``          in     18      clk_sample   input sample, two's complement
+``table_bank_select``       in     1       clk_sample   bank used by samples entering from now on
+``out_valid``               out    1       clk_sample   output strobe, 16 cycles after ``in_valid``
+``out_i``, ``out_q``        out    16      clk_sample   DAC word, two's complement
+``clk_ctl``                 in     1                    50 MHz control clock
+``reset_ctl``               in     1       clk_ctl      control-domain reset
+``table_write``             in     1       clk_ctl      write strobe
+``table_read``              in     1       clk_ctl      read strobe
+``table_bank``              in     1       clk_ctl      bank of the access
+``table_tap``               in     2       clk_ctl      tap of the access
+``table_entry``             in     8       clk_ctl      entry of the access
+``table_i``, ``table_q``    in     18      clk_ctl      gain parts to write
+``table_read_valid``        out    1       clk_ctl      read data strobe, two cycles after ``table_read``
+``table_read_data``         out    36      clk_ctl      gain read, Q in bits 35:18 and I in bits 17:0
+==========================  =====  ======  ===========  ==================================================
+
+Number formats
+--------------
+
+The input parts are 18-bit two's complement. Each is shifted right by one
+bit (its LSB is dropped) to a 17-bit operand in [-65536, 65535]. The table
+parts are 18-bit two's complement with unity gain at 32768 (2^15), limited
+to [-65536, 65535], which is a gain range of plus or minus 2.0. A part
+outside that range is saturated to it when written, and reads back
+saturated.
+
+These two limits keep every pre-sum inside the 18-bit multiplier input. The
+table below gives the ranges.
+
+=========  ======================  ==========
+Pre-sum    Range                   Fits
+=========  ======================  ==========
+c + d      [-131072, 131070]       18 bits
+a + b      [-131072, 131070]       18 bits
+b - a      [-131071, 131071]       18 bits
+=========  ======================  ==========
+
+The real and imaginary parts of one tap's product are at most 2^33 in
+magnitude, so the sum of four taps fits the 37-bit accumulator. Each output
+part is
+
+.. math::
+
+   \mathrm{DAC} = \mathrm{sat}_{16}\Bigl(\Bigl\lfloor
+   \bigl(\textstyle\sum_m G_m u_m + 2^{15}\bigr) / 2^{16}
+   \Bigr\rfloor\Bigr)
+
+with u_m the 17-bit operand. This rounds half up, and saturates to
+[-32768, 32767]. It equals the sum with the 18-bit input shifted right by
+17, where the input's LSB is cleared, so a unity table maps a full-scale
+18-bit input to a full-scale DAC word.
+
+Table addressing
+----------------
+
+Table entries are spaced uniformly in magnitude, each covering 256 LSBs of
+the 17-bit operand magnitude (512 LSBs of the input), so entry 255 begins
+just below the full scale of one input part. The thesis, section 5.2.3,
+discusses non-uniform spacing. Uniform spacing was kept because the table
+expansion evaluates each entry at its own representative magnitude, and
+because it leaves the upper entries, where the amplifier compresses, as
+finely spaced as the lower ones.
+
+The squared magnitude :math:`|u|^2 = a^2 + b^2` (up to 2^33) is reduced to
+a 16-bit power, :math:`p = \min(|u|^2 / 2^{16}, 65535)`, with the quotient
+truncated. The exact entry would be the integer square root of p. A ROM of
+2048 by 8 bits (one DP16KD) approximates it on bins of p whose width grows
+with p, as the table below gives.
+
+===============  =====================  ===========  ===========
+Power p          ROM index              Bin width    Entries
+===============  =====================  ===========  ===========
+0 to 255         1024 + p               1            0 to 15
+256 to 4095      p / 8                  8            16 to 63
+4096 to 16383    512 + p / 32           32           64 to 127
+16384 to 65535   1024 + p / 64          64           128 to 255
+===============  =====================  ===========  ===========
+
+Each ROM word is the integer square root of the lower middle of its bin.
+Below power 256 the address is exact, and above it an entry boundary is
+misplaced by at most 0.11 of an entry. Unused ROM words are zero.
+
+The mapping is defined once, in ``firmware/dsp/lut_address.c``, and both
+the model and the firmware call it. The ROM contents in
+``rtl/dpd/predistorter_address_rom.sv`` are generated from it by
+``model/cli/predistorter_rom.cpp`` (``make dpd-rom``), and ``make
+dpd-rom-check`` fails if the committed file differs. The functions are
+listed below.
+
+=========================  ===================================================
+Function                   Result
+=========================  ===================================================
+``lut_address(m2)``        entry for a squared 17-bit operand magnitude
+``lut_power(m2)``          the 16-bit power p
+``lut_rom_index(p)``       ROM index of a power
+``lut_rom_entry(index)``   ROM word
+``lut_power_range(e)``     first and one-past-last power of entry e
+``lut_magnitude(e)``       representative magnitude of entry e, in input LSBs
+=========================  ===================================================
+
+The representative magnitude is the middle of the entry's magnitude range,
+:math:`256(\sqrt{p_{first}} + \sqrt{p_{last}})` in input LSBs with each
+root truncated. It lies within 42 LSBs of 512e + 256 for every entry.
+
+Latency and schedule
+--------------------
+
+The latency is 16 ``clk_sample`` cycles from ``in_valid`` to ``out_valid``,
+so output strobes stay in phase with ``sample_strobe``. The pipeline of one
+output sample n is given below, with cycle 0 the cycle of its input strobe.
+Taps 1 and 3 use the first slot (cycles 6, 8, 10 and so on) and taps 0
+and 2 the second, one cycle later. The products are registered twice so
+that the first register can be placed next to its multiplier, because the
+route from the multiplier to a distant register set the worst path of an
+earlier build.
+
+=======  ========================================================================
 Cycle    Value available
 =======  ========================================================================
 0        input strobe
@@ -94,9 +216,8 @@ at four taps and 11 of 14 at three.
 The operand history advances with the input strobes, and the address
 history with the clock. The two stay aligned only while a strobe arrives on
 every second cycle, so a gap in the stream corrupts the outputs whose taps
-span it.
-Before the first strobe after a reset a gap does no harm, because both
-histories hold zero operands until then.
+span it. Before the first strobe after a reset a gap does no harm, because
+both histories hold zero operands until then.
 
 Gain RAMs and table port
 ------------------------
