@@ -18,8 +18,9 @@ in Wireless Communication Systems, section 5.2.1. It computes
    x(n) = \sum_{m=0}^{T-1} G_m\bigl(|u(n-m)|\bigr)\, u(n-m)
 
 with T taps, set by the parameter ``TAPS`` (3 in the first release, 4 in
-the second, and no other value). Each tap has its own table of 256 complex gains in each of two
-banks, addressed by the magnitude of the sample that the tap multiplies.
+the second, and no other value). Each tap has its own table of 256 complex
+gains in each of two banks, addressed by the magnitude of the sample that
+the tap multiplies.
 
 The unit runs in ``clk_sample`` and has two 80 MHz cycles for every sample.
 One multiplier forms the squared magnitude, I squared in one cycle and
@@ -41,13 +42,14 @@ fourth tap of the second release fills that slot, as it fills the spare
 read slot of the second RAM pair, and adds no multiplier, block RAM or
 adder.
 
-The plan had four-product engines at three taps and three-product engines
-at four. The three-product form is used at both counts instead, because the
-fourth tap then changes only the slot's zero forcing, and the unit grows by
-0.4% in logic and not at all in flip-flops, block RAMs or multipliers. The
-cost is carried by the three-tap build, which contains the four 18-bit
-pre-adders (a + b, b - a and c + d in each engine) that the four-product
-form would not need, about 72 of its 765 logic cells.
+Four-product engines at three taps, with three-product engines only at
+four, were considered. The three-product form is used at both counts
+because the fourth tap then changes only the slot's zero forcing, and the
+unit grows by 0.4% in logic and not at all in flip-flops, block RAMs or
+multipliers. The cost is carried by the three-tap build, which contains the
+four 18-bit pre-adders (a + b, b - a and c + d in each engine) that the
+four-product form would not need, about 72 of its 765 logic cells. The
+four-product alternative was not built.
 
 Ports
 -----
