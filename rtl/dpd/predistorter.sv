@@ -77,9 +77,9 @@ module predistorter #(
         end
     end
 
-    // Operand history, one entry per sample. Engine e reads entry 4 + 2e,
-    // which holds the odd tap's operand for the cycle after its table read
-    // and the even tap's for the cycle after that.
+    // Operand history, one entry per sample. Entry 4 + 2e holds the operand
+    // of engine e's odd tap when that tap's gain reaches the multipliers, and
+    // the even tap's operand one cycle later.
     logic signed [16:0] history_i          [OPERAND_DEPTH];
     logic signed [17:0] history_sum        [OPERAND_DEPTH];
     logic signed [17:0] history_difference [OPERAND_DEPTH];
@@ -342,7 +342,6 @@ module predistorter #(
             sum_i <= total_i + total_i_previous;
             sum_q <= total_q + total_q_previous;
         end
-
     end
 
     function automatic logic [15:0] limit_output(input logic signed [21:0] value);
