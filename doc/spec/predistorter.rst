@@ -301,9 +301,9 @@ Verification
 
 The checks below run in ``make test``. The unit bench
 (``tests/unit/dpd/predistorter_tb.cpp``) drives the RTL in Verilator with
-``clk_sample`` at 80 MHz and ``clk_ctl`` at 50 MHz, and compares every
-output word and every table read with the model ``flagtail::Predistorter``
-bit for bit.
+``clk_sample`` at 80 MHz and ``clk_ctl`` at 0.03% under 50 MHz, so that
+their phase drifts. It compares every output word and every table read with
+the model ``flagtail::Predistorter`` bit for bit.
 
 ==================  ========================================================
 Target              Check

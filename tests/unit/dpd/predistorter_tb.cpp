@@ -28,8 +28,10 @@ namespace {
 // Clocks, in picoseconds
 // ----------------------------------------------------------------------------
 
+// The control clock runs 0.03% slow so that its phase against the sample
+// clock drifts through every value
 constexpr uint64_t kSampleHalfPeriod = 6250;
-constexpr uint64_t kControlHalfPeriod = 10000;
+constexpr uint64_t kControlHalfPeriod = 10003;
 
 struct Expected {
     uint64_t cycle;
@@ -73,7 +75,6 @@ public:
     // Advance to the next clock edge of either domain
     void advance() {
         const uint64_t next = std::min(next_sample_edge_, next_control_edge_);
-        now_ = next;
         if (next == next_sample_edge_) {
             dut_.clk_sample = !dut_.clk_sample;
             next_sample_edge_ += kSampleHalfPeriod;
@@ -344,7 +345,6 @@ public:
     std::mt19937 random_;
     bool inject_fault_;
 
-    uint64_t now_ = 0;
     uint64_t next_sample_edge_ = kSampleHalfPeriod;
     uint64_t next_control_edge_ = kControlHalfPeriod + 1700;
     uint64_t sample_cycle_ = 0;
