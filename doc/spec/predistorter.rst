@@ -273,7 +273,10 @@ sample reset.
 A ``reset_ctl`` alone clears the read strobes, so a read in progress gives
 no ``table_read_valid``. Writes and reads presented while ``reset_ctl`` is
 high are ignored, and one presented in the first cycle after its release is
-accepted. The datapath continues on the active bank.
+accepted. The datapath continues on the active bank. Because the reset
+asserts asynchronously and gates the RAM write enable, a write presented in
+the cycle in which it asserts may land or not, and its entry must be
+written again.
 
 Resources
 ---------
