@@ -326,8 +326,10 @@ Target              Check
 ==================  ========================================================
 
 The bench loads random tables, with one bank near unity and one spread over
-the whole gain range and a few parts outside it, and streams 166,000
-samples of random, Gaussian and full-scale input. It swaps banks 65 times
+the whole gain range and a few parts outside it. It streams 231,000 samples,
+first a sweep of the I part over every even value and then random, Gaussian
+and full-scale input, and requires that every one of the 1888 ROM words in
+use has been read. It swaps banks 65 times
 at both phases of the stream, writes the inactive bank during traffic,
 resets ``clk_sample`` alone in mid-stream with a table write during the
 reset, and resets ``clk_ctl`` alone in mid-stream with accesses during it

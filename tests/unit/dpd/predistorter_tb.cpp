@@ -14,6 +14,7 @@
 
 #include "Vpredistorter.h"
 #include "flagtail/predistorter.hpp"
+#include "lut_address.h"
 #include "verilated.h"
 #if VM_COVERAGE
 #include "verilated_cov.h"
@@ -163,6 +164,9 @@ public:
             if (!bank_per_input_.empty() && model_bank != bank_per_input_.back()) inputs_since_swap_ = 0;
             bank_per_input_.push_back(model_bank);
             inputs_.push_back(input);
+            const Sample operand{Predistorter::operand(input.i), Predistorter::operand(input.q)};
+            const int64_t square = int64_t{operand.i} * operand.i + int64_t{operand.q} * operand.q;
+            rom_words_read_.at(lut_rom_index(lut_power(static_cast<uint64_t>(square)))) = true;
             expected_.push_back({sample_cycle_ + Predistorter::kLatencyCycles,
                                  model_.step(input, model_bank), input_index_++});
             if (inputs_since_swap_ < taps_) {
@@ -175,6 +179,13 @@ public:
     }
 
     Sample next_input() {
+        // The sweep walks the I part over every even value, so that every
+        // ROM word is read
+        if (sweep_next_ < 131072) {
+            const Sample input{sweep_next_ * (sweep_next_ % 4 == 0 ? 1 : -1), (sweep_next_ / 2) % 3 - 1};
+            sweep_next_ += 2;
+            return input;
+        }
         std::uniform_int_distribution<int> kind(0, 99);
         std::uniform_int_distribution<int32_t> full(-131072, 131071);
         std::normal_distribution<double> normal(0.0, 131071.0 * 0.2 / std::sqrt(2.0));
@@ -365,6 +376,8 @@ public:
     std::vector<Write> ignored_writes_;
 
     int input_index_ = 0;
+    int32_t sweep_next_ = 1 << 20;
+    std::vector<bool> rom_words_read_ = std::vector<bool>(LUT_ROM_DEPTH, false);
     std::deque<Expected> expected_;
     std::vector<Sample> inputs_;
     std::vector<int> bank_per_input_;
@@ -405,11 +418,12 @@ int run(int taps, uint32_t seed, bool inject_fault) {
     bench.drain_control();
     step("table writes and read-back before traffic", before);
 
-    // Stream on bank 0
+    // Stream on bank 0, starting with the sweep
     before = bench.failures_;
+    bench.sweep_next_ = 0;
     bench.streaming_ = true;
-    bench.run_sample_cycles(40000);
-    step("stream on bank 0 matches the model", before);
+    bench.run_sample_cycles(2 * 65536 + 40000);
+    step("sweep and stream on bank 0 match the model", before);
 
     // Swaps at both phases, with writes to the inactive bank during traffic
     before = bench.failures_;
@@ -468,6 +482,20 @@ int run(int taps, uint32_t seed, bool inject_fault) {
     before = bench.failures_;
     if (!bench.expected_.empty()) bench.fail("samples still in flight at the end");
     step("every input produced its output", before);
+
+    before = bench.failures_;
+    int words_reachable = 0;
+    int words_missed = 0;
+    std::vector<bool> reachable(LUT_ROM_DEPTH, false);
+    for (uint32_t power = 0; power <= LUT_POWER_LIMIT; ++power) reachable[lut_rom_index(power)] = true;
+    for (int index = 0; index < LUT_ROM_DEPTH; ++index) {
+        if (!reachable[index]) continue;
+        ++words_reachable;
+        if (!bench.rom_words_read_[index]) ++words_missed;
+    }
+    std::printf("  ROM words read %d of %d\n", words_reachable - words_missed, words_reachable);
+    if (words_missed > 0) bench.fail("some ROM words never read");
+    step("every used ROM word read", before);
 
     std::printf("  outputs compared %ld, table reads compared %ld, table writes %ld\n", bench.outputs_checked_,
                 bench.reads_checked_, bench.writes_done_);
