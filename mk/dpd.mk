@@ -91,11 +91,39 @@ $(DPD_BUILD)/synth/predistorter_t%.json: $(DPD_RTL)
 	yosys -q -l $(DPD_BUILD)/synth/synth_t$*.log \
 	    -p "read_slang $(DPD_RTL) --top predistorter -G TAPS=$*" \
 	    -p "synth_ecp5 -nowidelut -top predistorter -json $@" \
-	    -p "tee -q -o $(DPD_BUILD)/synth/stat_t$*.json stat -json"
+	    -p "tee -q -o $(DPD_BUILD)/synth/stat_t$*.json stat -json" \
+	    -p "write_verilog -noattr $(DPD_BUILD)/synth/predistorter_t$*.v"
+
+$(DPD_BUILD)/synth/predistorter_t%.v: $(DPD_BUILD)/synth/predistorter_t%.json ;
 
 dpd-synth: $(DPD_BUILD)/synth/predistorter_t3.json $(DPD_BUILD)/synth/predistorter_t4.json
 	python3 flow/dpd/predistorter_report.py synth \
 	    $(DPD_BUILD)/synth/stat_t3.json $(DPD_BUILD)/synth/stat_t4.json
+
+# ----------------------------------------------------------------------------
+# Unit bench on the synthesized netlist
+# ----------------------------------------------------------------------------
+
+# The yosys cell library models LUTs, flip-flops and carries; block RAMs and
+# multipliers come from the models in tests/unit/dpd, which must be read
+# first because the library also declares an empty DP16KD.
+DPD_CELLS      := $(shell yosys-config --datdir)/lattice
+DPD_PRIMITIVES := tests/unit/dpd/dp16kd_sim.sv tests/unit/dpd/mult18x18d_sim.sv
+
+$(DPD_BUILD)/netlist%/predistorter_tb: $(DPD_BUILD)/synth/predistorter_t%.v $(DPD_PRIMITIVES) \
+                                       tests/unit/dpd/predistorter_tb.cpp \
+                                       $(BUILD)/model/libflagtail.a | refmodel
+	verilator --cc --exe --build -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-MODDUP \
+	    -I$(DPD_CELLS) --top-module predistorter -Mdir $(DPD_BUILD)/netlist$* -o predistorter_tb \
+	    -CFLAGS "$(DPD_TB_FLAGS) -DTB_TAPS=$*" -LDFLAGS "$(BUILD)/model/libflagtail.a" \
+	    $< $(DPD_PRIMITIVES) $(DPD_CELLS)/cells_sim_ecp5.v \
+	    $(ROOT)/tests/unit/dpd/predistorter_tb.cpp > $(DPD_BUILD)/netlist$*.build.log
+
+dpd-netlist-3: $(DPD_BUILD)/netlist3/predistorter_tb
+	$<
+
+dpd-netlist-4: $(DPD_BUILD)/netlist4/predistorter_tb
+	$<
 
 # ----------------------------------------------------------------------------
 # Out-of-context place and route, four seeds at each tap count
@@ -117,7 +145,9 @@ dpd-ooc: dpd-synth
 	$(MAKE) -j4 $(DPD_REPORTS)
 	python3 flow/dpd/predistorter_report.py pnr $(DPD_BUILD)/ooc
 
-CHECKS       += dpd-rom-check dpd-lint dpd-tb-3 dpd-tb-4 dpd-tb-fault dpd-coverage dpd-synth
+CHECKS       += dpd-rom-check dpd-lint dpd-tb-3 dpd-tb-4 dpd-tb-fault dpd-coverage dpd-synth \
+                dpd-netlist-3 dpd-netlist-4
 RELEASE_RUNS += dpd-ooc
 
-.PHONY: dpd-rom dpd-rom-check dpd-lint dpd-tb-3 dpd-tb-4 dpd-tb-fault dpd-coverage dpd-synth dpd-ooc
+.PHONY: dpd-rom dpd-rom-check dpd-lint dpd-tb-3 dpd-tb-4 dpd-tb-fault dpd-coverage dpd-synth \
+        dpd-netlist-3 dpd-netlist-4 dpd-ooc

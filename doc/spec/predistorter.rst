@@ -323,7 +323,17 @@ Target              Check
 ``dpd-coverage``    bench at four taps with line coverage, fails below 90%
 ``dpd-synth``       synthesis at both tap counts, growth of each resource
                     within a tenth
+``dpd-netlist-3``   bench on the synthesized netlist at three taps
+``dpd-netlist-4``   bench on the synthesized netlist at four taps
 ==================  ========================================================
+
+The netlist benches simulate the ``synth_ecp5`` output with the yosys cell
+library for LUTs, flip-flops and carries. That library declares DP16KD
+without contents and MULT18X18D only as a black box, so both are modelled in
+``tests/unit/dpd`` after the port conventions that ``synth_ecp5`` uses. The
+models cover only the modes the unit's netlist uses and refuse the others.
+They follow the synthesis tool's reading of the primitives, so these
+benches check the synthesis, not the silicon behaviour of the primitives.
 
 The bench loads random tables, with one bank near unity and one spread over
 the whole gain range and a few parts outside it. It streams 231,000 samples,
