@@ -3,12 +3,6 @@
 # predistorter_report.py
 # Predistorter resource growth and timing summary
 # ============================================================================
-"""Summarize three- and four-tap predistorter builds and fail on a missed limit.
-
-synth: yosys 'stat -json' files for TAPS=3 and TAPS=4.
-pnr:   nextpnr-ecp5 report files, named report_t<taps>_s<seed>.json.
-"""
-
 import argparse
 import json
 import pathlib
@@ -119,12 +113,12 @@ def pnr(arguments):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="predistorter resource and timing summary")
     modes = parser.add_subparsers(dest="mode", required=True)
-    synth_parser = modes.add_parser("synth")
+    synth_parser = modes.add_parser("synth", help="yosys stat -json files at three and four taps")
     synth_parser.add_argument("three")
     synth_parser.add_argument("four")
-    pnr_parser = modes.add_parser("pnr")
+    pnr_parser = modes.add_parser("pnr", help="folder of nextpnr reports named report_t<taps>_s<seed>.json")
     pnr_parser.add_argument("folder")
     arguments = parser.parse_args()
     synth(arguments) if arguments.mode == "synth" else pnr(arguments)
