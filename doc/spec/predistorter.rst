@@ -121,8 +121,10 @@ Table addressing
 
 Table entries are spaced uniformly in magnitude, each covering 256 LSBs of
 the 17-bit operand magnitude (512 LSBs of the input), so entry 255 begins
-just below the full scale of one input part. The thesis, section 5.2.3,
-discusses non-uniform spacing. Uniform spacing was kept because the table
+just below the full scale of one input part. Non-uniform spacing is
+discussed in Ma, Advanced Digital Signal Processing Technology for
+Nonlinear Compensation in Wireless Communication Systems, section 5.2.3.
+Uniform spacing was kept because the table
 expansion evaluates each entry at its own representative magnitude, and
 because it leaves the upper entries, where the amplifier compresses, as
 finely spaced as the lower ones.
@@ -146,8 +148,8 @@ Each ROM word is the integer square root of the lower middle of its bin.
 Below power 256 the address is exact, and above it an entry boundary is
 misplaced by at most 0.11 of an entry. Unused ROM words are zero.
 
-The mapping is defined once, in ``firmware/dsp/lut_address.c``, and both
-the model and the firmware call it. The ROM contents in
+The mapping is defined once, in ``firmware/dsp/lut_address.c``, which is
+compiled into both the model and the firmware. The ROM contents in
 ``rtl/dpd/predistorter_address_rom.sv`` are generated from it by
 ``model/cli/predistorter_rom.cpp`` (``make dpd-rom``), and ``make
 dpd-rom-check`` fails if the committed file differs. The functions are
