@@ -124,10 +124,10 @@ the 17-bit operand magnitude (512 LSBs of the input), so entry 255 begins
 just below the full scale of one input part. Non-uniform spacing is
 discussed in Ma, Advanced Digital Signal Processing Technology for
 Nonlinear Compensation in Wireless Communication Systems, section 5.2.3.
-Uniform spacing was kept because the table
-expansion evaluates each entry at its own representative magnitude, and
-because it leaves the upper entries, where the amplifier compresses, as
-finely spaced as the lower ones.
+Uniform spacing was kept because the table expansion evaluates each entry
+at its own representative magnitude, and because it leaves the upper
+entries, where the amplifier compresses, as finely spaced as the lower
+ones.
 
 The squared magnitude :math:`|u|^2 = a^2 + b^2` (up to 2^33) is reduced to
 a 16-bit power, :math:`p = \min(|u|^2 / 2^{16}, 65535)`, with the quotient
