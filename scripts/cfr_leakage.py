@@ -148,13 +148,18 @@ def measure(signal, output, frequencies):
             if index not in occupied]
     free_dbc = 10 * np.log10(max(max(free), 1e-30) / mean_carrier)
 
+    # Cancellation power beyond 3 MHz from the centre, against the composite
+    frequency = np.abs(np.fft.fftfreq(samples, 1 / SAMPLE_RATE))
+    outside = np.sum(error_power[frequency > 3_000_000])
+    outside_dbc = 10 * np.log10(max(outside, 1e-30) / np.sum(signal_power))
+
     def crest(x, probability):
         power = np.abs(x) ** 2
         mean = np.mean(power)
         level = np.quantile(power, 1 - probability)
         return 10 * np.log10(np.max(power) / mean), 10 * np.log10(level / mean)
 
-    return carriers, free_dbc, crest(signal, 1e-4), crest(output, 1e-4)
+    return carriers, (free_dbc, outside_dbc), crest(signal, 1e-4), crest(output, 1e-4)
 
 
 def threshold_code(threshold_db):
@@ -167,7 +172,7 @@ def report(name, threshold_db, length, generators, window, counts, carriers, fre
     print(f"{name:11s} T {threshold_db:5.2f} dB  L {length:4d} G {generators:2d} {window:8s} "
           f"peaks {counts['detected']:6d} dropped {counts['dropped']:5d}  "
           f"PAPR {before[0]:5.2f}->{after[0]:5.2f} dB (1e-4 {before[1]:5.2f}->{after[1]:5.2f})  "
-          f"leak {worst_leakage:7.2f} dBc  EVM {worst_evm:5.3f} %  free {free_dbc:7.2f} dBc")
+          f"leak {worst_leakage:7.2f} dBc  EVM {worst_evm:5.3f} %  free {free_dbc[0]:7.2f} dBc  beyond 3 MHz {free_dbc[1]:7.2f} dBc")
     return worst_leakage, worst_evm
 
 
