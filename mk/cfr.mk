@@ -74,22 +74,36 @@ RELEASE_RUNS += cfr-leakage
 .PHONY: cfr-lint cfr-tb cfr-faults cfr-xcheck cfr-leakage-check cfr-leakage
 
 # ----------------------------------------------------------------------------
-# Out-of-context timing, seed 1 unless CFR_SEED is given
+# Out-of-context timing on the committed seed 1 and three others
 # ----------------------------------------------------------------------------
 
 CFR_LENGTH     ?= 128
 CFR_GENERATORS ?= 4
-CFR_SEED       ?= 1
+CFR_SEEDS      := 1 2 3 4
+CFR_CLOCKS     ?= flow/cfr/peak_cancellation_clocks.py
 CFR_OOC        := $(CFR_BUILD)/ooc_$(CFR_LENGTH)_$(CFR_GENERATORS)
 
-cfr-timing: $(CFR_RTL) flow/cfr/peak_cancellation.tcl flow/cfr/peak_cancellation_clocks.py
+$(CFR_OOC)/peak_cancellation.json: $(CFR_RTL) flow/cfr/peak_cancellation.tcl
 	@mkdir -p $(CFR_OOC)
 	CFR_LENGTH=$(CFR_LENGTH) CFR_GENERATORS=$(CFR_GENERATORS) CFR_OOC=$(CFR_OOC) \
 	    yosys -q -l $(CFR_OOC)/yosys.log -c flow/cfr/peak_cancellation.tcl
-	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static \
-	    --json $(CFR_OOC)/peak_cancellation.json --pre-pack flow/cfr/peak_cancellation_clocks.py \
-	    --seed $(CFR_SEED) --report $(CFR_OOC)/report_$(CFR_SEED).json --log $(CFR_OOC)/nextpnr_$(CFR_SEED).log
-	grep -E "Max frequency for clock" $(CFR_OOC)/nextpnr_$(CFR_SEED).log | tail -2
+
+# nextpnr exits non-zero on a missed clock, so the log is kept and judged below
+$(CFR_OOC)/nextpnr_%.log: $(CFR_OOC)/peak_cancellation.json $(CFR_CLOCKS)
+	-nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static \
+	    --json $< --pre-pack $(CFR_CLOCKS) \
+	    --seed $* --report $(CFR_OOC)/report_$*.json --log $@.partial > /dev/null 2>&1
+	mv $@.partial $@
+
+cfr-timing: $(foreach seed,$(CFR_SEEDS),$(CFR_OOC)/nextpnr_$(seed).log)
+	@passed=0; \
+	for seed in $(CFR_SEEDS); do \
+	    line=$$(grep "Max frequency for clock 'clk_sample'" $(CFR_OOC)/nextpnr_$$seed.log | tail -1); \
+	    test -n "$$line" || { echo "seed $$seed: no timing report"; exit 1; }; \
+	    echo "seed $$seed: $${line#*: }"; \
+	    case "$$line" in *PASS*) passed=$$((passed + 1));; *) test $$seed -ne 1 || exit 1;; esac; \
+	done; \
+	test $$passed -ge 2
 
 RELEASE_RUNS += cfr-timing
 

@@ -27,7 +27,7 @@ parameters and of the control firmware.
 Item                       Value           Reason
 =========================  ==============  ====================================
 Pulse length               128 taps        leakage margin on both carrier sets
-Window                     Blackman        1 to 1.5 dB less leakage than Hann
+Window                     Blackman        0.3 to 0.5 dB less leakage than Hann
 Generators                 4               no peak dropped, 2 generators drop
 Stages                     1               peaks leave at the threshold +0.01 dB
 Threshold                  9.0 dB          rms nominal -14 dBFS, code 73706
@@ -39,9 +39,10 @@ at the 25 kHz spacing. Every pulse of up to 1024 taps at 40 MS/s has a main
 lobe many channels wide, so the adjacent channel receives nearly the same
 share as the carrier's own channel, while the energy of a pulse with a
 centre tap of one grows with its length. At a 9.0 dB threshold the worst
-carrier leaks -51.8 dBc with 1024 taps, -62.2 dBc with 256 and -67.2 dBc with
-128 (spread set, Blackman). Pulses shorter than 128 taps gain little more
-and spread the noise further from the carriers.
+carrier of the spread set leaks -51.8 dBc with 1024 taps, -61.9 dBc with 256
+and -66.9 dBc with 128 (Blackman). Pulses shorter than 128 taps gain little
+at 25 kHz and spread the noise further from the carriers. With 64 taps the
+cancellation power beyond 3 MHz rises by 16 dB.
 
 With a fixed threshold the peak-to-average ratio falls from about 9.9 dB to
 9.0 dB, which is little reduction. A lower threshold fails the leakage limit
@@ -195,8 +196,10 @@ A reset of ``clk_sample`` alone clears the history, the generators, the bank
 hold counters and the output strobe. The pulse RAM is not reset and keeps
 both banks, so the bank select restored from ``clk_ctl`` during the reset
 points at valid taps. The main delay RAM is not reset either, and no output
-is given until it holds new samples. A reset of ``clk_ctl`` alone does not
-affect the unit. The RAM write port has no state of its own.
+is given until it holds new samples. The pulse write port has no reset and
+no state of its own, so it accepts writes during a reset of ``clk_sample``
+and the RAM keeps them. A reset of ``clk_ctl`` alone does not affect the
+unit.
 
 Registers
 ---------

@@ -1,0 +1,72 @@
+# Peak-cancellation out-of-context timing
+
+Run with `make cfr-timing` (Yosys `synth_ecp5 -nowidelut`, then `nextpnr-ecp5 --85k
+--package CABGA554 --speed 7 --out-of-context --placer static`) on seeds 1 to 4. The
+targets are 107 MHz for `clk_sample` and 67 MHz for `clk_ctl`, the 80 and 50 MHz clocks
+with a third of margin. `clk_ctl` only clocks the write port of the pulse RAM, which has
+no register-to-register path in the unit, so nextpnr reports no figure for it.
+
+## Cause
+
+The first placement of the 256-tap build closed at 91.6 MHz. The block RAM of the
+reciprocal ROM fed the multiplier directly:
+
+```
+Info:   clk-to-q  4.85  4.85 Source rsqrt_rom.value_DP16KD_DOA9.DOA0
+Info:    routing  1.51  6.37 Net rsqrt_7[0] (73,46) -> (73,34)
+Info:      logic  3.50  9.87 Source rsqrt_rom.value_MULT18X18D_B9.P26
+Info:    routing  1.06  10.92 Net rsqrt_rom.value_MULT18X18D_B9_P9[26] (73,34) -> (73,35)
+```
+
+With a register after the ROM the next limit was 93.2 MHz, through the loop that found
+the leading one of the 36-bit power, mapped as a chain of 18 LUTs into `exponent_5`.
+
+## Fix
+
+The ROM output is registered once more, and the exponent is found as a one-hot word from
+thirteen parallel OR reductions, which also selects the mantissa. One more register
+splits the sum over the generators. The extra two cycles raise the latency by one
+sample, to L/2 + 13. The limit is now the multiplier of a generator, whose operand
+select follows the phase bit:
+
+```
+Info:   clk-to-q  0.46  0.46 Source valid_TRELLIS_FF_Q_19.Q
+Info:    routing  1.29  1.75 Net valid[18] (65,48) -> (64,37)
+Info:    routing  1.70  3.66 Net product[0].tap_first[13] (64,37) -> (73,34)
+Info:      logic  3.50  7.15 Source product[0].tap_first_MULT18X18D_B9.P32
+```
+
+| Build          | Seed | Before       | After        |
+|----------------|------|--------------|--------------|
+| 256 taps, 4    | 1    | 91.55 MHz    | 120.60 MHz   |
+
+## Result
+
+The production build (128 taps, four generators) on four seeds, and the 1024-tap build
+on seed 1, from the final RTL:
+
+| Build          | Seed | clk_sample   | LUT (COMB) | FF    | DP16KD | MULT18X18D |
+|----------------|------|--------------|------------|-------|--------|------------|
+| 128 taps, 4    | 1    | 121.42 MHz   | 1905       | 2873  | 4      | 14         |
+| 128 taps, 4    | 2    | 122.16 MHz   | 1905       | 2873  | 4      | 14         |
+| 128 taps, 4    | 3    | 113.84 MHz   | 1905       | 2873  | 4      | 14         |
+| 128 taps, 4    | 4    | 119.50 MHz   | 1905       | 2873  | 4      | 14         |
+| 1024 taps, 4   | 1    | 114.43 MHz   | 1954       | 2897  | 11     | 14         |
+
+Yosys counts 727 LUT4 and 504 CCU2C cells for the production build. Against the
+requirement's estimate per path (4,000 LUTs, 6 RAMs, 8 multipliers) it uses fewer LUTs
+and RAMs and 6 more multipliers, for the reasons given in the specification, section
+"Sizes". The flip-flop count is high because the excess, tap and product of every
+generator are kept in registers across the two cycles of a sample.
+
+## Not checked
+
+nextpnr-ecp5 does not report hold, so hold was not checked. The 1024-tap figure comes
+from a build before a change that only removed Icarus sensitivity notes. The check in
+`make cfr-timing` was seen to fail on a bad input, a 200 MHz target given through
+`CFR_CLOCKS`:
+
+```
+seed 1: Max frequency for clock 'clk_sample': 121.42 MHz (FAIL at 200.00 MHz)
+make: *** [mk/cfr.mk:99: cfr-timing] Error 1
+```
