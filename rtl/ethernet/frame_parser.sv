@@ -58,7 +58,7 @@ module frame_parser
     typedef enum logic [4:0] {
         IDLE, FETCH, DECODE, CHECK, DISPATCH, BLOCK, DIBIT_FETCH, DIBIT_LOAD, DIBIT_SEND,
         OPERATION_FETCH, OPERATION_DECODE, OPERATION_WAIT, OPERATION_NEXT,
-        STATUS_NEXT, HEADER, EMIT, FINISH
+        STATUS_NEXT, HEADER, LOAD, EMIT, FINISH
     } state_t;
 
     state_t       state;
@@ -96,6 +96,8 @@ module frame_parser
     logic         symbols_fit;
     logic         operations_fit;
     logic         version_good;
+    logic [10:0]  body_room;
+    logic [10:0]  request_room;
     logic         is_symbols;
     logic         is_request;
     logic         is_status;
@@ -119,9 +121,9 @@ module frame_parser
         is_request     <= frame_type == TYPE_REQUEST;
         is_status      <= frame_type == TYPE_STATUS;
         symbols_fit    <= body_path < 8'd2 && body_carrier < 8'd8 && body_count != 8'd0 &&
-                          11'd28 + ((11'(body_count) + 11'd3) >> 2) <= frame_length;
+                          13'(body_count) <= {body_room, 2'b00};
         operations_fit <= operation_count != 8'd0 && operation_count <= 8'(OPERATIONS_MAX) &&
-                          11'd20 + {operation_count, 3'b000} <= frame_length;
+                          {operation_count, 3'b000} <= request_room;
     end
 
     assign block_path      = body_path[0];
@@ -134,14 +136,20 @@ module frame_parser
     // Transmit buffer writes
     // ------------------------------------------------------------------------
 
+    typedef enum logic [1:0] {EMIT_RESULT, EMIT_COUNTER, EMIT_HEADER} emit_t;
+
     logic [159:0] out_shift;
     logic [4:0]   emit_left;
-    logic [7:0]   operation_index;
+    emit_t        emit_kind;
+    logic [7:0]   emit_status;
+    logic [31:0]  emit_data;
+    logic [7:0]   operations_left;
     logic [3:0]   counter_index;
     logic [7:0]   remaining;
     logic [1:0]   dibit_index;
     logic [7:0]   packed_dibits;
     logic [7:0]   response_type;
+    logic [7:0]   item_count;
     logic         respond;
 
     assign tx_write    = state == EMIT;
@@ -194,9 +202,12 @@ module frame_parser
                     end
                 end
 
+                // Bytes left after the fixed fields; every stored frame has 60
                 DECODE: begin
-                    head  <= shift;
-                    state <= CHECK;
+                    head         <= shift;
+                    body_room    <= frame_length - 11'd28;
+                    request_room <= frame_length - 11'd20;
+                    state        <= CHECK;
                 end
 
                 CHECK: state <= DISPATCH;
@@ -222,7 +233,8 @@ module frame_parser
                         end else if (!tx_busy) begin
                             count_requests  <= 1'b1;
                             response_type   <= TYPE_RESPONSE;
-                            operation_index <= '0;
+                            item_count      <= operation_count;
+                            operations_left <= operation_count;
                             read_address    <= frame_base + 12'd20;
                             tx_address      <= 11'd20;
                             state           <= OPERATION_FETCH;
@@ -231,6 +243,7 @@ module frame_parser
                         if (!tx_busy) begin
                             count_status  <= 1'b1;
                             response_type <= TYPE_STATUS;
+                            item_count    <= 8'(COUNTERS);
                             counter_index <= '0;
                             tx_address    <= 11'd20;
                             state         <= STATUS_NEXT;
@@ -289,25 +302,29 @@ module frame_parser
                         operation_valid <= 1'b1;
                         state           <= OPERATION_WAIT;
                     end else begin
-                        out_shift <= {STATUS_BAD, shift[55:32], 32'd0, 96'd0};
-                        emit_left <= 5'd8;
+                        emit_status  <= STATUS_BAD;
+                        emit_data    <= '0;
+                        emit_kind    <= EMIT_RESULT;
+                        emit_left    <= 5'd8;
                         return_state <= OPERATION_NEXT;
-                        state     <= EMIT;
+                        state        <= LOAD;
                     end
                 end
 
                 OPERATION_WAIT: begin
                     if (result_valid) begin
-                        out_shift    <= {result_status, operation_address, result_data, 96'd0};
+                        emit_status  <= result_status;
+                        emit_data    <= result_data;
+                        emit_kind    <= EMIT_RESULT;
                         emit_left    <= 5'd8;
                         return_state <= OPERATION_NEXT;
-                        state        <= EMIT;
+                        state        <= LOAD;
                     end
                 end
 
                 OPERATION_NEXT: begin
-                    operation_index <= operation_index + 8'd1;
-                    state <= operation_index + 8'd1 == operation_count ? HEADER : OPERATION_FETCH;
+                    operations_left <= operations_left - 8'd1;
+                    state <= operations_left == 8'd1 ? HEADER : OPERATION_FETCH;
                 end
 
                 // Status report
@@ -315,11 +332,12 @@ module frame_parser
                     if (counter_index == 4'(COUNTERS)) begin
                         state <= HEADER;
                     end else begin
-                        out_shift     <= {status_counters[counter_index * 32 +: 32], 128'd0};
+                        emit_data     <= status_counters[counter_index * 32 +: 32];
+                        emit_kind     <= EMIT_COUNTER;
                         emit_left     <= 5'd4;
                         counter_index <= counter_index + 4'd1;
                         return_state  <= STATUS_NEXT;
-                        state         <= EMIT;
+                        state         <= LOAD;
                     end
                 end
 
@@ -328,11 +346,21 @@ module frame_parser
                     respond      <= 1'b1;
                     tx_length    <= tx_address;
                     tx_address   <= '0;
-                    out_shift    <= {source, own_mac, ETHERTYPE, response_type, VERSION, sequence_number,
-                                     response_type == TYPE_STATUS ? 8'(COUNTERS) : operation_count, 8'd0};
+                    emit_kind    <= EMIT_HEADER;
                     emit_left    <= 5'd20;
                     return_state <= FINISH;
-                    state        <= EMIT;
+                    state        <= LOAD;
+                end
+
+                // Each item is loaded in a cycle of its own, from registers
+                LOAD: begin
+                    case (emit_kind)
+                        EMIT_RESULT:  out_shift <= {emit_status, operation_address, emit_data, 96'd0};
+                        EMIT_COUNTER: out_shift <= {emit_data, 128'd0};
+                        default:      out_shift <= {source, own_mac, ETHERTYPE, response_type, VERSION,
+                                                    sequence_number, item_count, 8'd0};
+                    endcase
+                    state <= EMIT;
                 end
 
                 EMIT: begin

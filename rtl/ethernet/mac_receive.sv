@@ -94,7 +94,6 @@ module mac_receive
     logic        broken;
     logic        ending;
     logic        judging;
-    logic        good;
     logic        runt;
     logic        oversize;
     logic        bad_fcs;
@@ -164,8 +163,6 @@ module mac_receive
             runt     <= length < 11'(FRAME_MIN);
             oversize <= length > 11'(FRAME_MAX);
             bad_fcs  <= crc != CRC_RESIDUE;
-            good     <= !broken && !overflow && !descriptor_full && length >= 11'(FRAME_MIN) &&
-                        length <= 11'(FRAME_MAX) && crc == CRC_RESIDUE;
             if (judging) begin
                 if (commit)
                     commit_pointer <= write_pointer;
@@ -178,6 +175,6 @@ module mac_receive
         end
     end
 
-    assign commit = judging && good;
+    assign commit = judging && !lost && !runt && !oversize && !bad_fcs;
 
 endmodule

@@ -57,7 +57,6 @@ module mac_transmit
     logic        last_byte;
     logic        crc_pending;
 
-    assign tx_busy   = state != IDLE || tx_start;
     assign crc_final = crc_byte(crc, byte_out);
 
     // The CRC takes each byte from byte_out one cycle after it is sent, and
@@ -65,6 +64,7 @@ module mac_transmit
     always_ff @(posedge clk_eth) begin
         count_sent <= 1'b0;
         if (reset_eth) begin
+            tx_busy     <= 1'b0;
             state       <= IDLE;
             enable_out  <= 1'b0;
             byte_out    <= '0;
@@ -78,6 +78,7 @@ module mac_transmit
                     enable_out    <= 1'b0;
                     fetch_address <= '0;
                     if (tx_start) begin
+                        tx_busy <= 1'b1;
                         length <= tx_length;
                         index  <= '0;
                         state  <= PREAMBLE;
@@ -133,6 +134,7 @@ module mac_transmit
                     index      <= index + 11'd1;
                     if (index == 11'd11) begin
                         state      <= IDLE;
+                        tx_busy    <= 1'b0;
                         count_sent <= 1'b1;
                     end
                 end

@@ -61,6 +61,7 @@ module carrier_fifo #(
     logic                  write_enable;
     logic [47:0]           write_word;
     logic [47:0]           write_read_word;
+    logic [47:0]           held_word;
 
     logic [DEPTH_LOG2-1:0] read_address;
     logic                  clear_enable;
@@ -70,6 +71,7 @@ module carrier_fifo #(
         if (write_enable)
             store[write_address] <= write_word;
         write_read_word <= store[write_address];
+        held_word       <= write_read_word;
     end
 
     always_ff @(posedge clk_sample) begin
@@ -87,6 +89,8 @@ module carrier_fifo #(
     logic        request_level;
     logic        reader_valid;
     logic        clearing;
+    logic        presenting;
+    logic [47:0] read_word_held;
     logic [DEPTH_LOG2-1:0] tick_address;
     logic [31:0] position;
     logic [31:0] position_gray;
@@ -115,27 +119,30 @@ module carrier_fifo #(
     assign read_address = symbol_tick ? symbol_count[DEPTH_LOG2-1:0] : tick_address;
     assign clear_enable = clearing;
 
-    // Symbol read two cycles after the tick, entry cleared behind it
+    // Symbol presented three cycles after the tick, entry cleared behind it
     always_ff @(posedge clk_sample) begin
         symbol_valid <= 1'b0;
         gaps_event   <= '{default: '0};
         if (reset_sample) begin
             clearing      <= 1'b0;
+            presenting    <= 1'b0;
             position      <= '0;
             position_gray <= '0;
         end else begin
-            clearing <= symbol_tick;
+            clearing       <= symbol_tick;
+            presenting     <= clearing;
+            read_word_held <= read_word;
             if (symbol_tick)
                 tick_address <= symbol_count[DEPTH_LOG2-1:0];
 
-            if (clearing) begin
+            if (presenting) begin
                 symbol_valid <= 1'b1;
                 for (int path = 0; path < 2; path++) begin
                     for (int carrier = 0; carrier < 8; carrier++) begin
-                        symbol_present[path][carrier] <= reader_valid && read_word[32 + 8 * path + carrier];
-                        symbol_dibit[path][carrier]   <= reader_valid && read_word[32 + 8 * path + carrier] ?
-                                                         read_word[2 * (8 * path + carrier) +: 2] : 2'b00;
-                        gaps_event[path][carrier]     <= !(reader_valid && read_word[32 + 8 * path + carrier]);
+                        symbol_present[path][carrier] <= reader_valid && read_word_held[32 + 8 * path + carrier];
+                        symbol_dibit[path][carrier]   <= reader_valid && read_word_held[32 + 8 * path + carrier] ?
+                                                         read_word_held[2 * (8 * path + carrier) +: 2] : 2'b00;
+                        gaps_event[path][carrier]     <= !(reader_valid && read_word_held[32 + 8 * path + carrier]);
                     end
                 end
             end
@@ -255,7 +262,7 @@ module carrier_fifo #(
     // Block decision and placement
     // ------------------------------------------------------------------------
 
-    typedef enum logic [2:0] {IDLE, MEASURE, JUDGE, FETCH, MODIFY, DISCARD} block_t;
+    typedef enum logic [2:0] {IDLE, MEASURE, JUDGE, FETCH, HOLD, MODIFY, DISCARD} block_t;
 
     block_t                block_state;
     logic [31:0]           lead;
@@ -270,7 +277,7 @@ module carrier_fifo #(
     logic [3:0]            carrier_index;
     logic [4:0]            drop_event [2];
 
-    assign writing     = block_state inside {MEASURE, JUDGE, FETCH, MODIFY};
+    assign writing     = block_state inside {MEASURE, JUDGE, FETCH, HOLD, MODIFY};
     assign block_ready = block_state == IDLE;
     assign dibit_ready = block_state == MODIFY || block_state == DISCARD;
 
@@ -320,8 +327,10 @@ module carrier_fifo #(
 
                 FETCH: begin
                     if (dibit_valid)
-                        block_state <= MODIFY;
+                        block_state <= HOLD;
                 end
+
+                HOLD: block_state <= MODIFY;
 
                 MODIFY: begin
                     entry       <= entry + 1'b1;
@@ -342,11 +351,12 @@ module carrier_fifo #(
         end
     end
 
-    // Port A serves the sweep or one read-modify-write per dibit
+    // Port A serves the sweep or one read-modify-write per dibit, with the
+    // RAM output registered once before it is modified
     always_comb begin
         write_address = entry;
         write_enable  = 1'b0;
-        write_word    = write_read_word;
+        write_word    = held_word;
         if (flush_state == SWEEP) begin
             write_address = sweep_address;
             write_enable  = 1'b1;

@@ -18,7 +18,7 @@ namespace flagtail {
 constexpr int      carrier_fifo_paths       = 2;
 constexpr int      carrier_fifo_carriers    = 8;
 constexpr int      carrier_fifo_depth       = 2048;
-constexpr int      carrier_fifo_read_latency = 2;    // clk_sample cycles, tick to symbol_valid
+constexpr int      carrier_fifo_read_latency = 3;    // clk_sample cycles, tick to symbol_valid
 
 enum class BlockVerdict : uint8_t {
     Written   = 0,

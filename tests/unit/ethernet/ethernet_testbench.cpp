@@ -276,7 +276,7 @@ public:
             ++tick_timer;
             if (!ticks_paused && tick_timer >= first_tick && (tick_timer - first_tick) % tick_period == 0) {
                 dut->symbol_tick = 1;
-                expected.emplace_back(sample_edges + 2, model.read(symbol_count));
+                expected.emplace_back(sample_edges + carrier_fifo_read_latency, model.read(symbol_count));
                 ++ticks;
             }
         }
@@ -697,9 +697,9 @@ static void scenario_fifo(Bench& bench, std::mt19937& random, uint32_t rounds, b
                                            bench.epoch, stamp, count));
             cursor[carrier] = stamp + count + (random() % 4 == 0 ? random() % 12 : 0);
 
-            // Paced so that the writer, at two cycles a symbol, keeps up
+            // Paced so that the writer, at about four cycles a symbol, keeps up
             bench.wait_rx_idle();
-            bench.run_ns(500 + 30 * count);
+            bench.run_ns(500 + 40 * count);
         }
 
         if (specials) {
@@ -717,7 +717,7 @@ static void scenario_fifo(Bench& bench, std::mt19937& random, uint32_t rounds, b
 
 static void fifo_summary(Bench& bench, const std::string& label) {
     check(bench.mismatches == 0, label + ": every tick equals the model");
-    check(bench.latency_misses == 0, label + ": symbol_valid exactly two cycles after each tick");
+    check(bench.latency_misses == 0, label + ": symbol_valid exactly three cycles after each tick");
     check(bench.generator_misses == 0, label + ": every block decided outside the uncertainty window");
     std::printf("  %llu ticks compared\n", (unsigned long long)bench.compared);
 }
