@@ -56,13 +56,19 @@ module frame_parser
 );
 
     typedef enum logic [4:0] {
-        IDLE, FETCH, DECODE, CHECK, DISPATCH, BLOCK, DIBIT_FETCH, DIBIT_LOAD, DIBIT_SEND,
-        OPERATION_FETCH, OPERATION_DECODE, OPERATION_WAIT, OPERATION_NEXT,
+        IDLE, FETCH, DECODE, CHECK, CLASSIFY, DISPATCH, BLOCK, DIBIT_FETCH, DIBIT_LOAD, DIBIT_SEND,
+        OPERATION_FETCH, OPERATION_DECODE, OPERATION_ISSUE, OPERATION_WAIT, OPERATION_NEXT,
         STATUS_NEXT, HEADER, LOAD, EMIT, FINISH
     } state_t;
 
+    // Continuations are kept apart from the state so that it stays a plain
+    // FSM, which synthesis then encodes one-hot
+    typedef enum logic [1:0] {AFTER_HEAD, AFTER_DIBITS, AFTER_OPERATION} fetch_next_t;
+    typedef enum logic [1:0] {AFTER_RESULT, AFTER_COUNTER, AFTER_HEADER} emit_next_t;
+
     state_t       state;
-    state_t       return_state;
+    fetch_next_t  fetch_next;
+    emit_next_t   emit_next;
 
     // ------------------------------------------------------------------------
     // Byte fetch
@@ -101,6 +107,10 @@ module frame_parser
     logic         is_symbols;
     logic         is_request;
     logic         is_status;
+    logic         action_ignore;
+    logic         action_malformed;
+    logic         action_symbols;
+    logic         action_request;
 
     assign destination     = head[223:176];
     assign source          = head[175:128];
@@ -124,6 +134,14 @@ module frame_parser
                           13'(body_count) <= {body_room, 2'b00};
         operations_fit <= operation_count != 8'd0 && operation_count <= 8'(OPERATIONS_MAX) &&
                           {operation_count, 3'b000} <= request_room;
+
+        // One action per frame, a cycle after the checks
+        action_ignore    <= !addressed;
+        action_malformed <= addressed && (!version_good || (is_symbols && !symbols_fit) ||
+                                          (is_request && !operations_fit) ||
+                                          !(is_symbols || is_request || is_status));
+        action_symbols   <= addressed && version_good && is_symbols && symbols_fit;
+        action_request   <= addressed && version_good && is_request && operations_fit;
     end
 
     assign block_path      = body_path[0];
@@ -151,6 +169,7 @@ module frame_parser
     logic [7:0]   response_type;
     logic [7:0]   item_count;
     logic         respond;
+    logic         command_good;
 
     assign tx_write    = state == EMIT;
     assign tx_data     = out_shift[159:152];
@@ -183,7 +202,7 @@ module frame_parser
                         read_address <= frame_base;
                         issue_left   <= 5'd28;
                         capture_left <= 5'd28;
-                        return_state <= DECODE;
+                        fetch_next   <= AFTER_HEAD;
                         state        <= FETCH;
                     end
                 end
@@ -197,8 +216,13 @@ module frame_parser
                     if (pending) begin
                         shift        <= {shift[215:0], read_data};
                         capture_left <= capture_left - 5'd1;
-                        if (capture_left == 5'd1)
-                            state <= return_state;
+                        if (capture_left == 5'd1) begin
+                            case (fetch_next)
+                                AFTER_HEAD:   state <= DECODE;
+                                AFTER_DIBITS: state <= DIBIT_LOAD;
+                                default:      state <= OPERATION_DECODE;
+                            endcase
+                        end
                     end
                 end
 
@@ -210,47 +234,37 @@ module frame_parser
                     state        <= CHECK;
                 end
 
-                CHECK: state <= DISPATCH;
+                CHECK:    state <= CLASSIFY;
+                CLASSIFY: state <= DISPATCH;
 
                 // Requests wait here until the transmit buffer is free
                 DISPATCH: begin
-                    if (!addressed) begin
+                    if (action_ignore) begin
                         count_ignored <= 1'b1;
                         state         <= FINISH;
-                    end else if (!version_good) begin
+                    end else if (action_malformed) begin
                         count_malformed <= 1'b1;
                         state           <= FINISH;
-                    end else if (is_symbols) begin
-                        count_symbols   <= symbols_fit;
-                        count_malformed <= !symbols_fit;
-                        remaining       <= body_count;
-                        read_address    <= frame_base + 12'd28;
-                        state           <= symbols_fit ? BLOCK : FINISH;
-                    end else if (is_request) begin
-                        if (!operations_fit) begin
-                            count_malformed <= 1'b1;
-                            state           <= FINISH;
-                        end else if (!tx_busy) begin
-                            count_requests  <= 1'b1;
-                            response_type   <= TYPE_RESPONSE;
-                            item_count      <= operation_count;
-                            operations_left <= operation_count;
-                            read_address    <= frame_base + 12'd20;
-                            tx_address      <= 11'd20;
-                            state           <= OPERATION_FETCH;
-                        end
-                    end else if (is_status) begin
-                        if (!tx_busy) begin
-                            count_status  <= 1'b1;
-                            response_type <= TYPE_STATUS;
-                            item_count    <= 8'(COUNTERS);
-                            counter_index <= '0;
-                            tx_address    <= 11'd20;
-                            state         <= STATUS_NEXT;
-                        end
-                    end else begin
-                        count_malformed <= 1'b1;
-                        state           <= FINISH;
+                    end else if (action_symbols) begin
+                        count_symbols <= 1'b1;
+                        remaining     <= body_count;
+                        read_address  <= frame_base + 12'd28;
+                        state         <= BLOCK;
+                    end else if (!tx_busy && action_request) begin
+                        count_requests  <= 1'b1;
+                        response_type   <= TYPE_RESPONSE;
+                        item_count      <= operation_count;
+                        operations_left <= operation_count;
+                        read_address    <= frame_base + 12'd20;
+                        tx_address      <= 11'd20;
+                        state           <= OPERATION_FETCH;
+                    end else if (!tx_busy) begin
+                        count_status  <= 1'b1;
+                        response_type <= TYPE_STATUS;
+                        item_count    <= 8'(COUNTERS);
+                        counter_index <= '0;
+                        tx_address    <= 11'd20;
+                        state         <= STATUS_NEXT;
                     end
                 end
 
@@ -263,7 +277,7 @@ module frame_parser
                 DIBIT_FETCH: begin
                     issue_left   <= 5'd1;
                     capture_left <= 5'd1;
-                    return_state <= DIBIT_LOAD;
+                    fetch_next   <= AFTER_DIBITS;
                     state        <= FETCH;
                 end
 
@@ -289,7 +303,7 @@ module frame_parser
                 OPERATION_FETCH: begin
                     issue_left   <= 5'd8;
                     capture_left <= 5'd8;
-                    return_state <= OPERATION_DECODE;
+                    fetch_next   <= AFTER_OPERATION;
                     state        <= FETCH;
                 end
 
@@ -297,8 +311,13 @@ module frame_parser
                     operation_write   <= shift[63:56] == COMMAND_WRITE;
                     operation_address <= shift[55:32];
                     operation_data    <= shift[31:0];
-                    if ((shift[63:56] == COMMAND_READ || shift[63:56] == COMMAND_WRITE) &&
-                        shift[33:32] == 2'b00) begin
+                    command_good      <= (shift[63:56] == COMMAND_READ || shift[63:56] == COMMAND_WRITE) &&
+                                         shift[33:32] == 2'b00;
+                    state             <= OPERATION_ISSUE;
+                end
+
+                OPERATION_ISSUE: begin
+                    if (command_good) begin
                         operation_valid <= 1'b1;
                         state           <= OPERATION_WAIT;
                     end else begin
@@ -306,7 +325,7 @@ module frame_parser
                         emit_data    <= '0;
                         emit_kind    <= EMIT_RESULT;
                         emit_left    <= 5'd8;
-                        return_state <= OPERATION_NEXT;
+                        emit_next    <= AFTER_RESULT;
                         state        <= LOAD;
                     end
                 end
@@ -317,7 +336,7 @@ module frame_parser
                         emit_data    <= result_data;
                         emit_kind    <= EMIT_RESULT;
                         emit_left    <= 5'd8;
-                        return_state <= OPERATION_NEXT;
+                        emit_next    <= AFTER_RESULT;
                         state        <= LOAD;
                     end
                 end
@@ -336,7 +355,7 @@ module frame_parser
                         emit_kind     <= EMIT_COUNTER;
                         emit_left     <= 5'd4;
                         counter_index <= counter_index + 4'd1;
-                        return_state  <= STATUS_NEXT;
+                        emit_next     <= AFTER_COUNTER;
                         state         <= LOAD;
                     end
                 end
@@ -348,7 +367,7 @@ module frame_parser
                     tx_address   <= '0;
                     emit_kind    <= EMIT_HEADER;
                     emit_left    <= 5'd20;
-                    return_state <= FINISH;
+                    emit_next    <= AFTER_HEADER;
                     state        <= LOAD;
                 end
 
@@ -367,8 +386,13 @@ module frame_parser
                     out_shift  <= {out_shift[151:0], 8'd0};
                     tx_address <= tx_address + 11'd1;
                     emit_left  <= emit_left - 5'd1;
-                    if (emit_left == 5'd1)
-                        state <= return_state;
+                    if (emit_left == 5'd1) begin
+                        case (emit_next)
+                            AFTER_RESULT:  state <= OPERATION_NEXT;
+                            AFTER_COUNTER: state <= STATUS_NEXT;
+                            default:       state <= FINISH;
+                        endcase
+                    end
                 end
 
                 FINISH: begin
