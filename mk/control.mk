@@ -48,7 +48,8 @@ control-lint: $(CONTROL_RTL) $(CONTROL_COMMON)
 
 $(CONTROL_BUILD)/tb_control: $(CONTROL_RTL) $(CONTROL_TESTS) $(CONTROL_COMMON)
 	@mkdir -p $(CONTROL_BUILD)
-	verilator --binary --timing -Wall $(CONTROL_TB_WAIVE) --top-module tb_control \
+	verilator --binary --timing --build-jobs 2 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+	    -Wall $(CONTROL_TB_WAIVE) --top-module tb_control \
 	    -Itests/unit/control --Mdir $(CONTROL_BUILD)/obj -o tb_control \
 	    tests/unit/control/tb_control.sv $(CONTROL_RTL) $(CONTROL_COMMON) > $(CONTROL_BUILD)/build.log
 	cp $(CONTROL_BUILD)/obj/tb_control $@

@@ -89,9 +89,7 @@
         // --------------------------------------------------------------------
 
         drain_log(count);
-        applied_count.delete();
-        applied_address.delete();
-        applied_kind.delete();
+        clear_applied();
 
         target = sample_count + 400;
         write(EVENT_TIME_LOW, target[31:0], error);

@@ -1,3 +1,188 @@
         // --------------------------------------------------------------------
-        // Resets of each side
+        // Rollback while a swap drains, from the Murphi counterexample
         // --------------------------------------------------------------------
+
+        fill_table(PATH1, 2, 700, refused);
+        write(PATH1 | TABLE_CONTROL, 32'd1, error);
+        #1 observation_valid = 1'b0;
+        settle(PATH1 | TABLE_STATUS);
+        status(PATH1 | TABLE_STATUS, value);
+        check(value[ACTIVE] == 0 && value[31:16] == 2 && protocol_errors == 0,
+              "rollback waits for the swap in flight, command stable during the drain");
+        fill_table(PATH1, 1, 900, refused);
+        check(refused == 0, "rollback: the rolled-back bank is writable once drained");
+        observation_valid = 1'b1;
+
+        // --------------------------------------------------------------------
+        // clk_ctl reset alone during a table write
+        // --------------------------------------------------------------------
+
+        // Path 0 has bank 1 live and confirmed, and bank 0 is being rewritten
+        settle(PATH0 | TABLE_STATUS);
+        status(PATH0 | TABLE_STATUS, value);
+        check(value[ACTIVE] == 1 && value[CONFIRMED], "ctl reset: bank 1 live and confirmed before");
+        table_writes[0][0] = 0;
+        fork
+            fill_table(PATH0, 16, 1000, refused);
+            begin
+                ctl_cycles(40);
+                reset_ctl_request = 1'b1;
+            end
+        join_any
+        ctl_cycles(6);
+        reset_ctl_request = 1'b0;
+        disable fork;
+        master_request_valid = '0;
+        @(negedge reset_ctl);
+        // The reload needs one cycle and the bus two, so this write is taken
+        access_from(0, 1'b1, PATH0 | TABLE_WINDOW, 32'd1, 1'b1, value, error);
+        status(PATH0 | TABLE_STATUS, other);
+        check(!error && !other[RELOADING] && other[ACTIVE] == 1,
+              "ctl reset: table write in the first cycle after reset lands on the inactive bank");
+        read(EVENT_CONTROL, value, error);
+        check(!error && value == 1, "ctl reset: events block answers after reset with reset values");
+        settle(PATH0 | TABLE_STATUS);
+        status(PATH0 | TABLE_STATUS, value);
+        check(value[ACTIVE] == 1 && value[GOOD] == 1 && !value[RELOADING] && table_bank_select[0] == 1,
+              "ctl reset: status reloaded from the sample domain, bank 1 live and good");
+        check(table_writes[0][0] > 0 && table_writes[0][0] < 32, "ctl reset: the reset cut the write half way");
+        observation_valid = 1'b0;
+        ctl_cycles(40);
+        status(PATH0 | TABLE_STATUS, value);
+        check(value[ACTIVE] == 1 && table_bank_select[0] == 1,
+              "ctl reset: observation loss does not roll back to the half-written bank");
+        observation_valid = 1'b1;
+
+        // The reported case: confirm, then clk_ctl reset before the mark echo
+        fill_table(PATH0, 2, 1100, refused);
+        write(PATH0 | TABLE_CONTROL, 32'd1, error);
+        settle(PATH0 | TABLE_STATUS);
+        write(PATH0 | TABLE_CONTROL, 32'd2, error);
+        #1 reset_ctl_request = 1'b1;
+        ctl_cycles(3);
+        reset_ctl_request = 1'b0;
+        @(negedge reset_ctl);
+        settle(PATH0 | TABLE_STATUS);
+        status(PATH0 | TABLE_STATUS, value);
+        check(value[ACTIVE] == 0 && value[GOOD] == 0 && value[CONFIRMED],
+              "ctl reset: a confirm in flight completes and is reloaded as last good");
+        observation_valid = 1'b0;
+        ctl_cycles(40);
+        check(table_bank_select[0] == 0, "ctl reset: no rollback after the reloaded confirm");
+        observation_valid = 1'b1;
+
+        // --------------------------------------------------------------------
+        // clk_sample reset alone, with a swap pending and traffic
+        // --------------------------------------------------------------------
+
+        status(SAMPLE_EPOCH, value);
+        epoch_before = value[15:0];
+        fill_table(PATH1, 2, 1300, refused);
+        status(PATH1 | TABLE_STATUS, other);
+        write(PATH1 | TABLE_CONTROL, 32'd1, error);
+        #1 reset_sample_request = 1'b1;
+        fork
+            begin
+                ctl_cycles(20);
+                write(PATH0 | 24'h000820, 32'h0000_0001, error);
+                check(error, "sample reset: staged write refused while clk_sample is in reset");
+                fill_table(PATH0, 1, 1400, refused);
+                check(refused == 2, "sample reset: table write refused while clk_sample is in reset");
+            end
+            #5us;
+        join
+        reset_sample_request = 1'b0;
+        @(negedge reset_sample);
+        check(table_bank_select[1] == !other[ACTIVE],
+              "sample reset: the pending swap is loaded before the first cycle after reset");
+        check(table_bank_select[0] == 0 && pulse_bank_select[1] == 1,
+              "sample reset: the live banks are loaded, not returned to bank 0");
+        clear_applied();
+        access_from(0, 1'b1, PATH0 | 24'h000824, 32'h0000_0002, 1'b1, value, error);
+        sample_cycles(200);
+        check(error ? applied_count.size() == 0 : applied_count.size() == 1,
+              "sample reset: write in the first cycle after reset is refused or applied once");
+        settle(PATH1 | TABLE_STATUS);
+        status(PATH1 | TABLE_STATUS, value);
+        check(value[ACTIVE] == !other[ACTIVE] && !value[CONFIRMED], "sample reset: swap completed through the reset");
+        status(SAMPLE_EPOCH, value);
+        check(value[15:0] == epoch_before + 1, "sample reset: epoch incremented once");
+        write(PATH1 | TABLE_CONTROL, 32'd2, error);
+        settle(PATH1 | TABLE_STATUS);
+
+        // DR-5: bank 1 live, bank 0 half written, reference lost for 5 us
+        status(PATH0 | TABLE_STATUS, value);
+        if (value[ACTIVE] == 0) begin
+            fill_table(PATH0, 2, 1500, refused);
+            write(PATH0 | TABLE_CONTROL, 32'd1, error);
+            settle(PATH0 | TABLE_STATUS);
+            write(PATH0 | TABLE_CONTROL, 32'd2, error);
+            settle(PATH0 | TABLE_STATUS);
+        end
+        fork
+            fill_table(PATH0, 64, 1600, refused);
+            begin
+                ctl_cycles(30);
+                reset_sample_request = 1'b1;
+                #5us;
+                reset_sample_request = 1'b0;
+            end
+        join
+        check(refused > 0, "DR-5: writes during the reference loss refused");
+        @(posedge clk_sample);
+        check(table_bank_select[0] == 1, "DR-5: bank 1 stays live after the sample reset");
+
+        // --------------------------------------------------------------------
+        // Staged events and resets
+        // --------------------------------------------------------------------
+
+        clear_applied();
+        target = sample_count + 100000;
+        write(EVENT_TIME_LOW, target[31:0], error);
+        write(EVENT_TIME_HIGH, {16'd0, target[47:32]}, error);
+        write(EVENT_CONTROL, 32'd0, error);
+        write(PATH0 | 24'h000828, 32'h0000_0003, error);
+        reset_sample_alone(4);
+        write(EVENT_CONTROL, 32'd1, error);
+        write(PATH0 | 24'h00082C, 32'h0000_0004, error);
+        sample_cycles(200);
+        check(applied_count.size() == 1 && applied_address[0] == 24'h01082C,
+              "events: a sample reset drops staged events, later ones apply");
+
+        clear_applied();
+        write(EVENT_CONTROL, 32'd0, error);
+        write(PATH0 | 24'h000828, 32'h0000_0005, error);
+        reset_ctl_alone(3);
+        ctl_cycles(4);
+        write(PATH0 | 24'h000830, 32'h0000_0006, error);
+        sample_cycles(200);
+        check(applied_count.size() == 1 && applied_address[0] == 24'h010830,
+              "events: a ctl reset drops staged events, later ones apply");
+
+        // A read in flight when clk_ctl resets leaves the crossing usable
+        fork
+            read(24'h030048, value, error);
+            begin
+                ctl_cycles(3);
+                reset_ctl_request = 1'b1;
+            end
+        join_any
+        ctl_cycles(3);
+        reset_ctl_request = 1'b0;
+        disable fork;
+        master_request_valid = '0;
+        @(negedge reset_ctl);
+        read(24'h03004C, value, error);
+        check(!error && value == 32'h5A03004C, "reads: crossing usable after a reset during a read");
+
+        // Both domains reset together keep the live banks
+        reset_ctl_request    = 1'b1;
+        reset_sample_request = 1'b1;
+        ctl_cycles(5);
+        reset_ctl_request    = 1'b0;
+        reset_sample_request = 1'b0;
+        @(negedge reset_sample);
+        settle(PATH0 | TABLE_STATUS);
+        status(PATH0 | TABLE_STATUS, value);
+        check(value[ACTIVE] == 1 && table_bank_select[0] == 1, "board reset: live banks survive");
+        check(protocol_errors == 0, "no command change during a swap");

@@ -265,6 +265,28 @@ module tb_control;
     end
 
     // ------------------------------------------------------------------------
+    // Protocol monitors
+    // ------------------------------------------------------------------------
+
+    // The command seen in clk_sample never changes while a swap is scheduled
+    // or draining, which the Murphi model states as an unexpected message.
+    int protocol_errors = 0;
+
+    for (genvar p = 0; p < 2; p++) begin : monitor_path
+        for (genvar k = 0; k < 2; k++) begin : monitor_kind
+            logic want_previous;
+            always_ff @(posedge clk_sample) begin
+                want_previous <= dut.path[p].kind[k].sample_side.want_select_synced;
+                if (!reset_sample && dut.path[p].kind[k].sample_side.state != 0
+                        && want_previous != dut.path[p].kind[k].sample_side.want_select_synced) begin
+                    protocol_errors++;
+                    $display("ERROR command changed during a swap, path %0d kind %0d", p, k);
+                end
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Event monitor
     // ------------------------------------------------------------------------
 
@@ -286,6 +308,12 @@ module tb_control;
         if (record_valid)
             records.push_back(record);
     end
+
+    task automatic clear_applied();
+        applied_count.delete();
+        applied_address.delete();
+        applied_kind.delete();
+    endtask
 
     // ------------------------------------------------------------------------
     // Bus master tasks
@@ -321,8 +349,16 @@ module tb_control;
     task automatic access(input int master, input logic write, input logic [23:0] address,
                           input logic [31:0] data, output logic [31:0] result,
                           output logic error);
+        access_from(master, write, address, data, 1'b0, result, error);
+    endtask
+
+    // Offered in the current cycle when immediate, else from the next edge
+    task automatic access_from(input int master, input logic write, input logic [23:0] address,
+                               input logic [31:0] data, input logic immediate,
+                               output logic [31:0] result, output logic error);
         int waited = 0;
-        @(posedge clk_ctl);
+        if (!immediate)
+            @(posedge clk_ctl);
         #1;
         master_request_valid[master]   = 1'b1;
         master_request_write[master]   = write;
