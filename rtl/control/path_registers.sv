@@ -123,49 +123,75 @@ module path_registers #(
     logic [1:0][47:0]  swap_count;
     logic [1:0][15:0]  rollback_count;
 
+    bank_state table_state (
+        .clk_ctl          (clk_ctl),
+        .reset_ctl        (reset_ctl),
+        .echo_select      (echo_select_synced[TABLE]),
+        .echo_good        (echo_good_synced[TABLE]),
+        .sample_in_reset  (sample_in_reset),
+        .echo_count       (echo_count[TABLE]),
+        .freeze           (freeze[TABLE]),
+        .observation_lost (observation_lost),
+        .swap_request     (swap_request[TABLE]),
+        .confirm_request  (confirm_request[TABLE]),
+        .swap_accept      (swap_accept[TABLE]),
+        .confirm_accept   (confirm_accept[TABLE]),
+        .want_select      (want_select[TABLE]),
+        .want_good        (want_good[TABLE]),
+        .ready            (kind_ready[TABLE]),
+        .writable         (writable[TABLE]),
+        .write_bank       (write_bank[TABLE]),
+        .active           (active[TABLE]),
+        .good             (good[TABLE]),
+        .swap_pending     (swap_pending[TABLE]),
+        .mark_pending     (mark_pending[TABLE]),
+        .reloading        (reloading[TABLE]),
+        .swap_count       (swap_count[TABLE]),
+        .rollback_count   (rollback_count[TABLE])
+    );
+
     // The pulse depends on the carrier set only, so loss of the observation
     // neither freezes nor rolls back the pulse banks.
-    for (genvar k = 0; k < 2; k++) begin : kind
-        bank_state state (
-            .clk_ctl          (clk_ctl),
-            .reset_ctl        (reset_ctl),
-            .echo_select      (echo_select_synced[k]),
-            .echo_good        (echo_good_synced[k]),
-            .sample_in_reset  (sample_in_reset),
-            .echo_count       (echo_count[k]),
-            .freeze           (freeze[k]),
-            .observation_lost (k == TABLE ? observation_lost : 1'b0),
-            .swap_request     (swap_request[k]),
-            .confirm_request  (confirm_request[k]),
-            .swap_accept      (swap_accept[k]),
-            .confirm_accept   (confirm_accept[k]),
-            .want_select      (want_select[k]),
-            .want_good        (want_good[k]),
-            .ready            (kind_ready[k]),
-            .writable         (writable[k]),
-            .write_bank       (write_bank[k]),
-            .active           (active[k]),
-            .good             (good[k]),
-            .swap_pending     (swap_pending[k]),
-            .mark_pending     (mark_pending[k]),
-            .reloading        (reloading[k]),
-            .swap_count       (swap_count[k]),
-            .rollback_count   (rollback_count[k])
-        );
+    bank_state pulse_state (
+        .clk_ctl          (clk_ctl),
+        .reset_ctl        (reset_ctl),
+        .echo_select      (echo_select_synced[PULSE]),
+        .echo_good        (echo_good_synced[PULSE]),
+        .sample_in_reset  (sample_in_reset),
+        .echo_count       (echo_count[PULSE]),
+        .freeze           (freeze[PULSE]),
+        .observation_lost (1'b0),
+        .swap_request     (swap_request[PULSE]),
+        .confirm_request  (confirm_request[PULSE]),
+        .swap_accept      (swap_accept[PULSE]),
+        .confirm_accept   (confirm_accept[PULSE]),
+        .want_select      (want_select[PULSE]),
+        .want_good        (want_good[PULSE]),
+        .ready            (kind_ready[PULSE]),
+        .writable         (writable[PULSE]),
+        .write_bank       (write_bank[PULSE]),
+        .active           (active[PULSE]),
+        .good             (good[PULSE]),
+        .swap_pending     (swap_pending[PULSE]),
+        .mark_pending     (mark_pending[PULSE]),
+        .reloading        (reloading[PULSE]),
+        .swap_count       (swap_count[PULSE]),
+        .rollback_count   (rollback_count[PULSE])
+    );
 
-        // Held from the accepted request until the next one, so that it is
-        // stable when clk_sample sees the command change
-        always_ff @(posedge clk_ctl) begin
+    // Held from the accepted request until the next one, so that it is stable
+    // when clk_sample sees the command change
+    always_ff @(posedge clk_ctl) begin
+        for (int k = 0; k < 2; k++)
             if (swap_accept[k]) begin
                 swap_time[k] <= event_time;
                 swap_asap[k] <= event_asap;
             end
-        end
+    end
 
-        initial begin
-            swap_time[k] = '0;
-            swap_asap[k] = 1'b1;
-        end
+    initial begin
+        swap_time = '0;
+        swap_asap = 2'b11;
     end
 
     assign bank_ready = &kind_ready;
@@ -242,18 +268,22 @@ module path_registers #(
     assign request_ready = state == IDLE;
 
     // Bank register read-back
-    function automatic logic [31:0] bank_register(input int k, input logic [3:0] word);
-        case (word)
-            4'h1: bank_register = {rollback_count[k], 7'd0, solve_freeze[k] | (observation_lost && k == TABLE),
+    logic [31:0] bank_words [2][8];
+
+    for (genvar k = 0; k < 2; k++) begin : words
+        assign bank_words[k][0] = '0;
+        assign bank_words[k][1] = {rollback_count[k], 7'd0,
+                                   solve_freeze[k] || (observation_lost && k == TABLE),
                                    reloading[k], write_bank[k], writable[k],
                                    mark_pending[k], swap_pending[k],
                                    active[k] == good[k], good[k], active[k]};
-            4'h2: bank_register = swap_count[k][31:0];
-            4'h3: bank_register = {16'd0, swap_count[k][47:32]};
-            4'h4: bank_register = {31'd0, solve_freeze[k]};
-            default: bank_register = '0;
-        endcase
-    endfunction
+        assign bank_words[k][2] = swap_count[k][31:0];
+        assign bank_words[k][3] = {16'd0, swap_count[k][47:32]};
+        assign bank_words[k][4] = {31'd0, solve_freeze[k]};
+        assign bank_words[k][5] = '0;
+        assign bank_words[k][6] = '0;
+        assign bank_words[k][7] = '0;
+    end
 
     assign freeze = solve_freeze;
 
@@ -315,8 +345,8 @@ module path_registers #(
                                 else if (offset[4:2] != 3'd0)
                                     error <= 1'b1;
                             end else begin
-                                read_data <= bank_register(region == REGION_TABLE_BANK ? TABLE : PULSE,
-                                                           {1'b0, offset[4:2]});
+                                read_data <= bank_words[region == REGION_TABLE_BANK ? TABLE : PULSE]
+                                                      [offset[4:2]];
                                 if (offset[4:2] == 3'd0 || offset[4:2] > 3'd4)
                                     error <= 1'b1;
                             end

@@ -82,11 +82,13 @@ module register_bus #(
     // ------------------------------------------------------------------------
 
     logic [SLAVES-1:0] decoded;
+    logic [23:0]       granted_address;
+
+    assign granted_address = master_request_address[grant];
 
     always_comb begin
         for (int s = 0; s < SLAVES; s++)
-            decoded[s] = (master_request_address[grant] & SLAVE_MASK[s*24 +: 24])
-                         == SLAVE_BASE[s*24 +: 24];
+            decoded[s] = (granted_address & SLAVE_MASK[s*24 +: 24]) == SLAVE_BASE[s*24 +: 24];
     end
 
     // ------------------------------------------------------------------------
@@ -111,14 +113,14 @@ module register_bus #(
                     owner       <= grant;
                     last_master <= grant;
                     write       <= master_request_write[grant];
-                    address     <= master_request_address[grant];
+                    address     <= granted_address;
                     data        <= master_request_data[grant];
                     select      <= decoded;
                     read_data   <= '0;
                     timer       <= '0;
                     // Unmapped, misaligned or in reset: answer at once
                     if (!(|(decoded & slave_available))
-                            || master_request_address[grant][1:0] != 2'b00) begin
+                            || granted_address[1:0] != 2'b00) begin
                         error <= 1'b1;
                         state <= RESPOND;
                     end else begin
