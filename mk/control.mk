@@ -60,3 +60,9 @@ control-test: control-lint $(CONTROL_BUILD)/tb_control
 CHECKS += control-test
 
 .PHONY: control-lint control-test
+
+# Planted faults in copies of the RTL, each of which the testbench must catch
+control-mutants:
+	tests/unit/control/mutants.sh tests/unit/control/mutants.txt $(CONTROL_BUILD)/mutants $(COMMON_RTL)
+
+.PHONY: control-mutants

@@ -182,11 +182,14 @@
         fill_table(PATH0, 1, 7, refused);
         check(refused == 2, "bank: last good bank refused before confirmation");
 
+        // A slow clk_sample holds the mark echo back for a few microseconds
+        sample_half_period = 500000;
         write(PATH0 | TABLE_CONTROL, 32'd2, error);
         check(!error, "bank: confirm accepted");
         status(PATH0 | TABLE_STATUS, value);
         fill_table(PATH0, 1, 7, refused);
-        check(!value[MARKING] || refused == 2, "bank: write refused while the mark is unacknowledged");
+        check(value[MARKING] && refused == 2, "bank: write refused while the mark is unacknowledged");
+        sample_half_period = 6250;
         settle(PATH0 | TABLE_STATUS);
         status(PATH0 | TABLE_STATUS, value);
         check(value[ACTIVE] == 1 && value[GOOD] == 1 && value[CONFIRMED] && value[WRITABLE],

@@ -54,7 +54,9 @@ module tb_control;
     int   sample_half_period = 6250;
 
     always #10000 clk_ctl = !clk_ctl;
+    /* verilator lint_off ZERODLY */
     always #(sample_half_period) clk_sample = !clk_sample;
+    /* verilator lint_on ZERODLY */
 
     reset_sync ctl_reset (.clk(clk_ctl), .reset_in(reset_ctl_request), .reset_out(reset_ctl));
     reset_sync sample_reset (.clk(clk_sample), .reset_in(reset_sample_request), .reset_out(reset_sample));
