@@ -1,0 +1,123 @@
+# ============================================================================
+# dpd.mk
+# Predistorter unit targets
+# ============================================================================
+
+DPD_RTL      := rtl/dpd/predistorter.sv \
+                rtl/dpd/predistorter_table_ram.sv \
+                rtl/dpd/predistorter_address_rom.sv
+DPD_BUILD    := $(BUILD)/dpd
+DPD_TAPS     := 3 4
+
+.SECONDEXPANSION:
+
+# ----------------------------------------------------------------------------
+# Generated address ROM
+# ----------------------------------------------------------------------------
+
+dpd-rom: refmodel
+	$(BUILD)/model/bin/predistorter_rom > rtl/dpd/predistorter_address_rom.sv
+
+dpd-rom-check: refmodel
+	@mkdir -p $(DPD_BUILD)
+	$(BUILD)/model/bin/predistorter_rom > $(DPD_BUILD)/predistorter_address_rom.sv
+	diff -q $(DPD_BUILD)/predistorter_address_rom.sv rtl/dpd/predistorter_address_rom.sv
+
+# ----------------------------------------------------------------------------
+# Lint
+# ----------------------------------------------------------------------------
+
+dpd-lint:
+	for taps in $(DPD_TAPS); do \
+	    verilator --lint-only -Wall -GTAPS=$$taps --top-module predistorter $(DPD_RTL) || exit 1; \
+	done
+
+# ----------------------------------------------------------------------------
+# Unit testbench against the model
+# ----------------------------------------------------------------------------
+
+DPD_TB_FLAGS := -std=c++17 -O1 -ffp-contract=off -fno-fast-math \
+                -I$(ROOT)/model/include -I$(ROOT)/firmware/dsp
+
+$(DPD_BUILD)/tb%/predistorter_tb: $(DPD_RTL) tests/unit/dpd/predistorter_tb.cpp \
+                                   $(BUILD)/model/libflagtail.a | refmodel
+	@mkdir -p $(DPD_BUILD)
+	verilator --cc --exe --build -j 2 -Wall -GTAPS=$* --top-module predistorter \
+	    -Mdir $(DPD_BUILD)/tb$* -o predistorter_tb \
+	    -CFLAGS "$(DPD_TB_FLAGS) -DTB_TAPS=$*" -LDFLAGS "$(BUILD)/model/libflagtail.a" \
+	    $(DPD_RTL) $(ROOT)/tests/unit/dpd/predistorter_tb.cpp > $(DPD_BUILD)/tb$*.build.log
+
+$(BUILD)/model/libflagtail.a: | refmodel
+
+dpd-tb-3: $(DPD_BUILD)/tb3/predistorter_tb
+	$<
+
+dpd-tb-4: $(DPD_BUILD)/tb4/predistorter_tb
+	$<
+
+# The model applies one bank swap a sample late, so the bench must fail
+dpd-tb-fault: $(DPD_BUILD)/tb4/predistorter_tb
+	@if $< --inject-fault > $(DPD_BUILD)/tb-fault.log; then \
+	    echo "dpd-tb-fault: bench passed an injected fault"; exit 1; \
+	else \
+	    grep -m 3 MISMATCH $(DPD_BUILD)/tb-fault.log; echo "dpd-tb-fault: injected fault caught"; \
+	fi
+
+# Line coverage of the bench at four taps
+$(DPD_BUILD)/coverage/predistorter_tb: $(DPD_RTL) tests/unit/dpd/predistorter_tb.cpp \
+                                       $(BUILD)/model/libflagtail.a | refmodel
+	@mkdir -p $(DPD_BUILD)/coverage
+	verilator --cc --exe --build -j 2 --coverage-line -GTAPS=4 --top-module predistorter \
+	    -Mdir $(DPD_BUILD)/coverage -o predistorter_tb \
+	    -CFLAGS "$(DPD_TB_FLAGS) -DTB_TAPS=4" -LDFLAGS "$(BUILD)/model/libflagtail.a" \
+	    $(DPD_RTL) $(ROOT)/tests/unit/dpd/predistorter_tb.cpp > $(DPD_BUILD)/coverage.build.log
+
+dpd-coverage: $(DPD_BUILD)/coverage/predistorter_tb
+	rm -f $(DPD_BUILD)/coverage/predistorter_coverage.dat
+	cd $(DPD_BUILD)/coverage && ./predistorter_tb > bench.log
+	verilator_coverage --annotate-min 1 --annotate $(DPD_BUILD)/coverage/annotated \
+	    $(DPD_BUILD)/coverage/predistorter_coverage.dat | tee $(DPD_BUILD)/coverage/summary.txt
+	@awk '/Total coverage/ { split($$3, part, "/"); gsub(/[()]/, "", part[1]); gsub(/[()]/, "", part[2]); \
+	    found = 1; if (part[1] * 10 < part[2] * 9) { print "dpd-coverage: below 90%"; exit 1 } } \
+	    END { if (!found) { print "dpd-coverage: no total in the report"; exit 1 } }' \
+	    $(DPD_BUILD)/coverage/summary.txt
+
+# ----------------------------------------------------------------------------
+# Synthesis at three and four taps
+# ----------------------------------------------------------------------------
+
+$(DPD_BUILD)/synth/predistorter_t%.json: $(DPD_RTL)
+	@mkdir -p $(dir $@)
+	yosys -q -l $(DPD_BUILD)/synth/synth_t$*.log \
+	    -p "read_slang $(DPD_RTL) --top predistorter -G TAPS=$*" \
+	    -p "synth_ecp5 -nowidelut -top predistorter -json $@" \
+	    -p "tee -q -o $(DPD_BUILD)/synth/stat_t$*.json stat -json"
+
+dpd-synth: $(DPD_BUILD)/synth/predistorter_t3.json $(DPD_BUILD)/synth/predistorter_t4.json
+	python3 flow/dpd/predistorter_report.py synth \
+	    $(DPD_BUILD)/synth/stat_t3.json $(DPD_BUILD)/synth/stat_t4.json
+
+# ----------------------------------------------------------------------------
+# Out-of-context place and route, four seeds at each tap count
+# ----------------------------------------------------------------------------
+
+DPD_SEEDS   := 1 2 3 4
+DPD_REPORTS := $(foreach taps,$(DPD_TAPS),$(foreach seed,$(DPD_SEEDS),\
+                   $(DPD_BUILD)/ooc/report_t$(taps)_s$(seed).json))
+
+$(DPD_BUILD)/ooc/report_t%.json: $(DPD_BUILD)/synth/predistorter_t$$(firstword $$(subst _s, ,$$*)).json
+	@mkdir -p $(dir $@)
+	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static \
+	    --json $< --pre-pack flow/dpd/predistorter_clocks.py \
+	    --seed $(lastword $(subst _s, ,$*)) --report $@ \
+	    > $(DPD_BUILD)/ooc/pnr_t$*.log 2>&1
+
+dpd-ooc: dpd-synth
+	rm -f $(DPD_REPORTS)
+	$(MAKE) -j4 $(DPD_REPORTS)
+	python3 flow/dpd/predistorter_report.py pnr $(DPD_BUILD)/ooc
+
+CHECKS       += dpd-rom-check dpd-lint dpd-tb-3 dpd-tb-4 dpd-tb-fault dpd-coverage dpd-synth
+RELEASE_RUNS += dpd-ooc
+
+.PHONY: dpd-rom dpd-rom-check dpd-lint dpd-tb-3 dpd-tb-4 dpd-tb-fault dpd-coverage dpd-synth dpd-ooc
