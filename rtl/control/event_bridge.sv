@@ -214,7 +214,7 @@ module event_bridge #(
     end
 
     assign swap_address = {4'h0, swap_pick[0] ? 4'h2 : 4'h1,
-                           swap_pick[1] ? 16'h0400 : 16'h0800};
+                           swap_pick[1] ? 16'h0480 : 16'h0880};
 
     assign late_now = head_seen ? head_late
                                 : !head_asap && !elapsed[47] && elapsed != '0;

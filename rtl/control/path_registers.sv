@@ -223,14 +223,14 @@ module path_registers #(
             region = REGION_CARRIER;
         else if (offset < 16'h0400)
             region = REGION_FIFO;
-        else if (offset < 16'h0420)
-            region = REGION_PULSE_BANK;
-        else if (offset < 16'h0500)
+        else if (offset < 16'h0480)
             region = REGION_CFR;
-        else if (offset >= 16'h0800 && offset < 16'h0820)
-            region = REGION_TABLE_BANK;
-        else if (offset >= 16'h0820 && offset < 16'h0900)
+        else if (offset < 16'h04A0)
+            region = REGION_PULSE_BANK;
+        else if (offset >= 16'h0800 && offset < 16'h0880)
             region = REGION_DPD;
+        else if (offset >= 16'h0880 && offset < 16'h08A0)
+            region = REGION_TABLE_BANK;
         else if (offset >= 16'h4000 && offset < 16'h6000)
             region = REGION_PULSE_WINDOW;
         else if (offset >= 16'h8000 && {5'd0, offset[15:11]} < 10'(16 + TAPS))

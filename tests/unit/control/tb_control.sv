@@ -24,11 +24,11 @@ module tb_control;
     localparam logic [23:0] OBSERVATION     = 24'h002034;
     localparam logic [23:0] PATH0           = 24'h010000;
     localparam logic [23:0] PATH1           = 24'h020000;
-    localparam logic [23:0] TABLE_CONTROL   = 24'h000800;
-    localparam logic [23:0] TABLE_STATUS    = 24'h000804;
-    localparam logic [23:0] TABLE_FREEZE    = 24'h000810;
-    localparam logic [23:0] PULSE_CONTROL   = 24'h000400;
-    localparam logic [23:0] PULSE_STATUS    = 24'h000404;
+    localparam logic [23:0] TABLE_CONTROL   = 24'h000880;
+    localparam logic [23:0] TABLE_STATUS    = 24'h000884;
+    localparam logic [23:0] TABLE_FREEZE    = 24'h000890;
+    localparam logic [23:0] PULSE_CONTROL   = 24'h000480;
+    localparam logic [23:0] PULSE_STATUS    = 24'h000484;
     localparam logic [23:0] TABLE_WINDOW    = 24'h008000;
     localparam logic [23:0] PULSE_WINDOW    = 24'h004000;
 
