@@ -7,7 +7,7 @@ module control #(
     parameter int TAPS               = 3,
     parameter int TABLE_READ_LATENCY = 2,
     parameter int TABLE_DRAIN_CYCLES = 32,
-    parameter int PULSE_DRAIN_CYCLES = 2112,
+    parameter int PULSE_DRAIN_CYCLES = 3200,
     parameter int SHADOW_READ_LATENCY = 1
 ) (
     // ------------------------------------------------------------------------

@@ -8,7 +8,7 @@
 module tb_control;
 
     localparam int TABLE_DRAIN = 32;
-    localparam int PULSE_DRAIN = 2112;
+    localparam int PULSE_DRAIN = 3200;
     localparam int SLOT_STROBES = 64;
 
     // Register addresses
