@@ -81,7 +81,6 @@ module control #(
     input  logic                  reset_sample,
     input  logic                  sample_strobe,
     input  logic [47:0]           sample_count,
-    input  logic                  slot_boundary,
 
     output logic [1:0]            table_bank_select,
     output logic [1:0]            pulse_bank_select,
@@ -406,7 +405,6 @@ module control #(
         .reset_sample     (reset_sample),
         .sample_strobe    (sample_strobe),
         .sample_count     (sample_count),
-        .slot_boundary    (slot_boundary),
         .shadow_write     (shadow_write),
         .shadow_kind      (shadow_kind),
         .shadow_path      (shadow_path),

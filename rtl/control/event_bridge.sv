@@ -41,7 +41,6 @@ module event_bridge #(
     /* verilator lint_on SYNCASYNCNET */
     input  logic             sample_strobe,
     input  logic [47:0]      sample_count,
-    input  logic             slot_boundary,
 
     output logic             shadow_write,
     output logic [2:0]       shadow_kind,
@@ -59,7 +58,6 @@ module event_bridge #(
     output logic [108:0]     record
 );
 
-    localparam logic [2:0] KIND_CARRIER = 3'd1;
     localparam logic [2:0] KIND_TABLE   = 3'd2;
     localparam logic [2:0] KIND_PULSE   = 3'd3;
 
@@ -156,8 +154,7 @@ module event_bridge #(
     // Reached when the count is at or past the requested time, modulo 2^48
     assign elapsed  = sample_count - head_time;
     assign reached  = head_asap || !elapsed[47];
-    assign due      = head_valid && ctl_alive[3] && sample_strobe && reached
-                      && (head_kind != KIND_CARRIER || slot_boundary);
+    assign due      = head_valid && ctl_alive[3] && sample_strobe && reached;
     assign head_pop = due;
 
     // An event whose time has already passed when it reaches the head is
@@ -237,8 +234,7 @@ module event_bridge #(
             // Staged events first; swaps are at least a drain apart
             if (due) begin
                 record_valid <= 1'b1;
-                record       <= {sample_count, head_kind,
-                                 head_kind != KIND_CARRIER && late_now,
+                record       <= {sample_count, head_kind, late_now,
                                  head_path, head_address, head_data};
             end else if (swap_pick_valid) begin
                 record_valid <= 1'b1;

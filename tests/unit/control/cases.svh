@@ -132,17 +132,15 @@
               && !other[19], "event: as soon as possible, applied count recorded");
         read(LOG_DATA, value, error);
 
-        // A carrier change waits for the first slot boundary at or after its count
-        target = sample_count + 10;
+        // A carrier settings write is applied at its count, like any other
+        target = sample_count + 300;
         write(EVENT_TIME_LOW, target[31:0], error);
         write(EVENT_TIME_HIGH, {16'd0, target[47:32]}, error);
         write(EVENT_CONTROL, 32'd0, error);
         write(PATH0 | 24'h000010, 32'h0000_CA11, error);
-        sample_cycles(4 * SLOT_STROBES + 100);
-        check(applied_count.size() == 4 && applied_count[3] % SLOT_STROBES == 0
-              && applied_count[3] >= target && applied_count[3] < target + SLOT_STROBES
-              && applied_kind[3] == 3'd1,
-              "event: carrier change applied at the next slot boundary");
+        sample_cycles(800);
+        check(applied_count.size() == 4 && applied_count[3] == target && applied_kind[3] == 3'd1,
+              "event: carrier settings write applied at its count with its own kind");
         write(EVENT_CONTROL, 32'd1, error);
 
         write(24'h040000, 32'd1, error);

@@ -9,7 +9,6 @@ module tb_control;
 
     localparam int TABLE_DRAIN = 32;
     localparam int PULSE_DRAIN = 3200;
-    localparam int SLOT_STROBES = 64;
 
     // Register addresses
     localparam logic [23:0] EVENT_TIME_LOW  = 24'h002000;
@@ -67,7 +66,6 @@ module tb_control;
 
     logic        sample_strobe;
     logic [47:0] sample_count;
-    logic        slot_boundary;
 
     always_ff @(posedge clk_sample) begin
         if (reset_sample) begin
@@ -79,8 +77,6 @@ module tb_control;
                 sample_count <= sample_count + 1'b1;
         end
     end
-
-    assign slot_boundary = sample_strobe && sample_count % SLOT_STROBES == 0;
 
     // ------------------------------------------------------------------------
     // Device under test
