@@ -21,11 +21,18 @@ $(MURPHI_BUILD)/planted_short_drain.m: verif/murphi/bank_pipeline.m
 	sed 's/^  DRAIN:      8;/  DRAIN:      0;/' $< > $@
 	grep -q '^  DRAIN:      0;' $@
 
-model: $(MURPHI_BUILD)/planted_no_drain.m $(MURPHI_BUILD)/planted_short_drain.m
+# The commands of the first plan, cleared by reset_ctl, fail as well
+$(MURPHI_BUILD)/plan_reload.m: verif/murphi/bank_swap.m verif/murphi/plan_reload.sed
+	@mkdir -p $(dir $@)
+	sed -f verif/murphi/plan_reload.sed $< > $@
+	test $$(grep -c 'undefine want_' $@) -eq 2
+
+model: $(MURPHI_BUILD)/planted_no_drain.m $(MURPHI_BUILD)/planted_short_drain.m $(MURPHI_BUILD)/plan_reload.m
 	verif/murphi/check.sh verif/murphi/bank_swap.m pass $(MURPHI_BUILD)
 	verif/murphi/check.sh verif/murphi/bank_pipeline.m pass $(MURPHI_BUILD)
 	verif/murphi/check.sh $(MURPHI_BUILD)/planted_no_drain.m fail $(MURPHI_BUILD)
 	verif/murphi/check.sh $(MURPHI_BUILD)/planted_short_drain.m fail $(MURPHI_BUILD)
+	verif/murphi/check.sh $(MURPHI_BUILD)/plan_reload.m fail $(MURPHI_BUILD)
 
 .PHONY: model
 

@@ -11,6 +11,7 @@
     int          count;
     logic [47:0] target;
     logic [15:0] epoch_before;
+    logic [1:0]  live_before;
 
     initial begin
         #100000;

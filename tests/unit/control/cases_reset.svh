@@ -71,12 +71,31 @@
         check(table_bank_select[0] == 0, "ctl reset: no rollback after the reloaded confirm");
         observation_valid = 1'b1;
 
+        // From the Murphi run of the first plan: clk_ctl reset while a swap is
+        // on its way, then a write to the bank the swap names
+        fill_table(PATH0, 2, 1200, refused);
+        status(PATH0 | TABLE_STATUS, other);
+        write(PATH0 | TABLE_CONTROL, 32'd1, error);
+        #1 reset_ctl_request = 1'b1;
+        ctl_cycles(2);
+        reset_ctl_request = 1'b0;
+        @(negedge reset_ctl);
+        fill_table(PATH0, 1, 1250, refused);
+        settle(PATH0 | TABLE_STATUS);
+        status(PATH0 | TABLE_STATUS, value);
+        check(value[ACTIVE] == !other[ACTIVE] && table_bank_select[0] == !other[ACTIVE]
+              && ownership_errors == 0 && protocol_errors == 0,
+              "ctl reset: a swap in flight completes and no write reaches its bank");
+        write(PATH0 | TABLE_CONTROL, 32'd2, error);
+        settle(PATH0 | TABLE_STATUS);
+
         // --------------------------------------------------------------------
         // clk_sample reset alone, with a swap pending and traffic
         // --------------------------------------------------------------------
 
         status(SAMPLE_EPOCH, value);
         epoch_before = value[15:0];
+        live_before  = {pulse_bank_select[1], table_bank_select[0]};
         fill_table(PATH1, 2, 1300, refused);
         status(PATH1 | TABLE_STATUS, other);
         write(PATH1 | TABLE_CONTROL, 32'd1, error);
@@ -95,7 +114,7 @@
         @(negedge reset_sample);
         check(table_bank_select[1] == !other[ACTIVE],
               "sample reset: the pending swap is loaded before the first cycle after reset");
-        check(table_bank_select[0] == 0 && pulse_bank_select[1] == 1,
+        check({pulse_bank_select[1], table_bank_select[0]} == live_before,
               "sample reset: the live banks are loaded, not returned to bank 0");
         clear_applied();
         access_from(0, 1'b1, PATH0 | 24'h000824, 32'h0000_0002, 1'b1, value, error);
@@ -110,27 +129,32 @@
         write(PATH1 | TABLE_CONTROL, 32'd2, error);
         settle(PATH1 | TABLE_STATUS);
 
-        // DR-5: bank 1 live, bank 0 half written, reference lost for 5 us
-        status(PATH0 | TABLE_STATUS, value);
-        if (value[ACTIVE] == 0) begin
-            fill_table(PATH0, 2, 1500, refused);
-            write(PATH0 | TABLE_CONTROL, 32'd1, error);
-            settle(PATH0 | TABLE_STATUS);
-            write(PATH0 | TABLE_CONTROL, 32'd2, error);
+        // DR-5: each bank live in turn, the other half written when the
+        // reference is lost for 5 us
+        for (int live = 1; live >= 0; live--) begin
+            status(PATH0 | TABLE_STATUS, value);
+            if (value[ACTIVE] != live[0]) begin
+                fill_table(PATH0, 2, 1500, refused);
+                write(PATH0 | TABLE_CONTROL, 32'd1, error);
+                settle(PATH0 | TABLE_STATUS);
+                write(PATH0 | TABLE_CONTROL, 32'd2, error);
+                settle(PATH0 | TABLE_STATUS);
+            end
+            fork
+                fill_table(PATH0, 64, 1600, refused);
+                begin
+                    ctl_cycles(30);
+                    reset_sample_request = 1'b1;
+                    #5us;
+                    reset_sample_request = 1'b0;
+                end
+            join
+            check(refused > 0, $sformatf("DR-5: bank %0d live, writes during the reference loss refused", live));
+            @(posedge clk_sample);
+            check(table_bank_select[0] == live[0],
+                  $sformatf("DR-5: bank %0d stays live after the sample reset", live));
             settle(PATH0 | TABLE_STATUS);
         end
-        fork
-            fill_table(PATH0, 64, 1600, refused);
-            begin
-                ctl_cycles(30);
-                reset_sample_request = 1'b1;
-                #5us;
-                reset_sample_request = 1'b0;
-            end
-        join
-        check(refused > 0, "DR-5: writes during the reference loss refused");
-        @(posedge clk_sample);
-        check(table_bank_select[0] == 1, "DR-5: bank 1 stays live after the sample reset");
 
         // --------------------------------------------------------------------
         // Staged events and resets
@@ -176,6 +200,7 @@
         check(!error && value == 32'h5A03004C, "reads: crossing usable after a reset during a read");
 
         // Both domains reset together keep the live banks
+        live_before          = {pulse_bank_select[1], table_bank_select[0]};
         reset_ctl_request    = 1'b1;
         reset_sample_request = 1'b1;
         ctl_cycles(5);
@@ -184,5 +209,7 @@
         @(negedge reset_sample);
         settle(PATH0 | TABLE_STATUS);
         status(PATH0 | TABLE_STATUS, value);
-        check(value[ACTIVE] == 1 && table_bank_select[0] == 1, "board reset: live banks survive");
+        check(value[ACTIVE] == live_before[0]
+              && {pulse_bank_select[1], table_bank_select[0]} == live_before,
+              "board reset: live banks survive");
         check(protocol_errors == 0, "no command change during a swap");
