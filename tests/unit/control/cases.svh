@@ -11,6 +11,7 @@
     int          count;
     logic [47:0] target;
     logic [15:0] epoch_before;
+    logic [1:0]  live_before;
 
     initial begin
         #100000;
@@ -89,9 +90,7 @@
         // --------------------------------------------------------------------
 
         drain_log(count);
-        applied_count.delete();
-        applied_address.delete();
-        applied_kind.delete();
+        clear_applied();
 
         target = sample_count + 400;
         write(EVENT_TIME_LOW, target[31:0], error);
@@ -134,17 +133,15 @@
               && !other[19], "event: as soon as possible, applied count recorded");
         read(LOG_DATA, value, error);
 
-        // A carrier change waits for the first slot boundary at or after its count
-        target = sample_count + 10;
+        // A carrier settings write is applied at its count, like any other
+        target = sample_count + 300;
         write(EVENT_TIME_LOW, target[31:0], error);
         write(EVENT_TIME_HIGH, {16'd0, target[47:32]}, error);
         write(EVENT_CONTROL, 32'd0, error);
         write(PATH0 | 24'h000010, 32'h0000_CA11, error);
-        sample_cycles(4 * SLOT_STROBES + 100);
-        check(applied_count.size() == 4 && applied_count[3] % SLOT_STROBES == 0
-              && applied_count[3] >= target && applied_count[3] < target + SLOT_STROBES
-              && applied_kind[3] == 3'd1,
-              "event: carrier change applied at the next slot boundary");
+        sample_cycles(800);
+        check(applied_count.size() == 4 && applied_count[3] == target && applied_kind[3] == 3'd1,
+              "event: carrier settings write applied at its count with its own kind");
         write(EVENT_CONTROL, 32'd1, error);
 
         write(24'h040000, 32'd1, error);
@@ -184,11 +181,14 @@
         fill_table(PATH0, 1, 7, refused);
         check(refused == 2, "bank: last good bank refused before confirmation");
 
+        // A slow clk_sample holds the mark echo back for a few microseconds
+        sample_half_period = 500000;
         write(PATH0 | TABLE_CONTROL, 32'd2, error);
         check(!error, "bank: confirm accepted");
         status(PATH0 | TABLE_STATUS, value);
         fill_table(PATH0, 1, 7, refused);
-        check(!value[MARKING] || refused == 2, "bank: write refused while the mark is unacknowledged");
+        check(value[MARKING] && refused == 2, "bank: write refused while the mark is unacknowledged");
+        sample_half_period = 6250;
         settle(PATH0 | TABLE_STATUS);
         status(PATH0 | TABLE_STATUS, value);
         check(value[ACTIVE] == 1 && value[GOOD] == 1 && value[CONFIRMED] && value[WRITABLE],
