@@ -37,8 +37,7 @@ int dsp_adaptation_observation_lost(dsp_adaptation *state, dsp_block_action *act
 }
 
 int dsp_adaptation_block(dsp_adaptation *state, const dsp_adaptation_settings *settings,
-                         const dsp_statistics *statistics, int valid,
-                         const dsp_power_table *powers, const uint32_t magnitude[DSP_ENTRIES],
+                         const dsp_statistics *statistics, int valid, const dsp_block_inputs *inputs,
                          dsp_block_action *action)
 {
     dsp_complex next[DSP_MAX_FUNCTIONS];
@@ -93,12 +92,15 @@ int dsp_adaptation_block(dsp_adaptation *state, const dsp_adaptation_settings *s
     if (statistics->peak_entry > state->highest_entry)
         state->highest_entry = statistics->peak_entry;
     last_entry = state->highest_entry + settings->entry_margin;
-    dsp_table_expand(state->taps, next, powers, magnitude, last_entry, &action->table, &state->last_table);
+    dsp_table_expand(state->taps, next, inputs->powers, inputs->magnitude, last_entry, &action->table,
+                     &state->last_table);
     if (state->last_table.saturated > 0) {
         ++state->rejected;
         return state->last_reason = DSP_REASON_GAIN;
     }
-    if (state->last_table.output_bound > settings->output_limit) {
+    state->last_peak = dsp_table_replay_peak(&action->table, inputs->capture, inputs->capture_length,
+                                             inputs->address);
+    if (state->last_peak > settings->output_limit) {
         ++state->rejected;
         return state->last_reason = DSP_REASON_PEAK;
     }

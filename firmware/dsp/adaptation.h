@@ -17,7 +17,7 @@ typedef struct {
     dsp_solver_settings solver;
     double   confirm_margin;    /* new bank kept while residual <= margin x good residual */
     uint32_t entry_margin;      /* entries expanded above the highest peak entry */
-    uint32_t output_limit;      /* largest accepted output bound, 16-bit LSBs */
+    uint32_t output_limit;      /* largest accepted replayed output part, 16-bit LSBs */
 } dsp_adaptation_settings;
 
 enum {
@@ -49,6 +49,7 @@ typedef struct {
     int         last_reason;
     dsp_solve_report  last_solve;
     dsp_table_report  last_table;
+    uint32_t          last_peak;       /* replayed output peak of the last expansion */
 } dsp_adaptation;
 
 /* What the control core does after a block: write then swap, or swap back */
@@ -62,10 +63,18 @@ typedef struct {
 /* Both banks hold the identity and bank 0 is active and good */
 void dsp_adaptation_start(dsp_adaptation *state, int taps);
 
+/* Inputs of one block besides the correlator sums */
+typedef struct {
+    const dsp_power_table *powers;
+    const uint32_t        *magnitude;      /* DSP_ENTRIES representative magnitudes */
+    const int32_t        (*capture)[2];    /* last capture of the predistorter input */
+    int                    capture_length;
+    dsp_address_function   address;
+} dsp_block_inputs;
+
 /* One adaptation block. Returns a DSP_REASON_ code. */
 int dsp_adaptation_block(dsp_adaptation *state, const dsp_adaptation_settings *settings,
-                         const dsp_statistics *statistics, int valid,
-                         const dsp_power_table *powers, const uint32_t magnitude[DSP_ENTRIES],
+                         const dsp_statistics *statistics, int valid, const dsp_block_inputs *inputs,
                          dsp_block_action *action);
 
 /* Observation lost: the last good bank is restored if a new one is pending */

@@ -145,82 +145,103 @@ int dsp_estimate_lag(const dsp_sample *u, const dsp_sample *y, int length, doubl
 /* ----------------------------------------------------------------------------
  * Fine delay by regression on the derivative
  * ------------------------------------------------------------------------- */
-double dsp_estimate_residual_delay(const dsp_sample *u, const dsp_sample *y, int length)
+void dsp_delay_clear(dsp_delay_sums *sums)
 {
-    /* Normal equations of y = a u + b u', u' the central difference */
-    double uu = 0.0;
-    double dd = 0.0;
-    dsp_complex ud = c_make(0.0, 0.0);
-    dsp_complex uy = c_make(0.0, 0.0);
-    dsp_complex dy = c_make(0.0, 0.0);
-    dsp_complex a;
-    dsp_complex b;
-    dsp_complex determinant;
+    dsp_delay_sums cleared = {0, 0, 0, 0, 0, 0, 0, 0};
+
+    *sums = cleared;
+}
+
+/* u' is held as u(n+1) - u(n-1), twice the central difference */
+void dsp_delay_add(dsp_delay_sums *sums, const dsp_sample *u, const dsp_sample *y, int length)
+{
     int n;
 
     for (n = 1; n + 1 < length; ++n) {
-        const dsp_complex un = c_make(u[n].i, u[n].q);
-        const dsp_complex dn = c_make(0.5 * (u[n + 1].i - u[n - 1].i), 0.5 * (u[n + 1].q - u[n - 1].q));
-        const dsp_complex yn = c_make(y[n].i, y[n].q);
-        uu += un.re * un.re + un.im * un.im;
-        dd += dn.re * dn.re + dn.im * dn.im;
-        ud.re += un.re * dn.re + un.im * dn.im;
-        ud.im += un.re * dn.im - un.im * dn.re;
-        uy.re += un.re * yn.re + un.im * yn.im;
-        uy.im += un.re * yn.im - un.im * yn.re;
-        dy.re += dn.re * yn.re + dn.im * yn.im;
-        dy.im += dn.re * yn.im - dn.im * yn.re;
+        const int64_t ui = u[n].i;
+        const int64_t uq = u[n].q;
+        const int64_t di = (int64_t)u[n + 1].i - u[n - 1].i;
+        const int64_t dq = (int64_t)u[n + 1].q - u[n - 1].q;
+        const int64_t yi = y[n].i;
+        const int64_t yq = y[n].q;
+        sums->reference += ui * ui + uq * uq;
+        sums->slope += di * di + dq * dq;
+        sums->cross_re += ui * di + uq * dq;
+        sums->cross_im += ui * dq - uq * di;
+        sums->direct_re += ui * yi + uq * yq;
+        sums->direct_im += ui * yq - uq * yi;
+        sums->delayed_re += di * yi + dq * yq;
+        sums->delayed_im += di * yq - dq * yi;
     }
+}
 
-    /* [uu ud; conj(ud) dd] [a; b] = [uy; dy]. A narrow signal leaves little
-     * of u' independent of u, where a delay looks like a phase, so the
-     * estimate is skipped below a bandwidth of about 1 MHz and each step is
-     * limited to half a sample. */
-    determinant = c_make(uu * dd - (ud.re * ud.re + ud.im * ud.im), 0.0);
-    if (determinant.re <= DSP_FINE_BANDWIDTH * uu * uu)
+double dsp_delay_solve(const dsp_delay_sums *sums)
+{
+    /* [uu ud; conj(ud) dd] [a; b] = [uy; dy] */
+    const double uu = (double)sums->reference;
+    const double dd = (double)sums->slope;
+    const dsp_complex ud = c_make((double)sums->cross_re, (double)sums->cross_im);
+    const dsp_complex uy = c_make((double)sums->direct_re, (double)sums->direct_im);
+    const dsp_complex dy = c_make((double)sums->delayed_re, (double)sums->delayed_im);
+    const double determinant = uu * dd - (ud.re * ud.re + ud.im * ud.im);
+    dsp_complex a;
+    dsp_complex b;
+    double residual;
+
+    if (!(determinant > DSP_FINE_INDEPENDENCE * uu * dd))
         return 0.0;
-    a = c_div(c_make(dd * uy.re - (ud.re * dy.re - ud.im * dy.im), dd * uy.im - (ud.re * dy.im + ud.im * dy.re)),
-              determinant);
-    b = c_div(c_make(uu * dy.re - (ud.re * uy.re + ud.im * uy.im), uu * dy.im - (ud.re * uy.im - ud.im * uy.re)),
-              determinant);
+    a = c_make((dd * uy.re - (ud.re * dy.re - ud.im * dy.im)) / determinant,
+               (dd * uy.im - (ud.re * dy.im + ud.im * dy.re)) / determinant);
+    b = c_make((uu * dy.re - (ud.re * uy.re + ud.im * uy.im)) / determinant,
+               (uu * dy.im - (ud.re * uy.im - ud.im * uy.re)) / determinant);
     if (a.re == 0.0 && a.im == 0.0)
         return 0.0;
-    {
-        const double residual = -c_div(b, a).re;
-        return residual > 0.5 ? 0.5 : (residual < -0.5 ? -0.5 : residual);
-    }
+
+    /* b is -2 a tau because u' is twice the central difference */
+    residual = -2.0 * c_div(b, a).re;
+    return residual > 0.5 ? 0.5 : (residual < -0.5 ? -0.5 : residual);
 }
 
 /* ----------------------------------------------------------------------------
  * Gain and image
  * ------------------------------------------------------------------------- */
-void dsp_estimate_gain_image(const dsp_sample *u, const dsp_sample *y, int length, dsp_complex *a,
-                             dsp_complex *b)
+void dsp_gain_image_clear(dsp_gain_image_sums *sums)
 {
-    /* a S + b conj(Q) = P and a Q + b S = R, with S = sum |u|^2, Q = sum u^2,
-     * P = sum conj(u) y and R = sum u y */
-    double s = 0.0;
-    dsp_complex q = c_make(0.0, 0.0);
-    dsp_complex p = c_make(0.0, 0.0);
-    dsp_complex r = c_make(0.0, 0.0);
-    double determinant;
+    dsp_gain_image_sums cleared = {0, 0, 0, 0, 0, 0, 0};
+
+    *sums = cleared;
+}
+
+/* Exact integer sums, 18-bit products over 32 captures stay below 2^53 */
+void dsp_gain_image_add(dsp_gain_image_sums *sums, const dsp_sample *u, const dsp_sample *y, int length)
+{
     int n;
 
     for (n = 0; n < length; ++n) {
-        const double ui = u[n].i;
-        const double uq = u[n].q;
-        const double yi = y[n].i;
-        const double yq = y[n].q;
-        s += ui * ui + uq * uq;
-        q.re += ui * ui - uq * uq;
-        q.im += 2.0 * ui * uq;
-        p.re += ui * yi + uq * yq;
-        p.im += ui * yq - uq * yi;
-        r.re += ui * yi - uq * yq;
-        r.im += ui * yq + uq * yi;
+        const int64_t ui = u[n].i;
+        const int64_t uq = u[n].q;
+        const int64_t yi = y[n].i;
+        const int64_t yq = y[n].q;
+        sums->power += ui * ui + uq * uq;
+        sums->square_re += ui * ui - uq * uq;
+        sums->square_im += 2 * ui * uq;
+        sums->direct_re += ui * yi + uq * yq;
+        sums->direct_im += ui * yq - uq * yi;
+        sums->image_re += ui * yi - uq * yq;
+        sums->image_im += ui * yq + uq * yi;
     }
+}
 
-    determinant = s * s - (q.re * q.re + q.im * q.im);
+void dsp_gain_image_solve(const dsp_gain_image_sums *sums, dsp_complex *a, dsp_complex *b)
+{
+    /* a S + b conj(Q) = P and a Q + b S = R, with S = sum |u|^2, Q = sum u^2,
+     * P = sum conj(u) y and R = sum u y */
+    const double s = (double)sums->power;
+    const dsp_complex q = c_make((double)sums->square_re, (double)sums->square_im);
+    const dsp_complex p = c_make((double)sums->direct_re, (double)sums->direct_im);
+    const dsp_complex r = c_make((double)sums->image_re, (double)sums->image_im);
+    const double determinant = s * s - (q.re * q.re + q.im * q.im);
+
     if (determinant <= 0.0) {
         *a = c_make(0.0, 0.0);
         *b = c_make(0.0, 0.0);
@@ -267,13 +288,14 @@ void dsp_alignment_adjust_delay(dsp_alignment *alignment, double residual)
     double fraction = (double)alignment->fraction / 65536.0 - residual;
     int32_t delay = (int32_t)alignment->delay;
 
+    /* One more sample of Farrow delay is matched by one more of reference */
     while (fraction < 0.0) {
         fraction += 1.0;
-        --delay;
+        ++delay;
     }
     while (fraction >= 1.0) {
         fraction -= 1.0;
-        ++delay;
+        --delay;
     }
     if (delay < 0)
         delay = 0;

@@ -18,7 +18,7 @@ extern "C" {
 #define DSP_GAIN_BITS        12
 #define DSP_IQ_BITS          16
 #define DSP_LAG_STRIDE       4
-#define DSP_FINE_BANDWIDTH   0.025     /* (2 pi 1 MHz / 40 MHz)^2 */
+#define DSP_FINE_INDEPENDENCE 1.0e-3   /* share of u' left after removing u */
 
 typedef struct {
     int32_t i;
@@ -45,13 +45,35 @@ void dsp_alignment_default(dsp_alignment *alignment);
  * peak. Returns 0 when it is below 0.25. */
 int dsp_estimate_lag(const dsp_sample *u, const dsp_sample *y, int length, double *lag, double *peak_ratio);
 
-/* Remaining delay of y behind u after alignment, in samples, limited to
- * half a sample and zero for signals narrower than about 1 MHz */
-double dsp_estimate_residual_delay(const dsp_sample *u, const dsp_sample *y, int length);
+/* Remaining delay of y behind u after alignment, from the fit
+ * y = a u + b u' with u' the central difference, summed over captures */
+typedef struct {
+    int64_t reference;                /* sum |u|^2 */
+    int64_t slope;                    /* sum |u'|^2 */
+    int64_t cross_re, cross_im;       /* sum conj(u) u' */
+    int64_t direct_re, direct_im;     /* sum conj(u) y */
+    int64_t delayed_re, delayed_im;   /* sum conj(u') y */
+} dsp_delay_sums;
 
-/* Least-squares fit y = a u + b conj(u) */
-void dsp_estimate_gain_image(const dsp_sample *u, const dsp_sample *y, int length, dsp_complex *a,
-                             dsp_complex *b);
+void dsp_delay_clear(dsp_delay_sums *sums);
+void dsp_delay_add(dsp_delay_sums *sums, const dsp_sample *u, const dsp_sample *y, int length);
+
+/* Residual in samples, limited to half a sample; zero when u' holds almost
+ * nothing independent of u */
+double dsp_delay_solve(const dsp_delay_sums *sums);
+
+/* Least-squares fit y = a u + b conj(u), summed over several captures
+ * because few symbols per capture leave the image estimate noisy */
+typedef struct {
+    int64_t power;                    /* sum |u|^2 */
+    int64_t square_re, square_im;     /* sum u^2 */
+    int64_t direct_re, direct_im;     /* sum conj(u) y */
+    int64_t image_re, image_im;       /* sum u y */
+} dsp_gain_image_sums;
+
+void dsp_gain_image_clear(dsp_gain_image_sums *sums);
+void dsp_gain_image_add(dsp_gain_image_sums *sums, const dsp_sample *u, const dsp_sample *y, int length);
+void dsp_gain_image_solve(const dsp_gain_image_sums *sums, dsp_complex *a, dsp_complex *b);
 
 /* Reference delay and Farrow fraction for a total lag of y behind u */
 void dsp_alignment_set_lag(dsp_alignment *alignment, double lag);

@@ -131,3 +131,34 @@ void dsp_table_expand(int taps, const dsp_complex coefficients[DSP_MAX_FUNCTIONS
     }
     report->output_bound = bound > 0xffffffffu ? 0xffffffffu : (uint32_t)bound;
 }
+
+uint32_t dsp_table_replay_peak(const dsp_table *table, const int32_t (*input)[2], int length,
+                               dsp_address_function address)
+{
+    uint32_t peak = 0;
+    int n;
+    int m;
+
+    for (n = table->taps - 1; n < length; ++n) {
+        int64_t sum[2] = {0, 0};
+        int p;
+        for (m = 0; m < table->taps; ++m) {
+            const int32_t i = input[n - m][0];
+            const int32_t q = input[n - m][1];
+            const uint8_t entry = address(i, q);
+            const int64_t gi = table->gain[m][entry][0];
+            const int64_t gq = table->gain[m][entry][1];
+            const int64_t oi = i >> 1;
+            const int64_t oq = q >> 1;
+            sum[0] += gi * oi - gq * oq;
+            sum[1] += gi * oq + gq * oi;
+        }
+        for (p = 0; p < 2; ++p) {
+            const int64_t value = round_shift(sum[p], 16);
+            const uint64_t size = (uint64_t)(value < 0 ? -value : value);
+            if (size > peak)
+                peak = size > 0xffffffffu ? 0xffffffffu : (uint32_t)size;
+        }
+    }
+    return peak;
+}

@@ -40,6 +40,15 @@ void dsp_table_expand(int taps, const dsp_complex coefficients[DSP_MAX_FUNCTIONS
                       const dsp_power_table *powers, const uint32_t magnitude[DSP_ENTRIES],
                       uint32_t last_entry, dsp_table *table, dsp_table_report *report);
 
+/* Table address of an 18-bit input sample, as the predistorter forms it */
+typedef uint8_t (*dsp_address_function)(int32_t i, int32_t q);
+
+/* Largest output part when the table is applied to a capture of the
+ * predistorter input, with the predistorter's own arithmetic and before its
+ * output saturation */
+uint32_t dsp_table_replay_peak(const dsp_table *table, const int32_t (*input)[2], int length,
+                               dsp_address_function address);
+
 /* Unity table, as loaded at power-up */
 void dsp_table_identity(int taps, dsp_table *table);
 

@@ -67,9 +67,8 @@ const char* reason_name(int reason) {
 // Convergence
 // ----------------------------------------------------------------------------
 
-// Final value is the mean of the last five blocks; convergence is the first
-// block from which every block is at or below the target and within 1 dB of
-// the final value
+// Final value is the mean of the last five blocks in dB; convergence is the
+// first block from which every block is at or below the target
 int convergence_block(const std::vector<double>& nmse, double target, double* final_value) {
     const int count = int(nmse.size());
     const int tail = std::min(count, 5);
@@ -78,7 +77,7 @@ int convergence_block(const std::vector<double>& nmse, double target, double* fi
     *final_value = tail ? sum / tail : 0.0;
     int first = -1;
     for (int k = count - 1; k >= 0; --k) {
-        if (nmse[k] <= target && nmse[k] <= *final_value + 1.0) first = k;
+        if (nmse[k] <= target) first = k;
         else break;
     }
     return first;
@@ -102,6 +101,7 @@ int run_loop(const Options& options) {
     config.adaptation.solver.leakage = options.number("leakage", config.adaptation.solver.leakage);
     config.target_ratio = options.number("target-ratio", config.target_ratio);
     config.ideal_observation = options.flag("ideal-observation");
+    config.image_captures = int(options.number("image-captures", config.image_captures));
     const int blocks = int(options.number("blocks", 20));
     const int paths = int(options.number("paths", 2));
     const int switch_after = int(options.number("switch-after", -1));
@@ -123,13 +123,13 @@ int run_loop(const Options& options) {
     }
 
     FILE* csv = out.empty() ? nullptr : std::fopen((out + "/blocks.csv").c_str(), "w");
-    if (csv) std::fprintf(csv, "block,path,nmse_db,residual_db,reason,bank,saturated,bound,peak_entry,largest_gain\n");
+    if (csv) std::fprintf(csv, "block,path,nmse_db,residual_db,reason,bank,saturated,bound,replay_peak,peak_entry,largest_gain\n");
 
     std::vector<std::vector<double>> history(paths);
     std::vector<std::vector<double>> after_switch(paths);
     std::vector<int> saturated(paths, 0);
     std::vector<double> largest(paths, 0.0);
-    std::printf("block path   NMSE(dB) resid(dB) result      bank sat bound peak gain\n");
+    std::printf("block path   NMSE(dB) resid(dB) result      bank sat replay entry gain\n");
     for (int block = 0; block < blocks; ++block) {
         if (block == switch_after) {
             loop.change_carriers(switch_to);
@@ -141,13 +141,13 @@ int run_loop(const Options& options) {
             if (switch_after >= 0 && block >= switch_after) after_switch[path].push_back(r.nmse_db);
             saturated[path] += r.saturated;
             largest[path] = std::max(largest[path], r.largest_gain);
-            std::printf("%5d %4d %10.2f %9.2f %-11s %4d %3d %5u %4u %5.3f\n", block, path, r.nmse_db, r.residual_db,
-                        reason_name(r.reason), r.active_bank, r.saturated, r.output_bound, r.peak_entry,
+            std::printf("%5d %4d %10.2f %9.2f %-11s %4d %3d %6u %5u %5.3f\n", block, path, r.nmse_db, r.residual_db,
+                        reason_name(r.reason), r.active_bank, r.saturated, r.replay_peak, r.peak_entry,
                         r.largest_gain);
             if (csv)
-                std::fprintf(csv, "%d,%d,%.3f,%.3f,%s,%d,%d,%u,%u,%.4f\n", block, path, r.nmse_db, r.residual_db,
-                             reason_name(r.reason), r.active_bank, r.saturated, r.output_bound, r.peak_entry,
-                             r.largest_gain);
+                std::fprintf(csv, "%d,%d,%.3f,%.3f,%s,%d,%d,%u,%u,%u,%.4f\n", block, path, r.nmse_db, r.residual_db,
+                             reason_name(r.reason), r.active_bank, r.saturated, r.output_bound, r.replay_peak,
+                             r.peak_entry, r.largest_gain);
         }
     }
     if (csv) std::fclose(csv);
@@ -233,7 +233,7 @@ int main(int argc, char** argv) {
         if (command == "loop")
             return run_loop(parse(argc, argv, 2,
                                   {"taps", "carriers", "captures", "seed", "ppm", "image", "noise", "step", "loading", "leakage",
-                                   "target-ratio", "ideal-observation", "blocks", "paths", "switch-after", "switch-to", "evaluate", "out"}));
+                                   "target-ratio", "ideal-observation", "image-captures", "blocks", "paths", "switch-after", "switch-to", "evaluate", "out"}));
         if (command == "reference")
             return run_reference(parse(argc, argv, 2, {"taps", "carriers", "seed", "power", "evaluate", "paths", "out"}));
         if (command == "budget") return run_budget(parse(argc, argv, 2, {}));

@@ -21,9 +21,10 @@ dsp_adaptation_settings ClosedLoopConfig::default_adaptation() {
     settings.solver.step = 0.8;
     settings.solver.leakage = 1.0e-3;
     settings.solver.pivot_floor = 1.0e-9;
-    settings.confirm_margin = 2.0;
+    settings.confirm_margin = 4.0;
     settings.entry_margin = 8;
-    settings.output_limit = DSP_DAC_FULL_SCALE;
+    // A tenth below full scale, for peaks that the capture did not hold
+    settings.output_limit = 29490;
     return settings;
 }
 
@@ -80,6 +81,8 @@ double ClosedLoop::Window::output_power() const {
 namespace {
 
 uint32_t entry_magnitude(int entry) { return PredistorterStandIn::magnitude(entry); }
+
+uint8_t entry_address(int32_t i, int32_t q) { return PredistorterStandIn::address(Sample{i, q}); }
 
 std::vector<uint32_t> magnitudes() {
     std::vector<uint32_t> values(DSP_ENTRIES);
@@ -230,26 +233,39 @@ bool ClosedLoop::align(int path) {
     if (!dsp_estimate_lag(u.data(), y.data(), int(u.size()), &lag, &ratio)) return false;
     dsp_alignment_set_lag(&alignment_[path], lag);
 
-    // Fine delay
-    for (int pass = 0; pass < 3; ++pass) {
-        capture_once(capture);
-        u = as_dsp(capture.u);
-        y = as_dsp(capture.y);
-        const double residual = dsp_estimate_residual_delay(u.data(), y.data(), int(u.size()));
-        dsp_alignment_adjust_delay(&alignment_[path], residual);
-    }
-
-    // Image and gain, normalized first, then set to the target ratio
+    // Image and gain over several captures, normalized first, then set to
+    // the target ratio
     const bool identity = firmware_[path].blocks == 0;
-    for (int pass = 0; pass < 2; ++pass) {
-        capture_once(capture);
-        u = as_dsp(capture.u);
-        y = as_dsp(capture.y);
+    auto gain_image = [&](double ratio) {
+        dsp_gain_image_sums sums;
+        dsp_gain_image_clear(&sums);
+        for (int c = 0; c < config_.image_captures; ++c) {
+            capture_once(capture);
+            u = as_dsp(capture.u);
+            y = as_dsp(capture.y);
+            dsp_gain_image_add(&sums, u.data(), y.data(), int(u.size()));
+        }
         dsp_complex a;
         dsp_complex b;
-        dsp_estimate_gain_image(u.data(), y.data(), int(u.size()), &a, &b);
-        dsp_alignment_apply_gain(&alignment_[path], a, b, pass == 1 && identity ? config_.target_ratio : 1.0);
+        dsp_gain_image_solve(&sums, &a, &b);
+        dsp_alignment_apply_gain(&alignment_[path], a, b, ratio);
+    };
+    gain_image(1.0);
+
+    // Fine delay, summed over several captures for narrow carrier sets
+    for (int pass = 0; pass < 3; ++pass) {
+        dsp_delay_sums sums;
+        dsp_delay_clear(&sums);
+        for (int c = 0; c < config_.image_captures; ++c) {
+            capture_once(capture);
+            u = as_dsp(capture.u);
+            y = as_dsp(capture.y);
+            dsp_delay_add(&sums, u.data(), y.data(), int(u.size()));
+        }
+        dsp_alignment_adjust_delay(&alignment_[path], dsp_delay_solve(&sums));
     }
+
+    gain_image(identity ? config_.target_ratio : 1.0);
     return true;
 }
 
@@ -267,6 +283,7 @@ BlockRecord ClosedLoop::run_block(int path, int block) {
     correlator_.clear(statistics);
     Window window;
     bool valid = true;
+    std::vector<std::array<int32_t, 2>> last_input;
     const uint64_t gap = config_.block_interval / uint64_t(config_.captures + 1);
     for (int c = 0; c < config_.captures; ++c) {
         skip_to(transmit_[path]->sample_count() + gap);
@@ -275,6 +292,8 @@ BlockRecord ClosedLoop::run_block(int path, int block) {
         simulate(path, Capture::kLength, &capture, &window);
         valid = valid && !receiver_.slipped();
         correlator_.accumulate(capture, statistics);
+        last_input.clear();
+        for (const Sample& u : capture.u) last_input.push_back({u.i, u.q});
     }
     record.nmse_db = window.nmse_db();
     record.valid = valid;
@@ -286,8 +305,14 @@ BlockRecord ClosedLoop::run_block(int path, int block) {
 
     if (config_.adapt) {
         dsp_block_action action;
+        dsp_block_inputs inputs;
+        inputs.powers = &correlator_.powers();
+        inputs.magnitude = magnitude_.data();
+        inputs.capture = reinterpret_cast<const int32_t(*)[2]>(last_input.data());
+        inputs.capture_length = int(last_input.size());
+        inputs.address = &entry_address;
         record.reason = dsp_adaptation_block(&firmware_[path], &config_.adaptation, &statistics, valid ? 1 : 0,
-                                             &correlator_.powers(), magnitude_.data(), &action);
+                                             &inputs, &action);
         TransmitPath& transmit = *transmit_[path];
         if (action.write) {
             for (int m = 0; m < config_.taps; ++m)
@@ -305,6 +330,7 @@ BlockRecord ClosedLoop::run_block(int path, int block) {
         }
         record.saturated = firmware_[path].last_table.saturated;
         record.output_bound = firmware_[path].last_table.output_bound;
+        record.replay_peak = firmware_[path].last_peak;
     }
     record.active_bank = firmware_[path].active_bank;
     record.largest_gain = largest_table_part(path);

@@ -24,7 +24,8 @@ struct ClosedLoopConfig {
     std::string carriers = "spread";
     int         captures = 2;                 // captures per adaptation block
     uint64_t    block_interval = 400000;      // samples from block to block (10 ms)
-    int         warm_up = 512;                // samples simulated before a capture
+    int         warm_up = 1280;               // samples simulated before a capture
+    int         image_captures = 32;          // captures per gain and image estimate
     uint32_t    seed = 1;
     double      target_ratio = 0.85;          // linearized gain over the uncorrected gain
     bool        adapt = true;
@@ -45,7 +46,8 @@ struct BlockRecord {
     int      reason = 0;             // DSP_REASON_ code
     int      active_bank = 0;
     int      saturated = 0;
-    uint32_t output_bound = 0;
+    uint32_t output_bound = 0;       // per-entry bound over all taps
+    uint32_t replay_peak = 0;        // new table applied to the last capture
     uint32_t peak_entry = 0;
     double   largest_gain = 0.0;     // largest table part over unity
     bool     valid = true;
