@@ -67,7 +67,10 @@ int dsp_adaptation_block(dsp_adaptation *state, const dsp_adaptation_settings *s
 
     /* Confirm or reject the bank swapped in after the previous block */
     if (state->pending) {
-        if (!(measured <= settings->confirm_margin * state->good_residual)) {
+        /* Near the floor the residual moves with the data more than with the
+         * table, so a bank below the floor is always kept */
+        if (!(measured <= settings->confirm_margin * state->good_residual) &&
+            !(measured <= settings->confirm_floor)) {
             roll_back(state, action);
             return state->last_reason = DSP_REASON_UNCONFIRMED;
         }

@@ -16,6 +16,7 @@ extern "C" {
 typedef struct {
     dsp_solver_settings solver;
     double   confirm_margin;    /* new bank kept while residual <= margin x good residual */
+    double   confirm_floor;     /* or while residual <= this floor */
     uint32_t entry_margin;      /* entries expanded above the highest peak entry */
     uint32_t output_limit;      /* largest accepted replayed output part, 16-bit LSBs */
 } dsp_adaptation_settings;

@@ -84,6 +84,27 @@ int convergence_block(const std::vector<double>& nmse, double target, double* fi
 }
 
 // ----------------------------------------------------------------------------
+// Reference without predistortion at equal output power
+// ----------------------------------------------------------------------------
+
+// Input scale found by fixed-point iteration on the amplifier output power
+Evaluation reference_run(ClosedLoopConfig config, int path, double power, uint64_t samples,
+                         const std::string& prefix, double* scale_out) {
+    config.adapt = false;
+    double scale = 1.0;
+    for (int pass = 0; pass < 6; ++pass) {
+        config.input_scale = scale;
+        ClosedLoop trial(config);
+        const Evaluation e = trial.evaluate(path, 100000, "");
+        scale *= std::sqrt(power / e.output_power);
+    }
+    config.input_scale = scale;
+    ClosedLoop loop(config);
+    if (scale_out) *scale_out = scale;
+    return loop.evaluate(path, samples, prefix);
+}
+
+// ----------------------------------------------------------------------------
 // loop
 // ----------------------------------------------------------------------------
 
@@ -108,6 +129,7 @@ int run_loop(const Options& options) {
     const std::string switch_to = options.text("switch-to", "spread");
     const uint64_t evaluate = uint64_t(options.number("evaluate", 0));
     const std::string out = options.text("out", "");
+    const bool compare = options.flag("compare");
     const double target = -40.0;
     if (!out.empty()) mkdir(out.c_str(), 0755);
 
@@ -168,6 +190,14 @@ int run_loop(const Options& options) {
             const Evaluation e = loop.evaluate(path, evaluate, prefix);
             std::printf("path %d evaluation: NMSE %.2f dB over %llu samples, output power %.5f, DAC peak %.3f\n", path,
                         e.nmse_db, (unsigned long long)evaluate, e.output_power, e.peak_dac);
+            if (compare) {
+                double scale = 1.0;
+                const std::string reference = out.empty() ? "" : out + "/reference" + std::to_string(path);
+                const Evaluation r = reference_run(config, path, e.output_power, evaluate, reference, &scale);
+                std::printf("path %d without predistortion: input scale %.2f dB, NMSE %.2f dB, output power %.5f, "
+                            "DAC peak %.3f\n",
+                            path, 20.0 * std::log10(scale), r.nmse_db, r.output_power, r.peak_dac);
+            }
         }
         if (config.adapt && (converged < 0 || final_value > target)) ++failures;
     }
@@ -183,7 +213,6 @@ int run_reference(const Options& options) {
     config.taps = int(options.number("taps", 3));
     config.carriers = options.text("carriers", "spread");
     config.seed = uint32_t(options.number("seed", 1));
-    config.adapt = false;
     const double power = options.number("power", 0.0);
     const uint64_t evaluate = uint64_t(options.number("evaluate", 400000));
     const int paths = int(options.number("paths", 2));
@@ -192,20 +221,11 @@ int run_reference(const Options& options) {
     if (!out.empty()) mkdir(out.c_str(), 0755);
 
     for (int path = 0; path < paths; ++path) {
-        // Input scale found by fixed-point iteration on the output power
         double scale = 1.0;
-        for (int pass = 0; pass < 6; ++pass) {
-            config.input_scale = scale;
-            ClosedLoop trial(config);
-            const Evaluation e = trial.evaluate(path, 100000, "");
-            scale *= std::sqrt(power / e.output_power);
-        }
-        config.input_scale = scale;
-        ClosedLoop loop(config);
-        const std::string prefix = out.empty() ? "" : out + "/path" + std::to_string(path);
-        const Evaluation e = loop.evaluate(path, evaluate, prefix);
-        std::printf("path %d reference: input scale %.4f (%.2f dB), NMSE %.2f dB, output power %.5f, DAC peak %.3f\n",
-                    path, scale, 20.0 * std::log10(scale), e.nmse_db, e.output_power, e.peak_dac);
+        const std::string prefix = out.empty() ? "" : out + "/reference" + std::to_string(path);
+        const Evaluation e = reference_run(config, path, power, evaluate, prefix, &scale);
+        std::printf("path %d reference: input scale %.2f dB, NMSE %.2f dB, output power %.5f, DAC peak %.3f\n", path,
+                    20.0 * std::log10(scale), e.nmse_db, e.output_power, e.peak_dac);
     }
     return 0;
 }
@@ -233,7 +253,7 @@ int main(int argc, char** argv) {
         if (command == "loop")
             return run_loop(parse(argc, argv, 2,
                                   {"taps", "carriers", "captures", "seed", "ppm", "image", "noise", "step", "loading", "leakage",
-                                   "target-ratio", "ideal-observation", "image-captures", "blocks", "paths", "switch-after", "switch-to", "evaluate", "out"}));
+                                   "target-ratio", "ideal-observation", "image-captures", "blocks", "paths", "switch-after", "switch-to", "evaluate", "compare", "out"}));
         if (command == "reference")
             return run_reference(parse(argc, argv, 2, {"taps", "carriers", "seed", "power", "evaluate", "paths", "out"}));
         if (command == "budget") return run_budget(parse(argc, argv, 2, {}));

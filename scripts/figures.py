@@ -1,0 +1,279 @@
+#!/usr/bin/env python3
+# ============================================================================
+# figures.py
+# EVM, NMSE, adjacent-channel leakage and convergence figures
+# ============================================================================
+"""Figures of merit from the closed-loop model's dumps.
+
+evaluate DIR   per-carrier EVM and leakage, NMSE, for pathN and referenceN dumps
+convergence CSV  convergence block per path from blocks.csv
+"""
+
+import argparse
+import json
+import sys
+
+import numpy as np
+
+SAMPLE_RATE = 40.0e6
+SYMBOL_RATE = 18.0e3
+SAMPLES_PER_SYMBOL = SAMPLE_RATE / SYMBOL_RATE
+ROLLOFF = 0.35
+CHANNEL_SPACING = 25.0e3
+EDGE_SYMBOLS = 12
+
+# ----------------------------------------------------------------------------
+# Loading
+# ----------------------------------------------------------------------------
+
+
+def load_dump(prefix):
+    meta = {}
+    with open(prefix + "_meta.txt") as handle:
+        for line in handle:
+            key, _, value = line.strip().partition(" ")
+            meta[key] = value
+    first_sample = int(meta["first_sample"])
+    first_symbol = int(meta["first_symbol"])
+    symbol_count = int(meta["symbols"])
+    carriers = [float(f) for f in meta["carriers"].split()]
+
+    def complex_file(name):
+        data = np.fromfile(prefix + name, dtype=np.float32).astype(np.float64)
+        if data.size == 0 or data.size % 2:
+            raise ValueError(f"{prefix}{name}: empty or odd length")
+        return data[0::2] + 1j * data[1::2]
+
+    reference = complex_file("_input.f32")
+    output = complex_file("_output.f32")
+    symbols = complex_file("_symbols.f32").reshape(len(carriers), symbol_count)
+    if reference.size != output.size:
+        raise ValueError(f"{prefix}: input and output lengths differ")
+    return {
+        "first_sample": first_sample,
+        "first_symbol": first_symbol,
+        "carriers": carriers,
+        "reference": reference,
+        "output": output,
+        "symbols": symbols,
+    }
+
+
+# ----------------------------------------------------------------------------
+# Shared pieces
+# ----------------------------------------------------------------------------
+
+
+def rrc_response(frequency):
+    """Ideal root-raised-cosine amplitude response, unity at DC."""
+    f = np.abs(frequency) / SYMBOL_RATE
+    low = (1.0 - ROLLOFF) / 2.0
+    high = (1.0 + ROLLOFF) / 2.0
+    response = np.zeros_like(f)
+    response[f <= low] = 1.0
+    band = (f > low) & (f <= high)
+    response[band] = np.sqrt(0.5 * (1.0 + np.cos(np.pi / ROLLOFF * (f[band] - low))))
+    return response
+
+
+def nmse_db(output, reference):
+    """NMSE after the best complex gain and a delay within one sample, the
+    delay found on a 0.1-sample grid and then on a 0.01-sample grid."""
+    trim = slice(2000, output.size - 2000)
+    spectrum = np.fft.fft(reference)
+    frequency = np.fft.fftfreq(reference.size)
+
+    def error(delay):
+        shifted = np.fft.ifft(spectrum * np.exp(-2j * np.pi * frequency * delay))[trim]
+        gain = np.vdot(shifted, output[trim]) / np.vdot(shifted, shifted)
+        return np.sum(np.abs(output[trim] - gain * shifted) ** 2) / np.sum(np.abs(gain * shifted) ** 2)
+
+    best = min((error(d), d) for d in np.arange(-1.0, 1.0001, 0.1))
+    best = min((error(d), d) for d in best[1] + np.arange(-0.1, 0.1001, 0.01))
+    return 10.0 * np.log10(best[0]), best[1]
+
+
+# ----------------------------------------------------------------------------
+# EVM and leakage
+# ----------------------------------------------------------------------------
+
+
+def carrier_evm(dump, carrier_index, delay, signal="output"):
+    """RMS EVM of one carrier after an ideal RRC receive filter, in percent."""
+    output = dump[signal]
+    count = output.size
+    time = (dump["first_sample"] + np.arange(count)) / SAMPLE_RATE
+    baseband = output * np.exp(-2j * np.pi * dump["carriers"][carrier_index] * time)
+    filtered = np.fft.ifft(np.fft.fft(baseband) * rrc_response(np.fft.fftfreq(count, 1.0 / SAMPLE_RATE)))
+
+    # Symbol instants, with the timing of the best NMSE fit
+    symbols = dump["symbols"][carrier_index]
+    index = dump["first_symbol"] + np.arange(symbols.size)
+    position = index * SAMPLES_PER_SYMBOL - dump["first_sample"] + delay
+    keep = (position > EDGE_SYMBOLS * SAMPLES_PER_SYMBOL) & (position < count - EDGE_SYMBOLS * SAMPLES_PER_SYMBOL)
+    if np.count_nonzero(keep) < 50:
+        raise ValueError("too few symbols for EVM")
+    grid = np.arange(count)
+    received = np.interp(position[keep], grid, filtered.real) + 1j * np.interp(position[keep], grid, filtered.imag)
+    sent = symbols[keep]
+    gain = np.vdot(received, sent) / np.vdot(received, received)
+    error = gain * received - sent
+    return 100.0 * np.sqrt(np.sum(np.abs(error) ** 2) / np.sum(np.abs(sent) ** 2))
+
+
+def carrier_leakage(dump, signal="output"):
+    """Worst unoccupied 25 kHz neighbour of each carrier, dBc, or None. Powers
+    are taken through an ideal RRC receive filter from a Blackman-windowed
+    spectrum of the whole record."""
+    samples = dump[signal]
+    spectrum = np.abs(np.fft.fft(samples * np.blackman(samples.size))) ** 2
+    frequency = np.fft.fftfreq(samples.size, 1.0 / SAMPLE_RATE)
+
+    def power(centre):
+        near = np.abs(frequency - centre) < SYMBOL_RATE
+        return float(np.sum(spectrum[near] * rrc_response(frequency[near] - centre) ** 2))
+
+    carriers = dump["carriers"]
+    occupied = {round(f / CHANNEL_SPACING) for f in carriers}
+    result = []
+    for centre in carriers:
+        channel = round(centre / CHANNEL_SPACING)
+        neighbours = [n for n in (channel - 1, channel + 1) if n not in occupied]
+        if not neighbours:
+            result.append(None)
+            continue
+        worst = max(power(n * CHANNEL_SPACING) for n in neighbours)
+        result.append(10.0 * np.log10(worst / power(centre)))
+    return result
+
+
+def evaluate(directory, paths):
+    report = {}
+    for path in range(paths):
+        entry = {}
+        for kind in ("path", "reference"):
+            dump = load_dump(f"{directory}/{kind}{path}")
+            nmse, delay = nmse_db(dump["output"], dump["reference"])
+            entry[kind] = {
+                "nmse_db": nmse,
+                "delay": delay,
+                "evm_percent": [carrier_evm(dump, c, delay) for c in range(len(dump["carriers"]))],
+                "leakage_dbc": carrier_leakage(dump),
+                "power": float(np.mean(np.abs(dump["output"]) ** 2)),
+            }
+        source = load_dump(f"{directory}/path{path}")
+        entry["source"] = {
+            "evm_percent": [carrier_evm(source, c, 0.0, "reference") for c in range(len(source["carriers"]))],
+            "leakage_dbc": carrier_leakage(source, "reference"),
+        }
+        improvement = []
+        for with_dpd, without in zip(entry["path"]["leakage_dbc"], entry["reference"]["leakage_dbc"]):
+            improvement.append(None if with_dpd is None else without - with_dpd)
+        entry["leakage_improvement_db"] = improvement
+        report[f"path{path}"] = entry
+    return report
+
+
+def print_report(report):
+    for name, entry in report.items():
+        print(f"{name}: NMSE {entry['path']['nmse_db']:.2f} dB with predistortion, "
+              f"{entry['reference']['nmse_db']:.2f} dB without at equal power "
+              f"({10 * np.log10(entry['path']['power'] / entry['reference']['power']):+.2f} dB power)")
+        print("  carrier  EVM(%)  without(%)  source(%)  leakage(dBc)  without(dBc)  source(dBc)  improvement(dB)")
+        for c, evm in enumerate(entry["path"]["evm_percent"]):
+            leak = entry["path"]["leakage_dbc"][c]
+            base = entry["reference"]["leakage_dbc"][c]
+            floor = entry["source"]["leakage_dbc"][c]
+            gain = entry["leakage_improvement_db"][c]
+            text = f"  {'-':>12}  {'-':>12}  {'-':>11}  {'-':>15}" if leak is None else \
+                f"  {leak:12.2f}  {base:12.2f}  {floor:11.2f}  {gain:15.2f}"
+            print(f"  {c:7d}  {evm:6.3f}  {entry['reference']['evm_percent'][c]:10.3f}"
+                  f"  {entry['source']['evm_percent'][c]:9.3f}{text}")
+
+
+def check(report, evm_limit, nmse_limit, improvement_limit):
+    failures = []
+    for name, entry in report.items():
+        if entry["path"]["nmse_db"] > nmse_limit:
+            failures.append(f"{name}: NMSE {entry['path']['nmse_db']:.2f} dB above {nmse_limit} dB")
+        for c, evm in enumerate(entry["path"]["evm_percent"]):
+            if evm > evm_limit:
+                failures.append(f"{name} carrier {c}: EVM {evm:.3f}% above {evm_limit}%")
+        measured = [g for g in entry["leakage_improvement_db"] if g is not None]
+        if not measured:
+            failures.append(f"{name}: no carrier with an unoccupied neighbour")
+        for c, gain in enumerate(entry["leakage_improvement_db"]):
+            if gain is not None and gain < improvement_limit:
+                failures.append(f"{name} carrier {c}: leakage improvement {gain:.2f} dB below {improvement_limit} dB")
+    return failures
+
+
+# ----------------------------------------------------------------------------
+# Convergence
+# ----------------------------------------------------------------------------
+
+
+def convergence(csv_name, target, start_block):
+    """First block (counted from start_block) from which NMSE stays at or below target."""
+    rows = np.genfromtxt(csv_name, delimiter=",", names=True, dtype=None, encoding=None)
+    if rows.size == 0:
+        raise ValueError(f"{csv_name}: no blocks")
+    result = {}
+    for path in sorted(set(int(p) for p in rows["path"])):
+        series = [float(r["nmse_db"]) for r in rows if int(r["path"]) == path and int(r["block"]) >= start_block]
+        first = None
+        for k in range(len(series) - 1, -1, -1):
+            if series[k] <= target:
+                first = k
+            else:
+                break
+        result[f"path{path}"] = {"converged_block": first, "final_db": float(np.mean(series[-5:])),
+                                 "blocks": len(series)}
+    return result
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    sub = parser.add_subparsers(dest="command", required=True)
+    ev = sub.add_parser("evaluate")
+    ev.add_argument("directory")
+    ev.add_argument("--paths", type=int, default=2)
+    ev.add_argument("--evm-limit", type=float, default=2.0)
+    ev.add_argument("--nmse-limit", type=float, default=-40.0)
+    ev.add_argument("--improvement-limit", type=float, default=15.0)
+    ev.add_argument("--json")
+    cv = sub.add_parser("convergence")
+    cv.add_argument("csv")
+    cv.add_argument("--target", type=float, default=-40.0)
+    cv.add_argument("--start-block", type=int, default=0)
+    cv.add_argument("--limit", type=int, default=20)
+    args = parser.parse_args()
+
+    try:
+        if args.command == "evaluate":
+            report = evaluate(args.directory, args.paths)
+            print_report(report)
+            if args.json:
+                with open(args.json, "w") as handle:
+                    json.dump(report, handle, indent=1)
+            failures = check(report, args.evm_limit, args.nmse_limit, args.improvement_limit)
+        else:
+            report = convergence(args.csv, args.target, args.start_block)
+            failures = []
+            for name, entry in report.items():
+                print(f"{name}: converged at block {entry['converged_block']}, final {entry['final_db']:.2f} dB "
+                      f"over {entry['blocks']} blocks")
+                if entry["converged_block"] is None or entry["converged_block"] >= args.limit:
+                    failures.append(f"{name}: not converged within {args.limit} blocks")
+    except (OSError, ValueError, KeyError) as error:
+        print(f"figures: {error}", file=sys.stderr)
+        return 2
+
+    for failure in failures:
+        print("FAIL " + failure)
+    print("figures: " + ("pass" if not failures else f"{len(failures)} failures"))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
