@@ -1,0 +1,183 @@
+// ============================================================================
+// mac_receive.sv
+// Receive MAC with FCS check and commit buffer
+// ============================================================================
+
+module mac_receive
+    import ethernet_pkg::*;
+(
+    input  logic        clk_eth,
+    input  logic        reset_eth,
+
+    input  logic        rx_valid,
+    input  logic [7:0]  rx_data,
+    input  logic        rx_last,
+    input  logic        rx_error,
+    input  logic        rx_abort,
+
+    output logic        frame_available,
+    output logic [10:0] frame_length,
+    output logic [11:0] frame_base,
+    input  logic [11:0] read_address,
+    output logic [7:0]  read_data,
+    input  logic        frame_done,
+
+    output logic        count_good,
+    output logic        count_fcs,
+    output logic        count_runt,
+    output logic        count_oversize,
+    output logic        count_dropped
+);
+
+    // ------------------------------------------------------------------------
+    // Frame buffer
+    // ------------------------------------------------------------------------
+
+    logic [7:0]  buffer [4096];
+    logic [11:0] write_pointer;
+    logic [11:0] commit_pointer;
+    logic [11:0] release_pointer;
+    logic        store;
+
+    always_ff @(posedge clk_eth) begin
+        if (store)
+            buffer[write_pointer] <= rx_data;
+        read_data <= buffer[read_address];
+    end
+
+    // ------------------------------------------------------------------------
+    // Descriptors of committed frames
+    // ------------------------------------------------------------------------
+
+    // Enough descriptors for a buffer full of minimum frames
+    logic [10:0] descriptor [64];
+    logic [6:0]  descriptor_write;
+    logic [6:0]  descriptor_read;
+    logic        descriptor_full;
+    logic        commit;
+    logic [10:0] length;
+
+    assign frame_base = release_pointer;
+
+    // The head is registered, and withdrawn for one cycle after each release
+    // so that the parser never sees the released frame's length again
+    always_ff @(posedge clk_eth) begin
+        if (reset_eth) begin
+            descriptor_write <= '0;
+            descriptor_read  <= '0;
+            release_pointer  <= '0;
+            frame_available  <= 1'b0;
+            descriptor_full  <= 1'b0;
+        end else begin
+            if (commit) begin
+                descriptor[descriptor_write[5:0]] <= length;
+                descriptor_write <= descriptor_write + 7'd1;
+            end
+            if (frame_done && frame_available) begin
+                release_pointer <= release_pointer + 12'(descriptor[descriptor_read[5:0]]);
+                descriptor_read <= descriptor_read + 7'd1;
+            end
+            frame_available <= !frame_done && descriptor_write != descriptor_read;
+            frame_length    <= descriptor[descriptor_read[5:0]] - 11'd4;
+            descriptor_full <= descriptor_write[5:0] == descriptor_read[5:0] &&
+                               descriptor_write[6] != descriptor_read[6];
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Receive
+    // ------------------------------------------------------------------------
+
+    logic [31:0] crc;
+    logic        overflow;
+    logic        full;
+    logic        broken;
+    logic        ending;
+    logic        judging;
+    logic        good;
+    logic        runt;
+    logic        oversize;
+    logic        bad_fcs;
+    logic        lost;
+
+    // Full is judged one byte early from registered pointers
+    assign store = rx_valid && !full && !overflow;
+
+    always_ff @(posedge clk_eth) begin
+        if (reset_eth) begin
+            write_pointer <= '0;
+            crc           <= '1;
+            length        <= '0;
+            overflow      <= 1'b0;
+            broken        <= 1'b0;
+            ending        <= 1'b0;
+            full          <= 1'b0;
+        end else begin
+            full   <= release_pointer - write_pointer <= 12'd2 && release_pointer != write_pointer;
+            ending <= rx_valid && rx_last && !rx_abort;
+
+            if (rx_abort) begin
+                write_pointer <= commit_pointer;
+                crc           <= '1;
+                length        <= '0;
+                overflow      <= 1'b0;
+                broken        <= 1'b0;
+            end else if (rx_valid) begin
+                crc      <= crc_byte(crc, rx_data);
+                length   <= length == '1 ? length : length + 11'd1;
+                overflow <= overflow || full;
+                broken   <= broken || rx_error;
+                if (store)
+                    write_pointer <= write_pointer + 12'd1;
+            end
+
+            // Rewind for the next frame once the verdict is known
+            if (judging) begin
+                crc      <= '1;
+                length   <= '0;
+                overflow <= 1'b0;
+                broken   <= 1'b0;
+                if (!commit)
+                    write_pointer <= commit_pointer;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Verdict
+    // ------------------------------------------------------------------------
+
+    // Taken two cycles after the last byte. The next frame cannot start
+    // sooner because of its preamble and the inter-frame gap.
+    always_ff @(posedge clk_eth) begin
+        count_good     <= 1'b0;
+        count_fcs      <= 1'b0;
+        count_runt     <= 1'b0;
+        count_oversize <= 1'b0;
+        count_dropped  <= 1'b0;
+        if (reset_eth) begin
+            judging        <= 1'b0;
+            commit_pointer <= '0;
+        end else begin
+            judging  <= ending;
+            lost     <= broken || overflow || descriptor_full;
+            runt     <= length < 11'(FRAME_MIN);
+            oversize <= length > 11'(FRAME_MAX);
+            bad_fcs  <= crc != CRC_RESIDUE;
+            good     <= !broken && !overflow && !descriptor_full && length >= 11'(FRAME_MIN) &&
+                        length <= 11'(FRAME_MAX) && crc == CRC_RESIDUE;
+            if (judging) begin
+                if (commit)
+                    commit_pointer <= write_pointer;
+                count_good     <= commit;
+                count_dropped  <= lost;
+                count_runt     <= !lost && runt;
+                count_oversize <= !lost && !runt && oversize;
+                count_fcs      <= !lost && !runt && !oversize && bad_fcs;
+            end
+        end
+    end
+
+    assign commit = judging && good;
+
+endmodule
