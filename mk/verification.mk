@@ -44,7 +44,7 @@ VERILATOR_TB = verilator --cc --exe --build -j $(TB_JOBS) --no-timing --pins-ino
 # The design's own RTL; fails at once while rtl/top is not there
 $(TB_BUILD)/design/tb_top: $(TB_SOURCES) $(TB_HEADERS) $(shell find rtl -name '*.sv' 2>/dev/null)
 	@test -f rtl/top/flagtail_top.sv || { echo "rtl/top/flagtail_top.sv missing: no top-level case can run"; \
-	    echo "0 passed, $$(echo $(TB_CI_CASES) | wc -w) failed"; exit 1; }
+	    echo "0 passed, 1 failed"; exit 1; }
 	@mkdir -p $(dir $@)
 	$(VERILATOR_TB) --Mdir $(dir $@) $(abspath $(TB_RTL)) $(TB_SOURCES) > $(dir $@)/verilator.log 2>&1 || \
 	    { tail -40 $(dir $@)/verilator.log; exit 1; }
@@ -55,11 +55,10 @@ $(TB_BUILD)/stub/tb_top: $(TB_SOURCES) $(TB_HEADERS) $(TB_DIR)/stub/flagtail_top
 	$(VERILATOR_TB) --Mdir $(dir $@) $(abspath $(TB_DIR)/stub/flagtail_top.sv) $(TB_SOURCES) \
 	    > $(dir $@)/verilator.log 2>&1 || { tail -40 $(dir $@)/verilator.log; exit 1; }
 
-TB_CI_CASES :=
 
 # Short cases for CI
 tb-top: $(TB_BUILD)/design/tb_top
-	$< $(TB_CI_CASES)
+	$< --ci
 
 # Every case, with long frames and windows
 tb-top-full: $(TB_BUILD)/design/tb_top

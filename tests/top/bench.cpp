@@ -31,6 +31,7 @@ Bench::Bench(Device& device_under_test, const BenchConfig& settings)
                      : adc_free_pll.add_output("adc_launch", 1, 0.75)) {
     for (DacModel& model : dac) model = DacModel(config.dac_order);
     sample_pll.set_free_run_offset(config.sample_free_run_ppm);
+    sample_pll.set_unlock_delay(config.sample_unlock_delay);
 
     // Frequency profiles start just after time zero
     if (config.reference_ppm != 0.0 || config.reference_drift != 0.0)
@@ -94,8 +95,9 @@ void Bench::settle() {
         dac[path].clock_edge(pins.dac_clock[path], pins.dac_data[path], pins.dac_frame[path], now);
     }
 
-    // PHY transmit sampling point
-    if (pins.rgmii_tx_clock != before_.rgmii_tx_clock) {
+    // PHY transmit sampling point; a PHY held in reset ignores its pins
+    const bool phy_running = pins.phy_reset_n || !config.phy_waits_for_reset;
+    if (pins.rgmii_tx_clock != before_.rgmii_tx_clock && phy_running) {
         const bool rising = pins.rgmii_tx_clock;
         scheduler.at(now + config.rgmii_tx_sample_delay, [this, rising] {
             phy_sink.sample(rising, pins.rgmii_tx_data, pins.rgmii_tx_control, scheduler.now());

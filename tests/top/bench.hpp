@@ -37,6 +37,7 @@ struct BenchConfig {
     Time sample_relock_time = microseconds(1);
     Time eth_lock_time = microseconds(1);
     double sample_free_run_ppm = 200.0;
+    Time sample_unlock_delay = 0;  // never: the PLL keeps reporting lock
 
     // Board reset released after this time
     Time board_reset_release = microseconds(0.5);

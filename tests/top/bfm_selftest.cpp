@@ -301,6 +301,24 @@ void clock_tests(Checks& checks) {
         checks.expect(watch.shortest_sample_half >= 6200, "no runt clk_sample pulse",
                       text("shortest half period %.0f ps", static_cast<double>(watch.shortest_sample_half)));
     }
+
+    // Lock reported through the stop when the PLL is told never to unlock
+    {
+        Loopback device({});
+        BenchConfig config;
+        config.sample_unlock_delay = never;
+        Bench bench(device, config);
+        uint64_t lock_falls = 0;
+        bench.scheduler.on_any_edge([&](Clock& clock) {
+            if (&clock == &bench.sample_pll.lock() && !clock.level()) ++lock_falls;
+        });
+        bench.stop_reference(microseconds(20), microseconds(25));
+        FrequencyMeter meter(bench, bench.clk_sample, microseconds(21), microseconds(24));
+        bench.run_until(microseconds(40));
+        checks.expect(lock_falls == 0 && bench.pins.sim_sample_pll_locked, "lock held through the stop when asked");
+        checks.expect(std::fabs(meter.hertz() / 80e6 - 1.0 - 200e-6) < 2e-6, "clk_sample free-runs meanwhile",
+                      text("%.1f Hz", meter.hertz()));
+    }
 }
 
 // ============================================================================

@@ -141,12 +141,15 @@ constexpr Time mute_requirement = microseconds(10);
 constexpr Time mute_bound_loss = microseconds(2.12);
 constexpr Time mute_bound_frequency = microseconds(200.1);
 
-void reference_loss(Checks& checks, const RunOptions&) {
-    Rig rig(BenchConfig{});
+void reference_loss(Checks& checks, Time unlock_delay) {
+    BenchConfig config;
+    config.sample_unlock_delay = unlock_delay;
+    Rig rig(config);
     Bench& bench = rig.bench;
     if (!bring_up(rig, checks) || !enable_transmit(rig, checks)) return;
 
-    const Time fault = bench.now() + microseconds(2);
+    const Time enabled = bench.now();
+    const Time fault = enabled + microseconds(2);
     const Time restart = fault + microseconds(30);
     bench.stop_reference(fault, restart);
     bench.run_until(fault + microseconds(20));
@@ -154,7 +157,7 @@ void reference_loss(Checks& checks, const RunOptions&) {
     checks.expect(delay <= mute_requirement, "both DACs muted within 10 us of reference loss",
                   microseconds_text(delay));
     checks.expect(delay <= mute_bound_loss, "mute within the specified 2.12 us", microseconds_text(delay));
-    checks.expect(!bench.enables.dropped_between(fault - microseconds(20), fault), "no mute before the fault");
+    checks.expect(!bench.enables.dropped_between(enabled, fault), "no mute before the fault");
 
     // A set is refused while the fault holds, a clear is always taken
     const auto refused = must_write(rig, checks, registers::transmit_enable, 3);
@@ -172,7 +175,14 @@ void reference_loss(Checks& checks, const RunOptions&) {
     enable_transmit(rig, checks, bench.now() + microseconds(300));
 }
 
-CaseRegistration reference_loss_case({"top_reference_loss", "DR-10, requirement of 10 us", false, reference_loss});
+CaseRegistration reference_loss_case({"top_reference_loss", "DR-10, PLL reports the unlock", false,
+                                      [](Checks& checks, const RunOptions&) { reference_loss(checks, 0); }});
+
+// The PLL keeps its lock output high, so the monitor alone must mute
+CaseRegistration reference_loss_monitor_case({"top_reference_loss_monitor", "DR-10, monitor alone", false,
+                                              [](Checks& checks, const RunOptions&) {
+                                                  reference_loss(checks, never);
+                                              }});
 
 void reference_frequency(Checks& checks, double offset_ppm, bool expect_mute, Time window) {
     Rig rig(BenchConfig{});
@@ -249,6 +259,7 @@ void sample_reset_alone(Checks& checks, const RunOptions& options) {
 
     int phases_seen[2] = {0, 0};
     const int repeats = options.full ? 16 : 8;
+    const size_t stretches[2] = {bench.dac[0].framing().size(), bench.dac[1].framing().size()};
     for (int repeat = 0; repeat < repeats; ++repeat) {
         const std::string label = " (release " + std::to_string(repeat) + ")";
         const auto hold = must_write(rig, checks, registers::reset_hold, registers::hold_sample);
@@ -277,7 +288,10 @@ void sample_reset_alone(Checks& checks, const RunOptions& options) {
     }
     checks.expect(phases_seen[0] > 0 && phases_seen[1] > 0, "both DAC word phases met after a release",
                   std::to_string(phases_seen[0]) + " even, " + std::to_string(phases_seen[1]) + " odd");
-    checks.expect(bench.dac[0].irregular_frames() == bench.dac[1].irregular_frames(), "same framing on both DACs");
+    const size_t added[2] = {bench.dac[0].framing().size() - stretches[0], bench.dac[1].framing().size() - stretches[1]};
+    checks.expect(added[0] == static_cast<size_t>(repeats) && added[1] == static_cast<size_t>(repeats),
+                  "one framing stretch per release, unbroken until the next hold",
+                  std::to_string(added[0]) + " and " + std::to_string(added[1]) + " stretches");
 }
 
 CaseRegistration sample_reset_case({"top_sample_reset_alone", "DR-9, reset of clk_sample alone", false,

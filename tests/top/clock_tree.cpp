@@ -218,12 +218,18 @@ void PllLock::advance() {
     // Watch one reference period per event until a stop shows
     while (true) {
         const RisingEdge& edge = pll.reference_.rising(pll.lock_scan_);
-        if (edge.time + edge.period > now) break;
+        const bool ignored_stop = edge.stop_after && pll.unlock_delay_ == never;
+        if (edge.time >= never_exact) {
+            pll.lock_change_ = never_exact;
+            return;
+        }
+        if (edge.time + edge.period > now && !ignored_stop) break;
         ++pll.lock_scan_;
     }
     const RisingEdge& edge = pll.reference_.rising(pll.lock_scan_);
     pll.lock_change_ = edge.time + edge.period;
     pll.lock_target_ = !edge.stop_after;
+    if (edge.stop_after) pll.lock_change_ += static_cast<double>(pll.unlock_delay_);
 }
 
 }  // namespace tb

@@ -132,6 +132,9 @@ public:
 
     void set_free_run_offset(double offset_ppm) { free_run_ppm_ = offset_ppm; }
 
+    // Lock falls this long after the first missing reference edge; never keeps it high
+    void set_unlock_delay(Time delay) { unlock_delay_ = delay; }
+
 private:
     friend class PllOutput;
     friend class PllLock;
@@ -157,6 +160,7 @@ private:
     Time lock_time_;
     Time relock_time_;
     double free_run_ppm_ = 0.0;
+    Time unlock_delay_ = 0;
     std::deque<Output> outputs_;
     std::deque<PllOutput> clocks_;
     PllLock lock_;

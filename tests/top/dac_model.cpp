@@ -38,10 +38,6 @@ void DacModel::clock_edge(bool rising, uint8_t data, uint8_t frame, Time now) {
     word.time = first_time_;
     if (keep_words) words_.push_back(word);
 
-    // Framing: the frame pin must alternate, high on the I word
-    if (word.frame == previous_frame_ && word.counter > 0) ++irregular_;
-    previous_frame_ = word.frame;
-
     if (word.frame) {
         pending_i_ = word;
         have_i_ = true;

@@ -49,7 +49,6 @@ public:
     const std::vector<DacSample>& samples() const { return samples_; }
     const std::vector<DacFraming>& framing() const { return framing_; }
     uint64_t counter() const { return counter_; }
-    uint64_t irregular_frames() const { return irregular_; }
 
     // Keep every raw word as well as the I/Q samples
     bool keep_words = false;
@@ -66,8 +65,6 @@ private:
     std::vector<DacFraming> framing_;
     bool have_i_ = false;
     DacWord pending_i_;
-    bool previous_frame_ = false;
-    uint64_t irregular_ = 0;
 };
 
 }  // namespace tb

@@ -4,6 +4,8 @@
 // ============================================================================
 #include "host.hpp"
 
+#include <cstdio>
+
 namespace tb {
 
 void Host::send(const Bytes& payload, const SendOptions& options) {
@@ -24,6 +26,9 @@ void Host::collect() {
         Payload payload;
         if (!frame.fcs || frame.error || !parse_payload(frame.body(), payload)) {
             ++bad_frames_;
+            std::printf("  note  bad frame from the FPGA at %.3f us: %zu bytes, preamble %d, SFD %d, FCS %d, error %d\n",
+                        static_cast<double>(frame.start) * 1e-6, frame.frame.size(), frame.preamble, frame.sfd,
+                        frame.fcs, frame.error);
             continue;
         }
         if (payload.type == type_status)
