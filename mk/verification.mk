@@ -14,7 +14,7 @@ TB_CXXFLAGS := -std=c++17 -O2 -ffp-contract=off -fno-fast-math -Wall -Wextra
 
 TB_HARNESS     := bench clock_tree dac_model frames host protocol rgmii scoreboard
 TB_HARNESS_OBJ := $(patsubst %,$(TB_BUILD)/obj/%.o,$(TB_HARNESS))
-TB_HEADERS     := $(wildcard $(TB_DIR)/*.hpp)
+TB_HEADERS     := $(wildcard $(TB_DIR)/*.hpp) $(TB_DIR)/probes.vlt
 
 $(TB_BUILD)/obj/%.o: $(TB_DIR)/%.cpp $(TB_HEADERS)
 	@mkdir -p $(dir $@)
@@ -39,7 +39,7 @@ TB_RTL      = $(sort $(shell find rtl -name '*_pkg.sv')) $(sort $(shell find rtl
 TB_JOBS     ?= 4
 VERILATOR_TB = verilator --cc --exe --build -j $(TB_JOBS) --no-timing --pins-inout-enables \
                -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP -DFLAGTAIL_SIM --top-module flagtail_top \
-               -CFLAGS "$(TB_CXXFLAGS) -I$(abspath $(TB_DIR))" -o tb_top
+               -CFLAGS "$(TB_CXXFLAGS) -I$(abspath $(TB_DIR))" -o tb_top $(abspath $(TB_DIR)/probes.vlt)
 
 # The design's own RTL; fails at once while rtl/top is not there
 $(TB_BUILD)/design/tb_top: $(TB_SOURCES) $(TB_HEADERS) $(shell find rtl -name '*.sv' 2>/dev/null)

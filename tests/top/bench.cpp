@@ -87,6 +87,20 @@ void Bench::settle() {
     }
     const Time now = scheduler.now();
 
+    // reset_sample falls at a clk_sample edge, so the next DAC words are of cycle 0
+    const Probe probe = device.probe();
+    probed_ = probe.valid;
+    if (probe.valid && probe.reset_sample != reset_sample_) {
+        reset_sample_ = probe.reset_sample;
+        if (!reset_sample_) {
+            Release release;
+            release.time = now;
+            release.counter[0] = dac[0].counter();
+            release.counter[1] = dac[1].counter();
+            sample_releases_.push_back(release);
+        }
+    }
+
     // DAC pins, checked for data moving with the clock
     for (int path = 0; path < 2; ++path) {
         if (pins.dac_clock[path] == before_.dac_clock[path]) continue;

@@ -6,6 +6,7 @@
 
 #include <array>
 #include <memory>
+#include <vector>
 
 #include "adc_model.hpp"
 #include "clock_tree.hpp"
@@ -68,6 +69,15 @@ public:
     void stop_reference(Time from, Time until) { reference.stop(from, until); }
 
     uint64_t evaluations() const { return evaluations_; }
+
+    // Releases of reset_sample, with the word counter of each DAC at the
+    // first clk_sample edge after the release
+    struct Release {
+        Time time = 0;
+        uint64_t counter[2] = {0, 0};
+    };
+    const std::vector<Release>& sample_releases() const { return sample_releases_; }
+    bool probed() const { return probed_; }
     uint64_t dac_setup_violations(int path) const { return dac_setup_violations_[path]; }
 
     BenchConfig config;
@@ -107,6 +117,9 @@ private:
     uint64_t evaluations_ = 0;
     TopPins before_;
     std::array<uint64_t, 2> dac_setup_violations_{};
+    std::vector<Release> sample_releases_;
+    bool probed_ = false;
+    bool reset_sample_ = true;
 };
 
 }  // namespace tb

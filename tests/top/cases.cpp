@@ -76,6 +76,14 @@ bool enable_transmit(Rig& rig, Checks& checks, Time limit) {
     return checks.expect(high, "both transmit enables set", "at " + microseconds_text(bench.now()));
 }
 
+std::optional<uint64_t> expected_dac_latency(Rig& rig, Checks& checks) {
+    const auto config = must_read(rig, checks, registers::path_base[0] + registers::cfr_config);
+    if (!config || config->status != status_done) return std::nullopt;
+    const uint64_t pulse_length = config->data & 0x7FF;
+    checks.expect(pulse_length >= 2, "pulse length read from cfr_config", hex(config->data));
+    return 2 * (pulse_length / 2 + 13) + 16 + 2;
+}
+
 namespace {
 
 // ============================================================================
@@ -256,8 +264,13 @@ void sample_reset_alone(Checks& checks, const RunOptions& options) {
     Bench& bench = rig.bench;
     for (DacModel& dac : bench.dac) dac.keep_words = true;
     if (!bring_up(rig, checks) || !enable_transmit(rig, checks)) return;
+    const auto latency = expected_dac_latency(rig, checks);
+    checks.expect(bench.probed() && latency.has_value(), "reset_sample probed and pulse length read",
+                  latency ? std::to_string(*latency) + " cycles expected" : "");
+    if (!bench.probed() || !latency) return;
 
     int phases_seen[2] = {0, 0};
+    std::vector<int64_t> latencies;
     const int repeats = options.full ? 16 : 8;
     const size_t stretches[2] = {bench.dac[0].framing().size(), bench.dac[1].framing().size()};
     for (int repeat = 0; repeat < repeats; ++repeat) {
@@ -282,10 +295,25 @@ void sample_reset_alone(Checks& checks, const RunOptions& options) {
         const bool framed = first && second && first->last_counter >= first->first_counter + 300 &&
                             second->first_counter == first->first_counter;
         checks.expect(release && framed, "framing resumes together on both DACs" + label);
-        if (first) ++phases_seen[first->phase];
+        if (!first || !second || bench.sample_releases().empty()) continue;
+        ++phases_seen[first->phase];
+
+        // Latency from the release in DAC words, the same every time
+        const Bench::Release& last = bench.sample_releases().back();
+        const int64_t measured[2] = {static_cast<int64_t>(first->first_counter - last.counter[0]),
+                                     static_cast<int64_t>(second->first_counter - last.counter[1])};
+        checks.expect(measured[0] == static_cast<int64_t>(*latency) && measured[1] == measured[0],
+                      "first I word " + std::to_string(*latency) + " cycles after the release" + label,
+                      std::to_string(measured[0]) + " and " + std::to_string(measured[1]) + " cycles");
+        latencies.push_back(measured[0]);
+        latencies.push_back(measured[1]);
         checks.expect(!bench.pins.dac_transmit_enable[0] && !bench.pins.dac_transmit_enable[1],
                       "transmit enables stay cleared" + label);
     }
+    bool same = !latencies.empty();
+    for (int64_t value : latencies) same = same && value == latencies.front();
+    checks.expect(same, "same latency after every release on both DACs",
+                  latencies.empty() ? "none measured" : std::to_string(latencies.front()) + " cycles");
     checks.expect(phases_seen[0] > 0 && phases_seen[1] > 0, "both DAC word phases met after a release",
                   std::to_string(phases_seen[0]) + " even, " + std::to_string(phases_seen[1]) + " odd");
     const size_t added[2] = {bench.dac[0].framing().size() - stretches[0], bench.dac[1].framing().size() - stretches[1]};

@@ -51,6 +51,10 @@ bool enable_transmit(Rig& rig, Checks& checks, Time limit = microseconds(300));
 std::optional<RegisterOperation> must_read(Rig& rig, Checks& checks, uint32_t address);
 std::optional<RegisterOperation> must_write(Rig& rig, Checks& checks, uint32_t address, uint32_t data);
 
+// Cycles from the release of reset_sample to the first I word on the DAC
+// pins: peak cancellation 2 (L/2 + 13), predistorter 16, DAC interface 2
+std::optional<uint64_t> expected_dac_latency(Rig& rig, Checks& checks);
+
 std::string microseconds_text(Time time);
 std::string hex(uint32_t value);
 

@@ -4,6 +4,7 @@
 // ============================================================================
 #pragma once
 
+#include <cstdint>
 #include <string>
 
 #include "clock_tree.hpp"
@@ -11,12 +12,21 @@
 
 namespace tb {
 
+// Internal signals, where the device can show them
+struct Probe {
+    bool valid = false;
+    bool reset_sample = false;
+    uint64_t sample_count = 0;
+};
+
 class Device {
 public:
     virtual ~Device() = default;
 
     // Apply the input pins, settle the design and read back the outputs
     virtual void evaluate(TopPins& pins, Time now) = 0;
+
+    virtual Probe probe() const { return {}; }
 
     virtual std::string name() const = 0;
     virtual void close() {}

@@ -5,6 +5,7 @@
 #include "verilated_top.hpp"
 
 #include "Vflagtail_top.h"
+#include "Vflagtail_top___024root.h"
 #include "verilated.h"
 
 namespace tb {
@@ -19,6 +20,15 @@ VerilatedTop::~VerilatedTop() { close(); }
 void VerilatedTop::close() {
     if (top_) top_->final();
     top_.reset();
+}
+
+// Signal names follow the clock and timebase sections of the interface
+Probe VerilatedTop::probe() const {
+    Probe probe;
+    probe.valid = true;
+    probe.reset_sample = top_->rootp->flagtail_top__DOT__reset_sample;
+    probe.sample_count = top_->rootp->flagtail_top__DOT__sample_count;
+    return probe;
 }
 
 void VerilatedTop::evaluate(TopPins& pins, Time now) {

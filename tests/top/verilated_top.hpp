@@ -19,6 +19,7 @@ public:
     ~VerilatedTop() override;
 
     void evaluate(TopPins& pins, Time now) override;
+    Probe probe() const override;
     std::string name() const override { return "flagtail_top"; }
     void close() override;
 

@@ -49,6 +49,12 @@ module flagtail_top (
 `endif
 );
 
+    // Probed by the bench
+    logic        reset_sample;
+    logic [47:0] sample_count;
+    assign reset_sample = 1'b1;
+    assign sample_count = '0;
+
     // Clocks only, so that the bench's monitors see edges
     assign dac0_clock           = sim_clk_dac;
     assign dac1_clock           = sim_clk_dac;
