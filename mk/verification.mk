@@ -34,15 +34,21 @@ CHECKS += tb-bfm
 # ----------------------------------------------------------------------------
 
 TB_CASES    := cases cases_transmit
-TB_SOURCES  := $(abspath $(patsubst %,$(TB_DIR)/%.cpp,tb_main verilated_top $(TB_CASES) $(TB_HARNESS)))
+TB_SOURCES  := $(abspath $(patsubst %,$(TB_DIR)/%.cpp,tb_main verilated_top reference_path $(TB_CASES) $(TB_HARNESS)))
+TB_MODEL    := $(BUILD)/model/libflagtail.a
 TB_RTL      = $(sort $(shell find rtl -name '*_pkg.sv')) $(sort $(shell find rtl -name '*.sv' -not -name '*_pkg.sv'))
 TB_JOBS     ?= 4
 VERILATOR_TB = verilator --cc --exe --build -j $(TB_JOBS) --no-timing --pins-inout-enables \
                -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP -DFLAGTAIL_SIM --top-module flagtail_top \
-               -CFLAGS "$(TB_CXXFLAGS) -I$(abspath $(TB_DIR))" -o tb_top $(abspath $(TB_DIR)/probes.vlt)
+               -CFLAGS "$(TB_CXXFLAGS) -I$(abspath $(TB_DIR)) -I$(abspath model/include) -I$(abspath firmware/dsp)" \
+               -LDFLAGS "$(TB_MODEL)" -o tb_top $(abspath $(TB_DIR)/probes.vlt)
+
+# Reference model library, rebuilt by its own makefile when stale
+tb-model:
+	$(MAKE) -C model BUILD=$(BUILD)/model $(TB_MODEL)
 
 # The design's own RTL; fails at once while rtl/top is not there
-$(TB_BUILD)/design/tb_top: $(TB_SOURCES) $(TB_HEADERS) $(shell find rtl -name '*.sv' 2>/dev/null)
+$(TB_BUILD)/design/tb_top: $(TB_SOURCES) $(TB_HEADERS) $(shell find rtl -name '*.sv' 2>/dev/null) tb-model
 	@test -f rtl/top/flagtail_top.sv || { echo "rtl/top/flagtail_top.sv missing: no top-level case can run"; \
 	    echo "0 passed, 1 failed"; exit 1; }
 	@mkdir -p $(dir $@)
@@ -50,7 +56,7 @@ $(TB_BUILD)/design/tb_top: $(TB_SOURCES) $(TB_HEADERS) $(shell find rtl -name '*
 	    { tail -40 $(dir $@)/verilator.log; exit 1; }
 
 # Port-list stand-in: builds the harness against the fixed ports alone
-$(TB_BUILD)/stub/tb_top: $(TB_SOURCES) $(TB_HEADERS) $(TB_DIR)/stub/flagtail_top.sv
+$(TB_BUILD)/stub/tb_top: $(TB_SOURCES) $(TB_HEADERS) $(TB_DIR)/stub/flagtail_top.sv tb-model
 	@mkdir -p $(dir $@)
 	$(VERILATOR_TB) --Mdir $(dir $@) $(abspath $(TB_DIR)/stub/flagtail_top.sv) $(TB_SOURCES) \
 	    > $(dir $@)/verilator.log 2>&1 || { tail -40 $(dir $@)/verilator.log; exit 1; }
@@ -75,4 +81,4 @@ CHECKS += tb-stub
 
 RELEASE_RUNS += tb-top-full
 
-.PHONY: tb-bfm tb-top tb-top-full tb-stub
+.PHONY: tb-bfm tb-model tb-top tb-top-full tb-stub

@@ -349,6 +349,97 @@ void adc_reset_alone(Checks& checks, const RunOptions&) {
 
 CaseRegistration adc_reset_case({"top_adc_reset_alone", "reset of clk_adc alone", false, adc_reset_alone});
 
+// Errors while the domain is in reset, then good answers, never the reverse
+bool errors_then_answers(const std::vector<RegisterOperation>& answers, size_t from, size_t to, size_t& errors) {
+    errors = 0;
+    bool answered = false;
+    for (size_t n = from; n < to && n < answers.size(); ++n) {
+        if (answers[n].status == status_done) {
+            answered = true;
+        } else {
+            if (answered) return false;
+            ++errors;
+        }
+    }
+    return answered;
+}
+
+// A sample-domain register refused during the reset and taken in the first
+// cycles after it, reached by reads queued right behind the release
+void sample_first_access(Checks& checks, const RunOptions&) {
+    Rig rig(BenchConfig{});
+    if (!bring_up(rig, checks)) return;
+    const uint32_t threshold = registers::path_base[0] + registers::cfr_threshold;
+
+    const auto baseline = must_write(rig, checks, threshold, 1000);
+    checks.expect(baseline && baseline->status == status_done, "threshold written while running");
+    must_write(rig, checks, registers::reset_hold, registers::hold_sample);
+    const auto refused = must_write(rig, checks, threshold, 2000);
+    const auto unread = must_read(rig, checks, threshold);
+    checks.expect(refused && refused->status != status_done && unread && unread->status != status_done,
+                  "sample-domain access answers an error during the reset");
+
+    std::vector<RegisterOperation> batch = {{command_write, registers::reset_hold, 0, 0}};
+    for (int n = 0; n < 24; ++n) batch.push_back({command_read, threshold, 0, 0});
+    batch.push_back({command_write, threshold, 3000, 0});
+    batch.push_back({command_read, threshold, 0, 0});
+    const auto answers = rig.host.transact(batch);
+    if (!checks.expect(answers.has_value(), "batch behind the release answered")) return;
+    size_t errors = 0;
+    const bool ordered = errors_then_answers(*answers, 1, 25, errors);
+    checks.expect(ordered, "reads after the release: errors first, then answers",
+                  std::to_string(errors) + " errors of 24");
+    checks.expect((*answers)[25].status == status_done, "write right after the release taken");
+
+    // The value applied through its event is read back once it has landed
+    rig.bench.run_for(microseconds(5));
+    const auto value = must_read(rig, checks, threshold);
+    checks.expect(value && value->status == status_done && value->data == 3000, "threshold written after the release",
+                  value ? std::to_string(value->data) : "");
+}
+
+CaseRegistration sample_first_access_case({"top_sample_first_access", "access in the first cycles after reset_sample",
+                                           false, sample_first_access});
+
+// The Ethernet domains held and released inside one request frame, with
+// more requests following back to back
+void ethernet_reset_alone(Checks& checks, uint32_t hold, const std::string& name) {
+    BenchConfig config;
+    config.eth_rx_ppm = -70.0;
+    Rig rig(config);
+    if (!bring_up(rig, checks)) return;
+
+    std::vector<RegisterOperation> batch = {{command_write, registers::reset_hold, hold, 0}};
+    for (int n = 0; n < 6; ++n) batch.push_back({command_read, registers::version, 0, 0});
+    batch.push_back({command_write, registers::reset_hold, 0, 0});
+    batch.push_back({command_read, registers::identity, 0, 0});
+    const auto answers = rig.host.transact(batch, microseconds(200));
+    bool good = answers.has_value();
+    for (size_t n = 1; good && n < 7; ++n) good = (*answers)[n].data == registers::version_value;
+    checks.expect(good, name + " held and released inside one request, all answered");
+
+    // Requests right behind it: the first one may be lost, none may be wrong
+    int answered = 0;
+    for (int n = 0; n < 6; ++n) {
+        const auto read = rig.host.read(registers::identity, microseconds(30));
+        if (read && read->status == status_done && read->data == registers::identity_value) ++answered;
+    }
+    checks.expect(answered >= 5, "requests after the release answered", std::to_string(answered) + " of 6");
+    const auto state = must_read(rig, checks, registers::reset_state);
+    checks.expect(state && (state->data & hold) == 0, name + " out of reset");
+    checks.expect(rig.host.bad_frames() == 0, "no bad frame from the FPGA", std::to_string(rig.host.bad_frames()));
+}
+
+CaseRegistration eth_reset_case({"top_eth_reset_alone", "reset of clk_eth alone", false,
+                                 [](Checks& checks, const RunOptions&) {
+                                     ethernet_reset_alone(checks, registers::hold_eth, "clk_eth");
+                                 }});
+
+CaseRegistration eth_rx_reset_case({"top_eth_rx_reset_alone", "reset of clk_eth_rx alone", false,
+                                    [](Checks& checks, const RunOptions&) {
+                                        ethernet_reset_alone(checks, registers::hold_eth_rx, "clk_eth_rx");
+                                    }});
+
 // clk_ctl cannot be reset without clk_eth: the oscillator stops, so the
 // Ethernet PLL unlocks and both domains reset while clk_sample runs on
 void oscillator_loss(Checks& checks, const RunOptions&) {

@@ -17,6 +17,8 @@ struct Probe {
     bool valid = false;
     bool reset_sample = false;
     uint64_t sample_count = 0;
+    uint32_t symbol_count = 0;
+    uint16_t sample_epoch = 0;
 };
 
 class Device {

@@ -6,3 +6,5 @@
 
 public_flat_rd -module "flagtail_top" -var "reset_sample"
 public_flat_rd -module "flagtail_top" -var "sample_count"
+public_flat_rd -module "flagtail_top" -var "symbol_count"
+public_flat_rd -module "flagtail_top" -var "sample_epoch"

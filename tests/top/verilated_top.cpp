@@ -28,6 +28,8 @@ Probe VerilatedTop::probe() const {
     probe.valid = true;
     probe.reset_sample = top_->rootp->flagtail_top__DOT__reset_sample;
     probe.sample_count = top_->rootp->flagtail_top__DOT__sample_count;
+    probe.symbol_count = top_->rootp->flagtail_top__DOT__symbol_count;
+    probe.sample_epoch = top_->rootp->flagtail_top__DOT__sample_epoch;
     return probe;
 }
 

@@ -52,8 +52,12 @@ module flagtail_top (
     // Probed by the bench
     logic        reset_sample;
     logic [47:0] sample_count;
+    logic [31:0] symbol_count;
+    logic [15:0] sample_epoch;
     assign reset_sample = 1'b1;
     assign sample_count = '0;
+    assign symbol_count = '0;
+    assign sample_epoch = '0;
 
     // Clocks only, so that the bench's monitors see edges
     assign dac0_clock           = sim_clk_dac;
