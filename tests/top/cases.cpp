@@ -139,7 +139,7 @@ void register_access(Checks& checks, const RunOptions&) {
                   std::to_string(rig.host.bad_frames()) + " bad");
 }
 
-CaseRegistration register_access_case({"top_register_access", "register bus over RGMII", false, register_access});
+CaseRegistration register_access_case({"top_register_access", "register bus over RGMII", true, register_access});
 
 // ============================================================================
 // Reference loss and frequency error
@@ -183,11 +183,11 @@ void reference_loss(Checks& checks, Time unlock_delay) {
     enable_transmit(rig, checks, bench.now() + microseconds(300));
 }
 
-CaseRegistration reference_loss_case({"top_reference_loss", "DR-10, PLL reports the unlock", false,
+CaseRegistration reference_loss_case({"top_reference_loss", "DR-10, PLL reports the unlock", true,
                                       [](Checks& checks, const RunOptions&) { reference_loss(checks, 0); }});
 
 // The PLL keeps its lock output high, so the monitor alone must mute
-CaseRegistration reference_loss_monitor_case({"top_reference_loss_monitor", "DR-10, monitor alone", false,
+CaseRegistration reference_loss_monitor_case({"top_reference_loss_monitor", "DR-10, monitor alone", true,
                                               [](Checks& checks, const RunOptions&) {
                                                   reference_loss(checks, never);
                                               }});
@@ -217,12 +217,12 @@ void reference_frequency(Checks& checks, double offset_ppm, bool expect_mute, Ti
     }
 }
 
-CaseRegistration reference_fast_case({"top_reference_3_percent", "DR-10, 3% error mutes", false,
+CaseRegistration reference_fast_case({"top_reference_3_percent", "DR-10, 3% error mutes", true,
                                       [](Checks& checks, const RunOptions&) {
                                           reference_frequency(checks, 30000.0, true, microseconds(210));
                                       }});
 
-CaseRegistration reference_close_case({"top_reference_half_percent", "DR-10, 0.5% error does not mute", false,
+CaseRegistration reference_close_case({"top_reference_half_percent", "DR-10, 0.5% error does not mute", true,
                                        [](Checks& checks, const RunOptions& options) {
                                            reference_frequency(checks, 5000.0, false,
                                                                microseconds(options.full ? 1000 : 400));
@@ -264,10 +264,7 @@ void sample_reset_alone(Checks& checks, const RunOptions& options) {
     Bench& bench = rig.bench;
     for (DacModel& dac : bench.dac) dac.keep_words = true;
     if (!bring_up(rig, checks) || !enable_transmit(rig, checks)) return;
-    const auto latency = expected_dac_latency(rig, checks);
-    checks.expect(bench.probed() && latency.has_value(), "reset_sample probed and pulse length read",
-                  latency ? std::to_string(*latency) + " cycles expected" : "");
-    if (!bench.probed() || !latency) return;
+    if (!checks.expect(bench.probed(), "reset_sample probed")) return;
 
     int phases_seen[2] = {0, 0};
     std::vector<int64_t> latencies;
@@ -300,13 +297,8 @@ void sample_reset_alone(Checks& checks, const RunOptions& options) {
 
         // Latency from the release in DAC words, the same every time
         const Bench::Release& last = bench.sample_releases().back();
-        const int64_t measured[2] = {static_cast<int64_t>(first->first_counter - last.counter[0]),
-                                     static_cast<int64_t>(second->first_counter - last.counter[1])};
-        checks.expect(measured[0] == static_cast<int64_t>(*latency) && measured[1] == measured[0],
-                      "first I word " + std::to_string(*latency) + " cycles after the release" + label,
-                      std::to_string(measured[0]) + " and " + std::to_string(measured[1]) + " cycles");
-        latencies.push_back(measured[0]);
-        latencies.push_back(measured[1]);
+        latencies.push_back(static_cast<int64_t>(first->first_counter - last.counter[0]));
+        latencies.push_back(static_cast<int64_t>(second->first_counter - last.counter[1]));
         checks.expect(!bench.pins.dac_transmit_enable[0] && !bench.pins.dac_transmit_enable[1],
                       "transmit enables stay cleared" + label);
     }
@@ -322,8 +314,30 @@ void sample_reset_alone(Checks& checks, const RunOptions& options) {
                   std::to_string(added[0]) + " and " + std::to_string(added[1]) + " stretches");
 }
 
-CaseRegistration sample_reset_case({"top_sample_reset_alone", "DR-9, reset of clk_sample alone", false,
+CaseRegistration sample_reset_case({"top_sample_reset_alone", "DR-9, reset of clk_sample alone", true,
                                     sample_reset_alone});
+
+// The latency after a release against the figures of the unit specifications
+void dac_latency(Checks& checks, const RunOptions&) {
+    Rig rig(BenchConfig{});
+    Bench& bench = rig.bench;
+    if (!bring_up(rig, checks)) return;
+    const auto latency = expected_dac_latency(rig, checks);
+    if (!latency || !checks.expect(bench.probed(), "reset_sample probed")) return;
+
+    must_write(rig, checks, registers::reset_hold, registers::hold_sample);
+    bench.run_for(microseconds(1));
+    must_write(rig, checks, registers::reset_hold, 0);
+    bench.run_for(microseconds(5));
+    const DacFraming* first = stretch_after(bench.dac[0], bench.now() - microseconds(4));
+    if (!checks.expect(first && !bench.sample_releases().empty(), "framing after the release")) return;
+    const int64_t measured = static_cast<int64_t>(first->first_counter - bench.sample_releases().back().counter[0]);
+    checks.expect(measured == static_cast<int64_t>(*latency),
+                  "first I word " + std::to_string(*latency) + " cycles after the release",
+                  std::to_string(measured) + " cycles");
+}
+
+CaseRegistration dac_latency_case({"top_dac_latency", "latency from reset release to the DAC", false, dac_latency});
 
 // The ADC reset must leave the transmit side untouched
 void adc_reset_alone(Checks& checks, const RunOptions&) {
@@ -347,7 +361,7 @@ void adc_reset_alone(Checks& checks, const RunOptions&) {
     checks.expect(!bench.enables.dropped_between(start, bench.now()), "transmit enables kept");
 }
 
-CaseRegistration adc_reset_case({"top_adc_reset_alone", "reset of clk_adc alone", false, adc_reset_alone});
+CaseRegistration adc_reset_case({"top_adc_reset_alone", "reset of clk_adc alone", true, adc_reset_alone});
 
 // Errors while the domain is in reset, then good answers, never the reverse
 bool errors_then_answers(const std::vector<RegisterOperation>& answers, size_t from, size_t to, size_t& errors) {
@@ -435,7 +449,7 @@ CaseRegistration eth_reset_case({"top_eth_reset_alone", "reset of clk_eth alone"
                                      ethernet_reset_alone(checks, registers::hold_eth, "clk_eth");
                                  }});
 
-CaseRegistration eth_rx_reset_case({"top_eth_rx_reset_alone", "reset of clk_eth_rx alone", false,
+CaseRegistration eth_rx_reset_case({"top_eth_rx_reset_alone", "reset of clk_eth_rx alone", true,
                                     [](Checks& checks, const RunOptions&) {
                                         ethernet_reset_alone(checks, registers::hold_eth_rx, "clk_eth_rx");
                                     }});
@@ -467,7 +481,7 @@ void oscillator_loss(Checks& checks, const RunOptions&) {
     checks.expect(scratch && scratch->data == 0 && enables && enables->data == 0, "system registers at reset values");
 }
 
-CaseRegistration oscillator_loss_case({"top_oscillator_loss", "reset of clk_ctl with clk_eth", false, oscillator_loss});
+CaseRegistration oscillator_loss_case({"top_oscillator_loss", "reset of clk_ctl with clk_eth", true, oscillator_loss});
 
 }  // namespace
 
