@@ -244,24 +244,24 @@ The cases below are written in part or not yet written, because the
 registers they need are not yet documented. Each is listed with what it
 waits for. None of them is in the case list yet, so none can pass.
 
-=========================  =====================================================  =========  ====================================
-Case                       Stimulus and checks                                    Covers     Waits for
-=========================  =====================================================  =========  ====================================
-top_carrier_traffic        8 carriers on each path, blocks of 16 symbols, DAC     --         table bank swap, event log
+=========================  =====================================================  ==========  ====================================
+Case                       Stimulus and checks                                    Covers      Waits for
+=========================  =====================================================  ==========  ====================================
+top_carrier_traffic        8 carriers on each path, blocks of 16 symbols, DAC     --          table bank swap, event log
                            words compared bit for bit on both paths
-top_dropped_frame          block with a bad FCS, zeros for its symbols, the       DR-8       as above, FIFO counters
+top_dropped_frame          block with a bad FCS, zeros for its symbols, the       DR-8        as above, FIFO counters
                            next block at its stamped count
-top_late_and_ahead         late block, block stamped 2048 ahead (it would alias   DR-8       as above
+top_late_and_ahead         late block, block stamped 2048 ahead (it would alias   DR-8        as above
                            onto a live slot), old epoch, all dropped and counted
-top_latency_carriers       the same block on each carrier in turn, latency from   DR-8, DR-9 as above
+top_latency_carriers       the same block on each carrier in turn, latency from   DR-8, DR-9  as above
                            the stamp to the DAC equal to within one sample
-top_bank_swap_drift        table swap and a host write during traffic, control    DR-4       table bank swap, event log
+top_bank_swap_drift        table swap and a host write during traffic, control    DR-4        table bank swap, event log
                            clock drifting, words compared
-top_reference_drop_write   reference stopped 5 us during a table write with       DR-5       table bank state registers
+top_reference_drop_write   reference stopped 5 us during a table write with       DR-5        table bank state registers
                            each bank live, words and tables compared
-top_ctl_reset_write        ``clk_ctl`` reset during a table write                 DR-5       a way to reset ``clk_ctl`` alone
-top_table_readback         tables written over the network read back              --         table window read format
-=========================  =====================================================  =========  ====================================
+top_ctl_reset_write        ``clk_ctl`` reset during a table write                 DR-5        a way to reset ``clk_ctl`` alone
+top_table_readback         tables written over the network read back              --          table window read format
+=========================  =====================================================  ==========  ====================================
 
 Checkers on bad input
 ---------------------
