@@ -601,6 +601,14 @@ void host_tests(Checks& checks) {
         for (size_t n = 0; ordered && n < batch.size(); ++n) ordered = (*answers)[n].data == ~batch[n].address;
         checks.expect(ordered, "batch of 20 answered in order");
 
+        std::vector<std::vector<RegisterOperation>> requests;
+        for (uint32_t n = 0; n < 5; ++n) requests.push_back({{command_read, 0x40 + 4 * n, 0, 0}});
+        const auto piped = host.pipeline(requests, SendOptions{});
+        int matched = 0;
+        for (uint32_t n = 0; n < piped.size(); ++n)
+            if (piped[n] && (*piped[n])[0].data == ~(0x40 + 4 * n)) ++matched;
+        checks.expect(matched == 5, "five requests back to back answered", std::to_string(matched) + " of 5");
+
         SymbolBlock block;
         block.path = 1;
         block.carrier = 5;

@@ -141,6 +141,41 @@ void register_access(Checks& checks, const RunOptions&) {
 
 CaseRegistration register_access_case({"top_register_access", "register bus over RGMII", true, register_access});
 
+// Frames that must not be acted on, and requests back to back
+void ethernet_errors(Checks& checks, const RunOptions&) {
+    BenchConfig config;
+    config.eth_rx_ppm = 100.0;
+    Rig rig(config);
+    if (!bring_up(rig, checks)) return;
+
+    must_write(rig, checks, registers::scratch, 0x11111111);
+    const auto corrupt = rig.host.pipeline({{{command_write, registers::scratch, 0xBADBAD00, 0}}},
+                                           SendOptions{true, true, minimum_gap}, microseconds(50));
+    const auto scratch = must_read(rig, checks, registers::scratch);
+    checks.expect(!corrupt.front() && scratch && scratch->data == 0x11111111,
+                  "request with a bad FCS neither answered nor acted on");
+
+    // Eight requests at the minimum gap, each answered with its own values
+    std::vector<std::vector<RegisterOperation>> requests;
+    for (uint32_t n = 0; n < 8; ++n)
+        requests.push_back({{command_write, registers::scratch, 0x1000 + n, 0}, {command_read, registers::scratch, 0, 0}});
+    const auto answers = rig.host.pipeline(requests, SendOptions{});
+    int good = 0;
+    for (uint32_t n = 0; n < answers.size(); ++n)
+        if (answers[n] && (*answers[n])[1].data == 0x1000 + n) ++good;
+    checks.expect(good == 8, "eight requests at the minimum gap answered in order", std::to_string(good) + " of 8");
+
+    // A bad frame between good ones costs only itself
+    std::vector<std::vector<RegisterOperation>> mixed = {{{command_read, registers::identity, 0, 0}}};
+    const auto before = rig.host.pipeline(mixed, SendOptions{});
+    const auto bad = rig.host.pipeline(mixed, SendOptions{true, true, minimum_gap}, microseconds(20));
+    const auto after = rig.host.pipeline(mixed, SendOptions{});
+    checks.expect(before.front() && !bad.front() && after.front(), "frames around a bad one answered");
+    checks.expect(rig.host.bad_frames() == 0, "no bad frame from the FPGA", std::to_string(rig.host.bad_frames()));
+}
+
+CaseRegistration ethernet_errors_case({"top_ethernet_errors", "bad FCS, minimum gaps", true, ethernet_errors});
+
 // ============================================================================
 // Reference loss and frequency error
 // ============================================================================

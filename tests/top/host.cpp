@@ -66,6 +66,39 @@ std::optional<std::vector<RegisterOperation>> Host::transact(const std::vector<R
     return result;
 }
 
+std::vector<std::optional<std::vector<RegisterOperation>>> Host::pipeline(
+    const std::vector<std::vector<RegisterOperation>>& requests, const SendOptions& options, Time timeout) {
+    std::vector<uint16_t> sequences;
+    for (const auto& operations : requests) {
+        sequences.push_back(sequence_[type_register_request]);
+        send(register_request_payload(operations, sequence_[type_register_request]++), options);
+    }
+
+    std::vector<std::optional<std::vector<RegisterOperation>>> answers(requests.size());
+    size_t remaining = requests.size();
+    auto waiting = [&] {
+        collect();
+        for (auto it = responses_.begin(); it != responses_.end();) {
+            bool taken = false;
+            for (size_t n = 0; n < sequences.size() && !taken; ++n) {
+                if (it->type != type_register_response || it->sequence != sequences[n] || answers[n]) continue;
+                std::vector<RegisterOperation> result;
+                if (parse_register_response(*it, result) && result.size() == requests[n].size()) {
+                    answers[n] = result;
+                    --remaining;
+                } else {
+                    ++bad_frames_;
+                }
+                taken = true;
+            }
+            it = taken ? responses_.erase(it) : it + 1;
+        }
+        return remaining > 0;
+    };
+    bench_.scheduler.run_while(waiting, bench_.now() + timeout);
+    return answers;
+}
+
 std::optional<RegisterOperation> Host::read(uint32_t address, Time timeout) {
     const auto result = transact({{command_read, address, 0, 0}}, timeout);
     if (!result) return std::nullopt;

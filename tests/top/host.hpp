@@ -34,6 +34,12 @@ public:
     std::optional<std::vector<RegisterOperation>> transact(const std::vector<RegisterOperation>& operations,
                                                             Time timeout = microseconds(100));
     std::optional<RegisterOperation> read(uint32_t address, Time timeout = microseconds(100));
+
+    // Requests queued back to back, each with its own frame; the answers in
+    // the order sent, empty where no response came
+    std::vector<std::optional<std::vector<RegisterOperation>>> pipeline(
+        const std::vector<std::vector<RegisterOperation>>& requests, const SendOptions& options,
+        Time timeout = microseconds(200));
     std::optional<RegisterOperation> write(uint32_t address, uint32_t data, Time timeout = microseconds(100));
 
     // Frames from the FPGA that failed their own FCS or could not be parsed
