@@ -76,6 +76,14 @@ bool enable_transmit(Rig& rig, Checks& checks, Time limit) {
     return checks.expect(high, "both transmit enables set", "at " + microseconds_text(bench.now()));
 }
 
+std::optional<uint64_t> expected_dac_latency(Rig& rig, Checks& checks) {
+    const auto config = must_read(rig, checks, registers::path_base[0] + registers::cfr_config);
+    if (!config || config->status != status_done) return std::nullopt;
+    const uint64_t pulse_length = config->data & 0x7FF;
+    checks.expect(pulse_length >= 2, "pulse length read from cfr_config", hex(config->data));
+    return 2 * (pulse_length / 2 + 13) + 16 + 2;
+}
+
 namespace {
 
 // ============================================================================
@@ -131,7 +139,42 @@ void register_access(Checks& checks, const RunOptions&) {
                   std::to_string(rig.host.bad_frames()) + " bad");
 }
 
-CaseRegistration register_access_case({"top_register_access", "register bus over RGMII", false, register_access});
+CaseRegistration register_access_case({"top_register_access", "register bus over RGMII", true, register_access});
+
+// Frames that must not be acted on, and requests back to back
+void ethernet_errors(Checks& checks, const RunOptions&) {
+    BenchConfig config;
+    config.eth_rx_ppm = 100.0;
+    Rig rig(config);
+    if (!bring_up(rig, checks)) return;
+
+    must_write(rig, checks, registers::scratch, 0x11111111);
+    const auto corrupt = rig.host.pipeline({{{command_write, registers::scratch, 0xBADBAD00, 0}}},
+                                           SendOptions{true, true, minimum_gap}, microseconds(50));
+    const auto scratch = must_read(rig, checks, registers::scratch);
+    checks.expect(!corrupt.front() && scratch && scratch->data == 0x11111111,
+                  "request with a bad FCS neither answered nor acted on");
+
+    // Eight requests at the minimum gap, each answered with its own values
+    std::vector<std::vector<RegisterOperation>> requests;
+    for (uint32_t n = 0; n < 8; ++n)
+        requests.push_back({{command_write, registers::scratch, 0x1000 + n, 0}, {command_read, registers::scratch, 0, 0}});
+    const auto answers = rig.host.pipeline(requests, SendOptions{});
+    int good = 0;
+    for (uint32_t n = 0; n < answers.size(); ++n)
+        if (answers[n] && (*answers[n])[1].data == 0x1000 + n) ++good;
+    checks.expect(good == 8, "eight requests at the minimum gap answered in order", std::to_string(good) + " of 8");
+
+    // A bad frame between good ones costs only itself
+    std::vector<std::vector<RegisterOperation>> mixed = {{{command_read, registers::identity, 0, 0}}};
+    const auto before = rig.host.pipeline(mixed, SendOptions{});
+    const auto bad = rig.host.pipeline(mixed, SendOptions{true, true, minimum_gap}, microseconds(20));
+    const auto after = rig.host.pipeline(mixed, SendOptions{});
+    checks.expect(before.front() && !bad.front() && after.front(), "frames around a bad one answered");
+    checks.expect(rig.host.bad_frames() == 0, "no bad frame from the FPGA", std::to_string(rig.host.bad_frames()));
+}
+
+CaseRegistration ethernet_errors_case({"top_ethernet_errors", "bad FCS, minimum gaps", true, ethernet_errors});
 
 // ============================================================================
 // Reference loss and frequency error
@@ -141,12 +184,15 @@ constexpr Time mute_requirement = microseconds(10);
 constexpr Time mute_bound_loss = microseconds(2.12);
 constexpr Time mute_bound_frequency = microseconds(200.1);
 
-void reference_loss(Checks& checks, const RunOptions&) {
-    Rig rig(BenchConfig{});
+void reference_loss(Checks& checks, Time unlock_delay) {
+    BenchConfig config;
+    config.sample_unlock_delay = unlock_delay;
+    Rig rig(config);
     Bench& bench = rig.bench;
     if (!bring_up(rig, checks) || !enable_transmit(rig, checks)) return;
 
-    const Time fault = bench.now() + microseconds(2);
+    const Time enabled = bench.now();
+    const Time fault = enabled + microseconds(2);
     const Time restart = fault + microseconds(30);
     bench.stop_reference(fault, restart);
     bench.run_until(fault + microseconds(20));
@@ -154,7 +200,7 @@ void reference_loss(Checks& checks, const RunOptions&) {
     checks.expect(delay <= mute_requirement, "both DACs muted within 10 us of reference loss",
                   microseconds_text(delay));
     checks.expect(delay <= mute_bound_loss, "mute within the specified 2.12 us", microseconds_text(delay));
-    checks.expect(!bench.enables.dropped_between(fault - microseconds(20), fault), "no mute before the fault");
+    checks.expect(!bench.enables.dropped_between(enabled, fault), "no mute before the fault");
 
     // A set is refused while the fault holds, a clear is always taken
     const auto refused = must_write(rig, checks, registers::transmit_enable, 3);
@@ -172,7 +218,14 @@ void reference_loss(Checks& checks, const RunOptions&) {
     enable_transmit(rig, checks, bench.now() + microseconds(300));
 }
 
-CaseRegistration reference_loss_case({"top_reference_loss", "DR-10, requirement of 10 us", false, reference_loss});
+CaseRegistration reference_loss_case({"top_reference_loss", "DR-10, PLL reports the unlock", true,
+                                      [](Checks& checks, const RunOptions&) { reference_loss(checks, 0); }});
+
+// The PLL keeps its lock output high, so the monitor alone must mute
+CaseRegistration reference_loss_monitor_case({"top_reference_loss_monitor", "DR-10, monitor alone", true,
+                                              [](Checks& checks, const RunOptions&) {
+                                                  reference_loss(checks, never);
+                                              }});
 
 void reference_frequency(Checks& checks, double offset_ppm, bool expect_mute, Time window) {
     Rig rig(BenchConfig{});
@@ -199,12 +252,12 @@ void reference_frequency(Checks& checks, double offset_ppm, bool expect_mute, Ti
     }
 }
 
-CaseRegistration reference_fast_case({"top_reference_3_percent", "DR-10, 3% error mutes", false,
+CaseRegistration reference_fast_case({"top_reference_3_percent", "DR-10, 3% error mutes", true,
                                       [](Checks& checks, const RunOptions&) {
                                           reference_frequency(checks, 30000.0, true, microseconds(210));
                                       }});
 
-CaseRegistration reference_close_case({"top_reference_half_percent", "DR-10, 0.5% error does not mute", false,
+CaseRegistration reference_close_case({"top_reference_half_percent", "DR-10, 0.5% error does not mute", true,
                                        [](Checks& checks, const RunOptions& options) {
                                            reference_frequency(checks, 5000.0, false,
                                                                microseconds(options.full ? 1000 : 400));
@@ -246,9 +299,12 @@ void sample_reset_alone(Checks& checks, const RunOptions& options) {
     Bench& bench = rig.bench;
     for (DacModel& dac : bench.dac) dac.keep_words = true;
     if (!bring_up(rig, checks) || !enable_transmit(rig, checks)) return;
+    if (!checks.expect(bench.probed(), "reset_sample probed")) return;
 
     int phases_seen[2] = {0, 0};
+    std::vector<int64_t> latencies;
     const int repeats = options.full ? 16 : 8;
+    const size_t stretches[2] = {bench.dac[0].framing().size(), bench.dac[1].framing().size()};
     for (int repeat = 0; repeat < repeats; ++repeat) {
         const std::string label = " (release " + std::to_string(repeat) + ")";
         const auto hold = must_write(rig, checks, registers::reset_hold, registers::hold_sample);
@@ -271,17 +327,52 @@ void sample_reset_alone(Checks& checks, const RunOptions& options) {
         const bool framed = first && second && first->last_counter >= first->first_counter + 300 &&
                             second->first_counter == first->first_counter;
         checks.expect(release && framed, "framing resumes together on both DACs" + label);
-        if (first) ++phases_seen[first->phase];
+        if (!first || !second || bench.sample_releases().empty()) continue;
+        ++phases_seen[first->phase];
+
+        // Latency from the release in DAC words, the same every time
+        const Bench::Release& last = bench.sample_releases().back();
+        latencies.push_back(static_cast<int64_t>(first->first_counter - last.counter[0]));
+        latencies.push_back(static_cast<int64_t>(second->first_counter - last.counter[1]));
         checks.expect(!bench.pins.dac_transmit_enable[0] && !bench.pins.dac_transmit_enable[1],
                       "transmit enables stay cleared" + label);
     }
+    bool same = !latencies.empty();
+    for (int64_t value : latencies) same = same && value == latencies.front();
+    checks.expect(same, "same latency after every release on both DACs",
+                  latencies.empty() ? "none measured" : std::to_string(latencies.front()) + " cycles");
     checks.expect(phases_seen[0] > 0 && phases_seen[1] > 0, "both DAC word phases met after a release",
                   std::to_string(phases_seen[0]) + " even, " + std::to_string(phases_seen[1]) + " odd");
-    checks.expect(bench.dac[0].irregular_frames() == bench.dac[1].irregular_frames(), "same framing on both DACs");
+    const size_t added[2] = {bench.dac[0].framing().size() - stretches[0], bench.dac[1].framing().size() - stretches[1]};
+    checks.expect(added[0] == static_cast<size_t>(repeats) && added[1] == static_cast<size_t>(repeats),
+                  "one framing stretch per release, unbroken until the next hold",
+                  std::to_string(added[0]) + " and " + std::to_string(added[1]) + " stretches");
 }
 
-CaseRegistration sample_reset_case({"top_sample_reset_alone", "DR-9, reset of clk_sample alone", false,
+CaseRegistration sample_reset_case({"top_sample_reset_alone", "DR-9, reset of clk_sample alone", true,
                                     sample_reset_alone});
+
+// The latency after a release against the figures of the unit specifications
+void dac_latency(Checks& checks, const RunOptions&) {
+    Rig rig(BenchConfig{});
+    Bench& bench = rig.bench;
+    if (!bring_up(rig, checks)) return;
+    const auto latency = expected_dac_latency(rig, checks);
+    if (!latency || !checks.expect(bench.probed(), "reset_sample probed")) return;
+
+    must_write(rig, checks, registers::reset_hold, registers::hold_sample);
+    bench.run_for(microseconds(1));
+    must_write(rig, checks, registers::reset_hold, 0);
+    bench.run_for(microseconds(5));
+    const DacFraming* first = stretch_after(bench.dac[0], bench.now() - microseconds(4));
+    if (!checks.expect(first && !bench.sample_releases().empty(), "framing after the release")) return;
+    const int64_t measured = static_cast<int64_t>(first->first_counter - bench.sample_releases().back().counter[0]);
+    checks.expect(measured == static_cast<int64_t>(*latency),
+                  "first I word " + std::to_string(*latency) + " cycles after the release",
+                  std::to_string(measured) + " cycles");
+}
+
+CaseRegistration dac_latency_case({"top_dac_latency", "latency from reset release to the DAC", false, dac_latency});
 
 // The ADC reset must leave the transmit side untouched
 void adc_reset_alone(Checks& checks, const RunOptions&) {
@@ -305,7 +396,98 @@ void adc_reset_alone(Checks& checks, const RunOptions&) {
     checks.expect(!bench.enables.dropped_between(start, bench.now()), "transmit enables kept");
 }
 
-CaseRegistration adc_reset_case({"top_adc_reset_alone", "reset of clk_adc alone", false, adc_reset_alone});
+CaseRegistration adc_reset_case({"top_adc_reset_alone", "reset of clk_adc alone", true, adc_reset_alone});
+
+// Errors while the domain is in reset, then good answers, never the reverse
+bool errors_then_answers(const std::vector<RegisterOperation>& answers, size_t from, size_t to, size_t& errors) {
+    errors = 0;
+    bool answered = false;
+    for (size_t n = from; n < to && n < answers.size(); ++n) {
+        if (answers[n].status == status_done) {
+            answered = true;
+        } else {
+            if (answered) return false;
+            ++errors;
+        }
+    }
+    return answered;
+}
+
+// A sample-domain register refused during the reset and taken in the first
+// cycles after it, reached by reads queued right behind the release
+void sample_first_access(Checks& checks, const RunOptions&) {
+    Rig rig(BenchConfig{});
+    if (!bring_up(rig, checks)) return;
+    const uint32_t threshold = registers::path_base[0] + registers::cfr_threshold;
+
+    const auto baseline = must_write(rig, checks, threshold, 1000);
+    checks.expect(baseline && baseline->status == status_done, "threshold written while running");
+    must_write(rig, checks, registers::reset_hold, registers::hold_sample);
+    const auto refused = must_write(rig, checks, threshold, 2000);
+    const auto unread = must_read(rig, checks, threshold);
+    checks.expect(refused && refused->status != status_done && unread && unread->status != status_done,
+                  "sample-domain access answers an error during the reset");
+
+    std::vector<RegisterOperation> batch = {{command_write, registers::reset_hold, 0, 0}};
+    for (int n = 0; n < 24; ++n) batch.push_back({command_read, threshold, 0, 0});
+    batch.push_back({command_write, threshold, 3000, 0});
+    batch.push_back({command_read, threshold, 0, 0});
+    const auto answers = rig.host.transact(batch);
+    if (!checks.expect(answers.has_value(), "batch behind the release answered")) return;
+    size_t errors = 0;
+    const bool ordered = errors_then_answers(*answers, 1, 25, errors);
+    checks.expect(ordered, "reads after the release: errors first, then answers",
+                  std::to_string(errors) + " errors of 24");
+    checks.expect((*answers)[25].status == status_done, "write right after the release taken");
+
+    // The value applied through its event is read back once it has landed
+    rig.bench.run_for(microseconds(5));
+    const auto value = must_read(rig, checks, threshold);
+    checks.expect(value && value->status == status_done && value->data == 3000, "threshold written after the release",
+                  value ? std::to_string(value->data) : "");
+}
+
+CaseRegistration sample_first_access_case({"top_sample_first_access", "access in the first cycles after reset_sample",
+                                           false, sample_first_access});
+
+// The Ethernet domains held and released inside one request frame, with
+// more requests following back to back
+void ethernet_reset_alone(Checks& checks, uint32_t hold, const std::string& name) {
+    BenchConfig config;
+    config.eth_rx_ppm = -70.0;
+    Rig rig(config);
+    if (!bring_up(rig, checks)) return;
+
+    std::vector<RegisterOperation> batch = {{command_write, registers::reset_hold, hold, 0}};
+    for (int n = 0; n < 6; ++n) batch.push_back({command_read, registers::version, 0, 0});
+    batch.push_back({command_write, registers::reset_hold, 0, 0});
+    batch.push_back({command_read, registers::identity, 0, 0});
+    const auto answers = rig.host.transact(batch, microseconds(200));
+    bool good = answers.has_value();
+    for (size_t n = 1; good && n < 7; ++n) good = (*answers)[n].data == registers::version_value;
+    checks.expect(good, name + " held and released inside one request, all answered");
+
+    // Requests right behind it: the first one may be lost, none may be wrong
+    int answered = 0;
+    for (int n = 0; n < 6; ++n) {
+        const auto read = rig.host.read(registers::identity, microseconds(30));
+        if (read && read->status == status_done && read->data == registers::identity_value) ++answered;
+    }
+    checks.expect(answered >= 5, "requests after the release answered", std::to_string(answered) + " of 6");
+    const auto state = must_read(rig, checks, registers::reset_state);
+    checks.expect(state && (state->data & hold) == 0, name + " out of reset");
+    checks.expect(rig.host.bad_frames() == 0, "no bad frame from the FPGA", std::to_string(rig.host.bad_frames()));
+}
+
+CaseRegistration eth_reset_case({"top_eth_reset_alone", "reset of clk_eth alone", false,
+                                 [](Checks& checks, const RunOptions&) {
+                                     ethernet_reset_alone(checks, registers::hold_eth, "clk_eth");
+                                 }});
+
+CaseRegistration eth_rx_reset_case({"top_eth_rx_reset_alone", "reset of clk_eth_rx alone", true,
+                                    [](Checks& checks, const RunOptions&) {
+                                        ethernet_reset_alone(checks, registers::hold_eth_rx, "clk_eth_rx");
+                                    }});
 
 // clk_ctl cannot be reset without clk_eth: the oscillator stops, so the
 // Ethernet PLL unlocks and both domains reset while clk_sample runs on
@@ -334,7 +516,7 @@ void oscillator_loss(Checks& checks, const RunOptions&) {
     checks.expect(scratch && scratch->data == 0 && enables && enables->data == 0, "system registers at reset values");
 }
 
-CaseRegistration oscillator_loss_case({"top_oscillator_loss", "reset of clk_ctl with clk_eth", false, oscillator_loss});
+CaseRegistration oscillator_loss_case({"top_oscillator_loss", "reset of clk_ctl with clk_eth", true, oscillator_loss});
 
 }  // namespace
 
