@@ -39,6 +39,7 @@ BASEBAND_UNIT := $(BASEBAND_BUILD)/unit/Vbaseband_unit
 
 $(BASEBAND_UNIT): $(BASEBAND_RTL) tests/unit/baseband/baseband_unit.sv \
                   tests/unit/baseband/baseband_unit.cpp refmodel
+	@mkdir -p $(BASEBAND_BUILD)/unit
 	verilator --cc --exe --build -j 2 -O2 -Wno-fatal --top-module baseband_unit \
 	    --Mdir $(BASEBAND_BUILD)/unit \
 	    -CFLAGS "-std=c++17 -O2 -ffp-contract=off -I$(ROOT)/model/include" \
@@ -52,3 +53,23 @@ baseband-unit: $(BASEBAND_UNIT)
 CHECKS += baseband-lint baseband-coefficients-check baseband-unit
 
 .PHONY: baseband-lint baseband-coefficients-check baseband-unit
+
+# ----------------------------------------------------------------------------
+# Out-of-context timing of one path, a third above 80 MHz
+# ----------------------------------------------------------------------------
+BASEBAND_TIMING := $(BASEBAND_BUILD)/timing
+BASEBAND_SEED   ?= 1
+
+baseband-timing: $(filter-out rtl/timebase/%,$(BASEBAND_RTL))
+	@mkdir -p $(BASEBAND_TIMING)
+	yosys -q -l $(BASEBAND_TIMING)/yosys.log -p "read_slang $^ --top baseband_path; \
+	    synth_ecp5 -nowidelut -top baseband_path -json $(BASEBAND_TIMING)/baseband_path.json; \
+	    tee -o $(BASEBAND_TIMING)/utilisation.txt stat"
+	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static \
+	    --freq 107 --seed $(BASEBAND_SEED) --json $(BASEBAND_TIMING)/baseband_path.json \
+	    --report $(BASEBAND_TIMING)/report.json -l $(BASEBAND_TIMING)/nextpnr.log
+	grep -E "Max frequency|TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D" $(BASEBAND_TIMING)/nextpnr.log
+
+RELEASE_RUNS += baseband-timing
+
+.PHONY: baseband-timing

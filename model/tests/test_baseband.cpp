@@ -247,6 +247,12 @@ void test_single_carrier() {
                   worst, worst_flat);
     check(worst <= -65.0, "DR-2 one-carrier adjacent leakage", text);
 
+    double image = -300;
+    for (double alias : {frequency - 10e6, frequency + 10e6, frequency - 20e6})
+        image = std::max(image, 10 * std::log10(channel_power(power, alias, false) / main));
+    std::snprintf(text, sizeof text, "%.1f dBc at the 10 and 20 MS/s images, limit -80", image);
+    check(image <= -80.0, "half-band image rejection", text);
+
     const std::vector<Complex> baseband = mix(run.output, frequency);
     double best_offset = 0, best = 1e9;
     for (double offset = -3; offset <= 3.001; offset += 0.25) {

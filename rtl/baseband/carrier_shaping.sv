@@ -32,7 +32,7 @@ module carrier_shaping (
 );
 
     localparam int SYMBOL_CYCLE = 4;
-    localparam int MAC_FIRST = 6;
+    localparam int MAC_FIRST = SYMBOL_CYCLE + 2;
     localparam int MAC_STEPS = 264;
     localparam int DRAIN_SYMBOLS = 20;
     localparam logic signed [17:0] INVERSE_ROOT2 = 18'sd46341;
@@ -155,19 +155,48 @@ module carrier_shaping (
     end
 
     // ------------------------------------------------------------------------
-    // MAC sequencer
+    // MAC sequencer, one cycle ahead of the issue stage
     // ------------------------------------------------------------------------
-    logic        step_active;
-    logic [8:0]  step;
+    logic        lead_active;
+    logic [8:0]  lead_step;
+    logic        issue_active, issue_diagonal, issue_quadrature;
+    logic [2:0]  issue_carrier;
+    logic [3:0]  issue_tap;
+    logic [3:0]  history_row [16];
     logic [10:0] address;
 
-    assign step_active = cycle >= 9'(MAC_FIRST) && cycle < 9'(MAC_FIRST + MAC_STEPS);
-    assign step = cycle - 9'(MAC_FIRST);
+    wire       lead_diagonal = lead_step[8];
+    wire [2:0] lead_carrier = lead_diagonal ? lead_step[2:0] : lead_step[7:5];
 
-    wire [2:0] step_carrier = step[8] ? step[2:0] : step[7:5];
-    wire [3:0] step_tap = step[4:1];
-    wire       step_quadrature = step[0];
-    wire       step_diagonal = step[8];
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            lead_active      <= 1'b0;
+            lead_step        <= '0;
+            issue_active     <= 1'b0;
+            issue_diagonal   <= 1'b0;
+            issue_quadrature <= 1'b0;
+            issue_carrier    <= '0;
+            issue_tap        <= '0;
+            for (int j = 0; j < 16; j++)
+                history_row[j] <= '0;
+        end else begin
+            if (cycle == 9'(MAC_FIRST - 2)) begin
+                lead_active <= 1'b1;
+                lead_step   <= '0;
+            end else if (lead_active) begin
+                lead_active <= lead_step != 9'(MAC_STEPS - 1);
+                lead_step   <= lead_step + 9'd1;
+            end
+
+            issue_active     <= lead_active;
+            issue_diagonal   <= lead_diagonal;
+            issue_quadrature <= lead_step[0];
+            issue_carrier    <= lead_carrier;
+            issue_tap        <= lead_step[4:1];
+            for (int j = 0; j < 16; j++)
+                history_row[j] <= history[lead_carrier][j];
+        end
+    end
 
     // Coefficient address p + 100 j, one tap per I and Q pair
     always_ff @(posedge clk) begin
@@ -175,8 +204,8 @@ module carrier_shaping (
             address <= '0;
         else if (cycle == 9'(MAC_FIRST - 1))
             address <= 11'(phase);
-        else if (step_active && !step_diagonal && step_quadrature)
-            address <= step_tap == 4'd15 ? 11'(phase) : address + 11'd100;
+        else if (issue_active && !issue_diagonal && issue_quadrature)
+            address <= issue_tap == 4'd15 ? 11'(phase) : address + 11'd100;
     end
 
     logic signed [17:0] coefficient_rom [1600];
@@ -219,12 +248,12 @@ module carrier_shaping (
                 stage_carrier[n]    <= '0;
             end
         end else begin
-            stage_valid[1]      <= step_active;
-            stage_diagonal[1]   <= step_diagonal;
-            stage_quadrature[1] <= step_quadrature;
-            stage_first[1]      <= step_tap == 4'd0;
-            stage_last[1]       <= step_tap == 4'd15 && step_quadrature;
-            stage_carrier[1]    <= step_carrier;
+            stage_valid[1]      <= issue_active;
+            stage_diagonal[1]   <= issue_diagonal;
+            stage_quadrature[1] <= issue_quadrature;
+            stage_first[1]      <= issue_tap == 4'd0;
+            stage_last[1]       <= issue_tap == 4'd15 && issue_quadrature;
+            stage_carrier[1]    <= issue_carrier;
             for (int n = 2; n <= 4; n++) begin
                 stage_valid[n]      <= stage_valid[n-1];
                 stage_diagonal[n]   <= stage_diagonal[n-1];
@@ -271,10 +300,10 @@ module carrier_shaping (
             operand_b           <= '0;
             product             <= '0;
         end else begin
-            selected_symbol     <= step_diagonal ? 4'd0 : history[step_carrier][step_tap];
-            selected_full       <= active_gain[step_carrier];
-            selected_diagonal   <= diagonal[step_carrier];
-            selected_quadrature <= step_quadrature;
+            selected_symbol     <= issue_diagonal ? 4'd0 : history_row[issue_tap];
+            selected_full       <= active_gain[issue_carrier];
+            selected_diagonal   <= diagonal[issue_carrier];
+            selected_quadrature <= issue_quadrature;
 
             operand_a <= stage_diagonal[1] ? INVERSE_ROOT2 : coefficient;
             operand_b <= stage_diagonal[1] ? 18'(selected_full) : component;
