@@ -19,7 +19,7 @@ constexpr int kHalfbandShift = 16;
 constexpr int kIntegratorBits = 41;
 constexpr int64_t kInverseRoot2 = 46341;
 constexpr uint32_t kDitherSeed = 0x9E3779B9u;
-constexpr int kDitherLead = 4;
+constexpr int kDitherLead = 3;
 
 // Phase step in eighths of a turn for dibit values 00, 01, 10, 11
 constexpr uint8_t kPhaseStep[4] = {1, 3, 7, 5};

@@ -6,6 +6,7 @@
 """Write the coefficient tables of the carrier shaping bank and interpolators.
 
 Usage: baseband_coefficients.py RTL_PACKAGE MODEL_INCLUDE
+       baseband_coefficients.py --report    (floating-point pulse comparison)
 """
 
 import sys
@@ -70,25 +71,28 @@ def band_grid():
     return frequency, frequency[1] - frequency[0]
 
 
-def shaping_pulse():
+def shaping_pulse(span=SPAN, beta=KAISER_BETA, droop=True, zero_forced=ZERO_FORCED):
     # RRC pre-emphasized against the CIC droop, in symbol-time units
+    taps = span * PHASES
     frequency, step = band_grid()
-    spectrum = rrc_response(frequency) / cic_response(frequency)
-    time = (np.arange(TAPS) - TAPS / 2) / PHASES / SYMBOL_RATE
+    spectrum = rrc_response(frequency) / (cic_response(frequency) if droop else 1.0)
+    time = (np.arange(taps) - taps / 2) / PHASES / SYMBOL_RATE
     pulse = np.cos(2 * np.pi * np.outer(time, frequency)) @ spectrum * step
-    window = np.kaiser(TAPS + 1, KAISER_BETA)[:TAPS]
+    window = np.kaiser(taps + 1, beta)[:taps]
     pulse *= window
+    if zero_forced == 0:
+        return pulse
 
     # Window-weighted correction that zeroes the intersymbol interference
     # after the ideal receive filter for the nearest symbols
     through = rrc_response(frequency) * cic_response(frequency)
-    lags = np.arange(-ZERO_FORCED, ZERO_FORCED + 1)
-    rows = np.zeros((len(lags), TAPS))
+    lags = np.arange(-zero_forced, zero_forced + 1)
+    rows = np.zeros((len(lags), taps))
     for row, lag in enumerate(lags):
         delay = lag / SYMBOL_RATE - time
         rows[row] = np.cos(2 * np.pi * np.outer(delay, frequency)) @ through * step
     response = rows @ pulse
-    target = np.where(lags == 0, response[ZERO_FORCED], 0.0)
+    target = np.where(lags == 0, response[zero_forced], 0.0)
     weighted = window[:, None] * rows.T
     pulse += weighted @ np.linalg.solve(rows @ weighted, target - response)
     return pulse
@@ -123,7 +127,36 @@ def nco_quarter():
     return np.round(NCO_AMPLITUDE * np.sin(2 * np.pi * (index + 0.5) / (4 * NCO_QUARTER))).astype(int)
 
 
+def pulse_figures(pulse):
+    # Adjacent leakage through the RRC receive filter and EVM after it, with
+    # the CIC response applied
+    fine = 1 << 20
+    sample_rate = PHASES * SYMBOL_RATE
+    spectrum = np.fft.fft(pulse, fine)
+    frequency = np.fft.fftfreq(fine, 1 / sample_rate)
+    power = np.abs(spectrum * cic_response(frequency)) ** 2
+    leakage = np.sum(power * rrc_response(frequency - 25e3) ** 2) / np.sum(power * rrc_response(frequency) ** 2)
+    through = np.real(np.fft.ifft(spectrum * cic_response(frequency) * rrc_response(frequency)))
+    centre = len(pulse) // 2
+    samples = through[(centre + np.arange(-30, 31) * PHASES) % fine]
+    evm = np.sqrt(np.sum(np.delete(samples, 30) ** 2)) / samples[30]
+    return 10 * np.log10(leakage), 100 * evm
+
+
+def report():
+    cases = [("8 symbols, rectangular, no droop correction", dict(span=8, beta=0.0, droop=False, zero_forced=0)),
+             ("16 symbols, Kaiser 5, no droop correction", dict(droop=False, zero_forced=0)),
+             ("16 symbols, Kaiser 5", dict(zero_forced=0)),
+             ("16 symbols, Kaiser 5, zero-forced +-6 (used)", dict())]
+    for name, options in cases:
+        leakage, evm = pulse_figures(shaping_pulse(**options))
+        print("%-48s leakage %6.1f dBc  EVM %.3f %%" % (name, leakage, evm))
+
+
 def main():
+    if sys.argv[1:] == ["--report"]:
+        report()
+        return
     if len(sys.argv) != 3:
         sys.exit(__doc__)
 

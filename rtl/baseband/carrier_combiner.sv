@@ -131,9 +131,9 @@ module carrier_combiner (
     logic [31:0] phase_ring [8];
     logic [31:0] phase_used, phase_now, dither;
     logic [11:0] table_address;
-    logic [1:0]  quadrant;
+    logic [1:0]  quadrant, quadrant_late;
 
-    assign phase_now = first_delay[3] && nco_restart[carrier_delay[3]] ? 32'd0 : phase_ring[7];
+    assign phase_now = first_delay[2] && nco_restart[carrier_delay[2]] ? 32'd0 : phase_ring[7];
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -143,8 +143,9 @@ module carrier_combiner (
             dither        <= DITHER_SEED;
             table_address <= '0;
             quadrant      <= '0;
+            quadrant_late <= '0;
         end else begin
-            phase_ring[0] <= phase_now + active_frequency[32*carrier_delay[3] +: 32];
+            phase_ring[0] <= phase_now + active_frequency[32*carrier_delay[2] +: 32];
             for (int n = 1; n < 8; n++)
                 phase_ring[n] <= phase_ring[n-1];
             phase_used <= phase_now;
@@ -153,11 +154,12 @@ module carrier_combiner (
             dither <= xorshift(dither);
             table_address <= 12'((phase_used + {12'd0, dither[31:12]}) >> 20);
             quadrant      <= table_address[11:10];
+            quadrant_late <= quadrant;
         end
     end
 
     logic [16:0] nco_rom [1024];
-    logic [16:0] near_value, far_value;
+    logic [16:0] near_value, far_value, near_late, far_late;
     logic [9:0]  near_index, far_index;
 
     initial begin
@@ -168,9 +170,12 @@ module carrier_combiner (
     assign near_index = table_address[9:0];
     assign far_index  = ~table_address[9:0];
 
+    // Block RAM output registered in the fabric, its clock-to-output is long
     always_ff @(posedge clk) begin
         near_value <= nco_rom[near_index];
         far_value  <= nco_rom[far_index];
+        near_late  <= near_value;
+        far_late   <= far_value;
     end
 
     logic signed [17:0] sine, cosine;
@@ -180,11 +185,11 @@ module carrier_combiner (
             sine   <= '0;
             cosine <= '0;
         end else begin
-            case (quadrant)
-                2'd0: begin sine <=  18'(near_value); cosine <=  18'(far_value);  end
-                2'd1: begin sine <=  18'(far_value);  cosine <= -18'(near_value); end
-                2'd2: begin sine <= -18'(near_value); cosine <= -18'(far_value);  end
-                default: begin sine <= -18'(far_value); cosine <= 18'(near_value); end
+            case (quadrant_late)
+                2'd0: begin sine <=  18'(near_late); cosine <=  18'(far_late);  end
+                2'd1: begin sine <=  18'(far_late);  cosine <= -18'(near_late); end
+                2'd2: begin sine <= -18'(near_late); cosine <= -18'(far_late);  end
+                default: begin sine <= -18'(far_late); cosine <= 18'(near_late); end
             endcase
         end
     end

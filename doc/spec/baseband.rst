@@ -1,0 +1,333 @@
+.. ============================================================================
+.. baseband.rst
+.. Timebase, carrier shaping, combiner and interpolators
+.. ============================================================================
+
+Baseband path
+=============
+
+Each transmit path has one ``baseband_path``. It maps the dibits of eight
+carriers to pi/4-DQPSK symbols, shapes them with a root-raised-cosine filter
+(roll-off 0.35), interpolates each carrier to 10 MS/s, moves it to its own
+frequency, sums the eight carriers and interpolates the sum to 40 MS/s
+complex. The datapath has a fixed schedule tied to the timebase, no
+back-pressure and no data-dependent stall, so the latency is the same after
+every reset and on every carrier. One ``timebase`` serves both paths.
+
+The RTL is in ``rtl/baseband`` and ``rtl/timebase``. The bit-exact model is
+``flagtail::Baseband`` and ``flagtail::Timebase`` in
+``model/include/flagtail/baseband.hpp``. The coefficient tables of both are
+written by ``rtl/baseband/baseband_coefficients.py``.
+
+Timebase
+--------
+
+The timebase produces the signals of the interface description, section
+"Timebase", except ``sample_epoch``, which is kept in ``clk_ctl``. Every
+output is a register. A 400-cycle counter marks the shaping period, and the
+polyphase phase advances by 9 modulo 100 at each period. Reset loads the
+values of the first cycle after release, so that ``sample_strobe``,
+``shape_strobe``, ``symbol_tick`` and ``slot_boundary`` are all high in that
+cycle and every count is zero.
+
+Rates and structure
+-------------------
+
+The path is a chain of the stages below. Each carrier is handled in turn: the
+shaping bank spends 32 cycles on a carrier, and the CIC integrators and the
+mixer see one carrier per cycle.
+
+.. table:: Stages of one path
+
+   =======================  ==========  ====================================================
+   Stage                    Rate out    Structure
+   =======================  ==========  ====================================================
+   Mapper                   18 kS/s     differential phase in eighths of a turn, per carrier
+   Polyphase RRC            200 kS/s    1600 taps, 100 phases stepped by 9, one multiplier
+   CIC interpolator         10 MS/s     rate 50, 5 stages, differential delay 1
+   NCO and mixer            10 MS/s     32-bit phase, dithered 12-bit quarter-wave table
+   Carrier sum              10 MS/s     eight products accumulated over eight cycles
+   First half-band          20 MS/s     27 taps, 7 distinct coefficients, two multipliers
+   Second half-band         40 MS/s     15 taps, 4 distinct coefficients, two multipliers
+   =======================  ==========  ====================================================
+
+A path uses 9 multipliers: one for shaping, four for the complex mix and two
+for each half-band. The per-carrier gain needs no multiplier of its own,
+because it scales the symbol values that the shaping multiplier reads.
+
+Mapper
+------
+
+The two bits of carrier ``c`` arrive on ``symbol_dibit[2c+1:2c]``, with bit
+``2c+1`` sent first. Each symbol advances the carrier phase by the step
+below. A symbol whose ``symbol_present`` bit is low, or that arrives while
+the carrier is muted or disabled, plays zero amplitude for its symbol slot
+and leaves the phase unchanged.
+
+.. table:: Phase step per dibit
+
+   =====  ===========
+   Dibit  Phase step
+   =====  ===========
+   00     +pi/4
+   01     +3 pi/4
+   11     -3 pi/4
+   10     -pi/4
+   =====  ===========
+
+The phase restarts at zero when new settings are applied. The symbol value
+at phase ``k`` pi/4 is ``g`` on the axes and ``d`` on the diagonals, with
+``g`` the carrier gain and ``d = (46341 g + 32768) >> 16``, so that the
+symbol magnitude equals the gain.
+
+Shaping filter
+--------------
+
+Output sample ``k`` of a carrier lies at ``9k/100`` symbol periods. It is
+the sum over ``j`` from 0 to 15 of ``h[p + 100 j]`` times the symbol value
+``j`` symbols back, with ``p = 9k mod 100``. A symbol tick therefore falls on
+every shaping sample whose phase is below 9.
+
+The prototype ``h`` spans 16 symbols at 100 samples per symbol. It is
+derived as follows:
+
+#. The RRC spectrum is divided by the response of the CIC interpolator over
+   the signal band (at most 0.26 dB at 12.15 kHz), so that the droop is
+   folded into the coefficients.
+#. The pulse is the inverse transform of that spectrum, cut to 16 symbols by
+   a Kaiser window with beta 5.
+#. A correction weighted by the same window is added, the smallest that
+   makes the intersymbol interference after the ideal receive RRC filter
+   exactly zero for the six symbols either side. The window alone breaks
+   the Nyquist property of the RRC pair and costs EVM.
+#. The pulse is scaled for the output level of section "Levels" and rounded
+   to 18 bits. The peak coefficient is 110308.
+
+The coefficients are read from a 1600-word ROM (two DP16KD) at address
+``p + 100 j``. All carriers share the phase ``p``.
+
+Shaping period schedule
+-----------------------
+
+The shaping period starts with ``shape_strobe`` (cycle 0) and lasts 400
+cycles. The table gives the fixed use of its cycles.
+
+.. table:: Cycles of one shaping period
+
+   ===========  ===============================================================
+   Cycle        Action
+   ===========  ===============================================================
+   0 to 7       CIC integrators take the comb outputs of the previous period
+   4            ``symbol_valid`` sampled after a tick, mapper and carrier control
+   6 to 261     shaping MAC, carrier ``c`` at 6 + 32 c, I and Q on alternate cycles
+   262 to 269   diagonal gains ``d`` of the eight carriers
+   42 to 271    CIC combs, 5 cycles per carrier after its MAC
+   399          NCO restart flags passed to the next period
+   ===========  ===============================================================
+
+Word formats
+------------
+
+Every rounding is half up (add half an LSB, then shift right arithmetically),
+and every narrowing to 18 bits saturates. The CIC integrators alone wrap,
+which is exact because the CIC output always fits. The table gives the word at
+each point.
+
+.. table:: Words and rounding
+
+   ====================  =====  ============================================
+   Point                 Bits   Derivation
+   ====================  =====  ============================================
+   Symbol value          18     gain ``g`` (16 bits unsigned) or ``d``
+   Shaping coefficient   18     peak 110308
+   Shaping sum           40     16 products of 34 bits
+   Shaping output        18     sum rounded by 17 bits, saturated
+   Comb output           23     18 bits plus one per comb stage
+   Integrators           41     18 bits plus 23 for the gain 50^4
+   CIC output            18     integrator rounded by 24 bits
+   NCO table             17     ``round(131071 sin(2 pi (i + 0.5) / 4096))``
+   Mixer sum             40     eight complex products of 37 bits
+   Composite, 10 MS/s    18     sum rounded by 17 bits, saturated
+   Half-band pre-sum     18     ``(a + b + 1) >> 1`` of the two symmetric taps
+   Half-band output      18     sum rounded by 16 bits, saturated
+   ====================  =====  ============================================
+
+The CIC output is the integrator value times ``2^-24``, a gain of
+``50^4 / 2^24 = 0.3725`` on the zero-stuffed input.
+
+The NCO uses the phase ``P`` of the carrier and then adds the frequency word
+to it. The table address is bits 31:20 of ``P`` plus a 20-bit dither. The
+dither is bits 31:12 of a xorshift32 generator (shifts 13, 17, 5) that
+starts at ``0x9E3779B9`` on reset and steps on every cycle. The carrier of
+10 MS/s sample ``r`` and cycle slot ``c`` uses the generator value of cycle
+``8r + c + 3`` after reset. Without the dither the 12-bit phase would leave
+truncation spurs of about -68 dBc, which can land in an adjacent channel.
+
+Half-band interpolators
+-----------------------
+
+Each half-band emits for input ``n`` first the centre sample ``x[n - K]``
+and then the midpoint ``sum over k of c_k ((x[n-K+1+k] + x[n-K-k] + 1) >> 1)``
+divided by 2^16, with ``K`` distinct coefficients that sum to 65536. The
+pre-sum is halved so that it fits the 18-bit multiplier input. The
+coefficients are Kaiser-windowed sinc half-bands (``K = 7`` with beta 10 and
+``K = 4`` with beta 7.25). The first stage has 8 cycles per input for 14
+products, the second 4 cycles for 8 products.
+
+Levels
+------
+
+Full scale is 131071 and a level in dBFS rms is ``10 log10(mean(I^2 + Q^2) /
+131071^2)``. The unity gain is ``0x8000``, and the gain word reaches
+``0xFFFF`` (+6 dB). One carrier at unity gain gives -23.03 dBFS rms, so
+eight uncorrelated carriers give -14.0 dBFS rms.
+
+Latency
+-------
+
+The carrier FIFOs must present ``symbol_valid`` with the symbols exactly 4
+cycles after the ``symbol_tick`` cycle. A ``symbol_valid`` at any other cycle
+is ignored, and a tick without it plays zero on every carrier. The latency
+figures below hold for every carrier alike, because the eight carriers of a
+tick enter the same 10 MS/s sum.
+
+.. table:: Latency
+
+   ====================================================  ==========================
+   Quantity                                              Value
+   ====================================================  ==========================
+   Tick to the first output sample computed from it      438 cycles
+   Pulse centre of symbol ``n``, output sample index     ``20000 n / 9 + 18519.78``
+   ====================================================  ==========================
+
+The first figure is structural: the earliest output that includes a symbol
+carries only the first CIC impulse-response term, which rounds to zero, so
+the first nonzero output appears later (1186 cycles in the model run). The
+pulse centre is 8 symbols of filter delay (17777.78 samples), one shaping
+period before the integrators (200), the CIC group delay (490), the
+half-bands (28 and 8) and the pipeline (16). The output sample index counts
+``baseband_valid`` strobes from reset release.
+
+Carrier settings
+----------------
+
+Settings reach the path as a pending set per carrier and are taken only at
+a slot boundary. The ports below are driven from shadow registers in
+``clk_sample``.
+
+.. table:: Carrier settings ports
+
+   ======================  =====  ======  =============================================
+   Port                    Width  Dir     Meaning
+   ======================  =====  ======  =============================================
+   ``carrier_pending``     8      in      level, new settings waiting for carrier ``c``
+   ``carrier_enable``      8      in      enable of the pending settings
+   ``carrier_frequency``   256    in      word ``f / 10 MHz * 2^32``, bits ``32c +: 32``
+   ``carrier_gain``        128    in      gain, unity ``0x8000``, bits ``16c +: 16``
+   ``carrier_taken``       8      out     one-cycle strobe, settings latched
+   ======================  =====  ======  =============================================
+
+The pending settings must stay stable while ``carrier_pending[c]`` is high.
+``carrier_taken[c]`` is asserted 5 cycles after the slot-boundary tick that
+latched them, and the driver must then drop ``carrier_pending[c]`` before
+the next slot boundary. The sample count of that tick is the event record of
+the change.
+
+A change must not send symbols of the old slot out at the new frequency.
+The path therefore follows this rule:
+
+#. At the slot boundary that takes the settings, the carrier is muted. The
+   symbols of that slot play zero and the old settings stay active while the
+   shaping filter and the CIC drain.
+#. At the tick of symbol 20 of the slot, when every filter state of the
+   carrier is zero, the new enable, frequency and gain are applied and the
+   symbol phase restarts at zero.
+#. The NCO phase restarts at zero on the first 10 MS/s sample of the next
+   shaping period.
+#. New symbols play from the next slot boundary.
+
+A change thus costs one slot (255 symbols, 14.17 ms) of silence on that
+carrier. The first slot after a reset is such a slot, because settings that
+are pending during the reset are taken at the first boundary.
+
+Registers
+---------
+
+Each carrier has 16 bytes at offset ``0x0000 + 16c`` of its transmit path
+block. The fields below are shadows, and a write to ``APPLY`` raises
+``carrier_pending[c]``.
+
+.. table:: Carrier registers
+
+   ======  =====================  ======  =====  ==========================================
+   Offset  Field                  Bits    Reset  Meaning
+   ======  =====================  ======  =====  ==========================================
+   0x0     ``ENABLE``             0       0      carrier plays symbols
+   0x0     ``APPLY``              1       0      write 1 to request, reads 1 while pending
+   0x4     ``FREQUENCY``          31:0    0      ``f / 10 MHz * 2^32``, two's complement
+   0x8     ``GAIN``               15:0    0      unity ``0x8000``
+   0xC     reserved               31:0    0      reads zero
+   ======  =====================  ======  =====  ==========================================
+
+A write to ``ENABLE``, ``FREQUENCY`` or ``GAIN`` while ``APPLY`` reads 1
+responds with an error and changes nothing.
+
+Ports
+-----
+
+The path has the ports below besides the carrier settings.
+
+.. table:: ``baseband_path`` ports
+
+   ====================  =====  ===  ==============================================
+   Port                  Width  Dir  Meaning
+   ====================  =====  ===  ==============================================
+   ``clk``               1      in   ``clk_sample``
+   ``reset``             1      in   ``reset_sample``
+   ``sample_strobe``     1      in   from the timebase
+   ``shape_strobe``      1      in   from the timebase
+   ``shape_phase``       7      in   from the timebase
+   ``symbol_tick``       1      in   from the timebase
+   ``slot_boundary``     1      in   from the timebase
+   ``symbol_valid``      1      in   one-cycle strobe, 4 cycles after the tick
+   ``symbol_dibit``      16     in   carrier ``c`` in bits ``2c+1:2c``
+   ``symbol_present``    8      in   one bit per carrier
+   ``baseband_valid``    1      out  equal to ``sample_strobe``
+   ``baseband_i``        18     out  in-phase composite
+   ``baseband_q``        18     out  quadrature composite
+   ====================  =====  ===  ==============================================
+
+A reset clears every carrier to disabled and every filter state to zero.
+The output is zero until the first carrier plays, and ``baseband_valid``
+strobes from the first cycle after release.
+
+Verification
+------------
+
+The model test ``model/tests/test_baseband.cpp`` and the unit testbench
+``tests/unit/baseband`` were run. The table gives the limits and the
+results, from the runs named.
+
+.. table:: Results
+
+   ================================================  ===========  ==========  ======================
+   Check                                             Limit        Result      Run
+   ================================================  ===========  ==========  ======================
+   One-carrier leakage, RRC receive filter           -65 dBc      -79.1 dBc   ``runs/baseband-dr2``
+   One-carrier leakage, flat 18 kHz filter           none         -87.2 dBc   ``runs/baseband-dr2``
+   One-carrier EVM                                   0.2%         0.066%      ``runs/baseband-dr2``
+   Half-band images                                  -80 dBc      -82.6 dBc   ``runs/baseband-dr2``
+   One-carrier level                                 -23.03 dB    -23.03 dB   ``runs/baseband-dr2``
+   Eight-carrier level                               -14.0 dB     -14.00 dB   ``runs/baseband-dr2``
+   Carrier change, old slot at the new frequency     -60 dBc      -80.0 dBc   ``runs/baseband-dr2``
+   RTL against model, 2.7 M samples                  equal        equal       ``runs/baseband-unit``
+   ================================================  ===========  ==========  ======================
+
+Leakage is the power through an RRC filter (roll-off 0.35, 18 ksym/s) at
+plus and minus 25 kHz over the power through the same filter on the carrier,
+worse side. EVM uses the ideal RRC receive filter over plus and minus 16
+symbols at the stated pulse centre, after one complex gain fit. The carrier
+change test moves one carrier from -1 MHz to +1 MHz and also checks that
+the output is exactly zero from the apply tick until the new slot. The same
+test with the settings switched at the boundary, without the drain, gives
++6.1 dBc and fails the check.
