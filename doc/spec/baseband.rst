@@ -118,10 +118,10 @@ cycles. The table gives the fixed use of its cycles.
    Cycle        Action
    ===========  ===============================================================
    0 to 7       CIC integrators take the comb outputs of the previous period
-   4            ``symbol_valid`` sampled after a tick, mapper and carrier control
-   6 to 261     shaping MAC, carrier ``c`` at 6 + 32 c, I and Q on alternate cycles
-   262 to 269   diagonal gains ``d`` of the eight carriers
-   42 to 271    CIC combs, 5 cycles per carrier after its MAC
+   3            ``symbol_valid`` sampled after a tick, mapper and carrier control
+   5 to 260     shaping MAC, carrier ``c`` at 5 + 32 c, I and Q on alternate cycles
+   261 to 268   diagonal gains ``d`` of the eight carriers
+   41 to 270    CIC combs, 5 cycles per carrier after its MAC
    399          NCO restart flags passed to the next period
    ===========  ===============================================================
 
@@ -185,7 +185,7 @@ eight uncorrelated carriers give -14.0 dBFS rms.
 Latency
 -------
 
-The carrier FIFOs must present ``symbol_valid`` with the symbols exactly 4
+The carrier FIFOs must present ``symbol_valid`` with the symbols exactly 3
 cycles after the ``symbol_tick`` cycle. A ``symbol_valid`` at any other cycle
 is ignored, and a tick without it plays zero on every carrier. The latency
 figures below hold for every carrier alike, because the eight carriers of a
@@ -228,7 +228,7 @@ a slot boundary. The ports below are driven from shadow registers in
    ======================  =====  ======  =============================================
 
 The pending settings must stay stable while ``carrier_pending[c]`` is high.
-``carrier_taken[c]`` is asserted 5 cycles after the slot-boundary tick that
+``carrier_taken[c]`` is asserted 4 cycles after the slot-boundary tick that
 latched them, and the driver must then drop ``carrier_pending[c]`` before
 the next slot boundary. The sample count of that tick is the event record of
 the change.
@@ -289,7 +289,7 @@ The path has the ports below besides the carrier settings.
    ``shape_phase``       7      in   from the timebase
    ``symbol_tick``       1      in   from the timebase
    ``slot_boundary``     1      in   from the timebase
-   ``symbol_valid``      1      in   one-cycle strobe, 4 cycles after the tick
+   ``symbol_valid``      1      in   one-cycle strobe, 3 cycles after the tick
    ``symbol_dibit``      16     in   carrier ``c`` in bits ``2c+1:2c``
    ``symbol_present``    8      in   one bit per carrier
    ``baseband_valid``    1      out  equal to ``sample_strobe``
@@ -314,12 +314,12 @@ results, from the runs named.
    Check                                             Limit        Result      Run
    ================================================  ===========  ==========  ======================
    One-carrier leakage, RRC receive filter           -65 dBc      -79.1 dBc   ``runs/baseband-dr2``
-   One-carrier leakage, flat 18 kHz filter           none         -87.2 dBc   ``runs/baseband-dr2``
+   One-carrier leakage, flat 18 kHz filter           none         -87.1 dBc   ``runs/baseband-dr2``
    One-carrier EVM                                   0.2%         0.066%      ``runs/baseband-dr2``
    Half-band images                                  -80 dBc      -82.6 dBc   ``runs/baseband-dr2``
    One-carrier level                                 -23.03 dB    -23.03 dB   ``runs/baseband-dr2``
    Eight-carrier level                               -14.0 dB     -14.00 dB   ``runs/baseband-dr2``
-   Carrier change, old slot at the new frequency     -60 dBc      -80.0 dBc   ``runs/baseband-dr2``
+   Carrier change, old slot at the new frequency     -60 dBc      -79.7 dBc   ``runs/baseband-dr2``
    RTL against model, 2.7 M samples                  equal        equal       ``runs/baseband-unit``
    ================================================  ===========  ==========  ======================
 

@@ -31,7 +31,7 @@ module carrier_shaping (
     output logic signed [22:0]      comb_q
 );
 
-    localparam int SYMBOL_CYCLE = 4;
+    localparam int SYMBOL_CYCLE = 3;
     localparam int MAC_FIRST = SYMBOL_CYCLE + 2;
     localparam int MAC_STEPS = 264;
     localparam int DRAIN_SYMBOLS = 20;

@@ -71,7 +71,7 @@ public:
     static constexpr int kDrainSymbols = 20;
 
     // Cycles of clk_sample
-    static constexpr int kSymbolDelayCycles = 4;
+    static constexpr int kSymbolDelayCycles = 3;
     static constexpr int kLatencyCycles = 438;
     // 40 MS/s samples from the natural output order to the port
     static constexpr int kOutputDelay = 16;

@@ -78,7 +78,7 @@ struct Bench {
         for (uint64_t n = 0; n < cycles; ++n, ++cycle) {
             dut.eval();
 
-            // Carrier FIFO stand-in, four cycles after the tick
+            // Carrier FIFO stand-in, a fixed delay after the tick
             dut.symbol_valid = 0;
             if (symbol_countdown == 0) {
                 dut.symbol_valid = next_symbols.valid;

@@ -27,14 +27,14 @@ random symbols, no amplifier:
 ```
 ok   timebase rates and first-cycle values        9000 ticks, 100000 shape strobes, 36 boundaries in 0.5 s
 ok   one carrier at unity gain                    -23.03 dBFS rms, limit -23.03 +- 0.15
-ok   DR-2 one-carrier adjacent leakage            -79.1 dBc (RRC filter), -87.2 dBc (flat 18 kHz), limit -65
+ok   DR-2 one-carrier adjacent leakage            -79.1 dBc (RRC filter), -87.1 dBc (flat 18 kHz), limit -65
 ok   half-band image rejection                    -82.6 dBc at the 10 and 20 MS/s images, limit -80
 ok   DR-2 one-carrier EVM                         0.066 % rms at stated centre (best offset +0.00 samples), limit 0.2 %
 ok   eight carriers at unity gain                 -14.00 dBFS rms, 0 saturations, limit -14 +- 0.3
 ok   latency equal on all eight carriers          outputs identical bit for bit
 ok   latency from tick to first output            first nonzero output 1186 cycles after the tick, structural latency 438
 ok   missing symbols play zero, phase held        0.064 % rms with 5 missing symbols
-ok   carrier change leaves no splatter            -80.0 dBc worst around both frequencies, limit -60
+ok   carrier change leaves no splatter            -79.7 dBc worst around both frequencies, limit -60
 ok   carrier change silent until the new slot     output exactly zero from the switch
 ok   splatter check fails an undrained change     6.1 dBc with an undrained change (must exceed -60)
 test_baseband: passed
