@@ -57,7 +57,7 @@ CHECKS += baseband-lint baseband-coefficients-check baseband-unit
 # ----------------------------------------------------------------------------
 # Out-of-context timing of one path, a third above 80 MHz
 # ----------------------------------------------------------------------------
-BASEBAND_TIMING := $(BASEBAND_BUILD)/timing
+BASEBAND_TIMING = $(BASEBAND_BUILD)/timing-seed$(BASEBAND_SEED)
 BASEBAND_SEED   ?= 1
 
 baseband-timing: $(filter-out rtl/timebase/%,$(BASEBAND_RTL))

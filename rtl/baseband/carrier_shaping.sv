@@ -55,7 +55,14 @@ module carrier_shaping (
         end
     end
 
-    wire symbol_step = tick_seen && cycle == 9'(SYMBOL_CYCLE);
+    logic symbol_step;
+
+    always_ff @(posedge clk) begin
+        if (reset)
+            symbol_step <= 1'b0;
+        else
+            symbol_step <= tick_seen && cycle == 9'(SYMBOL_CYCLE - 1);
+    end
 
     // ------------------------------------------------------------------------
     // Carrier control and mapper
