@@ -50,9 +50,19 @@ $(BASEBAND_UNIT): $(BASEBAND_RTL) tests/unit/baseband/baseband_unit.sv \
 baseband-unit: $(BASEBAND_UNIT)
 	$(BASEBAND_UNIT)
 
-CHECKS += baseband-lint baseband-coefficients-check baseband-unit
+# ----------------------------------------------------------------------------
+# No unknown output after reset, four-state simulation
+# ----------------------------------------------------------------------------
+baseband-xcheck:
+	@mkdir -p $(BASEBAND_BUILD)
+	iverilog -g2012 -o $(BASEBAND_BUILD)/xcheck.vvp -s baseband_xcheck $(BASEBAND_RTL) \
+	    tests/unit/baseband/baseband_unit.sv tests/unit/baseband/baseband_xcheck.sv
+	vvp -n $(BASEBAND_BUILD)/xcheck.vvp | tee $(BASEBAND_BUILD)/xcheck.txt
+	grep -q "^ok " $(BASEBAND_BUILD)/xcheck.txt
 
-.PHONY: baseband-lint baseband-coefficients-check baseband-unit
+CHECKS += baseband-lint baseband-coefficients-check baseband-unit baseband-xcheck
+
+.PHONY: baseband-lint baseband-coefficients-check baseband-unit baseband-xcheck
 
 # ----------------------------------------------------------------------------
 # Out-of-context timing of one path, a third above 80 MHz
