@@ -53,3 +53,18 @@ pins:
 CHECKS += unit-top pins
 
 .PHONY: unit-top pins
+
+# ----------------------------------------------------------------------------
+# Four-state run of the whole design
+# ----------------------------------------------------------------------------
+
+# Icarus keeps X and Z, so an output left unknown after reset shows here
+xcheck-top:
+	@mkdir -p $(TOP_UNIT_BUILD)
+	$(IVERILOG) -DFLAGTAIL_SIM -o $(TOP_UNIT_BUILD)/tb_top_reset \
+	    $(RTL_PACKAGES) $(RTL_SOURCES) tests/unit/top/tb_top_reset.sv
+	vvp -n $(TOP_UNIT_BUILD)/tb_top_reset | grep -E 'unknown|control outputs|PASSED|FAILED'
+
+CHECKS += xcheck-top
+
+.PHONY: xcheck-top
