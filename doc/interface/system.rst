@@ -18,17 +18,17 @@ System block
 
 The registers at base ``0x000000`` are listed below.
 
-==========  ==========  ======  ===========  ==============================================
-Address     Name        Access  Reset        Contents
-==========  ==========  ======  ===========  ==============================================
-0x000000    identity    R       0x46544450   ASCII "FTDP"
-0x000004    version     R       0x00010000   major version in bits 31:16, minor in 15:0
-0x000008    scratch     RW      0            no effect on the design
-0x00000C    reset_hold  RW      0            bit 0 sample, 1 ADC, 2 Ethernet, 3 Ethernet
-                                             receive; 1 holds that domain in reset
-0x000010    reset_state R       \-           same bits, 1 while that reset is asserted
-0x000014    coupler     RW      0            bit 0 drives ``coupler_select``, 0 = path 0
-==========  ==========  ======  ===========  ==============================================
+==========  ============  ======  ===========  ==============================================
+Address     Name          Access  Reset        Contents
+==========  ============  ======  ===========  ==============================================
+0x000000    identity      R       0x46544450   ASCII "FTDP"
+0x000004    version       R       0x00010000   major version in bits 31:16, minor in 15:0
+0x000008    scratch       RW      0            no effect on the design
+0x00000C    reset_hold    RW      0            bit 0 sample, 1 ADC, 2 Ethernet, 3 Ethernet
+                                               receive; 1 holds that domain in reset
+0x000010    reset_state   R       \-           same bits, 1 while that reset is asserted
+0x000014    coupler       RW      0            bit 0 drives ``coupler_select``, 0 = path 0
+==========  ============  ======  ===========  ==============================================
 
 A write to ``coupler`` also pulses ``coupler_changed`` for one cycle, even if
 the value is unchanged, so that the adaptation logic marks the current block
