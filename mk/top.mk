@@ -65,6 +65,6 @@ xcheck-top:
 	    $(RTL_PACKAGES) $(RTL_SOURCES) tests/unit/top/tb_top_reset.sv
 	vvp -n $(TOP_UNIT_BUILD)/tb_top_reset | grep -E 'unknown|control outputs|PASSED|FAILED'
 
-CHECKS += xcheck-top
+RELEASE_RUNS += xcheck-top
 
 .PHONY: xcheck-top

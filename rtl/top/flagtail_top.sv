@@ -362,7 +362,12 @@ module flagtail_top #(
     logic        system_response_error;
     logic        system_block;
     logic [1:0]  transmit_enable;
+
+    // Meant for the adaptation block's invalid flag, which this release
+    // does not contain
+    /* verilator lint_off UNUSEDSIGNAL */
     logic        coupler_changed;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     assign system_request_valid = block_request_valid[0] || block_request_valid[1];
 
@@ -618,9 +623,13 @@ module flagtail_top #(
         .frame_error (adc_frame_error)
     );
 
+    // The observation receiver that takes these samples is not part of this
+    // release, so synthesis removes the ADC data path behind them
+    /* verilator lint_off UNUSEDSIGNAL */
     logic        observation_strobe;
     logic [13:0] observation_sample;
     logic [3:0]  observation_count;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic        observation_valid;
     logic        observation_restart;
     logic        observation_slip;
