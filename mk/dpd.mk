@@ -9,8 +9,6 @@ DPD_RTL      := rtl/dpd/predistorter.sv \
 DPD_BUILD    := $(BUILD)/dpd
 DPD_TAPS     := 3 4
 
-.SECONDEXPANSION:
-
 # ----------------------------------------------------------------------------
 # Generated address ROM
 # ----------------------------------------------------------------------------
@@ -45,7 +43,8 @@ $(DPD_BUILD)/tb%/predistorter_tb: $(DPD_RTL) tests/unit/dpd/predistorter_tb.cpp 
 	verilator --cc --exe --build -j 2 -Wall -GTAPS=$* --top-module predistorter \
 	    -Mdir $(DPD_BUILD)/tb$* -o predistorter_tb \
 	    -CFLAGS "$(DPD_TB_FLAGS) -DTB_TAPS=$*" -LDFLAGS "$(BUILD)/model/libflagtail.a" \
-	    $(DPD_RTL) $(ROOT)/tests/unit/dpd/predistorter_tb.cpp > $(DPD_BUILD)/tb$*.build.log
+	    $(DPD_RTL) $(ROOT)/tests/unit/dpd/predistorter_tb.cpp > $(DPD_BUILD)/tb$*.build.log \
+	    || { tail -20 $(DPD_BUILD)/tb$*.build.log; exit 1; }
 
 $(BUILD)/model/libflagtail.a: | refmodel
 
@@ -55,13 +54,16 @@ dpd-tb-3: $(DPD_BUILD)/tb3/predistorter_tb
 dpd-tb-4: $(DPD_BUILD)/tb4/predistorter_tb
 	$<
 
-# The model applies one bank swap a sample late, so the bench must fail
+# The model applies each bank swap a sample late, so the bench must report
+# mismatches, and a crash does not count
 dpd-tb-fault: $(DPD_BUILD)/tb4/predistorter_tb
 	@if $< --inject-fault > $(DPD_BUILD)/tb-fault.log; then \
 	    echo "dpd-tb-fault: bench passed an injected fault"; exit 1; \
-	else \
-	    grep -m 3 MISMATCH $(DPD_BUILD)/tb-fault.log; echo "dpd-tb-fault: injected fault caught"; \
 	fi
+	@grep -q MISMATCH $(DPD_BUILD)/tb-fault.log || \
+	    { echo "dpd-tb-fault: bench failed without a mismatch"; exit 1; }
+	@grep -m 3 MISMATCH $(DPD_BUILD)/tb-fault.log
+	@echo "dpd-tb-fault: injected fault caught"
 
 # Line coverage of the bench at four taps
 $(DPD_BUILD)/coverage/predistorter_tb: $(DPD_RTL) tests/unit/dpd/predistorter_tb.cpp \
@@ -70,7 +72,8 @@ $(DPD_BUILD)/coverage/predistorter_tb: $(DPD_RTL) tests/unit/dpd/predistorter_tb
 	verilator --cc --exe --build -j 2 --coverage-line -GTAPS=4 --top-module predistorter \
 	    -Mdir $(DPD_BUILD)/coverage -o predistorter_tb \
 	    -CFLAGS "$(DPD_TB_FLAGS) -DTB_TAPS=4" -LDFLAGS "$(BUILD)/model/libflagtail.a" \
-	    $(DPD_RTL) $(ROOT)/tests/unit/dpd/predistorter_tb.cpp > $(DPD_BUILD)/coverage.build.log
+	    $(DPD_RTL) $(ROOT)/tests/unit/dpd/predistorter_tb.cpp > $(DPD_BUILD)/coverage.build.log \
+	    || { tail -20 $(DPD_BUILD)/coverage.build.log; exit 1; }
 
 dpd-coverage: $(DPD_BUILD)/coverage/predistorter_tb
 	rm -f $(DPD_BUILD)/coverage/predistorter_coverage.dat
@@ -117,7 +120,8 @@ $(DPD_BUILD)/netlist%/predistorter_tb: $(DPD_BUILD)/synth/predistorter_t%.v $(DP
 	    -I$(DPD_CELLS) --top-module predistorter -Mdir $(DPD_BUILD)/netlist$* -o predistorter_tb \
 	    -CFLAGS "$(DPD_TB_FLAGS) -DTB_TAPS=$*" -LDFLAGS "$(BUILD)/model/libflagtail.a" \
 	    $< $(DPD_PRIMITIVES) $(DPD_CELLS)/cells_sim_ecp5.v \
-	    $(ROOT)/tests/unit/dpd/predistorter_tb.cpp > $(DPD_BUILD)/netlist$*.build.log
+	    $(ROOT)/tests/unit/dpd/predistorter_tb.cpp > $(DPD_BUILD)/netlist$*.build.log \
+	    || { tail -20 $(DPD_BUILD)/netlist$*.build.log; exit 1; }
 
 dpd-netlist-3: $(DPD_BUILD)/netlist3/predistorter_tb
 	$<
@@ -133,12 +137,17 @@ DPD_SEEDS   := 1 2 3 4
 DPD_REPORTS := $(foreach taps,$(DPD_TAPS),$(foreach seed,$(DPD_SEEDS),\
                    $(DPD_BUILD)/ooc/report_t$(taps)_s$(seed).json))
 
-$(DPD_BUILD)/ooc/report_t%.json: $(DPD_BUILD)/synth/predistorter_t$$(firstword $$(subst _s, ,$$*)).json
+DPD_PNR     = nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static \
+                  --json $< --pre-pack flow/dpd/predistorter_clocks.py --seed $* --report $@ \
+                  > $(subst report_,pnr_,$(@:.json=.log)) 2>&1
+
+$(DPD_BUILD)/ooc/report_t3_s%.json: $(DPD_BUILD)/synth/predistorter_t3.json
 	@mkdir -p $(dir $@)
-	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static \
-	    --json $< --pre-pack flow/dpd/predistorter_clocks.py \
-	    --seed $(lastword $(subst _s, ,$*)) --report $@ \
-	    > $(DPD_BUILD)/ooc/pnr_t$*.log 2>&1
+	$(DPD_PNR)
+
+$(DPD_BUILD)/ooc/report_t4_s%.json: $(DPD_BUILD)/synth/predistorter_t4.json
+	@mkdir -p $(dir $@)
+	$(DPD_PNR)
 
 dpd-ooc: dpd-synth
 	rm -f $(DPD_REPORTS)
