@@ -436,9 +436,6 @@ int run(int taps, uint32_t seed, bool inject_fault) {
         bench.run_sample_cycles(500 + 37 * round);
     }
     step("bank swaps and inactive-bank writes during traffic", before);
-    before = bench.failures_;
-    bench.check_swap_sensitivity();
-    step("no output mixes banks across a swap", before);
 
     // Sample reset alone, mid-stream, with a table write during it
     before = bench.failures_;
@@ -482,6 +479,10 @@ int run(int taps, uint32_t seed, bool inject_fault) {
     before = bench.failures_;
     if (!bench.expected_.empty()) bench.fail("samples still in flight at the end");
     step("every input produced its output", before);
+
+    before = bench.failures_;
+    bench.check_swap_sensitivity();
+    step("no output mixes banks across a swap", before);
 
     before = bench.failures_;
     int words_reachable = 0;
