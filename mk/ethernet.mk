@@ -1,0 +1,68 @@
+# ============================================================================
+# ethernet.mk
+# Ethernet subsystem and carrier FIFO checks
+# ============================================================================
+
+ETHERNET_BUILD   := $(BUILD)/ethernet
+ETHERNET_SUPPORT ?= rtl
+ETHERNET_RTL     := $(ETHERNET_SUPPORT)/common/cdc_sync.sv \
+                    $(ETHERNET_SUPPORT)/common/cdc_handshake.sv \
+                    $(ETHERNET_SUPPORT)/common/cdc_fifo.sv \
+                    $(ETHERNET_SUPPORT)/io/ddr_in.sv \
+                    $(ETHERNET_SUPPORT)/io/ddr_out.sv \
+                    rtl/ethernet/ethernet_pkg.sv \
+                    $(filter-out %_pkg.sv,$(sort $(wildcard rtl/ethernet/*.sv))) \
+                    rtl/fifo/carrier_fifo.sv
+ETHERNET_MODEL   := model/src/frames.cpp model/src/carrier_fifo.cpp
+ETHERNET_BENCH   := tests/unit/ethernet/ethernet_testbench.cpp
+
+# ----------------------------------------------------------------------------
+# Unit testbench
+# ----------------------------------------------------------------------------
+
+$(ETHERNET_BUILD)/bench/Vethernet_subsystem: $(ETHERNET_RTL) $(ETHERNET_BENCH) $(ETHERNET_MODEL) \
+        $(wildcard model/include/flagtail/*.hpp)
+	@mkdir -p $(ETHERNET_BUILD)/bench
+	verilator --cc --exe --build -j 2 -Wall --top-module ethernet_subsystem \
+	    --Mdir $(ETHERNET_BUILD)/bench -o Vethernet_subsystem \
+	    -CFLAGS "-std=c++17 -O1 -ffp-contract=off -I$(ROOT)/model/include" \
+	    $(ETHERNET_RTL) $(abspath $(ETHERNET_BENCH) $(ETHERNET_MODEL)) > $(ETHERNET_BUILD)/bench/build.log 2>&1 \
+	    || (tail -40 $(ETHERNET_BUILD)/bench/build.log; exit 1)
+
+ethernet-unit: $(ETHERNET_BUILD)/bench/Vethernet_subsystem
+	$< $(ETHERNET_UNIT_ARGS) | tee $(ETHERNET_BUILD)/unit.log
+
+ethernet-lint:
+	verilator --lint-only -Wall --top-module ethernet_subsystem $(ETHERNET_RTL)
+
+CHECKS += ethernet-lint ethernet-unit
+
+.PHONY: ethernet-unit ethernet-lint
+
+# ----------------------------------------------------------------------------
+# Out-of-context timing
+# ----------------------------------------------------------------------------
+
+ETHERNET_TIMING      := $(ETHERNET_BUILD)/timing
+ETHERNET_TIMING_RTL  := $(filter-out %/ddr_in.sv %/ddr_out.sv,$(ETHERNET_RTL)) \
+                        tests/unit/ethernet/timing/ddr_fabric.sv
+ETHERNET_SEED        ?= 1
+
+$(ETHERNET_TIMING)/ethernet_subsystem.json: $(ETHERNET_TIMING_RTL)
+	@mkdir -p $(ETHERNET_TIMING)
+	TMPDIR=/tmp yosys -q -l $(ETHERNET_TIMING)/synth.log -p \
+	    "read_slang -D SYNTHESIS $$(yosys-config --datdir)/ecp5/cells_bb.v $(ETHERNET_TIMING_RTL) --top ethernet_subsystem; \
+	     synth_ecp5 -top ethernet_subsystem -nowidelut -json $@; \
+	     tee -q -o $(ETHERNET_TIMING)/synth_stat.txt stat"
+
+ethernet-timing: $(ETHERNET_TIMING)/ethernet_subsystem.json
+	rm -f $(ETHERNET_TIMING)/report.json
+	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static \
+	    --seed $(ETHERNET_SEED) --json $< --pre-pack tests/unit/ethernet/timing/ethernet_clocks.py \
+	    --report $(ETHERNET_TIMING)/report.json --log $(ETHERNET_TIMING)/pnr.log > /dev/null 2>&1 || true
+	python3 tests/unit/ethernet/timing/timing_check.py $(ETHERNET_TIMING)/report.json \
+	    $(ETHERNET_TIMING)/summary.txt
+
+RELEASE_RUNS += ethernet-timing
+
+.PHONY: ethernet-timing

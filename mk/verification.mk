@@ -1,0 +1,84 @@
+# ============================================================================
+# verification.mk
+# Top-level testbench, its models and their checks
+# ============================================================================
+
+TB_DIR      := tests/top
+TB_BUILD    := $(BUILD)/tb_top
+TB_CXX      ?= g++
+TB_CXXFLAGS := -std=c++17 -O2 -ffp-contract=off -fno-fast-math -Wall -Wextra
+
+# ----------------------------------------------------------------------------
+# Harness library, shared by the self-test and the Verilator bench
+# ----------------------------------------------------------------------------
+
+TB_HARNESS     := bench clock_tree dac_model frames host protocol rgmii scoreboard
+TB_HARNESS_OBJ := $(patsubst %,$(TB_BUILD)/obj/%.o,$(TB_HARNESS))
+TB_HEADERS     := $(wildcard $(TB_DIR)/*.hpp) $(TB_DIR)/probes.vlt
+
+$(TB_BUILD)/obj/%.o: $(TB_DIR)/%.cpp $(TB_HEADERS)
+	@mkdir -p $(dir $@)
+	$(TB_CXX) $(TB_CXXFLAGS) -c $< -o $@
+
+$(TB_BUILD)/bfm_selftest: $(TB_BUILD)/obj/bfm_selftest.o $(TB_HARNESS_OBJ)
+	$(TB_CXX) $^ -o $@
+
+# Models run against each other, with one bad input per checker
+tb-bfm: $(TB_BUILD)/bfm_selftest
+	$<
+
+CHECKS += tb-bfm
+
+# ----------------------------------------------------------------------------
+# Verilator bench around flagtail_top
+# ----------------------------------------------------------------------------
+
+TB_CASES    := cases cases_transmit traffic
+TB_SOURCES  := $(abspath $(patsubst %,$(TB_DIR)/%.cpp,tb_main verilated_top reference_path $(TB_CASES) $(TB_HARNESS)))
+TB_MODEL    := $(BUILD)/model/libflagtail.a
+TB_RTL      = $(sort $(shell find rtl -name '*_pkg.sv')) $(sort $(shell find rtl -name '*.sv' -not -name '*_pkg.sv'))
+TB_JOBS     ?= 4
+VERILATOR_TB = verilator --cc --exe --build -j $(TB_JOBS) --no-timing --pins-inout-enables \
+               -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP -DFLAGTAIL_SIM --top-module flagtail_top \
+               -CFLAGS "$(TB_CXXFLAGS) -I$(abspath $(TB_DIR)) -I$(abspath model/include) -I$(abspath firmware/dsp)" \
+               -LDFLAGS "$(TB_MODEL)" -o tb_top $(abspath $(TB_DIR)/probes.vlt)
+
+# Reference model library, rebuilt by its own makefile when stale
+tb-model:
+	$(MAKE) -C model BUILD=$(BUILD)/model $(TB_MODEL)
+
+# The design's own RTL; fails at once while rtl/top is not there
+$(TB_BUILD)/design/tb_top: $(TB_SOURCES) $(TB_HEADERS) $(shell find rtl -name '*.sv' 2>/dev/null) tb-model
+	@test -f rtl/top/flagtail_top.sv || { echo "rtl/top/flagtail_top.sv missing: no top-level case can run"; \
+	    echo "0 passed, 1 failed"; exit 1; }
+	@mkdir -p $(dir $@)
+	$(VERILATOR_TB) --Mdir $(dir $@) $(abspath $(TB_RTL)) $(TB_SOURCES) > $(dir $@)/verilator.log 2>&1 || \
+	    { tail -40 $(dir $@)/verilator.log; exit 1; }
+
+# Port-list stand-in: builds the harness against the fixed ports alone
+$(TB_BUILD)/stub/tb_top: $(TB_SOURCES) $(TB_HEADERS) $(TB_DIR)/stub/flagtail_top.sv tb-model
+	@mkdir -p $(dir $@)
+	$(VERILATOR_TB) --Mdir $(dir $@) $(abspath $(TB_DIR)/stub/flagtail_top.sv) $(TB_SOURCES) \
+	    > $(dir $@)/verilator.log 2>&1 || { tail -40 $(dir $@)/verilator.log; exit 1; }
+
+
+# Short cases for CI
+tb-top: $(TB_BUILD)/design/tb_top
+	$< --ci
+
+# Every case, with long frames and windows
+tb-top-full: $(TB_BUILD)/design/tb_top
+	$< --full
+
+# Every case against the stand-in, which must fail each one
+tb-stub: $(TB_BUILD)/stub/tb_top
+	$< > $(TB_BUILD)/stub/cases.log || true
+	@tail -1 $(TB_BUILD)/stub/cases.log
+	@grep -q '^0 passed, [1-9][0-9]* failed$$' $(TB_BUILD)/stub/cases.log || \
+	    { echo "tb-stub: a case passed against the port-list stand-in"; exit 1; }
+
+CHECKS += tb-stub
+
+RELEASE_RUNS += tb-top-full
+
+.PHONY: tb-bfm tb-model tb-top tb-top-full tb-stub
