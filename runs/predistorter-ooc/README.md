@@ -93,8 +93,10 @@ of the same netlists are 687 and 690 logic cells (LUT4 plus two per CCU2C).
 
 ## Not checked
 
-Hold time was not examined, because the out-of-context flow reports setup
-only. Port timing is not part of these runs. Every sample-domain input
+Hold time was not checked. nextpnr reports setup only, and
+`flow/hold_check.py` found no same-clock register paths in the routed SDF of
+this run, because out of context the clocks come from ports and the SDF
+holds no clock interconnect for it to start from. Port timing is not part of these runs. Every sample-domain input
 enters a register directly, and the table port drives the RAM's second port
 through the gain limiter in `clk_ctl`. The route into a multiplier from
 its operand register, placed up to ten columns away, is now the worst path. The unit has
