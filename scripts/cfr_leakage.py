@@ -25,9 +25,11 @@ CHANNEL_SPACING = 25_000
 FULL_SCALE = (1 << 17) - 1
 LEVEL_DBFS = -14.0
 
+# Carrier sets of the system model's stand-in source
 CARRIER_SETS = {
-    "spread":    [-2_475_000, -1_800_000, -1_125_000, -425_000, 275_000, 950_000, 1_700_000, 2_475_000],
-    "clustered": [1_500_000, 1_625_000, 1_750_000, 1_850_000, 2_000_000, 2_150_000, 2_300_000, 2_475_000],
+    "spread":    [-2_450_000 + 700_000 * k for k in range(8)],
+    "adjacent":  [-100_000 + 25_000 * k for k in range(8)],
+    "clustered": [1_475_000, 1_600_000, 1_700_000, 1_850_000, 1_975_000, 2_100_000, 2_250_000, 2_400_000],
 }
 
 # Limits that the cancellation alone must meet
@@ -133,10 +135,12 @@ def measure(signal, output, frequencies):
     for centre in frequencies:
         carrier = channel(signal_power, centre)
         in_channel = channel(error_power, centre)
-        leakage = [channel(error_power, centre + side) for side in (-CHANNEL_SPACING, CHANNEL_SPACING)]
+        # A neighbour channel that holds another carrier is not leakage
+        leakage = [channel(error_power, centre + side) for side in (-CHANNEL_SPACING, CHANNEL_SPACING)
+                   if min(abs(centre + side - other) for other in frequencies) >= CHANNEL_SPACING]
         carriers.append({
             "frequency": centre,
-            "leakage_dbc": 10 * np.log10(max(max(leakage), 1e-30) / carrier),
+            "leakage_dbc": 10 * np.log10(max(leakage) / carrier) if leakage else float("-inf"),
             "evm_percent": 100 * np.sqrt(in_channel / carrier),
         })
 

@@ -26,10 +26,10 @@ parameters and of the control firmware.
 =========================  ==============  ====================================
 Item                       Value           Reason
 =========================  ==============  ====================================
-Pulse length               128 taps        leakage margin on both carrier sets
-Window                     Blackman        0.3 to 0.5 dB less leakage than Hann
+Pulse length               128 taps        leakage margin on every carrier set
+Window                     Blackman        0.5 dB less leakage than Hann
 Generators                 4               no peak dropped, 2 generators drop
-Stages                     1               peaks leave at the threshold +0.01 dB
+Stages                     1               peaks leave within 0.11 dB of T
 Threshold                  9.0 dB          rms nominal -14 dBFS, code 73706
 =========================  ==============  ====================================
 
@@ -39,16 +39,18 @@ at the 25 kHz spacing. Every pulse of up to 1024 taps at 40 MS/s has a main
 lobe many channels wide, so the adjacent channel receives nearly the same
 share as the carrier's own channel, while the energy of a pulse with a
 centre tap of one grows with its length. At a 9.0 dB threshold the worst
-carrier of the spread set leaks -51.8 dBc with 1024 taps, -61.9 dBc with 256
-and -66.9 dBc with 128 (Blackman). Pulses shorter than 128 taps gain little
-at 25 kHz and spread the noise further from the carriers. With 64 taps the
-cancellation power beyond 3 MHz rises by 16 dB.
+carrier leaks -48.4 dBc with 1024 taps and 16 generators, -60.8 dBc with 256
+and -62.1 dBc with 128. Shorter pulses gain little at 25 kHz. With 64 taps
+the cancellation power beyond 3 MHz rises by 16 dB, and the broad peaks of
+adjacent carriers are left 0.4 dB over the threshold.
 
-With a fixed threshold the peak-to-average ratio falls from about 9.9 dB to
-9.0 dB, which is little reduction. A lower threshold fails the leakage limit
-on the clustered set (-58.1 dBc at 8.75 dB), so no lower value is allowed
-without a pulse that confines its noise to the carrier channels, which would
-need more than 3200 taps.
+With a fixed threshold the peak-to-average ratio falls from about 9.6 to
+10.0 dB to 9.0 dB, which is little reduction. A lower threshold fails the
+leakage limit (-57.6 dBc at 8.75 dB with 128 taps), so no lower value is
+allowed without a pulse that confines its noise to the carrier channels,
+which would need more than 3200 taps. One stage leaves the peaks of the
+adjacent set up to 0.11 dB over the threshold, because their width exceeds
+the main lobe of the pulse.
 
 Algorithm
 ---------
@@ -63,7 +65,8 @@ sample n-1:
 
 The excess of a peak is c = x(n-1) (1 - T/|x(n-1)|). The reciprocal square
 root comes from a ROM. P is normalized by an even shift 2e, where e is the
-smallest value with P < 2^(10+2e), leaving a mantissa m of 256 to 1023. The
+smallest value with P < 2^(10+2e), leaving a mantissa m of 256 to 1023
+(a power below 256 uses the first entry). The
 ROM holds R(m) = round(2^17 sqrt(256/(m+0.5))), so that T/|x| is
 T R(m) 2^-(21+e). The scale s = 2^17 - round(T R 2^-(4+e)) is clamped to 0
 to 2^17-1, and c = round(x s 2^-17) for each part. The worst error of s
@@ -200,6 +203,33 @@ is given until it holds new samples. The pulse write port has no reset and
 no state of its own, so it accepts writes during a reset of ``clk_sample``
 and the RAM keeps them. A reset of ``clk_ctl`` alone does not affect the
 unit.
+
+Verification
+------------
+
+The checks below are part of ``make test``. The testbench and the model
+share the pulse firmware, so the pulse is checked by the model test alone.
+
+=======================  ==========================================  ========
+Target                   Content                                     Time
+=======================  ==========================================  ========
+``refmodel-test``        excess scale, pulse firmware, latency,      < 1 s
+                         pool, bank select (``test_peak_cancellation``)
+``cfr-lint``             Verilator ``-Wall`` at 128/4 and 1024/3     2 s
+``cfr-tb``               55,000 samples bit for bit against the      15 s
+                         model at 128/4 and 1024/3, with a bank
+                         swap, a rewrite of the idle bank, a
+                         threshold change, a quiet stretch down to
+                         exponent 0 and a reset in mid-traffic
+``cfr-faults``           four planted RTL faults, each must fail     50 s
+                         the testbench
+``cfr-xcheck``           Icarus four-state run, no unknown control   2 s
+                         output after reset
+``cfr-leakage-check``    leakage and EVM limits on 50 ms records     5 s
+=======================  ==========================================  ========
+
+The full leakage run (``make cfr-leakage``) and the out-of-context timing on
+four seeds (``make cfr-timing``) are release runs.
 
 Registers
 ---------
