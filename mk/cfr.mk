@@ -7,8 +7,11 @@ CFR_BUILD       := $(BUILD)/cfr
 CFR_RTL         := rtl/cfr/peak_cancellation.sv rtl/cfr/peak_cancellation_rsqrt.sv
 
 # ----------------------------------------------------------------------------
-# Lint
+# Lint and generated tables
 # ----------------------------------------------------------------------------
+
+cfr-tables:
+	python3 scripts/cfr_tables.py --check
 
 cfr-lint:
 	verilator --lint-only -Wall --top-module peak_cancellation $(CFR_RTL)
@@ -68,10 +71,10 @@ cfr-leakage: refmodel
 	    --threshold-db 8.75 --threshold-db 9 --threshold-db 9.25 --length 64 --length 128 --length 256 \
 	    --generators 2 --generators 4 --window blackman --window hann | tee $(CFR_BUILD)/leakage_sweep.txt
 
-CHECKS += cfr-lint cfr-tb cfr-faults cfr-xcheck cfr-leakage-check
+CHECKS += cfr-tables cfr-lint cfr-tb cfr-faults cfr-xcheck cfr-leakage-check
 RELEASE_RUNS += cfr-leakage
 
-.PHONY: cfr-lint cfr-tb cfr-faults cfr-xcheck cfr-leakage-check cfr-leakage
+.PHONY: cfr-tables cfr-lint cfr-tb cfr-faults cfr-xcheck cfr-leakage-check cfr-leakage
 
 # ----------------------------------------------------------------------------
 # Out-of-context timing on the committed seed 1 and three others

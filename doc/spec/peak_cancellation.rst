@@ -27,7 +27,7 @@ parameters and of the control firmware.
 Item                       Value           Reason
 =========================  ==============  ====================================
 Pulse length               128 taps        leakage margin on every carrier set
-Window                     Blackman        0.5 dB less leakage than Hann
+Window                     Blackman        about 0.5 dB less leakage than Hann
 Generators                 4               no peak dropped, 2 generators drop
 Stages                     1               peaks leave within 0.11 dB of T
 Threshold                  9.0 dB          rms nominal -14 dBFS, code 73706

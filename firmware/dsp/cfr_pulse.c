@@ -120,6 +120,8 @@ int cfr_pulse_compute(const cfr_carrier_t *carriers, int count, int length,
             sum_q += weight[k] * cfr_sine(phase);
         }
 
+        /* Negative sums rely on GCC's arithmetic right shift, on the host and
+         * on the control core alike */
         shaped = cfr_window_value(window, tap, length);
         taps_i[tap] = (int32_t)((sum_i * shaped + (1LL << 33)) >> 34);
         taps_q[tap] = (int32_t)((sum_q * shaped + (1LL << 33)) >> 34);

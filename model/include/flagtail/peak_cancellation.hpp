@@ -48,7 +48,7 @@ public:
     int latency_samples() const { return config_.pulse_length / 2 + kOverheadSamples; }
     int latency_cycles() const { return 2 * latency_samples(); }
 
-    // Cycles for which a bank stays in use after it was last selected
+    // Samples for which a bank stays in use after it was last selected
     int bank_hold_samples() const { return latency_samples() + config_.pulse_length; }
 
     void write_pulse(int bank, int index, int32_t i, int32_t q);
