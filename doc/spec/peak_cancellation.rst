@@ -213,6 +213,7 @@ share the pulse firmware, so the pulse is checked by the model test alone.
 =======================  ==========================================  ========
 Target                   Content                                     Time
 =======================  ==========================================  ========
+``cfr-tables``           committed tables equal their generator      < 1 s
 ``refmodel-test``        excess scale, pulse firmware, latency,      < 1 s
                          pool, bank select (``test_peak_cancellation``)
 ``cfr-lint``             Verilator ``-Wall`` at 128/4 and 1024/3     2 s

@@ -61,8 +61,9 @@ generator are kept in registers across the two cycles of a sample.
 
 ## Not checked
 
-nextpnr-ecp5 does not report hold, so hold was not checked. The 1024-tap figure comes
-from a build before a change that only removed Icarus sensitivity notes. The check in
+nextpnr-ecp5 does not report hold, so hold was not checked. The 1024-tap build was run
+on seed 1 only, so `make cfr-timing` fails for it by its own rule, which needs a second
+passing seed. The check in
 `make cfr-timing` was seen to fail on a bad input, a 200 MHz target given through
 `CFR_CLOCKS`:
 
