@@ -38,6 +38,19 @@ cfr-tb: $(foreach size,$(CFR_TB_SIZES),$(CFR_BUILD)/tb_$(size)/Vpeak_cancellatio
 	    $(CFR_BUILD)/tb_$$size/Vpeak_cancellation || exit 1; \
 	done
 
+# Line coverage of the unit testbench at the production size
+cfr-coverage: $(CFR_RTL) tests/unit/cfr/peak_cancellation_tb.cpp refmodel
+	@mkdir -p $(CFR_BUILD)/coverage
+	verilator --cc --exe --build -j 2 -O1 --coverage-line --top-module peak_cancellation \
+	    -Mdir $(CFR_BUILD)/coverage/obj \
+	    -CFLAGS "-std=c++17 -ffp-contract=off -I$(ROOT)/model/include -I$(ROOT)/firmware/dsp" \
+	    -LDFLAGS "$(BUILD)/model/libflagtail.a" \
+	    $(CFR_RTL) $(ROOT)/tests/unit/cfr/peak_cancellation_tb.cpp
+	cd $(CFR_BUILD)/coverage && ./obj/Vpeak_cancellation
+	verilator_coverage --annotate $(CFR_BUILD)/coverage/annotated $(CFR_BUILD)/coverage/peak_cancellation_coverage.dat
+
+RELEASE_RUNS += cfr-coverage
+
 # Planted faults that the testbench must catch
 cfr-faults: refmodel
 	python3 tests/unit/cfr/mutants.py --build $(CFR_BUILD)/faults --library $(BUILD)/model/libflagtail.a
@@ -74,7 +87,7 @@ cfr-leakage: refmodel
 CHECKS += cfr-tables cfr-lint cfr-tb cfr-faults cfr-xcheck cfr-leakage-check
 RELEASE_RUNS += cfr-leakage
 
-.PHONY: cfr-tables cfr-lint cfr-tb cfr-faults cfr-xcheck cfr-leakage-check cfr-leakage
+.PHONY: cfr-coverage cfr-tables cfr-lint cfr-tb cfr-faults cfr-xcheck cfr-leakage-check cfr-leakage
 
 # ----------------------------------------------------------------------------
 # Out-of-context timing on the committed seed 1 and three others

@@ -63,14 +63,14 @@ sample n-1:
 * P(n-1) > T².
 * P(n-1) >= P(n-2) and P(n-1) > P(n).
 
-The excess of a peak is c = x(n-1) (1 - T/|x(n-1)|). The reciprocal square
+The excess of a peak is c = x(n-1) (1 - T/abs(x(n-1))). The reciprocal square
 root comes from a ROM. P is normalized by an even shift 2e, where e is the
 smallest value with P < 2^(10+2e), leaving a mantissa m of 256 to 1023
 (a power below 256 uses the first entry). The
-ROM holds R(m) = round(2^17 sqrt(256/(m+0.5))), so that T/|x| is
+ROM holds R(m) = round(2^17 sqrt(256/(m+0.5))), so that T/abs(x) is
 T R(m) 2^-(21+e). The scale s = 2^17 - round(T R 2^-(4+e)) is clamped to 0
 to 2^17-1, and c = round(x s 2^-17) for each part. The worst error of s
-against 1 - T/|x| is 0.001 over the whole range (model test).
+against 1 - T/abs(x) is 0.001 over the whole range (model test).
 
 A detected peak starts the lowest-numbered free generator, which then
 produces one pulse tap p(k) per sample for k = 0 to L-1. Tap k is subtracted
@@ -130,23 +130,23 @@ Ports
 
 The unit has the ports below. All are in ``clk_sample`` unless stated.
 
-=======================  ======  ===========  =======================================
-Port                     Width   Direction    Meaning
-=======================  ======  ===========  =======================================
-``in_valid``             1       in           40 MS/s strobe, every second cycle
-``in_i``, ``in_q``       18      in           input sample
-``out_valid``            1       out          output strobe, in phase with the input
-``out_i``, ``out_q``     18      out          output sample
-``threshold``            17      in           shadow register, event-loaded
-``pulse_bank_select``    1       in           read bank, event-loaded
-``pulse_bank_in_use``    2       out          bank b read or selected (bit b)
-``peak_detected``        1       out          one-cycle strobe per peak
-``peak_dropped``         1       out          one-cycle strobe per peak without a generator
-``pulse_write``          1       in           ``clk_ctl``, write strobe
-``pulse_bank``           1       in           ``clk_ctl``, bank written
-``pulse_index``          10      in           ``clk_ctl``, tap index
-``pulse_i``, ``pulse_q`` 18      in           ``clk_ctl``, tap value
-=======================  ======  ===========  =======================================
+============================  ======  ==========  ==============================================
+Port                          Width   Direction   Meaning
+============================  ======  ==========  ==============================================
+``in_valid``                  1       in          40 MS/s strobe, every second cycle
+``in_i``, ``in_q``            18      in          input sample
+``out_valid``                 1       out         output strobe, in phase with the input
+``out_i``, ``out_q``          18      out         output sample
+``threshold``                 17      in          shadow register, event-loaded
+``pulse_bank_select``         1       in          read bank, event-loaded
+``pulse_bank_in_use``         2       out         bank b read or selected (bit b)
+``peak_detected``             1       out         one-cycle strobe per peak
+``peak_dropped``              1       out         one-cycle strobe per peak without a generator
+``pulse_write``               1       in          ``clk_ctl``, write strobe
+``pulse_bank``                1       in          ``clk_ctl``, bank written
+``pulse_index``               10      in          ``clk_ctl``, tap index
+``pulse_i``, ``pulse_q``      18      in          ``clk_ctl``, tap value
+============================  ======  ==========  ==============================================
 
 Latency and formats
 -------------------
@@ -215,22 +215,25 @@ Target                   Content                                     Time
 =======================  ==========================================  ========
 ``cfr-tables``           committed tables equal their generator      < 1 s
 ``refmodel-test``        excess scale, pulse firmware, latency,      < 1 s
-                         pool, bank select (``test_peak_cancellation``)
+                         pool and bank select in the model test
 ``cfr-lint``             Verilator ``-Wall`` at 128/4 and 1024/3     2 s
-``cfr-tb``               55,000 samples bit for bit against the      15 s
+``cfr-tb``               56,000 samples bit for bit against the      15 s
                          model at 128/4 and 1024/3, with a bank
-                         swap, a rewrite of the idle bank, a
-                         threshold change, a quiet stretch down to
-                         exponent 0 and a reset in mid-traffic
-``cfr-faults``           four planted RTL faults, each must fail     50 s
+                         swap, a rewrite of the idle bank, writes
+                         past the pulse, a threshold change, a
+                         quiet stretch down to exponent 0, a loud
+                         stretch that saturates the output and a
+                         reset in mid-traffic
+``cfr-faults``           six planted RTL faults, each must fail      60 s
                          the testbench
 ``cfr-xcheck``           Icarus four-state run, no unknown control   2 s
                          output after reset
 ``cfr-leakage-check``    leakage and EVM limits on 50 ms records     5 s
 =======================  ==========================================  ========
 
-The full leakage run (``make cfr-leakage``) and the out-of-context timing on
-four seeds (``make cfr-timing``) are release runs.
+The full leakage run (``make cfr-leakage``), the out-of-context timing on
+four seeds (``make cfr-timing``) and the line coverage of the testbench
+(``make cfr-coverage``, 99% in ``runs/cfr-coverage``) are release runs.
 
 Registers
 ---------

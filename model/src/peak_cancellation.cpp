@@ -153,8 +153,11 @@ Sample PeakCancellation::step(const Sample& in, uint32_t threshold, int bank_sel
 
     time_++;
 
-    return Sample{static_cast<int32_t>(saturate(delayed.i - sum_i, kSampleBits)),
-                  static_cast<int32_t>(saturate(delayed.q - sum_q, kSampleBits))};
+    const Sample out{static_cast<int32_t>(saturate(delayed.i - sum_i, kSampleBits)),
+                     static_cast<int32_t>(saturate(delayed.q - sum_q, kSampleBits))};
+    if (out.i != delayed.i - sum_i || out.q != delayed.q - sum_q)
+        counts_.saturated++;
+    return out;
 }
 
 }  // namespace flagtail

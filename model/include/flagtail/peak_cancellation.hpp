@@ -21,6 +21,7 @@ struct PeakCancellationConfig {
 struct PeakCancellationCounts {
     uint64_t detected = 0;
     uint64_t dropped = 0;
+    uint64_t saturated = 0;
 };
 
 class PeakCancellation {

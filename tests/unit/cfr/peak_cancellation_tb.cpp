@@ -159,6 +159,11 @@ int main(int argc, char** argv)
     for (const auto& write : pulse_writes(1, clustered, CFR_WINDOW_BLACKMAN))
         pending.push_back(write);
 
+    // Indices past the pulse must not alias onto its first taps
+    for (int index = PULSE_LENGTH; index < PULSE_LENGTH + 4 && index < 1024; index++)
+        for (int bank = 0; bank < 2; bank++)
+            pending.push_back({bank, index, 131071, -131072});
+
     // Schedule in samples
     const int64_t first_sample = 0;
     const int64_t bank_swap = first_sample + 12000;
@@ -168,6 +173,8 @@ int main(int argc, char** argv)
     const int64_t reset_at = first_sample + 42000;
     const int64_t quiet_start = first_sample + 48000;
     const int64_t quiet_end = first_sample + 52000;
+    const int64_t loud_start = first_sample + 53000;
+    const int64_t loud_end = first_sample + 55000;
     const int64_t end_sample = first_sample + 56000;
     const uint32_t threshold_low = static_cast<uint32_t>(131071 * std::pow(10.0, (-14.0 + 5.0) / 20.0));
     const uint32_t threshold_high = static_cast<uint32_t>(131071 * std::pow(10.0, (-14.0 + 6.0) / 20.0));
@@ -200,6 +207,7 @@ int main(int argc, char** argv)
     int64_t stream_start_cycle = -1;
     bool reset_checked = false;
     uint64_t first_after_reset_ok = 0;
+    uint64_t saturated = 0;
     uint64_t detected_at_swap = 0;
     uint64_t detected_at_swap_back = 0;
 
@@ -358,6 +366,15 @@ int main(int argc, char** argv)
         } else if (sample == quiet_end) {
             threshold = threshold_high;
         }
+
+        // A loud stretch with a low threshold drives the output into saturation
+        if (sample >= loud_start && sample < loud_end) {
+            in.i = static_cast<int32_t>(flagtail::saturate(int64_t{in.i} * 4, 18));
+            in.q = static_cast<int32_t>(flagtail::saturate(int64_t{in.q} * 4, 18));
+            threshold = 2000;
+        } else if (sample == loud_end) {
+            threshold = threshold_high;
+        }
         top.in_i = in.i & 0x3FFFF;
         top.in_q = in.q & 0x3FFFF;
         top.threshold = threshold;
@@ -367,7 +384,9 @@ int main(int argc, char** argv)
         if (reset_checked && stream_sample == 0)
             first_after_reset_ok++;
 
+        const uint64_t saturated_before = model->counts().saturated;
         const Sample out = model->step(in, threshold, bank_select);
+        saturated += model->counts().saturated - saturated_before;
         input_edges.push_back(cycle + 1);
         if (stream_sample >= latency) {
             expected.push_back(out);
@@ -383,6 +402,7 @@ int main(int argc, char** argv)
     model_detected += model->counts().detected;
     model_dropped += model->counts().dropped;
 
+    std::printf("saturated outputs %llu\n", static_cast<unsigned long long>(saturated));
     std::printf("samples %lld compared %llu latency %d cycles, peaks rtl %llu/%llu model %llu/%llu\n",
                 static_cast<long long>(sample), static_cast<unsigned long long>(compared), 2 * latency,
                 static_cast<unsigned long long>(rtl_detected), static_cast<unsigned long long>(rtl_dropped),
@@ -400,6 +420,11 @@ int main(int argc, char** argv)
     check(rtl_detected + 8 >= model_detected && rtl_detected <= model_detected, "detected peaks match the model");
     check(rtl_dropped <= model_dropped && rtl_dropped + 8 >= model_dropped, "dropped peaks match the model");
     check(first_after_reset_ok == 1, "stream restarts in the first cycle after reset");
+    check(saturated > 0, "output saturation is exercised");
+
+#if VM_COVERAGE
+    bench.context->coveragep()->write("peak_cancellation_coverage.dat");
+#endif
 
     std::printf("peak cancellation testbench: %d passed, %d failed\n", passed, failed);
     return failed == 0 ? 0 : 1;
