@@ -30,7 +30,7 @@ Pulse length               128 taps        leakage margin on every carrier set
 Window                     Blackman        about 0.5 dB less leakage than Hann
 Generators                 4               no peak dropped, 2 generators drop
 Stages                     1               peaks leave within 0.11 dB of T
-Threshold                  9.0 dB          rms nominal -14 dBFS, code 73706
+Threshold                  9.0 dB          rms nominal -14 dBFS, code 73707
 =========================  ==============  ====================================
 
 The plan assumed that a long pulse, concentrated on the carriers, would keep
@@ -51,6 +51,10 @@ allowed without a pulse that confines its noise to the carrier channels,
 which would need more than 3200 taps. One stage leaves the peaks of the
 adjacent set up to 0.11 dB over the threshold, because their width exceeds
 the main lobe of the pulse.
+
+The output magnitude therefore stays below 131071 x 10^((-14 + 9.11)/20) =
+74,646, or -4.89 dBFS. This is the headroom left to the predistorter for
+its expansion of the peaks.
 
 Algorithm
 ---------

@@ -39,7 +39,7 @@ clustered/0 T  9.00 dB  L 1024 G 16 blackman peaks     20 dropped     0  PAPR  9
 ## Fix
 
 The pulse was cut to 128 taps with a Blackman window, four generators and one stage, at a
-threshold 9.0 dB above the nominal rms (code 73706). The table gives the worst case over
+threshold 9.0 dB above the nominal rms (code 73707). The table gives the worst case over
 three seeds and all three sets for each setting of the sweep (`leakage_sweep.txt`),
 Blackman and four generators unless stated. "Beyond 3 MHz" is the cancellation power
 more than 3 MHz from the centre against the composite power.
