@@ -350,6 +350,12 @@ module peak_cancellation #(
         logic [35:0]       read_data;
         logic [35:0]       even_hold;
 
+        // Zero, as the block RAM comes out of configuration. An idle generator
+        // multiplies a zero excess by unwritten taps, which must not be unknown.
+        initial
+            for (int entry = 0; entry < 2 * PULSE_LENGTH; entry++)
+                memory[entry] = '0;
+
         always_ff @(posedge clk_ctl)
             if (write_enable) memory[write_address] <= {pulse_i, pulse_q};
 
@@ -447,6 +453,10 @@ module peak_cancellation #(
     // ------------------------------------------------------------------------
 
     logic [35:0]           delay_memory [2 ** DELAY_BITS];
+
+    initial
+        for (int entry = 0; entry < 2 ** DELAY_BITS; entry++)
+            delay_memory[entry] = '0;
     logic [DELAY_BITS-1:0] delay_write_pointer;
     logic [35:0]           delay_read_data;
     logic [35:0]           delay_stage [2];

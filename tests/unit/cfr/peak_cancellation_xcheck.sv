@@ -30,6 +30,18 @@ module peak_cancellation_xcheck;
 
     peak_cancellation #(.PULSE_LENGTH(LENGTH), .GENERATORS(4)) unit (.*);
 
+    // A tone with a peak every 64 samples
+    task automatic drive(input int samples);
+        for (int n = 0; n < samples; n++) begin
+            in_valid <= 1'b1;
+            in_i     <= n % 64 == 0 ? 18'sd100000 : 18'(n % 7 * 1000);
+            in_q     <= 18'(-(n % 5) * 1000);
+            @(posedge clk_sample);
+            in_valid <= 1'b0;
+            @(posedge clk_sample);
+        end
+    endtask
+
     int unknown_control = 0;
     int unknown_data    = 0;
     int outputs         = 0;
@@ -68,37 +80,36 @@ module peak_cancellation_xcheck;
         pulse_i           = '0;
         pulse_q           = '0;
 
-        // Pulse: one at the centre of both banks, zero elsewhere
-        for (int bank = 0; bank < 2; bank++)
-            for (int tap = 0; tap < LENGTH; tap++) begin
-                @(posedge clk_ctl);
-                pulse_write <= 1'b1;
-                pulse_bank  <= 1'(bank);
-                pulse_index <= 10'(tap);
-                pulse_i     <= tap == LENGTH / 2 ? 18'sd65536 : 18'sd0;
-                pulse_q     <= '0;
-            end
-        @(posedge clk_ctl);
-        pulse_write <= 1'b0;
-
         // Reset with defined inputs, then checking from the first cycle
         @(posedge clk_sample);
         in_valid          <= 1'b0;
-        threshold         <= 17'd40000;
+        threshold         <= 17'd0;
         pulse_bank_select <= 1'b0;
         repeat (4) @(posedge clk_sample);
         reset_sample <= 1'b0;
         checking     <= 1'b1;
 
-        // A tone with a peak every 64 samples
-        for (int n = 0; n < 2000; n++) begin
-            in_valid <= 1'b1;
-            in_i     <= n % 64 == 0 ? 18'sd100000 : 18'(n % 7 * 1000);
-            in_q     <= 18'(-(n % 5) * 1000);
-            @(posedge clk_sample);
-            in_valid <= 1'b0;
-            @(posedge clk_sample);
-        end
+        // Detection off and no pulse written, then bank 1 written under traffic
+        // and selected with cancellation on. Idle generators keep reading
+        // bank 0, which is never written.
+        fork
+            drive(2000);
+            begin
+                for (int tap = 0; tap < LENGTH; tap++) begin
+                    @(posedge clk_ctl);
+                    pulse_write <= 1'b1;
+                    pulse_bank  <= 1'b1;
+                    pulse_index <= 10'(tap);
+                    pulse_i     <= tap == LENGTH / 2 ? 18'sd65536 : 18'sd0;
+                    pulse_q     <= '0;
+                end
+                @(posedge clk_ctl);
+                pulse_write <= 1'b0;
+                repeat (1000) @(posedge clk_sample);
+                threshold         <= 17'd40000;
+                pulse_bank_select <= 1'b1;
+            end
+        join
 
         $display("outputs %0d peaks %0d unknown control %0d unknown data %0d",
                  outputs, peaks, unknown_control, unknown_data);
