@@ -41,21 +41,29 @@ module ethernet_registers
     logic [3:0] counter_index;
     logic       is_counter;
 
-    assign counter_index = 4'(local_address[7:2] - 6'h04);
-    assign is_counter    = local_address[7:2] >= 6'h04 && local_address[7:2] < 6'(4 + COUNTERS);
+    assign counter_index = local_address[5:2];
+    assign is_counter    = local_address[7:6] == 2'b01 && local_address[5:2] < 4'(COUNTERS);
 
-    always_comb begin
-        local_read_data = '0;
-        local_error     = 1'b0;
+    // Read data in two registered steps: a group of four counters, then the
+    // word
+    logic [127:0] counter_group;
+    logic [511:0] counters_padded;
+
+    assign counters_padded = 512'(counters);
+
+    always_ff @(posedge clk_eth) begin
+        counter_group   <= counters_padded[counter_index[3:2] * 128 +: 128];
+        local_read_data <= '0;
+        local_error     <= 1'b0;
         case (local_address)
-            8'h00:   local_read_data = {16'd0, own_mac[47:32]};
-            8'h04:   local_read_data = own_mac[31:0];
-            8'h08:   local_read_data = {31'd0, phy_reset};
+            8'h00:   local_read_data <= {16'd0, own_mac[47:32]};
+            8'h04:   local_read_data <= own_mac[31:0];
+            8'h08:   local_read_data <= {31'd0, phy_reset};
             default: begin
                 if (is_counter && !local_write)
-                    local_read_data = counters[counter_index * 32 +: 32];
+                    local_read_data <= counter_group[counter_index[1:0] * 32 +: 32];
                 else
-                    local_error = 1'b1;
+                    local_error <= 1'b1;
             end
         endcase
     end

@@ -58,7 +58,7 @@ module frame_parser
     typedef enum logic [4:0] {
         IDLE, FETCH, DECODE, CHECK, CLASSIFY, DISPATCH, BLOCK, DIBIT_FETCH, DIBIT_LOAD, DIBIT_SEND,
         OPERATION_FETCH, OPERATION_DECODE, OPERATION_ISSUE, OPERATION_WAIT, OPERATION_NEXT,
-        STATUS_NEXT, HEADER, LOAD, EMIT, FINISH
+        STATUS_NEXT, STATUS_WAIT, STATUS_PICK, HEADER, LOAD, EMIT, FINISH
     } state_t;
 
     // Continuations are kept apart from the state so that it stays a plain
@@ -111,6 +111,13 @@ module frame_parser
     logic         action_malformed;
     logic         action_symbols;
     logic         action_request;
+    logic [3:0]   counter_index;
+    logic [31:0]  counter_word;
+    logic [127:0] counter_group;
+    logic [511:0] counters_padded;
+
+    assign counters_padded = 512'(status_counters);
+    logic [1:0]   counter_index_held;
 
     assign destination     = head[223:176];
     assign source          = head[175:128];
@@ -134,6 +141,11 @@ module frame_parser
                           13'(body_count) <= {body_room, 2'b00};
         operations_fit <= operation_count != 8'd0 && operation_count <= 8'(OPERATIONS_MAX) &&
                           {operation_count, 3'b000} <= request_room;
+
+        // Counter selected in two registered steps ahead of its use
+        counter_group <= counters_padded[counter_index[3:2] * 128 +: 128];
+        counter_word  <= counter_group[counter_index_held * 32 +: 32];
+        counter_index_held <= counter_index[1:0];
 
         // One action per frame, a cycle after the checks
         action_ignore    <= !addressed;
@@ -162,7 +174,7 @@ module frame_parser
     logic [7:0]   emit_status;
     logic [31:0]  emit_data;
     logic [7:0]   operations_left;
-    logic [3:0]   counter_index;
+
     logic [7:0]   remaining;
     logic [1:0]   dibit_index;
     logic [7:0]   packed_dibits;
@@ -235,7 +247,15 @@ module frame_parser
                 end
 
                 CHECK:    state <= CLASSIFY;
-                CLASSIFY: state <= DISPATCH;
+                // Response fields that do not wait for the transmitter
+                CLASSIFY: begin
+                    counter_index   <= '0;
+                    tx_address      <= 11'd20;
+                    operations_left <= operation_count;
+                    item_count      <= is_request ? operation_count : 8'(COUNTERS);
+                    response_type   <= is_request ? TYPE_RESPONSE : TYPE_STATUS;
+                    state           <= DISPATCH;
+                end
 
                 // Requests wait here until the transmit buffer is free
                 DISPATCH: begin
@@ -251,20 +271,12 @@ module frame_parser
                         read_address  <= frame_base + 12'd28;
                         state         <= BLOCK;
                     end else if (!tx_busy && action_request) begin
-                        count_requests  <= 1'b1;
-                        response_type   <= TYPE_RESPONSE;
-                        item_count      <= operation_count;
-                        operations_left <= operation_count;
-                        read_address    <= frame_base + 12'd20;
-                        tx_address      <= 11'd20;
-                        state           <= OPERATION_FETCH;
+                        count_requests <= 1'b1;
+                        read_address   <= frame_base + 12'd20;
+                        state          <= OPERATION_FETCH;
                     end else if (!tx_busy) begin
-                        count_status  <= 1'b1;
-                        response_type <= TYPE_STATUS;
-                        item_count    <= 8'(COUNTERS);
-                        counter_index <= '0;
-                        tx_address    <= 11'd20;
-                        state         <= STATUS_NEXT;
+                        count_status <= 1'b1;
+                        state        <= STATUS_NEXT;
                     end
                 end
 
@@ -347,17 +359,17 @@ module frame_parser
                 end
 
                 // Status report
-                STATUS_NEXT: begin
-                    if (counter_index == 4'(COUNTERS)) begin
-                        state <= HEADER;
-                    end else begin
-                        emit_data     <= status_counters[counter_index * 32 +: 32];
-                        emit_kind     <= EMIT_COUNTER;
-                        emit_left     <= 5'd4;
-                        counter_index <= counter_index + 4'd1;
-                        emit_next     <= AFTER_COUNTER;
-                        state         <= LOAD;
-                    end
+                STATUS_NEXT: state <= counter_index == 4'(COUNTERS) ? HEADER : STATUS_WAIT;
+
+                STATUS_WAIT: state <= STATUS_PICK;
+
+                STATUS_PICK: begin
+                    emit_data     <= counter_word;
+                    emit_kind     <= EMIT_COUNTER;
+                    emit_left     <= 5'd4;
+                    counter_index <= counter_index + 4'd1;
+                    emit_next     <= AFTER_COUNTER;
+                    state         <= LOAD;
                 end
 
                 // Response header, then the frame is handed to the transmitter

@@ -33,6 +33,9 @@ module mac_receive
     // Frame buffer
     // ------------------------------------------------------------------------
 
+    // The parser reads committed bytes only, never the byte being written,
+    // so no read-during-write bypass is built
+    (* no_rw_check *)
     logic [7:0]  buffer [4096];
     logic [11:0] write_pointer;
     logic [11:0] commit_pointer;
@@ -56,31 +59,44 @@ module mac_receive
     logic        descriptor_full;
     logic        commit;
     logic [10:0] length;
+    logic [10:0] head_total;
 
     assign frame_base = release_pointer;
 
-    // The head is registered, and withdrawn for one cycle after each release
-    // so that the parser never sees the released frame's length again
+    // The head descriptor passes two registers before the parser sees it,
+    // and the frame is withdrawn for two cycles after each release so that
+    // the parser never sees a length that belongs to the released frame
+    logic [10:0] descriptor_head;
+    logic [6:0]  descriptor_write_seen;
+    logic        frame_done_seen;
+
     always_ff @(posedge clk_eth) begin
         if (reset_eth) begin
-            descriptor_write <= '0;
-            descriptor_read  <= '0;
-            release_pointer  <= '0;
-            frame_available  <= 1'b0;
-            descriptor_full  <= 1'b0;
+            descriptor_write      <= '0;
+            descriptor_read       <= '0;
+            descriptor_write_seen <= '0;
+            release_pointer       <= '0;
+            frame_available       <= 1'b0;
+            frame_done_seen       <= 1'b0;
+            descriptor_full       <= 1'b0;
         end else begin
             if (commit) begin
                 descriptor[descriptor_write[5:0]] <= length;
                 descriptor_write <= descriptor_write + 7'd1;
             end
             if (frame_done && frame_available) begin
-                release_pointer <= release_pointer + 12'(descriptor[descriptor_read[5:0]]);
+                release_pointer <= release_pointer + 12'(head_total);
                 descriptor_read <= descriptor_read + 7'd1;
             end
-            frame_available <= !frame_done && descriptor_write != descriptor_read;
-            frame_length    <= descriptor[descriptor_read[5:0]] - 11'd4;
-            descriptor_full <= descriptor_write[5:0] == descriptor_read[5:0] &&
-                               descriptor_write[6] != descriptor_read[6];
+            descriptor_head       <= descriptor[descriptor_read[5:0]];
+            head_total            <= descriptor_head;
+            frame_length          <= descriptor_head - 11'd4;
+            descriptor_write_seen <= descriptor_write;
+            frame_done_seen       <= frame_done;
+            frame_available       <= !frame_done && !frame_done_seen &&
+                                     descriptor_write_seen != descriptor_read;
+            descriptor_full       <= descriptor_write[5:0] == descriptor_read[5:0] &&
+                                     descriptor_write[6] != descriptor_read[6];
         end
     end
 

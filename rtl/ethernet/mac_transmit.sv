@@ -28,6 +28,9 @@ module mac_transmit
 
     // The RAM output is registered once more before any logic, so the fetch
     // address runs two bytes ahead of the byte being sent
+    // Writes and reads never meet on one address, because the parser fills
+    // the buffer only while the transmitter is idle, so no bypass is built
+    (* no_rw_check *)
     logic [7:0]  buffer [2048];
     logic [10:0] fetch_address;
     logic [7:0]  read_data;

@@ -45,6 +45,10 @@ module register_bridge
     logic [36:0]             return_data;
     logic                    arrive_valid;
     logic [60:0]             arrive_data;
+    logic                    return_match;
+    logic                    return_error;
+    logic [31:0]             return_word;
+    logic                    timed_out;
 
     always_ff @(posedge clk_eth) begin
         result_valid <= 1'b0;
@@ -63,12 +67,12 @@ module register_bridge
                 timer <= timer + 1'b1;
                 if (send_ready)
                     send_valid <= 1'b0;
-                if (return_valid && return_data[36:33] == tag) begin
+                if (return_match) begin
                     waiting       <= 1'b0;
                     result_valid  <= 1'b1;
-                    result_status <= return_data[32] ? STATUS_BUS_ERROR : STATUS_DONE;
-                    result_data   <= return_data[31:0];
-                end else if (&timer) begin
+                    result_status <= return_error ? STATUS_BUS_ERROR : STATUS_DONE;
+                    result_data   <= return_word;
+                end else if (timed_out) begin
                     waiting       <= 1'b0;
                     send_valid    <= 1'b0;
                     result_valid  <= 1'b1;
@@ -77,6 +81,14 @@ module register_bridge
                 end
             end
         end
+    end
+
+    // Response match and timeout are registered a cycle before use
+    always_ff @(posedge clk_eth) begin
+        return_match <= waiting && return_valid && return_data[36:33] == tag && !return_match;
+        return_error <= return_data[32];
+        return_word  <= return_data[31:0];
+        timed_out    <= waiting && &timer[TIMEOUT_LOG2-1:1] && !timed_out;
     end
 
     cdc_handshake #(.WIDTH(61)) to_control (

@@ -118,11 +118,17 @@ module register_crossing #(
     assign local_address = arrive_data[32 +: ADDRESS_BITS];
     assign local_data    = arrive_data[31:0];
 
+    // The local block builds its read data in two registered steps, so the
+    // answer is taken three cycles after the strobe while the address holds
+    logic [2:0] arrive_delay;
+
     always_ff @(posedge clk_local) begin
         if (reset_local) begin
             answer_valid <= 1'b0;
+            arrive_delay <= '0;
         end else begin
-            if (arrive_valid) begin
+            arrive_delay <= {arrive_delay[1:0], arrive_valid};
+            if (arrive_delay[2]) begin
                 answer_valid <= 1'b1;
                 answer_data  <= {arrive_data[SEND_WIDTH-1 -: 4], local_error,
                                  local_write || local_error ? 32'd0 : local_read_data};

@@ -274,7 +274,7 @@ module carrier_fifo #(
     logic                  drop_path;
     logic [DEPTH_LOG2-1:0] entry;
     logic [7:0]            left;
-    logic [3:0]            carrier_index;
+    logic [15:0]           carrier_mask;
     logic [4:0]            drop_event [2];
 
     assign writing     = block_state inside {MEASURE, JUDGE, FETCH, HOLD, MODIFY};
@@ -297,7 +297,7 @@ module carrier_fifo #(
                         drop_path     <= block_path;
                         entry         <= block_stamp[DEPTH_LOG2-1:0];
                         left          <= block_count;
-                        carrier_index <= {block_path, block_carrier};
+                        carrier_mask  <= 16'd1 << {block_path, block_carrier};
                         block_state   <= MEASURE;
                     end
                 end
@@ -363,8 +363,12 @@ module carrier_fifo #(
             write_word    = '0;
         end else if (block_state == MODIFY) begin
             write_enable = 1'b1;
-            write_word[32 + 6'(carrier_index)] = 1'b1;
-            write_word[2 * carrier_index +: 2]  = dibit_value;
+            for (int carrier = 0; carrier < 16; carrier++) begin
+                if (carrier_mask[carrier]) begin
+                    write_word[32 + carrier]       = 1'b1;
+                    write_word[2 * carrier +: 2]   = dibit_value;
+                end
+            end
         end
     end
 
@@ -465,17 +469,22 @@ module carrier_fifo #(
         .local_error     (eth_error)
     );
 
-    always_comb begin
-        eth_read_data = '0;
-        eth_error     = eth_local_write;
+    // Read data in two registered steps: the path's counters, then the word
+    logic [31:0] eth_path_counters [5];
+
+    always_ff @(posedge clk_eth) begin
+        for (int kind = 0; kind < 5; kind++)
+            eth_path_counters[kind] <= drop_counters[eth_local_address[7]][kind];
+        eth_read_data <= '0;
+        eth_error     <= eth_local_write;
         case (eth_local_address[5:0])
-            6'h00:   eth_read_data = {epoch_eth, 15'd0, flush_state == READY};
-            6'h04:   eth_read_data = drop_counters[eth_local_address[7]][0];
-            6'h08:   eth_read_data = drop_counters[eth_local_address[7]][1];
-            6'h0C:   eth_read_data = drop_counters[eth_local_address[7]][2];
-            6'h10:   eth_read_data = drop_counters[eth_local_address[7]][3];
-            6'h14:   eth_read_data = drop_counters[eth_local_address[7]][4];
-            default: eth_error     = 1'b1;
+            6'h00:   eth_read_data <= {epoch_eth, 15'd0, flush_state == READY};
+            6'h04:   eth_read_data <= eth_path_counters[0];
+            6'h08:   eth_read_data <= eth_path_counters[1];
+            6'h0C:   eth_read_data <= eth_path_counters[2];
+            6'h10:   eth_read_data <= eth_path_counters[3];
+            6'h14:   eth_read_data <= eth_path_counters[4];
+            default: eth_error     <= 1'b1;
         endcase
     end
 
@@ -513,17 +522,20 @@ module carrier_fifo #(
         .local_error     (sample_error)
     );
 
-    always_comb begin
-        sample_read_data = '0;
-        sample_error     = sample_local_write;
+    logic [31:0] sample_gap_read;
+
+    always_ff @(posedge clk_sample) begin
+        sample_gap_read  <= gap_counters[sample_local_address[7]][sample_local_address[4:2]];
+        sample_read_data <= '0;
+        sample_error     <= sample_local_write;
         if (sample_local_address[5:0] == 6'h00)
-            sample_read_data = {31'd0, reader_valid};
+            sample_read_data <= {31'd0, reader_valid};
         else if (sample_local_address[5:0] == 6'h04)
-            sample_read_data = position;
+            sample_read_data <= position;
         else if (sample_local_address[5])
-            sample_read_data = gap_counters[sample_local_address[7]][sample_local_address[4:2]];
+            sample_read_data <= sample_gap_read;
         else
-            sample_error = 1'b1;
+            sample_error <= 1'b1;
     end
 
 endmodule

@@ -532,7 +532,7 @@ static Bytes header_bytes(const MacAddress& destination, uint16_t ethertype) {
 }
 
 static uint32_t mac_counter(Bench& bench, int index) {
-    return bench.read_register(0x001010 + 4 * index);
+    return bench.read_register(0x001040 + 4 * index);
 }
 
 static void scenario_mac(Bench& bench) {
@@ -555,7 +555,7 @@ static void scenario_mac(Bench& bench) {
     done = bench.transact({{command_read, 0x0F0000, 0, 0},
                            {0x07, 0x000104, 0, 0},
                            {command_write, 0x000102, 1, 0},
-                           {command_write, 0x001010, 5, 0}},
+                           {command_write, 0x001040, 5, 0}},
                           results);
     check(done && results[0].status == status_bus_error, "unmapped address gives a bus error");
     check(done && results[1].status == status_bad_command, "unknown command refused");
