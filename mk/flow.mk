@@ -1,0 +1,90 @@
+# ============================================================================
+# flow.mk
+# Synthesis, place and route, and bitstream
+# ============================================================================
+
+FLOW_BUILD  := $(BUILD)/flow
+FLOW_TOP    ?= flagtail_top
+PNR_SEED    ?= 1
+PNR_SEEDS   ?= 1 2 3 4
+NEXTPNR     := nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf flow/flagtail.lpf
+
+export FLOW_BUILD FLOW_TOP
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+$(FLOW_BUILD)/sources.f: FORCE
+	@mkdir -p $(FLOW_BUILD)
+	@printf '%s\n' $(abspath $(RTL_PACKAGES) $(RTL_SOURCES)) > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
+
+$(FLOW_BUILD)/$(FLOW_TOP).json: $(FLOW_BUILD)/sources.f $(RTL_PACKAGES) $(RTL_SOURCES) flow/synth.tcl
+	TMPDIR=/tmp yosys -q -l $(FLOW_BUILD)/synth.log -c flow/synth.tcl
+	python3 flow/flow_report.py synth $(FLOW_BUILD)
+
+synth: $(FLOW_BUILD)/$(FLOW_TOP).json
+
+# ----------------------------------------------------------------------------
+# Pack, place and route
+# ----------------------------------------------------------------------------
+
+# Pack only: every port must find its pin and I/O standard
+pack: $(FLOW_BUILD)/$(FLOW_TOP).json
+	$(NEXTPNR) --json $< --pack-only --log $(FLOW_BUILD)/pack.log > /dev/null
+	python3 flow/flow_report.py pack $(FLOW_BUILD)
+
+# Full run on one seed: timing must close on every clock, hold included
+define run_pnr
+	mkdir -p $(FLOW_BUILD)/seed$(1)
+	$(NEXTPNR) --json $(FLOW_BUILD)/$(FLOW_TOP).json --placer static --seed $(1) --freq 80 \
+	    --report $(FLOW_BUILD)/seed$(1)/report.json \
+	    --write $(FLOW_BUILD)/seed$(1)/routed.json \
+	    --textcfg $(FLOW_BUILD)/seed$(1)/flagtail.config \
+	    --sdf $(FLOW_BUILD)/seed$(1)/routed.sdf \
+	    --log $(FLOW_BUILD)/seed$(1)/pnr.log > /dev/null; \
+	echo $$? > $(FLOW_BUILD)/seed$(1)/nextpnr_status
+	python3 flow/flow_report.py pnr $(FLOW_BUILD)/seed$(1)
+	python3 flow/hold_check.py $(FLOW_BUILD)/seed$(1)/routed.sdf $(FLOW_BUILD)/seed$(1)/hold_summary.txt
+	test "$$(cat $(FLOW_BUILD)/seed$(1)/nextpnr_status)" = 0
+endef
+
+pnr: $(FLOW_BUILD)/$(FLOW_TOP).json
+	$(call run_pnr,$(PNR_SEED))
+
+# The committed seed and three others side by side, one core each
+pnr-seeds: $(FLOW_BUILD)/$(FLOW_TOP).json
+	$(MAKE) -k -j4 $(addprefix pnr-seed-,$(PNR_SEEDS)); \
+	status=$$?; python3 flow/flow_report.py seeds $(FLOW_BUILD) $(PNR_SEEDS); exit $$status
+
+pnr-seed-%:
+	$(call run_pnr,$*)
+
+# Both use the run of the committed seed, which must have been made first
+bitstream:
+	ecppack --compress $(FLOW_BUILD)/seed$(PNR_SEED)/flagtail.config $(FLOW_BUILD)/flagtail.bit
+	@ls -l $(FLOW_BUILD)/flagtail.bit
+
+placement:
+	python3 flow/placement.py $(FLOW_BUILD)/seed$(PNR_SEED)/routed.json $(FLOW_BUILD)/placement.png
+
+# ----------------------------------------------------------------------------
+# Flow checkers on bad input
+# ----------------------------------------------------------------------------
+
+# Each report checker must refuse a planted failure
+flow-selftest:
+	@mkdir -p $(FLOW_BUILD)
+	! python3 flow/hold_check.py tests/cases/hold_violation.sdf $(FLOW_BUILD)/hold_violation.txt
+	rm -rf $(FLOW_BUILD)/selftest && cp -r tests/cases/pnr_timing_failure $(FLOW_BUILD)/selftest
+	! python3 flow/flow_report.py pnr $(FLOW_BUILD)/selftest
+	! python3 flow/flow_report.py pnr $(FLOW_BUILD)/no_such_run
+	@echo "flow-selftest: hold violation, missed clock and missing report all refused"
+
+CHECKS       += flow-selftest synth pack
+RELEASE_RUNS += pnr-seeds bitstream placement
+
+FORCE:
+
+.PHONY: flow-selftest synth pack pnr pnr-seeds bitstream placement FORCE

@@ -1,0 +1,523 @@
+// ============================================================================
+// cases.cpp
+// Bring-up, register, clock monitor and reset cases
+// ============================================================================
+#include "cases.hpp"
+
+#include <cstdio>
+
+#include "registers.hpp"
+
+namespace tb {
+
+std::vector<Case>& case_registry() {
+    static std::vector<Case> cases;
+    return cases;
+}
+
+std::string microseconds_text(Time time) {
+    if (time == never) return "never";
+    char text[64];
+    std::snprintf(text, sizeof text, "%.3f us", static_cast<double>(time) * 1e-6);
+    return text;
+}
+
+std::string hex(uint32_t value) {
+    char text[16];
+    std::snprintf(text, sizeof text, "0x%08X", value);
+    return text;
+}
+
+// ============================================================================
+// Common steps
+// ============================================================================
+
+bool bring_up(Rig& rig, Checks& checks, Time limit) {
+    Bench& bench = rig.bench;
+    const bool ready = bench.scheduler.run_while(
+        [&] { return !(bench.pins.sim_eth_pll_locked && bench.pins.sim_sample_pll_locked && bench.pins.phy_reset_n); },
+        limit);
+    if (!checks.expect(ready, "PLLs locked and PHY out of reset", "at " + microseconds_text(bench.now()))) return false;
+
+    // The first request may meet the Ethernet domains still leaving reset
+    while (bench.now() < limit) {
+        const auto identity = rig.host.read(registers::identity, microseconds(50));
+        if (identity && identity->status == status_done && identity->data == registers::identity_value) {
+            checks.expect(true, "identity read", "at " + microseconds_text(bench.now()));
+            return true;
+        }
+    }
+    checks.fail("identity read", "no good response by " + microseconds_text(bench.now()));
+    return false;
+}
+
+std::optional<RegisterOperation> must_read(Rig& rig, Checks& checks, uint32_t address) {
+    const auto result = rig.host.read(address);
+    if (!result) checks.fail("read of " + hex(address) + " answered", "no response");
+    return result;
+}
+
+std::optional<RegisterOperation> must_write(Rig& rig, Checks& checks, uint32_t address, uint32_t data) {
+    const auto result = rig.host.write(address, data);
+    if (!result) checks.fail("write of " + hex(address) + " answered", "no response");
+    return result;
+}
+
+bool enable_transmit(Rig& rig, Checks& checks, Time limit) {
+    Bench& bench = rig.bench;
+    while (bench.now() < limit) {
+        const auto written = rig.host.write(registers::transmit_enable, 3);
+        if (written && written->status == status_done) break;
+        bench.run_for(microseconds(10));
+    }
+    const bool high = bench.scheduler.run_while(
+        [&] { return !(bench.pins.dac_transmit_enable[0] && bench.pins.dac_transmit_enable[1]); },
+        bench.now() + microseconds(2));
+    return checks.expect(high, "both transmit enables set", "at " + microseconds_text(bench.now()));
+}
+
+std::optional<uint64_t> expected_dac_latency(Rig& rig, Checks& checks) {
+    const auto config = must_read(rig, checks, registers::path_base[0] + registers::cfr_config);
+    if (!config || config->status != status_done) return std::nullopt;
+    const uint64_t pulse_length = config->data & 0x7FF;
+    checks.expect(pulse_length >= 2, "pulse length read from cfr_config", hex(config->data));
+    return 2 * (pulse_length / 2 + 13) + 16 + 2;
+}
+
+namespace {
+
+// ============================================================================
+// Register access over RGMII
+// ============================================================================
+
+void register_access(Checks& checks, const RunOptions&) {
+    BenchConfig config;
+    config.eth_rx_ppm = 100.0;
+    config.oscillator_ppm = -50.0;
+    config.oscillator_drift = 5.0;
+    Rig rig(config);
+    if (!bring_up(rig, checks)) return;
+
+    const auto version = must_read(rig, checks, registers::version);
+    checks.expect(version && version->data == registers::version_value && version->status == status_done,
+                  "version register", version ? hex(version->data) : "");
+
+    // Scratch patterns, each read back in the same frame as its write
+    bool scratch = true;
+    for (uint32_t pattern : {0xA5A5A5A5u, 0x5A5A5A5Au, 0xFFFFFFFFu, 0x00000001u, 0u}) {
+        const auto answers = rig.host.transact({{command_write, registers::scratch, pattern, 0},
+                                                {command_read, registers::scratch, 0, 0}});
+        scratch = scratch && answers && (*answers)[0].status == status_done && (*answers)[0].data == 0 &&
+                  (*answers)[1].status == status_done && (*answers)[1].data == pattern;
+    }
+    checks.expect(scratch, "scratch written and read back in one frame");
+
+    // Refused and unmapped requests
+    const auto read_only = must_write(rig, checks, registers::identity, 0x12345678);
+    const auto identity = must_read(rig, checks, registers::identity);
+    checks.expect(read_only && read_only->status != status_done && identity &&
+                      identity->data == registers::identity_value,
+                  "write to a read-only register refused and ignored");
+    const auto unlisted = must_read(rig, checks, registers::system_unlisted);
+    checks.expect(unlisted && unlisted->status != status_done && unlisted->data == 0,
+                  "unlisted system address answers an error with zero");
+    const auto outside = must_read(rig, checks, registers::unmapped);
+    checks.expect(outside && outside->status != status_done && outside->data == 0,
+                  "address outside every block answers an error with zero");
+
+    // A long batch comes back in order
+    std::vector<RegisterOperation> batch;
+    for (int n = 0; n < 16; ++n) batch.push_back({command_read, n % 2 ? registers::identity : registers::version, 0, 0});
+    batch.push_back({command_read, registers::unmapped, 0, 0});
+    const auto answers = rig.host.transact(batch);
+    bool ordered = answers && answers->size() == batch.size();
+    for (size_t n = 0; ordered && n + 1 < batch.size(); ++n)
+        ordered = (*answers)[n].address == batch[n].address &&
+                  (*answers)[n].data == (n % 2 ? registers::identity_value : registers::version_value);
+    checks.expect(ordered && answers->back().status != status_done, "batch of 17 answered in order");
+    checks.expect(rig.host.bad_frames() == 0, "every response frame has a good FCS",
+                  std::to_string(rig.host.bad_frames()) + " bad");
+}
+
+CaseRegistration register_access_case({"top_register_access", "register bus over RGMII", true, register_access});
+
+// Frames that must not be acted on, and requests back to back
+void ethernet_errors(Checks& checks, const RunOptions&) {
+    BenchConfig config;
+    config.eth_rx_ppm = 100.0;
+    Rig rig(config);
+    if (!bring_up(rig, checks)) return;
+
+    must_write(rig, checks, registers::scratch, 0x11111111);
+    const auto corrupt = rig.host.pipeline({{{command_write, registers::scratch, 0xBADBAD00, 0}}},
+                                           SendOptions{true, true, minimum_gap}, microseconds(50));
+    const auto scratch = must_read(rig, checks, registers::scratch);
+    checks.expect(!corrupt.front() && scratch && scratch->data == 0x11111111,
+                  "request with a bad FCS neither answered nor acted on");
+
+    // Eight requests at the minimum gap, each answered with its own values
+    std::vector<std::vector<RegisterOperation>> requests;
+    for (uint32_t n = 0; n < 8; ++n)
+        requests.push_back({{command_write, registers::scratch, 0x1000 + n, 0}, {command_read, registers::scratch, 0, 0}});
+    const auto answers = rig.host.pipeline(requests, SendOptions{});
+    int good = 0;
+    for (uint32_t n = 0; n < answers.size(); ++n)
+        if (answers[n] && (*answers[n])[1].data == 0x1000 + n) ++good;
+    checks.expect(good == 8, "eight requests at the minimum gap answered in order", std::to_string(good) + " of 8");
+
+    // A bad frame between good ones costs only itself
+    std::vector<std::vector<RegisterOperation>> mixed = {{{command_read, registers::identity, 0, 0}}};
+    const auto before = rig.host.pipeline(mixed, SendOptions{});
+    const auto bad = rig.host.pipeline(mixed, SendOptions{true, true, minimum_gap}, microseconds(20));
+    const auto after = rig.host.pipeline(mixed, SendOptions{});
+    checks.expect(before.front() && !bad.front() && after.front(), "frames around a bad one answered");
+    checks.expect(rig.host.bad_frames() == 0, "no bad frame from the FPGA", std::to_string(rig.host.bad_frames()));
+}
+
+CaseRegistration ethernet_errors_case({"top_ethernet_errors", "bad FCS, minimum gaps", true, ethernet_errors});
+
+// ============================================================================
+// Reference loss and frequency error
+// ============================================================================
+
+constexpr Time mute_requirement = microseconds(10);
+constexpr Time mute_bound_loss = microseconds(2.12);
+constexpr Time mute_bound_frequency = microseconds(200.1);
+
+void reference_loss(Checks& checks, Time unlock_delay) {
+    BenchConfig config;
+    config.sample_unlock_delay = unlock_delay;
+    Rig rig(config);
+    Bench& bench = rig.bench;
+    if (!bring_up(rig, checks) || !enable_transmit(rig, checks)) return;
+
+    const Time enabled = bench.now();
+    const Time fault = enabled + microseconds(2);
+    const Time restart = fault + microseconds(30);
+    bench.stop_reference(fault, restart);
+    bench.run_until(fault + microseconds(20));
+    const Time delay = bench.enables.mute_delay(fault);
+    checks.expect(delay <= mute_requirement, "both DACs muted within 10 us of reference loss",
+                  microseconds_text(delay));
+    checks.expect(delay <= mute_bound_loss, "mute within the specified 2.12 us", microseconds_text(delay));
+    checks.expect(!bench.enables.dropped_between(enabled, fault), "no mute before the fault");
+
+    // A set is refused while the fault holds, a clear is always taken
+    const auto refused = must_write(rig, checks, registers::transmit_enable, 3);
+    const auto cleared = must_write(rig, checks, registers::transmit_enable, 0);
+    const auto state = must_read(rig, checks, registers::transmit_enable);
+    checks.expect(refused && refused->status != status_done && state && (state->data & 3) == 0,
+                  "enable refused during the fault");
+    checks.expect(cleared && cleared->status == status_done, "clear accepted during the fault");
+
+    // Cleared for good: the pins stay low after the reference returns
+    bench.run_until(restart + microseconds(250));
+    checks.expect(!bench.pins.dac_transmit_enable[0] && !bench.pins.dac_transmit_enable[1] &&
+                      bench.enables.mute_delay(restart) == 0,
+                  "enables stay cleared after the reference returns");
+    enable_transmit(rig, checks, bench.now() + microseconds(300));
+}
+
+CaseRegistration reference_loss_case({"top_reference_loss", "DR-10, PLL reports the unlock", true,
+                                      [](Checks& checks, const RunOptions&) { reference_loss(checks, 0); }});
+
+// The PLL keeps its lock output high, so the monitor alone must mute
+CaseRegistration reference_loss_monitor_case({"top_reference_loss_monitor", "DR-10, monitor alone", true,
+                                              [](Checks& checks, const RunOptions&) {
+                                                  reference_loss(checks, never);
+                                              }});
+
+void reference_frequency(Checks& checks, double offset_ppm, bool expect_mute, Time window) {
+    Rig rig(BenchConfig{});
+    Bench& bench = rig.bench;
+    if (!bring_up(rig, checks) || !enable_transmit(rig, checks)) return;
+
+    const Time fault = bench.now() + microseconds(2);
+    bench.reference.set_offset(fault, offset_ppm);
+    bench.run_until(fault + window);
+    const Time delay = bench.enables.mute_delay(fault);
+    const auto faults = must_read(rig, checks, registers::clock_faults);
+    if (expect_mute) {
+        checks.expect(delay <= mute_bound_frequency, "muted within 200.1 us", microseconds_text(delay));
+        checks.expect(faults && (faults->data & registers::reference_in_limits), "frequency fault recorded",
+                      faults ? hex(faults->data) : "");
+    } else {
+        checks.expect(!bench.enables.dropped_between(fault, bench.now()), "no mute",
+                      "mute after " + microseconds_text(delay));
+        checks.expect(faults && !(faults->data & registers::reference_in_limits), "no frequency fault recorded",
+                      faults ? hex(faults->data) : "");
+        const auto count = must_read(rig, checks, registers::reference_count);
+        checks.expect(count && count->data >= 1003 && count->data <= 1007, "reference count 0.5% high",
+                      count ? std::to_string(count->data) : "");
+    }
+}
+
+CaseRegistration reference_fast_case({"top_reference_3_percent", "DR-10, 3% error mutes", true,
+                                      [](Checks& checks, const RunOptions&) {
+                                          reference_frequency(checks, 30000.0, true, microseconds(210));
+                                      }});
+
+CaseRegistration reference_close_case({"top_reference_half_percent", "DR-10, 0.5% error does not mute", true,
+                                       [](Checks& checks, const RunOptions& options) {
+                                           reference_frequency(checks, 5000.0, false,
+                                                               microseconds(options.full ? 1000 : 400));
+                                       }});
+
+// ============================================================================
+// Resets of one domain
+// ============================================================================
+
+// Framing stretch of one DAC that starts after a time
+const DacFraming* stretch_after(const DacModel& dac, Time time) {
+    for (const DacSample& sample : dac.samples()) {
+        if (sample.time < time) continue;
+        for (const DacFraming& stretch : dac.framing())
+            if (stretch.first_counter <= sample.counter && sample.counter <= stretch.last_counter) return &stretch;
+    }
+    return nullptr;
+}
+
+// Zero data and frame low on both DACs over a window
+bool dac_quiet(const Bench& bench, Time from, Time to) {
+    bool quiet = true;
+    uint64_t seen = 0;
+    for (int path = 0; path < 2; ++path)
+        for (const DacWord& word : bench.dac[path].words())
+            if (word.time >= from && word.time <= to) {
+                ++seen;
+                quiet = quiet && word.word == 0 && !word.frame;
+            }
+    return quiet && seen > 0;
+}
+
+// Sample reset held from the register, released at eight phases of the
+// control clock against clk_sample, so that both DAC word phases are met
+void sample_reset_alone(Checks& checks, const RunOptions& options) {
+    BenchConfig config;
+    config.oscillator_ppm = 37.0;
+    Rig rig(config);
+    Bench& bench = rig.bench;
+    for (DacModel& dac : bench.dac) dac.keep_words = true;
+    if (!bring_up(rig, checks) || !enable_transmit(rig, checks)) return;
+    if (!checks.expect(bench.probed(), "reset_sample probed")) return;
+
+    int phases_seen[2] = {0, 0};
+    std::vector<int64_t> latencies;
+    const int repeats = options.full ? 16 : 8;
+    const size_t stretches[2] = {bench.dac[0].framing().size(), bench.dac[1].framing().size()};
+    for (int repeat = 0; repeat < repeats; ++repeat) {
+        const std::string label = " (release " + std::to_string(repeat) + ")";
+        const auto hold = must_write(rig, checks, registers::reset_hold, registers::hold_sample);
+        const auto state = must_read(rig, checks, registers::reset_state);
+        if (!hold || !state) return;
+        checks.expect(hold->status == status_done && (state->data & registers::hold_sample), "sample reset held" + label);
+        const Time held = bench.now();
+        bench.run_for(microseconds(2));
+        checks.expect(dac_quiet(bench, held, bench.now()), "DACs at zero with the frame pin low" + label);
+        checks.expect(!bench.pins.dac_transmit_enable[0] && !bench.pins.dac_transmit_enable[1],
+                      "transmit enables cleared" + label);
+
+        // Step the release by 3 ns each time against the sample clock
+        bench.run_for(nanoseconds(3.0 * repeat));
+        const auto release = must_write(rig, checks, registers::reset_hold, 0);
+        const Time released = bench.now();
+        bench.run_for(microseconds(5));
+        const DacFraming* first = stretch_after(bench.dac[0], released - microseconds(1));
+        const DacFraming* second = stretch_after(bench.dac[1], released - microseconds(1));
+        const bool framed = first && second && first->last_counter >= first->first_counter + 300 &&
+                            second->first_counter == first->first_counter;
+        checks.expect(release && framed, "framing resumes together on both DACs" + label);
+        if (!first || !second || bench.sample_releases().empty()) continue;
+        ++phases_seen[first->phase];
+
+        // Latency from the release in DAC words, the same every time
+        const Bench::Release& last = bench.sample_releases().back();
+        latencies.push_back(static_cast<int64_t>(first->first_counter - last.counter[0]));
+        latencies.push_back(static_cast<int64_t>(second->first_counter - last.counter[1]));
+        checks.expect(!bench.pins.dac_transmit_enable[0] && !bench.pins.dac_transmit_enable[1],
+                      "transmit enables stay cleared" + label);
+    }
+    bool same = !latencies.empty();
+    for (int64_t value : latencies) same = same && value == latencies.front();
+    checks.expect(same, "same latency after every release on both DACs",
+                  latencies.empty() ? "none measured" : std::to_string(latencies.front()) + " cycles");
+    checks.expect(phases_seen[0] > 0 && phases_seen[1] > 0, "both DAC word phases met after a release",
+                  std::to_string(phases_seen[0]) + " even, " + std::to_string(phases_seen[1]) + " odd");
+    const size_t added[2] = {bench.dac[0].framing().size() - stretches[0], bench.dac[1].framing().size() - stretches[1]};
+    checks.expect(added[0] == static_cast<size_t>(repeats) && added[1] == static_cast<size_t>(repeats),
+                  "one framing stretch per release, unbroken until the next hold",
+                  std::to_string(added[0]) + " and " + std::to_string(added[1]) + " stretches");
+}
+
+CaseRegistration sample_reset_case({"top_sample_reset_alone", "DR-9, reset of clk_sample alone", true,
+                                    sample_reset_alone});
+
+// The latency after a release against the figures of the unit specifications
+void dac_latency(Checks& checks, const RunOptions&) {
+    Rig rig(BenchConfig{});
+    Bench& bench = rig.bench;
+    if (!bring_up(rig, checks)) return;
+    const auto latency = expected_dac_latency(rig, checks);
+    if (!latency || !checks.expect(bench.probed(), "reset_sample probed")) return;
+
+    must_write(rig, checks, registers::reset_hold, registers::hold_sample);
+    bench.run_for(microseconds(1));
+    must_write(rig, checks, registers::reset_hold, 0);
+    bench.run_for(microseconds(5));
+    const DacFraming* first = stretch_after(bench.dac[0], bench.now() - microseconds(4));
+    if (!checks.expect(first && !bench.sample_releases().empty(), "framing after the release")) return;
+    const int64_t measured = static_cast<int64_t>(first->first_counter - bench.sample_releases().back().counter[0]);
+    checks.expect(measured == static_cast<int64_t>(*latency),
+                  "first I word " + std::to_string(*latency) + " cycles after the release",
+                  std::to_string(measured) + " cycles");
+}
+
+CaseRegistration dac_latency_case({"top_dac_latency", "latency from reset release to the DAC", false, dac_latency});
+
+// The ADC reset must leave the transmit side untouched
+void adc_reset_alone(Checks& checks, const RunOptions&) {
+    Rig rig(BenchConfig{});
+    Bench& bench = rig.bench;
+    if (!bring_up(rig, checks) || !enable_transmit(rig, checks)) return;
+
+    const Time start = bench.now();
+    const size_t stretches = bench.dac[0].framing().size();
+    const auto hold = must_write(rig, checks, registers::reset_hold, registers::hold_adc);
+    const auto state = must_read(rig, checks, registers::reset_state);
+    checks.expect(hold && state && hold->status == status_done && (state->data & registers::hold_adc),
+                  "ADC reset held");
+    bench.run_for(microseconds(5));
+    const auto release = must_write(rig, checks, registers::reset_hold, 0);
+    bench.run_for(microseconds(5));
+    const auto after = must_read(rig, checks, registers::reset_state);
+    checks.expect(release && after && (after->data & registers::hold_adc) == 0, "ADC reset released");
+    checks.expect(bench.dac[0].framing().size() == stretches && bench.dac[1].samples().back().time > start,
+                  "DAC framing unbroken");
+    checks.expect(!bench.enables.dropped_between(start, bench.now()), "transmit enables kept");
+}
+
+CaseRegistration adc_reset_case({"top_adc_reset_alone", "reset of clk_adc alone", true, adc_reset_alone});
+
+// Errors while the domain is in reset, then good answers, never the reverse
+bool errors_then_answers(const std::vector<RegisterOperation>& answers, size_t from, size_t to, size_t& errors) {
+    errors = 0;
+    bool answered = false;
+    for (size_t n = from; n < to && n < answers.size(); ++n) {
+        if (answers[n].status == status_done) {
+            answered = true;
+        } else {
+            if (answered) return false;
+            ++errors;
+        }
+    }
+    return answered;
+}
+
+// A sample-domain register refused during the reset and taken in the first
+// cycles after it, reached by reads queued right behind the release
+void sample_first_access(Checks& checks, const RunOptions&) {
+    Rig rig(BenchConfig{});
+    if (!bring_up(rig, checks)) return;
+    const uint32_t threshold = registers::path_base[0] + registers::cfr_threshold;
+
+    const auto baseline = must_write(rig, checks, threshold, 1000);
+    checks.expect(baseline && baseline->status == status_done, "threshold written while running");
+    must_write(rig, checks, registers::reset_hold, registers::hold_sample);
+    const auto refused = must_write(rig, checks, threshold, 2000);
+    const auto unread = must_read(rig, checks, threshold);
+    checks.expect(refused && refused->status != status_done && unread && unread->status != status_done,
+                  "sample-domain access answers an error during the reset");
+
+    std::vector<RegisterOperation> batch = {{command_write, registers::reset_hold, 0, 0}};
+    for (int n = 0; n < 24; ++n) batch.push_back({command_read, threshold, 0, 0});
+    batch.push_back({command_write, threshold, 3000, 0});
+    batch.push_back({command_read, threshold, 0, 0});
+    const auto answers = rig.host.transact(batch);
+    if (!checks.expect(answers.has_value(), "batch behind the release answered")) return;
+    size_t errors = 0;
+    const bool ordered = errors_then_answers(*answers, 1, 25, errors);
+    checks.expect(ordered, "reads after the release: errors first, then answers",
+                  std::to_string(errors) + " errors of 24");
+    checks.expect((*answers)[25].status == status_done, "write right after the release taken");
+
+    // The value applied through its event is read back once it has landed
+    rig.bench.run_for(microseconds(5));
+    const auto value = must_read(rig, checks, threshold);
+    checks.expect(value && value->status == status_done && value->data == 3000, "threshold written after the release",
+                  value ? std::to_string(value->data) : "");
+}
+
+CaseRegistration sample_first_access_case({"top_sample_first_access", "access in the first cycles after reset_sample",
+                                           false, sample_first_access});
+
+// The Ethernet domains held and released inside one request frame, with
+// more requests following back to back
+void ethernet_reset_alone(Checks& checks, uint32_t hold, const std::string& name) {
+    BenchConfig config;
+    config.eth_rx_ppm = -70.0;
+    Rig rig(config);
+    if (!bring_up(rig, checks)) return;
+
+    std::vector<RegisterOperation> batch = {{command_write, registers::reset_hold, hold, 0}};
+    for (int n = 0; n < 6; ++n) batch.push_back({command_read, registers::version, 0, 0});
+    batch.push_back({command_write, registers::reset_hold, 0, 0});
+    batch.push_back({command_read, registers::identity, 0, 0});
+    const auto answers = rig.host.transact(batch, microseconds(200));
+    bool good = answers.has_value();
+    for (size_t n = 1; good && n < 7; ++n) good = (*answers)[n].data == registers::version_value;
+    checks.expect(good, name + " held and released inside one request, all answered");
+
+    // Requests right behind it: the first one may be lost, none may be wrong
+    int answered = 0;
+    for (int n = 0; n < 6; ++n) {
+        const auto read = rig.host.read(registers::identity, microseconds(30));
+        if (read && read->status == status_done && read->data == registers::identity_value) ++answered;
+    }
+    checks.expect(answered >= 5, "requests after the release answered", std::to_string(answered) + " of 6");
+    const auto state = must_read(rig, checks, registers::reset_state);
+    checks.expect(state && (state->data & hold) == 0, name + " out of reset");
+    checks.expect(rig.host.bad_frames() == 0, "no bad frame from the FPGA", std::to_string(rig.host.bad_frames()));
+}
+
+CaseRegistration eth_reset_case({"top_eth_reset_alone", "reset of clk_eth alone", false,
+                                 [](Checks& checks, const RunOptions&) {
+                                     ethernet_reset_alone(checks, registers::hold_eth, "clk_eth");
+                                 }});
+
+CaseRegistration eth_rx_reset_case({"top_eth_rx_reset_alone", "reset of clk_eth_rx alone", true,
+                                    [](Checks& checks, const RunOptions&) {
+                                        ethernet_reset_alone(checks, registers::hold_eth_rx, "clk_eth_rx");
+                                    }});
+
+// clk_ctl cannot be reset without clk_eth: the oscillator stops, so the
+// Ethernet PLL unlocks and both domains reset while clk_sample runs on
+void oscillator_loss(Checks& checks, const RunOptions&) {
+    Rig rig(BenchConfig{});
+    Bench& bench = rig.bench;
+    if (!bring_up(rig, checks) || !enable_transmit(rig, checks)) return;
+    must_write(rig, checks, registers::scratch, 0x600DF00D);
+
+    const Time fault = bench.now() + microseconds(2);
+    const size_t stretches = bench.dac[0].framing().size();
+    bench.oscillator.stop(fault, fault + microseconds(3));
+    bench.run_until(fault + microseconds(10));
+    const Time delay = bench.enables.mute_delay(fault);
+    checks.expect(delay <= microseconds(0.1), "transmit enables drop with the Ethernet PLL lock",
+                  microseconds_text(delay));
+    checks.expect(bench.dac[0].framing().size() == stretches && bench.dac[1].framing().size() == stretches,
+                  "sample domain runs on, DAC framing unbroken");
+
+    // The system block is back at its reset values
+    bool answered = false;
+    while (!answered && bench.now() < fault + microseconds(300)) answered = rig.host.read(registers::identity).has_value();
+    checks.expect(answered, "register bus answers after the reset", microseconds_text(bench.now()));
+    const auto scratch = must_read(rig, checks, registers::scratch);
+    const auto enables = must_read(rig, checks, registers::transmit_enable);
+    checks.expect(scratch && scratch->data == 0 && enables && enables->data == 0, "system registers at reset values");
+}
+
+CaseRegistration oscillator_loss_case({"top_oscillator_loss", "reset of clk_ctl with clk_eth", true, oscillator_loss});
+
+}  // namespace
+
+}  // namespace tb

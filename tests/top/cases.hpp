@@ -1,0 +1,61 @@
+// ============================================================================
+// cases.hpp
+// Top-level case registry and common bring-up
+// ============================================================================
+#pragma once
+
+#include <functional>
+#include <string>
+#include <vector>
+
+#include "bench.hpp"
+#include "checks.hpp"
+#include "host.hpp"
+#include "verilated_top.hpp"
+
+namespace tb {
+
+struct RunOptions {
+    bool full = false;  // long frames and windows
+    unsigned seed = 1;
+};
+
+struct Case {
+    std::string name;
+    std::string covers;
+    bool ci = false;
+    std::function<void(Checks&, const RunOptions&)> run;
+};
+
+std::vector<Case>& case_registry();
+
+struct CaseRegistration {
+    explicit CaseRegistration(Case entry) { case_registry().push_back(std::move(entry)); }
+};
+
+// Design, bench and host for one case
+struct Rig {
+    explicit Rig(const BenchConfig& config) : bench(device, config), host(bench) {}
+    VerilatedTop device;
+    Bench bench;
+    Host host;
+};
+
+// Clocks locked, PHY out of reset and a first register read answered
+bool bring_up(Rig& rig, Checks& checks, Time limit = microseconds(300));
+
+// Write both transmit enables until accepted and wait for both pins high
+bool enable_transmit(Rig& rig, Checks& checks, Time limit = microseconds(300));
+
+// Register access that must be answered; a missing response is a failed check
+std::optional<RegisterOperation> must_read(Rig& rig, Checks& checks, uint32_t address);
+std::optional<RegisterOperation> must_write(Rig& rig, Checks& checks, uint32_t address, uint32_t data);
+
+// Cycles from the release of reset_sample to the first I word on the DAC
+// pins: peak cancellation 2 (L/2 + 13), predistorter 16, DAC interface 2
+std::optional<uint64_t> expected_dac_latency(Rig& rig, Checks& checks);
+
+std::string microseconds_text(Time time);
+std::string hex(uint32_t value);
+
+}  // namespace tb
