@@ -12,7 +12,8 @@ name=$(basename "$model" .m)
 mkdir -p "$build"
 
 command -v rumur >/dev/null || { echo "FAIL $name: rumur is not installed"; exit 1; }
-rumur --output "$build/$name.c" "$model"
+# Two threads, the share of one engineer on the build machine
+rumur --threads 2 --output "$build/$name.c" "$model"
 gcc -O2 -mcx16 -o "$build/$name" "$build/$name.c" -lpthread
 
 # A verifier that is cut off by the time limit counts as a failure
