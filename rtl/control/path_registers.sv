@@ -207,7 +207,6 @@ module path_registers #(
         REGION_PULSE_BANK,
         REGION_CFR,
         REGION_TABLE_BANK,
-        REGION_DPD,
         REGION_PULSE_WINDOW,
         REGION_TABLE_WINDOW
     } region_t;
@@ -219,16 +218,14 @@ module path_registers #(
 
     always_comb begin
         region = REGION_NONE;
-        if (offset < 16'h0100)
+        if (offset < 16'h0080 && offset[3:2] != 2'b11)
             region = REGION_CARRIER;
-        else if (offset < 16'h0400)
+        else if (offset >= 16'h0100 && offset < 16'h0400)
             region = REGION_FIFO;
-        else if (offset < 16'h0480)
+        else if (offset >= 16'h0400 && offset <= 16'h0410)
             region = REGION_CFR;
-        else if (offset < 16'h04A0)
+        else if (offset >= 16'h0480 && offset < 16'h04A0)
             region = REGION_PULSE_BANK;
-        else if (offset >= 16'h0800 && offset < 16'h0880)
-            region = REGION_DPD;
         else if (offset >= 16'h0880 && offset < 16'h08A0)
             region = REGION_TABLE_BANK;
         else if (offset >= 16'h4000 && offset < 16'h6000)
@@ -326,8 +323,10 @@ module path_registers #(
                     state       <= RESPOND;
 
                     case (region)
-                        REGION_CARRIER, REGION_CFR, REGION_DPD:
-                            if (sample_in_reset)
+                        // Only the peak-cancellation threshold is writable there
+                        REGION_CARRIER, REGION_CFR:
+                            if (sample_in_reset || (region == REGION_CFR && request_write
+                                                    && offset != 16'h0400))
                                 error <= 1'b1;
                             else if (request_write)
                                 state <= STAGE;

@@ -12,7 +12,7 @@ name=$(basename "$model" .m)
 mkdir -p "$build"
 
 command -v rumur >/dev/null || { echo "FAIL $name: rumur is not installed"; exit 1; }
-# Two threads, the share of one engineer on the build machine
+# Two threads, because the build machine is shared
 rumur --threads 2 --output "$build/$name.c" "$model"
 gcc -O2 -mcx16 -o "$build/$name" "$build/$name.c" -lpthread
 

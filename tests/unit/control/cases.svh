@@ -82,6 +82,12 @@
         check(error, "error: log read when empty");
         write(PATH0 | 24'h000C00, 32'd1, error);
         check(error, "error: unmapped address inside a path block");
+        write(PATH0 | 24'h000820, 32'd1, error);
+        check(error, "error: no predistorter register at 0x0820");
+        write(PATH0 | 24'h00000C, 32'd1, error);
+        check(error, "error: fourth word of a carrier is unmapped");
+        write(PATH1 | 24'h00040C, 32'd1, error);
+        check(error, "error: write to a read-only peak-cancellation register");
         write(PATH0 | TABLE_CONTROL, 32'd3, error);
         check(error, "error: swap and confirm in one write");
 
@@ -96,11 +102,11 @@
         write(EVENT_TIME_LOW, target[31:0], error);
         write(EVENT_TIME_HIGH, {16'd0, target[47:32]}, error);
         write(EVENT_CONTROL, 32'd0, error);
-        write(PATH0 | 24'h000820, 32'hD0D0_0001, error);
+        write(24'h030020, 32'hD0D0_0001, error);
         check(!error, "event: staged write accepted");
         sample_cycles(1000);
         check(applied_count.size() == 1 && applied_count[0] == target
-              && applied_address[0] == 24'h010820,
+              && applied_address[0] == 24'h030020,
               "event: register write applied at the stated count");
         status(LOG_COUNT_LOW, value);
         status(LOG_COUNT_HIGH, other);
@@ -108,13 +114,13 @@
               "event: log records the stated count, kind and no lateness");
         status(LOG_ADDRESS, value);
         read(LOG_DATA, other, error);
-        check(value == 32'h010820 && other == 32'hD0D0_0001, "event: log records address and data");
+        check(value == 32'h030020 && other == 32'hD0D0_0001, "event: log records address and data");
 
         // A count already past is applied at the first strobe and marked late
         target = sample_count - 50;
         write(EVENT_TIME_LOW, target[31:0], error);
         write(EVENT_TIME_HIGH, {16'd0, target[47:32]}, error);
-        write(PATH1 | 24'h000420, 32'hC0C0_0002, error);
+        write(PATH1 | 24'h000400, 32'hC0C0_0002, error);
         sample_cycles(100);
         status(LOG_COUNT_LOW, value);
         status(LOG_COUNT_HIGH, other);

@@ -103,7 +103,7 @@
         fork
             begin
                 ctl_cycles(20);
-                write(PATH0 | 24'h000820, 32'h0000_0001, error);
+                write(PATH0 | 24'h000400, 32'h0000_0001, error);
                 check(error, "sample reset: staged write refused while clk_sample is in reset");
                 fill_table(PATH0, 1, 1400, refused);
                 check(refused == 2, "sample reset: table write refused while clk_sample is in reset");
@@ -117,7 +117,7 @@
         check({pulse_bank_select[1], table_bank_select[0]} == live_before,
               "sample reset: the live banks are loaded, not returned to bank 0");
         clear_applied();
-        access_from(0, 1'b1, PATH0 | 24'h000824, 32'h0000_0002, 1'b1, value, error);
+        access_from(0, 1'b1, PATH0 | 24'h000400, 32'h0000_0002, 1'b1, value, error);
         sample_cycles(200);
         check(error ? applied_count.size() == 0 : applied_count.size() == 1,
               "sample reset: write in the first cycle after reset is refused or applied once");
@@ -165,22 +165,22 @@
         write(EVENT_TIME_LOW, target[31:0], error);
         write(EVENT_TIME_HIGH, {16'd0, target[47:32]}, error);
         write(EVENT_CONTROL, 32'd0, error);
-        write(PATH0 | 24'h000828, 32'h0000_0003, error);
+        write(24'h030028, 32'h0000_0003, error);
         reset_sample_alone(4);
         write(EVENT_CONTROL, 32'd1, error);
-        write(PATH0 | 24'h00082C, 32'h0000_0004, error);
+        write(24'h03002C, 32'h0000_0004, error);
         sample_cycles(200);
-        check(applied_count.size() == 1 && applied_address[0] == 24'h01082C,
+        check(applied_count.size() == 1 && applied_address[0] == 24'h03002C,
               "events: a sample reset drops staged events, later ones apply");
 
         clear_applied();
         write(EVENT_CONTROL, 32'd0, error);
-        write(PATH0 | 24'h000828, 32'h0000_0005, error);
+        write(24'h030028, 32'h0000_0005, error);
         reset_ctl_alone(3);
         ctl_cycles(4);
-        write(PATH0 | 24'h000830, 32'h0000_0006, error);
+        write(24'h030030, 32'h0000_0006, error);
         sample_cycles(200);
-        check(applied_count.size() == 1 && applied_address[0] == 24'h010830,
+        check(applied_count.size() == 1 && applied_address[0] == 24'h030030,
               "events: a ctl reset drops staged events, later ones apply");
 
         // A read in flight when clk_ctl resets leaves the crossing usable

@@ -1,0 +1,88 @@
+.. ============================================================================
+.. register_bus.rst
+.. Register bus, arbiter and block decoder
+.. ============================================================================
+
+Register bus
+============
+
+The register bus in ``clk_ctl`` carries one request at a time from two
+masters to nine blocks, with the ports of the interface description.
+Master 0 is the control core and master 1 the Ethernet bridge. The control
+core is not part of the first release, so its master port is tied off at
+the top level and the bridge is the only master in use.
+
+Arbitration
+-----------
+
+The bus takes a request when it is idle. If both masters offer a request in
+the same cycle, the master that was not served last goes first, and the
+other is served after the first response. After ``reset_ctl`` the Ethernet
+bridge counts as served last, so the control core would go first. A transfer
+takes the steps below.
+
+==========  =============================================================
+Cycle       Action
+==========  =============================================================
+0           request taken, block decoded and checked
+1           request offered to the block until it is taken
+2 or later  wait for the block's response
+last        ``response_valid`` to the master that made the request
+==========  =============================================================
+
+A block of ``control`` takes a request in cycle 1 and answers a register in
+``clk_ctl`` in cycle 2, so the master has the response in cycle 3. Staged
+writes, sample-domain reads, table read-back and forwarded requests take
+longer.
+
+Decoding
+--------
+
+The blocks are decoded from the address as listed below. The first four are
+outside ``control`` and have their own ports.
+
+======  ============  ============  ============================================
+Slave   Base          Mask          Block
+======  ============  ============  ============================================
+0       ``0x000000``  ``0xFFFF00``  system
+1       ``0x000100``  ``0xFFFF00``  clock monitors and transmit enable
+2       ``0x000200``  ``0xFFFF00``  SPI master
+3       ``0x001000``  ``0xFFF000``  Ethernet MAC and frame counters
+4       ``0x002000``  ``0xFFF000``  events and timebase
+5       ``0x010000``  ``0xFF0000``  transmit path 0
+6       ``0x020000``  ``0xFF0000``  transmit path 1
+7       ``0x030000``  ``0xFF0000``  observation receiver and alignment
+8       ``0x040000``  ``0xFF0000``  capture buffers and correlator
+======  ============  ============  ============================================
+
+Error responses
+---------------
+
+A request completes with ``response_error`` high and zero read data in the
+cases below.
+
+===============================================  ================================
+Case                                             When the response comes
+===============================================  ================================
+address outside every block                      cycle 1
+address with bits 1:0 not zero                   cycle 1
+block outside ``control`` with its
+``block_available`` low (domain in reset)        cycle 1
+unmapped address inside a block                  from the block
+write refused by the bank state                  from the block
+sample domain in reset, for a staged write or
+a sample-domain read                             from the block, in cycle 3
+no response from the block                       after 1024 cycles of waiting
+===============================================  ================================
+
+A block outside ``control`` must answer within 1024 cycles, because an
+answer that comes after the timeout would be taken for the next request to
+that block. The blocks of ``control`` give up after 512 cycles themselves.
+
+Resets
+------
+
+``reset_ctl`` returns the bus and the blocks of ``control`` to idle. A
+transfer in progress is lost without a response, so a master in another
+clock must see ``reset_ctl`` and abandon its request. The first request
+offered after the release is taken in the first cycle.
