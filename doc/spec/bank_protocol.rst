@@ -197,9 +197,10 @@ Liveness is checked as the reachability of an idle state from every state.
 with a ``clk_ctl`` edge in at least one step of any two and never in three
 running. It has 8 datapath stages that keep the bank of their sample, two
 flip-flops in each synchronizer, the drain counter, and the write stage.
-With no drain a write reaches a bank in use at 6 stages or more, and the
-crossing alone gives a margin of about 4 cycles, which the RTL does not rely
-on.
+A write reaches a bank still in use when the drain is shorter than the
+read span by more than 5 cycles (6 stages with no drain, 8 stages with a
+drain of 2). The crossings and the write stage thus give a margin of 5
+cycles, which the RTL does not rely on.
 
 The models leave out the following: the second path and the second kind of
 bank, which share nothing; entry data beyond whole or partial; the event

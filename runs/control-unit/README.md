@@ -1,0 +1,41 @@
+# Control unit testbench and planted faults
+
+`make control-test` builds `tests/unit/control/tb_control.sv` with Verilator
+5.046 (C++ at -O0, two build jobs) and runs it: 77 checks pass, build and run
+in about 22 s. `make control-mutants` plants each fault of
+`tests/unit/control/mutants.txt` in a copy of the RTL and requires the
+testbench to fail: all 7 were caught, in about 2 min 40 s.
+
+```
+ok   1 last good bank writable before confirmation: 1 checks failed, first: FAIL bank: last good bank refused before confirmation
+ok   2 mark echo ignored: 2 checks failed, first: FAIL bank: write refused while the mark is unacknowledged
+ok   3 echo before the drain ends: 18 checks failed, first: FAIL bank: second swap refused while pending
+ok   4 fixed priority instead of round robin: 1 checks failed, first: FAIL contention: round robin alternates the first master
+ok   5 stated count ignored: 3 checks failed, first: FAIL event: register write applied at the stated count
+ok   6 no rollback on observation loss: 2 checks failed, first: FAIL freeze: unconfirmed bank rolled back to last good
+ok   7 staging queue not reset with clk_sample: 1 checks failed, first: FAIL events: a sample reset drops staged events, later ones apply
+control mutants: 7 passed, 0 failed
+```
+
+## Faults found while writing the bench
+
+The first run of fault 2 passed the testbench. Its check of a write during
+the mark was conditional on reading the mark as pending, and at 80 MHz the
+mark echo returned before the status read. The bench now slows clk_sample to
+1 MHz for that step, so the mark is still pending when the write is made.
+
+| Run            | Before            | After                 |
+|----------------|-------------------|-----------------------|
+| fault 2 caught | no (bench passed) | yes (2 checks failed) |
+
+The bench also showed that a table write offered in the first cycle after
+reset_ctl is accepted, because the status reload takes one cycle and the
+bus reaches the path block in the third. The check states that outcome.
+
+## Not run
+
+The bench does not run under Icarus, which rejects several of its
+constructs; the RTL alone compiles with `iverilog -g2012`. The planted
+faults run outside CI. The Ethernet block's availability input is tied high
+at the top level, so the error for a request into clk_eth in reset is
+tested here only with the bench's own stand-in.
