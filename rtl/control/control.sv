@@ -81,6 +81,11 @@ module control #(
     input  logic                  reset_sample,
     input  logic                  sample_strobe,
     input  logic [47:0]           sample_count,
+    // Not used since carrier settings writes apply at their own count. The
+    // input stays until the top level drops its connection.
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic                  slot_boundary,
+    /* verilator lint_on UNUSEDSIGNAL */
 
     output logic [1:0]            table_bank_select,
     output logic [1:0]            pulse_bank_select,

@@ -66,6 +66,7 @@ module tb_control;
 
     logic        sample_strobe;
     logic [47:0] sample_count;
+    logic        slot_boundary = 1'b0;
 
     always_ff @(posedge clk_sample) begin
         if (reset_sample) begin

@@ -63,9 +63,8 @@ reaches first. This is why the commands are kept through reset_ctl.
 
 With the write gate on the mark echo removed (`!mark_pending()` dropped from
 `writable`), the message model found no error in 2432 states, because the
-commands survive reset_ctl. The gate stays as a second guard. The same
-removal in the plan variant still fails. This run is not part of
-`make model`.
+commands survive reset_ctl. The gate stays as a second guard. This run is not
+part of `make model`.
 
 ## Not checked
 
