@@ -18,8 +18,9 @@ in Wireless Communication Systems, section 5.2.1. It computes
    x(n) = \sum_{m=0}^{T-1} G_m\bigl(|u(n-m)|\bigr)\, u(n-m)
 
 with T taps, set by the parameter ``TAPS`` (3 in the first release, 4 in
-the second, and no other value). Each tap has its own table of 256 complex gains in each of two
-banks, addressed by the magnitude of the sample that the tap multiplies.
+the second, and no other value). Each tap has its own table of 256 complex
+gains in each of two banks, addressed by the magnitude of the sample that
+the tap multiplies.
 
 The unit runs in ``clk_sample`` and has two 80 MHz cycles for every sample.
 One multiplier forms the squared magnitude, I squared in one cycle and
@@ -41,13 +42,14 @@ fourth tap of the second release fills that slot, as it fills the spare
 read slot of the second RAM pair, and adds no multiplier, block RAM or
 adder.
 
-The plan had four-product engines at three taps and three-product engines
-at four. The three-product form is used at both counts instead, because the
-fourth tap then changes only the slot's zero forcing, and the unit grows by
-0.5% in logic and not at all in flip-flops, block RAMs or multipliers. The
-cost is carried by the three-tap build, which contains the four 18-bit
-pre-adders (a + b, b - a and c + d in each engine) that the four-product
-form would not need, about 72 of its 768 logic cells.
+Four-product engines at three taps, with three-product engines only at
+four, were considered. The three-product form is used at both counts
+because the fourth tap then changes only the slot's zero forcing, and the
+unit grows by 0.4% in logic and not at all in flip-flops, block RAMs or
+multipliers. The cost is carried by the three-tap build, which contains the
+four 18-bit pre-adders (a + b, b - a and c + d in each engine) that the
+four-product form would not need, about 72 of its 765 logic cells. The
+four-product alternative was not built.
 
 Ports
 -----
@@ -119,11 +121,13 @@ Table addressing
 
 Table entries are spaced uniformly in magnitude, each covering 256 LSBs of
 the 17-bit operand magnitude (512 LSBs of the input), so entry 255 begins
-just below the full scale of one input part. The thesis, section 5.2.3,
-discusses non-uniform spacing. Uniform spacing was kept because the table
-expansion evaluates each entry at its own representative magnitude, and
-because it leaves the upper entries, where the amplifier compresses, as
-finely spaced as the lower ones.
+just below the full scale of one input part. Non-uniform spacing is
+discussed in Ma, Advanced Digital Signal Processing Technology for
+Nonlinear Compensation in Wireless Communication Systems, section 5.2.3.
+Uniform spacing was kept because the table expansion evaluates each entry
+at its own representative magnitude, and because it leaves the upper
+entries, where the amplifier compresses, as finely spaced as the lower
+ones.
 
 The squared magnitude :math:`|u|^2 = a^2 + b^2` (up to 2^33) is reduced to
 a 16-bit power, :math:`p = \min(|u|^2 / 2^{16}, 65535)`, with the quotient
@@ -144,8 +148,8 @@ Each ROM word is the integer square root of the lower middle of its bin.
 Below power 256 the address is exact, and above it an entry boundary is
 misplaced by at most 0.11 of an entry. Unused ROM words are zero.
 
-The mapping is defined once, in ``firmware/dsp/lut_address.c``, and both
-the model and the firmware call it. The ROM contents in
+The mapping is defined once, in ``firmware/dsp/lut_address.c``, which is
+compiled into both the model and the firmware. The ROM contents in
 ``rtl/dpd/predistorter_address_rom.sv`` are generated from it by
 ``model/cli/predistorter_rom.cpp`` (``make dpd-rom``), and ``make
 dpd-rom-check`` fails if the committed file differs. The functions are
@@ -172,8 +176,11 @@ Latency and schedule
 The latency is 16 ``clk_sample`` cycles from ``in_valid`` to ``out_valid``,
 so output strobes stay in phase with ``sample_strobe``. The pipeline of one
 output sample n is given below, with cycle 0 the cycle of its input strobe.
-Taps 1 and 3 use the first slot (cycles 6, 8, 10 and 12) and taps 0 and 2
-the second (one cycle later).
+Taps 1 and 3 use the first slot (cycles 6, 8, 10 and so on) and taps 0
+and 2 the second, one cycle later. The products are registered twice so
+that the first register can be placed next to its multiplier, because the
+route from the multiplier to a distant register set the worst path of an
+earlier build.
 
 =======  ========================================================================
 Cycle    Value available
@@ -188,12 +195,12 @@ Cycle    Value available
 7        first-slot gains at the RAM outputs, second-slot addresses at the RAMs
 8, 9     gains registered, first and second slot
 9, 10    c + d registered, products formed
-10, 11   products registered
-11, 12   k1 - k2 and k1 + k3 of each engine
-12, 13   sum of the two engines
-14       sum of both slots, 37 bits
-15       rounded to 22 bits
-16       output strobe with the saturated DAC word
+10, 11   products registered beside the multipliers
+11, 12   products registered again
+12, 13   k1 - k2 and k1 + k3 of each engine
+13, 14   sum of the two engines
+15       sum of both slots, 37 bits
+16       output strobe with the rounded and saturated DAC word
 =======  ========================================================================
 
 The multipliers are used in the two slots as shown below, at four taps.
@@ -213,9 +220,8 @@ at four taps and 11 of 14 at three.
 The operand history advances with the input strobes, and the address
 history with the clock. The two stay aligned only while a strobe arrives on
 every second cycle, so a gap in the stream corrupts the outputs whose taps
-span it.
-Before the first strobe after a reset a gap does no harm, because both
-histories hold zero operands until then.
+span it. Before the first strobe after a reset a gap does no harm, because
+both histories hold zero operands until then.
 
 Gain RAMs and table port
 ------------------------
@@ -269,37 +275,40 @@ sample reset.
 A ``reset_ctl`` alone clears the read strobes, so a read in progress gives
 no ``table_read_valid``. Writes and reads presented while ``reset_ctl`` is
 high are ignored, and one presented in the first cycle after its release is
-accepted. The datapath continues on the active bank.
+accepted. The datapath continues on the active bank. Because the reset
+asserts asynchronously and gates the RAM write enable, a write presented in
+the cycle in which it asserts may land or not, and its entry must be
+written again.
 
 Resources
 ---------
 
 The table below gives the unit's resources at both tap counts, placed and
-routed alone (run ``runs/predistorter-ooc``, commit 62778b1).
+routed alone (run ``runs/predistorter-ooc``, commit c5608d1).
 
 ==============  ======  ======  ======
 Resource        3 taps  4 taps  Growth
 ==============  ======  ======  ======
-TRELLIS_COMB    768     772     0.5%
-TRELLIS_FF      1424    1424    0.0%
+TRELLIS_COMB    765     768     0.4%
+TRELLIS_FF      1594    1594    0.0%
 DP16KD          5       5       0.0%
 MULT18X18D      7       7       0.0%
 ==============  ======  ======  ======
 
 Both tap counts met 107 MHz on ``clk_sample`` on four seeds each, with
-134.2 MHz at worst. The worst path is a fabric register through an
-unregistered MULT18X18D into a fabric register. The unit has not been
-placed inside the full device. The two paths use 10 DP16KD and 14
-MULT18X18D.
+146.3 MHz at worst. The worst path runs from an operand register into an
+unregistered MULT18X18D and on to the product register beside it. The unit
+has not been placed inside the full device. The two paths use 10 DP16KD and
+14 MULT18X18D.
 
 Verification
 ------------
 
 The checks below run in ``make test``. The unit bench
 (``tests/unit/dpd/predistorter_tb.cpp``) drives the RTL in Verilator with
-``clk_sample`` at 80 MHz and ``clk_ctl`` at 50 MHz, and compares every
-output word and every table read with the model ``flagtail::Predistorter``
-bit for bit.
+``clk_sample`` at 80 MHz and ``clk_ctl`` at 0.03% under 50 MHz, so that
+their phase drifts. It compares every output word and every table read with
+the model ``flagtail::Predistorter`` bit for bit.
 
 ==================  ========================================================
 Target              Check
@@ -316,11 +325,23 @@ Target              Check
 ``dpd-coverage``    bench at four taps with line coverage, fails below 90%
 ``dpd-synth``       synthesis at both tap counts, growth of each resource
                     within a tenth
+``dpd-netlist-3``   bench on the synthesized netlist at three taps
+``dpd-netlist-4``   bench on the synthesized netlist at four taps
 ==================  ========================================================
 
+The netlist benches simulate the ``synth_ecp5`` output with the yosys cell
+library for LUTs, flip-flops and carries. That library declares DP16KD
+without contents and MULT18X18D only as a black box, so both are modelled in
+``tests/unit/dpd`` after the port conventions that ``synth_ecp5`` uses. The
+models cover only the modes the unit's netlist uses and refuse the others.
+They follow the synthesis tool's reading of the primitives, so these
+benches check the synthesis, not the silicon behaviour of the primitives.
+
 The bench loads random tables, with one bank near unity and one spread over
-the whole gain range and a few parts outside it, and streams 166,000
-samples of random, Gaussian and full-scale input. It swaps banks 65 times
+the whole gain range and a few parts outside it. It streams 231,000 samples,
+first a sweep of the I part over every even value and then random, Gaussian
+and full-scale input, and requires that every one of the 1888 ROM words in
+use has been read. It swaps banks 65 times
 at both phases of the stream, writes the inactive bank during traffic,
 resets ``clk_sample`` alone in mid-stream with a table write during the
 reset, and resets ``clk_ctl`` alone in mid-stream with accesses during it

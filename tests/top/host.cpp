@@ -4,6 +4,8 @@
 // ============================================================================
 #include "host.hpp"
 
+#include <cstdio>
+
 namespace tb {
 
 void Host::send(const Bytes& payload, const SendOptions& options) {
@@ -24,6 +26,9 @@ void Host::collect() {
         Payload payload;
         if (!frame.fcs || frame.error || !parse_payload(frame.body(), payload)) {
             ++bad_frames_;
+            std::printf("  note  bad frame from the FPGA at %.3f us: %zu bytes, preamble %d, SFD %d, FCS %d, error %d\n",
+                        static_cast<double>(frame.start) * 1e-6, frame.frame.size(), frame.preamble, frame.sfd,
+                        frame.fcs, frame.error);
             continue;
         }
         if (payload.type == type_status)
@@ -59,6 +64,39 @@ std::optional<std::vector<RegisterOperation>> Host::transact(const std::vector<R
         return std::nullopt;
     }
     return result;
+}
+
+std::vector<std::optional<std::vector<RegisterOperation>>> Host::pipeline(
+    const std::vector<std::vector<RegisterOperation>>& requests, const SendOptions& options, Time timeout) {
+    std::vector<uint16_t> sequences;
+    for (const auto& operations : requests) {
+        sequences.push_back(sequence_[type_register_request]);
+        send(register_request_payload(operations, sequence_[type_register_request]++), options);
+    }
+
+    std::vector<std::optional<std::vector<RegisterOperation>>> answers(requests.size());
+    size_t remaining = requests.size();
+    auto waiting = [&] {
+        collect();
+        for (auto it = responses_.begin(); it != responses_.end();) {
+            bool taken = false;
+            for (size_t n = 0; n < sequences.size() && !taken; ++n) {
+                if (it->type != type_register_response || it->sequence != sequences[n] || answers[n]) continue;
+                std::vector<RegisterOperation> result;
+                if (parse_register_response(*it, result) && result.size() == requests[n].size()) {
+                    answers[n] = result;
+                    --remaining;
+                } else {
+                    ++bad_frames_;
+                }
+                taken = true;
+            }
+            it = taken ? responses_.erase(it) : it + 1;
+        }
+        return remaining > 0;
+    };
+    bench_.scheduler.run_while(waiting, bench_.now() + timeout);
+    return answers;
 }
 
 std::optional<RegisterOperation> Host::read(uint32_t address, Time timeout) {
