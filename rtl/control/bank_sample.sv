@@ -25,9 +25,8 @@ module bank_sample #(
     output logic        echo_good,
     output logic [47:0] echo_count,
 
-    // Event record, one strobe per applied swap
-    output logic        swap_event,
-    output logic [47:0] swap_event_count
+    // Event record, one strobe per applied swap, with its count in echo_count
+    output logic        swap_event
 );
 
     localparam int DRAIN_WIDTH = $clog2(DRAIN_CYCLES + 1);
@@ -109,7 +108,6 @@ module bank_sample #(
             drain            <= '0;
             first_strobe     <= 1'b1;
             swap_event       <= 1'b0;
-            swap_event_count <= '0;
             echo_count       <= '0;
         end else begin
             swap_event <= 1'b0;
@@ -118,7 +116,6 @@ module bank_sample #(
             if (sample_strobe && first_strobe) begin
                 first_strobe     <= 1'b0;
                 swap_event       <= 1'b1;
-                swap_event_count <= sample_count;
                 echo_count       <= sample_count;
             end
 
@@ -131,7 +128,6 @@ module bank_sample #(
 
                 SCHEDULED: if (due) begin
                     swap_event       <= 1'b1;
-                    swap_event_count <= sample_count;
                     echo_count       <= sample_count;
                     drain            <= DRAIN_WIDTH'(DRAIN_CYCLES);
                     state            <= DRAINING;

@@ -230,7 +230,6 @@ module control #(
     logic [1:0][1:0][47:0]  echo_count;
     logic [1:0][1:0]        bank_select;
     logic [1:0][1:0]        swap_event;
-    logic [1:0][1:0][47:0]  swap_event_count;
 
     for (genvar p = 0; p < 2; p++) begin : path
         path_registers #(
@@ -311,8 +310,7 @@ module control #(
                 .echo_select      (echo_select[p][k]),
                 .echo_good        (echo_good[p][k]),
                 .echo_count       (echo_count[p][k]),
-                .swap_event       (swap_event[p][k]),
-                .swap_event_count (swap_event_count[p][k])
+                .swap_event       (swap_event[p][k])
             );
         end
 
@@ -417,8 +415,8 @@ module control #(
         .shadow_data      (shadow_data),
         .swap_event       ({swap_event[1][1], swap_event[0][1],
                             swap_event[1][0], swap_event[0][0]}),
-        .swap_event_count ({swap_event_count[1][1], swap_event_count[0][1],
-                            swap_event_count[1][0], swap_event_count[0][0]}),
+        .swap_event_count ({echo_count[1][1], echo_count[0][1],
+                            echo_count[1][0], echo_count[0][0]}),
         .swap_event_bank  ({bank_select[1][1], bank_select[0][1],
                             bank_select[1][0], bank_select[0][0]}),
         .record_valid     (record_valid),

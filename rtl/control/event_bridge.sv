@@ -48,7 +48,8 @@ module event_bridge #(
     output logic [23:0]      shadow_address,
     output logic [31:0]      shadow_data,
 
-    // Swap records: table path 0, table path 1, pulse path 0, pulse path 1
+    // Swap records: table path 0, table path 1, pulse path 0, pulse path 1.
+    // Each count holds until the next swap of its bank pair, a drain later.
     input  logic [3:0]       swap_event,
     input  logic [3:0][47:0] swap_event_count,
     input  logic [3:0]       swap_event_bank,
@@ -194,7 +195,6 @@ module event_bridge #(
     // ------------------------------------------------------------------------
 
     logic [3:0]       swap_held;
-    logic [3:0][47:0] swap_held_count;
     logic [3:0]       swap_held_bank;
     logic             late_now;
 
@@ -227,7 +227,6 @@ module event_bridge #(
             for (int s = 0; s < 4; s++)
                 if (swap_event[s]) begin
                     swap_held[s]       <= 1'b1;
-                    swap_held_count[s] <= swap_event_count[s];
                     swap_held_bank[s]  <= swap_event_bank[s];
                 end
 
@@ -238,7 +237,7 @@ module event_bridge #(
                                  head_path, head_address, head_data};
             end else if (swap_pick_valid) begin
                 record_valid <= 1'b1;
-                record       <= {swap_held_count[swap_pick],
+                record       <= {swap_event_count[swap_pick],
                                  swap_pick[1] ? KIND_PULSE : KIND_TABLE, 1'b0,
                                  swap_pick[0], swap_address, 31'd0,
                                  swap_held_bank[swap_pick]};

@@ -187,6 +187,21 @@
         fill_table(PATH0, 1, 7, refused);
         check(refused == 2, "bank: last good bank refused before confirmation");
 
+        // The swap's record carries the count that the status reports
+        status(PATH0 | TABLE_STATUS + 24'h4, target[31:0]);
+        count = 0;
+        forever begin
+            status(LOG_STATUS, value);
+            if (!value[0])
+                break;
+            status(LOG_COUNT_HIGH, other);
+            status(LOG_COUNT_LOW, value);
+            if (other[18:16] == 3'd2 && value == target[31:0])
+                count++;
+            read(LOG_DATA, value, error);
+        end
+        check(count == 1 && target[31:0] != 0, "bank: swap recorded in the log with its applied count");
+
         // A slow clk_sample holds the mark echo back for a few microseconds
         sample_half_period = 500000;
         write(PATH0 | TABLE_CONTROL, 32'd2, error);
