@@ -98,8 +98,9 @@ module bank_sample #(
         end
     end
 
-    // The swap time is held in clk_ctl from before the command changes, so it
-    // is stable when the synchronized command arrives.
+    // The swap time changes in clk_ctl at the edge that changes the command
+    // and then holds until the next swap. The command takes two edges through
+    // its synchronizer, so the time has settled when it is captured here.
     always_ff @(posedge clk_sample) begin
         if (reset_sample) begin
             state            <= IDLE;

@@ -22,6 +22,7 @@ module bank_state (
     input  logic        confirm_request,
     output logic        swap_accept,
     output logic        confirm_accept,
+    output logic        rollback,
 
     // Commands to the sample domain
     output logic        want_select,
@@ -91,8 +92,6 @@ module bank_state (
     // ------------------------------------------------------------------------
     // Swap, confirm and rollback
     // ------------------------------------------------------------------------
-
-    logic rollback;
 
     assign rollback       = !reloading && observation_lost && !swap_pending
                             && command_select != command_good;

@@ -111,6 +111,7 @@ module path_registers #(
     logic [1:0]        confirm_request;
     logic [1:0]        swap_accept;
     logic [1:0]        confirm_accept;
+    logic [1:0]        rollback;
     logic [1:0]        freeze;
     logic [1:0]        kind_ready;
     logic [1:0]        writable;
@@ -136,6 +137,7 @@ module path_registers #(
         .confirm_request  (confirm_request[TABLE]),
         .swap_accept      (swap_accept[TABLE]),
         .confirm_accept   (confirm_accept[TABLE]),
+        .rollback         (rollback[TABLE]),
         .want_select      (want_select[TABLE]),
         .want_good        (want_good[TABLE]),
         .ready            (kind_ready[TABLE]),
@@ -165,6 +167,7 @@ module path_registers #(
         .confirm_request  (confirm_request[PULSE]),
         .swap_accept      (swap_accept[PULSE]),
         .confirm_accept   (confirm_accept[PULSE]),
+        .rollback         (rollback[PULSE]),
         .want_select      (want_select[PULSE]),
         .want_good        (want_good[PULSE]),
         .ready            (kind_ready[PULSE]),
@@ -180,12 +183,16 @@ module path_registers #(
     );
 
     // Held from the accepted request until the next one, so that it is stable
-    // when clk_sample sees the command change
+    // when clk_sample sees the command change. A rollback is applied as soon
+    // as possible, because the count of an earlier swap may lie ahead of the
+    // count of a timebase restarted since.
     always_ff @(posedge clk_ctl) begin
         for (int k = 0; k < 2; k++)
             if (swap_accept[k]) begin
                 swap_time[k] <= event_time;
                 swap_asap[k] <= event_asap;
+            end else if (rollback[k]) begin
+                swap_asap[k] <= 1'b1;
             end
     end
 

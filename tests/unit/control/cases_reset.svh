@@ -156,6 +156,25 @@
             settle(PATH0 | TABLE_STATUS);
         end
 
+        // A rollback after a sample reset ignores the count of the last swap,
+        // which now lies ahead of the restarted timebase
+        fill_table(PATH1, 2, 1700, refused);
+        status(PATH1 | TABLE_STATUS, other);
+        target = sample_count + 20000;
+        write(EVENT_TIME_LOW, target[31:0], error);
+        write(EVENT_TIME_HIGH, {16'd0, target[47:32]}, error);
+        write(EVENT_CONTROL, 32'd0, error);
+        write(PATH1 | TABLE_CONTROL, 32'd1, error);
+        write(EVENT_CONTROL, 32'd1, error);
+        settle(PATH1 | TABLE_STATUS);
+        reset_sample_alone(4);
+        observation_valid = 1'b0;
+        #3us;
+        check(table_bank_select[1] == other[ACTIVE],
+              "rollback after a sample reset applied at once, not at the old count");
+        observation_valid = 1'b1;
+        settle(PATH1 | TABLE_STATUS);
+
         // --------------------------------------------------------------------
         // Staged events and resets
         // --------------------------------------------------------------------
