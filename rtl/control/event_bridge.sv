@@ -273,10 +273,12 @@ module event_bridge #(
 
     // A record that finds the log full is lost, and the overflow flag stays
     // set until the next reset_sample, because replay is no longer exact.
+    // Records dropped while clk_ctl is in reset do not count, as that reset
+    // drops every unread record anyway.
     always_ff @(posedge clk_sample) begin
         if (reset_sample)
             overflow_sample <= 1'b0;
-        else if (record_valid && !log_ready)
+        else if (record_valid && !log_ready && !ctl_in_reset)
             overflow_sample <= 1'b1;
     end
 

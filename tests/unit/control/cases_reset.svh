@@ -218,6 +218,21 @@
         read(24'h03004C, value, error);
         check(!error && value == 32'h5A03004C, "reads: crossing usable after a reset during a read");
 
+        // More records than the log holds set the sticky overflow
+        drain_log(count);
+        write(EVENT_CONTROL, 32'd1, error);
+        for (int w = 0; w < 20; w++)
+            write(24'h030040, w, error);
+        sample_cycles(100);
+        status(LOG_STATUS, value);
+        check(value[1] && value[0], "log: overflow set when records are lost");
+        drain_log(count);
+        check(count == 16, "log: the first 16 records are kept");
+        reset_sample_alone(4);
+        ctl_cycles(10);
+        status(LOG_STATUS, value);
+        check(!value[1], "log: overflow cleared by reset_sample");
+
         // Both domains reset together keep the live banks
         live_before          = {pulse_bank_select[1], table_bank_select[0]};
         reset_ctl_request    = 1'b1;
