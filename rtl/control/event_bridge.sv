@@ -113,9 +113,9 @@ module event_bridge #(
 
     localparam int STAGE_WIDTH = 48 + 1 + 3 + 1 + 24 + 32;
 
-    logic                   head_valid;
-    logic                   head_pop;
-    logic [STAGE_WIDTH-1:0] head;
+    logic                   queue_valid;
+    logic                   queue_pop;
+    logic [STAGE_WIDTH-1:0] queue_word;
     logic                   queue_ready;
 
     cdc_fifo #(.WIDTH(STAGE_WIDTH), .DEPTH_LOG2(QUEUE_LOG2)) stage_queue (
@@ -127,9 +127,9 @@ module event_bridge #(
                        stage_address, stage_data}),
         .read_clk    (clk_sample),
         .read_reset  (queue_reset_sample),
-        .read_valid  (head_valid),
-        .read_ready  (head_pop),
-        .read_data   (head)
+        .read_valid  (queue_valid),
+        .read_ready  (queue_pop),
+        .read_data   (queue_word)
     );
 
     assign stage_ready = queue_ready;
@@ -138,25 +138,40 @@ module event_bridge #(
     // Scheduler
     // ------------------------------------------------------------------------
 
-    logic [47:0] head_time;
-    logic        head_asap;
-    logic [2:0]  head_kind;
-    logic        head_path;
-    logic [23:0] head_address;
-    logic [31:0] head_data;
-    logic [47:0] elapsed;
-    logic        reached;
-    logic        due;
-    logic        head_seen;
-    logic        head_late;
+    // The head of the queue is moved into a register, so that the count
+    // comparison starts from flip-flops and not from the LUT RAM.
+    logic                   head_valid;
+    logic [STAGE_WIDTH-1:0] head;
+    logic [47:0]            head_time;
+    logic                   head_asap;
+    logic [2:0]             head_kind;
+    logic                   head_path;
+    logic [23:0]            head_address;
+    logic [31:0]            head_data;
+    logic [47:0]            elapsed;
+    logic                   reached;
+    logic                   due;
+    logic                   head_seen;
+    logic                   head_late;
 
     assign {head_time, head_asap, head_kind, head_path, head_address, head_data} = head;
 
     // Reached when the count is at or past the requested time, modulo 2^48
-    assign elapsed  = sample_count - head_time;
-    assign reached  = head_asap || !elapsed[47];
-    assign due      = head_valid && ctl_alive[3] && sample_strobe && reached;
-    assign head_pop = due;
+    assign elapsed   = sample_count - head_time;
+    assign reached   = head_asap || !elapsed[47];
+    assign due       = head_valid && sample_strobe && reached;
+    assign queue_pop = queue_valid && ctl_alive[3] && (!head_valid || due);
+
+    always_ff @(posedge clk_sample) begin
+        if (queue_reset_sample) begin
+            head_valid <= 1'b0;
+        end else if (queue_pop) begin
+            head_valid <= 1'b1;
+            head       <= queue_word;
+        end else if (due) begin
+            head_valid <= 1'b0;
+        end
+    end
 
     // An event whose time has already passed when it reaches the head is
     // marked late and applied at the first strobe that qualifies.
@@ -164,9 +179,9 @@ module event_bridge #(
         if (queue_reset_sample) begin
             head_seen <= 1'b0;
             head_late <= 1'b0;
-        end else if (head_pop) begin
+        end else if (due) begin
             head_seen <= 1'b0;
-        end else if (head_valid && ctl_alive[3] && sample_strobe && !head_seen) begin
+        end else if (head_valid && sample_strobe && !head_seen) begin
             head_seen <= 1'b1;
             head_late <= !head_asap && !elapsed[47] && elapsed != '0;
         end
