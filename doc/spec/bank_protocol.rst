@@ -119,7 +119,9 @@ failed solve (freeze bit)      freeze only
 =============================  ===========================================
 
 The rollback sets ``want_select`` to ``want_good`` once no swap is pending,
-so a swap that is already on its way completes first and is then undone.
+so a swap that is already on its way completes first and is then undone. A
+rollback is applied as soon as possible, whatever the event time, because
+the count of an earlier swap may lie ahead of a timebase restarted since.
 The pulse banks have their own freeze bit and are not frozen or rolled back
 by the observation, because the pulse depends only on the carrier set.
 

@@ -44,12 +44,11 @@ error and is not staged. A staged write responds with an error at once while
 Application
 -----------
 
-The queue is applied in the order it was written. The write at its head is
-applied at the first ``sample_strobe`` at which all of these hold:
-
-* ``clk_ctl`` has been seen out of reset for four ``clk_sample`` cycles;
-* ``event_asap`` was set, or ``sample_count`` minus the requested count,
-  modulo 2^48, is below 2^47.
+The queue is applied in the order it was written. Its head is moved into a
+register once ``clk_ctl`` has been seen out of reset for four ``clk_sample``
+cycles, and is applied at the first ``sample_strobe`` at which
+``event_asap`` was set, or ``sample_count`` minus the requested count,
+modulo 2^48, is below 2^47.
 
 The shadow write strobe ``shadow_write`` is high in the cycle after that
 strobe, so a unit sees the new value from the cycle that follows the
@@ -93,7 +92,8 @@ staged write is applied, so it can follow records whose count is up to 4
 higher. Every record carries its own count, and the model sorts by count.
 A record that finds the queue full is lost and sets ``log_overflow``, which
 stays set until the next ``reset_sample``, because replay is no longer
-exact. After every release of ``reset_sample`` the banks loaded during the
+exact. Records lost while ``clk_ctl`` is in reset do not set it, because that
+reset drops every unread record anyway. After every release of ``reset_sample`` the banks loaded during the
 reset are recorded at count 0, one record per bank pair.
 
 The same records are available to a testbench in ``clk_sample`` on
