@@ -36,7 +36,8 @@ under Reads below.
 
 The requested count is the value of ``event_time`` and ``event_asap`` in the
 events block at the moment the write is taken. The write response is given
-as soon as the write is in the queue, which holds 16 writes. While the queue
+as soon as the write is in the queue, which holds 17 writes (16 in the
+crossing and one at its head). While the queue
 is full the write waits, and after 512 ``clk_ctl`` cycles it responds with an
 error and is not staged. A staged write responds with an error at once while
 ``clk_ctl`` sees the sample domain in reset.

@@ -218,6 +218,23 @@
         read(24'h03004C, value, error);
         check(!error && value == 32'h5A03004C, "reads: crossing usable after a reset during a read");
 
+        // A full queue holds the write back, then answers with an error
+        target = sample_count + 1000000;
+        write(EVENT_TIME_LOW, target[31:0], error);
+        write(EVENT_TIME_HIGH, {16'd0, target[47:32]}, error);
+        write(EVENT_CONTROL, 32'd0, error);
+        refused = 0;
+        for (int w = 0; w < 17; w++) begin
+            write(24'h030050, w, error);
+            refused += int'(error);
+        end
+        check(refused == 0, "queue: 17 writes waiting for their count are taken");
+        write(24'h030050, 32'd17, error);
+        check(error, "queue: the next write times out with an error");
+        write(EVENT_CONTROL, 32'd1, error);
+        reset_sample_alone(4);
+        ctl_cycles(10);
+
         // More records than the log holds set the sticky overflow
         drain_log(count);
         write(EVENT_CONTROL, 32'd1, error);
