@@ -111,6 +111,7 @@ module path_registers #(
     logic [1:0]        confirm_request;
     logic [1:0]        swap_accept;
     logic [1:0]        confirm_accept;
+    logic [1:0]        rollback;
     logic [1:0]        freeze;
     logic [1:0]        kind_ready;
     logic [1:0]        writable;
@@ -136,6 +137,7 @@ module path_registers #(
         .confirm_request  (confirm_request[TABLE]),
         .swap_accept      (swap_accept[TABLE]),
         .confirm_accept   (confirm_accept[TABLE]),
+        .rollback         (rollback[TABLE]),
         .want_select      (want_select[TABLE]),
         .want_good        (want_good[TABLE]),
         .ready            (kind_ready[TABLE]),
@@ -165,6 +167,7 @@ module path_registers #(
         .confirm_request  (confirm_request[PULSE]),
         .swap_accept      (swap_accept[PULSE]),
         .confirm_accept   (confirm_accept[PULSE]),
+        .rollback         (rollback[PULSE]),
         .want_select      (want_select[PULSE]),
         .want_good        (want_good[PULSE]),
         .ready            (kind_ready[PULSE]),
@@ -180,12 +183,16 @@ module path_registers #(
     );
 
     // Held from the accepted request until the next one, so that it is stable
-    // when clk_sample sees the command change
+    // when clk_sample sees the command change. A rollback is applied as soon
+    // as possible, because the count of an earlier swap may lie ahead of the
+    // count of a timebase restarted since.
     always_ff @(posedge clk_ctl) begin
         for (int k = 0; k < 2; k++)
             if (swap_accept[k]) begin
                 swap_time[k] <= event_time;
                 swap_asap[k] <= event_asap;
+            end else if (rollback[k]) begin
+                swap_asap[k] <= 1'b1;
             end
     end
 
@@ -207,7 +214,6 @@ module path_registers #(
         REGION_PULSE_BANK,
         REGION_CFR,
         REGION_TABLE_BANK,
-        REGION_DPD,
         REGION_PULSE_WINDOW,
         REGION_TABLE_WINDOW
     } region_t;
@@ -219,16 +225,14 @@ module path_registers #(
 
     always_comb begin
         region = REGION_NONE;
-        if (offset < 16'h0100)
+        if (offset < 16'h0080 && offset[3:2] != 2'b11)
             region = REGION_CARRIER;
-        else if (offset < 16'h0400)
+        else if (offset >= 16'h0100 && offset < 16'h0400)
             region = REGION_FIFO;
-        else if (offset < 16'h0480)
+        else if (offset >= 16'h0400 && offset <= 16'h0410)
             region = REGION_CFR;
-        else if (offset < 16'h04A0)
+        else if (offset >= 16'h0480 && offset < 16'h04A0)
             region = REGION_PULSE_BANK;
-        else if (offset >= 16'h0800 && offset < 16'h0880)
-            region = REGION_DPD;
         else if (offset >= 16'h0880 && offset < 16'h08A0)
             region = REGION_TABLE_BANK;
         else if (offset >= 16'h4000 && offset < 16'h6000)
@@ -326,8 +330,10 @@ module path_registers #(
                     state       <= RESPOND;
 
                     case (region)
-                        REGION_CARRIER, REGION_CFR, REGION_DPD:
-                            if (sample_in_reset)
+                        // Only the peak-cancellation threshold is writable there
+                        REGION_CARRIER, REGION_CFR:
+                            if (sample_in_reset || (region == REGION_CFR && request_write
+                                                    && offset != 16'h0400))
                                 error <= 1'b1;
                             else if (request_write)
                                 state <= STAGE;
