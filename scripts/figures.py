@@ -21,6 +21,7 @@ SAMPLES_PER_SYMBOL = SAMPLE_RATE / SYMBOL_RATE
 ROLLOFF = 0.35
 CHANNEL_SPACING = 25.0e3
 EDGE_SYMBOLS = 12
+TIMING_STEPS = 64
 
 # ----------------------------------------------------------------------------
 # Loading
@@ -34,8 +35,6 @@ def load_dump(prefix):
             key, _, value = line.strip().partition(" ")
             meta[key] = value
     first_sample = int(meta["first_sample"])
-    first_symbol = int(meta["first_symbol"])
-    symbol_count = int(meta["symbols"])
     carriers = [float(f) for f in meta["carriers"].split()]
 
     def complex_file(name):
@@ -46,16 +45,13 @@ def load_dump(prefix):
 
     reference = complex_file("_input.f32")
     output = complex_file("_output.f32")
-    symbols = complex_file("_symbols.f32").reshape(len(carriers), symbol_count)
     if reference.size != output.size:
         raise ValueError(f"{prefix}: input and output lengths differ")
     return {
         "first_sample": first_sample,
-        "first_symbol": first_symbol,
         "carriers": carriers,
         "reference": reference,
         "output": output,
-        "symbols": symbols,
     }
 
 
@@ -98,27 +94,43 @@ def nmse_db(output, reference):
 # ----------------------------------------------------------------------------
 
 
-def carrier_evm(dump, carrier_index, delay, signal="output"):
-    """RMS EVM of one carrier after an ideal RRC receive filter, in percent."""
-    output = dump[signal]
-    count = output.size
+def symbol_error(received):
+    """EVM of symbols against the nearest pi/4-DQPSK point, after the best
+    complex gain. The eight points of both sets are accepted, so no symbol
+    sequence is needed; decisions are safe well below 10% EVM."""
+    rotation = np.angle(np.sum(received ** 8)) / 8.0
+    aligned = received * np.exp(-1j * rotation)
+    aligned /= np.sqrt(np.mean(np.abs(aligned) ** 2))
+    decided = np.exp(1j * np.pi / 4.0 * np.round(np.angle(aligned) / (np.pi / 4.0)))
+    gain = np.vdot(aligned, decided) / np.vdot(aligned, aligned)
+    error = gain * aligned - decided
+    return np.sqrt(np.sum(np.abs(error) ** 2) / np.sum(np.abs(decided) ** 2))
+
+
+def carrier_evm(dump, carrier_index, signal="output"):
+    """RMS EVM of one carrier in percent, after an ideal RRC receive filter
+    and at the symbol timing that gives the lowest EVM."""
+    samples = dump[signal]
+    count = samples.size
     time = (dump["first_sample"] + np.arange(count)) / SAMPLE_RATE
-    baseband = output * np.exp(-2j * np.pi * dump["carriers"][carrier_index] * time)
+    baseband = samples * np.exp(-2j * np.pi * dump["carriers"][carrier_index] * time)
     filtered = np.fft.ifft(np.fft.fft(baseband) * rrc_response(np.fft.fftfreq(count, 1.0 / SAMPLE_RATE)))
 
-    # Symbol instants, with the timing of the best NMSE fit
-    symbols = dump["symbols"][carrier_index]
-    index = dump["first_symbol"] + np.arange(symbols.size)
-    position = index * SAMPLES_PER_SYMBOL - dump["first_sample"] + delay
-    keep = (position > EDGE_SYMBOLS * SAMPLES_PER_SYMBOL) & (position < count - EDGE_SYMBOLS * SAMPLES_PER_SYMBOL)
-    if np.count_nonzero(keep) < 50:
-        raise ValueError("too few symbols for EVM")
     grid = np.arange(count)
-    received = np.interp(position[keep], grid, filtered.real) + 1j * np.interp(position[keep], grid, filtered.imag)
-    sent = symbols[keep]
-    gain = np.vdot(received, sent) / np.vdot(received, received)
-    error = gain * received - sent
-    return 100.0 * np.sqrt(np.sum(np.abs(error) ** 2) / np.sum(np.abs(sent) ** 2))
+    first = EDGE_SYMBOLS * SAMPLES_PER_SYMBOL
+    instants = np.arange(first, count - first, SAMPLES_PER_SYMBOL)
+    if instants.size < 50:
+        raise ValueError("too few symbols for EVM")
+
+    def error(offset):
+        position = instants + offset
+        received = np.interp(position, grid, filtered.real) + 1j * np.interp(position, grid, filtered.imag)
+        return symbol_error(received)
+
+    coarse = min((error(o), o) for o in np.arange(TIMING_STEPS) * SAMPLES_PER_SYMBOL / TIMING_STEPS)
+    step = SAMPLES_PER_SYMBOL / TIMING_STEPS
+    fine = min((error(o), o) for o in coarse[1] + np.linspace(-step, step, 21))
+    return 100.0 * fine[0]
 
 
 def carrier_leakage(dump, signal="output"):
@@ -157,13 +169,13 @@ def evaluate(directory, paths):
             entry[kind] = {
                 "nmse_db": nmse,
                 "delay": delay,
-                "evm_percent": [carrier_evm(dump, c, delay) for c in range(len(dump["carriers"]))],
+                "evm_percent": [carrier_evm(dump, c) for c in range(len(dump["carriers"]))],
                 "leakage_dbc": carrier_leakage(dump),
                 "power": float(np.mean(np.abs(dump["output"]) ** 2)),
             }
         source = load_dump(f"{directory}/path{path}")
         entry["source"] = {
-            "evm_percent": [carrier_evm(source, c, 0.0, "reference") for c in range(len(source["carriers"]))],
+            "evm_percent": [carrier_evm(source, c, "reference") for c in range(len(source["carriers"]))],
             "leakage_dbc": carrier_leakage(source, "reference"),
         }
         improvement = []

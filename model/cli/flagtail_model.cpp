@@ -93,12 +93,12 @@ Evaluation reference_run(ClosedLoopConfig config, int path, double power, uint64
     config.adapt = false;
     double scale = 1.0;
     for (int pass = 0; pass < 6; ++pass) {
-        config.input_scale = scale;
+        config.drive_scale = scale;
         ClosedLoop trial(config);
         const Evaluation e = trial.evaluate(path, 100000, "");
         scale *= std::sqrt(power / e.output_power);
     }
-    config.input_scale = scale;
+    config.drive_scale = scale;
     ClosedLoop loop(config);
     if (scale_out) *scale_out = scale;
     return loop.evaluate(path, samples, prefix);
@@ -112,7 +112,7 @@ int run_loop(const Options& options) {
     ClosedLoopConfig config;
     config.taps = int(options.number("taps", 3));
     config.carriers = options.text("carriers", "spread");
-    config.captures = int(options.number("captures", 2));
+    config.captures = int(options.number("captures", config.captures));
     config.seed = uint32_t(options.number("seed", 1));
     config.channel.clock_offset_ppm = options.number("ppm", 0.0);
     config.channel.image = std::polar(options.number("image", std::abs(config.channel.image)), 0.9);
@@ -194,7 +194,7 @@ int run_loop(const Options& options) {
                 double scale = 1.0;
                 const std::string reference = out.empty() ? "" : out + "/reference" + std::to_string(path);
                 const Evaluation r = reference_run(config, path, e.output_power, evaluate, reference, &scale);
-                std::printf("path %d without predistortion: input scale %.2f dB, NMSE %.2f dB, output power %.5f, "
+                std::printf("path %d without predistortion: drive %.2f dB, NMSE %.2f dB, output power %.5f, "
                             "DAC peak %.3f\n",
                             path, 20.0 * std::log10(scale), r.nmse_db, r.output_power, r.peak_dac);
             }
@@ -224,7 +224,7 @@ int run_reference(const Options& options) {
         double scale = 1.0;
         const std::string prefix = out.empty() ? "" : out + "/reference" + std::to_string(path);
         const Evaluation e = reference_run(config, path, power, evaluate, prefix, &scale);
-        std::printf("path %d reference: input scale %.2f dB, NMSE %.2f dB, output power %.5f, DAC peak %.3f\n", path,
+        std::printf("path %d reference: drive %.2f dB, NMSE %.2f dB, output power %.5f, DAC peak %.3f\n", path,
                     20.0 * std::log10(scale), e.nmse_db, e.output_power, e.peak_dac);
     }
     return 0;

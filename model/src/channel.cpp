@@ -87,7 +87,7 @@ void TransmitChannel::reset() {
 void TransmitChannel::step(int32_t dac_i, int32_t dac_q, Complex output[2]) {
     Complex analog[2];
     const Complex word(dac_i / 32768.0, dac_q / 32768.0);
-    reconstruction_.step(word * kAmplifierRatedDrive, analog);
+    reconstruction_.step(word * (kAmplifierRatedDrive * drive_scale_), analog);
     output[0] = amplifier_.step(analog[0]);
     output[1] = amplifier_.step(analog[1]);
 }

@@ -81,13 +81,11 @@ double ClosedLoop::Window::output_power() const {
 
 namespace {
 
-uint32_t entry_magnitude(int entry) { return PredistorterStandIn::magnitude(entry); }
-
-uint8_t entry_address(int32_t i, int32_t q) { return PredistorterStandIn::address(Sample{i, q}); }
+uint8_t sample_address(const Sample& u) { return TransmitPath::address(u.i, u.q); }
 
 std::vector<uint32_t> magnitudes() {
     std::vector<uint32_t> values(DSP_ENTRIES);
-    for (int e = 0; e < DSP_ENTRIES; ++e) values[e] = entry_magnitude(e);
+    for (int e = 0; e < DSP_ENTRIES; ++e) values[e] = TransmitPath::magnitude(e);
     return values;
 }
 
@@ -96,8 +94,8 @@ std::vector<uint32_t> magnitudes() {
 ClosedLoop::ClosedLoop(const ClosedLoopConfig& config)
     : config_(config),
       observation_(config.channel),
-      correlator_(config.taps, &PredistorterStandIn::address, magnitudes().data()) {
-    for (int e = 0; e < DSP_ENTRIES; ++e) magnitude_[e] = entry_magnitude(e);
+      correlator_(config.taps, &sample_address, magnitudes().data()) {
+    for (int e = 0; e < DSP_ENTRIES; ++e) magnitude_[e] = TransmitPath::magnitude(e);
     for (int path = 0; path < kPaths; ++path) {
         TransmitPath::Config transmit;
         transmit.path = path;
@@ -105,10 +103,13 @@ ClosedLoop::ClosedLoop(const ClosedLoopConfig& config)
         transmit.carriers = carrier_set(config.carriers);
         transmit.seed = config.seed * 7919u + uint32_t(path) * 104729u + 1u;
         transmit_[path] = std::make_unique<TransmitPath>(transmit);
-        transmit_[path]->set_input_scale(config.input_scale);
+        channel_[path].set_drive_scale(config.drive_scale);
         dsp_alignment_default(&alignment_[path]);
         dsp_adaptation_start(&firmware_[path], config.taps);
     }
+
+    // The baseband plays from the first slot boundary after its drain
+    run_unobserved(kStartSamples);
 }
 
 // ----------------------------------------------------------------------------
@@ -135,10 +136,11 @@ void ClosedLoop::select(int path) {
     load_settings(path);
 }
 
-void ClosedLoop::skip_to(uint64_t sample_count) {
+// Both paths run to sample_count with the channel idle; the channel and the
+// observation restart with empty filters, covered by the warm-up
+void ClosedLoop::run_unobserved(uint64_t sample_count) {
     for (int path = 0; path < kPaths; ++path) {
-        const uint64_t now = transmit_[path]->sample_count();
-        if (sample_count > now) transmit_[path]->skip(sample_count - now);
+        while (transmit_[path]->sample_count() < sample_count) transmit_[path]->step();
         channel_[path].reset();
         reference_[path].reset();
     }
@@ -198,9 +200,7 @@ void ClosedLoop::simulate(int path, int samples, Capture* capture, Window* windo
     // The other path runs unobserved
     for (int other = 0; other < kPaths; ++other) {
         if (other == path) continue;
-        const uint64_t now = transmit_[other]->sample_count();
-        const uint64_t target = transmit.sample_count();
-        if (target > now) transmit_[other]->skip(target - now);
+        while (transmit_[other]->sample_count() < transmit.sample_count()) transmit_[other]->step();
     }
 }
 
@@ -217,7 +217,7 @@ std::vector<dsp_sample> ClosedLoop::as_dsp(const std::vector<Sample>& samples) {
 bool ClosedLoop::align(int path) {
     auto capture_once = [&](Capture& capture) {
         select(path);
-        skip_to(transmit_[path]->sample_count() + config_.block_interval / 4);
+        run_unobserved(transmit_[path]->sample_count() + config_.block_interval / 4);
         simulate(path, config_.warm_up, nullptr, nullptr);
         capture = Capture{};
         simulate(path, Capture::kLength, &capture, nullptr);
@@ -287,7 +287,7 @@ BlockRecord ClosedLoop::run_block(int path, int block) {
     std::vector<std::array<int32_t, 2>> last_input;
     const uint64_t gap = config_.block_interval / uint64_t(config_.captures + 1);
     for (int c = 0; c < config_.captures; ++c) {
-        skip_to(transmit_[path]->sample_count() + gap);
+        run_unobserved(transmit_[path]->sample_count() + gap);
         simulate(path, config_.warm_up, nullptr, nullptr);
         Capture capture;
         simulate(path, Capture::kLength, &capture, &window);
@@ -311,7 +311,7 @@ BlockRecord ClosedLoop::run_block(int path, int block) {
         inputs.magnitude = magnitude_.data();
         inputs.capture = reinterpret_cast<const int32_t(*)[2]>(last_input.data());
         inputs.capture_length = int(last_input.size());
-        inputs.address = &entry_address;
+        inputs.address = &TransmitPath::address;
         record.reason = dsp_adaptation_block(&firmware_[path], &config_.adaptation, &statistics, valid ? 1 : 0,
                                              &inputs, &action);
         TransmitPath& transmit = *transmit_[path];
@@ -340,7 +340,7 @@ BlockRecord ClosedLoop::run_block(int path, int block) {
 
 double ClosedLoop::largest_table_part(int path) const {
     const TransmitPath& transmit = *transmit_[path];
-    PredistorterStandIn& predistorter = const_cast<TransmitPath&>(transmit).predistorter();
+    const Predistorter& predistorter = transmit.predistorter();
     int32_t largest = 0;
     for (int m = 0; m < config_.taps; ++m) {
         for (int e = 0; e < DSP_ENTRIES; ++e) {
@@ -364,6 +364,9 @@ void ClosedLoop::change_carriers(const std::string& name) {
         event.data = uint32_t(index);
         transmit_[path]->schedule(event);
     }
+
+    // Adaptation waits while the old carriers drain and the new ones start
+    run_unobserved(transmit_[0]->sample_count() + kChangeSamples);
 }
 
 // ----------------------------------------------------------------------------
@@ -372,7 +375,7 @@ void ClosedLoop::change_carriers(const std::string& name) {
 
 Evaluation ClosedLoop::evaluate(int path, uint64_t samples, const std::string& prefix) {
     select(path);
-    skip_to(transmit_[path]->sample_count() + 1000);
+    run_unobserved(transmit_[path]->sample_count() + 1000);
     simulate(path, config_.warm_up, nullptr, nullptr);
 
     Evaluation result;
@@ -430,27 +433,12 @@ Evaluation ClosedLoop::evaluate(int path, uint64_t samples, const std::string& p
         write(prefix + "_input.f32", input);
         write(prefix + "_output.f32", output);
 
-        // Symbols of every carrier over the dumped window
-        CarrierStandIn& source = transmit.source();
-        const int64_t first = int64_t(result.first_sample * 9 / 20000);
-        const int64_t last = int64_t((result.first_sample + samples) * 9 / 20000) + 1;
-        std::vector<float> symbols;
-        for (size_t c = 0; c < source.carriers().frequency_hz.size(); ++c) {
-            for (int64_t k = first; k <= last; ++k) {
-                const std::complex<double> s = source.symbol(int(c), k);
-                symbols.push_back(float(s.real()));
-                symbols.push_back(float(s.imag()));
-            }
-        }
-        write(prefix + "_symbols.f32", symbols);
-
         FILE* meta = std::fopen((prefix + "_meta.txt").c_str(), "w");
         if (!meta) throw std::runtime_error("cannot write " + prefix + "_meta.txt");
-        std::fprintf(meta, "first_sample %llu\nsamples %llu\nfirst_symbol %lld\nsymbols %lld\n",
-                     (unsigned long long)result.first_sample, (unsigned long long)samples, (long long)first,
-                     (long long)(last - first + 1));
+        std::fprintf(meta, "first_sample %llu\nsamples %llu\n", (unsigned long long)result.first_sample,
+                     (unsigned long long)samples);
         std::fprintf(meta, "carriers");
-        for (double f : source.carriers().frequency_hz) std::fprintf(meta, " %.1f", f);
+        for (double f : transmit.carriers().frequency_hz) std::fprintf(meta, " %.1f", f);
         std::fprintf(meta, "\n");
         std::fclose(meta);
     }

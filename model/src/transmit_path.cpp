@@ -1,91 +1,109 @@
 // ============================================================================
 // transmit_path.cpp
-// One transmit path from timebase to DAC words
+// One transmit path from carrier FIFO to DAC words
 // ============================================================================
 #include "flagtail/transmit_path.hpp"
 
 #include <algorithm>
-#include <cmath>
 #include <stdexcept>
+
+#include "cfr_pulse.h"
+#include "lut_address.h"
 
 namespace flagtail {
 
-// ----------------------------------------------------------------------------
-// Predistorter stand-in
-// ----------------------------------------------------------------------------
-
 namespace {
 
-uint64_t integer_sqrt(uint64_t value) {
-    uint64_t root = 0;
-    uint64_t bit = uint64_t{1} << 62;
-    while (bit > value) bit >>= 2;
-    while (bit != 0) {
-        if (value >= root + bit) {
-            value -= root + bit;
-            root = (root >> 1) + bit;
-        } else {
-            root >>= 1;
-        }
-        bit >>= 2;
-    }
-    return root;
-}
+constexpr int kBlockSymbols = 255;
+constexpr int kLeadSymbols  = 1024;
 
 }  // namespace
 
-PredistorterStandIn::PredistorterStandIn(int taps) : taps_(taps) {
-    if (taps < 1 || taps > 4) throw std::invalid_argument("tap count out of range");
-    history_.assign(taps_, Sample{});
-    for (int bank = 0; bank < 2; ++bank)
-        for (int entry = 0; entry < kEntries; ++entry) table_[bank][0][entry] = Sample{32768, 0};
+uint8_t TransmitPath::address(int32_t i, int32_t q) {
+    return Predistorter::address(Sample{Predistorter::operand(int32_t(saturate(i, 18))),
+                                        Predistorter::operand(int32_t(saturate(q, 18)))});
 }
 
-void PredistorterStandIn::write_table(int bank, int tap, int entry, const Sample& gain) {
-    table_.at(bank).at(tap).at(entry) = Sample{int32_t(std::clamp(gain.i, -65536, 65535)),
-                                               int32_t(std::clamp(gain.q, -65536, 65535))};
-}
+uint32_t TransmitPath::magnitude(int entry) { return lut_magnitude(uint8_t(entry)); }
 
-Sample PredistorterStandIn::read_table(int bank, int tap, int entry) const {
-    return table_.at(bank).at(tap).at(entry);
-}
-
-uint8_t PredistorterStandIn::address(const Sample& input) {
-    const int64_t i = int64_t(saturate(input.i, 18)) >> 1;
-    const int64_t q = int64_t(saturate(input.q, 18)) >> 1;
-    const uint64_t power = std::min<uint64_t>(uint64_t(i * i + q * q) >> 16, 65535);
-    return uint8_t(std::min<uint64_t>(integer_sqrt(power), 255));
-}
-
-uint32_t PredistorterStandIn::magnitude(int entry) { return uint32_t(512 * entry + 256); }
-
-void PredistorterStandIn::reset() { history_.assign(taps_, Sample{}); }
-
-Sample PredistorterStandIn::step(const Sample& input, int bank) {
-    for (int tap = taps_ - 1; tap > 0; --tap) history_[tap] = history_[tap - 1];
-    history_[0] = Sample{int32_t(saturate(input.i, 18)), int32_t(saturate(input.q, 18))};
-
-    int64_t sum_i = 0;
-    int64_t sum_q = 0;
-    for (int tap = 0; tap < taps_; ++tap) {
-        const Sample& u = history_[tap];
-        const Sample& g = table_[bank][tap][address(u)];
-        const int64_t oi = u.i >> 1;
-        const int64_t oq = u.q >> 1;
-        sum_i += int64_t{g.i} * oi - int64_t{g.q} * oq;
-        sum_q += int64_t{g.i} * oq + int64_t{g.q} * oi;
-    }
-    return Sample{int32_t(saturate(round_shift(sum_i, 16), 16)), int32_t(saturate(round_shift(sum_q, 16), 16))};
+int TransmitPath::latency_cycles() const {
+    return Baseband::kLatencyCycles + cancellation_.latency_cycles() + Predistorter::kLatencyCycles;
 }
 
 // ----------------------------------------------------------------------------
-// Transmit path
+// Construction
 // ----------------------------------------------------------------------------
 
 TransmitPath::TransmitPath(const Config& config)
     : config_(config),
-      source_(config.carriers, config.seed, config.rms_level),
-      predistorter_(config.taps) {}
+      cancellation_(PeakCancellationConfig{config.pulse_length, config.generators}),
+      predistorter_(config.taps) {
+    for (int c = 0; c < Baseband::kCarriers; ++c)
+        random_state_.push_back((config.seed ? config.seed : 1) * 2654435761u + uint32_t(c) * 40503u + 1u);
+
+    // Power-up tables hold unity on tap 0
+    for (int bank = 0; bank < Predistorter::kBanks; ++bank)
+        for (int entry = 0; entry < Predistorter::kEntries; ++entry)
+            predistorter_.write_table(bank, 0, entry, Sample{Predistorter::kUnityGain, 0});
+
+    load_carriers(config.carriers, true);
+    fill_fifo();
+}
+
+void TransmitPath::load_carriers(const CarrierSet& carriers, bool immediate) {
+    if (carriers.frequency_hz.size() > size_t(Baseband::kCarriers))
+        throw std::invalid_argument("more than eight carriers");
+
+    // Cancellation pulse for the set, into the bank not in use
+    std::vector<cfr_carrier_t> list;
+    for (double frequency : carriers.frequency_hz)
+        list.push_back(cfr_carrier_t{int32_t(frequency), uint16_t(Baseband::kGainUnity)});
+    std::vector<int32_t> taps_i(config_.pulse_length), taps_q(config_.pulse_length);
+    if (cfr_pulse_compute(list.data(), int(list.size()), config_.pulse_length, CFR_WINDOW_BLACKMAN,
+                          taps_i.data(), taps_q.data()) != CFR_PULSE_OK)
+        throw std::runtime_error("cancellation pulse refused the carrier set");
+    const int bank = immediate ? 0 : 1 - pulse_bank_;
+    for (int k = 0; k < config_.pulse_length; ++k) cancellation_.write_pulse(bank, k, taps_i[k], taps_q[k]);
+    pending_pulse_bank_ = bank;
+    if (immediate) pulse_bank_ = bank;
+
+    for (int c = 0; c < Baseband::kCarriers; ++c) {
+        CarrierSettings settings;
+        if (c < int(carriers.frequency_hz.size())) {
+            settings.enable = true;
+            settings.frequency = frequency_word(carriers.frequency_hz[c]);
+            settings.gain = Baseband::kGainUnity;
+        }
+        baseband_.set_pending(c, settings);
+    }
+    config_.carriers = carriers;
+}
+
+// Random dibits for every enabled carrier, kept a little ahead of the reads
+void TransmitPath::fill_fifo() {
+    const uint32_t position = baseband_.timebase().symbol_count;
+    while (int32_t(written_until_ - position) < kLeadSymbols) {
+        for (int c = 0; c < Baseband::kCarriers; ++c) {
+            SymbolBlock block;
+            block.path = uint8_t(config_.path & 1);
+            block.carrier = uint8_t(c);
+            block.stamp = written_until_;
+            uint32_t& state = random_state_[c];
+            for (int k = 0; k < kBlockSymbols; ++k) {
+                state ^= state << 13;
+                state ^= state >> 17;
+                state ^= state << 5;
+                block.dibits.push_back(uint8_t(state >> 30));
+            }
+            fifo_.write(block, position, 0);
+        }
+        written_until_ += kBlockSymbols;
+    }
+}
+
+// ----------------------------------------------------------------------------
+// Events
+// ----------------------------------------------------------------------------
 
 void TransmitPath::schedule(const Event& event) {
     if (event.sample_count < sample_count_) throw std::invalid_argument("event scheduled in the past");
@@ -95,29 +113,43 @@ void TransmitPath::schedule(const Event& event) {
 }
 
 void TransmitPath::apply_events() {
+    static const char* kSets[3] = {"spread", "adjacent", "clustered"};
     while (!events_.empty() && events_.front().sample_count <= sample_count_) {
         const Event event = events_.front();
         events_.pop_front();
         switch (event.kind) {
             case EventKind::TableSwap: active_bank_ = int(event.data & 1); break;
-            case EventKind::CarrierChange: {
-                static const char* kSets[3] = {"spread", "adjacent", "clustered"};
-                source_.set_carriers(carrier_set(kSets[event.data % 3]));
-                break;
-            }
+            case EventKind::CarrierChange: load_carriers(carrier_set(kSets[event.data % 3]), false); break;
             default: break;
         }
     }
 }
 
+// ----------------------------------------------------------------------------
+// Step
+// ----------------------------------------------------------------------------
+
 DacWords TransmitPath::step() {
     apply_events();
 
-    // Baseband stand-in quantized to the 18-bit interface word
-    const std::complex<double> value = source_.step() * input_scale_ * 131072.0;
-    input_.i = int32_t(saturate(std::llround(value.real()), 18));
-    input_.q = int32_t(saturate(std::llround(value.imag()), 18));
+    // Carrier FIFO read on the symbol tick of this step
+    SymbolInput symbols;
+    const Timebase& timebase = baseband_.timebase();
+    if (timebase.shape_strobe && timebase.symbol_tick) {
+        const TickSymbols read = fifo_.read(timebase.symbol_count);
+        const int path = config_.path & 1;
+        symbols.valid = true;
+        for (int c = 0; c < Baseband::kCarriers; ++c) {
+            symbols.dibits |= uint16_t(read.dibit[path][c] & 3) << (2 * c);
+            if (read.present[path][c]) symbols.present |= uint8_t(1u << c);
+        }
+    }
+    const Sample composite = baseband_.step(symbols);
+    fill_fifo();
 
+    // The new pulse bank is selected when the baseband takes the new carriers
+    if (baseband_.taken()) pulse_bank_ = pending_pulse_bank_;
+    input_ = config_.cancellation ? cancellation_.step(composite, config_.threshold, pulse_bank_) : composite;
     output_ = predistorter_.step(input_, active_bank_);
     ++sample_count_;
 
@@ -125,19 +157,6 @@ DacWords TransmitPath::step() {
     words.word[0] = output_.i;
     words.word[1] = output_.q;
     return words;
-}
-
-void TransmitPath::skip(uint64_t samples) {
-    const uint64_t end = sample_count_ + samples;
-    while (sample_count_ < end) {
-        apply_events();
-        uint64_t next = end;
-        if (!events_.empty() && events_.front().sample_count < next) next = events_.front().sample_count;
-        if (next <= sample_count_) next = sample_count_ + 1;
-        source_.skip(next - sample_count_);
-        sample_count_ = next;
-    }
-    predistorter_.reset();
 }
 
 }  // namespace flagtail

@@ -61,11 +61,15 @@ public:
 
     void reset();
 
+    // Analog drive relative to the rated drive
+    void set_drive_scale(double scale) { drive_scale_ = scale; }
+
     const Amplifier& amplifier() const { return amplifier_; }
 
 private:
     DacReconstruction reconstruction_;
     Amplifier         amplifier_;
+    double            drive_scale_ = 1.0;
 };
 
 // ----------------------------------------------------------------------------

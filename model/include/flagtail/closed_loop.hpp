@@ -22,14 +22,14 @@ namespace flagtail {
 struct ClosedLoopConfig {
     int         taps = 3;
     std::string carriers = "spread";
-    int         captures = 2;                 // captures per adaptation block
-    uint64_t    block_interval = 400000;      // samples from block to block (10 ms)
+    int         captures = 8;                 // captures per adaptation block
+    uint64_t    block_interval = 60000;       // samples from block to block (1.5 ms)
     int         warm_up = 1280;               // samples simulated before a capture
     int         image_captures = 32;          // captures per gain and image estimate
     uint32_t    seed = 1;
     double      target_ratio = 0.85;          // linearized gain over the uncorrected gain
     bool        adapt = true;
-    double      input_scale = 1.0;
+    double      drive_scale = 1.0;            // analog drive, for runs without predistortion
     bool        ideal_observation = false;    // diagnostic: y taken from the amplifier directly
     ObservationChannelSettings channel;
     dsp_adaptation_settings    adaptation = default_adaptation();
@@ -65,6 +65,11 @@ class ClosedLoop {
 public:
     static constexpr int kPaths = 2;
 
+    // Two timeslots of 255 symbols, from reset or a carrier change until the
+    // carriers play
+    static constexpr uint64_t kStartSamples  = 1133334;
+    static constexpr uint64_t kChangeSamples = 1133334;
+
     explicit ClosedLoop(const ClosedLoopConfig& config);
 
     // Alignment and I/Q estimate of one path, as the firmware runs them
@@ -98,7 +103,7 @@ private:
     void select(int path);
     void load_settings(int path);
     void simulate(int path, int samples, Capture* capture, Window* window);
-    void skip_to(uint64_t sample_count);
+    void run_unobserved(uint64_t sample_count);
     static std::vector<dsp_sample> as_dsp(const std::vector<Sample>& samples);
 
     ClosedLoopConfig                                   config_;

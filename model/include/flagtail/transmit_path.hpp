@@ -1,52 +1,23 @@
 // ============================================================================
 // transmit_path.hpp
-// One transmit path from timebase to DAC words
+// One transmit path from carrier FIFO to DAC words
 // ============================================================================
 #pragma once
 
 #include <array>
 #include <cstdint>
 #include <deque>
-#include <memory>
+#include <string>
 #include <vector>
 
+#include "flagtail/baseband.hpp"
+#include "flagtail/carrier_fifo.hpp"
 #include "flagtail/carrier_standin.hpp"
+#include "flagtail/peak_cancellation.hpp"
+#include "flagtail/predistorter.hpp"
 #include "flagtail/types.hpp"
 
 namespace flagtail {
-
-// ----------------------------------------------------------------------------
-// Predistorter stand-in
-// ----------------------------------------------------------------------------
-
-// Same arithmetic as the predistorter unit: 17-bit operand (input >> 1),
-// complex gain with unity 2^15 and parts in [-65536, 65535], products summed
-// over taps and rounded by 16 bits to the 16-bit DAC word. The address is the
-// exact floor(sqrt(|operand|^2 >> 16)), where the unit uses its ROM.
-class PredistorterStandIn {
-public:
-    static constexpr int kEntries = 256;
-
-    explicit PredistorterStandIn(int taps);
-
-    int taps() const { return taps_; }
-    void write_table(int bank, int tap, int entry, const Sample& gain);
-    Sample read_table(int bank, int tap, int entry) const;
-    Sample step(const Sample& input, int bank);
-    void reset();
-
-    static uint8_t address(const Sample& input);
-    static uint32_t magnitude(int entry);
-
-private:
-    int taps_;
-    std::array<std::array<std::array<Sample, kEntries>, 4>, 2> table_{};
-    std::vector<Sample> history_;
-};
-
-// ----------------------------------------------------------------------------
-// Transmit path
-// ----------------------------------------------------------------------------
 
 // DAC output of one 40 MS/s sample: the I word with the frame pin high, then
 // the Q word with it low
@@ -62,16 +33,20 @@ public:
         int        taps = 3;
         CarrierSet carriers;
         uint32_t   seed = 1;
-        double     rms_level = 0.19952623;    // -14 dBFS
+        uint32_t   threshold = 73706;     // peak cancellation, 9.0 dB over -14 dBFS rms
+        int        pulse_length = 128;
+        int        generators = 4;
+        bool       cancellation = true;
     };
+
+    // Latency from the symbol tick that reads the carrier FIFO to the DAC
+    // word, in clk_sample cycles, as the sum of the unit latencies
+    int latency_cycles() const;
 
     explicit TransmitPath(const Config& config);
 
     // One 40 MS/s sample; events scheduled for this sample_count apply first
     DacWords step();
-
-    // Skips samples while nothing is observed; events inside the gap apply
-    void skip(uint64_t samples);
 
     // Replay of recorded sample-domain events
     void schedule(const Event& event);
@@ -83,22 +58,34 @@ public:
     const Sample& input() const { return input_; }
     const Sample& output() const { return output_; }
 
-    PredistorterStandIn& predistorter() { return predistorter_; }
-    CarrierStandIn& source() { return source_; }
+    Predistorter& predistorter() { return predistorter_; }
+    const Predistorter& predistorter() const { return predistorter_; }
+    const Baseband& baseband() const { return baseband_; }
+    const PeakCancellation& cancellation() const { return cancellation_; }
+    const CarrierSet& carriers() const { return config_.carriers; }
 
-    // Input level scale for runs without predistortion at equal output power
-    void set_input_scale(double scale) { input_scale_ = scale; }
+    // Table address of an 18-bit predistorter input, and the magnitude that
+    // represents every entry in the table expansion
+    static uint8_t address(int32_t i, int32_t q);
+    static uint32_t magnitude(int entry);
 
 private:
     void apply_events();
+    void load_carriers(const CarrierSet& carriers, bool immediate);
+    void fill_fifo();
 
     Config              config_;
-    CarrierStandIn      source_;
-    PredistorterStandIn predistorter_;
+    CarrierFifo         fifo_;
+    Baseband            baseband_;
+    PeakCancellation    cancellation_;
+    Predistorter        predistorter_;
     std::deque<Event>   events_;
+    std::vector<uint32_t> random_state_;
+    uint32_t            written_until_ = 1;     // next symbol stamp to write
     uint64_t            sample_count_ = 0;
     int                 active_bank_ = 0;
-    double              input_scale_ = 1.0;
+    int                 pulse_bank_ = 0;
+    int                 pending_pulse_bank_ = 0;
     Sample              input_;
     Sample              output_;
 };
