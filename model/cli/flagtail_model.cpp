@@ -130,7 +130,8 @@ int run_loop(const Options& options) {
     const uint64_t evaluate = uint64_t(options.number("evaluate", 0));
     const std::string out = options.text("out", "");
     const bool compare = options.flag("compare");
-    const double target = -40.0;
+    const double target = options.number("target", -40.0);
+    const int limit = int(options.number("limit", 20));
     if (!out.empty()) mkdir(out.c_str(), 0755);
 
     ClosedLoop loop(config);
@@ -199,9 +200,15 @@ int run_loop(const Options& options) {
                             path, 20.0 * std::log10(scale), r.nmse_db, r.output_power, r.peak_dac);
             }
         }
-        if (config.adapt && (converged < 0 || final_value > target)) ++failures;
+        if (converged < 0 || converged >= limit || final_value > target || f.rejected > 0 || saturated[path] > 0) {
+            std::printf("FAIL path %d: needs convergence before block %d, final NMSE <= %.1f dB, no rejected "
+                        "solve and no saturated entry\n",
+                        path, limit, target);
+            ++failures;
+        }
     }
-    return 0;
+    std::printf("loop: %s\n", failures ? "FAIL" : "pass");
+    return failures ? 1 : 0;
 }
 
 // ----------------------------------------------------------------------------
@@ -253,7 +260,7 @@ int main(int argc, char** argv) {
         if (command == "loop")
             return run_loop(parse(argc, argv, 2,
                                   {"taps", "carriers", "captures", "seed", "ppm", "image", "noise", "step", "loading", "leakage",
-                                   "target-ratio", "ideal-observation", "image-captures", "blocks", "paths", "switch-after", "switch-to", "evaluate", "compare", "out"}));
+                                   "target-ratio", "ideal-observation", "image-captures", "blocks", "paths", "switch-after", "switch-to", "evaluate", "compare", "target", "limit", "out"}));
         if (command == "reference")
             return run_reference(parse(argc, argv, 2, {"taps", "carriers", "seed", "power", "evaluate", "paths", "out"}));
         if (command == "budget") return run_budget(parse(argc, argv, 2, {}));

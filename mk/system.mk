@@ -1,0 +1,58 @@
+# ============================================================================
+# system.mk
+# Closed-loop model runs and figures of merit
+# ============================================================================
+
+SYSTEM_BUILD   := $(BUILD)/system
+SYSTEM_MODEL   := $(BUILD)/model/bin/flagtail_model
+SYSTEM_FIGURES := OMP_NUM_THREADS=2 OPENBLAS_NUM_THREADS=2 python3 scripts/figures.py
+
+# ----------------------------------------------------------------------------
+# CI smoke run
+# ----------------------------------------------------------------------------
+
+# Both paths, spread carriers, 3 taps, six blocks with eight image captures
+system-smoke: refmodel
+	@mkdir -p $(SYSTEM_BUILD)/smoke
+	$(SYSTEM_MODEL) loop --taps 3 --carriers spread --blocks 6 --limit 4 --image-captures 8 \
+	    --out $(SYSTEM_BUILD)/smoke > $(SYSTEM_BUILD)/smoke/loop.txt
+	$(SYSTEM_FIGURES) convergence $(SYSTEM_BUILD)/smoke/blocks.csv --limit 4
+
+# The figures script must refuse a run that misses the targets
+system-figures-check: system-smoke
+	@if $(SYSTEM_FIGURES) convergence $(SYSTEM_BUILD)/smoke/blocks.csv --target -70 > /dev/null; then \
+	    echo "figures script passed an unreachable target"; exit 1; \
+	else echo "figures script refused an unreachable target"; fi
+
+CHECKS += system-smoke system-figures-check
+
+# ----------------------------------------------------------------------------
+# Release runs
+# ----------------------------------------------------------------------------
+
+SYSTEM_SETS := spread adjacent clustered
+SYSTEM_TAPS := 3 4
+SYSTEM_LOOP_RUNS := $(foreach s,$(SYSTEM_SETS),$(foreach t,$(SYSTEM_TAPS),system-loop-$(s)-$(t)))
+
+# Twenty blocks, 10 ms evaluation, comparison without predistortion
+$(SYSTEM_LOOP_RUNS): system-loop-%: refmodel
+	@mkdir -p $(SYSTEM_BUILD)/loop-$*
+	$(SYSTEM_MODEL) loop --taps $(lastword $(subst -, ,$*)) --carriers $(firstword $(subst -, ,$*)) \
+	    --blocks 20 --evaluate 400000 --compare --out $(SYSTEM_BUILD)/loop-$* \
+	    > $(SYSTEM_BUILD)/loop-$*/loop.txt
+	$(SYSTEM_FIGURES) evaluate $(SYSTEM_BUILD)/loop-$* --json $(SYSTEM_BUILD)/loop-$*/figures.json \
+	    > $(SYSTEM_BUILD)/loop-$*/figures.txt; status=$$?; cat $(SYSTEM_BUILD)/loop-$*/figures.txt; exit $$status
+	$(SYSTEM_FIGURES) convergence $(SYSTEM_BUILD)/loop-$*/blocks.csv
+
+# 500 blocks of adjacent carriers, then spread carriers for 20 blocks
+system-dr3-3 system-dr3-4: system-dr3-%: refmodel
+	@mkdir -p $(SYSTEM_BUILD)/dr3-$*
+	$(SYSTEM_MODEL) loop --taps $* --carriers adjacent --blocks 520 --switch-after 500 --switch-to spread \
+	    --out $(SYSTEM_BUILD)/dr3-$* > $(SYSTEM_BUILD)/dr3-$*/loop.txt
+	$(SYSTEM_FIGURES) convergence $(SYSTEM_BUILD)/dr3-$*/blocks.csv --start-block 500
+
+system-release: $(SYSTEM_LOOP_RUNS) system-dr3-3 system-dr3-4
+
+RELEASE_RUNS += $(SYSTEM_LOOP_RUNS) system-dr3-3 system-dr3-4
+
+.PHONY: system-smoke system-figures-check system-release $(SYSTEM_LOOP_RUNS) system-dr3-3 system-dr3-4

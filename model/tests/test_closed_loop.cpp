@@ -1,0 +1,89 @@
+// ============================================================================
+// test_closed_loop.cpp
+// Event replay, determinism and a short closed loop
+// ============================================================================
+#include <cmath>
+#include <cstdio>
+#include <vector>
+
+#include "flagtail/closed_loop.hpp"
+
+using namespace flagtail;
+
+namespace {
+
+int failures = 0;
+
+void check(bool condition, const char* what, double value) {
+    std::printf("%-6s %-60s %10.3f\n", condition ? "pass" : "FAIL", what, value);
+    if (!condition) ++failures;
+}
+
+std::vector<int32_t> words(TransmitPath& path, int count) {
+    std::vector<int32_t> result;
+    for (int n = 0; n < count; ++n) {
+        const DacWords dac = path.step();
+        result.push_back(dac.word[0]);
+        result.push_back(dac.word[1]);
+    }
+    return result;
+}
+
+}  // namespace
+
+int main() {
+    TransmitPath::Config config;
+    config.carriers = carrier_set("spread");
+
+    // Two paths built alike give the same words
+    {
+        TransmitPath first(config);
+        TransmitPath second(config);
+        const std::vector<int32_t> a = words(first, 700000);
+        const std::vector<int32_t> b = words(second, 700000);
+        double power = 0.0;
+        for (size_t k = a.size() - 100000; k < a.size(); ++k) power += double(a[k]) * a[k];
+        check(a == b, "identical configuration gives identical DAC words", 0);
+        check(power > 0.0, "carriers play after the first slot and drain", power);
+    }
+
+    // A table swap applies at exactly its sample_count
+    {
+        TransmitPath reference(config);
+        TransmitPath swapped(config);
+        for (int e = 0; e < Predistorter::kEntries; ++e)
+            swapped.predistorter().write_table(1, 0, e, Sample{Predistorter::kUnityGain / 2, 0});
+        Event event;
+        event.sample_count = 650000;
+        event.kind = EventKind::TableSwap;
+        event.data = 1;
+        swapped.schedule(event);
+        const std::vector<int32_t> a = words(reference, 660000);
+        const std::vector<int32_t> b = words(swapped, 660000);
+        size_t first_difference = a.size();
+        for (size_t k = 0; k < a.size(); ++k)
+            if (a[k] != b[k]) {
+                first_difference = k;
+                break;
+            }
+        check(first_difference / 2 == 650000, "swap takes effect at its sample_count", double(first_difference / 2));
+        check(swapped.active_bank() == 1, "bank 1 active after the swap", swapped.active_bank());
+    }
+
+    // A short loop on one path converges and keeps its tables in range
+    {
+        ClosedLoopConfig loop_config;
+        loop_config.image_captures = 8;
+        ClosedLoop loop(loop_config);
+        const bool aligned = loop.align(0);
+        check(aligned && loop.alignment(0).delay > 40, "alignment finds the loop delay", loop.alignment(0).delay);
+        BlockRecord last;
+        for (int block = 0; block < 5; ++block) last = loop.run_block(0, block);
+        check(last.nmse_db <= -40.0, "NMSE at or below -40 dB after five blocks", last.nmse_db);
+        check(loop.adaptation(0).rejected == 0, "no rejected solve", double(loop.adaptation(0).rejected));
+        check(last.largest_gain < 1.5, "largest table part below 1.5", last.largest_gain);
+    }
+
+    std::printf("closed loop: %d failures\n", failures);
+    return failures ? 1 : 0;
+}
