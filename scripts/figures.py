@@ -15,9 +15,7 @@ import sys
 
 import numpy as np
 
-SAMPLE_RATE = 40.0e6
 SYMBOL_RATE = 18.0e3
-SAMPLES_PER_SYMBOL = SAMPLE_RATE / SYMBOL_RATE
 ROLLOFF = 0.35
 CHANNEL_SPACING = 25.0e3
 EDGE_SYMBOLS = 12
@@ -35,6 +33,7 @@ def load_dump(prefix):
             key, _, value = line.strip().partition(" ")
             meta[key] = value
     first_sample = int(meta["first_sample"])
+    sample_rate = float(meta["sample_rate"])
     carriers = [float(f) for f in meta["carriers"].split()]
 
     def complex_file(name):
@@ -49,6 +48,7 @@ def load_dump(prefix):
         raise ValueError(f"{prefix}: input and output lengths differ")
     return {
         "first_sample": first_sample,
+        "sample_rate": sample_rate,
         "carriers": carriers,
         "reference": reference,
         "output": output,
@@ -112,13 +112,15 @@ def carrier_evm(dump, carrier_index, signal="output"):
     and at the symbol timing that gives the lowest EVM."""
     samples = dump[signal]
     count = samples.size
-    time = (dump["first_sample"] + np.arange(count)) / SAMPLE_RATE
+    rate = dump["sample_rate"]
+    period = rate / SYMBOL_RATE
+    time = (dump["first_sample"] + np.arange(count)) / rate
     baseband = samples * np.exp(-2j * np.pi * dump["carriers"][carrier_index] * time)
-    filtered = np.fft.ifft(np.fft.fft(baseband) * rrc_response(np.fft.fftfreq(count, 1.0 / SAMPLE_RATE)))
+    filtered = np.fft.ifft(np.fft.fft(baseband) * rrc_response(np.fft.fftfreq(count, 1.0 / rate)))
 
     grid = np.arange(count)
-    first = EDGE_SYMBOLS * SAMPLES_PER_SYMBOL
-    instants = np.arange(first, count - first, SAMPLES_PER_SYMBOL)
+    first = EDGE_SYMBOLS * period
+    instants = np.arange(first, count - first, period)
     if instants.size < 50:
         raise ValueError("too few symbols for EVM")
 
@@ -127,8 +129,8 @@ def carrier_evm(dump, carrier_index, signal="output"):
         received = np.interp(position, grid, filtered.real) + 1j * np.interp(position, grid, filtered.imag)
         return symbol_error(received)
 
-    coarse = min((error(o), o) for o in np.arange(TIMING_STEPS) * SAMPLES_PER_SYMBOL / TIMING_STEPS)
-    step = SAMPLES_PER_SYMBOL / TIMING_STEPS
+    coarse = min((error(o), o) for o in np.arange(TIMING_STEPS) * period / TIMING_STEPS)
+    step = period / TIMING_STEPS
     fine = min((error(o), o) for o in coarse[1] + np.linspace(-step, step, 21))
     return 100.0 * fine[0]
 
@@ -139,7 +141,7 @@ def carrier_leakage(dump, signal="output"):
     spectrum of the whole record."""
     samples = dump[signal]
     spectrum = np.abs(np.fft.fft(samples * np.blackman(samples.size))) ** 2
-    frequency = np.fft.fftfreq(samples.size, 1.0 / SAMPLE_RATE)
+    frequency = np.fft.fftfreq(samples.size, 1.0 / dump["sample_rate"])
 
     def power(centre):
         near = np.abs(frequency - centre) < SYMBOL_RATE

@@ -95,14 +95,14 @@ int dsp_adaptation_block(dsp_adaptation *state, const dsp_adaptation_settings *s
     if (statistics->peak_entry > state->highest_entry)
         state->highest_entry = statistics->peak_entry;
     last_entry = state->highest_entry + settings->entry_margin;
-    dsp_table_expand(state->taps, next, inputs->powers, inputs->magnitude, last_entry, &action->table,
-                     &state->last_table);
+    dsp_table_expand(state->taps, next, inputs->powers, last_entry, &action->table, &state->last_table);
     if (state->last_table.saturated > 0) {
         ++state->rejected;
         return state->last_reason = DSP_REASON_GAIN;
     }
     state->last_peak = dsp_table_replay_peak(&action->table, inputs->capture, inputs->capture_length,
-                                             inputs->address);
+                                             inputs->magnitude, settings->output_limit, inputs->address,
+                                             &state->last_replay);
     if (state->last_peak > settings->output_limit) {
         ++state->rejected;
         return state->last_reason = DSP_REASON_PEAK;

@@ -51,6 +51,7 @@ typedef struct {
     dsp_solve_report  last_solve;
     dsp_table_report  last_table;
     uint32_t          last_peak;       /* replayed output peak of the last expansion */
+    dsp_replay_count  last_replay;
 } dsp_adaptation;
 
 /* What the control core does after a block: write then swap, or swap back */

@@ -133,24 +133,19 @@ int dsp_solve(const dsp_statistics *statistics, const dsp_solver_settings *setti
     for (a = 0; a < n; ++a)
         increment[a] = c_scale(increment[a], scale[a]);
 
-    /* Residual predicted from the sums, E - 2 mu Re(p^H d) + mu^2 d^H R d */
+    /* Residual predicted from the sums, E - 2 mu Re(p^H d) + mu^2 d^H R d.
+     * The normalized solution t satisfies (S R S + loading I) t = S p, so
+     * d^H R d = Re(t^H S p) - loading |t|^2, which costs O(n) and not O(n^2). */
     linear = 0.0;
     quadratic = 0.0;
     for (a = 0; a < n; ++a) {
+        const double t_re = increment[a].re / scale[a];
+        const double t_im = increment[a].im / scale[a];
         linear += (double)statistics->cross_re[a] * increment[a].re +
                   (double)statistics->cross_im[a] * increment[a].im;
-        for (b = 0; b < n; ++b) {
-            dsp_complex entry;
-            if (a <= b) {
-                const int index = dsp_gram_index(a, b, n);
-                entry = c_make((double)statistics->gram_re[index], (double)statistics->gram_im[index]);
-            } else {
-                const int index = dsp_gram_index(b, a, n);
-                entry = c_make((double)statistics->gram_re[index], -(double)statistics->gram_im[index]);
-            }
-            quadratic += c_cmul(increment[a], c_mul(entry, increment[b])).re;
-        }
+        quadratic -= settings->loading * (t_re * t_re + t_im * t_im);
     }
+    quadratic += linear;
     error = error - 2.0 * settings->step * linear + settings->step * settings->step * quadratic;
     report->predicted_residual = error / reference;
 
@@ -178,15 +173,15 @@ void dsp_solve_operations(int n, dsp_operation_count *count)
 
     /* Tallied loop by loop from dsp_solve */
     count->square_roots = f;
-    count->divisions = f + f + f + 1;
+    count->divisions = f + f + f + 2 * f + 1;
     count->multiplications = upper * 3 + f * 2                /* normalization */
                            + pairs * 3 + triples * 6 + pairs * 2  /* LDL */
                            + pairs * 4 + f * 2 + pairs * 4 + f * 2 /* substitution */
-                           + f * 2 + f * f * 8 + 4                /* predicted residual */
+                           + f * 4 + f * 2 + 4                    /* predicted residual */
                            + f * 4;                               /* update */
     count->additions = f
                      + pairs * 2 + triples * 4
                      + pairs * 4 + pairs * 4
-                     + f * 2 + f * f * 5 + 2
+                     + f * 2 + f * 2 + 4
                      + f * 6;
 }

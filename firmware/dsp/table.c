@@ -57,14 +57,13 @@ void dsp_table_identity(int taps, dsp_table *table)
 }
 
 void dsp_table_expand(int taps, const dsp_complex coefficients[DSP_MAX_FUNCTIONS],
-                      const dsp_power_table *powers, const uint32_t magnitude[DSP_ENTRIES],
-                      uint32_t last_entry, dsp_table *table, dsp_table_report *report)
+                      const dsp_power_table *powers, uint32_t last_entry, dsp_table *table,
+                      dsp_table_report *report)
 {
     /* coefficient words times r^k in 16 fraction bits leave 40 fraction bits */
     const int shift = DSP_COEFFICIENT_BITS + DSP_POWER_SHIFT - 15;
     int64_t word_re[DSP_MAX_FUNCTIONS];
     int64_t word_im[DSP_MAX_FUNCTIONS];
-    uint64_t bound = 0;
     int m;
     int k;
     uint32_t e;
@@ -81,7 +80,6 @@ void dsp_table_expand(int taps, const dsp_complex coefficients[DSP_MAX_FUNCTIONS
     }
 
     for (m = 0; m < DSP_MAX_TAPS; ++m) {
-        uint64_t tap_peak = 0;
         for (e = 0; e < DSP_ENTRIES; ++e) {
             int64_t part[2];
             int p;
@@ -117,39 +115,68 @@ void dsp_table_expand(int taps, const dsp_complex coefficients[DSP_MAX_FUNCTIONS
                 table->gain[m][e][p] = (int32_t)value;
             }
 
-            /* Output bound of this tap at the top of the entry */
-            {
-                const int64_t gi = table->gain[m][e][0];
-                const int64_t gq = table->gain[m][e][1];
-                const uint64_t size = dsp_isqrt64((uint64_t)(gi * gi + gq * gq)) + 1u;
-                const uint64_t peak = (size * ((magnitude[e] + 256u) >> 1)) >> 16;
-                if (peak > tap_peak)
-                    tap_peak = peak;
-            }
         }
-        bound += tap_peak;
     }
-    report->output_bound = bound > 0xffffffffu ? 0xffffffffu : (uint32_t)bound;
 }
 
 uint32_t dsp_table_replay_peak(const dsp_table *table, const int32_t (*input)[2], int length,
-                               dsp_address_function address)
+                               const uint32_t magnitude[DSP_ENTRIES], uint32_t limit,
+                               dsp_address_function address, dsp_replay_count *count)
 {
+    uint64_t tap_peak[DSP_MAX_TAPS] = {0, 0, 0, 0};
+    uint64_t bound = 0;
     uint32_t peak = 0;
+    uint32_t first_replayed = DSP_ENTRIES;
+    uint8_t entries[DSP_MAX_TAPS];
     int n;
     int m;
+    int e;
+
+    /* Bound of the output over inputs whose entries all lie below e: every
+     * tap at the largest gain times magnitude it can reach there. Samples
+     * below the first entry whose bound passes the limit need no replay. */
+    for (e = 0; e < DSP_ENTRIES; ++e) {
+        uint64_t next = 0;
+        for (m = 0; m < table->taps; ++m) {
+            const int64_t gi = table->gain[m][e][0];
+            const int64_t gq = table->gain[m][e][1];
+            const uint64_t size = dsp_isqrt64((uint64_t)(gi * gi + gq * gq)) + 1u;
+            const uint64_t value = (size * ((magnitude[e] + 256u) >> 1)) >> 16;
+            if (value > tap_peak[m])
+                tap_peak[m] = value;
+            next += tap_peak[m];
+        }
+        if (next > limit) {
+            first_replayed = (uint32_t)e;
+            break;
+        }
+        bound = next;
+    }
+    peak = bound > 0xffffffffu ? 0xffffffffu : (uint32_t)bound;
+    if (count) {
+        count->first_replayed = first_replayed;
+        count->replayed = 0;
+    }
 
     for (n = table->taps - 1; n < length; ++n) {
         int64_t sum[2] = {0, 0};
+        int high = 0;
         int p;
+
         for (m = 0; m < table->taps; ++m) {
-            const int32_t i = input[n - m][0];
-            const int32_t q = input[n - m][1];
-            const uint8_t entry = address(i, q);
-            const int64_t gi = table->gain[m][entry][0];
-            const int64_t gq = table->gain[m][entry][1];
-            const int64_t oi = i >> 1;
-            const int64_t oq = q >> 1;
+            entries[m] = address(input[n - m][0], input[n - m][1]);
+            high |= entries[m] >= first_replayed;
+        }
+        if (!high)
+            continue;
+        if (count)
+            ++count->replayed;
+
+        for (m = 0; m < table->taps; ++m) {
+            const int64_t gi = table->gain[m][entries[m]][0];
+            const int64_t gq = table->gain[m][entries[m]][1];
+            const int64_t oi = input[n - m][0] >> 1;
+            const int64_t oq = input[n - m][1] >> 1;
             sum[0] += gi * oi - gq * oq;
             sum[1] += gi * oq + gq * oi;
         }

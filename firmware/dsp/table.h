@@ -27,27 +27,33 @@ typedef struct {
 typedef struct {
     int      saturated;       /* entries whose part was clamped */
     uint32_t last_entry;      /* last entry computed; higher entries repeat it */
-    uint32_t output_bound;    /* largest output magnitude, 16-bit LSBs */
 } dsp_table_report;
 
 /* Coefficient in 24 fraction bits, rounded half away from zero */
 int64_t dsp_coefficient_word(double value);
 
 /* Expands coefficients over entries 0..last_entry and holds the last value
- * above it. magnitude is the representative magnitude of every entry in
- * LSBs of the 18-bit input. */
+ * above it */
 void dsp_table_expand(int taps, const dsp_complex coefficients[DSP_MAX_FUNCTIONS],
-                      const dsp_power_table *powers, const uint32_t magnitude[DSP_ENTRIES],
-                      uint32_t last_entry, dsp_table *table, dsp_table_report *report);
+                      const dsp_power_table *powers, uint32_t last_entry, dsp_table *table,
+                      dsp_table_report *report);
 
 /* Table address of an 18-bit input sample, as the predistorter forms it */
 typedef uint8_t (*dsp_address_function)(int32_t i, int32_t q);
 
-/* Largest output part when the table is applied to a capture of the
- * predistorter input, with the predistorter's own arithmetic and before its
- * output saturation */
+typedef struct {
+    uint32_t first_replayed;    /* lowest entry whose bound passes the limit */
+    uint32_t replayed;          /* samples replayed */
+} dsp_replay_count;
+
+/* Largest output part of the table on a capture of the predistorter input,
+ * with the predistorter's own arithmetic and before its output saturation.
+ * Only samples that address an entry at or above the first one whose
+ * per-entry bound passes the limit are replayed; the bound covers the rest,
+ * so a result at or below the limit holds for the whole capture. */
 uint32_t dsp_table_replay_peak(const dsp_table *table, const int32_t (*input)[2], int length,
-                               dsp_address_function address);
+                               const uint32_t magnitude[DSP_ENTRIES], uint32_t limit,
+                               dsp_address_function address, dsp_replay_count *count);
 
 /* Unity table, as loaded at power-up */
 void dsp_table_identity(int taps, dsp_table *table);

@@ -13,6 +13,7 @@
 
 #include "flagtail/closed_loop.hpp"
 #include "solver.h"
+#include "statistics.h"
 
 using namespace flagtail;
 
@@ -122,6 +123,7 @@ int run_loop(const Options& options) {
     config.adaptation.solver.leakage = options.number("leakage", config.adaptation.solver.leakage);
     config.target_ratio = options.number("target-ratio", config.target_ratio);
     config.ideal_observation = options.flag("ideal-observation");
+    config.indirect = options.flag("indirect");
     config.image_captures = int(options.number("image-captures", config.image_captures));
     const int blocks = int(options.number("blocks", 20));
     const int paths = int(options.number("paths", 2));
@@ -146,7 +148,7 @@ int run_loop(const Options& options) {
     }
 
     FILE* csv = out.empty() ? nullptr : std::fopen((out + "/blocks.csv").c_str(), "w");
-    if (csv) std::fprintf(csv, "block,path,nmse_db,residual_db,reason,bank,saturated,bound,replay_peak,peak_entry,largest_gain\n");
+    if (csv) std::fprintf(csv, "block,path,nmse_db,residual_db,reason,bank,saturated,replayed,replay_peak,peak_entry,largest_gain\n");
 
     std::vector<std::vector<double>> history(paths);
     std::vector<std::vector<double>> after_switch(paths);
@@ -169,7 +171,7 @@ int run_loop(const Options& options) {
                         r.largest_gain);
             if (csv)
                 std::fprintf(csv, "%d,%d,%.3f,%.3f,%s,%d,%d,%u,%u,%u,%.4f\n", block, path, r.nmse_db, r.residual_db,
-                             reason_name(r.reason), r.active_bank, r.saturated, r.output_bound, r.replay_peak,
+                             reason_name(r.reason), r.active_bank, r.saturated, r.replayed, r.replay_peak,
                              r.peak_entry, r.largest_gain);
         }
     }
@@ -242,6 +244,43 @@ int run_reference(const Options& options) {
 // ----------------------------------------------------------------------------
 
 int run_budget(const Options&) {
+    // Assumed costs, not measured: soft-float double on the RV32IM core,
+    // 64-bit multiply-add in integer code, one table word over the bus
+    const double kCore = 50.0e6;
+    const double kSample = 80.0e6;
+    const double kAdd = 80, kMultiply = 120, kDivide = 500, kRoot = 800, kConvert = 60;
+    const double kMultiplyAdd = 20, kAddress = 30, kRootInteger = 300, kWrite = 20;
+    const int kCaptures = 8;
+    const int kLanes = 3;
+    const double kReplayShare = 0.05;
+
+    std::printf("%-28s %10s %10s\n", "step (ms)", "3 taps", "4 taps");
+    double total[2] = {0.0, 0.0};
+    double rows[6][2];
+    for (int column = 0; column < 2; ++column) {
+        const int taps = 3 + column;
+        const int functions = taps * DSP_ORDERS;
+        const int gram = functions * (functions + 1) / 2;
+        dsp_operation_count count;
+        dsp_solve_operations(functions, &count);
+
+        rows[0][column] = kCaptures * DSP_CAPTURE_LENGTH / 40.0e6 * 1e3;
+        const double per_sample = std::ceil(double(gram + functions + 2) / kLanes);
+        rows[1][column] = kCaptures * DSP_CAPTURE_LENGTH * per_sample / kSample * 1e3;
+        rows[2][column] = (count.additions * kAdd + count.multiplications * kMultiply + count.divisions * kDivide +
+                           count.square_roots * kRoot + 2.0 * (gram + functions + 2) * kConvert) /
+                          kCore * 1e3;
+        rows[3][column] = taps * DSP_ENTRIES * (2.0 * DSP_ORDERS * kMultiplyAdd + 40.0) / kCore * 1e3;
+        rows[4][column] = (taps * DSP_ENTRIES * kRootInteger + DSP_CAPTURE_LENGTH * taps * kAddress +
+                           kReplayShare * DSP_CAPTURE_LENGTH * taps * 5.0 * kMultiplyAdd) /
+                          kCore * 1e3;
+        rows[5][column] = taps * DSP_ENTRIES * 2.0 * kWrite / kCore * 1e3;
+        for (int r = 0; r < 6; ++r) total[column] += rows[r][column];
+    }
+    const char* names[6] = {"capture, 8 x 4096", "correlation, 8 captures", "solve", "expansion", "replay check",
+                            "table write"};
+    for (int r = 0; r < 6; ++r) std::printf("%-28s %10.1f %10.1f\n", names[r], rows[r][0], rows[r][1]);
+    std::printf("%-28s %10.1f %10.1f\n", "total", total[0], total[1]);
     std::printf("functions additions multiplications divisions square_roots\n");
     for (int functions : {15, 20}) {
         dsp_operation_count count;
@@ -249,18 +288,19 @@ int run_budget(const Options&) {
         std::printf("%9d %9lu %15lu %9lu %12lu\n", functions, count.additions, count.multiplications,
                     count.divisions, count.square_roots);
     }
-    return 0;
+    return total[1] < 100.0 ? 0 : 1;
 }
 
 }  // namespace
 
 int main(int argc, char** argv) {
+    std::setvbuf(stdout, nullptr, _IOLBF, 0);
     try {
         const std::string command = argc > 1 ? argv[1] : "";
         if (command == "loop")
             return run_loop(parse(argc, argv, 2,
                                   {"taps", "carriers", "captures", "seed", "ppm", "image", "noise", "step", "loading", "leakage",
-                                   "target-ratio", "ideal-observation", "image-captures", "blocks", "paths", "switch-after", "switch-to", "evaluate", "compare", "target", "limit", "out"}));
+                                   "target-ratio", "ideal-observation", "indirect", "image-captures", "blocks", "paths", "switch-after", "switch-to", "evaluate", "compare", "target", "limit", "out"}));
         if (command == "reference")
             return run_reference(parse(argc, argv, 2, {"taps", "carriers", "seed", "power", "evaluate", "paths", "out"}));
         if (command == "budget") return run_budget(parse(argc, argv, 2, {}));

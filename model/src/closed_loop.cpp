@@ -29,16 +29,15 @@ dsp_adaptation_settings ClosedLoopConfig::default_adaptation() {
     return settings;
 }
 
-// NMSE after the best complex gain and a delay searched over +-1 channel
-// sample in steps of 1/40, the time alignment that the figure assumes
+// NMSE after the best complex gain and a delay within one channel sample,
+// found on a grid of 0.1 and then of 0.01 sample, the time alignment that the
+// figure assumes. At most 16384 samples are used.
 double ClosedLoop::Window::nmse_db(double* best_delay) const {
     constexpr int kTaps = 32;
-    constexpr int kSteps = 40;
-    const size_t count = output.size();
+    const size_t count = std::min<size_t>(output.size(), 16384);
     if (count <= 2 * kTaps) return 0.0;
-    double best = 1e300;
-    for (int step = -kSteps; step <= kSteps; ++step) {
-        const double delay = double(step) / kSteps;
+
+    auto error = [&](double delay) {
         std::vector<double> taps(kTaps);
         double sum = 0.0;
         for (int k = 0; k < kTaps; ++k) {
@@ -60,12 +59,27 @@ double ClosedLoop::Window::nmse_db(double* best_delay) const {
             energy_reference += std::norm(shifted);
         }
         const double fitted = std::norm(cross) / energy_reference;
-        const double value = std::max(energy_output - fitted, 1e-30) / fitted;
+        return std::max(energy_output - fitted, 1e-30) / fitted;
+    };
+
+    double best = 1e300;
+    double at = 0.0;
+    for (int step = -10; step <= 10; ++step) {
+        const double value = error(step / 10.0);
         if (value < best) {
             best = value;
-            if (best_delay) *best_delay = delay;
+            at = step / 10.0;
         }
     }
+    const double centre = at;
+    for (int step = -9; step <= 9; ++step) {
+        const double value = error(centre + step / 100.0);
+        if (value < best) {
+            best = value;
+            at = centre + step / 100.0;
+        }
+    }
+    if (best_delay) *best_delay = at;
     return 10.0 * std::log10(best);
 }
 
@@ -292,7 +306,21 @@ BlockRecord ClosedLoop::run_block(int path, int block) {
         Capture capture;
         simulate(path, Capture::kLength, &capture, &window);
         valid = valid && !receiver_.slipped();
-        correlator_.accumulate(capture, statistics);
+        if (config_.indirect) {
+            // Post-inverse fit: basis of the observation, target the
+            // predistorter output in input units, as error y - (y - 4x)
+            Capture post;
+            for (int n = 0; n < Capture::kLength; ++n) {
+                const Sample& y = capture.y[n];
+                const Sample& x = capture.x[n];
+                post.u.push_back(y);
+                post.x.push_back(x);
+                post.y.push_back(Sample{y.i - 4 * x.i, y.q - 4 * x.q});
+            }
+            correlator_.accumulate(post, statistics);
+        } else {
+            correlator_.accumulate(capture, statistics);
+        }
         last_input.clear();
         for (const Sample& u : capture.u) last_input.push_back({u.i, u.q});
     }
@@ -304,7 +332,38 @@ BlockRecord ClosedLoop::run_block(int path, int block) {
                                                  double(statistics.reference_energy))
                              : 0.0;
 
-    if (config_.adapt) {
+    if (config_.adapt && config_.indirect) {
+        // Indirect learning: the post-inverse is copied without swap checks
+        dsp_complex zero[DSP_MAX_FUNCTIONS];
+        dsp_complex next[DSP_MAX_FUNCTIONS];
+        for (dsp_complex& value : zero) value = dsp_complex{0.0, 0.0};
+        dsp_solver_settings solver = config_.adaptation.solver;
+        solver.step = 1.0;
+        solver.leakage = 0.0;
+        dsp_solve_report report;
+        const int status = dsp_solve(&statistics, &solver, zero, next, &report);
+        if (status == DSP_SOLVE_OK) {
+            dsp_table table;
+            dsp_table_report table_report;
+            dsp_table_expand(config_.taps, next, &correlator_.powers(),
+                             statistics.peak_entry + config_.adaptation.entry_margin, &table, &table_report);
+            TransmitPath& transmit = *transmit_[path];
+            const int bank = 1 - indirect_bank_[path];
+            for (int m = 0; m < config_.taps; ++m)
+                for (int e = 0; e < DSP_ENTRIES; ++e)
+                    transmit.predistorter().write_table(bank, m, e, Sample{table.gain[m][e][0], table.gain[m][e][1]});
+            Event event;
+            event.sample_count = transmit.sample_count() + 1;
+            event.kind = EventKind::TableSwap;
+            event.path = uint8_t(path);
+            event.data = uint32_t(bank);
+            transmit.schedule(event);
+            indirect_bank_[path] = bank;
+            firmware_[path].active_bank = bank;
+            record.saturated = table_report.saturated;
+        }
+        record.reason = status == DSP_SOLVE_OK ? DSP_REASON_NONE : DSP_REASON_PIVOT;
+    } else if (config_.adapt) {
         dsp_block_action action;
         dsp_block_inputs inputs;
         inputs.powers = &correlator_.powers();
@@ -330,7 +389,7 @@ BlockRecord ClosedLoop::run_block(int path, int block) {
             transmit.schedule(event);
         }
         record.saturated = firmware_[path].last_table.saturated;
-        record.output_bound = firmware_[path].last_table.output_bound;
+        record.replayed = firmware_[path].last_replay.replayed;
         record.replay_peak = firmware_[path].last_peak;
     }
     record.active_bank = firmware_[path].active_bank;
@@ -380,20 +439,20 @@ Evaluation ClosedLoop::evaluate(int path, uint64_t samples, const std::string& p
 
     Evaluation result;
     TransmitPath& transmit = *transmit_[path];
-    const int delay = DacReconstruction::kDelay / 2;
-    result.first_sample = transmit.sample_count() - delay;
+    result.first_sample = transmit.sample_count();
 
+    // Amplifier output and linear target on the 80 MS/s channel grid, both
+    // through the same reconstruction and so aligned without a shift
     std::vector<float> input;
     std::vector<float> output;
     if (!prefix.empty()) {
-        input.reserve(2 * samples);
-        output.reserve(2 * samples);
+        input.reserve(4 * samples);
+        output.reserve(4 * samples);
     }
-    std::vector<Sample> history(delay + 1);
     Window window;
     double output_power = 0.0;
     double peak = 0.0;
-    for (uint64_t n = 0; n < samples + delay; ++n) {
+    for (uint64_t n = 0; n < samples; ++n) {
         const DacWords words = transmit.step();
         const Sample u = transmit.input();
         peak = std::max({peak, std::fabs(words.word[0] / 32768.0), std::fabs(words.word[1] / 32768.0)});
@@ -401,22 +460,18 @@ Evaluation ClosedLoop::evaluate(int path, uint64_t samples, const std::string& p
         Complex reference[2];
         channel_[path].step(words.word[0], words.word[1], amplified);
         reference_[path].step(Complex(u.i, u.q) / 131072.0, reference);
-        for (int k = delay; k > 0; --k) history[k] = history[k - 1];
-        history[0] = u;
-        if (n < uint64_t(delay)) continue;
-
-        if (n < uint64_t(delay) + 100000) {
-            for (int phase = 0; phase < 2; ++phase) {
+        for (int phase = 0; phase < 2; ++phase) {
+            if (n < 50000) {
                 window.output.push_back(amplified[phase]);
                 window.reference.push_back(reference[phase]);
             }
-        }
-        output_power += std::norm(amplified[0]) + std::norm(amplified[1]);
-        if (!prefix.empty()) {
-            input.push_back(float(history[delay].i / 131072.0));
-            input.push_back(float(history[delay].q / 131072.0));
-            output.push_back(float(amplified[0].real()));
-            output.push_back(float(amplified[0].imag()));
+            output_power += std::norm(amplified[phase]);
+            if (!prefix.empty()) {
+                input.push_back(float(reference[phase].real()));
+                input.push_back(float(reference[phase].imag()));
+                output.push_back(float(amplified[phase].real()));
+                output.push_back(float(amplified[phase].imag()));
+            }
         }
     }
     result.nmse_db = window.nmse_db();
@@ -435,8 +490,8 @@ Evaluation ClosedLoop::evaluate(int path, uint64_t samples, const std::string& p
 
         FILE* meta = std::fopen((prefix + "_meta.txt").c_str(), "w");
         if (!meta) throw std::runtime_error("cannot write " + prefix + "_meta.txt");
-        std::fprintf(meta, "first_sample %llu\nsamples %llu\n", (unsigned long long)result.first_sample,
-                     (unsigned long long)samples);
+        std::fprintf(meta, "first_sample %llu\nsamples %llu\nsample_rate 80000000\n",
+                     (unsigned long long)(2 * result.first_sample), (unsigned long long)(2 * samples));
         std::fprintf(meta, "carriers");
         for (double f : transmit.carriers().frequency_hz) std::fprintf(meta, " %.1f", f);
         std::fprintf(meta, "\n");

@@ -142,7 +142,7 @@ int main() {
         dsp_identity(4, identity);
         dsp_table table;
         dsp_table_report report;
-        dsp_table_expand(4, identity, &correlator.powers(), magnitude.data(), 255, &table, &report);
+        dsp_table_expand(4, identity, &correlator.powers(), 255, &table, &report);
         bool unity = true;
         for (int m = 0; m < 4; ++m)
             for (int e = 0; e < DSP_ENTRIES; ++e)
@@ -151,22 +151,29 @@ int main() {
 
         // A cubic coefficient large enough to saturate is counted
         identity[DSP_FUNCTION(0, 3)] = {2.0, 0.0};
-        dsp_table_expand(4, identity, &correlator.powers(), magnitude.data(), 255, &table, &report);
+        dsp_table_expand(4, identity, &correlator.powers(), 255, &table, &report);
         check(report.saturated > 0, "saturating entries are counted", report.saturated);
 
         // Entries above the last computed one repeat it
-        dsp_table_expand(4, identity, &correlator.powers(), magnitude.data(), 100, &table, &report);
+        dsp_table_expand(4, identity, &correlator.powers(), 100, &table, &report);
         check(table.gain[0][200][0] == table.gain[0][100][0], "entries above the range hold the last value",
               table.gain[0][200][0]);
 
         // Replay of the unity table on a known input
         dsp_table_identity(4, &table);
         const int32_t input[2][2] = {{40000, -40000}, {80000, 12}};
-        check(dsp_table_replay_peak(&table, input, 2, &TransmitPath::address) == 0,
-              "replay needs taps - 1 samples of history", 0);
+        dsp_replay_count replay;
+        const uint32_t none = dsp_table_replay_peak(&table, input, 2, magnitude.data(), 10000, &TransmitPath::address,
+                                                    &replay);
+        check(replay.replayed == 0 && none <= 10000, "replay needs taps - 1 samples of history", replay.replayed);
         const int32_t longer[4][2] = {{1, 1}, {1, 1}, {1, 1}, {80000, -40000}};
-        const uint32_t peak = dsp_table_replay_peak(&table, longer, 4, &TransmitPath::address);
-        check(peak == 20000, "unity table maps 80000 to a 20000 DAC word", peak);
+        const uint32_t peak = dsp_table_replay_peak(&table, longer, 4, magnitude.data(), 10000,
+                                                    &TransmitPath::address, &replay);
+        check(peak == 20000 && replay.replayed == 1, "unity table maps 80000 to a 20000 DAC word", peak);
+        const uint32_t bounded = dsp_table_replay_peak(&table, longer, 4, magnitude.data(), 29490,
+                                                       &TransmitPath::address, &replay);
+        check(replay.replayed == 0 && bounded <= 29490 && bounded >= 20000,
+              "below the limit the entry bound replaces the replay", bounded);
     }
 
     // Swap sequence: confirm, rollback on a worse block, rollback on an invalid block

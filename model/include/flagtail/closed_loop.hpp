@@ -31,6 +31,7 @@ struct ClosedLoopConfig {
     bool        adapt = true;
     double      drive_scale = 1.0;            // analog drive, for runs without predistortion
     bool        ideal_observation = false;    // diagnostic: y taken from the amplifier directly
+    bool        indirect = false;             // diagnostic: indirect learning instead of direct
     ObservationChannelSettings channel;
     dsp_adaptation_settings    adaptation = default_adaptation();
 
@@ -46,7 +47,7 @@ struct BlockRecord {
     int      reason = 0;             // DSP_REASON_ code
     int      active_bank = 0;
     int      saturated = 0;
-    uint32_t output_bound = 0;       // per-entry bound over all taps
+    uint32_t replayed = 0;           // capture samples replayed by the peak check
     uint32_t replay_peak = 0;        // new table applied to the last capture
     uint32_t peak_entry = 0;
     double   largest_gain = 0.0;     // largest table part over unity
@@ -121,6 +122,7 @@ private:
     uint64_t                                           cycle_ = 0;
     Sample                                             corrected_;
     std::vector<Complex>                               amplified_history_;
+    std::array<int, kPaths>                            indirect_bank_{};
 };
 
 }  // namespace flagtail
