@@ -56,3 +56,22 @@ system-release: $(SYSTEM_LOOP_RUNS) system-dr3-3 system-dr3-4
 RELEASE_RUNS += $(SYSTEM_LOOP_RUNS) system-dr3-3 system-dr3-4
 
 .PHONY: system-smoke system-figures-check system-release $(SYSTEM_LOOP_RUNS) system-dr3-3 system-dr3-4
+
+# ----------------------------------------------------------------------------
+# Learning scheme comparison
+# ----------------------------------------------------------------------------
+
+SYSTEM_LEARNING := $(foreach s,$(SYSTEM_SETS),direct-$(s) indirect-$(s)) direct-noise indirect-noise
+SYSTEM_LEARNING_RUNS := $(addprefix system-learning-,$(SYSTEM_LEARNING))
+
+# Direct against indirect learning, 3 taps, 20 blocks; noise runs use 100 LSB
+$(SYSTEM_LEARNING_RUNS): system-learning-%: refmodel
+	@mkdir -p $(SYSTEM_BUILD)/learning-$*
+	$(SYSTEM_MODEL) loop --taps 3 --blocks 20 \
+	    --carriers $(if $(findstring noise,$*),spread,$(lastword $(subst -, ,$*))) \
+	    $(if $(findstring indirect,$*),--indirect) $(if $(findstring noise,$*),--noise 100) \
+	    --out $(SYSTEM_BUILD)/learning-$* > $(SYSTEM_BUILD)/learning-$*/loop.txt
+
+system-learning: $(SYSTEM_LEARNING_RUNS)
+
+.PHONY: system-learning $(SYSTEM_LEARNING_RUNS)
