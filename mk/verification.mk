@@ -64,11 +64,29 @@ $(TB_BUILD)/stub/tb_top: $(TB_SOURCES) $(TB_HEADERS) $(TB_DIR)/stub/flagtail_top
 
 # Short cases for CI
 tb-top: $(TB_BUILD)/design/tb_top
-	$< --ci
+	timeout 1200 $< --ci
 
 # Every case, with long frames and windows
 tb-top-full: $(TB_BUILD)/design/tb_top
-	$< --full
+	timeout 3600 $< --full
+
+# Line coverage of the RTL over every case, against the release floor of 90%
+TB_COVERAGE := $(TB_BUILD)/coverage
+
+$(TB_COVERAGE)/tb_top: $(TB_SOURCES) $(TB_HEADERS) $(shell find rtl -name '*.sv' 2>/dev/null) tb-model
+	@test -f rtl/top/flagtail_top.sv || { echo "rtl/top/flagtail_top.sv missing"; exit 1; }
+	@mkdir -p $(dir $@)
+	$(VERILATOR_TB) --coverage-line --Mdir $(dir $@) $(abspath $(TB_RTL)) $(TB_SOURCES) > $(dir $@)/verilator.log 2>&1 || \
+	    { tail -40 $(dir $@)/verilator.log; exit 1; }
+
+tb-top-coverage: $(TB_COVERAGE)/tb_top
+	rm -rf $(TB_COVERAGE)/data $(TB_COVERAGE)/annotated && mkdir -p $(TB_COVERAGE)/data
+	TB_COVERAGE_DIR=$(TB_COVERAGE)/data $< --full > $(TB_COVERAGE)/cases.log; tail -1 $(TB_COVERAGE)/cases.log
+	@grep -q '^[0-9]* passed, [0-9]* failed$$' $(TB_COVERAGE)/cases.log || { echo "tb-top-coverage: run did not finish"; exit 1; }
+	verilator_coverage --write $(TB_COVERAGE)/merged.dat $(TB_COVERAGE)/data/*.dat
+	verilator_coverage --annotate $(TB_COVERAGE)/annotated --annotate-min 1 $(TB_COVERAGE)/merged.dat \
+	    > $(TB_COVERAGE)/summary.txt
+	python3 $(TB_DIR)/coverage_summary.py $(TB_COVERAGE)/annotated $(TB_COVERAGE)/summary.txt 90
 
 # Every case against the stand-in, which must fail each one
 tb-stub: $(TB_BUILD)/stub/tb_top
@@ -79,6 +97,6 @@ tb-stub: $(TB_BUILD)/stub/tb_top
 
 CHECKS += tb-stub
 
-RELEASE_RUNS += tb-top-full
+RELEASE_RUNS += tb-top-full tb-top-coverage
 
-.PHONY: tb-bfm tb-model tb-top tb-top-full tb-stub
+.PHONY: tb-bfm tb-model tb-top tb-top-full tb-top-coverage tb-stub

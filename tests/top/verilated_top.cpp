@@ -7,6 +7,12 @@
 #include "Vflagtail_top.h"
 #include "Vflagtail_top___024root.h"
 #include "verilated.h"
+#if VM_COVERAGE
+#include "verilated_cov.h"
+#endif
+
+#include <cstdlib>
+#include <string>
 
 namespace tb {
 
@@ -18,7 +24,15 @@ VerilatedTop::VerilatedTop() : context_(std::make_unique<VerilatedContext>()) {
 VerilatedTop::~VerilatedTop() { close(); }
 
 void VerilatedTop::close() {
-    if (top_) top_->final();
+    if (!top_) return;
+    top_->final();
+#if VM_COVERAGE
+    // One file per design instance, merged by the make target
+    static int instance = 0;
+    const char* directory = std::getenv("TB_COVERAGE_DIR");
+    if (directory)
+        context_->coveragep()->write((std::string(directory) + "/case" + std::to_string(instance++) + ".dat").c_str());
+#endif
     top_.reset();
 }
 

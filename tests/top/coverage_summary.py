@@ -1,0 +1,31 @@
+#!/usr/bin/env python3
+# ============================================================================
+# coverage_summary.py
+# Line coverage of the RTL per file, against a floor
+# ============================================================================
+import os
+import re
+import sys
+
+annotated, summary, floor = sys.argv[1], sys.argv[2], float(sys.argv[3])
+
+# Total as printed by verilator_coverage
+match = re.search(r"Total coverage \((\d+)/(\d+)\) ([\d.]+)%", open(summary).read())
+if not match:
+    sys.exit("coverage_summary: no total in " + summary)
+covered, points, percent = int(match.group(1)), int(match.group(2)), float(match.group(3))
+
+# Files with missed points, most missed first
+rows = []
+for name in sorted(os.listdir(annotated)):
+    text = open(os.path.join(annotated, name)).read()
+    missed = len(re.findall(r"^%\d{6}", text, re.M))
+    hit = len(re.findall(r"^ \d{6}", text, re.M))
+    rows.append((missed, hit, name))
+rows.sort(reverse=True)
+
+print(f"{'file':40s} {'missed':>7s} {'hit':>7s}")
+for missed, hit, name in rows:
+    print(f"{name:40s} {missed:7d} {hit:7d}")
+print(f"line coverage {covered}/{points} = {percent:.2f}%, floor {floor:.0f}%")
+sys.exit(0 if percent >= floor else 1)
