@@ -323,6 +323,21 @@ results, from the runs named.
    RTL against model, 2.7 M samples                  equal        equal       ``runs/baseband-unit``
    ================================================  ===========  ==========  ======================
 
+One path was also placed and routed alone for 107 MHz, a third above the
+sample clock. The table gives its size and speed (``runs/baseband-timing``).
+
+.. table:: Out-of-context implementation of one path
+
+   ==========================  =================  ==================
+   Figure                      Result             Estimate
+   ==========================  =================  ==================
+   Logic cells (TRELLIS_COMB)  6,136              4,900 LUTs
+   Flip-flops                  9,709
+   Block RAMs                  3                  8
+   Multipliers                 9                  18
+   Fmax, seed 1 and seed 2     132.3, 137.9 MHz   107 MHz
+   ==========================  =================  ==================
+
 Leakage is the power through an RRC filter (roll-off 0.35, 18 ksym/s) at
 plus and minus 25 kHz over the power through the same filter on the carrier,
 worse side. EVM uses the ideal RRC receive filter over plus and minus 16
