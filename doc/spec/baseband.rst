@@ -227,11 +227,14 @@ a slot boundary. The ports below are driven from shadow registers in
    ``carrier_taken``       8      out     one-cycle strobe, settings latched
    ======================  =====  ======  =============================================
 
-The pending settings must stay stable while ``carrier_pending[c]`` is high.
-``carrier_taken[c]`` is asserted 4 cycles after the slot-boundary tick that
-latched them, and the driver must then drop ``carrier_pending[c]`` before
-the next slot boundary. The sample count of that tick is the event record of
-the change.
+The path samples ``carrier_pending`` in the cycle of the slot-boundary
+``symbol_tick`` and latches the settings 3 cycles later, so the settings must
+stay stable while ``carrier_pending[c]`` is high. ``carrier_taken[c]`` is
+asserted 4 cycles after that tick, and the driver must then drop
+``carrier_pending[c]`` before the next slot boundary. The sample count of
+that tick is the event record of the change. In the model, settings given
+to ``set_pending`` before ``step`` of sample ``n`` count as pending in the
+cycle of sample strobe ``n``.
 
 A change must not send symbols of the old slot out at the new frequency.
 The path therefore follows this rule:
@@ -320,7 +323,7 @@ results, from the runs named.
    One-carrier level                                 -23.03 dB    -23.03 dB   ``runs/baseband-dr2``
    Eight-carrier level                               -14.0 dB     -14.00 dB   ``runs/baseband-dr2``
    Carrier change, old slot at the new frequency     -60 dBc      -79.7 dBc   ``runs/baseband-dr2``
-   RTL against model, 2.7 M samples                  equal        equal       ``runs/baseband-unit``
+   RTL against model, 3.3 M samples                  equal        equal       ``runs/baseband-unit``
    ================================================  ===========  ==========  ======================
 
 One path was also placed and routed alone for 107 MHz, a third above the

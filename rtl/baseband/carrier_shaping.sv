@@ -41,16 +41,19 @@ module carrier_shaping (
     // Tick capture
     // ------------------------------------------------------------------------
     logic       tick_seen, boundary_seen;
+    logic [7:0] pending_seen;
     logic [6:0] phase;
 
     always_ff @(posedge clk) begin
         if (reset) begin
             tick_seen     <= 1'b0;
             boundary_seen <= 1'b0;
+            pending_seen  <= '0;
             phase         <= '0;
         end else if (shape_strobe) begin
             tick_seen     <= symbol_tick;
             boundary_seen <= slot_boundary;
+            pending_seen  <= carrier_pending;
             phase         <= shape_phase;
         end
     end
@@ -93,7 +96,7 @@ module carrier_shaping (
 
     always_comb begin
         for (int c = 0; c < 8; c++) begin
-            take[c]     = boundary_seen && carrier_pending[c];
+            take[c]     = boundary_seen && pending_seen[c];
             apply[c]    = armed[c] && position_now == 8'(DRAIN_SYMBOLS);
             mode_now[c] = boundary_seen ? !(take[c] || armed[c]) : play_mode[c];
             play[c]     = mode_now[c] && active_enable[c] && symbol_valid && symbol_present[c];

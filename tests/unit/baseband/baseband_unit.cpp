@@ -140,6 +140,8 @@ struct Bench {
 
 int32_t signed18(uint32_t value) { return int32_t(value << 14) >> 14; }
 
+uint64_t tick_cycle(uint64_t symbol) { return 400 * ((100 * symbol + 8) / 9); }
+
 uint64_t slot_cycles(double slots) { return uint64_t(slots * 255 * 40e6 * 2 / 18e3); }
 
 }  // namespace
@@ -171,12 +173,16 @@ int main(int argc, char** argv) {
     bench.reset(4);
 
     // First slot drains and switches, the second plays
-    bench.run(slot_cycles(1.6));
+    const uint64_t boundary = tick_cycle(2 * 255);
+    bench.run(boundary);
 
-    // Carrier 1 moves from -1 MHz to +1 MHz, carrier 5 is disabled
+    // Carrier 1 moves from -1 MHz to +1 MHz, raised in the boundary tick
+    // cycle, so it is taken there; carrier 5 is disabled one cycle later, so
+    // it is taken a slot later
     bench.request(1, true, 1.0e6, 0x8000);
+    bench.run(1);
     bench.request(5, false, 1.2e6, 0x8000);
-    bench.run(slot_cycles(1.6));
+    bench.run(slot_cycles(2.3));
     report("eight carriers with gaps and a move");
 
     // Reset in mid-traffic, then the same again

@@ -1,15 +1,17 @@
 # baseband-unit: RTL of one path against the model
 
 `make baseband-unit` builds `tests/unit/baseband` with Verilator and runs one
-path and the timebase against `flagtail::Baseband` bit for bit, about 20 s
+path and the timebase against `flagtail::Baseband` bit for bit, about 25 s
 including the build. Eight carriers play at -2.4 to +2.45 MHz with gains from
-0x2000 to 0xFFFF and 5 % of symbols missing. After 1.6 slots carrier 1 moves
-from -1 MHz to +1 MHz and carrier 5 is disabled. After another 1.6 slots the
-path is reset in mid-traffic and runs 1.6 slots more.
+0x2000 to 0xFFFF and 5 % of symbols missing. In the cycle of the slot-2
+boundary tick, carrier 1 is asked to move from -1 MHz to +1 MHz, and one
+cycle later carrier 5 is asked to stop, so that the first change is taken at
+that boundary and the second a slot later. After 2.3 more slots the path is
+reset in mid-traffic and runs 1.6 slots more.
 
 ```
-ok   eight carriers with gaps and a move 1813333 samples, 1245684 nonzero, 0 mismatches, 0 taken and 0 timebase mismatches
-ok   after a reset in mid-traffic       912840 samples, 345203 nonzero, 0 mismatches, 0 taken and 0 timebase mismatches
+ok   eight carriers with gaps and a move 2436734 samples, 1869085 nonzero, 0 mismatches, 0 taken and 0 timebase mismatches
+ok   after a reset in mid-traffic       912839 samples, 345189 nonzero, 0 mismatches, 0 taken and 0 timebase mismatches
 baseband_unit: 2 passed, 0 failed
 ```
 
@@ -24,11 +26,24 @@ FAIL after a reset in mid-traffic       912840 samples, 345201 nonzero, 178120 m
 baseband_unit: 0 passed, 2 failed
 ```
 
-| Version                      | Mismatching samples |
-|------------------------------|---------------------|
-| pre-sum rounding removed     | 178120 of 912840 (second part) |
-| RTL as committed             | 0 of 2726173        |
+A second copy sampled `carrier_pending` at the symbol step instead of the
+tick cycle, and took carrier 5 one slot early:
 
-Not covered: saturation (none occurs at these gains), a `symbol_valid`
-arriving late, and a pending change that is raised within a few cycles of a
-slot boundary.
+```
+FAIL eight carriers with gaps and a move 2436734 samples, 1869085 nonzero, 599422 mismatches, 2 taken and 0 timebase mismatches
+```
+
+| Version                               | Mismatching samples        | Taken mismatches |
+|---------------------------------------|----------------------------|------------------|
+| pre-sum rounding removed              | 178120 of 912840 (reset part) | 0             |
+| pending sampled 3 cycles late         | 599422 of 2436734          | 2                |
+| RTL as committed                      | 0 of 3349573               | 0                |
+
+`make baseband-xcheck` runs the same top in Icarus for 20000 cycles after
+reset and counts cycles with an unknown output bit. It reports 0, and 19952
+for a copy without the reset of the in-phase CIC integrators.
+
+Not covered: saturation (none occurs at these gains) and a `symbol_valid`
+arriving at another cycle. The four-state check is optimistic where an
+unknown select meets an `if` or `case` (a copy without the symbol history
+reset still passed it).
