@@ -1,0 +1,302 @@
+// ============================================================================
+// capture_correlator.sv
+// Capture buffers, correlator and their register block
+// ============================================================================
+
+module capture_correlator #(
+    parameter int TAPS = 3
+) (
+    input  logic        clk_sample,
+    input  logic        reset_sample,
+
+    input  logic        aligned_valid,
+    input  logic [17:0] aligned_u_i,
+    input  logic [17:0] aligned_u_q,
+    input  logic [15:0] aligned_x_i,
+    input  logic [15:0] aligned_x_q,
+    input  logic [17:0] aligned_y_i,
+    input  logic [17:0] aligned_y_q,
+
+    input  logic        shadow_write,
+    input  logic [2:0]  shadow_kind,
+    input  logic [15:0] shadow_address,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic [31:0] shadow_data,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  logic        shadow_read,
+    input  logic [15:0] shadow_read_address,
+    output logic [31:0] shadow_read_data
+);
+
+    localparam int LENGTH    = 4096;
+    localparam int FUNCTIONS = 5 * TAPS;
+    localparam int SUMS      = FUNCTIONS * (FUNCTIONS + 1) / 2 + FUNCTIONS;
+
+    localparam logic [2:0] KIND_CAPTURE = 3'd4;
+
+    // ========================================================================
+    // Registers
+    // ========================================================================
+
+    localparam logic [15:0] ADDRESS_CAPTURE     = 16'h0000;
+    localparam logic [15:0] ADDRESS_CORRELATE   = 16'h0004;
+    localparam logic [15:0] ADDRESS_STATUS      = 16'h0008;
+    localparam logic [15:0] ADDRESS_CAPTURES    = 16'h000C;
+    localparam logic [15:0] ADDRESS_CYCLES      = 16'h0010;
+    localparam logic [15:0] ADDRESS_PEAK        = 16'h0014;
+    localparam logic [15:0] ADDRESS_ERROR_LOW   = 16'h0018;
+    localparam logic [15:0] ADDRESS_ERROR_HIGH  = 16'h001C;
+    localparam logic [15:0] ADDRESS_POWER_LOW   = 16'h0020;
+    localparam logic [15:0] ADDRESS_POWER_HIGH  = 16'h0024;
+    localparam logic [15:0] ADDRESS_WINDOW      = 16'h0028;
+    localparam logic [15:0] ADDRESS_SIZE        = 16'h002C;
+
+    logic        capture_request;
+    logic        correlate_request;
+    logic        clear_request;
+    logic        status_clear;
+    logic [1:0]  window;
+
+    logic        register_write;
+    logic        capture_event;
+
+    assign register_write = shadow_write && shadow_kind != KIND_CAPTURE;
+    assign capture_event  = shadow_write && shadow_kind == KIND_CAPTURE &&
+                            shadow_address == ADDRESS_CAPTURE;
+
+    always_ff @(posedge clk_sample) begin
+        if (reset_sample) begin
+            window <= '0;
+        end else if (register_write && shadow_address == ADDRESS_WINDOW) begin
+            window <= shadow_data[1:0] == 2'd3 ? 2'd2 : shadow_data[1:0];
+        end
+    end
+
+    assign capture_request   = capture_event;
+    assign correlate_request = register_write && shadow_address == ADDRESS_CORRELATE && shadow_data[0];
+    assign clear_request     = shadow_data[1];
+    assign status_clear      = register_write && shadow_address == ADDRESS_STATUS && shadow_data[4];
+
+    // ========================================================================
+    // Capture
+    // ========================================================================
+
+    logic        capturing;
+    logic        captured;
+    logic [11:0] write_index;
+    logic        correlate_after;
+    logic        clear_after;
+    logic        refused;
+    logic        correlator_busy;
+    logic        correlator_start;
+    logic        correlator_clear;
+    logic        correlator_done;
+    logic [15:0] captures;
+    logic        correlated;
+
+    always_ff @(posedge clk_sample) begin
+        if (reset_sample) begin
+            capturing        <= 1'b0;
+            captured         <= 1'b0;
+            write_index      <= '0;
+            correlate_after  <= 1'b0;
+            clear_after      <= 1'b0;
+            refused          <= 1'b0;
+            correlator_start <= 1'b0;
+            correlator_clear <= 1'b0;
+            captures         <= '0;
+            correlated       <= 1'b0;
+        end else begin
+            correlator_start <= 1'b0;
+
+            // A capture start while the correlator reads the buffers is refused
+            if (capture_request) begin
+                if (correlator_busy) begin
+                    refused <= 1'b1;
+                end else begin
+                    capturing       <= 1'b1;
+                    captured        <= 1'b0;
+                    write_index     <= '0;
+                    correlate_after <= shadow_data[0];
+                    clear_after     <= shadow_data[1];
+                end
+            end else if (capturing && aligned_valid) begin
+                write_index <= write_index + 1'b1;
+                if (write_index == 12'(LENGTH - 1)) begin
+                    capturing <= 1'b0;
+                    captured  <= 1'b1;
+                    if (correlate_after) begin
+                        correlator_start <= 1'b1;
+                        correlator_clear <= clear_after;
+                    end
+                end
+            end
+
+            if (correlate_request) begin
+                if (correlator_busy || capturing || correlator_start) begin
+                    refused <= 1'b1;
+                end else begin
+                    correlator_start <= 1'b1;
+                    correlator_clear <= clear_request;
+                end
+            end
+
+            if (correlator_start) begin
+                captures   <= correlator_clear ? 16'd1 : captures + 1'b1;
+                correlated <= 1'b0;
+            end else if (correlator_done) begin
+                correlated <= 1'b1;
+            end
+
+            if (status_clear)
+                refused <= 1'b0;
+        end
+    end
+
+    // Buffers: one write port for the capture, one read port shared by the
+    // correlator and the register bus
+    logic [35:0] buffer_u [LENGTH];
+    logic [31:0] buffer_x [LENGTH];
+    logic [35:0] buffer_y [LENGTH];
+    logic [11:0] read_index;
+    logic [11:0] correlator_index;
+    logic [35:0] read_u;
+    logic [31:0] read_x;
+    logic [35:0] read_y;
+
+    always_ff @(posedge clk_sample) begin
+        if (capturing && aligned_valid && !capture_request) begin
+            buffer_u[write_index] <= {aligned_u_i, aligned_u_q};
+            buffer_x[write_index] <= {aligned_x_i, aligned_x_q};
+            buffer_y[write_index] <= {aligned_y_i, aligned_y_q};
+        end
+    end
+
+    assign read_index = correlator_busy ? correlator_index : shadow_read_address[14:3];
+
+    always_ff @(posedge clk_sample) begin
+        read_u <= buffer_u[read_index];
+        read_x <= buffer_x[read_index];
+        read_y <= buffer_y[read_index];
+    end
+
+    // ========================================================================
+    // Correlator
+    // ========================================================================
+
+    logic [7:0]  sum_index;
+    logic [55:0] sum_re;
+    logic [55:0] sum_im;
+    logic [55:0] error_energy;
+    logic [55:0] reference_energy;
+    logic [7:0]  peak_entry;
+    logic [19:0] run_cycles;
+
+    assign sum_index = shadow_read_address[11:4];
+
+    correlator #(.TAPS(TAPS)) sums (
+        .clk              (clk_sample),
+        .reset            (reset_sample),
+        .start            (correlator_start),
+        .clear            (correlator_clear),
+        .busy             (correlator_busy),
+        .done             (correlator_done),
+        .buffer_address   (correlator_index),
+        .buffer_u         (read_u),
+        .buffer_y         (read_y),
+        .sum_index        (sum_index),
+        .sum_re           (sum_re),
+        .sum_im           (sum_im),
+        .error_energy     (error_energy),
+        .reference_energy (reference_energy),
+        .peak_entry       (peak_entry),
+        .run_cycles       (run_cycles)
+    );
+
+    // ========================================================================
+    // Register reads
+    // ========================================================================
+
+    // Buffer and sum reads see the RAM output of the next cycle, so the
+    // decode is registered with the request and applied then
+    typedef enum logic [1:0] {
+        READ_REGISTER,
+        READ_BUFFER,
+        READ_SUM
+    } read_kind_t;
+
+    read_kind_t  read_kind;
+    logic [31:0] register_value;
+    logic [1:0]  read_word;
+    logic        read_busy;
+    logic [1:0]  read_window;
+
+    function automatic logic [31:0] high_word(input logic [23:0] value);
+        return 32'(signed'(value));
+    endfunction
+
+    always_ff @(posedge clk_sample) begin
+        if (shadow_read) begin
+            read_word      <= shadow_read_address[3:2];
+            read_busy      <= correlator_busy;
+            read_window    <= window;
+            register_value <= '0;
+            if (shadow_read_address[15])
+                read_kind <= READ_BUFFER;
+            else if (shadow_read_address[15:12] == 4'h1 && 32'(shadow_read_address[11:4]) < SUMS)
+                read_kind <= READ_SUM;
+            else
+                read_kind <= READ_REGISTER;
+
+            case (shadow_read_address)
+                ADDRESS_CAPTURE:    register_value <= {30'd0, clear_after, correlate_after};
+                ADDRESS_STATUS:     register_value <= {27'd0, refused, correlated, correlator_busy,
+                                                       captured, capturing};
+                ADDRESS_CAPTURES:   register_value <= {16'd0, captures};
+                ADDRESS_CYCLES:     register_value <= {12'd0, run_cycles};
+                ADDRESS_PEAK:       register_value <= {24'd0, peak_entry};
+                ADDRESS_ERROR_LOW:  register_value <= error_energy[31:0];
+                ADDRESS_ERROR_HIGH: register_value <= high_word(error_energy[55:32]);
+                ADDRESS_POWER_LOW:  register_value <= reference_energy[31:0];
+                ADDRESS_POWER_HIGH: register_value <= high_word(reference_energy[55:32]);
+                ADDRESS_WINDOW:     register_value <= {30'd0, window};
+                ADDRESS_SIZE:       register_value <= {16'(SUMS), 8'(FUNCTIONS), 8'(TAPS)};
+                default:            register_value <= '0;
+            endcase
+        end
+    end
+
+    logic [35:0] window_sample;
+
+    always_comb begin
+        case (read_window)
+            2'd0:    window_sample = read_u;
+            2'd1:    window_sample = {{2{read_x[31]}}, read_x[31:16], {2{read_x[15]}}, read_x[15:0]};
+            default: window_sample = read_y;
+        endcase
+    end
+
+    always_comb begin
+        shadow_read_data = register_value;
+        if (read_kind == READ_BUFFER) begin
+            if (read_busy)
+                shadow_read_data = '0;
+            else if (read_word[0])
+                shadow_read_data = 32'(signed'(window_sample[17:0]));
+            else
+                shadow_read_data = 32'(signed'(window_sample[35:18]));
+        end else if (read_kind == READ_SUM) begin
+            if (read_busy)
+                shadow_read_data = '0;
+            else begin
+                case (read_word)
+                    2'd0:    shadow_read_data = sum_re[31:0];
+                    2'd1:    shadow_read_data = high_word(sum_re[55:32]);
+                    2'd2:    shadow_read_data = sum_im[31:0];
+                    default: shadow_read_data = high_word(sum_im[55:32]);
+                endcase
+            end
+        end
+    end
+
+endmodule
