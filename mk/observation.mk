@@ -9,7 +9,7 @@ OBSERVATION_CAPTURE  := rtl/observation/correlator_power_rom.sv \
                         rtl/dpd/predistorter_address_rom.sv \
                         rtl/observation/correlator.sv \
                         rtl/observation/capture_correlator.sv
-OBSERVATION_CHAIN    := rtl/observation/observation_receiver.sv \
+OBSERVATION_CHAIN    := rtl/observation/observation_receiver.sv rtl/observation/horner_step.sv \
                         rtl/observation/alignment.sv
 OBSERVATION_RTL      := $(OBSERVATION_CHAIN) $(OBSERVATION_CAPTURE) \
                         rtl/observation/observation_path.sv
@@ -37,9 +37,12 @@ observation-rom-check: $(OBSERVATION_BUILD)/correlator_rom
 
 observation-lint:
 	for taps in $(OBSERVATION_TAPS); do \
-	    verilator --lint-only -Wall -GTAPS=$$taps --top-module capture_correlator $(OBSERVATION_CAPTURE) || exit 1; \
+	    verilator --lint-only -Wall -GTAPS=$$taps --top-module observation_path $(OBSERVATION_RTL) || exit 1; \
 	done
-	iverilog -g2012 -o /dev/null -s capture_correlator $(OBSERVATION_CAPTURE)
+	@mkdir -p $(OBSERVATION_BUILD)
+	iverilog -g2012 -o $(OBSERVATION_BUILD)/icarus.vvp -s observation_path $(OBSERVATION_RTL) \
+	    2> $(OBSERVATION_BUILD)/icarus.log; status=$$?; \
+	    grep -v "sorry: constant selects" $(OBSERVATION_BUILD)/icarus.log; exit $$status
 
 # ----------------------------------------------------------------------------
 # Unit testbenches against the model
@@ -63,3 +66,43 @@ CHECKS += observation-rom-check observation-lint observation-correlator-3 observ
 
 .PHONY: observation-rom observation-rom-check observation-lint observation-correlator-3 \
         observation-correlator-4
+
+# ----------------------------------------------------------------------------
+# Out-of-context timing, a third above 80 MHz
+# ----------------------------------------------------------------------------
+
+OBSERVATION_SEED ?= 1
+OBSERVATION_UNIT ?= capture_correlator
+OBSERVATION_UNIT_TAPS ?= 4
+OBSERVATION_TIMING = $(OBSERVATION_BUILD)/timing-$(OBSERVATION_UNIT)-$(OBSERVATION_UNIT_TAPS)-seed$(OBSERVATION_SEED)
+
+observation-timing:
+	@mkdir -p $(OBSERVATION_TIMING)
+	yosys -q -l $(OBSERVATION_TIMING)/yosys.log -p "read_slang $(OBSERVATION_RTL) --top $(OBSERVATION_UNIT) \
+	    -G TAPS=$(OBSERVATION_UNIT_TAPS); \
+	    synth_ecp5 -nowidelut -top $(OBSERVATION_UNIT) -json $(OBSERVATION_TIMING)/netlist.json; \
+	    tee -o $(OBSERVATION_TIMING)/utilisation.txt stat"
+	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static \
+	    --freq 107 --seed $(OBSERVATION_SEED) --json $(OBSERVATION_TIMING)/netlist.json \
+	    --report $(OBSERVATION_TIMING)/report.json -l $(OBSERVATION_TIMING)/nextpnr.log
+	grep -E "Max frequency|TRELLIS_COMB|TRELLIS_FF|TRELLIS_RAMW|DP16KD|MULT18X18D" $(OBSERVATION_TIMING)/nextpnr.log
+
+.PHONY: observation-timing
+
+OBSERVATION_CHAIN_UNIT := $(OBSERVATION_BUILD)/chain/chain_tb
+
+$(OBSERVATION_CHAIN_UNIT): $(OBSERVATION_CHAIN) tests/unit/observation/observation_chain_unit.sv \
+                           tests/unit/observation/chain_tb.cpp $(BUILD)/model/libflagtail.a | refmodel
+	@mkdir -p $(dir $@)
+	verilator --cc --exe --build -j 2 -O2 -Wall --top-module observation_chain_unit \
+	    -Mdir $(dir $@) -o chain_tb \
+	    -CFLAGS "$(OBSERVATION_FLAGS)" -LDFLAGS "$(BUILD)/model/libflagtail.a" \
+	    $(OBSERVATION_CHAIN) tests/unit/observation/observation_chain_unit.sv \
+	    $(ROOT)/tests/unit/observation/chain_tb.cpp > $(dir $@)build.log
+
+observation-chain: $(OBSERVATION_CHAIN_UNIT)
+	$<
+
+CHECKS += observation-chain
+
+.PHONY: observation-chain

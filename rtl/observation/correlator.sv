@@ -35,7 +35,6 @@ module correlator #(
     localparam int CYCLES     = (PRODUCTS + LANES - 1) / LANES;
     localparam int SAMPLES    = 4096;
     localparam int SLOTS      = 5;
-    localparam int SLOT_SIZE  = 6;
     localparam int ERROR_K    = 5;
     localparam int DRAIN      = 9;
     localparam int CYCLE_BITS = $clog2(CYCLES);
@@ -67,13 +66,25 @@ module correlator #(
         return entry;
     endfunction
 
+    // First operand RAM entry of a slot, as a table to keep the constant
+    // multiply out of the DSP blocks
+    function automatic logic [4:0] slot_base(input logic [2:0] slot);
+        case (slot)
+            3'd0:    return 5'd0;
+            3'd1:    return 5'd6;
+            3'd2:    return 5'd12;
+            3'd3:    return 5'd18;
+            default: return 5'd24;
+        endcase
+    endfunction
+
     // Operand RAM address of tap m and order k when the newest sample is in
     // the given slot
     function automatic logic [4:0] operand_address(input logic [2:0] slot, input logic [1:0] tap,
                                                    input logic [2:0] order);
         logic [2:0] tap_slot;
         tap_slot = slot >= 3'(tap) ? slot - 3'(tap) : slot + 3'(SLOTS) - 3'(tap);
-        return 5'(tap_slot) * 5'(SLOT_SIZE) + 5'(order);
+        return slot_base(tap_slot) + 5'(order);
     endfunction
 
     logic [10:0] schedule [LANES][CYCLES];
@@ -405,7 +416,7 @@ module correlator #(
 
     always_ff @(posedge clk) begin
         if (operand_write)
-            operands[5'(front_slot) * 5'(SLOT_SIZE) + 5'(operand_order)] <= operand_data;
+            operands[slot_base(front_slot) + 5'(operand_order)] <= operand_data;
     end
 
     // ========================================================================

@@ -1,0 +1,300 @@
+// ============================================================================
+// alignment.sv
+// Reference delay, Farrow delay and complex gain
+// ============================================================================
+
+module alignment (
+    input  logic        clk_sample,
+    input  logic        reset_sample,
+
+    input  logic        in_valid,
+    input  logic [17:0] u_i,
+    input  logic [17:0] u_q,
+    input  logic [15:0] x_i,
+    input  logic [15:0] x_q,
+    input  logic [15:0] corrected_i,
+    input  logic [15:0] corrected_q,
+
+    input  logic [9:0]  delay,
+    input  logic [15:0] fraction,
+    input  logic [17:0] gain_i,
+    input  logic [17:0] gain_q,
+
+    output logic        aligned_valid,
+    output logic [17:0] aligned_u_i,
+    output logic [17:0] aligned_u_q,
+    output logic [15:0] aligned_x_i,
+    output logic [15:0] aligned_x_q,
+    output logic [17:0] aligned_y_i,
+    output logic [17:0] aligned_y_q
+);
+
+    localparam int SIXTH = 10923;
+
+    // ========================================================================
+    // Per-sample settings
+    // ========================================================================
+
+    // Settings are taken at the input strobe and move with their sample, one
+    // step per strobe, so a write takes effect from the next strobe
+    localparam int GAIN_STAGES = 10;
+
+    logic signed [17:0] gain_held_i [GAIN_STAGES];
+    logic signed [17:0] gain_held_q [GAIN_STAGES];
+    logic [15:0]        mu;
+
+    always_ff @(posedge clk_sample) begin
+        if (in_valid) begin
+            gain_held_i[0] <= gain_i;
+            gain_held_q[0] <= gain_q;
+            for (int k = 1; k < GAIN_STAGES; k++) begin
+                gain_held_i[k] <= gain_held_i[k-1];
+                gain_held_q[k] <= gain_held_q[k-1];
+            end
+            mu <= fraction;
+        end
+    end
+
+    // ========================================================================
+    // Reference delay
+    // ========================================================================
+
+    // The line is read 22 cycles after the strobe, when the observation
+    // reaches the output, so it holds 2048 entries to keep 1023 samples plus
+    // those written meanwhile. Entries not written since reset read as zero,
+    // as a cleared line would.
+    localparam int READ_STAGES = 11;
+
+    logic [67:0]  reference [2048];
+    logic [10:0]  head;
+    logic [11:0]  written;
+    logic [10:0]  next_head;
+    logic [10:0]  read_held [READ_STAGES];
+    logic         zero_held [READ_STAGES];
+    logic [67:0]  reference_word;
+    logic         reference_zero;
+
+    assign next_head = head + 1'b1;
+
+    always_ff @(posedge clk_sample) begin
+        if (reset_sample) begin
+            head    <= '0;
+            written <= '0;
+        end else if (in_valid) begin
+            head <= next_head;
+            if (written != 12'd2048)
+                written <= written + 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk_sample) begin
+        if (in_valid) begin
+            reference[next_head] <= {u_i, u_q, x_i, x_q};
+            read_held[0]         <= next_head - 11'(delay);
+            zero_held[0]         <= 12'(delay) >= written + 1'b1;
+            for (int k = 1; k < READ_STAGES; k++) begin
+                read_held[k] <= read_held[k-1];
+                zero_held[k] <= zero_held[k-1];
+            end
+        end
+    end
+
+    always_ff @(posedge clk_sample) begin
+        reference_word <= reference[read_held[READ_STAGES-1]];
+        reference_zero <= zero_held[READ_STAGES-1];
+    end
+
+    // ========================================================================
+    // Farrow delay, I then Q
+    // ========================================================================
+
+    logic signed [15:0] observation_i [4];
+    logic signed [15:0] observation_q [4];
+    logic               farrow_i;
+    logic               farrow_q;
+
+    always_ff @(posedge clk_sample) begin
+        if (reset_sample) begin
+            for (int k = 0; k < 4; k++) begin
+                observation_i[k] <= '0;
+                observation_q[k] <= '0;
+            end
+        end else if (in_valid) begin
+            observation_i[0] <= corrected_i;
+            observation_q[0] <= corrected_q;
+            for (int k = 1; k < 4; k++) begin
+                observation_i[k] <= observation_i[k-1];
+                observation_q[k] <= observation_q[k-1];
+            end
+        end
+        farrow_i <= in_valid && !reset_sample;
+        farrow_q <= farrow_i && !reset_sample;
+    end
+
+    // Cubic Lagrange coefficients times six, exact
+    logic signed [15:0] p0;
+    logic signed [15:0] p1;
+    logic signed [15:0] p2;
+    logic signed [15:0] p3;
+    logic signed [21:0] c1;
+    logic signed [21:0] c2;
+    logic signed [21:0] c3;
+    logic signed [21:0] p1_six;
+    logic [15:0]        c_mu;
+    logic               c_valid;
+
+    assign p0 = farrow_i ? observation_i[0] : observation_q[0];
+    assign p1 = farrow_i ? observation_i[1] : observation_q[1];
+    assign p2 = farrow_i ? observation_i[2] : observation_q[2];
+    assign p3 = farrow_i ? observation_i[3] : observation_q[3];
+
+    always_ff @(posedge clk_sample) begin
+        c1      <= -22'(p0) * 22'sd2 - 22'(p1) * 22'sd3 + 22'(p2) * 22'sd6 - 22'(p3);
+        c2      <= 22'(p0) * 22'sd3 - 22'(p1) * 22'sd6 + 22'(p2) * 22'sd3;
+        c3      <= -22'(p0) + 22'(p1) * 22'sd3 - 22'(p2) * 22'sd3 + 22'(p3);
+        p1_six  <= 22'(p1) * 22'sd6;
+        c_mu    <= mu;
+        c_valid <= (farrow_i || farrow_q) && !reset_sample;
+    end
+
+    // Three Horner steps v = add + R16(mu v), then the division by six
+    logic signed [21:0] step_value [5];
+    logic signed [21:0] step_add [4][3];
+    logic [15:0]        step_mu [4];
+    logic               step_valid [5];
+
+    assign step_value[0] = c3;
+    assign step_add[0]   = '{c2, c1, p1_six};
+    assign step_mu[0]    = c_mu;
+    assign step_valid[0] = c_valid;
+
+    for (genvar h = 0; h < 4; h++) begin : gen_step
+        logic [16:0] multiplier;
+
+        if (h < 3) begin : gen_horner
+            assign multiplier = {1'b0, step_mu[h]};
+        end else begin : gen_sixth
+            assign multiplier = 17'(SIXTH);
+        end
+
+        horner_step stage (
+            .clk_sample   (clk_sample),
+            .reset_sample (reset_sample),
+            .in_valid     (step_valid[h]),
+            .in_value     (step_value[h]),
+            .in_add       (h < 3 ? step_add[h][0] : 22'sd0),
+            .multiplier   (multiplier),
+            .out_valid    (step_valid[h+1]),
+            .out_value    (step_value[h+1])
+        );
+
+        if (h < 3) begin : gen_carry
+            logic signed [21:0] add_delay [4][3];
+            logic [15:0]        mu_delay [4];
+
+            always_ff @(posedge clk_sample) begin
+                add_delay[0] <= '{step_add[h][1], step_add[h][2], 22'sd0};
+                mu_delay[0]  <= step_mu[h];
+                for (int k = 1; k < 4; k++) begin
+                    add_delay[k] <= add_delay[k-1];
+                    mu_delay[k]  <= mu_delay[k-1];
+                end
+            end
+
+            assign step_add[h+1] = add_delay[3];
+            assign step_mu[h+1]  = mu_delay[3];
+        end
+    end
+
+    // R16 of the sixth, saturated to 16 bits, is taken inside the last step
+    logic signed [15:0] interpolated;
+    logic               interpolated_valid;
+
+    always_comb begin
+        if (step_value[4] > 22'sd32767)
+            interpolated = 16'sd32767;
+        else if (step_value[4] < -22'sd32768)
+            interpolated = -16'sd32768;
+        else
+            interpolated = step_value[4][15:0];
+    end
+
+    assign interpolated_valid = step_valid[4];
+
+    // ========================================================================
+    // Complex gain
+    // ========================================================================
+
+    logic               interpolated_second;
+    logic signed [15:0] farrow_i_held;
+    logic signed [15:0] farrow_q_held;
+    logic               gain_first;
+    logic               gain_second;
+    logic signed [17:0] gain_a [2];
+    logic signed [15:0] gain_b [2];
+    logic signed [33:0] gain_product [2];
+    logic               gain_product_first;
+    logic               gain_product_second;
+    logic signed [34:0] gain_sum;
+    logic               gain_sum_first;
+    logic               gain_sum_second;
+
+    always_ff @(posedge clk_sample) begin
+        if (reset_sample)
+            interpolated_second <= 1'b0;
+        else if (interpolated_valid)
+            interpolated_second <= !interpolated_second;
+        if (interpolated_valid && !interpolated_second)
+            farrow_i_held <= interpolated;
+        if (interpolated_valid && interpolated_second)
+            farrow_q_held <= interpolated;
+    end
+
+    // g_i f_i and g_q f_q in the first cycle, g_i f_q and g_q f_i in the second
+    always_ff @(posedge clk_sample) begin
+        gain_first  <= interpolated_valid && interpolated_second && !reset_sample;
+        gain_second <= gain_first && !reset_sample;
+        if (interpolated_valid && interpolated_second) begin
+            gain_a <= '{gain_held_i[GAIN_STAGES-1], gain_held_q[GAIN_STAGES-1]};
+            gain_b <= '{farrow_i_held, interpolated};
+        end else begin
+            gain_a <= '{gain_a[0], gain_a[1]};
+            gain_b <= '{farrow_q_held, farrow_i_held};
+        end
+        for (int j = 0; j < 2; j++)
+            gain_product[j] <= gain_a[j] * gain_b[j];
+        gain_product_first  <= gain_first && !reset_sample;
+        gain_product_second <= gain_second && !reset_sample;
+    end
+
+    always_ff @(posedge clk_sample) begin
+        gain_sum        <= gain_product_first ? 35'(gain_product[0]) - 35'(gain_product[1])
+                                              : 35'(gain_product[0]) + 35'(gain_product[1]);
+        gain_sum_first  <= gain_product_first && !reset_sample;
+        gain_sum_second <= gain_product_second && !reset_sample;
+    end
+
+    function automatic logic signed [17:0] round_saturate_18(input logic signed [34:0] value);
+        logic signed [34:0] rounded;
+        rounded = (value + 35'sd2048) >>> 12;
+        if (rounded > 35'sd131071)
+            return 18'sd131071;
+        if (rounded < -35'sd131072)
+            return -18'sd131072;
+        return rounded[17:0];
+    endfunction
+
+    logic signed [17:0] y_i_held;
+
+    always_ff @(posedge clk_sample) begin
+        if (gain_sum_first)
+            y_i_held <= round_saturate_18(gain_sum);
+        if (gain_sum_second) begin
+            aligned_y_i <= y_i_held;
+            aligned_y_q <= round_saturate_18(gain_sum);
+            {aligned_u_i, aligned_u_q, aligned_x_i, aligned_x_q} <= reference_zero ? 68'd0 : reference_word;
+        end
+        aligned_valid <= gain_sum_second && !reset_sample;
+    end
+
+endmodule
