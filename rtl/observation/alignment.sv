@@ -158,23 +158,26 @@ module alignment (
     end
 
     // Three Horner steps v = add + R16(mu v), then the division by six
-    logic signed [21:0] step_value [5];
-    logic signed [21:0] step_add [4][3];
-    logic [15:0]        step_mu [4];
-    logic               step_valid [5];
+    logic [4:0][21:0]      step_value;
+    logic [2:0][2:0][21:0] step_add;
+    logic [2:0][15:0]      step_mu;
+    logic [4:0]            step_valid;
 
     assign step_value[0] = c3;
-    assign step_add[0]   = '{c2, c1, p1_six};
+    assign step_add[0]   = {p1_six, c1, c2};
     assign step_mu[0]    = c_mu;
     assign step_valid[0] = c_valid;
 
     for (genvar h = 0; h < 4; h++) begin : gen_step
         logic [16:0] multiplier;
+        logic [21:0] add;
 
         if (h < 3) begin : gen_horner
             assign multiplier = {1'b0, step_mu[h]};
+            assign add        = step_add[h][0];
         end else begin : gen_sixth
             assign multiplier = 17'(SIXTH);
+            assign add        = '0;
         end
 
         horner_step stage (
@@ -182,18 +185,18 @@ module alignment (
             .reset_sample (reset_sample),
             .in_valid     (step_valid[h]),
             .in_value     (step_value[h]),
-            .in_add       (h < 3 ? step_add[h][0] : 22'sd0),
+            .in_add       (add),
             .multiplier   (multiplier),
             .out_valid    (step_valid[h+1]),
             .out_value    (step_value[h+1])
         );
 
-        if (h < 3) begin : gen_carry
-            logic signed [21:0] add_delay [4][3];
-            logic [15:0]        mu_delay [4];
+        if (h < 2) begin : gen_carry
+            logic [3:0][2:0][21:0] add_delay;
+            logic [3:0][15:0]      mu_delay;
 
             always_ff @(posedge clk_sample) begin
-                add_delay[0] <= '{step_add[h][1], step_add[h][2], 22'sd0};
+                add_delay[0] <= {22'd0, step_add[h][2], step_add[h][1]};
                 mu_delay[0]  <= step_mu[h];
                 for (int k = 1; k < 4; k++) begin
                     add_delay[k] <= add_delay[k-1];
@@ -211,9 +214,9 @@ module alignment (
     logic               interpolated_valid;
 
     always_comb begin
-        if (step_value[4] > 22'sd32767)
+        if (signed'(step_value[4]) > 22'sd32767)
             interpolated = 16'sd32767;
-        else if (step_value[4] < -22'sd32768)
+        else if (signed'(step_value[4]) < -22'sd32768)
             interpolated = -16'sd32768;
         else
             interpolated = step_value[4][15:0];
@@ -230,8 +233,8 @@ module alignment (
     logic signed [15:0] farrow_q_held;
     logic               gain_first;
     logic               gain_second;
-    logic signed [17:0] gain_a [2];
-    logic signed [15:0] gain_b [2];
+    logic [1:0][17:0]   gain_a;
+    logic [1:0][15:0]   gain_b;
     logic signed [33:0] gain_product [2];
     logic               gain_product_first;
     logic               gain_product_second;
@@ -255,14 +258,13 @@ module alignment (
         gain_first  <= interpolated_valid && interpolated_second && !reset_sample;
         gain_second <= gain_first && !reset_sample;
         if (interpolated_valid && interpolated_second) begin
-            gain_a <= '{gain_held_i[GAIN_STAGES-1], gain_held_q[GAIN_STAGES-1]};
-            gain_b <= '{farrow_i_held, interpolated};
+            gain_a <= {gain_held_q[GAIN_STAGES-1], gain_held_i[GAIN_STAGES-1]};
+            gain_b <= {interpolated, farrow_i_held};
         end else begin
-            gain_a <= '{gain_a[0], gain_a[1]};
-            gain_b <= '{farrow_q_held, farrow_i_held};
+            gain_b <= {farrow_i_held, farrow_q_held};
         end
         for (int j = 0; j < 2; j++)
-            gain_product[j] <= gain_a[j] * gain_b[j];
+            gain_product[j] <= signed'(gain_a[j]) * signed'(gain_b[j]);
         gain_product_first  <= gain_first && !reset_sample;
         gain_product_second <= gain_second && !reset_sample;
     end

@@ -29,9 +29,19 @@ module observation_receiver (
     localparam int TAPS_PER_SIDE = 8;
     localparam int LINE          = 30;
 
-    localparam logic signed [17:0] HALF_BAND [TAPS_PER_SIDE] = '{
-        18'sd41031, -18'sd11957, 18'sd5444, -18'sd2520, 18'sd1051, -18'sd358, 18'sd84, -18'sd7
-    };
+    // Half-band taps at offsets 1, 3, .. 15 from the centre, 17 fraction bits
+    function automatic logic signed [17:0] half_band(input int j);
+        case (j)
+            0:       return 18'sd41031;
+            1:       return -18'sd11957;
+            2:       return 18'sd5444;
+            3:       return -18'sd2520;
+            4:       return 18'sd1051;
+            5:       return -18'sd358;
+            6:       return 18'sd84;
+            default: return -18'sd7;
+        endcase
+    endfunction
 
     // ========================================================================
     // fs/4 mix
@@ -103,7 +113,7 @@ module observation_receiver (
         band_second <= band_first;
         for (int j = 0; j < 4; j++) begin
             band_operand[j] <= taken ? pair[j] : pair[j + 4];
-            band_tap[j]     <= taken ? HALF_BAND[j] : HALF_BAND[j + 4];
+            band_tap[j]     <= taken ? half_band(j) : half_band(j + 4);
             band_product[j] <= band_operand[j] * band_tap[j];
         end
         band_product_first  <= band_first;
@@ -178,12 +188,12 @@ module observation_receiver (
 
     // z_I = p a - q b + r a + s b in the first cycle, z_Q = p b + q a + s a
     // - r b in the second, with w1 = p + jq and w2 = r + js
-    logic signed [17:0] coefficient_held [4][4];
-    logic signed [17:0] coefficient_used [4];
+    logic [3:0][3:0][17:0] coefficient_held;
+    logic [3:0][17:0]      coefficient_used;
     logic               iq_first;
     logic               iq_second;
-    logic signed [17:0] iq_coefficient [4];
-    logic signed [15:0] iq_operand [4];
+    logic [3:0][17:0]   iq_coefficient;
+    logic [3:0][15:0]   iq_operand;
     logic signed [33:0] iq_product [4];
     logic               iq_product_first;
     logic               iq_product_second;
@@ -192,7 +202,7 @@ module observation_receiver (
     // once per sample, so a write takes effect from the next strobe
     always_ff @(posedge clk_sample) begin
         if (sample_strobe) begin
-            coefficient_held[0] <= '{iq_direct_i, iq_direct_q, iq_image_i, iq_image_q};
+            coefficient_held[0] <= {iq_image_q, iq_image_i, iq_direct_q, iq_direct_i};
             for (int k = 1; k < 4; k++)
                 coefficient_held[k] <= coefficient_held[k-1];
         end
@@ -214,14 +224,14 @@ module observation_receiver (
         iq_first  <= decimated_valid;
         iq_second <= iq_first;
         if (decimated_valid) begin
-            iq_coefficient <= '{p, q, r, s};
-            iq_operand     <= '{decimated_i, decimated_q, decimated_i, decimated_q};
+            iq_coefficient <= {s, r, q, p};
+            iq_operand     <= {decimated_q, decimated_i, decimated_q, decimated_i};
         end else begin
-            iq_coefficient <= '{p, q, s, r};
-            iq_operand     <= '{decimated_q, decimated_i, decimated_i, decimated_q};
+            iq_coefficient <= {r, s, q, p};
+            iq_operand     <= {decimated_q, decimated_i, decimated_i, decimated_q};
         end
         for (int j = 0; j < 4; j++)
-            iq_product[j] <= iq_coefficient[j] * iq_operand[j];
+            iq_product[j] <= signed'(iq_coefficient[j]) * signed'(iq_operand[j]);
         iq_product_first  <= iq_first;
         iq_product_second <= iq_second;
     end
