@@ -67,28 +67,6 @@ CHECKS += observation-rom-check observation-lint observation-correlator-3 observ
 .PHONY: observation-rom observation-rom-check observation-lint observation-correlator-3 \
         observation-correlator-4
 
-# ----------------------------------------------------------------------------
-# Out-of-context timing, a third above 80 MHz
-# ----------------------------------------------------------------------------
-
-OBSERVATION_SEED ?= 1
-OBSERVATION_UNIT ?= capture_correlator
-OBSERVATION_UNIT_TAPS ?= 4
-OBSERVATION_TIMING = $(OBSERVATION_BUILD)/timing-$(OBSERVATION_UNIT)-$(OBSERVATION_UNIT_TAPS)-seed$(OBSERVATION_SEED)
-
-observation-timing:
-	@mkdir -p $(OBSERVATION_TIMING)
-	yosys -q -l $(OBSERVATION_TIMING)/yosys.log -p "read_slang $(OBSERVATION_RTL) --top $(OBSERVATION_UNIT) \
-	    -G TAPS=$(OBSERVATION_UNIT_TAPS); \
-	    synth_ecp5 -nowidelut -top $(OBSERVATION_UNIT) -json $(OBSERVATION_TIMING)/netlist.json; \
-	    tee -o $(OBSERVATION_TIMING)/utilisation.txt stat"
-	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static \
-	    --freq 107 --seed $(OBSERVATION_SEED) --json $(OBSERVATION_TIMING)/netlist.json \
-	    --report $(OBSERVATION_TIMING)/report.json -l $(OBSERVATION_TIMING)/nextpnr.log
-	grep -E "Max frequency|TRELLIS_COMB|TRELLIS_FF|TRELLIS_RAMW|DP16KD|MULT18X18D" $(OBSERVATION_TIMING)/nextpnr.log
-
-.PHONY: observation-timing
-
 OBSERVATION_CHAIN_UNIT := $(OBSERVATION_BUILD)/chain/chain_tb
 
 $(OBSERVATION_CHAIN_UNIT): $(OBSERVATION_CHAIN) tests/unit/observation/observation_chain_unit.sv \
@@ -106,3 +84,74 @@ observation-chain: $(OBSERVATION_CHAIN_UNIT)
 CHECKS += observation-chain
 
 .PHONY: observation-chain
+
+# ----------------------------------------------------------------------------
+# Out-of-context timing, a third above 80 MHz
+# ----------------------------------------------------------------------------
+
+# The receiver and alignment are placed through the unit testbench top, which
+# holds the two side by side and nothing else
+OBSERVATION_SEED      ?= 1
+OBSERVATION_UNIT      ?= capture_correlator
+OBSERVATION_UNIT_TAPS ?= 4
+OBSERVATION_SEEDS     := 1 2 3 4
+
+ifeq ($(OBSERVATION_UNIT),capture_correlator)
+OBSERVATION_UNIT_RTL  := $(OBSERVATION_CAPTURE)
+OBSERVATION_UNIT_ARGS := -G TAPS=$(OBSERVATION_UNIT_TAPS)
+OBSERVATION_TIMING     = $(OBSERVATION_BUILD)/timing-correlator$(OBSERVATION_UNIT_TAPS)-seed$(OBSERVATION_SEED)
+else
+OBSERVATION_UNIT_RTL  := $(OBSERVATION_CHAIN) tests/unit/observation/observation_chain_unit.sv
+OBSERVATION_UNIT_ARGS :=
+OBSERVATION_TIMING     = $(OBSERVATION_BUILD)/timing-chain-seed$(OBSERVATION_SEED)
+endif
+
+observation-timing:
+	@mkdir -p $(OBSERVATION_TIMING)
+	yosys -q -l $(OBSERVATION_TIMING)/yosys.log -p "read_slang $(OBSERVATION_UNIT_RTL) \
+	    --top $(OBSERVATION_UNIT) $(OBSERVATION_UNIT_ARGS); \
+	    synth_ecp5 -nowidelut -top $(OBSERVATION_UNIT) -json $(OBSERVATION_TIMING)/netlist.json; \
+	    tee -o $(OBSERVATION_TIMING)/utilisation.txt stat"
+	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static \
+	    --freq 107 --seed $(OBSERVATION_SEED) --json $(OBSERVATION_TIMING)/netlist.json \
+	    --report $(OBSERVATION_TIMING)/report.json -l $(OBSERVATION_TIMING)/nextpnr.log; \
+	    grep -E "Max frequency|TRELLIS_COMB|TRELLIS_FF|TRELLIS_RAMW|DP16KD|MULT18X18D" \
+	    $(OBSERVATION_TIMING)/nextpnr.log | tail -8
+
+# Every unit and seed; a failed seed is reported, not hidden, and the table
+# of all runs is written by the summary
+observation-timing-all:
+	for seed in $(OBSERVATION_SEEDS); do \
+	    $(MAKE) --no-print-directory observation-timing OBSERVATION_UNIT=observation_chain_unit \
+	        OBSERVATION_SEED=$$seed; \
+	    for taps in $(OBSERVATION_TAPS); do \
+	        $(MAKE) --no-print-directory observation-timing OBSERVATION_UNIT=capture_correlator \
+	            OBSERVATION_UNIT_TAPS=$$taps OBSERVATION_SEED=$$seed; \
+	    done; \
+	done; \
+	python3 scripts/observation_timing.py $(OBSERVATION_BUILD)
+
+RELEASE_RUNS += observation-timing-all
+
+.PHONY: observation-timing observation-timing-all
+
+# ----------------------------------------------------------------------------
+# Whole path through its registers
+# ----------------------------------------------------------------------------
+
+OBSERVATION_PATH_UNIT := $(OBSERVATION_BUILD)/path/path_tb
+
+$(OBSERVATION_PATH_UNIT): $(OBSERVATION_RTL) tests/unit/observation/path_tb.cpp \
+                          $(BUILD)/model/libflagtail.a | refmodel
+	@mkdir -p $(dir $@)
+	verilator --cc --exe --build -j 2 -O2 -Wall -GTAPS=3 --top-module observation_path \
+	    -Mdir $(dir $@) -o path_tb \
+	    -CFLAGS "$(OBSERVATION_FLAGS)" -LDFLAGS "$(BUILD)/model/libflagtail.a" \
+	    $(OBSERVATION_RTL) $(ROOT)/tests/unit/observation/path_tb.cpp > $(dir $@)build.log
+
+observation-path: $(OBSERVATION_PATH_UNIT)
+	$<
+
+CHECKS += observation-path
+
+.PHONY: observation-path

@@ -3,15 +3,18 @@
 // Reference delay, Farrow delay and complex gain
 // ============================================================================
 
-module alignment (
+module alignment #(
+    parameter int REFERENCE_LEAD = 0
+) (
     input  logic        clk_sample,
     input  logic        reset_sample,
 
-    input  logic        in_valid,
+    input  logic        reference_valid,
     input  logic [17:0] u_i,
     input  logic [17:0] u_q,
     input  logic [15:0] x_i,
     input  logic [15:0] x_q,
+    input  logic        in_valid,
     input  logic [15:0] corrected_i,
     input  logic [15:0] corrected_q,
 
@@ -59,28 +62,34 @@ module alignment (
     // Reference delay
     // ========================================================================
 
-    // The line is read 22 cycles after the strobe, when the observation
-    // reaches the output, so it holds 2048 entries to keep 1023 samples plus
-    // those written meanwhile. Entries not written since reset read as zero,
-    // as a cleared line would.
+    // The line is read 22 cycles after the observation strobe, when the
+    // observation reaches the output, so it holds 2048 entries to keep 1023
+    // samples plus those written meanwhile. REFERENCE_LEAD is the number of
+    // reference samples written between a sample and the arrival of its own
+    // observation, and is added to the delay. Entries not written since reset
+    // read as zero, as a cleared line would.
     localparam int READ_STAGES = 11;
 
     logic [67:0]  reference [2048];
     logic [10:0]  head;
     logic [11:0]  written;
     logic [10:0]  next_head;
+    logic [10:0]  read_head;
+    logic [11:0]  read_written;
     logic [10:0]  read_held [READ_STAGES];
     logic         zero_held [READ_STAGES];
     logic [67:0]  reference_word;
     logic         reference_zero;
 
-    assign next_head = head + 1'b1;
+    assign next_head    = head + 1'b1;
+    assign read_head    = reference_valid ? next_head : head;
+    assign read_written = reference_valid ? written + 1'b1 : written;
 
     always_ff @(posedge clk_sample) begin
         if (reset_sample) begin
             head    <= '0;
             written <= '0;
-        end else if (in_valid) begin
+        end else if (reference_valid) begin
             head <= next_head;
             if (written != 12'd2048)
                 written <= written + 1'b1;
@@ -88,10 +97,11 @@ module alignment (
     end
 
     always_ff @(posedge clk_sample) begin
-        if (in_valid) begin
+        if (reference_valid)
             reference[next_head] <= {u_i, u_q, x_i, x_q};
-            read_held[0]         <= next_head - 11'(delay);
-            zero_held[0]         <= 12'(delay) >= written + 1'b1;
+        if (in_valid) begin
+            read_held[0] <= read_head - 11'(delay) - 11'(REFERENCE_LEAD);
+            zero_held[0] <= 12'(delay) + 12'(REFERENCE_LEAD) >= read_written;
             for (int k = 1; k < READ_STAGES; k++) begin
                 read_held[k] <= read_held[k-1];
                 zero_held[k] <= zero_held[k-1];

@@ -174,7 +174,7 @@ module correlator #(
     // ========================================================================
 
     // at[k] is high in cycle k of a period in which the basis is formed
-    localparam int STEPS = 14;
+    localparam int STEPS = 15;
 
     logic [STEPS-1:0] at;
     logic [STEPS-1:1] at_later;
@@ -311,13 +311,17 @@ module correlator #(
 
     // Basis part: round_shift(u P, 16) saturated to 18 bits. P can reach
     // 2^18 - 1, so its top bit is added as a shift beside the multiplier.
-    function automatic logic signed [17:0] basis_part(input logic signed [35:0] low,
-                                                      input logic signed [17:0] part,
-                                                      input logic high);
-        logic signed [37:0] full;
+    logic signed [37:0] basis_sum_i;
+    logic signed [37:0] basis_sum_q;
+
+    always_ff @(posedge clk) begin
+        basis_sum_i <= 38'(product[0]) + (power_high_delayed ? 38'(front_u_i) <<< 17 : 38'sd0) + 38'sd32768;
+        basis_sum_q <= 38'(product[1]) + (power_high_delayed ? 38'(front_u_q) <<< 17 : 38'sd0) + 38'sd32768;
+    end
+
+    function automatic logic signed [17:0] basis_part(input logic signed [37:0] sum);
         logic signed [21:0] rounded;
-        full    = 38'(low) + (high ? 38'(part) <<< 17 : 38'sd0);
-        rounded = 22'((full + 38'sd32768) >>> 16);
+        rounded = 22'(sum >>> 16);
         if (rounded > 22'sd131071)
             return 18'sd131071;
         if (rounded < -22'sd131072)
@@ -404,11 +408,10 @@ module correlator #(
             operand_data  = {error_i, error_q};
         end else begin
             for (int k = 1; k < ORDERS; k++) begin
-                if (at[9 + k]) begin
+                if (at[10 + k]) begin
                     operand_write = 1'b1;
                     operand_order = 3'(k);
-                    operand_data  = {basis_part(product[0], front_u_i, power_high_delayed),
-                                     basis_part(product[1], front_u_q, power_high_delayed)};
+                    operand_data  = {basis_part(basis_sum_i), basis_part(basis_sum_q)};
                 end
             end
         end

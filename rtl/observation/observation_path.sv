@@ -35,6 +35,7 @@ module observation_path #(
 
     localparam logic [7:0] BLOCK_OBSERVATION = 8'h03;
     localparam logic [7:0] BLOCK_CAPTURE     = 8'h04;
+    localparam int         RECEIVER_SAMPLES  = 7;
 
     // ========================================================================
     // Observation registers
@@ -123,20 +124,40 @@ module observation_path #(
     logic [17:0] aligned_y_i;
     logic [17:0] aligned_y_q;
 
-    alignment aligner (
-        .clk_sample    (clk_sample),
-        .reset_sample  (reset_sample),
-        .in_valid      (corrected_valid && reference_valid[path]),
+    // The alignment settings of a sample are used when its observation
+    // leaves the receiver, so they are held for as many strobes and every
+    // setting takes effect from the same sample
+    logic [RECEIVER_SAMPLES-1:0][9:0]  delay_held;
+    logic [RECEIVER_SAMPLES-1:0][15:0] fraction_held;
+    logic [RECEIVER_SAMPLES-1:0][17:0] gain_i_held;
+    logic [RECEIVER_SAMPLES-1:0][17:0] gain_q_held;
+
+    always_ff @(posedge clk_sample) begin
+        if (sample_strobe) begin
+            delay_held    <= {delay_held[RECEIVER_SAMPLES-2:0], delay};
+            fraction_held <= {fraction_held[RECEIVER_SAMPLES-2:0], fraction};
+            gain_i_held   <= {gain_i_held[RECEIVER_SAMPLES-2:0], gain_i};
+            gain_q_held   <= {gain_q_held[RECEIVER_SAMPLES-2:0], gain_q};
+        end
+    end
+
+    // The reference is written on its own strobe and read RECEIVER_SAMPLES
+    // later, when the observation of the same sample leaves the receiver
+    alignment #(.REFERENCE_LEAD(RECEIVER_SAMPLES)) aligner (
+        .clk_sample      (clk_sample),
+        .reset_sample    (reset_sample),
+        .reference_valid (reference_valid[path]),
+        .in_valid        (corrected_valid),
         .u_i           (reference_u_i[path]),
         .u_q           (reference_u_q[path]),
         .x_i           (reference_x_i[path]),
         .x_q           (reference_x_q[path]),
         .corrected_i   (corrected_i),
         .corrected_q   (corrected_q),
-        .delay         (delay),
-        .fraction      (fraction),
-        .gain_i        (gain_i),
-        .gain_q        (gain_q),
+        .delay         (delay_held[RECEIVER_SAMPLES-1]),
+        .fraction      (fraction_held[RECEIVER_SAMPLES-1]),
+        .gain_i        (gain_i_held[RECEIVER_SAMPLES-1]),
+        .gain_q        (gain_q_held[RECEIVER_SAMPLES-1]),
         .aligned_valid (aligned_valid),
         .aligned_u_i   (aligned_u_i),
         .aligned_u_q   (aligned_u_q),

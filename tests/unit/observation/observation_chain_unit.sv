@@ -60,6 +60,7 @@ module observation_chain_unit (
     alignment aligner (
         .clk_sample    (clk_sample),
         .reset_sample  (reset_sample),
+        .reference_valid (in_valid),
         .in_valid      (in_valid),
         .u_i           (u_i),
         .u_q           (u_q),
