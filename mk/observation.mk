@@ -115,21 +115,24 @@ observation-timing:
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static \
 	    --freq 107 --seed $(OBSERVATION_SEED) --json $(OBSERVATION_TIMING)/netlist.json \
 	    --report $(OBSERVATION_TIMING)/report.json -l $(OBSERVATION_TIMING)/nextpnr.log; \
+	    status=$$?; \
 	    grep -E "Max frequency|TRELLIS_COMB|TRELLIS_FF|TRELLIS_RAMW|DP16KD|MULT18X18D" \
-	    $(OBSERVATION_TIMING)/nextpnr.log | tail -8
+	    $(OBSERVATION_TIMING)/nextpnr.log | tail -8; \
+	    exit $$status
 
 # Every unit and seed; a failed seed is reported, not hidden, and the table
 # of all runs is written by the summary
 observation-timing-all:
 	for seed in $(OBSERVATION_SEEDS); do \
 	    $(MAKE) --no-print-directory observation-timing OBSERVATION_UNIT=observation_chain_unit \
-	        OBSERVATION_SEED=$$seed; \
+	        OBSERVATION_SEED=$$seed || true; \
 	    for taps in $(OBSERVATION_TAPS); do \
 	        $(MAKE) --no-print-directory observation-timing OBSERVATION_UNIT=capture_correlator \
-	            OBSERVATION_UNIT_TAPS=$$taps OBSERVATION_SEED=$$seed; \
+	            OBSERVATION_UNIT_TAPS=$$taps OBSERVATION_SEED=$$seed || true; \
 	    done; \
-	done; \
-	python3 scripts/observation_timing.py $(OBSERVATION_BUILD)
+	done
+	python3 scripts/observation_timing.py $(OBSERVATION_BUILD) \
+	    chain $(addprefix correlator,$(OBSERVATION_TAPS)) -- $(OBSERVATION_SEEDS)
 
 RELEASE_RUNS += observation-timing-all
 

@@ -40,7 +40,7 @@ module alignment #(
 
     // Settings are taken at the input strobe and move with their sample, one
     // step per strobe, so a write takes effect from the next strobe
-    localparam int GAIN_STAGES = 10;
+    localparam int GAIN_STAGES = 12;
 
     logic signed [17:0] gain_held_i [GAIN_STAGES];
     logic signed [17:0] gain_held_q [GAIN_STAGES];
@@ -62,13 +62,13 @@ module alignment #(
     // Reference delay
     // ========================================================================
 
-    // The line is read 22 cycles after the observation strobe, when the
+    // The line is read 26 cycles after the observation strobe, when the
     // observation reaches the output, so it holds 2048 entries to keep 1023
     // samples plus those written meanwhile. REFERENCE_LEAD is the number of
     // reference samples written between a sample and the arrival of its own
     // observation, and is added to the delay. Entries not written since reset
     // read as zero, as a cleared line would.
-    localparam int READ_STAGES = 11;
+    localparam int READ_STAGES = 13;
 
     logic [67:0]  reference [2048];
     logic [10:0]  head;
@@ -158,11 +158,22 @@ module alignment #(
     assign p2 = farrow_i ? observation_i[2] : observation_q[2];
     assign p3 = farrow_i ? observation_i[3] : observation_q[3];
 
+    // Small constant factors as shifts, to keep them out of the DSPs
+    function automatic logic signed [21:0] times(input logic signed [15:0] value, input int factor);
+        logic signed [21:0] wide;
+        wide = 22'(value);
+        case (factor)
+            2:       return wide <<< 1;
+            3:       return (wide <<< 1) + wide;
+            default: return (wide <<< 2) + (wide <<< 1);
+        endcase
+    endfunction
+
     always_ff @(posedge clk_sample) begin
-        c1      <= -22'(p0) * 22'sd2 - 22'(p1) * 22'sd3 + 22'(p2) * 22'sd6 - 22'(p3);
-        c2      <= 22'(p0) * 22'sd3 - 22'(p1) * 22'sd6 + 22'(p2) * 22'sd3;
-        c3      <= -22'(p0) + 22'(p1) * 22'sd3 - 22'(p2) * 22'sd3 + 22'(p3);
-        p1_six  <= 22'(p1) * 22'sd6;
+        c1      <= -times(p0, 2) - times(p1, 3) + times(p2, 6) - 22'(p3);
+        c2      <= times(p0, 3) - times(p1, 6) + times(p2, 3);
+        c3      <= -22'(p0) + times(p1, 3) - times(p2, 3) + 22'(p3);
+        p1_six  <= times(p1, 6);
         c_mu    <= mu;
         c_valid <= (farrow_i || farrow_q) && !reset_sample;
     end
@@ -202,20 +213,20 @@ module alignment #(
         );
 
         if (h < 2) begin : gen_carry
-            logic [3:0][2:0][21:0] add_delay;
-            logic [3:0][15:0]      mu_delay;
+            logic [4:0][2:0][21:0] add_delay;
+            logic [4:0][15:0]      mu_delay;
 
             always_ff @(posedge clk_sample) begin
                 add_delay[0] <= {22'd0, step_add[h][2], step_add[h][1]};
                 mu_delay[0]  <= step_mu[h];
-                for (int k = 1; k < 4; k++) begin
+                for (int k = 1; k < 5; k++) begin
                     add_delay[k] <= add_delay[k-1];
                     mu_delay[k]  <= mu_delay[k-1];
                 end
             end
 
-            assign step_add[h+1] = add_delay[3];
-            assign step_mu[h+1]  = mu_delay[3];
+            assign step_add[h+1] = add_delay[4];
+            assign step_mu[h+1]  = mu_delay[4];
         end
     end
 

@@ -426,10 +426,14 @@ module correlator #(
     // Product lanes
     // ========================================================================
 
-    // Row of a sum in its lane, sum_index / 3 exactly for 0 to 255
+    // Row of a sum in its lane, sum_index / 3 as sum_index 171 / 512, exact
+    // for 0 to 255. Shifts keep the constant multiplies out of the DSPs.
+    logic [15:0] sum_scaled;
     logic [6:0]  sum_row;
 
-    assign sum_row = 7'((16'(sum_index) * 16'd171) >> 9);
+    assign sum_scaled = (16'(sum_index) << 7) + (16'(sum_index) << 5) + (16'(sum_index) << 3) +
+                        (16'(sum_index) << 1) + 16'(sum_index);
+    assign sum_row    = 7'(sum_scaled >> 9);
 
     logic [55:0] lane_re [LANES];
     logic [55:0] lane_im [LANES];
@@ -580,7 +584,7 @@ module correlator #(
     // ========================================================================
 
     always_ff @(posedge clk)
-        read_lane <= 2'(sum_index - 8'(sum_row) * 8'(LANES));
+        read_lane <= 2'(sum_index - (8'(sum_row) << 1) - 8'(sum_row));
 
     assign sum_re = lane_re[read_lane];
     assign sum_im = lane_im[read_lane];

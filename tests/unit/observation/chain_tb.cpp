@@ -31,7 +31,7 @@ void check(bool condition, const char* what, double value) {
 
 constexpr int kCrossingLatency = ObservationFormat::kCrossingLatency;
 constexpr int kReceiverLatency = 14;
-constexpr int kAlignmentLatency = 24;
+constexpr int kAlignmentLatency = 28;
 
 uint32_t next_random(uint32_t& state) {
     state ^= state << 13;
@@ -266,8 +266,8 @@ void test_alignment() {
     }
     check(compared > samples - 100, "alignment outputs compared", double(compared));
     check(misses == 0, "alignment output equals the model, all delays, fractions, gains, reset", double(misses));
-    // The last output seen left the input 24 cycles before the final edge
-    check(expected.size() == kAlignmentLatency / 2 - 1, "alignment latency 24 cycles", double(expected.size()));
+    // The last output seen left the input 28 cycles before the final edge
+    check(expected.size() == kAlignmentLatency / 2 - 1, "alignment latency 28 cycles", double(expected.size()));
     check(misplaced == 0, "alignment output in phase with its input strobe", double(misplaced));
 }
 

@@ -31,7 +31,7 @@ void check(bool condition, const char* what, double value) {
 }
 
 constexpr int      kPath           = 1;
-constexpr int      kCaptureLead    = 18;
+constexpr int      kCaptureLead    = 20;
 constexpr uint64_t kCaptureCount   = 1500;
 constexpr uint32_t kObservation    = 0x030000;
 constexpr uint32_t kCapture        = 0x040000;
@@ -230,7 +230,7 @@ int main(int argc, char** argv) {
         capture.x.push_back(expected[first + n].x);
         capture.y.push_back(expected[first + n].y);
     }
-    check(misses[0] == 0, "captured u equals the model, sample_count N - 18 first", misses[0]);
+    check(misses[0] == 0, "captured u equals the model, sample_count N - 20 first", misses[0]);
     check(misses[1] == 0, "captured x equals the model", misses[1]);
     check(misses[2] == 0, "captured y equals the model, settings changed in the capture", misses[2]);
 
