@@ -158,3 +158,15 @@ observation-path: $(OBSERVATION_PATH_UNIT)
 CHECKS += observation-path
 
 .PHONY: observation-path
+
+# ----------------------------------------------------------------------------
+# Planted faults, each of which a testbench must catch
+# ----------------------------------------------------------------------------
+
+observation-faults: $(BUILD)/model/libflagtail.a | refmodel
+	python3 tests/unit/observation/faults.py --build $(OBSERVATION_BUILD)/faults \
+	    --library $(BUILD)/model/libflagtail.a --flags "$(OBSERVATION_FLAGS)"
+
+RELEASE_RUNS += observation-faults
+
+.PHONY: observation-faults
