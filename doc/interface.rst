@@ -195,4 +195,5 @@ on only after its frame check sequence has been checked.
 .. include:: interface/ethernet.rst
 .. include:: interface/events.rst
 .. include:: interface/transmit_path.rst
+.. include:: interface/observation.rst
 .. include:: interface/contention.rst

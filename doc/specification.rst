@@ -35,6 +35,7 @@ description.
 .. include:: spec/predistorter.rst
 .. include:: spec/dac.rst
 .. include:: spec/observation.rst
+.. include:: spec/observation_hardware.rst
 .. include:: spec/adaptation.rst
 .. include:: spec/channel.rst
 .. include:: spec/figures.rst

@@ -48,18 +48,19 @@ module correlator #(
     // {valid, tap a, order a, tap b, order b}, with order 5 for the error.
     function automatic logic [10:0] schedule_entry(input int cycle, input int lane);
         int product;
-        int index;
+        int first;
+        int b;
         logic [10:0] entry;
         product = LANES * cycle + lane;
-        index   = 0;
         entry   = '0;
         if (product < GRAM) begin
-            for (int a = 0; a < FUNCTIONS; a++)
-                for (int b = a; b < FUNCTIONS; b++) begin
-                    if (index == product)
-                        entry = {1'b1, 2'(a / ORDERS), 3'(a % ORDERS), 2'(b / ORDERS), 3'(b % ORDERS)};
-                    index++;
+            for (int a = 0; a < FUNCTIONS; a++) begin
+                first = a * FUNCTIONS - a * (a - 1) / 2;
+                if (product >= first && product < first + FUNCTIONS - a) begin
+                    b     = a + product - first;
+                    entry = {1'b1, 2'(a / ORDERS), 3'(a % ORDERS), 2'(b / ORDERS), 3'(b % ORDERS)};
                 end
+            end
         end else if (product < PRODUCTS) begin
             entry = {1'b1, 2'((product - GRAM) / ORDERS), 3'((product - GRAM) % ORDERS), 2'd0, 3'(ERROR_K)};
         end

@@ -1,0 +1,221 @@
+.. ============================================================================
+.. observation_hardware.rst
+.. Observation receiver, alignment, capture and correlator hardware
+.. ============================================================================
+
+Observation hardware
+====================
+
+Structure
+---------
+
+The wrapper ``observation_path`` holds the whole observation chain in
+``clk_sample``. It takes the words of the ADC crossing and the predistorter
+input u and output x of both transmit paths, and it serves the register
+blocks at ``0x030000`` and ``0x040000`` through the shadow ports of the
+event bridge. The arithmetic of every step is that of the section
+"Observation receiver and correlator", and the units below match
+``flagtail::ObservationReceiver``, ``flagtail::Alignment`` and
+``flagtail::Correlator`` bit for bit.
+
+The units are listed below with their latency and their share of the
+multipliers and block RAMs.
+
+========================  ===============================  ===========  =====  =====
+Module                    Function                         Latency      MULT   RAM
+========================  ===============================  ===========  =====  =====
+``observation_receiver``  fs/4 mix, half-band, I/Q         14 cycles    8      0
+``alignment``             reference delay, Farrow, gain    28 cycles    6      8
+``capture_correlator``    capture buffers, correlator      see below    14     38
+========================  ===============================  ===========  =====  =====
+
+Latencies are counted from the input strobe to the output strobe, and both
+are even, so every output is valid in phase with ``sample_strobe``.
+
+Receiver
+--------
+
+Only one part of a mixed word is non-zero, so the half-band line holds that
+part alone, 30 entries of 15 bits, shifted on every cycle. A cycle without a
+crossing word shifts in a zero, and ``observation_restart`` clears the line,
+as ``ObservationReceiver::restart`` does. The part of each entry alternates,
+so only the parity of the newest entry is kept. On a ``sample_strobe`` the
+centre word goes unchanged to one part (tap 65536 with a shift of 16), and
+the eight symmetric pairs of the other part are added and latched. Four
+multipliers take the pairs of offsets 1 to 7 in the first cycle and 9 to 15
+in the second.
+
+The I/Q correction uses four more multipliers, z_I in the first cycle and
+z_Q in the second. The coefficients are taken at the strobe of the sample
+and move with it, so a change never splits a sample.
+
+Alignment
+---------
+
+The reference line holds u and x (68 bits) in a RAM of 2048 entries,
+written on every strobe of the observed path. It is read when the
+observation of the same sample reaches the output of the Farrow stage,
+26 cycles after the observation strobe and 20 reference samples after the
+write. The read address is the head less ``delay`` less 7, the receiver
+latency in samples, so u and x of the sample with count k are paired with
+the observation of strobe k. The depth of 2048 keeps 1023 samples plus the
+samples written meanwhile. ``Alignment::reset`` clears the line, and the
+hardware gives the same result by counting the samples written since
+``reset_sample`` and returning zero for any entry older than that count.
+
+The Farrow stage processes the I part in the first cycle of a sample and
+the Q part in the second. Each Horner step v = a + R16(mu v) takes five
+cycles (``horner_step``). The value has up to 22 bits, so its low 17 bits go
+to one multiplier and its top five bits are added as shifts of mu. The
+division by six is a fourth step with the constant 10923. The complex gain
+uses two multipliers over the two cycles of a sample.
+
+Timing of settings and captures
+-------------------------------
+
+The rules below fix which sample each register and event affects. A staged
+write applied at the strobe of ``sample_count`` N reaches the unit in the
+following cycle.
+
+=====================================  ======================================
+Register or event applied at N         Takes effect
+=====================================  ======================================
+I/Q coefficients                       observation of strobe N + 1 onwards
+delay, fraction, gain                  aligned sample N + 1 onwards
+path                                   reference samples from N + 1
+capture start                          stores aligned samples N - 20 to
+                                       N + 4075
+=====================================  ======================================
+
+Aligned sample k holds u and x of the observed path at ``sample_count``
+k - ``delay``, and y formed from the crossing word of strobe k and the 30
+before it. The receiver holds the alignment settings for its own 7 samples,
+so that every setting of the table starts at the same sample. This is the
+order of ``ClosedLoop::simulate``, in which each sample steps the receiver
+twice and then the alignment once, with settings set after the step of
+sample N. The model also resets its alignment line when it restarts the
+crossing in ``run_unobserved``. The hardware clears the line on
+``reset_sample`` only.
+
+Capture
+-------
+
+Three buffers of 4096 entries hold u (36 bits), x (32 bits) and y (36
+bits) in 24 block RAMs. The capture write port stores every aligned sample
+while a capture runs. One read port per buffer is shared by the correlator
+and the register bus. A bus read of a buffer or of a sum while the
+correlator runs returns zero, because the read port belongs to the
+correlator then.
+
+A capture start event with bit 0 of its data set starts the correlator
+when the capture is complete, and bit 1 clears the sums first. A capture
+start while the correlator runs is refused and sets ``refused`` in the
+status register. A capture start during a capture restarts it from the
+first entry.
+
+Correlator
+----------
+
+The correlator walks the capture once. For every sample it forms the five
+basis values of the newest input and its error, then accumulates the Gram
+entries and cross products of the sample in three complex lanes. Product p
+of a sample, in the packed order of ``dsp_gram_index`` followed by the
+cross products, goes to lane p mod 3 in cycle p / 3 of the sample period.
+The derived sizes are listed below.
+
+==============================  ===========  ===========
+Figure                          3 taps       4 taps
+==============================  ===========  ===========
+Basis functions F               15           20
+Gram entries F(F + 1) / 2       120          210
+Products per sample P           135          230
+Cycles per sample C = P / 3     45           77 (one idle)
+Periods per capture             4097         4097
+Start to done, from the bench   184,375      315,479
+Time at 80 MHz                  2.30 ms      3.94 ms
+==============================  ===========  ===========
+
+A period computes the basis of sample n and runs the lanes on sample n - 1,
+so a capture takes 4097 periods plus 10 cycles of pipeline. At four taps
+this is 1.4% under the limit of 320,000 cycles.
+
+The basis front end shares two multipliers over the period. It forms the
+squared magnitude of the 17-bit operand, maps it to the table entry through
+the predistorter's own address ROM (``predistorter_address_rom``), reads
+r^1 to r^4 of the entry from ``correlator_power_rom``, and multiplies u by
+each. A power can reach 2^18 - 1, so its top bit is added as a shift of u
+beside the multiplier. The same two multipliers form the error and
+reference energies. The basis values and the error are written into an
+operand RAM of five slots of six entries, in LUT RAM with six read ports.
+The lanes read up to four slots while the front end writes the fifth.
+
+Each lane multiplies its operands with four multipliers and keeps its sums
+in a RAM of 128 entries of 112 bits (4 DP16KD), one read-modify-write per
+cycle. A sum is read three stages before use, and its two 28-bit halves are
+added in consecutive stages with the carry registered between them. An
+address is revisited once per period, at least 45 cycles later, so no
+forwarding is needed. The first accumulating sample of a run with ``clear``
+adds to zero instead of the stored value, so no clearing pass is needed.
+
+Resources
+---------
+
+The figures below are from the out-of-context runs of
+``runs/observation-ooc``, seed 1, with the requirement estimates beside
+them. The receiver and alignment were placed without the register block
+and setting holds of ``observation_path``.
+
+=========================  ========  ========  ======  =========  ===================
+Unit                       LUTs      FFs       RAMs    MULT       Estimate
+=========================  ========  ========  ======  =========  ===================
+Receiver and alignment     2,757     4,552     8       14         5,000, 8, 14
+Capture and correlator, 4  4,294     3,651     38      14         7,000, 24, 14
+=========================  ========  ========  ======  =========  ===================
+
+The correlator uses 38 block RAMs against an estimate of 24, as planned
+after DR-13. The capture buffers take 24, the accumulator lanes 12 and the
+two ROMs one each. The LUT count includes the operand RAM (108
+``TRELLIS_RAMW``).
+
+Resets
+------
+
+A reset of ``clk_sample`` alone empties every pipeline, clears the
+half-band line, and makes the reference line read as cleared. It stops a
+capture or correlation in progress and clears the status, the capture
+count, the energies and the peak entry. Every register of block
+``0x030000`` returns to its reset value, and the window select to u. The
+buffers and the accumulator RAMs keep their contents, so a run cut by a
+reset leaves partial sums, and the next run must set ``clear``. A register
+access in the first cycle after the reset ends is served normally.
+
+Verification
+------------
+
+The Verilator testbenches below link the model library and compare every
+output with it. All of them pass on the committed RTL.
+
+=============================  ===============================================
+Testbench                      Coverage
+=============================  ===============================================
+``observation-chain``          receiver on 40,000 cycles of a synthetic IF
+                               with full-scale words, three coefficient
+                               changes and a crossing restart, alignment on
+                               24,000 random samples with delays 0 to 1023,
+                               fractions 0 to 65535, saturating gains and a
+                               reset in mid-stream
+``observation-correlator-3``   two captures accumulated, buffer read-back,
+``observation-correlator-4``   a refused capture start, a reset in
+                               mid-correlation with a read and a write in
+                               the first cycle after it, and a capture after
+                               the reset, all sums against the model
+``observation-path``           the whole path through its registers, with
+                               path 1 observed and settings changed during
+                               the capture, every captured sample and sum
+                               against the model
+``observation-faults``         four planted faults, each caught by a bench
+=============================  ===============================================
+
+The synthetic IF stands in for ``flagtail::Channel``, which was not run
+through the RTL. Line coverage, a four-state run and the top-level
+testbench were not run for this chain.
