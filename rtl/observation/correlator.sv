@@ -175,7 +175,7 @@ module correlator #(
     // ========================================================================
 
     // at[k] is high in cycle k of a period in which the basis is formed
-    localparam int STEPS = 15;
+    localparam int STEPS = 16;
 
     logic [STEPS-1:0] at;
     logic [STEPS-1:1] at_later;
@@ -237,6 +237,7 @@ module correlator #(
     end
 
     logic [17:0] power;
+    logic [7:0]  rom_entry;
     logic [7:0]  entry;
 
     always_ff @(posedge clk) begin
@@ -291,14 +292,19 @@ module correlator #(
     predistorter_address_rom address_rom (
         .clk     (clk),
         .index   (rom_index),
-        .address (entry)
+        .address (rom_entry)
     );
+
+    // The ROM has no output register and a slow clock-to-output, so its
+    // entry is registered before the compare and the power ROM address
+    always_ff @(posedge clk)
+        entry <= rom_entry;
 
     // Powers r^1 .. r^4 of the entry, one per cycle
     logic [1:0] power_order;
 
     always_ff @(posedge clk) begin
-        if (at[6])
+        if (at[7])
             power_order <= '0;
         else
             power_order <= power_order + 1'b1;
@@ -372,7 +378,7 @@ module correlator #(
                 reference_energy <= {reference_energy[55:28] + energy_high_add + 28'(energy_low[28]),
                                      energy_low[27:0]};
 
-            if (at[7] && front_counts && entry > peak_entry)
+            if (at[8] && front_counts && entry > peak_entry)
                 peak_entry <= entry;
 
             if (start && !busy && clear) begin
@@ -409,7 +415,7 @@ module correlator #(
             operand_data  = {error_i, error_q};
         end else begin
             for (int k = 1; k < ORDERS; k++) begin
-                if (at[10 + k]) begin
+                if (at[11 + k]) begin
                     operand_write = 1'b1;
                     operand_order = 3'(k);
                     operand_data  = {basis_part(basis_sum_i), basis_part(basis_sum_q)};
