@@ -170,3 +170,20 @@ observation-faults: $(BUILD)/model/libflagtail.a | refmodel
 RELEASE_RUNS += observation-faults
 
 .PHONY: observation-faults
+
+# ----------------------------------------------------------------------------
+# No unknown control output or read after reset, four-state simulation
+# ----------------------------------------------------------------------------
+
+observation-xcheck:
+	@mkdir -p $(OBSERVATION_BUILD)
+	iverilog -g2012 -o $(OBSERVATION_BUILD)/xcheck.vvp -s observation_xcheck $(OBSERVATION_RTL) \
+	    tests/unit/observation/observation_xcheck.sv 2> $(OBSERVATION_BUILD)/xcheck-build.log; \
+	    status=$$?; grep -v "sorry: constant selects" $(OBSERVATION_BUILD)/xcheck-build.log; \
+	    test $$status -eq 0
+	vvp -n $(OBSERVATION_BUILD)/xcheck.vvp | tee $(OBSERVATION_BUILD)/xcheck.txt
+	@test $$(grep -c "^ok " $(OBSERVATION_BUILD)/xcheck.txt) -eq 2
+
+CHECKS += observation-xcheck
+
+.PHONY: observation-xcheck

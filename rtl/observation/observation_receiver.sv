@@ -109,15 +109,15 @@ module observation_receiver (
     logic               band_product_second;
 
     always_ff @(posedge clk_sample) begin
-        band_first  <= taken;
-        band_second <= band_first;
+        band_first  <= taken && !reset_sample;
+        band_second <= band_first && !reset_sample;
         for (int j = 0; j < 4; j++) begin
             band_operand[j] <= taken ? pair[j] : pair[j + 4];
             band_tap[j]     <= taken ? half_band(j) : half_band(j + 4);
             band_product[j] <= band_operand[j] * band_tap[j];
         end
-        band_product_first  <= band_first;
-        band_product_second <= band_second;
+        band_product_first  <= band_first && !reset_sample;
+        band_product_second <= band_second && !reset_sample;
     end
 
     logic signed [35:0] band_half [2];
@@ -132,10 +132,10 @@ module observation_receiver (
     always_ff @(posedge clk_sample) begin
         band_half[0]      <= 36'(band_product[0]) + 36'(band_product[1]);
         band_half[1]      <= 36'(band_product[2]) + 36'(band_product[3]);
-        band_half_first   <= band_product_first;
-        band_half_second  <= band_product_second;
+        band_half_first   <= band_product_first && !reset_sample;
+        band_half_second  <= band_product_second && !reset_sample;
         band_group        <= band_half[0] + band_half[1];
-        band_group_second <= band_half_second;
+        band_group_second <= band_half_second && !reset_sample;
         if (band_half_first)
             band_group_held <= band_half[0] + band_half[1];
         band_sum          <= band_group_held + band_group;
@@ -221,8 +221,8 @@ module observation_receiver (
     assign s = decimated_valid ? coefficient_held[3][3] : coefficient_used[3];
 
     always_ff @(posedge clk_sample) begin
-        iq_first  <= decimated_valid;
-        iq_second <= iq_first;
+        iq_first  <= decimated_valid && !reset_sample;
+        iq_second <= iq_first && !reset_sample;
         if (decimated_valid) begin
             iq_coefficient <= {s, r, q, p};
             iq_operand     <= {decimated_q, decimated_i, decimated_q, decimated_i};
@@ -232,8 +232,8 @@ module observation_receiver (
         end
         for (int j = 0; j < 4; j++)
             iq_product[j] <= signed'(iq_coefficient[j]) * signed'(iq_operand[j]);
-        iq_product_first  <= iq_first;
-        iq_product_second <= iq_second;
+        iq_product_first  <= iq_first && !reset_sample;
+        iq_product_second <= iq_second && !reset_sample;
     end
 
     logic signed [35:0] iq_half [2];
@@ -251,11 +251,11 @@ module observation_receiver (
             iq_half[0] <= 36'(iq_product[0]) + 36'(iq_product[1]);
             iq_half[1] <= 36'(iq_product[2]) - 36'(iq_product[3]);
         end
-        iq_half_first  <= iq_product_first;
-        iq_half_second <= iq_product_second;
+        iq_half_first  <= iq_product_first && !reset_sample;
+        iq_half_second <= iq_product_second && !reset_sample;
         iq_sum         <= iq_half[0] + iq_half[1];
-        iq_sum_first   <= iq_half_first;
-        iq_sum_second  <= iq_half_second;
+        iq_sum_first   <= iq_half_first && !reset_sample;
+        iq_sum_second  <= iq_half_second && !reset_sample;
     end
 
     // The I part waits one cycle for its Q part

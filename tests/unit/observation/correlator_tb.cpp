@@ -266,6 +266,20 @@ int main(int argc, char** argv) {
     bench.write(kAddressWindow, 2);
     check(bench.read(kAddressWindow) == 2, "write in the cycle after reset is applied", bench.read(kAddressWindow));
 
+    // Reset of clk_sample alone in mid-capture, then a read in the first
+    // cycle after it ends
+    while (bench.cycle % 2 != 1) bench.tick();
+    bench.source = &first;
+    bench.next = 0;
+    bench.write(kAddressCapture, 0, kKindCapture);
+    while (bench.next < 1500) bench.tick();
+    const uint32_t capturing = bench.read(kAddressStatus);
+    bench.source = nullptr;
+    bench.reset(2);
+    const uint32_t after_capture = bench.read(kAddressStatus);
+    check((capturing & 1) == 1 && after_capture == 0, "reset in mid-capture leaves the unit idle at once",
+          after_capture);
+
     const Capture third = make_capture(3000 + taps);
     model.clear(expected);
     model.accumulate(third, expected);
