@@ -141,11 +141,41 @@ module alignment #(
         farrow_q <= farrow_i && !reset_sample;
     end
 
-    // Cubic Lagrange coefficients times six, exact
+    // Cubic Lagrange coefficients times six, exact, in two stages of
+    // shifted sums. The first stage takes the I part on the input strobe,
+    // with the new sample still on its port, and the Q part a cycle later.
     logic signed [15:0] p0;
     logic signed [15:0] p1;
     logic signed [15:0] p2;
     logic signed [15:0] p3;
+
+    assign p0 = in_valid ? corrected_i      : observation_q[0];
+    assign p1 = in_valid ? observation_i[0] : observation_q[1];
+    assign p2 = in_valid ? observation_i[1] : observation_q[2];
+    assign p3 = in_valid ? observation_i[2] : observation_q[3];
+
+    function automatic logic signed [21:0] wide(input logic signed [15:0] value, input int shift);
+        return 22'(value) <<< shift;
+    endfunction
+
+    logic signed [21:0] c1_low;
+    logic signed [21:0] c1_high;
+    logic signed [21:0] c2_low;
+    logic signed [21:0] c2_high;
+    logic signed [21:0] c3_low;
+    logic signed [21:0] c3_high;
+    logic signed [21:0] p1_six_early;
+
+    always_ff @(posedge clk_sample) begin
+        c1_low       <= -wide(p0, 1) - wide(p1, 1) - wide(p1, 0);
+        c1_high      <= wide(p2, 2) + wide(p2, 1) - wide(p3, 0);
+        c2_low       <= wide(p0, 1) + wide(p0, 0) - wide(p1, 2);
+        c2_high      <= -wide(p1, 1) + wide(p2, 1) + wide(p2, 0);
+        c3_low       <= -wide(p0, 0) + wide(p1, 1) + wide(p1, 0);
+        c3_high      <= -wide(p2, 1) - wide(p2, 0) + wide(p3, 0);
+        p1_six_early <= wide(p1, 2) + wide(p1, 1);
+    end
+
     logic signed [21:0] c1;
     logic signed [21:0] c2;
     logic signed [21:0] c3;
@@ -153,27 +183,11 @@ module alignment #(
     logic [15:0]        c_mu;
     logic               c_valid;
 
-    assign p0 = farrow_i ? observation_i[0] : observation_q[0];
-    assign p1 = farrow_i ? observation_i[1] : observation_q[1];
-    assign p2 = farrow_i ? observation_i[2] : observation_q[2];
-    assign p3 = farrow_i ? observation_i[3] : observation_q[3];
-
-    // Small constant factors as shifts, to keep them out of the DSPs
-    function automatic logic signed [21:0] times(input logic signed [15:0] value, input int factor);
-        logic signed [21:0] wide;
-        wide = 22'(value);
-        case (factor)
-            2:       return wide <<< 1;
-            3:       return (wide <<< 1) + wide;
-            default: return (wide <<< 2) + (wide <<< 1);
-        endcase
-    endfunction
-
     always_ff @(posedge clk_sample) begin
-        c1      <= -times(p0, 2) - times(p1, 3) + times(p2, 6) - 22'(p3);
-        c2      <= times(p0, 3) - times(p1, 6) + times(p2, 3);
-        c3      <= -22'(p0) + times(p1, 3) - times(p2, 3) + 22'(p3);
-        p1_six  <= times(p1, 6);
+        c1      <= c1_low + c1_high;
+        c2      <= c2_low + c2_high;
+        c3      <= c3_low + c3_high;
+        p1_six  <= p1_six_early;
         c_mu    <= mu;
         c_valid <= (farrow_i || farrow_q) && !reset_sample;
     end
