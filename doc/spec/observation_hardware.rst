@@ -161,16 +161,18 @@ Resources
 ---------
 
 The figures below are from the out-of-context runs of
-``runs/observation-ooc``, seed 1, with the requirement estimates beside
-them. The receiver and alignment were placed without the register block
-and setting holds of ``observation_path``.
+``runs/observation-ooc``, with the requirement estimates of LUTs, block RAMs
+and multipliers beside them. The receiver and alignment were placed without
+the register block and setting holds of ``observation_path``. Every placed
+seed met 107 MHz, the slowest at 119.8 MHz.
 
-=========================  ========  ========  ======  =========  ===================
-Unit                       LUTs      FFs       RAMs    MULT       Estimate
-=========================  ========  ========  ======  =========  ===================
-Receiver and alignment     2,757     4,552     8       14         5,000, 8, 14
-Capture and correlator, 4  4,294     3,651     38      14         7,000, 24, 14
-=========================  ========  ========  ======  =========  ===================
+==========================  ========  ========  ======  =========  ===================
+Unit                        LUTs      FFs       RAMs    MULT       Estimate
+==========================  ========  ========  ======  =========  ===================
+Receiver and alignment      2,911     4,687     8       14         5,000, 8, 14
+Capture and correlator, 3   4,203     3,650     38      14         7,000, 24, 14
+Capture and correlator, 4   4,354     3,660     38      14         7,000, 24, 14
+==========================  ========  ========  ======  =========  ===================
 
 The correlator uses 38 block RAMs against an estimate of 24, as planned
 after DR-13. The capture buffers take 24, the accumulator lanes 12 and the

@@ -1,0 +1,104 @@
+# observation-ooc: receiver, alignment and correlator out of context at 107 MHz
+
+`make observation-timing OBSERVATION_UNIT=<unit> OBSERVATION_SEED=<n>`
+synthesizes with `synth_ecp5 -nowidelut` and places and routes with
+nextpnr-ecp5 (`--85k --package CABGA554 --speed 7 --out-of-context --placer
+static --freq 107`). The receiver and alignment are placed through the unit
+testbench top `observation_chain_unit`, which holds the two side by side.
+The correlator is placed as `capture_correlator`, with its capture buffers
+and register reads, at `TAPS=3` and `TAPS=4`. `make observation-timing-all`
+runs every unit on seeds 1 to 4 and prints the table with
+`scripts/observation_timing.py`, which fails on a missing log or a miss.
+
+## Correlator
+
+The first run (commit 4bd3cfc) missed at 91.6 MHz with 23 multipliers.
+Yosys had mapped the slot times six of every operand address to a
+MULT18X18D, and the worst path ran through one of them. The slot base is now
+a five-entry table (99.9 MHz). The next worst path formed a basis value in
+the cycle that wrote it into the operand RAM, so the rounding sum now has a
+register of its own. The read-out of a sum divided its index by three with
+a multiplier, which is now a sum of shifts, for 14 multipliers at 112.7 MHz.
+That run's worst path started at the clock-to-output of the address ROM's
+DP16KD:
+
+```
+Info:   clk-to-q  4.85  4.85 Source sums.address_rom.contents.0.0.DOA0
+Info:      setup  0.00  8.88 Source sums.peak_entry_TRELLIS_FF_Q_7.CE
+```
+
+The table entry is now registered after the ROM (commit 1b3f98b). The worst
+paths left are the capture buffer outputs into the basis front end and the
+operand RAM write:
+
+```
+Info:   clk-to-q  5.05  5.05 Source buffer_u.0.6.DOB8
+Info:      setup  0.00  7.60 Source sums.front_u_i_TRELLIS_FF_Q_8.DI
+```
+
+Seed 4 at four taps did not place. The static placer held a block RAM
+overlap of 21.1% from iteration 2,000 to 14,000 while its penalty grew,
+and the run was stopped after 25 minutes. Seed 5 was run in its place and
+passed.
+
+## Receiver and alignment
+
+The first run (commit 55d60c1) missed at 79.1 MHz with 19 multipliers. The
+Farrow high part was a serial sum of four shifts, and yosys had put the
+constant factors of the Lagrange coefficients into five MULT18X18D. The
+Horner step now takes five cycles, with the high part added as two pairs,
+and the factors are shifts. This reached 110 to 115 MHz on seeds 2 to 4 and
+missed on seed 1 (commit b44ee01):
+
+```
+Info:   clk-to-q  0.46  0.46 Source aligner.observation_q[1]_TRELLIS_FF_Q_1.Q
+Info:      setup  0.00  9.86 Source aligner.c1_TRELLIS_FF_Q_20.M
+Info: 3.48 ns logic, 6.39 ns routing
+```
+
+The coefficients now take two stages of three-term sums, the first stage
+taking the I part on the input strobe, so the latency is unchanged
+(commit 65488ad). The worst path of seed 2 is now a multiplier operand:
+
+```
+Info:   clk-to-q  0.46  0.46 Source receiver.iq_coefficient_TRELLIS_FF_Q_65.Q
+Info:      setup  0.00  7.21 Source receiver.iq_product[3]_TRELLIS_FF_Q_24.M
+```
+
+## Results
+
+The table gives the routed figures of the final RTL, commit 65488ad for
+the chain and 1b3f98b for the correlator, which 65488ad does not change.
+
+| Unit | Seed | Fmax (MHz) | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | DP16KD | MULT18X18D |
+|---|---:|---:|---:|---:|---:|---:|---:|
+| chain | 1 | 139.02 | 2911 | 4687 | 0 | 8 | 14 |
+| chain | 2 | 138.73 | 2911 | 4687 | 0 | 8 | 14 |
+| chain | 3 | 146.16 | 2911 | 4687 | 0 | 8 | 14 |
+| chain | 4 | 143.74 | 2911 | 4687 | 0 | 8 | 14 |
+| correlator, 3 taps | 1 | 120.34 | 4203 | 3650 | 108 | 38 | 14 |
+| correlator, 3 taps | 2 | 128.45 | 4203 | 3650 | 108 | 38 | 14 |
+| correlator, 3 taps | 3 | 126.89 | 4203 | 3650 | 108 | 38 | 14 |
+| correlator, 3 taps | 4 | 119.83 | 4203 | 3650 | 108 | 38 | 14 |
+| correlator, 4 taps | 1 | 132.73 | 4354 | 3660 | 108 | 38 | 14 |
+| correlator, 4 taps | 2 | 131.54 | 4354 | 3660 | 108 | 38 | 14 |
+| correlator, 4 taps | 3 | 133.74 | 4354 | 3660 | 108 | 38 | 14 |
+| correlator, 4 taps | 4 | not placed | | | | | |
+| correlator, 4 taps | 5 | 125.31 | 4354 | 3660 | 108 | 38 | 14 |
+
+The first runs compare with the final ones as follows.
+
+| Unit | First run | Final, worst seed placed |
+|---|---|---|
+| Receiver and alignment | 79.11 MHz, 19 MULT18X18D | 138.73 MHz, 14 MULT18X18D |
+| Correlator, 4 taps | 91.63 MHz, 23 MULT18X18D | 125.31 MHz, 14 MULT18X18D |
+
+Against the requirement estimates, the receiver and alignment use 2,911 of
+5,000 LUTs, 8 of 8 block RAMs and 14 of 14 multipliers. The capture and
+correlator use 4,354 of 7,000 LUTs at four taps, 38 block RAMs against 24
+(the plan after DR-13 has 36, and the two ROMs add one each) and 14 of 14
+multipliers. The fourth tap adds 151 logic cells and 10 flip-flops.
+
+Not checked: hold time, which these runs do not report; the register block
+and setting holds of `observation_path` (about 450 flip-flops), which are in
+neither netlist; the units inside the full device.
