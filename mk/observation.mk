@@ -96,6 +96,10 @@ OBSERVATION_UNIT      ?= capture_correlator
 OBSERVATION_UNIT_TAPS ?= 4
 OBSERVATION_SEEDS     := 1 2 3 4
 
+# The static placer has been seen to circle for good on one seed, so a run is
+# stopped after 30 minutes and then counts as a miss
+OBSERVATION_PLACE_LIMIT ?= 1800
+
 ifeq ($(OBSERVATION_UNIT),capture_correlator)
 OBSERVATION_UNIT_RTL  := $(OBSERVATION_CAPTURE)
 OBSERVATION_UNIT_ARGS := -G TAPS=$(OBSERVATION_UNIT_TAPS)
@@ -112,7 +116,8 @@ observation-timing:
 	    --top $(OBSERVATION_UNIT) $(OBSERVATION_UNIT_ARGS); \
 	    synth_ecp5 -nowidelut -top $(OBSERVATION_UNIT) -json $(OBSERVATION_TIMING)/netlist.json; \
 	    tee -o $(OBSERVATION_TIMING)/utilisation.txt stat"
-	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static \
+	timeout $(OBSERVATION_PLACE_LIMIT) nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
+	    --out-of-context --placer static \
 	    --freq 107 --seed $(OBSERVATION_SEED) --json $(OBSERVATION_TIMING)/netlist.json \
 	    --report $(OBSERVATION_TIMING)/report.json -l $(OBSERVATION_TIMING)/nextpnr.log; \
 	    status=$$?; \

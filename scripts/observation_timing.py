@@ -3,10 +3,6 @@
 # observation_timing.py
 # Table of observation out-of-context runs per seed
 # ============================================================================
-"""Reads timing-<unit>-seed<n>/nextpnr.log under the build folder and prints
-one row per unit and seed. A missing log or an unparsed figure is a failure,
-and so is any seed that misses 107 MHz."""
-
 import re
 import sys
 from pathlib import Path
@@ -37,6 +33,7 @@ def main():
     units = sys.argv[2:split]
     seeds = sys.argv[split + 1:]
 
+    # A missing log or figure counts as a miss, like a seed under 107 MHz
     failed = False
     print(f"| Unit | Seed | Fmax (MHz) | {' | '.join(CELLS)} |")
     print("|---|---:|---:|" + "---:|" * len(CELLS))

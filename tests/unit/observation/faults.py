@@ -3,10 +3,6 @@
 # faults.py
 # Planted faults that the observation testbenches must catch
 # ============================================================================
-"""Each fault edits one line of a copy of the RTL, rebuilds the testbench that
-covers it and expects that bench to fail. An edit that does not apply, a
-build that fails or a bench that passes is reported and makes the run fail."""
-
 import argparse
 import shutil
 import subprocess
@@ -58,6 +54,8 @@ def main():
     parser.add_argument("--flags", required=True)
     args = parser.parse_args()
 
+    # An edit that does not apply or a bench that does not build is a miss,
+    # as is a bench that passes
     missed = 0
     for index, (name, path, original, faulty, bench) in enumerate(FAULTS):
         work = args.build / f"fault{index}"
