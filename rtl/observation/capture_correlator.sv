@@ -111,7 +111,7 @@ module capture_correlator #(
 
             // A capture start while the correlator reads the buffers is refused
             if (capture_request) begin
-                if (correlator_busy) begin
+                if (correlator_busy || correlator_start) begin
                     refused <= 1'b1;
                 end else begin
                     capturing       <= 1'b1;
