@@ -35,9 +35,25 @@ ethernet-unit: $(ETHERNET_BUILD)/bench/Vethernet_subsystem
 ethernet-lint:
 	verilator --lint-only -Wall --top-module ethernet_subsystem $(ETHERNET_RTL)
 
-CHECKS += ethernet-lint ethernet-unit
+# Planted faults in copies of the RTL, each of which the testbench must catch
+ethernet-faults:
+	python3 tests/unit/ethernet/faults.py --build $(ETHERNET_BUILD)/faults --bench $(ETHERNET_BENCH) \
+	    --model $(ETHERNET_MODEL) --include $(ROOT)/model/include $(ETHERNET_RTL)
 
-.PHONY: ethernet-unit ethernet-lint
+# The timing check must refuse a report that lacks a clock or misses one
+ethernet-timing-check:
+	@mkdir -p $(ETHERNET_BUILD)
+	python3 tests/unit/ethernet/timing/timing_check.py tests/cases/ethernet/report_good.json \
+	    $(ETHERNET_BUILD)/report_good.txt > /dev/null
+	! python3 tests/unit/ethernet/timing/timing_check.py tests/cases/ethernet/report_missing_clock.json \
+	    $(ETHERNET_BUILD)/report_missing.txt > /dev/null
+	! python3 tests/unit/ethernet/timing/timing_check.py tests/cases/ethernet/report_slow.json \
+	    $(ETHERNET_BUILD)/report_slow.txt > /dev/null
+	@echo "timing check refuses a missing clock and a slow clock"
+
+CHECKS += ethernet-lint ethernet-unit ethernet-faults ethernet-timing-check
+
+.PHONY: ethernet-unit ethernet-lint ethernet-faults ethernet-timing-check
 
 # ----------------------------------------------------------------------------
 # Out-of-context timing
@@ -55,14 +71,24 @@ $(ETHERNET_TIMING)/ethernet_subsystem.json: $(ETHERNET_TIMING_RTL)
 	     synth_ecp5 -top ethernet_subsystem -nowidelut -json $@; \
 	     tee -q -o $(ETHERNET_TIMING)/synth_stat.txt stat"
 
+# One seed; the run fails when any clock misses its target
 ethernet-timing: $(ETHERNET_TIMING)/ethernet_subsystem.json
-	rm -f $(ETHERNET_TIMING)/report.json
+	@mkdir -p $(ETHERNET_TIMING)/seed$(ETHERNET_SEED)
+	rm -f $(ETHERNET_TIMING)/seed$(ETHERNET_SEED)/report.json
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static \
 	    --seed $(ETHERNET_SEED) --json $< --pre-pack tests/unit/ethernet/timing/ethernet_clocks.py \
-	    --report $(ETHERNET_TIMING)/report.json --log $(ETHERNET_TIMING)/pnr.log > /dev/null 2>&1 || true
-	python3 tests/unit/ethernet/timing/timing_check.py $(ETHERNET_TIMING)/report.json \
-	    $(ETHERNET_TIMING)/summary.txt
+	    --report $(ETHERNET_TIMING)/seed$(ETHERNET_SEED)/report.json \
+	    --log $(ETHERNET_TIMING)/seed$(ETHERNET_SEED)/pnr.log > /dev/null 2>&1 || true
+	python3 tests/unit/ethernet/timing/timing_check.py $(ETHERNET_TIMING)/seed$(ETHERNET_SEED)/report.json \
+	    $(ETHERNET_TIMING)/seed$(ETHERNET_SEED)/summary.txt
 
-RELEASE_RUNS += ethernet-timing
+# Four seeds, two at a time, each reported
+ethernet-timing-seeds: $(ETHERNET_TIMING)/ethernet_subsystem.json
+	$(MAKE) -k -j2 ethernet-timing-seed-1 ethernet-timing-seed-2 ethernet-timing-seed-3 ethernet-timing-seed-4
 
-.PHONY: ethernet-timing
+ethernet-timing-seed-%:
+	$(MAKE) ethernet-timing ETHERNET_SEED=$*
+
+RELEASE_RUNS += ethernet-timing-seeds
+
+.PHONY: ethernet-timing ethernet-timing-seeds

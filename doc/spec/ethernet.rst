@@ -1,0 +1,275 @@
+.. ============================================================================
+.. ethernet.rst
+.. Gigabit RGMII MAC, frame engine and register bridge
+.. ============================================================================
+
+Ethernet subsystem
+==================
+
+The Ethernet subsystem (``ethernet_subsystem``) receives gigabit RGMII
+frames, checks them, and acts on a frame only after its frame check sequence
+has been found good. Symbol blocks go to the carrier FIFOs, register requests
+are executed on the register bus in ``clk_ctl``, and every request is
+answered by a frame built in a transmit buffer. Frame bodies and registers
+are given in the interface description, sections "Ethernet frame bodies",
+"MAC registers" and "Carrier FIFO registers". Only 1000 Mb/s full duplex is
+supported. The MDIO master is not built, so the PHY must take its RGMII delay
+and speed settings from its strapping pins.
+
+The subsystem is made of the modules below, all in ``rtl/ethernet`` except
+the carrier FIFOs.
+
+=======================  ================  ================================================
+Module                   Clock             Function
+=======================  ================  ================================================
+``rgmii_receive``        ``clk_eth_rx``    DDR input, SFD search, elastic buffer
+``mac_receive``          ``clk_eth``       CRC-32 check, 4096-byte commit buffer
+``frame_parser``         ``clk_eth``       frame dispatch, operation list, response assembly
+``register_bridge``      both              register bus master in ``clk_ctl``
+``mac_transmit``         ``clk_eth``       preamble, padding, FCS, DDR output
+``ethernet_registers``   ``clk_eth``       own address, PHY control, frame counters
+``register_crossing``    both              register bus slave forwarded into a local clock
+``carrier_fifo``         three             stamp-placed symbol store, see "Carrier FIFOs"
+=======================  ================  ================================================
+
+Receive path
+------------
+
+The four data pins and the control pin are captured by ``ddr_in`` on
+``clk_eth_rx``. The low nibble of a byte is taken at the rising edge and the
+high nibble at the falling edge, and the control pin gives ``rx_dv`` at the
+rising edge and ``rx_dv`` xor ``rx_er`` at the falling edge. A frame starts
+with one or more ``0x55`` bytes followed by ``0xD5``. Any other byte before
+the SFD abandons the frame until ``rx_dv`` falls. The bytes after the SFD
+enter the elastic buffer one byte late, so that the last byte carries the end
+flag, and a frame that showed ``rx_er`` carries an error flag on its last
+byte.
+
+The elastic buffer holds 16 entries of a byte and two flags, with
+Gray-coded pointers. ``clk_eth`` reads one entry in every cycle in which the
+buffer is not empty, and the writer fills it only inside frames, so its
+occupancy stays within the synchronizer delay plus the frequency offset of at
+most 200 ppm over one 1522-byte frame, which is under one entry. The writer
+therefore does not test for a full buffer. An occupancy of 12 or more marks
+the frame bad.
+
+``mac_receive`` runs the CRC over every byte, FCS included, and stores the
+bytes in a 4096-byte ring. The verdict is taken two cycles after the last
+byte, which the preamble and inter-frame gap of the next frame always allow.
+The conditions below are checked in the order of the table, and a frame is
+counted under the first that applies.
+
+=======================================================  ===============  ======
+Condition                                                Counter          Stored
+=======================================================  ===============  ======
+``rx_er``, ring or descriptor queue full, receive reset  ``dropped``      no
+fewer than 64 bytes                                      ``runts``        no
+more than 1522 bytes                                     ``oversize``     no
+CRC remainder other than ``0xDEBB20E3``                  ``fcs_errors``   no
+none of the above                                        ``frames_good``  yes
+=======================================================  ===============  ======
+
+A frame that is not stored is rewound out of the ring, so nothing of it is
+ever read. A good frame is committed by pushing its length to a queue of 64
+descriptors, enough for a ring full of minimum frames. The ring holds 42
+symbol frames of 255 symbols (96 bytes each without preamble), so a burst of
+blocks for all 16 carriers is absorbed whole.
+
+Frame engine
+------------
+
+``frame_parser`` takes committed frames in order. It reads the first 28
+bytes, checks the address, EtherType, version and counts, and then handles
+the frame as given below. A frame leaves the ring when it has been handled.
+
+* A symbol block is handed to the carrier FIFO writer as a header followed
+  by its dibits. The writer places one symbol in 3 ``clk_eth`` cycles and the
+  parser spends about one more per symbol on fetching bytes, about 31 Msym/s,
+  against 288 ksym/s for 16 carriers at 18 ksym/s.
+* A register request waits until the transmitter is idle. Each operation is
+  then read, checked, issued through the register bridge and its result
+  written into the transmit buffer at offset 20 + 8k. The frame header is
+  written last and the frame is started.
+* A status request waits until the transmitter is idle, and the 11 MAC
+  counters are copied into the transmit buffer as they stand at that time.
+
+Register bridge
+---------------
+
+Each operation crosses into ``clk_ctl`` through a ``cdc_handshake`` with a
+4-bit tag. The ``clk_ctl`` side offers it on the register bus as a master,
+holds ``request_valid`` until ``request_ready``, and returns the response
+and its tag through a second ``cdc_handshake``. An answer whose tag differs
+from the operation waited for is discarded. When no answer arrives within
+65,536 ``clk_eth`` cycles (524 us) the operation completes with status
+timeout. This happens when ``clk_ctl`` is reset while it holds the
+operation, and then the operation may or may not have reached its register.
+An operation that arrives while the ``clk_ctl`` side is still busy with an
+abandoned one is not taken, and it times out as well.
+
+Transmit path
+-------------
+
+``mac_transmit`` sends a frame from its 2048-byte buffer when the parser
+starts it. It sends seven ``0x55`` bytes and ``0xD5``, the buffer contents,
+zeros up to 60 bytes, and the four FCS bytes, least significant first, and
+then holds ``tx_en`` low for 12 byte times. The buffer output passes two
+registers before it reaches the pins, and the CRC takes each byte from the
+output register, so the first FCS byte folds the last data byte in on its
+way. ``rgmii_tx_clock`` is driven by an ``ODDRX1F`` with a constant high
+rising half and low falling half, so it leaves edge aligned with the data.
+
+Register access from ``clk_ctl``
+--------------------------------
+
+The MAC registers and the two halves of the carrier FIFO registers are
+register bus slaves in ``clk_ctl`` through ``register_crossing``. A request
+crosses to its local clock in a ``cdc_handshake``, the local block builds
+its read data in two registered steps, and the answer is taken three local
+cycles after the request arrived. A request while the local domain is in
+reset, as seen through a two-flop synchronizer, is answered in the next
+cycle with an error. An answer that has not arrived 1024 ``clk_ctl`` cycles
+after the request ends it with an error.
+
+Resets
+------
+
+Each reset alone has the effect given in the table below. No port of the
+subsystem accepts a transfer while the logic behind it is in reset.
+
+==================  ==========================================================
+Reset               Effect
+==================  ==========================================================
+``reset_eth_rx``    The input registers and the write side of the elastic
+                    buffer are cleared and its read side is held with them.
+                    A frame being received is counted as dropped, and later
+                    frames are received normally.
+``reset_eth``       The ring, descriptors, parser, bridge, transmitter,
+                    registers and counters are cleared, and the own address
+                    returns to its reset value. Frames not yet handled are
+                    lost. The elastic buffer is held on both sides. The
+                    carrier FIFOs are flushed as given in "Carrier FIFOs".
+                    Register reads of the MAC block answer with an error.
+``reset_ctl``       The ``clk_ctl`` sides of the bridge and crossings are
+                    cleared. An operation held there ends with status
+                    timeout, and the next operation runs normally. Frames
+                    and symbols continue.
+``reset_sample``    See "Carrier FIFOs". Frames continue.
+==================  ==========================================================
+
+Clock crossings
+---------------
+
+Every crossing of the subsystem is listed below with the worst routed delay
+between its registers in the out-of-context run of
+``runs/ethernet-timing``. None of them is constrained as a false path,
+because nextpnr ignores such constraints, and none needs to be. A Gray
+pointer or a handshake value is read only after two synchronizer flops.
+
+===============================  ==================  ===========================  ======
+Signal                           From, to            Method                       Routed
+===============================  ==================  ===========================  ======
+elastic buffer pointers          rx to eth, back     Gray, 5 bits, ``cdc_sync``   1.1 ns
+``reset_eth``, ``reset_eth_rx``  each way            ``cdc_sync``                 1.1 ns
+bridge operation, answer         eth to ctl, back    ``cdc_handshake``, 61, 37    1.9 ns
+register crossings               ctl to local, back  ``cdc_handshake``            1.9 ns
+local resets                     eth, sample to ctl  ``cdc_sync``                 1.9 ns
+``sample_epoch``                 ctl to eth          ``cdc_handshake`` loop       1.9 ns
+read position                    sample to eth       Gray, 32 bits, ``cdc_sync``  1.4 ns
+flush request, acknowledge       sample, eth         ``cdc_sync`` levels          1.4 ns
+carrier store                    eth, sample         dual-port RAM, see below     none
+===============================  ==================  ===========================  ======
+
+The carrier store is a true dual-port RAM with one port in each clock. The
+placement rules keep the two ports off one address, as derived in "Carrier
+FIFOs".
+
+RGMII timing budget
+-------------------
+
+The budget below rests on figures that are assumed and marked so, because
+nextpnr does not analyse I/O timing and no board exists. The PHY is assumed
+to run its RGMII interface with the internal delay on both clocks, so the
+FPGA sends the transmit clock edge aligned and receives a centred clock.
+
+=======================================  ==============  ==================
+Transmit, at the PHY pins                Value           Source
+=======================================  ==============  ==================
+skew the PHY accepts, data to clock      +/- 0.50 ns     assumed, PHY
+``ODDRX1F`` output skew within a bank    +/- 0.30 ns     assumed, FPGA
+trace length mismatch                    +/- 0.10 ns     assumed, board
+margin                                   0.10 ns         computed
+=======================================  ==============  ==================
+
+========================================  ============  ===================
+Receive, at the FPGA pins                 Value         Source
+========================================  ============  ===================
+data valid before the clock edge          1.00 ns       assumed, PHY
+data valid after the clock edge           1.00 ns       assumed, PHY
+trace length mismatch                     +/- 0.10 ns   assumed, board
+``IDDRX1F`` window after clock insertion  not computed  FPGA figure missing
+========================================  ============  ===================
+
+The receive clock enters on a primary clock pin and reaches the input
+registers through the global network, whose insertion delay moves the
+sampling point later than the pin edge. That delay and the input register
+window are not available here, so the receive margin is not computed. If it
+proves negative, the data pins need an input delay cell or the PHY's receive
+delay must be turned off. Either is a change inside ``rgmii_receive``.
+
+Out-of-context timing
+---------------------
+
+The subsystem is placed and routed alone by ``make ethernet-timing-seeds``
+with a third of margin on each clock: ``clk_eth`` and ``clk_eth_rx`` at
+167 MHz, ``clk_sample`` at 107 MHz and ``clk_ctl`` at 67 MHz. The DDR cells
+are replaced by fabric registers for this run, because nextpnr packs
+``IDDRX1F`` and ``ODDRX1F`` only against package pins. The results are in
+``runs/ethernet-timing``. ``clk_eth`` misses 167 MHz by a few percent. The
+worst paths left start at a block RAM output, which has a clock-to-output
+delay of 5.05 ns without its output register, and Yosys does not infer that
+register.
+
+Verification
+------------
+
+The unit testbench (``make ethernet-unit``, about 25 s) runs the subsystem in
+Verilator with its four clocks at independent phases, the receive clock
+100 ppm fast and ``clk_ctl`` 50 ppm slow. It drives the RGMII pins with
+frames built by ``model/src/frames.cpp``, decodes the transmit pins,
+models the register bus, and compares every symbol tick with
+``flagtail::CarrierFifo``. Its cases are listed below, and all of them pass
+in ``runs/ethernet-unit``.
+
+=====================================  ==================================================
+Case                                   Checked
+=====================================  ==================================================
+register request and response          write, read back, own address, sequence echoed
+error statuses                         bus error, refused command, unaligned address,
+                                       write to a counter
+refused frames                         bad FCS, runt, oversize, ``rx_er``, other address,
+                                       other EtherType, bad version, empty request: no
+                                       bus access, no response, each counted once
+broadcast, new own address             answered; old address ignored after the change
+back to back                           six minimum requests at a 12-byte gap answered in
+                                       order, 64 bytes each
+status report                          counter values in the report
+carrier FIFO placement                 over 6000 ticks with 16 carriers, gaps, late,
+                                       ahead, old epoch, exact late and ahead edges with
+                                       the ticks held, every tick equal to the model
+latency                                ``symbol_valid`` exactly 3 cycles after each tick
+counters                               block and gap counters read over Ethernet
+``reset_eth`` in traffic               flush, a register access in the first cycle after
+                                       the reset, writer ready again
+``reset_sample`` in traffic            a tick in the first cycle after the reset, new
+                                       epoch, old-epoch block dropped
+``reset_ctl`` during an operation      timeout for the cut operation, the next completes,
+                                       an access in the first cycle after the reset
+``reset_eth_rx`` in a frame            the frame lost, the next received
+=====================================  ==================================================
+
+The testbench was seen to fail on a planted fault, as recorded in
+``runs/ethernet-unit``. Not covered: a frame lost to a full ring (the
+testbench paces its blocks), frames longer than the ring, a ``rx_er`` in the
+preamble, a timeout across a reset of ``clk_eth`` alone, and any check of
+the RGMII pin timing.
