@@ -92,3 +92,36 @@ ethernet-timing-seed-%:
 RELEASE_RUNS += ethernet-timing-seeds
 
 .PHONY: ethernet-timing ethernet-timing-seeds
+
+# ----------------------------------------------------------------------------
+# Murphi model of the carrier FIFO flush handshake, outside CI
+# ----------------------------------------------------------------------------
+
+ETHERNET_MURPHI := $(BUILD)/murphi/ethernet
+ETHERNET_FLUSH  := verif/murphi/carrier_flush.m
+
+# Each planted copy must fail, or the model checks nothing
+$(ETHERNET_MURPHI)/planted_no_hold.m: $(ETHERNET_FLUSH)
+	@mkdir -p $(dir $@)
+	sed 's/  if !request & !acknowledge_seen & low_seen then/  if !request \& !acknowledge_seen then/' $< > $@
+	! cmp -s $< $@
+
+$(ETHERNET_MURPHI)/planted_no_epoch_wait.m: $(ETHERNET_FLUSH)
+	@mkdir -p $(dir $@)
+	sed 's/^          writer := WAIT_EPOCH;/          writer := READY; acknowledge := true;/' $< > $@
+	! cmp -s $< $@
+
+$(ETHERNET_MURPHI)/planted_never_ready.m: $(ETHERNET_FLUSH)
+	@mkdir -p $(dir $@)
+	sed 's/^    if writer = WAIT_EPOCH & request_seen then/    if false then/' $< > $@
+	! cmp -s $< $@
+
+ethernet-model: $(addprefix $(ETHERNET_MURPHI)/,planted_no_hold.m planted_no_epoch_wait.m planted_never_ready.m)
+	tests/unit/ethernet/murphi_check.sh $(ETHERNET_FLUSH) pass $(ETHERNET_MURPHI)
+	tests/unit/ethernet/murphi_check.sh $(ETHERNET_MURPHI)/planted_no_hold.m fail $(ETHERNET_MURPHI)
+	tests/unit/ethernet/murphi_check.sh $(ETHERNET_MURPHI)/planted_no_epoch_wait.m fail $(ETHERNET_MURPHI)
+	tests/unit/ethernet/murphi_check.sh $(ETHERNET_MURPHI)/planted_never_ready.m fail $(ETHERNET_MURPHI)
+
+model: ethernet-model
+
+.PHONY: ethernet-model

@@ -102,15 +102,20 @@ module carrier_fifo #(
         .out (acknowledge_in_sample)
     );
 
-    // Flush handshake: the request is raised only after the acknowledge is
-    // seen low, so every acknowledge that validates the reader follows a
-    // sweep that started after this reader left reset
+    // Flush handshake. The request stays low for 16 cycles after reset, long
+    // enough for the writer to see it and drop a sweep begun on the request
+    // of before the reset, and rises only with the acknowledge seen low.
+    logic [3:0] request_hold;
+
     always_ff @(posedge clk_sample) begin
         if (reset_sample) begin
             request_level <= 1'b0;
+            request_hold  <= '0;
             reader_valid  <= 1'b0;
         end else begin
-            if (!request_level && !acknowledge_in_sample)
+            if (request_hold != '1)
+                request_hold <= request_hold + 4'd1;
+            if (!request_level && !acknowledge_in_sample && request_hold == '1)
                 request_level <= 1'b1;
             reader_valid <= request_level && acknowledge_in_sample;
         end

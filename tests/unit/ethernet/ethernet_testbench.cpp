@@ -829,6 +829,39 @@ static void scenario_resets(Bench& bench, std::mt19937& random) {
     fifo_summary(bench, "clk_sample reset");
     bench.first_tick = 100;
 
+    // A one-cycle clk_sample reset while the writer sweeps after a clk_eth
+    // reset; the model check of the flush handshake found this collision
+    scenario_fifo(bench, random, 2, false);
+    bench.run_ns(20000);
+    bench.wait_for([&] { return bench.dut->symbol_valid; }, 10000);
+    bench.run_ns(1000);
+    bench.model.flush();
+    reset_domain(bench, bench.dut->reset_eth, 100);
+    bench.run_ns(5000);
+    bench.expected.clear();
+    bench.timebase_running = false;
+    bench.dut->reset_sample = 1;
+    const uint64_t edge = bench.sample_edges;
+    bench.wait_for([&] { return bench.sample_edges > edge; }, 100);
+    bench.epoch = uint16_t(bench.epoch + 1);
+    bench.first_tick = 1;
+    bench.release_sample();
+    bench.run_ns(40000);
+    bool ready_ok = false;
+    const uint32_t writer = bench.read_register(0x010100, &ready_ok);
+    check(ready_ok && (writer & 1) && (writer >> 16) == bench.epoch,
+          "sample reset during the sweep: writer ready on the new epoch");
+    const uint32_t old_count = bench.read_register(0x020108);
+    bench.queue_block(random_block(random, 1, 2, uint16_t(bench.epoch - 1), bench.position() + 40, 20));
+    bench.wait_rx_idle();
+    bench.run_ns(10000);
+    check(bench.read_register(0x020108) == old_count + 1,
+          "sample reset during the sweep: previous epoch dropped");
+    scenario_fifo(bench, random, 3, false);
+    bench.run_ns(uint64_t(600) * tick_period * 125 / 10);
+    fifo_summary(bench, "sample reset during the sweep");
+    bench.first_tick = 100;
+
     // clk_ctl alone while a register operation waits on the bus
     std::vector<RegisterOperation> results;
     const size_t before = bench.tx_frames.size();
