@@ -104,25 +104,39 @@ the reader treats every entry as absent until then, so nothing written before
 the reset is played after it. The two sides agree through two levels, each
 crossing in a ``cdc_sync``, and a 16-bit epoch sent round from ``clk_ctl``.
 
-1. The reader resets its request level low and its valid flag low.
+1. The reader resets its request level and its valid flag low.
 2. The writer, seeing the request low, drops its acknowledge level and goes
-   down, refusing every block.
-3. The reader raises its request only once it sees the acknowledge low.
+   down, refusing every block and abandoning any sweep.
+3. The reader holds its request low for 16 ``clk_sample`` cycles after its
+   reset, and raises it once the hold is over and the acknowledge is seen
+   low.
 4. The writer, seeing the request high, waits for any block write in
    progress, clears all 2048 words (2048 ``clk_eth`` cycles, 16.4 us), and
-   then waits for an epoch message that leaves ``clk_ctl`` after the sweep.
+   then waits for the next epoch message to arrive from ``clk_ctl``.
 5. The writer takes that epoch as E, raises its acknowledge and takes
    blocks again.
 6. The reader becomes valid when it sees its request and the acknowledge
    both high.
 
 A reset of the writer alone drops the acknowledge, so the reader turns
-invalid within 3 ``clk_sample`` cycles and the writer sweeps from step 4.
-The epoch waited for in step 4 left ``clk_ctl`` at least 16.4 us after the
-reader was released. ``sample_epoch`` must therefore have been incremented
-for that release within 16.4 us, which the epoch register in ``clk_ctl``
-does within a few cycles. If ``clk_ctl`` is held in reset, no epoch arrives
-and the store stays refused until it runs again.
+invalid within 4 ``clk_sample`` cycles and the writer sweeps from step 4.
+
+The handshake rests on three timing assumptions, each with a wide margin:
+
+* The 16-cycle hold (200 ns) is longer than the writer needs to see the low
+  request, 3 ``clk_eth`` cycles. Without the hold a reader reset could pass
+  unseen during a sweep begun on the request of before the reset.
+* The epoch message taken in step 4 left ``clk_ctl`` after the epoch was
+  incremented for the reader's release. The sweep lasts 16.4 us from the
+  request, while the epoch register counts the release within a few
+  ``clk_ctl`` cycles and a message takes well under 1 us.
+* Ticks do not fall within 4 ``clk_sample`` cycles of a change of the
+  acknowledge, which the unit testbench keeps by resetting 1 us away from a
+  tick. A tick inside that window may still play a symbol written before a
+  writer reset.
+
+If ``clk_ctl`` is held in reset, no epoch arrives and the store stays
+refused until it runs again.
 
 Each reset alone has the effect below.
 
@@ -136,7 +150,7 @@ Reset               Effect
                     counters are cleared.
 ``reset_eth``       The store is flushed, the block counters are cleared and
                     a block being placed is lost. Ticks continue and are gaps
-                    from at most 3 ``clk_sample`` cycles after the reset
+                    from at most 4 ``clk_sample`` cycles after the reset
                     until the writer is ready, about 17 us after the release.
 ``reset_ctl``       No effect on placing or reading. A flush that waits for
                     its epoch waits until ``clk_ctl`` runs.
@@ -159,11 +173,38 @@ run short, checks each block over P to P + 16. It applies ``flush()`` at the
 assertion of a reset, and neither asserts a reset within 1 us of a tick nor
 sends blocks until the writer is ready again.
 
+Model check of the flush
+------------------------
+
+The handshake is model-checked by ``make ethernet-model`` (outside CI, a few
+seconds) with the Murphi model ``verif/murphi/carrier_flush.m`` run by
+rumur. It was written after the RTL. The model has two store entries, three
+epoch values and up to four resets of either side, and it holds the reader,
+the writer with its sweep, the epoch register and one epoch message in
+flight. Each synchronizer is a copy that catches up at any time. A block is
+one entry written in one step, and the host may send any epoch to any entry.
+A ghost mark is set on data written before a reset of either side or with an
+epoch other than the reader's. The model checks that a tick never plays
+marked data while the reader is valid, that no block is taken while the
+reader asks for a flush, and that the reader can always become valid again
+once no reset is left to fire. The timing assumptions above are guards of
+its rules.
+
+The first version, without the hold, failed: a reader reset that ended
+before the writer saw it, during a sweep begun on the earlier request, let
+the reader validate on that sweep and on an epoch message sampled before its
+release, and a block of the old epoch was played. The hold of step 3 removes
+this. The unit testbench covers the case with a one-cycle ``reset_sample``
+during the sweep that follows a ``reset_eth``. The results and three planted
+copies, each of which fails, are recorded in ``runs/carrier-flush-model``.
+
+The model leaves out the placement rules and positions, the counters, the
+register crossings and block writes of more than one entry.
+
 Verification
 ------------
 
 ``model/tests/test_carrier_fifo.cpp`` checks the model's rules, edges and
 wrap of the stamp, in ``make refmodel-test``. The unit testbench of the
 Ethernet subsystem compares every tick of the RTL with the model, as listed
-in "Ethernet subsystem", section "Verification". The flush handshake has not
-been model-checked.
+in "Ethernet subsystem", section "Verification".

@@ -263,6 +263,8 @@ counters                               block and gap counters read over Ethernet
                                        the reset, writer ready again
 ``reset_sample`` in traffic            a tick in the first cycle after the reset, new
                                        epoch, old-epoch block dropped
+``reset_sample`` during the sweep      one-cycle reset while the writer sweeps after a
+                                       ``reset_eth``: new epoch taken, old one dropped
 ``reset_ctl`` during an operation      timeout for the cut operation, the next completes,
                                        an access in the first cycle after the reset
 ``reset_eth_rx`` in a frame            the frame lost, the next received

@@ -107,6 +107,7 @@ module mac_receive
     logic [31:0] crc;
     logic        overflow;
     logic        full;
+    logic [11:0] free_space;
     logic        broken;
     logic        ending;
     logic        judging;
@@ -115,7 +116,8 @@ module mac_receive
     logic        bad_fcs;
     logic        lost;
 
-    // Full is judged one byte early from registered pointers
+    // Full is judged from free space measured two cycles earlier, so it
+    // leaves room for the two bytes that may arrive meanwhile
     assign store = rx_valid && !full && !overflow;
 
     always_ff @(posedge clk_eth) begin
@@ -127,8 +129,10 @@ module mac_receive
             broken        <= 1'b0;
             ending        <= 1'b0;
             full          <= 1'b0;
+            free_space    <= '1;
         end else begin
-            full   <= release_pointer - write_pointer <= 12'd2 && release_pointer != write_pointer;
+            free_space <= release_pointer - write_pointer - 12'd1;
+            full       <= free_space <= 12'd4;
             ending <= rx_valid && rx_last && !rx_abort;
 
             if (rx_abort) begin

@@ -225,6 +225,9 @@ module carrier_fifo #(
     logic [DEPTH_LOG2-1:0] sweep_address;
     logic                  writing;
 
+    always_ff @(posedge clk_eth)
+        sweep_address <= flush_state == SWEEP ? sweep_address + 1'b1 : '0;
+
     // The store is declared ready only on an epoch that left clk_ctl after
     // the sweep, which itself started after the reader asked for it
     always_ff @(posedge clk_eth) begin
@@ -237,14 +240,11 @@ module carrier_fifo #(
         end else begin
             case (flush_state)
                 DOWN: begin
-                    if (!writing) begin
-                        flush_state   <= SWEEP;
-                        sweep_address <= '0;
-                    end
+                    if (!writing)
+                        flush_state <= SWEEP;
                 end
 
                 SWEEP: begin
-                    sweep_address <= sweep_address + 1'b1;
                     if (&sweep_address)
                         flush_state <= WAIT_EPOCH;
                 end
