@@ -7,7 +7,6 @@ ETHERNET_BUILD   := $(BUILD)/ethernet
 ETHERNET_SUPPORT ?= rtl
 ETHERNET_RTL     := $(ETHERNET_SUPPORT)/common/cdc_sync.sv \
                     $(ETHERNET_SUPPORT)/common/cdc_handshake.sv \
-                    $(ETHERNET_SUPPORT)/common/cdc_fifo.sv \
                     $(ETHERNET_SUPPORT)/io/ddr_in.sv \
                     $(ETHERNET_SUPPORT)/io/ddr_out.sv \
                     rtl/ethernet/ethernet_pkg.sv \

@@ -160,22 +160,24 @@ Reset               Effect
 Clock crossings
 ---------------
 
-Every crossing of the subsystem is listed below with the worst routed delay
-between its registers in the out-of-context run of
-``runs/ethernet-timing``. None of them is constrained as a false path,
-because nextpnr ignores such constraints, and none needs to be. A Gray
-pointer or a handshake value is read only after two synchronizer flops.
+Every crossing of the subsystem is listed below. The last column is the
+worst routed path between the two clocks over the four seeds of
+``runs/ethernet-timing``, from the launching register to the first
+synchronizer flop, which bounds every crossing between that pair. None of
+them is constrained as a false path, because nextpnr ignores such
+constraints, and none needs to be. A Gray pointer or a handshake value is
+read only after two synchronizer flops.
 
 ===============================  ==================  ===========================  ======
-Signal                           From, to            Method                       Routed
+Signal                           From, to            Method                       Worst
 ===============================  ==================  ===========================  ======
-elastic buffer pointers          rx to eth, back     Gray, 5 bits, ``cdc_sync``   1.1 ns
-``reset_eth``, ``reset_eth_rx``  each way            ``cdc_sync``                 1.1 ns
-bridge operation, answer         eth to ctl, back    ``cdc_handshake``, 61, 37    1.9 ns
-register crossings               ctl to local, back  ``cdc_handshake``            1.9 ns
-local resets                     eth, sample to ctl  ``cdc_sync``                 1.9 ns
-``sample_epoch``                 ctl to eth          ``cdc_handshake`` loop       1.9 ns
-read position                    sample to eth       Gray, 32 bits, ``cdc_sync``  1.4 ns
+elastic buffer pointers          rx to eth, back     Gray, 5 bits, ``cdc_sync``   1.3 ns
+``reset_eth``, ``reset_eth_rx``  each way            ``cdc_sync``                 1.3 ns
+bridge operation, answer         eth to ctl, back    ``cdc_handshake``, 61, 37    2.1 ns
+register crossings               ctl to local, back  ``cdc_handshake``            2.1 ns
+local resets                     eth, sample to ctl  ``cdc_sync``                 2.1 ns
+``sample_epoch``                 ctl to eth          ``cdc_handshake`` loop       1.6 ns
+read position                    sample to eth       Gray, 32 bits, ``cdc_sync``  1.3 ns
 flush request, acknowledge       sample, eth         ``cdc_sync`` levels          1.4 ns
 carrier store                    eth, sample         dual-port RAM, see below     none
 ===============================  ==================  ===========================  ======
@@ -225,15 +227,27 @@ with a third of margin on each clock: ``clk_eth`` and ``clk_eth_rx`` at
 167 MHz, ``clk_sample`` at 107 MHz and ``clk_ctl`` at 67 MHz. The DDR cells
 are replaced by fabric registers for this run, because nextpnr packs
 ``IDDRX1F`` and ``ODDRX1F`` only against package pins. The results are in
-``runs/ethernet-timing``. ``clk_eth`` misses 167 MHz by a few percent. The
-worst paths left start at a block RAM output, which has a clock-to-output
-delay of 5.05 ns without its output register, and Yosys does not infer that
-register.
+``runs/ethernet-timing``. ``clk_eth`` reaches 167 MHz on seeds 2 and 4 and
+falls 0.4 % and 2.9 % short on seeds 1 and 3, and every other clock passes
+on all four. The worst paths left start at a block RAM output, which has a
+clock-to-output delay of 5.05 ns without its output register, and Yosys does
+not infer that register. The 125 MHz that RGMII needs is met on every seed
+with 29 % to spare.
+
+Resources
+---------
+
+The subsystem with the carrier FIFOs uses 4996 logic cells (2960 LUT4 and
+810 carry cells), 4722 registers, 9 DP16KD and 15 distributed RAMs, from
+``runs/ethernet-timing``. The carrier store takes 6 of the block RAMs, the
+receive ring 2 and the transmit buffer 1. The 37 counters of 32 bits take
+about 1,200 of the registers. The requirements estimate 4,500 LUTs and 14
+RAMs for the MAC, the carrier FIFOs and the register bus together.
 
 Verification
 ------------
 
-The unit testbench (``make ethernet-unit``, about 25 s) runs the subsystem in
+The unit testbench (``make ethernet-unit``, about 19 s) runs the subsystem in
 Verilator with its four clocks at independent phases, the receive clock
 100 ppm fast and ``clk_ctl`` 50 ppm slow. It drives the RGMII pins with
 frames built by ``model/src/frames.cpp``, decodes the transmit pins,
@@ -270,7 +284,9 @@ counters                               block and gap counters read over Ethernet
 ``reset_eth_rx`` in a frame            the frame lost, the next received
 =====================================  ==================================================
 
-The testbench was seen to fail on a planted fault, as recorded in
+``make ethernet-faults`` (about 1 minute, in CI) plants three faults in
+copies of the RTL (no clear on read, a stamp equal to the position taken as
+on time, the FCS ignored), and the testbench fails on each, as recorded in
 ``runs/ethernet-unit``. Not covered: a frame lost to a full ring (the
 testbench paces its blocks), frames longer than the ring, a ``rx_er`` in the
 preamble, a timeout across a reset of ``clk_eth`` alone, and any check of
