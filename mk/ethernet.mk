@@ -34,6 +34,14 @@ ethernet-unit: $(ETHERNET_BUILD)/bench/Vethernet_subsystem
 ethernet-lint:
 	verilator --lint-only -Wall --top-module ethernet_subsystem $(ETHERNET_RTL)
 
+# Four-state run in Icarus: no unknown control output after reset
+ethernet-xcheck:
+	@mkdir -p $(ETHERNET_BUILD)
+	iverilog -g2012 -o $(ETHERNET_BUILD)/xcheck.vvp -s tb_ethernet_reset $(ETHERNET_RTL) \
+	    tests/unit/ethernet/tb_ethernet_reset.sv
+	vvp -n $(ETHERNET_BUILD)/xcheck.vvp | tee $(ETHERNET_BUILD)/xcheck.log
+	grep -q "no unknown control output" $(ETHERNET_BUILD)/xcheck.log
+
 # Planted faults in copies of the RTL, each of which the testbench must catch
 ethernet-faults:
 	python3 tests/unit/ethernet/faults.py --build $(ETHERNET_BUILD)/faults --bench $(ETHERNET_BENCH) \
@@ -50,9 +58,9 @@ ethernet-timing-check:
 	    $(ETHERNET_BUILD)/report_slow.txt > /dev/null
 	@echo "timing check refuses a missing clock and a slow clock"
 
-CHECKS += ethernet-lint ethernet-unit ethernet-faults ethernet-timing-check
+CHECKS += ethernet-lint ethernet-unit ethernet-xcheck ethernet-faults ethernet-timing-check
 
-.PHONY: ethernet-unit ethernet-lint ethernet-faults ethernet-timing-check
+.PHONY: ethernet-unit ethernet-lint ethernet-xcheck ethernet-faults ethernet-timing-check
 
 # ----------------------------------------------------------------------------
 # Out-of-context timing

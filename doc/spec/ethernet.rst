@@ -284,6 +284,13 @@ counters                               block and gap counters read over Ethernet
 ``reset_eth_rx`` in a frame            the frame lost, the next received
 =====================================  ==================================================
 
+``make ethernet-xcheck`` (about 3 s, in CI) runs the subsystem in Icarus
+with four-state values for 100 us after its resets and finds no unknown
+value on the transmit pins, ``phy_reset_n``, ``symbol_valid``, the symbols
+of each strobe, or the request and response strobes of the register ports.
+With the reset of ``enable_out`` removed from a copy it reports
+``rgmii_tx_control`` unknown and fails.
+
 ``make ethernet-faults`` (about 1 minute, in CI) plants three faults in
 copies of the RTL (no clear on read, a stamp equal to the position taken as
 on time, the FCS ignored), and the testbench fails on each, as recorded in

@@ -355,11 +355,19 @@ module frame_parser
 
                 OPERATION_NEXT: begin
                     operations_left <= operations_left - 8'd1;
-                    state <= operations_left == 8'd1 ? HEADER : OPERATION_FETCH;
+                    if (operations_left == 8'd1)
+                        state <= HEADER;
+                    else
+                        state <= OPERATION_FETCH;
                 end
 
                 // Status report
-                STATUS_NEXT: state <= counter_index == 4'(COUNTERS) ? HEADER : STATUS_WAIT;
+                STATUS_NEXT: begin
+                    if (counter_index == 4'(COUNTERS))
+                        state <= HEADER;
+                    else
+                        state <= STATUS_WAIT;
+                end
 
                 STATUS_WAIT: state <= STATUS_PICK;
 

@@ -93,8 +93,10 @@ module rgmii_receive (
         end else begin
             case (state)
                 HUNT: begin
-                    if (pin_valid)
-                        state <= pin_byte == 8'h55 ? PREAMBLE : ABORT;
+                    if (pin_valid && pin_byte == 8'h55)
+                        state <= PREAMBLE;
+                    else if (pin_valid)
+                        state <= ABORT;
                 end
 
                 PREAMBLE: begin

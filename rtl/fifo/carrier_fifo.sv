@@ -94,7 +94,9 @@ module carrier_fifo #(
     logic [DEPTH_LOG2-1:0] tick_address;
     logic [31:0] position;
     logic [31:0] position_gray;
-    logic [7:0]  gaps_event [2];
+    logic [15:0] gaps_event;
+    logic [15:0] present_word;
+    logic [31:0] dibit_word;
 
     cdc_sync acknowledge_sync (
         .clk (clk_sample),
@@ -121,13 +123,15 @@ module carrier_fifo #(
         end
     end
 
-    assign read_address = symbol_tick ? symbol_count[DEPTH_LOG2-1:0] : tick_address;
+    assign read_address   = symbol_tick ? symbol_count[DEPTH_LOG2-1:0] : tick_address;
+    assign symbol_present = present_word;
+    assign symbol_dibit   = dibit_word;
     assign clear_enable = clearing;
 
     // Symbol presented three cycles after the tick, entry cleared behind it
     always_ff @(posedge clk_sample) begin
         symbol_valid <= 1'b0;
-        gaps_event   <= '{default: '0};
+        gaps_event   <= '0;
         if (reset_sample) begin
             clearing      <= 1'b0;
             presenting    <= 1'b0;
@@ -142,13 +146,11 @@ module carrier_fifo #(
 
             if (presenting) begin
                 symbol_valid <= 1'b1;
-                for (int path = 0; path < 2; path++) begin
-                    for (int carrier = 0; carrier < 8; carrier++) begin
-                        symbol_present[path][carrier] <= reader_valid && read_word_held[32 + 8 * path + carrier];
-                        symbol_dibit[path][carrier]   <= reader_valid && read_word_held[32 + 8 * path + carrier] ?
-                                                         read_word_held[2 * (8 * path + carrier) +: 2] : 2'b00;
-                        gaps_event[path][carrier]     <= !(reader_valid && read_word_held[32 + 8 * path + carrier]);
-                    end
+                for (int carrier = 0; carrier < 16; carrier++) begin
+                    present_word[carrier]        <= reader_valid && read_word_held[32 + carrier];
+                    dibit_word[2 * carrier +: 2] <= reader_valid && read_word_held[32 + carrier] ?
+                                                    read_word_held[2 * carrier +: 2] : 2'b00;
+                    gaps_event[carrier]          <= !(reader_valid && read_word_held[32 + carrier]);
                 end
             end
 
@@ -280,15 +282,16 @@ module carrier_fifo #(
     logic [DEPTH_LOG2-1:0] entry;
     logic [7:0]            left;
     logic [15:0]           carrier_mask;
-    logic [4:0]            drop_event [2];
+    logic [9:0]            drop_event;
 
-    assign writing     = block_state inside {MEASURE, JUDGE, FETCH, HOLD, MODIFY};
+    assign writing     = block_state == MEASURE || block_state == JUDGE || block_state == FETCH ||
+                         block_state == HOLD || block_state == MODIFY;
     assign block_ready = block_state == IDLE;
     assign dibit_ready = block_state == MODIFY || block_state == DISCARD;
 
     // The verdict takes two registered steps: distance, then comparison
     always_ff @(posedge clk_eth) begin
-        drop_event <= '{default: '0};
+        drop_event <= '0;
         if (reset_eth) begin
             block_state <= IDLE;
         end else begin
@@ -317,15 +320,15 @@ module carrier_fifo #(
                 JUDGE: begin
                     block_state <= DISCARD;
                     if (refused)
-                        drop_event[drop_path][4] <= 1'b1;
+                        drop_event[5 * drop_path + 4] <= 1'b1;
                     else if (old_epoch)
-                        drop_event[drop_path][1] <= 1'b1;
+                        drop_event[5 * drop_path + 1] <= 1'b1;
                     else if (late)
-                        drop_event[drop_path][2] <= 1'b1;
+                        drop_event[5 * drop_path + 2] <= 1'b1;
                     else if (ahead)
-                        drop_event[drop_path][3] <= 1'b1;
+                        drop_event[5 * drop_path + 3] <= 1'b1;
                     else begin
-                        drop_event[drop_path][0] <= 1'b1;
+                        drop_event[5 * drop_path + 0] <= 1'b1;
                         block_state <= FETCH;
                     end
                 end
@@ -340,7 +343,10 @@ module carrier_fifo #(
                 MODIFY: begin
                     entry       <= entry + 1'b1;
                     left        <= left - 8'd1;
-                    block_state <= left == 8'd1 ? IDLE : FETCH;
+                    if (left == 8'd1)
+                        block_state <= IDLE;
+                    else
+                        block_state <= FETCH;
                 end
 
                 DISCARD: begin
@@ -381,25 +387,24 @@ module carrier_fifo #(
     // Counters and registers
     // ========================================================================
 
-    logic [31:0] drop_counters [2][5];
-    logic [31:0] gap_counters  [2][8];
+    // Counter k of path p sits at 5 p + k, gap counter of carrier c at c
+    logic [31:0] drop_counters [10];
+    logic [31:0] gap_counters  [16];
 
     always_ff @(posedge clk_eth) begin
-        for (int path = 0; path < 2; path++)
-            for (int kind = 0; kind < 5; kind++)
-                if (reset_eth)
-                    drop_counters[path][kind] <= '0;
-                else if (drop_event[path][kind])
-                    drop_counters[path][kind] <= drop_counters[path][kind] + 32'd1;
+        for (int index = 0; index < 10; index++)
+            if (reset_eth)
+                drop_counters[index] <= '0;
+            else if (drop_event[index])
+                drop_counters[index] <= drop_counters[index] + 32'd1;
     end
 
     always_ff @(posedge clk_sample) begin
-        for (int path = 0; path < 2; path++)
-            for (int carrier = 0; carrier < 8; carrier++)
-                if (reset_sample)
-                    gap_counters[path][carrier] <= '0;
-                else if (gaps_event[path][carrier])
-                    gap_counters[path][carrier] <= gap_counters[path][carrier] + 32'd1;
+        for (int index = 0; index < 16; index++)
+            if (reset_sample)
+                gap_counters[index] <= '0;
+            else if (gaps_event[index])
+                gap_counters[index] <= gap_counters[index] + 32'd1;
     end
 
     // ------------------------------------------------------------------------
@@ -479,7 +484,7 @@ module carrier_fifo #(
 
     always_ff @(posedge clk_eth) begin
         for (int kind = 0; kind < 5; kind++)
-            eth_path_counters[kind] <= drop_counters[eth_local_address[7]][kind];
+            eth_path_counters[kind] <= drop_counters[5 * eth_local_address[7] + kind];
         eth_read_data <= '0;
         eth_error     <= eth_local_write;
         case (eth_local_address[5:0])
@@ -530,7 +535,7 @@ module carrier_fifo #(
     logic [31:0] sample_gap_read;
 
     always_ff @(posedge clk_sample) begin
-        sample_gap_read  <= gap_counters[sample_local_address[7]][sample_local_address[4:2]];
+        sample_gap_read  <= gap_counters[{sample_local_address[7], sample_local_address[4:2]}];
         sample_read_data <= '0;
         sample_error     <= sample_local_write;
         if (sample_local_address[5:0] == 6'h00)
