@@ -115,9 +115,9 @@ module frame_parser
     logic [31:0]  counter_word;
     logic [127:0] counter_group;
     logic [511:0] counters_padded;
+    logic [1:0]   counter_index_held;
 
     assign counters_padded = 512'(status_counters);
-    logic [1:0]   counter_index_held;
 
     assign destination     = head[223:176];
     assign source          = head[175:128];
@@ -143,9 +143,9 @@ module frame_parser
                           {operation_count, 3'b000} <= request_room;
 
         // Counter selected in two registered steps ahead of its use
-        counter_group <= counters_padded[counter_index[3:2] * 128 +: 128];
-        counter_word  <= counter_group[counter_index_held * 32 +: 32];
+        counter_group      <= counters_padded[counter_index[3:2] * 128 +: 128];
         counter_index_held <= counter_index[1:0];
+        counter_word       <= counter_group[counter_index_held * 32 +: 32];
 
         // One action per frame, a cycle after the checks
         action_ignore    <= !addressed;

@@ -84,19 +84,19 @@ module carrier_fifo #(
     // Read side (clk_sample)
     // ========================================================================
 
-    logic        acknowledge_level;
-    logic        acknowledge_in_sample;
-    logic        request_level;
-    logic        reader_valid;
-    logic        clearing;
-    logic        presenting;
-    logic [47:0] read_word_held;
+    logic                  acknowledge_level;
+    logic                  acknowledge_in_sample;
+    logic                  request_level;
+    logic                  reader_valid;
+    logic                  clearing;
+    logic                  presenting;
+    logic [47:0]           read_word_held;
     logic [DEPTH_LOG2-1:0] tick_address;
-    logic [31:0] position;
-    logic [31:0] position_gray;
-    logic [15:0] gaps_event;
-    logic [15:0] present_word;
-    logic [31:0] dibit_word;
+    logic [31:0]           position;
+    logic [31:0]           position_gray;
+    logic [15:0]           gaps_event;
+    logic [15:0]           present_word;
+    logic [31:0]           dibit_word;
 
     cdc_sync acknowledge_sync (
         .clk (clk_sample),
@@ -126,7 +126,7 @@ module carrier_fifo #(
     assign read_address   = symbol_tick ? symbol_count[DEPTH_LOG2-1:0] : tick_address;
     assign symbol_present = present_word;
     assign symbol_dibit   = dibit_word;
-    assign clear_enable = clearing;
+    assign clear_enable   = clearing;
 
     // Symbol presented three cycles after the tick, entry cleared behind it
     always_ff @(posedge clk_sample) begin
