@@ -31,6 +31,20 @@ $(ETHERNET_BUILD)/bench/Vethernet_subsystem: $(ETHERNET_RTL) $(ETHERNET_BENCH) $
 ethernet-unit: $(ETHERNET_BUILD)/bench/Vethernet_subsystem
 	$< $(ETHERNET_UNIT_ARGS) | tee $(ETHERNET_BUILD)/unit.log
 
+# Line coverage of the RTL by the unit testbench, at least 90 %
+ethernet-coverage: $(ETHERNET_RTL) $(ETHERNET_BENCH) $(ETHERNET_MODEL)
+	@mkdir -p $(ETHERNET_BUILD)/coverage
+	verilator --cc --exe --build -j 2 -Wall --coverage-line --top-module ethernet_subsystem \
+	    --Mdir $(ETHERNET_BUILD)/coverage -o bench \
+	    -CFLAGS "-std=c++17 -O1 -ffp-contract=off -I$(ROOT)/model/include" \
+	    $(ETHERNET_RTL) $(abspath $(ETHERNET_BENCH) $(ETHERNET_MODEL)) > $(ETHERNET_BUILD)/coverage/build.log 2>&1 \
+	    || (tail -40 $(ETHERNET_BUILD)/coverage/build.log; exit 1)
+	cd $(ETHERNET_BUILD)/coverage && rm -f coverage.dat && ./bench > run.log
+	verilator_coverage --annotate $(ETHERNET_BUILD)/coverage/annotated --annotate-min 1 \
+	    $(ETHERNET_BUILD)/coverage/coverage.dat | tee $(ETHERNET_BUILD)/coverage/summary.txt
+	@awk '/Total coverage/ { gsub(/%/, "", $$4); found = 1; if ($$4 + 0 < 90) { print "line coverage under 90 %"; exit 1 } } \
+	    END { if (!found) { print "no coverage total found"; exit 1 } }' $(ETHERNET_BUILD)/coverage/summary.txt
+
 ethernet-lint:
 	verilator --lint-only -Wall --top-module ethernet_subsystem $(ETHERNET_RTL)
 
@@ -58,9 +72,9 @@ ethernet-timing-check:
 	    $(ETHERNET_BUILD)/report_slow.txt > /dev/null
 	@echo "timing check refuses a missing clock and a slow clock"
 
-CHECKS += ethernet-lint ethernet-unit ethernet-xcheck ethernet-faults ethernet-timing-check
+CHECKS += ethernet-lint ethernet-unit ethernet-coverage ethernet-xcheck ethernet-faults ethernet-timing-check
 
-.PHONY: ethernet-unit ethernet-lint ethernet-xcheck ethernet-faults ethernet-timing-check
+.PHONY: ethernet-unit ethernet-coverage ethernet-lint ethernet-xcheck ethernet-faults ethernet-timing-check
 
 # ----------------------------------------------------------------------------
 # Out-of-context timing

@@ -265,16 +265,19 @@ refused frames                         bad FCS, runt, oversize, ``rx_er``, other
                                        other EtherType, bad version, empty request: no
                                        bus access, no response, each counted once
 broadcast, new own address             answered; old address ignored after the change
+PHY reset, read position               ``phy_reset_n`` follows its bit, position within
+                                       8 ticks of the timebase
 back to back                           six minimum requests at a 12-byte gap answered in
                                        order, 64 bytes each
 status report                          counter values in the report
-carrier FIFO placement                 over 6000 ticks with 16 carriers, gaps, late,
+carrier FIFO placement                 over 7900 ticks with 16 carriers, gaps, late,
                                        ahead, old epoch, exact late and ahead edges with
                                        the ticks held, every tick equal to the model
 latency                                ``symbol_valid`` exactly 3 cycles after each tick
 counters                               block and gap counters read over Ethernet
 ``reset_eth`` in traffic               flush, a register access in the first cycle after
-                                       the reset, writer ready again
+                                       the reset, a block during the sweep refused,
+                                       writer ready again
 ``reset_sample`` in traffic            a tick in the first cycle after the reset, new
                                        epoch, old-epoch block dropped
 ``reset_sample`` during the sweep      one-cycle reset while the writer sweeps after a
@@ -283,6 +286,12 @@ counters                               block and gap counters read over Ethernet
                                        an access in the first cycle after the reset
 ``reset_eth_rx`` in a frame            the frame lost, the next received
 =====================================  ==================================================
+
+``make ethernet-coverage`` (about 25 s, in CI) builds the same testbench
+with line coverage and requires 90 %. It reaches 97 % (717 of 739 lines).
+The lines not reached are the default branches of the state machines, the
+request timeout of ``register_crossing``, the receive states that abandon a
+frame with a bad preamble, and a read of an unlisted reader register.
 
 ``make ethernet-xcheck`` (about 3 s, in CI) runs the subsystem in Icarus
 with four-state values for 100 us after its resets and finds no unknown
@@ -295,6 +304,5 @@ With the reset of ``enable_out`` removed from a copy it reports
 copies of the RTL (no clear on read, a stamp equal to the position taken as
 on time, the FCS ignored), and the testbench fails on each, as recorded in
 ``runs/ethernet-unit``. Not covered: a frame lost to a full ring (the
-testbench paces its blocks), frames longer than the ring, a ``rx_er`` in the
-preamble, a timeout across a reset of ``clk_eth`` alone, and any check of
+testbench paces its blocks), frames longer than the ring, a bad preamble, a timeout across a reset of ``clk_eth`` alone, and any check of
 the RGMII pin timing.

@@ -652,6 +652,23 @@ static void scenario_mac(Bench& bench) {
     }
     check(status_good, "status report carries the counters");
 
+    // PHY reset bit, high address word and read position
+    done = bench.transact({{command_write, 0x001008, 1, 0}}, results);
+    bench.run_ns(1000);
+    const bool phy_held = bench.dut->phy_reset_n == 0;
+    done = done && bench.transact({{command_read, 0x001008, 0, 0},
+                                   {command_write, 0x001008, 0, 0},
+                                   {command_write, 0x001000, 0x0246, 0},
+                                   {command_read, 0x001000, 0, 0},
+                                   {command_read, 0x010144, 0, 0}},
+                                  results);
+    bench.run_ns(1000);
+    const int64_t lag = int64_t(bench.position()) - int64_t(results[4].data);
+    check(done && phy_held && results[0].data == 1 && bench.dut->phy_reset_n == 1,
+          "PHY reset bit drives phy_reset_n");
+    check(done && results[3].data == 0x0246 && results[4].status == status_done && lag >= 0 && lag <= 8,
+          "high address word written, read position within 8 ticks of the timebase");
+
     // New MAC address: old address ignored, new one answered
     done = bench.transact({{command_write, 0x001004, 0x4C544455, 0}}, results);
     before = bench.tx_frames.size();
@@ -798,10 +815,14 @@ static void scenario_resets(Bench& bench, std::mt19937& random) {
     const PortResult first = bench.direct(false, PortRequest{false, 0x001000, 0});
     check(first.done && (first.error || first.data == 0x0246),
           "MAC register access right after the clk_eth reset completes");
+    // A block arriving while the store is swept is refused
+    bench.queue_block(random_block(random, 1, 1, bench.epoch, bench.position() + 100, 10), false);
     bench.run_ns(40000);
     bool ok = false;
     const uint32_t status = bench.read_register(0x010100, &ok);
     check(ok && (status & 1) && (status >> 16) == bench.epoch, "writer ready again after the clk_eth reset");
+    check(bench.read_register(0x020114) == 1 && bench.read_register(0x010114) == 0,
+          "block arriving during the sweep refused and counted on its path");
     scenario_fifo(bench, random, 4, false);
     bench.run_ns(uint64_t(600) * tick_period * 125 / 10);
     fifo_summary(bench, "clk_eth reset");
@@ -913,6 +934,10 @@ int main(int argc, char** argv) {
     scenario_mac(bench);
     scenario_placement(bench, random);
     scenario_resets(bench, random);
+
+#if VM_COVERAGE
+    bench.context->coveragep()->write("coverage.dat");
+#endif
 
     std::printf("ethernet unit testbench: %d passed, %d failed\n", passes, failures);
     return failures == 0 ? 0 : 1;

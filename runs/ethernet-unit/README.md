@@ -30,13 +30,19 @@ Result of the final run:
 ```
 six back-to-back minimum frames answered in order, 64 bytes each   pass
 status report carries the counters                                 pass
-  path 0 RTL 261 20 20 20 0 model 261 20 20 20
-  path 1 RTL 246 20 20 20 0 model 246 20 20 20
+  path 0 RTL 255 20 20 20 0 model 255 20 20 20
+  path 1 RTL 243 20 20 20 0 model 243 20 20 20
 edges: stamp at the position late, last symbol 2048 ahead dropped  pass
 sample reset during the sweep: writer ready on the new epoch       pass
-  7967 ticks compared
+  7934 ticks compared
 operation cut by the clk_ctl reset times out, the next one completes pass
-ethernet unit testbench: 44 passed, 0 failed
+ethernet unit testbench: 47 passed, 0 failed
+```
+
+`make ethernet-coverage` runs the same bench with line coverage:
+
+```
+Total coverage (717/739) 97.00%
 ```
 
 `make ethernet-faults` (about 57 s) builds the testbench on three copies of
@@ -53,11 +59,11 @@ planted faults: 3 of 3 caught
 |---|---|---|---|
 | first placement run, 16 descriptors | 39 | 6 | 2709 |
 | 64 descriptors, 2 cycles a symbol | 39 | 0 | 6177 |
-| final, with the flush collision case | 44 | 0 | 7967 |
+| with the flush collision case | 44 | 0 | 7967 |
+| final, with refusal, PHY reset and position | 47 | 0 | 7934 |
 
 Not checked here: a frame lost to a full ring in the placement case, frames
-longer than the ring, `rx_er` inside the preamble, a register timeout across
-a reset of `clk_eth` alone, line coverage, the netlist, and the RGMII pin
-timing. The ticks are 17 times faster than the real 18 ksym/s, which the
+longer than the ring, a bad preamble, the request timeout of the register
+crossing, the netlist, and the RGMII pin timing. The ticks are 17 times faster than the real 18 ksym/s, which the
 placement rules allow because blocks are generated 16 ticks away from any
 verdict edge.
