@@ -123,7 +123,8 @@ with w(L/2) = 1. Weights proportional to the carrier amplitudes give every
 carrier the same leakage and EVM in dBc. Lengths are powers of two from 16 to
 1024. Bad input returns an error code and leaves the taps untouched.
 
-Writes into the pulse RAM come from ``clk_ctl`` on the second RAM port. Taps
+Both banks hold zero after configuration. Writes into the pulse RAM come
+from ``clk_ctl`` on the second RAM port. Taps
 with an index of L or more are discarded. A bank may be written only while
 ``pulse_bank_in_use`` shows it free. That output is set while the bank is
 selected and for L + latency samples after it was last selected, which covers
@@ -230,8 +231,8 @@ Target                   Content                                     Time
                          reset in mid-traffic
 ``cfr-faults``           six planted RTL faults, each must fail      60 s
                          the testbench
-``cfr-xcheck``           Icarus four-state run, no unknown control   2 s
-                         output after reset
+``cfr-xcheck``           Icarus four-state run with one bank never   2 s
+                         written, no unknown output after reset
 ``cfr-leakage-check``    leakage and EVM limits on 50 ms records     5 s
 =======================  ==========================================  ========
 

@@ -47,13 +47,13 @@ on seed 1, from the final RTL:
 
 | Build          | Seed | clk_sample   | LUT (COMB) | FF    | DP16KD | MULT18X18D |
 |----------------|------|--------------|------------|-------|--------|------------|
-| 128 taps, 4    | 1    | 121.42 MHz   | 1905       | 2873  | 4      | 14         |
-| 128 taps, 4    | 2    | 122.16 MHz   | 1905       | 2873  | 4      | 14         |
-| 128 taps, 4    | 3    | 113.84 MHz   | 1905       | 2873  | 4      | 14         |
-| 128 taps, 4    | 4    | 119.50 MHz   | 1905       | 2873  | 4      | 14         |
+| 128 taps, 4    | 1    | 114.98 MHz   | 1921       | 2873  | 4      | 14         |
+| 128 taps, 4    | 2    | 123.37 MHz   | 1921       | 2873  | 4      | 14         |
+| 128 taps, 4    | 3    | 121.39 MHz   | 1921       | 2873  | 4      | 14         |
+| 128 taps, 4    | 4    | 119.75 MHz   | 1921       | 2873  | 4      | 14         |
 | 1024 taps, 4   | 1    | 114.43 MHz   | 1954       | 2897  | 11     | 14         |
 
-Yosys counts 727 LUT4 and 504 CCU2C cells for the production build. Against the
+Yosys counts 743 LUT4 and 504 CCU2C cells for the production build. Against the
 requirement's estimate per path (4,000 LUTs, 6 RAMs, 8 multipliers) it uses fewer LUTs
 and RAMs and 6 more multipliers, for the reasons given in the specification, section
 "Sizes". The flip-flop count is high because the excess, tap and product of every
@@ -62,7 +62,7 @@ generator are kept in registers across the two cycles of a sample.
 ## Not checked
 
 nextpnr-ecp5 does not report hold, so hold was not checked. The 1024-tap build was run
-on seed 1 only, so `make cfr-timing` fails for it by its own rule, which needs a second
+on seed 1 only, before the RAMs were given a zero initial value, so `make cfr-timing` fails for it by its own rule, which needs a second
 passing seed. The check in
 `make cfr-timing` was seen to fail on a bad input, a 200 MHz target given through
 `CFR_CLOCKS`:
