@@ -28,7 +28,7 @@ Item                       Value           Reason
 =========================  ==============  ====================================
 Pulse length               128 taps        leakage margin on every carrier set
 Window                     Blackman        about 0.5 dB less leakage than Hann
-Generators                 4               no peak dropped, 2 generators drop
+Generators                 4               3 is the fewest with no drop
 Stages                     1               peaks leave within 0.11 dB of T
 Threshold                  9.0 dB          rms nominal -14 dBFS, code 73707
 =========================  ==============  ====================================
@@ -44,8 +44,8 @@ and -62.1 dBc with 128. Shorter pulses gain little at 25 kHz. With 64 taps
 the cancellation power beyond 3 MHz rises by 16 dB, and the broad peaks of
 adjacent carriers are left 0.4 dB over the threshold.
 
-With a fixed threshold the peak-to-average ratio falls from about 9.6 to
-10.0 dB to 9.0 dB, which is little reduction. A lower threshold fails the
+With a fixed threshold the peak-to-average ratio falls from 9.2 to 10.0 dB
+at the input to 9.0 dB, which is little reduction. A lower threshold fails the
 leakage limit (-57.6 dBc at 8.75 dB with 128 taps), so no lower value is
 allowed without a pulse that confines its noise to the carrier channels,
 which would need more than 3200 taps. One stage leaves the peaks of the
@@ -55,6 +55,10 @@ the main lobe of the pulse.
 The output magnitude therefore stays below 131071 x 10^((-14 + 9.11)/20) =
 74,646, or -4.89 dBFS. This is the headroom left to the predistorter for
 its expansion of the peaks.
+
+Two generators drop 110 peaks in nine 100 ms records and three drop none.
+A fourth is kept as margin against bursts of peaks, at the cost of two
+multipliers and no block RAM.
 
 Algorithm
 ---------

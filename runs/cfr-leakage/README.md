@@ -58,7 +58,8 @@ more than 3 MHz from the centre against the composite power.
 
 64 taps leave the broad peaks of the adjacent set 0.4 dB over the threshold and put
 16 dB more power beyond 3 MHz. 256 taps run out of generators on the spread set. Two
-generators drop 110 peaks at 128 taps, four drop none.
+generators drop 110 peaks at 128 taps, three and four drop none (three checked on the
+operating point only).
 
 ## Result at the operating point
 
