@@ -128,11 +128,11 @@ carrier the same leakage and EVM in dBc. Lengths are powers of two from 16 to
 1024. Bad input returns an error code and leaves the taps untouched.
 
 Both banks hold zero after configuration. Writes into the pulse RAM come
-from ``clk_ctl`` on the second RAM port. Taps
-with an index of L or more are discarded. A bank may be written only while
-``pulse_bank_in_use`` shows it free. That output is set while the bank is
-selected and for L + latency samples after it was last selected, which covers
-every generator still reading it.
+from ``clk_ctl`` on the second RAM port, and taps with an index of L or more
+are discarded. A bank may be written only while ``pulse_bank_in_use`` shows
+it free. That output is set while the bank is selected and for L + latency
+samples after it was last selected, which covers every generator still
+reading it.
 
 Ports
 -----
