@@ -18,7 +18,11 @@ Leakage is the cancellation signal (output minus input) through an RRC channel f
 own power through the same filter, worst free side. A side that holds another carrier is
 skipped, so in the adjacent set only the two outer carriers have a figure. EVM is the
 cancellation power through the carrier's own filter over the carrier power. Both come
-from one FFT of the whole cyclic record. The fixed limits are -59 dBc and 1.0% rms for
+from one FFT of the whole cyclic record, which needs no window. The leakage follows the
+definition of the figures specification applied to the cancellation signal alone. The
+EVM is not the symbol-sampled one of that specification. For a noise-like error it reads
+about 5% high, because the filtered carrier power averaged over time is 0.9125 of its
+power at the symbol instants. The fixed limits are -59 dBc and 1.0% rms for
 every carrier.
 
 ## Cause
