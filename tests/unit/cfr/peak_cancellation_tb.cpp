@@ -165,17 +165,16 @@ int main(int argc, char** argv)
             pending.push_back({bank, index, 131071, -131072});
 
     // Schedule in samples
-    const int64_t first_sample = 0;
-    const int64_t bank_swap = first_sample + 12000;
-    const int64_t threshold_change = first_sample + 20000;
-    const int64_t rewrite_bank = first_sample + 26000;
-    const int64_t swap_back = first_sample + 34000;
-    const int64_t reset_at = first_sample + 42000;
-    const int64_t quiet_start = first_sample + 48000;
-    const int64_t quiet_end = first_sample + 52000;
-    const int64_t loud_start = first_sample + 53000;
-    const int64_t loud_end = first_sample + 55000;
-    const int64_t end_sample = first_sample + 56000;
+    const int64_t bank_swap = 12000;
+    const int64_t threshold_change = 20000;
+    const int64_t rewrite_bank = 26000;
+    const int64_t swap_back = 34000;
+    const int64_t reset_at = 42000;
+    const int64_t quiet_start = 48000;
+    const int64_t quiet_end = 52000;
+    const int64_t loud_start = 53000;
+    const int64_t loud_end = 55000;
+    const int64_t end_sample = 56000;
     const uint32_t threshold_low = static_cast<uint32_t>(131071 * std::pow(10.0, (-14.0 + 5.0) / 20.0));
     const uint32_t threshold_high = static_cast<uint32_t>(131071 * std::pow(10.0, (-14.0 + 6.0) / 20.0));
 
