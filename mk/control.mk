@@ -73,3 +73,32 @@ control-mutants:
 	tests/unit/control/mutants.sh tests/unit/control/mutants.txt $(CONTROL_BUILD)/mutants $(COMMON_RTL)
 
 .PHONY: control-mutants
+
+# ----------------------------------------------------------------------------
+# Out-of-context place and route, outside CI
+# ----------------------------------------------------------------------------
+
+CONTROL_SEEDS ?= 1 2
+
+$(CONTROL_BUILD)/control.json: $(CONTROL_RTL) $(CONTROL_COMMON)
+	@mkdir -p $(CONTROL_BUILD)
+	yosys -q -l $(CONTROL_BUILD)/synth.log -p "read_slang -D SYNTHESIS $(CONTROL_RTL) $(CONTROL_COMMON) --top control; \
+	    synth_ecp5 -top control -json $@; stat"
+
+# Every seed must meet both clocks, and its log is judged whatever the exit code
+control-timing: $(CONTROL_BUILD)/control.json
+	for seed in $(CONTROL_SEEDS); do \
+	    nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $< --out-of-context \
+	        --placer static --pre-pack tests/unit/control/out_of_context.py --seed $$seed \
+	        --threads 1 > $(CONTROL_BUILD)/pnr_seed$$seed.log 2>&1 & \
+	done; wait
+	@for seed in $(CONTROL_SEEDS); do \
+	    log=$(CONTROL_BUILD)/pnr_seed$$seed.log; \
+	    grep -q "Program finished normally" $$log || { echo "seed $$seed: no result"; exit 1; }; \
+	    grep "Max frequency" $$log | tail -2 | sed "s/^Info: /seed $$seed: /"; \
+	    ! grep "Max frequency" $$log | tail -2 | grep -q FAIL || exit 1; \
+	done
+
+RELEASE_RUNS += control-timing
+
+.PHONY: control-timing
