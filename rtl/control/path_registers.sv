@@ -112,7 +112,7 @@ module path_registers #(
     logic [1:0]        swap_accept;
     logic [1:0]        confirm_accept;
     logic [1:0]        rollback;
-    logic [1:0]        freeze;
+    logic [1:0]        solve_freeze;
     logic [1:0]        kind_ready;
     logic [1:0]        writable;
     logic [1:0]        write_bank;
@@ -131,7 +131,7 @@ module path_registers #(
         .echo_good        (echo_good_synced[TABLE]),
         .sample_in_reset  (sample_in_reset),
         .echo_count       (echo_count[TABLE]),
-        .freeze           (freeze[TABLE]),
+        .freeze           (solve_freeze[TABLE]),
         .observation_lost (observation_lost),
         .swap_request     (swap_request[TABLE]),
         .confirm_request  (confirm_request[TABLE]),
@@ -161,7 +161,7 @@ module path_registers #(
         .echo_good        (echo_good_synced[PULSE]),
         .sample_in_reset  (sample_in_reset),
         .echo_count       (echo_count[PULSE]),
-        .freeze           (freeze[PULSE]),
+        .freeze           (solve_freeze[PULSE]),
         .observation_lost (1'b0),
         .swap_request     (swap_request[PULSE]),
         .confirm_request  (confirm_request[PULSE]),
@@ -264,7 +264,6 @@ module path_registers #(
     logic [31:0]   read_data;
     logic          error;
     logic [9:0]    timer;
-    logic [1:0]    solve_freeze;
     logic [17:0]   pulse_i_held;
     logic [17:0]   table_i_held;
     logic [TABLE_READ_LATENCY:0] read_pipe;
@@ -289,8 +288,6 @@ module path_registers #(
         assign bank_words[k][7] = '0;
     end
 
-    assign freeze = solve_freeze;
-
     always_ff @(posedge clk_ctl) begin
         if (reset_ctl) begin
             state           <= IDLE;
@@ -307,8 +304,17 @@ module path_registers #(
             pulse_i_held    <= '0;
             table_i_held    <= '0;
             table_write     <= 1'b0;
-            pulse_write     <= 1'b0;
+            table_bank      <= 1'b0;
+            table_tap       <= '0;
+            table_entry     <= '0;
+            table_i         <= '0;
+            table_q         <= '0;
             table_read      <= 1'b0;
+            pulse_write     <= 1'b0;
+            pulse_bank      <= 1'b0;
+            pulse_index     <= '0;
+            pulse_i         <= '0;
+            pulse_q         <= '0;
             read_pipe       <= '0;
         end else begin
             swap_request    <= '0;

@@ -1,20 +1,21 @@
 # Control unit testbench and planted faults
 
 `make control-test` builds `tests/unit/control/tb_control.sv` with Verilator
-5.046 (C++ at -O0, two build jobs) and runs it: 77 checks pass, build and run
-in about 22 s. `make control-mutants` plants each fault of
+5.046 (C++ at -O0, two build jobs) and runs it: 84 checks pass, build and run
+in about 25 s. `make control-mutants` plants each fault of
 `tests/unit/control/mutants.txt` in a copy of the RTL and requires the
-testbench to fail: all 7 were caught, in about 2 min 40 s.
+testbench to fail: all 8 were caught, in about 4 min.
 
 ```
 ok   1 last good bank writable before confirmation: 1 checks failed, first: FAIL bank: last good bank refused before confirmation
 ok   2 mark echo ignored: 2 checks failed, first: FAIL bank: write refused while the mark is unacknowledged
 ok   3 echo before the drain ends: 18 checks failed, first: FAIL bank: second swap refused while pending
 ok   4 fixed priority instead of round robin: 1 checks failed, first: FAIL contention: round robin alternates the first master
-ok   5 stated count ignored: 3 checks failed, first: FAIL event: register write applied at the stated count
-ok   6 no rollback on observation loss: 2 checks failed, first: FAIL freeze: unconfirmed bank rolled back to last good
-ok   7 staging queue not reset with clk_sample: 1 checks failed, first: FAIL events: a sample reset drops staged events, later ones apply
-control mutants: 7 passed, 0 failed
+ok   5 stated count ignored: 5 checks failed, first: FAIL event: register write applied at the stated count
+ok   6 no rollback on observation loss: 3 checks failed, first: FAIL freeze: unconfirmed bank rolled back to last good
+ok   7 staging queue not reset with clk_sample: 3 checks failed, first: FAIL events: a sample reset drops staged events, later ones apply
+ok   8 rollback waits for the count of the last swap: 1 checks failed, first: FAIL rollback after a sample reset applied at once, not at the old count
+control mutants: 8 passed, 0 failed
 ```
 
 ## Faults found while writing the bench
@@ -31,6 +32,11 @@ mark echo returned before the status read. The bench now slows clk_sample to
 The bench also showed that a table write offered in the first cycle after
 reset_ctl is accepted, because the status reload takes one cycle and the
 bus reaches the path block in the third. The check states that outcome.
+
+Fault 8 comes from a case added later. A rollback reused the time of the
+last swap, and after a sample reset that count lay ahead of the restarted
+timebase, so the rollback waited for it. The bench check failed against the
+old RTL before the fix made every rollback apply as soon as possible.
 
 ## Not run
 
