@@ -7,8 +7,11 @@ CFR_BUILD       := $(BUILD)/cfr
 CFR_RTL         := rtl/cfr/peak_cancellation.sv rtl/cfr/peak_cancellation_rsqrt.sv
 
 # ----------------------------------------------------------------------------
-# Lint
+# Lint and generated tables
 # ----------------------------------------------------------------------------
+
+cfr-tables:
+	python3 scripts/cfr_tables.py --check
 
 cfr-lint:
 	verilator --lint-only -Wall --top-module peak_cancellation $(CFR_RTL)
@@ -34,6 +37,19 @@ cfr-tb: $(foreach size,$(CFR_TB_SIZES),$(CFR_BUILD)/tb_$(size)/Vpeak_cancellatio
 	    echo "peak_cancellation testbench $$size"; \
 	    $(CFR_BUILD)/tb_$$size/Vpeak_cancellation || exit 1; \
 	done
+
+# Line coverage of the unit testbench at the production size
+cfr-coverage: $(CFR_RTL) tests/unit/cfr/peak_cancellation_tb.cpp refmodel
+	@mkdir -p $(CFR_BUILD)/coverage
+	verilator --cc --exe --build -j 2 -O1 --coverage-line --top-module peak_cancellation \
+	    -Mdir $(CFR_BUILD)/coverage/obj \
+	    -CFLAGS "-std=c++17 -ffp-contract=off -I$(ROOT)/model/include -I$(ROOT)/firmware/dsp" \
+	    -LDFLAGS "$(BUILD)/model/libflagtail.a" \
+	    $(CFR_RTL) $(ROOT)/tests/unit/cfr/peak_cancellation_tb.cpp
+	cd $(CFR_BUILD)/coverage && ./obj/Vpeak_cancellation
+	verilator_coverage --annotate $(CFR_BUILD)/coverage/annotated $(CFR_BUILD)/coverage/peak_cancellation_coverage.dat
+
+RELEASE_RUNS += cfr-coverage
 
 # Planted faults that the testbench must catch
 cfr-faults: refmodel
@@ -68,10 +84,10 @@ cfr-leakage: refmodel
 	    --threshold-db 8.75 --threshold-db 9 --threshold-db 9.25 --length 64 --length 128 --length 256 \
 	    --generators 2 --generators 4 --window blackman --window hann | tee $(CFR_BUILD)/leakage_sweep.txt
 
-CHECKS += cfr-lint cfr-tb cfr-faults cfr-xcheck cfr-leakage-check
+CHECKS += cfr-tables cfr-lint cfr-tb cfr-faults cfr-xcheck cfr-leakage-check
 RELEASE_RUNS += cfr-leakage
 
-.PHONY: cfr-lint cfr-tb cfr-faults cfr-xcheck cfr-leakage-check cfr-leakage
+.PHONY: cfr-coverage cfr-tables cfr-lint cfr-tb cfr-faults cfr-xcheck cfr-leakage-check cfr-leakage
 
 # ----------------------------------------------------------------------------
 # Out-of-context timing on the committed seed 1 and three others

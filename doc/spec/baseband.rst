@@ -227,11 +227,14 @@ a slot boundary. The ports below are driven from shadow registers in
    ``carrier_taken``       8      out     one-cycle strobe, settings latched
    ======================  =====  ======  =============================================
 
-The pending settings must stay stable while ``carrier_pending[c]`` is high.
-``carrier_taken[c]`` is asserted 4 cycles after the slot-boundary tick that
-latched them, and the driver must then drop ``carrier_pending[c]`` before
-the next slot boundary. The sample count of that tick is the event record of
-the change.
+The path samples ``carrier_pending`` in the cycle of the slot-boundary
+``symbol_tick`` and latches the settings 3 cycles later, so the settings must
+stay stable while ``carrier_pending[c]`` is high. ``carrier_taken[c]`` is
+asserted 4 cycles after that tick, and the driver must then drop
+``carrier_pending[c]`` before the next slot boundary. The sample count of
+that tick is the event record of the change. In the model, settings given
+to ``set_pending`` before ``step`` of sample ``n`` count as pending in the
+cycle of sample strobe ``n``.
 
 A change must not send symbols of the old slot out at the new frequency.
 The path therefore follows this rule:
@@ -320,8 +323,23 @@ results, from the runs named.
    One-carrier level                                 -23.03 dB    -23.03 dB   ``runs/baseband-dr2``
    Eight-carrier level                               -14.0 dB     -14.00 dB   ``runs/baseband-dr2``
    Carrier change, old slot at the new frequency     -60 dBc      -79.7 dBc   ``runs/baseband-dr2``
-   RTL against model, 2.7 M samples                  equal        equal       ``runs/baseband-unit``
+   RTL against model, 3.3 M samples                  equal        equal       ``runs/baseband-unit``
    ================================================  ===========  ==========  ======================
+
+One path was also placed and routed alone for 107 MHz, a third above the
+sample clock. The table gives its size and speed (``runs/baseband-timing``).
+
+.. table:: Out-of-context implementation of one path
+
+   ==========================  =================  ==================
+   Figure                      Result             Estimate
+   ==========================  =================  ==================
+   Logic cells (TRELLIS_COMB)  6,136              4,900 LUTs
+   Flip-flops                  9,709
+   Block RAMs                  3                  8
+   Multipliers                 9                  18
+   Fmax, seed 1 and seed 2     132.3, 137.9 MHz   107 MHz
+   ==========================  =================  ==================
 
 Leakage is the power through an RRC filter (roll-off 0.35, 18 ksym/s) at
 plus and minus 25 kHz over the power through the same filter on the carrier,
