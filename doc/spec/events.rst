@@ -152,3 +152,30 @@ Sample epoch
 release of ``reset_sample`` is seen there. It has no reset, so a reset of
 ``clk_ctl`` alone keeps it, and its configuration value is 0. It is given to
 the carrier FIFOs and can be read in the events block.
+
+Clock crossings
+---------------
+
+Every signal of the control unit that crosses between ``clk_ctl`` and
+``clk_sample`` is listed below. The multi-bit values without a synchronizer
+are held still from before the synchronized bit that qualifies them changes
+until after it has been used.
+
+==========================================  ==============  ==================================
+Signal                                      Direction       Method
+==========================================  ==============  ==================================
+``want_select``, ``want_good`` (4 pairs)    ctl to sample   ``cdc_sync``, one bit each
+``swap_time``, ``swap_asap`` (49 bits x 4)  ctl to sample   held, qualified by ``want_select``
+``echo_select``, ``echo_good`` (4 pairs)    sample to ctl   ``cdc_sync``, one bit each
+``echo_count`` (48 bits x 4)                sample to ctl   held, qualified by ``echo_select``
+``reset_sample``                            sample to ctl   ``reset_sync``
+``reset_ctl``                               ctl to sample   ``reset_sync``
+staged writes (109 bits)                    ctl to sample   ``cdc_fifo``, 16 entries
+event log records (109 bits)                sample to ctl   ``cdc_fifo``, 16 entries
+``log_overflow``                            sample to ctl   ``cdc_sync``
+read request and answer                     both            ``cdc_handshake``, one each way
+==========================================  ==============  ==================================
+
+Out of context, the longest routed delay of these paths is 1.50 ns from
+``clk_ctl`` to ``clk_sample`` and 1.63 ns the other way (run
+``runs/control-timing``, seed 1).
