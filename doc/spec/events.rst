@@ -157,9 +157,10 @@ Clock crossings
 ---------------
 
 Every signal of the control unit that crosses between ``clk_ctl`` and
-``clk_sample`` is listed below. The multi-bit values without a synchronizer
-are held still from before the synchronized bit that qualifies them changes
-until after it has been used.
+``clk_sample`` is listed below. A multi-bit value without a synchronizer is
+written no later than the edge that changes the bit qualifying it, and holds
+until the other side has used it. The qualifying bit reaches the other side
+through two flip-flops, so the value has settled by then.
 
 ==========================================  ==============  ==================================
 Signal                                      Direction       Method
