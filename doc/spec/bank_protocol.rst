@@ -245,6 +245,8 @@ DR-5: reference lost for 5 us during a table     each bank live in turn, writes 
 write                                            the live bank stays live
 ``reset_ctl`` during a table write               the write is cut, the status is reloaded,
                                                  no rollback to the half-written bank
+rollback after ``reset_sample``, last swap at a  applied at once, not at the old count
+count ahead of the restarted timebase
 first cycle after ``reset_ctl``                  a table write lands on the inactive bank
 first cycle after ``reset_sample``               a staged write is refused or applied once
 ===============================================  ==========================================
