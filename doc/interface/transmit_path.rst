@@ -45,7 +45,7 @@ rule is given in the baseband specification, section "Carrier settings".
 ======================  ======  =====  ===================================================
 Offset                  Access  Reset  Contents
 ======================  ======  =====  ===================================================
-``0x0000 + 16 c``       RW      0      0 enable, written value commits the set;
+``0x0000 + 16 c``       RW      0      0 enable, and a write commits the set,
                                        1 set waiting for a slot boundary (R)
 ``0x0004 + 16 c``       RW      0      frequency word, f / 10 MHz x 2^32
 ``0x0008 + 16 c``       RW      0      15:0 gain, unity ``0x8000``
@@ -82,7 +82,7 @@ specification, section "Bank protocol".
 Offset          Register                  Access  Reset  Contents
 ==============  ========================  ======  =====  ==========================================
 ``+0x00``       ``bank_control``          W       \-     1 requests a swap, 2 confirms the active
-                                                         bank; any other value is an error
+                                                         bank, another value is an error
 ``+0x04``       ``bank_status``           R       \-     see below
 ``+0x08``       ``bank_swap_count_low``   R       0      bits 31:0 of the count of the last swap
 ``+0x0C``       ``bank_swap_count_high``  R       0      15:0 bits 47:32 of that count

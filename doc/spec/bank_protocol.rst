@@ -90,13 +90,13 @@ Write permission
 
 A write through the table or pulse window goes to the bank that is not
 ``want_select``. It is accepted only when all of the following hold, and
-otherwise responds with an error and changes nothing:
+otherwise responds with an error and changes nothing.
 
 * ``clk_ctl`` is not reloading after its own reset, and the sample domain is
-  not in reset as seen in ``clk_ctl``;
-* no swap and no mark is pending;
-* the status copy equals the commands;
-* the bank pair is confirmed, so the inactive bank is not the last good one.
+  not in reset as seen in ``clk_ctl``.
+* No swap and no mark is pending.
+* The status copy equals the commands.
+* The bank pair is confirmed, so the inactive bank is not the last good one.
 
 A write is checked in the cycle in which the path block takes it, and the
 RAM port is driven in the next cycle. No command can change in between,
@@ -204,11 +204,11 @@ read span by more than 5 cycles (6 stages with no drain, 8 stages with a
 drain of 2). The crossings and the write stage thus give a margin of 5
 cycles, which the RTL does not rely on.
 
-The models leave out the following: the second path and the second kind of
-bank, which share nothing; entry data beyond whole or partial; the event
-queue, the log and register reads; the 48-bit ``echo_count``; the clock
-ratio in the message model; metastability beyond a late value; and a stopped
-``clk_sample``.
+The models leave out the second path and the second kind of bank, which
+share nothing with the first. They hold no entry data beyond whole or
+partial, and have no event queue, log or register reads. The 48-bit
+``echo_count`` is not modelled, nor the clock ratio in the message model,
+nor metastability beyond a late value, nor a stopped ``clk_sample``.
 
 Decisions taken from the runs
 -----------------------------

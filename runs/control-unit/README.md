@@ -41,7 +41,7 @@ old RTL before the fix made every rollback apply as soon as possible.
 ## Not run
 
 The bench does not run under Icarus, which rejects several of its
-constructs; the RTL alone compiles with `iverilog -g2012`. The planted
+constructs. The RTL alone compiles with `iverilog -g2012`. The planted
 faults run outside CI. The Ethernet block's availability input is tied high
 at the top level, so the error for a request into clk_eth in reset is
 tested here only with the bench's own stand-in.
