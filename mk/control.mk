@@ -1,6 +1,6 @@
 # ============================================================================
 # control.mk
-# Register bus, events and bank state: models and unit tests
+# Models, unit tests and timing of the control unit
 # ============================================================================
 
 CONTROL_BUILD := $(BUILD)/control

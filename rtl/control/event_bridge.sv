@@ -245,7 +245,7 @@ module event_bridge #(
                     swap_held_bank[s]  <= swap_event_bank[s];
                 end
 
-            // Staged events first; swaps are at least a drain apart
+            // Staged events go first, since swaps are a drain apart
             if (due) begin
                 record_valid <= 1'b1;
                 record       <= {sample_count, head_kind, late_now,

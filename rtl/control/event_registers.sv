@@ -1,6 +1,6 @@
 // ============================================================================
 // event_registers.sv
-// Events block: event time, log, epoch and observation status
+// Event time, log, epoch and observation registers
 // ============================================================================
 
 module event_registers (

@@ -118,7 +118,7 @@ module register_bus #(
                     select      <= decoded;
                     read_data   <= '0;
                     timer       <= '0;
-                    // Unmapped, misaligned or in reset: answer at once
+                    // Answer at once when unmapped, misaligned or in reset
                     if (!(|(decoded & slave_available))
                             || granted_address[1:0] != 2'b00) begin
                         error <= 1'b1;

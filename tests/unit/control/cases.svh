@@ -129,7 +129,7 @@
               "event: past count applied at once, recorded with its count and marked late");
         read(LOG_DATA, value, error);
 
-        // As soon as possible: the bridge chooses the count and records it
+        // As soon as possible, with the count chosen and recorded
         write(EVENT_CONTROL, 32'd1, error);
         write(24'h030010, 32'h0B5E_0003, error);
         sample_cycles(100);

@@ -53,7 +53,7 @@
               "ctl reset: observation loss does not roll back to the half-written bank");
         observation_valid = 1'b1;
 
-        // The reported case: confirm, then clk_ctl reset before the mark echo
+        // Reported case, a confirm and then a clk_ctl reset before its echo
         fill_table(PATH0, 2, 1100, refused);
         write(PATH0 | TABLE_CONTROL, 32'd1, error);
         settle(PATH0 | TABLE_STATUS);
@@ -71,8 +71,8 @@
         check(table_bank_select[0] == 0, "ctl reset: no rollback after the reloaded confirm");
         observation_valid = 1'b1;
 
-        // From the Murphi run of the first plan: clk_ctl reset while a swap is
-        // on its way, then a write to the bank the swap names
+        // Murphi case of the first plan, a clk_ctl reset while a swap is on
+        // its way and then a write to the bank the swap names
         fill_table(PATH0, 2, 1200, refused);
         status(PATH0 | TABLE_STATUS, other);
         write(PATH0 | TABLE_CONTROL, 32'd1, error);
