@@ -91,18 +91,12 @@ CarrierStandIn::CarrierStandIn(const CarrierSet& carriers, uint32_t seed, double
     symbols_.assign(carriers_.frequency_hz.size(), {});
 }
 
-void CarrierStandIn::set_carriers(const CarrierSet& carriers) {
-    if (carriers.frequency_hz.size() != carriers_.frequency_hz.size())
-        throw std::invalid_argument("carrier count must not change");
-    carriers_ = carriers;
-}
-
 void CarrierStandIn::extend_symbols(int64_t index) {
     static const double kSteps[4] = {M_PI / 4.0, 3.0 * M_PI / 4.0, -M_PI / 4.0, -3.0 * M_PI / 4.0};
     for (size_t c = 0; c < symbols_.size(); ++c) {
         auto& list = symbols_[c];
         uint32_t& state = random_state_[c];
-        while (symbol_base_ + int64_t(list.size()) <= index) {
+        while (int64_t(list.size()) <= index) {
             // xorshift32 dibits
             state ^= state << 13;
             state ^= state >> 17;
@@ -111,22 +105,6 @@ void CarrierStandIn::extend_symbols(int64_t index) {
             const std::complex<double> previous = list.empty() ? std::complex<double>(1.0, 0.0) : list.back();
             list.push_back(previous * std::polar(1.0, step));
         }
-    }
-}
-
-std::complex<double> CarrierStandIn::symbol(int carrier, int64_t index) {
-    if (index < symbol_base_) return 0.0;
-    extend_symbols(index);
-    return symbols_[carrier][index - symbol_base_];
-}
-
-void CarrierStandIn::skip(uint64_t samples) {
-    sample_ += samples;
-    const int64_t first = (int64_t(sample_) * 9 - kHalfSpanNinths) / kNinthsPerSymbol - 4;
-    extend_symbols(first);
-    while (symbol_base_ < first) {
-        for (auto& list : symbols_) list.pop_front();
-        ++symbol_base_;
     }
 }
 
@@ -142,7 +120,7 @@ std::complex<double> CarrierStandIn::step() {
     for (size_t c = 0; c < carriers_.frequency_hz.size(); ++c) {
         std::complex<double> baseband = 0.0;
         for (int64_t k = first; k <= last; ++k)
-            baseband += symbols_[c][k - symbol_base_] * pulse_[n9 - k * kNinthsPerSymbol + kHalfSpanNinths];
+            baseband += symbols_[c][k] * pulse_[n9 - k * kNinthsPerSymbol + kHalfSpanNinths];
 
         // Phase wrapped per carrier to keep double precision over long runs
         const double cycles = carriers_.frequency_hz[c] * time;

@@ -31,7 +31,8 @@ dsp_adaptation_settings ClosedLoopConfig::default_adaptation() {
 
 // NMSE after the best complex gain and a delay within one channel sample,
 // found on a grid of 0.1 and then of 0.01 sample, the time alignment that the
-// figure assumes. At most 16384 samples are used.
+// figure assumes. At most 16384 samples are used, leaving out the filter
+// span on both sides of every join between captures.
 double ClosedLoop::Window::nmse_db(double* best_delay) const {
     constexpr int kTaps = 32;
     const size_t count = std::min<size_t>(output.size(), 16384);
@@ -50,7 +51,10 @@ double ClosedLoop::Window::nmse_db(double* best_delay) const {
         Complex cross = 0.0;
         double energy_output = 0.0;
         double energy_reference = 0.0;
+        size_t next_start = 0;
         for (size_t n = kTaps; n + kTaps < count; ++n) {
+            while (next_start < starts.size() && starts[next_start] + kTaps <= n) ++next_start;
+            if (next_start < starts.size() && n + kTaps >= starts[next_start]) continue;
             Complex shifted = 0.0;
             for (int k = 0; k < kTaps; ++k) shifted += taps[k] * reference[n - k + kTaps / 2 - 1];
             shifted /= sum;
@@ -204,6 +208,7 @@ void ClosedLoop::simulate(int path, int samples, Capture* capture, Window* windo
             capture->y.push_back(aligned.y);
         }
         if (window) {
+            if (n == 0) window->starts.push_back(window->output.size());
             for (int phase = 0; phase < 2; ++phase) {
                 window->output.push_back(amplified[phase]);
                 window->reference.push_back(reference[phase]);

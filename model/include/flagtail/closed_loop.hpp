@@ -97,6 +97,7 @@ private:
     struct Window {
         std::vector<Complex> output;
         std::vector<Complex> reference;
+        std::vector<size_t>  starts;     // first sample of every capture
         double nmse_db(double* delay = nullptr) const;
         double output_power() const;
     };
