@@ -331,15 +331,15 @@ sample clock. The table gives its size and speed (``runs/baseband-timing``).
 
 .. table:: Out-of-context implementation of one path
 
-   ==========================  =================  ==================
-   Figure                      Result             Estimate
-   ==========================  =================  ==================
-   Logic cells (TRELLIS_COMB)  6,136              4,900 LUTs
-   Flip-flops                  9,709
-   Block RAMs                  3                  8
-   Multipliers                 9                  18
-   Fmax, seed 1 and seed 2     132.3, 137.9 MHz   107 MHz
-   ==========================  =================  ==================
+   ==========================  ===================  ==================
+   Figure                      Result               Estimate
+   ==========================  ===================  ==================
+   Logic cells (TRELLIS_COMB)  6,112                4,900 LUTs
+   Flip-flops                  9,717
+   Block RAMs                  3                    8
+   Multipliers                 9                    18
+   Fmax, seeds 1 to 4          128.3 to 138.5 MHz   107 MHz
+   ==========================  ===================  ==================
 
 Leakage is the power through an RRC filter (roll-off 0.35, 18 ksym/s) at
 plus and minus 25 kHz over the power through the same filter on the carrier,

@@ -28,7 +28,7 @@ module baseband_halfband #(
     logic signed [17:0] line_q [LENGTH];
     logic [ODD_CYCLE-1:0] strobes;
 
-    // Delay line and strobe history; strobes[n] is high n + 1 cycles after an input
+    // Delay line and strobe history, strobes[n] high n + 1 cycles after an input
     always_ff @(posedge clk) begin
         if (reset) begin
             strobes <= '0;

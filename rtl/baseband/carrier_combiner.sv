@@ -170,7 +170,8 @@ module carrier_combiner (
     assign near_index = table_address[9:0];
     assign far_index  = ~table_address[9:0];
 
-    // Block RAM output registered in the fabric, its clock-to-output is long
+    // Register the table output in the fabric, the block RAM clock-to-output
+    // alone is 4.85 ns
     always_ff @(posedge clk) begin
         near_value <= nco_rom[near_index];
         far_value  <= nco_rom[far_index];

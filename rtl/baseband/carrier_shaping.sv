@@ -239,7 +239,7 @@ module carrier_shaping (
     logic signed [17:0] operand_a, operand_b;
     logic signed [35:0] product;
 
-    // Control pipeline, index 0 is the issue cycle
+    // Control pipeline, stage n holds the step issued n cycles earlier
     logic       stage_valid [1:4];
     logic       stage_diagonal [1:4];
     logic       stage_quadrature [1:4];
