@@ -326,6 +326,15 @@ results, from the runs named.
    RTL against model, 3.3 M samples                  equal        equal       ``runs/baseband-unit``
    ================================================  ===========  ==========  ======================
 
+Leakage is the power through an RRC filter (roll-off 0.35, 18 ksym/s) at
+plus and minus 25 kHz over the power through the same filter on the carrier,
+worse side. EVM uses the ideal RRC receive filter over plus and minus 16
+symbols at the stated pulse centre, after one complex gain fit. The carrier
+change test moves one carrier from -1 MHz to +1 MHz and also checks that
+the output is exactly zero from the apply tick until the new slot. The same
+test with the settings switched at the boundary, without the drain, gives
++6.1 dBc and fails the check.
+
 One path was also placed and routed alone for 107 MHz, a third above the
 sample clock. The table gives its size and speed (``runs/baseband-timing``).
 
@@ -341,11 +350,6 @@ sample clock. The table gives its size and speed (``runs/baseband-timing``).
    Fmax, seeds 1 to 4          128.3 to 138.5 MHz   107 MHz
    ==========================  ===================  ==================
 
-Leakage is the power through an RRC filter (roll-off 0.35, 18 ksym/s) at
-plus and minus 25 kHz over the power through the same filter on the carrier,
-worse side. EVM uses the ideal RRC receive filter over plus and minus 16
-symbols at the stated pulse centre, after one complex gain fit. The carrier
-change test moves one carrier from -1 MHz to +1 MHz and also checks that
-the output is exactly zero from the apply tick until the new slot. The same
-test with the settings switched at the boundary, without the drain, gives
-+6.1 dBc and fails the check.
+An Icarus run of 20,000 cycles after reset (``make baseband-xcheck``) shows
+no unknown output bit. Hold time was not analysed, the path was not timed
+inside the full device, and no test drives a stage into saturation.
