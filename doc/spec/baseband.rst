@@ -323,7 +323,7 @@ results, from the runs named.
    One-carrier level                                 -23.03 dB    -23.03 dB   ``runs/baseband-dr2``
    Eight-carrier level                               -14.0 dB     -14.00 dB   ``runs/baseband-dr2``
    Carrier change, old slot at the new frequency     -60 dBc      -79.7 dBc   ``runs/baseband-dr2``
-   RTL against model, 3.3 M samples                  equal        equal       ``runs/baseband-unit``
+   RTL against model, 4.2 M samples                  equal        equal       ``runs/baseband-unit``
    ================================================  ===========  ==========  ======================
 
 Leakage is the power through an RRC filter (roll-off 0.35, 18 ksym/s) at
@@ -351,5 +351,6 @@ sample clock. The table gives its size and speed (``runs/baseband-timing``).
    ==========================  ===================  ==================
 
 An Icarus run of 20,000 cycles after reset (``make baseband-xcheck``) shows
-no unknown output bit. Hold time was not analysed, the path was not timed
-inside the full device, and no test drives a stage into saturation.
+no unknown output bit. Hold time was not analysed and the path was not
+timed inside the full device. Saturation is exercised only by the unit
+bench at full gain, where 46 words saturate.

@@ -192,6 +192,16 @@ int main(int argc, char** argv) {
     bench.run(slot_cycles(1.6));
     report("after a reset in mid-traffic");
 
-    std::printf("baseband_unit: %d passed, %d failed\n", 2 - failures, failures);
+    // Eight adjacent carriers at full gain drive the output into saturation
+    for (int c = 0; c < 8; ++c) bench.request(c, true, 25e3 * c, 0xFFFF);
+    bench.reset(2);
+    bench.run(slot_cycles(1.5));
+    const uint64_t saturations = bench.model.saturations();
+    report("eight carriers at full gain");
+    std::printf("%-4s %-34s %llu saturated words in the model\n", saturations ? "ok" : "FAIL",
+                "saturation exercised", (unsigned long long)saturations);
+    if (!saturations) ++failures;
+
+    std::printf("baseband_unit: %d passed, %d failed\n", 4 - failures, failures);
     return failures ? 1 : 0;
 }

@@ -7,12 +7,15 @@ including the build. Eight carriers play at -2.4 to +2.45 MHz with gains from
 boundary tick, carrier 1 is asked to move from -1 MHz to +1 MHz, and one
 cycle later carrier 5 is asked to stop, so that the first change is taken at
 that boundary and the second a slot later. After 2.3 more slots the path is
-reset in mid-traffic and runs 1.6 slots more.
+reset in mid-traffic and runs 1.6 slots more. A last part resets the path
+with eight carriers 25 kHz apart at gain 0xFFFF, which saturates 46 words.
 
 ```
 ok   eight carriers with gaps and a move 2436734 samples, 1869085 nonzero, 0 mismatches, 0 taken and 0 timebase mismatches
 ok   after a reset in mid-traffic       912839 samples, 345189 nonzero, 0 mismatches, 0 taken and 0 timebase mismatches
-baseband_unit: 2 passed, 0 failed
+ok   eight carriers at full gain        850000 samples, 282372 nonzero, 0 mismatches, 0 taken and 0 timebase mismatches
+ok   saturation exercised               46 saturated words in the model
+baseband_unit: 4 passed, 0 failed
 ```
 
 The first build of the bench read the 18-bit outputs without sign extension
@@ -37,13 +40,14 @@ FAIL eight carriers with gaps and a move 2436734 samples, 1869085 nonzero, 59942
 |---------------------------------------|----------------------------|------------------|
 | pre-sum rounding removed              | 178120 of 912840 (reset part) | 0             |
 | pending sampled 3 cycles late         | 599422 of 2436734          | 2                |
-| RTL as committed                      | 0 of 3349573               | 0                |
+| RTL as committed                      | 0 of 4199573               | 0                |
 
 `make baseband-xcheck` runs the same top in Icarus for 20000 cycles after
 reset and counts cycles with an unknown output bit. It reports 0, and 19952
 for a copy without the reset of the in-phase CIC integrators.
 
-Not covered: saturation (none occurs at these gains) and a `symbol_valid`
-arriving at another cycle. The four-state check is optimistic where an
+Not covered: a `symbol_valid` arriving at another cycle, and saturation of
+each stage separately (the model counts saturated words of all stages
+together). The four-state check is optimistic where an
 unknown select meets an `if` or `case` (a copy without the symbol history
 reset still passed it).
