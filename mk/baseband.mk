@@ -51,6 +51,26 @@ baseband-unit: $(BASEBAND_UNIT)
 	$(BASEBAND_UNIT)
 
 # ----------------------------------------------------------------------------
+# Line coverage of the same bench, outside CI
+# ----------------------------------------------------------------------------
+BASEBAND_COVERAGE := $(BASEBAND_BUILD)/coverage
+
+baseband-coverage: $(BASEBAND_RTL) tests/unit/baseband/baseband_unit.sv \
+                   tests/unit/baseband/baseband_unit.cpp refmodel
+	@mkdir -p $(BASEBAND_COVERAGE)
+	verilator --cc --exe --build -j 2 -O2 -Wno-fatal --coverage-line --top-module baseband_unit \
+	    --Mdir $(BASEBAND_COVERAGE) \
+	    -CFLAGS "-std=c++17 -O2 -ffp-contract=off -I$(ROOT)/model/include" \
+	    -LDFLAGS "$(BUILD)/model/libflagtail.a" \
+	    $(BASEBAND_RTL) tests/unit/baseband/baseband_unit.sv \
+	    $(ROOT)/tests/unit/baseband/baseband_unit.cpp
+	$(BASEBAND_COVERAGE)/Vbaseband_unit +coverage=$(BASEBAND_COVERAGE)/coverage.dat
+	verilator_coverage --annotate-min 1 --annotate $(BASEBAND_COVERAGE)/annotated \
+	    $(BASEBAND_COVERAGE)/coverage.dat
+
+RELEASE_RUNS += baseband-coverage
+
+# ----------------------------------------------------------------------------
 # No unknown output after reset, four-state simulation
 # ----------------------------------------------------------------------------
 baseband-xcheck:
@@ -62,7 +82,7 @@ baseband-xcheck:
 
 CHECKS += baseband-lint baseband-coefficients-check baseband-unit baseband-xcheck
 
-.PHONY: baseband-lint baseband-coefficients-check baseband-unit baseband-xcheck
+.PHONY: baseband-lint baseband-coefficients-check baseband-unit baseband-xcheck baseband-coverage
 
 # ----------------------------------------------------------------------------
 # Out-of-context timing of one path, a third above 80 MHz

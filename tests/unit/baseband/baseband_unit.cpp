@@ -4,12 +4,16 @@
 // ============================================================================
 #include <cstdio>
 #include <cstdlib>
+#include <cstring>
 #include <random>
 #include <string>
 
 #include "Vbaseband_unit.h"
 #include "flagtail/baseband.hpp"
 #include "verilated.h"
+#if VM_COVERAGE
+#include "verilated_cov.h"
+#endif
 
 using flagtail::Baseband;
 using flagtail::CarrierSettings;
@@ -203,5 +207,11 @@ int main(int argc, char** argv) {
     if (!saturations) ++failures;
 
     std::printf("baseband_unit: %d passed, %d failed\n", 4 - failures, failures);
+
+#if VM_COVERAGE
+    const std::string coverage = Verilated::commandArgsPlusMatch("coverage=");
+    if (!coverage.empty())
+        Verilated::threadContextp()->coveragep()->write(coverage.substr(std::strlen("+coverage=")).c_str());
+#endif
     return failures ? 1 : 0;
 }
