@@ -30,6 +30,11 @@ values of the first cycle after release, so that ``sample_strobe``,
 ``shape_strobe``, ``symbol_tick`` and ``slot_boundary`` are all high in that
 cycle and every count is zero.
 
+``slot_boundary`` comes from a separate modulo-255 count of the ticks. It
+equals the rule ``symbol_count`` mod 255 = 0 until ``symbol_count`` wraps
+after 2^32 ticks (2.76 days), and afterwards keeps every slot 255 symbols
+long, where the rule would make one slot shorter.
+
 Rates and structure
 -------------------
 

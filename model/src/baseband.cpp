@@ -120,7 +120,7 @@ Sample Baseband::step(const SymbolInput& symbols) {
 // ----------------------------------------------------------------------------
 void Baseband::symbol_tick(const SymbolInput& symbols) {
     const bool boundary = timebase_.slot_boundary;
-    const uint32_t position = timebase_.symbol_count % Timebase::kSlotSymbols;
+    const uint32_t position = timebase_.slot_position();
 
     for (int c = 0; c < kCarriers; ++c) {
         Carrier& carrier = carriers_[c];

@@ -25,6 +25,10 @@ public:
     void reset() { *this = Timebase(); }
     void step();
 
+    // Ticks since the last slot boundary, kept apart from the 32-bit count so
+    // that slots stay 255 symbols long across its wrap
+    uint32_t slot_position() const { return slot_position_; }
+
     uint64_t sample_count = 0;
     bool shape_strobe = true;
     uint32_t shape_phase = 0;
