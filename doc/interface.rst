@@ -91,7 +91,8 @@ Signal                Width  Definition
 ``symbol_tick``       1      ``shape_strobe`` where ``shape_phase`` wraps, so
                              18,000 ticks per second exactly
 ``symbol_count``      32     number of symbol ticks seen
-``slot_boundary``     1      ``symbol_tick`` where ``symbol_count`` mod 255 = 0
+``slot_boundary``     1      every 255th ``symbol_tick``, the first at
+                             ``symbol_count`` = 0
 ``sample_epoch``      16     incremented at every release of ``reset_sample``;
                              held in ``clk_ctl`` so that it survives the reset
 ====================  =====  ===================================================

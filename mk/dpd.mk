@@ -89,7 +89,7 @@ dpd-coverage: $(DPD_BUILD)/coverage/predistorter_tb
 # Synthesis at three and four taps
 # ----------------------------------------------------------------------------
 
-$(DPD_BUILD)/synth/predistorter_t%.json: $(DPD_RTL)
+$(DPD_BUILD)/synth/predistorter_t%.json $(DPD_BUILD)/synth/predistorter_t%.v: $(DPD_RTL)
 	@mkdir -p $(dir $@)
 	yosys -q -l $(DPD_BUILD)/synth/synth_t$*.log \
 	    -p "read_slang $(DPD_RTL) --top predistorter -G TAPS=$*" \
@@ -97,7 +97,8 @@ $(DPD_BUILD)/synth/predistorter_t%.json: $(DPD_RTL)
 	    -p "tee -q -o $(DPD_BUILD)/synth/stat_t$*.json stat -json" \
 	    -p "write_verilog -noattr $(DPD_BUILD)/synth/predistorter_t$*.v"
 
-$(DPD_BUILD)/synth/predistorter_t%.v: $(DPD_BUILD)/synth/predistorter_t%.json ;
+# Kept after the run, because make would delete them as intermediate files
+.SECONDARY: $(foreach taps,3 4,$(DPD_BUILD)/synth/predistorter_t$(taps).json $(DPD_BUILD)/synth/predistorter_t$(taps).v)
 
 dpd-synth: $(DPD_BUILD)/synth/predistorter_t3.json $(DPD_BUILD)/synth/predistorter_t4.json
 	python3 flow/dpd/predistorter_report.py synth \
