@@ -209,7 +209,7 @@
         status(PATH0 | TABLE_STATUS, value);
         fill_table(PATH0, 1, 7, refused);
         check(value[MARKING] && refused == 2, "bank: write refused while the mark is unacknowledged");
-        sample_half_period = 6250;
+        sample_half_period = SAMPLE_HALF_PERIOD;
         settle(PATH0 | TABLE_STATUS);
         status(PATH0 | TABLE_STATUS, value);
         check(value[ACTIVE] == 1 && value[GOOD] == 1 && value[CONFIRMED] && value[WRITABLE],

@@ -50,7 +50,11 @@ module tb_control;
     logic reset_sample_request = 1'b1;
     logic reset_ctl;
     logic reset_sample;
-    int   sample_half_period = 6250;
+    // clk_sample runs 160 ppm fast, so its edges walk through every phase of
+    // clk_ctl in about 125 us
+    localparam int SAMPLE_HALF_PERIOD = 6249;
+
+    int   sample_half_period = SAMPLE_HALF_PERIOD;
 
     always #10000 clk_ctl = !clk_ctl;
     /* verilator lint_off ZERODLY */

@@ -18,6 +18,11 @@ ok   8 rollback waits for the count of the last swap: 1 checks failed, first: FA
 control mutants: 8 passed, 0 failed
 ```
 
+clk_sample runs 160 ppm fast against clk_ctl in the committed bench, so the
+phases of the two clocks drift. The bench also passed all 84 checks with the
+half period of clk_sample at 6237, 6251 and 6263 ps (about +2000, -160 and
+-2000 ppm), run by hand.
+
 ## Faults found while writing the bench
 
 The first run of fault 2 passed the testbench. Its check of a write during
