@@ -107,9 +107,10 @@ Reads
 A read of a staged address crosses into ``clk_sample`` through a four-phase
 handshake. ``shadow_read`` is a one-cycle strobe with ``shadow_read_address``,
 and the unit returns ``shadow_read_data`` in the next cycle. The value read is
-the value in use, not a write still in the queue. Each read carries a 4-bit
-tag, so an answer to a read abandoned by a reset is never taken for the next
-one. A read responds with an error while the sample domain is in reset, or
+the value in use, not a write still in the queue. The source of each
+handshake is also reset while the other domain is, and each read carries a
+4-bit tag, so an answer to a read abandoned by a reset is never taken for
+the next one. A read responds with an error while the sample domain is in reset, or
 after 512 ``clk_ctl`` cycles without an answer.
 
 Sample-domain ports

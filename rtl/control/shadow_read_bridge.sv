@@ -7,7 +7,9 @@ module shadow_read_bridge #(
     parameter int READ_LATENCY = 1
 ) (
     input  logic        clk_ctl,
+    /* verilator lint_off SYNCASYNCNET */
     input  logic        reset_ctl,
+    /* verilator lint_on SYNCASYNCNET */
     input  logic        sample_in_reset,
 
     input  logic        read_valid,
@@ -38,6 +40,17 @@ module shadow_read_bridge #(
     logic        answer_arrived;
     logic [35:0] answer_word;
     logic [35:0] answer_hold;
+
+    // Each handshake's source is also reset while the other domain is, so a
+    // transfer cut by that reset is dropped instead of finishing late and
+    // taking the acknowledge of the next one.
+    logic ctl_in_reset;
+
+    reset_sync ctl_reset_view (
+        .clk       (clk_sample),
+        .reset_in  (reset_ctl),
+        .reset_out (ctl_in_reset)
+    );
 
     // ------------------------------------------------------------------------
     // clk_ctl side
@@ -72,7 +85,7 @@ module shadow_read_bridge #(
 
     cdc_handshake #(.WIDTH(28)) request_crossing (
         .source_clk   (clk_ctl),
-        .source_reset (reset_ctl),
+        .source_reset (reset_ctl || sample_in_reset),
         .source_valid (sending),
         .source_ready (source_ready),
         .source_data  ({tag, address_hold}),
@@ -90,7 +103,7 @@ module shadow_read_bridge #(
     logic [3:0]            request_tag;
 
     always_ff @(posedge clk_sample) begin
-        if (reset_sample) begin
+        if (reset_sample || ctl_in_reset) begin
             read_pipe    <= '0;
             answer_valid <= 1'b0;
         end else begin
@@ -114,7 +127,7 @@ module shadow_read_bridge #(
 
     cdc_handshake #(.WIDTH(36)) answer_crossing (
         .source_clk   (clk_sample),
-        .source_reset (reset_sample),
+        .source_reset (reset_sample || ctl_in_reset),
         .source_valid (answer_valid),
         .source_ready (answer_ready),
         .source_data  (answer_hold),

@@ -250,6 +250,25 @@
         status(LOG_STATUS, value);
         check(!value[1], "log: overflow cleared by reset_sample");
 
+        // A read in flight when clk_sample resets leaves the crossing usable,
+        // with the reset placed at each step of the read
+        count = 0;
+        for (int offset = 2; offset < 12; offset++) begin
+            fork
+                read(24'h030058, value, error);
+                begin
+                    ctl_cycles(offset);
+                    reset_sample_request = 1'b1;
+                    #1us;
+                    reset_sample_request = 1'b0;
+                end
+            join
+            @(negedge reset_sample);
+            read(24'h03005C, value, error);
+            count += int'(!error && value == 32'h5A03005C);
+        end
+        check(count == 10, "reads: crossing usable after a sample reset at each step of a read");
+
         // Both domains reset together keep the live banks
         live_before          = {pulse_bank_select[1], table_bank_select[0]};
         reset_ctl_request    = 1'b1;
