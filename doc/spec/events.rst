@@ -178,6 +178,6 @@ event log records (109 bits)                sample to ctl   ``cdc_fifo``, 16 ent
 read request and answer                     both            ``cdc_handshake``, one each way
 ==========================================  ==============  ==================================
 
-Out of context, the longest routed delay of these paths is 1.50 ns from
-``clk_ctl`` to ``clk_sample`` and 1.63 ns the other way (run
-``runs/control-timing``, seed 1).
+Out of context, the longest routed delay of these paths is 1.64 ns from
+``clk_ctl`` to ``clk_sample`` and 1.62 ns the other way (run
+``runs/control-timing``, seed 2 of the last run).

@@ -22,20 +22,25 @@ the queue to the head.
 
 ## After the fix
 
-| Seed | clk_sample before | clk_sample after | clk_ctl after |
-|-----:|------------------:|-----------------:|--------------:|
-| 1    | 92.45 MHz (FAIL)  | 125.33 MHz       | 104.99 MHz    |
-| 2    | not run           | 115.29 MHz       | 102.51 MHz    |
+The table gives the run after the fix and the run after the last RTL change
+of this record (read handshakes reset with both domains, RAM port data
+reset).
+
+| Seed | clk_sample first run | clk_sample after the fix | clk_sample last | clk_ctl last |
+|-----:|---------------------:|-------------------------:|----------------:|-------------:|
+| 1    | 92.45 MHz (FAIL)     | 125.33 MHz               | 122.28 MHz      | 110.71 MHz   |
+| 2    | not run              | 115.29 MHz               | 122.37 MHz      | 105.97 MHz   |
 
 ```
-Info: Max delay posedge clk_ctl    -> posedge clk_sample: 1.50 ns
-Info: Max delay posedge clk_sample -> posedge clk_ctl   : 1.63 ns
+Info: Max delay posedge clk_ctl    -> posedge clk_sample: 1.64 ns
+Info: Max delay posedge clk_sample -> posedge clk_ctl   : 1.62 ns
 ```
 
-The critical path of clk_sample is now the 48-bit comparison of a bank
-swap's time in `bank_sample`. The unit uses 2434 TRELLIS_FF, 3487
+Those are the crossing delays of seed 2 in the last run, the larger of the
+two seeds. The critical path of clk_sample is the 48-bit comparison of a
+bank swap's time in `bank_sample`. The unit uses 2434 TRELLIS_FF, 3390
 TRELLIS_COMB and 56 TRELLIS_RAMW (the two queues in LUT RAM), and no block
-RAM or multiplier (seed 1).
+RAM or multiplier (seed 1, last run).
 
 ## Not run
 
