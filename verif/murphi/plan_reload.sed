@@ -1,4 +1,9 @@
-# Commands cleared by reset_ctl and reloaded from the echo, as first planned
+# ============================================================================
+# plan_reload.sed
+# Turns bank_swap.m into the first plan's reload
+# ============================================================================
+
+# Commands cleared by reset_ctl and reloaded from the echo
 /^  ctl_phase := CTL_RESET;$/a\  undefine want_select;\n  undefine want_good;
 /^rule "reload status from sample domain"$/,/^end;$/{
   /^  & !swap_pending() & !mark_pending()$/d
