@@ -86,3 +86,36 @@ Resets
 transfer in progress is lost without a response, so a master in another
 clock must see ``reset_ctl`` and abandon its request. The first request
 offered after the release is taken in the first cycle.
+
+Unit ports
+----------
+
+The register bus, the events block, the path blocks and the bank state are
+one unit, ``control``. Its ports in ``clk_ctl`` are listed below by group,
+with the width of one instance. The ports in ``clk_sample`` are given in
+section "Events and shadow registers".
+
+============================  ==========  ====================================================
+Ports                         Width       Meaning
+============================  ==========  ====================================================
+``master_*``                  2 masters   bus ports of the two masters
+``block_*``                   4 blocks    bus ports of the system, monitor, SPI and Ethernet
+                                          blocks, with ``block_available`` low while a block's
+                                          domain is in reset
+``fifo_*``                    2 paths     bus ports forwarding path offsets ``0x0100`` to
+                                          ``0x03FF`` to the carrier FIFO status
+``observation_valid``         1           observation usable, from the crossing monitor
+``slip``                      1           observation slip seen, level or strobe
+``sample_epoch``              16          to the carrier FIFOs
+``bank_ready``                1           every bank pair loaded and settled, to the
+                                          transmit enables
+``table_write``, ``table_*``  per path    predistorter table port, data held with the strobe
+``table_read``                per path    read strobe, data expected 2 cycles later on
+                                          ``table_read_i`` and ``table_read_q``
+``pulse_write``, ``pulse_*``  per path    peak cancellation pulse port
+============================  ==========  ====================================================
+
+The parameters are ``TAPS`` (3 or 4), ``TABLE_READ_LATENCY`` (2),
+``TABLE_DRAIN_CYCLES`` (32), ``PULSE_DRAIN_CYCLES`` (3200) and
+``SHADOW_READ_LATENCY`` (1). The ``slot_boundary`` input is not used, since
+carrier settings writes apply at their own count.
