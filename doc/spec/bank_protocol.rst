@@ -41,7 +41,7 @@ A swap is pending while ``want_select`` differs from ``echo_select``, and a
 mark is pending while ``want_good`` differs from ``echo_good``. A bank pair
 is confirmed when ``want_select`` equals ``want_good``. The status copy in
 ``clk_ctl`` (active bank, last good bank) takes the echo values whenever
-nothing is pending.
+nothing is pending and the sample domain is not in reset.
 
 ``echo_count`` is a 48-bit value that crosses without a synchronizer. It is
 written when a swap is applied and is read in ``clk_ctl`` only after
@@ -106,17 +106,16 @@ rollback only ever selects the last good bank, which is never writable.
 Freeze and rollback
 -------------------
 
-The gain tables of both paths are frozen while any freeze cause is present.
 A frozen bank pair refuses swap and confirm requests with an error, and the
 datapath goes on with the banks it has. The causes are listed below.
 
-=============================  ===========================================
-Cause                          Effect
-=============================  ===========================================
-``observation_valid`` low      freeze, and rollback if unconfirmed
-slip (sticky until cleared)    freeze, and rollback if unconfirmed
-failed solve (freeze bit)      freeze only
-=============================  ===========================================
+=============================  =============================  ====================================
+Cause                          Bank pairs                     Effect
+=============================  =============================  ====================================
+``observation_valid`` low      gain tables of both paths      freeze, and rollback if unconfirmed
+slip (sticky until cleared)    gain tables of both paths      freeze, and rollback if unconfirmed
+failed solve (freeze bit)      the pair of its own register   freeze only
+=============================  =============================  ====================================
 
 The rollback sets ``want_select`` to ``want_good`` once no swap is pending,
 so a swap that is already on its way completes first and is then undone. A
@@ -155,8 +154,8 @@ reload can take an echo that is about to change, and then either changes the
 command under a swap in progress or lets a write reach the bank that the
 datapath is about to read.
 
-``bank_ready`` is high when every bank pair has its echoes equal to its
-commands and is not reloading. It is given to the system block so that the
+``bank_ready`` is high when the sample domain is out of reset and every
+bank pair has its echoes equal to its commands and is not reloading. It is given to the system block so that the
 transmit enables return only after the sample domain has loaded the banks.
 
 Model checking
