@@ -37,9 +37,8 @@ under Reads below.
 The requested count is the value of ``event_time`` and ``event_asap`` in the
 events block at the moment the write is taken. The write response is given
 as soon as the write is in the queue, which holds 17 writes (16 in the
-crossing and one at its head). While the queue
-is full the write waits, and after 512 ``clk_ctl`` cycles it responds with an
-error and is not staged. A staged write responds with an error at once while
+crossing and one at its head). While the queue is full the write waits, and
+after 512 ``clk_ctl`` cycles it responds with an error and is not staged. A staged write responds with an error at once while
 ``clk_ctl`` sees the sample domain in reset.
 
 Application
@@ -51,10 +50,11 @@ cycles, and is applied at the first ``sample_strobe`` at which
 ``event_asap`` was set, or ``sample_count`` minus the requested count,
 modulo 2^48, is below 2^47.
 
-The shadow write strobe ``shadow_write`` is high in the cycle after that
-strobe, so a unit sees the new value from the cycle that follows the
-``sample_strobe`` of the recorded count. ``bank_select`` changes at the same
-edge for a swap.
+The shadow write strobe ``shadow_write`` is high in the cycle after the
+strobe of the recorded count N, so a shadow register loaded from it holds
+the new value at the strobe of count N + 1. For a swap, ``bank_select``
+changes at the edge that ends the strobe of count N, so the sample taken at
+the strobe of count N + 1 is the first to use the new bank.
 
 A write whose requested count has already passed when it first reaches the
 head of the queue is applied at the first strobe at which it is examined,
@@ -79,7 +79,7 @@ are listed below.
 Field      Width   Contents
 =========  ======  ==========================================================
 count      48      ``sample_count`` of the strobe at which it was applied
-kind       3       event kind of the types header, 1 to 5
+kind       3       event kind of the model's event type, 1 to 5
 late       1       the requested count had passed
 path       1       transmit path of a path block, else 0
 address    24      register address, or path base + ``0x0880`` (gain table
@@ -88,14 +88,15 @@ data       32      data written, or the new bank of a swap
 =========  ======  ==========================================================
 
 The records cross into ``clk_ctl`` through a 16-entry queue and are read
-through the events block. A swap record waits for a cycle in which no
-staged write is applied, so it can follow records whose count is up to 4
-higher. Every record carries its own count, and the model sorts by count.
-A record that finds the queue full is lost and sets ``log_overflow``, which
-stays set until the next ``reset_sample``, because replay is no longer
-exact. Records lost while ``clk_ctl`` is in reset do not set it, because that
-reset drops every unread record anyway. After every release of ``reset_sample`` the banks loaded during the
-reset are recorded at count 0, one record per bank pair.
+through the events block. A swap record waits for a cycle in which no staged
+write is applied, so it can follow records whose count is up to 4 higher.
+Every record carries its own count, and the model sorts by count. A record
+that finds the queue full is lost and sets ``log_overflow``, which stays set
+until the next ``reset_sample``, because replay is no longer exact. Records
+lost while ``clk_ctl`` is in reset do not set it, because that reset drops
+every unread record anyway. After every release of ``reset_sample`` the
+banks loaded during the reset are recorded at count 0, one record per bank
+pair.
 
 The same records are available to a testbench in ``clk_sample`` on
 ``record_valid`` and ``record`` (count in bits 108:61, kind 60:58, late 57,
@@ -105,13 +106,14 @@ Reads
 -----
 
 A read of a staged address crosses into ``clk_sample`` through a four-phase
-handshake. ``shadow_read`` is a one-cycle strobe with ``shadow_read_address``,
-and the unit returns ``shadow_read_data`` in the next cycle. The value read is
-the value in use, not a write still in the queue. The source of each
-handshake is also reset while the other domain is, and each read carries a
-4-bit tag, so an answer to a read abandoned by a reset is never taken for
-the next one. A read responds with an error while the sample domain is in reset, or
-after 512 ``clk_ctl`` cycles without an answer.
+handshake. ``shadow_read`` is a one-cycle strobe with
+``shadow_read_address``, and the unit returns ``shadow_read_data`` in the
+next cycle. The value read is the value in use, not a write still in the
+queue. The source of each handshake is also reset while the other domain is,
+and each read carries a 4-bit tag, so an answer to a read abandoned by a
+reset is never taken for the next one. A read responds with an error while
+the sample domain is in reset, or after 512 ``clk_ctl`` cycles without an
+answer.
 
 Sample-domain ports
 -------------------
