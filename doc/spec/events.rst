@@ -90,7 +90,7 @@ data       32      data written, or the new bank of a swap
 The records cross into ``clk_ctl`` through a 16-entry queue and are read
 through the events block. A swap record waits for a cycle in which no staged
 write is applied, so it can follow records whose count is up to 4 higher.
-Every record carries its own count, and the model sorts by count. A record
+Every record carries its own count, so a replay orders them by count. A record
 that finds the queue full is lost and sets ``log_overflow``, which stays set
 until the next ``reset_sample``, because replay is no longer exact. Records
 lost while ``clk_ctl`` is in reset do not set it, because that reset drops
