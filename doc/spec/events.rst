@@ -90,13 +90,13 @@ data       32      data written, or the new bank of a swap
 The records cross into ``clk_ctl`` through a 16-entry queue and are read
 through the events block. A swap record waits for a cycle in which no staged
 write is applied, so it can follow records whose count is up to 4 higher.
-Every record carries its own count, so a replay orders them by count. A record
-that finds the queue full is lost and sets ``log_overflow``, which stays set
-until the next ``reset_sample``, because replay is no longer exact. Records
-lost while ``clk_ctl`` is in reset do not set it, because that reset drops
-every unread record anyway. After every release of ``reset_sample`` the
-banks loaded during the reset are recorded at count 0, one record per bank
-pair.
+Every record carries its own count, so a replay orders them by count. A
+record that finds the queue full is lost and sets ``log_overflow``, which
+stays set until the next ``reset_sample``, because replay is no longer
+exact. Records lost while ``clk_ctl`` is in reset do not set it, because
+that reset drops every unread record anyway. After every release of
+``reset_sample`` the banks loaded during the reset are recorded at count 0,
+one record per bank pair.
 
 The same records are available to a testbench in ``clk_sample`` on
 ``record_valid`` and ``record`` (count in bits 108:61, kind 60:58, late 57,
