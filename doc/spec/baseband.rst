@@ -30,6 +30,11 @@ values of the first cycle after release, so that ``sample_strobe``,
 ``shape_strobe``, ``symbol_tick`` and ``slot_boundary`` are all high in that
 cycle and every count is zero.
 
+``slot_boundary`` comes from a separate modulo-255 count of the ticks. It
+equals the rule ``symbol_count`` mod 255 = 0 until ``symbol_count`` wraps
+after 2^32 ticks (2.76 days), and afterwards keeps every slot 255 symbols
+long, where the rule would make one slot shorter.
+
 Rates and structure
 -------------------
 
@@ -323,23 +328,8 @@ results, from the runs named.
    One-carrier level                                 -23.03 dB    -23.03 dB   ``runs/baseband-dr2``
    Eight-carrier level                               -14.0 dB     -14.00 dB   ``runs/baseband-dr2``
    Carrier change, old slot at the new frequency     -60 dBc      -79.7 dBc   ``runs/baseband-dr2``
-   RTL against model, 3.3 M samples                  equal        equal       ``runs/baseband-unit``
+   RTL against model, 4.2 M samples                  equal        equal       ``runs/baseband-unit``
    ================================================  ===========  ==========  ======================
-
-One path was also placed and routed alone for 107 MHz, a third above the
-sample clock. The table gives its size and speed (``runs/baseband-timing``).
-
-.. table:: Out-of-context implementation of one path
-
-   ==========================  =================  ==================
-   Figure                      Result             Estimate
-   ==========================  =================  ==================
-   Logic cells (TRELLIS_COMB)  6,136              4,900 LUTs
-   Flip-flops                  9,709
-   Block RAMs                  3                  8
-   Multipliers                 9                  18
-   Fmax, seed 1 and seed 2     132.3, 137.9 MHz   107 MHz
-   ==========================  =================  ==================
 
 Leakage is the power through an RRC filter (roll-off 0.35, 18 ksym/s) at
 plus and minus 25 kHz over the power through the same filter on the carrier,
@@ -349,3 +339,23 @@ change test moves one carrier from -1 MHz to +1 MHz and also checks that
 the output is exactly zero from the apply tick until the new slot. The same
 test with the settings switched at the boundary, without the drain, gives
 +6.1 dBc and fails the check.
+
+One path was also placed and routed alone for 107 MHz, a third above the
+sample clock. The table gives its size and speed (``runs/baseband-timing``).
+
+.. table:: Out-of-context implementation of one path
+
+   ==========================  ===================  ==================
+   Figure                      Result               Estimate
+   ==========================  ===================  ==================
+   Logic cells (TRELLIS_COMB)  6,112                4,900 LUTs
+   Flip-flops                  9,717
+   Block RAMs                  3                    8
+   Multipliers                 9                    18
+   Fmax, seeds 1 to 4          128.3 to 138.5 MHz   107 MHz
+   ==========================  ===================  ==================
+
+An Icarus run of 20,000 cycles after reset (``make baseband-xcheck``) shows
+no unknown output bit. Hold time was not analysed and the path was not
+timed inside the full device. Saturation is exercised only by the unit
+bench at full gain, where 46 words saturate.
