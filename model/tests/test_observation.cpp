@@ -79,6 +79,17 @@ int main() {
             }
         }
         check(seen && out.i == 1000 && out.q == 0, "fs/4 tone at 20 MHz lands at DC with unity gain", out.i);
+
+        // Same tone at a phase of 0.6 rad uses all four cases of the mix
+        ObservationReceiver turned;
+        double worst = 0.0;
+        for (int cycle = 0; cycle < 200; ++cycle) {
+            const int32_t value = int32_t(std::lround(1000.0 * std::cos(M_PI / 2.0 * cycle + 0.6)));
+            Sample y;
+            if (turned.step(AdcWord{value, uint8_t(cycle & 15)}, cycle % 2 == 0, y) && cycle > 60)
+                worst = std::max(worst, std::abs(std::complex<double>(y.i, y.q) - std::polar(1000.0, 0.6)));
+        }
+        check(worst < 2.0, "tone at 0.6 rad keeps its phase through the mix, every sample", worst);
         check(!receiver.slipped(), "steady counts raise no slip", receiver.slip_count());
     }
 
