@@ -41,9 +41,13 @@ with the figures of the runs in ``runs/learning-scheme``.
 * The same correlator sums serve the solve, the residual check and the
   confirmation of a new bank.
 
-Indirect learning converged one block sooner in the model and reached the
-same NMSE with the nominal ADC noise, so the choice rests on the noise
-figures and on the checks, not on convergence speed.
+In the model, indirect learning reached -40 dB one block sooner, but each
+of its blocks solves from nothing, and a block whose peaks differ from the
+next one's left that next block at -34.5 dB on the adjacent set. Direct
+learning steps from the current set, and its worst block after convergence
+was -40.4 dB over the three sets. With 100 LSB of ADC noise instead of 1
+its final NMSE moved by at most 0.4 dB, against 3.0 dB for indirect
+learning.
 
 Solve
 -----
@@ -116,8 +120,11 @@ Peak output              new table replayed on the block's last capture of u giv
 Residual                 predicted residual no worse than the measured one
 =======================  ==========================================================
 
-The replay uses the predistorter's own arithmetic and address mapping. The
-tenth of headroom covers peaks that the capture did not hold. A table that
+The replay uses the predistorter's own arithmetic and address mapping. For
+every entry a bound is formed, the sum over taps of the largest gain times
+magnitude up to that entry, and only samples that address an entry whose
+bound exceeds the limit are replayed, because the bound already covers the
+others. The tenth of headroom covers peaks that the capture did not hold. A table that
 passes is written to the inactive bank and swapped in at a recorded
 ``sample_count``, and it is pending until the next valid block. That block
 confirms it when its measured residual is at most 4 times (6 dB above) the
@@ -165,30 +172,48 @@ from one capture was 10 dB noisier than the image itself (-37 dB against
 Time per adaptation block
 -------------------------
 
-The table below gives the time of each step of one block at 50 MHz for
-the control core and 80 MHz for the correlator. The correlator times follow
-from three complex-product lanes and 4096 samples per capture. The firmware
-times use the operation counts of ``dsp_solve_operations`` and assumed
-soft-float costs on the RV32IM core of 80 cycles per addition, 120 per
-multiplication, 500 per division and 800 per square root, which have not
-been measured. Expansion, replay and table writes are estimated from their
-loops at about 20 cycles per 64-bit multiply-add and 20 cycles per register
-write. The replay assumes the 2048-entry address ROM held as a table in
-data memory rather than computed with square roots.
+The table below gives the time of each step of one block, as printed by
+``flagtail_model budget``. The correlator runs at 80 MHz with three
+complex-product lanes, one Gram, cross or energy term per lane and cycle,
+so a sample takes 46 cycles at three taps and 78 at four. The firmware
+steps run on the control core at 50 MHz. Their operation counts come from
+the loops of the code (``dsp_solve_operations``), and their cycle costs are
+assumed, not measured. The assumed costs are listed below.
+
+==================================  ==========
+Operation                           Cycles
+==================================  ==========
+Double addition                     80
+Double multiplication               120
+Double division                     500
+Double square root                  800
+Conversion of a sum to double       60
+64-bit integer multiply-add         20
+Table address of one sample         30
+64-bit integer square root          300
+Register write of one table word    20
+==================================  ==========
+
+The address cost assumes that the 2048-entry address ROM is held as a table
+in data memory and not rebuilt with square roots, and the replay assumes
+that 5% of the capture addresses entries above the bound of the peak check.
+The solve of 15 functions takes 3039 additions, 4699 multiplications, 76
+divisions and 15 square roots, and that of 20 functions 6684, 10264, 101
+and 20.
 
 ==========================  =================  =================
 Step                        3 taps (ms)        4 taps (ms)
 ==========================  =================  =================
 Capture, 8 x 4096 samples   0.8                0.8
-Correlation, 8 captures     18.4               31.4
-Solve                       16.8               35.2
-Expansion                   6.6                8.8
-Replay check                9.8                13.1
+Correlation, 8 captures     18.8               31.9
+Solve                       17.5               37.2
+Expansion                   3.7                4.9
+Peak check                  13.2               17.6
 Table write                 0.6                0.8
-Total                       53                 90
+Total                       54.6               93.3
 ==========================  =================  =================
 
-The block must take under 100 ms. The four-tap block meets it with a tenth
-to spare, and only if the soft-float costs hold. The machine-cycle count in
-the Verilator run with the real firmware has not been made, because neither
-the firmware build for the core nor the correlator RTL exists yet.
+The block must take under 100 ms. The four-tap block meets it by 7 ms, and
+only if the assumed costs hold. The machine-cycle count of a block in the
+Verilator run with the real firmware has not been made, because the
+firmware build for the core and the correlator RTL do not exist yet.
