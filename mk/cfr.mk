@@ -7,8 +7,11 @@ CFR_BUILD       := $(BUILD)/cfr
 CFR_RTL         := rtl/cfr/peak_cancellation.sv rtl/cfr/peak_cancellation_rsqrt.sv
 
 # ----------------------------------------------------------------------------
-# Lint
+# Lint and generated tables
 # ----------------------------------------------------------------------------
+
+cfr-tables:
+	python3 scripts/cfr_tables.py --check
 
 cfr-lint:
 	verilator --lint-only -Wall --top-module peak_cancellation $(CFR_RTL)
@@ -34,6 +37,19 @@ cfr-tb: $(foreach size,$(CFR_TB_SIZES),$(CFR_BUILD)/tb_$(size)/Vpeak_cancellatio
 	    echo "peak_cancellation testbench $$size"; \
 	    $(CFR_BUILD)/tb_$$size/Vpeak_cancellation || exit 1; \
 	done
+
+# Line coverage of the unit testbench at the production size
+cfr-coverage: $(CFR_RTL) tests/unit/cfr/peak_cancellation_tb.cpp refmodel
+	@mkdir -p $(CFR_BUILD)/coverage
+	verilator --cc --exe --build -j 2 -O1 --coverage-line --top-module peak_cancellation \
+	    -Mdir $(CFR_BUILD)/coverage/obj \
+	    -CFLAGS "-std=c++17 -ffp-contract=off -I$(ROOT)/model/include -I$(ROOT)/firmware/dsp" \
+	    -LDFLAGS "$(BUILD)/model/libflagtail.a" \
+	    $(CFR_RTL) $(ROOT)/tests/unit/cfr/peak_cancellation_tb.cpp
+	cd $(CFR_BUILD)/coverage && ./obj/Vpeak_cancellation
+	verilator_coverage --annotate $(CFR_BUILD)/coverage/annotated $(CFR_BUILD)/coverage/peak_cancellation_coverage.dat
+
+RELEASE_RUNS += cfr-coverage
 
 # Planted faults that the testbench must catch
 cfr-faults: refmodel
@@ -68,28 +84,42 @@ cfr-leakage: refmodel
 	    --threshold-db 8.75 --threshold-db 9 --threshold-db 9.25 --length 64 --length 128 --length 256 \
 	    --generators 2 --generators 4 --window blackman --window hann | tee $(CFR_BUILD)/leakage_sweep.txt
 
-CHECKS += cfr-lint cfr-tb cfr-faults cfr-xcheck cfr-leakage-check
+CHECKS += cfr-tables cfr-lint cfr-tb cfr-faults cfr-xcheck cfr-leakage-check
 RELEASE_RUNS += cfr-leakage
 
-.PHONY: cfr-lint cfr-tb cfr-faults cfr-xcheck cfr-leakage-check cfr-leakage
+.PHONY: cfr-coverage cfr-tables cfr-lint cfr-tb cfr-faults cfr-xcheck cfr-leakage-check cfr-leakage
 
 # ----------------------------------------------------------------------------
-# Out-of-context timing, seed 1 unless CFR_SEED is given
+# Out-of-context timing on the committed seed 1 and three others
 # ----------------------------------------------------------------------------
 
 CFR_LENGTH     ?= 128
 CFR_GENERATORS ?= 4
-CFR_SEED       ?= 1
+CFR_SEEDS      := 1 2 3 4
+CFR_CLOCKS     ?= flow/cfr/peak_cancellation_clocks.py
 CFR_OOC        := $(CFR_BUILD)/ooc_$(CFR_LENGTH)_$(CFR_GENERATORS)
 
-cfr-timing: $(CFR_RTL) flow/cfr/peak_cancellation.tcl flow/cfr/peak_cancellation_clocks.py
+$(CFR_OOC)/peak_cancellation.json: $(CFR_RTL) flow/cfr/peak_cancellation.tcl
 	@mkdir -p $(CFR_OOC)
 	CFR_LENGTH=$(CFR_LENGTH) CFR_GENERATORS=$(CFR_GENERATORS) CFR_OOC=$(CFR_OOC) \
 	    yosys -q -l $(CFR_OOC)/yosys.log -c flow/cfr/peak_cancellation.tcl
-	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static \
-	    --json $(CFR_OOC)/peak_cancellation.json --pre-pack flow/cfr/peak_cancellation_clocks.py \
-	    --seed $(CFR_SEED) --report $(CFR_OOC)/report_$(CFR_SEED).json --log $(CFR_OOC)/nextpnr_$(CFR_SEED).log
-	grep -E "Max frequency for clock" $(CFR_OOC)/nextpnr_$(CFR_SEED).log | tail -2
+
+# nextpnr exits non-zero on a missed clock, so the log is kept and judged below
+$(CFR_OOC)/nextpnr_%.log: $(CFR_OOC)/peak_cancellation.json $(CFR_CLOCKS)
+	-nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static \
+	    --json $< --pre-pack $(CFR_CLOCKS) \
+	    --seed $* --report $(CFR_OOC)/report_$*.json --log $@.partial > /dev/null 2>&1
+	mv $@.partial $@
+
+cfr-timing: $(foreach seed,$(CFR_SEEDS),$(CFR_OOC)/nextpnr_$(seed).log)
+	@passed=0; \
+	for seed in $(CFR_SEEDS); do \
+	    line=$$(grep "Max frequency for clock 'clk_sample'" $(CFR_OOC)/nextpnr_$$seed.log | tail -1); \
+	    test -n "$$line" || { echo "seed $$seed: no timing report"; exit 1; }; \
+	    echo "seed $$seed: $${line#*: }"; \
+	    case "$$line" in *PASS*) passed=$$((passed + 1));; *) test $$seed -ne 1 || exit 1;; esac; \
+	done; \
+	test $$passed -ge 2
 
 RELEASE_RUNS += cfr-timing
 

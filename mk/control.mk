@@ -1,6 +1,6 @@
 # ============================================================================
 # control.mk
-# Register bus, events and bank state: models and unit tests
+# Models, unit tests and timing of the control unit
 # ============================================================================
 
 CONTROL_BUILD := $(BUILD)/control
@@ -21,11 +21,18 @@ $(MURPHI_BUILD)/planted_short_drain.m: verif/murphi/bank_pipeline.m
 	sed 's/^  DRAIN:      8;/  DRAIN:      0;/' $< > $@
 	grep -q '^  DRAIN:      0;' $@
 
-model: $(MURPHI_BUILD)/planted_no_drain.m $(MURPHI_BUILD)/planted_short_drain.m
+# The commands of the first plan, cleared by reset_ctl, fail as well
+$(MURPHI_BUILD)/plan_reload.m: verif/murphi/bank_swap.m verif/murphi/plan_reload.sed
+	@mkdir -p $(dir $@)
+	sed -f verif/murphi/plan_reload.sed $< > $@
+	test $$(grep -c 'undefine want_' $@) -eq 2
+
+model: $(MURPHI_BUILD)/planted_no_drain.m $(MURPHI_BUILD)/planted_short_drain.m $(MURPHI_BUILD)/plan_reload.m
 	verif/murphi/check.sh verif/murphi/bank_swap.m pass $(MURPHI_BUILD)
 	verif/murphi/check.sh verif/murphi/bank_pipeline.m pass $(MURPHI_BUILD)
 	verif/murphi/check.sh $(MURPHI_BUILD)/planted_no_drain.m fail $(MURPHI_BUILD)
 	verif/murphi/check.sh $(MURPHI_BUILD)/planted_short_drain.m fail $(MURPHI_BUILD)
+	verif/murphi/check.sh $(MURPHI_BUILD)/plan_reload.m fail $(MURPHI_BUILD)
 
 .PHONY: model
 
@@ -48,7 +55,8 @@ control-lint: $(CONTROL_RTL) $(CONTROL_COMMON)
 
 $(CONTROL_BUILD)/tb_control: $(CONTROL_RTL) $(CONTROL_TESTS) $(CONTROL_COMMON)
 	@mkdir -p $(CONTROL_BUILD)
-	verilator --binary --timing -Wall $(CONTROL_TB_WAIVE) --top-module tb_control \
+	verilator --binary --timing --build-jobs 2 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+	    -Wall $(CONTROL_TB_WAIVE) --top-module tb_control \
 	    -Itests/unit/control --Mdir $(CONTROL_BUILD)/obj -o tb_control \
 	    tests/unit/control/tb_control.sv $(CONTROL_RTL) $(CONTROL_COMMON) > $(CONTROL_BUILD)/build.log
 	cp $(CONTROL_BUILD)/obj/tb_control $@
@@ -59,3 +67,38 @@ control-test: control-lint $(CONTROL_BUILD)/tb_control
 CHECKS += control-test
 
 .PHONY: control-lint control-test
+
+# Planted faults in copies of the RTL, each of which the testbench must catch
+control-mutants:
+	tests/unit/control/mutants.sh tests/unit/control/mutants.txt $(CONTROL_BUILD)/mutants $(COMMON_RTL)
+
+.PHONY: control-mutants
+
+# ----------------------------------------------------------------------------
+# Out-of-context place and route, outside CI
+# ----------------------------------------------------------------------------
+
+CONTROL_SEEDS ?= 1 2
+
+$(CONTROL_BUILD)/control.json: $(CONTROL_RTL) $(CONTROL_COMMON)
+	@mkdir -p $(CONTROL_BUILD)
+	yosys -q -l $(CONTROL_BUILD)/synth.log -p "read_slang -D SYNTHESIS $(CONTROL_RTL) $(CONTROL_COMMON) --top control; \
+	    synth_ecp5 -top control -json $@; stat"
+
+# Every seed must meet both clocks, and its log is judged whatever the exit code
+control-timing: $(CONTROL_BUILD)/control.json
+	for seed in $(CONTROL_SEEDS); do \
+	    nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $< --out-of-context \
+	        --placer static --pre-pack tests/unit/control/out_of_context.py --seed $$seed \
+	        --threads 1 > $(CONTROL_BUILD)/pnr_seed$$seed.log 2>&1 & \
+	done; wait
+	@for seed in $(CONTROL_SEEDS); do \
+	    log=$(CONTROL_BUILD)/pnr_seed$$seed.log; \
+	    grep -q "Program finished normally" $$log || { echo "seed $$seed: no result"; exit 1; }; \
+	    grep "Max frequency" $$log | tail -2 | sed "s/^Info: /seed $$seed: /"; \
+	    ! grep "Max frequency" $$log | tail -2 | grep -q FAIL || exit 1; \
+	done
+
+RELEASE_RUNS += control-timing
+
+.PHONY: control-timing

@@ -28,6 +28,9 @@ module mac_transmit
 
     // The RAM output is registered once more before any logic, so the fetch
     // address runs two bytes ahead of the byte being sent
+    // Writes and reads never meet on one address, because the parser fills
+    // the buffer only while the transmitter is idle, so no bypass is built
+    (* no_rw_check *)
     logic [7:0]  buffer [2048];
     logic [10:0] fetch_address;
     logic [7:0]  read_data;
@@ -57,7 +60,6 @@ module mac_transmit
     logic        last_byte;
     logic        crc_pending;
 
-    assign tx_busy   = state != IDLE || tx_start;
     assign crc_final = crc_byte(crc, byte_out);
 
     // The CRC takes each byte from byte_out one cycle after it is sent, and
@@ -65,6 +67,7 @@ module mac_transmit
     always_ff @(posedge clk_eth) begin
         count_sent <= 1'b0;
         if (reset_eth) begin
+            tx_busy     <= 1'b0;
             state       <= IDLE;
             enable_out  <= 1'b0;
             byte_out    <= '0;
@@ -78,6 +81,7 @@ module mac_transmit
                     enable_out    <= 1'b0;
                     fetch_address <= '0;
                     if (tx_start) begin
+                        tx_busy <= 1'b1;
                         length <= tx_length;
                         index  <= '0;
                         state  <= PREAMBLE;
@@ -133,6 +137,7 @@ module mac_transmit
                     index      <= index + 11'd1;
                     if (index == 11'd11) begin
                         state      <= IDLE;
+                        tx_busy    <= 1'b0;
                         count_sent <= 1'b1;
                     end
                 end

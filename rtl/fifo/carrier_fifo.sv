@@ -61,6 +61,7 @@ module carrier_fifo #(
     logic                  write_enable;
     logic [47:0]           write_word;
     logic [47:0]           write_read_word;
+    logic [47:0]           held_word;
 
     logic [DEPTH_LOG2-1:0] read_address;
     logic                  clear_enable;
@@ -70,6 +71,7 @@ module carrier_fifo #(
         if (write_enable)
             store[write_address] <= write_word;
         write_read_word <= store[write_address];
+        held_word       <= write_read_word;
     end
 
     always_ff @(posedge clk_sample) begin
@@ -87,6 +89,8 @@ module carrier_fifo #(
     logic        request_level;
     logic        reader_valid;
     logic        clearing;
+    logic        presenting;
+    logic [47:0] read_word_held;
     logic [DEPTH_LOG2-1:0] tick_address;
     logic [31:0] position;
     logic [31:0] position_gray;
@@ -98,15 +102,20 @@ module carrier_fifo #(
         .out (acknowledge_in_sample)
     );
 
-    // Flush handshake: the request is raised only after the acknowledge is
-    // seen low, so every acknowledge that validates the reader follows a
-    // sweep that started after this reader left reset
+    // Flush handshake. The request stays low for 16 cycles after reset, long
+    // enough for the writer to see it and drop a sweep begun on the request
+    // of before the reset, and rises only with the acknowledge seen low.
+    logic [3:0] request_hold;
+
     always_ff @(posedge clk_sample) begin
         if (reset_sample) begin
             request_level <= 1'b0;
+            request_hold  <= '0;
             reader_valid  <= 1'b0;
         end else begin
-            if (!request_level && !acknowledge_in_sample)
+            if (request_hold != '1)
+                request_hold <= request_hold + 4'd1;
+            if (!request_level && !acknowledge_in_sample && request_hold == '1)
                 request_level <= 1'b1;
             reader_valid <= request_level && acknowledge_in_sample;
         end
@@ -115,27 +124,30 @@ module carrier_fifo #(
     assign read_address = symbol_tick ? symbol_count[DEPTH_LOG2-1:0] : tick_address;
     assign clear_enable = clearing;
 
-    // Symbol read two cycles after the tick, entry cleared behind it
+    // Symbol presented three cycles after the tick, entry cleared behind it
     always_ff @(posedge clk_sample) begin
         symbol_valid <= 1'b0;
         gaps_event   <= '{default: '0};
         if (reset_sample) begin
             clearing      <= 1'b0;
+            presenting    <= 1'b0;
             position      <= '0;
             position_gray <= '0;
         end else begin
-            clearing <= symbol_tick;
+            clearing       <= symbol_tick;
+            presenting     <= clearing;
+            read_word_held <= read_word;
             if (symbol_tick)
                 tick_address <= symbol_count[DEPTH_LOG2-1:0];
 
-            if (clearing) begin
+            if (presenting) begin
                 symbol_valid <= 1'b1;
                 for (int path = 0; path < 2; path++) begin
                     for (int carrier = 0; carrier < 8; carrier++) begin
-                        symbol_present[path][carrier] <= reader_valid && read_word[32 + 8 * path + carrier];
-                        symbol_dibit[path][carrier]   <= reader_valid && read_word[32 + 8 * path + carrier] ?
-                                                         read_word[2 * (8 * path + carrier) +: 2] : 2'b00;
-                        gaps_event[path][carrier]     <= !(reader_valid && read_word[32 + 8 * path + carrier]);
+                        symbol_present[path][carrier] <= reader_valid && read_word_held[32 + 8 * path + carrier];
+                        symbol_dibit[path][carrier]   <= reader_valid && read_word_held[32 + 8 * path + carrier] ?
+                                                         read_word_held[2 * (8 * path + carrier) +: 2] : 2'b00;
+                        gaps_event[path][carrier]     <= !(reader_valid && read_word_held[32 + 8 * path + carrier]);
                     end
                 end
             end
@@ -255,7 +267,7 @@ module carrier_fifo #(
     // Block decision and placement
     // ------------------------------------------------------------------------
 
-    typedef enum logic [2:0] {IDLE, MEASURE, JUDGE, FETCH, MODIFY, DISCARD} block_t;
+    typedef enum logic [2:0] {IDLE, MEASURE, JUDGE, FETCH, HOLD, MODIFY, DISCARD} block_t;
 
     block_t                block_state;
     logic [31:0]           lead;
@@ -267,10 +279,10 @@ module carrier_fifo #(
     logic                  drop_path;
     logic [DEPTH_LOG2-1:0] entry;
     logic [7:0]            left;
-    logic [3:0]            carrier_index;
+    logic [15:0]           carrier_mask;
     logic [4:0]            drop_event [2];
 
-    assign writing     = block_state inside {MEASURE, JUDGE, FETCH, MODIFY};
+    assign writing     = block_state inside {MEASURE, JUDGE, FETCH, HOLD, MODIFY};
     assign block_ready = block_state == IDLE;
     assign dibit_ready = block_state == MODIFY || block_state == DISCARD;
 
@@ -290,7 +302,7 @@ module carrier_fifo #(
                         drop_path     <= block_path;
                         entry         <= block_stamp[DEPTH_LOG2-1:0];
                         left          <= block_count;
-                        carrier_index <= {block_path, block_carrier};
+                        carrier_mask  <= 16'd1 << {block_path, block_carrier};
                         block_state   <= MEASURE;
                     end
                 end
@@ -320,8 +332,10 @@ module carrier_fifo #(
 
                 FETCH: begin
                     if (dibit_valid)
-                        block_state <= MODIFY;
+                        block_state <= HOLD;
                 end
+
+                HOLD: block_state <= MODIFY;
 
                 MODIFY: begin
                     entry       <= entry + 1'b1;
@@ -342,19 +356,24 @@ module carrier_fifo #(
         end
     end
 
-    // Port A serves the sweep or one read-modify-write per dibit
+    // Port A serves the sweep or one read-modify-write per dibit, with the
+    // RAM output registered once before it is modified
     always_comb begin
         write_address = entry;
         write_enable  = 1'b0;
-        write_word    = write_read_word;
+        write_word    = held_word;
         if (flush_state == SWEEP) begin
             write_address = sweep_address;
             write_enable  = 1'b1;
             write_word    = '0;
         end else if (block_state == MODIFY) begin
             write_enable = 1'b1;
-            write_word[32 + 6'(carrier_index)] = 1'b1;
-            write_word[2 * carrier_index +: 2]  = dibit_value;
+            for (int carrier = 0; carrier < 16; carrier++) begin
+                if (carrier_mask[carrier]) begin
+                    write_word[32 + carrier]       = 1'b1;
+                    write_word[2 * carrier +: 2]   = dibit_value;
+                end
+            end
         end
     end
 
@@ -455,17 +474,22 @@ module carrier_fifo #(
         .local_error     (eth_error)
     );
 
-    always_comb begin
-        eth_read_data = '0;
-        eth_error     = eth_local_write;
+    // Read data in two registered steps: the path's counters, then the word
+    logic [31:0] eth_path_counters [5];
+
+    always_ff @(posedge clk_eth) begin
+        for (int kind = 0; kind < 5; kind++)
+            eth_path_counters[kind] <= drop_counters[eth_local_address[7]][kind];
+        eth_read_data <= '0;
+        eth_error     <= eth_local_write;
         case (eth_local_address[5:0])
-            6'h00:   eth_read_data = {epoch_eth, 15'd0, flush_state == READY};
-            6'h04:   eth_read_data = drop_counters[eth_local_address[7]][0];
-            6'h08:   eth_read_data = drop_counters[eth_local_address[7]][1];
-            6'h0C:   eth_read_data = drop_counters[eth_local_address[7]][2];
-            6'h10:   eth_read_data = drop_counters[eth_local_address[7]][3];
-            6'h14:   eth_read_data = drop_counters[eth_local_address[7]][4];
-            default: eth_error     = 1'b1;
+            6'h00:   eth_read_data <= {epoch_eth, 15'd0, flush_state == READY};
+            6'h04:   eth_read_data <= eth_path_counters[0];
+            6'h08:   eth_read_data <= eth_path_counters[1];
+            6'h0C:   eth_read_data <= eth_path_counters[2];
+            6'h10:   eth_read_data <= eth_path_counters[3];
+            6'h14:   eth_read_data <= eth_path_counters[4];
+            default: eth_error     <= 1'b1;
         endcase
     end
 
@@ -503,17 +527,20 @@ module carrier_fifo #(
         .local_error     (sample_error)
     );
 
-    always_comb begin
-        sample_read_data = '0;
-        sample_error     = sample_local_write;
+    logic [31:0] sample_gap_read;
+
+    always_ff @(posedge clk_sample) begin
+        sample_gap_read  <= gap_counters[sample_local_address[7]][sample_local_address[4:2]];
+        sample_read_data <= '0;
+        sample_error     <= sample_local_write;
         if (sample_local_address[5:0] == 6'h00)
-            sample_read_data = {31'd0, reader_valid};
+            sample_read_data <= {31'd0, reader_valid};
         else if (sample_local_address[5:0] == 6'h04)
-            sample_read_data = position;
+            sample_read_data <= position;
         else if (sample_local_address[5])
-            sample_read_data = gap_counters[sample_local_address[7]][sample_local_address[4:2]];
+            sample_read_data <= sample_gap_read;
         else
-            sample_error = 1'b1;
+            sample_error <= 1'b1;
     end
 
 endmodule

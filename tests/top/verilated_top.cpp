@@ -5,7 +5,14 @@
 #include "verilated_top.hpp"
 
 #include "Vflagtail_top.h"
+#include "Vflagtail_top___024root.h"
 #include "verilated.h"
+#if VM_COVERAGE
+#include "verilated_cov.h"
+#endif
+
+#include <cstdlib>
+#include <string>
 
 namespace tb {
 
@@ -17,8 +24,27 @@ VerilatedTop::VerilatedTop() : context_(std::make_unique<VerilatedContext>()) {
 VerilatedTop::~VerilatedTop() { close(); }
 
 void VerilatedTop::close() {
-    if (top_) top_->final();
+    if (!top_) return;
+    top_->final();
+#if VM_COVERAGE
+    // One file per design instance, merged by the make target
+    static int instance = 0;
+    const char* directory = std::getenv("TB_COVERAGE_DIR");
+    if (directory)
+        context_->coveragep()->write((std::string(directory) + "/case" + std::to_string(instance++) + ".dat").c_str());
+#endif
     top_.reset();
+}
+
+// Signal names follow the clock and timebase sections of the interface
+Probe VerilatedTop::probe() const {
+    Probe probe;
+    probe.valid = true;
+    probe.reset_sample = top_->rootp->flagtail_top__DOT__reset_sample;
+    probe.sample_count = top_->rootp->flagtail_top__DOT__sample_count;
+    probe.symbol_count = top_->rootp->flagtail_top__DOT__symbol_count;
+    probe.sample_epoch = top_->rootp->flagtail_top__DOT__sample_epoch;
+    return probe;
 }
 
 void VerilatedTop::evaluate(TopPins& pins, Time now) {

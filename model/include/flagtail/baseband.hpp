@@ -25,6 +25,10 @@ public:
     void reset() { *this = Timebase(); }
     void step();
 
+    // Ticks since the last slot boundary, kept apart from the 32-bit count so
+    // that slots stay 255 symbols long across its wrap
+    uint32_t slot_position() const { return slot_position_; }
+
     uint64_t sample_count = 0;
     bool shape_strobe = true;
     uint32_t shape_phase = 0;
@@ -71,7 +75,7 @@ public:
     static constexpr int kDrainSymbols = 20;
 
     // Cycles of clk_sample
-    static constexpr int kSymbolDelayCycles = 4;
+    static constexpr int kSymbolDelayCycles = 3;
     static constexpr int kLatencyCycles = 438;
     // 40 MS/s samples from the natural output order to the port
     static constexpr int kOutputDelay = 16;

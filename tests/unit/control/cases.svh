@@ -11,6 +11,7 @@
     int          count;
     logic [47:0] target;
     logic [15:0] epoch_before;
+    logic [1:0]  live_before;
 
     initial begin
         #100000;
@@ -81,6 +82,12 @@
         check(error, "error: log read when empty");
         write(PATH0 | 24'h000C00, 32'd1, error);
         check(error, "error: unmapped address inside a path block");
+        write(PATH0 | 24'h000820, 32'd1, error);
+        check(error, "error: no predistorter register at 0x0820");
+        write(PATH0 | 24'h00000C, 32'd1, error);
+        check(error, "error: fourth word of a carrier is unmapped");
+        write(PATH1 | 24'h00040C, 32'd1, error);
+        check(error, "error: write to a read-only peak-cancellation register");
         write(PATH0 | TABLE_CONTROL, 32'd3, error);
         check(error, "error: swap and confirm in one write");
 
@@ -89,19 +96,17 @@
         // --------------------------------------------------------------------
 
         drain_log(count);
-        applied_count.delete();
-        applied_address.delete();
-        applied_kind.delete();
+        clear_applied();
 
         target = sample_count + 400;
         write(EVENT_TIME_LOW, target[31:0], error);
         write(EVENT_TIME_HIGH, {16'd0, target[47:32]}, error);
         write(EVENT_CONTROL, 32'd0, error);
-        write(PATH0 | 24'h000820, 32'hD0D0_0001, error);
+        write(24'h030020, 32'hD0D0_0001, error);
         check(!error, "event: staged write accepted");
         sample_cycles(1000);
         check(applied_count.size() == 1 && applied_count[0] == target
-              && applied_address[0] == 24'h010820,
+              && applied_address[0] == 24'h030020,
               "event: register write applied at the stated count");
         status(LOG_COUNT_LOW, value);
         status(LOG_COUNT_HIGH, other);
@@ -109,13 +114,13 @@
               "event: log records the stated count, kind and no lateness");
         status(LOG_ADDRESS, value);
         read(LOG_DATA, other, error);
-        check(value == 32'h010820 && other == 32'hD0D0_0001, "event: log records address and data");
+        check(value == 32'h030020 && other == 32'hD0D0_0001, "event: log records address and data");
 
         // A count already past is applied at the first strobe and marked late
         target = sample_count - 50;
         write(EVENT_TIME_LOW, target[31:0], error);
         write(EVENT_TIME_HIGH, {16'd0, target[47:32]}, error);
-        write(PATH1 | 24'h000420, 32'hC0C0_0002, error);
+        write(PATH1 | 24'h000400, 32'hC0C0_0002, error);
         sample_cycles(100);
         status(LOG_COUNT_LOW, value);
         status(LOG_COUNT_HIGH, other);
@@ -124,7 +129,7 @@
               "event: past count applied at once, recorded with its count and marked late");
         read(LOG_DATA, value, error);
 
-        // As soon as possible: the bridge chooses the count and records it
+        // As soon as possible, with the count chosen and recorded
         write(EVENT_CONTROL, 32'd1, error);
         write(24'h030010, 32'h0B5E_0003, error);
         sample_cycles(100);
@@ -134,17 +139,15 @@
               && !other[19], "event: as soon as possible, applied count recorded");
         read(LOG_DATA, value, error);
 
-        // A carrier change waits for the first slot boundary at or after its count
-        target = sample_count + 10;
+        // A carrier settings write is applied at its count, like any other
+        target = sample_count + 300;
         write(EVENT_TIME_LOW, target[31:0], error);
         write(EVENT_TIME_HIGH, {16'd0, target[47:32]}, error);
         write(EVENT_CONTROL, 32'd0, error);
         write(PATH0 | 24'h000010, 32'h0000_CA11, error);
-        sample_cycles(4 * SLOT_STROBES + 100);
-        check(applied_count.size() == 4 && applied_count[3] % SLOT_STROBES == 0
-              && applied_count[3] >= target && applied_count[3] < target + SLOT_STROBES
-              && applied_kind[3] == 3'd1,
-              "event: carrier change applied at the next slot boundary");
+        sample_cycles(800);
+        check(applied_count.size() == 4 && applied_count[3] == target && applied_kind[3] == 3'd1,
+              "event: carrier settings write applied at its count with its own kind");
         write(EVENT_CONTROL, 32'd1, error);
 
         write(24'h040000, 32'd1, error);
@@ -184,11 +187,29 @@
         fill_table(PATH0, 1, 7, refused);
         check(refused == 2, "bank: last good bank refused before confirmation");
 
+        // The swap's record carries the count that the status reports
+        status(PATH0 | TABLE_STATUS + 24'h4, target[31:0]);
+        count = 0;
+        forever begin
+            status(LOG_STATUS, value);
+            if (!value[0])
+                break;
+            status(LOG_COUNT_HIGH, other);
+            status(LOG_COUNT_LOW, value);
+            if (other[18:16] == 3'd2 && value == target[31:0])
+                count++;
+            read(LOG_DATA, value, error);
+        end
+        check(count == 1 && target[31:0] != 0, "bank: swap recorded in the log with its applied count");
+
+        // A slow clk_sample holds the mark echo back for a few microseconds
+        sample_half_period = 500000;
         write(PATH0 | TABLE_CONTROL, 32'd2, error);
         check(!error, "bank: confirm accepted");
         status(PATH0 | TABLE_STATUS, value);
         fill_table(PATH0, 1, 7, refused);
-        check(!value[MARKING] || refused == 2, "bank: write refused while the mark is unacknowledged");
+        check(value[MARKING] && refused == 2, "bank: write refused while the mark is unacknowledged");
+        sample_half_period = 6250;
         settle(PATH0 | TABLE_STATUS);
         status(PATH0 | TABLE_STATUS, value);
         check(value[ACTIVE] == 1 && value[GOOD] == 1 && value[CONFIRMED] && value[WRITABLE],

@@ -276,7 +276,7 @@ public:
             ++tick_timer;
             if (!ticks_paused && tick_timer >= first_tick && (tick_timer - first_tick) % tick_period == 0) {
                 dut->symbol_tick = 1;
-                expected.emplace_back(sample_edges + 2, model.read(symbol_count));
+                expected.emplace_back(sample_edges + carrier_fifo_read_latency, model.read(symbol_count));
                 ++ticks;
             }
         }
@@ -532,7 +532,7 @@ static Bytes header_bytes(const MacAddress& destination, uint16_t ethertype) {
 }
 
 static uint32_t mac_counter(Bench& bench, int index) {
-    return bench.read_register(0x001010 + 4 * index);
+    return bench.read_register(0x001040 + 4 * index);
 }
 
 static void scenario_mac(Bench& bench) {
@@ -555,7 +555,7 @@ static void scenario_mac(Bench& bench) {
     done = bench.transact({{command_read, 0x0F0000, 0, 0},
                            {0x07, 0x000104, 0, 0},
                            {command_write, 0x000102, 1, 0},
-                           {command_write, 0x001010, 5, 0}},
+                           {command_write, 0x001040, 5, 0}},
                           results);
     check(done && results[0].status == status_bus_error, "unmapped address gives a bus error");
     check(done && results[1].status == status_bad_command, "unknown command refused");
@@ -697,9 +697,9 @@ static void scenario_fifo(Bench& bench, std::mt19937& random, uint32_t rounds, b
                                            bench.epoch, stamp, count));
             cursor[carrier] = stamp + count + (random() % 4 == 0 ? random() % 12 : 0);
 
-            // Paced so that the writer, at two cycles a symbol, keeps up
+            // Paced so that the writer, at about four cycles a symbol, keeps up
             bench.wait_rx_idle();
-            bench.run_ns(500 + 30 * count);
+            bench.run_ns(500 + 40 * count);
         }
 
         if (specials) {
@@ -717,7 +717,7 @@ static void scenario_fifo(Bench& bench, std::mt19937& random, uint32_t rounds, b
 
 static void fifo_summary(Bench& bench, const std::string& label) {
     check(bench.mismatches == 0, label + ": every tick equals the model");
-    check(bench.latency_misses == 0, label + ": symbol_valid exactly two cycles after each tick");
+    check(bench.latency_misses == 0, label + ": symbol_valid exactly three cycles after each tick");
     check(bench.generator_misses == 0, label + ": every block decided outside the uncertainty window");
     std::printf("  %llu ticks compared\n", (unsigned long long)bench.compared);
 }
@@ -827,6 +827,39 @@ static void scenario_resets(Bench& bench, std::mt19937& random) {
     scenario_fifo(bench, random, 4, false);
     bench.run_ns(uint64_t(600) * tick_period * 125 / 10);
     fifo_summary(bench, "clk_sample reset");
+    bench.first_tick = 100;
+
+    // A one-cycle clk_sample reset while the writer sweeps after a clk_eth
+    // reset; the model check of the flush handshake found this collision
+    scenario_fifo(bench, random, 2, false);
+    bench.run_ns(20000);
+    bench.wait_for([&] { return bench.dut->symbol_valid; }, 10000);
+    bench.run_ns(1000);
+    bench.model.flush();
+    reset_domain(bench, bench.dut->reset_eth, 100);
+    bench.run_ns(5000);
+    bench.expected.clear();
+    bench.timebase_running = false;
+    bench.dut->reset_sample = 1;
+    const uint64_t edge = bench.sample_edges;
+    bench.wait_for([&] { return bench.sample_edges > edge; }, 100);
+    bench.epoch = uint16_t(bench.epoch + 1);
+    bench.first_tick = 1;
+    bench.release_sample();
+    bench.run_ns(40000);
+    bool ready_ok = false;
+    const uint32_t writer = bench.read_register(0x010100, &ready_ok);
+    check(ready_ok && (writer & 1) && (writer >> 16) == bench.epoch,
+          "sample reset during the sweep: writer ready on the new epoch");
+    const uint32_t old_count = bench.read_register(0x020108);
+    bench.queue_block(random_block(random, 1, 2, uint16_t(bench.epoch - 1), bench.position() + 40, 20));
+    bench.wait_rx_idle();
+    bench.run_ns(10000);
+    check(bench.read_register(0x020108) == old_count + 1,
+          "sample reset during the sweep: previous epoch dropped");
+    scenario_fifo(bench, random, 3, false);
+    bench.run_ns(uint64_t(600) * tick_period * 125 / 10);
+    fifo_summary(bench, "sample reset during the sweep");
     bench.first_tick = 100;
 
     // clk_ctl alone while a register operation waits on the bus
