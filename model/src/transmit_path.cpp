@@ -119,10 +119,38 @@ void TransmitPath::apply_events() {
         events_.pop_front();
         switch (event.kind) {
             case EventKind::TableSwap: active_bank_ = int(event.data & 1); break;
+            case EventKind::PulseSwap: pulse_bank_ = pending_pulse_bank_ = int(event.data & 1); break;
             case EventKind::CarrierChange: load_carriers(carrier_set(kSets[event.data % 3]), false); break;
+            case EventKind::RegisterWrite: register_write(event.address, event.data); break;
             default: break;
         }
     }
+}
+
+// Staged registers of the path block, at 0x010000 for path 0 and 0x020000
+// for path 1; other addresses are not sample-domain state of the path
+void TransmitPath::register_write(uint32_t address, uint32_t data) {
+    const uint32_t base = 0x010000u * uint32_t(config_.path + 1);
+    if (address < base || address >= base + 0x10000u) return;
+    const uint32_t offset = address - base;
+
+    // Carrier settings, committed by the control word
+    if (offset < 0x80u) {
+        const int carrier = int(offset / 16);
+        switch (offset % 16) {
+            case 0x0:
+                held_[carrier].enable = data & 1;
+                baseband_.set_pending(carrier, held_[carrier]);
+                break;
+            case 0x4: held_[carrier].frequency = data; break;
+            case 0x8: held_[carrier].gain = uint16_t(data & 0xffff); break;
+            default: break;
+        }
+        return;
+    }
+
+    // Peak-cancellation threshold
+    if (offset == 0x400u) config_.threshold = data & 0x1ffff;
 }
 
 // ----------------------------------------------------------------------------

@@ -70,6 +70,22 @@ int main() {
         check(swapped.active_bank() == 1, "bank 1 active after the swap", swapped.active_bank());
     }
 
+    // A staged threshold write replays at its count: zero turns cancellation off
+    {
+        TransmitPath reference(config);
+        TransmitPath staged(config);
+        Event event;
+        event.sample_count = 650000;
+        event.kind = EventKind::RegisterWrite;
+        event.address = 0x010400;
+        event.data = 0;
+        staged.schedule(event);
+        words(reference, 700000);
+        words(staged, 700000);
+        check(staged.cancellation().counts().detected < reference.cancellation().counts().detected,
+              "threshold write stops peak detection from its count", double(staged.cancellation().counts().detected));
+    }
+
     // A short loop on one path converges and keeps its tables in range
     {
         ClosedLoopConfig loop_config;

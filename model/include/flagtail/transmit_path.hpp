@@ -48,7 +48,11 @@ public:
     // One 40 MS/s sample; events scheduled for this sample_count apply first
     DacWords step();
 
-    // Replay of recorded sample-domain events
+    // Replay of recorded sample-domain events. A register write carries the
+    // full byte address of a staged register of this path (carrier settings
+    // or peak-cancellation threshold); a table or pulse swap carries the bank
+    // in data; a carrier change carries the index of a model carrier set
+    // (spread, adjacent, clustered) and loads it with its pulse.
     void schedule(const Event& event);
 
     uint64_t sample_count() const { return sample_count_; }
@@ -59,6 +63,7 @@ public:
     const Sample& output() const { return output_; }
 
     Predistorter& predistorter() { return predistorter_; }
+    PeakCancellation& cancellation() { return cancellation_; }
     const Predistorter& predistorter() const { return predistorter_; }
     const Baseband& baseband() const { return baseband_; }
     const PeakCancellation& cancellation() const { return cancellation_; }
@@ -73,6 +78,7 @@ private:
     void apply_events();
     void load_carriers(const CarrierSet& carriers, bool immediate);
     void fill_fifo();
+    void register_write(uint32_t address, uint32_t data);
 
     Config              config_;
     CarrierFifo         fifo_;
@@ -86,6 +92,7 @@ private:
     int                 active_bank_ = 0;
     int                 pulse_bank_ = 0;
     int                 pending_pulse_bank_ = 0;
+    std::array<CarrierSettings, Baseband::kCarriers> held_{};
     Sample              input_;
     Sample              output_;
 };
