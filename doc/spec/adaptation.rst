@@ -23,10 +23,14 @@ new coefficients are
    \Delta = \arg\min \lVert \Phi(u)\, \Delta - e \rVert^2
 
 with mu the step, rho the coefficient leakage and c_I the identity (unity on
-order 0 of tap 0). The basis multiplies the table entries directly, so
-G_m(r) = sum over k of c_{m,k} r^k is the gain of tap m at magnitude r, and
-the predistorter output in units of its input is sum over m of
-G_m(|u(n-m)|) u(n-m).
+order 0 of tap 0). The coefficients give the table gains directly, so the
+gain of tap m at magnitude r and the predistorter output in units of its
+input are
+
+.. math::
+
+   G_m(r) = \sum_{k=0}^{4} c_{m,k}\, r^k, \qquad
+   x(n) = \sum_m G_m\bigl(|u(n-m)|\bigr)\, u(n-m)
 
 Direct learning was chosen over indirect learning for the reasons below,
 with the figures of the runs in ``runs/learning-scheme``.

@@ -114,20 +114,27 @@ and phase, and its loop delay stands for the cables and filters of that
 path. A 33-tap Kaiser (beta 6) low-pass at 18 MHz stands for the IF filter.
 The down-conversion adds an image term b conj(y). The delayed signal is
 placed on a real IF at a quarter of the ADC rate, noise is added, and the
-result is quantized to 14 bits with saturation. The model values are listed
-below.
+result is quantized to 14 bits with saturation. The values that differ
+between the paths are listed first.
 
 ========================  ==========================  =======================
 Item                      Path 0                      Path 1
 ========================  ==========================  =======================
 Coupling                  0.90                        0.85 at 40.1 degrees
 Loop delay                37.30 channel samples       51.65 channel samples
+========================  ==========================  =======================
+
+The values shared by both paths are listed below.
+
+========================  ==================================================
+Item                      Value
+========================  ==================================================
 Image b                   0.025 at 51.6 degrees (-32 dB)
 IF filter                 33 taps, 18 MHz cutoff
 ADC                       14 bits, full scale 8192 at unit amplitude
 Noise                     1.0 LSB rms before quantization
 Clock offset              0 ppm unless stated, sampling phase 0
-========================  ==========================  =======================
+========================  ==================================================
 
 An ADC clock offset is modelled as a sampling delay that grows by the offset
 per sample. When its integer part steps, one word is skipped or repeated

@@ -41,6 +41,6 @@ saturation, no rejected solve, and -44.8 dB two blocks after the switch.
 
 The adaptation paused for two timeslots (28 ms) while the baseband drained
 the old carriers and started the new ones, as the firmware does on a
-carrier change, so no block saw a mix of the two sets. Worst blocks of
--40.4 dB on path 1 during the adjacent run leave little margin at single
-blocks, although the mean was near -60 dB. One seed was run.
+carrier change, so no block saw a mix of the two sets. Single blocks of
+-40.4 and -40.6 dB on path 1 during the adjacent run (blocks 3 and 40) leave
+little margin, although the mean was near -60 dB. One seed was run.
