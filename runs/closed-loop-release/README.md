@@ -52,8 +52,16 @@ Three and four taps give the same figures within 0.3 dB, because the
 memory of the frozen amplifier spans two samples. The fourth tap is
 therefore exercised for stability and boundedness here, not for a gain.
 
+## Other seeds
+
+At commit bac9802 the spread set at three taps was run for 12 blocks with
+seeds 2 to 6 (`--seed N`), because its evenly spaced carriers make the lag
+search the most fragile. Every run found delays 54 and 61 on the two paths,
+converged at block 2 and ended between -48.0 and -49.0 dB.
+
 ## Not checked
 
 The clock offset of the ADC was 0 ppm in all runs, so no slip, restart or
 re-alignment happened inside a run. The control-core firmware was run as
-host C, not on the core. Only one seed per set was run.
+host C, not on the core. The adjacent and clustered sets were run with one
+seed only.
