@@ -218,6 +218,13 @@ Total                       54.6               93.3
 ==========================  =================  =================
 
 The block must take under 100 ms. The four-tap block meets it by 7 ms, and
-only if the assumed costs hold. The machine-cycle count of a block in the
+only if the assumed costs hold.
+
+The alignment of one path takes much longer, about 3.9 s with the same
+costs: 1.9 s for the coarse lag, 0.7 s for the two gain and image fits and
+1.3 s for the three fine delay fits, each of the fits over 32 captures. It
+runs when adaptation starts and after a restart, slip or clock fault, and
+the tables stay frozen on the last good bank meanwhile, while transmission
+goes on. The machine-cycle count of a block in the
 Verilator run with the real firmware has not been made, because the
 firmware build for the core and the correlator RTL do not exist yet.

@@ -13,6 +13,7 @@
 
 #include "flagtail/closed_loop.hpp"
 #include "solver.h"
+#include "alignment.h"
 #include "statistics.h"
 
 using namespace flagtail;
@@ -288,6 +289,18 @@ int run_budget(const Options&) {
         std::printf("%9d %9lu %15lu %9lu %12lu\n", functions, count.additions, count.multiplications,
                     count.divisions, count.square_roots);
     }
+
+    // Alignment of one path: coarse lag over 1024 lags on every fourth
+    // sample (four multiply-adds for the product, two for the energy), then
+    // 32 captures each for two gain and image fits (7 sums) and three fine
+    // delay fits (8 sums)
+    const double lag = (DSP_MAXIMUM_DELAY + 1.0) * ((DSP_CAPTURE_LENGTH - DSP_MAXIMUM_DELAY - 1.0) / 4.0) * 6.0;
+    const double image = 2.0 * 32.0 * DSP_CAPTURE_LENGTH * 7.0;
+    const double delay = 3.0 * 32.0 * DSP_CAPTURE_LENGTH * 8.0;
+    std::printf("%-28s %10.0f\n", "alignment, lag (ms)", lag * kMultiplyAdd / kCore * 1e3);
+    std::printf("%-28s %10.0f\n", "alignment, gain and image", image * kMultiplyAdd / kCore * 1e3);
+    std::printf("%-28s %10.0f\n", "alignment, fine delay", delay * kMultiplyAdd / kCore * 1e3);
+    std::printf("%-28s %10.0f\n", "alignment, total", (lag + image + delay) * kMultiplyAdd / kCore * 1e3);
     return total[1] < 100.0 ? 0 : 1;
 }
 
