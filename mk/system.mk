@@ -51,11 +51,19 @@ system-dr3-3 system-dr3-4: system-dr3-%: refmodel
 	    --out $(SYSTEM_BUILD)/dr3-$* > $(SYSTEM_BUILD)/dr3-$*/loop.txt
 	$(SYSTEM_FIGURES) convergence $(SYSTEM_BUILD)/dr3-$*/blocks.csv --start-block 500
 
-system-release: $(SYSTEM_LOOP_RUNS) system-dr3-3 system-dr3-4
+# Crossing restart one word later at block 8; both paths must re-align and
+# hold their targets
+system-restart: refmodel
+	@mkdir -p $(SYSTEM_BUILD)/restart
+	$(SYSTEM_MODEL) loop --taps 3 --carriers spread --blocks 16 --restart-at 8 --restart-shift 1 \
+	    --out $(SYSTEM_BUILD)/restart > $(SYSTEM_BUILD)/restart/loop.txt
+	$(SYSTEM_FIGURES) convergence $(SYSTEM_BUILD)/restart/blocks.csv
 
-RELEASE_RUNS += $(SYSTEM_LOOP_RUNS) system-dr3-3 system-dr3-4
+system-release: $(SYSTEM_LOOP_RUNS) system-dr3-3 system-dr3-4 system-restart
 
-.PHONY: system-smoke system-figures-check system-release $(SYSTEM_LOOP_RUNS) system-dr3-3 system-dr3-4
+RELEASE_RUNS += $(SYSTEM_LOOP_RUNS) system-dr3-3 system-dr3-4 system-restart
+
+.PHONY: system-smoke system-figures-check system-release system-restart $(SYSTEM_LOOP_RUNS) system-dr3-3 system-dr3-4
 
 # ----------------------------------------------------------------------------
 # Learning scheme comparison

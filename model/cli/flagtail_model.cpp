@@ -125,6 +125,9 @@ int run_loop(const Options& options) {
     config.target_ratio = options.number("target-ratio", config.target_ratio);
     config.ideal_observation = options.flag("ideal-observation");
     config.indirect = options.flag("indirect");
+    config.realign = !options.flag("no-realign");
+    const int restart_at = int(options.number("restart-at", -1));
+    const int restart_shift = int(options.number("restart-shift", 1));
     config.image_captures = int(options.number("image-captures", config.image_captures));
     const int blocks = int(options.number("blocks", 20));
     const int paths = int(options.number("paths", 2));
@@ -157,6 +160,10 @@ int run_loop(const Options& options) {
     std::vector<double> largest(paths, 0.0);
     std::printf("block path   NMSE(dB) resid(dB) result      bank sat replay entry gain\n");
     for (int block = 0; block < blocks; ++block) {
+        if (block == restart_at) {
+            loop.restart_crossing(restart_shift);
+            std::printf("crossing restarted %+d words later\n", restart_shift);
+        }
         if (block == switch_after) {
             loop.change_carriers(switch_to);
             std::printf("carriers switched to %s\n", switch_to.c_str());
@@ -313,7 +320,7 @@ int main(int argc, char** argv) {
         if (command == "loop")
             return run_loop(parse(argc, argv, 2,
                                   {"taps", "carriers", "captures", "seed", "ppm", "image", "noise", "step", "loading", "leakage",
-                                   "target-ratio", "ideal-observation", "indirect", "image-captures", "blocks", "paths", "switch-after", "switch-to", "evaluate", "compare", "target", "limit", "out"}));
+                                   "target-ratio", "ideal-observation", "indirect", "no-realign", "restart-at", "restart-shift", "image-captures", "blocks", "paths", "switch-after", "switch-to", "evaluate", "compare", "target", "limit", "out"}));
         if (command == "reference")
             return run_reference(parse(argc, argv, 2, {"taps", "carriers", "seed", "power", "evaluate", "paths", "out"}));
         if (command == "budget") return run_budget(parse(argc, argv, 2, {}));

@@ -186,6 +186,7 @@ void ClosedLoop::simulate(int path, int samples, Capture* capture, Window* windo
         for (int phase = 0; phase < 2; ++phase) {
             AdcWord word;
             observation_.step(amplified[phase], word.value, word.count);
+
             Sample corrected;
             if (receiver_.step(word, cycle_ % 2 == 0, corrected)) corrected_ = corrected;
             ++cycle_;
@@ -286,7 +287,26 @@ bool ClosedLoop::align(int path) {
     }
 
     gain_image(identity ? config_.target_ratio : 1.0);
+    aligned_[path] = true;
     return true;
+}
+
+void ClosedLoop::restart_crossing(int shift) {
+    receiver_.set_latency_offset(receiver_.latency_offset() + shift);
+    receiver_.restart();
+    for (int path = 0; path < kPaths; ++path) {
+        aligned_[path] = false;
+        dsp_block_action action;
+        dsp_adaptation_observation_lost(&firmware_[path], &action);
+        if (action.swap) {
+            Event event;
+            event.sample_count = transmit_[path]->sample_count() + 1;
+            event.kind = EventKind::TableSwap;
+            event.path = uint8_t(path);
+            event.data = uint32_t(action.bank);
+            transmit_[path]->schedule(event);
+        }
+    }
 }
 
 // ----------------------------------------------------------------------------
@@ -297,6 +317,13 @@ BlockRecord ClosedLoop::run_block(int path, int block) {
     BlockRecord record;
     record.block = block;
     record.path = path;
+
+    // Adaptation resumes only after the path's own alignment is estimated again
+    if (!aligned_[path] && config_.realign && !align(path)) {
+        record.valid = false;
+        record.reason = DSP_REASON_INVALID;
+        return record;
+    }
 
     select(path);
     dsp_statistics statistics;

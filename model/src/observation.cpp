@@ -29,7 +29,7 @@ void ObservationReceiver::restart() {
 
 bool ObservationReceiver::step(const AdcWord& word, bool strobe, Sample& corrected) {
     crossing_.push_back(word);
-    if (int(crossing_.size()) <= Format::kCrossingLatency) return false;
+    if (int(crossing_.size()) <= Format::kCrossingLatency + latency_offset_) return false;
     const AdcWord head = crossing_.front();
     crossing_.pop_front();
 

@@ -32,6 +32,7 @@ struct ClosedLoopConfig {
     double      drive_scale = 1.0;            // analog drive, for runs without predistortion
     bool        ideal_observation = false;    // diagnostic: y taken from the amplifier directly
     bool        indirect = false;             // diagnostic: indirect learning instead of direct
+    bool        realign = true;               // re-estimate alignment after a crossing restart
     ObservationChannelSettings channel;
     dsp_adaptation_settings    adaptation = default_adaptation();
 
@@ -82,6 +83,11 @@ public:
     // Carrier set change on both paths at the next sample
     void change_carriers(const std::string& name);
 
+    // Restart of the observation crossing that comes up shift words later
+    // (or earlier, if negative): the alignment of both paths is lost, and a
+    // bank pending confirmation is rolled back
+    void restart_crossing(int shift);
+
     // Long run of one path; with a prefix, dumps u, amplifier output and symbols
     Evaluation evaluate(int path, uint64_t samples, const std::string& prefix);
 
@@ -124,6 +130,8 @@ private:
     Sample                                             corrected_;
     std::vector<Complex>                               amplified_history_;
     std::array<int, kPaths>                            indirect_bank_{};
+    std::array<bool, kPaths>                           aligned_{};
+
 };
 
 }  // namespace flagtail

@@ -75,6 +75,11 @@ public:
     // Restart of the crossing, as after a reset of either side
     void restart();
 
+    // Words of latency above the nominal, as a restart may come up one word
+    // later or earlier depending on the ADC clock phase
+    void set_latency_offset(int words) { latency_offset_ = words; }
+    int latency_offset() const { return latency_offset_; }
+
 private:
     ObservationSettings  settings_;
     std::deque<AdcWord>  crossing_;
@@ -83,6 +88,7 @@ private:
     uint8_t              read_count_ = 0;
     int                  difference_ = -1;
     bool                 slipped_ = false;
+    int                  latency_offset_ = 0;
     uint32_t             slip_count_ = 0;
 };
 
