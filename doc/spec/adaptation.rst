@@ -173,6 +173,11 @@ A single capture holds under two symbols per carrier, so the image estimate
 from one capture was 10 dB noisier than the image itself (-37 dB against
 -32 dB). Summing 32 captures brings the error below -50 dB.
 
+After a restart of the crossing that comes up one word late, the stored
+alignment is half a sample off. Re-estimated before the next block, it
+leaves the NMSE at -48 dB. Kept, it let the tables absorb the shift and
+climb to 1.95 of unity (``runs/crossing-restart``).
+
 Time per adaptation block
 -------------------------
 

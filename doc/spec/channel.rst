@@ -149,6 +149,17 @@ near 53.2 samples for path 0 and 60.3 for path 1, including the DAC, the
 amplifier, the IF filter, the crossing, the half-band and the fixed sample
 of the Farrow stage.
 
+Closed-loop runs
+----------------
+
+``flagtail::ClosedLoop`` steps both transmit paths at every sample. The
+channel and the observation are simulated only over a warm-up of 1280
+samples and the captures of a block, and only for the path that the
+coupler selects. Each observed stretch starts with empty filters and a
+crossing of nominal latency, which stands for a path that was observed
+without a restart. Blocks are 60,000 samples (1.5 ms) apart, with their 8
+captures spread evenly between.
+
 Verification
 ------------
 
