@@ -1,7 +1,8 @@
 // ============================================================================
 // cases_transmit.cpp
-// Carrier, FIFO, latency and table cases
+// Carrier, FIFO, bank swap and table cases
 // ============================================================================
+#include <cmath>
 #include <cstdio>
 
 #include "cases.hpp"
@@ -11,6 +12,429 @@
 namespace tb {
 
 namespace {
+
+constexpr int table_taps = 3;
+constexpr int pulse_length = 128;
+constexpr uint16_t unity_gain = 0x8000;
+constexpr int slot_symbols = 255;
+
+// Carrier offsets of each path, spread over the 5 MHz span
+double carrier_frequency(int path, int carrier) { return -2.1e6 + 0.6e6 * carrier + 25e3 * path; }
+
+// Gain of one table entry: unity on tap 0 with a slope and a small phase
+// turn, a little of the same on tap 1, zero on the others
+flagtail::Sample table_gain(int variant, int tap, int entry) {
+    if (variant == 0) return {tap == 0 ? 32768 : 0, 0};
+    if (tap == 0) return {32768 - 40 * entry, 12 * entry - 1500};
+    if (tap == 1) return {-900 + 3 * entry, 700 - 2 * entry};
+    return {0, 0};
+}
+
+// ----------------------------------------------------------------------------
+// Gain tables and their bank state
+// ----------------------------------------------------------------------------
+
+uint32_t bank_register(int path, uint32_t offset) {
+    return registers::path_base[path] + registers::table_bank_state + offset;
+}
+
+// Polls the bank status until the condition holds
+std::optional<uint32_t> wait_bank(Rig& rig, int path, uint32_t mask, uint32_t value, Time limit) {
+    const Time end = rig.bench.now() + limit;
+    while (rig.bench.now() < end) {
+        const auto status = rig.host.read(bank_register(path, registers::bank_status));
+        if (status && status->status == status_done && (status->data & mask) == value) return status->data;
+        rig.bench.run_for(microseconds(2));
+    }
+    return std::nullopt;
+}
+
+// Writes every entry of the inactive bank, I word then Q word
+bool write_table(Rig& rig, Checks& checks, int path, int variant, flagtail::Predistorter& model, int bank) {
+    std::vector<RegisterOperation> batch;
+    bool good = true;
+    for (int tap = 0; tap < table_taps && good; ++tap) {
+        for (int entry = 0; entry < static_cast<int>(registers::table_entries) && good; ++entry) {
+            const flagtail::Sample gain = table_gain(variant, tap, entry);
+            const uint32_t address = registers::table_entry(path, tap, entry);
+            batch.push_back({command_write, address, static_cast<uint32_t>(gain.i) & 0x3FFFF, 0});
+            batch.push_back({command_write, address + 4, static_cast<uint32_t>(gain.q) & 0x3FFFF, 0});
+            model.write_table(bank, tap, entry, gain);
+            if (batch.size() == 128) {
+                const auto answers = rig.host.transact(batch);
+                good = answers.has_value();
+                for (size_t n = 0; good && n < answers->size(); ++n) good = (*answers)[n].status == status_done;
+                batch.clear();
+            }
+        }
+    }
+    return checks.expect(good, "table " + std::to_string(variant) + " written to bank " + std::to_string(bank) +
+                                   " of path " + std::to_string(path));
+}
+
+// Reads the inactive bank back through the window and compares it
+bool read_table(Rig& rig, Checks& checks, int path, const flagtail::Predistorter& model, int bank) {
+    int wrong = 0;
+    int unanswered = 0;
+    for (int tap = 0; tap < table_taps; ++tap) {
+        for (int first = 0; first < static_cast<int>(registers::table_entries); first += 32) {
+            std::vector<RegisterOperation> batch;
+            for (int entry = first; entry < first + 32; ++entry) {
+                batch.push_back({command_read, registers::table_entry(path, tap, entry), 0, 0});
+                batch.push_back({command_read, registers::table_entry(path, tap, entry) + 4, 0, 0});
+            }
+            const auto answers = rig.host.transact(batch);
+            if (!answers) {
+                ++unanswered;
+                continue;
+            }
+            for (int entry = first; entry < first + 32; ++entry) {
+                const flagtail::Sample expected = model.read_table(bank, tap, entry);
+                const RegisterOperation& i = (*answers)[2 * (entry - first)];
+                const RegisterOperation& q = (*answers)[2 * (entry - first) + 1];
+                const bool same = i.status == status_done && q.status == status_done &&
+                                  static_cast<int32_t>(i.data) == expected.i && static_cast<int32_t>(q.data) == expected.q;
+                if (!same) ++wrong;
+            }
+        }
+    }
+    return checks.expect(wrong == 0 && unanswered == 0, "bank " + std::to_string(bank) + " of path " +
+                                                            std::to_string(path) + " read back",
+                         std::to_string(wrong) + " entries differ, " + std::to_string(unanswered) + " reads lost");
+}
+
+// Swap to the written bank, then confirm it, so the other bank is writable
+bool swap_and_confirm(Rig& rig, Checks& checks, int path, int& active) {
+    const auto swap = must_write(rig, checks, bank_register(path, registers::bank_control), registers::bank_request_swap);
+    if (!swap) return false;
+    if (swap->status != status_done) {
+        const auto status = rig.host.read(bank_register(path, registers::bank_status));
+        const auto observation = rig.host.read(registers::observation_register);
+        return checks.expect(false, "swap of path " + std::to_string(path) + " taken",
+                             "bank status " + (status ? hex(status->data) : std::string("unread")) + ", observation " +
+                                 (observation ? hex(observation->data) : std::string("unread")));
+    }
+    const auto swapped = wait_bank(rig, path, registers::bank_swap_pending | registers::bank_active,
+                                   (active ^ 1) ? registers::bank_active : 0, microseconds(100));
+    if (!checks.expect(swapped.has_value(), "path " + std::to_string(path) + " reads the new bank")) return false;
+    active ^= 1;
+
+    const auto confirm =
+        must_write(rig, checks, bank_register(path, registers::bank_control), registers::bank_request_confirm);
+    const auto confirmed = wait_bank(rig, path, registers::bank_confirmed | registers::bank_writable,
+                                     registers::bank_confirmed | registers::bank_writable, microseconds(100));
+    return checks.expect(confirm && confirm->status == status_done && confirmed.has_value(),
+                         "path " + std::to_string(path) + " confirmed and writable");
+}
+
+// Hann pulse with a centre tap of one, into the inactive pulse bank, swapped in
+bool load_pulse(Rig& rig, Checks& checks, int path, flagtail::PeakCancellation& model, int& active) {
+    const uint32_t state = registers::path_base[path] + registers::pulse_bank_state;
+    const auto status = rig.host.read(state + registers::bank_status);
+    if (!status || status->status != status_done || !(status->data & registers::bank_writable))
+        return checks.expect(false, "pulse window of path " + std::to_string(path) + " writable");
+    active = static_cast<int>(status->data & registers::bank_active);
+
+    std::vector<RegisterOperation> batch;
+    bool good = true;
+    for (int tap = 0; tap < pulse_length && good; ++tap) {
+        const int32_t value = static_cast<int32_t>(std::lround(32768.0 * (1.0 - std::cos(2.0 * M_PI * tap / pulse_length))));
+        const uint32_t address = registers::path_base[path] + registers::pulse_window + 8u * static_cast<uint32_t>(tap);
+        batch.push_back({command_write, address, static_cast<uint32_t>(value), 0});
+        batch.push_back({command_write, address + 4, 0, 0});
+        model.write_pulse(active ^ 1, tap, value, 0);
+        if (batch.size() == 128) {
+            const auto answers = rig.host.transact(batch);
+            good = answers.has_value();
+            for (size_t n = 0; good && n < answers->size(); ++n) good = (*answers)[n].status == status_done;
+            batch.clear();
+        }
+    }
+    if (!checks.expect(good, "pulse written to path " + std::to_string(path))) return false;
+
+    const auto swap = must_write(rig, checks, state + registers::bank_control, registers::bank_request_swap);
+    if (!swap || swap->status != status_done) return checks.expect(false, "pulse swap taken");
+    const Time end = rig.bench.now() + microseconds(200);
+    while (rig.bench.now() < end) {
+        const auto now = rig.host.read(state + registers::bank_status);
+        if (now && now->status == status_done && !(now->data & registers::bank_swap_pending) &&
+            (now->data & registers::bank_active) == static_cast<uint32_t>(active ^ 1)) {
+            active ^= 1;
+            return checks.expect(true, "pulse bank of path " + std::to_string(path) + " swapped");
+        }
+        rig.bench.run_for(microseconds(5));
+    }
+    return checks.expect(false, "pulse bank of path " + std::to_string(path) + " swapped");
+}
+
+// ----------------------------------------------------------------------------
+// Common traffic set-up
+// ----------------------------------------------------------------------------
+
+struct Setup {
+    std::array<flagtail::Predistorter, 2> tables = {flagtail::Predistorter(table_taps),
+                                                    flagtail::Predistorter(table_taps)};
+    std::array<flagtail::PeakCancellation, 2> pulses = {
+        flagtail::PeakCancellation(flagtail::PeakCancellationConfig{pulse_length, 4}),
+        flagtail::PeakCancellation(flagtail::PeakCancellationConfig{pulse_length, 4})};
+    std::array<int, 2> active = {0, 0};
+    std::array<int, 2> pulse_active = {0, 0};
+    uint32_t play = 0;  // first symbol that the carriers play
+};
+
+// Unity tables live on both paths, eight carriers configured on each, and the
+// symbol at which the carriers start to play
+bool set_up_traffic(Rig& rig, Checks& checks, Traffic& traffic, Setup& setup) {
+    if (!bring_up(rig, checks)) return false;
+
+    // The timeline starts at a sample reset of its own, with the event log
+    // empty and the banks recorded at count 0
+    must_write(rig, checks, registers::reset_hold, registers::hold_sample);
+    must_write(rig, checks, registers::reset_hold, 0);
+    rig.bench.run_for(microseconds(5));
+    if (!traffic.drain_log(checks) || !enable_transmit(rig, checks)) return false;
+    int loaded = 0;
+    for (const LogRecord& record : traffic.records()) loaded += record.count == 0 && (record.kind == 2 || record.kind == 3);
+    checks.expect(loaded == 4, "four bank records at count 0", std::to_string(loaded));
+
+    // A slip seen while the observation crossing started freezes the tables
+    must_write(rig, checks, registers::observation_register, 2);
+    const auto observation = must_read(rig, checks, registers::observation_register);
+    if (!checks.expect(observation && (observation->data & 0x3) == 0x1, "observation valid with no slip",
+                       observation ? hex(observation->data) : ""))
+        return false;
+
+    for (int path = 0; path < 2; ++path) {
+        const auto status = wait_bank(rig, path, registers::bank_writable, registers::bank_writable, microseconds(50));
+        if (!checks.expect(status.has_value(), "table window of path " + std::to_string(path) + " writable")) return false;
+        setup.active[path] = static_cast<int>(*status & registers::bank_active);
+        const int inactive = setup.active[path] ^ 1;
+        if (!write_table(rig, checks, path, 0, setup.tables[path], inactive)) return false;
+        if (!read_table(rig, checks, path, setup.tables[path], inactive)) return false;
+        if (!swap_and_confirm(rig, checks, path, setup.active[path])) return false;
+        if (!load_pulse(rig, checks, path, setup.pulses[path], setup.pulse_active[path])) return false;
+    }
+    if (!traffic.drain_log(checks)) return false;
+
+    // The log holds 16 records, so it is read after every carrier
+    for (int path = 0; path < 2; ++path)
+        for (int carrier = 0; carrier < 8; ++carrier)
+            if (!traffic.configure(checks, path, carrier, carrier_frequency(path, carrier), unity_gain) ||
+                !traffic.drain_log(checks))
+                return false;
+
+    // Taken at the next slot boundary, which is muted, then played from the one after
+    setup.play = (traffic.symbol_count() / slot_symbols + 2) * slot_symbols;
+    return true;
+}
+
+// Compares both paths from the release to the last complete DAC sample
+void compare_paths(Rig& rig, Checks& checks, Traffic& traffic, const Setup& setup, uint64_t first_symbol) {
+    Bench& bench = rig.bench;
+    if (!traffic.drain_log(checks)) return;
+    const uint64_t samples = bench.device.probe().sample_count;
+    const auto streams = traffic.expected(samples, setup.tables, setup.pulses);
+    if (bench.sample_releases().empty()) return;
+
+    const uint64_t latency = 2 * (pulse_length / 2 + 13) + 16 + 2;
+    const uint64_t first = first_symbol * 20000 / 9;  // sample of the first symbol tick of interest
+    for (int path = 0; path < 2; ++path) {
+        const std::vector<ExpectedSample>& expected = streams[path];
+        const uint64_t origin = bench.sample_releases().back().counter[path] + latency;
+        const uint64_t last = expected.size() > 600 ? expected.size() - 600 : 0;
+        uint64_t energy = 0;
+        for (uint64_t n = first; n <= last && n < expected.size(); ++n) energy += expected[n].i != 0 || expected[n].q != 0;
+        const Comparison result = compare_stream(bench.dac[path].samples(), expected, origin, 0, last);
+        checks.expect(result.exact() && energy > 1000, "path " + std::to_string(path) + " DAC words equal the model",
+                      result.summary() + ", " + std::to_string(energy) + " nonzero");
+        if (!result.exact()) {
+            const auto found = find_origin(bench.dac[path].samples(), expected, first + 2000, 64);
+            std::printf("  note  path %d: model run found at origin %s, expected %llu\n", path,
+                        found ? std::to_string(*found).c_str() : "nowhere", static_cast<unsigned long long>(origin));
+        }
+    }
+}
+
+// Runs until the symbol count reaches the target
+bool run_to_symbol(Rig& rig, Checks& checks, Traffic& traffic, uint32_t symbol) {
+    const Time limit = rig.bench.now() + microseconds(60.0 * (symbol - traffic.symbol_count() + 2));
+    while (traffic.symbol_count() < symbol && rig.bench.now() < limit) rig.bench.run_for(microseconds(50));
+    return checks.expect(traffic.symbol_count() >= symbol, "symbol " + std::to_string(symbol) + " reached");
+}
+
+// ============================================================================
+// Cases
+// ============================================================================
+
+// Eight carriers on each path from blocks of 16 symbols, compared word for word
+void carrier_traffic(Checks& checks, const RunOptions& options) {
+    BenchConfig config;
+    config.oscillator_ppm = 30.0;
+    config.oscillator_drift = 2.0;
+    config.eth_rx_ppm = 60.0;
+    Rig rig(config);
+    Traffic traffic(rig);
+    Setup setup;
+    if (!set_up_traffic(rig, checks, traffic, setup)) return;
+
+    const int length = options.full ? 255 : 16;
+    const uint16_t epoch = traffic.epoch();
+    for (int path = 0; path < 2; ++path)
+        for (int carrier = 0; carrier < 8; ++carrier) traffic.send(traffic.block(path, carrier, setup.play, length, epoch));
+    bool decided = true;
+    for (const SentBlock& sent : traffic.blocks())
+        decided = decided && !sent.ambiguous && sent.verdict == flagtail::BlockVerdict::Written;
+    checks.expect(decided, "every block on time, none near a verdict boundary");
+
+    if (!run_to_symbol(rig, checks, traffic, setup.play + length + 24)) return;
+    compare_paths(rig, checks, traffic, setup, setup.play);
+}
+
+CaseRegistration carrier_traffic_case({"top_carrier_traffic", "16 carriers, both paths word for word", true,
+                                       carrier_traffic});
+
+// A dropped, a late, a far-ahead and an old-epoch block among good ones
+void fifo_faults(Checks& checks, const RunOptions&) {
+    Rig rig(BenchConfig{});
+    Traffic traffic(rig);
+    Setup setup;
+    if (!set_up_traffic(rig, checks, traffic, setup)) return;
+
+    const uint32_t play = setup.play;
+    const uint16_t epoch = traffic.epoch();
+
+    // Carrier 0: good, lost to its FCS, good again at its own stamp
+    traffic.send(traffic.block(0, 0, play, 8, epoch));
+    traffic.send(traffic.block(0, 0, play + 8, 24, epoch), true);
+    traffic.send(traffic.block(0, 0, play + 32, 8, epoch));
+
+    // Carrier 2: stamped 2048 ahead of a live slot, which it would overwrite
+    traffic.send(traffic.block(0, 2, play, 8, epoch));
+    traffic.send(traffic.block(0, 2, play + 2048, 8, epoch));
+
+    // Carrier 3: an old epoch, then a good block
+    traffic.send(traffic.block(0, 3, play, 8, static_cast<uint16_t>(epoch - 1)));
+    traffic.send(traffic.block(0, 3, play + 20, 8, epoch));
+
+    // Path 1 plays all eight carriers as a reference
+    for (int carrier = 0; carrier < 8; ++carrier) traffic.send(traffic.block(1, carrier, play, 40, epoch));
+
+    // Carrier 1: a block whose stamp has passed by the time it arrives
+    if (!run_to_symbol(rig, checks, traffic, play + 4)) return;
+    traffic.send(traffic.block(0, 1, play + 2, 8, epoch));
+    traffic.send(traffic.block(0, 1, play + 30, 8, epoch));
+
+    // Verdicts the carrier FIFO must reach
+    using flagtail::BlockVerdict;
+    const std::vector<SentBlock>& sent = traffic.blocks();
+    checks.expect(sent[4].verdict == BlockVerdict::Ahead && sent[5].verdict == BlockVerdict::OldEpoch &&
+                      sent[15].verdict == BlockVerdict::Late,
+                  "ahead, old-epoch and late blocks sent as planned");
+    bool clear = true;
+    for (const SentBlock& block : sent) clear = clear && !block.ambiguous;
+    checks.expect(clear, "no block near a verdict boundary");
+
+    if (!run_to_symbol(rig, checks, traffic, play + 64)) return;
+    compare_paths(rig, checks, traffic, setup, play);
+}
+
+CaseRegistration fifo_faults_case({"top_fifo_faults", "DR-8, dropped, late, ahead and old blocks", true, fifo_faults});
+
+// During traffic: a second table swapped in at a stated count, a threshold
+// written, all with the control clock drifting against clk_sample
+void bank_swap_drift(Checks& checks, const RunOptions&) {
+    BenchConfig config;
+    config.oscillator_ppm = -40.0;
+    config.oscillator_drift = 8.0;
+    Rig rig(config);
+    Traffic traffic(rig);
+    Setup setup;
+    if (!set_up_traffic(rig, checks, traffic, setup)) return;
+
+    const uint16_t epoch = traffic.epoch();
+    for (int path = 0; path < 2; ++path)
+        for (int carrier = 0; carrier < 8; ++carrier) traffic.send(traffic.block(path, carrier, setup.play, 80, epoch));
+    if (!run_to_symbol(rig, checks, traffic, setup.play + 4)) return;
+
+    // Second table into the inactive bank of path 0 while the first plays
+    const int inactive = setup.active[0] ^ 1;
+    if (!write_table(rig, checks, 0, 1, setup.tables[0], inactive)) return;
+    if (!read_table(rig, checks, 0, setup.tables[0], inactive)) return;
+
+    // Swap at a stated count about 40 us ahead, then back to as soon as possible
+    const uint64_t at = rig.bench.device.probe().sample_count + 1600;
+    must_write(rig, checks, registers::event_time_low, static_cast<uint32_t>(at));
+    must_write(rig, checks, registers::event_time_high, static_cast<uint32_t>(at >> 32));
+    must_write(rig, checks, registers::event_control, 0);
+    const auto swap = must_write(rig, checks, bank_register(0, registers::bank_control), registers::bank_request_swap);
+    must_write(rig, checks, registers::event_control, 1);
+    checks.expect(swap && swap->status == status_done, "swap at a stated count taken");
+
+    // A staged host write on path 1 while the swap is on its way
+    must_write(rig, checks, registers::path_base[1] + registers::cfr_threshold, 40000);
+
+    // Well past the swap, while the carriers still play
+    const uint32_t after = static_cast<uint32_t>(at * 9 / 20000) + 10;
+    checks.expect(after < setup.play + 50, "swap falls inside the blocks", std::to_string(after));
+    if (!run_to_symbol(rig, checks, traffic, after)) return;
+    const auto status = must_read(rig, checks, bank_register(0, registers::bank_status));
+    const auto count = must_read(rig, checks, bank_register(0, registers::bank_swap_count_low));
+    checks.expect(status && (status->data & (registers::bank_active | registers::bank_swap_pending)) ==
+                                static_cast<uint32_t>(inactive),
+                  "path 0 reads the second table", status ? hex(status->data) : "");
+    checks.expect(count && count->data == static_cast<uint32_t>(at), "swap count register holds the stated count",
+                  count ? std::to_string(count->data) + " against " + std::to_string(at) : "");
+    compare_paths(rig, checks, traffic, setup, setup.play);
+
+    checks.expect(traffic.model_peaks()[1] > 0, "threshold written during traffic cuts peaks",
+                  std::to_string(traffic.model_peaks()[1]) + " in the model");
+
+    bool logged = false;
+    for (const LogRecord& record : traffic.records())
+        logged = logged || (record.kind == 2 && record.count == at &&
+                            record.address == registers::path_base[0] + registers::table_bank_state &&
+                            record.data == static_cast<uint32_t>(inactive));
+    checks.expect(logged, "swap recorded at the stated count");
+}
+
+CaseRegistration bank_swap_case({"top_bank_swap_drift", "DR-4, swap and host write during traffic", true,
+                                 bank_swap_drift});
+
+// Peak-cancellation registers against the model after peaks on both paths
+void cfr_registers(Checks& checks, const RunOptions&) {
+    Rig rig(BenchConfig{});
+    Traffic traffic(rig);
+    Setup setup;
+    if (!set_up_traffic(rig, checks, traffic, setup)) return;
+
+    const uint16_t epoch = traffic.epoch();
+    for (int path = 0; path < 2; ++path) {
+        must_write(rig, checks, registers::path_base[path] + registers::cfr_threshold, 36000 + 4000 * path);
+        for (int carrier = 0; carrier < 8; ++carrier) traffic.send(traffic.block(path, carrier, setup.play, 24, epoch));
+    }
+    if (!traffic.drain_log(checks) || !run_to_symbol(rig, checks, traffic, setup.play + 48)) return;
+    compare_paths(rig, checks, traffic, setup, setup.play);
+
+    for (int path = 0; path < 2; ++path) {
+        const uint32_t base = registers::path_base[path];
+        const auto config = must_read(rig, checks, base + registers::cfr_config);
+        const auto peaks = must_read(rig, checks, base + registers::cfr_peaks);
+        const auto threshold = must_read(rig, checks, base + registers::cfr_threshold);
+        const std::string label = " of path " + std::to_string(path);
+        checks.expect(config && config->status == status_done && (config->data & 0x7FF) == pulse_length &&
+                          ((config->data >> 16) & 0xF) == 4,
+                      "cfr_config" + label, config ? hex(config->data) : "");
+        checks.expect(threshold && threshold->data == static_cast<uint32_t>(36000 + 4000 * path),
+                      "cfr_threshold" + label, threshold ? std::to_string(threshold->data) : "");
+        checks.expect(traffic.model_peaks()[path] > 0 && peaks && peaks->data == traffic.model_peaks()[path],
+                      "cfr_peaks" + label + " as in the model",
+                      (peaks ? std::to_string(peaks->data) : std::string("unread")) + " against " +
+                          std::to_string(traffic.model_peaks()[path]));
+    }
+}
+
+CaseRegistration cfr_registers_case({"top_cfr_registers", "peak-cancellation registers during traffic", false,
+                                     cfr_registers});
 
 }  // namespace
 

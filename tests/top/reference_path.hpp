@@ -19,8 +19,19 @@ namespace tb {
 // pulses are kept by the caller across releases, as the RAMs keep them.
 class ReferencePath {
 public:
-    ReferencePath(int taps, int pulse_length)
-        : cancellation_(flagtail::PeakCancellationConfig{pulse_length, 4}), predistorter_(taps) {}
+    // Copies of the RAM contents as written; the unit state starts empty
+    ReferencePath(const flagtail::Predistorter& tables, const flagtail::PeakCancellation& pulses)
+        : cancellation_(pulses.config()), predistorter_(tables.taps()) {
+        for (int bank = 0; bank < 2; ++bank) {
+            for (int tap = 0; tap < tables.taps(); ++tap)
+                for (int entry = 0; entry < flagtail::Predistorter::kEntries; ++entry)
+                    predistorter_.write_table(bank, tap, entry, tables.read_table(bank, tap, entry));
+            for (int tap = 0; tap < pulses.config().pulse_length; ++tap) {
+                const flagtail::Sample value = pulses.read_pulse(bank, tap);
+                cancellation_.write_pulse(bank, tap, value.i, value.q);
+            }
+        }
+    }
 
     flagtail::Baseband& baseband() { return baseband_; }
     flagtail::PeakCancellation& cancellation() { return cancellation_; }

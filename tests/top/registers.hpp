@@ -59,6 +59,15 @@ constexpr uint32_t first_window_measured = 1u << 10;
 constexpr uint32_t mute_condition = 1u << 11;
 
 // ----------------------------------------------------------------------------
+// Events block
+// ----------------------------------------------------------------------------
+constexpr uint32_t event_time_low = 0x002000;
+constexpr uint32_t event_time_high = 0x002004;
+constexpr uint32_t event_control = 0x002008;
+constexpr uint32_t epoch_register = 0x002030;
+constexpr uint32_t observation_register = 0x002034;
+
+// ----------------------------------------------------------------------------
 // Transmit path layout, offsets from the path base
 // ----------------------------------------------------------------------------
 constexpr uint32_t carrier_settings = 0x0000;
@@ -68,7 +77,23 @@ constexpr uint32_t cancellation_control = 0x0400;
 constexpr uint32_t cfr_threshold = 0x0400;
 constexpr uint32_t cfr_pulse_bank = 0x0404;
 constexpr uint32_t cfr_config = 0x0408;
+constexpr uint32_t cfr_peaks = 0x040C;
 constexpr uint32_t predistorter_control = 0x0800;
+
+// Bank state, pulse at 0x0480 and gain table at 0x0880
+constexpr uint32_t pulse_bank_state = 0x0480;
+constexpr uint32_t table_bank_state = 0x0880;
+constexpr uint32_t bank_control = 0x00;
+constexpr uint32_t bank_status = 0x04;
+constexpr uint32_t bank_swap_count_low = 0x08;
+constexpr uint32_t bank_request_swap = 1;
+constexpr uint32_t bank_request_confirm = 2;
+constexpr uint32_t bank_active = 1u << 0;
+constexpr uint32_t bank_confirmed = 1u << 2;
+constexpr uint32_t bank_swap_pending = 1u << 3;
+constexpr uint32_t bank_mark_pending = 1u << 4;
+constexpr uint32_t bank_writable = 1u << 5;
+constexpr uint32_t bank_write_bank = 1u << 6;
 constexpr uint32_t pulse_window = 0x4000;
 constexpr uint32_t table_window = 0x8000;
 constexpr uint32_t table_entries = 256;

@@ -5,6 +5,7 @@
 #include "scoreboard.hpp"
 
 #include <algorithm>
+#include <cstdlib>
 #include <cstdio>
 
 namespace tb {
@@ -26,7 +27,10 @@ std::string Comparison::summary() const {
                   static_cast<unsigned long long>(compared), static_cast<unsigned long long>(mismatched),
                   static_cast<unsigned long long>(missing));
     std::string result = text;
-    if (first_bad >= 0) result += ", first at sample " + std::to_string(first_bad) + " (" + first_detail + ")";
+    if (first_bad >= 0) {
+        result += ", first at sample " + std::to_string(first_bad) + " (" + first_detail + ")";
+        result += ", largest error " + std::to_string(largest_error) + " LSB at sample " + std::to_string(largest_at);
+    }
     return result;
 }
 
@@ -39,7 +43,14 @@ Comparison compare_stream(const std::vector<DacSample>& observed, const std::vec
         const bool missing = sample == nullptr;
         const bool wrong = !missing && (sample->i != expected[n].i || sample->q != expected[n].q);
         if (missing) ++result.missing;
-        if (wrong) ++result.mismatched;
+        if (wrong) {
+            ++result.mismatched;
+            const int32_t error = std::max(std::abs(sample->i - expected[n].i), std::abs(sample->q - expected[n].q));
+            if (error > result.largest_error) {
+                result.largest_error = error;
+                result.largest_at = static_cast<int64_t>(n);
+            }
+        }
         if ((missing || wrong) && result.first_bad < 0) {
             result.first_bad = static_cast<int64_t>(n);
             char text[160];

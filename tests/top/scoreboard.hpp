@@ -24,6 +24,8 @@ struct Comparison {
     uint64_t missing = 0;  // no framed DAC sample at the expected counter
     int64_t first_bad = -1;
     std::string first_detail;
+    int32_t largest_error = 0;   // in LSBs, either part
+    int64_t largest_at = -1;
 
     bool exact() const { return compared > 0 && mismatched == 0 && missing == 0; }
     std::string summary() const;

@@ -5,6 +5,7 @@
 #include "traffic.hpp"
 
 #include <algorithm>
+#include <map>
 
 #include "registers.hpp"
 
@@ -19,18 +20,42 @@ bool Traffic::configure(Checks& checks, int path, int carrier, double frequency_
                                              {command_write, base + 0x0, 0x3, 0}});
     bool good = answers.has_value();
     for (size_t n = 0; good && n < answers->size(); ++n) good = (*answers)[n].status == status_done;
-    if (!checks.expect(good, "settings of path " + std::to_string(path) + " carrier " + std::to_string(carrier)))
-        return false;
+    return checks.expect(good, "settings of path " + std::to_string(path) + " carrier " + std::to_string(carrier));
+}
 
-    SentSettings sent;
-    sent.path = path;
-    sent.carrier = carrier;
-    sent.settings.enable = true;
-    sent.settings.frequency = word;
-    sent.settings.gain = gain;
-    sent.symbol_count = symbol_count();
-    settings_.push_back(sent);
-    return true;
+bool Traffic::drain_log(Checks& checks) {
+    constexpr uint32_t events = registers::events_base;
+    for (int round = 0; round < 64; ++round) {
+        std::vector<RegisterOperation> batch;
+        for (int n = 0; n < 8; ++n) {
+            batch.push_back({command_read, events + 0x10, 0, 0});
+            batch.push_back({command_read, events + 0x14, 0, 0});
+            batch.push_back({command_read, events + 0x18, 0, 0});
+            batch.push_back({command_read, events + 0x1C, 0, 0});
+            batch.push_back({command_read, events + 0x20, 0, 0});
+        }
+        const auto answers = rig_.host.transact(batch);
+        if (!answers) return checks.expect(false, "event log read");
+        for (size_t n = 0; n < answers->size(); n += 5) {
+            const uint32_t status = (*answers)[n].data;
+            if (status & 2)
+                return checks.expect(false, "event log without overflow",
+                                     std::to_string(records_.size()) + " records read before");
+            if (!(status & 1)) return true;
+            LogRecord record;
+            const uint32_t high = (*answers)[n + 2].data;
+            record.count = (uint64_t{high & 0xFFFF} << 32) | (*answers)[n + 1].data;
+            record.kind = static_cast<int>((high >> 16) & 7);
+            record.late = (high >> 19) & 1;
+            record.path = static_cast<int>((high >> 20) & 1);
+            record.address = (*answers)[n + 3].data & 0xFFFFFF;
+            record.data = (*answers)[n + 4].data;
+            record.read_at = rig_.bench.now();
+            if ((*answers)[n + 4].status != status_done) return checks.expect(false, "event log record removed");
+            records_.push_back(record);
+        }
+    }
+    return checks.expect(false, "event log emptied");
 }
 
 SymbolBlock Traffic::block(int path, int carrier, uint32_t stamp, size_t length, uint16_t epoch) {
@@ -52,6 +77,7 @@ void Traffic::send(const SymbolBlock& block, bool corrupt) {
 
     // The FIFO decides once the FCS has been checked, a few cycles later
     SentBlock sent;
+    sent.sent_at = bench.now();
     sent.block = block;
     sent.corrupt = corrupt;
     sent.position = symbol_count();
@@ -61,32 +87,65 @@ void Traffic::send(const SymbolBlock& block, bool corrupt) {
     blocks_.push_back(sent);
 }
 
-std::array<std::vector<ExpectedSample>, 2> Traffic::expected(uint64_t samples, int taps, int pulse_length,
-                                                             const std::array<flagtail::Predistorter, 2>* tables) const {
+std::array<std::vector<ExpectedSample>, 2> Traffic::expected(
+    uint64_t samples, const std::array<flagtail::Predistorter, 2>& tables,
+    const std::array<flagtail::PeakCancellation, 2>& pulses) const {
     std::array<std::vector<ExpectedSample>, 2> streams;
-    std::array<ReferencePath, 2> paths = {ReferencePath(taps, pulse_length), ReferencePath(taps, pulse_length)};
-    if (tables)
-        for (int path = 0; path < 2; ++path) paths[path].predistorter() = (*tables)[path];
+    std::array<ReferencePath, 2> paths = {ReferencePath(tables[0], pulses[0]), ReferencePath(tables[1], pulses[1])};
 
-    // Blocks enter the FIFO model in the order the FPGA decided them
+    // Only what happened after the last release of reset_sample
+    const auto& releases = rig_.bench.sample_releases();
+    const Time release = releases.empty() ? 0 : releases.back().time;
+    std::vector<SentBlock> pending;
+    for (const SentBlock& sent : blocks_)
+        if (sent.sent_at > release) pending.push_back(sent);
+
+    // Carrier writes are held per carrier until the control word commits them
+    std::array<std::array<flagtail::CarrierSettings, 8>, 2> staged{};
+    std::array<std::array<std::multimap<uint64_t, flagtail::CarrierSettings>, 8>, 2> committed;
+    for (const LogRecord& record : records_) {
+        if (record.read_at <= release) continue;
+        const int path = record.address >= registers::path_base[1] ? 1 : 0;
+        const uint32_t offset = record.address - registers::path_base[path];
+        if (record.kind == 1 && offset < 0x80) {
+            flagtail::CarrierSettings& settings = staged[path][offset / 16];
+            if (offset % 16 == 4) settings.frequency = record.data;
+            if (offset % 16 == 8) settings.gain = static_cast<uint16_t>(record.data);
+            if (offset % 16 == 0) {
+                settings.enable = record.data & 1;
+                committed[path][offset / 16].emplace(record.count, settings);
+            }
+        } else if (record.kind == 2 && offset == 0x0880) {
+            if (record.count == 0)
+                paths[path].set_table_bank(static_cast<int>(record.data & 1));
+            else
+                paths[path].table_swap_event(record.count, static_cast<int>(record.data & 1));
+        } else if (record.kind == 3 && offset == 0x0480) {
+            if (record.count == 0)
+                paths[path].set_pulse_bank(static_cast<int>(record.data & 1));
+            else
+                paths[path].pulse_swap_event(record.count, static_cast<int>(record.data & 1));
+        } else if (record.kind == 5 && offset == registers::cfr_threshold) {
+            paths[path].threshold_event(record.count, record.data & 0x1FFFF);
+        }
+    }
+
     flagtail::CarrierFifo fifo;
-    std::vector<SentBlock> pending(blocks_.begin(), blocks_.end());
-    std::vector<SentSettings> settings(settings_.begin(), settings_.end());
     const uint16_t epoch_now = epoch();
-
     for (uint64_t sample = 0; sample < samples; ++sample) {
         const bool tick = paths[0].symbol_tick();
         const uint32_t symbol = paths[0].symbol_count();
 
-        // Settings landed while this symbol was the current one
-        for (auto it = settings.begin(); it != settings.end();) {
-            if (tick && it->symbol_count < symbol) {
-                paths[it->path].baseband().set_pending(it->carrier, it->settings);
-                it = settings.erase(it);
-            } else {
-                ++it;
+        // A set committed at count C is taken at the first slot boundary after C
+        for (int path = 0; path < 2; ++path)
+            for (int carrier = 0; carrier < 8; ++carrier) {
+                auto& sets = committed[path][carrier];
+                while (!sets.empty() && sets.begin()->first < sample) {
+                    paths[path].baseband().set_pending(carrier, sets.begin()->second);
+                    sets.erase(sets.begin());
+                }
             }
-        }
+
         for (auto it = pending.begin(); it != pending.end();) {
             if (tick && it->position <= symbol) {
                 if (!it->corrupt) {
@@ -115,6 +174,7 @@ std::array<std::vector<ExpectedSample>, 2> Traffic::expected(uint64_t samples, i
             if (output) streams[path].push_back(*output);
         }
     }
+    for (int path = 0; path < 2; ++path) model_peaks_[path] = paths[path].cancellation().counts().detected;
     return streams;
 }
 

@@ -20,24 +20,32 @@ struct SentBlock {
     SymbolBlock block;
     bool corrupt = false;
     uint32_t position = 0;  // next symbol to be read when the FCS was checked
+    Time sent_at = 0;
     flagtail::BlockVerdict verdict = flagtail::BlockVerdict::Written;
     bool ambiguous = false;
 };
 
-// Settings written over the network and the symbol count at which they landed
-struct SentSettings {
+// One record of the event log
+struct LogRecord {
+    uint64_t count = 0;
+    int kind = 0;
+    bool late = false;
     int path = 0;
-    int carrier = 0;
-    flagtail::CarrierSettings settings;
-    uint32_t symbol_count = 0;
+    uint32_t address = 0;
+    uint32_t data = 0;
+    Time read_at = 0;
 };
 
 class Traffic {
 public:
     explicit Traffic(Rig& rig) : rig_(rig) {}
 
-    // Carrier registers: frequency and gain first, then enable with apply
+    // Carrier registers: frequency and gain first, then the control word
     bool configure(Checks& checks, int path, int carrier, double frequency_hz, uint16_t gain);
+
+    // Reads the event log until it is empty; false on an overflow or a bad read
+    bool drain_log(Checks& checks);
+    const std::vector<LogRecord>& records() const { return records_; }
 
     // Sends one block and waits until its last byte has crossed the PHY
     void send(const SymbolBlock& block, bool corrupt = false);
@@ -50,14 +58,20 @@ public:
 
     const std::vector<SentBlock>& blocks() const { return blocks_; }
 
-    // DAC samples expected from the last release of reset_sample, one stream per path
-    std::array<std::vector<ExpectedSample>, 2> expected(uint64_t samples, int taps, int pulse_length,
-                                                        const std::array<flagtail::Predistorter, 2>* tables) const;
+    // Peaks detected by the peak-cancellation model in the last expected() run
+    std::array<uint64_t, 2> model_peaks() const { return model_peaks_; }
+
+    // DAC samples expected from the last release of reset_sample, one stream
+    // per path, replaying the blocks sent and the event log read since then
+    std::array<std::vector<ExpectedSample>, 2> expected(uint64_t samples,
+                                                        const std::array<flagtail::Predistorter, 2>& tables,
+                                                        const std::array<flagtail::PeakCancellation, 2>& pulses) const;
 
 private:
     Rig& rig_;
     std::vector<SentBlock> blocks_;
-    std::vector<SentSettings> settings_;
+    std::vector<LogRecord> records_;
+    mutable std::array<uint64_t, 2> model_peaks_{};
     std::mt19937 random_{12345};
 };
 

@@ -16,8 +16,12 @@
 
 namespace tb {
 
+// Registers and memories start random unless TB_RAND_RESET says otherwise
 VerilatedTop::VerilatedTop() : context_(std::make_unique<VerilatedContext>()) {
-    context_->randReset(2);
+    const char* mode = std::getenv("TB_RAND_RESET");
+    context_->randReset(mode ? std::atoi(mode) : 2);
+    const char* seed = std::getenv("TB_SEED");
+    if (seed) context_->randSeed(std::atoi(seed));
     top_ = std::make_unique<Vflagtail_top>(context_.get(), "flagtail_top");
 }
 
