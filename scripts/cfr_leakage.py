@@ -25,9 +25,11 @@ CHANNEL_SPACING = 25_000
 FULL_SCALE = (1 << 17) - 1
 LEVEL_DBFS = -14.0
 
+# Carrier sets of the system model's stand-in source
 CARRIER_SETS = {
-    "spread":    [-2_475_000, -1_800_000, -1_125_000, -425_000, 275_000, 950_000, 1_700_000, 2_475_000],
-    "clustered": [1_500_000, 1_625_000, 1_750_000, 1_850_000, 2_000_000, 2_150_000, 2_300_000, 2_475_000],
+    "spread":    [-2_450_000 + 700_000 * k for k in range(8)],
+    "adjacent":  [-100_000 + 25_000 * k for k in range(8)],
+    "clustered": [1_475_000, 1_600_000, 1_700_000, 1_850_000, 1_975_000, 2_100_000, 2_250_000, 2_400_000],
 }
 
 # Limits that the cancellation alone must meet
@@ -133,10 +135,12 @@ def measure(signal, output, frequencies):
     for centre in frequencies:
         carrier = channel(signal_power, centre)
         in_channel = channel(error_power, centre)
-        leakage = [channel(error_power, centre + side) for side in (-CHANNEL_SPACING, CHANNEL_SPACING)]
+        # A neighbour channel that holds another carrier is not leakage
+        leakage = [channel(error_power, centre + side) for side in (-CHANNEL_SPACING, CHANNEL_SPACING)
+                   if min(abs(centre + side - other) for other in frequencies) >= CHANNEL_SPACING]
         carriers.append({
             "frequency": centre,
-            "leakage_dbc": 10 * np.log10(max(max(leakage), 1e-30) / carrier),
+            "leakage_dbc": 10 * np.log10(max(leakage) / carrier) if leakage else float("-inf"),
             "evm_percent": 100 * np.sqrt(in_channel / carrier),
         })
 
@@ -148,13 +152,18 @@ def measure(signal, output, frequencies):
             if index not in occupied]
     free_dbc = 10 * np.log10(max(max(free), 1e-30) / mean_carrier)
 
+    # Cancellation power beyond 3 MHz from the centre, against the composite
+    frequency = np.abs(np.fft.fftfreq(samples, 1 / SAMPLE_RATE))
+    outside = np.sum(error_power[frequency > 3_000_000])
+    outside_dbc = 10 * np.log10(max(outside, 1e-30) / np.sum(signal_power))
+
     def crest(x, probability):
         power = np.abs(x) ** 2
         mean = np.mean(power)
         level = np.quantile(power, 1 - probability)
         return 10 * np.log10(np.max(power) / mean), 10 * np.log10(level / mean)
 
-    return carriers, free_dbc, crest(signal, 1e-4), crest(output, 1e-4)
+    return carriers, (free_dbc, outside_dbc), crest(signal, 1e-4), crest(output, 1e-4)
 
 
 def threshold_code(threshold_db):
@@ -167,7 +176,7 @@ def report(name, threshold_db, length, generators, window, counts, carriers, fre
     print(f"{name:11s} T {threshold_db:5.2f} dB  L {length:4d} G {generators:2d} {window:8s} "
           f"peaks {counts['detected']:6d} dropped {counts['dropped']:5d}  "
           f"PAPR {before[0]:5.2f}->{after[0]:5.2f} dB (1e-4 {before[1]:5.2f}->{after[1]:5.2f})  "
-          f"leak {worst_leakage:7.2f} dBc  EVM {worst_evm:5.3f} %  free {free_dbc:7.2f} dBc")
+          f"leak {worst_leakage:7.2f} dBc  EVM {worst_evm:5.3f} %  free {free_dbc[0]:7.2f} dBc  beyond 3 MHz {free_dbc[1]:7.2f} dBc")
     return worst_leakage, worst_evm
 
 

@@ -13,6 +13,7 @@
 
 #include "flagtail/closed_loop.hpp"
 #include "solver.h"
+#include "statistics.h"
 
 using namespace flagtail;
 
@@ -67,9 +68,8 @@ const char* reason_name(int reason) {
 // Convergence
 // ----------------------------------------------------------------------------
 
-// Final value is the mean of the last five blocks; convergence is the first
-// block from which every block is at or below the target and within 1 dB of
-// the final value
+// Final value is the mean of the last five blocks in dB; convergence is the
+// first block from which every block is at or below the target
 int convergence_block(const std::vector<double>& nmse, double target, double* final_value) {
     const int count = int(nmse.size());
     const int tail = std::min(count, 5);
@@ -78,10 +78,31 @@ int convergence_block(const std::vector<double>& nmse, double target, double* fi
     *final_value = tail ? sum / tail : 0.0;
     int first = -1;
     for (int k = count - 1; k >= 0; --k) {
-        if (nmse[k] <= target && nmse[k] <= *final_value + 1.0) first = k;
+        if (nmse[k] <= target) first = k;
         else break;
     }
     return first;
+}
+
+// ----------------------------------------------------------------------------
+// Reference without predistortion at equal output power
+// ----------------------------------------------------------------------------
+
+// Input scale found by fixed-point iteration on the amplifier output power
+Evaluation reference_run(ClosedLoopConfig config, int path, double power, uint64_t samples,
+                         const std::string& prefix, double* scale_out) {
+    config.adapt = false;
+    double scale = 1.0;
+    for (int pass = 0; pass < 6; ++pass) {
+        config.drive_scale = scale;
+        ClosedLoop trial(config);
+        const Evaluation e = trial.evaluate(path, 100000, "");
+        scale *= std::sqrt(power / e.output_power);
+    }
+    config.drive_scale = scale;
+    ClosedLoop loop(config);
+    if (scale_out) *scale_out = scale;
+    return loop.evaluate(path, samples, prefix);
 }
 
 // ----------------------------------------------------------------------------
@@ -92,7 +113,7 @@ int run_loop(const Options& options) {
     ClosedLoopConfig config;
     config.taps = int(options.number("taps", 3));
     config.carriers = options.text("carriers", "spread");
-    config.captures = int(options.number("captures", 2));
+    config.captures = int(options.number("captures", config.captures));
     config.seed = uint32_t(options.number("seed", 1));
     config.channel.clock_offset_ppm = options.number("ppm", 0.0);
     config.channel.image = std::polar(options.number("image", std::abs(config.channel.image)), 0.9);
@@ -102,13 +123,17 @@ int run_loop(const Options& options) {
     config.adaptation.solver.leakage = options.number("leakage", config.adaptation.solver.leakage);
     config.target_ratio = options.number("target-ratio", config.target_ratio);
     config.ideal_observation = options.flag("ideal-observation");
+    config.indirect = options.flag("indirect");
+    config.image_captures = int(options.number("image-captures", config.image_captures));
     const int blocks = int(options.number("blocks", 20));
     const int paths = int(options.number("paths", 2));
     const int switch_after = int(options.number("switch-after", -1));
     const std::string switch_to = options.text("switch-to", "spread");
     const uint64_t evaluate = uint64_t(options.number("evaluate", 0));
     const std::string out = options.text("out", "");
-    const double target = -40.0;
+    const bool compare = options.flag("compare");
+    const double target = options.number("target", -40.0);
+    const int limit = int(options.number("limit", 20));
     if (!out.empty()) mkdir(out.c_str(), 0755);
 
     ClosedLoop loop(config);
@@ -123,13 +148,13 @@ int run_loop(const Options& options) {
     }
 
     FILE* csv = out.empty() ? nullptr : std::fopen((out + "/blocks.csv").c_str(), "w");
-    if (csv) std::fprintf(csv, "block,path,nmse_db,residual_db,reason,bank,saturated,bound,peak_entry,largest_gain\n");
+    if (csv) std::fprintf(csv, "block,path,nmse_db,residual_db,reason,bank,saturated,replayed,replay_peak,peak_entry,largest_gain\n");
 
     std::vector<std::vector<double>> history(paths);
     std::vector<std::vector<double>> after_switch(paths);
     std::vector<int> saturated(paths, 0);
     std::vector<double> largest(paths, 0.0);
-    std::printf("block path   NMSE(dB) resid(dB) result      bank sat bound peak gain\n");
+    std::printf("block path   NMSE(dB) resid(dB) result      bank sat replay entry gain\n");
     for (int block = 0; block < blocks; ++block) {
         if (block == switch_after) {
             loop.change_carriers(switch_to);
@@ -141,13 +166,13 @@ int run_loop(const Options& options) {
             if (switch_after >= 0 && block >= switch_after) after_switch[path].push_back(r.nmse_db);
             saturated[path] += r.saturated;
             largest[path] = std::max(largest[path], r.largest_gain);
-            std::printf("%5d %4d %10.2f %9.2f %-11s %4d %3d %5u %4u %5.3f\n", block, path, r.nmse_db, r.residual_db,
-                        reason_name(r.reason), r.active_bank, r.saturated, r.output_bound, r.peak_entry,
+            std::printf("%5d %4d %10.2f %9.2f %-11s %4d %3d %6u %5u %5.3f\n", block, path, r.nmse_db, r.residual_db,
+                        reason_name(r.reason), r.active_bank, r.saturated, r.replay_peak, r.peak_entry,
                         r.largest_gain);
             if (csv)
-                std::fprintf(csv, "%d,%d,%.3f,%.3f,%s,%d,%d,%u,%u,%.4f\n", block, path, r.nmse_db, r.residual_db,
-                             reason_name(r.reason), r.active_bank, r.saturated, r.output_bound, r.peak_entry,
-                             r.largest_gain);
+                std::fprintf(csv, "%d,%d,%.3f,%.3f,%s,%d,%d,%u,%u,%u,%.4f\n", block, path, r.nmse_db, r.residual_db,
+                             reason_name(r.reason), r.active_bank, r.saturated, r.replayed, r.replay_peak,
+                             r.peak_entry, r.largest_gain);
         }
     }
     if (csv) std::fclose(csv);
@@ -168,10 +193,24 @@ int run_loop(const Options& options) {
             const Evaluation e = loop.evaluate(path, evaluate, prefix);
             std::printf("path %d evaluation: NMSE %.2f dB over %llu samples, output power %.5f, DAC peak %.3f\n", path,
                         e.nmse_db, (unsigned long long)evaluate, e.output_power, e.peak_dac);
+            if (compare) {
+                double scale = 1.0;
+                const std::string reference = out.empty() ? "" : out + "/reference" + std::to_string(path);
+                const Evaluation r = reference_run(config, path, e.output_power, evaluate, reference, &scale);
+                std::printf("path %d without predistortion: drive %.2f dB, NMSE %.2f dB, output power %.5f, "
+                            "DAC peak %.3f\n",
+                            path, 20.0 * std::log10(scale), r.nmse_db, r.output_power, r.peak_dac);
+            }
         }
-        if (config.adapt && (converged < 0 || final_value > target)) ++failures;
+        if (converged < 0 || converged >= limit || final_value > target || f.rejected > 0 || saturated[path] > 0) {
+            std::printf("FAIL path %d: needs convergence before block %d, final NMSE <= %.1f dB, no rejected "
+                        "solve and no saturated entry\n",
+                        path, limit, target);
+            ++failures;
+        }
     }
-    return 0;
+    std::printf("loop: %s\n", failures ? "FAIL" : "pass");
+    return failures ? 1 : 0;
 }
 
 // ----------------------------------------------------------------------------
@@ -183,7 +222,6 @@ int run_reference(const Options& options) {
     config.taps = int(options.number("taps", 3));
     config.carriers = options.text("carriers", "spread");
     config.seed = uint32_t(options.number("seed", 1));
-    config.adapt = false;
     const double power = options.number("power", 0.0);
     const uint64_t evaluate = uint64_t(options.number("evaluate", 400000));
     const int paths = int(options.number("paths", 2));
@@ -192,20 +230,11 @@ int run_reference(const Options& options) {
     if (!out.empty()) mkdir(out.c_str(), 0755);
 
     for (int path = 0; path < paths; ++path) {
-        // Input scale found by fixed-point iteration on the output power
         double scale = 1.0;
-        for (int pass = 0; pass < 6; ++pass) {
-            config.input_scale = scale;
-            ClosedLoop trial(config);
-            const Evaluation e = trial.evaluate(path, 100000, "");
-            scale *= std::sqrt(power / e.output_power);
-        }
-        config.input_scale = scale;
-        ClosedLoop loop(config);
-        const std::string prefix = out.empty() ? "" : out + "/path" + std::to_string(path);
-        const Evaluation e = loop.evaluate(path, evaluate, prefix);
-        std::printf("path %d reference: input scale %.4f (%.2f dB), NMSE %.2f dB, output power %.5f, DAC peak %.3f\n",
-                    path, scale, 20.0 * std::log10(scale), e.nmse_db, e.output_power, e.peak_dac);
+        const std::string prefix = out.empty() ? "" : out + "/reference" + std::to_string(path);
+        const Evaluation e = reference_run(config, path, power, evaluate, prefix, &scale);
+        std::printf("path %d reference: drive %.2f dB, NMSE %.2f dB, output power %.5f, DAC peak %.3f\n", path,
+                    20.0 * std::log10(scale), e.nmse_db, e.output_power, e.peak_dac);
     }
     return 0;
 }
@@ -215,6 +244,43 @@ int run_reference(const Options& options) {
 // ----------------------------------------------------------------------------
 
 int run_budget(const Options&) {
+    // Assumed costs, not measured: soft-float double on the RV32IM core,
+    // 64-bit multiply-add in integer code, one table word over the bus
+    const double kCore = 50.0e6;
+    const double kSample = 80.0e6;
+    const double kAdd = 80, kMultiply = 120, kDivide = 500, kRoot = 800, kConvert = 60;
+    const double kMultiplyAdd = 20, kAddress = 30, kRootInteger = 300, kWrite = 20;
+    const int kCaptures = 8;
+    const int kLanes = 3;
+    const double kReplayShare = 0.05;
+
+    std::printf("%-28s %10s %10s\n", "step (ms)", "3 taps", "4 taps");
+    double total[2] = {0.0, 0.0};
+    double rows[6][2];
+    for (int column = 0; column < 2; ++column) {
+        const int taps = 3 + column;
+        const int functions = taps * DSP_ORDERS;
+        const int gram = functions * (functions + 1) / 2;
+        dsp_operation_count count;
+        dsp_solve_operations(functions, &count);
+
+        rows[0][column] = kCaptures * DSP_CAPTURE_LENGTH / 40.0e6 * 1e3;
+        const double per_sample = std::ceil(double(gram + functions + 2) / kLanes);
+        rows[1][column] = kCaptures * DSP_CAPTURE_LENGTH * per_sample / kSample * 1e3;
+        rows[2][column] = (count.additions * kAdd + count.multiplications * kMultiply + count.divisions * kDivide +
+                           count.square_roots * kRoot + 2.0 * (gram + functions + 2) * kConvert) /
+                          kCore * 1e3;
+        rows[3][column] = taps * DSP_ENTRIES * (2.0 * DSP_ORDERS * kMultiplyAdd + 40.0) / kCore * 1e3;
+        rows[4][column] = (taps * DSP_ENTRIES * kRootInteger + DSP_CAPTURE_LENGTH * taps * kAddress +
+                           kReplayShare * DSP_CAPTURE_LENGTH * taps * 5.0 * kMultiplyAdd) /
+                          kCore * 1e3;
+        rows[5][column] = taps * DSP_ENTRIES * 2.0 * kWrite / kCore * 1e3;
+        for (int r = 0; r < 6; ++r) total[column] += rows[r][column];
+    }
+    const char* names[6] = {"capture, 8 x 4096", "correlation, 8 captures", "solve", "expansion", "replay check",
+                            "table write"};
+    for (int r = 0; r < 6; ++r) std::printf("%-28s %10.1f %10.1f\n", names[r], rows[r][0], rows[r][1]);
+    std::printf("%-28s %10.1f %10.1f\n", "total", total[0], total[1]);
     std::printf("functions additions multiplications divisions square_roots\n");
     for (int functions : {15, 20}) {
         dsp_operation_count count;
@@ -222,18 +288,19 @@ int run_budget(const Options&) {
         std::printf("%9d %9lu %15lu %9lu %12lu\n", functions, count.additions, count.multiplications,
                     count.divisions, count.square_roots);
     }
-    return 0;
+    return total[1] < 100.0 ? 0 : 1;
 }
 
 }  // namespace
 
 int main(int argc, char** argv) {
+    std::setvbuf(stdout, nullptr, _IOLBF, 0);
     try {
         const std::string command = argc > 1 ? argv[1] : "";
         if (command == "loop")
             return run_loop(parse(argc, argv, 2,
                                   {"taps", "carriers", "captures", "seed", "ppm", "image", "noise", "step", "loading", "leakage",
-                                   "target-ratio", "ideal-observation", "blocks", "paths", "switch-after", "switch-to", "evaluate", "out"}));
+                                   "target-ratio", "ideal-observation", "indirect", "image-captures", "blocks", "paths", "switch-after", "switch-to", "evaluate", "compare", "target", "limit", "out"}));
         if (command == "reference")
             return run_reference(parse(argc, argv, 2, {"taps", "carriers", "seed", "power", "evaluate", "paths", "out"}));
         if (command == "budget") return run_budget(parse(argc, argv, 2, {}));

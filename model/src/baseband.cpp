@@ -19,7 +19,7 @@ constexpr int kHalfbandShift = 16;
 constexpr int kIntegratorBits = 41;
 constexpr int64_t kInverseRoot2 = 46341;
 constexpr uint32_t kDitherSeed = 0x9E3779B9u;
-constexpr int kDitherLead = 4;
+constexpr int kDitherLead = 3;
 
 // Phase step in eighths of a turn for dibit values 00, 01, 10, 11
 constexpr uint8_t kPhaseStep[4] = {1, 3, 7, 5};
@@ -120,7 +120,7 @@ Sample Baseband::step(const SymbolInput& symbols) {
 // ----------------------------------------------------------------------------
 void Baseband::symbol_tick(const SymbolInput& symbols) {
     const bool boundary = timebase_.slot_boundary;
-    const uint32_t position = timebase_.symbol_count % Timebase::kSlotSymbols;
+    const uint32_t position = timebase_.slot_position();
 
     for (int c = 0; c < kCarriers; ++c) {
         Carrier& carrier = carriers_[c];

@@ -25,9 +25,8 @@ module bank_sample #(
     output logic        echo_good,
     output logic [47:0] echo_count,
 
-    // Event record, one strobe per applied swap
-    output logic        swap_event,
-    output logic [47:0] swap_event_count
+    // Event record, one strobe per applied swap, with its count in echo_count
+    output logic        swap_event
 );
 
     localparam int DRAIN_WIDTH = $clog2(DRAIN_CYCLES + 1);
@@ -99,8 +98,9 @@ module bank_sample #(
         end
     end
 
-    // The swap time is held in clk_ctl from before the command changes, so it
-    // is stable when the synchronized command arrives.
+    // The swap time changes in clk_ctl at the edge that changes the command
+    // and then holds until the next swap. The command takes two edges through
+    // its synchronizer, so the time has settled when it is captured here.
     always_ff @(posedge clk_sample) begin
         if (reset_sample) begin
             state            <= IDLE;
@@ -109,7 +109,6 @@ module bank_sample #(
             drain            <= '0;
             first_strobe     <= 1'b1;
             swap_event       <= 1'b0;
-            swap_event_count <= '0;
             echo_count       <= '0;
         end else begin
             swap_event <= 1'b0;
@@ -118,7 +117,6 @@ module bank_sample #(
             if (sample_strobe && first_strobe) begin
                 first_strobe     <= 1'b0;
                 swap_event       <= 1'b1;
-                swap_event_count <= sample_count;
                 echo_count       <= sample_count;
             end
 
@@ -131,7 +129,6 @@ module bank_sample #(
 
                 SCHEDULED: if (due) begin
                     swap_event       <= 1'b1;
-                    swap_event_count <= sample_count;
                     echo_count       <= sample_count;
                     drain            <= DRAIN_WIDTH'(DRAIN_CYCLES);
                     state            <= DRAINING;

@@ -111,7 +111,8 @@ module path_registers #(
     logic [1:0]        confirm_request;
     logic [1:0]        swap_accept;
     logic [1:0]        confirm_accept;
-    logic [1:0]        freeze;
+    logic [1:0]        rollback;
+    logic [1:0]        solve_freeze;
     logic [1:0]        kind_ready;
     logic [1:0]        writable;
     logic [1:0]        write_bank;
@@ -123,49 +124,81 @@ module path_registers #(
     logic [1:0][47:0]  swap_count;
     logic [1:0][15:0]  rollback_count;
 
+    bank_state table_state (
+        .clk_ctl          (clk_ctl),
+        .reset_ctl        (reset_ctl),
+        .echo_select      (echo_select_synced[TABLE]),
+        .echo_good        (echo_good_synced[TABLE]),
+        .sample_in_reset  (sample_in_reset),
+        .echo_count       (echo_count[TABLE]),
+        .freeze           (solve_freeze[TABLE]),
+        .observation_lost (observation_lost),
+        .swap_request     (swap_request[TABLE]),
+        .confirm_request  (confirm_request[TABLE]),
+        .swap_accept      (swap_accept[TABLE]),
+        .confirm_accept   (confirm_accept[TABLE]),
+        .rollback         (rollback[TABLE]),
+        .want_select      (want_select[TABLE]),
+        .want_good        (want_good[TABLE]),
+        .ready            (kind_ready[TABLE]),
+        .writable         (writable[TABLE]),
+        .write_bank       (write_bank[TABLE]),
+        .active           (active[TABLE]),
+        .good             (good[TABLE]),
+        .swap_pending     (swap_pending[TABLE]),
+        .mark_pending     (mark_pending[TABLE]),
+        .reloading        (reloading[TABLE]),
+        .swap_count       (swap_count[TABLE]),
+        .rollback_count   (rollback_count[TABLE])
+    );
+
     // The pulse depends on the carrier set only, so loss of the observation
     // neither freezes nor rolls back the pulse banks.
-    for (genvar k = 0; k < 2; k++) begin : kind
-        bank_state state (
-            .clk_ctl          (clk_ctl),
-            .reset_ctl        (reset_ctl),
-            .echo_select      (echo_select_synced[k]),
-            .echo_good        (echo_good_synced[k]),
-            .sample_in_reset  (sample_in_reset),
-            .echo_count       (echo_count[k]),
-            .freeze           (freeze[k]),
-            .observation_lost (k == TABLE ? observation_lost : 1'b0),
-            .swap_request     (swap_request[k]),
-            .confirm_request  (confirm_request[k]),
-            .swap_accept      (swap_accept[k]),
-            .confirm_accept   (confirm_accept[k]),
-            .want_select      (want_select[k]),
-            .want_good        (want_good[k]),
-            .ready            (kind_ready[k]),
-            .writable         (writable[k]),
-            .write_bank       (write_bank[k]),
-            .active           (active[k]),
-            .good             (good[k]),
-            .swap_pending     (swap_pending[k]),
-            .mark_pending     (mark_pending[k]),
-            .reloading        (reloading[k]),
-            .swap_count       (swap_count[k]),
-            .rollback_count   (rollback_count[k])
-        );
+    bank_state pulse_state (
+        .clk_ctl          (clk_ctl),
+        .reset_ctl        (reset_ctl),
+        .echo_select      (echo_select_synced[PULSE]),
+        .echo_good        (echo_good_synced[PULSE]),
+        .sample_in_reset  (sample_in_reset),
+        .echo_count       (echo_count[PULSE]),
+        .freeze           (solve_freeze[PULSE]),
+        .observation_lost (1'b0),
+        .swap_request     (swap_request[PULSE]),
+        .confirm_request  (confirm_request[PULSE]),
+        .swap_accept      (swap_accept[PULSE]),
+        .confirm_accept   (confirm_accept[PULSE]),
+        .rollback         (rollback[PULSE]),
+        .want_select      (want_select[PULSE]),
+        .want_good        (want_good[PULSE]),
+        .ready            (kind_ready[PULSE]),
+        .writable         (writable[PULSE]),
+        .write_bank       (write_bank[PULSE]),
+        .active           (active[PULSE]),
+        .good             (good[PULSE]),
+        .swap_pending     (swap_pending[PULSE]),
+        .mark_pending     (mark_pending[PULSE]),
+        .reloading        (reloading[PULSE]),
+        .swap_count       (swap_count[PULSE]),
+        .rollback_count   (rollback_count[PULSE])
+    );
 
-        // Held from the accepted request until the next one, so that it is
-        // stable when clk_sample sees the command change
-        always_ff @(posedge clk_ctl) begin
+    // Held from the accepted request until the next one, so that it is stable
+    // when clk_sample sees the command change. A rollback is applied as soon
+    // as possible, because the count of an earlier swap may lie ahead of the
+    // count of a timebase restarted since.
+    always_ff @(posedge clk_ctl) begin
+        for (int k = 0; k < 2; k++)
             if (swap_accept[k]) begin
                 swap_time[k] <= event_time;
                 swap_asap[k] <= event_asap;
+            end else if (rollback[k]) begin
+                swap_asap[k] <= 1'b1;
             end
-        end
+    end
 
-        initial begin
-            swap_time[k] = '0;
-            swap_asap[k] = 1'b1;
-        end
+    initial begin
+        swap_time = '0;
+        swap_asap = 2'b11;
     end
 
     assign bank_ready = &kind_ready;
@@ -181,7 +214,6 @@ module path_registers #(
         REGION_PULSE_BANK,
         REGION_CFR,
         REGION_TABLE_BANK,
-        REGION_DPD,
         REGION_PULSE_WINDOW,
         REGION_TABLE_WINDOW
     } region_t;
@@ -193,18 +225,16 @@ module path_registers #(
 
     always_comb begin
         region = REGION_NONE;
-        if (offset < 16'h0100)
+        if (offset < 16'h0080 && offset[3:2] != 2'b11)
             region = REGION_CARRIER;
-        else if (offset < 16'h0400)
+        else if (offset >= 16'h0100 && offset < 16'h0400)
             region = REGION_FIFO;
-        else if (offset < 16'h0420)
-            region = REGION_PULSE_BANK;
-        else if (offset < 16'h0500)
+        else if (offset >= 16'h0400 && offset <= 16'h0410)
             region = REGION_CFR;
-        else if (offset >= 16'h0800 && offset < 16'h0820)
+        else if (offset >= 16'h0480 && offset < 16'h04A0)
+            region = REGION_PULSE_BANK;
+        else if (offset >= 16'h0880 && offset < 16'h08A0)
             region = REGION_TABLE_BANK;
-        else if (offset >= 16'h0820 && offset < 16'h0900)
-            region = REGION_DPD;
         else if (offset >= 16'h4000 && offset < 16'h6000)
             region = REGION_PULSE_WINDOW;
         else if (offset >= 16'h8000 && {5'd0, offset[15:11]} < 10'(16 + TAPS))
@@ -234,7 +264,6 @@ module path_registers #(
     logic [31:0]   read_data;
     logic          error;
     logic [9:0]    timer;
-    logic [1:0]    solve_freeze;
     logic [17:0]   pulse_i_held;
     logic [17:0]   table_i_held;
     logic [TABLE_READ_LATENCY:0] read_pipe;
@@ -242,20 +271,22 @@ module path_registers #(
     assign request_ready = state == IDLE;
 
     // Bank register read-back
-    function automatic logic [31:0] bank_register(input int k, input logic [3:0] word);
-        case (word)
-            4'h1: bank_register = {rollback_count[k], 7'd0, solve_freeze[k] | (observation_lost && k == TABLE),
+    logic [31:0] bank_words [2][8];
+
+    for (genvar k = 0; k < 2; k++) begin : words
+        assign bank_words[k][0] = '0;
+        assign bank_words[k][1] = {rollback_count[k], 7'd0,
+                                   solve_freeze[k] || (observation_lost && k == TABLE),
                                    reloading[k], write_bank[k], writable[k],
                                    mark_pending[k], swap_pending[k],
                                    active[k] == good[k], good[k], active[k]};
-            4'h2: bank_register = swap_count[k][31:0];
-            4'h3: bank_register = {16'd0, swap_count[k][47:32]};
-            4'h4: bank_register = {31'd0, solve_freeze[k]};
-            default: bank_register = '0;
-        endcase
-    endfunction
-
-    assign freeze = solve_freeze;
+        assign bank_words[k][2] = swap_count[k][31:0];
+        assign bank_words[k][3] = {16'd0, swap_count[k][47:32]};
+        assign bank_words[k][4] = {31'd0, solve_freeze[k]};
+        assign bank_words[k][5] = '0;
+        assign bank_words[k][6] = '0;
+        assign bank_words[k][7] = '0;
+    end
 
     always_ff @(posedge clk_ctl) begin
         if (reset_ctl) begin
@@ -273,8 +304,17 @@ module path_registers #(
             pulse_i_held    <= '0;
             table_i_held    <= '0;
             table_write     <= 1'b0;
-            pulse_write     <= 1'b0;
+            table_bank      <= 1'b0;
+            table_tap       <= '0;
+            table_entry     <= '0;
+            table_i         <= '0;
+            table_q         <= '0;
             table_read      <= 1'b0;
+            pulse_write     <= 1'b0;
+            pulse_bank      <= 1'b0;
+            pulse_index     <= '0;
+            pulse_i         <= '0;
+            pulse_q         <= '0;
             read_pipe       <= '0;
         end else begin
             swap_request    <= '0;
@@ -296,8 +336,10 @@ module path_registers #(
                     state       <= RESPOND;
 
                     case (region)
-                        REGION_CARRIER, REGION_CFR, REGION_DPD:
-                            if (sample_in_reset)
+                        // Only the peak-cancellation threshold is writable there
+                        REGION_CARRIER, REGION_CFR:
+                            if (sample_in_reset || (region == REGION_CFR && request_write
+                                                    && offset != 16'h0400))
                                 error <= 1'b1;
                             else if (request_write)
                                 state <= STAGE;
@@ -315,8 +357,8 @@ module path_registers #(
                                 else if (offset[4:2] != 3'd0)
                                     error <= 1'b1;
                             end else begin
-                                read_data <= bank_register(region == REGION_TABLE_BANK ? TABLE : PULSE,
-                                                           {1'b0, offset[4:2]});
+                                read_data <= bank_words[region == REGION_TABLE_BANK ? TABLE : PULSE]
+                                                      [offset[4:2]];
                                 if (offset[4:2] == 3'd0 || offset[4:2] > 3'd4)
                                     error <= 1'b1;
                             end

@@ -56,13 +56,19 @@ module frame_parser
 );
 
     typedef enum logic [4:0] {
-        IDLE, FETCH, DECODE, CHECK, DISPATCH, BLOCK, DIBIT_FETCH, DIBIT_LOAD, DIBIT_SEND,
-        OPERATION_FETCH, OPERATION_DECODE, OPERATION_WAIT, OPERATION_NEXT,
-        STATUS_NEXT, HEADER, EMIT, FINISH
+        IDLE, FETCH, DECODE, CHECK, CLASSIFY, DISPATCH, BLOCK, DIBIT_FETCH, DIBIT_LOAD, DIBIT_SEND,
+        OPERATION_FETCH, OPERATION_DECODE, OPERATION_ISSUE, OPERATION_WAIT, OPERATION_NEXT,
+        STATUS_NEXT, STATUS_WAIT, STATUS_PICK, HEADER, LOAD, EMIT, FINISH
     } state_t;
 
+    // Continuations are kept apart from the state so that it stays a plain
+    // FSM, which synthesis then encodes one-hot
+    typedef enum logic [1:0] {AFTER_HEAD, AFTER_DIBITS, AFTER_OPERATION} fetch_next_t;
+    typedef enum logic [1:0] {AFTER_RESULT, AFTER_COUNTER, AFTER_HEADER} emit_next_t;
+
     state_t       state;
-    state_t       return_state;
+    fetch_next_t  fetch_next;
+    emit_next_t   emit_next;
 
     // ------------------------------------------------------------------------
     // Byte fetch
@@ -96,9 +102,22 @@ module frame_parser
     logic         symbols_fit;
     logic         operations_fit;
     logic         version_good;
+    logic [10:0]  body_room;
+    logic [10:0]  request_room;
     logic         is_symbols;
     logic         is_request;
     logic         is_status;
+    logic         action_ignore;
+    logic         action_malformed;
+    logic         action_symbols;
+    logic         action_request;
+    logic [3:0]   counter_index;
+    logic [31:0]  counter_word;
+    logic [127:0] counter_group;
+    logic [511:0] counters_padded;
+
+    assign counters_padded = 512'(status_counters);
+    logic [1:0]   counter_index_held;
 
     assign destination     = head[223:176];
     assign source          = head[175:128];
@@ -119,9 +138,22 @@ module frame_parser
         is_request     <= frame_type == TYPE_REQUEST;
         is_status      <= frame_type == TYPE_STATUS;
         symbols_fit    <= body_path < 8'd2 && body_carrier < 8'd8 && body_count != 8'd0 &&
-                          11'd28 + ((11'(body_count) + 11'd3) >> 2) <= frame_length;
+                          13'(body_count) <= {body_room, 2'b00};
         operations_fit <= operation_count != 8'd0 && operation_count <= 8'(OPERATIONS_MAX) &&
-                          11'd20 + {operation_count, 3'b000} <= frame_length;
+                          {operation_count, 3'b000} <= request_room;
+
+        // Counter selected in two registered steps ahead of its use
+        counter_group <= counters_padded[counter_index[3:2] * 128 +: 128];
+        counter_word  <= counter_group[counter_index_held * 32 +: 32];
+        counter_index_held <= counter_index[1:0];
+
+        // One action per frame, a cycle after the checks
+        action_ignore    <= !addressed;
+        action_malformed <= addressed && (!version_good || (is_symbols && !symbols_fit) ||
+                                          (is_request && !operations_fit) ||
+                                          !(is_symbols || is_request || is_status));
+        action_symbols   <= addressed && version_good && is_symbols && symbols_fit;
+        action_request   <= addressed && version_good && is_request && operations_fit;
     end
 
     assign block_path      = body_path[0];
@@ -134,15 +166,22 @@ module frame_parser
     // Transmit buffer writes
     // ------------------------------------------------------------------------
 
+    typedef enum logic [1:0] {EMIT_RESULT, EMIT_COUNTER, EMIT_HEADER} emit_t;
+
     logic [159:0] out_shift;
     logic [4:0]   emit_left;
-    logic [7:0]   operation_index;
-    logic [3:0]   counter_index;
+    emit_t        emit_kind;
+    logic [7:0]   emit_status;
+    logic [31:0]  emit_data;
+    logic [7:0]   operations_left;
+
     logic [7:0]   remaining;
     logic [1:0]   dibit_index;
     logic [7:0]   packed_dibits;
     logic [7:0]   response_type;
+    logic [7:0]   item_count;
     logic         respond;
+    logic         command_good;
 
     assign tx_write    = state == EMIT;
     assign tx_data     = out_shift[159:152];
@@ -175,7 +214,7 @@ module frame_parser
                         read_address <= frame_base;
                         issue_left   <= 5'd28;
                         capture_left <= 5'd28;
-                        return_state <= DECODE;
+                        fetch_next   <= AFTER_HEAD;
                         state        <= FETCH;
                     end
                 end
@@ -189,55 +228,55 @@ module frame_parser
                     if (pending) begin
                         shift        <= {shift[215:0], read_data};
                         capture_left <= capture_left - 5'd1;
-                        if (capture_left == 5'd1)
-                            state <= return_state;
+                        if (capture_left == 5'd1) begin
+                            case (fetch_next)
+                                AFTER_HEAD:   state <= DECODE;
+                                AFTER_DIBITS: state <= DIBIT_LOAD;
+                                default:      state <= OPERATION_DECODE;
+                            endcase
+                        end
                     end
                 end
 
+                // Bytes left after the fixed fields; every stored frame has 60
                 DECODE: begin
-                    head  <= shift;
-                    state <= CHECK;
+                    head         <= shift;
+                    body_room    <= frame_length - 11'd28;
+                    request_room <= frame_length - 11'd20;
+                    state        <= CHECK;
                 end
 
-                CHECK: state <= DISPATCH;
+                CHECK:    state <= CLASSIFY;
+                // Response fields that do not wait for the transmitter
+                CLASSIFY: begin
+                    counter_index   <= '0;
+                    tx_address      <= 11'd20;
+                    operations_left <= operation_count;
+                    item_count      <= is_request ? operation_count : 8'(COUNTERS);
+                    response_type   <= is_request ? TYPE_RESPONSE : TYPE_STATUS;
+                    state           <= DISPATCH;
+                end
 
                 // Requests wait here until the transmit buffer is free
                 DISPATCH: begin
-                    if (!addressed) begin
+                    if (action_ignore) begin
                         count_ignored <= 1'b1;
                         state         <= FINISH;
-                    end else if (!version_good) begin
+                    end else if (action_malformed) begin
                         count_malformed <= 1'b1;
                         state           <= FINISH;
-                    end else if (is_symbols) begin
-                        count_symbols   <= symbols_fit;
-                        count_malformed <= !symbols_fit;
-                        remaining       <= body_count;
-                        read_address    <= frame_base + 12'd28;
-                        state           <= symbols_fit ? BLOCK : FINISH;
-                    end else if (is_request) begin
-                        if (!operations_fit) begin
-                            count_malformed <= 1'b1;
-                            state           <= FINISH;
-                        end else if (!tx_busy) begin
-                            count_requests  <= 1'b1;
-                            response_type   <= TYPE_RESPONSE;
-                            operation_index <= '0;
-                            read_address    <= frame_base + 12'd20;
-                            tx_address      <= 11'd20;
-                            state           <= OPERATION_FETCH;
-                        end
-                    end else if (is_status) begin
-                        if (!tx_busy) begin
-                            count_status  <= 1'b1;
-                            response_type <= TYPE_STATUS;
-                            counter_index <= '0;
-                            tx_address    <= 11'd20;
-                            state         <= STATUS_NEXT;
-                        end
-                    end else begin
-                        count_malformed <= 1'b1;
-                        state           <= FINISH;
+                    end else if (action_symbols) begin
+                        count_symbols <= 1'b1;
+                        remaining     <= body_count;
+                        read_address  <= frame_base + 12'd28;
+                        state         <= BLOCK;
+                    end else if (!tx_busy && action_request) begin
+                        count_requests <= 1'b1;
+                        read_address   <= frame_base + 12'd20;
+                        state          <= OPERATION_FETCH;
+                    end else if (!tx_busy) begin
+                        count_status <= 1'b1;
+                        state        <= STATUS_NEXT;
                     end
                 end
 
@@ -250,7 +289,7 @@ module frame_parser
                 DIBIT_FETCH: begin
                     issue_left   <= 5'd1;
                     capture_left <= 5'd1;
-                    return_state <= DIBIT_LOAD;
+                    fetch_next   <= AFTER_DIBITS;
                     state        <= FETCH;
                 end
 
@@ -276,7 +315,7 @@ module frame_parser
                 OPERATION_FETCH: begin
                     issue_left   <= 5'd8;
                     capture_left <= 5'd8;
-                    return_state <= OPERATION_DECODE;
+                    fetch_next   <= AFTER_OPERATION;
                     state        <= FETCH;
                 end
 
@@ -284,43 +323,53 @@ module frame_parser
                     operation_write   <= shift[63:56] == COMMAND_WRITE;
                     operation_address <= shift[55:32];
                     operation_data    <= shift[31:0];
-                    if ((shift[63:56] == COMMAND_READ || shift[63:56] == COMMAND_WRITE) &&
-                        shift[33:32] == 2'b00) begin
+                    command_good      <= (shift[63:56] == COMMAND_READ || shift[63:56] == COMMAND_WRITE) &&
+                                         shift[33:32] == 2'b00;
+                    state             <= OPERATION_ISSUE;
+                end
+
+                OPERATION_ISSUE: begin
+                    if (command_good) begin
                         operation_valid <= 1'b1;
                         state           <= OPERATION_WAIT;
                     end else begin
-                        out_shift <= {STATUS_BAD, shift[55:32], 32'd0, 96'd0};
-                        emit_left <= 5'd8;
-                        return_state <= OPERATION_NEXT;
-                        state     <= EMIT;
+                        emit_status  <= STATUS_BAD;
+                        emit_data    <= '0;
+                        emit_kind    <= EMIT_RESULT;
+                        emit_left    <= 5'd8;
+                        emit_next    <= AFTER_RESULT;
+                        state        <= LOAD;
                     end
                 end
 
                 OPERATION_WAIT: begin
                     if (result_valid) begin
-                        out_shift    <= {result_status, operation_address, result_data, 96'd0};
+                        emit_status  <= result_status;
+                        emit_data    <= result_data;
+                        emit_kind    <= EMIT_RESULT;
                         emit_left    <= 5'd8;
-                        return_state <= OPERATION_NEXT;
-                        state        <= EMIT;
+                        emit_next    <= AFTER_RESULT;
+                        state        <= LOAD;
                     end
                 end
 
                 OPERATION_NEXT: begin
-                    operation_index <= operation_index + 8'd1;
-                    state <= operation_index + 8'd1 == operation_count ? HEADER : OPERATION_FETCH;
+                    operations_left <= operations_left - 8'd1;
+                    state <= operations_left == 8'd1 ? HEADER : OPERATION_FETCH;
                 end
 
                 // Status report
-                STATUS_NEXT: begin
-                    if (counter_index == 4'(COUNTERS)) begin
-                        state <= HEADER;
-                    end else begin
-                        out_shift     <= {status_counters[counter_index * 32 +: 32], 128'd0};
-                        emit_left     <= 5'd4;
-                        counter_index <= counter_index + 4'd1;
-                        return_state  <= STATUS_NEXT;
-                        state         <= EMIT;
-                    end
+                STATUS_NEXT: state <= counter_index == 4'(COUNTERS) ? HEADER : STATUS_WAIT;
+
+                STATUS_WAIT: state <= STATUS_PICK;
+
+                STATUS_PICK: begin
+                    emit_data     <= counter_word;
+                    emit_kind     <= EMIT_COUNTER;
+                    emit_left     <= 5'd4;
+                    counter_index <= counter_index + 4'd1;
+                    emit_next     <= AFTER_COUNTER;
+                    state         <= LOAD;
                 end
 
                 // Response header, then the frame is handed to the transmitter
@@ -328,19 +377,34 @@ module frame_parser
                     respond      <= 1'b1;
                     tx_length    <= tx_address;
                     tx_address   <= '0;
-                    out_shift    <= {source, own_mac, ETHERTYPE, response_type, VERSION, sequence_number,
-                                     response_type == TYPE_STATUS ? 8'(COUNTERS) : operation_count, 8'd0};
+                    emit_kind    <= EMIT_HEADER;
                     emit_left    <= 5'd20;
-                    return_state <= FINISH;
-                    state        <= EMIT;
+                    emit_next    <= AFTER_HEADER;
+                    state        <= LOAD;
+                end
+
+                // Each item is loaded in a cycle of its own, from registers
+                LOAD: begin
+                    case (emit_kind)
+                        EMIT_RESULT:  out_shift <= {emit_status, operation_address, emit_data, 96'd0};
+                        EMIT_COUNTER: out_shift <= {emit_data, 128'd0};
+                        default:      out_shift <= {source, own_mac, ETHERTYPE, response_type, VERSION,
+                                                    sequence_number, item_count, 8'd0};
+                    endcase
+                    state <= EMIT;
                 end
 
                 EMIT: begin
                     out_shift  <= {out_shift[151:0], 8'd0};
                     tx_address <= tx_address + 11'd1;
                     emit_left  <= emit_left - 5'd1;
-                    if (emit_left == 5'd1)
-                        state <= return_state;
+                    if (emit_left == 5'd1) begin
+                        case (emit_next)
+                            AFTER_RESULT:  state <= OPERATION_NEXT;
+                            AFTER_COUNTER: state <= STATUS_NEXT;
+                            default:       state <= FINISH;
+                        endcase
+                    end
                 end
 
                 FINISH: begin

@@ -4,12 +4,16 @@
 // ============================================================================
 #include <cstdio>
 #include <cstdlib>
+#include <cstring>
 #include <random>
 #include <string>
 
 #include "Vbaseband_unit.h"
 #include "flagtail/baseband.hpp"
 #include "verilated.h"
+#if VM_COVERAGE
+#include "verilated_cov.h"
+#endif
 
 using flagtail::Baseband;
 using flagtail::CarrierSettings;
@@ -78,7 +82,7 @@ struct Bench {
         for (uint64_t n = 0; n < cycles; ++n, ++cycle) {
             dut.eval();
 
-            // Carrier FIFO stand-in, four cycles after the tick
+            // Carrier FIFO stand-in, a fixed delay after the tick
             dut.symbol_valid = 0;
             if (symbol_countdown == 0) {
                 dut.symbol_valid = next_symbols.valid;
@@ -140,6 +144,8 @@ struct Bench {
 
 int32_t signed18(uint32_t value) { return int32_t(value << 14) >> 14; }
 
+uint64_t tick_cycle(uint64_t symbol) { return 400 * ((100 * symbol + 8) / 9); }
+
 uint64_t slot_cycles(double slots) { return uint64_t(slots * 255 * 40e6 * 2 / 18e3); }
 
 }  // namespace
@@ -171,12 +177,16 @@ int main(int argc, char** argv) {
     bench.reset(4);
 
     // First slot drains and switches, the second plays
-    bench.run(slot_cycles(1.6));
+    const uint64_t boundary = tick_cycle(2 * 255);
+    bench.run(boundary);
 
-    // Carrier 1 moves from -1 MHz to +1 MHz, carrier 5 is disabled
+    // Carrier 1 moves from -1 MHz to +1 MHz, raised in the boundary tick
+    // cycle, so it is taken there; carrier 5 is disabled one cycle later, so
+    // it is taken a slot later
     bench.request(1, true, 1.0e6, 0x8000);
+    bench.run(1);
     bench.request(5, false, 1.2e6, 0x8000);
-    bench.run(slot_cycles(1.6));
+    bench.run(slot_cycles(2.3));
     report("eight carriers with gaps and a move");
 
     // Reset in mid-traffic, then the same again
@@ -186,6 +196,22 @@ int main(int argc, char** argv) {
     bench.run(slot_cycles(1.6));
     report("after a reset in mid-traffic");
 
-    std::printf("baseband_unit: %d passed, %d failed\n", 2 - failures, failures);
+    // Eight adjacent carriers at full gain drive the output into saturation
+    for (int c = 0; c < 8; ++c) bench.request(c, true, 25e3 * c, 0xFFFF);
+    bench.reset(2);
+    bench.run(slot_cycles(1.5));
+    const uint64_t saturations = bench.model.saturations();
+    report("eight carriers at full gain");
+    std::printf("%-4s %-34s %llu saturated words in the model\n", saturations ? "ok" : "FAIL",
+                "saturation exercised", (unsigned long long)saturations);
+    if (!saturations) ++failures;
+
+    std::printf("baseband_unit: %d passed, %d failed\n", 4 - failures, failures);
+
+#if VM_COVERAGE
+    const std::string coverage = Verilated::commandArgsPlusMatch("coverage=");
+    if (!coverage.empty())
+        Verilated::threadContextp()->coveragep()->write(coverage.substr(std::strlen("+coverage=")).c_str());
+#endif
     return failures ? 1 : 0;
 }

@@ -8,8 +8,7 @@
 module tb_control;
 
     localparam int TABLE_DRAIN = 32;
-    localparam int PULSE_DRAIN = 2112;
-    localparam int SLOT_STROBES = 64;
+    localparam int PULSE_DRAIN = 3200;
 
     // Register addresses
     localparam logic [23:0] EVENT_TIME_LOW  = 24'h002000;
@@ -24,11 +23,11 @@ module tb_control;
     localparam logic [23:0] OBSERVATION     = 24'h002034;
     localparam logic [23:0] PATH0           = 24'h010000;
     localparam logic [23:0] PATH1           = 24'h020000;
-    localparam logic [23:0] TABLE_CONTROL   = 24'h000800;
-    localparam logic [23:0] TABLE_STATUS    = 24'h000804;
-    localparam logic [23:0] TABLE_FREEZE    = 24'h000810;
-    localparam logic [23:0] PULSE_CONTROL   = 24'h000400;
-    localparam logic [23:0] PULSE_STATUS    = 24'h000404;
+    localparam logic [23:0] TABLE_CONTROL   = 24'h000880;
+    localparam logic [23:0] TABLE_STATUS    = 24'h000884;
+    localparam logic [23:0] TABLE_FREEZE    = 24'h000890;
+    localparam logic [23:0] PULSE_CONTROL   = 24'h000480;
+    localparam logic [23:0] PULSE_STATUS    = 24'h000484;
     localparam logic [23:0] TABLE_WINDOW    = 24'h008000;
     localparam logic [23:0] PULSE_WINDOW    = 24'h004000;
 
@@ -54,7 +53,9 @@ module tb_control;
     int   sample_half_period = 6250;
 
     always #10000 clk_ctl = !clk_ctl;
+    /* verilator lint_off ZERODLY */
     always #(sample_half_period) clk_sample = !clk_sample;
+    /* verilator lint_on ZERODLY */
 
     reset_sync ctl_reset (.clk(clk_ctl), .reset_in(reset_ctl_request), .reset_out(reset_ctl));
     reset_sync sample_reset (.clk(clk_sample), .reset_in(reset_sample_request), .reset_out(reset_sample));
@@ -65,7 +66,7 @@ module tb_control;
 
     logic        sample_strobe;
     logic [47:0] sample_count;
-    logic        slot_boundary;
+    logic        slot_boundary = 1'b0;
 
     always_ff @(posedge clk_sample) begin
         if (reset_sample) begin
@@ -77,8 +78,6 @@ module tb_control;
                 sample_count <= sample_count + 1'b1;
         end
     end
-
-    assign slot_boundary = sample_strobe && sample_count % SLOT_STROBES == 0;
 
     // ------------------------------------------------------------------------
     // Device under test
@@ -265,6 +264,28 @@ module tb_control;
     end
 
     // ------------------------------------------------------------------------
+    // Protocol monitors
+    // ------------------------------------------------------------------------
+
+    // The command seen in clk_sample never changes while a swap is scheduled
+    // or draining, which the Murphi model states as an unexpected message.
+    int protocol_errors = 0;
+
+    for (genvar p = 0; p < 2; p++) begin : monitor_path
+        for (genvar k = 0; k < 2; k++) begin : monitor_kind
+            logic want_previous;
+            always_ff @(posedge clk_sample) begin
+                want_previous <= dut.path[p].kind[k].sample_side.want_select_synced;
+                if (!reset_sample && dut.path[p].kind[k].sample_side.state != 0
+                        && want_previous != dut.path[p].kind[k].sample_side.want_select_synced) begin
+                    protocol_errors++;
+                    $display("ERROR command changed during a swap, path %0d kind %0d", p, k);
+                end
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Event monitor
     // ------------------------------------------------------------------------
 
@@ -286,6 +307,12 @@ module tb_control;
         if (record_valid)
             records.push_back(record);
     end
+
+    task automatic clear_applied();
+        applied_count.delete();
+        applied_address.delete();
+        applied_kind.delete();
+    endtask
 
     // ------------------------------------------------------------------------
     // Bus master tasks
@@ -321,8 +348,16 @@ module tb_control;
     task automatic access(input int master, input logic write, input logic [23:0] address,
                           input logic [31:0] data, output logic [31:0] result,
                           output logic error);
+        access_from(master, write, address, data, 1'b0, result, error);
+    endtask
+
+    // Offered in the current cycle when immediate, else from the next edge
+    task automatic access_from(input int master, input logic write, input logic [23:0] address,
+                               input logic [31:0] data, input logic immediate,
+                               output logic [31:0] result, output logic error);
         int waited = 0;
-        @(posedge clk_ctl);
+        if (!immediate)
+            @(posedge clk_ctl);
         #1;
         master_request_valid[master]   = 1'b1;
         master_request_write[master]   = write;
