@@ -97,6 +97,7 @@ tb-stub: $(TB_BUILD)/stub/tb_top
 
 CHECKS += tb-stub
 
+CHECKS       += tb-top
 RELEASE_RUNS += tb-top-full tb-top-coverage
 
 .PHONY: tb-bfm tb-model tb-top tb-top-full tb-top-coverage tb-stub

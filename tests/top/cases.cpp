@@ -65,7 +65,8 @@ std::optional<RegisterOperation> must_write(Rig& rig, Checks& checks, uint32_t a
 
 bool enable_transmit(Rig& rig, Checks& checks, Time limit) {
     Bench& bench = rig.bench;
-    while (bench.now() < limit) {
+    const Time end = bench.now() + limit;
+    while (bench.now() < end) {
         const auto written = rig.host.write(registers::transmit_enable, 3);
         if (written && written->status == status_done) break;
         bench.run_for(microseconds(10));
@@ -215,7 +216,7 @@ void reference_loss(Checks& checks, Time unlock_delay) {
     checks.expect(!bench.pins.dac_transmit_enable[0] && !bench.pins.dac_transmit_enable[1] &&
                       bench.enables.mute_delay(restart) == 0,
                   "enables stay cleared after the reference returns");
-    enable_transmit(rig, checks, bench.now() + microseconds(300));
+    enable_transmit(rig, checks);
 }
 
 CaseRegistration reference_loss_case({"top_reference_loss", "DR-10, PLL reports the unlock", true,

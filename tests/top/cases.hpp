@@ -44,7 +44,8 @@ struct Rig {
 // Clocks locked, PHY out of reset and a first register read answered
 bool bring_up(Rig& rig, Checks& checks, Time limit = microseconds(300));
 
-// Write both transmit enables until accepted and wait for both pins high
+// Write both transmit enables until accepted, for up to the limit from now,
+// and wait for both pins high
 bool enable_transmit(Rig& rig, Checks& checks, Time limit = microseconds(300));
 
 // Register access that must be answered; a missing response is a failed check

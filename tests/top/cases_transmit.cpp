@@ -4,6 +4,7 @@
 // ============================================================================
 #include <cmath>
 #include <cstdio>
+#include <functional>
 
 #include "cases.hpp"
 #include "registers.hpp"
@@ -399,6 +400,144 @@ void bank_swap_drift(Checks& checks, const RunOptions&) {
 
 CaseRegistration bank_swap_case({"top_bank_swap_drift", "DR-4, swap and host write during traffic", true,
                                  bank_swap_drift});
+
+// Writes the inactive bank in batches while a fault is planted after the
+// first few, and reports how many batches were refused
+int write_table_through_fault(Rig& rig, int path, int variant, const std::function<void()>& fault) {
+    int refused = 0;
+    int batches = 0;
+    std::vector<RegisterOperation> batch;
+    for (int tap = 0; tap < table_taps; ++tap) {
+        for (int entry = 0; entry < static_cast<int>(registers::table_entries); ++entry) {
+            const flagtail::Sample gain = table_gain(variant, tap, entry);
+            const uint32_t address = registers::table_entry(path, tap, entry);
+            batch.push_back({command_write, address, static_cast<uint32_t>(gain.i) & 0x3FFFF, 0});
+            batch.push_back({command_write, address + 4, static_cast<uint32_t>(gain.q) & 0x3FFFF, 0});
+            if (batch.size() < 64) continue;
+            if (++batches == 3) fault();
+            const auto answers = rig.host.transact(batch, microseconds(60));
+            bool taken = answers.has_value();
+            for (size_t n = 0; taken && n < answers->size(); ++n) taken = (*answers)[n].status == status_done;
+            refused += taken ? 0 : 1;
+            batch.clear();
+        }
+    }
+    return refused;
+}
+
+// DR-5: the reference lost for 5 us in the middle of a table write, once
+// with each bank live; the live bank stays live and the half-written one
+// never goes live
+void reference_drop_write(Checks& checks, const RunOptions&) {
+    Rig rig(BenchConfig{});
+    Bench& bench = rig.bench;
+    Traffic traffic(rig);
+    Setup setup;
+    if (!set_up_traffic(rig, checks, traffic, setup)) return;
+
+    for (int round = 0; round < 2; ++round) {
+        const int live = setup.active[0];
+        const std::string label = " (bank " + std::to_string(live) + " live)";
+        const size_t releases = bench.sample_releases().size();
+        Time stopped = 0;
+        const int refused = write_table_through_fault(rig, 0, 1, [&] {
+            stopped = bench.now() + microseconds(1);
+            bench.stop_reference(stopped, stopped + microseconds(5));
+        });
+        bench.run_for(microseconds(400));
+        std::string times;
+        for (size_t n = releases; n < bench.sample_releases().size(); ++n)
+            times += " " + microseconds_text(bench.sample_releases()[n].time - stopped);
+        checks.expect(bench.sample_releases().size() == releases + 1, "one sample reset from the lost reference" + label,
+                      "released after" + times);
+        checks.expect(refused > 0, "writes refused while the sample domain was in reset" + label,
+                      std::to_string(refused) + " batches refused");
+
+        const auto status = must_read(rig, checks, bank_register(0, registers::bank_status));
+        checks.expect(status && (status->data & registers::bank_active) == static_cast<uint32_t>(live) &&
+                          (status->data & registers::bank_confirmed),
+                      "live bank still live and confirmed" + label, status ? hex(status->data) : "");
+        if (!traffic.drain_log(checks)) return;
+        bool recorded = false;
+        for (const LogRecord& record : traffic.records())
+            recorded = recorded || (record.count == 0 && record.kind == 2 && record.read_at > bench.sample_releases().back().time &&
+                                    record.address == registers::path_base[0] + registers::table_bank_state &&
+                                    record.data == static_cast<uint32_t>(live));
+        checks.expect(recorded, "live bank loaded at count 0 after the release" + label);
+
+        // The restart of the observation crossing froze the tables; clear it as the firmware would
+        must_write(rig, checks, registers::observation_register, 2);
+
+        // Finish the table, swap it in and confirm, so the other bank is live next
+        flagtail::Predistorter& model = setup.tables[0];
+        if (!write_table(rig, checks, 0, round + 1, model, live ^ 1)) return;
+        if (!read_table(rig, checks, 0, model, live ^ 1)) return;
+        if (!swap_and_confirm(rig, checks, 0, setup.active[0])) return;
+    }
+
+    // The carriers were disabled by the resets; play them again on the last table
+    if (!enable_transmit(rig, checks)) return;
+    for (int path = 0; path < 2; ++path)
+        for (int carrier = 0; carrier < 8; ++carrier)
+            if (!traffic.configure(checks, path, carrier, carrier_frequency(path, carrier), unity_gain) ||
+                !traffic.drain_log(checks))
+                return;
+    const uint32_t play = (traffic.symbol_count() / slot_symbols + 2) * slot_symbols;
+    const uint16_t epoch = traffic.epoch();
+    for (int path = 0; path < 2; ++path)
+        for (int carrier = 0; carrier < 8; ++carrier) traffic.send(traffic.block(path, carrier, play, 16, epoch));
+    if (!run_to_symbol(rig, checks, traffic, play + 40)) return;
+    compare_paths(rig, checks, traffic, setup, play);
+}
+
+CaseRegistration reference_drop_case({"top_reference_drop_write", "DR-5, reference lost during a table write", false,
+                                      reference_drop_write});
+
+// DR-5: clk_ctl reset, with clk_eth, in the middle of a table write while
+// the carriers play; the sample domain and the live bank carry on
+void control_reset_write(Checks& checks, const RunOptions&) {
+    Rig rig(BenchConfig{});
+    Bench& bench = rig.bench;
+    Traffic traffic(rig);
+    Setup setup;
+    if (!set_up_traffic(rig, checks, traffic, setup)) return;
+
+    // The Ethernet reset flushes the carrier FIFOs, so the first blocks have
+    // played out and their filters drained before it
+    const uint16_t epoch = traffic.epoch();
+    for (int path = 0; path < 2; ++path)
+        for (int carrier = 0; carrier < 8; ++carrier) traffic.send(traffic.block(path, carrier, setup.play, 8, epoch));
+    if (!run_to_symbol(rig, checks, traffic, setup.play + 32)) return;
+
+    const int live = setup.active[0];
+    const size_t releases = bench.sample_releases().size();
+    const size_t stretches = bench.dac[0].framing().size();
+    write_table_through_fault(rig, 0, 1, [&] {
+        const Time stop = bench.now() + microseconds(1);
+        bench.oscillator.stop(stop, stop + microseconds(3));
+    });
+    bench.run_for(microseconds(300));
+    checks.expect(bench.sample_releases().size() == releases && bench.dac[0].framing().size() == stretches,
+                  "sample domain ran on through the control reset");
+
+    bool answered = false;
+    for (int attempt = 0; attempt < 10 && !answered; ++attempt) answered = rig.host.read(registers::identity).has_value();
+    const auto status = must_read(rig, checks, bank_register(0, registers::bank_status));
+    checks.expect(answered && status && (status->data & registers::bank_active) == static_cast<uint32_t>(live) &&
+                      !(status->data & registers::bank_swap_pending),
+                  "live bank kept through the control reset", status ? hex(status->data) : "");
+    checks.expect(status && (status->data >> 16) == 0, "no rollback after the control reset");
+
+    // New blocks after the reset play on the live bank
+    const uint32_t again = traffic.symbol_count() + 12;
+    for (int path = 0; path < 2; ++path)
+        for (int carrier = 0; carrier < 8; ++carrier) traffic.send(traffic.block(path, carrier, again, 16, epoch));
+    if (!run_to_symbol(rig, checks, traffic, again + 40)) return;
+    compare_paths(rig, checks, traffic, setup, setup.play);
+}
+
+CaseRegistration control_reset_case({"top_control_reset_write", "DR-5, clk_ctl reset during a table write", true,
+                                     control_reset_write});
 
 // Peak-cancellation registers against the model after peaks on both paths
 void cfr_registers(Checks& checks, const RunOptions&) {
