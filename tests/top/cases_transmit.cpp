@@ -539,6 +539,28 @@ void control_reset_write(Checks& checks, const RunOptions&) {
 CaseRegistration control_reset_case({"top_control_reset_write", "DR-5, clk_ctl reset during a table write", true,
                                      control_reset_write});
 
+// The event log after the board reset: the banks recorded at count 0 and
+// no overflow, so that the first timeline can be replayed
+void event_log_startup(Checks& checks, const RunOptions&) {
+    Rig rig(BenchConfig{});
+    Traffic traffic(rig);
+    if (!bring_up(rig, checks)) return;
+    rig.bench.run_for(microseconds(20));
+    const auto status = must_read(rig, checks, registers::events_base + 0x10);
+    checks.expect(status && !(status->data & 2), "no log overflow after the board reset",
+                  status ? hex(status->data) : "");
+    if (!traffic.drain_log(checks)) return;
+    int loaded = 0;
+    for (const LogRecord& record : traffic.records()) loaded += record.count == 0 && (record.kind == 2 || record.kind == 3);
+    checks.expect(loaded == 4, "four bank records at count 0", std::to_string(loaded));
+    const auto epoch = must_read(rig, checks, registers::epoch_register);
+    checks.expect(epoch && epoch->data == traffic.epoch(), "sample_epoch register equals the epoch in use",
+                  epoch ? std::to_string(epoch->data) + " against " + std::to_string(traffic.epoch()) : "");
+}
+
+CaseRegistration event_log_case({"top_event_log_startup", "event log after the board reset", true,
+                                 event_log_startup});
+
 // Peak-cancellation registers against the model after peaks on both paths
 void cfr_registers(Checks& checks, const RunOptions&) {
     Rig rig(BenchConfig{});
