@@ -358,4 +358,4 @@ sample clock. The table gives its size and speed (``runs/baseband-timing``).
 An Icarus run of 20,000 cycles after reset (``make baseband-xcheck``) shows
 no unknown output bit. Hold time was not analysed and the path was not
 timed inside the full device. Saturation is exercised only by the unit
-bench at full gain, where 46 words saturate.
+bench, with eight equal carriers at full gain.

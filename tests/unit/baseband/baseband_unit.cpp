@@ -37,6 +37,7 @@ struct Bench {
     int symbol_countdown = -1;
     SymbolInput next_symbols;
     uint8_t gap_percent = 5;
+    bool coherent = false;
 
     void edge() {
         dut.clk = 0;
@@ -82,12 +83,17 @@ struct Bench {
         for (uint64_t n = 0; n < cycles; ++n, ++cycle) {
             dut.eval();
 
-            // Carrier FIFO stand-in, a fixed delay after the tick
+            // Carrier FIFO stand-in, a fixed delay after the tick, with an
+            // occasional stray strobe that the path must ignore
             dut.symbol_valid = 0;
             if (symbol_countdown == 0) {
                 dut.symbol_valid = next_symbols.valid;
                 dut.symbol_dibit = next_symbols.dibits;
                 dut.symbol_present = next_symbols.present;
+            } else if (random() % 1000 == 0) {
+                dut.symbol_valid = 1;
+                dut.symbol_dibit = uint16_t(random());
+                dut.symbol_present = uint8_t(random());
             }
             if (symbol_countdown >= 0) --symbol_countdown;
 
@@ -107,8 +113,8 @@ struct Bench {
                     taken_expected = 0;
                 }
                 if (dut.symbol_tick) {
-                    symbols.valid = true;
-                    symbols.dibits = uint16_t(random());
+                    symbols.valid = random() % 100 != 0;
+                    symbols.dibits = uint16_t(coherent ? (random() & 3) * 0x5555 : random());
                     symbols.present = 0;
                     for (int c = 0; c < 8; ++c)
                         if (random() % 100 >= gap_percent) symbols.present |= uint8_t(1u << c);
@@ -196,8 +202,10 @@ int main(int argc, char** argv) {
     bench.run(slot_cycles(1.6));
     report("after a reset in mid-traffic");
 
-    // Eight adjacent carriers at full gain drive the output into saturation
-    for (int c = 0; c < 8; ++c) bench.request(c, true, 25e3 * c, 0xFFFF);
+    // Eight equal carriers on one frequency at full gain saturate the sum
+    for (int c = 0; c < 8; ++c) bench.request(c, true, 0.0, 0xFFFF);
+    bench.coherent = true;
+    bench.gap_percent = 0;
     bench.reset(2);
     bench.run(slot_cycles(1.5));
     const uint64_t saturations = bench.model.saturations();

@@ -3,44 +3,48 @@
 `make baseband-unit` builds `tests/unit/baseband` with Verilator and runs one
 path and the timebase against `flagtail::Baseband` bit for bit, about 25 s
 including the build. Eight carriers play at -2.4 to +2.45 MHz with gains from
-0x2000 to 0xFFFF and 5 % of symbols missing. In the cycle of the slot-2
+0x2000 to 0xFFFF and 5 % of symbols missing. One tick in a hundred comes
+without `symbol_valid`, and one cycle in a thousand carries a stray
+`symbol_valid` that the path must ignore. In the cycle of the slot-2
 boundary tick, carrier 1 is asked to move from -1 MHz to +1 MHz, and one
 cycle later carrier 5 is asked to stop, so that the first change is taken at
 that boundary and the second a slot later. After 2.3 more slots the path is
 reset in mid-traffic and runs 1.6 slots more. A last part resets the path
-with eight carriers 25 kHz apart at gain 0xFFFF, which saturates 46 words.
+with eight equal carriers on one frequency at gain 0xFFFF, which saturates
+the sum.
 
 ```
-ok   eight carriers with gaps and a move 2436734 samples, 1869085 nonzero, 0 mismatches, 0 taken and 0 timebase mismatches
-ok   after a reset in mid-traffic       912839 samples, 345189 nonzero, 0 mismatches, 0 taken and 0 timebase mismatches
-ok   eight carriers at full gain        850000 samples, 282372 nonzero, 0 mismatches, 0 taken and 0 timebase mismatches
-ok   saturation exercised               46 saturated words in the model
+ok   eight carriers with gaps and a move 2436734 samples, 1869095 nonzero, 0 mismatches, 0 taken and 0 timebase mismatches
+ok   after a reset in mid-traffic       912839 samples, 345215 nonzero, 0 mismatches, 0 taken and 0 timebase mismatches
+ok   eight carriers at full gain        850000 samples, 282400 nonzero, 0 mismatches, 0 taken and 0 timebase mismatches
+ok   saturation exercised               35823 saturated words in the model
 baseband_unit: 4 passed, 0 failed
 ```
 
 The first build of the bench read the 18-bit outputs without sign extension
 and failed on every negative sample. With that fixed the RTL matched at once.
-To see the bench fail on a real fault, the `+ 1` of the half-band pre-sum
-rounding was removed in a copy of the RTL:
+To see the bench fail on real faults, two copies of the RTL were changed. In
+the first the `+ 1` of the half-band pre-sum rounding was removed:
 
 ```
-mismatch at cycle 3626698: rtl -1470 -7048, model -1469 -7048
-FAIL after a reset in mid-traffic       912840 samples, 345201 nonzero, 178120 mismatches, 0 taken and 0 timebase mismatches
-baseband_unit: 0 passed, 2 failed
+mismatch at cycle 1135994: rtl -1 0, model 0 0
+FAIL eight carriers with gaps and a move 2436734 samples, 1869095 nonzero, 966901 mismatches, 0 taken and 0 timebase mismatches
+FAIL after a reset in mid-traffic       912839 samples, 345204 nonzero, 178578 mismatches, 0 taken and 0 timebase mismatches
+FAIL eight carriers at full gain        850000 samples, 282404 nonzero, 80099 mismatches, 0 taken and 0 timebase mismatches
 ```
 
-A second copy sampled `carrier_pending` at the symbol step instead of the
-tick cycle, and took carrier 5 one slot early:
+The second sampled `carrier_pending` at the symbol step instead of the tick
+cycle, and took carrier 5 one slot early:
 
 ```
-FAIL eight carriers with gaps and a move 2436734 samples, 1869085 nonzero, 599422 mismatches, 2 taken and 0 timebase mismatches
+FAIL eight carriers with gaps and a move 2436734 samples, 1869095 nonzero, 599036 mismatches, 2 taken and 0 timebase mismatches
 ```
 
-| Version                               | Mismatching samples        | Taken mismatches |
-|---------------------------------------|----------------------------|------------------|
-| pre-sum rounding removed              | 178120 of 912840 (reset part) | 0             |
-| pending sampled 3 cycles late         | 599422 of 2436734          | 2                |
-| RTL as committed                      | 0 of 4199573               | 0                |
+| Version                               | Mismatching samples     | Taken mismatches |
+|---------------------------------------|-------------------------|------------------|
+| pre-sum rounding removed              | 1225578 of 4199573      | 0                |
+| pending sampled 3 cycles late         | 599036 of 4199573       | 2                |
+| RTL as committed                      | 0 of 4199573            | 0                |
 
 `make baseband-xcheck` runs the same top in Icarus for 20000 cycles after
 reset and counts cycles with an unknown output bit. It reports 0, and 19952
@@ -58,8 +62,7 @@ The four lines reported unhit are the returns of the dibit function, which
 Verilator does not count after inlining it. All four dibit values do reach
 the mapper, or the random symbols would not match the model.
 
-Not covered: a `symbol_valid` arriving at another cycle, and saturation of
-each stage separately (the model counts saturated words of all stages
-together). The four-state check is optimistic where an
+Not covered: saturation of each stage separately (the model counts the
+saturated words of all stages together). The four-state check is optimistic where an
 unknown select meets an `if` or `case` (a copy without the symbol history
 reset still passed it).
