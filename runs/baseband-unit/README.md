@@ -63,6 +63,6 @@ Verilator does not count after inlining it. All four dibit values do reach
 the mapper, or the random symbols would not match the model.
 
 Not covered: saturation of each stage separately (the model counts the
-saturated words of all stages together). The four-state check is optimistic where an
-unknown select meets an `if` or `case` (a copy without the symbol history
-reset still passed it).
+saturated words of all stages together). The four-state check is optimistic
+where an unknown select meets an `if` or `case`, and a copy without the
+symbol history reset still passed it.
