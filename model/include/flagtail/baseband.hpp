@@ -97,7 +97,7 @@ public:
     uint64_t saturations() const { return saturations_; }
     const CarrierSettings& active(int carrier) const { return carriers_[carrier].active; }
 
-    // Debug controls for tests: switch settings without draining the filters
+    // Test control that applies settings at the boundary without the drain
     bool immediate_change = false;
 
 private:
@@ -119,10 +119,6 @@ private:
         uint32_t frequency = 0;
     };
 
-    struct Halfband {
-        std::deque<Sample> line;
-    };
-
     int64_t saturate18(int64_t value);
     void symbol_tick(const SymbolInput& symbols);
     void shape();
@@ -135,7 +131,6 @@ private:
     std::array<CarrierSettings, kCarriers> pending_settings_;
     uint8_t pending_mask_ = 0;
     uint8_t taken_ = 0;
-    uint32_t slot_position_ = 0;
     uint32_t dither_ = 0;
     std::deque<Sample> line1_, line2_;
     std::deque<Sample> output_;
