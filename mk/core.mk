@@ -24,10 +24,10 @@ CORE_ARCH     := -march=rv32im -mabi=ilp32
 CORE_LINK     := firmware/runtime/control_core.ld
 
 # Soft double from libgcc, no contraction, so the core and the host round alike
-CORE_CFLAGS   := $(CORE_ARCH) -std=c99 -O2 -ffp-contract=off -fno-fast-math -Wall -Wextra \
+CORE_CFLAGS   := $(CORE_ARCH) -std=c99 -O2 -fstack-usage -ffp-contract=off -fno-fast-math -Wall -Wextra \
                  -ffunction-sections -fdata-sections --specs=picolibc.specs \
                  -Ifirmware/dsp -Ifirmware/runtime -Ifirmware/adaptation
-CORE_LDFLAGS  := $(CORE_ARCH) --specs=picolibc.specs -nostartfiles -T$(CORE_LINK) \
+CORE_LDFLAGS  := -nostartfiles -T$(CORE_LINK) \
                  -Wl,--gc-sections -Wl,--no-warn-rwx-segments
 
 $(CORE_BUILD)/isa/%.elf: tests/unit/core/isa/%.S tests/unit/core/isa/checks.h $(CORE_LINK)
@@ -78,3 +78,45 @@ core-isa: core-lint $(CORE_BUILD)/tb/Vcontrol_core $(CORE_ISA_BINS)
 CHECKS += core-isa
 
 .PHONY: core-lint core-isa
+
+# ----------------------------------------------------------------------------
+# Adaptation block on the core against the host build
+# ----------------------------------------------------------------------------
+
+CORE_CASE     := tests/cases/core_adaptation/block_2.hex
+CORE_REPLAY_C := firmware/adaptation/block_file.c firmware/adaptation/table_address.c
+HOST_CFLAGS   := -std=c99 -O2 -ffp-contract=off -fno-fast-math -Wall -Wextra \
+                 -Ifirmware/dsp -Ifirmware/adaptation
+
+$(CORE_BUILD)/host/replay_host: tests/unit/core/replay_host.c $(CORE_REPLAY_C) $(CORE_DSP) $(CORE_HEADERS)
+	@mkdir -p $(dir $@)
+	gcc $(HOST_CFLAGS) tests/unit/core/replay_host.c $(CORE_REPLAY_C) $(CORE_DSP) -lm -o $@
+
+# Generator of the committed case, run by hand after a change of the loop
+$(CORE_BUILD)/host/dump_block: tests/unit/core/dump_block.cpp $(CORE_REPLAY_C) $(CORE_HEADERS) refmodel
+	@mkdir -p $(dir $@)
+	gcc $(HOST_CFLAGS) -c firmware/adaptation/block_file.c -o $(CORE_BUILD)/host/block_file.o
+	gcc $(HOST_CFLAGS) -c firmware/adaptation/table_address.c -o $(CORE_BUILD)/host/table_address.o
+	g++ -std=c++17 -O2 -ffp-contract=off -fno-fast-math -Wall -Wextra -Imodel/include \
+	    -Ifirmware/dsp -Ifirmware/adaptation tests/unit/core/dump_block.cpp \
+	    $(CORE_BUILD)/host/block_file.o $(CORE_BUILD)/host/table_address.o \
+	    $(BUILD)/model/libflagtail.a -Wl,--wrap=dsp_adaptation_block -o $@
+
+core-case: $(CORE_BUILD)/host/dump_block
+	@mkdir -p $(dir $(CORE_CASE))
+	$(CORE_BUILD)/host/dump_block 2 $(CORE_CASE)
+
+# Bit-exact comparison of the result words, then the time budget
+core-adaptation: $(CORE_BUILD)/tb/Vcontrol_core $(CORE_BUILD)/firmware/adaptation.bin \
+                 $(CORE_BUILD)/host/replay_host $(CORE_CASE)
+	@mkdir -p $(CORE_BUILD)/adaptation
+	$(CORE_BUILD)/host/replay_host $(CORE_CASE) $(CORE_BUILD)/adaptation/host.bin
+	timeout 300 $(CORE_BUILD)/tb/Vcontrol_core --name adaptation --program $(CORE_BUILD)/firmware/adaptation.bin \
+	    --load $(CORE_CASE)@0 --dump $(CORE_BUILD)/adaptation/core.bin@0x80000:8960 \
+	    --dump $(CORE_BUILD)/adaptation/times.bin@0xA0000:36 --max-cycles 40000000 --stall 10
+	tests/unit/core/compare_block.py $(CORE_BUILD)/adaptation/host.bin $(CORE_BUILD)/adaptation/core.bin \
+	    $(CORE_BUILD)/adaptation/times.bin
+
+CHECKS += core-adaptation
+
+.PHONY: core-case core-adaptation

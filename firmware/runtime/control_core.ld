@@ -8,7 +8,7 @@ ENTRY(_start)
 
 MEMORY
 {
-    imem (rx)  : ORIGIN = 0x00000000, LENGTH = 16K
+    imem (rwx) : ORIGIN = 0x00000000, LENGTH = 32K
     dmem (rw)  : ORIGIN = 0x00010000, LENGTH = 32K
 }
 
@@ -26,6 +26,15 @@ SECTIONS
         . = ALIGN(4);
     } > imem
 
+    /* Tables built at start-up may sit in the instruction memory */
+    .imem_bss (NOLOAD) : {
+        . = ALIGN(4);
+        __imem_bss_start = .;
+        *(.imem_bss .imem_bss.*)
+        . = ALIGN(4);
+        __imem_bss_end = .;
+    } > imem
+
     .data : {
         __data_start = .;
         *(.data .data.* .sdata .sdata.*)
@@ -41,11 +50,9 @@ SECTIONS
         __bss_end = .;
     } > dmem
 
-    .stack (NOLOAD) : {
-        . = ALIGN(16);
-        . += STACK_SIZE;
-        __stack_top = .;
-    } > dmem
+    /* The stack takes the rest of the data memory */
+    __stack_top = ORIGIN(dmem) + LENGTH(dmem);
+    ASSERT(__stack_top - __bss_end >= STACK_SIZE, "less than STACK_SIZE left for the stack")
 
     __global_pointer$ = __data_start + 0x800;
 

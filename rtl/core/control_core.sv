@@ -4,7 +4,7 @@
 // ============================================================================
 
 module control_core #(
-    parameter int IMEM_WORDS = 4096,
+    parameter int IMEM_WORDS = 8192,
     parameter int DMEM_WORDS = 8192
 ) (
     input  logic         clk_ctl,
@@ -64,7 +64,10 @@ module control_core #(
     // Processor
     // ------------------------------------------------------------------------
 
-    core_cpu cpu (
+    core_cpu #(
+        .IMEM_BITS (IMEM_BITS + 2),
+        .DMEM_BITS (DMEM_BITS + 2)
+    ) cpu (
         .clk               (clk_ctl),
         .reset             (reset_core),
         .fetch_address     (fetch_address),

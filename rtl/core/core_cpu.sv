@@ -4,7 +4,9 @@
 // ============================================================================
 
 module core_cpu #(
-    parameter logic [31:0] RESET_ADDRESS = 32'h0000_0000
+    parameter logic [31:0] RESET_ADDRESS = 32'h0000_0000,
+    parameter int          IMEM_BITS     = 15,
+    parameter int          DMEM_BITS     = 15
 ) (
     input  logic         clk,
     input  logic         reset,
@@ -357,7 +359,7 @@ module core_cpu #(
             default: ;
         endcase
 
-        if (decode_pc[31:14] != 18'd0) begin
+        if (decode_pc[31:IMEM_BITS] != '0) begin
             decode_kind  = KIND_TRAP;
             decode_cause = CAUSE_ACCESS;
         end
@@ -476,8 +478,8 @@ module core_cpu #(
 
     assign address     = operand_a + execute_immediate;
     assign is_memory   = execute_kind == KIND_LOAD || execute_kind == KIND_STORE;
-    assign in_imem     = address[31:14] == 18'h00000;
-    assign in_dmem     = address[31:15] == 17'h00002;
+    assign in_imem     = address[31:IMEM_BITS] == '0;
+    assign in_dmem     = address[31:16] == 16'h0001 && address[15:DMEM_BITS] == '0;
     assign in_bus      = address[31:24] == 8'h80;
     assign in_local    = address[31:3] == 29'h1E00_0000;
     assign word_access = execute_funct3[1:0] == 2'b10;

@@ -4,7 +4,7 @@
 // ============================================================================
 
 module core_registers #(
-    parameter int IMEM_WORDS = 4096
+    parameter int IMEM_WORDS = 8192
 ) (
     input  logic                           clk,
     input  logic                           reset,

@@ -38,9 +38,12 @@ struct Options {
     std::string name;
     std::string program;
     std::vector<std::pair<std::string, uint32_t>> loads;
-    std::string dump_file;
-    uint32_t dump_offset = 0;
-    uint32_t dump_length = 0;
+    struct Dump {
+        std::string file;
+        uint32_t    offset;
+        uint32_t    length;
+    };
+    std::vector<Dump> dumps;
     uint64_t max_cycles = 2000000;
     uint64_t reset_at = 0;          // reset_ctl pulse in mid-program, 0 for none
     uint64_t hold_at = 0;           // core hold in mid-program, 0 for none
@@ -55,7 +58,18 @@ std::vector<uint8_t> read_file(const std::string& path) {
         std::fprintf(stderr, "cannot read %s\n", path.c_str());
         std::exit(2);
     }
-    return std::vector<uint8_t>(std::istreambuf_iterator<char>(file), {});
+    if (path.size() < 4 || path.compare(path.size() - 4, 4, ".hex") != 0)
+        return std::vector<uint8_t>(std::istreambuf_iterator<char>(file), {});
+
+    // Hex words, one a line, after comment lines
+    std::vector<uint8_t> bytes;
+    std::string line;
+    while (std::getline(file, line)) {
+        if (line.empty() || line[0] == '#') continue;
+        const uint32_t word = uint32_t(std::stoul(line, nullptr, 16));
+        for (int k = 0; k < 4; ++k) bytes.push_back(uint8_t(word >> (8 * k)));
+    }
+    return bytes;
 }
 
 class Bench {
@@ -353,9 +367,13 @@ int Bench::run() {
     }
 
     // Outputs for the caller
-    if (!options_.dump_file.empty()) {
-        std::ofstream file(options_.dump_file, std::ios::binary);
-        file.write(reinterpret_cast<const char*>(ram_.data() + options_.dump_offset), options_.dump_length);
+    for (const auto& dump : options_.dumps) {
+        if (dump.offset + dump.length > ram_.size()) {
+            fail("dump beyond the test RAM");
+            continue;
+        }
+        std::ofstream file(dump.file, std::ios::binary);
+        file.write(reinterpret_cast<const char*>(ram_.data() + dump.offset), dump.length);
     }
     if (!options_.marks_file.empty()) {
         std::ofstream file(options_.marks_file);
@@ -396,9 +414,9 @@ int main(int argc, char** argv) {
             const std::string spec = value();
             const size_t at = spec.find('@');
             const size_t colon = spec.find(':', at);
-            options.dump_file = spec.substr(0, at);
-            options.dump_offset = uint32_t(std::stoul(spec.substr(at + 1, colon - at - 1), nullptr, 0));
-            options.dump_length = uint32_t(std::stoul(spec.substr(colon + 1), nullptr, 0));
+            options.dumps.push_back({spec.substr(0, at),
+                                     uint32_t(std::stoul(spec.substr(at + 1, colon - at - 1), nullptr, 0)),
+                                     uint32_t(std::stoul(spec.substr(colon + 1), nullptr, 0))});
         } else if (arg == "--marks") {
             options.marks_file = value();
         } else if (arg == "--max-cycles") {

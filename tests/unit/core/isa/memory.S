@@ -102,7 +102,7 @@
     CHECK  21, a1, 0xcafef00d
     lhu     a1, 2(s5)
     CHECK  22, a1, 0xcafe
-    li      s6, 0x00003ff0
+    li      s6, 0x00007ff0
     li      a0, 0x2468ace0
     sw      a0, 0(s6)
     sb      zero, 1(s6)

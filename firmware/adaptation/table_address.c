@@ -1,0 +1,43 @@
+/* ============================================================================
+ * table_address.c
+ * Gain-table address of an input sample, from a built ROM
+ * ============================================================================ */
+#include "table_address.h"
+
+#include "lut_address.h"
+
+/* lut_rom_entry takes an integer square root per call, which costs several
+ * hundred cycles on the core, so every ROM word is computed once here. The
+ * data memory is full, so the ROM is kept in the instruction memory. */
+static uint8_t rom[LUT_ROM_DEPTH] __attribute__((section(".imem_bss")));
+
+void table_address_build(uint32_t magnitude[DSP_ENTRIES])
+{
+    int index;
+    int entry;
+
+    for (index = 0; index < LUT_ROM_DEPTH; ++index)
+        rom[index] = lut_rom_entry((uint16_t)index);
+    for (entry = 0; entry < DSP_ENTRIES; ++entry)
+        magnitude[entry] = lut_magnitude((uint8_t)entry);
+}
+
+static int32_t operand(int32_t part)
+{
+    const int32_t high = (1 << 17) - 1;
+    const int32_t low = -(1 << 17);
+
+    if (part > high)
+        part = high;
+    else if (part < low)
+        part = low;
+    return part >> 1;
+}
+
+uint8_t table_address(int32_t i, int32_t q)
+{
+    const int64_t oi = operand(i);
+    const int64_t oq = operand(q);
+
+    return rom[lut_rom_index(lut_power((uint64_t)(oi * oi + oq * oq)))];
+}
