@@ -120,3 +120,37 @@ core-adaptation: $(CORE_BUILD)/tb/Vcontrol_core $(CORE_BUILD)/firmware/adaptatio
 CHECKS += core-adaptation
 
 .PHONY: core-case core-adaptation
+
+# ----------------------------------------------------------------------------
+# Out-of-context timing, outside CI
+# ----------------------------------------------------------------------------
+
+CORE_OOC      := $(CORE_BUILD)/ooc
+CORE_SEEDS    := 1 2 3 4
+
+$(CORE_OOC)/control_core.json: $(CORE_RTL) flow/core/control_core.ys
+	@mkdir -p $(dir $@)
+	yosys -q -l $(CORE_OOC)/synth.log -p "script flow/core/control_core.ys; write_json $@"
+
+# 67 MHz is a third over the 50 MHz of clk_ctl
+$(CORE_OOC)/report_s%.json: $(CORE_OOC)/control_core.json
+	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static \
+	    --freq 67 --seed $* --json $< --report $@ --log $(CORE_OOC)/pnr_s$*.log --quiet
+
+core-ooc: $(foreach seed,$(CORE_SEEDS),$(CORE_OOC)/report_s$(seed).json)
+	python3 flow/core/ooc_report.py $(CORE_OOC)/synth.log $^
+
+RELEASE_RUNS += core-ooc
+
+.PHONY: core-ooc
+
+# ----------------------------------------------------------------------------
+# Planted faults, each of which the instruction tests must catch
+# ----------------------------------------------------------------------------
+
+core-mutants: $(CORE_ISA_BINS)
+	tests/unit/core/mutants.sh tests/unit/core/mutants.txt $(CORE_BUILD)/mutants $(CORE_BUILD)/isa $(CORE_ISA)
+
+RELEASE_RUNS += core-mutants
+
+.PHONY: core-mutants

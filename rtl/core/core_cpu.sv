@@ -110,8 +110,8 @@ module core_cpu #(
     logic [2:0]  execute_funct3;
     logic [4:0]  execute_rd;
     logic        execute_write;
-    logic [4:0]  execute_rs1;
-    logic [4:0]  execute_rs2;
+    logic        execute_forward_a;
+    logic        execute_forward_b;
     logic [31:0] execute_rs1_value;
     logic [31:0] execute_rs2_value;
     logic [31:0] execute_immediate;
@@ -369,16 +369,17 @@ module core_cpu #(
             decode_write = 1'b0;
     end
 
-    // Jumps and backward branches are taken from decode
+    // Jumps and backward branches are taken from decode. The opcode alone
+    // selects them, because the full decode is too slow after the block RAM
+    // output. An illegal encoding taken here still halts in execute.
     logic [31:0] decode_target;
     logic        decode_jump;
     logic        decode_jump_misaligned;
 
     assign decode_target          = decode_pc + (opcode == OP_JAL ? immediate_j : immediate_b);
-    assign decode_jump_misaligned = decode_target[1];
+    assign decode_jump_misaligned = opcode == OP_JAL ? instruction[21] : instruction[8];
     assign decode_jump = decode_valid && !decode_jump_misaligned &&
-                         ((decode_kind == KIND_JAL) ||
-                          (decode_kind == KIND_BRANCH && immediate_b[31]));
+                         (opcode == OP_JAL || (opcode == OP_BRANCH && instruction[31]));
 
     // Operands, bypassed from write-back
     logic [31:0] decode_rs1_value;
@@ -409,12 +410,11 @@ module core_cpu #(
     logic [31:0] alu_a;
     logic [31:0] alu_b;
 
-    // Loads reach execute only after their value is in the register file, so
-    // only ALU results are forwarded here.
-    assign operand_a = writeback_valid && writeback_write && !writeback_memory &&
-                       writeback_rd == execute_rs1 ? writeback_result : execute_rs1_value;
-    assign operand_b = writeback_valid && writeback_write && !writeback_memory &&
-                       writeback_rd == execute_rs2 ? writeback_result : execute_rs2_value;
+    // The forwarding selects are decided in decode, for the instruction ahead
+    // that reaches write-back together with this one. A load from block RAM
+    // never needs them, because of the load-use stall.
+    assign operand_a = execute_forward_a ? writeback_result : execute_rs1_value;
+    assign operand_b = execute_forward_b ? writeback_result : execute_rs2_value;
 
     assign alu_a = execute_a_zero ? 32'd0 : execute_a_pc ? execute_pc : operand_a;
     assign alu_b = execute_b_immediate ? execute_immediate : operand_b;
@@ -601,7 +601,7 @@ module core_cpu #(
             KIND_STORE: busy = in_bus && !bus_done;
             default:    busy = 1'b0;
         endcase
-        if (!execute_valid || halted || trap)
+        if (!execute_valid || halted)
             busy = 1'b0;
     end
 
@@ -641,10 +641,12 @@ module core_cpu #(
 
     assign complete = execute_valid && !halted && !trap && !busy;
 
+    // A trapping jump may still redirect fetch, because the halt that follows
+    // discards everything fetched after it.
     always_comb begin
         redirect        = 1'b0;
         redirect_target = next_pc;
-        if (complete) begin
+        if (execute_valid && !halted) begin
             if (execute_kind == KIND_BRANCH && taken != execute_predicted) begin
                 redirect        = 1'b1;
                 redirect_target = taken ? branch_target : next_pc;
@@ -672,7 +674,7 @@ module core_cpu #(
 
     assign load_use = execute_valid && execute_kind == KIND_LOAD && execute_write && decode_valid &&
                       ((decode_uses_rs1 && rs1 == execute_rd) || (decode_uses_rs2 && rs2 == execute_rd));
-    assign execute_advance = !halted && !trap && (!execute_valid || complete);
+    assign execute_advance = !halted && !busy;
     assign decode_advance  = execute_advance && !load_use;
 
     // ------------------------------------------------------------------------
@@ -680,7 +682,7 @@ module core_cpu #(
     // ------------------------------------------------------------------------
 
     always_comb begin
-        if (halted || trap)
+        if (halted)
             fetch_address = decode_pc;
         else if (redirect)
             fetch_address = redirect_target;
@@ -721,13 +723,13 @@ module core_cpu #(
             end
 
             // Fetch to decode
-            if (!halted && !trap) begin
+            if (!halted) begin
                 decode_pc    <= fetch_address;
                 decode_valid <= 1'b1;
             end
 
-            // Decode to execute
-            if (!halted && !trap) begin
+            // Decode to execute, stopped by the halt in the next cycle
+            if (!halted) begin
                 if (redirect) begin
                     execute_valid   <= 1'b0;
                     execute_started <= 1'b0;
@@ -743,8 +745,10 @@ module core_cpu #(
                     execute_funct3      <= funct3;
                     execute_rd          <= rd;
                     execute_write       <= decode_write && !(decode_kind == KIND_JAL && decode_jump_misaligned);
-                    execute_rs1         <= decode_uses_rs1 ? rs1 : 5'd0;
-                    execute_rs2         <= decode_uses_rs2 ? rs2 : 5'd0;
+                    execute_forward_a   <= execute_valid && execute_write && decode_uses_rs1 &&
+                                           execute_rd == rs1;
+                    execute_forward_b   <= execute_valid && execute_write && decode_uses_rs2 &&
+                                           execute_rd == rs2;
                     execute_rs1_value   <= decode_rs1_value;
                     execute_rs2_value   <= decode_rs2_value;
                     execute_immediate   <= decode_immediate;
@@ -760,6 +764,8 @@ module core_cpu #(
                     execute_started   <= 1'b1;
                     execute_rs1_value <= operand_a;
                     execute_rs2_value <= operand_b;
+                    execute_forward_a <= 1'b0;
+                    execute_forward_b <= 1'b0;
                 end
             end
 

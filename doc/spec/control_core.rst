@@ -1,0 +1,297 @@
+.. ============================================================================
+.. control_core.rst
+.. RV32IM control core, its memories and firmware
+.. ============================================================================
+
+Control core
+============
+
+The control core is an RV32IM processor written for this design. It runs at
+50 MHz in ``clk_ctl`` with 32 KB of instruction memory and 32 KB of data
+memory in block RAM, and reaches every register of the design as master 0 of
+the register bus. Its firmware runs the adaptation block of the shared C
+source in ``firmware/dsp`` with IEEE double arithmetic in software. The core
+runs in machine mode only and takes no interrupts. The wrapper
+``control_core`` holds the processor, both memories and the core control
+block.
+
+Pipeline
+--------
+
+The processor has the four stages below. Every stage takes one cycle unless
+it is stalled.
+
+==========  ==================================================================
+Stage       Work
+==========  ==================================================================
+Fetch       next PC to the instruction memory address
+Decode      instruction from the block RAM, register read with bypass from
+            write-back, jumps and backward branches redirected
+Execute     operands forwarded from write-back, ALU, branch check, memory
+            address, multiplier and divider, bus transfer
+Write-back  load data aligned and extended, register file written
+==========  ==================================================================
+
+Backward branches and ``JAL`` are taken in decode. Forward branches are
+predicted not taken. A wrong prediction and every ``JALR`` are corrected in
+execute. The cost of each instruction class is given below in cycles of
+``clk_ctl``.
+
+============================================  ======================================
+Instruction                                   Cycles
+============================================  ======================================
+ALU, ``LUI``, ``AUIPC``, counter read, store  1
+``JAL``, backward branch taken                1
+Forward branch taken, backward not taken      2
+``JALR``                                      2
+Load from block RAM                           1, plus 1 if the next instruction
+                                              uses the loaded register
+``MUL``, ``MULH``, ``MULHSU``, ``MULHU``      4
+``DIV``, ``DIVU``, ``REM``, ``REMU``          35
+Load or store on the register bus             3 plus the bus wait, plus 1 for a
+                                              load used by the next instruction
+============================================  ======================================
+
+The multiplier forms the 64-bit product of two 33-bit operands, sign- or
+zero-extended as the instruction requires, from four 17 by 17 signed products
+in MULT18X18D blocks. Each operand is split into a signed upper part of 17
+bits and an unsigned lower part of 16 bits. The divider is a radix-2
+restoring divider of 32 steps on magnitudes, with the signs applied after.
+
+Instruction set
+---------------
+
+Every RV32I and RV32M instruction is implemented. The table below lists the
+behaviour that the unprivileged specification leaves to the implementation,
+or that this core restricts.
+
+=======================================  ====================================================
+Case                                     Behaviour
+=======================================  ====================================================
+Division by zero                         quotient all ones, remainder the dividend
+``DIV`` of -2^31 by -1                   quotient -2^31, remainder 0
+``FENCE``, ``FENCE.I``                   no operation
+``CSRRS`` and ``CSRRC`` with ``rs1`` 0,  read ``cycle``, ``time`` (equal to ``cycle``),
+``CSRRSI`` and ``CSRRCI`` with 0         ``instret`` and their upper halves
+Any other CSR access                     illegal instruction
+``ECALL``, ``EBREAK``                    halt
+Illegal instruction                      halt
+Misaligned load or store                 halt
+Jump or taken branch to a target with    halt on the jump or branch
+bit 1 set
+Access outside the memory map            halt
+Byte or half access to the bus window    halt
+or to the local registers
+=======================================  ====================================================
+
+``cycle`` counts every cycle since the core left reset, and ``instret``
+every instruction that completed. A halt stops the core on the instruction
+that caused it, which has no effect. The halt cause and the PC of that
+instruction are shown in the core control block. Only ``reset_ctl`` or the
+``hold`` bit restarts the core, from address 0.
+
+A store into the instruction memory is seen by the fetch of any later word.
+A fetch of the word written in the same cycle returns an undefined value,
+which can only happen to code that rewrites the instruction after the next
+one.
+
+Memory map
+----------
+
+The core sees the address map below. Every region answers loads and stores
+of 32 bits, and the two memories also of 8 and 16 bits.
+
+===============================  ========  =========================================
+Address                          Size      Region
+===============================  ========  =========================================
+``0x0000_0000``                  32 KB     instruction memory, reset address 0
+``0x0001_0000``                  32 KB     data memory
+``0x8000_0000`` + bus address    16 MB     register bus window, words only
+``0xF000_0000``                  8 bytes   local registers, words only
+===============================  ========  =========================================
+
+The local registers are listed below.
+
+===============  ================  ======  =====  =========================================
+Address          Name              Access  Reset  Contents
+===============  ================  ======  =====  =========================================
+``0xF000_0000``  ``bus_error``     RW1C    0      bit 0 set by an error response
+``0xF000_0004``  ``error_address`` R       0      core address of the first failed access
+                                                  since bit 0 was cleared
+===============  ================  ======  =====  =========================================
+
+Register bus master
+-------------------
+
+A load or store in the bus window becomes one request on the master port of
+the interface description, with bits 23:0 of the core address as the
+request address. The request is registered in the first execute cycle and
+offered from the next, so the port is driven from flip-flops only. The core
+keeps one request outstanding, as the bus requires, and the pipeline waits
+in execute until the response arrives.
+
+An error response completes the access. A load returns zero, a store changes
+nothing, and ``bus_error`` is set. The firmware reads ``bus_error`` after a
+group of accesses, because a check after every access would double their
+cost.
+
+Core control block
+------------------
+
+The core control block is a slave of the register bus at base
+``0x050000``. It answers every request in the cycle after it is taken and
+takes none while ``reset_ctl`` is asserted. Its registers are listed below.
+An address not listed, or a write to a read-only register, responds with an
+error and changes nothing.
+
+============  ================  ======  =====  ==============================================
+Address       Name              Access  Reset  Contents
+============  ================  ======  =====  ==============================================
+0x050000      ``control``       RW      0      bit 0 ``hold``, 1 holds the core in reset
+0x050004      ``status``        R       0      bit 0 held, bit 1 halted, bit 2
+                                               ``bus_error``, bits 11:8 halt cause
+0x050008      ``halt_pc``       R       0      PC of the instruction that halted the core
+0x05000C      ``error_address`` R       0      copy of the local ``error_address``
+0x050010      ``imem_address``  RW      0      byte address of the next loader access,
+                                               bits 14:2
+0x050014      ``imem_data``     RW      \-     instruction memory word at
+                                               ``imem_address``, which then steps by 4
+============  ================  ======  =====  ==============================================
+
+The halt causes are coded as follows.
+
+=====  =============================================================
+Cause  Event
+=====  =============================================================
+0      none
+1      ``EBREAK``, which is also the end of ``main``
+2      ``ECALL``
+3      illegal instruction
+4      jump or taken branch to a target with bit 1 set
+5      misaligned load or store
+6      access outside the memory map, fetch or data
+=====  =============================================================
+
+``imem_data`` accepts an access only while ``hold`` is 1, and responds with
+an error otherwise. A firmware image is loaded over Ethernet by writing
+``hold`` to 1, ``imem_address`` to 0, every word of the image to
+``imem_data`` in order, and ``hold`` to 0. The core then starts from address
+0. The words can be read back the same way while ``hold`` is 1.
+
+Resets
+------
+
+``reset_ctl`` resets the processor, the core control block and the bus
+master port together with the register bus, and clears ``hold``. Both
+memories keep their contents, so the core restarts the loaded firmware from
+address 0 when ``reset_ctl`` is released, and the start-up code sets up the
+data memory again. A request on the master port that was not yet answered is
+dropped, as the register bus drops it in the same reset.
+
+``hold`` resets only the processor. The master port offers no request while
+the core is held. The core can set its own ``hold``, after which only an
+access by the Ethernet bridge or ``reset_ctl`` restarts it.
+
+Firmware
+--------
+
+The firmware is built from committed sources by ``make core-firmware`` with
+Debian's ``gcc-riscv64-unknown-elf`` and ``picolibc-riscv64-unknown-elf``,
+for ``rv32im`` and the ``ilp32`` ABI. Double arithmetic is the soft float of
+libgcc, with ``-ffp-contract=off`` and without fast-math, the same
+restrictions as the host build of the model. The start-up code sets the
+stack and global pointers, copies initialized data from the instruction
+memory, clears the zeroed data and calls ``main``. ``main`` returns to an
+``EBREAK``, which halts the core with cause 1.
+
+The linker script places code and constants in the instruction memory and
+the working data in the data memory, with the stack at its top. Tables that
+are built once at start-up, the address ROM and the entry magnitudes, are
+placed in the instruction memory, because the data memory is full. The
+sizes of the replay firmware are listed below.
+
+==============================  ==========  ===================================
+Item                            Bytes       Memory
+==============================  ==========  ===================================
+Code and constants              22,476      instruction
+Address ROM and magnitudes      3,072       instruction
+Correlator sums                 3,720       data
+Solver matrix                   6,400       data
+Table of one bank               8,208       data
+Power table                     5,120       data
+Adaptation state and others     816         data
+Stack, deepest call chain       about 3,000 data
+==============================  ==========  ===================================
+
+The adaptation block of ``firmware/dsp`` keeps its matrix, its table and its
+power table in memory, which makes 24.3 KB of static data. That does not fit
+in 16 KB of data memory, and the code does not fit in 16 KB either, so both
+memories are 32 KB. This takes 32 DP16KD blocks instead of the 16 of the
+resource estimate.
+
+Adaptation block
+----------------
+
+The replay firmware ``firmware/adaptation/main.c`` reads one adaptation
+block from the register bus window, runs ``dsp_adaptation_block`` on it and
+writes the action, the table and the state after the block back through the
+bus. It then runs the solve, the table expansion and the peak check alone on
+the same inputs and times each step with ``cycle``. The capture of the
+predistorter input is read by the peak check directly through the bus
+window, as it will be from the capture buffers, because 32 KB of samples do
+not fit in the data memory.
+
+The predistorter address of a sample is taken from a ROM that the firmware
+builds at start-up with ``lut_rom_entry``, because each call of
+``lut_address`` takes an integer square root. The ROM gives the same entry
+as ``lut_address`` for every input, which the case generator checks over the
+whole capture.
+
+The production loop, which reads the sums from the correlator and writes the
+gain table window and the swap request of a transmit path, is not written
+yet, because the correlator registers are not defined.
+
+Verification
+------------
+
+The core is tested in Verilator with the testbench ``tb_core``, which loads
+each program through the core control block, serves the master port with a
+test slave of random ready and response delays, and reads the halt cause and
+PC at the end. ``make core-isa`` runs the programs below, each with bus
+stalls and without, and three runs with a reset in mid-program.
+
+==========================  ===============================================================
+Program                     Content
+==========================  ===============================================================
+``alu``                     every register and immediate ALU instruction, ``LUI``,
+                            ``AUIPC``, ``x0`` as source and destination, forwarding
+``branch``                  every branch taken and not taken, in both directions,
+                            ``JAL``, ``JALR`` with offset, odd target and link in the source
+``memory``                  every load and store width in both memories, load-use, load
+                            into an address register, top and bottom of the data memory
+``muldiv``                  every M instruction with signs, division by zero, overflow,
+                            results used at once, written to ``x0``, and a sweep
+``bus``                     bus reads and writes, error responses, sticky flag and address
+``counters``                ``cycle``, ``time``, ``instret`` and their upper halves
+``halt_*``                  one program for each halt cause, with its PC checked
+``bus/reset``               ``reset_ctl`` during bus traffic, status read in the first
+                            cycle after the reset, program then run again to the end
+``bus/hold``                ``hold`` during bus traffic, no request while held
+``muldiv/reset``            ``reset_ctl`` during the divider sweep
+==========================  ===============================================================
+
+``make core-mutants`` plants ten faults in copies of the RTL and requires
+every one to make a test fail. ``make core-adaptation`` runs the replay
+firmware on the case ``tests/cases/core_adaptation/block_2.hex`` and
+compares its 2240 result words with ``replay_host``, the host build of the
+same C. The case is block 2 of path 0 of the closed-loop model with its
+default settings, written by ``dump_block``, which also checks that the
+case read back gives the model's own result. The figures are recorded in
+``runs/core-unit``.
+
+Timing and resources
+--------------------
+
+``make core-ooc`` synthesizes the wrapper out of context and places and
+routes it with the static placer at 67 MHz, a third over ``clk_ctl``, on
+four seeds. The figures are recorded in ``runs/core-timing``.
