@@ -132,12 +132,13 @@ $(CORE_OOC)/control_core.json: $(CORE_RTL) flow/core/control_core.ys
 	@mkdir -p $(dir $@)
 	yosys -q -l $(CORE_OOC)/synth.log -p "script flow/core/control_core.ys; write_json $@"
 
-# 67 MHz is a third over the 50 MHz of clk_ctl
-$(CORE_OOC)/report_s%.json: $(CORE_OOC)/control_core.json
-	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static \
-	    --freq 67 --seed $* --json $< --report $@ --log $(CORE_OOC)/pnr_s$*.log --quiet
+# 67 MHz is a third over the 50 MHz of clk_ctl. nextpnr stops with an error
+# when a seed misses, so the verdict is taken from every log afterwards.
+$(CORE_OOC)/pnr_s%.log: $(CORE_OOC)/control_core.json
+	-nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static \
+	    --freq 67 --seed $* --json $< --log $@ --quiet
 
-core-ooc: $(foreach seed,$(CORE_SEEDS),$(CORE_OOC)/report_s$(seed).json)
+core-ooc: $(foreach seed,$(CORE_SEEDS),$(CORE_OOC)/pnr_s$(seed).log)
 	python3 flow/core/ooc_report.py $(CORE_OOC)/synth.log $^
 
 RELEASE_RUNS += core-ooc

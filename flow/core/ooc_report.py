@@ -3,7 +3,6 @@
 # ooc_report.py
 # Resource and Fmax table of the control core runs
 # ============================================================================
-import json
 import re
 import sys
 
@@ -35,19 +34,18 @@ def main():
           f"LUT equivalent {luts}")
     print(f"FF {counts['TRELLIS_FF']}, DP16KD {counts['DP16KD']}, MULT18X18D {counts['MULT18X18D']}")
 
+    # The last figure of a log is the one after routing
     missed = 0
     for path in sys.argv[2:]:
         with open(path) as file:
-            report = json.load(file)
-        clocks = report.get("fmax", {})
-        if not clocks:
-            sys.exit(f"FAIL no Fmax in {path}")
-        for name, values in clocks.items():
-            achieved = values["achieved"]
-            verdict = "met" if achieved >= TARGET_MHZ else "MISSED"
-            if achieved < TARGET_MHZ:
-                missed += 1
-            print(f"{path}: {name} {achieved:.1f} MHz, target {TARGET_MHZ} MHz, {verdict}")
+            figures = re.findall(r"Max frequency for clock '(\w+)': ([0-9.]+) MHz", file.read())
+        if not figures:
+            sys.exit(f"FAIL no routed Fmax in {path}")
+        name, achieved = figures[-1][0], float(figures[-1][1])
+        verdict = "met" if achieved >= TARGET_MHZ else "MISSED"
+        if achieved < TARGET_MHZ:
+            missed += 1
+        print(f"{path}: {name} {achieved:.2f} MHz, target {TARGET_MHZ} MHz, {verdict}")
     print(f"core-ooc: {len(sys.argv) - 2 - missed} passed, {missed} failed")
     return 1 if missed else 0
 

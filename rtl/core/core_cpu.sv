@@ -112,6 +112,8 @@ module core_cpu #(
     logic        execute_write;
     logic        execute_forward_a;
     logic        execute_forward_b;
+    logic        execute_wait_a;
+    logic        execute_wait_b;
     logic [31:0] execute_rs1_value;
     logic [31:0] execute_rs2_value;
     logic [31:0] execute_immediate;
@@ -119,6 +121,8 @@ module core_cpu #(
     logic [3:0]  execute_cause;
     logic [1:0]  execute_counter;
     logic        execute_started;
+    logic        redirect_pending;
+    logic [31:0] redirect_pending_target;
 
     // Write-back
     logic        writeback_valid;
@@ -405,14 +409,22 @@ module core_cpu #(
     // Execute operands
     // ------------------------------------------------------------------------
 
+    // An instruction fetched after a taken redirect is squashed in execute
+    logic execute_live;
+    logic execute_ready;
+
+    assign execute_live  = execute_valid && !redirect_pending && !halted;
+    assign execute_ready = execute_live && !execute_wait_a && !execute_wait_b;
+
     logic [31:0] operand_a;
     logic [31:0] operand_b;
     logic [31:0] alu_a;
     logic [31:0] alu_b;
 
     // The forwarding selects are decided in decode, for the instruction ahead
-    // that reaches write-back together with this one. A load from block RAM
-    // never needs them, because of the load-use stall.
+    // that reaches write-back together with this one. A value loaded from
+    // block RAM comes too late for the ALU, so the instruction waits one cycle
+    // in execute and takes it from write-back.
     assign operand_a = execute_forward_a ? writeback_result : execute_rs1_value;
     assign operand_b = execute_forward_b ? writeback_result : execute_rs2_value;
 
@@ -475,6 +487,7 @@ module core_cpu #(
     logic        in_local;
     logic        misaligned;
     logic        word_access;
+    logic        high_base;
 
     assign address     = operand_a + execute_immediate;
     assign is_memory   = execute_kind == KIND_LOAD || execute_kind == KIND_STORE;
@@ -486,6 +499,11 @@ module core_cpu #(
     assign misaligned  = execute_funct3[1:0] == 2'b10 ? address[1:0] != 2'b00 :
                          execute_funct3[1:0] == 2'b01 ? address[0] : 1'b0;
 
+    // The bus and local registers are told from the memories by bit 31 of the
+    // base register alone, which keeps the adder out of the stall logic. An
+    // offset that moves the address across bit 31 halts the core.
+    assign high_base   = operand_a[31];
+
     // ------------------------------------------------------------------------
     // Traps
     // ------------------------------------------------------------------------
@@ -496,7 +514,7 @@ module core_cpu #(
     always_comb begin
         trap       = 1'b0;
         trap_cause = execute_cause;
-        if (execute_valid && !halted) begin
+        if (execute_ready) begin
             if (execute_kind == KIND_TRAP) begin
                 trap = 1'b1;
             end else if (execute_kind == KIND_JAL && execute_cause == CAUSE_JUMP_ALIGN) begin
@@ -510,7 +528,8 @@ module core_cpu #(
             end else if (is_memory && misaligned) begin
                 trap       = 1'b1;
                 trap_cause = CAUSE_DATA_ALIGN;
-            end else if (is_memory && !(in_imem || in_dmem || ((in_bus || in_local) && word_access))) begin
+            end else if (is_memory && (high_base != address[31] ||
+                                       !(in_imem || in_dmem || ((in_bus || in_local) && word_access)))) begin
                 trap       = 1'b1;
                 trap_cause = CAUSE_ACCESS;
             end
@@ -527,7 +546,7 @@ module core_cpu #(
     logic        divide_done;
     logic [31:0] divide_result;
 
-    assign start = execute_valid && !halted && !trap && !execute_started;
+    assign start = execute_ready && !trap && !execute_started;
 
     core_multiplier multiplier (
         .clk    (clk),
@@ -551,12 +570,10 @@ module core_cpu #(
     );
 
     // Bus transfer, registered towards the bus
-    logic bus_access;
     logic bus_waiting;
     logic bus_done;
 
-    assign bus_access = execute_valid && is_memory && in_bus && !trap;
-    assign bus_done   = bus_waiting && response_valid;
+    assign bus_done = bus_waiting && response_valid;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -568,7 +585,7 @@ module core_cpu #(
             bus_error         <= 1'b0;
             bus_error_address <= '0;
         end else begin
-            if (start && bus_access) begin
+            if (start && is_memory && in_bus) begin
                 request_valid   <= 1'b1;
                 request_write   <= execute_kind == KIND_STORE;
                 request_address <= address[23:0];
@@ -584,13 +601,14 @@ module core_cpu #(
             if (bus_done && response_error && !bus_error) begin
                 bus_error         <= 1'b1;
                 bus_error_address <= {8'h80, request_address};
-            end else if (execute_valid && !halted && !trap && execute_kind == KIND_STORE && in_local &&
-                         address[2] == 1'b0 && operand_b[0]) begin
+            end else if (start && execute_kind == KIND_STORE && in_local && address[2] == 1'b0 &&
+                         operand_b[0]) begin
                 bus_error <= 1'b0;
             end
         end
     end
 
+    // Stall of execute, from registers and the base register bit only
     logic busy;
 
     always_comb begin
@@ -598,10 +616,13 @@ module core_cpu #(
             KIND_MUL:   busy = !multiply_done;
             KIND_DIV:   busy = !divide_done;
             KIND_LOAD,
-            KIND_STORE: busy = in_bus && !bus_done;
+            KIND_STORE: busy = execute_started ? request_valid || (bus_waiting && !response_valid)
+                                               : high_base;
             default:    busy = 1'b0;
         endcase
-        if (!execute_valid || halted)
+        if (execute_wait_a || execute_wait_b)
+            busy = 1'b1;
+        if (!execute_live)
             busy = 1'b0;
     end
 
@@ -639,14 +660,14 @@ module core_cpu #(
         endcase
     end
 
-    assign complete = execute_valid && !halted && !trap && !busy;
+    assign complete = execute_ready && !trap && !busy;
 
-    // A trapping jump may still redirect fetch, because the halt that follows
-    // discards everything fetched after it.
+    // A wrong prediction or a JALR redirects fetch one cycle later, so that
+    // the branch compare does not reach the instruction memory address.
     always_comb begin
         redirect        = 1'b0;
         redirect_target = next_pc;
-        if (execute_valid && !halted) begin
+        if (complete) begin
             if (execute_kind == KIND_BRANCH && taken != execute_predicted) begin
                 redirect        = 1'b1;
                 redirect_target = taken ? branch_target : next_pc;
@@ -658,24 +679,21 @@ module core_cpu #(
     end
 
     // Block RAM access from execute
+    logic bram_load;
+
+    assign bram_load         = execute_kind == KIND_LOAD && !high_base;
     assign data_address      = address;
-    assign imem_access       = execute_valid && !halted && !trap && is_memory && in_imem;
-    assign dmem_access       = execute_valid && !halted && !trap && is_memory && in_dmem;
+    assign imem_access       = execute_ready && !trap && is_memory && in_imem;
+    assign dmem_access       = execute_ready && !trap && is_memory && in_dmem;
     assign data_write_enable = execute_kind != KIND_STORE ? 4'b0000 :
                                execute_funct3[1:0] == 2'b00 ? 4'b0001 << address[1:0] :
                                execute_funct3[1:0] == 2'b01 ? 4'b0011 << address[1:0] : 4'b1111;
     assign data_write_data   = execute_funct3[1:0] == 2'b00 ? {4{operand_b[7:0]}} :
                                execute_funct3[1:0] == 2'b01 ? {2{operand_b[15:0]}} : operand_b;
 
-    // Hazards
-    logic load_use;
     logic execute_advance;
-    logic decode_advance;
 
-    assign load_use = execute_valid && execute_kind == KIND_LOAD && execute_write && decode_valid &&
-                      ((decode_uses_rs1 && rs1 == execute_rd) || (decode_uses_rs2 && rs2 == execute_rd));
     assign execute_advance = !halted && !busy;
-    assign decode_advance  = execute_advance && !load_use;
 
     // ------------------------------------------------------------------------
     // Fetch
@@ -684,9 +702,9 @@ module core_cpu #(
     always_comb begin
         if (halted)
             fetch_address = decode_pc;
-        else if (redirect)
-            fetch_address = redirect_target;
-        else if (!decode_valid || !decode_advance)
+        else if (redirect_pending)
+            fetch_address = redirect_pending_target;
+        else if (!decode_valid || !execute_advance)
             fetch_address = decode_pc;
         else if (decode_jump)
             fetch_address = decode_target;
@@ -700,16 +718,19 @@ module core_cpu #(
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            decode_valid    <= 1'b0;
-            decode_pc       <= RESET_ADDRESS;
-            execute_valid   <= 1'b0;
-            execute_started <= 1'b0;
-            writeback_valid <= 1'b0;
-            halted          <= 1'b0;
-            halt_cause      <= 4'd0;
-            halt_pc         <= 32'd0;
-            cycle_count     <= 64'd0;
-            retired_count   <= 64'd0;
+            decode_valid     <= 1'b0;
+            decode_pc        <= RESET_ADDRESS;
+            execute_valid    <= 1'b0;
+            execute_started  <= 1'b0;
+            execute_wait_a   <= 1'b0;
+            execute_wait_b   <= 1'b0;
+            redirect_pending <= 1'b0;
+            writeback_valid  <= 1'b0;
+            halted           <= 1'b0;
+            halt_cause       <= 4'd0;
+            halt_pc          <= 32'd0;
+            cycle_count      <= 64'd0;
+            retired_count    <= 64'd0;
         end else begin
             cycle_count <= cycle_count + 64'd1;
             if (complete)
@@ -722,6 +743,9 @@ module core_cpu #(
                 halt_pc    <= execute_pc;
             end
 
+            redirect_pending        <= redirect;
+            redirect_pending_target <= redirect_target;
+
             // Fetch to decode
             if (!halted) begin
                 decode_pc    <= fetch_address;
@@ -730,10 +754,10 @@ module core_cpu #(
 
             // Decode to execute, stopped by the halt in the next cycle
             if (!halted) begin
-                if (redirect) begin
+                if (redirect_pending) begin
                     execute_valid   <= 1'b0;
                     execute_started <= 1'b0;
-                end else if (decode_advance) begin
+                end else if (execute_advance) begin
                     execute_valid       <= decode_valid;
                     execute_started     <= 1'b0;
                     execute_pc          <= decode_pc;
@@ -745,10 +769,14 @@ module core_cpu #(
                     execute_funct3      <= funct3;
                     execute_rd          <= rd;
                     execute_write       <= decode_write && !(decode_kind == KIND_JAL && decode_jump_misaligned);
-                    execute_forward_a   <= execute_valid && execute_write && decode_uses_rs1 &&
-                                           execute_rd == rs1;
-                    execute_forward_b   <= execute_valid && execute_write && decode_uses_rs2 &&
-                                           execute_rd == rs2;
+                    execute_forward_a   <= execute_live && execute_write && !bram_load &&
+                                           decode_uses_rs1 && execute_rd == rs1;
+                    execute_forward_b   <= execute_live && execute_write && !bram_load &&
+                                           decode_uses_rs2 && execute_rd == rs2;
+                    execute_wait_a      <= execute_live && execute_write && bram_load &&
+                                           decode_uses_rs1 && execute_rd == rs1;
+                    execute_wait_b      <= execute_live && execute_write && bram_load &&
+                                           decode_uses_rs2 && execute_rd == rs2;
                     execute_rs1_value   <= decode_rs1_value;
                     execute_rs2_value   <= decode_rs2_value;
                     execute_immediate   <= decode_immediate;
@@ -756,16 +784,15 @@ module core_cpu #(
                     execute_counter     <= decode_counter;
                     execute_cause       <= decode_kind == KIND_JAL && decode_jump_misaligned ?
                                            CAUSE_JUMP_ALIGN : decode_cause;
-                end else if (execute_advance) begin
-                    execute_valid   <= 1'b0;
-                    execute_started <= 1'b0;
                 end else begin
-                    // Keep forwarded operands while a multi-cycle operation runs
-                    execute_started   <= 1'b1;
-                    execute_rs1_value <= operand_a;
-                    execute_rs2_value <= operand_b;
+                    // Keep the operands while execute waits
+                    execute_started   <= execute_started || start;
+                    execute_rs1_value <= execute_wait_a ? writeback_data : operand_a;
+                    execute_rs2_value <= execute_wait_b ? writeback_data : operand_b;
                     execute_forward_a <= 1'b0;
                     execute_forward_b <= 1'b0;
+                    execute_wait_a    <= 1'b0;
+                    execute_wait_b    <= 1'b0;
                 end
             end
 
@@ -774,7 +801,7 @@ module core_cpu #(
             writeback_write     <= execute_write;
             writeback_rd        <= execute_rd;
             writeback_result    <= execute_result;
-            writeback_memory    <= execute_kind == KIND_LOAD && (in_imem || in_dmem);
+            writeback_memory    <= bram_load;
             writeback_from_imem <= in_imem;
             writeback_funct3    <= execute_funct3;
             writeback_offset    <= address[1:0];

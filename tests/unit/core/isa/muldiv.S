@@ -75,6 +75,23 @@
     mulhu   a3, a1, a2
     CHECK   50, a3, 0
 
+    /* Operands loaded by the instruction before */
+    li      s3, 0x00010200
+    li      a1, 1234
+    li      a2, -56
+    sw      a1, 0(s3)
+    sw      a2, 4(s3)
+    lw      a3, 0(s3)
+    mul     a4, a3, a2
+    CHECK   52, a4, -69104
+    lw      a3, 4(s3)
+    div     a4, a1, a3
+    CHECK   53, a4, -22
+    lw      a3, 0(s3)
+    lw      a5, 4(s3)
+    rem     a4, a3, a5
+    CHECK   54, a4, 2
+
     /* Remainder identity over a sweep of signed operands */
     li      s0, -1000003
     li      s1, 977
