@@ -111,7 +111,8 @@ module path_registers #(
     logic [1:0]        confirm_request;
     logic [1:0]        swap_accept;
     logic [1:0]        confirm_accept;
-    logic [1:0]        freeze;
+    logic [1:0]        rollback;
+    logic [1:0]        solve_freeze;
     logic [1:0]        kind_ready;
     logic [1:0]        writable;
     logic [1:0]        write_bank;
@@ -130,12 +131,13 @@ module path_registers #(
         .echo_good        (echo_good_synced[TABLE]),
         .sample_in_reset  (sample_in_reset),
         .echo_count       (echo_count[TABLE]),
-        .freeze           (freeze[TABLE]),
+        .freeze           (solve_freeze[TABLE]),
         .observation_lost (observation_lost),
         .swap_request     (swap_request[TABLE]),
         .confirm_request  (confirm_request[TABLE]),
         .swap_accept      (swap_accept[TABLE]),
         .confirm_accept   (confirm_accept[TABLE]),
+        .rollback         (rollback[TABLE]),
         .want_select      (want_select[TABLE]),
         .want_good        (want_good[TABLE]),
         .ready            (kind_ready[TABLE]),
@@ -159,12 +161,13 @@ module path_registers #(
         .echo_good        (echo_good_synced[PULSE]),
         .sample_in_reset  (sample_in_reset),
         .echo_count       (echo_count[PULSE]),
-        .freeze           (freeze[PULSE]),
+        .freeze           (solve_freeze[PULSE]),
         .observation_lost (1'b0),
         .swap_request     (swap_request[PULSE]),
         .confirm_request  (confirm_request[PULSE]),
         .swap_accept      (swap_accept[PULSE]),
         .confirm_accept   (confirm_accept[PULSE]),
+        .rollback         (rollback[PULSE]),
         .want_select      (want_select[PULSE]),
         .want_good        (want_good[PULSE]),
         .ready            (kind_ready[PULSE]),
@@ -180,12 +183,16 @@ module path_registers #(
     );
 
     // Held from the accepted request until the next one, so that it is stable
-    // when clk_sample sees the command change
+    // when clk_sample sees the command change. A rollback is applied as soon
+    // as possible, because the count of an earlier swap may lie ahead of the
+    // count of a timebase restarted since.
     always_ff @(posedge clk_ctl) begin
         for (int k = 0; k < 2; k++)
             if (swap_accept[k]) begin
                 swap_time[k] <= event_time;
                 swap_asap[k] <= event_asap;
+            end else if (rollback[k]) begin
+                swap_asap[k] <= 1'b1;
             end
     end
 
@@ -207,7 +214,6 @@ module path_registers #(
         REGION_PULSE_BANK,
         REGION_CFR,
         REGION_TABLE_BANK,
-        REGION_DPD,
         REGION_PULSE_WINDOW,
         REGION_TABLE_WINDOW
     } region_t;
@@ -219,16 +225,14 @@ module path_registers #(
 
     always_comb begin
         region = REGION_NONE;
-        if (offset < 16'h0100)
+        if (offset < 16'h0080 && offset[3:2] != 2'b11)
             region = REGION_CARRIER;
-        else if (offset < 16'h0400)
+        else if (offset >= 16'h0100 && offset < 16'h0400)
             region = REGION_FIFO;
-        else if (offset < 16'h0480)
+        else if (offset >= 16'h0400 && offset <= 16'h0410)
             region = REGION_CFR;
-        else if (offset < 16'h04A0)
+        else if (offset >= 16'h0480 && offset < 16'h04A0)
             region = REGION_PULSE_BANK;
-        else if (offset >= 16'h0800 && offset < 16'h0880)
-            region = REGION_DPD;
         else if (offset >= 16'h0880 && offset < 16'h08A0)
             region = REGION_TABLE_BANK;
         else if (offset >= 16'h4000 && offset < 16'h6000)
@@ -260,7 +264,6 @@ module path_registers #(
     logic [31:0]   read_data;
     logic          error;
     logic [9:0]    timer;
-    logic [1:0]    solve_freeze;
     logic [17:0]   pulse_i_held;
     logic [17:0]   table_i_held;
     logic [TABLE_READ_LATENCY:0] read_pipe;
@@ -285,8 +288,6 @@ module path_registers #(
         assign bank_words[k][7] = '0;
     end
 
-    assign freeze = solve_freeze;
-
     always_ff @(posedge clk_ctl) begin
         if (reset_ctl) begin
             state           <= IDLE;
@@ -303,8 +304,17 @@ module path_registers #(
             pulse_i_held    <= '0;
             table_i_held    <= '0;
             table_write     <= 1'b0;
-            pulse_write     <= 1'b0;
+            table_bank      <= 1'b0;
+            table_tap       <= '0;
+            table_entry     <= '0;
+            table_i         <= '0;
+            table_q         <= '0;
             table_read      <= 1'b0;
+            pulse_write     <= 1'b0;
+            pulse_bank      <= 1'b0;
+            pulse_index     <= '0;
+            pulse_i         <= '0;
+            pulse_q         <= '0;
             read_pipe       <= '0;
         end else begin
             swap_request    <= '0;
@@ -326,8 +336,10 @@ module path_registers #(
                     state       <= RESPOND;
 
                     case (region)
-                        REGION_CARRIER, REGION_CFR, REGION_DPD:
-                            if (sample_in_reset)
+                        // Only the peak-cancellation threshold is writable there
+                        REGION_CARRIER, REGION_CFR:
+                            if (sample_in_reset || (region == REGION_CFR && request_write
+                                                    && offset != 16'h0400))
                                 error <= 1'b1;
                             else if (request_write)
                                 state <= STAGE;

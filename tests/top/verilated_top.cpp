@@ -7,18 +7,36 @@
 #include "Vflagtail_top.h"
 #include "Vflagtail_top___024root.h"
 #include "verilated.h"
+#if VM_COVERAGE
+#include "verilated_cov.h"
+#endif
+
+#include <cstdlib>
+#include <string>
 
 namespace tb {
 
+// Registers and memories start random unless TB_RAND_RESET says otherwise
 VerilatedTop::VerilatedTop() : context_(std::make_unique<VerilatedContext>()) {
-    context_->randReset(2);
+    const char* mode = std::getenv("TB_RAND_RESET");
+    context_->randReset(mode ? std::atoi(mode) : 2);
+    const char* seed = std::getenv("TB_SEED");
+    if (seed) context_->randSeed(std::atoi(seed));
     top_ = std::make_unique<Vflagtail_top>(context_.get(), "flagtail_top");
 }
 
 VerilatedTop::~VerilatedTop() { close(); }
 
 void VerilatedTop::close() {
-    if (top_) top_->final();
+    if (!top_) return;
+    top_->final();
+#if VM_COVERAGE
+    // One file per design instance, merged by the make target
+    static int instance = 0;
+    const char* directory = std::getenv("TB_COVERAGE_DIR");
+    if (directory)
+        context_->coveragep()->write((std::string(directory) + "/case" + std::to_string(instance++) + ".dat").c_str());
+#endif
     top_.reset();
 }
 

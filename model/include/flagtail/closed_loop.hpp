@@ -22,15 +22,17 @@ namespace flagtail {
 struct ClosedLoopConfig {
     int         taps = 3;
     std::string carriers = "spread";
-    int         captures = 2;                 // captures per adaptation block
-    uint64_t    block_interval = 400000;      // samples from block to block (10 ms)
+    int         captures = 8;                 // captures per adaptation block
+    uint64_t    block_interval = 60000;       // samples from block to block (1.5 ms)
     int         warm_up = 1280;               // samples simulated before a capture
     int         image_captures = 32;          // captures per gain and image estimate
     uint32_t    seed = 1;
     double      target_ratio = 0.85;          // linearized gain over the uncorrected gain
     bool        adapt = true;
-    double      input_scale = 1.0;
+    double      drive_scale = 1.0;            // analog drive, for runs without predistortion
     bool        ideal_observation = false;    // diagnostic: y taken from the amplifier directly
+    bool        indirect = false;             // diagnostic: indirect learning instead of direct
+    bool        realign = true;               // re-estimate alignment after a crossing restart
     ObservationChannelSettings channel;
     dsp_adaptation_settings    adaptation = default_adaptation();
 
@@ -46,7 +48,7 @@ struct BlockRecord {
     int      reason = 0;             // DSP_REASON_ code
     int      active_bank = 0;
     int      saturated = 0;
-    uint32_t output_bound = 0;       // per-entry bound over all taps
+    uint32_t replayed = 0;           // capture samples replayed by the peak check
     uint32_t replay_peak = 0;        // new table applied to the last capture
     uint32_t peak_entry = 0;
     double   largest_gain = 0.0;     // largest table part over unity
@@ -65,6 +67,11 @@ class ClosedLoop {
 public:
     static constexpr int kPaths = 2;
 
+    // Two timeslots of 255 symbols, from reset or a carrier change until the
+    // carriers play
+    static constexpr uint64_t kStartSamples  = 1133334;
+    static constexpr uint64_t kChangeSamples = 1133334;
+
     explicit ClosedLoop(const ClosedLoopConfig& config);
 
     // Alignment and I/Q estimate of one path, as the firmware runs them
@@ -75,6 +82,11 @@ public:
 
     // Carrier set change on both paths at the next sample
     void change_carriers(const std::string& name);
+
+    // Restart of the observation crossing that comes up shift words later
+    // (or earlier, if negative): the alignment of both paths is lost, and a
+    // bank pending confirmation is rolled back
+    void restart_crossing(int shift);
 
     // Long run of one path; with a prefix, dumps u, amplifier output and symbols
     Evaluation evaluate(int path, uint64_t samples, const std::string& prefix);
@@ -91,6 +103,7 @@ private:
     struct Window {
         std::vector<Complex> output;
         std::vector<Complex> reference;
+        std::vector<size_t>  starts;     // first sample of every capture
         double nmse_db(double* delay = nullptr) const;
         double output_power() const;
     };
@@ -98,7 +111,7 @@ private:
     void select(int path);
     void load_settings(int path);
     void simulate(int path, int samples, Capture* capture, Window* window);
-    void skip_to(uint64_t sample_count);
+    void run_unobserved(uint64_t sample_count);
     static std::vector<dsp_sample> as_dsp(const std::vector<Sample>& samples);
 
     ClosedLoopConfig                                   config_;
@@ -116,6 +129,9 @@ private:
     uint64_t                                           cycle_ = 0;
     Sample                                             corrected_;
     std::vector<Complex>                               amplified_history_;
+    std::array<int, kPaths>                            indirect_bank_{};
+    std::array<bool, kPaths>                           aligned_{};
+
 };
 
 }  // namespace flagtail

@@ -1,3 +1,8 @@
+// ============================================================================
+// cases_reset.svh
+// Reset and protocol cases of the control unit testbench
+// ============================================================================
+
         // --------------------------------------------------------------------
         // Rollback while a swap drains, from the Murphi counterexample
         // --------------------------------------------------------------------
@@ -53,7 +58,7 @@
               "ctl reset: observation loss does not roll back to the half-written bank");
         observation_valid = 1'b1;
 
-        // The reported case: confirm, then clk_ctl reset before the mark echo
+        // Reported case, a confirm and then a clk_ctl reset before its echo
         fill_table(PATH0, 2, 1100, refused);
         write(PATH0 | TABLE_CONTROL, 32'd1, error);
         settle(PATH0 | TABLE_STATUS);
@@ -71,8 +76,8 @@
         check(table_bank_select[0] == 0, "ctl reset: no rollback after the reloaded confirm");
         observation_valid = 1'b1;
 
-        // From the Murphi run of the first plan: clk_ctl reset while a swap is
-        // on its way, then a write to the bank the swap names
+        // Murphi case of the first plan, a clk_ctl reset while a swap is on
+        // its way and then a write to the bank the swap names
         fill_table(PATH0, 2, 1200, refused);
         status(PATH0 | TABLE_STATUS, other);
         write(PATH0 | TABLE_CONTROL, 32'd1, error);
@@ -103,7 +108,7 @@
         fork
             begin
                 ctl_cycles(20);
-                write(PATH0 | 24'h000820, 32'h0000_0001, error);
+                write(PATH0 | 24'h000400, 32'h0000_0001, error);
                 check(error, "sample reset: staged write refused while clk_sample is in reset");
                 fill_table(PATH0, 1, 1400, refused);
                 check(refused == 2, "sample reset: table write refused while clk_sample is in reset");
@@ -117,7 +122,7 @@
         check({pulse_bank_select[1], table_bank_select[0]} == live_before,
               "sample reset: the live banks are loaded, not returned to bank 0");
         clear_applied();
-        access_from(0, 1'b1, PATH0 | 24'h000824, 32'h0000_0002, 1'b1, value, error);
+        access_from(0, 1'b1, PATH0 | 24'h000400, 32'h0000_0002, 1'b1, value, error);
         sample_cycles(200);
         check(error ? applied_count.size() == 0 : applied_count.size() == 1,
               "sample reset: write in the first cycle after reset is refused or applied once");
@@ -156,6 +161,25 @@
             settle(PATH0 | TABLE_STATUS);
         end
 
+        // A rollback after a sample reset ignores the count of the last swap,
+        // which now lies ahead of the restarted timebase
+        fill_table(PATH1, 2, 1700, refused);
+        status(PATH1 | TABLE_STATUS, other);
+        target = sample_count + 20000;
+        write(EVENT_TIME_LOW, target[31:0], error);
+        write(EVENT_TIME_HIGH, {16'd0, target[47:32]}, error);
+        write(EVENT_CONTROL, 32'd0, error);
+        write(PATH1 | TABLE_CONTROL, 32'd1, error);
+        write(EVENT_CONTROL, 32'd1, error);
+        settle(PATH1 | TABLE_STATUS);
+        reset_sample_alone(4);
+        observation_valid = 1'b0;
+        #3us;
+        check(table_bank_select[1] == other[ACTIVE],
+              "rollback after a sample reset applied at once, not at the old count");
+        observation_valid = 1'b1;
+        settle(PATH1 | TABLE_STATUS);
+
         // --------------------------------------------------------------------
         // Staged events and resets
         // --------------------------------------------------------------------
@@ -165,22 +189,22 @@
         write(EVENT_TIME_LOW, target[31:0], error);
         write(EVENT_TIME_HIGH, {16'd0, target[47:32]}, error);
         write(EVENT_CONTROL, 32'd0, error);
-        write(PATH0 | 24'h000828, 32'h0000_0003, error);
+        write(24'h030028, 32'h0000_0003, error);
         reset_sample_alone(4);
         write(EVENT_CONTROL, 32'd1, error);
-        write(PATH0 | 24'h00082C, 32'h0000_0004, error);
+        write(24'h03002C, 32'h0000_0004, error);
         sample_cycles(200);
-        check(applied_count.size() == 1 && applied_address[0] == 24'h01082C,
+        check(applied_count.size() == 1 && applied_address[0] == 24'h03002C,
               "events: a sample reset drops staged events, later ones apply");
 
         clear_applied();
         write(EVENT_CONTROL, 32'd0, error);
-        write(PATH0 | 24'h000828, 32'h0000_0005, error);
+        write(24'h030028, 32'h0000_0005, error);
         reset_ctl_alone(3);
         ctl_cycles(4);
-        write(PATH0 | 24'h000830, 32'h0000_0006, error);
+        write(24'h030030, 32'h0000_0006, error);
         sample_cycles(200);
-        check(applied_count.size() == 1 && applied_address[0] == 24'h010830,
+        check(applied_count.size() == 1 && applied_address[0] == 24'h030030,
               "events: a ctl reset drops staged events, later ones apply");
 
         // A read in flight when clk_ctl resets leaves the crossing usable
@@ -198,6 +222,57 @@
         @(negedge reset_ctl);
         read(24'h03004C, value, error);
         check(!error && value == 32'h5A03004C, "reads: crossing usable after a reset during a read");
+
+        // A full queue holds the write back, then answers with an error
+        target = sample_count + 1000000;
+        write(EVENT_TIME_LOW, target[31:0], error);
+        write(EVENT_TIME_HIGH, {16'd0, target[47:32]}, error);
+        write(EVENT_CONTROL, 32'd0, error);
+        refused = 0;
+        for (int w = 0; w < 17; w++) begin
+            write(24'h030050, w, error);
+            refused += int'(error);
+        end
+        check(refused == 0, "queue: 17 writes waiting for their count are taken");
+        write(24'h030050, 32'd17, error);
+        check(error, "queue: the next write times out with an error");
+        write(EVENT_CONTROL, 32'd1, error);
+        reset_sample_alone(4);
+        ctl_cycles(10);
+
+        // More records than the log holds set the sticky overflow
+        drain_log(count);
+        write(EVENT_CONTROL, 32'd1, error);
+        for (int w = 0; w < 20; w++)
+            write(24'h030040, w, error);
+        sample_cycles(100);
+        status(LOG_STATUS, value);
+        check(value[1] && value[0], "log: overflow set when records are lost");
+        drain_log(count);
+        check(count == 16, "log: the first 16 records are kept");
+        reset_sample_alone(4);
+        ctl_cycles(10);
+        status(LOG_STATUS, value);
+        check(!value[1], "log: overflow cleared by reset_sample");
+
+        // A read in flight when clk_sample resets leaves the crossing usable,
+        // with the reset placed at each step of the read
+        count = 0;
+        for (int offset = 2; offset < 12; offset++) begin
+            fork
+                read(24'h030058, value, error);
+                begin
+                    ctl_cycles(offset);
+                    reset_sample_request = 1'b1;
+                    #1us;
+                    reset_sample_request = 1'b0;
+                end
+            join
+            @(negedge reset_sample);
+            read(24'h03005C, value, error);
+            count += int'(!error && value == 32'h5A03005C);
+        end
+        check(count == 10, "reads: crossing usable after a sample reset at each step of a read");
 
         // Both domains reset together keep the live banks
         live_before          = {pulse_bank_select[1], table_bank_select[0]};

@@ -1,0 +1,235 @@
+.. ============================================================================
+.. adaptation.rst
+.. Adaptation firmware: alignment, solve, expansion and swap checks
+.. ============================================================================
+
+Adaptation
+==========
+
+Learning scheme
+---------------
+
+The predistorter is adapted by direct learning (Ma, Advanced Digital Signal
+Processing Technology for Nonlinear Compensation in Wireless Communication
+Systems, section 3.4.1). Each adaptation block fits an increment of the
+memory-polynomial coefficients c to the error e = u - y between the
+predistorter input and the aligned observation, in the basis of u that the
+correlator forms (section "Observation receiver and correlator"), and the
+new coefficients are
+
+.. math::
+
+   c' = c + \mu\, \Delta - \rho\, (c - c_I), \qquad
+   \Delta = \arg\min \lVert \Phi(u)\, \Delta - e \rVert^2
+
+with mu the step, rho the coefficient leakage and c_I the identity (unity on
+order 0 of tap 0). The coefficients give the table gains directly, so the
+gain of tap m at magnitude r and the predistorter output in units of its
+input are
+
+.. math::
+
+   G_m(r) = \sum_{k=0}^{4} c_{m,k}\, r^k, \qquad
+   x(n) = \sum_m G_m\bigl(|u(n-m)|\bigr)\, u(n-m)
+
+Direct learning was chosen over indirect learning for the reasons below,
+with the figures of the runs in ``runs/learning-scheme``.
+
+* The basis is formed from the clean reference u. Observation noise and
+  residual impairments enter only the cross products, where they average
+  out, and not the Gram matrix, where indirect learning turns them into a
+  bias of the fitted inverse.
+* The error that is minimized is the error of the output itself, so the
+  swap checks can predict the residual of a new set from the same sums and
+  compare it with the measured one.
+* The same correlator sums serve the solve, the residual check and the
+  confirmation of a new bank.
+
+In the model, indirect learning reached -40 dB one block sooner, but each
+of its blocks solves from nothing, and a block whose peaks differ from the
+next one's left that next block at -34.5 dB on the adjacent set. Direct
+learning steps from the current set, and its worst block after convergence
+was -40.4 dB over the three sets. With 100 LSB of ADC noise instead of 1
+its final NMSE moved by at most 0.4 dB, against 3.0 dB for indirect
+learning.
+
+Solve
+-----
+
+``dsp_solve`` (``firmware/dsp/solver.c``) works in IEEE double with
+addition, multiplication, division and square root only, and is compiled
+without contraction and without fast-math for the control core and the
+host. It converts the 56-bit sums to double, which is exact below 2^53 and
+rounds to nearest above. Then it runs the following steps.
+
+#. Column normalization: s_a = 1 / sqrt(R_aa), giving a matrix with a unit
+   diagonal. A diagonal entry that is zero or negative refuses the solve.
+#. Diagonal loading: the normalized diagonal becomes 1 + loading.
+#. LDL^H factorization. A pivot below the pivot floor refuses the solve.
+#. Forward and back substitution, then rescaling by s.
+#. Predicted residual, E - 2 mu Re(p^H d) + mu^2 d^H R d over the reference
+   energy, with d^H R d taken from the normalized solution.
+#. The step with leakage toward the identity.
+
+The settings in the model and for the firmware are listed below.
+
+=====================  ==========  ===============================================
+Setting                Value       Effect
+=====================  ==========  ===============================================
+Loading                1e-6        bounds steps along near-collinear memory taps
+Step mu                0.8         two blocks from -24 dB to below -43 dB
+Leakage rho            1e-3        pulls unobserved directions back to identity
+Pivot floor            1e-9        refuses singular or corrupt sums
+Captures per block     8           peaks of 8 captures cover the table range
+=====================  ==========  ===============================================
+
+The Gram matrix of eight adjacent carriers is close to singular along the
+memory taps, because u(n), u(n-1) and u(n-2) hardly differ at 200 kHz of
+bandwidth. Loading and leakage together keep those directions bounded. In
+the 500-block adjacent run of ``runs/dr3-adjacent-to-spread`` the largest
+table part stays between 1.0 and 1.3 of unity, far from the limit of 2.
+
+Table expansion
+---------------
+
+``dsp_table_expand`` (``firmware/dsp/table.c``) uses integers only. Each
+coefficient is rounded half away from zero to a word with 24 fraction bits
+and clamped to 2^40. The gain of tap m at entry e is
+
+.. math::
+
+   G_m(e) = R25\Bigl(\sum_{k=0}^{4} C_{m,k}\, P_k(e)\Bigr)
+
+with P_k the power table of the correlator (16 fraction bits) and R25 a
+rounded right shift by 25, which leaves unity at 2^15. Each part is clamped
+to [-65536, 65535] and every clamp is counted. Entries are computed up to
+the highest peak entry seen since the start plus a margin of 8 entries, and
+every entry above repeats the last one computed, because the polynomial is
+not fitted there.
+
+Swap checks and bank sequence
+-----------------------------
+
+A block whose sticky invalid bit is set (coupler switch, settling
+violation, slip or clock fault) is never solved. Otherwise the firmware
+applies the checks below to the new table before it writes anything.
+
+=======================  ==========================================================
+Check                    Rule
+=======================  ==========================================================
+Pivot floor              every LDL pivot at least 1e-9
+Gain range               no table part clamped
+Peak output              new table replayed on the block's last capture of u gives
+                         no DAC part above 29490 (0.9 of full scale)
+Residual                 predicted residual no worse than the measured one
+=======================  ==========================================================
+
+The replay uses the predistorter's own arithmetic and address mapping. For
+every entry a bound is formed, the sum over taps of the largest gain times
+magnitude up to that entry, and only samples that address an entry whose
+bound exceeds the limit are replayed, because the bound already covers the
+others. The tenth of headroom covers peaks that the capture did not hold. A table that
+passes is written to the inactive bank and swapped in at a recorded
+``sample_count``, and it is pending until the next valid block. That block
+confirms it when its measured residual is at most 4 times (6 dB above) the
+residual of the last good bank, or below 3.16e-5 (-45 dB), where the
+residual follows the data more than the table. Otherwise the last good bank
+is swapped back. An invalid block, or a loss of the observation, while a
+bank is pending also swaps the last good bank back. The sequence is
+``dsp_adaptation_block`` in ``firmware/dsp/adaptation.c``.
+
+Alignment and I/Q estimate
+--------------------------
+
+The firmware estimates the alignment of each path when adaptation starts
+and after any restart, slip, ADC clock fault or reset of either side of the
+crossing, in the steps below (``firmware/dsp/alignment.c``).
+
+#. Coarse lag. With delay 0, fraction 0, unity gain and no image
+   correction, one capture is correlated over lags 0 to 1023 on every fourth
+   sample. The correlation power is divided by the energy of the lagged
+   reference, so that by the Cauchy-Schwarz inequality it peaks at the true
+   lag. Evenly spaced carriers give near-equal peaks 1 / spacing apart (57
+   samples for the spread set), so every local maximum within 10% of the
+   best is decided again on every sample by the vertex of its parabola.
+   The squared correlation coefficient must exceed 0.25. The reference
+   delay becomes the lag rounded up and the fraction the remainder, because
+   the Farrow stage adds one sample.
+#. Gain and image, normalized. The fit y = a u + b conj(u) is summed over
+   32 captures, and the update w1' = w1 - k conj(w2), w2' = w2 - k conj(w1),
+   with k = b_z / conj(a_z) referred to the corrected observation, cancels
+   the image. The gain is set so that y matches u.
+#. Fine delay, three times. The fit y = a u + b u', u' the central
+   difference, is summed over 32 captures and the residual delay
+   -Re(b / a) moves the fraction, carrying into the reference delay. A step
+   is limited to half a sample, and none is taken when less than 1e-3 of u'
+   is independent of u.
+#. Gain and image again, with the gain set to the target ratio. On the
+   first alignment the target is 0.85 of the uncorrected gain, so the
+   linearized amplifier runs 1.4 dB below the gain it has without
+   predistortion. After that the ratio is one.
+
+A single capture holds under two symbols per carrier, so the image estimate
+from one capture was 10 dB noisier than the image itself (-37 dB against
+-32 dB). Summing 32 captures brings the error below -50 dB.
+
+After a restart of the crossing that comes up one word late, the stored
+alignment is half a sample off. Re-estimated before the next block, it
+leaves the NMSE at -48 dB. Kept, it let the tables absorb the shift and
+climb to 1.95 of unity (``runs/crossing-restart``).
+
+Time per adaptation block
+-------------------------
+
+The table below gives the time of each step of one block, as printed by
+``flagtail_model budget``. The correlator runs at 80 MHz with three
+complex-product lanes, one Gram, cross or energy term per lane and cycle,
+so a sample takes 46 cycles at three taps and 78 at four. The firmware
+steps run on the control core at 50 MHz. Their operation counts come from
+the loops of the code (``dsp_solve_operations``), and their cycle costs are
+assumed, not measured. The assumed costs are listed below.
+
+==================================  ==========
+Operation                           Cycles
+==================================  ==========
+Double addition                     80
+Double multiplication               120
+Double division                     500
+Double square root                  800
+Conversion of a sum to double       60
+64-bit integer multiply-add         20
+Table address of one sample         30
+64-bit integer square root          300
+Register write of one table word    20
+==================================  ==========
+
+The address cost assumes that the 2048-entry address ROM is held as a table
+in data memory and not rebuilt with square roots, and the replay assumes
+that 5% of the capture addresses entries above the bound of the peak check.
+The solve of 15 functions takes 3039 additions, 4699 multiplications, 76
+divisions and 15 square roots, and that of 20 functions 6684, 10264, 101
+and 20.
+
+==========================  =================  =================
+Step                        3 taps (ms)        4 taps (ms)
+==========================  =================  =================
+Capture, 8 x 4096 samples   0.8                0.8
+Correlation, 8 captures     18.8               31.9
+Solve                       17.5               37.2
+Expansion                   3.7                4.9
+Peak check                  13.2               17.6
+Table write                 0.6                0.8
+Total                       54.6               93.3
+==========================  =================  =================
+
+The block must take under 100 ms. The four-tap block meets it by 7 ms, and
+only if the assumed costs hold.
+
+The alignment of one path takes much longer, about 3.9 s with the same
+costs: 1.9 s for the coarse lag, 0.7 s for the two gain and image fits and
+1.3 s for the three fine delay fits, each of the fits over 32 captures. It
+runs when adaptation starts and after a restart, slip or clock fault, and
+the tables stay frozen on the last good bank meanwhile, while transmission
+goes on. The machine-cycle count of a block in the
+Verilator run with the real firmware has not been made, because the
+firmware build for the core and the correlator RTL do not exist yet.
