@@ -32,6 +32,30 @@ Module                   Clock             Function
 ``carrier_fifo``         three             stamp-placed symbol store, see "Carrier FIFOs"
 =======================  ================  ================================================
 
+Ports
+-----
+
+The subsystem has the ports below besides one clock and one reset for each
+of its four clocks. Register bus ports follow section "Register bus" of the
+interface description.
+
+===========================================  ======  =====  ==============  ===================================================
+Port                                         Dir     Width  Clock           Meaning
+===========================================  ======  =====  ==============  ===================================================
+``rgmii_rx_control``, ``rgmii_rx_data``      in      1, 4   ``clk_eth_rx``  RGMII receive pins
+``rgmii_tx_clock``                           out     1      ``clk_eth``     forwarded transmit clock
+``rgmii_tx_control``, ``rgmii_tx_data``      out     1, 4   ``clk_eth``     RGMII transmit pins
+``phy_reset_n``                              out     1      ``clk_eth``     low in ``reset_eth`` or with ``phy_control`` bit 0
+``symbol_tick``, ``symbol_count``            in      1, 32  ``clk_sample``  from the timebase
+``symbol_valid``                             out     1      ``clk_sample``  3 cycles after ``symbol_tick``
+``symbol_dibit``                             out     2x8x2  ``clk_sample``  ``[path][carrier]``, zero when absent
+``symbol_present``                           out     2x8    ``clk_sample``  ``[path][carrier]``
+``sample_epoch``                             in      16     ``clk_ctl``     epoch register of the sample domain
+``bridge_request_*``, ``bridge_response_*``  master         ``clk_ctl``     register bus master of the bridge
+``mac_request_*``, ``mac_response_*``        slave          ``clk_ctl``     block ``0x001000``, address bits 7:0 used
+``fifo_request_*``, ``fifo_response_*``      slave          ``clk_ctl``     both path windows at ``0x0100``, bit 17 is the path
+===========================================  ======  =====  ==============  ===================================================
+
 Receive path
 ------------
 
