@@ -185,8 +185,8 @@ Clock crossings
 ---------------
 
 Every crossing of the subsystem is listed below. The last column is the
-worst routed path between the two clocks over the four seeds of
-``runs/ethernet-timing``, from the launching register to the first
+worst routed path between the two clocks over the four seeds of the final
+run in ``runs/ethernet-timing``, from the launching register to the first
 synchronizer flop, which bounds every crossing between that pair. None of
 them is constrained as a false path, because nextpnr ignores such
 constraints, and none needs to be. A Gray pointer or a handshake value is
@@ -195,14 +195,14 @@ read only after two synchronizer flops.
 ===============================  ==================  ===========================  ======
 Signal                           From, to            Method                       Worst
 ===============================  ==================  ===========================  ======
-elastic buffer pointers          rx to eth, back     Gray, 5 bits, ``cdc_sync``   1.3 ns
-``reset_eth``, ``reset_eth_rx``  each way            ``cdc_sync``                 1.3 ns
-bridge operation, answer         eth to ctl, back    ``cdc_handshake``, 61, 37    2.1 ns
-register crossings               ctl to local, back  ``cdc_handshake``            2.1 ns
-local resets                     eth, sample to ctl  ``cdc_sync``                 2.1 ns
+elastic buffer pointers          rx to eth, back     Gray, 5 bits, ``cdc_sync``   1.5 ns
+``reset_eth``, ``reset_eth_rx``  each way            ``cdc_sync``                 1.5 ns
+bridge operation, answer         eth to ctl, back    ``cdc_handshake``, 61, 37    1.8 ns
+register crossings               ctl to local, back  ``cdc_handshake``            2.0 ns
+local resets                     eth, sample to ctl  ``cdc_sync``                 1.8 ns
 ``sample_epoch``                 ctl to eth          ``cdc_handshake`` loop       1.6 ns
-read position                    sample to eth       Gray, 32 bits, ``cdc_sync``  1.3 ns
-flush request, acknowledge       sample, eth         ``cdc_sync`` levels          1.4 ns
+read position                    sample to eth       Gray, 32 bits, ``cdc_sync``  1.4 ns
+flush request, acknowledge       sample, eth         ``cdc_sync`` levels          1.9 ns
 carrier store                    eth, sample         dual-port RAM, see below     none
 ===============================  ==================  ===========================  ======
 
@@ -251,18 +251,18 @@ with a third of margin on each clock: ``clk_eth`` and ``clk_eth_rx`` at
 167 MHz, ``clk_sample`` at 107 MHz and ``clk_ctl`` at 67 MHz. The DDR cells
 are replaced by fabric registers for this run, because nextpnr packs
 ``IDDRX1F`` and ``ODDRX1F`` only against package pins. The results are in
-``runs/ethernet-timing``. ``clk_eth`` reaches 167 MHz on seeds 2 and 4 and
-falls 0.4 % and 2.9 % short on seeds 1 and 3, and every other clock passes
-on all four. The worst paths left start at a block RAM output, which has a
-clock-to-output delay of 5.05 ns without its output register, and Yosys does
-not infer that register. The 125 MHz that RGMII needs is met on every seed
-with 29 % to spare.
+``runs/ethernet-timing``. In the final run ``clk_eth`` reaches 169 MHz on
+seed 3 and 164.4 to 164.7 MHz on seeds 1, 2 and 4, and every other clock
+passes on all four. On every seed the worst ``clk_eth`` path runs from a
+block RAM output straight into a register. Its clock-to-output delay is
+5.05 ns without the output register, which Yosys does not infer. The
+125 MHz that RGMII needs is met on every seed with 31 % to spare.
 
 Resources
 ---------
 
-The subsystem with the carrier FIFOs uses 4996 logic cells (2960 LUT4 and
-810 carry cells), 4722 registers, 9 DP16KD and 15 distributed RAMs, from
+The subsystem with the carrier FIFOs uses 5011 logic cells (2975 LUT4 and
+810 carry cells), 4732 registers, 9 DP16KD and 15 distributed RAMs, from
 ``runs/ethernet-timing``. The carrier store takes 6 of the block RAMs, the
 receive ring 2 and the transmit buffer 1. The 37 counters of 32 bits take
 about 1,200 of the registers. The requirements estimate 4,500 LUTs and 14

@@ -31,33 +31,44 @@ encodes it one-hot, read multiplexers in two registered steps, the bridge
 response match registered, and `no_rw_check` on the buffers, whose ports
 never meet on one address. Each was checked with the unit testbench.
 
-The worst paths left on seeds 1, 2 and 4 start at a block RAM output and end
-at the register behind it. Without the output register, which Yosys does
-not infer, the DP16KD clock-to-output delay is 5.05 ns, so 167 MHz (5.99 ns)
-leaves under 0.94 ns for the route:
+On every seed of the final run the worst `clk_eth` path starts at a block
+RAM output and ends at the register behind it, with no logic between.
+Without the output register, which Yosys does not infer, the DP16KD
+clock-to-output delay is 5.05 ns, so 167 MHz (5.99 ns) leaves under 0.94 ns
+for the route:
 
 ```
-posedge clk_eth -> posedge clk_eth  6.01 ns
-    clk-to-q  5.05 transmit_mac.buffer.0.0
-    setup     0.00 transmit_mac.fetched_TRELLIS_FF_Q_3
+posedge clk_eth -> posedge clk_eth  6.08 ns
+    clk-to-q  5.05 receive_mac.buffer.0.1
+    setup     0.00 parser.shift_TRELLIS_FF_Q_16
 ```
 
-| Seed | clk_eth MHz | clk_eth_rx MHz | clk_sample MHz | clk_ctl MHz | Result |
+The final run was made on commit `c8081f9` ("Add the port table of the
+Ethernet subsystem"). The seed results move by several percent between
+runs of logically equal netlists, as the table shows.
+
+| Run and seed | clk_eth MHz | clk_eth_rx MHz | clk_sample MHz | clk_ctl MHz | Result |
 |---|---|---|---|---|---|
 | first run, seed 1 | 79.12 | 153.28 | 121.57 | 137.95 | fail |
-| 1 | 166.28 | 199.12 | 163.99 | 169.15 | fail, `clk_eth` 0.4 % short |
-| 2 | 167.73 | 205.47 | 158.25 | 168.58 | pass |
-| 3 | 162.23 | 195.16 | 163.80 | 132.68 | fail, `clk_eth` 2.9 % short |
-| 4 | 167.73 | 220.60 | 166.28 | 150.40 | pass |
+| before the Icarus rewrite, seed 1 | 166.28 | 199.12 | 163.99 | 169.15 | fail |
+| before the Icarus rewrite, seed 2 | 167.73 | 205.47 | 158.25 | 168.58 | pass |
+| before the Icarus rewrite, seed 3 | 162.23 | 195.16 | 163.80 | 132.68 | fail |
+| before the Icarus rewrite, seed 4 | 167.73 | 220.60 | 166.28 | 150.40 | pass |
+| final, seed 1 | 164.42 | 215.33 | 160.93 | 141.20 | fail, `clk_eth` 1.5 % short |
+| final, seed 2 | 164.69 | 213.04 | 163.83 | 155.59 | fail, `clk_eth` 1.4 % short |
+| final, seed 3 | 169.09 | 211.46 | 167.25 | 164.23 | pass |
+| final, seed 4 | 164.50 | 244.08 | 151.61 | 147.67 | fail, `clk_eth` 1.5 % short |
 
-Utilization on every seed: 4996 of 83640 TRELLIS_COMB, 4722 TRELLIS_FF,
-9 DP16KD and 15 TRELLIS_RAMW. From Yosys: 2960 LUT4, 810 CCU2C and
-15 TRELLIS_DPR16X4. The requirements estimate 4,500 LUTs and 14 RAMs for
-the MAC, the carrier FIFOs and the register bus together. Of the 9 RAMs the
-carrier store takes 6, the receive ring 2 and the transmit buffer 1. The 37
-counters of 32 bits account for about 1,200 registers and 600 CCU2C.
+Utilization of the final run on every seed: 5011 of 83640 TRELLIS_COMB,
+4732 TRELLIS_FF, 9 DP16KD and 15 TRELLIS_RAMW. From Yosys: 2975 LUT4,
+810 CCU2C and 15 TRELLIS_DPR16X4. The requirements estimate 4,500 LUTs and
+14 RAMs for the MAC, the carrier FIFOs and the register bus together. Of
+the 9 RAMs the carrier store takes 6, the receive ring 2 and the transmit
+buffer 1. The 37 counters of 32 bits account for about 1,200 registers and
+600 CCU2C.
 
-Not met: `clk_eth` at 167 MHz on seeds 1 and 3. The required 125 MHz is met
-on every seed with at least 29 % to spare. Not checked: the DDR cells
+Not met: `clk_eth` at 167 MHz on seeds 1, 2 and 4 of the final run, each by
+the block RAM output path. The required 125 MHz is met on every seed with
+at least 31 % to spare. Not checked: the DDR cells
 themselves and the RGMII pin timing, because the run has no pins, and the
 subsystem inside the full device.
