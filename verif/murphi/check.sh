@@ -19,7 +19,7 @@ gcc -O2 -mcx16 -o "$build/$name" "$build/$name.c" -lpthread
 # A verifier that is cut off by the time limit counts as a failure
 status=0
 timeout 300 "$build/$name" > "$build/$name.log" 2>&1 || status=$?
-grep "states, .* rules fired" "$build/$name.log" | sed "s/^/$name: /"
+{ grep "states, .* rules fired" "$build/$name.log" || true; } | sed "s/^/$name: /"
 
 if [ "$status" -eq 124 ]; then
     echo "FAIL $name: time limit of 300 s reached"
