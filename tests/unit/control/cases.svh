@@ -129,7 +129,7 @@
               "event: past count applied at once, recorded with its count and marked late");
         read(LOG_DATA, value, error);
 
-        // As soon as possible: the bridge chooses the count and records it
+        // As soon as possible, with the count chosen and recorded
         write(EVENT_CONTROL, 32'd1, error);
         write(24'h030010, 32'h0B5E_0003, error);
         sample_cycles(100);
@@ -209,7 +209,7 @@
         status(PATH0 | TABLE_STATUS, value);
         fill_table(PATH0, 1, 7, refused);
         check(value[MARKING] && refused == 2, "bank: write refused while the mark is unacknowledged");
-        sample_half_period = 6250;
+        sample_half_period = SAMPLE_HALF_PERIOD;
         settle(PATH0 | TABLE_STATUS);
         status(PATH0 | TABLE_STATUS, value);
         check(value[ACTIVE] == 1 && value[GOOD] == 1 && value[CONFIRMED] && value[WRITABLE],

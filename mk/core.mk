@@ -1,0 +1,157 @@
+# ============================================================================
+# core.mk
+# Control core: firmware, instruction tests, solver run, timing
+# ============================================================================
+
+CORE_BUILD    := $(BUILD)/core
+CORE_RTL      := $(addprefix rtl/core/,core_memory.sv core_multiplier.sv core_divider.sv \
+                   core_cpu.sv core_registers.sv control_core.sv)
+
+# Debian packages of the cross compiler and its C library
+CORE_PACKAGES := gcc-riscv64-unknown-elf picolibc-riscv64-unknown-elf
+
+core-packages:
+	apt-get install -y -qq --no-install-recommends $(CORE_PACKAGES)
+
+.PHONY: core-packages
+
+# ----------------------------------------------------------------------------
+# Cross compiler
+# ----------------------------------------------------------------------------
+
+RISCV         := riscv64-unknown-elf-
+CORE_ARCH     := -march=rv32im -mabi=ilp32
+CORE_LINK     := firmware/runtime/control_core.ld
+
+# Soft double from libgcc, no contraction, so the core and the host round alike
+CORE_CFLAGS   := $(CORE_ARCH) -std=c99 -O2 -fstack-usage -ffp-contract=off -fno-fast-math -Wall -Wextra \
+                 -ffunction-sections -fdata-sections --specs=picolibc.specs \
+                 -Ifirmware/dsp -Ifirmware/runtime -Ifirmware/adaptation
+CORE_LDFLAGS  := -nostartfiles -T$(CORE_LINK) \
+                 -Wl,--gc-sections -Wl,--no-warn-rwx-segments
+
+$(CORE_BUILD)/isa/%.elf: tests/unit/core/isa/%.S tests/unit/core/isa/checks.h $(CORE_LINK)
+	@mkdir -p $(dir $@)
+	$(RISCV)gcc -march=rv32im_zicsr_zifencei -mabi=ilp32 -nostdlib -nostartfiles -T$(CORE_LINK) \
+	    -Itests/unit/core/isa $< -o $@
+
+$(CORE_BUILD)/%.bin: $(CORE_BUILD)/%.elf
+	$(RISCV)objcopy -O binary $< $@
+
+# ----------------------------------------------------------------------------
+# Firmware
+# ----------------------------------------------------------------------------
+
+CORE_DSP      := $(wildcard firmware/dsp/*.c)
+CORE_FIRMWARE := firmware/runtime/start.S $(CORE_DSP) $(wildcard firmware/adaptation/*.c)
+CORE_HEADERS  := $(wildcard firmware/dsp/*.h firmware/adaptation/*.h firmware/runtime/*.h)
+
+$(CORE_BUILD)/firmware/adaptation.elf: $(CORE_FIRMWARE) $(CORE_HEADERS) $(CORE_LINK)
+	@mkdir -p $(dir $@)
+	$(RISCV)gcc $(CORE_CFLAGS) $(CORE_LDFLAGS) $(CORE_FIRMWARE) -lm -Wl,-Map=$(@:.elf=.map) -o $@
+	$(RISCV)size $@
+
+core-firmware: $(CORE_BUILD)/firmware/adaptation.bin
+
+.PHONY: core-firmware
+
+# ----------------------------------------------------------------------------
+# Verilator testbench
+# ----------------------------------------------------------------------------
+
+core-lint: $(CORE_RTL)
+	verilator --lint-only -Wall --top-module control_core $(CORE_RTL)
+
+$(CORE_BUILD)/tb/Vcontrol_core: $(CORE_RTL) tests/unit/core/tb_core.cpp
+	@mkdir -p $(dir $@)
+	verilator --cc --exe --build -j 2 -Wall -O2 --top-module control_core \
+	    --Mdir $(CORE_BUILD)/tb $(CORE_RTL) $(abspath tests/unit/core/tb_core.cpp) \
+	    -CFLAGS "-O1 -std=c++17" > $(CORE_BUILD)/tb/build.log
+
+CORE_ISA      := $(basename $(notdir $(wildcard tests/unit/core/isa/*.S)))
+CORE_ISA_BINS := $(addprefix $(CORE_BUILD)/isa/,$(addsuffix .bin,$(CORE_ISA)))
+
+# Every program alone, then reset and hold in mid-program, then no stalls
+core-isa: core-lint $(CORE_BUILD)/tb/Vcontrol_core $(CORE_ISA_BINS)
+	@tests/unit/core/run_isa.sh $(CORE_BUILD)/tb/Vcontrol_core $(CORE_BUILD)/isa $(CORE_ISA)
+
+CHECKS += core-isa
+
+.PHONY: core-lint core-isa
+
+# ----------------------------------------------------------------------------
+# Adaptation block on the core against the host build
+# ----------------------------------------------------------------------------
+
+CORE_CASE     := tests/cases/core_adaptation/block_2.hex
+CORE_REPLAY_C := firmware/adaptation/block_file.c firmware/adaptation/table_address.c
+HOST_CFLAGS   := -std=c99 -O2 -ffp-contract=off -fno-fast-math -Wall -Wextra \
+                 -Ifirmware/dsp -Ifirmware/adaptation
+
+$(CORE_BUILD)/host/replay_host: tests/unit/core/replay_host.c $(CORE_REPLAY_C) $(CORE_DSP) $(CORE_HEADERS)
+	@mkdir -p $(dir $@)
+	gcc $(HOST_CFLAGS) tests/unit/core/replay_host.c $(CORE_REPLAY_C) $(CORE_DSP) -lm -o $@
+
+# Generator of the committed case, run by hand after a change of the loop
+$(CORE_BUILD)/host/dump_block: tests/unit/core/dump_block.cpp $(CORE_REPLAY_C) $(CORE_HEADERS) refmodel
+	@mkdir -p $(dir $@)
+	gcc $(HOST_CFLAGS) -c firmware/adaptation/block_file.c -o $(CORE_BUILD)/host/block_file.o
+	gcc $(HOST_CFLAGS) -c firmware/adaptation/table_address.c -o $(CORE_BUILD)/host/table_address.o
+	g++ -std=c++17 -O2 -ffp-contract=off -fno-fast-math -Wall -Wextra -Imodel/include \
+	    -Ifirmware/dsp -Ifirmware/adaptation tests/unit/core/dump_block.cpp \
+	    $(CORE_BUILD)/host/block_file.o $(CORE_BUILD)/host/table_address.o \
+	    $(BUILD)/model/libflagtail.a -Wl,--wrap=dsp_adaptation_block -o $@
+
+core-case: $(CORE_BUILD)/host/dump_block
+	@mkdir -p $(dir $(CORE_CASE))
+	$(CORE_BUILD)/host/dump_block 2 $(CORE_CASE)
+
+# Bit-exact comparison of the result words, then the time budget
+core-adaptation: $(CORE_BUILD)/tb/Vcontrol_core $(CORE_BUILD)/firmware/adaptation.bin \
+                 $(CORE_BUILD)/host/replay_host $(CORE_CASE)
+	@mkdir -p $(CORE_BUILD)/adaptation
+	$(CORE_BUILD)/host/replay_host $(CORE_CASE) $(CORE_BUILD)/adaptation/host.bin
+	timeout 300 $(CORE_BUILD)/tb/Vcontrol_core --name adaptation --program $(CORE_BUILD)/firmware/adaptation.bin \
+	    --load $(CORE_CASE)@0 --dump $(CORE_BUILD)/adaptation/core.bin@0x80000:8960 \
+	    --dump $(CORE_BUILD)/adaptation/times.bin@0xA0000:36 --max-cycles 40000000 --stall 10
+	tests/unit/core/compare_block.py $(CORE_BUILD)/adaptation/host.bin $(CORE_BUILD)/adaptation/core.bin \
+	    $(CORE_BUILD)/adaptation/times.bin
+
+CHECKS += core-adaptation
+
+.PHONY: core-case core-adaptation
+
+# ----------------------------------------------------------------------------
+# Out-of-context timing, outside CI
+# ----------------------------------------------------------------------------
+
+CORE_OOC      := $(CORE_BUILD)/ooc
+CORE_SEEDS    := 1 2 3 4
+
+$(CORE_OOC)/control_core.json: $(CORE_RTL) flow/core/control_core.ys
+	@mkdir -p $(dir $@)
+	yosys -q -l $(CORE_OOC)/synth.log -p "script flow/core/control_core.ys; write_json $@"
+
+# 67 MHz is a third over the 50 MHz of clk_ctl. nextpnr stops with an error
+# when a seed misses, so the verdict is taken from every log afterwards.
+$(CORE_OOC)/pnr_s%.log: $(CORE_OOC)/control_core.json
+	-nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static \
+	    --freq 67 --seed $* --json $< --log $@ --quiet
+
+core-ooc: $(foreach seed,$(CORE_SEEDS),$(CORE_OOC)/pnr_s$(seed).log)
+	python3 flow/core/ooc_report.py $(CORE_OOC)/synth.log $^
+
+RELEASE_RUNS += core-ooc
+
+.PHONY: core-ooc
+
+# ----------------------------------------------------------------------------
+# Planted faults, each of which the instruction tests must catch
+# ----------------------------------------------------------------------------
+
+core-mutants: $(CORE_ISA_BINS)
+	tests/unit/core/mutants.sh tests/unit/core/mutants.txt $(CORE_BUILD)/mutants $(CORE_BUILD)/isa $(CORE_ISA)
+
+RELEASE_RUNS += core-mutants
+
+.PHONY: core-mutants
