@@ -89,13 +89,17 @@ capture start                          stores aligned samples N - 20 to
 
 Aligned sample k holds u and x of the observed path at ``sample_count``
 k - ``delay``, and y formed from the crossing word of strobe k and the 30
-before it. The receiver holds the alignment settings for its own 7 samples,
-so that every setting of the table starts at the same sample. This is the
-order of ``ClosedLoop::simulate``, in which each sample steps the receiver
-twice and then the alignment once, with settings set after the step of
-sample N. The model also resets its alignment line when it restarts the
-crossing in ``run_unobserved``. The hardware clears the line on
-``reset_sample`` only.
+before it. The alignment settings are held for the 7 samples of the
+receiver latency, so that every setting of the table starts at the same
+sample. This is the order of ``ClosedLoop::simulate``, in which each sample
+steps the receiver twice and then the alignment once, with settings set
+after the step of sample N. The model also clears its alignment line in
+``run_unobserved``. The hardware clears it on ``reset_sample`` only.
+
+The alignment shares its Farrow and gain multipliers between the two cycles
+of a sample, so its observation strobe must never be high in two
+consecutive cycles. Both strobes of ``observation_path`` are in phase with
+``sample_strobe``, which guarantees this.
 
 Capture
 -------
