@@ -167,15 +167,15 @@ Resources
 The figures below are from the out-of-context runs of
 ``runs/observation-ooc``, with the requirement estimates of LUTs, block RAMs
 and multipliers beside them. The receiver and alignment were placed without
-the register block and setting holds of ``observation_path``. Every placed
-seed met 107 MHz, the slowest at 119.8 MHz.
+the register block and setting holds of ``observation_path``. All four
+seeds of every unit met 107 MHz, the slowest at 128.1 MHz.
 
 ==========================  ========  ========  ======  =========  ===================
 Unit                        LUTs      FFs       RAMs    MULT       Estimate
 ==========================  ========  ========  ======  =========  ===================
 Receiver and alignment      2,911     4,687     8       14         5,000, 8, 14
-Capture and correlator, 3   4,203     3,650     38      14         7,000, 24, 14
-Capture and correlator, 4   4,354     3,660     38      14         7,000, 24, 14
+Capture and correlator, 3   4,230     3,650     38      14         7,000, 24, 14
+Capture and correlator, 4   4,312     3,660     38      14         7,000, 24, 14
 ==========================  ========  ========  ======  =========  ===================
 
 The correlator uses 38 block RAMs against an estimate of 24, as planned

@@ -27,19 +27,14 @@ Info:   clk-to-q  4.85  4.85 Source sums.address_rom.contents.0.0.DOA0
 Info:      setup  0.00  8.88 Source sums.peak_entry_TRELLIS_FF_Q_7.CE
 ```
 
-The table entry is now registered after the ROM (commit 1b3f98b). The worst
-paths left are the capture buffer outputs into the basis front end and the
-operand RAM write:
-
-```
-Info:   clk-to-q  5.05  5.05 Source buffer_u.0.6.DOB8
-Info:      setup  0.00  7.60 Source sums.front_u_i_TRELLIS_FF_Q_8.DI
-```
-
-Seed 4 at four taps did not place. The static placer held a block RAM
-overlap of 21.1% from iteration 2,000 to 14,000 while its penalty grew,
-and the run was stopped after 25 minutes. Seed 5 was run in its place and
-passed.
+The table entry is now registered after the ROM (commit 1b3f98b), and
+every placed seed of that commit met 107 MHz, the slowest at 119.8 MHz.
+On that commit seed 4 at four taps did not place. The static placer held a
+block RAM overlap of 21.1% from iteration 2,000 to 14,000 while its penalty
+grew, and the run was stopped after 25 minutes. Seed 5 was run instead and
+passed at 125.31 MHz. The runs are now stopped after 30 minutes and count
+as a miss. On the final netlist, which refuses a capture start in the cycle
+the correlator starts (commit 6e2ec48), seed 4 placed normally.
 
 ## Receiver and alignment
 
@@ -68,7 +63,8 @@ Info:      setup  0.00  7.21 Source receiver.iq_product[3]_TRELLIS_FF_Q_24.M
 ## Results
 
 The table gives the routed figures of the final RTL, commit 65488ad for
-the chain and 1b3f98b for the correlator, which 65488ad does not change.
+the chain and 6e2ec48 for the correlator (commit 6e2ec48 does not touch
+the chain).
 
 | Unit | Seed | Fmax (MHz) | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | DP16KD | MULT18X18D |
 |---|---:|---:|---:|---:|---:|---:|---:|
@@ -76,28 +72,37 @@ the chain and 1b3f98b for the correlator, which 65488ad does not change.
 | chain | 2 | 138.73 | 2911 | 4687 | 0 | 8 | 14 |
 | chain | 3 | 146.16 | 2911 | 4687 | 0 | 8 | 14 |
 | chain | 4 | 143.74 | 2911 | 4687 | 0 | 8 | 14 |
-| correlator, 3 taps | 1 | 120.34 | 4203 | 3650 | 108 | 38 | 14 |
-| correlator, 3 taps | 2 | 128.45 | 4203 | 3650 | 108 | 38 | 14 |
-| correlator, 3 taps | 3 | 126.89 | 4203 | 3650 | 108 | 38 | 14 |
-| correlator, 3 taps | 4 | 119.83 | 4203 | 3650 | 108 | 38 | 14 |
-| correlator, 4 taps | 1 | 132.73 | 4354 | 3660 | 108 | 38 | 14 |
-| correlator, 4 taps | 2 | 131.54 | 4354 | 3660 | 108 | 38 | 14 |
-| correlator, 4 taps | 3 | 133.74 | 4354 | 3660 | 108 | 38 | 14 |
-| correlator, 4 taps | 4 | not placed | | | | | |
-| correlator, 4 taps | 5 | 125.31 | 4354 | 3660 | 108 | 38 | 14 |
+| correlator, 3 taps | 1 | 129.12 | 4230 | 3650 | 108 | 38 | 14 |
+| correlator, 3 taps | 2 | 131.68 | 4230 | 3650 | 108 | 38 | 14 |
+| correlator, 3 taps | 3 | 131.80 | 4230 | 3650 | 108 | 38 | 14 |
+| correlator, 3 taps | 4 | 131.13 | 4230 | 3650 | 108 | 38 | 14 |
+| correlator, 4 taps | 1 | 129.25 | 4312 | 3660 | 108 | 38 | 14 |
+| correlator, 4 taps | 2 | 129.40 | 4312 | 3660 | 108 | 38 | 14 |
+| correlator, 4 taps | 3 | 128.07 | 4312 | 3660 | 108 | 38 | 14 |
+| correlator, 4 taps | 4 | 132.78 | 4312 | 3660 | 108 | 38 | 14 |
+
+The worst correlator paths left are the capture buffer outputs into the
+basis front end and a lane multiplier:
+
+```
+Info:   clk-to-q  5.05  5.05 Source buffer_u.0.1.DOB6
+Info:      setup  0.00  7.81 Source sums.front_u_q_TRELLIS_FF_Q_15.DI
+Info:   clk-to-q  0.46  0.46 Source sums.gen_lane[0].s3_b_q_TRELLIS_FF_Q_9.Q
+Info:      setup  0.00  7.74 Source sums.gen_lane[0].s4_qq_TRELLIS_FF_Q_32.M
+```
 
 The first runs compare with the final ones as follows.
 
-| Unit | First run | Final, worst seed placed |
+| Unit | First run | Final, slowest seed |
 |---|---|---|
 | Receiver and alignment | 79.11 MHz, 19 MULT18X18D | 138.73 MHz, 14 MULT18X18D |
-| Correlator, 4 taps | 91.63 MHz, 23 MULT18X18D | 125.31 MHz, 14 MULT18X18D |
+| Correlator, 4 taps | 91.63 MHz, 23 MULT18X18D | 128.07 MHz, 14 MULT18X18D |
 
 Against the requirement estimates, the receiver and alignment use 2,911 of
 5,000 LUTs, 8 of 8 block RAMs and 14 of 14 multipliers. The capture and
-correlator use 4,354 of 7,000 LUTs at four taps, 38 block RAMs against 24
+correlator use 4,312 of 7,000 LUTs at four taps, 38 block RAMs against 24
 (the plan after DR-13 has 36, and the two ROMs add one each) and 14 of 14
-multipliers. The fourth tap adds 151 logic cells and 10 flip-flops.
+multipliers. The fourth tap adds 82 logic cells and 10 flip-flops.
 
 Not checked: hold time, which these runs do not report; the register block
 and setting holds of `observation_path` (about 450 flip-flops), which are in
