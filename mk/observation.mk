@@ -192,3 +192,36 @@ observation-xcheck:
 CHECKS += observation-xcheck
 
 .PHONY: observation-xcheck
+
+# ----------------------------------------------------------------------------
+# Line coverage of each bench
+# ----------------------------------------------------------------------------
+
+OBSERVATION_COVERAGE := $(OBSERVATION_BUILD)/coverage
+
+observation-coverage: $(BUILD)/model/libflagtail.a | refmodel
+	@mkdir -p $(OBSERVATION_COVERAGE)
+	verilator --cc --exe --build -j 2 -O1 --coverage-line -Wno-fatal -GTAPS=4 --top-module capture_correlator \
+	    -Mdir $(OBSERVATION_COVERAGE)/correlator -o bench \
+	    -CFLAGS "$(OBSERVATION_FLAGS) -DTAPS=4" -LDFLAGS "$(BUILD)/model/libflagtail.a" \
+	    $(OBSERVATION_CAPTURE) $(ROOT)/tests/unit/observation/correlator_tb.cpp > $(OBSERVATION_COVERAGE)/build.log
+	verilator --cc --exe --build -j 2 -O1 --coverage-line -Wno-fatal --top-module observation_chain_unit \
+	    -Mdir $(OBSERVATION_COVERAGE)/chain -o bench \
+	    -CFLAGS "$(OBSERVATION_FLAGS)" -LDFLAGS "$(BUILD)/model/libflagtail.a" \
+	    $(OBSERVATION_CHAIN) tests/unit/observation/observation_chain_unit.sv \
+	    $(ROOT)/tests/unit/observation/chain_tb.cpp >> $(OBSERVATION_COVERAGE)/build.log
+	verilator --cc --exe --build -j 2 -O1 --coverage-line -Wno-fatal -GTAPS=3 --top-module observation_path \
+	    -Mdir $(OBSERVATION_COVERAGE)/path -o bench \
+	    -CFLAGS "$(OBSERVATION_FLAGS)" -LDFLAGS "$(BUILD)/model/libflagtail.a" \
+	    $(OBSERVATION_RTL) $(ROOT)/tests/unit/observation/path_tb.cpp >> $(OBSERVATION_COVERAGE)/build.log
+	for bench in correlator chain path; do \
+	    (cd $(OBSERVATION_COVERAGE)/$$bench && rm -f *.dat && ./bench > bench.log) || exit 1; \
+	    verilator_coverage --annotate-min 1 --annotate $(OBSERVATION_COVERAGE)/$$bench/annotated \
+	        $(OBSERVATION_COVERAGE)/$$bench/*.dat | grep "Total coverage" | sed "s/^/$$bench: /" \
+	        || exit 1; \
+	done | tee $(OBSERVATION_COVERAGE)/summary.txt
+	@test $$(grep -c "Total coverage" $(OBSERVATION_COVERAGE)/summary.txt) -eq 3
+
+RELEASE_RUNS += observation-coverage
+
+.PHONY: observation-coverage

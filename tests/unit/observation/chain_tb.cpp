@@ -107,13 +107,14 @@ void test_receiver() {
     uint64_t misses = 0;
     uint64_t misplaced = 0;
     uint64_t skip_until = 0;
+    uint64_t saturated = 0;
 
     for (uint64_t t = 0; t < cycles; ++t) {
         const bool strobe = t % 2 == 0;
 
         // Settings change in the cycle after a strobe, as the event bridge does
         if (t == 8001) set_iq(bench, model, Sample{63012, -2411}, Sample{-1502, 933});
-        if (t == 15001) set_iq(bench, model, Sample{131071, 131071}, Sample{-131072, 131071});
+        if (t == 15001) set_iq(bench, model, Sample{131071, 131071}, Sample{131071, -131072});
         if (t == 15601) set_iq(bench, model, Sample{64411, 380}, Sample{211, -77});
 
         // Crossing restart: the model drops its crossing, the unit sees no
@@ -128,7 +129,11 @@ void test_receiver() {
         word.count = uint8_t(t & 15);
         words.push_back(word);
         Sample corrected;
-        if (model.step(word, strobe, corrected)) expected.push_back(corrected);
+        if (model.step(word, strobe, corrected)) {
+            expected.push_back(corrected);
+            if (corrected.i == 32767 || corrected.i == -32768 || corrected.q == 32767 || corrected.q == -32768)
+                ++saturated;
+        }
 
         const bool crossing_live = t >= uint64_t(kCrossingLatency) && (t < restart_at || t >= skip_until);
         bench.dut->word_valid = crossing_live;
@@ -163,6 +168,10 @@ void test_receiver() {
     check(compared > 19000, "receiver outputs compared", double(compared));
     check(misses == 0, "receiver output equals the model, with settings changes and a restart", double(misses));
     check(misplaced == 0, "receiver output in phase with sample_strobe", double(misplaced));
+    check(saturated > 0, "I/Q correction saturates on some outputs", double(saturated));
+#if VM_COVERAGE
+    bench.context->coveragep()->write("coverage_receiver.dat");
+#endif
 }
 
 // ----------------------------------------------------------------------------
@@ -269,6 +278,9 @@ void test_alignment() {
     // The last output seen left the input 28 cycles before the final edge
     check(expected.size() == kAlignmentLatency / 2 - 1, "alignment latency 28 cycles", double(expected.size()));
     check(misplaced == 0, "alignment output in phase with its input strobe", double(misplaced));
+#if VM_COVERAGE
+    bench.context->coveragep()->write("coverage_alignment.dat");
+#endif
 }
 
 }  // namespace

@@ -286,6 +286,9 @@ int main(int argc, char** argv) {
     capture_and_correlate(bench, third, true);
     compare(bench, expected, taps, "capture after reset");
 
+#if VM_COVERAGE
+    bench.context->coveragep()->write("coverage.dat");
+#endif
     std::printf("%s: %d failure(s)\n", failures ? "FAILED" : "passed", failures);
     return failures ? 1 : 0;
 }

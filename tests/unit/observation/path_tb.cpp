@@ -258,6 +258,24 @@ int main(int argc, char** argv) {
     check(bench.read(kObservation + 0x10) == 1023, "delay above 1023 is held at 1023", bench.read(kObservation + 0x10));
     check(bench.read(kObservation + 0x20) == uint32_t(kPath), "path reads back", bench.read(kObservation + 0x20));
 
+    // Reset of clk_sample alone, then a read and a write of the observation
+    // block in the first cycles after it ends
+    bench.dut->reset_sample = 1;
+    bench.tick();
+    bench.tick();
+    bench.dut->reset_sample = 0;
+    const uint32_t direct = bench.read(kObservation + 0x00);
+    bench.dut->shadow_write = 1;
+    bench.dut->shadow_kind = kKindRegister;
+    bench.dut->shadow_address = kObservation + 0x10;
+    bench.dut->shadow_data = 77;
+    bench.tick();
+    const uint32_t delay = bench.read(kObservation + 0x10);
+    check(direct == 65536 && delay == 77, "reset values read, and a write lands, right after reset", delay);
+
+#if VM_COVERAGE
+    bench.context->coveragep()->write("coverage.dat");
+#endif
     std::printf("%s: %d failure(s)\n", failures ? "FAILED" : "passed", failures);
     return failures ? 1 : 0;
 }

@@ -45,7 +45,24 @@ caught half-band tap: FAIL   receiver output equals the model, with settings cha
 caught cleared line emulation: FAIL   alignment output equals the model, all delays, fractions, gains, reset              1
 ```
 
+`make observation-coverage` builds the benches with `--coverage-line`
+(1 min 38 s). Each bench is reported alone, because their tops differ.
+
+```
+correlator: Total coverage (3412/3440) 99.00%
+chain: Total coverage (255/271) 94.00%
+path: Total coverage (3691/3759) 98.00%
+```
+
+The lines left uncovered in the chain bench are the saturating returns of
+the rounding functions and the case arms of the half-band tap function.
+Verilator inlines these functions into their callers and credits no line
+to them. The I/Q saturation is reached (3 outputs of the bench saturate and
+match the model), and the half-band cannot saturate, since its largest
+output from a 14-bit word is about 15,600. The path bench leaves the
+refused starts and most status registers to the correlator bench.
+
 Not run: ADC words from `flagtail::Channel` (a synthetic IF with full-scale
-words is used), line coverage, the top-level testbench, and the chain at
-four taps through `observation_path` (the path bench runs three taps, the
-correlator bench both).
+words is used), the top-level testbench, and the chain at four taps through
+`observation_path` (the path bench runs three taps, the correlator bench
+both).
