@@ -219,9 +219,11 @@ Testbench                      Coverage
                                path 1 observed and settings changed during
                                the capture, every captured sample and sum
                                against the model
+``observation-xcheck``         four-state run of ``observation_path`` after
+                               reset (Icarus), control bits and register reads
 ``observation-faults``         four planted faults, each caught by a bench
+``observation-coverage``       line coverage of each bench, 94% to 99%
 =============================  ===============================================
 
 The synthetic IF stands in for ``flagtail::Channel``, which was not run
-through the RTL. Line coverage, a four-state run and the top-level
-testbench were not run for this chain.
+through the RTL. The top-level testbench was not run with this chain.
