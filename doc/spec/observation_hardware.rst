@@ -135,7 +135,7 @@ Gram entries F(F + 1) / 2       120          210
 Products per sample P           135          230
 Cycles per sample C = P / 3     45           77 (one idle)
 Periods per capture             4097         4097
-Start to done, from the bench   184,375      315,479
+Start to done, from testbench   184,375      315,479
 Time at 80 MHz                  2.30 ms      3.94 ms
 ==============================  ===========  ===========
 
@@ -221,8 +221,8 @@ Testbench                      Coverage
                                against the model
 ``observation-xcheck``         four-state run of ``observation_path`` after
                                reset (Icarus), control bits and register reads
-``observation-faults``         four planted faults, each caught by a bench
-``observation-coverage``       line coverage of each bench, 94% to 99%
+``observation-faults``         four planted faults, each caught by a testbench
+``observation-coverage``       line coverage of each testbench, 94% to 99%
 =============================  ===============================================
 
 The synthetic IF stands in for ``flagtail::Channel``, which was not run

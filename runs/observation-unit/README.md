@@ -1,9 +1,9 @@
 # observation-unit: receiver, alignment, capture and correlator against the model
 
 `make observation-correlator-3 observation-correlator-4 observation-chain
-observation-path observation-xcheck` builds each Verilator bench against the
+observation-path observation-xcheck` builds each Verilator testbench against the
 model library and runs it. Together with `observation-lint` and
-`observation-rom-check` they took 1 min 50 s from an empty bench folder with
+`observation-rom-check` they took 1 min 50 s from an empty build folder with
 two compile jobs, and all passed on commit 65488ad.
 
 The correlator start-to-done count is the DR-13 figure. At four taps it is
@@ -23,7 +23,7 @@ pass   captured y equals the model, settings changed in the capture             
 ok   four-state control after reset           0 of 3000 cycles with an unknown control bit
 ```
 
-The faults found while bringing the benches up are listed below with their
+The faults found while bringing the testbenches up are listed below with their
 fixes.
 
 | Bench | Symptom | Cause | Fix |
@@ -31,11 +31,11 @@ fixes.
 | chain | Q part one sample ahead of I from the first output | the decimated sample was reloaded in the second cycle, which the I/Q stage still reads | hold it outside the half-band strobe |
 | chain | u zero after sample 2046 | written-sample count wrapped at 11 bits | 12-bit count, held at 2048 |
 | chain | one extra output after a reset | stage tags of the gain and Horner stages survived the reset | clear every tag in reset |
-| path | y off by about a sample, u wrong before the delay change | the bench staged two writes on one strobe, which the event bridge never does | one write per strobe in the bench |
+| path | y off by about a sample, u wrong before the delay change | the testbench staged two writes on one strobe, which the event bridge never does | one write per strobe in the testbench |
 | xcheck | `corrected_valid` unknown in 4 cycles after release | receiver stage tags had no reset | clear them in reset |
 
 `make observation-faults` plants four faults in copies of the RTL and
-rebuilds the bench that covers each. All four were caught on commit 65488ad
+rebuilds the testbench that covers each. All four were caught on commit 65488ad
 (2 min 49 s):
 
 ```
@@ -45,8 +45,8 @@ caught half-band tap: FAIL   receiver output equals the model, with settings cha
 caught cleared line emulation: FAIL   alignment output equals the model, all delays, fractions, gains, reset              1
 ```
 
-`make observation-coverage` builds the benches with `--coverage-line`
-(1 min 38 s). Each bench is reported alone, because their tops differ.
+`make observation-coverage` builds the testbenches with `--coverage-line`
+(1 min 38 s). Each testbench is reported alone, because their tops differ.
 
 ```
 correlator: Total coverage (3412/3440) 99.00%
@@ -54,15 +54,15 @@ chain: Total coverage (255/271) 94.00%
 path: Total coverage (3691/3759) 98.00%
 ```
 
-The lines left uncovered in the chain bench are the saturating returns of
+The lines left uncovered in the chain testbench are the saturating returns of
 the rounding functions and the case arms of the half-band tap function.
 Verilator inlines these functions into their callers and credits no line
-to them. The I/Q saturation is reached (3 outputs of the bench saturate and
+to them. The I/Q saturation is reached (3 outputs of the testbench saturate and
 match the model), and the half-band cannot saturate, since its largest
-output from a 14-bit word is about 15,600. The path bench leaves the
-refused starts and most status registers to the correlator bench.
+output from a 14-bit word is about 15,600. The path testbench leaves the
+refused starts and most status registers to the correlator testbench.
 
 Not run: ADC words from `flagtail::Channel` (a synthetic IF with full-scale
 words is used), the top-level testbench, and the chain at four taps through
-`observation_path` (the path bench runs three taps, the correlator bench
+`observation_path` (the path testbench runs three taps, the correlator testbench
 both).
