@@ -67,6 +67,7 @@ CHECKS += observation-rom-check observation-lint observation-correlator-3 observ
 .PHONY: observation-rom observation-rom-check observation-lint observation-correlator-3 \
         observation-correlator-4
 
+# Receiver and alignment side by side
 OBSERVATION_CHAIN_UNIT := $(OBSERVATION_BUILD)/chain/chain_tb
 
 $(OBSERVATION_CHAIN_UNIT): $(OBSERVATION_CHAIN) tests/unit/observation/observation_chain_unit.sv \
@@ -84,64 +85,6 @@ observation-chain: $(OBSERVATION_CHAIN_UNIT)
 CHECKS += observation-chain
 
 .PHONY: observation-chain
-
-# ----------------------------------------------------------------------------
-# Out-of-context timing, a third above 80 MHz
-# ----------------------------------------------------------------------------
-
-# The receiver and alignment are placed through the unit testbench top, which
-# holds the two side by side and nothing else
-OBSERVATION_SEED      ?= 1
-OBSERVATION_UNIT      ?= capture_correlator
-OBSERVATION_UNIT_TAPS ?= 4
-OBSERVATION_SEEDS     := 1 2 3 4
-
-# The static placer has been seen to circle for good on one seed, so a run is
-# stopped after 30 minutes and then counts as a miss
-OBSERVATION_PLACE_LIMIT ?= 1800
-
-ifeq ($(OBSERVATION_UNIT),capture_correlator)
-OBSERVATION_UNIT_RTL  := $(OBSERVATION_CAPTURE)
-OBSERVATION_UNIT_ARGS := -G TAPS=$(OBSERVATION_UNIT_TAPS)
-OBSERVATION_TIMING     = $(OBSERVATION_BUILD)/timing-correlator$(OBSERVATION_UNIT_TAPS)-seed$(OBSERVATION_SEED)
-else
-OBSERVATION_UNIT_RTL  := $(OBSERVATION_CHAIN) tests/unit/observation/observation_chain_unit.sv
-OBSERVATION_UNIT_ARGS :=
-OBSERVATION_TIMING     = $(OBSERVATION_BUILD)/timing-chain-seed$(OBSERVATION_SEED)
-endif
-
-observation-timing:
-	@mkdir -p $(OBSERVATION_TIMING)
-	yosys -q -l $(OBSERVATION_TIMING)/yosys.log -p "read_slang $(OBSERVATION_UNIT_RTL) \
-	    --top $(OBSERVATION_UNIT) $(OBSERVATION_UNIT_ARGS); \
-	    synth_ecp5 -nowidelut -top $(OBSERVATION_UNIT) -json $(OBSERVATION_TIMING)/netlist.json; \
-	    tee -o $(OBSERVATION_TIMING)/utilisation.txt stat"
-	timeout $(OBSERVATION_PLACE_LIMIT) nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
-	    --out-of-context --placer static \
-	    --freq 107 --seed $(OBSERVATION_SEED) --json $(OBSERVATION_TIMING)/netlist.json \
-	    --report $(OBSERVATION_TIMING)/report.json -l $(OBSERVATION_TIMING)/nextpnr.log; \
-	    status=$$?; \
-	    grep -E "Max frequency|TRELLIS_COMB|TRELLIS_FF|TRELLIS_RAMW|DP16KD|MULT18X18D" \
-	    $(OBSERVATION_TIMING)/nextpnr.log | tail -8; \
-	    exit $$status
-
-# Every unit and seed; a failed seed is reported, not hidden, and the table
-# of all runs is written by the summary
-observation-timing-all:
-	for seed in $(OBSERVATION_SEEDS); do \
-	    $(MAKE) --no-print-directory observation-timing OBSERVATION_UNIT=observation_chain_unit \
-	        OBSERVATION_SEED=$$seed || true; \
-	    for taps in $(OBSERVATION_TAPS); do \
-	        $(MAKE) --no-print-directory observation-timing OBSERVATION_UNIT=capture_correlator \
-	            OBSERVATION_UNIT_TAPS=$$taps OBSERVATION_SEED=$$seed || true; \
-	    done; \
-	done
-	python3 scripts/observation_timing.py $(OBSERVATION_BUILD) \
-	    chain $(addprefix correlator,$(OBSERVATION_TAPS)) -- $(OBSERVATION_SEEDS)
-
-RELEASE_RUNS += observation-timing-all
-
-.PHONY: observation-timing observation-timing-all
 
 # ----------------------------------------------------------------------------
 # Whole path through its registers
@@ -225,3 +168,61 @@ observation-coverage: $(BUILD)/model/libflagtail.a | refmodel
 RELEASE_RUNS += observation-coverage
 
 .PHONY: observation-coverage
+
+# ----------------------------------------------------------------------------
+# Out-of-context timing, a third above 80 MHz
+# ----------------------------------------------------------------------------
+
+# The receiver and alignment are placed through the unit testbench top, which
+# holds the two side by side and nothing else
+OBSERVATION_SEED      ?= 1
+OBSERVATION_UNIT      ?= capture_correlator
+OBSERVATION_UNIT_TAPS ?= 4
+OBSERVATION_SEEDS     := 1 2 3 4
+
+# The static placer has been seen to circle for good on one seed, so a run is
+# stopped after 30 minutes and then counts as a miss
+OBSERVATION_PLACE_LIMIT ?= 1800
+
+ifeq ($(OBSERVATION_UNIT),capture_correlator)
+OBSERVATION_UNIT_RTL  := $(OBSERVATION_CAPTURE)
+OBSERVATION_UNIT_ARGS := -G TAPS=$(OBSERVATION_UNIT_TAPS)
+OBSERVATION_TIMING     = $(OBSERVATION_BUILD)/timing-correlator$(OBSERVATION_UNIT_TAPS)-seed$(OBSERVATION_SEED)
+else
+OBSERVATION_UNIT_RTL  := $(OBSERVATION_CHAIN) tests/unit/observation/observation_chain_unit.sv
+OBSERVATION_UNIT_ARGS :=
+OBSERVATION_TIMING     = $(OBSERVATION_BUILD)/timing-chain-seed$(OBSERVATION_SEED)
+endif
+
+observation-timing:
+	@mkdir -p $(OBSERVATION_TIMING)
+	yosys -q -l $(OBSERVATION_TIMING)/yosys.log -p "read_slang $(OBSERVATION_UNIT_RTL) \
+	    --top $(OBSERVATION_UNIT) $(OBSERVATION_UNIT_ARGS); \
+	    synth_ecp5 -nowidelut -top $(OBSERVATION_UNIT) -json $(OBSERVATION_TIMING)/netlist.json; \
+	    tee -o $(OBSERVATION_TIMING)/utilisation.txt stat"
+	timeout $(OBSERVATION_PLACE_LIMIT) nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
+	    --out-of-context --placer static \
+	    --freq 107 --seed $(OBSERVATION_SEED) --json $(OBSERVATION_TIMING)/netlist.json \
+	    --report $(OBSERVATION_TIMING)/report.json -l $(OBSERVATION_TIMING)/nextpnr.log; \
+	    status=$$?; \
+	    grep -E "Max frequency|TRELLIS_COMB|TRELLIS_FF|TRELLIS_RAMW|DP16KD|MULT18X18D" \
+	    $(OBSERVATION_TIMING)/nextpnr.log | tail -8; \
+	    exit $$status
+
+# Every unit and seed; a failed seed is reported, not hidden, and the table
+# of all runs is written by the summary
+observation-timing-all:
+	for seed in $(OBSERVATION_SEEDS); do \
+	    $(MAKE) --no-print-directory observation-timing OBSERVATION_UNIT=observation_chain_unit \
+	        OBSERVATION_SEED=$$seed || true; \
+	    for taps in $(OBSERVATION_TAPS); do \
+	        $(MAKE) --no-print-directory observation-timing OBSERVATION_UNIT=capture_correlator \
+	            OBSERVATION_UNIT_TAPS=$$taps OBSERVATION_SEED=$$seed || true; \
+	    done; \
+	done
+	python3 scripts/observation_timing.py $(OBSERVATION_BUILD) \
+	    chain $(addprefix correlator,$(OBSERVATION_TAPS)) -- $(OBSERVATION_SEEDS)
+
+RELEASE_RUNS += observation-timing-all
+
+.PHONY: observation-timing observation-timing-all
