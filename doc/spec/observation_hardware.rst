@@ -167,8 +167,9 @@ Resources
 The figures below are from the out-of-context runs of
 ``runs/observation-ooc``, with the requirement estimates of LUTs, block RAMs
 and multipliers beside them. The receiver and alignment were placed without
-the register block and setting holds of ``observation_path``. All four
-seeds of every unit met 107 MHz, the slowest at 128.1 MHz.
+the register block and setting holds of ``observation_path``, which was
+placed whole on one seed. All four seeds of every unit met 107 MHz, the
+slowest at 128.1 MHz, and the whole path reached 126.8 MHz.
 
 ==========================  ========  ========  ======  =========  ===================
 Unit                        LUTs      FFs       RAMs    MULT       Estimate
@@ -176,6 +177,8 @@ Unit                        LUTs      FFs       RAMs    MULT       Estimate
 Receiver and alignment      2,911     4,687     8       14         5,000, 8, 14
 Capture and correlator, 3   4,230     3,650     38      14         7,000, 24, 14
 Capture and correlator, 4   4,312     3,660     38      14         7,000, 24, 14
+``observation_path``, 3     7,344     8,925     46      28         12,000, 32, 28
+``observation_path``, 4     7,484     8,935     46      28         12,000, 32, 28
 ==========================  ========  ========  ======  =========  ===================
 
 The correlator uses 38 block RAMs against an estimate of 24, as planned
@@ -205,8 +208,10 @@ output with it. All of them pass on the committed RTL.
 Testbench                      Coverage
 =============================  ===============================================
 ``observation-chain``          receiver on 40,000 cycles of a synthetic IF
-                               with full-scale words, three coefficient
-                               changes and a crossing restart, alignment on
+                               with full-scale words and of
+                               ``flagtail::ObservationChannel`` words, three
+                               coefficient changes and a crossing restart
+                               each, alignment on
                                24,000 random samples with delays 0 to 1023,
                                fractions 0 to 65535, saturating gains and a
                                reset in mid-stream
@@ -225,5 +230,6 @@ Testbench                      Coverage
 ``observation-coverage``       line coverage of each testbench, 94% to 99%
 =============================  ===============================================
 
-The synthetic IF stands in for ``flagtail::Channel``, which was not run
-through the RTL. The top-level testbench was not run with this chain.
+The channel words come from eight tones at half of full scale, not from
+the transmit path and amplifier of the model. The top-level testbench was
+not run with this chain.

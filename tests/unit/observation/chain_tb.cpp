@@ -12,6 +12,7 @@
 #include "Vobservation_chain_unit.h"
 #include "verilated.h"
 
+#include "flagtail/channel.hpp"
 #include "flagtail/observation.hpp"
 
 using namespace flagtail;
@@ -88,9 +89,12 @@ void set_iq(Bench& bench, ObservationReceiver& model, const Sample& direct, cons
 // Receiver
 // ----------------------------------------------------------------------------
 
-void test_receiver() {
+// Words of a synthetic IF, or of the model's observation channel driven by
+// eight tones of an amplifier output at half of full scale
+void test_receiver(bool from_channel) {
     Bench bench;
     ObservationReceiver model;
+    ObservationChannel channel;
     uint32_t state = 77;
 
     bench.dut->reset_sample = 1;
@@ -125,8 +129,19 @@ void test_receiver() {
         }
 
         AdcWord word;
-        word.value = if_word(t, state);
-        word.count = uint8_t(t & 15);
+        if (from_channel) {
+            Complex output = 0.0;
+            for (int tone = 0; tone < 8; ++tone)
+                output += std::polar(0.0625, 2.0 * M_PI * (0.0031 * (tone - 3.5) * double(t) + 0.7 * tone));
+            int32_t value = 0;
+            uint8_t count = 0;
+            channel.step(output, value, count);
+            word.value = value;
+            word.count = count;
+        } else {
+            word.value = if_word(t, state);
+            word.count = uint8_t(t & 15);
+        }
         words.push_back(word);
         Sample corrected;
         if (model.step(word, strobe, corrected)) {
@@ -165,12 +180,17 @@ void test_receiver() {
             }
         }
     }
-    check(compared > 19000, "receiver outputs compared", double(compared));
-    check(misses == 0, "receiver output equals the model, with settings changes and a restart", double(misses));
-    check(misplaced == 0, "receiver output in phase with sample_strobe", double(misplaced));
-    check(saturated > 0, "I/Q correction saturates on some outputs", double(saturated));
+    const char* source = from_channel ? "channel words" : "synthetic IF";
+    char what[120];
+    std::snprintf(what, sizeof what, "%s: receiver outputs compared", source);
+    check(compared > 19000, what, double(compared));
+    std::snprintf(what, sizeof what, "%s: output equals the model, settings changes, restart", source);
+    check(misses == 0, what, double(misses));
+    std::snprintf(what, sizeof what, "%s: output in phase with sample_strobe", source);
+    check(misplaced == 0, what, double(misplaced));
+    if (!from_channel) check(saturated > 0, "synthetic IF: I/Q correction saturates on some outputs", double(saturated));
 #if VM_COVERAGE
-    bench.context->coveragep()->write("coverage_receiver.dat");
+    bench.context->coveragep()->write(from_channel ? "coverage_channel.dat" : "coverage_receiver.dat");
 #endif
 }
 
@@ -287,7 +307,8 @@ void test_alignment() {
 
 int main(int argc, char** argv) {
     Verilated::commandArgs(argc, argv);
-    test_receiver();
+    test_receiver(false);
+    test_receiver(true);
     test_alignment();
     std::printf("%s: %d failure(s)\n", failures ? "FAILED" : "passed", failures);
     return failures ? 1 : 0;

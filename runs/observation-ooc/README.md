@@ -98,12 +98,22 @@ The first runs compare with the final ones as follows.
 | Receiver and alignment | 79.11 MHz, 19 MULT18X18D | 138.73 MHz, 14 MULT18X18D |
 | Correlator, 4 taps | 91.63 MHz, 23 MULT18X18D | 128.07 MHz, 14 MULT18X18D |
 
+## Whole path
+
+`observation_path` was placed once at each tap count on seed 1
+(`OBSERVATION_UNIT=observation_path`), with the register block and the
+setting holds that the two unit runs leave out.
+
+| Unit | Seed | Fmax (MHz) | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | DP16KD | MULT18X18D |
+|---|---:|---:|---:|---:|---:|---:|---:|
+| path, 3 taps | 1 | 126.76 | 7344 | 8925 | 108 | 46 | 28 |
+| path, 4 taps | 1 | 128.88 | 7484 | 8935 | 108 | 46 | 28 |
+
 Against the requirement estimates, the receiver and alignment use 2,911 of
 5,000 LUTs, 8 of 8 block RAMs and 14 of 14 multipliers. The capture and
 correlator use 4,312 of 7,000 LUTs at four taps, 38 block RAMs against 24
 (the plan after DR-13 has 36, and the two ROMs add one each) and 14 of 14
 multipliers. The fourth tap adds 82 logic cells and 10 flip-flops.
 
-Not checked: hold time, which these runs do not report; the register block
-and setting holds of `observation_path` (about 450 flip-flops), which are in
-neither netlist; the units inside the full device.
+Not checked: hold time, which these runs do not report; seeds 2 to 4 of the
+whole path; the units inside the full device.

@@ -62,7 +62,9 @@ match the model), and the half-band cannot saturate, since its largest
 output from a 14-bit word is about 15,600. The path testbench leaves the
 refused starts and most status registers to the correlator testbench.
 
-Not run: ADC words from `flagtail::Channel` (a synthetic IF with full-scale
-words is used), the top-level testbench, and the chain at four taps through
+The receiver runs twice, on a synthetic IF with full-scale words and on
+the words of `flagtail::ObservationChannel` driven by eight tones at half
+of full scale (added after the coverage run). Not run: channel words from
+the model's transmit path and amplifier, the top-level testbench, and the chain at four taps through
 `observation_path` (the path testbench runs three taps, the correlator testbench
 both).
