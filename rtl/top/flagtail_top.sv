@@ -174,25 +174,26 @@ module flagtail_top #(
     // Timebase
     // ========================================================================
 
+    // The transmit paths keep their own copies, reset with this one
     logic        sample_strobe;
     logic [47:0] sample_count;
-    logic        shape_strobe;
-    logic [6:0]  shape_phase;
     logic        symbol_tick;
     logic [31:0] symbol_count;
     logic        slot_boundary;
 
+    /* verilator lint_off PINCONNECTEMPTY */
     timebase timing (
         .clk           (clk_sample),
         .reset         (reset_sample),
         .sample_strobe (sample_strobe),
         .sample_count  (sample_count),
-        .shape_strobe  (shape_strobe),
-        .shape_phase   (shape_phase),
+        .shape_strobe  (),
+        .shape_phase   (),
         .symbol_tick   (symbol_tick),
         .symbol_count  (symbol_count),
         .slot_boundary (slot_boundary)
     );
+    /* verilator lint_on PINCONNECTEMPTY */
 
     // ========================================================================
     // Register bus and control
@@ -560,11 +561,6 @@ module flagtail_top #(
             .clk_sample          (clk_sample),
             .clk_dac             (clk_dac),
             .reset_sample        (reset_sample),
-            .sample_strobe       (sample_strobe),
-            .shape_strobe        (shape_strobe),
-            .shape_phase         (shape_phase),
-            .symbol_tick         (symbol_tick),
-            .slot_boundary       (slot_boundary),
             .symbol_valid        (symbol_valid),
             .symbol_dibit        (symbol_dibit[path]),
             .symbol_present      (symbol_present[path]),

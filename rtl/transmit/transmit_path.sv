@@ -14,13 +14,6 @@ module transmit_path #(
     input  logic             reset_sample,
     /* verilator lint_on SYNCASYNCNET */
 
-    // Timebase
-    input  logic             sample_strobe,
-    input  logic             shape_strobe,
-    input  logic [6:0]       shape_phase,
-    input  logic             symbol_tick,
-    input  logic             slot_boundary,
-
     // Symbols from the carrier FIFOs
     input  logic             symbol_valid,
     input  logic [7:0][1:0]  symbol_dibit,
@@ -60,6 +53,34 @@ module transmit_path #(
     output logic             dac_clock,
     output logic             dac_frame
 );
+
+    // ------------------------------------------------------------------------
+    // Timebase copy
+    // ------------------------------------------------------------------------
+
+    // Each path counts with its own copy of the timebase. All copies share
+    // clk_sample and reset_sample, so they stay in step with the one that
+    // serves the control unit and the carrier FIFOs. The copy removes a 4 ns
+    // route from one timebase to both halves of the device.
+    logic        sample_strobe;
+    logic        shape_strobe;
+    logic [6:0]  shape_phase;
+    logic        symbol_tick;
+    logic        slot_boundary;
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    timebase timing (
+        .clk           (clk_sample),
+        .reset         (reset_sample),
+        .sample_strobe (sample_strobe),
+        .sample_count  (),
+        .shape_strobe  (shape_strobe),
+        .shape_phase   (shape_phase),
+        .symbol_tick   (symbol_tick),
+        .symbol_count  (),
+        .slot_boundary (slot_boundary)
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
 
     // ------------------------------------------------------------------------
     // Carrier settings
