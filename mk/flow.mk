@@ -9,6 +9,10 @@ PNR_SEED    ?= 1
 PNR_SEEDS   ?= 1 2 3 4
 NEXTPNR     := nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf flow/flagtail.lpf
 
+# FLOORPLAN=1 confines each transmit path to its half of the device
+FLOORPLAN   ?= 0
+PNR_REGIONS := $(if $(filter 1,$(FLOORPLAN)),--pre-place flow/floorplan.py)
+
 export FLOW_BUILD FLOW_TOP
 
 # ----------------------------------------------------------------------------
@@ -38,7 +42,7 @@ pack: $(FLOW_BUILD)/$(FLOW_TOP).json
 # Full run on one seed: timing must close on every clock, hold included
 define run_pnr
 	mkdir -p $(FLOW_BUILD)/seed$(1)
-	$(NEXTPNR) --json $(FLOW_BUILD)/$(FLOW_TOP).json --placer static --seed $(1) --freq 80 \
+	$(NEXTPNR) --json $(FLOW_BUILD)/$(FLOW_TOP).json $(PNR_REGIONS) --placer static --seed $(1) --freq 80 \
 	    --report $(FLOW_BUILD)/seed$(1)/report.json \
 	    --write $(FLOW_BUILD)/seed$(1)/routed.json \
 	    --textcfg $(FLOW_BUILD)/seed$(1)/flagtail.config \
