@@ -28,7 +28,8 @@ clocks from `flow/hold_check.py`.
 
 Resources after routing were 27,960 TRELLIS_COMB, 36,223 TRELLIS_FF,
 33 DP16KD and 60 MULT18X18D. Every crossing stayed within its bound, the
-largest being `clk_ctl` to `clk_sample` at 3.45 ns against 12.5 ns.
+largest being `clk_ctl` to `clk_sample` at 3.45 ns against 12.5 ns
+in seed 2. The observation crossing (`clk_adc` to `clk_sample`) took 2.17 ns.
 
 ## Causes and fixes
 
