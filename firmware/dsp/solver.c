@@ -59,6 +59,7 @@ int dsp_solve(const dsp_statistics *statistics, const dsp_solver_settings *setti
     dsp_complex nominal[DSP_MAX_FUNCTIONS];
     double scale[DSP_MAX_FUNCTIONS];
     double pivot[DSP_MAX_FUNCTIONS];
+    dsp_complex weighted[DSP_MAX_FUNCTIONS];
     const int n = statistics->functions;
     const double reference = (double)statistics->reference_energy;
     double error = (double)statistics->error_energy;
@@ -96,22 +97,27 @@ int dsp_solve(const dsp_statistics *statistics, const dsp_solver_settings *setti
                            (double)statistics->cross_im[a] * scale[a]);
     }
 
-    /* LDL^H factorization in place, L below the diagonal */
+    /* LDL^H factorization in place, L below the diagonal. Row b's conj(L)
+     * times the pivots is formed once, which saves two multiplications in
+     * every term of the inner loop. */
     for (b = 0; b < n; ++b) {
         double d = matrix[b][b].re;
-        for (k = 0; k < b; ++k)
-            d -= (matrix[b][k].re * matrix[b][k].re + matrix[b][k].im * matrix[b][k].im) * pivot[k];
+        double inverse;
+        for (k = 0; k < b; ++k) {
+            weighted[k] = c_make(matrix[b][k].re * pivot[k], -matrix[b][k].im * pivot[k]);
+            d -= matrix[b][k].re * weighted[k].re - matrix[b][k].im * weighted[k].im;
+        }
         pivot[b] = d;
         if (b == 0 || d < report->smallest_pivot)
             report->smallest_pivot = d;
         if (!(d >= settings->pivot_floor))
             return DSP_SOLVE_PIVOT;
+        inverse = 1.0 / d;
         for (a = b + 1; a < n; ++a) {
             dsp_complex sum = matrix[a][b];
             for (k = 0; k < b; ++k)
-                sum = c_sub(sum, c_scale(c_mul(matrix[a][k], c_make(matrix[b][k].re, -matrix[b][k].im)),
-                                         pivot[k]));
-            matrix[a][b] = c_scale(sum, 1.0 / d);
+                sum = c_sub(sum, c_mul(matrix[a][k], weighted[k]));
+            matrix[a][b] = c_scale(sum, inverse);
         }
     }
 
@@ -173,9 +179,9 @@ void dsp_solve_operations(int n, dsp_operation_count *count)
 
     /* Tallied loop by loop from dsp_solve */
     count->square_roots = f;
-    count->divisions = f + f + f + 2 * f + 1;
+    count->divisions = 5 * f + 2;
     count->multiplications = upper * 3 + f * 2                /* normalization */
-                           + pairs * 3 + triples * 6 + pairs * 2  /* LDL */
+                           + pairs * 4 + triples * 4 + pairs * 2  /* LDL */
                            + pairs * 4 + f * 2 + pairs * 4 + f * 2 /* substitution */
                            + f * 4 + f * 2 + 4                    /* predicted residual */
                            + f * 4;                               /* update */

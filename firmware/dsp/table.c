@@ -119,6 +119,16 @@ void dsp_table_expand(int taps, const dsp_complex coefficients[DSP_MAX_FUNCTIONS
     }
 }
 
+/* Upper bound of the magnitude of a gain, max + min / 2, at most 12% above
+ * it and without a square root */
+static uint64_t gain_bound(int64_t i, int64_t q)
+{
+    const uint64_t a = (uint64_t)(i < 0 ? -i : i);
+    const uint64_t b = (uint64_t)(q < 0 ? -q : q);
+
+    return a > b ? a + b / 2u + 1u : b + a / 2u + 1u;
+}
+
 uint32_t dsp_table_replay_peak(const dsp_table *table, const int32_t (*input)[2], int length,
                                const uint32_t magnitude[DSP_ENTRIES], uint32_t limit,
                                dsp_address_function address, dsp_replay_count *count)
@@ -127,7 +137,6 @@ uint32_t dsp_table_replay_peak(const dsp_table *table, const int32_t (*input)[2]
     uint64_t bound = 0;
     uint32_t peak = 0;
     uint32_t first_replayed = DSP_ENTRIES;
-    uint8_t entries[DSP_MAX_TAPS];
     int n;
     int m;
     int e;
@@ -138,9 +147,7 @@ uint32_t dsp_table_replay_peak(const dsp_table *table, const int32_t (*input)[2]
     for (e = 0; e < DSP_ENTRIES; ++e) {
         uint64_t next = 0;
         for (m = 0; m < table->taps; ++m) {
-            const int64_t gi = table->gain[m][e][0];
-            const int64_t gq = table->gain[m][e][1];
-            const uint64_t size = dsp_isqrt64((uint64_t)(gi * gi + gq * gq)) + 1u;
+            const uint64_t size = gain_bound(table->gain[m][e][0], table->gain[m][e][1]);
             const uint64_t value = (size * ((magnitude[e] + 256u) >> 1)) >> 16;
             if (value > tap_peak[m])
                 tap_peak[m] = value;
@@ -158,33 +165,49 @@ uint32_t dsp_table_replay_peak(const dsp_table *table, const int32_t (*input)[2]
         count->replayed = 0;
     }
 
-    for (n = table->taps - 1; n < length; ++n) {
-        int64_t sum[2] = {0, 0};
-        int high = 0;
-        int p;
+    /* Each sample is addressed once and its entry moves down the taps. The
+     * entry is at most |u| / 512 rounded down plus 0.11, so a sample with
+     * |i| + |q| below 512 (first - 1) cannot reach the first replayed entry
+     * and is not addressed; it is marked -1. */
+    {
+        const int64_t quiet = first_replayed > 0 ? 512 * ((int64_t)first_replayed - 1) : 0;
+        int16_t marks[DSP_MAX_TAPS] = {-1, -1, -1, -1};
 
-        for (m = 0; m < table->taps; ++m) {
-            entries[m] = address(input[n - m][0], input[n - m][1]);
-            high |= entries[m] >= first_replayed;
-        }
-        if (!high)
-            continue;
-        if (count)
-            ++count->replayed;
+        for (n = 0; n < length; ++n) {
+            const int64_t i = input[n][0];
+            const int64_t q = input[n][1];
+            int64_t sum[2] = {0, 0};
+            int high = 0;
+            int p;
 
-        for (m = 0; m < table->taps; ++m) {
-            const int64_t gi = table->gain[m][entries[m]][0];
-            const int64_t gq = table->gain[m][entries[m]][1];
-            const int64_t oi = input[n - m][0] >> 1;
-            const int64_t oq = input[n - m][1] >> 1;
-            sum[0] += gi * oi - gq * oq;
-            sum[1] += gi * oq + gq * oi;
-        }
-        for (p = 0; p < 2; ++p) {
-            const int64_t value = round_shift(sum[p], 16);
-            const uint64_t size = (uint64_t)(value < 0 ? -value : value);
-            if (size > peak)
-                peak = size > 0xffffffffu ? 0xffffffffu : (uint32_t)size;
+            for (m = table->taps - 1; m > 0; --m)
+                marks[m] = marks[m - 1];
+            marks[0] = (i < 0 ? -i : i) + (q < 0 ? -q : q) < quiet ? (int16_t)-1
+                                                                     : (int16_t)address(input[n][0], input[n][1]);
+            if (n < table->taps - 1)
+                continue;
+            for (m = 0; m < table->taps; ++m)
+                high |= marks[m] >= (int)first_replayed;
+            if (!high)
+                continue;
+            if (count)
+                ++count->replayed;
+
+            for (m = 0; m < table->taps; ++m) {
+                const uint8_t entry = marks[m] >= 0 ? (uint8_t)marks[m] : address(input[n - m][0], input[n - m][1]);
+                const int64_t gi = table->gain[m][entry][0];
+                const int64_t gq = table->gain[m][entry][1];
+                const int64_t oi = input[n - m][0] >> 1;
+                const int64_t oq = input[n - m][1] >> 1;
+                sum[0] += gi * oi - gq * oq;
+                sum[1] += gi * oq + gq * oi;
+            }
+            for (p = 0; p < 2; ++p) {
+                const int64_t value = round_shift(sum[p], 16);
+                const uint64_t size = (uint64_t)(value < 0 ? -value : value);
+                if (size > peak)
+                    peak = size > 0xffffffffu ? 0xffffffffu : (uint32_t)size;
+            }
         }
     }
     return peak;

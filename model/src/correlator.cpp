@@ -8,8 +8,8 @@
 
 namespace flagtail {
 
-Correlator::Correlator(int taps, AddressFunction address, const uint32_t magnitude[DSP_ENTRIES])
-    : taps_(taps), address_(address) {
+Correlator::Correlator(int taps, AddressFunction address, const uint32_t magnitude[DSP_ENTRIES], int stride)
+    : taps_(taps), stride_(stride < 1 ? 1 : stride), address_(address) {
     if (taps < 1 || taps > DSP_MAX_TAPS) throw std::invalid_argument("correlator tap count out of range");
     dsp_power_table_build(magnitude, &powers_);
 }
@@ -42,7 +42,7 @@ void Correlator::accumulate(const Capture& capture, dsp_statistics& statistics) 
     for (int n = 0; n < length; ++n) {
         for (int m = taps_ - 1; m > 0; --m) history[m] = history[m - 1];
         basis(capture.u[n], history[0].data());
-        if (n < taps_ - 1) continue;
+        if (n < taps_ - 1 || (n - (taps_ - 1)) % stride_ != 0) continue;
 
         for (int m = 0; m < taps_; ++m)
             for (int k = 0; k < DSP_ORDERS; ++k) row[DSP_FUNCTION(m, k)] = history[m][k];

@@ -6,6 +6,9 @@
 #include <cstdio>
 #include <vector>
 
+#include <array>
+#include <cstdlib>
+
 #include "adaptation.h"
 #include "flagtail/correlator.hpp"
 #include "flagtail/transmit_path.hpp"
@@ -174,6 +177,50 @@ int main() {
                                                        &TransmitPath::address, &replay);
         check(replay.replayed == 0 && bounded <= 29490 && bounded >= 20000,
               "below the limit the entry bound replaces the replay", bounded);
+    }
+
+    // Peak check against a replay of every sample, with a table that peaks
+    // above the limit and one that stays below it
+    {
+        Correlator correlator(3, &sample_address, magnitude.data());
+        dsp_complex coefficients[DSP_MAX_FUNCTIONS];
+        dsp_identity(3, coefficients);
+        coefficients[DSP_FUNCTION(0, 2)] = {0.3, 0.1};
+        coefficients[DSP_FUNCTION(1, 1)] = {-0.05, 0.08};
+        coefficients[DSP_FUNCTION(2, 3)] = {0.02, -0.04};
+        dsp_table table;
+        dsp_table_report report;
+        dsp_table_expand(3, coefficients, &correlator.powers(), 255, &table, &report);
+
+        std::vector<std::array<int32_t, 2>> input;
+        uint32_t state = 99;
+        for (int n = 0; n < Capture::kLength; ++n) {
+            const double radius = 100000.0 * std::pow(next_random(state) / 4294967296.0, 3.0);
+            const double angle = 2.0 * M_PI * (next_random(state) / 4294967296.0);
+            input.push_back({int32_t(radius * std::cos(angle)), int32_t(radius * std::sin(angle))});
+        }
+        uint32_t brute = 0;
+        for (int n = 2; n < Capture::kLength; ++n) {
+            int64_t sum[2] = {0, 0};
+            for (int m = 0; m < 3; ++m) {
+                const uint8_t e = TransmitPath::address(input[n - m][0], input[n - m][1]);
+                const int64_t gi = table.gain[m][e][0];
+                const int64_t gq = table.gain[m][e][1];
+                const int64_t oi = input[n - m][0] >> 1;
+                const int64_t oq = input[n - m][1] >> 1;
+                sum[0] += gi * oi - gq * oq;
+                sum[1] += gi * oq + gq * oi;
+            }
+            for (int64_t part : sum) brute = std::max<uint32_t>(brute, uint32_t(std::llabs(round_shift(part, 16))));
+        }
+        const auto* samples = reinterpret_cast<const int32_t(*)[2]>(input.data());
+        dsp_replay_count replay;
+        const uint32_t above = dsp_table_replay_peak(&table, samples, Capture::kLength, magnitude.data(), brute - 1,
+                                                     &TransmitPath::address, &replay);
+        check(above == brute, "limit below the peak: the replay finds the exact peak", above);
+        const uint32_t below = dsp_table_replay_peak(&table, samples, Capture::kLength, magnitude.data(), brute + 1,
+                                                     &TransmitPath::address, &replay);
+        check(below <= brute + 1 && below >= brute, "limit above the peak: the result stays within the limit", below);
     }
 
     // Swap sequence: confirm, rollback on a worse block, rollback on an invalid block

@@ -22,7 +22,7 @@ public:
     static constexpr int kBasisBits       = 18;
     static constexpr int kErrorBits       = 18;
 
-    Correlator(int taps, AddressFunction address, const uint32_t magnitude[DSP_ENTRIES]);
+    Correlator(int taps, AddressFunction address, const uint32_t magnitude[DSP_ENTRIES], int stride = 1);
 
     int taps() const { return taps_; }
     int functions() const { return taps_ * DSP_ORDERS; }
@@ -43,6 +43,7 @@ public:
 
 private:
     int             taps_;
+    int             stride_;
     AddressFunction address_;
     dsp_power_table powers_;
 };
