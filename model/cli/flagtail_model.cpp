@@ -253,15 +253,16 @@ int run_reference(const Options& options) {
 // ----------------------------------------------------------------------------
 
 int run_budget(const Options&) {
-    // Assumed costs, not measured: soft-float double on the RV32IM core,
-    // 64-bit multiply-add in integer code, one table word over the bus
+    // Cycle costs on the RV32IM core, fitted to the 3-tap block measured by
+    // make core-adaptation: soft-float double operations, 64-bit
+    // multiply-adds, the scan of one capture sample in the peak check, the
+    // bound of one table entry, and one table word over the bus
     const double kCore = 50.0e6;
     const double kSample = 80.0e6;
-    const double kAdd = 80, kMultiply = 120, kDivide = 500, kRoot = 800, kConvert = 60;
-    const double kMultiplyAdd = 20, kAddress = 30, kRootInteger = 300, kWrite = 20;
+    const double kAdd = 210, kMultiply = 210, kDivide = 600, kRoot = 1000, kConvert = 60;
+    const double kMultiplyAdd = 20, kScan = 100, kBoundEntry = 60, kWrite = 8;
     const int kCaptures = 8;
     const int kLanes = 3;
-    const double kReplayShare = 0.05;
 
     std::printf("%-28s %10s %10s\n", "step (ms)", "3 taps", "4 taps");
     double total[2] = {0.0, 0.0};
@@ -274,15 +275,15 @@ int run_budget(const Options&) {
         dsp_solve_operations(functions, &count);
 
         rows[0][column] = kCaptures * DSP_CAPTURE_LENGTH / 40.0e6 * 1e3;
+        // Every second sample is correlated at four taps
         const double per_sample = std::ceil(double(gram + functions + 2) / kLanes);
-        rows[1][column] = kCaptures * DSP_CAPTURE_LENGTH * per_sample / kSample * 1e3;
+        const double stride = taps >= 4 ? 2.0 : 1.0;
+        rows[1][column] = kCaptures * DSP_CAPTURE_LENGTH / stride * per_sample / kSample * 1e3;
         rows[2][column] = (count.additions * kAdd + count.multiplications * kMultiply + count.divisions * kDivide +
                            count.square_roots * kRoot + 2.0 * (gram + functions + 2) * kConvert) /
                           kCore * 1e3;
         rows[3][column] = taps * DSP_ENTRIES * (2.0 * DSP_ORDERS * kMultiplyAdd + 40.0) / kCore * 1e3;
-        rows[4][column] = (taps * DSP_ENTRIES * kRootInteger + DSP_CAPTURE_LENGTH * taps * kAddress +
-                           kReplayShare * DSP_CAPTURE_LENGTH * taps * 5.0 * kMultiplyAdd) /
-                          kCore * 1e3;
+        rows[4][column] = (taps * DSP_ENTRIES * kBoundEntry + DSP_CAPTURE_LENGTH * kScan) / kCore * 1e3;
         rows[5][column] = taps * DSP_ENTRIES * 2.0 * kWrite / kCore * 1e3;
         for (int r = 0; r < 6; ++r) total[column] += rows[r][column];
     }

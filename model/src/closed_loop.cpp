@@ -112,7 +112,8 @@ std::vector<uint32_t> magnitudes() {
 ClosedLoop::ClosedLoop(const ClosedLoopConfig& config)
     : config_(config),
       observation_(config.channel),
-      correlator_(config.taps, &sample_address, magnitudes().data(), config.correlator_stride) {
+      correlator_(config.taps, &sample_address, magnitudes().data(),
+                  config.correlator_stride > 0 ? config.correlator_stride : (config.taps >= 4 ? 2 : 1)) {
     for (int e = 0; e < DSP_ENTRIES; ++e) magnitude_[e] = TransmitPath::magnitude(e);
     for (int path = 0; path < kPaths; ++path) {
         TransmitPath::Config transmit;

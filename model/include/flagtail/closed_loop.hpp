@@ -26,7 +26,7 @@ struct ClosedLoopConfig {
     uint64_t    block_interval = 60000;       // samples from block to block (1.5 ms)
     int         warm_up = 1280;               // samples simulated before a capture
     int         image_captures = 32;          // captures per gain and image estimate
-    int         correlator_stride = 1;        // every sample, or every second
+    int         correlator_stride = 0;        // 0: every sample at 3 taps, every second at 4
     uint32_t    seed = 1;
     double      target_ratio = 0.85;          // linearized gain over the uncorrected gain
     bool        adapt = true;
