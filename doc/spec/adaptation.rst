@@ -81,6 +81,8 @@ Step mu                0.8         two blocks from -24 dB to below -43 dB
 Leakage rho            1e-3        pulls unobserved directions back to identity
 Pivot floor            1e-9        refuses singular or corrupt sums
 Captures per block     8           peaks of 8 captures cover the table range
+Correlated samples     all, or     every second sample at four taps, for the
+                       every 2nd   block time
 =====================  ==========  ===============================================
 
 The Gram matrix of eight adjacent carriers is close to singular along the
@@ -181,52 +183,36 @@ climb to 1.95 of unity (``runs/crossing-restart``).
 Time per adaptation block
 -------------------------
 
-The table below gives the time of each step of one block, as printed by
-``flagtail_model budget``. The correlator runs at 80 MHz with three
-complex-product lanes, one Gram, cross or energy term per lane and cycle,
-so a sample takes 46 cycles at three taps and 78 at four. The firmware
-steps run on the control core at 50 MHz. Their operation counts come from
-the loops of the code (``dsp_solve_operations``), and their cycle costs are
-assumed, not measured. The assumed costs are listed below.
-
-==================================  ==========
-Operation                           Cycles
-==================================  ==========
-Double addition                     80
-Double multiplication               120
-Double division                     500
-Double square root                  800
-Conversion of a sum to double       60
-64-bit integer multiply-add         20
-Table address of one sample         30
-64-bit integer square root          300
-Register write of one table word    20
-==================================  ==========
-
-The address cost assumes that the 2048-entry address ROM is held as a table
-in data memory and not rebuilt with square roots, and the replay assumes
-that 5% of the capture addresses entries above the bound of the peak check.
-The solve of 15 functions takes 3039 additions, 4699 multiplications, 76
-divisions and 15 square roots, and that of 20 functions 6684, 10264, 101
-and 20.
+The table below gives the time of each step of one block. The firmware
+steps were measured on the RV32IM control core in Verilator at 50 MHz
+(``make core-adaptation``), on the committed three-tap case and on a
+four-tap case made the same way (``runs/block-time``). The capture and
+correlation times are computed, the correlator running at 80 MHz with three
+complex-product lanes that take one Gram, cross or energy term each per
+cycle, so a sample takes 46 cycles at three taps and 78 at four, and only
+every second sample is correlated at four taps.
 
 ==========================  =================  =================
 Step                        3 taps (ms)        4 taps (ms)
 ==========================  =================  =================
 Capture, 8 x 4096 samples   0.8                0.8
-Correlation, 8 captures     18.8               31.9
-Solve                       17.5               37.2
-Expansion                   3.7                4.9
-Peak check                  13.2               17.6
-Table write                 0.6                0.8
-Total                       54.6               93.3
+Correlation, 8 captures     18.8               16.0
+Solve                       30.6               63.9
+Expansion                   3.1                4.0
+Peak check                  9.2                11.1
+Table write                 0.2                0.3
+Total                       62.7               96.1
 ==========================  =================  =================
 
-The block must take under 100 ms. The four-tap block meets it by 7 ms, and
-only if the assumed costs hold.
+The block must take under 100 ms. The four-tap block meets it by 4 ms,
+which leaves little margin, and the solve alone takes two thirds of it. The
+solve of 15 functions takes 3039 additions, 3894 multiplications, 77
+divisions and 15 square roots, and that of 20 functions 6684, 8174, 102 and
+20, about 210 cycles each on the core. ``flagtail_model budget`` repeats the
+estimate with these fitted costs.
 
-The alignment of one path takes much longer, about 3.9 s with the same
-costs: 1.9 s for the coarse lag, 0.7 s for the two gain and image fits and
+The alignment of one path takes much longer, about 3.9 s at 20 cycles per
+64-bit multiply-add, an estimate that was not measured: 1.9 s for the coarse lag, 0.7 s for the two gain and image fits and
 1.3 s for the three fine delay fits, each of the fits over 32 captures. It
 runs when adaptation starts and after a restart, slip or clock fault, and
 the tables stay frozen on the last good bank meanwhile, while transmission

@@ -175,7 +175,10 @@ can saturate the higher orders, which peak cancellation prevents at its
 9 dB threshold.
 
 For n from T - 1 to 4095 of every capture, with T the tap count, the
-correlator adds the following to 56-bit accumulators.
+correlator adds the following to 56-bit accumulators. With three taps every
+n is taken. With four taps only n = T - 1 + 2j is taken (every second
+sample), which halves the correlation time of a block and gave the same
+convergence and NMSE in the model (``runs/block-time``).
 
 ===================  ====================================  ===============
 Sum                  Term                                  Entries
