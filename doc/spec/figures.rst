@@ -75,8 +75,8 @@ The final NMSE of a run is the mean in dB of its last five blocks.
 Results
 -------
 
-The table below gives the figures of the release runs at commit 50e723e,
-recorded in ``runs/closed-loop-release``. EVM is the worst carrier of the
+The table below gives the figures of the release runs, recorded in
+``runs/closed-loop-release``. EVM is the worst carrier of the
 path and the improvement the smallest over the carriers that have a
 leakage figure. Every figure meets its target.
 
@@ -86,23 +86,24 @@ Set        Taps  Path  NMSE (dB)   Without     EVM (%)    Improvement    Converg
 =========  ====  ====  ==========  ==========  =========  =============  ===========
 Spread     3     0     -48.0       -27.0       0.17       18.5           2
 Spread     3     1     -46.3       -27.2       0.11       30.5           2
-Spread     4     0     -48.0       -27.0       0.16       18.6           2
-Spread     4     1     -46.2       -27.2       0.11       31.0           2
+Spread     4     0     -48.1       -27.0       0.16       18.5           2
+Spread     4     1     -46.1       -27.2       0.11       31.1           2
 Adjacent   3     0     -60.3       -27.0       0.07       35.2           2
 Adjacent   3     1     -63.8       -27.1       0.10       41.7           2
-Adjacent   4     0     -60.0       -27.0       0.07       34.4           2
-Adjacent   4     1     -63.9       -27.1       0.10       42.0           2
+Adjacent   4     0     -60.1       -27.0       0.07       34.7           2
+Adjacent   4     1     -63.9       -27.1       0.10       41.4           2
 Clustered  3     0     -53.4       -26.9       0.10       29.9           2
 Clustered  3     1     -53.4       -26.9       0.10       36.0           2
-Clustered  4     0     -53.4       -26.9       0.11       29.9           2
-Clustered  4     1     -53.5       -26.9       0.10       35.9           2
+Clustered  4     0     -53.6       -26.9       0.10       29.9           2
+Clustered  4     1     -53.2       -26.9       0.10       36.0           2
 =========  ====  ====  ==========  ==========  =========  =============  ===========
 
 The smallest improvement, 18.5 dB on path 0 of the spread set, is limited
 by the leakage of peak cancellation itself, -63.2 dBc on the worst carrier
 of that path against -59.7 dBc with predistortion. Without predistortion
 the worst carrier has an EVM of 1.8% to 3.6%. Three and four taps give the
-same figures, because the memory of the frozen amplifier spans two samples.
+same figures within 0.4 dB, because the memory of the frozen amplifier
+spans two samples.
 
 The runs of 500 blocks of adjacent carriers followed by spread carriers are
 recorded in ``runs/dr3-adjacent-to-spread``.

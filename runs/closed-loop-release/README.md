@@ -1,6 +1,7 @@
 # Closed-loop release runs
 
-Commit 50e723e, `make -j6 system-release` (six `system-loop-*` targets),
+Commit 50e723e for three taps and 6a8f79f for four taps, where the
+correlator takes every second sample, `make system-loop-<set>-<taps>`,
 each `flagtail_model loop --blocks 20 --evaluate 400000 --compare` followed
 by `scripts/figures.py evaluate` and `convergence`. Both paths, eight
 carriers each, through the merged carrier FIFO, baseband, peak
@@ -16,16 +17,16 @@ every later block is at or below -40 dB.
 |---|---|---|---|---|---|---|---|---|---|---|---|
 | Spread | 3 | 0 | -48.0 | -27.0 | 0.17 | 3.15 | -59.7 | -39.0 | 18.5 | 2 | 1.01 |
 | Spread | 3 | 1 | -46.3 | -27.2 | 0.11 | 2.93 | -70.7 | -39.3 | 30.5 | 2 | 1.03 |
-| Spread | 4 | 0 | -48.0 | -27.0 | 0.16 | 3.15 | -60.0 | -39.0 | 18.6 | 2 | 0.94 |
-| Spread | 4 | 1 | -46.2 | -27.2 | 0.11 | 2.93 | -71.0 | -39.3 | 31.0 | 2 | 0.96 |
+| Spread | 4 | 0 | -48.1 | -27.0 | 0.16 | 3.15 | -59.9 | -39.0 | 18.5 | 2 | 0.94 |
+| Spread | 4 | 1 | -46.1 | -27.2 | 0.11 | 2.93 | -71.0 | -39.3 | 31.1 | 2 | 0.96 |
 | Adjacent | 3 | 0 | -60.3 | -27.0 | 0.07 | 3.63 | -65.8 | -30.4 | 35.2 | 2 | 1.06 |
 | Adjacent | 3 | 1 | -63.8 | -27.1 | 0.10 | 3.30 | -72.4 | -30.6 | 41.7 | 2 | 1.19 |
-| Adjacent | 4 | 0 | -60.0 | -27.0 | 0.07 | 3.63 | -65.1 | -30.4 | 34.4 | 2 | 1.10 |
-| Adjacent | 4 | 1 | -63.9 | -27.1 | 0.10 | 3.30 | -72.8 | -30.6 | 42.0 | 2 | 1.19 |
+| Adjacent | 4 | 0 | -60.1 | -27.0 | 0.07 | 3.63 | -65.3 | -30.4 | 34.7 | 2 | 1.09 |
+| Adjacent | 4 | 1 | -63.9 | -27.1 | 0.10 | 3.30 | -72.1 | -30.6 | 41.4 | 2 | 1.17 |
 | Clustered | 3 | 0 | -53.4 | -26.9 | 0.10 | 1.85 | -63.9 | -32.3 | 29.9 | 2 | 0.99 |
 | Clustered | 3 | 1 | -53.4 | -26.9 | 0.10 | 1.78 | -70.3 | -33.6 | 36.0 | 2 | 1.01 |
-| Clustered | 4 | 0 | -53.4 | -26.9 | 0.11 | 1.85 | -63.8 | -32.3 | 29.9 | 2 | 1.02 |
-| Clustered | 4 | 1 | -53.5 | -26.9 | 0.10 | 1.78 | -70.3 | -33.6 | 35.9 | 2 | 1.04 |
+| Clustered | 4 | 0 | -53.6 | -26.9 | 0.10 | 1.85 | -63.9 | -32.3 | 29.9 | 2 | 1.02 |
+| Clustered | 4 | 1 | -53.2 | -26.9 | 0.10 | 1.78 | -70.4 | -33.5 | 36.0 | 2 | 1.05 |
 
 NMSE, EVM and leakage come from 10 ms of the 80 MS/s channel after block
 19; "without" is the run with unity tables and the drive lowered about
