@@ -49,7 +49,7 @@ leakage of peak cancellation itself ("source" column, -63.2 dBc on the
 worst carrier). Path 1 draws other symbols and cancels fewer peaks at its
 outer carriers, so its floor is near -74 dBc.
 
-Three and four taps give the same figures within 0.3 dB, because the
+Three and four taps give the same figures within 0.4 dB, because the
 memory of the frozen amplifier spans two samples. The fourth tap is
 therefore exercised for stability and boundedness here, not for a gain.
 
