@@ -62,9 +62,9 @@ without contraction and without fast-math for the control core and the
 host. It converts the 56-bit sums to double, which is exact below 2^53 and
 rounds to nearest above. Then it runs the following steps.
 
-#. Column normalization: s_a = 1 / sqrt(R_aa), giving a matrix with a unit
-   diagonal. A diagonal entry that is zero or negative refuses the solve.
-#. Diagonal loading: the normalized diagonal becomes 1 + loading.
+#. The columns are normalized by s_a = 1 / sqrt(R_aa), which gives the
+   matrix a unit diagonal. A diagonal entry that is zero or negative refuses the solve.
+#. Diagonal loading makes the normalized diagonal 1 + loading.
 #. LDL^H factorization. A pivot below the pivot floor refuses the solve.
 #. Forward and back substitution, then rescaling by s.
 #. Predicted residual, E - 2 mu Re(p^H d) + mu^2 d^H R d over the reference

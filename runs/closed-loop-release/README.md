@@ -29,7 +29,7 @@ every later block is at or below -40 dB.
 | Clustered | 4 | 1 | -53.2 | -26.9 | 0.10 | 1.78 | -70.4 | -33.5 | 36.0 | 2 | 1.05 |
 
 NMSE, EVM and leakage come from 10 ms of the 80 MS/s channel after block
-19; "without" is the run with unity tables and the drive lowered about
+19. "Without" is the run with unity tables and the drive lowered about
 1.6 dB to equal output power (within 0.02 dB). No solve was rejected and no
 table part saturated in any run.
 

@@ -9,8 +9,8 @@ carrier sets and for the spread set with 100 LSB rms of ADC noise
 
 The correlator forms its basis from the predistorter input u, which suits
 direct learning. Indirect learning needs the basis from the observation and
-the predistorter output as target; the model feeds the same correlator with
-those to compare the two. Indirect learning copies each block's
+the predistorter output as target, and the model feeds the same correlator
+with those to compare the two. Indirect learning copies each block's
 post-inverse without swap checks, because its fit residual is not the
 output error that the checks predict.
 
