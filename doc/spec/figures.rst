@@ -85,15 +85,15 @@ Set        Taps  Path  NMSE (dB)   Without     EVM (%)    Improvement    Converg
                                    (dB)                   (dB)           at block
 =========  ====  ====  ==========  ==========  =========  =============  ===========
 Spread     3     0     -48.0       -27.0       0.17       18.5           2
-Spread     3     1     -46.3       -27.2       0.11       30.5           2
+Spread     3     1     -46.4       -27.2       0.11       30.6           2
 Spread     4     0     -48.1       -27.0       0.16       18.5           2
 Spread     4     1     -46.1       -27.2       0.11       31.1           2
-Adjacent   3     0     -60.3       -27.0       0.07       35.2           2
-Adjacent   3     1     -63.8       -27.1       0.10       41.7           2
+Adjacent   3     0     -60.3       -27.0       0.07       34.9           2
+Adjacent   3     1     -63.8       -27.1       0.10       41.9           2
 Adjacent   4     0     -60.1       -27.0       0.07       34.7           2
 Adjacent   4     1     -63.9       -27.1       0.10       41.4           2
-Clustered  3     0     -53.4       -26.9       0.10       29.9           2
-Clustered  3     1     -53.4       -26.9       0.10       36.0           2
+Clustered  3     0     -53.4       -26.9       0.10       30.0           2
+Clustered  3     1     -53.4       -26.9       0.10       36.1           2
 Clustered  4     0     -53.6       -26.9       0.10       29.9           2
 Clustered  4     1     -53.2       -26.9       0.10       36.0           2
 =========  ====  ====  ==========  ==========  =========  =============  ===========

@@ -1,8 +1,8 @@
 # Closed-loop release runs
 
-Commit 50e723e for three taps and 6a8f79f for four taps, where the
-correlator takes every second sample, `make system-loop-<set>-<taps>`,
-each `flagtail_model loop --blocks 20 --evaluate 400000 --compare` followed
+Commit 6a8f79f (the code of every later commit of this record),
+`make system-loop-<set>-<taps>`, where the correlator takes every second
+sample at four taps, each `flagtail_model loop --blocks 20 --evaluate 400000 --compare` followed
 by `scripts/figures.py evaluate` and `convergence`. Both paths, eight
 carriers each, through the merged carrier FIFO, baseband, peak
 cancellation (128 taps, 9.0 dB), predistorter and the frozen amplifier.
@@ -16,15 +16,15 @@ every later block is at or below -40 dB.
 | Set | Taps | Path | NMSE (dB) | Without (dB) | Worst EVM (%) | Without (%) | Worst leakage (dBc) | Without (dBc) | Smallest improvement (dB) | Converged at block | Largest table part |
 |---|---|---|---|---|---|---|---|---|---|---|---|
 | Spread | 3 | 0 | -48.0 | -27.0 | 0.17 | 3.15 | -59.7 | -39.0 | 18.5 | 2 | 1.01 |
-| Spread | 3 | 1 | -46.3 | -27.2 | 0.11 | 2.93 | -70.7 | -39.3 | 30.5 | 2 | 1.03 |
+| Spread | 3 | 1 | -46.4 | -27.2 | 0.11 | 2.93 | -70.7 | -39.3 | 30.6 | 2 | 1.03 |
 | Spread | 4 | 0 | -48.1 | -27.0 | 0.16 | 3.15 | -59.9 | -39.0 | 18.5 | 2 | 0.94 |
 | Spread | 4 | 1 | -46.1 | -27.2 | 0.11 | 2.93 | -71.0 | -39.3 | 31.1 | 2 | 0.96 |
-| Adjacent | 3 | 0 | -60.3 | -27.0 | 0.07 | 3.63 | -65.8 | -30.4 | 35.2 | 2 | 1.06 |
-| Adjacent | 3 | 1 | -63.8 | -27.1 | 0.10 | 3.30 | -72.4 | -30.6 | 41.7 | 2 | 1.19 |
+| Adjacent | 3 | 0 | -60.3 | -27.0 | 0.07 | 3.63 | -65.6 | -30.4 | 34.9 | 2 | 1.06 |
+| Adjacent | 3 | 1 | -63.8 | -27.1 | 0.10 | 3.30 | -72.5 | -30.6 | 41.9 | 2 | 1.18 |
 | Adjacent | 4 | 0 | -60.1 | -27.0 | 0.07 | 3.63 | -65.3 | -30.4 | 34.7 | 2 | 1.09 |
 | Adjacent | 4 | 1 | -63.9 | -27.1 | 0.10 | 3.30 | -72.1 | -30.6 | 41.4 | 2 | 1.17 |
-| Clustered | 3 | 0 | -53.4 | -26.9 | 0.10 | 1.85 | -63.9 | -32.3 | 29.9 | 2 | 0.99 |
-| Clustered | 3 | 1 | -53.4 | -26.9 | 0.10 | 1.78 | -70.3 | -33.6 | 36.0 | 2 | 1.01 |
+| Clustered | 3 | 0 | -53.4 | -26.9 | 0.10 | 1.85 | -64.0 | -32.3 | 30.0 | 2 | 0.99 |
+| Clustered | 3 | 1 | -53.4 | -26.9 | 0.10 | 1.78 | -70.4 | -33.5 | 36.1 | 2 | 1.01 |
 | Clustered | 4 | 0 | -53.6 | -26.9 | 0.10 | 1.85 | -63.9 | -32.3 | 29.9 | 2 | 1.02 |
 | Clustered | 4 | 1 | -53.2 | -26.9 | 0.10 | 1.78 | -70.4 | -33.5 | 36.0 | 2 | 1.05 |
 

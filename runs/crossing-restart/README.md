@@ -1,6 +1,6 @@
 # Crossing restart one word late
 
-Commit f537376, `make system-restart` (`flagtail_model loop --blocks 16
+Commits f537376 and 6a8f79f (same figures), `make system-restart` (`flagtail_model loop --blocks 16
 --restart-at 8 --restart-shift 1`, spread set, three taps, both paths), and
 the same run with `--no-realign` for comparison.
 

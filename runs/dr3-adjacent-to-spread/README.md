@@ -1,7 +1,7 @@
 # Adjacent carriers for 500 blocks, then spread carriers
 
-Commit 50e723e for three taps and 6a8f79f for four taps (every second
-sample correlated), `make system-dr3-3 system-dr3-4`: `flagtail_model loop
+Commit 6a8f79f, `make system-dr3-3 system-dr3-4` (every second sample
+correlated at four taps): `flagtail_model loop
 --carriers adjacent --blocks 520 --switch-after 500 --switch-to spread` at
 three and four taps, both paths, followed by `scripts/figures.py
 convergence --start-block 500`. About 11 minutes per run on one core.
@@ -19,7 +19,7 @@ entry saturates and no solve is rejected, and that NMSE is at or below
 
 | Run | Largest table part, path 0 / 1 | Saturated entries | Rejected solves | Rollbacks | Worst block 2 to 499 (dB) | Converged after the switch | Final NMSE (dB) |
 |---|---|---|---|---|---|---|---|
-| 3 taps | 1.08 / 1.21 | 0 | 0 | 1 | -43.1 / -40.4 | block 0 / 0 | -48.6 / -48.2 |
+| 3 taps | 1.08 / 1.21 | 0 | 0 | 1 | -43.2 / -40.3 | block 0 / 0 | -48.5 / -48.2 |
 | 4 taps | 1.11 / 1.25 | 0 | 0 | 2 | -43.1 / -40.4 | block 0 / 0 | -48.6 / -48.0 |
 
 The largest part stayed between 0.89 and 1.25 of unity over all 500
