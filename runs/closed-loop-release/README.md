@@ -1,6 +1,6 @@
 # Closed-loop release runs
 
-Commit 6a8f79f (the code of every later commit of this record),
+Code of commit 6a8f79f, which later commits did not change,
 `make system-loop-<set>-<taps>`, where the correlator takes every second
 sample at four taps, each `flagtail_model loop --blocks 20 --evaluate 400000 --compare` followed
 by `scripts/figures.py evaluate` and `convergence`. Both paths, eight
