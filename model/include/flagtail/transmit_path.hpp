@@ -39,8 +39,10 @@ public:
         bool       cancellation = true;
     };
 
-    // Latency from the symbol tick that reads the carrier FIFO to the DAC
-    // word, in clk_sample cycles, as the sum of the unit latencies
+    // Sum of the unit latencies in clk_sample cycles, from the symbol tick to
+    // the first predistorter output computed from its symbols; the DAC
+    // interface adds its own. The model's step returns the words of a sample
+    // with no delay, so a testbench shifts the RTL stream by this sum.
     int latency_cycles() const;
 
     explicit TransmitPath(const Config& config);
