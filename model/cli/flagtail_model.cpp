@@ -126,6 +126,7 @@ int run_loop(const Options& options) {
     config.ideal_observation = options.flag("ideal-observation");
     config.indirect = options.flag("indirect");
     config.realign = !options.flag("no-realign");
+    config.refine_after = int(options.number("refine-after", config.refine_after));
     config.correlator_stride = int(options.number("stride", config.correlator_stride));
     const int restart_at = int(options.number("restart-at", -1));
     const int restart_shift = int(options.number("restart-shift", 1));
@@ -322,7 +323,7 @@ int main(int argc, char** argv) {
         if (command == "loop")
             return run_loop(parse(argc, argv, 2,
                                   {"taps", "carriers", "captures", "seed", "ppm", "image", "noise", "step", "loading", "leakage",
-                                   "target-ratio", "ideal-observation", "indirect", "no-realign", "stride", "restart-at", "restart-shift", "image-captures", "blocks", "paths", "switch-after", "switch-to", "evaluate", "compare", "target", "limit", "out"}));
+                                   "target-ratio", "ideal-observation", "indirect", "no-realign", "refine-after", "stride", "restart-at", "restart-shift", "image-captures", "blocks", "paths", "switch-after", "switch-to", "evaluate", "compare", "target", "limit", "out"}));
         if (command == "reference")
             return run_reference(parse(argc, argv, 2, {"taps", "carriers", "seed", "power", "evaluate", "paths", "out"}));
         if (command == "budget") return run_budget(parse(argc, argv, 2, {}));

@@ -292,6 +292,42 @@ bool ClosedLoop::align(int path) {
     return true;
 }
 
+bool ClosedLoop::refine(int path) {
+    if (!aligned_[path]) return false;
+    auto capture_once = [&](Capture& capture) {
+        select(path);
+        run_unobserved(transmit_[path]->sample_count() + config_.block_interval / 4);
+        simulate(path, config_.warm_up, nullptr, nullptr);
+        capture = Capture{};
+        simulate(path, Capture::kLength, &capture, nullptr);
+    };
+    Capture capture;
+
+    dsp_delay_sums delay;
+    dsp_delay_clear(&delay);
+    for (int c = 0; c < config_.image_captures; ++c) {
+        capture_once(capture);
+        const std::vector<dsp_sample> u = as_dsp(capture.u);
+        const std::vector<dsp_sample> y = as_dsp(capture.y);
+        dsp_delay_add(&delay, u.data(), y.data(), int(u.size()));
+    }
+    dsp_alignment_adjust_delay(&alignment_[path], dsp_delay_solve(&delay));
+
+    dsp_gain_image_sums sums;
+    dsp_gain_image_clear(&sums);
+    for (int c = 0; c < config_.image_captures; ++c) {
+        capture_once(capture);
+        const std::vector<dsp_sample> u = as_dsp(capture.u);
+        const std::vector<dsp_sample> y = as_dsp(capture.y);
+        dsp_gain_image_add(&sums, u.data(), y.data(), int(u.size()));
+    }
+    dsp_complex a;
+    dsp_complex b;
+    dsp_gain_image_solve(&sums, &a, &b);
+    dsp_alignment_apply_gain(&alignment_[path], a, b, 1.0);
+    return true;
+}
+
 void ClosedLoop::restart_crossing(int shift) {
     receiver_.set_latency_offset(receiver_.latency_offset() + shift);
     receiver_.restart();
@@ -318,6 +354,10 @@ BlockRecord ClosedLoop::run_block(int path, int block) {
     BlockRecord record;
     record.block = block;
     record.path = path;
+
+    // Delay and image again once the first tables are in, when the
+    // amplifier's distortion no longer disturbs the fits
+    if (block == config_.refine_after) refine(path);
 
     // Adaptation resumes only after the path's own alignment is estimated again
     if (!aligned_[path] && config_.realign && !align(path)) {

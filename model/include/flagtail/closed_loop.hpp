@@ -34,6 +34,7 @@ struct ClosedLoopConfig {
     bool        ideal_observation = false;    // diagnostic: y taken from the amplifier directly
     bool        indirect = false;             // diagnostic: indirect learning instead of direct
     bool        realign = true;               // re-estimate alignment after a crossing restart
+    int         refine_after = 4;             // block before which delay and image are fitted again
     ObservationChannelSettings channel;
     dsp_adaptation_settings    adaptation = default_adaptation();
 
@@ -83,6 +84,9 @@ public:
 
     // Carrier set change on both paths at the next sample
     void change_carriers(const std::string& name);
+
+    // Fine delay and image fitted again with the current tables
+    bool refine(int path);
 
     // Restart of the observation crossing that comes up shift words later
     // (or earlier, if negative): the alignment of both paths is lost, and a
