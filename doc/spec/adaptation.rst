@@ -170,6 +170,11 @@ crossing, in the steps below (``firmware/dsp/alignment.c``).
    first alignment the target is 0.85 of the uncorrected gain, so the
    linearized amplifier runs 1.4 dB below the gain it has without
    predistortion. After that the ratio is one.
+#. Once, before block 4, the fine delay and the image are fitted again over
+   32 captures each, with the ratio one. With the amplifier linearized its
+   distortion no longer disturbs the fits, and on adjacent carriers the
+   observation residual falls from -48 to -60 dB and the worst block after
+   convergence from -40.6 to -48.5 dB (``runs/alignment-refinement``).
 
 A single capture holds under two symbols per carrier, so the image estimate
 from one capture was 10 dB noisier than the image itself (-37 dB against
