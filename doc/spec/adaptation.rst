@@ -218,7 +218,8 @@ estimate with these fitted costs.
 
 The alignment of one path takes much longer, about 3.9 s at 20 cycles per
 64-bit multiply-add, an estimate that was not measured: 1.9 s for the coarse lag, 0.7 s for the two gain and image fits and
-1.3 s for the three fine delay fits, each of the fits over 32 captures. It
+1.3 s for the three fine delay fits, each of the fits over 32 captures.
+The refinement before block 4 adds about 0.8 s once. It
 runs when adaptation starts and after a restart, slip or clock fault, and
 the tables stay frozen on the last good bank meanwhile, while transmission
 goes on. The machine-cycle count of a block in the
