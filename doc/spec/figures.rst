@@ -84,23 +84,25 @@ leakage figure. Every figure meets its target.
 Set        Taps  Path  NMSE (dB)   Without     EVM (%)    Improvement    Converged
                                    (dB)                   (dB)           at block
 =========  ====  ====  ==========  ==========  =========  =============  ===========
-Spread     3     0     -48.0       -27.0       0.17       18.5           2
-Spread     3     1     -46.4       -27.2       0.11       30.6           2
-Spread     4     0     -48.1       -27.0       0.16       18.5           2
-Spread     4     1     -46.1       -27.2       0.11       31.1           2
-Adjacent   3     0     -60.3       -27.0       0.07       34.9           2
-Adjacent   3     1     -63.8       -27.1       0.10       41.9           2
-Adjacent   4     0     -60.1       -27.0       0.07       34.7           2
-Adjacent   4     1     -63.9       -27.1       0.10       41.4           2
-Clustered  3     0     -53.4       -26.9       0.10       30.0           2
-Clustered  3     1     -53.4       -26.9       0.10       36.1           2
-Clustered  4     0     -53.6       -26.9       0.10       29.9           2
-Clustered  4     1     -53.2       -26.9       0.10       36.0           2
+Spread     3     0     -48.4       -26.9       0.08       30.4           2
+Spread     3     1     -48.3       -27.1       0.13       23.2           2
+Spread     4     0     -48.4       -26.9       0.07       31.0           2
+Spread     4     1     -48.0       -27.1       0.13       23.2           2
+Adjacent   3     0     -61.8       -27.0       0.08       38.8           2
+Adjacent   3     1     -64.9       -27.1       0.12       43.1           2
+Adjacent   4     0     -61.9       -27.0       0.08       38.8           2
+Adjacent   4     1     -65.1       -27.1       0.12       43.5           2
+Clustered  3     0     -53.4       -26.9       0.09       34.4           2
+Clustered  3     1     -53.5       -26.9       0.11       37.2           2
+Clustered  4     0     -53.7       -26.9       0.09       34.5           2
+Clustered  4     1     -53.3       -26.9       0.11       37.1           2
 =========  ====  ====  ==========  ==========  =========  =============  ===========
 
-The smallest improvement, 18.5 dB on path 0 of the spread set, is limited
-by the leakage of peak cancellation itself, -63.2 dBc on the worst carrier
-of that path against -59.7 dBc with predistortion. Without predistortion
+The smallest improvement, 23.2 dB on path 1 of the spread set, is limited
+by the leakage of peak cancellation itself, -66.5 dBc on the worst carrier
+of that path against -63.4 dBc with predistortion. That floor depends on
+the peaks in the 10 ms record and moved between -63 and -76 dBc from run to
+run. Without predistortion
 the worst carrier has an EVM of 1.8% to 3.6%. Three and four taps give the
 same figures within 0.4 dB, because the memory of the frozen amplifier
 spans two samples.

@@ -1,6 +1,7 @@
 # Crossing restart one word late
 
-Commits f537376 and 6a8f79f (same figures), `make system-restart` (`flagtail_model loop --blocks 16
+Commit f537376, and the code of 72f10bb for the re-aligned run, `make
+system-restart` (`flagtail_model loop --blocks 16
 --restart-at 8 --restart-shift 1`, spread set, three taps, both paths), and
 the same run with `--no-realign` for comparison.
 
@@ -17,7 +18,7 @@ awaits confirmation and marks both alignments invalid.
 
 | Run | Block 8 residual (dB) | Worst NMSE from block 8 (dB) | Final NMSE (dB) | Largest table part |
 |---|---|---|---|---|
-| Re-aligned before block 8 | -56.0 / -54.5 | -47.8 / -48.2 | -48.4 / -48.4 | 1.01 / 1.03 |
+| Re-aligned before block 8 | -56.9 / -56.3 | -46.8 / -48.3 | -48.2 / -48.5 | 1.00 / 1.03 |
 | Alignment kept | -18.0 / -18.0 | -34.5 / -33.9 | -45.5 / -45.3 | 1.94 / 1.95 |
 
 ```
@@ -30,10 +31,11 @@ With the stale alignment the loop takes the half-sample shift for
 distortion and builds it into the memory taps, which brings the tables
 within 3% of their limit. With re-alignment the next block is unaffected.
 
-The re-estimate with the tables converged also lowered the residual of
-path 1 from -44 to -55 dB, because the image fit is no longer disturbed by
-the amplifier's distortion. The true NMSE did not change, so no periodic
-re-estimate was added.
+At f537376 the re-estimate with the tables converged also lowered the
+residual of path 1 from -44 to -55 dB, because the image fit was no longer
+disturbed by the amplifier's distortion. That led to the refinement before
+block 4 of ``runs/alignment-refinement``, which the run at 72f10bb
+includes.
 
 ## Not checked
 
