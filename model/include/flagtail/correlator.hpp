@@ -22,6 +22,8 @@ public:
     static constexpr int kBasisBits       = 18;
     static constexpr int kErrorBits       = 18;
 
+    // The specification takes every second sample at four taps (stride 2);
+    // the default of 1 keeps the existing four-tap unit benches as they are
     Correlator(int taps, AddressFunction address, const uint32_t magnitude[DSP_ENTRIES], int stride = 1);
 
     int taps() const { return taps_; }
