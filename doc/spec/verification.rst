@@ -117,19 +117,27 @@ Scoreboard
 ----------
 
 The reference of each path chains ``flagtail::Baseband``,
-``flagtail::PeakCancellation`` and ``flagtail::Predistorter``, fed with the
-symbols that ``flagtail::CarrierFifo`` places from the blocks sent, and with
-the carrier settings at the symbol count at which they landed. The baseband
-and peak-cancellation models are aligned with ``sample_count``, with the
-cancellation delay inside its model, so DAC sample k is the predistorted
-output of step k + L/2 + 13. A threshold or pulse swap event at count S
-applies from the input at count S, and a table swap at count S from the
-input at count S + 1.
+``flagtail::PeakCancellation`` and ``flagtail::Predistorter`` of the model
+library built from the same checkout. The symbols are those that
+``flagtail::CarrierFifo`` places from the blocks sent, with the verdict
+taken at the symbol count probed when the last byte of each block crossed
+the PHY. Carrier settings, bank swaps and staged writes are replayed from
+the event log, which the bench reads after every carrier it configures,
+because the log holds 16 records. A set committed at count C is given to
+the baseband model before the sample after C, so it is taken at the first
+slot boundary after C. A threshold or pulse swap at count S applies from
+the input at count S, and a table swap at count S from the input at count
+S + 1. The gain tables and pulses are the values written, and each table is
+read back through its window before it is swapped in.
 
-DAC sample k must leave the pins as the I word at counter R + D + 2k, where
-R is the DAC counter at the release of ``reset_sample`` and D the latency
-below. A missing sample or one that differs in any bit is a miss, and the
-first miss is reported with both values.
+The baseband and peak-cancellation models are aligned with
+``sample_count``, with the cancellation delay inside its model, so DAC
+sample k is the predistorted output of step k + L/2 + 13. Sample k must
+leave the pins as the I word at counter R + D + 2k, where R is the DAC
+counter at the release of ``reset_sample`` and D the latency below. The
+whole timeline from the release is compared, zeros included. A missing
+sample or one that differs in any bit is a miss, and the first miss and
+the largest error are reported.
 
 The latency D from the release to the first I word is the sum of the unit
 figures given in the table below.
@@ -143,14 +151,28 @@ DAC interface             2 cycles to the pads         2
 Total D                                                172
 ========================  ===========================  ==============
 
+Traffic set-up
+--------------
+
+Every traffic case starts the same way. After the bring-up the sample
+domain is reset once through ``reset_hold`` so that the timeline starts
+with an empty log and the four bank records at count 0. The slip bit of the
+observation status is cleared, because a restart of the observation
+crossing freezes the tables. Each path then gets a unity table on tap 0 in
+its inactive bank, read back, swapped in and confirmed, and a Hann pulse of
+128 taps with a centre tap of one, swapped in. Eight carriers per path are
+set 600 kHz apart from -2.1 MHz at unity gain. They are taken at the next
+slot boundary, stay muted for that slot and play from the slot after, about
+28 ms after the set-up, which is where the blocks are stamped.
+
 Test cases
 ----------
 
 The cases below make up the plan. A case fails unless every one of its
 checks ran and passed, and a case that makes no check fails. The CI column
 marks the cases run by ``make tb-top``. Every case runs in
-``make tb-top-full``, with longer windows where stated. The results are
-those of ``runs/tb-top-trial``.
+``make tb-top-full``, with longer blocks and windows where stated. The
+results are those of ``runs/tb-top-main``.
 
 .. list-table::
    :header-rows: 1
@@ -168,6 +190,13 @@ those of ``runs/tb-top-trial``.
        at -50 ppm drifting 5 ppm/ms.
      - Values as listed in the system block, errors with zero data for the
        refused and unmapped accesses, answers in order, every FCS good.
+     - --
+     - yes
+   * - top_ethernet_errors
+     - A write with a bad FCS, eight requests at the minimum gap, a bad
+       frame between two good ones.
+     - The bad frames neither answered nor acted on, every good request
+       answered with its own values.
      - --
      - yes
    * - top_reference_loss
@@ -239,29 +268,76 @@ those of ``runs/tb-top-trial``.
        with the system registers at their reset values.
      - --
      - yes
+   * - top_carrier_traffic
+     - Traffic set-up, one block of 16 symbols (255 in the full run) per
+       carrier on both paths. Oscillator +30 ppm drifting 2 ppm/ms, PHY
+       clock +60 ppm.
+     - Every block on time, DAC words of both paths equal to the reference
+       over the whole timeline, more than 1000 nonzero samples.
+     - DR-9
+     - yes
+   * - top_fifo_faults
+     - On path 0, a block lost to its FCS between two good ones, a block
+       stamped 2048 ahead onto a live slot, a block of the previous epoch
+       and a block sent after its stamp has passed. Path 1 plays normally.
+     - Verdicts as planned and none ambiguous, DAC words of both paths
+       equal to the reference, which plays zeros for every dropped block.
+     - DR-8
+     - yes
+   * - top_bank_swap_drift
+     - During traffic, a second table written and read back on path 0 and
+       swapped in at a stated count 40 us ahead, and a threshold written on
+       path 1. Oscillator -40 ppm drifting 8 ppm/ms.
+     - Swap at the stated count in the status, the count register and the
+       log, peaks cut, DAC words of both paths equal to the reference.
+     - DR-4
+     - yes
+   * - top_cfr_registers
+     - Thresholds on both paths during traffic.
+     - ``cfr_config``, ``cfr_threshold`` and ``cfr_peaks`` as in the model,
+       DAC words equal to the reference.
+     - --
+     - no
+   * - top_reference_drop_write
+     - Reference lost for 5 us during a table write on path 0, once with
+       each bank live, then the table finished, swapped and confirmed, then
+       traffic.
+     - One sample reset per drop, writes refused during it, the live bank
+       still live and recorded at count 0, DAC words equal to the reference
+       afterwards.
+     - DR-5
+     - no
+   * - top_control_reset_write
+     - Oscillator stopped for 3 us during a table write while the carriers
+       play, then new blocks.
+     - Sample domain unbroken, the live bank kept with no rollback, DAC words
+       of both paths equal to the reference.
+     - DR-5
+     - yes
+   * - top_event_log_startup
+     - Event log and epoch read after the board reset.
+     - No overflow, four bank records at count 0, ``sample_epoch`` equal to
+       the epoch in use.
+     - --
+     - yes
 
-The cases below are written in part or not yet written, because the
-registers they need are not yet documented. Each is listed with what it
-waits for. None of them is in the case list yet, so none can pass.
+Not covered
+-----------
 
-=========================  =====================================================  ==========  ====================================
-Case                       Stimulus and checks                                    Covers      Waits for
-=========================  =====================================================  ==========  ====================================
-top_carrier_traffic        8 carriers on each path, blocks of 16 symbols, DAC     --          table bank swap, event log
-                           words compared bit for bit on both paths
-top_dropped_frame          block with a bad FCS, zeros for its symbols, the       DR-8        as above, FIFO counters
-                           next block at its stamped count
-top_late_and_ahead         late block, block stamped 2048 ahead (it would alias   DR-8        as above
-                           onto a live slot), old epoch, all dropped and counted
-top_latency_carriers       the same block on each carrier in turn, latency from   DR-8, DR-9  as above
-                           the stamp to the DAC equal to within one sample
-top_bank_swap_drift        table swap and a host write during traffic, control    DR-4        table bank swap, event log
-                           clock drifting, words compared
-top_reference_drop_write   reference stopped 5 us during a table write with       DR-5        table bank state registers
-                           each bank live, words and tables compared
-top_ctl_reset_write        ``clk_ctl`` reset during a table write                 DR-5        a way to reset ``clk_ctl`` alone
-top_table_readback         tables written over the network read back              --          table window read format
-=========================  =====================================================  ==========  ====================================
+The items below are not covered by the bench. Each is listed with its
+reason.
+
+* DR-6 and DR-7, the observation restarts, slips and the selector write
+  during a capture, need the ADC driven from the DAC words through the
+  channel model. The ADC model sends mid-scale only.
+* A reset of ``clk_ctl`` alone. The oscillator stop resets ``clk_ctl``
+  together with ``clk_eth``, because the documents give no way to reset
+  ``clk_ctl`` alone.
+* A reset of ``clk_sample`` while the carriers play. The sample resets of
+  the bench fall while the carriers are silent, and the set-up reset comes
+  before any carrier is set.
+* The carrier FIFO counters, whose registers are left to the Ethernet
+  section, which is not yet written.
 
 Checkers on bad input
 ---------------------
@@ -289,43 +365,55 @@ Make targets
 ------------
 
 The targets below run the bench. Every target ends with a line of the form
-``N passed, N failed``. The times were measured on the build machine, with
-four cores for the Verilator builds and one for the runs.
+``N passed, N failed``, and a run that ends without it fails. The times were
+measured on the build machine, with four cores for the Verilator builds and
+one for the runs.
 
-==================  ======================================================  ==============
-Target              Contents                                                Time
-==================  ======================================================  ==============
-``tb-bfm``          board models and checkers against C++ stand-ins         under 5 s
-``tb-stub``         bench built against a port-list stand-in of the top,    about 40 s
-                    every case required to fail
-``tb-top``          the CI cases against the design                         about 50 s
-``tb-top-full``     every case, long windows                                about 60 s
-==================  ======================================================  ==============
+=====================  ====================================================  ==============
+Target                 Contents                                              Time
+=====================  ====================================================  ==============
+``tb-bfm``             board models and checkers against C++ stand-ins       under 1 s
+``tb-stub``            bench built against a port-list stand-in of the       about 40 s
+                       top, every case required to fail
+``tb-top``             the CI cases against the design, with the build       about 3 min
+``tb-top-full``        every case, long blocks and windows                   about 4 min
+``tb-top-coverage``    every case with line coverage, floor of 90%           about 6 min
+=====================  ====================================================  ==============
 
-``tb-bfm`` and ``tb-stub`` are CI checks. ``tb-top`` joins them once the
-``flagtail_top`` of main elaborates. ``tb-top-full`` is a release run.
+``tb-bfm``, ``tb-stub`` and ``tb-top`` are CI checks. ``tb-top-full`` and
+``tb-top-coverage`` are release runs. The last run of ``tb-top-coverage``
+reached 93.00% of the RTL lines (``runs/tb-top-main``).
 
 Known misses
 ------------
 
-The misses below were found in ``runs/tb-top-trial``, against the units of
-main with the top level of its own branch.
+The misses below were found in ``runs/tb-top-main``. The cases that find
+them stay as written and are kept out of ``make tb-top``.
 
-* ``cfr_config`` reads zero, so ``top_dac_latency`` expects 44 cycles and
-  measures 172. The measured figure equals the specified one for L = 128.
-* ``cfr_threshold`` answers every access with an error, also while the
-  sample domain runs, so ``top_sample_first_access`` fails.
+* After a reference drop of 5 us, ``reset_sample`` is released 6.3 us after
+  the drop, when the sample PLL has relocked, and asserted again when the
+  100 us window that contains the drop reports the error. The clock section
+  holds the reset until a full window has measured the reference within its
+  limits. ``top_reference_drop_write`` fails on it.
+* The peak-cancellation registers read zero (``cfr_config``,
+  ``cfr_threshold`` and ``cfr_peaks``), although the threshold written takes
+  effect, since the DAC words equal the model with peaks cut.
+  ``top_dac_latency``, ``top_sample_first_access`` and
+  ``top_cfr_registers`` fail on it. The latency measured (172 cycles) equals
+  the specified one for the pulse length of 128.
 * A hold of ``clk_eth`` written over the network is never released and the
   link stays silent until the board reset. The documents give no other way
-  to reset ``clk_eth`` alone, and none to reset ``clk_ctl`` alone, which
-  DR-5 asks for.
+  to reset ``clk_eth`` alone. ``top_eth_reset_alone`` fails on it.
 
 The bench has these limits:
 
 * The reference path models one timeline from the last release of
-  ``reset_sample``. Blocks and settings from before a release are not
+  ``reset_sample``. Blocks and records from before a release are not
   replayed.
 * FIFO verdicts are predicted from the probed symbol count when the last
   byte of a block crosses the PHY. A block within one symbol of a verdict
-  boundary is marked ambiguous and must not be used by a case.
+  boundary is marked ambiguous, and a case fails if it sends one.
+* The first traffic timeline starts at a sample reset of the bench's own,
+  so a fault in the count-0 records of the board reset is seen only by
+  ``top_event_log_startup``.
 * The MDIO and SPI pins have no model.
