@@ -77,6 +77,19 @@ bool enable_transmit(Rig& rig, Checks& checks, Time limit) {
     return checks.expect(high, "both transmit enables set", "at " + microseconds_text(bench.now()));
 }
 
+// Zero data and frame low on both DACs over a window
+bool dac_quiet(const Bench& bench, Time from, Time to) {
+    bool quiet = true;
+    uint64_t seen = 0;
+    for (int path = 0; path < 2; ++path)
+        for (const DacWord& word : bench.dac[path].words())
+            if (word.time >= from && word.time <= to) {
+                ++seen;
+                quiet = quiet && word.word == 0 && !word.frame;
+            }
+    return quiet && seen > 0;
+}
+
 std::optional<uint64_t> expected_dac_latency(Rig& rig, Checks& checks) {
     const auto config = must_read(rig, checks, registers::path_base[0] + registers::cfr_config);
     if (!config || config->status != status_done) return std::nullopt;
@@ -278,18 +291,6 @@ const DacFraming* stretch_after(const DacModel& dac, Time time) {
     return nullptr;
 }
 
-// Zero data and frame low on both DACs over a window
-bool dac_quiet(const Bench& bench, Time from, Time to) {
-    bool quiet = true;
-    uint64_t seen = 0;
-    for (int path = 0; path < 2; ++path)
-        for (const DacWord& word : bench.dac[path].words())
-            if (word.time >= from && word.time <= to) {
-                ++seen;
-                quiet = quiet && word.word == 0 && !word.frame;
-            }
-    return quiet && seen > 0;
-}
 
 // Sample reset held from the register, released at eight phases of the
 // control clock against clk_sample, so that both DAC word phases are met

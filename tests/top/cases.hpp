@@ -56,6 +56,9 @@ std::optional<RegisterOperation> must_write(Rig& rig, Checks& checks, uint32_t a
 // pins: peak cancellation 2 (L/2 + 13), predistorter 16, DAC interface 2
 std::optional<uint64_t> expected_dac_latency(Rig& rig, Checks& checks);
 
+// Zero data and frame low on both DACs over a window of kept words
+bool dac_quiet(const Bench& bench, Time from, Time to);
+
 std::string microseconds_text(Time time);
 std::string hex(uint32_t value);
 

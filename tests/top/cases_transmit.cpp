@@ -539,6 +539,58 @@ void control_reset_write(Checks& checks, const RunOptions&) {
 CaseRegistration control_reset_case({"top_control_reset_write", "DR-5, clk_ctl reset during a table write", true,
                                      control_reset_write});
 
+// clk_sample reset alone while the carriers play: the old timeline matches
+// up to the reset, the new epoch refuses old blocks, and the carriers set
+// again play the new timeline word for word
+void sample_reset_traffic(Checks& checks, const RunOptions&) {
+    Rig rig(BenchConfig{});
+    Bench& bench = rig.bench;
+    Traffic traffic(rig);
+    Setup setup;
+    if (!set_up_traffic(rig, checks, traffic, setup)) return;
+
+    const uint16_t epoch = traffic.epoch();
+    for (int path = 0; path < 2; ++path)
+        for (int carrier = 0; carrier < 8; ++carrier) traffic.send(traffic.block(path, carrier, setup.play, 60, epoch));
+    if (!run_to_symbol(rig, checks, traffic, setup.play + 20)) return;
+    compare_paths(rig, checks, traffic, setup, setup.play);
+
+    // Reset in mid-traffic, with an access in the first cycles after it
+    for (DacModel& dac : bench.dac) dac.keep_words = true;
+    const auto held = must_write(rig, checks, registers::reset_hold, registers::hold_sample);
+    const Time reset_at = bench.now();
+    bench.run_for(microseconds(3));
+    checks.expect(held && dac_quiet(bench, reset_at, bench.now()), "DACs at zero with the frame pin low in the reset");
+    for (DacModel& dac : bench.dac) dac.keep_words = false;
+    const auto answers = rig.host.transact({{command_write, registers::reset_hold, 0, 0},
+                                            {command_read, registers::epoch_register, 0, 0},
+                                            {command_read, bank_register(0, registers::bank_status), 0, 0}});
+    checks.expect(answers && (*answers)[1].data == static_cast<uint32_t>(epoch + 1) &&
+                      ((*answers)[2].data & registers::bank_active) == static_cast<uint32_t>(setup.active[0]),
+                  "new epoch and the live bank right after the release",
+                  answers ? std::to_string((*answers)[1].data) + ", " + hex((*answers)[2].data) : "no answer");
+
+    // The carriers were cleared; set them again and send a block of the old epoch first
+    must_write(rig, checks, registers::observation_register, 2);
+    if (!enable_transmit(rig, checks) || !traffic.drain_log(checks)) return;
+    for (int path = 0; path < 2; ++path)
+        for (int carrier = 0; carrier < 8; ++carrier)
+            if (!traffic.configure(checks, path, carrier, carrier_frequency(path, carrier), unity_gain) ||
+                !traffic.drain_log(checks))
+                return;
+    const uint32_t play = (traffic.symbol_count() / slot_symbols + 2) * slot_symbols;
+    traffic.send(traffic.block(0, 5, play, 16, epoch));
+    checks.expect(traffic.blocks().back().verdict == flagtail::BlockVerdict::OldEpoch, "block of the old epoch sent");
+    for (int path = 0; path < 2; ++path)
+        for (int carrier = 0; carrier < 8; ++carrier)
+            if (path != 0 || carrier != 5) traffic.send(traffic.block(path, carrier, play, 16, traffic.epoch()));
+    if (!run_to_symbol(rig, checks, traffic, play + 40)) return;
+    compare_paths(rig, checks, traffic, setup, play);
+}
+
+CaseRegistration sample_reset_traffic_case({"top_sample_reset_traffic", "reset of clk_sample alone in mid-traffic",
+                                            true, sample_reset_traffic});
+
 // The event log after the board reset: the banks recorded at count 0 and
 // no overflow, so that the first timeline can be replayed
 void event_log_startup(Checks& checks, const RunOptions&) {
