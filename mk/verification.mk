@@ -88,6 +88,16 @@ tb-top-coverage: $(TB_COVERAGE)/tb_top
 	    > $(TB_COVERAGE)/summary.txt
 	python3 $(TB_DIR)/coverage_summary.py $(TB_COVERAGE)/annotated $(TB_COVERAGE)/summary.txt 90
 
+# Faults planted in the reference must fail the traffic cases against the design
+tb-top-planted: $(TB_BUILD)/design/tb_top
+	@for plant in "model-word top_carrier_traffic" "late-swap top_bank_swap_drift"; do \
+	    set -- $$plant; \
+	    timeout 1200 $< --plant $$1 $$2 > $(TB_BUILD)/design/planted-$$1.log; \
+	    grep -E 'FAIL  path|passed,' $(TB_BUILD)/design/planted-$$1.log; \
+	    grep -q '^0 passed, 1 failed$$' $(TB_BUILD)/design/planted-$$1.log || \
+	        { echo "tb-top-planted: $$1 was not caught by $$2"; exit 1; }; \
+	done; echo "tb-top-planted: both planted faults caught"
+
 # Every case against the stand-in, which must fail each one
 tb-stub: $(TB_BUILD)/stub/tb_top
 	$< > $(TB_BUILD)/stub/cases.log || true
@@ -98,6 +108,6 @@ tb-stub: $(TB_BUILD)/stub/tb_top
 CHECKS += tb-stub
 
 CHECKS       += tb-top
-RELEASE_RUNS += tb-top-full tb-top-coverage
+RELEASE_RUNS += tb-top-full tb-top-coverage tb-top-planted
 
-.PHONY: tb-bfm tb-model tb-top tb-top-full tb-top-coverage tb-stub
+.PHONY: tb-bfm tb-model tb-top tb-top-full tb-top-coverage tb-top-planted tb-stub

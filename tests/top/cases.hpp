@@ -18,6 +18,7 @@ namespace tb {
 struct RunOptions {
     bool full = false;  // long frames and windows
     unsigned seed = 1;
+    std::string plant;  // fault planted in the reference, which must fail the case
 };
 
 struct Case {

@@ -275,6 +275,7 @@ void carrier_traffic(Checks& checks, const RunOptions& options) {
     config.eth_rx_ppm = 60.0;
     Rig rig(config);
     Traffic traffic(rig);
+    traffic.plant = options.plant;
     Setup setup;
     if (!set_up_traffic(rig, checks, traffic, setup)) return;
 
@@ -343,12 +344,13 @@ CaseRegistration fifo_faults_case({"top_fifo_faults", "DR-8, dropped, late, ahea
 
 // During traffic: a second table swapped in at a stated count, a threshold
 // written, all with the control clock drifting against clk_sample
-void bank_swap_drift(Checks& checks, const RunOptions&) {
+void bank_swap_drift(Checks& checks, const RunOptions& options) {
     BenchConfig config;
     config.oscillator_ppm = -40.0;
     config.oscillator_drift = 8.0;
     Rig rig(config);
     Traffic traffic(rig);
+    traffic.plant = options.plant;
     Setup setup;
     if (!set_up_traffic(rig, checks, traffic, setup)) return;
 

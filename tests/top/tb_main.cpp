@@ -24,6 +24,8 @@ int main(int argc, char** argv) {
             options.full = true;
         } else if (argument == "--ci") {
             ci_only = true;
+        } else if (argument == "--plant" && n + 1 < argc) {
+            options.plant = argv[++n];
         } else if (argument == "--seed" && n + 1 < argc) {
             options.seed = static_cast<unsigned>(std::strtoul(argv[++n], nullptr, 0));
         } else if (argument == "--list") {
@@ -33,7 +35,7 @@ int main(int argc, char** argv) {
         } else if (argument.rfind("--", 0) != 0) {
             selected.push_back(argument);
         } else {
-            std::fprintf(stderr, "usage: %s [--ci] [--full] [--seed N] [--list] [case ...]\n", argv[0]);
+            std::fprintf(stderr, "usage: %s [--ci] [--full] [--plant model-word|late-swap] [--list] [case ...]\n", argv[0]);
             return 2;
         }
     }

@@ -119,7 +119,8 @@ std::array<std::vector<ExpectedSample>, 2> Traffic::expected(
             if (record.count == 0)
                 paths[path].set_table_bank(static_cast<int>(record.data & 1));
             else
-                paths[path].table_swap_event(record.count, static_cast<int>(record.data & 1));
+                paths[path].table_swap_event(record.count + (plant == "late-swap" ? 1 : 0),
+                                             static_cast<int>(record.data & 1));
         } else if (record.kind == 3 && offset == 0x0480) {
             if (record.count == 0)
                 paths[path].set_pulse_bank(static_cast<int>(record.data & 1));
@@ -175,6 +176,14 @@ std::array<std::vector<ExpectedSample>, 2> Traffic::expected(
         }
     }
     for (int path = 0; path < 2; ++path) model_peaks_[path] = paths[path].cancellation().counts().detected;
+    if (plant == "model-word" && !streams[0].empty()) {
+        // Flip the LSB of the I word of the first nonzero sample past the middle
+        for (size_t n = streams[0].size() / 2; n < streams[0].size(); ++n)
+            if (streams[0][n].i != 0) {
+                streams[0][n].i ^= 1;
+                break;
+            }
+    }
     return streams;
 }
 

@@ -58,6 +58,10 @@ public:
 
     const std::vector<SentBlock>& blocks() const { return blocks_; }
 
+    // Planted fault of the reference: "model-word" flips one bit of one
+    // expected word, "late-swap" applies every table swap a sample late
+    std::string plant;
+
     // Peaks detected by the peak-cancellation model in the last expected() run
     std::array<uint64_t, 2> model_peaks() const { return model_peaks_; }
 
