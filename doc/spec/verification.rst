@@ -361,6 +361,13 @@ Host response                  response dropped                      time-out af
 Host FCS                       one response byte flipped             one bad frame counted
 =============================  ====================================  ========================================
 
+The scoreboard was also run against the design with a fault planted in the
+reference, in ``make tb-top-planted`` (``runs/tb-top-planted``). A flipped
+LSB in one expected word failed ``top_carrier_traffic`` with one of
+1,221,574 samples mismatched. Every table swap replayed one sample late
+failed ``top_bank_swap_drift`` with one sample mismatched, the one whose
+newest input enters at the swap.
+
 Make targets
 ------------
 
@@ -378,10 +385,11 @@ Target                 Contents                                              Tim
 ``tb-top``             the CI cases against the design, with the build       about 3 min
 ``tb-top-full``        every case, long blocks and windows                   about 4 min
 ``tb-top-coverage``    every case with line coverage, floor of 90%           about 6 min
+``tb-top-planted``     two reference faults, each must fail its case         about 2 min
 =====================  ====================================================  ==============
 
-``tb-bfm``, ``tb-stub`` and ``tb-top`` are CI checks. ``tb-top-full`` and
-``tb-top-coverage`` are release runs. The last run of ``tb-top-coverage``
+``tb-bfm``, ``tb-stub`` and ``tb-top`` are CI checks. ``tb-top-full``,
+``tb-top-coverage`` and ``tb-top-planted`` are release runs. The last run of ``tb-top-coverage``
 reached 93.00% of the RTL lines (``runs/tb-top-main``).
 
 Known misses

@@ -1,9 +1,9 @@
 # tb-top-planted: reference faults against the design
 
 `make tb-top-planted` runs two traffic cases against the design with a
-fault planted in the reference, and each case must fail. It was run at
-commit 8f0c2a3 of the bench branch (main at a763950) and took 1 min 32 s
-with the build.
+fault planted in the reference, and each case must fail. It was run on the
+sources of commit 58dd68f of the bench branch (main at a763950) and took
+1 min 32 s with the build.
 
 The faults and what the scoreboard reported are listed below.
 
