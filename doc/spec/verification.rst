@@ -314,6 +314,15 @@ results are those of ``runs/tb-top-main``.
        of both paths equal to the reference.
      - DR-5
      - yes
+   * - top_sample_reset_traffic
+     - ``reset_hold`` bit 0 set while 16 carriers play, the epoch and bank
+       status read in the frame that releases it, the carriers set again, a
+       block of the old epoch among new ones.
+     - Words equal up to the reset, DACs at zero with the frame pin low in
+       it, the epoch one higher and the live bank kept, the old block
+       refused, the new timeline equal to the reference.
+     - DR-8, DR-9
+     - yes
    * - top_event_log_startup
      - Event log and epoch read after the board reset.
      - No overflow, four bank records at count 0, ``sample_epoch`` equal to
@@ -333,9 +342,6 @@ reason.
 * A reset of ``clk_ctl`` alone. The oscillator stop resets ``clk_ctl``
   together with ``clk_eth``, because the documents give no way to reset
   ``clk_ctl`` alone.
-* A reset of ``clk_sample`` while the carriers play. The sample resets of
-  the bench fall while the carriers are silent, and the set-up reset comes
-  before any carrier is set.
 * The carrier FIFO counters, whose registers are left to the Ethernet
   section, which is not yet written.
 
