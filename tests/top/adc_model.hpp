@@ -11,7 +11,7 @@ namespace tb {
 
 class AdcModel {
 public:
-    // Next 14-bit offset-binary word, mid-scale unless told otherwise
+    // Word source, offset binary
     std::function<uint16_t(uint64_t index)> source = [](uint64_t) { return uint16_t{0x2000}; };
 
     // Frame phase 1 puts the first half of each word on the falling edge

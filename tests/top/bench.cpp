@@ -33,7 +33,7 @@ Bench::Bench(Device& device_under_test, const BenchConfig& settings)
     sample_pll.set_free_run_offset(config.sample_free_run_ppm);
     sample_pll.set_unlock_delay(config.sample_unlock_delay);
 
-    // Frequency profiles start just after time zero
+    // Frequency profiles
     if (config.reference_ppm != 0.0 || config.reference_drift != 0.0)
         reference.set_offset(reference.horizon() + 1, config.reference_ppm, config.reference_drift);
     if (config.oscillator_ppm != 0.0 || config.oscillator_drift != 0.0)
@@ -87,7 +87,7 @@ void Bench::settle() {
     }
     const Time now = scheduler.now();
 
-    // reset_sample falls at a clk_sample edge, so the next DAC words are of cycle 0
+    // Releases of reset_sample
     const Probe probe = device.probe();
     probed_ = probe.valid;
     if (probe.valid && probe.reset_sample != reset_sample_) {
@@ -101,7 +101,7 @@ void Bench::settle() {
         }
     }
 
-    // DAC pins, checked for data moving with the clock
+    // DAC pins and setup check
     for (int path = 0; path < 2; ++path) {
         if (pins.dac_clock[path] == before_.dac_clock[path]) continue;
         if (pins.dac_data[path] != before_.dac_data[path] || pins.dac_frame[path] != before_.dac_frame[path])
@@ -109,7 +109,7 @@ void Bench::settle() {
         dac[path].clock_edge(pins.dac_clock[path], pins.dac_data[path], pins.dac_frame[path], now);
     }
 
-    // PHY transmit sampling point; a PHY held in reset ignores its pins
+    // PHY transmit sampling, none while the PHY is in reset
     const bool phy_running = pins.phy_reset_n || !config.phy_waits_for_reset;
     if (pins.rgmii_tx_clock != before_.rgmii_tx_clock && phy_running) {
         const bool rising = pins.rgmii_tx_clock;

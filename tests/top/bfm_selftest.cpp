@@ -39,7 +39,7 @@ public:
     std::string name() const override { return "loopback"; }
 
     void evaluate(TopPins& pins, Time now) override {
-        // RGMII transmit launched on the receive clock edges, edge aligned
+        // RGMII echo, edge aligned
         if (pins.rgmii_rx_clock != last_rx_clock_) {
             last_rx_clock_ = pins.rgmii_rx_clock;
             pins.rgmii_tx_clock = pins.rgmii_rx_clock;
@@ -48,7 +48,7 @@ public:
         }
         pins.phy_reset_n = pins.board_reset_n;
 
-        // ADC pairs captured on both clock edges, the frame pin deciding the word
+        // ADC capture
         if (pins.adc_clock != last_adc_) {
             last_adc_ = pins.adc_clock;
             if (pins.adc_clock) {
@@ -61,7 +61,7 @@ public:
             }
         }
 
-        // DAC words on both edges of clk_sample, clock pair from clk_dac
+        // DAC serializer
         if (pins.sim_clk_sample != last_sample_) {
             last_sample_ = pins.sim_clk_sample;
             if (pins.sim_clk_sample) {
@@ -76,7 +76,7 @@ public:
         }
         pins.dac_clock[0] = settings_.dac_clock_from_sample ? pins.sim_clk_sample : pins.sim_clk_dac;
 
-        // Transmit enable follows the sample PLL lock, dropped after a delay
+        // Transmit enable after the lock
         if (pins.sim_sample_pll_locked) {
             unlocked_since_ = never;
             pins.dac_transmit_enable[0] = pins.dac_transmit_enable[1] = 1;
@@ -141,7 +141,7 @@ std::string text(const char* format, double value) {
 // Clock tree
 // ============================================================================
 
-// Edge statistics gathered while a bench runs
+// Edge statistics
 struct ClockWatch {
     Time last_reference = -1;
     Time last_sample_rise = -1;
@@ -188,7 +188,7 @@ struct ClockWatch {
     }
 };
 
-// Mean frequency from the first and last rising edge inside a window
+// Mean frequency over a window
 struct FrequencyMeter {
     Time from = 0;
     Time to = never;
@@ -215,7 +215,7 @@ struct FrequencyMeter {
 void clock_tests(Checks& checks) {
     std::printf("clock tree\n");
 
-    // Locked clocks with offsets on the oscillator and the PHY clock
+    // Locked clocks with offsets
     {
         Loopback device({});
         BenchConfig config;
@@ -245,7 +245,7 @@ void clock_tests(Checks& checks) {
         checks.expect(bench.pins.sim_sample_pll_locked && bench.pins.sim_eth_pll_locked, "both PLLs locked");
     }
 
-    // Reference 3% fast, and drifting
+    // Reference fast and drifting
     {
         Loopback device({});
         BenchConfig config;
@@ -270,7 +270,7 @@ void clock_tests(Checks& checks) {
                       text("%.1f Hz", sample) + text(" against %.1f Hz", expected));
     }
 
-    // Reference stopped for 5 us: free-running, unlock, relock
+    // Reference stopped for 5 us
     {
         Loopback device({});
         BenchConfig config;
@@ -302,7 +302,7 @@ void clock_tests(Checks& checks) {
                       text("shortest half period %.0f ps", static_cast<double>(watch.shortest_sample_half)));
     }
 
-    // Lock reported through the stop when the PLL is told never to unlock
+    // Lock held through a stop
     {
         Loopback device({});
         BenchConfig config;
@@ -343,7 +343,7 @@ void rgmii_tests(Checks& checks) {
     config.eth_rx_ppm = 80.0;
     Bench bench(device, config);
 
-    // Good, long gap, bad FCS, short, RX_ER, longest
+    // Frames with and without faults
     std::vector<Bytes> sent = {test_frame(46, 1), test_frame(286, 2), test_frame(100, 3),
                                test_frame(14, 4, false), test_frame(200, 5), test_frame(1500, 6)};
     sent[2][sent[2].size() - 1] ^= 0x01;
@@ -458,8 +458,7 @@ void adc_tests(Checks& checks) {
             if (frame_phase == 0) {
                 bool exact = device.adc_words.size() > 1500;
                 for (size_t n = 0; exact && n < device.adc_words.size(); ++n) {
-                    // The first launch may fall before the capture's first edge
-                    const uint64_t offset = device.adc_words[0] == (bench.adc.source(0) & 0x3FFF) ? 0 : 1;
+                                        const uint64_t offset = device.adc_words[0] == (bench.adc.source(0) & 0x3FFF) ? 0 : 1;
                     exact = device.adc_words[n] == (bench.adc.source(n + offset) & 0x3FFF);
                 }
                 // One cycle before the first launch can show no frame
@@ -503,8 +502,7 @@ void enable_tests(Checks& checks) {
 // Host against a C++ register responder
 // ============================================================================
 
-// Answers register requests: reads return the address inverted, addresses
-// at 0x800000 and above answer a bus error
+// Register responder, reads return the address inverted
 class Responder : public Device {
 public:
     std::string name() const override { return "responder"; }

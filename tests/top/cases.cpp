@@ -39,7 +39,7 @@ bool bring_up(Rig& rig, Checks& checks, Time limit) {
         limit);
     if (!checks.expect(ready, "PLLs locked and PHY out of reset", "at " + microseconds_text(bench.now()))) return false;
 
-    // The first request may meet the Ethernet domains still leaving reset
+    // First requests may meet the Ethernet resets
     while (bench.now() < limit) {
         const auto identity = rig.host.read(registers::identity, microseconds(50));
         if (identity && identity->status == status_done && identity->data == registers::identity_value) {
@@ -77,7 +77,7 @@ bool enable_transmit(Rig& rig, Checks& checks, Time limit) {
     return checks.expect(high, "both transmit enables set", "at " + microseconds_text(bench.now()));
 }
 
-// Zero data and frame low on both DACs over a window
+// DACs quiet over a window
 bool dac_quiet(const Bench& bench, Time from, Time to) {
     bool quiet = true;
     uint64_t seen = 0;
@@ -116,7 +116,7 @@ void register_access(Checks& checks, const RunOptions&) {
     checks.expect(version && version->data == registers::version_value && version->status == status_done,
                   "version register", version ? hex(version->data) : "");
 
-    // Scratch patterns, each read back in the same frame as its write
+    // Scratch patterns
     bool scratch = true;
     for (uint32_t pattern : {0xA5A5A5A5u, 0x5A5A5A5Au, 0xFFFFFFFFu, 0x00000001u, 0u}) {
         const auto answers = rig.host.transact({{command_write, registers::scratch, pattern, 0},
@@ -139,7 +139,7 @@ void register_access(Checks& checks, const RunOptions&) {
     checks.expect(outside && outside->status != status_done && outside->data == 0,
                   "address outside every block answers an error with zero");
 
-    // A long batch comes back in order
+    // Long batch
     std::vector<RegisterOperation> batch;
     for (int n = 0; n < 16; ++n) batch.push_back({command_read, n % 2 ? registers::identity : registers::version, 0, 0});
     batch.push_back({command_read, registers::unmapped, 0, 0});
@@ -155,7 +155,7 @@ void register_access(Checks& checks, const RunOptions&) {
 
 CaseRegistration register_access_case({"top_register_access", "register bus over RGMII", true, register_access});
 
-// Frames that must not be acted on, and requests back to back
+// Bad frames and minimum gaps
 void ethernet_errors(Checks& checks, const RunOptions&) {
     BenchConfig config;
     config.eth_rx_ppm = 100.0;
@@ -169,7 +169,7 @@ void ethernet_errors(Checks& checks, const RunOptions&) {
     checks.expect(!corrupt.front() && scratch && scratch->data == 0x11111111,
                   "request with a bad FCS neither answered nor acted on");
 
-    // Eight requests at the minimum gap, each answered with its own values
+    // Requests at the minimum gap
     std::vector<std::vector<RegisterOperation>> requests;
     for (uint32_t n = 0; n < 8; ++n)
         requests.push_back({{command_write, registers::scratch, 0x1000 + n, 0}, {command_read, registers::scratch, 0, 0}});
@@ -179,7 +179,7 @@ void ethernet_errors(Checks& checks, const RunOptions&) {
         if (answers[n] && (*answers[n])[1].data == 0x1000 + n) ++good;
     checks.expect(good == 8, "eight requests at the minimum gap answered in order", std::to_string(good) + " of 8");
 
-    // A bad frame between good ones costs only itself
+    // Bad frame between good ones
     std::vector<std::vector<RegisterOperation>> mixed = {{{command_read, registers::identity, 0, 0}}};
     const auto before = rig.host.pipeline(mixed, SendOptions{});
     const auto bad = rig.host.pipeline(mixed, SendOptions{true, true, minimum_gap}, microseconds(20));
@@ -216,7 +216,7 @@ void reference_loss(Checks& checks, Time unlock_delay) {
     checks.expect(delay <= mute_bound_loss, "mute within the specified 2.12 us", microseconds_text(delay));
     checks.expect(!bench.enables.dropped_between(enabled, fault), "no mute before the fault");
 
-    // A set is refused while the fault holds, a clear is always taken
+    // Enable writes during the fault
     const auto refused = must_write(rig, checks, registers::transmit_enable, 3);
     const auto cleared = must_write(rig, checks, registers::transmit_enable, 0);
     const auto state = must_read(rig, checks, registers::transmit_enable);
@@ -224,7 +224,7 @@ void reference_loss(Checks& checks, Time unlock_delay) {
                   "enable refused during the fault");
     checks.expect(cleared && cleared->status == status_done, "clear accepted during the fault");
 
-    // Cleared for good: the pins stay low after the reference returns
+    // Enables after the return
     bench.run_until(restart + microseconds(250));
     checks.expect(!bench.pins.dac_transmit_enable[0] && !bench.pins.dac_transmit_enable[1] &&
                       bench.enables.mute_delay(restart) == 0,
@@ -235,7 +235,7 @@ void reference_loss(Checks& checks, Time unlock_delay) {
 CaseRegistration reference_loss_case({"top_reference_loss", "DR-10, PLL reports the unlock", true,
                                       [](Checks& checks, const RunOptions&) { reference_loss(checks, 0); }});
 
-// The PLL keeps its lock output high, so the monitor alone must mute
+// Monitor alone, PLL lock held
 CaseRegistration reference_loss_monitor_case({"top_reference_loss_monitor", "DR-10, monitor alone", true,
                                               [](Checks& checks, const RunOptions&) {
                                                   reference_loss(checks, never);
@@ -281,7 +281,7 @@ CaseRegistration reference_close_case({"top_reference_half_percent", "DR-10, 0.5
 // Resets of one domain
 // ============================================================================
 
-// Framing stretch of one DAC that starts after a time
+// Framing stretch after a time
 const DacFraming* stretch_after(const DacModel& dac, Time time) {
     for (const DacSample& sample : dac.samples()) {
         if (sample.time < time) continue;
@@ -292,8 +292,7 @@ const DacFraming* stretch_after(const DacModel& dac, Time time) {
 }
 
 
-// Sample reset held from the register, released at eight phases of the
-// control clock against clk_sample, so that both DAC word phases are met
+// Sample reset at several release phases
 void sample_reset_alone(Checks& checks, const RunOptions& options) {
     BenchConfig config;
     config.oscillator_ppm = 37.0;
@@ -319,7 +318,7 @@ void sample_reset_alone(Checks& checks, const RunOptions& options) {
         checks.expect(!bench.pins.dac_transmit_enable[0] && !bench.pins.dac_transmit_enable[1],
                       "transmit enables cleared" + label);
 
-        // Step the release by 3 ns each time against the sample clock
+        // Release a little later each time
         bench.run_for(nanoseconds(3.0 * repeat));
         const auto release = must_write(rig, checks, registers::reset_hold, 0);
         const Time released = bench.now();
@@ -332,7 +331,7 @@ void sample_reset_alone(Checks& checks, const RunOptions& options) {
         if (!first || !second || bench.sample_releases().empty()) continue;
         ++phases_seen[first->phase];
 
-        // Latency from the release in DAC words, the same every time
+        // Latency in DAC words
         const Bench::Release& last = bench.sample_releases().back();
         latencies.push_back(static_cast<int64_t>(first->first_counter - last.counter[0]));
         latencies.push_back(static_cast<int64_t>(second->first_counter - last.counter[1]));
@@ -354,7 +353,7 @@ void sample_reset_alone(Checks& checks, const RunOptions& options) {
 CaseRegistration sample_reset_case({"top_sample_reset_alone", "DR-9, reset of clk_sample alone", true,
                                     sample_reset_alone});
 
-// The latency after a release against the figures of the unit specifications
+// Specified latency after a release
 void dac_latency(Checks& checks, const RunOptions&) {
     Rig rig(BenchConfig{});
     Bench& bench = rig.bench;
@@ -376,7 +375,7 @@ void dac_latency(Checks& checks, const RunOptions&) {
 
 CaseRegistration dac_latency_case({"top_dac_latency", "latency from reset release to the DAC", false, dac_latency});
 
-// The ADC reset must leave the transmit side untouched
+// ADC reset alone
 void adc_reset_alone(Checks& checks, const RunOptions&) {
     Rig rig(BenchConfig{});
     Bench& bench = rig.bench;
@@ -400,7 +399,7 @@ void adc_reset_alone(Checks& checks, const RunOptions&) {
 
 CaseRegistration adc_reset_case({"top_adc_reset_alone", "reset of clk_adc alone", true, adc_reset_alone});
 
-// Errors while the domain is in reset, then good answers, never the reverse
+// Errors first, then answers
 bool errors_then_answers(const std::vector<RegisterOperation>& answers, size_t from, size_t to, size_t& errors) {
     errors = 0;
     bool answered = false;
@@ -415,8 +414,7 @@ bool errors_then_answers(const std::vector<RegisterOperation>& answers, size_t f
     return answered;
 }
 
-// A sample-domain register refused during the reset and taken in the first
-// cycles after it, reached by reads queued right behind the release
+// Sample-domain access around a reset
 void sample_first_access(Checks& checks, const RunOptions&) {
     Rig rig(BenchConfig{});
     if (!bring_up(rig, checks)) return;
@@ -442,7 +440,7 @@ void sample_first_access(Checks& checks, const RunOptions&) {
                   std::to_string(errors) + " errors of 24");
     checks.expect((*answers)[25].status == status_done, "write right after the release taken");
 
-    // The value applied through its event is read back once it has landed
+    // Read back after the event
     rig.bench.run_for(microseconds(5));
     const auto value = must_read(rig, checks, threshold);
     checks.expect(value && value->status == status_done && value->data == 3000, "threshold written after the release",
@@ -452,8 +450,7 @@ void sample_first_access(Checks& checks, const RunOptions&) {
 CaseRegistration sample_first_access_case({"top_sample_first_access", "access in the first cycles after reset_sample",
                                            false, sample_first_access});
 
-// The Ethernet domains held and released inside one request frame, with
-// more requests following back to back
+// Ethernet hold inside one request
 void ethernet_reset_alone(Checks& checks, uint32_t hold, const std::string& name) {
     BenchConfig config;
     config.eth_rx_ppm = -70.0;
@@ -469,7 +466,7 @@ void ethernet_reset_alone(Checks& checks, uint32_t hold, const std::string& name
     for (size_t n = 1; good && n < 7; ++n) good = (*answers)[n].data == registers::version_value;
     checks.expect(good, name + " held and released inside one request, all answered");
 
-    // Requests right behind it: the first one may be lost, none may be wrong
+    // Requests behind the release
     int answered = 0;
     for (int n = 0; n < 6; ++n) {
         const auto read = rig.host.read(registers::identity, microseconds(30));
@@ -491,8 +488,7 @@ CaseRegistration eth_rx_reset_case({"top_eth_rx_reset_alone", "reset of clk_eth_
                                         ethernet_reset_alone(checks, registers::hold_eth_rx, "clk_eth_rx");
                                     }});
 
-// clk_ctl cannot be reset without clk_eth: the oscillator stops, so the
-// Ethernet PLL unlocks and both domains reset while clk_sample runs on
+// Oscillator stop, resetting clk_ctl and clk_eth
 void oscillator_loss(Checks& checks, const RunOptions&) {
     Rig rig(BenchConfig{});
     Bench& bench = rig.bench;
@@ -509,7 +505,7 @@ void oscillator_loss(Checks& checks, const RunOptions&) {
     checks.expect(bench.dac[0].framing().size() == stretches && bench.dac[1].framing().size() == stretches,
                   "sample domain runs on, DAC framing unbroken");
 
-    // The system block is back at its reset values
+    // System block at reset values
     bool answered = false;
     while (!answered && bench.now() < fault + microseconds(300)) answered = rig.host.read(registers::identity).has_value();
     checks.expect(answered, "register bus answers after the reset", microseconds_text(bench.now()));

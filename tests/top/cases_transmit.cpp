@@ -19,11 +19,10 @@ constexpr int pulse_length = 128;
 constexpr uint16_t unity_gain = 0x8000;
 constexpr int slot_symbols = 255;
 
-// Carrier offsets of each path, spread over the 5 MHz span
+// Carrier offsets
 double carrier_frequency(int path, int carrier) { return -2.1e6 + 0.6e6 * carrier + 25e3 * path; }
 
-// Gain of one table entry: unity on tap 0 with a slope and a small phase
-// turn, a little of the same on tap 1, zero on the others
+// Table variants
 flagtail::Sample table_gain(int variant, int tap, int entry) {
     if (variant == 0) return {tap == 0 ? 32768 : 0, 0};
     if (tap == 0) return {32768 - 40 * entry, 12 * entry - 1500};
@@ -39,7 +38,7 @@ uint32_t bank_register(int path, uint32_t offset) {
     return registers::path_base[path] + registers::table_bank_state + offset;
 }
 
-// Polls the bank status until the condition holds
+// Bank status poll
 std::optional<uint32_t> wait_bank(Rig& rig, int path, uint32_t mask, uint32_t value, Time limit) {
     const Time end = rig.bench.now() + limit;
     while (rig.bench.now() < end) {
@@ -50,7 +49,7 @@ std::optional<uint32_t> wait_bank(Rig& rig, int path, uint32_t mask, uint32_t va
     return std::nullopt;
 }
 
-// Writes every entry of the inactive bank, I word then Q word
+// Inactive bank write
 bool write_table(Rig& rig, Checks& checks, int path, int variant, flagtail::Predistorter& model, int bank) {
     std::vector<RegisterOperation> batch;
     bool good = true;
@@ -73,7 +72,7 @@ bool write_table(Rig& rig, Checks& checks, int path, int variant, flagtail::Pred
                                    " of path " + std::to_string(path));
 }
 
-// Reads the inactive bank back through the window and compares it
+// Inactive bank read-back
 bool read_table(Rig& rig, Checks& checks, int path, const flagtail::Predistorter& model, int bank) {
     int wrong = 0;
     int unanswered = 0;
@@ -104,7 +103,7 @@ bool read_table(Rig& rig, Checks& checks, int path, const flagtail::Predistorter
                          std::to_string(wrong) + " entries differ, " + std::to_string(unanswered) + " reads lost");
 }
 
-// Swap to the written bank, then confirm it, so the other bank is writable
+// Swap and confirm
 bool swap_and_confirm(Rig& rig, Checks& checks, int path, int& active) {
     const auto swap = must_write(rig, checks, bank_register(path, registers::bank_control), registers::bank_request_swap);
     if (!swap) return false;
@@ -128,7 +127,7 @@ bool swap_and_confirm(Rig& rig, Checks& checks, int path, int& active) {
                          "path " + std::to_string(path) + " confirmed and writable");
 }
 
-// Hann pulse with a centre tap of one, into the inactive pulse bank, swapped in
+// Hann pulse, swapped in
 bool load_pulse(Rig& rig, Checks& checks, int path, flagtail::PeakCancellation& model, int& active) {
     const uint32_t state = registers::path_base[path] + registers::pulse_bank_state;
     const auto status = rig.host.read(state + registers::bank_status);
@@ -180,16 +179,14 @@ struct Setup {
         flagtail::PeakCancellation(flagtail::PeakCancellationConfig{pulse_length, 4})};
     std::array<int, 2> active = {0, 0};
     std::array<int, 2> pulse_active = {0, 0};
-    uint32_t play = 0;  // first symbol that the carriers play
+    uint32_t play = 0;
 };
 
-// Unity tables live on both paths, eight carriers configured on each, and the
-// symbol at which the carriers start to play
+// Tables, pulses and carriers
 bool set_up_traffic(Rig& rig, Checks& checks, Traffic& traffic, Setup& setup) {
     if (!bring_up(rig, checks)) return false;
 
-    // The timeline starts at a sample reset of its own, with the event log
-    // empty and the banks recorded at count 0
+    // Timeline from a sample reset of its own
     must_write(rig, checks, registers::reset_hold, registers::hold_sample);
     must_write(rig, checks, registers::reset_hold, 0);
     rig.bench.run_for(microseconds(5));
@@ -198,7 +195,7 @@ bool set_up_traffic(Rig& rig, Checks& checks, Traffic& traffic, Setup& setup) {
     for (const LogRecord& record : traffic.records()) loaded += record.count == 0 && (record.kind == 2 || record.kind == 3);
     checks.expect(loaded == 4, "four bank records at count 0", std::to_string(loaded));
 
-    // A slip seen while the observation crossing started freezes the tables
+    // A startup slip freezes the tables
     must_write(rig, checks, registers::observation_register, 2);
     const auto observation = must_read(rig, checks, registers::observation_register);
     if (!checks.expect(observation && (observation->data & 0x3) == 0x1, "observation valid with no slip",
@@ -224,12 +221,12 @@ bool set_up_traffic(Rig& rig, Checks& checks, Traffic& traffic, Setup& setup) {
                 !traffic.drain_log(checks))
                 return false;
 
-    // Taken at the next slot boundary, which is muted, then played from the one after
+    // Muted slot, then play
     setup.play = (traffic.symbol_count() / slot_symbols + 2) * slot_symbols;
     return true;
 }
 
-// Compares both paths from the release to the last complete DAC sample
+// Both paths against the reference
 void compare_paths(Rig& rig, Checks& checks, Traffic& traffic, const Setup& setup, uint64_t first_symbol) {
     Bench& bench = rig.bench;
     if (!traffic.drain_log(checks)) return;
@@ -238,7 +235,7 @@ void compare_paths(Rig& rig, Checks& checks, Traffic& traffic, const Setup& setu
     if (bench.sample_releases().empty()) return;
 
     const uint64_t latency = 2 * (pulse_length / 2 + 13) + 16 + 2;
-    const uint64_t first = first_symbol * 20000 / 9;  // sample of the first symbol tick of interest
+    const uint64_t first = first_symbol * 20000 / 9;
     for (int path = 0; path < 2; ++path) {
         const std::vector<ExpectedSample>& expected = streams[path];
         const uint64_t origin = bench.sample_releases().back().counter[path] + latency;
@@ -256,7 +253,7 @@ void compare_paths(Rig& rig, Checks& checks, Traffic& traffic, const Setup& setu
     }
 }
 
-// Runs until the symbol count reaches the target
+// Run to a symbol
 bool run_to_symbol(Rig& rig, Checks& checks, Traffic& traffic, uint32_t symbol) {
     const Time limit = rig.bench.now() + microseconds(60.0 * (symbol - traffic.symbol_count() + 2));
     while (traffic.symbol_count() < symbol && rig.bench.now() < limit) rig.bench.run_for(microseconds(50));
@@ -267,7 +264,7 @@ bool run_to_symbol(Rig& rig, Checks& checks, Traffic& traffic, uint32_t symbol) 
 // Cases
 // ============================================================================
 
-// Eight carriers on each path from blocks of 16 symbols, compared word for word
+// Sixteen carriers
 void carrier_traffic(Checks& checks, const RunOptions& options) {
     BenchConfig config;
     config.oscillator_ppm = 30.0;
@@ -295,7 +292,7 @@ void carrier_traffic(Checks& checks, const RunOptions& options) {
 CaseRegistration carrier_traffic_case({"top_carrier_traffic", "16 carriers, both paths word for word", true,
                                        carrier_traffic});
 
-// A dropped, a late, a far-ahead and an old-epoch block among good ones
+// Dropped, late, far-ahead and old blocks
 void fifo_faults(Checks& checks, const RunOptions&) {
     Rig rig(BenchConfig{});
     Traffic traffic(rig);
@@ -305,28 +302,28 @@ void fifo_faults(Checks& checks, const RunOptions&) {
     const uint32_t play = setup.play;
     const uint16_t epoch = traffic.epoch();
 
-    // Carrier 0: good, lost to its FCS, good again at its own stamp
+    // Carrier 0, a block lost to its FCS
     traffic.send(traffic.block(0, 0, play, 8, epoch));
     traffic.send(traffic.block(0, 0, play + 8, 24, epoch), true);
     traffic.send(traffic.block(0, 0, play + 32, 8, epoch));
 
-    // Carrier 2: stamped 2048 ahead of a live slot, which it would overwrite
+    // Carrier 2, a block 2048 ahead of a live slot
     traffic.send(traffic.block(0, 2, play, 8, epoch));
     traffic.send(traffic.block(0, 2, play + 2048, 8, epoch));
 
-    // Carrier 3: an old epoch, then a good block
+    // Carrier 3, an old epoch
     traffic.send(traffic.block(0, 3, play, 8, static_cast<uint16_t>(epoch - 1)));
     traffic.send(traffic.block(0, 3, play + 20, 8, epoch));
 
-    // Path 1 plays all eight carriers as a reference
+    // Path 1 unchanged
     for (int carrier = 0; carrier < 8; ++carrier) traffic.send(traffic.block(1, carrier, play, 40, epoch));
 
-    // Carrier 1: a block whose stamp has passed by the time it arrives
+    // Carrier 1, a late block
     if (!run_to_symbol(rig, checks, traffic, play + 4)) return;
     traffic.send(traffic.block(0, 1, play + 2, 8, epoch));
     traffic.send(traffic.block(0, 1, play + 30, 8, epoch));
 
-    // Verdicts the carrier FIFO must reach
+    // Planned verdicts
     using flagtail::BlockVerdict;
     const std::vector<SentBlock>& sent = traffic.blocks();
     checks.expect(sent[4].verdict == BlockVerdict::Ahead && sent[5].verdict == BlockVerdict::OldEpoch &&
@@ -342,8 +339,7 @@ void fifo_faults(Checks& checks, const RunOptions&) {
 
 CaseRegistration fifo_faults_case({"top_fifo_faults", "DR-8, dropped, late, ahead and old blocks", true, fifo_faults});
 
-// During traffic: a second table swapped in at a stated count, a threshold
-// written, all with the control clock drifting against clk_sample
+// Swap and host write during traffic
 void bank_swap_drift(Checks& checks, const RunOptions& options) {
     BenchConfig config;
     config.oscillator_ppm = -40.0;
@@ -359,12 +355,12 @@ void bank_swap_drift(Checks& checks, const RunOptions& options) {
         for (int carrier = 0; carrier < 8; ++carrier) traffic.send(traffic.block(path, carrier, setup.play, 80, epoch));
     if (!run_to_symbol(rig, checks, traffic, setup.play + 4)) return;
 
-    // Second table into the inactive bank of path 0 while the first plays
+    // Second table on path 0
     const int inactive = setup.active[0] ^ 1;
     if (!write_table(rig, checks, 0, 1, setup.tables[0], inactive)) return;
     if (!read_table(rig, checks, 0, setup.tables[0], inactive)) return;
 
-    // Swap at a stated count about 40 us ahead, then back to as soon as possible
+    // Swap at a stated count
     const uint64_t at = rig.bench.device.probe().sample_count + 1600;
     must_write(rig, checks, registers::event_time_low, static_cast<uint32_t>(at));
     must_write(rig, checks, registers::event_time_high, static_cast<uint32_t>(at >> 32));
@@ -373,10 +369,10 @@ void bank_swap_drift(Checks& checks, const RunOptions& options) {
     must_write(rig, checks, registers::event_control, 1);
     checks.expect(swap && swap->status == status_done, "swap at a stated count taken");
 
-    // A staged host write on path 1 while the swap is on its way
+    // Host write on path 1
     must_write(rig, checks, registers::path_base[1] + registers::cfr_threshold, 40000);
 
-    // Well past the swap, while the carriers still play
+    // Past the swap
     const uint32_t after = static_cast<uint32_t>(at * 9 / 20000) + 10;
     checks.expect(after < setup.play + 50, "swap falls inside the blocks", std::to_string(after));
     if (!run_to_symbol(rig, checks, traffic, after)) return;
@@ -403,8 +399,7 @@ void bank_swap_drift(Checks& checks, const RunOptions& options) {
 CaseRegistration bank_swap_case({"top_bank_swap_drift", "DR-4, swap and host write during traffic", true,
                                  bank_swap_drift});
 
-// Writes the inactive bank in batches while a fault is planted after the
-// first few, and reports how many batches were refused
+// Table write with a fault, batches refused
 int write_table_through_fault(Rig& rig, int path, int variant, const std::function<void()>& fault) {
     int refused = 0;
     int batches = 0;
@@ -427,9 +422,7 @@ int write_table_through_fault(Rig& rig, int path, int variant, const std::functi
     return refused;
 }
 
-// DR-5: the reference lost for 5 us in the middle of a table write, once
-// with each bank live; the live bank stays live and the half-written one
-// never goes live
+// Reference lost during a table write
 void reference_drop_write(Checks& checks, const RunOptions&) {
     Rig rig(BenchConfig{});
     Bench& bench = rig.bench;
@@ -467,17 +460,17 @@ void reference_drop_write(Checks& checks, const RunOptions&) {
                                     record.data == static_cast<uint32_t>(live));
         checks.expect(recorded, "live bank loaded at count 0 after the release" + label);
 
-        // The restart of the observation crossing froze the tables; clear it as the firmware would
+        // The crossing restart froze the tables, cleared as the firmware would
         must_write(rig, checks, registers::observation_register, 2);
 
-        // Finish the table, swap it in and confirm, so the other bank is live next
+        // Other bank live next
         flagtail::Predistorter& model = setup.tables[0];
         if (!write_table(rig, checks, 0, round + 1, model, live ^ 1)) return;
         if (!read_table(rig, checks, 0, model, live ^ 1)) return;
         if (!swap_and_confirm(rig, checks, 0, setup.active[0])) return;
     }
 
-    // The carriers were disabled by the resets; play them again on the last table
+    // Carriers again after the resets
     if (!enable_transmit(rig, checks)) return;
     for (int path = 0; path < 2; ++path)
         for (int carrier = 0; carrier < 8; ++carrier)
@@ -495,8 +488,7 @@ void reference_drop_write(Checks& checks, const RunOptions&) {
 CaseRegistration reference_drop_case({"top_reference_drop_write", "DR-5, reference lost during a table write", false,
                                       reference_drop_write});
 
-// DR-5: clk_ctl reset, with clk_eth, in the middle of a table write while
-// the carriers play; the sample domain and the live bank carry on
+// Control reset during a table write
 void control_reset_write(Checks& checks, const RunOptions&) {
     Rig rig(BenchConfig{});
     Bench& bench = rig.bench;
@@ -530,7 +522,7 @@ void control_reset_write(Checks& checks, const RunOptions&) {
                   "live bank kept through the control reset", status ? hex(status->data) : "");
     checks.expect(status && (status->data >> 16) == 0, "no rollback after the control reset");
 
-    // New blocks after the reset play on the live bank
+    // New blocks after the reset
     const uint32_t again = traffic.symbol_count() + 12;
     for (int path = 0; path < 2; ++path)
         for (int carrier = 0; carrier < 8; ++carrier) traffic.send(traffic.block(path, carrier, again, 16, epoch));
@@ -541,9 +533,7 @@ void control_reset_write(Checks& checks, const RunOptions&) {
 CaseRegistration control_reset_case({"top_control_reset_write", "DR-5, clk_ctl reset during a table write", true,
                                      control_reset_write});
 
-// clk_sample reset alone while the carriers play: the old timeline matches
-// up to the reset, the new epoch refuses old blocks, and the carriers set
-// again play the new timeline word for word
+// Sample reset in mid-traffic
 void sample_reset_traffic(Checks& checks, const RunOptions&) {
     Rig rig(BenchConfig{});
     Bench& bench = rig.bench;
@@ -557,7 +547,7 @@ void sample_reset_traffic(Checks& checks, const RunOptions&) {
     if (!run_to_symbol(rig, checks, traffic, setup.play + 20)) return;
     compare_paths(rig, checks, traffic, setup, setup.play);
 
-    // Reset in mid-traffic, with an access in the first cycles after it
+    // Reset and first access
     for (DacModel& dac : bench.dac) dac.keep_words = true;
     const auto held = must_write(rig, checks, registers::reset_hold, registers::hold_sample);
     const Time reset_at = bench.now();
@@ -572,7 +562,7 @@ void sample_reset_traffic(Checks& checks, const RunOptions&) {
                   "new epoch and the live bank right after the release",
                   answers ? std::to_string((*answers)[1].data) + ", " + hex((*answers)[2].data) : "no answer");
 
-    // The carriers were cleared; set them again and send a block of the old epoch first
+    // Carriers again, one block of the old epoch
     must_write(rig, checks, registers::observation_register, 2);
     if (!enable_transmit(rig, checks) || !traffic.drain_log(checks)) return;
     for (int path = 0; path < 2; ++path)
@@ -593,8 +583,7 @@ void sample_reset_traffic(Checks& checks, const RunOptions&) {
 CaseRegistration sample_reset_traffic_case({"top_sample_reset_traffic", "reset of clk_sample alone in mid-traffic",
                                             true, sample_reset_traffic});
 
-// The event log after the board reset: the banks recorded at count 0 and
-// no overflow, so that the first timeline can be replayed
+// Event log after the board reset
 void event_log_startup(Checks& checks, const RunOptions&) {
     Rig rig(BenchConfig{});
     Traffic traffic(rig);
@@ -615,7 +604,7 @@ void event_log_startup(Checks& checks, const RunOptions&) {
 CaseRegistration event_log_case({"top_event_log_startup", "event log after the board reset", true,
                                  event_log_startup});
 
-// Peak-cancellation registers against the model after peaks on both paths
+// Peak-cancellation registers
 void cfr_registers(Checks& checks, const RunOptions&) {
     Rig rig(BenchConfig{});
     Traffic traffic(rig);

@@ -177,7 +177,7 @@ void Pll::step_output(Output& output) {
         return;
     }
 
-    // Reference stopped: keep the last period, offset by the free-running error
+    // Free run after a stop
     const double multiplier = output.multiplier;
     output.free_period = edge.period / multiplier / (1.0 + free_run_ppm_ * 1e-6);
     output.free_time = edge.time + edge.period * (1.0 + output.phase / multiplier);
@@ -193,8 +193,7 @@ void PllOutput::advance() {
     pll_.step_output(output);
 }
 
-// Lock pin: rises after lock_time, falls where the first missing reference
-// edge was due, rises again one reference period after the relocked start
+// Lock pin
 Time PllLock::next_edge() { return to_time(pll_.lock_change_); }
 
 void PllLock::advance() {
@@ -215,7 +214,7 @@ void PllLock::advance() {
         return;
     }
 
-    // Watch one reference period per event until a stop shows
+    // One reference period per event
     while (true) {
         const RisingEdge& edge = pll.reference_.rising(pll.lock_scan_);
         const bool ignored_stop = edge.stop_after && pll.unlock_delay_ == never;

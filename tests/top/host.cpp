@@ -1,6 +1,6 @@
 // ============================================================================
 // host.cpp
-// Network host talking to the FPGA through the PHY model
+// Network host reaching the FPGA through the PHY model
 // ============================================================================
 #include "host.hpp"
 

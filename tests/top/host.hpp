@@ -1,6 +1,6 @@
 // ============================================================================
 // host.hpp
-// Network host talking to the FPGA through the PHY model
+// Network host reaching the FPGA through the PHY model
 // ============================================================================
 #pragma once
 

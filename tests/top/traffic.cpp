@@ -93,14 +93,14 @@ std::array<std::vector<ExpectedSample>, 2> Traffic::expected(
     std::array<std::vector<ExpectedSample>, 2> streams;
     std::array<ReferencePath, 2> paths = {ReferencePath(tables[0], pulses[0]), ReferencePath(tables[1], pulses[1])};
 
-    // Only what happened after the last release of reset_sample
+    // Since the last release
     const auto& releases = rig_.bench.sample_releases();
     const Time release = releases.empty() ? 0 : releases.back().time;
     std::vector<SentBlock> pending;
     for (const SentBlock& sent : blocks_)
         if (sent.sent_at > release) pending.push_back(sent);
 
-    // Carrier writes are held per carrier until the control word commits them
+    // Carrier sets by their control word
     std::array<std::array<flagtail::CarrierSettings, 8>, 2> staged{};
     std::array<std::array<std::multimap<uint64_t, flagtail::CarrierSettings>, 8>, 2> committed;
     for (const LogRecord& record : records_) {
@@ -177,7 +177,7 @@ std::array<std::vector<ExpectedSample>, 2> Traffic::expected(
     }
     for (int path = 0; path < 2; ++path) model_peaks_[path] = paths[path].cancellation().counts().detected;
     if (plant == "model-word" && !streams[0].empty()) {
-        // Flip the LSB of the I word of the first nonzero sample past the middle
+        // Planted word
         for (size_t n = streams[0].size() / 2; n < streams[0].size(); ++n)
             if (streams[0][n].i != 0) {
                 streams[0][n].i ^= 1;

@@ -31,7 +31,7 @@ void VerilatedTop::close() {
     if (!top_) return;
     top_->final();
 #if VM_COVERAGE
-    // One file per design instance, merged by the make target
+    // One file per instance
     static int instance = 0;
     const char* directory = std::getenv("TB_COVERAGE_DIR");
     if (directory)
@@ -40,7 +40,7 @@ void VerilatedTop::close() {
     top_.reset();
 }
 
-// Signal names follow the clock and timebase sections of the interface
+// Probed signals
 Probe VerilatedTop::probe() const {
     Probe probe;
     probe.valid = true;
