@@ -61,6 +61,9 @@ $(TB_BUILD)/stub/tb_top: $(TB_SOURCES) $(TB_HEADERS) $(TB_DIR)/stub/flagtail_top
 	$(VERILATOR_TB) --Mdir $(dir $@) $(abspath $(TB_DIR)/stub/flagtail_top.sv) $(TB_SOURCES) \
 	    > $(dir $@)/verilator.log 2>&1 || { tail -40 $(dir $@)/verilator.log; exit 1; }
 
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
 
 # Short cases for CI
 tb-top: $(TB_BUILD)/design/tb_top
@@ -70,7 +73,8 @@ tb-top: $(TB_BUILD)/design/tb_top
 tb-top-full: $(TB_BUILD)/design/tb_top
 	timeout 3600 $< --full
 
-# Line coverage of the RTL over every case, against the release floor of 90%
+# Line coverage of the RTL over every case, against the release floor of 90%.
+# The cases may fail here; only the coverage decides.
 TB_COVERAGE := $(TB_BUILD)/coverage
 
 $(TB_COVERAGE)/tb_top: $(TB_SOURCES) $(TB_HEADERS) $(shell find rtl -name '*.sv' 2>/dev/null) tb-model
@@ -105,9 +109,7 @@ tb-stub: $(TB_BUILD)/stub/tb_top
 	@grep -q '^0 passed, [1-9][0-9]* failed$$' $(TB_BUILD)/stub/cases.log || \
 	    { echo "tb-stub: a case passed against the port-list stand-in"; exit 1; }
 
-CHECKS += tb-stub
-
-CHECKS       += tb-top
+CHECKS       += tb-stub tb-top
 RELEASE_RUNS += tb-top-full tb-top-coverage tb-top-planted
 
 .PHONY: tb-bfm tb-model tb-top tb-top-full tb-top-coverage tb-top-planted tb-stub
