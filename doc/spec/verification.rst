@@ -261,6 +261,19 @@ results are those of ``runs/tb-top-main``.
      - As above.
      - --
      - yes
+   * - top_adc_slip
+     - ADC clock free-running 10 ppm fast, slip bit cleared after the start
+       and watched every 50 us.
+     - Slip flagged within 1.6 ms, gain tables frozen and a swap refused.
+     - DR-6
+     - yes
+   * - top_adc_phases
+     - ADC clock locked to the reference at phases 0.1, 0.35, 0.6 and 0.85
+       of its period, the ADC restarted once at each.
+     - Observation valid after the restart, no slip in 1.5 ms (3 ms in the
+       full run).
+     - DR-6
+     - yes
    * - top_oscillator_loss
      - Oscillator stopped for 3 us, which unlocks the Ethernet PLL and
        resets ``clk_ctl`` with ``clk_eth``.
@@ -336,9 +349,11 @@ Not covered
 The items below are not covered by the bench. Each is listed with its
 reason.
 
-* DR-6 and DR-7, the observation restarts, slips and the selector write
-  during a capture, need the ADC driven from the DAC words through the
-  channel model. The ADC model sends mid-scale only.
+* The rest of DR-6 and all of DR-7, the re-estimation of the alignment and
+  the selector write during a capture, need the ADC driven from the DAC
+  words through the channel model and the firmware running. The ADC model
+  sends mid-scale only, so the bench checks the slip flag and the freeze
+  and no adaptation.
 * A reset of ``clk_ctl`` alone. The oscillator stop resets ``clk_ctl``
   together with ``clk_eth``, because the documents give no way to reset
   ``clk_ctl`` alone.

@@ -488,6 +488,65 @@ CaseRegistration eth_rx_reset_case({"top_eth_rx_reset_alone", "reset of clk_eth_
                                         ethernet_reset_alone(checks, registers::hold_eth_rx, "clk_eth_rx");
                                     }});
 
+// ============================================================================
+// Observation crossing slips
+// ============================================================================
+
+// Slip bit cleared after the start, then watched every 50 us
+Time first_slip(Rig& rig, Checks& checks, Time window) {
+    must_write(rig, checks, registers::observation_register, 2);
+    const Time cleared = rig.bench.now();
+    while (rig.bench.now() < cleared + window) {
+        rig.bench.run_for(microseconds(50));
+        const auto observation = rig.host.read(registers::observation_register);
+        if (observation && observation->status == status_done && (observation->data & 2)) return rig.bench.now() - cleared;
+    }
+    return never;
+}
+
+// A free-running ADC clock 10 ppm fast slips one sample every 1.25 ms, and
+// the slip freezes the gain tables
+void adc_slip(Checks& checks, const RunOptions&) {
+    BenchConfig config;
+    config.adc_locked_to_reference = false;
+    config.adc_ppm = 10.0;
+    Rig rig(config);
+    if (!bring_up(rig, checks)) return;
+    rig.bench.run_for(microseconds(100));
+
+    const Time slip = first_slip(rig, checks, microseconds(1600));
+    checks.expect(slip != never, "slip flagged within 1.6 ms of a 10 ppm drift", microseconds_text(slip));
+    const uint32_t status_address = registers::path_base[0] + registers::table_bank_state + registers::bank_status;
+    const auto status = must_read(rig, checks, status_address);
+    const auto swap = must_write(rig, checks, registers::path_base[0] + registers::table_bank_state, 1);
+    checks.expect(status && (status->data & (1u << 8)) && swap && swap->status != status_done,
+                  "tables frozen and a swap refused after the slip", status ? hex(status->data) : "");
+}
+
+CaseRegistration adc_slip_case({"top_adc_slip", "DR-6, 10 ppm ADC drift", true, adc_slip});
+
+// A locked ADC clock at four phases, restarted once at each, never slips
+void adc_phases(Checks& checks, const RunOptions& options) {
+    for (double phase : {0.1, 0.35, 0.6, 0.85}) {
+        BenchConfig config;
+        config.adc_phase = phase;
+        Rig rig(config);
+        const std::string label = " at ADC phase " + std::to_string(phase).substr(0, 4);
+        if (!bring_up(rig, checks)) return;
+        rig.bench.run_for(microseconds(100));
+        must_write(rig, checks, registers::reset_hold, registers::hold_adc);
+        must_write(rig, checks, registers::reset_hold, 0);
+        rig.bench.run_for(microseconds(20));
+        const auto restarted = must_read(rig, checks, registers::observation_register);
+        checks.expect(restarted && (restarted->data & 1), "observation valid after an ADC restart" + label,
+                      restarted ? hex(restarted->data) : "");
+        const Time slip = first_slip(rig, checks, microseconds(options.full ? 3000 : 1500));
+        checks.expect(slip == never, "no slip with the ADC clock locked" + label, microseconds_text(slip));
+    }
+}
+
+CaseRegistration adc_phases_case({"top_adc_phases", "DR-6, restarts at four ADC clock phases", true, adc_phases});
+
 // Oscillator stop, resetting clk_ctl and clk_eth
 void oscillator_loss(Checks& checks, const RunOptions&) {
     Rig rig(BenchConfig{});
