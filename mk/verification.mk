@@ -41,7 +41,7 @@ TB_JOBS     ?= 4
 VERILATOR_TB = verilator --cc --exe --build -j $(TB_JOBS) --no-timing --pins-inout-enables \
                -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP -DFLAGTAIL_SIM --top-module flagtail_top \
                -CFLAGS "$(TB_CXXFLAGS) -I$(abspath $(TB_DIR)) -I$(abspath model/include) -I$(abspath firmware/dsp)" \
-               -LDFLAGS "$(TB_MODEL)" -o tb_top $(abspath $(TB_DIR)/probes.vlt)
+               -LDFLAGS "$(TB_MODEL)" -MAKEFLAGS OPT_FAST=-O2 -o tb_top $(abspath $(TB_DIR)/probes.vlt)
 
 # Reference model library, rebuilt by its own makefile when stale
 tb-model:
