@@ -194,9 +194,10 @@ results are those of ``runs/tb-top-main``.
      - yes
    * - top_ethernet_errors
      - A write with a bad FCS, eight requests at the minimum gap, a bad
-       frame between two good ones.
-     - The bad frames neither answered nor acted on, every good request
-       answered with its own values.
+       frame between two good ones, a request left short as a runt.
+     - The bad frames and the runt neither answered nor acted on, every good
+       request answered with its own values, ``fcs_errors`` 2 and ``runts``
+       1.
      - --
      - yes
    * - top_reference_loss
@@ -294,7 +295,9 @@ results are those of ``runs/tb-top-main``.
        stamped 2048 ahead onto a live slot, a block of the previous epoch
        and a block sent after its stamp has passed. Path 1 plays normally.
      - Verdicts as planned and none ambiguous, DAC words of both paths
-       equal to the reference, which plays zeros for every dropped block.
+       equal to the reference, which plays zeros for every dropped block,
+       block counters of path 0 at 5 written, 1 old epoch, 1 late, 1 ahead,
+       0 refused, and of path 1 at 8 written.
      - DR-8
      - yes
    * - top_bank_swap_drift
@@ -357,8 +360,7 @@ reason.
 * A reset of ``clk_ctl`` alone. The oscillator stop resets ``clk_ctl``
   together with ``clk_eth``, because the documents give no way to reset
   ``clk_ctl`` alone.
-* The carrier FIFO counters, whose registers are left to the Ethernet
-  section, which is not yet written.
+* The per-carrier gap counters of the carrier FIFO reader.
 
 Checkers on bad input
 ---------------------

@@ -185,6 +185,16 @@ void ethernet_errors(Checks& checks, const RunOptions&) {
     const auto bad = rig.host.pipeline(mixed, SendOptions{true, true, minimum_gap}, microseconds(20));
     const auto after = rig.host.pipeline(mixed, SendOptions{});
     checks.expect(before.front() && !bad.front() && after.front(), "frames around a bad one answered");
+
+    // A request left short of 64 bytes is a runt and is not acted on
+    const auto runt = rig.host.pipeline({{{command_write, registers::scratch, 0x0BAD0BAD, 0}}},
+                                        SendOptions{false, false, minimum_gap}, microseconds(20));
+    const auto counters = rig.host.transact({{command_read, registers::scratch, 0, 0},
+                                             {command_read, registers::mac_fcs_errors, 0, 0},
+                                             {command_read, registers::mac_runts, 0, 0}});
+    checks.expect(!runt.front() && counters && (*counters)[0].data == 0x1007, "runt neither answered nor acted on");
+    checks.expect(counters && (*counters)[1].data == 2 && (*counters)[2].data == 1, "FCS errors and runts counted",
+                  counters ? std::to_string((*counters)[1].data) + " and " + std::to_string((*counters)[2].data) : "");
     checks.expect(rig.host.bad_frames() == 0, "no bad frame from the FPGA", std::to_string(rig.host.bad_frames()));
 }
 

@@ -335,6 +335,25 @@ void fifo_faults(Checks& checks, const RunOptions&) {
 
     if (!run_to_symbol(rig, checks, traffic, play + 64)) return;
     compare_paths(rig, checks, traffic, setup, play);
+
+    // Block counters of both paths
+    const std::array<std::array<uint32_t, 5>, 2> expected = {{{5, 1, 1, 1, 0}, {8, 0, 0, 0, 0}}};
+    for (int path = 0; path < 2; ++path) {
+        const uint32_t base = registers::path_base[path];
+        const auto counters = rig.host.transact({{command_read, base + registers::fifo_blocks_written, 0, 0},
+                                                 {command_read, base + registers::fifo_old_epoch, 0, 0},
+                                                 {command_read, base + registers::fifo_late, 0, 0},
+                                                 {command_read, base + registers::fifo_ahead, 0, 0},
+                                                 {command_read, base + registers::fifo_refused, 0, 0}});
+        bool same = counters.has_value();
+        std::string text;
+        for (size_t n = 0; same && n < 5; ++n) {
+            same = (*counters)[n].status == status_done && (*counters)[n].data == expected[path][n];
+            text += (n ? " " : "") + std::to_string((*counters)[n].data);
+        }
+        checks.expect(same, "written, old epoch, late, ahead and refused counts of path " + std::to_string(path),
+                      text);
+    }
 }
 
 CaseRegistration fifo_faults_case({"top_fifo_faults", "DR-8, dropped, late, ahead and old blocks", true, fifo_faults});
