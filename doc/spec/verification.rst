@@ -250,16 +250,19 @@ results are those of ``runs/tb-top-main``.
        never the reverse, the write taken and read back.
      - --
      - no
-   * - top_eth_reset_alone
-     - ``reset_hold`` bit 2 set and cleared inside one request frame, six
-       requests behind it.
+   * - top_eth_hold_from_network
+     - ``reset_hold`` bit 2 set and cleared inside one request frame, then
+       a board reset.
+     - No answer to that request or to the next, since the bridge is in
+       ``clk_eth``, the sample domain running on, the link back after the
+       board reset with the hold released.
+     - --
+     - yes
+   * - top_eth_rx_reset_alone
+     - ``reset_hold`` bit 3 set and cleared inside one request frame, six
+       requests behind it, the PHY clock at -70 ppm.
      - The frame answered, five of the six following requests answered,
        no bad frame.
-     - --
-     - no
-   * - top_eth_rx_reset_alone
-     - As above with bit 3, the PHY clock at -70 ppm.
-     - As above.
      - --
      - yes
    * - top_adc_slip
@@ -360,6 +363,9 @@ reason.
 * A reset of ``clk_ctl`` alone. The oscillator stop resets ``clk_ctl``
   together with ``clk_eth``, because the documents give no way to reset
   ``clk_ctl`` alone.
+* An access in the first cycle after a reset of ``clk_eth`` alone. The
+  bridge is in ``clk_eth``, so a hold set from the network is released only
+  by the board reset.
 * The per-carrier gap counters of the carrier FIFO reader.
 
 Checkers on bad input
@@ -419,7 +425,10 @@ Known misses
 ------------
 
 The misses below were found in ``runs/tb-top-main``. The cases that find
-them stay as written and are kept out of ``make tb-top``.
+them stay as written and are kept out of ``make tb-top``. The failure of
+``top_eth_reset_alone`` in that run came from the case, which expected the
+bridge to survive a reset of ``clk_eth``. The Ethernet section clears the
+bridge, and the case was rewritten as ``top_eth_hold_from_network``.
 
 * After a reference drop of 5 us, ``reset_sample`` is released 6.3 us after
   the drop, when the sample PLL has relocked, and asserted again when the
@@ -432,9 +441,6 @@ them stay as written and are kept out of ``make tb-top``.
   ``top_dac_latency``, ``top_sample_first_access`` and
   ``top_cfr_registers`` fail on it. The latency measured (172 cycles) equals
   the specified one for the pulse length of 128.
-* A hold of ``clk_eth`` written over the network is never released and the
-  link stays silent until the board reset. The documents give no other way
-  to reset ``clk_eth`` alone. ``top_eth_reset_alone`` fails on it.
 
 The bench has these limits:
 

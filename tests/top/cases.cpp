@@ -460,7 +460,7 @@ void sample_first_access(Checks& checks, const RunOptions&) {
 CaseRegistration sample_first_access_case({"top_sample_first_access", "access in the first cycles after reset_sample",
                                            false, sample_first_access});
 
-// Ethernet hold inside one request
+// Ethernet receive hold inside one request
 void ethernet_reset_alone(Checks& checks, uint32_t hold, const std::string& name) {
     BenchConfig config;
     config.eth_rx_ppm = -70.0;
@@ -488,10 +488,43 @@ void ethernet_reset_alone(Checks& checks, uint32_t hold, const std::string& name
     checks.expect(rig.host.bad_frames() == 0, "no bad frame from the FPGA", std::to_string(rig.host.bad_frames()));
 }
 
-CaseRegistration eth_reset_case({"top_eth_reset_alone", "reset of clk_eth alone", false,
-                                 [](Checks& checks, const RunOptions&) {
-                                     ethernet_reset_alone(checks, registers::hold_eth, "clk_eth");
-                                 }});
+// The bridge is in clk_eth, so a hold of clk_eth from the network cuts the
+// request that sets it and nothing on the network can release it. Only the
+// board reset brings the link back, while the sample domain runs on.
+void eth_hold_from_network(Checks& checks, const RunOptions&) {
+    Rig rig(BenchConfig{});
+    Bench& bench = rig.bench;
+    if (!bring_up(rig, checks)) return;
+    bench.run_for(microseconds(20));
+
+    const size_t stretches = bench.dac[0].framing().size();
+    const size_t releases = bench.sample_releases().size();
+    const auto cut = rig.host.transact({{command_write, registers::reset_hold, registers::hold_eth, 0},
+                                        {command_write, registers::reset_hold, 0, 0}},
+                                       microseconds(100));
+    const auto after = rig.host.read(registers::identity, microseconds(100));
+    checks.expect(!cut && !after, "request cut and the link silent while clk_eth is held");
+    checks.expect(bench.dac[0].framing().size() == stretches && bench.sample_releases().size() == releases,
+                  "sample domain runs on", std::to_string(bench.dac[0].framing().size() - stretches) +
+                                               " new framing stretches, " +
+                                               std::to_string(bench.sample_releases().size() - releases) +
+                                               " sample releases");
+
+    bench.set_board_reset(true);
+    bench.run_for(microseconds(1));
+    bench.set_board_reset(false);
+    bench.scheduler.run_while([&] { return !bench.pins.phy_reset_n; }, bench.now() + microseconds(100));
+    bool answered = false;
+    for (int attempt = 0; attempt < 6 && !answered; ++attempt) {
+        const auto identity = rig.host.read(registers::identity, microseconds(30));
+        answered = identity && identity->status == status_done && identity->data == registers::identity_value;
+    }
+    const auto state = must_read(rig, checks, registers::reset_state);
+    checks.expect(answered && state && (state->data & registers::hold_eth) == 0, "link back after the board reset");
+}
+
+CaseRegistration eth_reset_case({"top_eth_hold_from_network", "reset of clk_eth alone, held from the network", true,
+                                 eth_hold_from_network});
 
 CaseRegistration eth_rx_reset_case({"top_eth_rx_reset_alone", "reset of clk_eth_rx alone", true,
                                     [](Checks& checks, const RunOptions&) {
