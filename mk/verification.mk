@@ -90,17 +90,19 @@ tb-top-coverage: $(TB_COVERAGE)/tb_top
 	verilator_coverage --write $(TB_COVERAGE)/merged.dat $(TB_COVERAGE)/data/*.dat
 	verilator_coverage --annotate $(TB_COVERAGE)/annotated --annotate-min 1 $(TB_COVERAGE)/merged.dat \
 	    > $(TB_COVERAGE)/summary.txt
-	python3 $(TB_DIR)/coverage_summary.py $(TB_COVERAGE)/annotated $(TB_COVERAGE)/summary.txt 90
+	python3 $(TB_DIR)/coverage_summary.py $(TB_COVERAGE)/annotated $(TB_COVERAGE)/summary.txt 90 \
+	    $(TB_COVERAGE)/merged.dat rtl
 
 # Faults planted in the reference must fail the traffic cases against the design
 tb-top-planted: $(TB_BUILD)/design/tb_top
-	@for plant in "model-word top_carrier_traffic" "late-swap top_bank_swap_drift"; do \
+	@caught=0; missed=0; \
+	for plant in "model-word top_carrier_traffic" "late-swap top_bank_swap_drift"; do \
 	    set -- $$plant; \
 	    timeout 1200 $< --plant $$1 $$2 > $(TB_BUILD)/design/planted-$$1.log; \
-	    grep -E 'FAIL  path|passed,' $(TB_BUILD)/design/planted-$$1.log; \
-	    grep -q '^0 passed, 1 failed$$' $(TB_BUILD)/design/planted-$$1.log || \
-	        { echo "tb-top-planted: $$1 was not caught by $$2"; exit 1; }; \
-	done; echo "tb-top-planted: both planted faults caught"
+	    grep -E 'FAIL  path' $(TB_BUILD)/design/planted-$$1.log; \
+	    if grep -q '^0 passed, 1 failed$$' $(TB_BUILD)/design/planted-$$1.log; then caught=$$((caught+1)); \
+	    else missed=$$((missed+1)); echo "tb-top-planted: $$1 was not caught by $$2"; fi; \
+	done; echo "$$caught passed, $$missed failed"; test $$missed -eq 0
 
 # Every case against the stand-in, which must fail each one
 tb-stub: $(TB_BUILD)/stub/tb_top

@@ -412,8 +412,8 @@ Target                 Contents                                              Tim
 ``tb-stub``            bench built against a port-list stand-in of the       about 40 s
                        top, every case required to fail
 ``tb-top``             the CI cases against the design, with the build       about 4.5 min
-``tb-top-full``        every case, long blocks and windows                   about 4 min
-``tb-top-coverage``    every case with line coverage, floor of 90%           about 6 min
+``tb-top-full``        every case, long blocks and windows                   about 6 min
+``tb-top-coverage``    every case with line coverage, floor of 90%           about 8 min
 ``tb-top-planted``     two reference faults, each must fail its case         about 2 min
 =====================  ====================================================  ==============
 

@@ -7,7 +7,7 @@ import os
 import re
 import sys
 
-annotated, summary, floor = sys.argv[1], sys.argv[2], float(sys.argv[3])
+annotated, summary, floor, merged, rtl = sys.argv[1], sys.argv[2], float(sys.argv[3]), sys.argv[4], sys.argv[5]
 
 # Total as printed by verilator_coverage
 match = re.search(r"Total coverage \((\d+)/(\d+)\) ([\d.]+)%", open(summary).read())
@@ -27,5 +27,13 @@ rows.sort(reverse=True)
 print(f"{'file':40s} {'missed':>7s} {'hit':>7s}")
 for missed, hit, name in rows:
     print(f"{name:40s} {missed:7d} {hit:7d}")
+# Files that hold no coverage point, either not instantiated or without lines
+seen = set(re.findall(rb"rtl/[\w/]+\.sv", open(merged, "rb").read()))
+sources = sorted(os.path.join(root, name) for root, _, names in os.walk(rtl) for name in names if name.endswith(".sv"))
+absent = [path for path in sources if path.encode() not in seen]
+print(f"files without a coverage point: {len(absent)}")
+for path in absent:
+    print(f"  {path}")
+
 print(f"line coverage {covered}/{points} = {percent:.2f}%, floor {floor:.0f}%")
 sys.exit(0 if percent >= floor else 1)
