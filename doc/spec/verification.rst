@@ -172,7 +172,7 @@ The cases below make up the plan. A case fails unless every one of its
 checks ran and passed, and a case that makes no check fails. The CI column
 marks the cases run by ``make tb-top``. Every case runs in
 ``make tb-top-full``, with longer blocks and windows where stated. The
-results are those of ``runs/tb-top-main``.
+results are those of ``runs/tb-top-release``.
 
 .. list-table::
    :header-rows: 1
@@ -418,13 +418,13 @@ Target                 Contents                                              Tim
 =====================  ====================================================  ==============
 
 ``tb-bfm``, ``tb-stub`` and ``tb-top`` are CI checks. ``tb-top-full``,
-``tb-top-coverage`` and ``tb-top-planted`` are release runs. The last run of ``tb-top-coverage``
-reached 93.00% of the RTL lines (``runs/tb-top-main``).
+X
 
 Known misses
 ------------
 
-The misses below were found in ``runs/tb-top-main``. The cases that find
+The misses below were found in ``runs/tb-top-main`` and are unchanged in
+``runs/tb-top-release``. The cases that find
 them stay as written and are kept out of ``make tb-top``. The failure of
 ``top_eth_reset_alone`` in that run came from the case, which expected the
 bridge to survive a reset of ``clk_eth``. The Ethernet section clears the
