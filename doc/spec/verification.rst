@@ -418,14 +418,18 @@ Target                 Contents                                              Tim
 =====================  ====================================================  ==============
 
 ``tb-bfm``, ``tb-stub`` and ``tb-top`` are CI checks. ``tb-top-full``,
-X
+``tb-top-coverage`` and ``tb-top-planted`` are release runs. The last run of
+``tb-top-coverage`` reached 94.00% of the lines of the instantiated RTL
+(``runs/tb-top-release``). The control core and the observation receiver
+are not yet instantiated in ``flagtail_top``, hold no coverage point and are
+not in that figure.
 
 Known misses
 ------------
 
 The misses below were found in ``runs/tb-top-main`` and are unchanged in
-``runs/tb-top-release``. The cases that find
-them stay as written and are kept out of ``make tb-top``. The failure of
+``runs/tb-top-release``. The cases that find them stay as written and are
+kept out of ``make tb-top``. The failure of
 ``top_eth_reset_alone`` in that run came from the case, which expected the
 bridge to survive a reset of ``clk_eth``. The Ethernet section clears the
 bridge, and the case was rewritten as ``top_eth_hold_from_network``.
