@@ -33,24 +33,33 @@ Write-back  load data aligned and extended, register file written
 ==========  ==================================================================
 
 Backward branches and ``JAL`` are taken in decode. Forward branches are
-predicted not taken. A wrong prediction and every ``JALR`` are corrected in
-execute. The cost of each instruction class is given below in cycles of
-``clk_ctl``.
+predicted not taken. A wrong prediction and every ``JALR`` are found in
+execute and redirect the fetch in the next cycle, so that the branch compare
+does not reach the instruction memory address. The two instructions fetched
+in between are discarded. The cost of each instruction class is given below
+in cycles of ``clk_ctl``.
 
 ============================================  ======================================
 Instruction                                   Cycles
 ============================================  ======================================
 ALU, ``LUI``, ``AUIPC``, counter read, store  1
 ``JAL``, backward branch taken                1
-Forward branch taken, backward not taken      2
-``JALR``                                      2
+Forward branch taken, backward not taken      3
+``JALR``                                      3
 Load from block RAM                           1, plus 1 if the next instruction
                                               uses the loaded register
 ``MUL``, ``MULH``, ``MULHSU``, ``MULHU``      4
 ``DIV``, ``DIVU``, ``REM``, ``REMU``          35
-Load or store on the register bus             3 plus the bus wait, plus 1 for a
-                                              load used by the next instruction
+Local register access                         2
+Load or store on the register bus             2 plus the cycles from the request
+                                              being taken to its response, so 5 on
+                                              the register bus of this design
 ============================================  ======================================
+
+An instruction that uses a value loaded from block RAM by the instruction
+before it waits one cycle in execute and takes the value from write-back.
+Every other result is forwarded from write-back without a wait. The
+forwarding selects and the wait are decided in decode and held in flip-flops.
 
 The multiplier forms the 64-bit product of two 33-bit operands, sign- or
 zero-extended as the instruction requires, from four 17 by 17 signed products
@@ -82,7 +91,15 @@ bit 1 set
 Access outside the memory map            halt
 Byte or half access to the bus window    halt
 or to the local registers
+Load or store whose address differs      halt
+from its base register in bit 31
 =======================================  ====================================================
+
+The bus window and the local registers are told from the memories by bit 31
+of the base register, before the address is added, to keep the adder out of
+the stall logic. An offset that carries the address across bit 31 is
+therefore refused with a halt. Compiled code never forms such an address from
+a valid pointer.
 
 ``cycle`` counts every cycle since the core left reset, and ``instret``
 every instruction that completed. A halt stops the core on the instruction
@@ -273,7 +290,8 @@ Program                     Content
                             results used at once, written to ``x0``, and a sweep
 ``bus``                     bus reads and writes, error responses, sticky flag and address
 ``counters``                ``cycle``, ``time``, ``instret`` and their upper halves
-``halt_*``                  one program for each halt cause, with its PC checked
+``halt_*``                  one program for each halt cause, with its PC checked, and
+                            an offset across bit 31
 ``bus/reset``               ``reset_ctl`` during bus traffic, status read in the first
                             cycle after the reset, program then run again to the end
 ``bus/hold``                ``hold`` during bus traffic, no request while held

@@ -123,6 +123,8 @@ module core_cpu #(
     logic        execute_started;
     logic        redirect_pending;
     logic [31:0] redirect_pending_target;
+    logic        jump_pending;
+    logic [31:0] jump_pending_target;
 
     // Write-back
     logic        writeback_valid;
@@ -373,9 +375,10 @@ module core_cpu #(
             decode_write = 1'b0;
     end
 
-    // Jumps and backward branches are taken from decode. The opcode alone
-    // selects them, because the full decode is too slow after the block RAM
-    // output. An illegal encoding taken here still halts in execute.
+    // Jumps and backward branches are taken from decode, one cycle later so
+    // that the block RAM output does not reach its own address. The opcode
+    // alone selects them. An illegal encoding taken here still halts in
+    // execute.
     logic [31:0] decode_target;
     logic        decode_jump;
     logic        decode_jump_misaligned;
@@ -546,11 +549,12 @@ module core_cpu #(
     logic        divide_done;
     logic [31:0] divide_result;
 
+    // M instructions never trap, so their start leaves the trap logic out
     assign start = execute_ready && !trap && !execute_started;
 
     core_multiplier multiplier (
         .clk    (clk),
-        .start  (start && execute_kind == KIND_MUL),
+        .start  (execute_ready && !execute_started && execute_kind == KIND_MUL),
         .funct  (execute_funct3[1:0]),
         .a      (operand_a),
         .b      (operand_b),
@@ -561,7 +565,7 @@ module core_cpu #(
     core_divider divider (
         .clk    (clk),
         .reset  (reset),
-        .start  (start && execute_kind == KIND_DIV),
+        .start  (execute_ready && !execute_started && execute_kind == KIND_DIV),
         .funct  (execute_funct3[1:0]),
         .a      (operand_a),
         .b      (operand_b),
@@ -570,10 +574,13 @@ module core_cpu #(
     );
 
     // Bus transfer, registered towards the bus
+    logic bus_start;
     logic bus_waiting;
     logic bus_done;
 
-    assign bus_done = bus_waiting && response_valid;
+    assign bus_start = execute_ready && !execute_started && is_memory && high_base && in_bus &&
+                       word_access && address[1:0] == 2'b00;
+    assign bus_done  = bus_waiting && response_valid;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -585,7 +592,7 @@ module core_cpu #(
             bus_error         <= 1'b0;
             bus_error_address <= '0;
         end else begin
-            if (start && is_memory && in_bus) begin
+            if (bus_start) begin
                 request_valid   <= 1'b1;
                 request_write   <= execute_kind == KIND_STORE;
                 request_address <= address[23:0];
@@ -601,8 +608,8 @@ module core_cpu #(
             if (bus_done && response_error && !bus_error) begin
                 bus_error         <= 1'b1;
                 bus_error_address <= {8'h80, request_address};
-            end else if (start && execute_kind == KIND_STORE && in_local && address[2] == 1'b0 &&
-                         operand_b[0]) begin
+            end else if (execute_ready && !execute_started && execute_kind == KIND_STORE && high_base &&
+                         in_local && address[1:0] == 2'b00 && address[2] == 1'b0 && operand_b[0]) begin
                 bus_error <= 1'b0;
             end
         end
@@ -683,8 +690,8 @@ module core_cpu #(
 
     assign bram_load         = execute_kind == KIND_LOAD && !high_base;
     assign data_address      = address;
-    assign imem_access       = execute_ready && !trap && is_memory && in_imem;
-    assign dmem_access       = execute_ready && !trap && is_memory && in_dmem;
+    assign imem_access       = execute_ready && is_memory && !high_base && !misaligned && in_imem;
+    assign dmem_access       = execute_ready && is_memory && !high_base && !misaligned && in_dmem;
     assign data_write_enable = execute_kind != KIND_STORE ? 4'b0000 :
                                execute_funct3[1:0] == 2'b00 ? 4'b0001 << address[1:0] :
                                execute_funct3[1:0] == 2'b01 ? 4'b0011 << address[1:0] : 4'b1111;
@@ -704,10 +711,10 @@ module core_cpu #(
             fetch_address = decode_pc;
         else if (redirect_pending)
             fetch_address = redirect_pending_target;
+        else if (jump_pending)
+            fetch_address = jump_pending_target;
         else if (!decode_valid || !execute_advance)
             fetch_address = decode_pc;
-        else if (decode_jump)
-            fetch_address = decode_target;
         else
             fetch_address = decode_pc + 32'd4;
     end
@@ -725,6 +732,7 @@ module core_cpu #(
             execute_wait_a   <= 1'b0;
             execute_wait_b   <= 1'b0;
             redirect_pending <= 1'b0;
+            jump_pending     <= 1'b0;
             writeback_valid  <= 1'b0;
             halted           <= 1'b0;
             halt_cause       <= 4'd0;
@@ -745,6 +753,9 @@ module core_cpu #(
 
             redirect_pending        <= redirect;
             redirect_pending_target <= redirect_target;
+            jump_pending            <= !halted && !redirect_pending && !jump_pending && execute_advance &&
+                                       decode_jump;
+            jump_pending_target     <= decode_target;
 
             // Fetch to decode
             if (!halted) begin
@@ -754,7 +765,7 @@ module core_cpu #(
 
             // Decode to execute, stopped by the halt in the next cycle
             if (!halted) begin
-                if (redirect_pending) begin
+                if (redirect_pending || (jump_pending && execute_advance)) begin
                     execute_valid   <= 1'b0;
                     execute_started <= 1'b0;
                 end else if (execute_advance) begin
