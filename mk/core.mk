@@ -13,7 +13,14 @@ CORE_PACKAGES := gcc-riscv64-unknown-elf picolibc-riscv64-unknown-elf
 core-packages:
 	apt-get install -y -qq --no-install-recommends $(CORE_PACKAGES)
 
-.PHONY: core-packages
+# A missing cross compiler fails the checks that need it
+core-tools:
+	@command -v riscv64-unknown-elf-gcc >/dev/null || \
+	    { echo "FAIL riscv64-unknown-elf-gcc missing, run make core-packages"; exit 1; }
+	@test -f "$$(riscv64-unknown-elf-gcc -print-file-name=picolibc.specs)" || \
+	    { echo "FAIL picolibc missing, run make core-packages"; exit 1; }
+
+.PHONY: core-packages core-tools
 
 # ----------------------------------------------------------------------------
 # Cross compiler
@@ -72,7 +79,7 @@ CORE_ISA      := $(basename $(notdir $(wildcard tests/unit/core/isa/*.S)))
 CORE_ISA_BINS := $(addprefix $(CORE_BUILD)/isa/,$(addsuffix .bin,$(CORE_ISA)))
 
 # Every program alone, then reset and hold in mid-program, then no stalls
-core-isa: core-lint $(CORE_BUILD)/tb/Vcontrol_core $(CORE_ISA_BINS)
+core-isa: core-tools core-lint $(CORE_BUILD)/tb/Vcontrol_core $(CORE_ISA_BINS)
 	@tests/unit/core/run_isa.sh $(CORE_BUILD)/tb/Vcontrol_core $(CORE_BUILD)/isa $(CORE_ISA)
 
 CHECKS += core-isa
@@ -107,7 +114,7 @@ core-case: $(CORE_BUILD)/host/dump_block
 	$(CORE_BUILD)/host/dump_block 2 $(CORE_CASE)
 
 # Bit-exact comparison of the result words, then the time budget
-core-adaptation: $(CORE_BUILD)/tb/Vcontrol_core $(CORE_BUILD)/firmware/adaptation.bin \
+core-adaptation: core-tools $(CORE_BUILD)/tb/Vcontrol_core $(CORE_BUILD)/firmware/adaptation.bin \
                  $(CORE_BUILD)/host/replay_host $(CORE_CASE)
 	@mkdir -p $(CORE_BUILD)/adaptation
 	$(CORE_BUILD)/host/replay_host $(CORE_CASE) $(CORE_BUILD)/adaptation/host.bin
