@@ -90,7 +90,7 @@ CHECKS += core-isa
 # Adaptation block on the core against the host build
 # ----------------------------------------------------------------------------
 
-CORE_CASE     := tests/cases/core_adaptation/block_2.hex
+CORE_CASES    := $(wildcard tests/cases/core_adaptation/*.hex)
 CORE_REPLAY_C := firmware/adaptation/block_file.c firmware/adaptation/table_address.c
 HOST_CFLAGS   := -std=c99 -O2 -ffp-contract=off -fno-fast-math -Wall -Wextra \
                  -Ifirmware/dsp -Ifirmware/adaptation
@@ -110,19 +110,15 @@ $(CORE_BUILD)/host/dump_block: tests/unit/core/dump_block.cpp $(CORE_REPLAY_C) $
 	    $(BUILD)/model/libflagtail.a -Wl,--wrap=dsp_adaptation_block -o $@
 
 core-case: $(CORE_BUILD)/host/dump_block
-	@mkdir -p $(dir $(CORE_CASE))
-	$(CORE_BUILD)/host/dump_block 2 $(CORE_CASE)
+	@mkdir -p tests/cases/core_adaptation
+	$(CORE_BUILD)/host/dump_block 0 tests/cases/core_adaptation/block_0.hex
+	$(CORE_BUILD)/host/dump_block 2 tests/cases/core_adaptation/block_2.hex
 
 # Bit-exact comparison of the result words, then the time budget
 core-adaptation: core-tools $(CORE_BUILD)/tb/Vcontrol_core $(CORE_BUILD)/firmware/adaptation.bin \
-                 $(CORE_BUILD)/host/replay_host $(CORE_CASE)
-	@mkdir -p $(CORE_BUILD)/adaptation
-	$(CORE_BUILD)/host/replay_host $(CORE_CASE) $(CORE_BUILD)/adaptation/host.bin
-	timeout 300 $(CORE_BUILD)/tb/Vcontrol_core --name adaptation --program $(CORE_BUILD)/firmware/adaptation.bin \
-	    --load $(CORE_CASE)@0 --dump $(CORE_BUILD)/adaptation/core.bin@0x80000:8960 \
-	    --dump $(CORE_BUILD)/adaptation/times.bin@0xA0000:36 --max-cycles 40000000 --stall 10
-	tests/unit/core/compare_block.py $(CORE_BUILD)/adaptation/host.bin $(CORE_BUILD)/adaptation/core.bin \
-	    $(CORE_BUILD)/adaptation/times.bin
+                 $(CORE_BUILD)/host/replay_host $(CORE_CASES)
+	tests/unit/core/run_adaptation.sh $(CORE_BUILD)/tb/Vcontrol_core $(CORE_BUILD)/firmware/adaptation.bin \
+	    $(CORE_BUILD)/host/replay_host $(CORE_BUILD)/adaptation $(CORE_CASES)
 
 CHECKS += core-adaptation
 

@@ -59,7 +59,7 @@ def main():
         failed += 1
         print(f"FAIL block and table write take {total} cycles, budget {BUDGET_CYCLES}")
 
-    print(f"core-adaptation: {passed} passed, {failed} failed")
+    print(f"checks: {passed} passed, {failed} failed")
     return 1 if failed else 0
 
 
