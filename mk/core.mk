@@ -158,3 +158,19 @@ core-mutants: $(CORE_ISA_BINS)
 RELEASE_RUNS += core-mutants
 
 .PHONY: core-mutants
+
+# ----------------------------------------------------------------------------
+# Four-state run in Icarus: no unknown control output after reset
+# ----------------------------------------------------------------------------
+
+$(CORE_BUILD)/tb_core_x: tests/unit/core/tb_core_x.sv $(CORE_RTL)
+	@mkdir -p $(dir $@)
+	iverilog -g2012 -o $@ tests/unit/core/tb_core_x.sv $(CORE_RTL) 2>&1 | { grep -v 'sorry: constant selects' || true; }
+
+core-xcheck: $(CORE_BUILD)/tb_core_x
+	vvp -n $< | tee $(CORE_BUILD)/xcheck.log
+	grep -q '^core four-state: 1 passed, 0 failed' $(CORE_BUILD)/xcheck.log
+
+CHECKS += core-xcheck
+
+.PHONY: core-xcheck

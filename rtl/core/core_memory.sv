@@ -31,6 +31,12 @@ module core_memory #(
         (* no_rw_check *)
         logic [7:0] bytes [0:WORDS-1];
 
+        // Zero, as the block RAM comes out of configuration, so that an
+        // unloaded core fetches an illegal instruction and halts
+        initial
+            for (int word = 0; word < WORDS; word++)
+                bytes[word] = 8'd0;
+
         if (FETCH_PORT) begin : g_fetch
             always_ff @(posedge clk)
                 read_data[8*lane +: 8] <= bytes[read_address];

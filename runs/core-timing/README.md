@@ -1,0 +1,94 @@
+# Control core out of context at 67 MHz
+
+The wrapper `control_core` was synthesized with `synth_ecp5 -nowidelut`
+(`flow/core/control_core.ys`) and placed and routed alone with
+`nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer
+static --freq 67`, a third over the 50 MHz of `clk_ctl`. The run is
+`make core-ooc`, which places seeds 1 to 4 and ends with
+`flow/core/ooc_report.py`.
+
+## Fetch address fed by the block RAM output
+
+The first build (commit ab6f287) reached 55.8 and 51.1 MHz on seeds 1
+and 2. The worst path ran from the instruction memory output through the
+whole decode into the next fetch address, because jumps and backward
+branches were taken from decode in the same cycle. The DP16KD output alone
+takes 5 ns without its output register:
+
+```
+clk-to-q  5.05  5.05 Source imem.g_lane[0].bytes.0.1.DOB0
+ routing  1.31  6.35 Net fetch_data[2] (75,46) -> (78,48)
+ ...
+ routing  1.79 17.72 Net fetch_address[7] (72,47) -> (93,46)
+   setup  0.19 17.91 Source imem.g_lane[3].bytes.0.1.ADB6
+7.94 ns logic, 9.97 ns routing
+```
+
+Three changes followed, each run again:
+
+- Jumps are recognized from the opcode alone, and the forwarding selects are
+  decided in decode and held in flip-flops (commit 7f7d995). The worst path
+  then ran from the forwarding select through the branch compare into the
+  fetch address.
+- A wrong prediction or a `JALR` redirects the fetch one cycle later, and the
+  load-use check in decode became a wait flag in execute (commit 51bb0c7).
+  The worst paths were then the decode jump target adder into the fetch
+  address, and the address adder through the trap logic into the divider
+  start.
+- Jumps taken in decode also redirect one cycle later, and the multiplier,
+  divider, bus request and memory enables are started without the full trap
+  logic (commit 81ea238).
+
+The table below gives the routed Fmax of each run and the clk_ctl cycles of
+the adaptation block of case `block_2` (`make core-adaptation`). The run at
+51bb0c7 was stopped before seed 4 finished.
+
+| Commit  | Seeds | Worst      | Best       | Block cycles |
+|---------|------:|-----------:|-----------:|-------------:|
+| ab6f287 |     2 |  51.11 MHz |  55.83 MHz |    3,300,641 |
+| 7f7d995 |     2 |  62.09 MHz |  63.93 MHz |    3,300,641 |
+| 51bb0c7 |     3 |  61.39 MHz |  65.01 MHz |    3,494,382 |
+| 81ea238 |     4 |  67.88 MHz |  72.28 MHz |    3,575,760 |
+
+The two later redirects cost 8% of the block time, which stays under the
+5 million cycle budget.
+
+## Result at 81ea238
+
+Every seed meets 67 MHz. The worst path of seed 2 runs from the data port of
+the instruction memory through the load alignment and the decode bypass into
+an operand register:
+
+```
+clk-to-q  4.85  4.85 Source imem.g_lane[3].bytes.0.3.DOA1
+   setup  0.00 14.73 Source cpu.execute_rs2_value_TRELLIS_FF_Q_16.DI
+6.73 ns logic, 8.01 ns routing
+```
+
+| Seed | Fmax      |
+|-----:|----------:|
+|    1 | 72.28 MHz |
+|    2 | 67.88 MHz |
+|    3 | 70.36 MHz |
+|    4 | 70.26 MHz |
+
+The placed resources are the same on every seed. They are listed below
+against the estimate of the requirements.
+
+| Resource     | Used | Estimate |
+|--------------|-----:|---------:|
+| TRELLIS_COMB | 3294 |     3000 |
+| TRELLIS_FF   |  992 |        - |
+| TRELLIS_RAMW |   32 |        - |
+| DP16KD       |   32 |       16 |
+| MULT18X18D   |    4 |        4 |
+
+The block RAMs are twice the estimate because both memories are 32 KB. The
+firmware needs 22.5 KB of code and 24.3 KB of static data, as recorded in
+`runs/core-unit`. The logic is 10% over its estimate.
+
+## Not checked
+
+Hold time was not reported separately by this nextpnr run. The core was not
+placed inside the full device, where the memories may sit farther from the
+pipeline. The margin of seed 2 is 0.9 MHz.
