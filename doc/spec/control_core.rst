@@ -189,6 +189,8 @@ Cause  Event
 6      access outside the memory map, fetch or data
 =====  =============================================================
 
+Both memories are zero after configuration, so a core without firmware
+halts at once on the illegal word at address 0, with cause 3.
 ``imem_data`` accepts an access only while ``hold`` is 1, and responds with
 an error otherwise. A firmware image is loaded over Ethernet by writing
 ``hold`` to 1, ``imem_address`` to 0, every word of the image to
@@ -230,7 +232,7 @@ sizes of the replay firmware are listed below.
 ==============================  ==========  ===================================
 Item                            Bytes       Memory
 ==============================  ==========  ===================================
-Code and constants              22,476      instruction
+Code and constants              22,472      instruction
 Address ROM and magnitudes      3,072       instruction
 Correlator sums                 3,720       data
 Solver matrix                   6,400       data
@@ -299,12 +301,15 @@ Program                     Content
 ==========================  ===============================================================
 
 ``make core-mutants`` plants ten faults in copies of the RTL and requires
-every one to make a test fail. ``make core-adaptation`` runs the replay
-firmware on the case ``tests/cases/core_adaptation/block_2.hex`` and
-compares its 2240 result words with ``replay_host``, the host build of the
-same C. The case is block 2 of path 0 of the closed-loop model with its
-default settings, written by ``dump_block``, which also checks that the
-case read back gives the model's own result. The figures are recorded in
+every one to make a test fail. ``make core-xcheck`` runs the wrapper in
+Icarus from reset with both memories as configuration leaves them, all zero,
+and requires that no control output is unknown and that the core halts on
+the illegal all-zero word. ``make core-adaptation`` runs the replay
+firmware on each case in ``tests/cases/core_adaptation`` and compares its
+2240 result words with ``replay_host``, the host build of the same C. The
+cases are blocks 0 and 2 of path 0 of the closed-loop model with its default
+settings, written by ``dump_block``, which also checks that each case read
+back gives the model's own result. The figures are recorded in
 ``runs/core-unit``.
 
 Timing and resources
