@@ -293,10 +293,22 @@ int Bench::run() {
     core_->block_request_valid = 0;
     core_->reset_ctl = 0;
 
-    load_program(read_file(options_.program));
+    const std::vector<uint8_t> image = read_file(options_.program);
+    load_program(image);
+
+    // Refusals of the control block
+    uint32_t value = 0;
+    if (!block_access(false, 0x10, 0, &value) || value != std::min<size_t>((image.size() + 3) / 4 * 4, 64))
+        fail("IMEM address does not step by 4");
+    if (block_access(true, 0x04, 0)) fail("write to status accepted");
+    if (block_access(false, 0x18, 0)) fail("unmapped read accepted");
+    if (block_access(true, 0x0100, 0)) fail("write beyond the block accepted");
+
     const uint64_t start = cycle_;
     if (!block_access(true, 0x00, 0)) fail("release refused");
     const uint64_t released = cycle_;
+    if (block_access(true, 0x14, 0)) fail("IMEM write accepted while running");
+    if (block_access(false, 0x14, 0)) fail("IMEM read accepted while running");
 
     // Run to the halt, with an optional reset or hold in mid-program
     uint32_t status = 0;
