@@ -174,3 +174,23 @@ core-xcheck: $(CORE_BUILD)/tb_core_x
 CHECKS += core-xcheck
 
 .PHONY: core-xcheck
+
+# ----------------------------------------------------------------------------
+# Line coverage of the core over the instruction tests and one block
+# ----------------------------------------------------------------------------
+
+$(CORE_BUILD)/coverage/Vcontrol_core: $(CORE_RTL) tests/unit/core/tb_core.cpp
+	@mkdir -p $(dir $@)
+	verilator --cc --exe --build -j 2 -O2 --coverage-line --top-module control_core \
+	    --Mdir $(CORE_BUILD)/coverage $(CORE_RTL) $(abspath tests/unit/core/tb_core.cpp) \
+	    -CFLAGS "-O1 -std=c++17" > $(CORE_BUILD)/coverage/build.log
+
+core-coverage: $(CORE_BUILD)/coverage/Vcontrol_core $(CORE_ISA_BINS) $(CORE_BUILD)/firmware/adaptation.bin
+	rm -f $(CORE_BUILD)/coverage/*.dat
+	cd $(CORE_BUILD)/coverage && $(abspath tests/unit/core/run_isa.sh) ./Vcontrol_core $(CORE_BUILD)/isa $(CORE_ISA)
+	verilator_coverage --annotate $(CORE_BUILD)/coverage/annotated --annotate-min 1 \
+	    $(CORE_BUILD)/coverage/*.dat | tail -3
+
+RELEASE_RUNS += core-coverage
+
+.PHONY: core-coverage

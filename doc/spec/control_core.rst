@@ -292,8 +292,10 @@ Program                     Content
                             results used at once, written to ``x0``, and a sweep
 ``bus``                     bus reads and writes, error responses, sticky flag and address
 ``counters``                ``cycle``, ``time``, ``instret`` and their upper halves
-``halt_*``                  one program for each halt cause, with its PC checked, and
-                            an offset across bit 31
+``halt_*``                  one program for each halt cause, with its PC checked, the
+                            reserved shift encodings, an unknown CSR, a JAL and a taken
+                            branch to a half-word offset after a not-taken one, and an
+                            offset across bit 31
 ``bus/reset``               ``reset_ctl`` during bus traffic, status read in the first
                             cycle after the reset, program then run again to the end
 ``bus/hold``                ``hold`` during bus traffic, no request while held

@@ -15,6 +15,9 @@
 
 #include "Vcontrol_core.h"
 #include "verilated.h"
+#if VM_COVERAGE
+#include "verilated_cov.h"
+#endif
 
 namespace {
 
@@ -353,9 +356,12 @@ int Bench::run() {
 
     // Halt cause and place
     uint32_t halt_pc = 0;
+    uint32_t error_address = 0;
     if (!failed_) {
         if (!halted) fail("no halt within the cycle limit");
         else if (!block_access(false, 0x08, 0, &halt_pc)) fail("halt PC read refused");
+        else if (!block_access(false, 0x0C, 0, &error_address)) fail("error address read refused");
+        else if ((status & 4u) && (error_address >> 24) != 0x80u) fail("error address outside the bus window");
     }
     const uint32_t cause = (status >> 8) & 0xFu;
     if (!failed_ && cause != expected_cause_) {
@@ -395,6 +401,12 @@ int Bench::run() {
     if (!failed_)
         std::printf("PASS %s (%llu cycles)\n", options_.name.c_str(), (unsigned long long)cycles);
     core_->final();
+#if VM_COVERAGE
+    std::string file = "coverage_" + options_.name + ".dat";
+    for (char& c : file)
+        if (c == '/') c = '_';
+    Verilated::threadContextp()->coveragep()->write(file.c_str());
+#endif
     return failed_ ? 1 : 0;
 }
 

@@ -11,19 +11,28 @@ timed in `runs/core-timing`.
 
 ## Instruction tests
 
-Sixteen programs, each run with random bus stalls and without, and three
+Twenty-one programs, each run with random bus stalls and without, and three
 runs with `reset_ctl` or `hold` during bus traffic or the divider sweep,
 all pass:
 
 ```
 PASS bus/reset (522 cycles)
-PASS bus/hold (458 cycles)
-PASS muldiv/reset (5302 cycles)
-core-isa: 35 passed, 0 failed
+PASS bus/hold (514 cycles)
+PASS muldiv/reset (5294 cycles)
+core-isa: 45 passed, 0 failed
 ```
 
 The cycle counts include the status polls of the testbench, every 64
-cycles, and are not a measure of the core.
+cycles, and are not a measure of the core. `make core-coverage` runs the
+same 45 runs with line coverage:
+
+```
+Total coverage (436/442) 98.00%
+```
+
+The one line reported as never run is the `error_address` arm of the
+control block read decode, although every run reads that register after the
+halt and gets no error. The cause was not found.
 
 ## Memories too small for the shared adaptation code
 
@@ -114,4 +123,4 @@ because the correlator registers are not defined. Only blocks that solve
 and swap were replayed. Invalid blocks, rejected solves, rollback and the
 four-tap build were not run on the core. The core was not simulated on the
 register bus of `control`, only on the testbench's own slave. Line coverage
-of the core was not measured.
+was measured on the instruction tests only, not on the block replay.
