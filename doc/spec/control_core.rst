@@ -26,24 +26,26 @@ Stage       Work
 ==========  ==================================================================
 Fetch       next PC to the instruction memory address
 Decode      instruction from the block RAM, register read with bypass from
-            write-back, jumps and backward branches redirected
+            write-back, jumps and backward branches recognized
 Execute     operands forwarded from write-back, ALU, branch check, memory
             address, multiplier and divider, bus transfer
 Write-back  load data aligned and extended, register file written
 ==========  ==================================================================
 
-Backward branches and ``JAL`` are taken in decode. Forward branches are
-predicted not taken. A wrong prediction and every ``JALR`` are found in
-execute and redirect the fetch in the next cycle, so that the branch compare
-does not reach the instruction memory address. The two instructions fetched
-in between are discarded. The cost of each instruction class is given below
+Backward branches and ``JAL`` are recognized in decode from their opcode
+and redirect the fetch in the next cycle, which discards the one instruction
+fetched in between. Forward branches are predicted not taken. A wrong
+prediction and every ``JALR`` are found in execute and redirect the fetch in
+the next cycle, which discards two instructions. Neither the block RAM
+output nor the branch compare reaches the instruction memory address in the
+same cycle, which is what lets the core close at 67 MHz. The cost of each instruction class is given below
 in cycles of ``clk_ctl``.
 
 ============================================  ======================================
 Instruction                                   Cycles
 ============================================  ======================================
 ALU, ``LUI``, ``AUIPC``, counter read, store  1
-``JAL``, backward branch taken                1
+``JAL``, backward branch taken                2
 Forward branch taken, backward not taken      3
 ``JALR``                                      3
 Load from block RAM                           1, plus 1 if the next instruction

@@ -60,6 +60,11 @@ module control_core #(
 
     assign reset_core = reset_ctl || hold;
 
+    // No request is offered in the cycle in which hold resets the core
+    logic cpu_request_valid;
+
+    assign request_valid = cpu_request_valid && !reset_core;
+
     // ------------------------------------------------------------------------
     // Processor
     // ------------------------------------------------------------------------
@@ -79,7 +84,7 @@ module control_core #(
         .data_write_data   (data_write_data),
         .imem_data         (imem_data),
         .dmem_data         (dmem_data),
-        .request_valid     (request_valid),
+        .request_valid     (cpu_request_valid),
         .request_ready     (request_ready),
         .request_write     (request_write),
         .request_address   (request_address),
