@@ -131,13 +131,13 @@ Address                          Size      Region
 
 The local registers are listed below.
 
-===============  ================  ======  =====  =========================================
-Address          Name              Access  Reset  Contents
-===============  ================  ======  =====  =========================================
-``0xF000_0000``  ``bus_error``     RW1C    0      bit 0 set by an error response
-``0xF000_0004``  ``error_address`` R       0      core address of the first failed access
-                                                  since bit 0 was cleared
-===============  ================  ======  =====  =========================================
+===============  =================  ======  =====  =========================================
+Address          Name               Access  Reset  Contents
+===============  =================  ======  =====  =========================================
+``0xF000_0000``  ``bus_error``      RW1C    0      bit 0 set by an error response
+``0xF000_0004``  ``error_address``  R       0      core address of the first failed access
+                                                   since bit 0 was cleared
+===============  =================  ======  =====  =========================================
 
 Register bus master
 -------------------
@@ -145,14 +145,15 @@ Register bus master
 A load or store in the bus window becomes one request on the master port of
 the interface description, with bits 23:0 of the core address as the
 request address. The request is registered in the first execute cycle and
-offered from the next, so the port is driven from flip-flops only. The core
+offered from the next, so the port is driven from flip-flops, with
+``request_valid`` also cleared while the core is held. The core
 keeps one request outstanding, as the bus requires, and the pipeline waits
 in execute until the response arrives.
 
 An error response completes the access. A load returns zero, a store changes
-nothing, and ``bus_error`` is set. The firmware reads ``bus_error`` after a
-group of accesses, because a check after every access would double their
-cost.
+nothing, and ``bus_error`` is set. Firmware reads ``bus_error`` after a
+group of accesses rather than after each one. The replay firmware reads it
+once at its end and reports a failed replay if it is set.
 
 Core control block
 ------------------
@@ -163,19 +164,19 @@ takes none while ``reset_ctl`` is asserted. Its registers are listed below.
 An address not listed, or a write to a read-only register, responds with an
 error and changes nothing.
 
-============  ================  ======  =====  ==============================================
-Address       Name              Access  Reset  Contents
-============  ================  ======  =====  ==============================================
-0x050000      ``control``       RW      0      bit 0 ``hold``, 1 holds the core in reset
-0x050004      ``status``        R       0      bit 0 held, bit 1 halted, bit 2
-                                               ``bus_error``, bits 11:8 halt cause
-0x050008      ``halt_pc``       R       0      PC of the instruction that halted the core
-0x05000C      ``error_address`` R       0      copy of the local ``error_address``
-0x050010      ``imem_address``  RW      0      byte address of the next loader access,
-                                               bits 14:2
-0x050014      ``imem_data``     RW      \-     instruction memory word at
-                                               ``imem_address``, which then steps by 4
-============  ================  ======  =====  ==============================================
+============  =================  ======  =====  ==============================================
+Address       Name               Access  Reset  Contents
+============  =================  ======  =====  ==============================================
+0x050000      ``control``        RW      0      bit 0 ``hold``, 1 holds the core in reset
+0x050004      ``status``         R       0      bit 0 held, bit 1 halted, bit 2
+                                                ``bus_error``, bits 11:8 halt cause
+0x050008      ``halt_pc``        R       0      PC of the instruction that halted the core
+0x05000C      ``error_address``  R       0      copy of the local ``error_address``
+0x050010      ``imem_address``   RW      0      byte address of the next loader access,
+                                                bits 14:2
+0x050014      ``imem_data``      RW      \-     instruction memory word at
+                                                ``imem_address``, which then steps by 4
+============  =================  ======  =====  ==============================================
 
 The halt causes are coded as follows.
 
@@ -231,18 +232,18 @@ are built once at start-up, the address ROM and the entry magnitudes, are
 placed in the instruction memory, because the data memory is full. The
 sizes of the replay firmware are listed below.
 
-==============================  ==========  ===================================
-Item                            Bytes       Memory
-==============================  ==========  ===================================
-Code and constants              22,472      instruction
-Address ROM and magnitudes      3,072       instruction
-Correlator sums                 3,720       data
-Solver matrix                   6,400       data
-Table of one bank               8,208       data
-Power table                     5,120       data
-Adaptation state and others     816         data
-Stack, deepest call chain       about 3,000 data
-==============================  ==========  ===================================
+==============================  ============  ===================================
+Item                            Bytes         Memory
+==============================  ============  ===================================
+Code and constants              22,472        instruction
+Address ROM and magnitudes      3,072         instruction
+Correlator sums                 3,720         data
+Solver matrix                   6,400         data
+Table of one bank               8,208         data
+Power table                     5,120         data
+Adaptation state and others     816           data
+Stack, deepest call chain       about 3,000   data
+==============================  ============  ===================================
 
 The adaptation block of ``firmware/dsp`` keeps its matrix, its table and its
 power table in memory, which makes 24.3 KB of static data. That does not fit
@@ -268,9 +269,24 @@ builds at start-up with ``lut_rom_entry``, because each call of
 as ``lut_address`` for every input, which the case generator checks over the
 whole capture.
 
+The step times of block 2 of the closed loop are listed below, from
+``runs/core-unit``. The block must finish within 5 million cycles, or
+100 ms.
+
+===================================  ============  ========
+Step                                 Cycles        Time
+===================================  ============  ========
+Adaptation block, whole              3,575,760     71.5 ms
+Solve alone                          1,766,333     35.3 ms
+Table expansion alone                157,545       3.2 ms
+Peak check alone                     1,670,140     33.4 ms
+Table write of 3 taps over the bus   12,507        0.3 ms
+Start-up tables, once after reset    4,686,903     93.7 ms
+===================================  ============  ========
+
 The production loop, which reads the sums from the correlator and writes the
-gain table window and the swap request of a transmit path, is not written
-yet, because the correlator registers are not defined.
+gain table window and the swap request of a transmit path, has not been
+written, because the correlator registers are not defined.
 
 Verification
 ------------
@@ -321,4 +337,14 @@ Timing and resources
 
 ``make core-ooc`` synthesizes the wrapper out of context and places and
 routes it with the static placer at 67 MHz, a third over ``clk_ctl``, on
-four seeds. The figures are recorded in ``runs/core-timing``.
+four seeds. The results of ``runs/core-timing`` are listed below.
+
+==================  ===================  ==========
+Figure              Result               Estimate
+==================  ===================  ==========
+Fmax, four seeds    67.88 to 72.28 MHz   67 MHz
+TRELLIS_COMB        3294                 3000
+TRELLIS_FF          992                  \-
+DP16KD              32                   16
+MULT18X18D          4                    4
+==================  ===================  ==========

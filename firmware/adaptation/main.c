@@ -17,6 +17,7 @@
 #define TIMES_ADDRESS    (BUS_WINDOW + 0x1A0000u)
 #define TABLE_ADDRESS    (BUS_WINDOW + 0x1B0000u)
 #define DONE_ADDRESS     (BUS_WINDOW + 0xFF0000u)
+#define BUS_ERROR        0xF0000000u
 
 enum {
     TIME_BOOT,
@@ -132,6 +133,7 @@ int main(void)
     }
     times[TIME_TABLE_WRITE] = cycles() - start;
 
-    finish(0);
+    /* Any failed bus access spoils the replay */
+    finish(*(volatile uint32_t *)BUS_ERROR ? 2u : 0u);
     return 0;
 }
