@@ -32,10 +32,14 @@ module core_memory #(
         logic [7:0] bytes [0:WORDS-1];
 
         // Zero, as the block RAM comes out of configuration, so that an
-        // unloaded core fetches an illegal instruction and halts
+        // unloaded core fetches an illegal instruction and halts. Synthesis
+        // leaves it out, because configuration clears the blocks anyway and
+        // read_slang does not unroll this many iterations.
+`ifndef SYNTHESIS
         initial
             for (int word = 0; word < WORDS; word++)
                 bytes[word] = 8'd0;
+`endif
 
         if (FETCH_PORT) begin : g_fetch
             always_ff @(posedge clk)
