@@ -342,8 +342,8 @@ four seeds. The results of ``runs/core-timing`` are listed below.
 ==================  ===================  ==========
 Figure              Result               Estimate
 ==================  ===================  ==========
-Fmax, four seeds    67.88 to 72.28 MHz   67 MHz
-TRELLIS_COMB        3294                 3000
+Fmax, four seeds    67.91 to 71.93 MHz   67 MHz
+TRELLIS_COMB        3333                 3000
 TRELLIS_FF          992                  \-
 DP16KD              32                   16
 MULT18X18D          4                    4

@@ -49,35 +49,38 @@ the adaptation block of case `block_2` (`make core-adaptation`). The run at
 | 7f7d995 |     2 |  62.09 MHz |  63.93 MHz |    3,300,641 |
 | 51bb0c7 |     3 |  61.39 MHz |  65.01 MHz |    3,494,382 |
 | 81ea238 |     4 |  67.88 MHz |  72.28 MHz |    3,575,760 |
+| 0c914c0 |     4 |  67.91 MHz |  71.93 MHz |    3,575,760 |
 
 The two later redirects cost 8% of the block time, which stays under the
-5 million cycle budget.
+5 million cycle budget. Commit 0c914c0 adds the gate that clears
+`request_valid` while the core is held, and the zero fill of the memories
+for simulation, which synthesis leaves out.
 
-## Result at 81ea238
+## Result at 0c914c0
 
-Every seed meets 67 MHz. The worst path of seed 2 runs from the data port of
+Every seed meets 67 MHz. The worst path of seed 3 runs from the data port of
 the instruction memory through the load alignment and the decode bypass into
-an operand register:
+an operand register, as it did at 81ea238:
 
 ```
 clk-to-q  4.85  4.85 Source imem.g_lane[3].bytes.0.3.DOA1
-   setup  0.00 14.73 Source cpu.execute_rs2_value_TRELLIS_FF_Q_16.DI
-6.73 ns logic, 8.01 ns routing
+   setup  0.00 14.73 Source cpu.execute_rs1_value_TRELLIS_FF_Q_25.DI
+6.52 ns logic, 8.21 ns routing
 ```
 
 | Seed | Fmax      |
 |-----:|----------:|
-|    1 | 72.28 MHz |
-|    2 | 67.88 MHz |
-|    3 | 70.36 MHz |
-|    4 | 70.26 MHz |
+|    1 | 70.55 MHz |
+|    2 | 71.93 MHz |
+|    3 | 67.91 MHz |
+|    4 | 70.01 MHz |
 
 The placed resources are the same on every seed. They are listed below
 against the estimate of the requirements.
 
 | Resource     | Used | Estimate |
 |--------------|-----:|---------:|
-| TRELLIS_COMB | 3294 |     3000 |
+| TRELLIS_COMB | 3333 |     3000 |
 | TRELLIS_FF   |  992 |        - |
 | TRELLIS_RAMW |   32 |        - |
 | DP16KD       |   32 |       16 |
@@ -85,10 +88,10 @@ against the estimate of the requirements.
 
 The block RAMs are twice the estimate because both memories are 32 KB. The
 firmware needs 22.5 KB of code and 24.3 KB of static data, as recorded in
-`runs/core-unit`. The logic is 10% over its estimate.
+`runs/core-unit`. The logic is 11% over its estimate.
 
 ## Not checked
 
 Hold time was not reported separately by this nextpnr run. The core was not
 placed inside the full device, where the memories may sit farther from the
-pipeline. The margin of seed 2 is 0.9 MHz.
+pipeline. The margin of seed 3 is 0.9 MHz.
