@@ -194,3 +194,24 @@ core-coverage: $(CORE_BUILD)/coverage/Vcontrol_core $(CORE_ISA_BINS) $(CORE_BUIL
 RELEASE_RUNS += core-coverage
 
 .PHONY: core-coverage
+
+# ----------------------------------------------------------------------------
+# Core behind the register bus of the control unit, outside CI
+# ----------------------------------------------------------------------------
+
+$(CORE_BUILD)/bus/Vcontrol_core: $(CORE_RTL) rtl/control/register_bus.sv tests/unit/core/core_on_bus.sv \
+                                 tests/unit/core/tb_core.cpp
+	@mkdir -p $(dir $@)
+	verilator --cc --exe --build -j 2 -Wall -O2 --top-module core_on_bus --prefix Vcontrol_core \
+	    --Mdir $(CORE_BUILD)/bus $(CORE_RTL) rtl/control/register_bus.sv tests/unit/core/core_on_bus.sv \
+	    $(abspath tests/unit/core/tb_core.cpp) -CFLAGS "-O1 -std=c++17" > $(CORE_BUILD)/bus/build.log
+
+core-bus: core-tools $(CORE_BUILD)/bus/Vcontrol_core $(CORE_ISA_BINS) $(CORE_BUILD)/firmware/adaptation.bin \
+          $(CORE_BUILD)/host/replay_host
+	tests/unit/core/run_bus.sh $(CORE_BUILD)/bus/Vcontrol_core $(CORE_BUILD)/isa \
+	    $(CORE_BUILD)/firmware/adaptation.bin $(CORE_BUILD)/host/replay_host $(CORE_BUILD)/bus/adaptation \
+	    tests/cases/core_adaptation/block_2.hex
+
+RELEASE_RUNS += core-bus
+
+.PHONY: core-bus

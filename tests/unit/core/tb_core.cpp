@@ -52,6 +52,7 @@ struct Options {
     uint64_t hold_at = 0;           // core hold in mid-program, 0 for none
     uint32_t seed = 1;
     int stall_percent = 30;
+    bool reset_offer_check = true;  // no block request taken during reset_ctl
     std::string marks_file;
 };
 
@@ -289,7 +290,7 @@ int Bench::run() {
         core_->block_request_valid = n & 1;
         core_->clk_ctl = 0;
         core_->eval();
-        if (core_->block_request_ready) fail("core control block ready in reset");
+        if (options_.reset_offer_check && core_->block_request_ready) fail("block request taken during reset_ctl");
         if (core_->request_valid) fail("bus request offered in reset");
         tick();
     }
@@ -451,6 +452,8 @@ int main(int argc, char** argv) {
             options.hold_at = std::stoull(value());
         } else if (arg == "--seed") {
             options.seed = uint32_t(std::stoul(value()));
+        } else if (arg == "--no-reset-offer-check") {
+            options.reset_offer_check = false;
         } else if (arg == "--stall") {
             options.stall_percent = std::stoi(value());
         } else if (arg.rfind("+verilator", 0) != 0) {
