@@ -320,7 +320,9 @@ Program                     Content
 ``muldiv/reset``            ``reset_ctl`` during the divider sweep
 ==========================  ===============================================================
 
-``make core-mutants`` plants ten faults in copies of the RTL and requires
+``make core-bus`` runs the same testbench with the wrapper behind
+``register_bus`` of the control unit, the core as master 0 and its control
+block as slave 0. ``make core-mutants`` plants ten faults in copies of the RTL and requires
 every one to make a test fail. ``make core-xcheck`` runs the wrapper in
 Icarus from reset with both memories as configuration leaves them, all zero,
 and requires that no control output is unknown and that the core halts on
