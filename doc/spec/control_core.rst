@@ -100,8 +100,8 @@ from its base register in bit 31
 The bus window and the local registers are told from the memories by bit 31
 of the base register, before the address is added, to keep the adder out of
 the stall logic. An offset that carries the address across bit 31 is
-therefore refused with a halt. Compiled code never forms such an address from
-a valid pointer.
+therefore refused with a halt. Code that reaches a region through a pointer
+into that region does not form such an address.
 
 ``cycle`` counts every cycle since the core left reset, and ``instret``
 every instruction that completed. A halt stops the core on the instruction
