@@ -84,7 +84,21 @@ core-isa: core-tools core-lint $(CORE_BUILD)/tb/Vcontrol_core $(CORE_ISA_BINS)
 
 CHECKS += core-isa
 
-.PHONY: core-lint core-isa
+# Random programs against the interpreter of random_programs
+$(CORE_BUILD)/random/random_programs: tests/unit/core/random_programs.cpp
+	@mkdir -p $(dir $@)
+	g++ -std=c++17 -O2 -Wall -Wextra $< -o $@
+
+CORE_RANDOM_SEED  := 7
+CORE_RANDOM_COUNT := 60
+
+core-random: $(CORE_BUILD)/tb/Vcontrol_core $(CORE_BUILD)/random/random_programs
+	tests/unit/core/run_random.sh $(CORE_BUILD)/tb/Vcontrol_core $(CORE_BUILD)/random/random_programs \
+	    $(CORE_BUILD)/random $(CORE_RANDOM_SEED) $(CORE_RANDOM_COUNT)
+
+CHECKS += core-random
+
+.PHONY: core-lint core-isa core-random
 
 # ----------------------------------------------------------------------------
 # Adaptation block on the core against the host build
@@ -152,8 +166,9 @@ RELEASE_RUNS += core-ooc
 # Planted faults, each of which the instruction tests must catch
 # ----------------------------------------------------------------------------
 
-core-mutants: $(CORE_ISA_BINS)
-	tests/unit/core/mutants.sh tests/unit/core/mutants.txt $(CORE_BUILD)/mutants $(CORE_BUILD)/isa $(CORE_ISA)
+core-mutants: $(CORE_ISA_BINS) $(CORE_BUILD)/random/random_programs
+	tests/unit/core/mutants.sh tests/unit/core/mutants.txt $(CORE_BUILD)/mutants $(CORE_BUILD)/isa \
+	    $(CORE_BUILD)/random/random_programs $(CORE_ISA)
 
 RELEASE_RUNS += core-mutants
 

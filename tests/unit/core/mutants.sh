@@ -8,7 +8,8 @@ set -uo pipefail
 list=$1
 build=$2
 images=$3
-shift 3
+generator=$4
+shift 4
 tests=("$@")
 
 missed=0
@@ -38,11 +39,13 @@ while IFS=$'\t' read -r file expression fault; do
         continue
     fi
 
-    if tests/unit/core/run_isa.sh "$copy/obj/Vcontrol_core" "$images" "${tests[@]}" > "$copy/run.log" 2>&1; then
+    tests/unit/core/run_isa.sh "$copy/obj/Vcontrol_core" "$images" "${tests[@]}" > "$copy/run.log" 2>&1
+    tests/unit/core/run_random.sh "$copy/obj/Vcontrol_core" "$generator" "$copy/random" 7 60 >> "$copy/run.log" 2>&1
+    if ! grep -q '^FAIL' "$copy/run.log"; then
         echo "MISS $number $fault: every test passed"
         missed=$((missed + 1))
     else
-        echo "ok   $number $fault: $(grep -c '^FAIL' "$copy/run.log") runs failed, first: $(grep -m1 '^FAIL' "$copy/run.log")"
+        echo "ok   $number $fault: $(grep '^core-isa:' "$copy/run.log"), $(grep '^core-random:' "$copy/run.log"), first: $(grep -m1 '^FAIL' "$copy/run.log")"
     fi
 done < "$list"
 
