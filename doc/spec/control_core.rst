@@ -320,9 +320,17 @@ Program                     Content
 ``muldiv/reset``            ``reset_ctl`` during the divider sweep
 ==========================  ===============================================================
 
+``make core-random`` generates 60 random programs with
+``random_programs``, which also runs each on an RV32IM interpreter written
+here. The programs mix every instruction except the CSR reads and the halts,
+forward branches, jumps, ``JALR``, counted loops, loads and stores of every
+width in the data memory and word accesses on the bus, with corner values in
+the registers. Each ends by storing its registers and its data words on the
+bus, and those 2048 bytes must equal the interpreter's.
+
 ``make core-bus`` runs the same testbench with the wrapper behind
 ``register_bus`` of the control unit, the core as master 0 and its control
-block as slave 0. ``make core-mutants`` plants ten faults in copies of the RTL and requires
+block as slave 0. ``make core-mutants`` plants eleven faults in copies of the RTL and requires
 every one to make a test fail. ``make core-xcheck`` runs the wrapper in
 Icarus from reset with both memories as configuration leaves them, all zero,
 and requires that no control output is unknown and that the core halts on

@@ -34,6 +34,13 @@ The one line reported as never run is the `error_address` arm of the
 control block read decode, although every run reads that register after the
 halt and gets no error. The cause was not found.
 
+## Random programs
+
+`random_programs` with seed 7 wrote 200 programs of 300 to 500 random
+instructions and their results from its interpreter. All 200 left the same
+2048 bytes on the bus as the interpreter. CI runs the first 60, in about
+4 seconds.
+
 ## Memories too small for the shared adaptation code
 
 The core was first built with the 16 KB memories of the plan. The replay
@@ -109,28 +116,33 @@ is in `register_bus.sv`, whose `master_request_ready` is not gated by
 
 ## Planted faults
 
-Each fault below was planted in a copy of the RTL and made at least one run
-fail, which took 4 minutes 24 seconds:
+Each fault below was planted in a copy of the RTL, and both the directed
+programs and the 60 random programs were run on it. Every fault made at
+least one run fail. The whole run took 7 minutes 17 seconds:
 
 ```
-ok   10 SLL decoded as a right shift: 2 runs failed, first: FAIL alu: check 6 missed (cycle 708)
-core mutants: 10 passed, 0 failed
+ok   11 no forwarding of the second operand: core-isa: 0 passed, 45 failed, core-random: 39 passed, 21 failed, first: FAIL alu: check 2 missed (cycle 646)
+core mutants: 11 passed, 0 failed
 ```
- The first attempt at the last one did not match its line and was
-counted as a miss until its expression was fixed.
 
-| Fault                                              | First failing run                    |
-|----------------------------------------------------|--------------------------------------|
-| signed divide by zero returns the unsigned quotient | `muldiv` check 34                   |
-| no forwarding of the first operand                 | `alu` writes no result               |
-| no wait for a first operand loaded just before     | `memory` check 15                    |
-| `x0` written                                       | `alu` check 39                       |
-| bus error flag never set                           | `bus` check 8                        |
-| `MULHSU` takes a signed second operand             | `muldiv` check 8                     |
-| control block accepts in reset                     | every run, at its reset              |
-| predicted branches redirected again                | `branch` never halts                 |
-| arithmetic shift loses the sign                    | `alu` check 15                       |
-| `SLL` decoded as a right shift                     | `alu` check 6                        |
+The table gives the failed runs of each set. The random programs miss the
+write to `x0` and the bus error flag, which only the directed programs
+check. In an earlier run the expression of the `SLL` fault matched no line
+and was counted as a miss until it was fixed.
+
+| Fault                                               | Directed, of 45 | Random, of 60 |
+|-----------------------------------------------------|----------------:|--------------:|
+| signed divide by zero returns the unsigned quotient |               3 |             5 |
+| no forwarding of the first operand                  |              45 |            60 |
+| no wait for a first operand loaded just before      |               5 |             3 |
+| `x0` written                                        |               2 |             0 |
+| bus error flag never set                            |               4 |             0 |
+| `MULHSU` takes a signed second operand              |               3 |             7 |
+| control block accepts in reset                      |              45 |            60 |
+| predicted branches redirected again                 |              11 |            60 |
+| arithmetic shift loses the sign                     |               2 |            10 |
+| `SLL` decoded as a right shift                      |               2 |            16 |
+| no forwarding of the second operand                 |              45 |            21 |
 
 `core-xcheck` was seen to fail on a copy whose `request_valid` had no reset,
 and `compare_block.py` on a host result with one bit changed.
