@@ -31,7 +31,7 @@ CORE_ARCH     := -march=rv32im -mabi=ilp32
 CORE_LINK     := firmware/runtime/control_core.ld
 
 # Soft double from libgcc, no contraction, so the core and the host round alike
-CORE_CFLAGS   := $(CORE_ARCH) -std=c99 -O2 -fstack-usage -ffp-contract=off -fno-fast-math -Wall -Wextra \
+CORE_CFLAGS   := $(CORE_ARCH) -std=c99 -O3 -fstack-usage -ffp-contract=off -fno-fast-math -Wall -Wextra \
                  -ffunction-sections -fdata-sections --specs=picolibc.specs \
                  -Ifirmware/dsp -Ifirmware/runtime -Ifirmware/adaptation
 CORE_LDFLAGS  := -nostartfiles -T$(CORE_LINK) \
@@ -53,7 +53,7 @@ CORE_DSP      := $(wildcard firmware/dsp/*.c)
 CORE_FIRMWARE := firmware/runtime/start.S $(CORE_DSP) $(wildcard firmware/adaptation/*.c)
 CORE_HEADERS  := $(wildcard firmware/dsp/*.h firmware/adaptation/*.h firmware/runtime/*.h)
 
-$(CORE_BUILD)/firmware/adaptation.elf: $(CORE_FIRMWARE) $(CORE_HEADERS) $(CORE_LINK)
+$(CORE_BUILD)/firmware/adaptation.elf: $(CORE_FIRMWARE) $(CORE_HEADERS) $(CORE_LINK) mk/core.mk
 	@mkdir -p $(dir $@)
 	$(RISCV)gcc $(CORE_CFLAGS) $(CORE_LDFLAGS) $(CORE_FIRMWARE) -lm -Wl,-Map=$(@:.elf=.map) -o $@
 	$(RISCV)size $@
@@ -104,7 +104,8 @@ CHECKS += core-random
 # Adaptation block on the core against the host build
 # ----------------------------------------------------------------------------
 
-CORE_CASES    := $(wildcard tests/cases/core_adaptation/*.hex)
+CORE_CASES    := tests/cases/core_adaptation/block_0.hex tests/cases/core_adaptation/block_2.hex
+CORE_CASES_4  := tests/cases/core_adaptation/block_2_taps_4.hex
 CORE_REPLAY_C := firmware/adaptation/block_file.c firmware/adaptation/table_address.c
 HOST_CFLAGS   := -std=c99 -O2 -ffp-contract=off -fno-fast-math -Wall -Wextra \
                  -Ifirmware/dsp -Ifirmware/adaptation
@@ -125,8 +126,9 @@ $(CORE_BUILD)/host/dump_block: tests/unit/core/dump_block.cpp $(CORE_REPLAY_C) $
 
 core-case: $(CORE_BUILD)/host/dump_block
 	@mkdir -p tests/cases/core_adaptation
-	$(CORE_BUILD)/host/dump_block 0 tests/cases/core_adaptation/block_0.hex
-	$(CORE_BUILD)/host/dump_block 2 tests/cases/core_adaptation/block_2.hex
+	$(CORE_BUILD)/host/dump_block 3 0 tests/cases/core_adaptation/block_0.hex
+	$(CORE_BUILD)/host/dump_block 3 2 tests/cases/core_adaptation/block_2.hex
+	$(CORE_BUILD)/host/dump_block 4 2 tests/cases/core_adaptation/block_2_taps_4.hex
 
 # Bit-exact comparison of the result words, then the time budget
 core-adaptation: core-tools $(CORE_BUILD)/tb/Vcontrol_core $(CORE_BUILD)/firmware/adaptation.bin \
@@ -136,7 +138,15 @@ core-adaptation: core-tools $(CORE_BUILD)/tb/Vcontrol_core $(CORE_BUILD)/firmwar
 
 CHECKS += core-adaptation
 
-.PHONY: core-case core-adaptation
+# The four-tap block of the second release, outside CI
+core-adaptation-4: core-tools $(CORE_BUILD)/tb/Vcontrol_core $(CORE_BUILD)/firmware/adaptation.bin \
+                   $(CORE_BUILD)/host/replay_host $(CORE_CASES_4)
+	tests/unit/core/run_adaptation.sh $(CORE_BUILD)/tb/Vcontrol_core $(CORE_BUILD)/firmware/adaptation.bin \
+	    $(CORE_BUILD)/host/replay_host $(CORE_BUILD)/adaptation $(CORE_CASES_4)
+
+RELEASE_RUNS += core-adaptation-4
+
+.PHONY: core-case core-adaptation core-adaptation-4
 
 # ----------------------------------------------------------------------------
 # Out-of-context timing, outside CI

@@ -112,8 +112,8 @@ module core_cpu #(
     logic        execute_write;
     logic        execute_forward_a;
     logic        execute_forward_b;
-    logic        execute_wait_a;
-    logic        execute_wait_b;
+    logic [1:0]  execute_wait_a;
+    logic [1:0]  execute_wait_b;
     logic [31:0] execute_rs1_value;
     logic [31:0] execute_rs2_value;
     logic [31:0] execute_immediate;
@@ -167,6 +167,14 @@ module core_cpu #(
     end
 
     assign writeback_data = writeback_memory ? load_value : writeback_result;
+
+    // Loaded values reach decode and execute only from this register, a
+    // cycle later, because the block RAM output and the alignment leave no
+    // time for the bypass muxes.
+    logic [31:0] loaded;
+
+    always_ff @(posedge clk)
+        loaded <= load_value;
 
     always_ff @(posedge clk) begin
         if (writeback_valid && writeback_write)
@@ -395,15 +403,15 @@ module core_cpu #(
     always_comb begin
         if (rs1 == 5'd0)
             decode_rs1_value = 32'd0;
-        else if (writeback_valid && writeback_write && writeback_rd == rs1)
-            decode_rs1_value = writeback_data;
+        else if (writeback_valid && writeback_write && !writeback_memory && writeback_rd == rs1)
+            decode_rs1_value = writeback_result;
         else
             decode_rs1_value = registers[rs1];
 
         if (rs2 == 5'd0)
             decode_rs2_value = 32'd0;
-        else if (writeback_valid && writeback_write && writeback_rd == rs2)
-            decode_rs2_value = writeback_data;
+        else if (writeback_valid && writeback_write && !writeback_memory && writeback_rd == rs2)
+            decode_rs2_value = writeback_result;
         else
             decode_rs2_value = registers[rs2];
     end
@@ -417,7 +425,7 @@ module core_cpu #(
     logic execute_ready;
 
     assign execute_live  = execute_valid && !redirect_pending && !halted;
-    assign execute_ready = execute_live && !execute_wait_a && !execute_wait_b;
+    assign execute_ready = execute_live && execute_wait_a == 2'd0 && execute_wait_b == 2'd0;
 
     logic [31:0] operand_a;
     logic [31:0] operand_b;
@@ -627,7 +635,7 @@ module core_cpu #(
                                                : high_base;
             default:    busy = 1'b0;
         endcase
-        if (execute_wait_a || execute_wait_b)
+        if (execute_wait_a != 2'd0 || execute_wait_b != 2'd0)
             busy = 1'b1;
         if (!execute_live)
             busy = 1'b0;
@@ -719,6 +727,17 @@ module core_cpu #(
             fetch_address = decode_pc + 32'd4;
     end
 
+    // Cycles that an operand waits for a block RAM load: two behind a load in
+    // execute, one behind a load in write-back, then taken from loaded
+    function automatic logic [1:0] wait_for(input logic [4:0] source, input logic used);
+        if (used && execute_live && execute_write && bram_load && execute_rd == source)
+            return 2'd2;
+        if (used && writeback_valid && writeback_write && writeback_memory && writeback_rd == source &&
+            !(execute_live && execute_write && execute_rd == source))
+            return 2'd1;
+        return 2'd0;
+    endfunction
+
     // ------------------------------------------------------------------------
     // Registers
     // ------------------------------------------------------------------------
@@ -729,8 +748,8 @@ module core_cpu #(
             decode_pc        <= RESET_ADDRESS;
             execute_valid    <= 1'b0;
             execute_started  <= 1'b0;
-            execute_wait_a   <= 1'b0;
-            execute_wait_b   <= 1'b0;
+            execute_wait_a   <= 2'd0;
+            execute_wait_b   <= 2'd0;
             redirect_pending <= 1'b0;
             jump_pending     <= 1'b0;
             writeback_valid  <= 1'b0;
@@ -784,10 +803,8 @@ module core_cpu #(
                                            decode_uses_rs1 && execute_rd == rs1;
                     execute_forward_b   <= execute_live && execute_write && !bram_load &&
                                            decode_uses_rs2 && execute_rd == rs2;
-                    execute_wait_a      <= execute_live && execute_write && bram_load &&
-                                           decode_uses_rs1 && execute_rd == rs1;
-                    execute_wait_b      <= execute_live && execute_write && bram_load &&
-                                           decode_uses_rs2 && execute_rd == rs2;
+                    execute_wait_a      <= wait_for(rs1, decode_uses_rs1);
+                    execute_wait_b      <= wait_for(rs2, decode_uses_rs2);
                     execute_rs1_value   <= decode_rs1_value;
                     execute_rs2_value   <= decode_rs2_value;
                     execute_immediate   <= decode_immediate;
@@ -798,12 +815,14 @@ module core_cpu #(
                 end else begin
                     // Keep the operands while execute waits
                     execute_started   <= execute_started || start;
-                    execute_rs1_value <= execute_wait_a ? writeback_data : operand_a;
-                    execute_rs2_value <= execute_wait_b ? writeback_data : operand_b;
+                    execute_rs1_value <= execute_wait_a == 2'd1 ? loaded : operand_a;
+                    execute_rs2_value <= execute_wait_b == 2'd1 ? loaded : operand_b;
                     execute_forward_a <= 1'b0;
                     execute_forward_b <= 1'b0;
-                    execute_wait_a    <= 1'b0;
-                    execute_wait_b    <= 1'b0;
+                    if (execute_wait_a != 2'd0)
+                        execute_wait_a <= execute_wait_a - 2'd1;
+                    if (execute_wait_b != 2'd0)
+                        execute_wait_b <= execute_wait_b - 2'd1;
                 end
             end
 

@@ -10,7 +10,7 @@ BUDGET_CYCLES = 5_000_000
 RESULT_WORDS = 2240
 REASONS = ["none", "invalid", "empty", "pivot", "gain", "peak", "residual", "unconfirmed"]
 STEPS = ["start-up tables", "case read over the bus", "adaptation block", "result write over the bus",
-         "solve alone", "expansion alone", "peak check alone", "table write, 3 taps"]
+         "solve alone", "expansion alone", "peak check alone", "table write over the bus"]
 
 
 def words(path, count):

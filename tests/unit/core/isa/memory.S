@@ -85,6 +85,25 @@
     lw      a2, 0(a1)
     CHECK  18, a2, 0x7e3455ef
 
+    /* Use two behind a load, and a load overwritten by the next result */
+    li      a0, 77
+    sw      a0, 28(s0)
+    lw      a1, 28(s0)
+    addi    a3, zero, 1
+    add     a2, a1, a3
+    CHECK  25, a2, 78
+    lw      a1, 28(s0)
+    addi    a1, zero, 5
+    add     a2, a1, a1
+    CHECK  26, a2, 10
+    lw      a1, 28(s0)
+    lw      a2, 28(s0)
+    add     a3, a1, a2
+    CHECK  27, a3, 154
+    lw      a1, 28(s0)
+    mul     a2, a1, a1
+    CHECK  28, a2, 5929
+
     /* Top and bottom of the data memory */
     li      s3, 0x00017ffc
     li      a0, 0x13579bdf
