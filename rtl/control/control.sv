@@ -8,7 +8,8 @@ module control #(
     parameter int TABLE_READ_LATENCY = 2,
     parameter int TABLE_DRAIN_CYCLES = 32,
     parameter int PULSE_DRAIN_CYCLES = 3200,
-    parameter int SHADOW_READ_LATENCY = 1
+    parameter int SHADOW_READ_LATENCY = 1,
+    parameter int BLOCKS             = 4
 ) (
     // ------------------------------------------------------------------------
     // clk_ctl
@@ -27,16 +28,17 @@ module control #(
     output logic [31:0]           master_response_data,
     output logic                  master_response_error,
 
-    // Blocks outside this unit: system, monitors, SPI, Ethernet
-    output logic [3:0]            block_request_valid,
-    input  logic [3:0]            block_request_ready,
-    output logic                  block_request_write,
-    output logic [23:0]           block_request_address,
-    output logic [31:0]           block_request_data,
-    input  logic [3:0]            block_response_valid,
-    input  logic [3:0][31:0]      block_response_data,
-    input  logic [3:0]            block_response_error,
-    input  logic [3:0]            block_available,
+    // Blocks outside this unit: system, monitors, SPI, Ethernet and, when
+    // BLOCKS is 5, the control core
+    output logic [BLOCKS-1:0]       block_request_valid,
+    input  logic [BLOCKS-1:0]       block_request_ready,
+    output logic                    block_request_write,
+    output logic [23:0]             block_request_address,
+    output logic [31:0]             block_request_data,
+    input  logic [BLOCKS-1:0]       block_response_valid,
+    input  logic [BLOCKS-1:0][31:0] block_response_data,
+    input  logic [BLOCKS-1:0]       block_response_error,
+    input  logic [BLOCKS-1:0]       block_available,
 
     // Carrier FIFO status, path offsets 0x0100 to 0x03FF
     output logic [1:0]            fifo_request_valid,
@@ -81,11 +83,7 @@ module control #(
     input  logic                  reset_sample,
     input  logic                  sample_strobe,
     input  logic [47:0]           sample_count,
-    // Not used since carrier settings writes apply at their own count. The
-    // input stays until the top level drops its connection.
-    /* verilator lint_off UNUSEDSIGNAL */
     input  logic                  slot_boundary,
-    /* verilator lint_on UNUSEDSIGNAL */
 
     output logic [1:0]            table_bank_select,
     output logic [1:0]            pulse_bank_select,
@@ -104,7 +102,7 @@ module control #(
     output logic [108:0]          record
 );
 
-    localparam int SLAVES = 9;
+    localparam int SLAVES = 10;
 
     // ------------------------------------------------------------------------
     // Register bus
@@ -115,6 +113,7 @@ module control #(
     logic                    slave_request_write;
     logic [23:0]             slave_request_address;
     logic [31:0]             slave_request_data;
+    logic                    slave_request_master;
     logic [SLAVES-1:0]       slave_response_valid;
     logic [SLAVES-1:0][31:0] slave_response_data;
     logic [SLAVES-1:0]       slave_response_error;
@@ -136,24 +135,46 @@ module control #(
         .slave_request_write    (slave_request_write),
         .slave_request_address  (slave_request_address),
         .slave_request_data     (slave_request_data),
+        .slave_request_master   (slave_request_master),
         .slave_response_valid   (slave_response_valid),
         .slave_response_data    (slave_response_data),
         .slave_response_error   (slave_response_error),
         .slave_available        (slave_available)
     );
 
-    assign block_request_valid   = slave_request_valid[3:0];
-    assign block_request_write   = slave_request_write;
-    assign block_request_address = slave_request_address;
-    assign block_request_data    = slave_request_data;
+    assign block_request_valid[3:0] = slave_request_valid[3:0];
+    assign block_request_write      = slave_request_write;
+    assign block_request_address    = slave_request_address;
+    assign block_request_data       = slave_request_data;
 
-    assign slave_request_ready[3:0]  = block_request_ready;
-    assign slave_response_valid[3:0] = block_response_valid;
-    assign slave_response_data[3:0]  = block_response_data;
-    assign slave_response_error[3:0] = block_response_error;
+    assign slave_request_ready[3:0]  = block_request_ready[3:0];
+    assign slave_response_valid[3:0] = block_response_valid[3:0];
+    assign slave_response_data[3:0]  = block_response_data[3:0];
+    assign slave_response_error[3:0] = block_response_error[3:0];
 
     // The blocks in clk_ctl answer a domain in reset themselves
-    assign slave_available = {5'b11111, block_available};
+    assign slave_available[8:0] = {5'b11111, block_available[3:0]};
+
+    // Core control block at 0x050000, answered with an error in cycle 1
+    // until the top level connects it
+    if (BLOCKS > 4) begin : core_block
+        assign block_request_valid[4] = slave_request_valid[9];
+        assign slave_request_ready[9]  = block_request_ready[4];
+        assign slave_response_valid[9] = block_response_valid[4];
+        assign slave_response_data[9]  = block_response_data[4];
+        assign slave_response_error[9] = block_response_error[4];
+        assign slave_available[9]      = block_available[4];
+    end else begin : no_core_block
+        /* verilator lint_off UNUSEDSIGNAL */
+        logic request_dropped;
+        /* verilator lint_on UNUSEDSIGNAL */
+        assign request_dropped         = slave_request_valid[9];
+        assign slave_request_ready[9]  = 1'b0;
+        assign slave_response_valid[9] = 1'b0;
+        assign slave_response_data[9]  = '0;
+        assign slave_response_error[9] = 1'b0;
+        assign slave_available[9]      = 1'b0;
+    end
 
     // ------------------------------------------------------------------------
     // Events block
@@ -162,6 +183,11 @@ module control #(
     logic        sample_in_reset;
     logic [47:0] event_time;
     logic        event_asap;
+    logic        beyond_horizon;
+    logic        flush_request;
+    logic        flush_busy;
+    logic [15:0] log_lost;
+    logic [47:0] slot_count;
     logic        observation_lost;
     logic        log_valid;
     logic        log_pop;
@@ -171,7 +197,6 @@ module control #(
     logic        log_path;
     logic [23:0] log_address;
     logic [31:0] log_data;
-    logic        log_overflow;
     logic [1:0]  path_bank_ready;
 
     event_registers events (
@@ -181,6 +206,7 @@ module control #(
         .request_valid     (slave_request_valid[4]),
         .request_ready     (slave_request_ready[4]),
         .request_write     (slave_request_write),
+        .request_master    (slave_request_master),
         .request_address   (slave_request_address),
         .request_data      (slave_request_data),
         .response_valid    (slave_response_valid[4]),
@@ -188,6 +214,8 @@ module control #(
         .response_error    (slave_response_error[4]),
         .event_time        (event_time),
         .event_asap        (event_asap),
+        .flush_request     (flush_request),
+        .flush_busy        (flush_busy),
         .log_valid         (log_valid),
         .log_pop           (log_pop),
         .log_count         (log_count),
@@ -196,7 +224,8 @@ module control #(
         .log_path          (log_path),
         .log_address       (log_address),
         .log_data          (log_data),
-        .log_overflow      (log_overflow),
+        .log_lost          (log_lost),
+        .slot_count        (slot_count),
         .observation_valid (observation_valid),
         .slip              (slip),
         .observation_lost  (observation_lost),
@@ -215,6 +244,7 @@ module control #(
     logic [3:0][23:0]       stage_address;
     logic [3:0][31:0]       stage_data;
     logic                   stage_ready;
+    logic                   stage_refused;
     logic [3:0]             read_valid;
     logic [3:0][23:0]       read_address;
     logic                   read_ready;
@@ -243,6 +273,7 @@ module control #(
             .request_valid        (slave_request_valid[5 + p]),
             .request_ready        (slave_request_ready[5 + p]),
             .request_write        (slave_request_write),
+            .request_master       (slave_request_master),
             .request_address      (slave_request_address),
             .request_data         (slave_request_data),
             .response_valid       (slave_response_valid[5 + p]),
@@ -258,6 +289,7 @@ module control #(
             .fifo_response_error  (fifo_response_error[p]),
             .stage_valid          (stage_valid[p]),
             .stage_ready          (stage_ready),
+            .stage_refused        (stage_refused),
             .stage_kind           (stage_kind[p]),
             .stage_address        (stage_address[p]),
             .stage_data           (stage_data[p]),
@@ -268,6 +300,7 @@ module control #(
             .read_result          (read_result),
             .event_time           (event_time),
             .event_asap           (event_asap),
+            .beyond_horizon       (beyond_horizon),
             .observation_lost     (observation_lost),
             .want_select          (want_select[p]),
             .want_good            (want_good[p]),
@@ -339,6 +372,7 @@ module control #(
             .response_error  (slave_response_error[7 + b]),
             .stage_valid     (stage_valid[2 + b]),
             .stage_ready     (stage_ready),
+            .stage_refused   (stage_refused),
             .stage_kind      (stage_kind[2 + b]),
             .stage_address   (stage_address[2 + b]),
             .stage_data      (stage_data[2 + b]),
@@ -389,12 +423,16 @@ module control #(
         .sample_in_reset  (sample_in_reset),
         .stage_valid      (merged_stage_valid),
         .stage_ready      (stage_ready),
+        .stage_refused    (stage_refused),
         .stage_kind       (merged_stage_kind),
         .stage_path       (merged_stage_path),
         .stage_address    (merged_stage_address),
         .stage_data       (merged_stage_data),
         .stage_time       (event_time),
         .stage_asap       (event_asap),
+        .beyond_horizon   (beyond_horizon),
+        .flush_request    (flush_request),
+        .flush_busy       (flush_busy),
         .log_valid        (log_valid),
         .log_pop          (log_pop),
         .log_count        (log_count),
@@ -403,11 +441,13 @@ module control #(
         .log_path         (log_path),
         .log_address      (log_address),
         .log_data         (log_data),
-        .log_overflow     (log_overflow),
+        .log_lost         (log_lost),
+        .slot_count       (slot_count),
         .clk_sample       (clk_sample),
         .reset_sample     (reset_sample),
         .sample_strobe    (sample_strobe),
         .sample_count     (sample_count),
+        .slot_boundary    (slot_boundary),
         .shadow_write     (shadow_write),
         .shadow_kind      (shadow_kind),
         .shadow_path      (shadow_path),

@@ -4,8 +4,9 @@
 // ============================================================================
 
 module event_bridge #(
-    parameter int QUEUE_LOG2 = 4,
-    parameter int LOG_LOG2   = 4
+    parameter int QUEUE_LOG2    = 4,
+    parameter int LOG_LOG2      = 9,
+    parameter int HORIZON_UNITS = 70
 ) (
     // clk_ctl side
     input  logic             clk_ctl,
@@ -17,12 +18,17 @@ module event_bridge #(
 
     input  logic             stage_valid,
     output logic             stage_ready,
+    output logic             stage_refused,
     input  logic [2:0]       stage_kind,
     input  logic             stage_path,
     input  logic [23:0]      stage_address,
     input  logic [31:0]      stage_data,
     input  logic [47:0]      stage_time,
     input  logic             stage_asap,
+    output logic             beyond_horizon,
+
+    input  logic             flush_request,
+    output logic             flush_busy,
 
     output logic             log_valid,
     input  logic             log_pop,
@@ -32,7 +38,9 @@ module event_bridge #(
     output logic             log_path,
     output logic [23:0]      log_address,
     output logic [31:0]      log_data,
-    output logic             log_overflow,
+    output logic [15:0]      log_lost,
+
+    output logic [47:0]      slot_count,
 
     // clk_sample side
     input  logic             clk_sample,
@@ -41,6 +49,7 @@ module event_bridge #(
     /* verilator lint_on SYNCASYNCNET */
     input  logic             sample_strobe,
     input  logic [47:0]      sample_count,
+    input  logic             slot_boundary,
 
     output logic             shadow_write,
     output logic [2:0]       shadow_kind,
@@ -108,82 +117,201 @@ module event_bridge #(
     end
 
     // ------------------------------------------------------------------------
-    // Staging queue into clk_sample
+    // Horizon of a stated count
     // ------------------------------------------------------------------------
 
-    localparam int STAGE_WIDTH = 48 + 1 + 3 + 1 + 24 + 32;
+    // Bits 47:16 of sample_count change at most once per 65,536 strobes, so
+    // their Gray code crosses bit by bit and the view in clk_ctl is always
+    // the value before or after a step.
+    logic [31:0] coarse_gray;
+    logic [31:0] coarse_gray_synced;
+    logic [31:0] coarse_count;
+    logic [31:0] coarse_ahead;
 
-    logic                   queue_valid;
-    logic                   queue_pop;
-    logic [STAGE_WIDTH-1:0] queue_word;
-    logic                   queue_ready;
+    always_ff @(posedge clk_sample) begin
+        if (reset_sample)
+            coarse_gray <= '0;
+        else
+            coarse_gray <= sample_count[47:16] ^ (sample_count[47:16] >> 1);
+    end
 
-    cdc_fifo #(.WIDTH(STAGE_WIDTH), .DEPTH_LOG2(QUEUE_LOG2)) stage_queue (
-        .write_clk   (clk_ctl),
-        .write_reset (queue_reset_ctl),
-        .write_valid (stage_valid),
-        .write_ready (queue_ready),
-        .write_data  ({stage_time, stage_asap, stage_kind, stage_path,
-                       stage_address, stage_data}),
-        .read_clk    (clk_sample),
-        .read_reset  (queue_reset_sample),
-        .read_valid  (queue_valid),
-        .read_ready  (queue_pop),
-        .read_data   (queue_word)
+    cdc_sync #(.WIDTH(32)) coarse_sync (
+        .clk (clk_ctl),
+        .in  (coarse_gray),
+        .out (coarse_gray_synced)
     );
 
-    assign stage_ready = queue_ready;
+    always_ff @(posedge clk_ctl) begin
+        for (int b = 31; b >= 0; b--)
+            coarse_count[b] <= ^(coarse_gray_synced >> b);
+    end
+
+    assign coarse_ahead   = stage_time[47:16] - coarse_count;
+    assign beyond_horizon = !stage_asap && !coarse_ahead[31]
+                            && coarse_ahead >= 32'(HORIZON_UNITS);
+
+    // ------------------------------------------------------------------------
+    // Flush of the timed queue
+    // ------------------------------------------------------------------------
+
+    // Both ends of the timed queue are held in reset until clk_ctl has seen
+    // the sample side take the flush, so no pointer is left behind.
+    logic flush_ctl;
+    logic flush_sample;
+    logic flush_seen;
+
+    cdc_sync flush_forward (
+        .clk (clk_sample),
+        .in  (flush_ctl),
+        .out (flush_sample)
+    );
+
+    cdc_sync flush_return (
+        .clk (clk_ctl),
+        .in  (flush_sample),
+        .out (flush_seen)
+    );
+
+    always_ff @(posedge clk_ctl) begin
+        if (queue_reset_ctl)
+            flush_ctl <= 1'b0;
+        else if (flush_request)
+            flush_ctl <= 1'b1;
+        else if (flush_seen)
+            flush_ctl <= 1'b0;
+    end
+
+    assign flush_busy = flush_ctl || flush_seen;
+
+    // ------------------------------------------------------------------------
+    // Staging queues into clk_sample
+    // ------------------------------------------------------------------------
+
+    // Writes for a stated count and writes as soon as possible have their own
+    // queues, so a write waiting for its count never holds back the others.
+    localparam int ASAP_WIDTH  = 3 + 1 + 24 + 32;
+    localparam int TIMED_WIDTH = 48 + ASAP_WIDTH;
+
+    logic                   timed_reset_ctl;
+    logic                   timed_reset_sample;
+    logic [3:0]             timed_alive;
+    logic                   timed_valid;
+    logic                   timed_pop;
+    logic                   timed_ready;
+    logic [TIMED_WIDTH-1:0] timed_word;
+    logic                   asap_valid;
+    logic                   asap_pop;
+    logic                   asap_ready;
+    logic [ASAP_WIDTH-1:0]  asap_word;
+
+    assign timed_reset_ctl    = queue_reset_ctl || flush_busy;
+    assign timed_reset_sample = queue_reset_sample || flush_sample;
+
+    always_ff @(posedge clk_sample) begin
+        if (timed_reset_sample)
+            timed_alive <= '0;
+        else
+            timed_alive <= {timed_alive[2:0], 1'b1};
+    end
+
+    cdc_fifo #(.WIDTH(TIMED_WIDTH), .DEPTH_LOG2(QUEUE_LOG2)) timed_queue (
+        .write_clk   (clk_ctl),
+        .write_reset (timed_reset_ctl),
+        .write_valid (stage_valid && !stage_asap && !beyond_horizon),
+        .write_ready (timed_ready),
+        .write_data  ({stage_time, stage_kind, stage_path, stage_address, stage_data}),
+        .read_clk    (clk_sample),
+        .read_reset  (timed_reset_sample),
+        .read_valid  (timed_valid),
+        .read_ready  (timed_pop),
+        .read_data   (timed_word)
+    );
+
+    cdc_fifo #(.WIDTH(ASAP_WIDTH), .DEPTH_LOG2(QUEUE_LOG2)) asap_queue (
+        .write_clk   (clk_ctl),
+        .write_reset (queue_reset_ctl),
+        .write_valid (stage_valid && stage_asap),
+        .write_ready (asap_ready),
+        .write_data  ({stage_kind, stage_path, stage_address, stage_data}),
+        .read_clk    (clk_sample),
+        .read_reset  (queue_reset_sample),
+        .read_valid  (asap_valid),
+        .read_ready  (asap_pop),
+        .read_data   (asap_word)
+    );
+
+    assign stage_ready   = stage_asap ? asap_ready : timed_ready && !beyond_horizon;
+    assign stage_refused = beyond_horizon;
 
     // ------------------------------------------------------------------------
     // Scheduler
     // ------------------------------------------------------------------------
 
-    // The head of the queue is moved into a register, so that the count
-    // comparison starts from flip-flops and not from the LUT RAM.
-    logic                   head_valid;
-    logic [STAGE_WIDTH-1:0] head;
+    // Each head is moved into a register, so that the count comparison
+    // starts from flip-flops and not from the LUT RAM.
+    logic                   timed_head_valid;
+    logic [TIMED_WIDTH-1:0] timed_head;
+    logic                   asap_head_valid;
+    logic [ASAP_WIDTH-1:0]  asap_head;
     logic [47:0]            head_time;
-    logic                   head_asap;
+    logic [ASAP_WIDTH-1:0]  timed_fields;
+    logic [47:0]            elapsed;
+    logic                   timed_due;
+    logic                   asap_due;
+    logic                   due;
+    logic                   head_seen;
+    logic                   head_late;
     logic [2:0]             head_kind;
     logic                   head_path;
     logic [23:0]            head_address;
     logic [31:0]            head_data;
-    logic [47:0]            elapsed;
-    logic                   reached;
-    logic                   due;
-    logic                   head_seen;
-    logic                   head_late;
 
-    assign {head_time, head_asap, head_kind, head_path, head_address, head_data} = head;
+    assign {head_time, timed_fields} = timed_head;
 
-    // Reached when the count is at or past the requested time, modulo 2^48
+    // Reached when the count is at or past the requested time, modulo 2^48.
+    // A timed write that is due goes ahead of a write as soon as possible.
     assign elapsed   = sample_count - head_time;
-    assign reached   = head_asap || !elapsed[47];
-    assign due       = head_valid && sample_strobe && reached;
-    assign queue_pop = queue_valid && ctl_alive[3] && (!head_valid || due);
+    assign timed_due = timed_head_valid && sample_strobe && !elapsed[47];
+    assign asap_due  = asap_head_valid && sample_strobe && !timed_due;
+    assign due       = timed_due || asap_due;
+    assign timed_pop = timed_valid && timed_alive[3] && ctl_alive[3] && (!timed_head_valid || timed_due);
+    assign asap_pop  = asap_valid && ctl_alive[3] && (!asap_head_valid || asap_due);
+
+    assign {head_kind, head_path, head_address, head_data} = timed_due ? timed_fields : asap_head;
 
     always_ff @(posedge clk_sample) begin
-        if (queue_reset_sample) begin
-            head_valid <= 1'b0;
-        end else if (queue_pop) begin
-            head_valid <= 1'b1;
-            head       <= queue_word;
-        end else if (due) begin
-            head_valid <= 1'b0;
+        if (timed_reset_sample) begin
+            timed_head_valid <= 1'b0;
+        end else if (timed_pop) begin
+            timed_head_valid <= 1'b1;
+            timed_head       <= timed_word;
+        end else if (timed_due) begin
+            timed_head_valid <= 1'b0;
         end
     end
 
-    // An event whose time has already passed when it reaches the head is
-    // marked late and applied at the first strobe that qualifies.
     always_ff @(posedge clk_sample) begin
         if (queue_reset_sample) begin
+            asap_head_valid <= 1'b0;
+        end else if (asap_pop) begin
+            asap_head_valid <= 1'b1;
+            asap_head       <= asap_word;
+        end else if (asap_due) begin
+            asap_head_valid <= 1'b0;
+        end
+    end
+
+    // A timed write whose count has already passed when it reaches the head
+    // is marked late and applied at the first strobe that qualifies.
+    always_ff @(posedge clk_sample) begin
+        if (timed_reset_sample) begin
             head_seen <= 1'b0;
             head_late <= 1'b0;
-        end else if (due) begin
+        end else if (timed_due) begin
             head_seen <= 1'b0;
-        end else if (head_valid && sample_strobe && !head_seen) begin
+        end else if (timed_head_valid && sample_strobe && !head_seen) begin
             head_seen <= 1'b1;
-            head_late <= !head_asap && !elapsed[47] && elapsed != '0;
+            head_late <= !elapsed[47] && elapsed != '0;
         end
     end
 
@@ -228,8 +356,7 @@ module event_bridge #(
     assign swap_address = {4'h0, swap_pick[0] ? 4'h2 : 4'h1,
                            swap_pick[1] ? 16'h0480 : 16'h0880};
 
-    assign late_now = head_seen ? head_late
-                                : !head_asap && !elapsed[47] && elapsed != '0;
+    assign late_now = timed_due && (head_seen ? head_late : !elapsed[47] && elapsed != '0);
 
     always_ff @(posedge clk_sample) begin
         if (reset_sample) begin
@@ -265,17 +392,17 @@ module event_bridge #(
     // Log queue into clk_ctl
     // ------------------------------------------------------------------------
 
+    // The path bit is not stored, because it follows from the address
     logic         log_ready;
     logic         log_head;
-    logic [108:0] log_word;
-    logic         overflow_sample;
+    logic [107:0] log_word;
 
-    cdc_fifo #(.WIDTH(109), .DEPTH_LOG2(LOG_LOG2)) log_queue (
+    log_fifo #(.WIDTH(108), .DEPTH_LOG2(LOG_LOG2)) log_queue (
         .write_clk   (clk_sample),
         .write_reset (queue_reset_sample),
         .write_valid (record_valid),
         .write_ready (log_ready),
-        .write_data  (record),
+        .write_data  ({record[108:57], record[55:0]}),
         .read_clk    (clk_ctl),
         .read_reset  (queue_reset_ctl),
         .read_valid  (log_head),
@@ -284,23 +411,73 @@ module event_bridge #(
     );
 
     assign log_valid = log_head && sample_alive[3];
-    assign {log_count, log_kind, log_late, log_path, log_address, log_data} = log_word;
+    assign {log_count, log_kind, log_late, log_address, log_data} = log_word;
+    assign log_path  = log_address[23:16] == 8'h02;
 
-    // A record that finds the log full is lost, and the overflow flag stays
-    // set until the next reset_sample, because replay is no longer exact.
-    // Records dropped while clk_ctl is in reset do not count, as that reset
-    // drops every unread record anyway.
+    // Records that find the log full are counted in Gray code. Records
+    // dropped while clk_ctl is in reset do not count, as that reset drops
+    // every unread record anyway.
+    logic [15:0] lost_sample;
+    logic [15:0] lost_gray;
+    logic [15:0] lost_gray_synced;
+
     always_ff @(posedge clk_sample) begin
-        if (reset_sample)
-            overflow_sample <= 1'b0;
-        else if (record_valid && !log_ready && !ctl_in_reset)
-            overflow_sample <= 1'b1;
+        if (reset_sample) begin
+            lost_sample <= '0;
+            lost_gray   <= '0;
+        end else if (record_valid && !log_ready && !ctl_in_reset) begin
+            lost_sample <= lost_sample + 1'b1;
+            lost_gray   <= (lost_sample + 1'b1) ^ ((lost_sample + 1'b1) >> 1);
+        end
     end
 
-    cdc_sync overflow_sync (
+    cdc_sync #(.WIDTH(16)) lost_sync (
         .clk (clk_ctl),
-        .in  (overflow_sample),
-        .out (log_overflow)
+        .in  (lost_gray),
+        .out (lost_gray_synced)
     );
+
+    always_ff @(posedge clk_ctl) begin
+        for (int b = 15; b >= 0; b--)
+            log_lost[b] <= ^(lost_gray_synced >> b);
+    end
+
+    // ------------------------------------------------------------------------
+    // Count of the last slot boundary
+    // ------------------------------------------------------------------------
+
+    // The count is held for a whole slot and qualified by a toggle, so it
+    // has settled long before clk_ctl copies it.
+    logic [47:0] slot_count_sample;
+    logic        slot_toggle;
+    logic        slot_toggle_synced;
+    logic        slot_toggle_seen;
+
+    always_ff @(posedge clk_sample) begin
+        if (reset_sample) begin
+            slot_count_sample <= '0;
+            slot_toggle       <= 1'b0;
+        end else if (slot_boundary) begin
+            slot_count_sample <= sample_count;
+            slot_toggle       <= !slot_toggle;
+        end
+    end
+
+    cdc_sync slot_sync (
+        .clk (clk_ctl),
+        .in  (slot_toggle),
+        .out (slot_toggle_synced)
+    );
+
+    always_ff @(posedge clk_ctl) begin
+        if (reset_ctl) begin
+            slot_count       <= '0;
+            slot_toggle_seen <= slot_toggle_synced;
+        end else begin
+            slot_toggle_seen <= slot_toggle_synced;
+            if (slot_toggle_seen != slot_toggle_synced)
+                slot_count <= slot_count_sample;
+        end
+    end
 
 endmodule

@@ -12,6 +12,7 @@ module event_registers (
     input  logic        request_valid,
     output logic        request_ready,
     input  logic        request_write,
+    input  logic        request_master,
     /* verilator lint_off UNUSEDSIGNAL */
     input  logic [23:0] request_address,
     /* verilator lint_on UNUSEDSIGNAL */
@@ -20,9 +21,11 @@ module event_registers (
     output logic [31:0] response_data,
     output logic        response_error,
 
-    // Event time for staged writes and swaps
+    // Event time of the master being served, for staged writes and swaps
     output logic [47:0] event_time,
     output logic        event_asap,
+    output logic        flush_request,
+    input  logic        flush_busy,
 
     // Event log
     input  logic        log_valid,
@@ -33,7 +36,9 @@ module event_registers (
     input  logic        log_path,
     input  logic [23:0] log_address,
     input  logic [31:0] log_data,
-    input  logic        log_overflow,
+    input  logic [15:0] log_lost,
+
+    input  logic [47:0] slot_count,
 
     // Observation status, already in clk_ctl
     input  logic        observation_valid,
@@ -82,37 +87,74 @@ module event_registers (
     assign observation_lost = !observation_valid || slip_sticky;
 
     // ------------------------------------------------------------------------
+    // Lost records
+    // ------------------------------------------------------------------------
+
+    // The lost count of the sample side restarts with reset_sample, so only
+    // its steps outside that reset are added up here.
+    logic [15:0] lost_previous;
+    logic [15:0] lost_step;
+    logic [15:0] lost_records;
+    logic        log_overflow;
+    logic        overflow_clear;
+
+    assign lost_step = log_lost - lost_previous;
+
+    always_ff @(posedge clk_ctl) begin
+        lost_previous <= log_lost;
+        if (reset_ctl) begin
+            log_overflow <= 1'b0;
+            lost_records <= '0;
+        end else if (overflow_clear) begin
+            log_overflow <= 1'b0;
+            lost_records <= '0;
+        end else if (!sample_in_reset && lost_step != '0) begin
+            log_overflow <= 1'b1;
+            lost_records <= {1'b0, lost_records} + {1'b0, lost_step} > 17'hFFFF
+                            ? 16'hFFFF : lost_records + lost_step;
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Registers
     // ------------------------------------------------------------------------
 
-    logic [5:0] word;
+    // Each master has its own event time, so that neither can stage a write
+    // or a swap at a count that the other has set.
+    logic [1:0][47:0] master_time;
+    logic [1:0]       master_asap;
+    logic [5:0]       word;
+    logic             taken;
 
-    assign word          = request_address[7:2];
-    assign request_ready = !response_valid;
-    assign slip_clear    = request_valid && request_ready && request_write
-                           && word == 6'h0D && request_data[1];
-    assign log_pop       = request_valid && request_ready && !request_write
-                           && word == 6'h08 && log_valid;
+    assign event_time     = master_time[request_master];
+    assign event_asap     = master_asap[request_master];
+    assign word           = request_address[7:2];
+    assign request_ready  = !response_valid;
+    assign taken          = request_valid && request_ready;
+    assign slip_clear     = taken && request_write && word == 6'h0D && request_data[1];
+    assign overflow_clear = taken && request_write && word == 6'h04 && request_data[1];
+    assign flush_request  = taken && request_write && word == 6'h03 && request_data[0];
+    assign log_pop        = taken && !request_write && word == 6'h08 && log_valid;
 
     always_ff @(posedge clk_ctl) begin
         if (reset_ctl) begin
-            event_time     <= '0;
-            event_asap     <= 1'b1;
+            master_time    <= '0;
+            master_asap    <= 2'b11;
             response_valid <= 1'b0;
             response_data  <= '0;
             response_error <= 1'b0;
         end else begin
-            response_valid <= request_valid && request_ready;
+            response_valid <= taken;
             response_data  <= '0;
             response_error <= 1'b0;
 
-            if (request_valid && request_ready) begin
+            if (taken) begin
                 if (request_write) begin
                     case (word)
-                        6'h00: event_time[31:0]  <= request_data;
-                        6'h01: event_time[47:32] <= request_data[15:0];
-                        6'h02: event_asap        <= request_data[0];
-                        6'h0D: ;
+                        6'h00: master_time[request_master][31:0]  <= request_data;
+                        6'h01: master_time[request_master][47:32] <= request_data[15:0];
+                        6'h02: master_asap[request_master]        <= request_data[0];
+                        6'h03, 6'h04, 6'h0D: ;
                         default: response_error <= 1'b1;
                     endcase
                 end else begin
@@ -120,6 +162,7 @@ module event_registers (
                         6'h00: response_data <= event_time[31:0];
                         6'h01: response_data <= {16'd0, event_time[47:32]};
                         6'h02: response_data <= {31'd0, event_asap};
+                        6'h03: response_data <= {31'd0, flush_busy};
                         6'h04: response_data <= {30'd0, log_overflow, log_valid};
                         6'h05: response_data <= log_valid ? log_count[31:0] : 32'd0;
                         6'h06: response_data <= log_valid ? {11'd0, log_path, log_late, log_kind,
@@ -129,6 +172,9 @@ module event_registers (
                                    response_data <= log_data;
                                else
                                    response_error <= 1'b1;
+                        6'h09: response_data <= {16'd0, lost_records};
+                        6'h0A: response_data <= slot_count[31:0];
+                        6'h0B: response_data <= {16'd0, slot_count[47:32]};
                         6'h0C: response_data <= {16'd0, sample_epoch};
                         6'h0D: response_data <= {28'd0, bank_ready, sample_in_reset,
                                                  slip_sticky, observation_valid};

@@ -17,6 +17,7 @@ module path_registers #(
     input  logic        request_valid,
     output logic        request_ready,
     input  logic        request_write,
+    input  logic        request_master,
     /* verilator lint_off UNUSEDSIGNAL */
     input  logic [23:0] request_address,
     /* verilator lint_on UNUSEDSIGNAL */
@@ -38,6 +39,7 @@ module path_registers #(
     // Staged writes into clk_sample
     output logic        stage_valid,
     input  logic        stage_ready,
+    input  logic        stage_refused,
     output logic [2:0]  stage_kind,
     output logic [23:0] stage_address,
     output logic [31:0] stage_data,
@@ -52,6 +54,7 @@ module path_registers #(
     // Event time from the events block
     input  logic [47:0] event_time,
     input  logic        event_asap,
+    input  logic        beyond_horizon,
 
     // Freeze and rollback causes
     input  logic        observation_lost,
@@ -153,7 +156,8 @@ module path_registers #(
     );
 
     // The pulse depends on the carrier set only, so loss of the observation
-    // neither freezes nor rolls back the pulse banks.
+    // neither freezes nor rolls back the pulse banks. Nothing measures a
+    // pulse, so each swap confirms itself once it has drained.
     bank_state pulse_state (
         .clk_ctl          (clk_ctl),
         .reset_ctl        (reset_ctl),
@@ -164,7 +168,7 @@ module path_registers #(
         .freeze           (solve_freeze[PULSE]),
         .observation_lost (1'b0),
         .swap_request     (swap_request[PULSE]),
-        .confirm_request  (confirm_request[PULSE]),
+        .confirm_request  (1'b1),
         .swap_accept      (swap_accept[PULSE]),
         .confirm_accept   (confirm_accept[PULSE]),
         .rollback         (rollback[PULSE]),
@@ -264,8 +268,8 @@ module path_registers #(
     logic [31:0]   read_data;
     logic          error;
     logic [9:0]    timer;
-    logic [17:0]   pulse_i_held;
-    logic [17:0]   table_i_held;
+    logic [1:0][17:0] pulse_i_held;
+    logic [1:0][17:0] table_i_held;
     logic [TABLE_READ_LATENCY:0] read_pipe;
 
     assign request_ready = state == IDLE;
@@ -363,7 +367,9 @@ module path_registers #(
                                     error <= 1'b1;
                             end
                             if (request_write && offset[4:2] == 3'd0) begin
-                                if (request_data[1:0] == 2'b01)
+                                if (request_data[1:0] == 2'b01 && beyond_horizon)
+                                    error <= 1'b1;
+                                else if (request_data[1:0] == 2'b01)
                                     swap_request[region == REGION_TABLE_BANK ? TABLE : PULSE] <= 1'b1;
                                 else if (request_data[1:0] == 2'b10)
                                     confirm_request[region == REGION_TABLE_BANK ? TABLE : PULSE] <= 1'b1;
@@ -376,12 +382,12 @@ module path_registers #(
                             if (!request_write || !writable[PULSE])
                                 error <= 1'b1;
                             else if (!offset[2])
-                                pulse_i_held <= request_data[17:0];
+                                pulse_i_held[request_master] <= request_data[17:0];
                             else begin
                                 pulse_write <= 1'b1;
                                 pulse_bank  <= write_bank[PULSE];
                                 pulse_index <= offset[12:3];
-                                pulse_i     <= pulse_i_held;
+                                pulse_i     <= pulse_i_held[request_master];
                                 pulse_q     <= request_data[17:0];
                             end
 
@@ -390,13 +396,13 @@ module path_registers #(
                                 if (!writable[TABLE])
                                     error <= 1'b1;
                                 else if (!offset[2])
-                                    table_i_held <= request_data[17:0];
+                                    table_i_held[request_master] <= request_data[17:0];
                                 else begin
                                     table_write <= 1'b1;
                                     table_bank  <= write_bank[TABLE];
                                     table_tap   <= offset[12:11];
                                     table_entry <= offset[10:3];
-                                    table_i     <= table_i_held;
+                                    table_i     <= table_i_held[request_master];
                                     table_q     <= request_data[17:0];
                                 end
                             end else if (!kind_ready[TABLE]) begin
@@ -415,7 +421,10 @@ module path_registers #(
                     endcase
                 end
 
-                STAGE: if (stage_ready) begin
+                STAGE: if (stage_refused) begin
+                    error <= 1'b1;
+                    state <= RESPOND;
+                end else if (stage_ready) begin
                     state <= RESPOND;
                 end else if (sample_in_reset || timer == TIMEOUT_CYCLES[9:0]) begin
                     error <= 1'b1;
@@ -486,8 +495,9 @@ module path_registers #(
     // and a refusal answers with an error
     logic refused;
 
-    assign refused = (|swap_request && !(|swap_accept))
-                     || (|confirm_request && !(|confirm_accept));
+    assign refused = |(swap_request & ~swap_accept)
+                     || (confirm_request[TABLE] && !confirm_accept[TABLE])
+                     || confirm_request[PULSE];
 
     assign response_valid = state == RESPOND;
     assign response_error = error || refused;

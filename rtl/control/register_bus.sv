@@ -4,14 +4,14 @@
 // ============================================================================
 
 module register_bus #(
-    parameter int SLAVES          = 9,
+    parameter int SLAVES          = 10,
     parameter int TIMEOUT_CYCLES  = 1024,
     parameter logic [SLAVES*24-1:0] SLAVE_BASE = {
-        24'h040000, 24'h030000, 24'h020000, 24'h010000, 24'h002000,
-        24'h001000, 24'h000200, 24'h000100, 24'h000000},
+        24'h050000, 24'h040000, 24'h030000, 24'h020000, 24'h010000,
+        24'h002000, 24'h001000, 24'h000200, 24'h000100, 24'h000000},
     parameter logic [SLAVES*24-1:0] SLAVE_MASK = {
-        24'hFF0000, 24'hFF0000, 24'hFF0000, 24'hFF0000, 24'hFFF000,
-        24'hFFF000, 24'hFFFF00, 24'hFFFF00, 24'hFFFF00}
+        24'hFF0000, 24'hFF0000, 24'hFF0000, 24'hFF0000, 24'hFF0000,
+        24'hFFF000, 24'hFFF000, 24'hFFFF00, 24'hFFFF00, 24'hFFFF00}
 ) (
     input  logic                     clk_ctl,
     input  logic                     reset_ctl,
@@ -32,6 +32,7 @@ module register_bus #(
     output logic                     slave_request_write,
     output logic [23:0]              slave_request_address,
     output logic [31:0]              slave_request_data,
+    output logic                     slave_request_master,
     input  logic [SLAVES-1:0]        slave_response_valid,
     input  logic [SLAVES-1:0][31:0]  slave_response_data,
     input  logic [SLAVES-1:0]        slave_response_error,
@@ -166,6 +167,7 @@ module register_bus #(
     assign slave_request_write   = write;
     assign slave_request_address = address;
     assign slave_request_data    = data;
+    assign slave_request_master  = owner;
 
     always_comb begin
         master_response_valid        = '0;

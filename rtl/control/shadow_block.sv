@@ -25,6 +25,7 @@ module shadow_block #(
     // Staged writes and reads into clk_sample
     output logic        stage_valid,
     input  logic        stage_ready,
+    input  logic        stage_refused,
     output logic [2:0]  stage_kind,
     output logic [23:0] stage_address,
     output logic [31:0] stage_data,
@@ -82,7 +83,10 @@ module shadow_block #(
                         state <= READ;
                 end
 
-                STAGE: if (stage_ready) begin
+                STAGE: if (stage_refused) begin
+                    error <= 1'b1;
+                    state <= RESPOND;
+                end else if (stage_ready) begin
                     state <= RESPOND;
                 end else if (timed_out) begin
                     error <= 1'b1;

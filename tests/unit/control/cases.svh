@@ -24,32 +24,34 @@
         // Arbiter and decoder
         // --------------------------------------------------------------------
 
-        // Both masters write one address in the same cycle, then read it
+        // Both masters write one shared register in the same cycle, then read it
         fork
-            access(0, 1'b1, EVENT_TIME_LOW, 32'h0000_0AAA, value, error);
-            access(1, 1'b1, EVENT_TIME_LOW, 32'h0000_0BBB, other, other_error);
+            access(0, 1'b1, PATH0 | TABLE_FREEZE, 32'd1, value, error);
+            access(1, 1'b1, PATH0 | TABLE_FREEZE, 32'd0, other, other_error);
         join
-        read(EVENT_TIME_LOW, value, error);
-        check(value == 32'h0BBB, "contention: second master of the pair lands last");
+        read(PATH0 | TABLE_FREEZE, value, error);
+        check(value == 32'd0, "contention: second master of the pair lands last");
 
         fork
-            access(0, 1'b1, EVENT_TIME_LOW, 32'h0000_0CCC, value, error);
-            access(1, 1'b1, EVENT_TIME_LOW, 32'h0000_0DDD, other, other_error);
+            access(0, 1'b1, PATH0 | TABLE_FREEZE, 32'd1, value, error);
+            access(1, 1'b1, PATH0 | TABLE_FREEZE, 32'd0, other, other_error);
         join
-        read(EVENT_TIME_LOW, value, error);
-        check(value == 32'h0CCC, "contention: round robin alternates the first master");
+        read(PATH0 | TABLE_FREEZE, value, error);
+        check(value == 32'd1, "contention: round robin alternates the first master");
+        write(PATH0 | TABLE_FREEZE, 32'd0, error);
 
         fork
             begin
-                access(0, 1'b1, EVENT_TIME_LOW, 32'h1234, value, error);
-                access(0, 1'b0, EVENT_TIME_LOW, 32'h0, value, error);
+                access(0, 1'b1, PATH0 | TABLE_FREEZE, 32'd1, value, error);
+                access(0, 1'b0, PATH0 | TABLE_FREEZE, 32'h0, value, error);
             end
             begin
                 access(1, 1'b1, EVENT_TIME_HIGH, 32'h55, other, other_error);
                 access(1, 1'b0, EVENT_TIME_HIGH, 32'h0, other, other_error);
             end
         join
-        check(value == 32'h1234 && other == 32'h55, "contention: each master reads its own write");
+        check(value == 32'd1 && other == 32'h55, "contention: each master reads its own write");
+        write(PATH0 | TABLE_FREEZE, 32'd0, error);
 
         access(1, 1'b0, 24'h000204, 32'd0, value, error);
         check(!error && value == 32'hB10C0002, "decode: SPI block served through its port");
@@ -60,7 +62,7 @@
         // Error responses
         // --------------------------------------------------------------------
 
-        read(24'h050000, value, error);
+        read(24'h060000, value, error);
         check(error && value == 0, "error: address outside every block");
         read(24'h0020FC, value, error);
         check(error && value == 0, "error: unmapped address inside the events block");
@@ -269,6 +271,7 @@
         check(!value[1], "freeze: slip cleared by writing one");
 
         `include "cases_reset.svh"
+        `include "cases_review.svh"
 
         // --------------------------------------------------------------------
         // Summary

@@ -240,21 +240,6 @@
         reset_sample_alone(4);
         ctl_cycles(10);
 
-        // More records than the log holds set the sticky overflow
-        drain_log(count);
-        write(EVENT_CONTROL, 32'd1, error);
-        for (int w = 0; w < 20; w++)
-            write(24'h030040, w, error);
-        sample_cycles(100);
-        status(LOG_STATUS, value);
-        check(value[1] && value[0], "log: overflow set when records are lost");
-        drain_log(count);
-        check(count == 16, "log: the first 16 records are kept");
-        reset_sample_alone(4);
-        ctl_cycles(10);
-        status(LOG_STATUS, value);
-        check(!value[1], "log: overflow cleared by reset_sample");
-
         // A read in flight when clk_sample resets leaves the crossing usable,
         // with the reset placed at each step of the read
         count = 0;

@@ -19,6 +19,11 @@ module tb_control;
     localparam logic [23:0] LOG_COUNT_HIGH  = 24'h002018;
     localparam logic [23:0] LOG_ADDRESS     = 24'h00201C;
     localparam logic [23:0] LOG_DATA        = 24'h002020;
+    localparam logic [23:0] EVENT_FLUSH     = 24'h00200C;
+    localparam logic [23:0] LOG_LOST        = 24'h002024;
+    localparam logic [23:0] SLOT_COUNT_LOW  = 24'h002028;
+    localparam logic [23:0] SLOT_COUNT_HIGH = 24'h00202C;
+    localparam logic [23:0] CORE_BLOCK      = 24'h050000;
     localparam logic [23:0] SAMPLE_EPOCH    = 24'h002030;
     localparam logic [23:0] OBSERVATION     = 24'h002034;
     localparam logic [23:0] PATH0           = 24'h010000;
@@ -71,11 +76,12 @@ module tb_control;
     logic        sample_strobe;
     logic [47:0] sample_count;
     logic        slot_boundary = 1'b0;
+    logic [47:0] sample_count_start = '0;
 
     always_ff @(posedge clk_sample) begin
         if (reset_sample) begin
             sample_strobe <= 1'b1;
-            sample_count  <= '0;
+            sample_count  <= sample_count_start;
         end else begin
             sample_strobe <= !sample_strobe;
             if (sample_strobe)
@@ -96,15 +102,15 @@ module tb_control;
     logic [31:0]       master_response_data;
     logic              master_response_error;
 
-    logic [3:0]        block_request_valid;
-    logic [3:0]        block_request_ready;
+    logic [4:0]        block_request_valid;
+    logic [4:0]        block_request_ready;
     logic              block_request_write;
     logic [23:0]       block_request_address;
     logic [31:0]       block_request_data;
-    logic [3:0]        block_response_valid;
-    logic [3:0][31:0]  block_response_data;
-    logic [3:0]        block_response_error;
-    logic [3:0]        block_available = 4'b0111;
+    logic [4:0]        block_response_valid;
+    logic [4:0][31:0]  block_response_data;
+    logic [4:0]        block_response_error;
+    logic [4:0]        block_available = 5'b10111;
 
     logic [1:0]        fifo_request_valid;
     logic [1:0]        fifo_request_ready;
@@ -152,15 +158,23 @@ module tb_control;
     control #(
         .TAPS               (3),
         .TABLE_DRAIN_CYCLES (TABLE_DRAIN),
-        .PULSE_DRAIN_CYCLES (PULSE_DRAIN)
+        .PULSE_DRAIN_CYCLES (PULSE_DRAIN),
+        .BLOCKS             (5)
     ) dut (.*);
 
     // ------------------------------------------------------------------------
     // Stand-ins for the blocks outside the unit
     // ------------------------------------------------------------------------
 
-    // Blocks 0 to 3 answer in the next cycle with their own index
-    logic [3:0] block_pending = '0;
+    // Blocks 0 to 3 answer in the next cycle with their own index. Block 4,
+    // the core control block, keeps the words written to it.
+    logic [4:0]  block_pending = '0;
+    logic [31:0] core_words [8];
+    logic [2:0]  core_word;
+
+    initial
+        for (int w = 0; w < 8; w++)
+            core_words[w] = 32'hC0DE0000 | w;
 
     assign block_request_ready = block_request_valid;
 
@@ -169,7 +183,13 @@ module tb_control;
         block_response_valid <= block_pending;
         for (int b = 0; b < 4; b++)
             block_response_data[b] <= 32'hB10C0000 | b;
-        block_response_error <= '0;
+        block_response_data[4] <= block_request_write ? 32'd0 : core_words[core_word];
+        block_response_error   <= '0;
+        if (block_request_valid[4]) begin
+            core_word <= block_request_address[4:2];
+            if (block_request_write)
+                core_words[block_request_address[4:2]] <= block_request_data;
+        end
     end
 
     assign fifo_request_ready = fifo_request_valid;
@@ -316,6 +336,55 @@ module tb_control;
         applied_count.delete();
         applied_address.delete();
         applied_kind.delete();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // First strobe that sees a staged value or a new bank
+    // ------------------------------------------------------------------------
+
+    // A stand-in for the path 1 threshold register, loaded like the unit's
+    // own shadow, and the values seen at the strobes of counts S and S + 1
+    logic [31:0] threshold_shadow = '0;
+    logic [47:0] watch_count = '1;
+    logic [31:0] threshold_at_watch;
+    logic [31:0] threshold_after_watch;
+    logic        pulse_bank_at_watch;
+    logic        pulse_bank_after_watch;
+
+    always_ff @(posedge clk_sample) begin
+        if (shadow_write && shadow_address == 24'h020400)
+            threshold_shadow <= shadow_data;
+        if (sample_strobe && sample_count == watch_count) begin
+            threshold_at_watch  <= threshold_shadow;
+            pulse_bank_at_watch <= pulse_bank_select[0];
+        end
+        if (sample_strobe && sample_count == watch_count + 1) begin
+            threshold_after_watch  <= threshold_shadow;
+            pulse_bank_after_watch <= pulse_bank_select[0];
+        end
+    end
+
+    // Last pulse tap written on each path
+    logic [1:0][17:0] pulse_written_i;
+    logic [1:0][17:0] pulse_written_q;
+
+    always_ff @(posedge clk_ctl)
+        for (int p = 0; p < 2; p++)
+            if (pulse_write[p]) begin
+                pulse_written_i[p] <= pulse_i[p];
+                pulse_written_q[p] <= pulse_q[p];
+            end
+
+    // One slot boundary in a strobe cycle, returning its count
+    task automatic slot_boundary_pulse(output logic [47:0] count);
+        do begin
+            @(posedge clk_sample);
+            #1;
+        end while (!sample_strobe);
+        slot_boundary = 1'b1;
+        count         = sample_count;
+        @(posedge clk_sample);
+        #1 slot_boundary = 1'b0;
     endtask
 
     // ------------------------------------------------------------------------
