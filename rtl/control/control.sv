@@ -183,6 +183,7 @@ module control #(
     logic        sample_in_reset;
     logic [47:0] event_time;
     logic        event_asap;
+    logic        event_stale;
     logic        beyond_horizon;
     logic        flush_request;
     logic        flush_busy;
@@ -214,6 +215,7 @@ module control #(
         .response_error    (slave_response_error[4]),
         .event_time        (event_time),
         .event_asap        (event_asap),
+        .event_stale       (event_stale),
         .flush_request     (flush_request),
         .flush_busy        (flush_busy),
         .log_valid         (log_valid),
@@ -430,6 +432,7 @@ module control #(
         .stage_data       (merged_stage_data),
         .stage_time       (event_time),
         .stage_asap       (event_asap),
+        .stage_stale      (event_stale),
         .beyond_horizon   (beyond_horizon),
         .flush_request    (flush_request),
         .flush_busy       (flush_busy),

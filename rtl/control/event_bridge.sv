@@ -25,6 +25,7 @@ module event_bridge #(
     input  logic [31:0]      stage_data,
     input  logic [47:0]      stage_time,
     input  logic             stage_asap,
+    input  logic             stage_stale,
     output logic             beyond_horizon,
 
     input  logic             flush_request,
@@ -147,8 +148,8 @@ module event_bridge #(
     end
 
     assign coarse_ahead   = stage_time[47:16] - coarse_count;
-    assign beyond_horizon = !stage_asap && !coarse_ahead[31]
-                            && coarse_ahead >= 32'(HORIZON_UNITS);
+    assign beyond_horizon = !stage_asap && (stage_stale || !coarse_ahead[31]
+                            && coarse_ahead >= 32'(HORIZON_UNITS));
 
     // ------------------------------------------------------------------------
     // Flush of the timed queue

@@ -24,6 +24,7 @@ module event_registers (
     // Event time of the master being served, for staged writes and swaps
     output logic [47:0] event_time,
     output logic        event_asap,
+    output logic        event_stale,
     output logic        flush_request,
     input  logic        flush_busy,
 
@@ -123,11 +124,13 @@ module event_registers (
     // or a swap at a count that the other has set.
     logic [1:0][47:0] master_time;
     logic [1:0]       master_asap;
+    logic [1:0]       master_stale;
     logic [5:0]       word;
     logic             taken;
 
     assign event_time     = master_time[request_master];
     assign event_asap     = master_asap[request_master];
+    assign event_stale    = master_stale[request_master];
     assign word           = request_address[7:2];
     assign request_ready  = !response_valid;
     assign taken          = request_valid && request_ready;
@@ -135,6 +138,17 @@ module event_registers (
     assign overflow_clear = taken && request_write && word == 6'h04 && request_data[1];
     assign flush_request  = taken && request_write && word == 6'h03 && request_data[0];
     assign log_pop        = taken && !request_write && word == 6'h08 && log_valid;
+
+    // A count set before a restart of the timebase means nothing after it,
+    // so it cannot stage until its master writes it again
+    always_ff @(posedge clk_ctl) begin
+        if (reset_ctl)
+            master_stale <= '0;
+        else if (sample_in_reset)
+            master_stale <= 2'b11;
+        else if (taken && request_write && (word == 6'h00 || word == 6'h01))
+            master_stale[request_master] <= 1'b0;
+    end
 
     always_ff @(posedge clk_ctl) begin
         if (reset_ctl) begin

@@ -74,6 +74,22 @@
             write(PATH0 | PULSE_CONTROL, 32'd1, error);
             check(error, "horizon: a swap 1 s ahead is refused");
 
+            // A count set before a sample reset stages nothing until it is set again
+            target = sample_count + 1000;
+            write(EVENT_TIME_LOW, target[31:0], error);
+            write(EVENT_TIME_HIGH, {16'd0, target[47:32]}, error);
+            reset_sample_alone(4);
+            ctl_cycles(10);
+            write(24'h030064, 32'h0000_0001, error);
+            check(error, "horizon: a count set before the sample reset is refused");
+            write(EVENT_TIME_LOW, 32'd5000, error);
+            write(EVENT_TIME_HIGH, 32'd0, error);
+            write(24'h030064, 32'h0000_0001, error);
+            check(!error, "horizon: the count set again after the reset stages");
+            write(EVENT_FLUSH, 32'd1, error);
+            drain_log(count);
+            clear_applied();
+
             // Just inside the horizon, then a capture start as soon as possible
             target = sample_count + 48'd4_400_000;
             write(EVENT_TIME_LOW, target[31:0], error);
