@@ -151,6 +151,7 @@ Base                    Block
 ``0x020000``            transmit path 1
 ``0x030000``            observation receiver and alignment
 ``0x040000``            capture buffers and correlator
+``0x050000``            control core: hold, status and instruction memory loader
 ======================  =======================================================
 
 Each transmit path block has the same layout, at offsets from its base.

@@ -20,17 +20,29 @@ and a read returns the value left by every write taken before it. Each
 master therefore reads its own write, unless the other master's write was
 taken in between.
 
-Two staged writes are applied in the order they were taken, one per
-``sample_strobe``. A write whose requested count has passed by the time it
-reaches the head of the queue is applied at the next strobe and marked late
+Staged writes are applied one per ``sample_strobe``. Two timed writes are
+applied in the order they were taken, and so are two writes as soon as
+possible. A write whose requested count has passed by the time it reaches
+the head of the timed queue is applied at the next strobe and marked late
 in the log, so two writes for the same count are applied at that count and
-the one after.
+the one after. A timed write whose count has come goes before a write as
+soon as possible in the same strobe, and a write as soon as possible passes
+every timed write still waiting for its count. The log records the order
+that was taken.
 
-``event_time`` and ``event_control`` are single registers shared by both
-masters, and a staged write or swap request uses the values they hold when
-it is taken. The order is free for writes applied as soon as possible. A
-master that stages a write for a stated count must be the only one setting
-the event time until that write has been taken.
+Each master has its own ``event_time`` and ``event_control``, and a staged
+write or swap request uses the copy of the master that made it, so the
+order of the two masters' accesses to these registers is free. Each master
+also has its own I word in the pulse and gain-table windows, so a Q word
+always pairs with the last I word of its own master. Two masters writing
+the same tap or entry leave the pair of the one whose Q word was taken
+last.
+
+A flush drops every timed write that has not been applied, whichever
+master staged it. Writes as soon as possible and bank swap requests are not
+in the timed queue and are kept. The firmware of the control core stages
+its capture starts as soon as possible, so a flush by the host leaves them
+alone.
 
 Each read of ``log_data`` removes one record, so two masters reading the log
 receive different records. The log must have one reader, because the head's

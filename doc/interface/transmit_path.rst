@@ -36,20 +36,32 @@ Offsets                Contents                            Clock
 Carrier settings
 ----------------
 
-Carrier c (0 to 7) has the registers below at ``0x0000 + 16 c``. The
-frequency and gain are held until the control word of the carrier is
-written, and the baseband path takes the set at the first slot boundary
-after the count at which the control word was applied. The carrier change
-rule is given in the baseband specification, section "Carrier settings".
+Carrier c (0 to 7) has the registers below at ``0x0000 + 16 c``. Each
+carrier has a staging set and a committed set. A write of the frequency or
+the gain changes the staging set only. A write of the control word copies
+the staging set and the enable bit into the committed set, and the
+baseband path takes the committed set at the first slot boundary whose
+count is greater than the count at which the control word was applied. The
+carrier change itself is given in the baseband specification, section
+"Carrier settings".
 
 ======================  ======  =====  ===================================================
 Offset                  Access  Reset  Contents
 ======================  ======  =====  ===================================================
 ``0x0000 + 16 c``       RW      0      0 enable, and a write commits the set,
-                                       1 set waiting for a slot boundary (R)
-``0x0004 + 16 c``       RW      0      frequency word, f / 10 MHz x 2^32
-``0x0008 + 16 c``       RW      0      15:0 gain, unity ``0x8000``
+                                       1 committed set waiting for a slot boundary (R)
+``0x0004 + 16 c``       RW      0      frequency word of the staging set,
+                                       f / 10 MHz x 2^32
+``0x0008 + 16 c``       RW      0      15:0 gain of the staging set, unity ``0x8000``
 ======================  ======  =====  ===================================================
+
+A control word written while bit 1 reads 1 replaces the committed set, and
+the boundary takes the last set committed before it. Every write is
+recorded in the event log, so the replay sees each replacement. A frequency
+or gain written while a set waits never reaches that set, only the next
+commit. ``reset_sample`` clears both sets of every carrier and disables it,
+so the host must configure the carriers again after every release, which
+``sample_epoch`` shows.
 
 Peak cancellation
 -----------------
@@ -82,7 +94,8 @@ specification, section "Bank protocol".
 Offset          Register                  Access  Reset  Contents
 ==============  ========================  ======  =====  ==========================================
 ``+0x00``       ``bank_control``          W       \-     1 requests a swap, 2 confirms the active
-                                                         bank, another value is an error
+                                                         gain-table bank, another value is an
+                                                         error
 ``+0x04``       ``bank_status``           R       \-     see below
 ``+0x08``       ``bank_swap_count_low``   R       0      bits 31:0 of the count of the last swap
 ``+0x0C``       ``bank_swap_count_high``  R       0      15:0 bits 47:32 of that count
@@ -110,9 +123,16 @@ Bits     Field             Meaning
 A swap request is refused with an error while a swap or mark is pending,
 while frozen, and while reloading. A confirm is refused in the same cases
 and when the pair is already confirmed. The swap takes effect at the count
-held in the events block when the request is taken. A swap while the pair
-is unconfirmed selects the last good bank, and so is a rollback by the
-firmware.
+that the requesting master holds in the events block when the request is
+taken, and a count beyond the horizon or set before the last sample reset
+is refused as for a staged write. A swap while the pair is unconfirmed
+selects the last good bank, and so is a rollback by the firmware.
+
+A pulse pair confirms itself as soon as a swap has drained, because nothing
+measures a pulse. The new pulse becomes the last good bank, and the other
+bank is writable once the mark has been mirrored, about 3,300 ``clk_sample``
+cycles after the swap. A confirm command to a pulse pair is refused with an
+error.
 
 Pulse window
 ------------
@@ -120,8 +140,8 @@ Pulse window
 Tap k of the inactive pulse bank is at ``0x4000 + 8 k`` (I) and
 ``0x4004 + 8 k`` (Q), for k from 0 to 1023. Each part is 18-bit two's
 complement in bits 17:0, and bits 31:18 are ignored. The I word is held in
-``clk_ctl``, and the tap is written when its Q word is written, with the I
-word written last before it. The peak cancellation unit discards taps at or
+``clk_ctl`` for each master, and the tap is written when its Q word is
+written, with the I word written last before it by the same master. The peak cancellation unit discards taps at or
 beyond its pulse length. The window has no read port, so a read responds
 with an error.
 
@@ -141,7 +161,7 @@ Bits     Contents
 
 The predistorter saturates a part outside [-65536, 65535] when the entry is
 written. An entry is written when its Q word is written, with the I word
-written last before it. A read returns the inactive bank two ``clk_ctl``
+written last before it by the same master. A read returns the inactive bank two ``clk_ctl``
 cycles after the request, and is refused while the pair is not settled.
 
 Both windows accept a write only while ``bank_status`` shows it writable,

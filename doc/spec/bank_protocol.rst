@@ -55,8 +55,8 @@ A swap runs as follows.
 
 #. The host or the control core writes the inactive bank through the table
    or pulse window and then requests the swap. ``want_select`` changes to
-   the inactive bank, together with the swap time taken from the events
-   block (a stated count, or as soon as possible).
+   the inactive bank, together with the swap time of the requesting master
+   taken from the events block (a stated count, or as soon as possible).
 #. ``bank_sample`` sees the new command and schedules the swap. At the first
    ``sample_strobe`` whose ``sample_count`` is at or past the swap time it
    changes ``bank_select`` and records the swap in the event log.
@@ -65,10 +65,20 @@ A swap runs as follows.
    the count of the swap.
 #. ``clk_ctl`` sees the echo equal to the command. The new bank is active
    and unconfirmed, and the old bank is the last good one.
-#. After the next valid adaptation block the firmware writes the confirm
-   command. ``want_good`` changes to the active bank, and the sample domain
-   mirrors it into ``echo_good``. When that echo arrives the bank pair is
-   confirmed and the old bank may be written again.
+#. For a gain table, the firmware writes the confirm command after the next
+   valid adaptation block. A pulse pair confirms itself in the first
+   ``clk_ctl`` cycle in which its swap has drained and it is not frozen.
+   ``want_good`` changes to the active bank, and the sample domain mirrors it
+   into ``echo_good``. When that echo arrives the bank pair is confirmed and
+   the old bank may be written again.
+
+Nothing measures a pulse, so a confirm command for it would only add a
+deadline that no master could be held to. Without it, a second carrier
+change one slot after the first could not write its pulse, and a swap
+before the confirm would select the pulse from before the first change. A
+confirm command to a pulse pair responds with an error. The Murphi models
+let the firmware confirm at any step, so a confirm issued at once after the
+drain is one of the behaviours already checked.
 
 The drain times are parameters of ``control`` and are derived below. They
 must cover the span during which a unit still reads the previous bank after

@@ -216,27 +216,31 @@ half-bands (28 and 8) and the pipeline (16). The output sample index counts
 Carrier settings
 ----------------
 
-Settings reach the path as a pending set per carrier and are taken only at
-a slot boundary. The ports below are driven from shadow registers in
-``clk_sample``.
+Settings reach the path as a committed set per carrier and are taken only
+at a slot boundary. The ports below are driven from the committed sets of
+the carrier registers in ``clk_sample``.
 
 .. table:: Carrier settings ports
 
    ======================  =====  ======  =============================================
    Port                    Width  Dir     Meaning
    ======================  =====  ======  =============================================
-   ``carrier_pending``     8      in      level, new settings waiting for carrier ``c``
-   ``carrier_enable``      8      in      enable of the pending settings
+   ``carrier_pending``     8      in      level, committed set waiting for carrier ``c``
+   ``carrier_enable``      8      in      enable of the committed set
    ``carrier_frequency``   256    in      word ``f / 10 MHz * 2^32``, bits ``32c +: 32``
    ``carrier_gain``        128    in      gain, unity ``0x8000``, bits ``16c +: 16``
    ``carrier_taken``       8      out     one-cycle strobe, settings latched
    ======================  =====  ======  =============================================
 
 The path samples ``carrier_pending`` in the cycle of the slot-boundary
-``symbol_tick`` and latches the settings 3 cycles later, so the settings must
-stay stable while ``carrier_pending[c]`` is high. ``carrier_taken[c]`` is
-asserted 4 cycles after that tick, and the driver must then drop
-``carrier_pending[c]`` before the next slot boundary. The sample count of
+``symbol_tick`` and latches the settings 3 cycles later. ``carrier_taken[c]``
+is asserted 4 cycles after that tick, and the driver must then drop
+``carrier_pending[c]`` before the next slot boundary. The driver must hold
+the settings of a pending carrier from that tick until ``carrier_taken[c]``.
+A control write applied in that window is held back and committed after
+``carrier_taken[c]``, so it is taken at the next boundary, which keeps the
+rule that a set is taken at the first boundary whose count is greater than
+the count of its control write. The sample count of
 that tick is the event record of the change. In the model, settings given
 to ``set_pending`` before ``step`` of sample ``n`` count as pending in the
 cycle of sample strobe ``n``.
@@ -255,30 +259,29 @@ The path therefore follows this rule:
 #. New symbols play from the next slot boundary.
 
 A change thus costs one slot (255 symbols, 14.17 ms) of silence on that
-carrier. The first slot after a reset is such a slot, because settings that
-are pending during the reset are taken at the first boundary.
+carrier. ``reset_sample`` clears the staging and committed sets of every
+carrier and disables it, so every carrier is silent after a reset until the
+host configures it again. This differs from the plan, which kept the
+carrier configuration through a sample reset. A carrier must in any case
+wait for a slot boundary after the reset before it plays, and the host
+learns of the reset from ``sample_epoch``, so keeping the settings would
+save the host a few register writes at the cost of a ``clk_ctl`` copy and
+reload like that of the bank state.
 
 Registers
 ---------
 
 Each carrier has 16 bytes at offset ``0x0000 + 16c`` of its transmit path
-block. The fields below are shadows, and a write to ``APPLY`` raises
-``carrier_pending[c]``.
+block, with a staging set written by the frequency and gain registers and a
+committed set copied from it by a write of the control word. The registers
+and the rule for a control write while a set is pending are given in the
+interface description, section "Transmit path registers". A write of the
+control word raises ``carrier_pending[c]``.
 
-.. table:: Carrier registers
-
-   ======  =====================  ======  =====  ==========================================
-   Offset  Field                  Bits    Reset  Meaning
-   ======  =====================  ======  =====  ==========================================
-   0x0     ``ENABLE``             0       0      carrier plays symbols
-   0x0     ``APPLY``              1       0      write 1 to request, reads 1 while pending
-   0x4     ``FREQUENCY``          31:0    0      ``f / 10 MHz * 2^32``, two's complement
-   0x8     ``GAIN``               15:0    0      unity ``0x8000``
-   0xC     reserved               31:0    0      reads zero
-   ======  =====================  ======  =====  ==========================================
-
-A write to ``ENABLE``, ``FREQUENCY`` or ``GAIN`` while ``APPLY`` reads 1
-responds with an error and changes nothing.
+The register logic (``carrier_settings``) does not yet follow this rule. It
+has no staging set, so a frequency or gain write still changes the pending
+set, and it does not hold back a control write that lands between the
+boundary tick and ``carrier_taken[c]``. No test covers the rule yet.
 
 Ports
 -----

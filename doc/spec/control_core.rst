@@ -249,7 +249,7 @@ whole capture.
 
 The production loop, which reads the sums from the correlator and writes the
 gain table window and the swap request of a transmit path, is not written
-yet, because the correlator registers are not defined.
+yet.
 
 Verification
 ------------

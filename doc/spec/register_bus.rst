@@ -7,10 +7,11 @@ Register bus
 ============
 
 The register bus in ``clk_ctl`` carries one request at a time from two
-masters to nine blocks, with the ports of the interface description.
-Master 0 is the control core and master 1 the Ethernet bridge. The control
-core is not part of the first release, so its master port is tied off at
-the top level and the bridge is the only master in use.
+masters to ten blocks, with the ports of the interface description.
+Master 0 is the control core and master 1 the Ethernet bridge. The bus
+tells the blocks which master made the request, so that the events block
+and the RAM windows can keep a copy of the event time and of the I word for
+each master.
 
 Arbitration
 -----------
@@ -38,8 +39,8 @@ longer.
 Decoding
 --------
 
-The blocks are decoded from the address as listed below. The first four are
-outside ``control`` and have their own ports.
+The blocks are decoded from the address as listed below. Slaves 0 to 3 and
+9 are outside ``control`` and have their own ports.
 
 ======  ============  ============  ============================================
 Slave   Base          Mask          Block
@@ -53,7 +54,12 @@ Slave   Base          Mask          Block
 6       ``0x020000``  ``0xFF0000``  transmit path 1
 7       ``0x030000``  ``0xFF0000``  observation receiver and alignment
 8       ``0x040000``  ``0xFF0000``  capture buffers and correlator
+9       ``0x050000``  ``0xFF0000``  core control block
 ======  ============  ============  ============================================
+
+Slave 9 is connected through block port 4 when the parameter ``BLOCKS`` is
+5. With ``BLOCKS`` at 4 its ``block_available`` is held low, so a request to
+``0x05xxxx`` responds with an error in cycle 1, as for a block in reset.
 
 Error responses
 ---------------
@@ -99,9 +105,9 @@ section "Events and shadow registers".
 Ports                         Width       Meaning
 ============================  ==========  ====================================================
 ``master_*``                  2 masters   bus ports of the two masters
-``block_*``                   4 blocks    bus ports of the system, monitor, SPI and Ethernet
-                                          blocks, with ``block_available`` low while a block's
-                                          domain is in reset
+``block_*``                   4 or 5      bus ports of the system, monitor, SPI, Ethernet and
+                              blocks      core control blocks, with ``block_available`` low
+                                          while a block's domain is in reset
 ``fifo_*``                    2 paths     bus ports forwarding path offsets ``0x0100`` to
                                           ``0x03FF`` to the carrier FIFO status
 ``observation_valid``         1           observation usable, from the crossing monitor
@@ -116,6 +122,17 @@ Ports                         Width       Meaning
 ============================  ==========  ====================================================
 
 The parameters are ``TAPS`` (3 or 4), ``TABLE_READ_LATENCY`` (2),
-``TABLE_DRAIN_CYCLES`` (32), ``PULSE_DRAIN_CYCLES`` (3200) and
-``SHADOW_READ_LATENCY`` (1). The ``slot_boundary`` input is not used, since
-carrier settings writes apply at their own count.
+``TABLE_DRAIN_CYCLES`` (32), ``PULSE_DRAIN_CYCLES`` (3200),
+``SHADOW_READ_LATENCY`` (1) and ``BLOCKS`` (4 or 5). The ``slot_boundary``
+input gives the count read as ``slot_count`` in the events block.
+
+Known issues
+------------
+
+The top level does not yet instantiate the control core. Its master port is
+tied off and ``control`` is built with ``BLOCKS`` at 4, so the core control
+block answers with an error and no firmware can be loaded. The production
+loop of the firmware, which reads the correlator sums and writes the gain
+tables, is not written either. The unit testbench connects a stand-in at
+block port 4 and checks that it is reached, and nothing else checks the
+path.
