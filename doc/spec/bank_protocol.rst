@@ -258,6 +258,9 @@ rollback after ``reset_sample``, last swap at a  applied at once, not at the old
 count ahead of the restarted timebase
 first cycle after ``reset_ctl``                  a table write lands on the inactive bank
 first cycle after ``reset_sample``               a staged write is refused or applied once
+two pulse swaps one slot apart                   the first confirms itself once drained, the
+                                                 next pulse is written at once, and the
+                                                 second swap selects it
 ===============================================  ==========================================
 
 The ownership monitor counts every table or pulse write to a bank that is

@@ -1,0 +1,101 @@
+# Control unit after the specification review
+
+The review of the specification found that both bus masters shared one
+event time, one as-soon-as-possible flag and one I word latch, that one
+future-dated write could hold every staged write for up to 2^47 strobes,
+that the 16-record log overflowed on ordinary configuration and could only
+be cleared by a muting reset, that the core control block at `0x050000`
+was not decoded, that the first sample to use a staged value differed by
+one between documents, that pulse banks had no one to confirm them, and
+that the counter wraps were not specified.
+
+## Fixes
+
+- The events block keeps `event_time`, `event_asap` and a stale flag for
+  each master, selected by the bus owner, which the bus now gives to every
+  block. The path blocks keep an I word for each master.
+- Timed writes and writes as soon as possible have their own queues. A
+  timed write whose count has come goes first, and otherwise the
+  as-soon-as-possible head is applied, so a capture start passes a write
+  that waits for its count.
+- A timed write or a swap is refused at staging when its count is more than
+  70 x 2^16 counts ahead (the 2048-symbol FIFO horizon lies between 69 and
+  70 units), or when its master has not set the count since the last sample
+  reset. `event_flush` drops the timed queue.
+- The log is a block RAM FIFO of 512 records plus the head register, 513 in
+  all. `log_overflow` is cleared by writing 1, and `log_lost` counts lost
+  records.
+- Slave 9 decodes `0x050000` and is connected through block port 4 when
+  `BLOCKS` is 5.
+- A pulse pair confirms itself once its swap has drained.
+- `slot_count` holds the `sample_count` of the last slot boundary.
+
+## Directed tests and planted old behaviour
+
+`make control-test` gained 33 checks (118 in all). Each fix was then undone
+in a copy of the RTL by a row added to `tests/unit/control/mutants.txt`,
+and `make control-mutants` requires the testbench to fail on every copy:
+
+```
+ok   9 one event time shared by both masters: 2 checks failed, first: FAIL masters: each master keeps its own event time
+ok   10 one I word latch shared by both masters: 1 checks failed, first: FAIL masters: a Q word pairs with the I word of its own master
+ok   11 no horizon on a stated count: 3 checks failed, first: FAIL horizon: a write 1 s ahead is refused at staging
+ok   12 as soon as possible waits behind a timed write: 1 checks failed, first: FAIL passing: a capture start passes a write waiting for its count
+ok   13 flush ignored: 3 checks failed, first: FAIL flush: the waiting write is gone and the next one applies at its count
+ok   14 log of 16 records: 4 checks failed, first: FAIL log: 48 carrier writes in one burst all recorded in order
+ok   15 overflow cannot be cleared by a write: 2 checks failed, first: FAIL log: overflow and lost count cleared by writing one
+ok   16 core block not decoded: 3 checks failed, first: FAIL core block: hold written at 0x050000
+ok   17 pulse swap waits for a confirm command: 4 checks failed, first: FAIL masters: a Q word pairs with the I word of its own master
+ok   18 staged write one strobe late: 8 checks failed, first: FAIL event: register write applied at the stated count
+ok   19 slot boundary count not recorded: 3 checks failed, first: FAIL slot: count of the last boundary
+ok   20 count set before a sample reset still stages: 1 checks failed, first: FAIL horizon: a count set before the sample reset is refused
+control mutants: 20 passed, 0 failed
+```
+
+Mutant 18 also fails `first strobe: a threshold staged for S is in use
+from S + 1`. The row `stated count ignored` was rewritten for the new
+scheduler, because the line it changed is gone.
+
+## Out of context
+
+`make control-timing` with seeds 1 and 2, at 66.7 MHz for `clk_ctl` and
+106.7 MHz for `clk_sample`:
+
+```
+Info: Max frequency for clock 'clk_sample': 108.11 MHz (PASS at 106.70 MHz)
+Info: Max frequency for clock    'clk_ctl': 88.53 MHz (PASS at 66.70 MHz)
+Info: Max delay posedge clk_ctl    -> posedge clk_sample: 1.64 ns
+Info: Max delay posedge clk_sample -> posedge clk_ctl   : 1.89 ns
+```
+
+The table compares the run of `runs/control-timing` with this one.
+
+| Figure                     | Before        | After         |
+|----------------------------|--------------:|--------------:|
+| clk_sample, seed 1         | 122.28 MHz    | 112.47 MHz    |
+| clk_sample, seed 2         | 122.37 MHz    | 108.11 MHz    |
+| clk_ctl, seed 1            | 110.71 MHz    | 89.92 MHz     |
+| clk_ctl, seed 2            | 105.97 MHz    | 88.53 MHz     |
+| ctl to sample, worst seed  | 1.64 ns       | 1.77 ns       |
+| sample to ctl, worst seed  | 1.62 ns       | 1.89 ns       |
+| TRELLIS_FF                 | 2434          | 3043          |
+| TRELLIS_COMB               | 3390          | 3859          |
+| TRELLIS_RAMW               | 56            | 42            |
+| DP16KD                     | 0             | 3             |
+
+The clk_sample path runs from the timed head through the 48-bit count
+comparison to the pop of the timed queue and its Gray pointer, 9.25 ns on
+seed 2, which leaves 1.3% over the out-of-context target. The clk_ctl path
+runs from the event time of the owner through the horizon subtraction.
+
+## Not done or not checked
+
+- `rtl/transmit/carrier_settings.sv` still has no staging set, so the
+  carrier rule of the specification is not met by the RTL and no test
+  covers it.
+- The top level builds `control` with `BLOCKS` at 4, so the core block is
+  reached only by the unit testbench stand-in.
+- The relation between `slot_count` and `symbol_count` was derived from the
+  timebase RTL and was not simulated. No bench starts the timebase near the
+  `symbol_count` wrap.
+- Seeds 3 and 4 were not run.
