@@ -285,8 +285,8 @@ Start-up tables, once after reset    4,686,903     93.7 ms
 ===================================  ============  ========
 
 The production loop, which reads the sums from the correlator and writes the
-gain table window and the swap request of a transmit path, has not been
-written, because the correlator registers are not defined.
+gain table window and the swap request of a transmit path, is not written
+yet.
 
 Verification
 ------------
