@@ -12,6 +12,7 @@ run   applies each row to a fresh copy of the tree and runs its check, which
 """
 
 import argparse
+import concurrent.futures
 import hashlib
 import os
 import random
@@ -214,6 +215,37 @@ def command_draw(arguments):
         print("drew", " ".join(row[c] for c in COLUMNS))
 
 
+def run_row(row, arguments):
+    with open(os.path.join(ROOT, row["file"])) as handle:
+        lines = handle.readlines()
+    index = int(row["line"]) - 1
+    where = f"{row['file']}:{row['line']} {row['operator']}"
+    if index >= len(lines) or digest(lines[index]) != row["digest"]:
+        return "gone", f"{row['id']}: line gone from {where}; remove the row and draw again"
+    changed = OPERATORS[row["operator"]](lines[index])
+    work = os.path.join(arguments.build, row["id"])
+    shutil.rmtree(work, ignore_errors=True)
+    copy_tree(work)
+    if arguments.reuse:
+        shutil.copytree(arguments.reuse, os.path.join(work, "build", os.path.basename(arguments.reuse)))
+    lines[index] = changed
+    with open(os.path.join(work, row["file"]), "w") as handle:
+        handle.writelines(lines)
+    log = os.path.join(arguments.build, row["id"] + ".log")
+    with open(log, "w") as output:
+        # A mutant that does not lint is not a fault the checks should see
+        if row["file"].endswith(".sv"):
+            built = subprocess.run(["make", "-C", work, f"BUILD={work}/build", "lint"],
+                                   stdout=output, stderr=subprocess.STDOUT, timeout=arguments.timeout)
+            if built.returncode != 0:
+                return "unbuilt", f"{row['id']}: does not build ({where}); remove the row and draw again"
+        result = subprocess.run(["make", "-C", work, f"BUILD={work}/build", row["check"]],
+                                stdout=output, stderr=subprocess.STDOUT, timeout=arguments.timeout)
+    if result.returncode != 0:
+        return "caught", f"{row['id']}: caught by {row['check']} ({where})"
+    return "missed", f"{row['id']}: MISSED by {row['check']} ({where})\n    changed line: {changed.strip()}"
+
+
 def command_run(arguments):
     rows = read_table()
     if arguments.only:
@@ -221,46 +253,15 @@ def command_run(arguments):
     if not rows:
         print("mutate: the table has no rows to run")
         return 1
-    caught = missed = unbuilt = 0
-    for row in rows:
-        with open(os.path.join(ROOT, row["file"])) as handle:
-            lines = handle.readlines()
-        index = int(row["line"]) - 1
-        if index >= len(lines) or digest(lines[index]) != row["digest"]:
-            print(f"{row['id']}: line gone from {row['file']}:{row['line']}, counted as missed")
-            missed += 1
-            continue
-        changed = OPERATORS[row["operator"]](lines[index])
-        work = os.path.join(arguments.build, row["id"])
-        shutil.rmtree(work, ignore_errors=True)
-        subprocess.run(["git", "-C", ROOT, "worktree", "prune"], check=True)
-        copy_tree(work)
-        lines[index] = changed
-        with open(os.path.join(work, row["file"]), "w") as handle:
-            handle.writelines(lines)
-        log = os.path.join(arguments.build, row["id"] + ".log")
-        with open(log, "w") as output:
-            # A mutant that does not lint is not a fault the checks should see
-            if row["file"].endswith(".sv"):
-                built = subprocess.run(["make", "-C", work, f"BUILD={work}/build", "lint"],
-                                       stdout=output, stderr=subprocess.STDOUT,
-                                       timeout=arguments.timeout)
-                if built.returncode != 0:
-                    print(f"{row['id']}: does not build ({row['file']}:{row['line']} {row['operator']})")
-                    unbuilt += 1
-                    continue
-            result = subprocess.run(["make", "-C", work, f"BUILD={work}/build", row["check"]],
-                                    stdout=output, stderr=subprocess.STDOUT,
-                                    timeout=arguments.timeout)
-        if result.returncode != 0:
-            caught += 1
-            print(f"{row['id']}: caught by {row['check']} ({row['file']}:{row['line']} {row['operator']})")
-        else:
-            missed += 1
-            print(f"{row['id']}: MISSED by {row['check']} ({row['file']}:{row['line']} {row['operator']})")
-            print(f"    changed line: {changed.strip()}")
-    print(f"mutations: {caught} passed, {missed} failed, {unbuilt} not built")
-    return 0 if missed == 0 and caught >= 3 else 1
+    os.makedirs(arguments.build, exist_ok=True)
+    with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+        outcomes = list(pool.map(lambda row: run_row(row, arguments), rows))
+    for _, text in outcomes:
+        print(text)
+    counts = {kind: sum(1 for outcome, _ in outcomes if outcome == kind)
+              for kind in ("caught", "missed", "gone", "unbuilt")}
+    print(f"mutations: {counts['caught']} passed, {counts['missed'] + counts['gone'] + counts['unbuilt']} failed")
+    return 0 if counts["caught"] == len(rows) and counts["caught"] >= 3 else 1
 
 
 def copy_tree(work):
@@ -288,6 +289,8 @@ def main():
     run.add_argument("--build", required=True)
     run.add_argument("--timeout", type=int, default=900)
     run.add_argument("--only", nargs="*")
+    run.add_argument("--jobs", type=int, default=4)
+    run.add_argument("--reuse", help="a built folder copied into each mutant's build folder")
     arguments = parser.parse_args()
     if arguments.command == "draw":
         command_draw(arguments)
