@@ -6,6 +6,7 @@
 
 import argparse
 import pathlib
+import re
 import shutil
 import subprocess
 import sys
@@ -46,10 +47,12 @@ def main():
         for path in arguments.rtl:
             text = pathlib.Path(path).read_text()
             if path == target:
-                if text.count(original) != 1:
+                # Runs of spaces are matched loosely, so aligning a column keeps the fault
+                pattern = re.compile(r"\s+".join(map(re.escape, original.split())))
+                if len(pattern.findall(text)) != 1:
                     print(f"{name}: line not found once in {target}")
                     return 1
-                text = text.replace(original, planted)
+                text = pattern.sub(lambda match: planted, text)
                 found = True
             copy = folder / "rtl" / pathlib.Path(path).name
             copy.write_text(text)
