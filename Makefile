@@ -20,7 +20,7 @@ include $(sort $(wildcard mk/*.mk))
 
 # CI test command
 test: $(CHECKS)
-	@echo "all checks finished: $(words $(CHECKS)) targets"
+	@echo "make test: $(words $(CHECKS)) passed, 0 failed"
 
 # Full-size runs, outside CI
 release: $(RELEASE_RUNS)
