@@ -13,7 +13,14 @@ CORE_PACKAGES := gcc-riscv64-unknown-elf picolibc-riscv64-unknown-elf
 core-packages:
 	apt-get install -y -qq --no-install-recommends $(CORE_PACKAGES)
 
-.PHONY: core-packages
+# A missing cross compiler fails the checks that need it
+core-tools:
+	@command -v riscv64-unknown-elf-gcc >/dev/null || \
+	    { echo "FAIL riscv64-unknown-elf-gcc missing, run make core-packages"; exit 1; }
+	@test -f "$$(riscv64-unknown-elf-gcc -print-file-name=picolibc.specs)" || \
+	    { echo "FAIL picolibc missing, run make core-packages"; exit 1; }
+
+.PHONY: core-packages core-tools
 
 # ----------------------------------------------------------------------------
 # Cross compiler
@@ -24,7 +31,7 @@ CORE_ARCH     := -march=rv32im -mabi=ilp32
 CORE_LINK     := firmware/runtime/control_core.ld
 
 # Soft double from libgcc, no contraction, so the core and the host round alike
-CORE_CFLAGS   := $(CORE_ARCH) -std=c99 -O2 -fstack-usage -ffp-contract=off -fno-fast-math -Wall -Wextra \
+CORE_CFLAGS   := $(CORE_ARCH) -std=c99 -O3 -fstack-usage -ffp-contract=off -fno-fast-math -Wall -Wextra \
                  -ffunction-sections -fdata-sections --specs=picolibc.specs \
                  -Ifirmware/dsp -Ifirmware/runtime -Ifirmware/adaptation
 CORE_LDFLAGS  := -nostartfiles -T$(CORE_LINK) \
@@ -46,7 +53,7 @@ CORE_DSP      := $(wildcard firmware/dsp/*.c)
 CORE_FIRMWARE := firmware/runtime/start.S $(CORE_DSP) $(wildcard firmware/adaptation/*.c)
 CORE_HEADERS  := $(wildcard firmware/dsp/*.h firmware/adaptation/*.h firmware/runtime/*.h)
 
-$(CORE_BUILD)/firmware/adaptation.elf: $(CORE_FIRMWARE) $(CORE_HEADERS) $(CORE_LINK)
+$(CORE_BUILD)/firmware/adaptation.elf: $(CORE_FIRMWARE) $(CORE_HEADERS) $(CORE_LINK) mk/core.mk
 	@mkdir -p $(dir $@)
 	$(RISCV)gcc $(CORE_CFLAGS) $(CORE_LDFLAGS) $(CORE_FIRMWARE) -lm -Wl,-Map=$(@:.elf=.map) -o $@
 	$(RISCV)size $@
@@ -72,18 +79,33 @@ CORE_ISA      := $(basename $(notdir $(wildcard tests/unit/core/isa/*.S)))
 CORE_ISA_BINS := $(addprefix $(CORE_BUILD)/isa/,$(addsuffix .bin,$(CORE_ISA)))
 
 # Every program alone, then reset and hold in mid-program, then no stalls
-core-isa: core-lint $(CORE_BUILD)/tb/Vcontrol_core $(CORE_ISA_BINS)
+core-isa: core-tools core-lint $(CORE_BUILD)/tb/Vcontrol_core $(CORE_ISA_BINS)
 	@tests/unit/core/run_isa.sh $(CORE_BUILD)/tb/Vcontrol_core $(CORE_BUILD)/isa $(CORE_ISA)
 
 CHECKS += core-isa
 
-.PHONY: core-lint core-isa
+# Random programs against the interpreter of random_programs
+$(CORE_BUILD)/random/random_programs: tests/unit/core/random_programs.cpp
+	@mkdir -p $(dir $@)
+	g++ -std=c++17 -O2 -Wall -Wextra $< -o $@
+
+CORE_RANDOM_SEED  := 7
+CORE_RANDOM_COUNT := 60
+
+core-random: $(CORE_BUILD)/tb/Vcontrol_core $(CORE_BUILD)/random/random_programs
+	tests/unit/core/run_random.sh $(CORE_BUILD)/tb/Vcontrol_core $(CORE_BUILD)/random/random_programs \
+	    $(CORE_BUILD)/random $(CORE_RANDOM_SEED) $(CORE_RANDOM_COUNT)
+
+CHECKS += core-random
+
+.PHONY: core-lint core-isa core-random
 
 # ----------------------------------------------------------------------------
 # Adaptation block on the core against the host build
 # ----------------------------------------------------------------------------
 
-CORE_CASE     := tests/cases/core_adaptation/block_2.hex
+CORE_CASES    := tests/cases/core_adaptation/block_0.hex tests/cases/core_adaptation/block_2.hex
+CORE_CASES_4  := tests/cases/core_adaptation/block_2_taps_4.hex
 CORE_REPLAY_C := firmware/adaptation/block_file.c firmware/adaptation/table_address.c
 HOST_CFLAGS   := -std=c99 -O2 -ffp-contract=off -fno-fast-math -Wall -Wextra \
                  -Ifirmware/dsp -Ifirmware/adaptation
@@ -103,23 +125,28 @@ $(CORE_BUILD)/host/dump_block: tests/unit/core/dump_block.cpp $(CORE_REPLAY_C) $
 	    $(BUILD)/model/libflagtail.a -Wl,--wrap=dsp_adaptation_block -o $@
 
 core-case: $(CORE_BUILD)/host/dump_block
-	@mkdir -p $(dir $(CORE_CASE))
-	$(CORE_BUILD)/host/dump_block 2 $(CORE_CASE)
+	@mkdir -p tests/cases/core_adaptation
+	$(CORE_BUILD)/host/dump_block 3 0 tests/cases/core_adaptation/block_0.hex
+	$(CORE_BUILD)/host/dump_block 3 2 tests/cases/core_adaptation/block_2.hex
+	$(CORE_BUILD)/host/dump_block 4 2 tests/cases/core_adaptation/block_2_taps_4.hex
 
 # Bit-exact comparison of the result words, then the time budget
-core-adaptation: $(CORE_BUILD)/tb/Vcontrol_core $(CORE_BUILD)/firmware/adaptation.bin \
-                 $(CORE_BUILD)/host/replay_host $(CORE_CASE)
-	@mkdir -p $(CORE_BUILD)/adaptation
-	$(CORE_BUILD)/host/replay_host $(CORE_CASE) $(CORE_BUILD)/adaptation/host.bin
-	timeout 300 $(CORE_BUILD)/tb/Vcontrol_core --name adaptation --program $(CORE_BUILD)/firmware/adaptation.bin \
-	    --load $(CORE_CASE)@0 --dump $(CORE_BUILD)/adaptation/core.bin@0x80000:8960 \
-	    --dump $(CORE_BUILD)/adaptation/times.bin@0xA0000:36 --max-cycles 40000000 --stall 10
-	tests/unit/core/compare_block.py $(CORE_BUILD)/adaptation/host.bin $(CORE_BUILD)/adaptation/core.bin \
-	    $(CORE_BUILD)/adaptation/times.bin
+core-adaptation: core-tools $(CORE_BUILD)/tb/Vcontrol_core $(CORE_BUILD)/firmware/adaptation.bin \
+                 $(CORE_BUILD)/host/replay_host $(CORE_CASES)
+	tests/unit/core/run_adaptation.sh $(CORE_BUILD)/tb/Vcontrol_core $(CORE_BUILD)/firmware/adaptation.bin \
+	    $(CORE_BUILD)/host/replay_host $(CORE_BUILD)/adaptation $(CORE_CASES)
 
 CHECKS += core-adaptation
 
-.PHONY: core-case core-adaptation
+# The four-tap block of the second release, outside CI
+core-adaptation-4: core-tools $(CORE_BUILD)/tb/Vcontrol_core $(CORE_BUILD)/firmware/adaptation.bin \
+                   $(CORE_BUILD)/host/replay_host $(CORE_CASES_4)
+	tests/unit/core/run_adaptation.sh $(CORE_BUILD)/tb/Vcontrol_core $(CORE_BUILD)/firmware/adaptation.bin \
+	    $(CORE_BUILD)/host/replay_host $(CORE_BUILD)/adaptation $(CORE_CASES_4)
+
+RELEASE_RUNS += core-adaptation-4
+
+.PHONY: core-case core-adaptation core-adaptation-4
 
 # ----------------------------------------------------------------------------
 # Out-of-context timing, outside CI
@@ -149,9 +176,67 @@ RELEASE_RUNS += core-ooc
 # Planted faults, each of which the instruction tests must catch
 # ----------------------------------------------------------------------------
 
-core-mutants: $(CORE_ISA_BINS)
-	tests/unit/core/mutants.sh tests/unit/core/mutants.txt $(CORE_BUILD)/mutants $(CORE_BUILD)/isa $(CORE_ISA)
+core-mutants: $(CORE_ISA_BINS) $(CORE_BUILD)/random/random_programs
+	tests/unit/core/mutants.sh tests/unit/core/mutants.txt $(CORE_BUILD)/mutants $(CORE_BUILD)/isa \
+	    $(CORE_BUILD)/random/random_programs $(CORE_ISA)
 
 RELEASE_RUNS += core-mutants
 
 .PHONY: core-mutants
+
+# ----------------------------------------------------------------------------
+# Four-state run in Icarus: no unknown control output after reset
+# ----------------------------------------------------------------------------
+
+$(CORE_BUILD)/tb_core_x: tests/unit/core/tb_core_x.sv $(CORE_RTL)
+	@mkdir -p $(dir $@)
+	iverilog -g2012 -o $@ tests/unit/core/tb_core_x.sv $(CORE_RTL) 2>&1 | { grep -v 'sorry: constant selects' || true; }
+
+core-xcheck: $(CORE_BUILD)/tb_core_x
+	vvp -n $< | tee $(CORE_BUILD)/xcheck.log
+	grep -q '^core four-state: 1 passed, 0 failed' $(CORE_BUILD)/xcheck.log
+
+CHECKS += core-xcheck
+
+.PHONY: core-xcheck
+
+# ----------------------------------------------------------------------------
+# Line coverage of the core over the instruction tests and one block
+# ----------------------------------------------------------------------------
+
+$(CORE_BUILD)/coverage/Vcontrol_core: $(CORE_RTL) tests/unit/core/tb_core.cpp
+	@mkdir -p $(dir $@)
+	verilator --cc --exe --build -j 2 -O2 --coverage-line --top-module control_core \
+	    --Mdir $(CORE_BUILD)/coverage $(CORE_RTL) $(abspath tests/unit/core/tb_core.cpp) \
+	    -CFLAGS "-O1 -std=c++17" > $(CORE_BUILD)/coverage/build.log
+
+core-coverage: $(CORE_BUILD)/coverage/Vcontrol_core $(CORE_ISA_BINS) $(CORE_BUILD)/firmware/adaptation.bin
+	rm -f $(CORE_BUILD)/coverage/*.dat
+	cd $(CORE_BUILD)/coverage && $(abspath tests/unit/core/run_isa.sh) ./Vcontrol_core $(CORE_BUILD)/isa $(CORE_ISA)
+	verilator_coverage --annotate $(CORE_BUILD)/coverage/annotated --annotate-min 1 \
+	    $(CORE_BUILD)/coverage/*.dat | tail -3
+
+RELEASE_RUNS += core-coverage
+
+.PHONY: core-coverage
+
+# ----------------------------------------------------------------------------
+# Core behind the register bus of the control unit, outside CI
+# ----------------------------------------------------------------------------
+
+$(CORE_BUILD)/bus/Vcontrol_core: $(CORE_RTL) rtl/control/register_bus.sv tests/unit/core/core_on_bus.sv \
+                                 tests/unit/core/tb_core.cpp
+	@mkdir -p $(dir $@)
+	verilator --cc --exe --build -j 2 -Wall -O2 --top-module core_on_bus --prefix Vcontrol_core \
+	    --Mdir $(CORE_BUILD)/bus $(CORE_RTL) rtl/control/register_bus.sv tests/unit/core/core_on_bus.sv \
+	    $(abspath tests/unit/core/tb_core.cpp) -CFLAGS "-O1 -std=c++17" > $(CORE_BUILD)/bus/build.log
+
+core-bus: core-tools $(CORE_BUILD)/bus/Vcontrol_core $(CORE_ISA_BINS) $(CORE_BUILD)/firmware/adaptation.bin \
+          $(CORE_BUILD)/host/replay_host
+	tests/unit/core/run_bus.sh $(CORE_BUILD)/bus/Vcontrol_core $(CORE_BUILD)/isa \
+	    $(CORE_BUILD)/firmware/adaptation.bin $(CORE_BUILD)/host/replay_host $(CORE_BUILD)/bus/adaptation \
+	    tests/cases/core_adaptation/block_2.hex
+
+RELEASE_RUNS += core-bus
+
+.PHONY: core-bus

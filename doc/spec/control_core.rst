@@ -26,31 +26,42 @@ Stage       Work
 ==========  ==================================================================
 Fetch       next PC to the instruction memory address
 Decode      instruction from the block RAM, register read with bypass from
-            write-back, jumps and backward branches redirected
+            write-back, jumps and backward branches recognized
 Execute     operands forwarded from write-back, ALU, branch check, memory
             address, multiplier and divider, bus transfer
 Write-back  load data aligned and extended, register file written
 ==========  ==================================================================
 
-Backward branches and ``JAL`` are taken in decode. Forward branches are
-predicted not taken. A wrong prediction and every ``JALR`` are corrected in
-execute. The cost of each instruction class is given below in cycles of
-``clk_ctl``.
+Backward branches and ``JAL`` are recognized in decode from their opcode
+and redirect the fetch in the next cycle, which discards the one instruction
+fetched in between. Forward branches are predicted not taken. A wrong
+prediction and every ``JALR`` are found in execute and redirect the fetch in
+the next cycle, which discards two instructions. Neither the block RAM
+output nor the branch compare reaches the instruction memory address in the
+same cycle, which is what lets the core close at 67 MHz. The cost of each instruction class is given below
+in cycles of ``clk_ctl``.
 
 ============================================  ======================================
 Instruction                                   Cycles
 ============================================  ======================================
 ALU, ``LUI``, ``AUIPC``, counter read, store  1
-``JAL``, backward branch taken                1
-Forward branch taken, backward not taken      2
-``JALR``                                      2
+``JAL``, backward branch taken                2
+Forward branch taken, backward not taken      3
+``JALR``                                      3
 Load from block RAM                           1, plus 1 if the next instruction
                                               uses the loaded register
 ``MUL``, ``MULH``, ``MULHSU``, ``MULHU``      4
 ``DIV``, ``DIVU``, ``REM``, ``REMU``          35
-Load or store on the register bus             3 plus the bus wait, plus 1 for a
-                                              load used by the next instruction
+Local register access                         2
+Load or store on the register bus             2 plus the cycles from the request
+                                              being taken to its response, so 5 on
+                                              the register bus of this design
 ============================================  ======================================
+
+An instruction that uses a value loaded from block RAM by the instruction
+before it waits one cycle in execute and takes the value from write-back.
+Every other result is forwarded from write-back without a wait. The
+forwarding selects and the wait are decided in decode and held in flip-flops.
 
 The multiplier forms the 64-bit product of two 33-bit operands, sign- or
 zero-extended as the instruction requires, from four 17 by 17 signed products
@@ -82,7 +93,15 @@ bit 1 set
 Access outside the memory map            halt
 Byte or half access to the bus window    halt
 or to the local registers
+Load or store whose address differs      halt
+from its base register in bit 31
 =======================================  ====================================================
+
+The bus window and the local registers are told from the memories by bit 31
+of the base register, before the address is added, to keep the adder out of
+the stall logic. An offset that carries the address across bit 31 is
+therefore refused with a halt. Code that reaches a region through a pointer
+into that region does not form such an address.
 
 ``cycle`` counts every cycle since the core left reset, and ``instret``
 every instruction that completed. A halt stops the core on the instruction
@@ -112,13 +131,13 @@ Address                          Size      Region
 
 The local registers are listed below.
 
-===============  ================  ======  =====  =========================================
-Address          Name              Access  Reset  Contents
-===============  ================  ======  =====  =========================================
-``0xF000_0000``  ``bus_error``     RW1C    0      bit 0 set by an error response
-``0xF000_0004``  ``error_address`` R       0      core address of the first failed access
-                                                  since bit 0 was cleared
-===============  ================  ======  =====  =========================================
+===============  =================  ======  =====  =========================================
+Address          Name               Access  Reset  Contents
+===============  =================  ======  =====  =========================================
+``0xF000_0000``  ``bus_error``      RW1C    0      bit 0 set by an error response
+``0xF000_0004``  ``error_address``  R       0      core address of the first failed access
+                                                   since bit 0 was cleared
+===============  =================  ======  =====  =========================================
 
 Register bus master
 -------------------
@@ -126,14 +145,15 @@ Register bus master
 A load or store in the bus window becomes one request on the master port of
 the interface description, with bits 23:0 of the core address as the
 request address. The request is registered in the first execute cycle and
-offered from the next, so the port is driven from flip-flops only. The core
+offered from the next, so the port is driven from flip-flops, with
+``request_valid`` also cleared while the core is held. The core
 keeps one request outstanding, as the bus requires, and the pipeline waits
 in execute until the response arrives.
 
 An error response completes the access. A load returns zero, a store changes
-nothing, and ``bus_error`` is set. The firmware reads ``bus_error`` after a
-group of accesses, because a check after every access would double their
-cost.
+nothing, and ``bus_error`` is set. Firmware reads ``bus_error`` after a
+group of accesses rather than after each one. The replay firmware reads it
+once at its end and reports a failed replay if it is set.
 
 Core control block
 ------------------
@@ -144,19 +164,19 @@ takes none while ``reset_ctl`` is asserted. Its registers are listed below.
 An address not listed, or a write to a read-only register, responds with an
 error and changes nothing.
 
-============  ================  ======  =====  ==============================================
-Address       Name              Access  Reset  Contents
-============  ================  ======  =====  ==============================================
-0x050000      ``control``       RW      0      bit 0 ``hold``, 1 holds the core in reset
-0x050004      ``status``        R       0      bit 0 held, bit 1 halted, bit 2
-                                               ``bus_error``, bits 11:8 halt cause
-0x050008      ``halt_pc``       R       0      PC of the instruction that halted the core
-0x05000C      ``error_address`` R       0      copy of the local ``error_address``
-0x050010      ``imem_address``  RW      0      byte address of the next loader access,
-                                               bits 14:2
-0x050014      ``imem_data``     RW      \-     instruction memory word at
-                                               ``imem_address``, which then steps by 4
-============  ================  ======  =====  ==============================================
+============  =================  ======  =====  ==============================================
+Address       Name               Access  Reset  Contents
+============  =================  ======  =====  ==============================================
+0x050000      ``control``        RW      0      bit 0 ``hold``, 1 holds the core in reset
+0x050004      ``status``         R       0      bit 0 held, bit 1 halted, bit 2
+                                                ``bus_error``, bits 11:8 halt cause
+0x050008      ``halt_pc``        R       0      PC of the instruction that halted the core
+0x05000C      ``error_address``  R       0      copy of the local ``error_address``
+0x050010      ``imem_address``   RW      0      byte address of the next loader access,
+                                                bits 14:2
+0x050014      ``imem_data``      RW      \-     instruction memory word at
+                                                ``imem_address``, which then steps by 4
+============  =================  ======  =====  ==============================================
 
 The halt causes are coded as follows.
 
@@ -172,6 +192,8 @@ Cause  Event
 6      access outside the memory map, fetch or data
 =====  =============================================================
 
+Both memories are zero after configuration, so a core without firmware
+halts at once on the illegal word at address 0, with cause 3.
 ``imem_data`` accepts an access only while ``hold`` is 1, and responds with
 an error otherwise. A firmware image is loaded over Ethernet by writing
 ``hold`` to 1, ``imem_address`` to 0, every word of the image to
@@ -210,18 +232,18 @@ are built once at start-up, the address ROM and the entry magnitudes, are
 placed in the instruction memory, because the data memory is full. The
 sizes of the replay firmware are listed below.
 
-==============================  ==========  ===================================
-Item                            Bytes       Memory
-==============================  ==========  ===================================
-Code and constants              22,476      instruction
-Address ROM and magnitudes      3,072       instruction
-Correlator sums                 3,720       data
-Solver matrix                   6,400       data
-Table of one bank               8,208       data
-Power table                     5,120       data
-Adaptation state and others     816         data
-Stack, deepest call chain       about 3,000 data
-==============================  ==========  ===================================
+==============================  ============  ===================================
+Item                            Bytes         Memory
+==============================  ============  ===================================
+Code and constants              22,472        instruction
+Address ROM and magnitudes      3,072         instruction
+Correlator sums                 3,720         data
+Solver matrix                   6,400         data
+Table of one bank               8,208         data
+Power table                     5,120         data
+Adaptation state and others     816           data
+Stack, deepest call chain       about 3,000   data
+==============================  ============  ===================================
 
 The adaptation block of ``firmware/dsp`` keeps its matrix, its table and its
 power table in memory, which makes 24.3 KB of static data. That does not fit
@@ -247,9 +269,24 @@ builds at start-up with ``lut_rom_entry``, because each call of
 as ``lut_address`` for every input, which the case generator checks over the
 whole capture.
 
+The step times of block 2 of the closed loop are listed below, from
+``runs/core-unit``. The block must finish within 5 million cycles, or
+100 ms.
+
+===================================  ============  ========
+Step                                 Cycles        Time
+===================================  ============  ========
+Adaptation block, whole              3,575,760     71.5 ms
+Solve alone                          1,766,333     35.3 ms
+Table expansion alone                157,545       3.2 ms
+Peak check alone                     1,670,140     33.4 ms
+Table write of 3 taps over the bus   12,507        0.3 ms
+Start-up tables, once after reset    4,686,903     93.7 ms
+===================================  ============  ========
+
 The production loop, which reads the sums from the correlator and writes the
 gain table window and the swap request of a transmit path, is not written
-yet, because the correlator registers are not defined.
+yet.
 
 Verification
 ------------
@@ -273,20 +310,36 @@ Program                     Content
                             results used at once, written to ``x0``, and a sweep
 ``bus``                     bus reads and writes, error responses, sticky flag and address
 ``counters``                ``cycle``, ``time``, ``instret`` and their upper halves
-``halt_*``                  one program for each halt cause, with its PC checked
+``halt_*``                  one program for each halt cause, with its PC checked, the
+                            reserved shift encodings, an unknown CSR, a JAL and a taken
+                            branch to a half-word offset after a not-taken one, and an
+                            offset across bit 31
 ``bus/reset``               ``reset_ctl`` during bus traffic, status read in the first
                             cycle after the reset, program then run again to the end
 ``bus/hold``                ``hold`` during bus traffic, no request while held
 ``muldiv/reset``            ``reset_ctl`` during the divider sweep
 ==========================  ===============================================================
 
-``make core-mutants`` plants ten faults in copies of the RTL and requires
-every one to make a test fail. ``make core-adaptation`` runs the replay
-firmware on the case ``tests/cases/core_adaptation/block_2.hex`` and
-compares its 2240 result words with ``replay_host``, the host build of the
-same C. The case is block 2 of path 0 of the closed-loop model with its
-default settings, written by ``dump_block``, which also checks that the
-case read back gives the model's own result. The figures are recorded in
+``make core-random`` generates 60 random programs with
+``random_programs``, which also runs each on an RV32IM interpreter written
+here. The programs mix every instruction except the CSR reads and the halts,
+forward branches, jumps, ``JALR``, counted loops, loads and stores of every
+width in the data memory and word accesses on the bus, with corner values in
+the registers. Each ends by storing its registers and its data words on the
+bus, and those 2048 bytes must equal the interpreter's.
+
+``make core-bus`` runs the same testbench with the wrapper behind
+``register_bus`` of the control unit, the core as master 0 and its control
+block as slave 0. ``make core-mutants`` plants eleven faults in copies of the RTL and requires
+every one to make a test fail. ``make core-xcheck`` runs the wrapper in
+Icarus from reset with both memories as configuration leaves them, all zero,
+and requires that no control output is unknown and that the core halts on
+the illegal all-zero word. ``make core-adaptation`` runs the replay
+firmware on each case in ``tests/cases/core_adaptation`` and compares its
+2240 result words with ``replay_host``, the host build of the same C. The
+cases are blocks 0 and 2 of path 0 of the closed-loop model with its default
+settings, written by ``dump_block``, which also checks that each case read
+back gives the model's own result. The figures are recorded in
 ``runs/core-unit``.
 
 Timing and resources
@@ -294,4 +347,14 @@ Timing and resources
 
 ``make core-ooc`` synthesizes the wrapper out of context and places and
 routes it with the static placer at 67 MHz, a third over ``clk_ctl``, on
-four seeds. The figures are recorded in ``runs/core-timing``.
+four seeds. The results of ``runs/core-timing`` are listed below.
+
+==================  ===================  ==========
+Figure              Result               Estimate
+==================  ===================  ==========
+Fmax, four seeds    67.91 to 71.93 MHz   67 MHz
+TRELLIS_COMB        3333                 3000
+TRELLIS_FF          992                  \-
+DP16KD              32                   16
+MULT18X18D          4                    4
+==================  ===================  ==========
