@@ -199,37 +199,25 @@ module flagtail_top #(
     // Register bus and control
     // ========================================================================
 
-    // Master 0 is the control core, which is not part of this release
+    // Master 0 is the control core, master 1 the Ethernet bridge
     logic [1:0]        master_request_valid;
-    /* verilator lint_off UNUSEDSIGNAL */
     logic [1:0]        master_request_ready;
     logic [1:0]        master_response_valid;
-    /* verilator lint_on UNUSEDSIGNAL */
     logic [1:0]        master_request_write;
     logic [1:0][23:0]  master_request_address;
     logic [1:0][31:0]  master_request_data;
     logic [31:0]       master_response_data;
     logic              master_response_error;
 
-    logic              bridge_request_valid;
-    logic              bridge_request_write;
-    logic [23:0]       bridge_request_address;
-    logic [31:0]       bridge_request_data;
-
-    assign master_request_valid   = {bridge_request_valid, 1'b0};
-    assign master_request_write   = {bridge_request_write, 1'b0};
-    assign master_request_address = {bridge_request_address, 24'd0};
-    assign master_request_data    = {bridge_request_data, 32'd0};
-
-    // Blocks in clk_ctl: system, clock monitors, SPI, Ethernet MAC
-    logic [3:0]        block_request_valid;
-    logic [3:0]        block_request_ready;
+    // Blocks in clk_ctl: system, clock monitors, SPI, Ethernet MAC, core
+    logic [4:0]        block_request_valid;
+    logic [4:0]        block_request_ready;
     logic              block_request_write;
     logic [23:0]       block_request_address;
     logic [31:0]       block_request_data;
-    logic [3:0]        block_response_valid;
-    logic [3:0][31:0]  block_response_data;
-    logic [3:0]        block_response_error;
+    logic [4:0]        block_response_valid;
+    logic [4:0][31:0]  block_response_data;
+    logic [4:0]        block_response_error;
 
     logic [1:0]        fifo_request_valid;
     logic [1:0]        fifo_request_ready;
@@ -268,12 +256,13 @@ module flagtail_top #(
     logic [1:0]        pulse_bank_select;
     logic              shadow_write;
     logic [2:0]        shadow_kind;
-    logic              shadow_path;
 
-    // The block bits repeat shadow_path
+    // The block bits of the shadow address already name the path
     /* verilator lint_off UNUSEDSIGNAL */
-    logic [23:0]       shadow_address;
+    logic              shadow_path;
     /* verilator lint_on UNUSEDSIGNAL */
+
+    logic [23:0]       shadow_address;
     logic [31:0]       shadow_data;
     logic              shadow_read;
     logic [23:0]       shadow_read_address;
@@ -285,7 +274,7 @@ module flagtail_top #(
     logic [108:0]      record;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    control #(.TAPS(TAPS)) control_unit (
+    control #(.TAPS(TAPS), .BLOCKS(5)) control_unit (
         .clk_ctl                (clk_ctl),
         .reset_ctl              (reset_ctl),
         .master_request_valid   (master_request_valid),
@@ -304,7 +293,7 @@ module flagtail_top #(
         .block_response_valid   (block_response_valid),
         .block_response_data    (block_response_data),
         .block_response_error   (block_response_error),
-        .block_available        (4'b1111),
+        .block_available        (5'b11111),
         .fifo_request_valid     (fifo_request_valid),
         .fifo_request_ready     (fifo_request_ready),
         .fifo_request_write     (fifo_request_write),
@@ -460,6 +449,31 @@ module flagtail_top #(
     assign dac1_spi_select_n = spi_select_n[1];
     assign adc_spi_select_n  = spi_select_n[2];
 
+    // ------------------------------------------------------------------------
+    // Control core
+    // ------------------------------------------------------------------------
+
+    control_core core (
+        .clk_ctl               (clk_ctl),
+        .reset_ctl             (reset_ctl),
+        .request_valid         (master_request_valid[0]),
+        .request_ready         (master_request_ready[0]),
+        .request_write         (master_request_write[0]),
+        .request_address       (master_request_address[0]),
+        .request_data          (master_request_data[0]),
+        .response_valid        (master_response_valid[0]),
+        .response_data         (master_response_data),
+        .response_error        (master_response_error),
+        .block_request_valid   (block_request_valid[4]),
+        .block_request_ready   (block_request_ready[4]),
+        .block_request_write   (block_request_write),
+        .block_request_address (block_request_address),
+        .block_request_data    (block_request_data),
+        .block_response_valid  (block_response_valid[4]),
+        .block_response_data   (block_response_data[4]),
+        .block_response_error  (block_response_error[4])
+    );
+
     // ========================================================================
     // Ethernet and carrier FIFOs
     // ========================================================================
@@ -510,11 +524,11 @@ module flagtail_top #(
         .clk_ctl                (clk_ctl),
         .reset_ctl              (reset_ctl),
         .sample_epoch           (sample_epoch),
-        .bridge_request_valid   (bridge_request_valid),
+        .bridge_request_valid   (master_request_valid[1]),
         .bridge_request_ready   (master_request_ready[1]),
-        .bridge_request_write   (bridge_request_write),
-        .bridge_request_address (bridge_request_address),
-        .bridge_request_data    (bridge_request_data),
+        .bridge_request_write   (master_request_write[1]),
+        .bridge_request_address (master_request_address[1]),
+        .bridge_request_data    (master_request_data[1]),
         .bridge_response_valid  (master_response_valid[1]),
         .bridge_response_data   (master_response_data),
         .bridge_response_error  (master_response_error),
@@ -548,13 +562,11 @@ module flagtail_top #(
     logic [1:0]       dac_clock;
     logic [1:0]       dac_frame;
     logic [1:0][31:0] path_read_data;
-    logic             read_path;
-
-    // Path 1 lives at 0x02xxxx, path 0 at 0x01xxxx
-    always_ff @(posedge clk_sample)
-        read_path <= shadow_read_address[17];
-
-    assign shadow_read_data = path_read_data[read_path];
+    logic [1:0]       reference_valid;
+    logic [1:0][17:0] reference_u_i;
+    logic [1:0][17:0] reference_u_q;
+    logic [1:0][15:0] reference_x_i;
+    logic [1:0][15:0] reference_x_q;
 
     for (genvar path = 0; path < 2; path++) begin : gen_path
         transmit_path #(.TAPS(TAPS)) chain (
@@ -564,7 +576,7 @@ module flagtail_top #(
             .symbol_valid        (symbol_valid),
             .symbol_dibit        (symbol_dibit[path]),
             .symbol_present      (symbol_present[path]),
-            .shadow_write        (shadow_write && shadow_path == 1'(path)),
+            .shadow_write        (shadow_write && shadow_address[23:16] == 8'(path + 1)),
             .shadow_kind         (shadow_kind),
             .shadow_address      (shadow_address[15:0]),
             .shadow_data         (shadow_data),
@@ -589,6 +601,11 @@ module flagtail_top #(
             .pulse_index         (pulse_index[path]),
             .pulse_i             (pulse_i[path]),
             .pulse_q             (pulse_q[path]),
+            .reference_valid     (reference_valid[path]),
+            .reference_u_i       (reference_u_i[path]),
+            .reference_u_q       (reference_u_q[path]),
+            .reference_x_i       (reference_x_i[path]),
+            .reference_x_q       (reference_x_q[path]),
             .dac_data            (dac_data[path]),
             .dac_clock           (dac_clock[path]),
             .dac_frame           (dac_frame[path])
@@ -619,13 +636,9 @@ module flagtail_top #(
         .frame_error (adc_frame_error)
     );
 
-    // The observation receiver that takes these samples is not part of this
-    // release, so synthesis removes the ADC data path behind them
-    /* verilator lint_off UNUSEDSIGNAL */
     logic        observation_strobe;
     logic [13:0] observation_sample;
     logic [3:0]  observation_count;
-    /* verilator lint_on UNUSEDSIGNAL */
     logic        observation_valid;
     logic        observation_restart;
     logic        observation_slip;
@@ -653,6 +666,50 @@ module flagtail_top #(
         .observation_fault   (observation_fault),
         .slip_total          (slip_total)
     );
+
+    // ------------------------------------------------------------------------
+    // Observation receiver, alignment, capture and correlator
+    // ------------------------------------------------------------------------
+
+    logic [31:0] observation_read_data;
+
+    observation_path #(.TAPS(TAPS)) observation (
+        .clk_sample          (clk_sample),
+        .reset_sample        (reset_sample),
+        .sample_strobe       (sample_strobe),
+        .observation_strobe  (observation_strobe),
+        .observation_sample  (observation_sample),
+        .observation_count   (observation_count),
+        .observation_restart (observation_restart),
+        .reference_valid     (reference_valid),
+        .reference_u_i       (reference_u_i),
+        .reference_u_q       (reference_u_q),
+        .reference_x_i       (reference_x_i),
+        .reference_x_q       (reference_x_q),
+        .shadow_write        (shadow_write),
+        .shadow_kind         (shadow_kind),
+        .shadow_address      (shadow_address),
+        .shadow_data         (shadow_data),
+        .shadow_read         (shadow_read),
+        .shadow_read_address (shadow_read_address),
+        .shadow_read_data    (observation_read_data)
+    );
+
+    // Shadow reads answer one cycle later from the block that was addressed
+    logic [7:0] read_block;
+
+    always_ff @(posedge clk_sample)
+        read_block <= shadow_read_address[23:16];
+
+    always_comb begin
+        case (read_block)
+            8'h01:   shadow_read_data = path_read_data[0];
+            8'h02:   shadow_read_data = path_read_data[1];
+            8'h03,
+            8'h04:   shadow_read_data = observation_read_data;
+            default: shadow_read_data = '0;
+        endcase
+    end
 
     // A restart changes the latency as a slip does
     cdc_sync #(.WIDTH(2)) observation_status_sync (

@@ -49,6 +49,13 @@ module transmit_path #(
     input  logic [17:0]      pulse_i,
     input  logic [17:0]      pulse_q,
 
+    // Predistorter input u and output x of one sample, for the observation
+    output logic             reference_valid,
+    output logic [17:0]      reference_u_i,
+    output logic [17:0]      reference_u_q,
+    output logic [15:0]      reference_x_i,
+    output logic [15:0]      reference_x_q,
+
     output logic [7:0]       dac_data,
     output logic             dac_clock,
     output logic             dac_frame
@@ -256,6 +263,37 @@ module transmit_path #(
 
     assign table_read_i = table_read_data[17:0];
     assign table_read_q = table_read_data[35:18];
+
+    // ------------------------------------------------------------------------
+    // Reference for the observation
+    // ------------------------------------------------------------------------
+
+    // Each u waits in a small queue until the predistorter puts out its x,
+    // so the pair stays together whatever the predistorter latency is
+    logic [35:0] u_queue [16];
+    logic [3:0]  u_write;
+    logic [3:0]  u_read;
+
+    always_ff @(posedge clk_sample) begin
+        if (clipped_valid)
+            u_queue[u_write] <= {clipped_q, clipped_i};
+    end
+
+    always_ff @(posedge clk_sample) begin
+        if (reset_sample) begin
+            u_write <= '0;
+            u_read  <= '0;
+        end else begin
+            u_write <= u_write + 4'(clipped_valid);
+            u_read  <= u_read + 4'(predistorted_valid);
+        end
+    end
+
+    assign reference_valid = predistorted_valid;
+    assign reference_u_i   = u_queue[u_read][17:0];
+    assign reference_u_q   = u_queue[u_read][35:18];
+    assign reference_x_i   = predistorted_i;
+    assign reference_x_q   = predistorted_q;
 
     // ------------------------------------------------------------------------
     // DAC
