@@ -9,8 +9,8 @@ PNR_SEED    ?= 1
 PNR_SEEDS   ?= 1 2 3 4
 NEXTPNR     := nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf flow/flagtail.lpf
 
-# FLOORPLAN=1 confines each transmit path to its half of the device
-FLOORPLAN   ?= 0
+# Each transmit path is confined to its half of the device unless FLOORPLAN=0
+FLOORPLAN   ?= 1
 PNR_REGIONS := $(if $(filter 1,$(FLOORPLAN)),--pre-place flow/floorplan.py)
 
 export FLOW_BUILD FLOW_TOP

@@ -40,6 +40,22 @@ its PLL or primary clock input, and a port bit that is missing. ``make pins``
 checks the committed files against it and shows each case of
 ``tests/cases/pinplan_bad.txt`` refused.
 
+Floorplan
+---------
+
+Each transmit path is confined to the half of the device next to its own
+DAC bank, path 1 to tile rows 0 to 47 beside bank 7 and path 0 to rows 48
+to 94 beside bank 6, across the full width. The halves span the full width
+because the multipliers lie in three rows only (tile rows 10, 34 and 58, 52
+each), and a path needs 30 of them, which a quarter of the device cannot
+hold. The other units are left to the placer. ``flow/floorplan.py`` sets the
+regions before placement, and ``FLOORPLAN=0`` turns it off. Without the
+regions, the static placer spread both paths over the whole device and
+router1 did not converge on seed 1 (``runs/branches-1``).
+
+Pin table
+---------
+
 Every port bit of ``flagtail_top`` is placed as follows.
 
 .. include:: pins_table.rst
