@@ -54,8 +54,11 @@ seed 1. `flow/floorplan.py` confines each path to the half of the device
 beside its DAC bank. Halves of the full width are used because the
 multiplier rows lie at Y 10, 34 and 58 only, and a quarter of the device
 holds 27 multipliers where a path needs 30. With it, seed 1 routed, but the
-frequencies moved by a few percent in both directions, so the floorplan is
-kept as an option of the flow rather than made the default.
+frequencies moved by a few percent in both directions, so the floorplan was
+first kept as an option of the flow. It became the default later, after
+the placement estimate of `clk_sample` on the design with the timebase
+copies rose from 79.01 to 88.00 MHz with it (seed 2, runs stopped during
+routing to free the cores for the release run).
 
 router2 routed in a sixth of the time and lost about 10% of `clk_sample`,
 so the flow keeps router1.
