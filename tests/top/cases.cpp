@@ -390,6 +390,7 @@ void adc_reset_alone(Checks& checks, const RunOptions&) {
     Rig rig(BenchConfig{});
     Bench& bench = rig.bench;
     if (!bring_up(rig, checks) || !enable_transmit(rig, checks)) return;
+    bench.run_for(microseconds(20));
 
     const Time start = bench.now();
     const size_t stretches = bench.dac[0].framing().size();
@@ -596,16 +597,20 @@ void oscillator_loss(Checks& checks, const RunOptions&) {
     Bench& bench = rig.bench;
     if (!bring_up(rig, checks) || !enable_transmit(rig, checks)) return;
     must_write(rig, checks, registers::scratch, 0x600DF00D);
+    bench.run_for(microseconds(20));
 
     const Time fault = bench.now() + microseconds(2);
     const size_t stretches = bench.dac[0].framing().size();
+    const size_t releases = bench.sample_releases().size();
     bench.oscillator.stop(fault, fault + microseconds(3));
     bench.run_until(fault + microseconds(10));
     const Time delay = bench.enables.mute_delay(fault);
     checks.expect(delay <= microseconds(0.1), "transmit enables drop with the Ethernet PLL lock",
                   microseconds_text(delay));
-    checks.expect(bench.dac[0].framing().size() == stretches && bench.dac[1].framing().size() == stretches,
-                  "sample domain runs on, DAC framing unbroken");
+    checks.expect(bench.dac[0].framing().size() == stretches && bench.sample_releases().size() == releases,
+                  "sample domain runs on, DAC framing unbroken",
+                  std::to_string(bench.dac[0].framing().size() - stretches) + " new framing stretches, " +
+                      std::to_string(bench.sample_releases().size() - releases) + " sample releases");
 
     // System block at reset values
     bool answered = false;

@@ -28,6 +28,7 @@ int main(int argc, char** argv) {
             options.plant = argv[++n];
         } else if (argument == "--seed" && n + 1 < argc) {
             options.seed = static_cast<unsigned>(std::strtoul(argv[++n], nullptr, 0));
+            setenv("TB_SEED", std::to_string(options.seed).c_str(), 1);
         } else if (argument == "--list") {
             for (const Case& entry : case_registry())
                 std::printf("%-32s %-4s %s\n", entry.name.c_str(), entry.ci ? "ci" : "-", entry.covers.c_str());
@@ -35,7 +36,7 @@ int main(int argc, char** argv) {
         } else if (argument.rfind("--", 0) != 0) {
             selected.push_back(argument);
         } else {
-            std::fprintf(stderr, "usage: %s [--ci] [--full] [--plant model-word|late-swap] [--list] [case ...]\n", argv[0]);
+            std::fprintf(stderr, "usage: %s [--ci] [--full] [--seed N] [--plant model-word|late-swap] [--list] [case ...]\n", argv[0]);
             return 2;
         }
     }

@@ -16,12 +16,13 @@
 
 namespace tb {
 
-// Registers and memories start random unless TB_RAND_RESET says otherwise
+// Registers and memories start random, with seed 1 unless TB_SEED says otherwise,
+// because seed 0 would take a new seed from the clock on every run
 VerilatedTop::VerilatedTop() : context_(std::make_unique<VerilatedContext>()) {
     const char* mode = std::getenv("TB_RAND_RESET");
     context_->randReset(mode ? std::atoi(mode) : 2);
     const char* seed = std::getenv("TB_SEED");
-    if (seed) context_->randSeed(std::atoi(seed));
+    context_->randSeed(seed ? std::atoi(seed) : 1);
     top_ = std::make_unique<Vflagtail_top>(context_.get(), "flagtail_top");
 }
 
