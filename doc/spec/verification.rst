@@ -169,7 +169,9 @@ Test cases
 ----------
 
 The cases below make up the plan. A case fails unless every one of its
-checks ran and passed, and a case that makes no check fails. The CI column
+checks ran and passed, and a case that makes no check fails. Every case
+starts the design with random register and memory contents, drawn from
+seed 1 unless ``--seed`` gives another. The CI column
 marks the cases run by ``make tb-top``. Every case runs in
 ``make tb-top-full``, with longer blocks and windows where stated. The
 results are those of ``runs/tb-top-release``.
