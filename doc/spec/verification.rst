@@ -93,6 +93,11 @@ clock period ahead of each edge of its forwarded clock, with bits 13:7 and
 the frame high in the first half of the word. It sends mid-scale unless a
 case gives it a source.
 
+Each SPI device (DAC 0, DAC 1 and the ADC) drives its first bit on
+``spi_miso`` when its select falls and the next on every falling edge of
+``spi_clock``, and samples ``spi_mosi`` on every rising edge. A clock edge
+while no select is low is counted as stray.
+
 The transmit-enable monitor keeps the history of both enable pins. The mute
 delay is the time from a fault to the first moment at which both pins are
 low together.
@@ -200,6 +205,15 @@ results are those of ``runs/tb-top-release``.
      - The bad frames and the runt neither answered nor acted on, every good
        request answered with its own values, ``fcs_errors`` 2 and ``runts``
        1.
+     - --
+     - yes
+   * - top_spi_transfers
+     - One transfer to each of DAC 0, DAC 1 and the ADC with lengths 24, 8
+       and 32 and dividers 1 to 3, a control write while busy, then device 3
+       and lengths 0 and 33.
+     - Each device receives the top bits of the word with only its own
+       select low and answers into ``receive``, no clock edge without a
+       select, every refused request answered with an error.
      - --
      - yes
    * - top_reference_loss
@@ -459,4 +473,4 @@ The bench has these limits:
 * The first traffic timeline starts at a sample reset of the bench's own,
   so a fault in the count-0 records of the board reset is seen only by
   ``top_event_log_startup``.
-* The MDIO and SPI pins have no model.
+* The MDIO pins have no model.

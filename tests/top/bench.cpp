@@ -118,6 +118,20 @@ void Bench::settle() {
         });
     }
 
+    // SPI devices, the clock edge seen by the selected one
+    const uint8_t selects[3] = {pins.dac_spi_select_n[0], pins.dac_spi_select_n[1], pins.adc_spi_select_n};
+    const uint8_t selects_before[3] = {before_.dac_spi_select_n[0], before_.dac_spi_select_n[1],
+                                       before_.adc_spi_select_n};
+    bool selected = false;
+    for (int device = 0; device < 3; ++device) {
+        if (selects[device] != selects_before[device]) spi[device].select(!selects[device], pins.spi_miso);
+        if (pins.spi_clock != before_.spi_clock && spi[device].selected()) {
+            spi[device].clock_edge(pins.spi_clock, pins.spi_mosi, pins.spi_miso);
+            selected = true;
+        }
+    }
+    if (pins.spi_clock != before_.spi_clock && !selected) ++spi_stray_edges_;
+
     enables.observe(0, pins.dac_transmit_enable[0], now);
     enables.observe(1, pins.dac_transmit_enable[1], now);
 }

@@ -16,6 +16,7 @@
 #include "pins.hpp"
 #include "rgmii.hpp"
 #include "scheduler.hpp"
+#include "spi_model.hpp"
 
 namespace tb {
 
@@ -79,6 +80,7 @@ public:
     const std::vector<Release>& sample_releases() const { return sample_releases_; }
     bool probed() const { return probed_; }
     uint64_t dac_setup_violations(int path) const { return dac_setup_violations_[path]; }
+    uint64_t spi_stray_edges() const { return spi_stray_edges_; }
 
     BenchConfig config;
     Device& device;
@@ -109,6 +111,7 @@ public:
     AdcModel adc;
     std::array<DacModel, 2> dac;
     EnableMonitor enables;
+    std::array<SpiDevice, 3> spi;  // DAC 0, DAC 1, ADC
 
 private:
     void settle();
@@ -117,6 +120,7 @@ private:
     uint64_t evaluations_ = 0;
     TopPins before_;
     std::array<uint64_t, 2> dac_setup_violations_{};
+    uint64_t spi_stray_edges_ = 0;
     std::vector<Release> sample_releases_;
     bool probed_ = false;
     bool reset_sample_ = true;

@@ -200,6 +200,67 @@ void ethernet_errors(Checks& checks, const RunOptions&) {
 
 CaseRegistration ethernet_errors_case({"top_ethernet_errors", "bad FCS, minimum gaps", true, ethernet_errors});
 
+// SPI transfers to each device, and the requests the master must refuse
+void spi_transfers(Checks& checks, const RunOptions&) {
+    Rig rig(BenchConfig{});
+    Bench& bench = rig.bench;
+    if (!bring_up(rig, checks)) return;
+
+    const auto reset_value = must_read(rig, checks, registers::spi_control);
+    checks.expect(reset_value && reset_value->data == 0x00041000, "control at its reset value",
+                  reset_value ? hex(reset_value->data) : "");
+
+    const uint32_t responses[3] = {0x3C5A96, 0x81, 0x1F0E0D0C};
+    const int lengths[3] = {24, 8, 32};
+    for (int device = 0; device < 3; ++device) {
+        const std::string label = " of device " + std::to_string(device);
+        bench.spi[device].response = responses[device];
+        bench.spi[device].response_length = lengths[device];
+        const uint32_t control = static_cast<uint32_t>(device) | (static_cast<uint32_t>(lengths[device]) << 8) |
+                                 (static_cast<uint32_t>(device + 1) << 16);
+        const uint32_t word = 0xA5C3F00Fu ^ (0x11111111u * static_cast<uint32_t>(device));
+        const int before[3] = {bench.spi[0].transfers(), bench.spi[1].transfers(), bench.spi[2].transfers()};
+
+        const auto answers = rig.host.transact({{command_write, registers::spi_control, control, 0},
+                                                {command_write, registers::spi_transmit, word, 0},
+                                                {command_write, registers::spi_control, control, 0}});
+        checks.expect(answers && (*answers)[0].status == status_done && (*answers)[1].status == status_done &&
+                          (*answers)[2].status != status_done,
+                      "transfer started, control refused while busy" + label);
+
+        bool idle = false;
+        for (int poll = 0; poll < 50 && !idle; ++poll) {
+            const auto status = rig.host.read(registers::spi_status);
+            idle = status && status->status == status_done && !(status->data & 1);
+        }
+        const auto received = must_read(rig, checks, registers::spi_receive);
+        const uint64_t mask = (uint64_t{1} << lengths[device]) - 1;
+        const uint64_t sent = (uint64_t{word} >> (32 - lengths[device])) & mask;
+        checks.expect(idle && bench.spi[device].bits() == lengths[device] && bench.spi[device].received() == sent,
+                      "device received the top bits of the word" + label,
+                      std::to_string(bench.spi[device].bits()) + " bits");
+        checks.expect(received && (received->data & mask) == (responses[device] & mask),
+                      "receive register holds the device's answer" + label,
+                      received ? hex(received->data) : "");
+        bool alone = true;
+        for (int other = 0; other < 3; ++other)
+            alone = alone && (bench.spi[other].transfers() - before[other]) == (other == device ? 1 : 0);
+        checks.expect(alone, "only its own select taken low" + label);
+    }
+    checks.expect(bench.spi_stray_edges() == 0 && !bench.pins.spi_clock, "no clock edge without a select",
+                  std::to_string(bench.spi_stray_edges()) + " stray edges");
+
+    // Device 3, a length of 0 and of 33 are refused
+    const auto refused = rig.host.transact({{command_write, registers::spi_control, 0x00041003, 0},
+                                            {command_write, registers::spi_control, 0x00040000, 0},
+                                            {command_write, registers::spi_control, 0x00042100, 0}});
+    bool all_refused = refused.has_value();
+    for (size_t n = 0; all_refused && n < 3; ++n) all_refused = (*refused)[n].status != status_done;
+    checks.expect(all_refused, "device 3 and lengths 0 and 33 refused");
+}
+
+CaseRegistration spi_case({"top_spi_transfers", "SPI master to both DACs and the ADC", true, spi_transfers});
+
 // ============================================================================
 // Reference loss and frequency error
 // ============================================================================

@@ -61,6 +61,14 @@ constexpr uint32_t first_window_measured = 1u << 10;
 constexpr uint32_t mute_condition = 1u << 11;
 
 // ----------------------------------------------------------------------------
+// SPI master
+// ----------------------------------------------------------------------------
+constexpr uint32_t spi_control = 0x000200;
+constexpr uint32_t spi_transmit = 0x000204;
+constexpr uint32_t spi_receive = 0x000208;
+constexpr uint32_t spi_status = 0x00020C;
+
+// ----------------------------------------------------------------------------
 // Events block
 // ----------------------------------------------------------------------------
 constexpr uint32_t event_time_low = 0x002000;
