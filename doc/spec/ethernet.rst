@@ -32,6 +32,30 @@ Module                   Clock             Function
 ``carrier_fifo``         three             stamp-placed symbol store, see "Carrier FIFOs"
 =======================  ================  ================================================
 
+Ports
+-----
+
+The subsystem has the ports below besides one clock and one reset for each
+of its four clocks. Register bus ports follow section "Register bus" of the
+interface description.
+
+===========================================  ======  =====  ==============  ===================================================
+Port                                         Dir     Width  Clock           Meaning
+===========================================  ======  =====  ==============  ===================================================
+``rgmii_rx_control``, ``rgmii_rx_data``      in      1, 4   ``clk_eth_rx``  RGMII receive pins
+``rgmii_tx_clock``                           out     1      ``clk_eth``     forwarded transmit clock
+``rgmii_tx_control``, ``rgmii_tx_data``      out     1, 4   ``clk_eth``     RGMII transmit pins
+``phy_reset_n``                              out     1      ``clk_eth``     low in ``reset_eth`` or with ``phy_control`` bit 0
+``symbol_tick``, ``symbol_count``            in      1, 32  ``clk_sample``  from the timebase
+``symbol_valid``                             out     1      ``clk_sample``  3 cycles after ``symbol_tick``
+``symbol_dibit``                             out     2x8x2  ``clk_sample``  ``[path][carrier]``, zero when absent
+``symbol_present``                           out     2x8    ``clk_sample``  ``[path][carrier]``
+``sample_epoch``                             in      16     ``clk_ctl``     epoch register of the sample domain
+``bridge_request_*``, ``bridge_response_*``  master         ``clk_ctl``     register bus master of the bridge
+``mac_request_*``, ``mac_response_*``        slave          ``clk_ctl``     block ``0x001000``, address bits 7:0 used
+``fifo_request_*``, ``fifo_response_*``      slave          ``clk_ctl``     both path windows at ``0x0100``, bit 17 is the path
+===========================================  ======  =====  ==============  ===================================================
+
 Receive path
 ------------
 
@@ -161,8 +185,8 @@ Clock crossings
 ---------------
 
 Every crossing of the subsystem is listed below. The last column is the
-worst routed path between the two clocks over the four seeds of
-``runs/ethernet-timing``, from the launching register to the first
+worst routed path between the two clocks over the four seeds of the final
+run in ``runs/ethernet-timing``, from the launching register to the first
 synchronizer flop, which bounds every crossing between that pair. None of
 them is constrained as a false path, because nextpnr ignores such
 constraints, and none needs to be. A Gray pointer or a handshake value is
@@ -171,14 +195,14 @@ read only after two synchronizer flops.
 ===============================  ==================  ===========================  ======
 Signal                           From, to            Method                       Worst
 ===============================  ==================  ===========================  ======
-elastic buffer pointers          rx to eth, back     Gray, 5 bits, ``cdc_sync``   1.3 ns
-``reset_eth``, ``reset_eth_rx``  each way            ``cdc_sync``                 1.3 ns
-bridge operation, answer         eth to ctl, back    ``cdc_handshake``, 61, 37    2.1 ns
-register crossings               ctl to local, back  ``cdc_handshake``            2.1 ns
-local resets                     eth, sample to ctl  ``cdc_sync``                 2.1 ns
+elastic buffer pointers          rx to eth, back     Gray, 5 bits, ``cdc_sync``   1.5 ns
+``reset_eth``, ``reset_eth_rx``  each way            ``cdc_sync``                 1.5 ns
+bridge operation, answer         eth to ctl, back    ``cdc_handshake``, 61, 37    1.8 ns
+register crossings               ctl to local, back  ``cdc_handshake``            2.0 ns
+local resets                     eth, sample to ctl  ``cdc_sync``                 1.8 ns
 ``sample_epoch``                 ctl to eth          ``cdc_handshake`` loop       1.6 ns
-read position                    sample to eth       Gray, 32 bits, ``cdc_sync``  1.3 ns
-flush request, acknowledge       sample, eth         ``cdc_sync`` levels          1.4 ns
+read position                    sample to eth       Gray, 32 bits, ``cdc_sync``  1.4 ns
+flush request, acknowledge       sample, eth         ``cdc_sync`` levels          1.9 ns
 carrier store                    eth, sample         dual-port RAM, see below     none
 ===============================  ==================  ===========================  ======
 
@@ -227,18 +251,18 @@ with a third of margin on each clock: ``clk_eth`` and ``clk_eth_rx`` at
 167 MHz, ``clk_sample`` at 107 MHz and ``clk_ctl`` at 67 MHz. The DDR cells
 are replaced by fabric registers for this run, because nextpnr packs
 ``IDDRX1F`` and ``ODDRX1F`` only against package pins. The results are in
-``runs/ethernet-timing``. ``clk_eth`` reaches 167 MHz on seeds 2 and 4 and
-falls 0.4 % and 2.9 % short on seeds 1 and 3, and every other clock passes
-on all four. The worst paths left start at a block RAM output, which has a
-clock-to-output delay of 5.05 ns without its output register, and Yosys does
-not infer that register. The 125 MHz that RGMII needs is met on every seed
-with 29 % to spare.
+``runs/ethernet-timing``. In the final run ``clk_eth`` reaches 169 MHz on
+seed 3 and 164.4 to 164.7 MHz on seeds 1, 2 and 4, and every other clock
+passes on all four. On every seed the worst ``clk_eth`` path runs from a
+block RAM output straight into a register. Its clock-to-output delay is
+5.05 ns without the output register, which Yosys does not infer. The
+125 MHz that RGMII needs is met on every seed with 31 % to spare.
 
 Resources
 ---------
 
-The subsystem with the carrier FIFOs uses 4996 logic cells (2960 LUT4 and
-810 carry cells), 4722 registers, 9 DP16KD and 15 distributed RAMs, from
+The subsystem with the carrier FIFOs uses 5011 logic cells (2975 LUT4 and
+810 carry cells), 4732 registers, 9 DP16KD and 15 distributed RAMs, from
 ``runs/ethernet-timing``. The carrier store takes 6 of the block RAMs, the
 receive ring 2 and the transmit buffer 1. The 37 counters of 32 bits take
 about 1,200 of the registers. The requirements estimate 4,500 LUTs and 14
@@ -265,16 +289,19 @@ refused frames                         bad FCS, runt, oversize, ``rx_er``, other
                                        other EtherType, bad version, empty request: no
                                        bus access, no response, each counted once
 broadcast, new own address             answered; old address ignored after the change
+PHY reset, read position               ``phy_reset_n`` follows its bit, position within
+                                       8 ticks of the timebase
 back to back                           six minimum requests at a 12-byte gap answered in
                                        order, 64 bytes each
 status report                          counter values in the report
-carrier FIFO placement                 over 6000 ticks with 16 carriers, gaps, late,
+carrier FIFO placement                 over 7900 ticks with 16 carriers, gaps, late,
                                        ahead, old epoch, exact late and ahead edges with
                                        the ticks held, every tick equal to the model
 latency                                ``symbol_valid`` exactly 3 cycles after each tick
 counters                               block and gap counters read over Ethernet
 ``reset_eth`` in traffic               flush, a register access in the first cycle after
-                                       the reset, writer ready again
+                                       the reset, a block during the sweep refused,
+                                       writer ready again
 ``reset_sample`` in traffic            a tick in the first cycle after the reset, new
                                        epoch, old-epoch block dropped
 ``reset_sample`` during the sweep      one-cycle reset while the writer sweeps after a
@@ -283,6 +310,12 @@ counters                               block and gap counters read over Ethernet
                                        an access in the first cycle after the reset
 ``reset_eth_rx`` in a frame            the frame lost, the next received
 =====================================  ==================================================
+
+``make ethernet-coverage`` (about 25 s, in CI) builds the same testbench
+with line coverage and requires 90 %. It reaches 97 % (717 of 739 lines).
+The lines not reached are the default branches of the state machines, the
+request timeout of ``register_crossing``, the receive states that abandon a
+frame with a bad preamble, and a read of an unlisted reader register.
 
 ``make ethernet-xcheck`` (about 3 s, in CI) runs the subsystem in Icarus
 with four-state values for 100 us after its resets and finds no unknown
@@ -295,6 +328,5 @@ With the reset of ``enable_out`` removed from a copy it reports
 copies of the RTL (no clear on read, a stamp equal to the position taken as
 on time, the FCS ignored), and the testbench fails on each, as recorded in
 ``runs/ethernet-unit``. Not covered: a frame lost to a full ring (the
-testbench paces its blocks), frames longer than the ring, a ``rx_er`` in the
-preamble, a timeout across a reset of ``clk_eth`` alone, and any check of
+testbench paces its blocks), frames longer than the ring, a bad preamble, a timeout across a reset of ``clk_eth`` alone, and any check of
 the RGMII pin timing.

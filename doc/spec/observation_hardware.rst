@@ -89,13 +89,17 @@ capture start                          stores aligned samples N - 20 to
 
 Aligned sample k holds u and x of the observed path at ``sample_count``
 k - ``delay``, and y formed from the crossing word of strobe k and the 30
-before it. The receiver holds the alignment settings for its own 7 samples,
-so that every setting of the table starts at the same sample. This is the
-order of ``ClosedLoop::simulate``, in which each sample steps the receiver
-twice and then the alignment once, with settings set after the step of
-sample N. The model also resets its alignment line when it restarts the
-crossing in ``run_unobserved``. The hardware clears the line on
-``reset_sample`` only.
+before it. The alignment settings are held for the 7 samples of the
+receiver latency, so that every setting of the table starts at the same
+sample. This is the order of ``ClosedLoop::simulate``, in which each sample
+steps the receiver twice and then the alignment once, with settings set
+after the step of sample N. The model also clears its alignment line in
+``run_unobserved``. The hardware clears it on ``reset_sample`` only.
+
+The alignment shares its Farrow and gain multipliers between the two cycles
+of a sample, so its observation strobe must never be high in two
+consecutive cycles. Both strobes of ``observation_path`` are in phase with
+``sample_strobe``, which guarantees this.
 
 Capture
 -------
@@ -161,16 +165,18 @@ Resources
 ---------
 
 The figures below are from the out-of-context runs of
-``runs/observation-ooc``, seed 1, with the requirement estimates beside
-them. The receiver and alignment were placed without the register block
-and setting holds of ``observation_path``.
+``runs/observation-ooc``, with the requirement estimates of LUTs, block RAMs
+and multipliers beside them. The receiver and alignment were placed without
+the register block and setting holds of ``observation_path``. Every placed
+seed met 107 MHz, the slowest at 119.8 MHz.
 
-=========================  ========  ========  ======  =========  ===================
-Unit                       LUTs      FFs       RAMs    MULT       Estimate
-=========================  ========  ========  ======  =========  ===================
-Receiver and alignment     2,757     4,552     8       14         5,000, 8, 14
-Capture and correlator, 4  4,294     3,651     38      14         7,000, 24, 14
-=========================  ========  ========  ======  =========  ===================
+==========================  ========  ========  ======  =========  ===================
+Unit                        LUTs      FFs       RAMs    MULT       Estimate
+==========================  ========  ========  ======  =========  ===================
+Receiver and alignment      2,911     4,687     8       14         5,000, 8, 14
+Capture and correlator, 3   4,203     3,650     38      14         7,000, 24, 14
+Capture and correlator, 4   4,354     3,660     38      14         7,000, 24, 14
+==========================  ========  ========  ======  =========  ===================
 
 The correlator uses 38 block RAMs against an estimate of 24, as planned
 after DR-13. The capture buffers take 24, the accumulator lanes 12 and the

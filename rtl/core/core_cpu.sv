@@ -112,8 +112,8 @@ module core_cpu #(
     logic        execute_write;
     logic        execute_forward_a;
     logic        execute_forward_b;
-    logic        execute_wait_a;
-    logic        execute_wait_b;
+    logic [1:0]  execute_wait_a;
+    logic [1:0]  execute_wait_b;
     logic [31:0] execute_rs1_value;
     logic [31:0] execute_rs2_value;
     logic [31:0] execute_immediate;
@@ -123,6 +123,8 @@ module core_cpu #(
     logic        execute_started;
     logic        redirect_pending;
     logic [31:0] redirect_pending_target;
+    logic        jump_pending;
+    logic [31:0] jump_pending_target;
 
     // Write-back
     logic        writeback_valid;
@@ -165,6 +167,14 @@ module core_cpu #(
     end
 
     assign writeback_data = writeback_memory ? load_value : writeback_result;
+
+    // Loaded values reach decode and execute only from this register, a
+    // cycle later, because the block RAM output and the alignment leave no
+    // time for the bypass muxes.
+    logic [31:0] loaded;
+
+    always_ff @(posedge clk)
+        loaded <= load_value;
 
     always_ff @(posedge clk) begin
         if (writeback_valid && writeback_write)
@@ -373,9 +383,10 @@ module core_cpu #(
             decode_write = 1'b0;
     end
 
-    // Jumps and backward branches are taken from decode. The opcode alone
-    // selects them, because the full decode is too slow after the block RAM
-    // output. An illegal encoding taken here still halts in execute.
+    // Jumps and backward branches are taken from decode, one cycle later so
+    // that the block RAM output does not reach its own address. The opcode
+    // alone selects them. An illegal encoding taken here still halts in
+    // execute.
     logic [31:0] decode_target;
     logic        decode_jump;
     logic        decode_jump_misaligned;
@@ -392,15 +403,15 @@ module core_cpu #(
     always_comb begin
         if (rs1 == 5'd0)
             decode_rs1_value = 32'd0;
-        else if (writeback_valid && writeback_write && writeback_rd == rs1)
-            decode_rs1_value = writeback_data;
+        else if (writeback_valid && writeback_write && !writeback_memory && writeback_rd == rs1)
+            decode_rs1_value = writeback_result;
         else
             decode_rs1_value = registers[rs1];
 
         if (rs2 == 5'd0)
             decode_rs2_value = 32'd0;
-        else if (writeback_valid && writeback_write && writeback_rd == rs2)
-            decode_rs2_value = writeback_data;
+        else if (writeback_valid && writeback_write && !writeback_memory && writeback_rd == rs2)
+            decode_rs2_value = writeback_result;
         else
             decode_rs2_value = registers[rs2];
     end
@@ -414,7 +425,7 @@ module core_cpu #(
     logic execute_ready;
 
     assign execute_live  = execute_valid && !redirect_pending && !halted;
-    assign execute_ready = execute_live && !execute_wait_a && !execute_wait_b;
+    assign execute_ready = execute_live && execute_wait_a == 2'd0 && execute_wait_b == 2'd0;
 
     logic [31:0] operand_a;
     logic [31:0] operand_b;
@@ -546,11 +557,12 @@ module core_cpu #(
     logic        divide_done;
     logic [31:0] divide_result;
 
+    // M instructions never trap, so their start leaves the trap logic out
     assign start = execute_ready && !trap && !execute_started;
 
     core_multiplier multiplier (
         .clk    (clk),
-        .start  (start && execute_kind == KIND_MUL),
+        .start  (execute_ready && !execute_started && execute_kind == KIND_MUL),
         .funct  (execute_funct3[1:0]),
         .a      (operand_a),
         .b      (operand_b),
@@ -561,7 +573,7 @@ module core_cpu #(
     core_divider divider (
         .clk    (clk),
         .reset  (reset),
-        .start  (start && execute_kind == KIND_DIV),
+        .start  (execute_ready && !execute_started && execute_kind == KIND_DIV),
         .funct  (execute_funct3[1:0]),
         .a      (operand_a),
         .b      (operand_b),
@@ -570,10 +582,13 @@ module core_cpu #(
     );
 
     // Bus transfer, registered towards the bus
+    logic bus_start;
     logic bus_waiting;
     logic bus_done;
 
-    assign bus_done = bus_waiting && response_valid;
+    assign bus_start = execute_ready && !execute_started && is_memory && high_base && in_bus &&
+                       word_access && address[1:0] == 2'b00;
+    assign bus_done  = bus_waiting && response_valid;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -585,7 +600,7 @@ module core_cpu #(
             bus_error         <= 1'b0;
             bus_error_address <= '0;
         end else begin
-            if (start && is_memory && in_bus) begin
+            if (bus_start) begin
                 request_valid   <= 1'b1;
                 request_write   <= execute_kind == KIND_STORE;
                 request_address <= address[23:0];
@@ -601,8 +616,8 @@ module core_cpu #(
             if (bus_done && response_error && !bus_error) begin
                 bus_error         <= 1'b1;
                 bus_error_address <= {8'h80, request_address};
-            end else if (start && execute_kind == KIND_STORE && in_local && address[2] == 1'b0 &&
-                         operand_b[0]) begin
+            end else if (execute_ready && !execute_started && execute_kind == KIND_STORE && high_base &&
+                         in_local && address[1:0] == 2'b00 && address[2] == 1'b0 && operand_b[0]) begin
                 bus_error <= 1'b0;
             end
         end
@@ -620,7 +635,7 @@ module core_cpu #(
                                                : high_base;
             default:    busy = 1'b0;
         endcase
-        if (execute_wait_a || execute_wait_b)
+        if (execute_wait_a != 2'd0 || execute_wait_b != 2'd0)
             busy = 1'b1;
         if (!execute_live)
             busy = 1'b0;
@@ -683,8 +698,8 @@ module core_cpu #(
 
     assign bram_load         = execute_kind == KIND_LOAD && !high_base;
     assign data_address      = address;
-    assign imem_access       = execute_ready && !trap && is_memory && in_imem;
-    assign dmem_access       = execute_ready && !trap && is_memory && in_dmem;
+    assign imem_access       = execute_ready && is_memory && !high_base && !misaligned && in_imem;
+    assign dmem_access       = execute_ready && is_memory && !high_base && !misaligned && in_dmem;
     assign data_write_enable = execute_kind != KIND_STORE ? 4'b0000 :
                                execute_funct3[1:0] == 2'b00 ? 4'b0001 << address[1:0] :
                                execute_funct3[1:0] == 2'b01 ? 4'b0011 << address[1:0] : 4'b1111;
@@ -704,13 +719,24 @@ module core_cpu #(
             fetch_address = decode_pc;
         else if (redirect_pending)
             fetch_address = redirect_pending_target;
+        else if (jump_pending)
+            fetch_address = jump_pending_target;
         else if (!decode_valid || !execute_advance)
             fetch_address = decode_pc;
-        else if (decode_jump)
-            fetch_address = decode_target;
         else
             fetch_address = decode_pc + 32'd4;
     end
+
+    // Cycles that an operand waits for a block RAM load: two behind a load in
+    // execute, one behind a load in write-back, then taken from loaded
+    function automatic logic [1:0] wait_for(input logic [4:0] source, input logic used);
+        if (used && execute_live && execute_write && bram_load && execute_rd == source)
+            return 2'd2;
+        if (used && writeback_valid && writeback_write && writeback_memory && writeback_rd == source &&
+            !(execute_live && execute_write && execute_rd == source))
+            return 2'd1;
+        return 2'd0;
+    endfunction
 
     // ------------------------------------------------------------------------
     // Registers
@@ -722,9 +748,10 @@ module core_cpu #(
             decode_pc        <= RESET_ADDRESS;
             execute_valid    <= 1'b0;
             execute_started  <= 1'b0;
-            execute_wait_a   <= 1'b0;
-            execute_wait_b   <= 1'b0;
+            execute_wait_a   <= 2'd0;
+            execute_wait_b   <= 2'd0;
             redirect_pending <= 1'b0;
+            jump_pending     <= 1'b0;
             writeback_valid  <= 1'b0;
             halted           <= 1'b0;
             halt_cause       <= 4'd0;
@@ -745,6 +772,9 @@ module core_cpu #(
 
             redirect_pending        <= redirect;
             redirect_pending_target <= redirect_target;
+            jump_pending            <= !halted && !redirect_pending && !jump_pending && execute_advance &&
+                                       decode_jump;
+            jump_pending_target     <= decode_target;
 
             // Fetch to decode
             if (!halted) begin
@@ -754,7 +784,7 @@ module core_cpu #(
 
             // Decode to execute, stopped by the halt in the next cycle
             if (!halted) begin
-                if (redirect_pending) begin
+                if (redirect_pending || (jump_pending && execute_advance)) begin
                     execute_valid   <= 1'b0;
                     execute_started <= 1'b0;
                 end else if (execute_advance) begin
@@ -773,10 +803,8 @@ module core_cpu #(
                                            decode_uses_rs1 && execute_rd == rs1;
                     execute_forward_b   <= execute_live && execute_write && !bram_load &&
                                            decode_uses_rs2 && execute_rd == rs2;
-                    execute_wait_a      <= execute_live && execute_write && bram_load &&
-                                           decode_uses_rs1 && execute_rd == rs1;
-                    execute_wait_b      <= execute_live && execute_write && bram_load &&
-                                           decode_uses_rs2 && execute_rd == rs2;
+                    execute_wait_a      <= wait_for(rs1, decode_uses_rs1);
+                    execute_wait_b      <= wait_for(rs2, decode_uses_rs2);
                     execute_rs1_value   <= decode_rs1_value;
                     execute_rs2_value   <= decode_rs2_value;
                     execute_immediate   <= decode_immediate;
@@ -787,12 +815,14 @@ module core_cpu #(
                 end else begin
                     // Keep the operands while execute waits
                     execute_started   <= execute_started || start;
-                    execute_rs1_value <= execute_wait_a ? writeback_data : operand_a;
-                    execute_rs2_value <= execute_wait_b ? writeback_data : operand_b;
+                    execute_rs1_value <= execute_wait_a == 2'd1 ? loaded : operand_a;
+                    execute_rs2_value <= execute_wait_b == 2'd1 ? loaded : operand_b;
                     execute_forward_a <= 1'b0;
                     execute_forward_b <= 1'b0;
-                    execute_wait_a    <= 1'b0;
-                    execute_wait_b    <= 1'b0;
+                    if (execute_wait_a != 2'd0)
+                        execute_wait_a <= execute_wait_a - 2'd1;
+                    if (execute_wait_b != 2'd0)
+                        execute_wait_b <= execute_wait_b - 2'd1;
                 end
             end
 

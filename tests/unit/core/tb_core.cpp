@@ -15,6 +15,9 @@
 
 #include "Vcontrol_core.h"
 #include "verilated.h"
+#if VM_COVERAGE
+#include "verilated_cov.h"
+#endif
 
 namespace {
 
@@ -49,6 +52,7 @@ struct Options {
     uint64_t hold_at = 0;           // core hold in mid-program, 0 for none
     uint32_t seed = 1;
     int stall_percent = 30;
+    bool reset_offer_check = true;  // no block request taken during reset_ctl
     std::string marks_file;
 };
 
@@ -286,17 +290,29 @@ int Bench::run() {
         core_->block_request_valid = n & 1;
         core_->clk_ctl = 0;
         core_->eval();
-        if (core_->block_request_ready) fail("core control block ready in reset");
+        if (options_.reset_offer_check && core_->block_request_ready) fail("block request taken during reset_ctl");
         if (core_->request_valid) fail("bus request offered in reset");
         tick();
     }
     core_->block_request_valid = 0;
     core_->reset_ctl = 0;
 
-    load_program(read_file(options_.program));
+    const std::vector<uint8_t> image = read_file(options_.program);
+    load_program(image);
+
+    // Refusals of the control block
+    uint32_t value = 0;
+    if (!block_access(false, 0x10, 0, &value) || value != std::min<size_t>((image.size() + 3) / 4 * 4, 64))
+        fail("IMEM address does not step by 4");
+    if (block_access(true, 0x04, 0)) fail("write to status accepted");
+    if (block_access(false, 0x18, 0)) fail("unmapped read accepted");
+    if (block_access(true, 0x0100, 0)) fail("write beyond the block accepted");
+
     const uint64_t start = cycle_;
     if (!block_access(true, 0x00, 0)) fail("release refused");
     const uint64_t released = cycle_;
+    if (block_access(true, 0x14, 0)) fail("IMEM write accepted while running");
+    if (block_access(false, 0x14, 0)) fail("IMEM read accepted while running");
 
     // Run to the halt, with an optional reset or hold in mid-program
     uint32_t status = 0;
@@ -341,9 +357,12 @@ int Bench::run() {
 
     // Halt cause and place
     uint32_t halt_pc = 0;
+    uint32_t error_address = 0;
     if (!failed_) {
         if (!halted) fail("no halt within the cycle limit");
         else if (!block_access(false, 0x08, 0, &halt_pc)) fail("halt PC read refused");
+        else if (!block_access(false, 0x0C, 0, &error_address)) fail("error address read refused");
+        else if ((status & 4u) && (error_address >> 24) != 0x80u) fail("error address outside the bus window");
     }
     const uint32_t cause = (status >> 8) & 0xFu;
     if (!failed_ && cause != expected_cause_) {
@@ -383,6 +402,12 @@ int Bench::run() {
     if (!failed_)
         std::printf("PASS %s (%llu cycles)\n", options_.name.c_str(), (unsigned long long)cycles);
     core_->final();
+#if VM_COVERAGE
+    std::string file = "coverage_" + options_.name + ".dat";
+    for (char& c : file)
+        if (c == '/') c = '_';
+    Verilated::threadContextp()->coveragep()->write(file.c_str());
+#endif
     return failed_ ? 1 : 0;
 }
 
@@ -427,6 +452,8 @@ int main(int argc, char** argv) {
             options.hold_at = std::stoull(value());
         } else if (arg == "--seed") {
             options.seed = uint32_t(std::stoul(value()));
+        } else if (arg == "--no-reset-offer-check") {
+            options.reset_offer_check = false;
         } else if (arg == "--stall") {
             options.stall_percent = std::stoi(value());
         } else if (arg.rfind("+verilator", 0) != 0) {
