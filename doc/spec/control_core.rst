@@ -48,9 +48,10 @@ ALU, ``LUI``, ``AUIPC``, counter read, store  1
 ``JAL``, backward branch taken                2
 Forward branch taken, backward not taken      3
 ``JALR``                                      3
-Load from block RAM                           1, plus 1 if the next instruction
-                                              uses the loaded register
-``MUL``, ``MULH``, ``MULHSU``, ``MULHU``      4
+Load from block RAM                           1, plus 2 if the next instruction
+                                              uses the loaded register, or 1 if
+                                              the one after it does
+``MUL``, ``MULH``, ``MULHSU``, ``MULHU``      2
 ``DIV``, ``DIVU``, ``REM``, ``REMU``          35
 Local register access                         2
 Load or store on the register bus             2 plus the cycles from the request
@@ -58,15 +59,17 @@ Load or store on the register bus             2 plus the cycles from the request
                                               the register bus of this design
 ============================================  ======================================
 
-An instruction that uses a value loaded from block RAM by the instruction
-before it waits one cycle in execute and takes the value from write-back.
-Every other result is forwarded from write-back without a wait. The
-forwarding selects and the wait are decided in decode and held in flip-flops.
+A value loaded from block RAM is aligned in write-back and held in a
+register for one more cycle, and only that register feeds the operands. An
+instruction that uses it waits in execute until it is there. Every other
+result is forwarded from write-back without a wait. The forwarding selects
+and the waits are decided in decode and held in flip-flops.
 
 The multiplier forms the 64-bit product of two 33-bit operands, sign- or
 zero-extended as the instruction requires, from four 17 by 17 signed products
 in MULT18X18D blocks. Each operand is split into a signed upper part of 17
-bits and an unsigned lower part of 16 bits. The divider is a radix-2
+bits and an unsigned lower part of 16 bits. The products are registered at
+the multiplier outputs in the first cycle and summed in the second. The divider is a radix-2
 restoring divider of 32 steps on magnitudes, with the signs applied after.
 
 Instruction set
@@ -270,19 +273,24 @@ as ``lut_address`` for every input, which the case generator checks over the
 whole capture.
 
 The step times of block 2 of the closed loop are listed below, from
-``runs/core-unit``. The block must finish within 5 million cycles, or
-100 ms.
+``runs/core-unit``, at three taps and at four. The block and its table
+write must finish within 5 million cycles, or 100 ms.
 
-===================================  ============  ========
-Step                                 Cycles        Time
-===================================  ============  ========
-Adaptation block, whole              3,575,760     71.5 ms
-Solve alone                          1,766,333     35.3 ms
-Table expansion alone                157,545       3.2 ms
-Peak check alone                     1,670,140     33.4 ms
-Table write of 3 taps over the bus   12,507        0.3 ms
-Start-up tables, once after reset    4,686,903     93.7 ms
-===================================  ============  ========
+===================================  ============  ============
+Step                                 3 taps        4 taps
+===================================  ============  ============
+Adaptation block, whole              3,214,808     5,514,039
+Solve alone                          1,618,083     3,477,732
+Table expansion alone                86,372        113,598
+Peak check alone                     1,533,295     1,911,125
+Table write over the bus             13,290        17,674
+Block and table write                3,228,098     5,531,713
+Start-up tables, once after reset    4,666,109     4,666,109
+===================================  ============  ============
+
+At three taps the block takes 64.6 ms with its table write. At four taps it
+takes 110.6 ms and misses the budget, so ``make core-adaptation-4`` fails
+and runs outside CI.
 
 The production loop, which reads the sums from the correlator and writes the
 gain table window and the swap request of a transmit path, has not been

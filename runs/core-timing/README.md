@@ -24,7 +24,7 @@ clk-to-q  5.05  5.05 Source imem.g_lane[0].bytes.0.1.DOB0
 7.94 ns logic, 9.97 ns routing
 ```
 
-Three changes followed, each run again:
+Four changes followed, each run again:
 
 - Jumps are recognized from the opcode alone, and the forwarding selects are
   decided in decode and held in flip-flops (commit 7f7d995). The worst path
@@ -37,11 +37,19 @@ Three changes followed, each run again:
   start.
 - Jumps taken in decode also redirect one cycle later, and the multiplier,
   divider, bus request and memory enables are started without the full trap
-  logic (commit 81ea238).
+  logic (commit 81ea238). Every seed met 67 MHz, the slowest at 67.88 MHz on
+  the path from the data port of a memory through the load alignment and the
+  decode bypass into an operand register.
+- The multiplier was shortened from four cycles to two, to speed up the
+  firmware. On its own this put two seeds at 66.15 and 64.41 MHz, both on
+  that load path. Loaded values now reach the operands only from a register
+  one cycle after write-back (commit 3a08542), which costs a second wait
+  cycle to an instruction that uses a load at once.
 
 The table below gives the routed Fmax of each run and the clk_ctl cycles of
 the adaptation block of case `block_2` (`make core-adaptation`). The run at
-51bb0c7 was stopped before seed 4 finished.
+51bb0c7 was stopped before seed 4 finished, and the multiplier change was
+only committed with the load register.
 
 | Commit  | Seeds | Worst      | Best       | Block cycles |
 |---------|------:|-----------:|-----------:|-------------:|
@@ -49,49 +57,47 @@ the adaptation block of case `block_2` (`make core-adaptation`). The run at
 | 7f7d995 |     2 |  62.09 MHz |  63.93 MHz |    3,300,641 |
 | 51bb0c7 |     3 |  61.39 MHz |  65.01 MHz |    3,494,382 |
 | 81ea238 |     4 |  67.88 MHz |  72.28 MHz |    3,575,760 |
-| 0c914c0 |     4 |  67.91 MHz |  71.93 MHz |    3,575,760 |
+| 3a08542 |     4 |  69.23 MHz |  73.47 MHz |    3,214,808 |
 
-The two later redirects cost 8% of the block time, which stays under the
-5 million cycle budget. Commit 0c914c0 adds the gate that clears
-`request_valid` while the core is held, and the zero fill of the memories
-for simulation, which synthesis leaves out.
+The block cycles of 3a08542 also include the firmware built at `-O3` instead
+of `-O2`.
 
-## Result at 0c914c0
+## Result at 3a08542
 
-Every seed meets 67 MHz. The worst path of seed 3 runs from the data port of
-the instruction memory through the load alignment and the decode bypass into
-an operand register, as it did at 81ea238:
+Every seed meets 67 MHz. The worst path of seed 4 runs from the instruction
+memory output through the decode into the recorded halt cause of the
+instruction entering execute:
 
 ```
-clk-to-q  4.85  4.85 Source imem.g_lane[3].bytes.0.3.DOA1
-   setup  0.00 14.73 Source cpu.execute_rs1_value_TRELLIS_FF_Q_25.DI
-6.52 ns logic, 8.21 ns routing
+clk-to-q  5.05  5.05 Source imem.g_lane[0].bytes.0.1.DOB0
+   setup  0.36 14.44 Source cpu.execute_cause_TRELLIS_FF_Q.LSR
+7.48 ns logic, 6.96 ns routing
 ```
 
 | Seed | Fmax      |
 |-----:|----------:|
-|    1 | 70.55 MHz |
-|    2 | 71.93 MHz |
-|    3 | 67.91 MHz |
-|    4 | 70.01 MHz |
+|    1 | 73.47 MHz |
+|    2 | 69.74 MHz |
+|    3 | 71.25 MHz |
+|    4 | 69.23 MHz |
 
 The placed resources are the same on every seed. They are listed below
 against the estimate of the requirements.
 
 | Resource     | Used | Estimate |
 |--------------|-----:|---------:|
-| TRELLIS_COMB | 3333 |     3000 |
-| TRELLIS_FF   |  992 |        - |
+| TRELLIS_COMB | 3273 |     3000 |
+| TRELLIS_FF   |  924 |        - |
 | TRELLIS_RAMW |   32 |        - |
 | DP16KD       |   32 |       16 |
 | MULT18X18D   |    4 |        4 |
 
 The block RAMs are twice the estimate because both memories are 32 KB. The
-firmware needs 22.5 KB of code and 24.3 KB of static data, as recorded in
-`runs/core-unit`. The logic is 11% over its estimate.
+firmware needs 24.2 KB of code and 24.3 KB of static data, as recorded in
+`runs/core-unit`. The logic is 9% over its estimate.
 
 ## Not checked
 
 Hold time was not reported separately by this nextpnr run. The core was not
 placed inside the full device, where the memories may sit farther from the
-pipeline. The margin of seed 3 is 0.9 MHz.
+pipeline. The margin of seed 4 is 2.2 MHz.
