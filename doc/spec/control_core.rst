@@ -222,9 +222,9 @@ Firmware
 
 The firmware is built from committed sources by ``make core-firmware`` with
 Debian's ``gcc-riscv64-unknown-elf`` and ``picolibc-riscv64-unknown-elf``,
-for ``rv32im`` and the ``ilp32`` ABI. Double arithmetic is the soft float of
-libgcc, with ``-ffp-contract=off`` and without fast-math, the same
-restrictions as the host build of the model. The start-up code sets the
+for ``rv32im`` and the ``ilp32`` ABI at ``-O3``. Double arithmetic is the
+soft float of libgcc, with ``-ffp-contract=off`` and without fast-math, the
+same restrictions as the host build of the model. The start-up code sets the
 stack and global pointers, copies initialized data from the instruction
 memory, clears the zeroed data and calls ``main``. ``main`` returns to an
 ``EBREAK``, which halts the core with cause 1.
@@ -238,7 +238,7 @@ sizes of the replay firmware are listed below.
 ==============================  ============  ===================================
 Item                            Bytes         Memory
 ==============================  ============  ===================================
-Code and constants              22,472        instruction
+Code and constants              24,184        instruction
 Address ROM and magnitudes      3,072         instruction
 Correlator sums                 3,720         data
 Solver matrix                   6,400         data

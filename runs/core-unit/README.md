@@ -1,13 +1,15 @@
 # Control core unit runs
 
-The core was tested in Verilator with `tb_core` (`make core-isa`), the
-shared adaptation block was replayed on it against the host build of the
-same C (`make core-adaptation`), and ten faults were planted in copies of
+The core was tested in Verilator with `tb_core` (`make core-isa`,
+`make core-random`), the shared adaptation block was replayed on it against
+the host build of the same C (`make core-adaptation`,
+`make core-adaptation-4`), the core was run behind the register bus of the
+control unit (`make core-bus`), and eleven faults were planted in copies of
 the RTL (`make core-mutants`). The firmware was built with Debian's
 `gcc-riscv64-unknown-elf` 14.2.0 and `picolibc-riscv64-unknown-elf` 1.8.10,
-for `rv32im` and `ilp32`, with `-O2 -ffp-contract=off -fno-fast-math`. The
-figures below are from commit 81ea238 and later, whose pipeline is the one
-timed in `runs/core-timing`.
+for `rv32im` and `ilp32`, with `-O3 -ffp-contract=off -fno-fast-math`. The
+figures are from commit 3a08542 and later, whose pipeline is the one timed
+in `runs/core-timing`.
 
 ## Instruction tests
 
@@ -27,25 +29,29 @@ cycles, and are not a measure of the core. `make core-coverage` runs the
 same 45 runs with line coverage:
 
 ```
-Total coverage (436/442) 98.00%
+Total coverage (431/441) 97.00%
 ```
 
-The one line reported as never run is the `error_address` arm of the
-control block read decode, although every run reads that register after the
-halt and gets no error. The cause was not found.
+Three lines are reported as never run: the two non-zero returns of the
+function that sets the load waits, and the `error_address` arm of the
+control block read decode. The load waits are reached, because the planted
+fault that removes the longer wait fails the `memory` program, and every run
+reads `error_address` without an error. Verilator does not count these
+lines, and the cause was not found.
 
 ## Random programs
 
 `random_programs` with seed 7 wrote 200 programs of 300 to 500 random
 instructions and their results from its interpreter. All 200 left the same
-2048 bytes on the bus as the interpreter. CI runs the first 60, in about
+2048 bytes on the bus as the interpreter, and so did 300 programs of seed 11
+after the load path change. CI runs the first 60 of seed 7, in about
 4 seconds.
 
 ## Memories too small for the shared adaptation code
 
 The core was first built with the 16 KB memories of the plan. The replay
-firmware then failed to link, with `region 'imem' overflowed by 6092
-bytes`, and its static data would not have fitted in the data memory
+firmware then failed to link at `-O2`, with `region 'imem' overflowed by
+6092 bytes`, and its static data would not have fitted in the data memory
 either. The static data of `firmware/dsp` is as follows:
 
 | Object                        | Bytes  |
@@ -57,56 +63,79 @@ either. The static data of `firmware/dsp` is as follows:
 | state and settings            |    816 |
 | total                         | 24,264 |
 
-The code with soft double from libgcc is 22,472 bytes. Both memories were
-made 32 KB, which uses 32 DP16KD. The address ROM and the entry magnitudes,
-3,072 bytes built at start-up, were moved into the instruction memory, which
-leaves 8.3 KB of the data memory for the stack. The deepest call chain uses
-about 3 KB by `-fstack-usage`.
+The code with soft double from libgcc is 22,472 bytes at `-O2` and 24,184
+at `-O3`. Both memories were made 32 KB, which uses 32 DP16KD. The address
+ROM and the entry magnitudes, 3,072 bytes built at start-up, were moved into
+the instruction memory, which leaves 8.3 KB of the data memory for the
+stack. The deepest call chain uses about 3 KB by `-fstack-usage`.
 
 ## Adaptation block on the core
 
-Two blocks of path 0 of the closed-loop model with its default settings
-were written by `dump_block` (blocks 0 and 2, the second with a bank pending
-confirmation). `dump_block` checked that the firmware's address ROM,
-magnitudes and power table equal the model's over the whole capture, and
-that the case read back gives the model's own result. On the core, all 2240
-result words of both blocks equal those of `replay_host`: the action, the
-three taps of 256 entries, both coefficient banks and the solve and check
-reports. No rounding difference was found between the soft double of libgcc
-on the core and the host's double.
+Three blocks of path 0 of the closed-loop model with its default settings
+were written by `dump_block`: blocks 0 and 2 at three taps, the second with
+a bank pending confirmation, and block 2 at four taps. `dump_block` checked
+that the firmware's address ROM, magnitudes and power table equal the
+model's over the whole capture, and that each case read back gives the
+model's own result. On the core, all 2240 result words of every block equal
+those of `replay_host`: the action, every tap of 256 entries, both
+coefficient banks and the solve and check reports. No rounding difference
+was found between the soft double of libgcc on the core and the host's
+double.
 
 The cycles of `clk_ctl` of each step are listed below. The steps alone are
-run after the block on the same inputs.
+run after the block on the same inputs. The bus of the testbench answers one
+to four cycles after taking a request, with 10% of cycles not ready.
 
-| Step                          | block_0 cycles | block_2 cycles | block_2 time |
-|-------------------------------|---------------:|---------------:|-------------:|
-| start-up tables, once         |      4,686,903 |      4,686,903 |     93.74 ms |
-| adaptation block              |      3,605,947 |      3,575,760 |     71.52 ms |
-| solve alone                   |      1,760,218 |      1,766,333 |     35.33 ms |
-| expansion alone               |        168,768 |        157,545 |      3.15 ms |
-| peak check alone              |      1,673,166 |      1,670,140 |     33.40 ms |
-| table write, 3 taps, on bus   |         12,504 |         12,507 |      0.25 ms |
-| block and table write         |      3,618,451 |      3,588,267 |     71.77 ms |
+| Step                        | block_0, 3 taps | block_2, 3 taps | block_2, 4 taps |
+|-----------------------------|----------------:|----------------:|----------------:|
+| start-up tables, once       |       4,666,109 |       4,666,109 |       4,666,109 |
+| adaptation block            |       3,244,782 |       3,214,808 |       5,514,039 |
+| solve alone                 |       1,612,866 |       1,618,083 |       3,477,732 |
+| expansion alone             |          91,963 |          86,372 |         113,598 |
+| peak check alone            |       1,536,376 |       1,533,295 |       1,911,125 |
+| table write over the bus    |          13,176 |          13,290 |          17,674 |
+| block and table write       |       3,257,958 |       3,228,098 |       5,531,713 |
 
-The block and its table write take under 5 million cycles, or 100 ms. The
-peak check costs as much as the solve, because it reads the 4096-sample
-capture three times through the bus window and takes an integer square root
-for every entry of every tap. The bus of the testbench answers one to four
-cycles after taking a request, with 10% of cycles not ready.
+At three taps the block and its table write take 64.6 ms of the 100 ms
+budget. At four taps they take 110.6 ms and miss it:
+
+```
+FAIL block and table write take 5531713 cycles, budget 5000000
+core-adaptation: 0 passed, 1 failed
+```
+
+The solve of 20 functions costs twice that of 15. Two attempts shortened the
+block, measured on the four-tap case:
+
+| Change                                     | Four-tap block cycles |
+|--------------------------------------------|----------------------:|
+| first build, `-O2`, multiply in 4 cycles   |             6,113,699 |
+| multiply in 2 cycles                       |             5,607,466 |
+| firmware at `-O3`                          |             5,492,407 |
+| loaded values from a register (3a08542)    |             5,514,039 |
+
+A profile of the whole four-tap run showed 53% of the cycles in ALU
+instructions of the soft double and the solver, 12% in multiplies before
+the change, and 13% in bubbles after jumps and wrong predictions. Removing
+every bubble after a jump taken in decode would still leave the block at about 5.26 million cycles, so
+the four-tap solve needs fewer double operations or faster ones, which is
+outside this unit. The peak check costs as much as the three-tap solve,
+because it reads the 4096-sample capture three or four times through the
+bus window and takes an integer square root for every entry of every tap.
 
 ## Behind the register bus
 
 `make core-bus` puts the wrapper behind `register_bus` of the control unit,
 as master 0 with its control block as slave 0 at `0x050000`, and the
 testbench's host as master 1. Every program run there passes, and so does
-block 2, in 3,631,341 cycles with the bus's own wait states. The first run
-fails because the bus takes a request while `reset_ctl` is asserted, which
-the interface forbids:
+block 2, whose block takes 3,269,459 cycles with the bus's own wait states.
+The first run fails because the bus takes a request while `reset_ctl` is
+asserted, which the interface forbids:
 
 ```
 FAIL bus/reset-offer: block request taken during reset_ctl (cycle 1)
 ...
-PASS block_2/on-bus (12065856 cycles)
+PASS block_2/on-bus (11327648 cycles)
 core-bus: 10 passed, 1 failed
 ```
 
@@ -118,7 +147,7 @@ is in `register_bus.sv`, whose `master_request_ready` is not gated by
 
 Each fault below was planted in a copy of the RTL, and both the directed
 programs and the 60 random programs were run on it. Every fault made at
-least one run fail. The whole run took 7 minutes 17 seconds:
+least one run fail. The whole run took 7 minutes 41 seconds:
 
 ```
 ok   11 no forwarding of the second operand: core-isa: 0 passed, 45 failed, core-random: 39 passed, 21 failed, first: FAIL alu: check 2 missed (cycle 646)
@@ -134,7 +163,7 @@ and was counted as a miss until it was fixed.
 |-----------------------------------------------------|----------------:|--------------:|
 | signed divide by zero returns the unsigned quotient |               3 |             5 |
 | no forwarding of the first operand                  |              45 |            60 |
-| no wait for a first operand loaded just before      |               5 |             3 |
+| no wait for an operand loaded just before           |               5 |            60 |
 | `x0` written                                        |               2 |             0 |
 | bus error flag never set                            |               4 |             0 |
 | `MULHSU` takes a signed second operand              |               3 |             7 |
@@ -152,7 +181,7 @@ and `compare_block.py` on a host result with one bit changed.
 The production loop, which reads the sums from the correlator and writes a
 transmit path's gain table window and bank registers, is not written,
 because the correlator registers are not defined. Only blocks that solve
-and swap were replayed. Invalid blocks, rejected solves, rollback and the
-four-tap build were not run on the core. The core was simulated on
-`register_bus` alone, not on the whole control unit or the top level. Line coverage
-was measured on the instruction tests only, not on the block replay.
+and swap were replayed. Invalid blocks, rejected solves and rollback were
+not run on the core. The core was simulated on `register_bus` alone, not on
+the whole control unit or the top level. Line coverage was measured on the
+instruction tests only.
