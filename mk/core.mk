@@ -35,7 +35,7 @@ CORE_CFLAGS   := $(CORE_ARCH) -std=c99 -O3 -fstack-usage -ffp-contract=off -fno-
                  -ffunction-sections -fdata-sections --specs=picolibc.specs \
                  -Ifirmware/dsp -Ifirmware/runtime -Ifirmware/adaptation
 CORE_LDFLAGS  := -nostartfiles -T$(CORE_LINK) \
-                 -Wl,--gc-sections -Wl,--no-warn-rwx-segments
+                 -Wl,--gc-sections -Wl,--no-warn-rwx-segments -Wl,--wrap=__muldf3
 
 $(CORE_BUILD)/isa/%.elf: tests/unit/core/isa/%.S tests/unit/core/isa/checks.h $(CORE_LINK)
 	@mkdir -p $(dir $@)
@@ -50,7 +50,8 @@ $(CORE_BUILD)/%.bin: $(CORE_BUILD)/%.elf
 # ----------------------------------------------------------------------------
 
 CORE_DSP      := $(wildcard firmware/dsp/*.c)
-CORE_FIRMWARE := firmware/runtime/start.S $(CORE_DSP) $(wildcard firmware/adaptation/*.c)
+CORE_FIRMWARE := firmware/runtime/start.S firmware/runtime/double_multiply.c $(CORE_DSP) \
+                 $(wildcard firmware/adaptation/*.c)
 CORE_HEADERS  := $(wildcard firmware/dsp/*.h firmware/adaptation/*.h firmware/runtime/*.h)
 
 $(CORE_BUILD)/firmware/adaptation.elf: $(CORE_FIRMWARE) $(CORE_HEADERS) $(CORE_LINK) mk/core.mk
@@ -60,7 +61,18 @@ $(CORE_BUILD)/firmware/adaptation.elf: $(CORE_FIRMWARE) $(CORE_HEADERS) $(CORE_L
 
 core-firmware: $(CORE_BUILD)/firmware/adaptation.bin
 
-.PHONY: core-firmware
+# The multiply of the firmware against the host's IEEE products
+$(CORE_BUILD)/host/test_double_multiply: tests/unit/core/test_double_multiply.c firmware/runtime/double_multiply.c
+	@mkdir -p $(dir $@)
+	gcc -std=c99 -O2 -ffp-contract=off -fno-fast-math -Wall -Wextra \
+	    -D__real___muldf3=reference_multiply -D__wrap___muldf3=fast_multiply $^ -o $@
+
+core-double: $(CORE_BUILD)/host/test_double_multiply
+	$<
+
+CHECKS += core-double
+
+.PHONY: core-firmware core-double
 
 # ----------------------------------------------------------------------------
 # Verilator testbench
