@@ -116,8 +116,7 @@ CHECKS += core-random
 # Adaptation block on the core against the host build
 # ----------------------------------------------------------------------------
 
-CORE_CASES    := tests/cases/core_adaptation/block_0.hex tests/cases/core_adaptation/block_2.hex
-CORE_CASES_4  := tests/cases/core_adaptation/block_2_taps_4.hex
+CORE_CASES    := $(wildcard tests/cases/core_adaptation/*.hex)
 CORE_REPLAY_C := firmware/adaptation/block_file.c firmware/adaptation/table_address.c
 HOST_CFLAGS   := -std=c99 -O2 -ffp-contract=off -fno-fast-math -Wall -Wextra \
                  -Ifirmware/dsp -Ifirmware/adaptation
@@ -150,15 +149,7 @@ core-adaptation: core-tools $(CORE_BUILD)/tb/Vcontrol_core $(CORE_BUILD)/firmwar
 
 CHECKS += core-adaptation
 
-# The four-tap block of the second release, outside CI
-core-adaptation-4: core-tools $(CORE_BUILD)/tb/Vcontrol_core $(CORE_BUILD)/firmware/adaptation.bin \
-                   $(CORE_BUILD)/host/replay_host $(CORE_CASES_4)
-	tests/unit/core/run_adaptation.sh $(CORE_BUILD)/tb/Vcontrol_core $(CORE_BUILD)/firmware/adaptation.bin \
-	    $(CORE_BUILD)/host/replay_host $(CORE_BUILD)/adaptation $(CORE_CASES_4)
-
-RELEASE_RUNS += core-adaptation-4
-
-.PHONY: core-case core-adaptation core-adaptation-4
+.PHONY: core-case core-adaptation
 
 # ----------------------------------------------------------------------------
 # Out-of-context timing, outside CI

@@ -229,6 +229,16 @@ stack and global pointers, copies initialized data from the instruction
 memory, clears the zeroed data and calls ``main``. ``main`` returns to an
 ``EBREAK``, which halts the core with cause 1.
 
+The double multiply of libgcc takes 237 cycles on the core, and the solve
+makes more multiplications than any other operation. The firmware therefore
+links ``firmware/runtime/double_multiply.c`` with ``--wrap=__muldf3``. It
+forms the product of two normal numbers with a normal result from four 32 by
+32 products and rounds it to nearest, ties to even, in 111 cycles. Every
+other case (zero, subnormal, infinity, NaN, overflow and underflow) goes to
+the libgcc routine, so every product is the correctly rounded IEEE product.
+Addition (111 cycles), division (528 cycles), square root and the
+conversions are those of libgcc.
+
 The linker script places code and constants in the instruction memory and
 the working data in the data memory, with the stack at its top. Tables that
 are built once at start-up, the address ROM and the entry magnitudes, are
@@ -238,7 +248,7 @@ sizes of the replay firmware are listed below.
 ==============================  ============  ===================================
 Item                            Bytes         Memory
 ==============================  ============  ===================================
-Code and constants              24,184        instruction
+Code and constants              24,680        instruction
 Address ROM and magnitudes      3,072         instruction
 Correlator sums                 3,720         data
 Solver matrix                   6,400         data
@@ -279,18 +289,19 @@ write must finish within 5 million cycles, or 100 ms.
 ===================================  ============  ============
 Step                                 3 taps        4 taps
 ===================================  ============  ============
-Adaptation block, whole              3,214,808     5,514,039
-Solve alone                          1,618,083     3,477,732
-Table expansion alone                86,372        113,598
-Peak check alone                     1,533,295     1,911,125
-Table write over the bus             13,290        17,674
-Block and table write                3,228,098     5,531,713
+Adaptation block, whole              2,625,768     4,227,533
+Solve alone                          1,032,945     2,196,476
+Table expansion alone                82,772        108,798
+Peak check alone                     1,532,998     1,911,108
+Table write over the bus             13,291        17,725
+Block and table write                2,639,059     4,245,258
 Start-up tables, once after reset    4,666,109     4,666,109
 ===================================  ============  ============
 
-At three taps the block takes 64.6 ms with its table write. At four taps it
-takes 110.6 ms and misses the budget, so ``make core-adaptation-4`` fails
-and runs outside CI.
+The block and its table write take 52.8 ms at three taps and 84.9 ms at
+four. At three taps the peak check takes longer than the solve, because it
+reads the capture once per tap through the bus window and takes an integer
+square root for every entry of every tap.
 
 The production loop, which reads the sums from the correlator and writes the
 gain table window and the swap request of a transmit path, has not been
@@ -336,6 +347,12 @@ width in the data memory and word accesses on the bus, with corner values in
 the registers. Each ends by storing its registers and its data words on the
 bus, and those 2048 bytes must equal the interpreter's.
 
+``make core-double`` compares 20 million products of the firmware multiply,
+built for the host, with the host's IEEE multiply. A quarter of the operands
+have any bit pattern, a quarter have exponents near the ends of the range,
+and half have significands of few or many set bits, whose products often
+fall on or near a tie.
+
 ``make core-bus`` runs the same testbench with the wrapper behind
 ``register_bus`` of the control unit, the core as master 0 and its control
 block as slave 0. ``make core-mutants`` plants eleven faults in copies of the RTL and requires
@@ -346,8 +363,9 @@ the illegal all-zero word. ``make core-adaptation`` runs the replay
 firmware on each case in ``tests/cases/core_adaptation`` and compares its
 2240 result words with ``replay_host``, the host build of the same C. The
 cases are blocks 0 and 2 of path 0 of the closed-loop model with its default
-settings, written by ``dump_block``, which also checks that each case read
-back gives the model's own result. The figures are recorded in
+settings at three taps and block 2 at four taps, written by ``dump_block``,
+which also checks that each case read back gives the model's own result. The
+same run checks the budget of each block. The figures are recorded in
 ``runs/core-unit``.
 
 Timing and resources
