@@ -2,14 +2,15 @@
 
 The core was tested in Verilator with `tb_core` (`make core-isa`,
 `make core-random`), the shared adaptation block was replayed on it against
-the host build of the same C (`make core-adaptation`,
-`make core-adaptation-4`), the core was run behind the register bus of the
-control unit (`make core-bus`), and eleven faults were planted in copies of
-the RTL (`make core-mutants`). The firmware was built with Debian's
+the host build of the same C (`make core-adaptation`), the firmware's double
+multiply was compared with the host's (`make core-double`), the core was run
+behind the register bus of the control unit (`make core-bus`), and eleven
+faults were planted in copies of the RTL (`make core-mutants`). The firmware was built with Debian's
 `gcc-riscv64-unknown-elf` 14.2.0 and `picolibc-riscv64-unknown-elf` 1.8.10,
 for `rv32im` and `ilp32`, with `-O3 -ffp-contract=off -fno-fast-math`. The
 figures are from commit 3a08542 and later, whose pipeline is the one timed
-in `runs/core-timing`.
+in `runs/core-timing`. The block times are from commit 40168d4, which adds
+the firmware multiply.
 
 ## Instruction tests
 
@@ -63,8 +64,8 @@ either. The static data of `firmware/dsp` is as follows:
 | state and settings            |    816 |
 | total                         | 24,264 |
 
-The code with soft double from libgcc is 22,472 bytes at `-O2` and 24,184
-at `-O3`. Both memories were made 32 KB, which uses 32 DP16KD. The address
+The code with soft double from libgcc is 22,472 bytes at `-O2`, 24,184 at
+`-O3` and 24,680 with the firmware multiply. Both memories were made 32 KB, which uses 32 DP16KD. The address
 ROM and the entry magnitudes, 3,072 bytes built at start-up, were moved into
 the instruction memory, which leaves 8.3 KB of the data memory for the
 stack. The deepest call chain uses about 3 KB by `-fstack-usage`.
@@ -79,8 +80,8 @@ model's over the whole capture, and that each case read back gives the
 model's own result. On the core, all 2240 result words of every block equal
 those of `replay_host`: the action, every tap of 256 entries, both
 coefficient banks and the solve and check reports. No rounding difference
-was found between the soft double of libgcc on the core and the host's
-double.
+was found between the soft double of the core, libgcc with the firmware
+multiply described below, and the host's double.
 
 The cycles of `clk_ctl` of each step are listed below. The steps alone are
 run after the block on the same inputs. The bus of the testbench answers one
@@ -89,53 +90,70 @@ to four cycles after taking a request, with 10% of cycles not ready.
 | Step                        | block_0, 3 taps | block_2, 3 taps | block_2, 4 taps |
 |-----------------------------|----------------:|----------------:|----------------:|
 | start-up tables, once       |       4,666,109 |       4,666,109 |       4,666,109 |
-| adaptation block            |       3,244,782 |       3,214,808 |       5,514,039 |
-| solve alone                 |       1,612,866 |       1,618,083 |       3,477,732 |
-| expansion alone             |          91,963 |          86,372 |         113,598 |
-| peak check alone            |       1,536,376 |       1,533,295 |       1,911,125 |
-| table write over the bus    |          13,176 |          13,290 |          17,674 |
-| block and table write       |       3,257,958 |       3,228,098 |       5,531,713 |
+| adaptation block            |       2,662,288 |       2,625,768 |       4,227,533 |
+| solve alone                 |       1,033,789 |       1,032,945 |       2,196,476 |
+| expansion alone             |          88,363 |          82,772 |         108,798 |
+| peak check alone            |       1,536,230 |       1,532,998 |       1,911,108 |
+| table write over the bus    |          13,229 |          13,291 |          17,725 |
+| block and table write       |       2,675,517 |       2,639,059 |       4,245,258 |
 
-At three taps the block and its table write take 64.6 ms of the 100 ms
-budget. At four taps they take 110.6 ms and miss it:
+## Four-tap block budget
+
+With the multiply of libgcc the four-tap block and its table write took
+110.6 ms and missed the 100 ms budget:
 
 ```
 FAIL block and table write take 5531713 cycles, budget 5000000
 core-adaptation: 0 passed, 1 failed
 ```
 
-The solve of 20 functions costs twice that of 15. Two attempts shortened the
-block, measured on the four-tap case:
+The solve of 20 functions costs twice that of 15. A profile of the whole
+four-tap run showed 53% of the cycles in ALU instructions of the soft double
+and the solver, 12% in multiplies, and 13% in bubbles after jumps and wrong
+predictions. Removing every bubble after a jump taken in decode would still
+have left the block at about 5.26 million cycles. A loop of 1000 products
+measured 237 cycles for each call of the libgcc multiply, 111 for an
+addition and 528 for a division, and the four-tap solve makes 10,264
+multiplications.
 
-| Change                                     | Four-tap block cycles |
-|--------------------------------------------|----------------------:|
-| first build, `-O2`, multiply in 4 cycles   |             6,113,699 |
-| multiply in 2 cycles                       |             5,607,466 |
-| firmware at `-O3`                          |             5,492,407 |
-| loaded values from a register (3a08542)    |             5,514,039 |
+The firmware multiply (`firmware/runtime/double_multiply.c`, commit 40168d4)
+handles two normal operands with a normal result in 111 cycles and passes
+every other case to libgcc. `make core-double` compared it with the host's
+IEEE product on 20 million operand pairs, 15 million of them on its own
+path, with no difference:
 
-A profile of the whole four-tap run showed 53% of the cycles in ALU
-instructions of the soft double and the solver, 12% in multiplies before
-the change, and 13% in bubbles after jumps and wrong predictions. Removing
-every bubble after a jump taken in decode would still leave the block at about 5.26 million cycles, so
-the four-tap solve needs fewer double operations or faster ones, which is
-outside this unit. The peak check costs as much as the three-tap solve,
-because it reads the 4096-sample capture three or four times through the
-bus window and takes an integer square root for every entry of every tap.
+```
+20000000 products, 15074927 through the fast path, 0 different
+double-multiply: 1 passed, 0 failed
+```
+
+The same test with ties rounded away from zero found 838 differences. The
+table below gives the four-tap block after each change.
+
+| Change                                      | Four-tap block cycles |
+|---------------------------------------------|----------------------:|
+| first build, `-O2`, multiply in 4 cycles    |             6,113,699 |
+| multiply in 2 cycles                        |             5,607,466 |
+| firmware at `-O3`                           |             5,492,407 |
+| loaded values from a register (3a08542)     |             5,514,039 |
+| firmware multiply (40168d4)                 |             4,227,533 |
+
+The four-tap block and its table write now take 84.9 ms, and all three
+cases run in CI. Every result word still equals the host's.
 
 ## Behind the register bus
 
 `make core-bus` puts the wrapper behind `register_bus` of the control unit,
 as master 0 with its control block as slave 0 at `0x050000`, and the
 testbench's host as master 1. Every program run there passes, and so does
-block 2, whose block takes 3,269,459 cycles with the bus's own wait states.
+block 2, whose block takes 2,681,122 cycles with the bus's own wait states.
 The first run fails because the bus takes a request while `reset_ctl` is
 asserted, which the interface forbids:
 
 ```
 FAIL bus/reset-offer: block request taken during reset_ctl (cycle 1)
 ...
-PASS block_2/on-bus (11327648 cycles)
+PASS block_2/on-bus (10150704 cycles)
 core-bus: 10 passed, 1 failed
 ```
 
