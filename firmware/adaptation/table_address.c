@@ -11,6 +11,17 @@
  * data memory is full, so the ROM is kept in the instruction memory. */
 static uint8_t rom[LUT_ROM_DEPTH] __attribute__((section(".imem_bss")));
 
+/* The peak check looks up every sample once per tap, one sample apart, so
+ * recent results are kept by sample value. Parts are 18-bit, so INT32_MIN
+ * marks an empty slot. */
+#define CACHE_SLOTS 64
+
+static struct {
+    int32_t i;
+    int32_t q;
+    uint8_t entry;
+} cache[CACHE_SLOTS];
+
 void table_address_build(uint32_t magnitude[DSP_ENTRIES])
 {
     int index;
@@ -20,6 +31,8 @@ void table_address_build(uint32_t magnitude[DSP_ENTRIES])
         rom[index] = lut_rom_entry((uint16_t)index);
     for (entry = 0; entry < DSP_ENTRIES; ++entry)
         magnitude[entry] = lut_magnitude((uint8_t)entry);
+    for (index = 0; index < CACHE_SLOTS; ++index)
+        cache[index].i = INT32_MIN;
 }
 
 static int32_t operand(int32_t part)
@@ -36,8 +49,19 @@ static int32_t operand(int32_t part)
 
 uint8_t table_address(int32_t i, int32_t q)
 {
-    const int64_t oi = operand(i);
-    const int64_t oq = operand(q);
+    const uint32_t slot = ((uint32_t)i ^ ((uint32_t)q >> 3) ^ ((uint32_t)i >> 9)) & (CACHE_SLOTS - 1);
+    int64_t oi;
+    int64_t oq;
+    uint8_t entry;
 
-    return rom[lut_rom_index(lut_power((uint64_t)(oi * oi + oq * oq)))];
+    if (cache[slot].i == i && cache[slot].q == q)
+        return cache[slot].entry;
+
+    oi = operand(i);
+    oq = operand(q);
+    entry = rom[lut_rom_index(lut_power((uint64_t)(oi * oi + oq * oq)))];
+    cache[slot].i = i;
+    cache[slot].q = q;
+    cache[slot].entry = entry;
+    return entry;
 }
