@@ -280,7 +280,8 @@ The predistorter address of a sample is taken from a ROM that the firmware
 builds at start-up with ``lut_rom_entry``, because each call of
 ``lut_address`` takes an integer square root. The ROM gives the same entry
 as ``lut_address`` for every input, which the case generator checks over the
-whole capture.
+whole capture. The peak check asks for each sample once per tap, so the last
+64 results are kept by sample value.
 
 The step times of block 2 of the closed loop are listed below, from
 ``runs/core-unit``, at three taps and at four. The block and its table
@@ -289,16 +290,16 @@ write must finish within 5 million cycles, or 100 ms.
 ===================================  ============  ============
 Step                                 3 taps        4 taps
 ===================================  ============  ============
-Adaptation block, whole              2,625,768     4,227,533
+Adaptation block, whole              2,487,351     3,977,981
 Solve alone                          1,032,945     2,196,476
 Table expansion alone                82,772        108,798
-Peak check alone                     1,532,998     1,911,108
-Table write over the bus             13,291        17,725
-Block and table write                2,639,059     4,245,258
-Start-up tables, once after reset    4,666,109     4,666,109
+Peak check alone                     1,394,690     1,661,522
+Table write over the bus             13,222        17,689
+Block and table write                2,500,573     3,995,670
+Start-up tables, once after reset    4,666,370     4,666,370
 ===================================  ============  ============
 
-The block and its table write take 52.8 ms at three taps and 84.9 ms at
+The block and its table write take 50.0 ms at three taps and 79.9 ms at
 four. At three taps the peak check takes longer than the solve, because it
 reads the capture once per tap through the bus window and takes an integer
 square root for every entry of every tap.

@@ -60,8 +60,9 @@ only committed with the load register.
 | 3a08542 |     4 |  69.23 MHz |  73.47 MHz |    3,214,808 |
 
 The block cycles of 3a08542 also include the firmware built at `-O3` instead
-of `-O2`. The firmware multiply of commit 40168d4 changes no RTL and brings
-the block to 2,625,768 cycles, as recorded in `runs/core-unit`.
+of `-O2`. The firmware multiply of commit 40168d4 and the kept table
+addresses of cbdff92 change no RTL and bring the block to 2,487,351 cycles,
+as recorded in `runs/core-unit`.
 
 ## Result at 3a08542
 

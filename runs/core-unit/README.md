@@ -9,8 +9,8 @@ faults were planted in copies of the RTL (`make core-mutants`). The firmware was
 `gcc-riscv64-unknown-elf` 14.2.0 and `picolibc-riscv64-unknown-elf` 1.8.10,
 for `rv32im` and `ilp32`, with `-O3 -ffp-contract=off -fno-fast-math`. The
 figures are from commit 3a08542 and later, whose pipeline is the one timed
-in `runs/core-timing`. The block times are from commit 40168d4, which adds
-the firmware multiply.
+in `runs/core-timing`. The block times are from commit cbdff92, which adds
+the firmware multiply and keeps recent table addresses.
 
 ## Instruction tests
 
@@ -89,13 +89,13 @@ to four cycles after taking a request, with 10% of cycles not ready.
 
 | Step                        | block_0, 3 taps | block_2, 3 taps | block_2, 4 taps |
 |-----------------------------|----------------:|----------------:|----------------:|
-| start-up tables, once       |       4,666,109 |       4,666,109 |       4,666,109 |
-| adaptation block            |       2,662,288 |       2,625,768 |       4,227,533 |
+| start-up tables, once       |       4,666,370 |       4,666,370 |       4,666,370 |
+| adaptation block            |       2,524,791 |       2,487,351 |       3,977,981 |
 | solve alone                 |       1,033,789 |       1,032,945 |       2,196,476 |
 | expansion alone             |          88,363 |          82,772 |         108,798 |
-| peak check alone            |       1,536,230 |       1,532,998 |       1,911,108 |
-| table write over the bus    |          13,229 |          13,291 |          17,725 |
-| block and table write       |       2,675,517 |       2,639,059 |       4,245,258 |
+| peak check alone            |       1,398,633 |       1,394,690 |       1,661,522 |
+| table write over the bus    |          13,164 |          13,222 |          17,689 |
+| block and table write       |       2,537,955 |       2,500,573 |       3,995,670 |
 
 ## Four-tap block budget
 
@@ -137,16 +137,25 @@ table below gives the four-tap block after each change.
 | firmware at `-O3`                           |             5,492,407 |
 | loaded values from a register (3a08542)     |             5,514,039 |
 | firmware multiply (40168d4)                 |             4,227,533 |
+| table addresses kept by sample (cbdff92)    |             3,977,981 |
 
-The four-tap block and its table write now take 84.9 ms, and all three
-cases run in CI. Every result word still equals the host's.
+The four-tap block and its table write now take 79.9 ms, and all three
+cases run in CI. Every result word still equals the host's. An addition
+written the same way was not faster than that of libgcc, with the four-tap
+solve at 2,272,818 cycles against 2,196,476, and was not kept.
+
+The 100 ms of the budget are for the firmware alone here. The adaptation
+specification adds 0.8 ms of capture and 31.9 ms of correlation at four
+taps, which with 79.9 ms makes 112.6 ms, and 0.8 ms and 18.8 ms at three
+taps, which make 69.6 ms.
 
 ## Behind the register bus
 
 `make core-bus` puts the wrapper behind `register_bus` of the control unit,
 as master 0 with its control block as slave 0 at `0x050000`, and the
 testbench's host as master 1. Every program run there passes, and so does
-block 2, whose block takes 2,681,122 cycles with the bus's own wait states.
+block 2, whose block took 2,681,122 cycles with the bus's own wait states
+before the table addresses were kept.
 The first run fails because the bus takes a request while `reset_ctl` is
 asserted, which the interface forbids:
 
