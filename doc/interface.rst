@@ -91,7 +91,8 @@ Signal                Width  Definition
 ``symbol_tick``       1      ``shape_strobe`` where ``shape_phase`` wraps, so
                              18,000 ticks per second exactly
 ``symbol_count``      32     number of symbol ticks seen
-``slot_boundary``     1      ``symbol_tick`` where ``symbol_count`` mod 255 = 0
+``slot_boundary``     1      every 255th ``symbol_tick``, the first at
+                             ``symbol_count`` = 0
 ``sample_epoch``      16     incremented at every release of ``reset_sample``;
                              held in ``clk_ctl`` so that it survives the reset
 ====================  =====  ===================================================
@@ -150,6 +151,7 @@ Base                    Block
 ``0x020000``            transmit path 1
 ``0x030000``            observation receiver and alignment
 ``0x040000``            capture buffers and correlator
+``0x050000``            control core: hold, status and instruction memory loader
 ======================  =======================================================
 
 Each transmit path block has the same layout, at offsets from its base.
@@ -195,4 +197,5 @@ on only after its frame check sequence has been checked.
 .. include:: interface/ethernet.rst
 .. include:: interface/events.rst
 .. include:: interface/transmit_path.rst
+.. include:: interface/observation.rst
 .. include:: interface/contention.rst

@@ -41,7 +41,7 @@ TB_JOBS     ?= 4
 VERILATOR_TB = verilator --cc --exe --build -j $(TB_JOBS) --no-timing --pins-inout-enables \
                -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP -DFLAGTAIL_SIM --top-module flagtail_top \
                -CFLAGS "$(TB_CXXFLAGS) -I$(abspath $(TB_DIR)) -I$(abspath model/include) -I$(abspath firmware/dsp)" \
-               -LDFLAGS "$(TB_MODEL)" -o tb_top $(abspath $(TB_DIR)/probes.vlt)
+               -LDFLAGS "$(TB_MODEL)" -MAKEFLAGS OPT_FAST=-O2 -o tb_top $(abspath $(TB_DIR)/probes.vlt)
 
 # Reference model library, rebuilt by its own makefile when stale
 tb-model:
@@ -61,6 +61,9 @@ $(TB_BUILD)/stub/tb_top: $(TB_SOURCES) $(TB_HEADERS) $(TB_DIR)/stub/flagtail_top
 	$(VERILATOR_TB) --Mdir $(dir $@) $(abspath $(TB_DIR)/stub/flagtail_top.sv) $(TB_SOURCES) \
 	    > $(dir $@)/verilator.log 2>&1 || { tail -40 $(dir $@)/verilator.log; exit 1; }
 
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
 
 # Short cases for CI
 tb-top: $(TB_BUILD)/design/tb_top
@@ -70,7 +73,8 @@ tb-top: $(TB_BUILD)/design/tb_top
 tb-top-full: $(TB_BUILD)/design/tb_top
 	timeout 3600 $< --full
 
-# Line coverage of the RTL over every case, against the release floor of 90%
+# Line coverage of the RTL over every case, against the release floor of 90%.
+# The cases may fail here; only the coverage decides.
 TB_COVERAGE := $(TB_BUILD)/coverage
 
 $(TB_COVERAGE)/tb_top: $(TB_SOURCES) $(TB_HEADERS) $(shell find rtl -name '*.sv' 2>/dev/null) tb-model
@@ -86,7 +90,19 @@ tb-top-coverage: $(TB_COVERAGE)/tb_top
 	verilator_coverage --write $(TB_COVERAGE)/merged.dat $(TB_COVERAGE)/data/*.dat
 	verilator_coverage --annotate $(TB_COVERAGE)/annotated --annotate-min 1 $(TB_COVERAGE)/merged.dat \
 	    > $(TB_COVERAGE)/summary.txt
-	python3 $(TB_DIR)/coverage_summary.py $(TB_COVERAGE)/annotated $(TB_COVERAGE)/summary.txt 90
+	python3 $(TB_DIR)/coverage_summary.py $(TB_COVERAGE)/annotated $(TB_COVERAGE)/summary.txt 90 \
+	    $(TB_COVERAGE)/merged.dat rtl
+
+# Faults planted in the reference must fail the traffic cases against the design
+tb-top-planted: $(TB_BUILD)/design/tb_top
+	@caught=0; missed=0; \
+	for plant in "model-word top_carrier_traffic" "late-swap top_bank_swap_drift"; do \
+	    set -- $$plant; \
+	    timeout 1200 $< --plant $$1 $$2 > $(TB_BUILD)/design/planted-$$1.log; \
+	    grep -E 'FAIL  path' $(TB_BUILD)/design/planted-$$1.log; \
+	    if grep -q '^0 passed, 1 failed$$' $(TB_BUILD)/design/planted-$$1.log; then caught=$$((caught+1)); \
+	    else missed=$$((missed+1)); echo "tb-top-planted: $$1 was not caught by $$2"; fi; \
+	done; echo "$$caught passed, $$missed failed"; test $$missed -eq 0
 
 # Every case against the stand-in, which must fail each one
 tb-stub: $(TB_BUILD)/stub/tb_top
@@ -95,8 +111,7 @@ tb-stub: $(TB_BUILD)/stub/tb_top
 	@grep -q '^0 passed, [1-9][0-9]* failed$$' $(TB_BUILD)/stub/cases.log || \
 	    { echo "tb-stub: a case passed against the port-list stand-in"; exit 1; }
 
-CHECKS += tb-stub
+CHECKS       += tb-stub tb-top
+RELEASE_RUNS += tb-top-full tb-top-coverage tb-top-planted
 
-RELEASE_RUNS += tb-top-full tb-top-coverage
-
-.PHONY: tb-bfm tb-model tb-top tb-top-full tb-top-coverage tb-stub
+.PHONY: tb-bfm tb-model tb-top tb-top-full tb-top-coverage tb-top-planted tb-stub

@@ -23,10 +23,14 @@ new coefficients are
    \Delta = \arg\min \lVert \Phi(u)\, \Delta - e \rVert^2
 
 with mu the step, rho the coefficient leakage and c_I the identity (unity on
-order 0 of tap 0). The basis multiplies the table entries directly, so
-G_m(r) = sum over k of c_{m,k} r^k is the gain of tap m at magnitude r, and
-the predistorter output in units of its input is sum over m of
-G_m(|u(n-m)|) u(n-m).
+order 0 of tap 0). The coefficients give the table gains directly, so the
+gain of tap m at magnitude r and the predistorter output in units of its
+input are
+
+.. math::
+
+   G_m(r) = \sum_{k=0}^{4} c_{m,k}\, r^k, \qquad
+   x(n) = \sum_m G_m\bigl(|u(n-m)|\bigr)\, u(n-m)
 
 Direct learning was chosen over indirect learning for the reasons below,
 with the figures of the runs in ``runs/learning-scheme``.
@@ -41,9 +45,13 @@ with the figures of the runs in ``runs/learning-scheme``.
 * The same correlator sums serve the solve, the residual check and the
   confirmation of a new bank.
 
-Indirect learning converged one block sooner in the model and reached the
-same NMSE with the nominal ADC noise, so the choice rests on the noise
-figures and on the checks, not on convergence speed.
+In the model, indirect learning reached -40 dB one block sooner, but each
+of its blocks solves from nothing, and a block whose peaks differ from the
+next one's left that next block at -34.5 dB on the adjacent set. Direct
+learning steps from the current set, and its worst block after convergence
+was -40.4 dB over the three sets. With 100 LSB of ADC noise instead of 1
+its final NMSE moved by at most 0.4 dB, against 3.0 dB for indirect
+learning.
 
 Solve
 -----
@@ -54,9 +62,9 @@ without contraction and without fast-math for the control core and the
 host. It converts the 56-bit sums to double, which is exact below 2^53 and
 rounds to nearest above. Then it runs the following steps.
 
-#. Column normalization: s_a = 1 / sqrt(R_aa), giving a matrix with a unit
-   diagonal. A diagonal entry that is zero or negative refuses the solve.
-#. Diagonal loading: the normalized diagonal becomes 1 + loading.
+#. The columns are normalized by s_a = 1 / sqrt(R_aa), which gives the
+   matrix a unit diagonal. A diagonal entry that is zero or negative refuses the solve.
+#. Diagonal loading makes the normalized diagonal 1 + loading.
 #. LDL^H factorization. A pivot below the pivot floor refuses the solve.
 #. Forward and back substitution, then rescaling by s.
 #. Predicted residual, E - 2 mu Re(p^H d) + mu^2 d^H R d over the reference
@@ -73,6 +81,8 @@ Step mu                0.8         two blocks from -24 dB to below -43 dB
 Leakage rho            1e-3        pulls unobserved directions back to identity
 Pivot floor            1e-9        refuses singular or corrupt sums
 Captures per block     8           peaks of 8 captures cover the table range
+Correlated samples     all, or     every second sample at four taps, for the
+                       every 2nd   block time
 =====================  ==========  ===============================================
 
 The Gram matrix of eight adjacent carriers is close to singular along the
@@ -116,8 +126,11 @@ Peak output              new table replayed on the block's last capture of u giv
 Residual                 predicted residual no worse than the measured one
 =======================  ==========================================================
 
-The replay uses the predistorter's own arithmetic and address mapping. The
-tenth of headroom covers peaks that the capture did not hold. A table that
+The replay uses the predistorter's own arithmetic and address mapping. For
+every entry a bound is formed, the sum over taps of the largest gain times
+magnitude up to that entry, and only samples that address an entry whose
+bound exceeds the limit are replayed, because the bound already covers the
+others. The tenth of headroom covers peaks that the capture did not hold. A table that
 passes is written to the inactive bank and swapped in at a recorded
 ``sample_count``, and it is pending until the next valid block. That block
 confirms it when its measured residual is at most 4 times (6 dB above) the
@@ -157,38 +170,58 @@ crossing, in the steps below (``firmware/dsp/alignment.c``).
    first alignment the target is 0.85 of the uncorrected gain, so the
    linearized amplifier runs 1.4 dB below the gain it has without
    predistortion. After that the ratio is one.
+#. Once, before block 4, the fine delay and the image are fitted again over
+   32 captures each, with the ratio one. With the amplifier linearized its
+   distortion no longer disturbs the fits, and on adjacent carriers the
+   observation residual falls from -48 to -60 dB and the worst block after
+   convergence from -40.6 to -48.5 dB (``runs/alignment-refinement``).
 
 A single capture holds under two symbols per carrier, so the image estimate
 from one capture was 10 dB noisier than the image itself (-37 dB against
 -32 dB). Summing 32 captures brings the error below -50 dB.
 
+After a restart of the crossing that comes up one word late, the stored
+alignment is half a sample off. Re-estimated before the next block, it
+leaves the NMSE at -48 dB. Kept, it let the tables absorb the shift and
+climb to 1.95 of unity (``runs/crossing-restart``).
+
 Time per adaptation block
 -------------------------
 
-The table below gives the time of each step of one block at 50 MHz for
-the control core and 80 MHz for the correlator. The correlator times follow
-from three complex-product lanes and 4096 samples per capture. The firmware
-times use the operation counts of ``dsp_solve_operations`` and assumed
-soft-float costs on the RV32IM core of 80 cycles per addition, 120 per
-multiplication, 500 per division and 800 per square root, which have not
-been measured. Expansion, replay and table writes are estimated from their
-loops at about 20 cycles per 64-bit multiply-add and 20 cycles per register
-write. The replay assumes the 2048-entry address ROM held as a table in
-data memory rather than computed with square roots.
+The table below gives the time of each step of one block. The firmware
+steps were measured on the RV32IM control core in Verilator at 50 MHz
+(``make core-adaptation``), on the committed three-tap case and on a
+four-tap case made the same way (``runs/block-time``). The capture and
+correlation times are computed, the correlator running at 80 MHz with three
+complex-product lanes that take one Gram, cross or energy term each per
+cycle, so a sample takes 46 cycles at three taps and 78 at four, and only
+every second sample is correlated at four taps.
 
 ==========================  =================  =================
 Step                        3 taps (ms)        4 taps (ms)
 ==========================  =================  =================
 Capture, 8 x 4096 samples   0.8                0.8
-Correlation, 8 captures     18.4               31.4
-Solve                       16.8               35.2
-Expansion                   6.6                8.8
-Replay check                9.8                13.1
-Table write                 0.6                0.8
-Total                       53                 90
+Correlation, 8 captures     18.8               16.0
+Solve                       30.6               63.9
+Expansion                   3.1                4.0
+Peak check                  9.2                11.1
+Table write                 0.2                0.3
+Total                       62.7               96.1
 ==========================  =================  =================
 
-The block must take under 100 ms. The four-tap block meets it with a tenth
-to spare, and only if the soft-float costs hold. The machine-cycle count in
-the Verilator run with the real firmware has not been made, because neither
-the firmware build for the core nor the correlator RTL exists yet.
+The block must take under 100 ms. The four-tap block meets it by 4 ms,
+which leaves little margin, and the solve alone takes two thirds of it. The
+solve of 15 functions takes 3039 additions, 3894 multiplications, 77
+divisions and 15 square roots, and that of 20 functions 6684, 8174, 102 and
+20, about 210 cycles each on the core. ``flagtail_model budget`` repeats the
+estimate with these fitted costs.
+
+The alignment of one path takes much longer, about 3.9 s at 20 cycles per
+64-bit multiply-add, an estimate that was not measured: 1.9 s for the coarse lag, 0.7 s for the two gain and image fits and
+1.3 s for the three fine delay fits, each of the fits over 32 captures.
+The refinement before block 4 adds about 0.8 s once. It
+runs when adaptation starts and after a restart, slip or clock fault, and
+the tables stay frozen on the last good bank meanwhile, while transmission
+goes on. The machine-cycle count of a block in the
+Verilator run with the real firmware has not been made, because the
+firmware build for the core and the correlator RTL do not exist yet.

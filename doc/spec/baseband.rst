@@ -30,6 +30,11 @@ values of the first cycle after release, so that ``sample_strobe``,
 ``shape_strobe``, ``symbol_tick`` and ``slot_boundary`` are all high in that
 cycle and every count is zero.
 
+``slot_boundary`` comes from a separate modulo-255 count of the ticks. It
+equals the rule ``symbol_count`` mod 255 = 0 until ``symbol_count`` wraps
+after 2^32 ticks (2.76 days), and afterwards keeps every slot 255 symbols
+long, where the rule would make one slot shorter.
+
 Rates and structure
 -------------------
 
@@ -211,27 +216,31 @@ half-bands (28 and 8) and the pipeline (16). The output sample index counts
 Carrier settings
 ----------------
 
-Settings reach the path as a pending set per carrier and are taken only at
-a slot boundary. The ports below are driven from shadow registers in
-``clk_sample``.
+Settings reach the path as a committed set per carrier and are taken only
+at a slot boundary. The ports below are driven from the committed sets of
+the carrier registers in ``clk_sample``.
 
 .. table:: Carrier settings ports
 
    ======================  =====  ======  =============================================
    Port                    Width  Dir     Meaning
    ======================  =====  ======  =============================================
-   ``carrier_pending``     8      in      level, new settings waiting for carrier ``c``
-   ``carrier_enable``      8      in      enable of the pending settings
+   ``carrier_pending``     8      in      level, committed set waiting for carrier ``c``
+   ``carrier_enable``      8      in      enable of the committed set
    ``carrier_frequency``   256    in      word ``f / 10 MHz * 2^32``, bits ``32c +: 32``
    ``carrier_gain``        128    in      gain, unity ``0x8000``, bits ``16c +: 16``
    ``carrier_taken``       8      out     one-cycle strobe, settings latched
    ======================  =====  ======  =============================================
 
 The path samples ``carrier_pending`` in the cycle of the slot-boundary
-``symbol_tick`` and latches the settings 3 cycles later, so the settings must
-stay stable while ``carrier_pending[c]`` is high. ``carrier_taken[c]`` is
-asserted 4 cycles after that tick, and the driver must then drop
-``carrier_pending[c]`` before the next slot boundary. The sample count of
+``symbol_tick`` and latches the settings 3 cycles later. ``carrier_taken[c]``
+is asserted 4 cycles after that tick, and the driver must then drop
+``carrier_pending[c]`` before the next slot boundary. The driver must hold
+the settings of a pending carrier from that tick until ``carrier_taken[c]``.
+A control write applied in that window is held back and committed after
+``carrier_taken[c]``, so it is taken at the next boundary, which keeps the
+rule that a set is taken at the first boundary whose count is greater than
+the count of its control write. The sample count of
 that tick is the event record of the change. In the model, settings given
 to ``set_pending`` before ``step`` of sample ``n`` count as pending in the
 cycle of sample strobe ``n``.
@@ -250,30 +259,29 @@ The path therefore follows this rule:
 #. New symbols play from the next slot boundary.
 
 A change thus costs one slot (255 symbols, 14.17 ms) of silence on that
-carrier. The first slot after a reset is such a slot, because settings that
-are pending during the reset are taken at the first boundary.
+carrier. ``reset_sample`` clears the staging and committed sets of every
+carrier and disables it, so every carrier is silent after a reset until the
+host configures it again. This differs from the plan, which kept the
+carrier configuration through a sample reset. A carrier must in any case
+wait for a slot boundary after the reset before it plays, and the host
+learns of the reset from ``sample_epoch``, so keeping the settings would
+save the host a few register writes at the cost of a ``clk_ctl`` copy and
+reload like that of the bank state.
 
 Registers
 ---------
 
 Each carrier has 16 bytes at offset ``0x0000 + 16c`` of its transmit path
-block. The fields below are shadows, and a write to ``APPLY`` raises
-``carrier_pending[c]``.
+block, with a staging set written by the frequency and gain registers and a
+committed set copied from it by a write of the control word. The registers
+and the rule for a control write while a set is pending are given in the
+interface description, section "Transmit path registers". A write of the
+control word raises ``carrier_pending[c]``.
 
-.. table:: Carrier registers
-
-   ======  =====================  ======  =====  ==========================================
-   Offset  Field                  Bits    Reset  Meaning
-   ======  =====================  ======  =====  ==========================================
-   0x0     ``ENABLE``             0       0      carrier plays symbols
-   0x0     ``APPLY``              1       0      write 1 to request, reads 1 while pending
-   0x4     ``FREQUENCY``          31:0    0      ``f / 10 MHz * 2^32``, two's complement
-   0x8     ``GAIN``               15:0    0      unity ``0x8000``
-   0xC     reserved               31:0    0      reads zero
-   ======  =====================  ======  =====  ==========================================
-
-A write to ``ENABLE``, ``FREQUENCY`` or ``GAIN`` while ``APPLY`` reads 1
-responds with an error and changes nothing.
+The register logic (``carrier_settings``) does not yet follow this rule. It
+has no staging set, so a frequency or gain write still changes the pending
+set, and it does not hold back a control write that lands between the
+boundary tick and ``carrier_taken[c]``. No test covers the rule yet.
 
 Ports
 -----
@@ -323,23 +331,8 @@ results, from the runs named.
    One-carrier level                                 -23.03 dB    -23.03 dB   ``runs/baseband-dr2``
    Eight-carrier level                               -14.0 dB     -14.00 dB   ``runs/baseband-dr2``
    Carrier change, old slot at the new frequency     -60 dBc      -79.7 dBc   ``runs/baseband-dr2``
-   RTL against model, 3.3 M samples                  equal        equal       ``runs/baseband-unit``
+   RTL against model, 4.2 M samples                  equal        equal       ``runs/baseband-unit``
    ================================================  ===========  ==========  ======================
-
-One path was also placed and routed alone for 107 MHz, a third above the
-sample clock. The table gives its size and speed (``runs/baseband-timing``).
-
-.. table:: Out-of-context implementation of one path
-
-   ==========================  =================  ==================
-   Figure                      Result             Estimate
-   ==========================  =================  ==================
-   Logic cells (TRELLIS_COMB)  6,136              4,900 LUTs
-   Flip-flops                  9,709
-   Block RAMs                  3                  8
-   Multipliers                 9                  18
-   Fmax, seed 1 and seed 2     132.3, 137.9 MHz   107 MHz
-   ==========================  =================  ==================
 
 Leakage is the power through an RRC filter (roll-off 0.35, 18 ksym/s) at
 plus and minus 25 kHz over the power through the same filter on the carrier,
@@ -349,3 +342,23 @@ change test moves one carrier from -1 MHz to +1 MHz and also checks that
 the output is exactly zero from the apply tick until the new slot. The same
 test with the settings switched at the boundary, without the drain, gives
 +6.1 dBc and fails the check.
+
+One path was also placed and routed alone for 107 MHz, a third above the
+sample clock. The table gives its size and speed (``runs/baseband-timing``).
+
+.. table:: Out-of-context implementation of one path
+
+   ==========================  ===================  ==================
+   Figure                      Result               Estimate
+   ==========================  ===================  ==================
+   Logic cells (TRELLIS_COMB)  6,112                4,900 LUTs
+   Flip-flops                  9,717
+   Block RAMs                  3                    8
+   Multipliers                 9                    18
+   Fmax, seeds 1 to 4          128.3 to 138.5 MHz   107 MHz
+   ==========================  ===================  ==================
+
+An Icarus run of 20,000 cycles after reset (``make baseband-xcheck``) shows
+no unknown output bit. Hold time was not analysed and the path was not
+timed inside the full device. Saturation is exercised only by the unit
+bench, with eight equal carriers at full gain.

@@ -305,8 +305,8 @@ reads the capture once per tap through the bus window and takes an integer
 square root for every entry of every tap.
 
 The production loop, which reads the sums from the correlator and writes the
-gain table window and the swap request of a transmit path, has not been
-written, because the correlator registers are not defined.
+gain table window and the swap request of a transmit path, is not written
+yet.
 
 Verification
 ------------

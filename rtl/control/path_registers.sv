@@ -17,6 +17,7 @@ module path_registers #(
     input  logic        request_valid,
     output logic        request_ready,
     input  logic        request_write,
+    input  logic        request_master,
     /* verilator lint_off UNUSEDSIGNAL */
     input  logic [23:0] request_address,
     /* verilator lint_on UNUSEDSIGNAL */
@@ -38,6 +39,7 @@ module path_registers #(
     // Staged writes into clk_sample
     output logic        stage_valid,
     input  logic        stage_ready,
+    input  logic        stage_refused,
     output logic [2:0]  stage_kind,
     output logic [23:0] stage_address,
     output logic [31:0] stage_data,
@@ -52,6 +54,7 @@ module path_registers #(
     // Event time from the events block
     input  logic [47:0] event_time,
     input  logic        event_asap,
+    input  logic        beyond_horizon,
 
     // Freeze and rollback causes
     input  logic        observation_lost,
@@ -112,7 +115,7 @@ module path_registers #(
     logic [1:0]        swap_accept;
     logic [1:0]        confirm_accept;
     logic [1:0]        rollback;
-    logic [1:0]        freeze;
+    logic [1:0]        solve_freeze;
     logic [1:0]        kind_ready;
     logic [1:0]        writable;
     logic [1:0]        write_bank;
@@ -131,7 +134,7 @@ module path_registers #(
         .echo_good        (echo_good_synced[TABLE]),
         .sample_in_reset  (sample_in_reset),
         .echo_count       (echo_count[TABLE]),
-        .freeze           (freeze[TABLE]),
+        .freeze           (solve_freeze[TABLE]),
         .observation_lost (observation_lost),
         .swap_request     (swap_request[TABLE]),
         .confirm_request  (confirm_request[TABLE]),
@@ -153,7 +156,8 @@ module path_registers #(
     );
 
     // The pulse depends on the carrier set only, so loss of the observation
-    // neither freezes nor rolls back the pulse banks.
+    // neither freezes nor rolls back the pulse banks. Nothing measures a
+    // pulse, so each swap confirms itself once it has drained.
     bank_state pulse_state (
         .clk_ctl          (clk_ctl),
         .reset_ctl        (reset_ctl),
@@ -161,10 +165,10 @@ module path_registers #(
         .echo_good        (echo_good_synced[PULSE]),
         .sample_in_reset  (sample_in_reset),
         .echo_count       (echo_count[PULSE]),
-        .freeze           (freeze[PULSE]),
+        .freeze           (solve_freeze[PULSE]),
         .observation_lost (1'b0),
         .swap_request     (swap_request[PULSE]),
-        .confirm_request  (confirm_request[PULSE]),
+        .confirm_request  (1'b1),
         .swap_accept      (swap_accept[PULSE]),
         .confirm_accept   (confirm_accept[PULSE]),
         .rollback         (rollback[PULSE]),
@@ -264,9 +268,8 @@ module path_registers #(
     logic [31:0]   read_data;
     logic          error;
     logic [9:0]    timer;
-    logic [1:0]    solve_freeze;
-    logic [17:0]   pulse_i_held;
-    logic [17:0]   table_i_held;
+    logic [1:0][17:0] pulse_i_held;
+    logic [1:0][17:0] table_i_held;
     logic [TABLE_READ_LATENCY:0] read_pipe;
 
     assign request_ready = state == IDLE;
@@ -289,8 +292,6 @@ module path_registers #(
         assign bank_words[k][7] = '0;
     end
 
-    assign freeze = solve_freeze;
-
     always_ff @(posedge clk_ctl) begin
         if (reset_ctl) begin
             state           <= IDLE;
@@ -307,8 +308,17 @@ module path_registers #(
             pulse_i_held    <= '0;
             table_i_held    <= '0;
             table_write     <= 1'b0;
-            pulse_write     <= 1'b0;
+            table_bank      <= 1'b0;
+            table_tap       <= '0;
+            table_entry     <= '0;
+            table_i         <= '0;
+            table_q         <= '0;
             table_read      <= 1'b0;
+            pulse_write     <= 1'b0;
+            pulse_bank      <= 1'b0;
+            pulse_index     <= '0;
+            pulse_i         <= '0;
+            pulse_q         <= '0;
             read_pipe       <= '0;
         end else begin
             swap_request    <= '0;
@@ -357,7 +367,9 @@ module path_registers #(
                                     error <= 1'b1;
                             end
                             if (request_write && offset[4:2] == 3'd0) begin
-                                if (request_data[1:0] == 2'b01)
+                                if (request_data[1:0] == 2'b01 && beyond_horizon)
+                                    error <= 1'b1;
+                                else if (request_data[1:0] == 2'b01)
                                     swap_request[region == REGION_TABLE_BANK ? TABLE : PULSE] <= 1'b1;
                                 else if (request_data[1:0] == 2'b10)
                                     confirm_request[region == REGION_TABLE_BANK ? TABLE : PULSE] <= 1'b1;
@@ -370,12 +382,12 @@ module path_registers #(
                             if (!request_write || !writable[PULSE])
                                 error <= 1'b1;
                             else if (!offset[2])
-                                pulse_i_held <= request_data[17:0];
+                                pulse_i_held[request_master] <= request_data[17:0];
                             else begin
                                 pulse_write <= 1'b1;
                                 pulse_bank  <= write_bank[PULSE];
                                 pulse_index <= offset[12:3];
-                                pulse_i     <= pulse_i_held;
+                                pulse_i     <= pulse_i_held[request_master];
                                 pulse_q     <= request_data[17:0];
                             end
 
@@ -384,13 +396,13 @@ module path_registers #(
                                 if (!writable[TABLE])
                                     error <= 1'b1;
                                 else if (!offset[2])
-                                    table_i_held <= request_data[17:0];
+                                    table_i_held[request_master] <= request_data[17:0];
                                 else begin
                                     table_write <= 1'b1;
                                     table_bank  <= write_bank[TABLE];
                                     table_tap   <= offset[12:11];
                                     table_entry <= offset[10:3];
-                                    table_i     <= table_i_held;
+                                    table_i     <= table_i_held[request_master];
                                     table_q     <= request_data[17:0];
                                 end
                             end else if (!kind_ready[TABLE]) begin
@@ -409,7 +421,10 @@ module path_registers #(
                     endcase
                 end
 
-                STAGE: if (stage_ready) begin
+                STAGE: if (stage_refused) begin
+                    error <= 1'b1;
+                    state <= RESPOND;
+                end else if (stage_ready) begin
                     state <= RESPOND;
                 end else if (sample_in_reset || timer == TIMEOUT_CYCLES[9:0]) begin
                     error <= 1'b1;
@@ -480,8 +495,9 @@ module path_registers #(
     // and a refusal answers with an error
     logic refused;
 
-    assign refused = (|swap_request && !(|swap_accept))
-                     || (|confirm_request && !(|confirm_accept));
+    assign refused = |(swap_request & ~swap_accept)
+                     || (confirm_request[TABLE] && !confirm_accept[TABLE])
+                     || confirm_request[PULSE];
 
     assign response_valid = state == RESPOND;
     assign response_error = error || refused;

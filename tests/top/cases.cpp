@@ -39,7 +39,7 @@ bool bring_up(Rig& rig, Checks& checks, Time limit) {
         limit);
     if (!checks.expect(ready, "PLLs locked and PHY out of reset", "at " + microseconds_text(bench.now()))) return false;
 
-    // The first request may meet the Ethernet domains still leaving reset
+    // First requests may meet the Ethernet resets
     while (bench.now() < limit) {
         const auto identity = rig.host.read(registers::identity, microseconds(50));
         if (identity && identity->status == status_done && identity->data == registers::identity_value) {
@@ -65,7 +65,8 @@ std::optional<RegisterOperation> must_write(Rig& rig, Checks& checks, uint32_t a
 
 bool enable_transmit(Rig& rig, Checks& checks, Time limit) {
     Bench& bench = rig.bench;
-    while (bench.now() < limit) {
+    const Time end = bench.now() + limit;
+    while (bench.now() < end) {
         const auto written = rig.host.write(registers::transmit_enable, 3);
         if (written && written->status == status_done) break;
         bench.run_for(microseconds(10));
@@ -74,6 +75,19 @@ bool enable_transmit(Rig& rig, Checks& checks, Time limit) {
         [&] { return !(bench.pins.dac_transmit_enable[0] && bench.pins.dac_transmit_enable[1]); },
         bench.now() + microseconds(2));
     return checks.expect(high, "both transmit enables set", "at " + microseconds_text(bench.now()));
+}
+
+// DACs quiet over a window
+bool dac_quiet(const Bench& bench, Time from, Time to) {
+    bool quiet = true;
+    uint64_t seen = 0;
+    for (int path = 0; path < 2; ++path)
+        for (const DacWord& word : bench.dac[path].words())
+            if (word.time >= from && word.time <= to) {
+                ++seen;
+                quiet = quiet && word.word == 0 && !word.frame;
+            }
+    return quiet && seen > 0;
 }
 
 std::optional<uint64_t> expected_dac_latency(Rig& rig, Checks& checks) {
@@ -102,7 +116,7 @@ void register_access(Checks& checks, const RunOptions&) {
     checks.expect(version && version->data == registers::version_value && version->status == status_done,
                   "version register", version ? hex(version->data) : "");
 
-    // Scratch patterns, each read back in the same frame as its write
+    // Scratch patterns
     bool scratch = true;
     for (uint32_t pattern : {0xA5A5A5A5u, 0x5A5A5A5Au, 0xFFFFFFFFu, 0x00000001u, 0u}) {
         const auto answers = rig.host.transact({{command_write, registers::scratch, pattern, 0},
@@ -125,7 +139,7 @@ void register_access(Checks& checks, const RunOptions&) {
     checks.expect(outside && outside->status != status_done && outside->data == 0,
                   "address outside every block answers an error with zero");
 
-    // A long batch comes back in order
+    // Long batch
     std::vector<RegisterOperation> batch;
     for (int n = 0; n < 16; ++n) batch.push_back({command_read, n % 2 ? registers::identity : registers::version, 0, 0});
     batch.push_back({command_read, registers::unmapped, 0, 0});
@@ -141,7 +155,7 @@ void register_access(Checks& checks, const RunOptions&) {
 
 CaseRegistration register_access_case({"top_register_access", "register bus over RGMII", true, register_access});
 
-// Frames that must not be acted on, and requests back to back
+// Bad frames and minimum gaps
 void ethernet_errors(Checks& checks, const RunOptions&) {
     BenchConfig config;
     config.eth_rx_ppm = 100.0;
@@ -155,7 +169,7 @@ void ethernet_errors(Checks& checks, const RunOptions&) {
     checks.expect(!corrupt.front() && scratch && scratch->data == 0x11111111,
                   "request with a bad FCS neither answered nor acted on");
 
-    // Eight requests at the minimum gap, each answered with its own values
+    // Requests at the minimum gap
     std::vector<std::vector<RegisterOperation>> requests;
     for (uint32_t n = 0; n < 8; ++n)
         requests.push_back({{command_write, registers::scratch, 0x1000 + n, 0}, {command_read, registers::scratch, 0, 0}});
@@ -165,12 +179,22 @@ void ethernet_errors(Checks& checks, const RunOptions&) {
         if (answers[n] && (*answers[n])[1].data == 0x1000 + n) ++good;
     checks.expect(good == 8, "eight requests at the minimum gap answered in order", std::to_string(good) + " of 8");
 
-    // A bad frame between good ones costs only itself
+    // Bad frame between good ones
     std::vector<std::vector<RegisterOperation>> mixed = {{{command_read, registers::identity, 0, 0}}};
     const auto before = rig.host.pipeline(mixed, SendOptions{});
     const auto bad = rig.host.pipeline(mixed, SendOptions{true, true, minimum_gap}, microseconds(20));
     const auto after = rig.host.pipeline(mixed, SendOptions{});
     checks.expect(before.front() && !bad.front() && after.front(), "frames around a bad one answered");
+
+    // A request left short of 64 bytes is a runt and is not acted on
+    const auto runt = rig.host.pipeline({{{command_write, registers::scratch, 0x0BAD0BAD, 0}}},
+                                        SendOptions{false, false, minimum_gap}, microseconds(20));
+    const auto counters = rig.host.transact({{command_read, registers::scratch, 0, 0},
+                                             {command_read, registers::mac_fcs_errors, 0, 0},
+                                             {command_read, registers::mac_runts, 0, 0}});
+    checks.expect(!runt.front() && counters && (*counters)[0].data == 0x1007, "runt neither answered nor acted on");
+    checks.expect(counters && (*counters)[1].data == 2 && (*counters)[2].data == 1, "FCS errors and runts counted",
+                  counters ? std::to_string((*counters)[1].data) + " and " + std::to_string((*counters)[2].data) : "");
     checks.expect(rig.host.bad_frames() == 0, "no bad frame from the FPGA", std::to_string(rig.host.bad_frames()));
 }
 
@@ -202,7 +226,7 @@ void reference_loss(Checks& checks, Time unlock_delay) {
     checks.expect(delay <= mute_bound_loss, "mute within the specified 2.12 us", microseconds_text(delay));
     checks.expect(!bench.enables.dropped_between(enabled, fault), "no mute before the fault");
 
-    // A set is refused while the fault holds, a clear is always taken
+    // Enable writes during the fault
     const auto refused = must_write(rig, checks, registers::transmit_enable, 3);
     const auto cleared = must_write(rig, checks, registers::transmit_enable, 0);
     const auto state = must_read(rig, checks, registers::transmit_enable);
@@ -210,18 +234,18 @@ void reference_loss(Checks& checks, Time unlock_delay) {
                   "enable refused during the fault");
     checks.expect(cleared && cleared->status == status_done, "clear accepted during the fault");
 
-    // Cleared for good: the pins stay low after the reference returns
+    // Enables after the return
     bench.run_until(restart + microseconds(250));
     checks.expect(!bench.pins.dac_transmit_enable[0] && !bench.pins.dac_transmit_enable[1] &&
                       bench.enables.mute_delay(restart) == 0,
                   "enables stay cleared after the reference returns");
-    enable_transmit(rig, checks, bench.now() + microseconds(300));
+    enable_transmit(rig, checks);
 }
 
 CaseRegistration reference_loss_case({"top_reference_loss", "DR-10, PLL reports the unlock", true,
                                       [](Checks& checks, const RunOptions&) { reference_loss(checks, 0); }});
 
-// The PLL keeps its lock output high, so the monitor alone must mute
+// Monitor alone, PLL lock held
 CaseRegistration reference_loss_monitor_case({"top_reference_loss_monitor", "DR-10, monitor alone", true,
                                               [](Checks& checks, const RunOptions&) {
                                                   reference_loss(checks, never);
@@ -267,7 +291,7 @@ CaseRegistration reference_close_case({"top_reference_half_percent", "DR-10, 0.5
 // Resets of one domain
 // ============================================================================
 
-// Framing stretch of one DAC that starts after a time
+// Framing stretch after a time
 const DacFraming* stretch_after(const DacModel& dac, Time time) {
     for (const DacSample& sample : dac.samples()) {
         if (sample.time < time) continue;
@@ -277,21 +301,8 @@ const DacFraming* stretch_after(const DacModel& dac, Time time) {
     return nullptr;
 }
 
-// Zero data and frame low on both DACs over a window
-bool dac_quiet(const Bench& bench, Time from, Time to) {
-    bool quiet = true;
-    uint64_t seen = 0;
-    for (int path = 0; path < 2; ++path)
-        for (const DacWord& word : bench.dac[path].words())
-            if (word.time >= from && word.time <= to) {
-                ++seen;
-                quiet = quiet && word.word == 0 && !word.frame;
-            }
-    return quiet && seen > 0;
-}
 
-// Sample reset held from the register, released at eight phases of the
-// control clock against clk_sample, so that both DAC word phases are met
+// Sample reset at several release phases
 void sample_reset_alone(Checks& checks, const RunOptions& options) {
     BenchConfig config;
     config.oscillator_ppm = 37.0;
@@ -317,7 +328,7 @@ void sample_reset_alone(Checks& checks, const RunOptions& options) {
         checks.expect(!bench.pins.dac_transmit_enable[0] && !bench.pins.dac_transmit_enable[1],
                       "transmit enables cleared" + label);
 
-        // Step the release by 3 ns each time against the sample clock
+        // Release a little later each time
         bench.run_for(nanoseconds(3.0 * repeat));
         const auto release = must_write(rig, checks, registers::reset_hold, 0);
         const Time released = bench.now();
@@ -330,7 +341,7 @@ void sample_reset_alone(Checks& checks, const RunOptions& options) {
         if (!first || !second || bench.sample_releases().empty()) continue;
         ++phases_seen[first->phase];
 
-        // Latency from the release in DAC words, the same every time
+        // Latency in DAC words
         const Bench::Release& last = bench.sample_releases().back();
         latencies.push_back(static_cast<int64_t>(first->first_counter - last.counter[0]));
         latencies.push_back(static_cast<int64_t>(second->first_counter - last.counter[1]));
@@ -352,7 +363,7 @@ void sample_reset_alone(Checks& checks, const RunOptions& options) {
 CaseRegistration sample_reset_case({"top_sample_reset_alone", "DR-9, reset of clk_sample alone", true,
                                     sample_reset_alone});
 
-// The latency after a release against the figures of the unit specifications
+// Specified latency after a release
 void dac_latency(Checks& checks, const RunOptions&) {
     Rig rig(BenchConfig{});
     Bench& bench = rig.bench;
@@ -374,7 +385,7 @@ void dac_latency(Checks& checks, const RunOptions&) {
 
 CaseRegistration dac_latency_case({"top_dac_latency", "latency from reset release to the DAC", false, dac_latency});
 
-// The ADC reset must leave the transmit side untouched
+// ADC reset alone
 void adc_reset_alone(Checks& checks, const RunOptions&) {
     Rig rig(BenchConfig{});
     Bench& bench = rig.bench;
@@ -398,7 +409,7 @@ void adc_reset_alone(Checks& checks, const RunOptions&) {
 
 CaseRegistration adc_reset_case({"top_adc_reset_alone", "reset of clk_adc alone", true, adc_reset_alone});
 
-// Errors while the domain is in reset, then good answers, never the reverse
+// Errors first, then answers
 bool errors_then_answers(const std::vector<RegisterOperation>& answers, size_t from, size_t to, size_t& errors) {
     errors = 0;
     bool answered = false;
@@ -413,8 +424,7 @@ bool errors_then_answers(const std::vector<RegisterOperation>& answers, size_t f
     return answered;
 }
 
-// A sample-domain register refused during the reset and taken in the first
-// cycles after it, reached by reads queued right behind the release
+// Sample-domain access around a reset
 void sample_first_access(Checks& checks, const RunOptions&) {
     Rig rig(BenchConfig{});
     if (!bring_up(rig, checks)) return;
@@ -440,7 +450,7 @@ void sample_first_access(Checks& checks, const RunOptions&) {
                   std::to_string(errors) + " errors of 24");
     checks.expect((*answers)[25].status == status_done, "write right after the release taken");
 
-    // The value applied through its event is read back once it has landed
+    // Read back after the event
     rig.bench.run_for(microseconds(5));
     const auto value = must_read(rig, checks, threshold);
     checks.expect(value && value->status == status_done && value->data == 3000, "threshold written after the release",
@@ -450,8 +460,7 @@ void sample_first_access(Checks& checks, const RunOptions&) {
 CaseRegistration sample_first_access_case({"top_sample_first_access", "access in the first cycles after reset_sample",
                                            false, sample_first_access});
 
-// The Ethernet domains held and released inside one request frame, with
-// more requests following back to back
+// Ethernet receive hold inside one request
 void ethernet_reset_alone(Checks& checks, uint32_t hold, const std::string& name) {
     BenchConfig config;
     config.eth_rx_ppm = -70.0;
@@ -467,7 +476,7 @@ void ethernet_reset_alone(Checks& checks, uint32_t hold, const std::string& name
     for (size_t n = 1; good && n < 7; ++n) good = (*answers)[n].data == registers::version_value;
     checks.expect(good, name + " held and released inside one request, all answered");
 
-    // Requests right behind it: the first one may be lost, none may be wrong
+    // Requests behind the release
     int answered = 0;
     for (int n = 0; n < 6; ++n) {
         const auto read = rig.host.read(registers::identity, microseconds(30));
@@ -479,18 +488,109 @@ void ethernet_reset_alone(Checks& checks, uint32_t hold, const std::string& name
     checks.expect(rig.host.bad_frames() == 0, "no bad frame from the FPGA", std::to_string(rig.host.bad_frames()));
 }
 
-CaseRegistration eth_reset_case({"top_eth_reset_alone", "reset of clk_eth alone", false,
-                                 [](Checks& checks, const RunOptions&) {
-                                     ethernet_reset_alone(checks, registers::hold_eth, "clk_eth");
-                                 }});
+// The bridge is in clk_eth, so a hold of clk_eth from the network cuts the
+// request that sets it and nothing on the network can release it. Only the
+// board reset brings the link back, while the sample domain runs on.
+void eth_hold_from_network(Checks& checks, const RunOptions&) {
+    Rig rig(BenchConfig{});
+    Bench& bench = rig.bench;
+    if (!bring_up(rig, checks)) return;
+    bench.run_for(microseconds(20));
+
+    const size_t stretches = bench.dac[0].framing().size();
+    const size_t releases = bench.sample_releases().size();
+    const auto cut = rig.host.transact({{command_write, registers::reset_hold, registers::hold_eth, 0},
+                                        {command_write, registers::reset_hold, 0, 0}},
+                                       microseconds(100));
+    const auto after = rig.host.read(registers::identity, microseconds(100));
+    checks.expect(!cut && !after, "request cut and the link silent while clk_eth is held");
+    checks.expect(bench.dac[0].framing().size() == stretches && bench.sample_releases().size() == releases,
+                  "sample domain runs on", std::to_string(bench.dac[0].framing().size() - stretches) +
+                                               " new framing stretches, " +
+                                               std::to_string(bench.sample_releases().size() - releases) +
+                                               " sample releases");
+
+    bench.set_board_reset(true);
+    bench.run_for(microseconds(1));
+    bench.set_board_reset(false);
+    bench.scheduler.run_while([&] { return !bench.pins.phy_reset_n; }, bench.now() + microseconds(100));
+    bool answered = false;
+    for (int attempt = 0; attempt < 6 && !answered; ++attempt) {
+        const auto identity = rig.host.read(registers::identity, microseconds(30));
+        answered = identity && identity->status == status_done && identity->data == registers::identity_value;
+    }
+    const auto state = must_read(rig, checks, registers::reset_state);
+    checks.expect(answered && state && (state->data & registers::hold_eth) == 0, "link back after the board reset");
+}
+
+CaseRegistration eth_reset_case({"top_eth_hold_from_network", "reset of clk_eth alone, held from the network", true,
+                                 eth_hold_from_network});
 
 CaseRegistration eth_rx_reset_case({"top_eth_rx_reset_alone", "reset of clk_eth_rx alone", true,
                                     [](Checks& checks, const RunOptions&) {
                                         ethernet_reset_alone(checks, registers::hold_eth_rx, "clk_eth_rx");
                                     }});
 
-// clk_ctl cannot be reset without clk_eth: the oscillator stops, so the
-// Ethernet PLL unlocks and both domains reset while clk_sample runs on
+// ============================================================================
+// Observation crossing slips
+// ============================================================================
+
+// Slip bit cleared after the start, then watched every 50 us
+Time first_slip(Rig& rig, Checks& checks, Time window) {
+    must_write(rig, checks, registers::observation_register, 2);
+    const Time cleared = rig.bench.now();
+    while (rig.bench.now() < cleared + window) {
+        rig.bench.run_for(microseconds(50));
+        const auto observation = rig.host.read(registers::observation_register);
+        if (observation && observation->status == status_done && (observation->data & 2)) return rig.bench.now() - cleared;
+    }
+    return never;
+}
+
+// A free-running ADC clock 10 ppm fast slips one sample every 1.25 ms, and
+// the slip freezes the gain tables
+void adc_slip(Checks& checks, const RunOptions&) {
+    BenchConfig config;
+    config.adc_locked_to_reference = false;
+    config.adc_ppm = 10.0;
+    Rig rig(config);
+    if (!bring_up(rig, checks)) return;
+    rig.bench.run_for(microseconds(100));
+
+    const Time slip = first_slip(rig, checks, microseconds(1600));
+    checks.expect(slip != never, "slip flagged within 1.6 ms of a 10 ppm drift", microseconds_text(slip));
+    const uint32_t status_address = registers::path_base[0] + registers::table_bank_state + registers::bank_status;
+    const auto status = must_read(rig, checks, status_address);
+    const auto swap = must_write(rig, checks, registers::path_base[0] + registers::table_bank_state, 1);
+    checks.expect(status && (status->data & (1u << 8)) && swap && swap->status != status_done,
+                  "tables frozen and a swap refused after the slip", status ? hex(status->data) : "");
+}
+
+CaseRegistration adc_slip_case({"top_adc_slip", "DR-6, 10 ppm ADC drift", true, adc_slip});
+
+// A locked ADC clock at four phases, restarted once at each, never slips
+void adc_phases(Checks& checks, const RunOptions& options) {
+    for (double phase : {0.1, 0.35, 0.6, 0.85}) {
+        BenchConfig config;
+        config.adc_phase = phase;
+        Rig rig(config);
+        const std::string label = " at ADC phase " + std::to_string(phase).substr(0, 4);
+        if (!bring_up(rig, checks)) return;
+        rig.bench.run_for(microseconds(100));
+        must_write(rig, checks, registers::reset_hold, registers::hold_adc);
+        must_write(rig, checks, registers::reset_hold, 0);
+        rig.bench.run_for(microseconds(20));
+        const auto restarted = must_read(rig, checks, registers::observation_register);
+        checks.expect(restarted && (restarted->data & 1), "observation valid after an ADC restart" + label,
+                      restarted ? hex(restarted->data) : "");
+        const Time slip = first_slip(rig, checks, microseconds(options.full ? 3000 : 1500));
+        checks.expect(slip == never, "no slip with the ADC clock locked" + label, microseconds_text(slip));
+    }
+}
+
+CaseRegistration adc_phases_case({"top_adc_phases", "DR-6, restarts at four ADC clock phases", true, adc_phases});
+
+// Oscillator stop, resetting clk_ctl and clk_eth
 void oscillator_loss(Checks& checks, const RunOptions&) {
     Rig rig(BenchConfig{});
     Bench& bench = rig.bench;
@@ -507,7 +607,7 @@ void oscillator_loss(Checks& checks, const RunOptions&) {
     checks.expect(bench.dac[0].framing().size() == stretches && bench.dac[1].framing().size() == stretches,
                   "sample domain runs on, DAC framing unbroken");
 
-    // The system block is back at its reset values
+    // System block at reset values
     bool answered = false;
     while (!answered && bench.now() < fault + microseconds(300)) answered = rig.host.read(registers::identity).has_value();
     checks.expect(answered, "register bus answers after the reset", microseconds_text(bench.now()));

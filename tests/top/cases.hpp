@@ -18,6 +18,7 @@ namespace tb {
 struct RunOptions {
     bool full = false;  // long frames and windows
     unsigned seed = 1;
+    std::string plant;  // fault planted in the reference, which must fail the case
 };
 
 struct Case {
@@ -44,7 +45,8 @@ struct Rig {
 // Clocks locked, PHY out of reset and a first register read answered
 bool bring_up(Rig& rig, Checks& checks, Time limit = microseconds(300));
 
-// Write both transmit enables until accepted and wait for both pins high
+// Write both transmit enables until accepted, for up to the limit from now,
+// and wait for both pins high
 bool enable_transmit(Rig& rig, Checks& checks, Time limit = microseconds(300));
 
 // Register access that must be answered; a missing response is a failed check
@@ -54,6 +56,9 @@ std::optional<RegisterOperation> must_write(Rig& rig, Checks& checks, uint32_t a
 // Cycles from the release of reset_sample to the first I word on the DAC
 // pins: peak cancellation 2 (L/2 + 13), predistorter 16, DAC interface 2
 std::optional<uint64_t> expected_dac_latency(Rig& rig, Checks& checks);
+
+// Zero data and frame low on both DACs over a window of kept words
+bool dac_quiet(const Bench& bench, Time from, Time to);
 
 std::string microseconds_text(Time time);
 std::string hex(uint32_t value);

@@ -1,8 +1,10 @@
 // ============================================================================
 // cases_transmit.cpp
-// Carrier, FIFO, latency and table cases
+// Carrier, FIFO, bank swap and table cases
 // ============================================================================
+#include <cmath>
 #include <cstdio>
+#include <functional>
 
 #include "cases.hpp"
 #include "registers.hpp"
@@ -11,6 +13,651 @@
 namespace tb {
 
 namespace {
+
+constexpr int table_taps = 3;
+constexpr int pulse_length = 128;
+constexpr uint16_t unity_gain = 0x8000;
+constexpr int slot_symbols = 255;
+
+// Carrier offsets
+double carrier_frequency(int path, int carrier) { return -2.1e6 + 0.6e6 * carrier + 25e3 * path; }
+
+// Table variants
+flagtail::Sample table_gain(int variant, int tap, int entry) {
+    if (variant == 0) return {tap == 0 ? 32768 : 0, 0};
+    if (tap == 0) return {32768 - 40 * entry, 12 * entry - 1500};
+    if (tap == 1) return {-900 + 3 * entry, 700 - 2 * entry};
+    return {0, 0};
+}
+
+// ----------------------------------------------------------------------------
+// Gain tables and their bank state
+// ----------------------------------------------------------------------------
+
+uint32_t bank_register(int path, uint32_t offset) {
+    return registers::path_base[path] + registers::table_bank_state + offset;
+}
+
+// Bank status poll
+std::optional<uint32_t> wait_bank(Rig& rig, int path, uint32_t mask, uint32_t value, Time limit) {
+    const Time end = rig.bench.now() + limit;
+    while (rig.bench.now() < end) {
+        const auto status = rig.host.read(bank_register(path, registers::bank_status));
+        if (status && status->status == status_done && (status->data & mask) == value) return status->data;
+        rig.bench.run_for(microseconds(2));
+    }
+    return std::nullopt;
+}
+
+// Inactive bank write
+bool write_table(Rig& rig, Checks& checks, int path, int variant, flagtail::Predistorter& model, int bank) {
+    std::vector<RegisterOperation> batch;
+    bool good = true;
+    for (int tap = 0; tap < table_taps && good; ++tap) {
+        for (int entry = 0; entry < static_cast<int>(registers::table_entries) && good; ++entry) {
+            const flagtail::Sample gain = table_gain(variant, tap, entry);
+            const uint32_t address = registers::table_entry(path, tap, entry);
+            batch.push_back({command_write, address, static_cast<uint32_t>(gain.i) & 0x3FFFF, 0});
+            batch.push_back({command_write, address + 4, static_cast<uint32_t>(gain.q) & 0x3FFFF, 0});
+            model.write_table(bank, tap, entry, gain);
+            if (batch.size() == 128) {
+                const auto answers = rig.host.transact(batch);
+                good = answers.has_value();
+                for (size_t n = 0; good && n < answers->size(); ++n) good = (*answers)[n].status == status_done;
+                batch.clear();
+            }
+        }
+    }
+    return checks.expect(good, "table " + std::to_string(variant) + " written to bank " + std::to_string(bank) +
+                                   " of path " + std::to_string(path));
+}
+
+// Inactive bank read-back
+bool read_table(Rig& rig, Checks& checks, int path, const flagtail::Predistorter& model, int bank) {
+    int wrong = 0;
+    int unanswered = 0;
+    for (int tap = 0; tap < table_taps; ++tap) {
+        for (int first = 0; first < static_cast<int>(registers::table_entries); first += 32) {
+            std::vector<RegisterOperation> batch;
+            for (int entry = first; entry < first + 32; ++entry) {
+                batch.push_back({command_read, registers::table_entry(path, tap, entry), 0, 0});
+                batch.push_back({command_read, registers::table_entry(path, tap, entry) + 4, 0, 0});
+            }
+            const auto answers = rig.host.transact(batch);
+            if (!answers) {
+                ++unanswered;
+                continue;
+            }
+            for (int entry = first; entry < first + 32; ++entry) {
+                const flagtail::Sample expected = model.read_table(bank, tap, entry);
+                const RegisterOperation& i = (*answers)[2 * (entry - first)];
+                const RegisterOperation& q = (*answers)[2 * (entry - first) + 1];
+                const bool same = i.status == status_done && q.status == status_done &&
+                                  static_cast<int32_t>(i.data) == expected.i && static_cast<int32_t>(q.data) == expected.q;
+                if (!same) ++wrong;
+            }
+        }
+    }
+    return checks.expect(wrong == 0 && unanswered == 0, "bank " + std::to_string(bank) + " of path " +
+                                                            std::to_string(path) + " read back",
+                         std::to_string(wrong) + " entries differ, " + std::to_string(unanswered) + " reads lost");
+}
+
+// Swap and confirm
+bool swap_and_confirm(Rig& rig, Checks& checks, int path, int& active) {
+    const auto swap = must_write(rig, checks, bank_register(path, registers::bank_control), registers::bank_request_swap);
+    if (!swap) return false;
+    if (swap->status != status_done) {
+        const auto status = rig.host.read(bank_register(path, registers::bank_status));
+        const auto observation = rig.host.read(registers::observation_register);
+        return checks.expect(false, "swap of path " + std::to_string(path) + " taken",
+                             "bank status " + (status ? hex(status->data) : std::string("unread")) + ", observation " +
+                                 (observation ? hex(observation->data) : std::string("unread")));
+    }
+    const auto swapped = wait_bank(rig, path, registers::bank_swap_pending | registers::bank_active,
+                                   (active ^ 1) ? registers::bank_active : 0, microseconds(100));
+    if (!checks.expect(swapped.has_value(), "path " + std::to_string(path) + " reads the new bank")) return false;
+    active ^= 1;
+
+    const auto confirm =
+        must_write(rig, checks, bank_register(path, registers::bank_control), registers::bank_request_confirm);
+    const auto confirmed = wait_bank(rig, path, registers::bank_confirmed | registers::bank_writable,
+                                     registers::bank_confirmed | registers::bank_writable, microseconds(100));
+    return checks.expect(confirm && confirm->status == status_done && confirmed.has_value(),
+                         "path " + std::to_string(path) + " confirmed and writable");
+}
+
+// Hann pulse, swapped in
+bool load_pulse(Rig& rig, Checks& checks, int path, flagtail::PeakCancellation& model, int& active) {
+    const uint32_t state = registers::path_base[path] + registers::pulse_bank_state;
+    const auto status = rig.host.read(state + registers::bank_status);
+    if (!status || status->status != status_done || !(status->data & registers::bank_writable))
+        return checks.expect(false, "pulse window of path " + std::to_string(path) + " writable");
+    active = static_cast<int>(status->data & registers::bank_active);
+
+    std::vector<RegisterOperation> batch;
+    bool good = true;
+    for (int tap = 0; tap < pulse_length && good; ++tap) {
+        const int32_t value = static_cast<int32_t>(std::lround(32768.0 * (1.0 - std::cos(2.0 * M_PI * tap / pulse_length))));
+        const uint32_t address = registers::path_base[path] + registers::pulse_window + 8u * static_cast<uint32_t>(tap);
+        batch.push_back({command_write, address, static_cast<uint32_t>(value), 0});
+        batch.push_back({command_write, address + 4, 0, 0});
+        model.write_pulse(active ^ 1, tap, value, 0);
+        if (batch.size() == 128) {
+            const auto answers = rig.host.transact(batch);
+            good = answers.has_value();
+            for (size_t n = 0; good && n < answers->size(); ++n) good = (*answers)[n].status == status_done;
+            batch.clear();
+        }
+    }
+    if (!checks.expect(good, "pulse written to path " + std::to_string(path))) return false;
+
+    const auto swap = must_write(rig, checks, state + registers::bank_control, registers::bank_request_swap);
+    if (!swap || swap->status != status_done) return checks.expect(false, "pulse swap taken");
+    const Time end = rig.bench.now() + microseconds(200);
+    while (rig.bench.now() < end) {
+        const auto now = rig.host.read(state + registers::bank_status);
+        if (now && now->status == status_done && !(now->data & registers::bank_swap_pending) &&
+            (now->data & registers::bank_active) == static_cast<uint32_t>(active ^ 1)) {
+            active ^= 1;
+            return checks.expect(true, "pulse bank of path " + std::to_string(path) + " swapped");
+        }
+        rig.bench.run_for(microseconds(5));
+    }
+    return checks.expect(false, "pulse bank of path " + std::to_string(path) + " swapped");
+}
+
+// ----------------------------------------------------------------------------
+// Common traffic set-up
+// ----------------------------------------------------------------------------
+
+struct Setup {
+    std::array<flagtail::Predistorter, 2> tables = {flagtail::Predistorter(table_taps),
+                                                    flagtail::Predistorter(table_taps)};
+    std::array<flagtail::PeakCancellation, 2> pulses = {
+        flagtail::PeakCancellation(flagtail::PeakCancellationConfig{pulse_length, 4}),
+        flagtail::PeakCancellation(flagtail::PeakCancellationConfig{pulse_length, 4})};
+    std::array<int, 2> active = {0, 0};
+    std::array<int, 2> pulse_active = {0, 0};
+    uint32_t play = 0;
+};
+
+// Tables, pulses and carriers
+bool set_up_traffic(Rig& rig, Checks& checks, Traffic& traffic, Setup& setup) {
+    if (!bring_up(rig, checks)) return false;
+
+    // Timeline from a sample reset of its own
+    must_write(rig, checks, registers::reset_hold, registers::hold_sample);
+    must_write(rig, checks, registers::reset_hold, 0);
+    rig.bench.run_for(microseconds(5));
+    if (!traffic.drain_log(checks) || !enable_transmit(rig, checks)) return false;
+    int loaded = 0;
+    for (const LogRecord& record : traffic.records()) loaded += record.count == 0 && (record.kind == 2 || record.kind == 3);
+    checks.expect(loaded == 4, "four bank records at count 0", std::to_string(loaded));
+
+    // A startup slip freezes the tables
+    must_write(rig, checks, registers::observation_register, 2);
+    const auto observation = must_read(rig, checks, registers::observation_register);
+    if (!checks.expect(observation && (observation->data & 0x3) == 0x1, "observation valid with no slip",
+                       observation ? hex(observation->data) : ""))
+        return false;
+
+    for (int path = 0; path < 2; ++path) {
+        const auto status = wait_bank(rig, path, registers::bank_writable, registers::bank_writable, microseconds(50));
+        if (!checks.expect(status.has_value(), "table window of path " + std::to_string(path) + " writable")) return false;
+        setup.active[path] = static_cast<int>(*status & registers::bank_active);
+        const int inactive = setup.active[path] ^ 1;
+        if (!write_table(rig, checks, path, 0, setup.tables[path], inactive)) return false;
+        if (!read_table(rig, checks, path, setup.tables[path], inactive)) return false;
+        if (!swap_and_confirm(rig, checks, path, setup.active[path])) return false;
+        if (!load_pulse(rig, checks, path, setup.pulses[path], setup.pulse_active[path])) return false;
+    }
+    if (!traffic.drain_log(checks)) return false;
+
+    // The log holds 16 records, so it is read after every carrier
+    for (int path = 0; path < 2; ++path)
+        for (int carrier = 0; carrier < 8; ++carrier)
+            if (!traffic.configure(checks, path, carrier, carrier_frequency(path, carrier), unity_gain) ||
+                !traffic.drain_log(checks))
+                return false;
+
+    // Muted slot, then play
+    setup.play = (traffic.symbol_count() / slot_symbols + 2) * slot_symbols;
+    return true;
+}
+
+// Both paths against the reference
+void compare_paths(Rig& rig, Checks& checks, Traffic& traffic, const Setup& setup, uint64_t first_symbol) {
+    Bench& bench = rig.bench;
+    if (!traffic.drain_log(checks)) return;
+    const uint64_t samples = bench.device.probe().sample_count;
+    const auto streams = traffic.expected(samples, setup.tables, setup.pulses);
+    if (bench.sample_releases().empty()) return;
+
+    const uint64_t latency = 2 * (pulse_length / 2 + 13) + 16 + 2;
+    const uint64_t first = first_symbol * 20000 / 9;
+    for (int path = 0; path < 2; ++path) {
+        const std::vector<ExpectedSample>& expected = streams[path];
+        const uint64_t origin = bench.sample_releases().back().counter[path] + latency;
+        const uint64_t last = expected.size() > 600 ? expected.size() - 600 : 0;
+        uint64_t energy = 0;
+        for (uint64_t n = first; n <= last && n < expected.size(); ++n) energy += expected[n].i != 0 || expected[n].q != 0;
+        const Comparison result = compare_stream(bench.dac[path].samples(), expected, origin, 0, last);
+        checks.expect(result.exact() && energy > 1000, "path " + std::to_string(path) + " DAC words equal the model",
+                      result.summary() + ", " + std::to_string(energy) + " nonzero");
+        if (!result.exact()) {
+            const auto found = find_origin(bench.dac[path].samples(), expected, first + 2000, 64);
+            std::printf("  note  path %d: model run found at origin %s, expected %llu\n", path,
+                        found ? std::to_string(*found).c_str() : "nowhere", static_cast<unsigned long long>(origin));
+        }
+    }
+}
+
+// Run to a symbol
+bool run_to_symbol(Rig& rig, Checks& checks, Traffic& traffic, uint32_t symbol) {
+    const Time limit = rig.bench.now() + microseconds(60.0 * (symbol - traffic.symbol_count() + 2));
+    while (traffic.symbol_count() < symbol && rig.bench.now() < limit) rig.bench.run_for(microseconds(50));
+    return checks.expect(traffic.symbol_count() >= symbol, "symbol " + std::to_string(symbol) + " reached");
+}
+
+// ============================================================================
+// Cases
+// ============================================================================
+
+// Sixteen carriers
+void carrier_traffic(Checks& checks, const RunOptions& options) {
+    BenchConfig config;
+    config.oscillator_ppm = 30.0;
+    config.oscillator_drift = 2.0;
+    config.eth_rx_ppm = 60.0;
+    Rig rig(config);
+    Traffic traffic(rig);
+    traffic.plant = options.plant;
+    Setup setup;
+    if (!set_up_traffic(rig, checks, traffic, setup)) return;
+
+    const int length = options.full ? 255 : 16;
+    const uint16_t epoch = traffic.epoch();
+    for (int path = 0; path < 2; ++path)
+        for (int carrier = 0; carrier < 8; ++carrier) traffic.send(traffic.block(path, carrier, setup.play, length, epoch));
+    bool decided = true;
+    for (const SentBlock& sent : traffic.blocks())
+        decided = decided && !sent.ambiguous && sent.verdict == flagtail::BlockVerdict::Written;
+    checks.expect(decided, "every block on time, none near a verdict boundary");
+
+    if (!run_to_symbol(rig, checks, traffic, setup.play + length + 24)) return;
+    compare_paths(rig, checks, traffic, setup, setup.play);
+}
+
+CaseRegistration carrier_traffic_case({"top_carrier_traffic", "16 carriers, both paths word for word", true,
+                                       carrier_traffic});
+
+// Dropped, late, far-ahead and old blocks
+void fifo_faults(Checks& checks, const RunOptions&) {
+    Rig rig(BenchConfig{});
+    Traffic traffic(rig);
+    Setup setup;
+    if (!set_up_traffic(rig, checks, traffic, setup)) return;
+
+    const uint32_t play = setup.play;
+    const uint16_t epoch = traffic.epoch();
+
+    // Carrier 0, a block lost to its FCS
+    traffic.send(traffic.block(0, 0, play, 8, epoch));
+    traffic.send(traffic.block(0, 0, play + 8, 24, epoch), true);
+    traffic.send(traffic.block(0, 0, play + 32, 8, epoch));
+
+    // Carrier 2, a block 2048 ahead of a live slot
+    traffic.send(traffic.block(0, 2, play, 8, epoch));
+    traffic.send(traffic.block(0, 2, play + 2048, 8, epoch));
+
+    // Carrier 3, an old epoch
+    traffic.send(traffic.block(0, 3, play, 8, static_cast<uint16_t>(epoch - 1)));
+    traffic.send(traffic.block(0, 3, play + 20, 8, epoch));
+
+    // Path 1 unchanged
+    for (int carrier = 0; carrier < 8; ++carrier) traffic.send(traffic.block(1, carrier, play, 40, epoch));
+
+    // Carrier 1, a late block
+    if (!run_to_symbol(rig, checks, traffic, play + 4)) return;
+    traffic.send(traffic.block(0, 1, play + 2, 8, epoch));
+    traffic.send(traffic.block(0, 1, play + 30, 8, epoch));
+
+    // Planned verdicts
+    using flagtail::BlockVerdict;
+    const std::vector<SentBlock>& sent = traffic.blocks();
+    checks.expect(sent[4].verdict == BlockVerdict::Ahead && sent[5].verdict == BlockVerdict::OldEpoch &&
+                      sent[15].verdict == BlockVerdict::Late,
+                  "ahead, old-epoch and late blocks sent as planned");
+    bool clear = true;
+    for (const SentBlock& block : sent) clear = clear && !block.ambiguous;
+    checks.expect(clear, "no block near a verdict boundary");
+
+    if (!run_to_symbol(rig, checks, traffic, play + 64)) return;
+    compare_paths(rig, checks, traffic, setup, play);
+
+    // Block counters of both paths
+    const std::array<std::array<uint32_t, 5>, 2> expected = {{{5, 1, 1, 1, 0}, {8, 0, 0, 0, 0}}};
+    for (int path = 0; path < 2; ++path) {
+        const uint32_t base = registers::path_base[path];
+        const auto counters = rig.host.transact({{command_read, base + registers::fifo_blocks_written, 0, 0},
+                                                 {command_read, base + registers::fifo_old_epoch, 0, 0},
+                                                 {command_read, base + registers::fifo_late, 0, 0},
+                                                 {command_read, base + registers::fifo_ahead, 0, 0},
+                                                 {command_read, base + registers::fifo_refused, 0, 0}});
+        bool same = counters.has_value();
+        std::string text;
+        for (size_t n = 0; same && n < 5; ++n) {
+            same = (*counters)[n].status == status_done && (*counters)[n].data == expected[path][n];
+            text += (n ? " " : "") + std::to_string((*counters)[n].data);
+        }
+        checks.expect(same, "written, old epoch, late, ahead and refused counts of path " + std::to_string(path),
+                      text);
+    }
+}
+
+CaseRegistration fifo_faults_case({"top_fifo_faults", "DR-8, dropped, late, ahead and old blocks", true, fifo_faults});
+
+// Swap and host write during traffic
+void bank_swap_drift(Checks& checks, const RunOptions& options) {
+    BenchConfig config;
+    config.oscillator_ppm = -40.0;
+    config.oscillator_drift = 8.0;
+    Rig rig(config);
+    Traffic traffic(rig);
+    traffic.plant = options.plant;
+    Setup setup;
+    if (!set_up_traffic(rig, checks, traffic, setup)) return;
+
+    const uint16_t epoch = traffic.epoch();
+    for (int path = 0; path < 2; ++path)
+        for (int carrier = 0; carrier < 8; ++carrier) traffic.send(traffic.block(path, carrier, setup.play, 80, epoch));
+    if (!run_to_symbol(rig, checks, traffic, setup.play + 4)) return;
+
+    // Second table on path 0
+    const int inactive = setup.active[0] ^ 1;
+    if (!write_table(rig, checks, 0, 1, setup.tables[0], inactive)) return;
+    if (!read_table(rig, checks, 0, setup.tables[0], inactive)) return;
+
+    // Swap at a stated count
+    const uint64_t at = rig.bench.device.probe().sample_count + 1600;
+    must_write(rig, checks, registers::event_time_low, static_cast<uint32_t>(at));
+    must_write(rig, checks, registers::event_time_high, static_cast<uint32_t>(at >> 32));
+    must_write(rig, checks, registers::event_control, 0);
+    const auto swap = must_write(rig, checks, bank_register(0, registers::bank_control), registers::bank_request_swap);
+    must_write(rig, checks, registers::event_control, 1);
+    checks.expect(swap && swap->status == status_done, "swap at a stated count taken");
+
+    // Host write on path 1
+    must_write(rig, checks, registers::path_base[1] + registers::cfr_threshold, 40000);
+
+    // Past the swap
+    const uint32_t after = static_cast<uint32_t>(at * 9 / 20000) + 10;
+    checks.expect(after < setup.play + 50, "swap falls inside the blocks", std::to_string(after));
+    if (!run_to_symbol(rig, checks, traffic, after)) return;
+    const auto status = must_read(rig, checks, bank_register(0, registers::bank_status));
+    const auto count = must_read(rig, checks, bank_register(0, registers::bank_swap_count_low));
+    checks.expect(status && (status->data & (registers::bank_active | registers::bank_swap_pending)) ==
+                                static_cast<uint32_t>(inactive),
+                  "path 0 reads the second table", status ? hex(status->data) : "");
+    checks.expect(count && count->data == static_cast<uint32_t>(at), "swap count register holds the stated count",
+                  count ? std::to_string(count->data) + " against " + std::to_string(at) : "");
+    compare_paths(rig, checks, traffic, setup, setup.play);
+
+    checks.expect(traffic.model_peaks()[1] > 0, "threshold written during traffic cuts peaks",
+                  std::to_string(traffic.model_peaks()[1]) + " in the model");
+
+    bool logged = false;
+    for (const LogRecord& record : traffic.records())
+        logged = logged || (record.kind == 2 && record.count == at &&
+                            record.address == registers::path_base[0] + registers::table_bank_state &&
+                            record.data == static_cast<uint32_t>(inactive));
+    checks.expect(logged, "swap recorded at the stated count");
+}
+
+CaseRegistration bank_swap_case({"top_bank_swap_drift", "DR-4, swap and host write during traffic", true,
+                                 bank_swap_drift});
+
+// Table write with a fault, batches refused
+int write_table_through_fault(Rig& rig, int path, int variant, const std::function<void()>& fault) {
+    int refused = 0;
+    int batches = 0;
+    std::vector<RegisterOperation> batch;
+    for (int tap = 0; tap < table_taps; ++tap) {
+        for (int entry = 0; entry < static_cast<int>(registers::table_entries); ++entry) {
+            const flagtail::Sample gain = table_gain(variant, tap, entry);
+            const uint32_t address = registers::table_entry(path, tap, entry);
+            batch.push_back({command_write, address, static_cast<uint32_t>(gain.i) & 0x3FFFF, 0});
+            batch.push_back({command_write, address + 4, static_cast<uint32_t>(gain.q) & 0x3FFFF, 0});
+            if (batch.size() < 64) continue;
+            if (++batches == 3) fault();
+            const auto answers = rig.host.transact(batch, microseconds(60));
+            bool taken = answers.has_value();
+            for (size_t n = 0; taken && n < answers->size(); ++n) taken = (*answers)[n].status == status_done;
+            refused += taken ? 0 : 1;
+            batch.clear();
+        }
+    }
+    return refused;
+}
+
+// Reference lost during a table write
+void reference_drop_write(Checks& checks, const RunOptions&) {
+    Rig rig(BenchConfig{});
+    Bench& bench = rig.bench;
+    Traffic traffic(rig);
+    Setup setup;
+    if (!set_up_traffic(rig, checks, traffic, setup)) return;
+
+    for (int round = 0; round < 2; ++round) {
+        const int live = setup.active[0];
+        const std::string label = " (bank " + std::to_string(live) + " live)";
+        const size_t releases = bench.sample_releases().size();
+        Time stopped = 0;
+        const int refused = write_table_through_fault(rig, 0, 1, [&] {
+            stopped = bench.now() + microseconds(1);
+            bench.stop_reference(stopped, stopped + microseconds(5));
+        });
+        bench.run_for(microseconds(400));
+        std::string times;
+        for (size_t n = releases; n < bench.sample_releases().size(); ++n)
+            times += " " + microseconds_text(bench.sample_releases()[n].time - stopped);
+        checks.expect(bench.sample_releases().size() == releases + 1, "one sample reset from the lost reference" + label,
+                      "released after" + times);
+        checks.expect(refused > 0, "writes refused while the sample domain was in reset" + label,
+                      std::to_string(refused) + " batches refused");
+
+        const auto status = must_read(rig, checks, bank_register(0, registers::bank_status));
+        checks.expect(status && (status->data & registers::bank_active) == static_cast<uint32_t>(live) &&
+                          (status->data & registers::bank_confirmed),
+                      "live bank still live and confirmed" + label, status ? hex(status->data) : "");
+        if (!traffic.drain_log(checks)) return;
+        bool recorded = false;
+        for (const LogRecord& record : traffic.records())
+            recorded = recorded || (record.count == 0 && record.kind == 2 && record.read_at > bench.sample_releases().back().time &&
+                                    record.address == registers::path_base[0] + registers::table_bank_state &&
+                                    record.data == static_cast<uint32_t>(live));
+        checks.expect(recorded, "live bank loaded at count 0 after the release" + label);
+
+        // The crossing restart froze the tables, cleared as the firmware would
+        must_write(rig, checks, registers::observation_register, 2);
+
+        // Other bank live next
+        flagtail::Predistorter& model = setup.tables[0];
+        if (!write_table(rig, checks, 0, round + 1, model, live ^ 1)) return;
+        if (!read_table(rig, checks, 0, model, live ^ 1)) return;
+        if (!swap_and_confirm(rig, checks, 0, setup.active[0])) return;
+    }
+
+    // Carriers again after the resets
+    if (!enable_transmit(rig, checks)) return;
+    for (int path = 0; path < 2; ++path)
+        for (int carrier = 0; carrier < 8; ++carrier)
+            if (!traffic.configure(checks, path, carrier, carrier_frequency(path, carrier), unity_gain) ||
+                !traffic.drain_log(checks))
+                return;
+    const uint32_t play = (traffic.symbol_count() / slot_symbols + 2) * slot_symbols;
+    const uint16_t epoch = traffic.epoch();
+    for (int path = 0; path < 2; ++path)
+        for (int carrier = 0; carrier < 8; ++carrier) traffic.send(traffic.block(path, carrier, play, 16, epoch));
+    if (!run_to_symbol(rig, checks, traffic, play + 40)) return;
+    compare_paths(rig, checks, traffic, setup, play);
+}
+
+CaseRegistration reference_drop_case({"top_reference_drop_write", "DR-5, reference lost during a table write", false,
+                                      reference_drop_write});
+
+// Control reset during a table write
+void control_reset_write(Checks& checks, const RunOptions&) {
+    Rig rig(BenchConfig{});
+    Bench& bench = rig.bench;
+    Traffic traffic(rig);
+    Setup setup;
+    if (!set_up_traffic(rig, checks, traffic, setup)) return;
+
+    // The Ethernet reset flushes the carrier FIFOs, so the first blocks have
+    // played out and their filters drained before it
+    const uint16_t epoch = traffic.epoch();
+    for (int path = 0; path < 2; ++path)
+        for (int carrier = 0; carrier < 8; ++carrier) traffic.send(traffic.block(path, carrier, setup.play, 8, epoch));
+    if (!run_to_symbol(rig, checks, traffic, setup.play + 32)) return;
+
+    const int live = setup.active[0];
+    const size_t releases = bench.sample_releases().size();
+    const size_t stretches = bench.dac[0].framing().size();
+    write_table_through_fault(rig, 0, 1, [&] {
+        const Time stop = bench.now() + microseconds(1);
+        bench.oscillator.stop(stop, stop + microseconds(3));
+    });
+    bench.run_for(microseconds(300));
+    checks.expect(bench.sample_releases().size() == releases && bench.dac[0].framing().size() == stretches,
+                  "sample domain ran on through the control reset");
+
+    bool answered = false;
+    for (int attempt = 0; attempt < 10 && !answered; ++attempt) answered = rig.host.read(registers::identity).has_value();
+    const auto status = must_read(rig, checks, bank_register(0, registers::bank_status));
+    checks.expect(answered && status && (status->data & registers::bank_active) == static_cast<uint32_t>(live) &&
+                      !(status->data & registers::bank_swap_pending),
+                  "live bank kept through the control reset", status ? hex(status->data) : "");
+    checks.expect(status && (status->data >> 16) == 0, "no rollback after the control reset");
+
+    // New blocks after the reset
+    const uint32_t again = traffic.symbol_count() + 12;
+    for (int path = 0; path < 2; ++path)
+        for (int carrier = 0; carrier < 8; ++carrier) traffic.send(traffic.block(path, carrier, again, 16, epoch));
+    if (!run_to_symbol(rig, checks, traffic, again + 40)) return;
+    compare_paths(rig, checks, traffic, setup, setup.play);
+}
+
+CaseRegistration control_reset_case({"top_control_reset_write", "DR-5, clk_ctl reset during a table write", true,
+                                     control_reset_write});
+
+// Sample reset in mid-traffic
+void sample_reset_traffic(Checks& checks, const RunOptions&) {
+    Rig rig(BenchConfig{});
+    Bench& bench = rig.bench;
+    Traffic traffic(rig);
+    Setup setup;
+    if (!set_up_traffic(rig, checks, traffic, setup)) return;
+
+    const uint16_t epoch = traffic.epoch();
+    for (int path = 0; path < 2; ++path)
+        for (int carrier = 0; carrier < 8; ++carrier) traffic.send(traffic.block(path, carrier, setup.play, 60, epoch));
+    if (!run_to_symbol(rig, checks, traffic, setup.play + 20)) return;
+    compare_paths(rig, checks, traffic, setup, setup.play);
+
+    // Reset and first access
+    for (DacModel& dac : bench.dac) dac.keep_words = true;
+    const auto held = must_write(rig, checks, registers::reset_hold, registers::hold_sample);
+    const Time reset_at = bench.now();
+    bench.run_for(microseconds(3));
+    checks.expect(held && dac_quiet(bench, reset_at, bench.now()), "DACs at zero with the frame pin low in the reset");
+    for (DacModel& dac : bench.dac) dac.keep_words = false;
+    const auto answers = rig.host.transact({{command_write, registers::reset_hold, 0, 0},
+                                            {command_read, registers::epoch_register, 0, 0},
+                                            {command_read, bank_register(0, registers::bank_status), 0, 0}});
+    checks.expect(answers && (*answers)[1].data == static_cast<uint32_t>(epoch + 1) &&
+                      ((*answers)[2].data & registers::bank_active) == static_cast<uint32_t>(setup.active[0]),
+                  "new epoch and the live bank right after the release",
+                  answers ? std::to_string((*answers)[1].data) + ", " + hex((*answers)[2].data) : "no answer");
+
+    // Carriers again, one block of the old epoch
+    must_write(rig, checks, registers::observation_register, 2);
+    if (!enable_transmit(rig, checks) || !traffic.drain_log(checks)) return;
+    for (int path = 0; path < 2; ++path)
+        for (int carrier = 0; carrier < 8; ++carrier)
+            if (!traffic.configure(checks, path, carrier, carrier_frequency(path, carrier), unity_gain) ||
+                !traffic.drain_log(checks))
+                return;
+    const uint32_t play = (traffic.symbol_count() / slot_symbols + 2) * slot_symbols;
+    traffic.send(traffic.block(0, 5, play, 16, epoch));
+    checks.expect(traffic.blocks().back().verdict == flagtail::BlockVerdict::OldEpoch, "block of the old epoch sent");
+    for (int path = 0; path < 2; ++path)
+        for (int carrier = 0; carrier < 8; ++carrier)
+            if (path != 0 || carrier != 5) traffic.send(traffic.block(path, carrier, play, 16, traffic.epoch()));
+    if (!run_to_symbol(rig, checks, traffic, play + 40)) return;
+    compare_paths(rig, checks, traffic, setup, play);
+}
+
+CaseRegistration sample_reset_traffic_case({"top_sample_reset_traffic", "reset of clk_sample alone in mid-traffic",
+                                            true, sample_reset_traffic});
+
+// Event log after the board reset
+void event_log_startup(Checks& checks, const RunOptions&) {
+    Rig rig(BenchConfig{});
+    Traffic traffic(rig);
+    if (!bring_up(rig, checks)) return;
+    rig.bench.run_for(microseconds(20));
+    const auto status = must_read(rig, checks, registers::events_base + 0x10);
+    checks.expect(status && !(status->data & 2), "no log overflow after the board reset",
+                  status ? hex(status->data) : "");
+    if (!traffic.drain_log(checks)) return;
+    int loaded = 0;
+    for (const LogRecord& record : traffic.records()) loaded += record.count == 0 && (record.kind == 2 || record.kind == 3);
+    checks.expect(loaded == 4, "four bank records at count 0", std::to_string(loaded));
+    const auto epoch = must_read(rig, checks, registers::epoch_register);
+    checks.expect(epoch && epoch->data == traffic.epoch(), "sample_epoch register equals the epoch in use",
+                  epoch ? std::to_string(epoch->data) + " against " + std::to_string(traffic.epoch()) : "");
+}
+
+CaseRegistration event_log_case({"top_event_log_startup", "event log after the board reset", true,
+                                 event_log_startup});
+
+// Peak-cancellation registers
+void cfr_registers(Checks& checks, const RunOptions&) {
+    Rig rig(BenchConfig{});
+    Traffic traffic(rig);
+    Setup setup;
+    if (!set_up_traffic(rig, checks, traffic, setup)) return;
+
+    const uint16_t epoch = traffic.epoch();
+    for (int path = 0; path < 2; ++path) {
+        must_write(rig, checks, registers::path_base[path] + registers::cfr_threshold, 36000 + 4000 * path);
+        for (int carrier = 0; carrier < 8; ++carrier) traffic.send(traffic.block(path, carrier, setup.play, 24, epoch));
+    }
+    if (!traffic.drain_log(checks) || !run_to_symbol(rig, checks, traffic, setup.play + 48)) return;
+    compare_paths(rig, checks, traffic, setup, setup.play);
+
+    for (int path = 0; path < 2; ++path) {
+        const uint32_t base = registers::path_base[path];
+        const auto config = must_read(rig, checks, base + registers::cfr_config);
+        const auto peaks = must_read(rig, checks, base + registers::cfr_peaks);
+        const auto threshold = must_read(rig, checks, base + registers::cfr_threshold);
+        const std::string label = " of path " + std::to_string(path);
+        checks.expect(config && config->status == status_done && (config->data & 0x7FF) == pulse_length &&
+                          ((config->data >> 16) & 0xF) == 4,
+                      "cfr_config" + label, config ? hex(config->data) : "");
+        checks.expect(threshold && threshold->data == static_cast<uint32_t>(36000 + 4000 * path),
+                      "cfr_threshold" + label, threshold ? std::to_string(threshold->data) : "");
+        checks.expect(traffic.model_peaks()[path] > 0 && peaks && peaks->data == traffic.model_peaks()[path],
+                      "cfr_peaks" + label + " as in the model",
+                      (peaks ? std::to_string(peaks->data) : std::string("unread")) + " against " +
+                          std::to_string(traffic.model_peaks()[path]));
+    }
+}
+
+CaseRegistration cfr_registers_case({"top_cfr_registers", "peak-cancellation registers during traffic", false,
+                                     cfr_registers});
 
 }  // namespace
 

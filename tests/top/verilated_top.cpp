@@ -16,8 +16,12 @@
 
 namespace tb {
 
+// Registers and memories start random unless TB_RAND_RESET says otherwise
 VerilatedTop::VerilatedTop() : context_(std::make_unique<VerilatedContext>()) {
-    context_->randReset(2);
+    const char* mode = std::getenv("TB_RAND_RESET");
+    context_->randReset(mode ? std::atoi(mode) : 2);
+    const char* seed = std::getenv("TB_SEED");
+    if (seed) context_->randSeed(std::atoi(seed));
     top_ = std::make_unique<Vflagtail_top>(context_.get(), "flagtail_top");
 }
 
@@ -27,7 +31,7 @@ void VerilatedTop::close() {
     if (!top_) return;
     top_->final();
 #if VM_COVERAGE
-    // One file per design instance, merged by the make target
+    // One file per instance
     static int instance = 0;
     const char* directory = std::getenv("TB_COVERAGE_DIR");
     if (directory)
@@ -36,7 +40,7 @@ void VerilatedTop::close() {
     top_.reset();
 }
 
-// Signal names follow the clock and timebase sections of the interface
+// Probed signals
 Probe VerilatedTop::probe() const {
     Probe probe;
     probe.valid = true;

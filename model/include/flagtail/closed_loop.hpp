@@ -26,12 +26,15 @@ struct ClosedLoopConfig {
     uint64_t    block_interval = 60000;       // samples from block to block (1.5 ms)
     int         warm_up = 1280;               // samples simulated before a capture
     int         image_captures = 32;          // captures per gain and image estimate
+    int         correlator_stride = 0;        // 0: every sample at 3 taps, every second at 4
     uint32_t    seed = 1;
     double      target_ratio = 0.85;          // linearized gain over the uncorrected gain
     bool        adapt = true;
     double      drive_scale = 1.0;            // analog drive, for runs without predistortion
     bool        ideal_observation = false;    // diagnostic: y taken from the amplifier directly
     bool        indirect = false;             // diagnostic: indirect learning instead of direct
+    bool        realign = true;               // re-estimate alignment after a crossing restart
+    int         refine_after = 4;             // block before which delay and image are fitted again
     ObservationChannelSettings channel;
     dsp_adaptation_settings    adaptation = default_adaptation();
 
@@ -82,6 +85,14 @@ public:
     // Carrier set change on both paths at the next sample
     void change_carriers(const std::string& name);
 
+    // Fine delay and image fitted again with the current tables
+    bool refine(int path);
+
+    // Restart of the observation crossing that comes up shift words later
+    // (or earlier, if negative): the alignment of both paths is lost, and a
+    // bank pending confirmation is rolled back
+    void restart_crossing(int shift);
+
     // Long run of one path; with a prefix, dumps u, amplifier output and symbols
     Evaluation evaluate(int path, uint64_t samples, const std::string& prefix);
 
@@ -97,6 +108,7 @@ private:
     struct Window {
         std::vector<Complex> output;
         std::vector<Complex> reference;
+        std::vector<size_t>  starts;     // first sample of every capture
         double nmse_db(double* delay = nullptr) const;
         double output_power() const;
     };
@@ -123,6 +135,8 @@ private:
     Sample                                             corrected_;
     std::vector<Complex>                               amplified_history_;
     std::array<int, kPaths>                            indirect_bank_{};
+    std::array<bool, kPaths>                           aligned_{};
+
 };
 
 }  // namespace flagtail

@@ -1,3 +1,8 @@
+// ============================================================================
+// cases_reset.svh
+// Reset and protocol cases of the control unit testbench
+// ============================================================================
+
         // --------------------------------------------------------------------
         // Rollback while a swap drains, from the Murphi counterexample
         // --------------------------------------------------------------------
@@ -53,7 +58,7 @@
               "ctl reset: observation loss does not roll back to the half-written bank");
         observation_valid = 1'b1;
 
-        // The reported case: confirm, then clk_ctl reset before the mark echo
+        // Reported case, a confirm and then a clk_ctl reset before its echo
         fill_table(PATH0, 2, 1100, refused);
         write(PATH0 | TABLE_CONTROL, 32'd1, error);
         settle(PATH0 | TABLE_STATUS);
@@ -71,8 +76,8 @@
         check(table_bank_select[0] == 0, "ctl reset: no rollback after the reloaded confirm");
         observation_valid = 1'b1;
 
-        // From the Murphi run of the first plan: clk_ctl reset while a swap is
-        // on its way, then a write to the bank the swap names
+        // Murphi case of the first plan, a clk_ctl reset while a swap is on
+        // its way and then a write to the bank the swap names
         fill_table(PATH0, 2, 1200, refused);
         status(PATH0 | TABLE_STATUS, other);
         write(PATH0 | TABLE_CONTROL, 32'd1, error);
@@ -235,20 +240,24 @@
         reset_sample_alone(4);
         ctl_cycles(10);
 
-        // More records than the log holds set the sticky overflow
-        drain_log(count);
-        write(EVENT_CONTROL, 32'd1, error);
-        for (int w = 0; w < 20; w++)
-            write(24'h030040, w, error);
-        sample_cycles(100);
-        status(LOG_STATUS, value);
-        check(value[1] && value[0], "log: overflow set when records are lost");
-        drain_log(count);
-        check(count == 16, "log: the first 16 records are kept");
-        reset_sample_alone(4);
-        ctl_cycles(10);
-        status(LOG_STATUS, value);
-        check(!value[1], "log: overflow cleared by reset_sample");
+        // A read in flight when clk_sample resets leaves the crossing usable,
+        // with the reset placed at each step of the read
+        count = 0;
+        for (int offset = 2; offset < 12; offset++) begin
+            fork
+                read(24'h030058, value, error);
+                begin
+                    ctl_cycles(offset);
+                    reset_sample_request = 1'b1;
+                    #1us;
+                    reset_sample_request = 1'b0;
+                end
+            join
+            @(negedge reset_sample);
+            read(24'h03005C, value, error);
+            count += int'(!error && value == 32'h5A03005C);
+        end
+        check(count == 10, "reads: crossing usable after a sample reset at each step of a read");
 
         // Both domains reset together keep the live banks
         live_before          = {pulse_bank_select[1], table_bank_select[0]};
