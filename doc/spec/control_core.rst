@@ -48,9 +48,10 @@ ALU, ``LUI``, ``AUIPC``, counter read, store  1
 ``JAL``, backward branch taken                2
 Forward branch taken, backward not taken      3
 ``JALR``                                      3
-Load from block RAM                           1, plus 1 if the next instruction
-                                              uses the loaded register
-``MUL``, ``MULH``, ``MULHSU``, ``MULHU``      4
+Load from block RAM                           1, plus 2 if the next instruction
+                                              uses the loaded register, or 1 if
+                                              the one after it does
+``MUL``, ``MULH``, ``MULHSU``, ``MULHU``      2
 ``DIV``, ``DIVU``, ``REM``, ``REMU``          35
 Local register access                         2
 Load or store on the register bus             2 plus the cycles from the request
@@ -58,15 +59,17 @@ Load or store on the register bus             2 plus the cycles from the request
                                               the register bus of this design
 ============================================  ======================================
 
-An instruction that uses a value loaded from block RAM by the instruction
-before it waits one cycle in execute and takes the value from write-back.
-Every other result is forwarded from write-back without a wait. The
-forwarding selects and the wait are decided in decode and held in flip-flops.
+A value loaded from block RAM is aligned in write-back and held in a
+register for one more cycle, and only that register feeds the operands. An
+instruction that uses it waits in execute until it is there. Every other
+result is forwarded from write-back without a wait. The forwarding selects
+and the waits are decided in decode and held in flip-flops.
 
 The multiplier forms the 64-bit product of two 33-bit operands, sign- or
 zero-extended as the instruction requires, from four 17 by 17 signed products
 in MULT18X18D blocks. Each operand is split into a signed upper part of 17
-bits and an unsigned lower part of 16 bits. The divider is a radix-2
+bits and an unsigned lower part of 16 bits. The products are registered at
+the multiplier outputs in the first cycle and summed in the second. The divider is a radix-2
 restoring divider of 32 steps on magnitudes, with the signs applied after.
 
 Instruction set
@@ -219,12 +222,22 @@ Firmware
 
 The firmware is built from committed sources by ``make core-firmware`` with
 Debian's ``gcc-riscv64-unknown-elf`` and ``picolibc-riscv64-unknown-elf``,
-for ``rv32im`` and the ``ilp32`` ABI. Double arithmetic is the soft float of
-libgcc, with ``-ffp-contract=off`` and without fast-math, the same
-restrictions as the host build of the model. The start-up code sets the
+for ``rv32im`` and the ``ilp32`` ABI at ``-O3``. Double arithmetic is the
+soft float of libgcc, with ``-ffp-contract=off`` and without fast-math, the
+same restrictions as the host build of the model. The start-up code sets the
 stack and global pointers, copies initialized data from the instruction
 memory, clears the zeroed data and calls ``main``. ``main`` returns to an
 ``EBREAK``, which halts the core with cause 1.
+
+The double multiply of libgcc takes 237 cycles on the core, and the solve
+makes more multiplications than any other operation. The firmware therefore
+links ``firmware/runtime/double_multiply.c`` with ``--wrap=__muldf3``. It
+forms the product of two normal numbers with a normal result from four 32 by
+32 products and rounds it to nearest, ties to even, in 111 cycles. Every
+other case (zero, subnormal, infinity, NaN, overflow and underflow) goes to
+the libgcc routine, so every product is the correctly rounded IEEE product.
+Addition (111 cycles), division (528 cycles), square root and the
+conversions are those of libgcc.
 
 The linker script places code and constants in the instruction memory and
 the working data in the data memory, with the stack at its top. Tables that
@@ -235,7 +248,7 @@ sizes of the replay firmware are listed below.
 ==============================  ============  ===================================
 Item                            Bytes         Memory
 ==============================  ============  ===================================
-Code and constants              22,472        instruction
+Code and constants              24,680        instruction
 Address ROM and magnitudes      3,072         instruction
 Correlator sums                 3,720         data
 Solver matrix                   6,400         data
@@ -267,22 +280,29 @@ The predistorter address of a sample is taken from a ROM that the firmware
 builds at start-up with ``lut_rom_entry``, because each call of
 ``lut_address`` takes an integer square root. The ROM gives the same entry
 as ``lut_address`` for every input, which the case generator checks over the
-whole capture.
+whole capture. The peak check asks for each sample once per tap, so the last
+64 results are kept by sample value.
 
 The step times of block 2 of the closed loop are listed below, from
-``runs/core-unit``. The block must finish within 5 million cycles, or
-100 ms.
+``runs/core-unit``, at three taps and at four. The block and its table
+write must finish within 5 million cycles, or 100 ms.
 
-===================================  ============  ========
-Step                                 Cycles        Time
-===================================  ============  ========
-Adaptation block, whole              3,575,760     71.5 ms
-Solve alone                          1,766,333     35.3 ms
-Table expansion alone                157,545       3.2 ms
-Peak check alone                     1,670,140     33.4 ms
-Table write of 3 taps over the bus   12,507        0.3 ms
-Start-up tables, once after reset    4,686,903     93.7 ms
-===================================  ============  ========
+===================================  ============  ============
+Step                                 3 taps        4 taps
+===================================  ============  ============
+Adaptation block, whole              2,487,351     3,977,981
+Solve alone                          1,032,945     2,196,476
+Table expansion alone                82,772        108,798
+Peak check alone                     1,394,690     1,661,522
+Table write over the bus             13,222        17,689
+Block and table write                2,500,573     3,995,670
+Start-up tables, once after reset    4,666,370     4,666,370
+===================================  ============  ============
+
+The block and its table write take 50.0 ms at three taps and 79.9 ms at
+four. At three taps the peak check takes longer than the solve, because it
+reads the capture once per tap through the bus window and takes an integer
+square root for every entry of every tap.
 
 The production loop, which reads the sums from the correlator and writes the
 gain table window and the swap request of a transmit path, is not written
@@ -328,6 +348,12 @@ width in the data memory and word accesses on the bus, with corner values in
 the registers. Each ends by storing its registers and its data words on the
 bus, and those 2048 bytes must equal the interpreter's.
 
+``make core-double`` compares 20 million products of the firmware multiply,
+built for the host, with the host's IEEE multiply. A quarter of the operands
+have any bit pattern, a quarter have exponents near the ends of the range,
+and half have significands of few or many set bits, whose products often
+fall on or near a tie.
+
 ``make core-bus`` runs the same testbench with the wrapper behind
 ``register_bus`` of the control unit, the core as master 0 and its control
 block as slave 0. ``make core-mutants`` plants eleven faults in copies of the RTL and requires
@@ -338,8 +364,9 @@ the illegal all-zero word. ``make core-adaptation`` runs the replay
 firmware on each case in ``tests/cases/core_adaptation`` and compares its
 2240 result words with ``replay_host``, the host build of the same C. The
 cases are blocks 0 and 2 of path 0 of the closed-loop model with its default
-settings, written by ``dump_block``, which also checks that each case read
-back gives the model's own result. The figures are recorded in
+settings at three taps and block 2 at four taps, written by ``dump_block``,
+which also checks that each case read back gives the model's own result. The
+same run checks the budget of each block. The figures are recorded in
 ``runs/core-unit``.
 
 Timing and resources
