@@ -88,6 +88,25 @@ comparison to the pop of the timed queue and its Gray pointer, 9.25 ns on
 seed 2, which leaves 1.3% over the out-of-context target. The clk_ctl path
 runs from the event time of the owner through the horizon subtraction.
 
+## Other checks on this branch
+
+`make lint` is clean in both builds. `make model` still gives the expected
+verdict on all nine Murphi models, and the bank protocol is unchanged,
+because a pulse confirm issued as soon as the swap drains is one of the
+confirms the message model already allows. `make tb-top` (built with
+`TB_JOBS=2`) ends with `15 passed, 0 failed`.
+
+A change of `carrier_settings` with a staging set and a set frozen from the
+boundary tick to `carrier_taken` was tried outside the repository against
+`tb_carrier_settings` with three added checks. It passed, and the present
+RTL failed the added checks:
+
+```
+window: set changed under the latch 0bbb0000
+window: commit B lost, pending 00000000 freq 0bbb0000
+FATAL: tb_old.sv:113: tb_carrier_settings FAILED with 3 errors
+```
+
 ## Not done or not checked
 
 - `rtl/transmit/carrier_settings.sv` still has no staging set, so the
