@@ -122,13 +122,14 @@ module event_registers (
 
     // Each master has its own event time, so that neither can stage a write
     // or a swap at a count that the other has set.
-    logic [1:0][47:0] master_time;
+    logic [1:0][31:0] master_time_low;
+    logic [1:0][15:0] master_time_high;
     logic [1:0]       master_asap;
     logic [1:0]       master_stale;
     logic [5:0]       word;
     logic             taken;
 
-    assign event_time     = master_time[request_master];
+    assign event_time     = {master_time_high[request_master], master_time_low[request_master]};
     assign event_asap     = master_asap[request_master];
     assign event_stale    = master_stale[request_master];
     assign word           = request_address[7:2];
@@ -152,11 +153,12 @@ module event_registers (
 
     always_ff @(posedge clk_ctl) begin
         if (reset_ctl) begin
-            master_time    <= '0;
-            master_asap    <= 2'b11;
-            response_valid <= 1'b0;
-            response_data  <= '0;
-            response_error <= 1'b0;
+            master_time_low  <= '0;
+            master_time_high <= '0;
+            master_asap      <= 2'b11;
+            response_valid   <= 1'b0;
+            response_data    <= '0;
+            response_error   <= 1'b0;
         end else begin
             response_valid <= taken;
             response_data  <= '0;
@@ -165,9 +167,9 @@ module event_registers (
             if (taken) begin
                 if (request_write) begin
                     case (word)
-                        6'h00: master_time[request_master][31:0]  <= request_data;
-                        6'h01: master_time[request_master][47:32] <= request_data[15:0];
-                        6'h02: master_asap[request_master]        <= request_data[0];
+                        6'h00: master_time_low[request_master]  <= request_data;
+                        6'h01: master_time_high[request_master] <= request_data[15:0];
+                        6'h02: master_asap[request_master]      <= request_data[0];
                         6'h03, 6'h04, 6'h0D: ;
                         default: response_error <= 1'b1;
                     endcase
