@@ -260,14 +260,14 @@ module path_registers #(
         RESPOND
     } block_state_t;
 
-    block_state_t  state;
-    region_t       held_region;
-    logic          held_write;
-    logic [15:0]   held_offset;
-    logic [31:0]   held_data;
-    logic [31:0]   read_data;
-    logic          error;
-    logic [9:0]    timer;
+    block_state_t     state;
+    region_t          held_region;
+    logic             held_write;
+    logic [15:0]      held_offset;
+    logic [31:0]      held_data;
+    logic [31:0]      read_data;
+    logic             error;
+    logic [9:0]       timer;
     logic [1:0][17:0] pulse_i_held;
     logic [1:0][17:0] table_i_held;
     logic [TABLE_READ_LATENCY:0] read_pipe;

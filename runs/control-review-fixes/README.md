@@ -118,3 +118,9 @@ FATAL: tb_old.sv:113: tb_carrier_settings FAILED with 3 errors
   timebase RTL and was not simulated. No bench starts the timebase near the
   `symbol_count` wrap.
 - Seeds 3 and 4 were not run.
+- `make xcheck-top` ends with `tb_top_reset FAILED` because `dac0_data` or
+  `dac1_data` is unknown 20 us after reset, on this branch and on the base
+  commit alike, with no unknown control output. The target still exits 0,
+  because its `vvp` runs inside a `grep` pipeline. The first Icarus build
+  of this branch stopped on a part-select of a variably indexed packed
+  event time, which the split into low and high words removed.
