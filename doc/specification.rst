@@ -42,3 +42,5 @@ description.
 .. include:: spec/ethernet.rst
 .. include:: spec/register_bus.rst
 .. include:: spec/bank_protocol.rst
+.. include:: spec/control_core.rst
+.. include:: spec/verification.rst

@@ -164,6 +164,12 @@ written. An entry is written when its Q word is written, with the I word
 written last before it by the same master. A read returns the inactive bank two ``clk_ctl``
 cycles after the request, and is refused while the pair is not settled.
 
+Table addresses are uniform in the input magnitude, 512 input LSBs per
+entry. The representative magnitude of each entry, which the table
+expansion must use, is given by ``lut_magnitude`` in
+``firmware/dsp/lut_address.h``. Entries of a bank that has never been
+written read as zero after configuration.
+
 Both windows accept a write only while ``bank_status`` shows it writable,
 which excludes the active bank, the bank a swap is pending to, the last good
 bank before the new one is confirmed, and the old bank until the confirm has
