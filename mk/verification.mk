@@ -76,6 +76,7 @@ tb-top-full: $(TB_BUILD)/design/tb_top
 # Line coverage of the RTL over every case, against the release floor of 90%.
 # The cases may fail here; only the coverage decides.
 TB_COVERAGE := $(TB_BUILD)/coverage
+PYTHON      ?= python3
 
 $(TB_COVERAGE)/tb_top: $(TB_SOURCES) $(TB_HEADERS) $(shell find rtl -name '*.sv' 2>/dev/null) tb-model
 	@test -f rtl/top/flagtail_top.sv || { echo "rtl/top/flagtail_top.sv missing"; exit 1; }
@@ -90,7 +91,7 @@ tb-top-coverage: $(TB_COVERAGE)/tb_top
 	verilator_coverage --write $(TB_COVERAGE)/merged.dat $(TB_COVERAGE)/data/*.dat
 	verilator_coverage --annotate $(TB_COVERAGE)/annotated --annotate-min 1 $(TB_COVERAGE)/merged.dat \
 	    > $(TB_COVERAGE)/summary.txt
-	python3 $(TB_DIR)/coverage_summary.py $(TB_COVERAGE)/annotated $(TB_COVERAGE)/summary.txt 90 \
+	$(PYTHON) $(TB_DIR)/coverage_summary.py $(TB_COVERAGE)/annotated $(TB_COVERAGE)/summary.txt 90 \
 	    $(TB_COVERAGE)/merged.dat rtl
 
 # Faults planted in the reference must fail the traffic cases against the design
