@@ -248,18 +248,20 @@ sizes of the replay firmware are listed below.
 ==============================  ============  ===================================
 Item                            Bytes         Memory
 ==============================  ============  ===================================
-Code and constants              24,680        instruction
+Code and constants              25,344        instruction
 Address ROM and magnitudes      3,072         instruction
 Correlator sums                 3,720         data
 Solver matrix                   6,400         data
 Table of one bank               8,208         data
 Power table                     5,120         data
 Adaptation state and others     816           data
+Address cache                   768           data
 Stack, deepest call chain       about 3,000   data
 ==============================  ============  ===================================
 
 The adaptation block of ``firmware/dsp`` keeps its matrix, its table and its
-power table in memory, which makes 24.3 KB of static data. That does not fit
+power table in memory, which makes 24.3 KB of static data, and the firmware
+adds 768 bytes. That does not fit
 in 16 KB of data memory, and the code does not fit in 16 KB either, so both
 memories are 32 KB. This takes 32 DP16KD blocks instead of the 16 of the
 resource estimate.
@@ -280,8 +282,8 @@ The predistorter address of a sample is taken from a ROM that the firmware
 builds at start-up with ``lut_rom_entry``, because each call of
 ``lut_address`` takes an integer square root. The ROM gives the same entry
 as ``lut_address`` for every input, which the case generator checks over the
-whole capture. The peak check asks for each sample once per tap, so the last
-64 results are kept by sample value.
+whole capture. The last 64 results are kept by sample value, because a peak
+check may ask for one sample once per tap.
 
 The step times of block 2 of the closed loop are listed below, from
 ``runs/core-unit``, at three taps and at four. The block and its table
@@ -290,19 +292,17 @@ write must finish within 5 million cycles, or 100 ms.
 ===================================  ============  ============
 Step                                 3 taps        4 taps
 ===================================  ============  ============
-Adaptation block, whole              2,487,351     3,977,981
-Solve alone                          1,032,945     2,196,476
+Adaptation block, whole              1,550,968     2,686,207
+Solve alone                          942,098       1,957,412
 Table expansion alone                82,772        108,798
-Peak check alone                     1,394,690     1,661,522
-Table write over the bus             13,222        17,689
-Block and table write                2,500,573     3,995,670
+Peak check alone                     513,037       607,947
+Table write over the bus             13,287        17,698
+Block and table write                1,564,255     2,703,905
 Start-up tables, once after reset    4,666,370     4,666,370
 ===================================  ============  ============
 
-The block and its table write take 50.0 ms at three taps and 79.9 ms at
-four. At three taps the peak check takes longer than the solve, because it
-reads the capture once per tap through the bus window and takes an integer
-square root for every entry of every tap.
+The block and its table write take 31.3 ms at three taps and 54.1 ms at
+four.
 
 The production loop, which reads the sums from the correlator and writes the
 gain table window and the swap request of a transmit path, is not written

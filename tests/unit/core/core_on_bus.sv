@@ -41,6 +41,9 @@ module core_on_bus (
     logic              slave_request_write;
     logic [23:0]       slave_request_address;
     logic [31:0]       slave_request_data;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic              slave_request_master;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic [1:0]        slave_response_valid;
     logic [1:0][31:0]  slave_response_data;
     logic [1:0]        slave_response_error;
@@ -113,6 +116,7 @@ module core_on_bus (
         .slave_request_write    (slave_request_write),
         .slave_request_address  (slave_request_address),
         .slave_request_data     (slave_request_data),
+        .slave_request_master   (slave_request_master),
         .slave_response_valid   (slave_response_valid),
         .slave_response_data    (slave_response_data),
         .slave_response_error   (slave_response_error),

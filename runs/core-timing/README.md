@@ -60,9 +60,10 @@ only committed with the load register.
 | 3a08542 |     4 |  69.23 MHz |  73.47 MHz |    3,214,808 |
 
 The block cycles of 3a08542 also include the firmware built at `-O3` instead
-of `-O2`. The firmware multiply of commit 40168d4 and the kept table
-addresses of cbdff92 change no RTL and bring the block to 2,487,351 cycles,
-as recorded in `runs/core-unit`.
+of `-O2`. The firmware multiply of commit 40168d4, the kept table
+addresses of cbdff92 and the shared code merged from main in 742e467 change
+no RTL, and bring the block to 1,550,968 cycles, as recorded in
+`runs/core-unit`.
 
 ## Result at 3a08542
 
@@ -95,7 +96,7 @@ against the estimate of the requirements.
 | MULT18X18D   |    4 |        4 |
 
 The block RAMs are twice the estimate because both memories are 32 KB. The
-firmware needs 24.2 KB of code and 24.3 KB of static data, as recorded in
+firmware needs 25.3 KB of code and 24.4 KB of static data, as recorded in
 `runs/core-unit`. The logic is 9% over its estimate.
 
 ## Not checked

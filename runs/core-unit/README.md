@@ -9,8 +9,9 @@ faults were planted in copies of the RTL (`make core-mutants`). The firmware was
 `gcc-riscv64-unknown-elf` 14.2.0 and `picolibc-riscv64-unknown-elf` 1.8.10,
 for `rv32im` and `ilp32`, with `-O3 -ffp-contract=off -fno-fast-math`. The
 figures are from commit 3a08542 and later, whose pipeline is the one timed
-in `runs/core-timing`. The block times are from commit cbdff92, which adds
-the firmware multiply and keeps recent table addresses.
+in `runs/core-timing`. The block times are from commit 742e467, the merge
+of main, whose shared solver and peak check are faster than those of the
+first runs.
 
 ## Instruction tests
 
@@ -65,7 +66,8 @@ either. The static data of `firmware/dsp` is as follows:
 | total                         | 24,264 |
 
 The code with soft double from libgcc is 22,472 bytes at `-O2`, 24,184 at
-`-O3` and 24,680 with the firmware multiply. Both memories were made 32 KB, which uses 32 DP16KD. The address
+`-O3`, 24,680 with the firmware multiply and 25,344 after the merge of
+main. Both memories were made 32 KB, which uses 32 DP16KD. The address
 ROM and the entry magnitudes, 3,072 bytes built at start-up, were moved into
 the instruction memory, which leaves 8.3 KB of the data memory for the
 stack. The deepest call chain uses about 3 KB by `-fstack-usage`.
@@ -90,12 +92,12 @@ to four cycles after taking a request, with 10% of cycles not ready.
 | Step                        | block_0, 3 taps | block_2, 3 taps | block_2, 4 taps |
 |-----------------------------|----------------:|----------------:|----------------:|
 | start-up tables, once       |       4,666,370 |       4,666,370 |       4,666,370 |
-| adaptation block            |       2,524,791 |       2,487,351 |       3,977,981 |
-| solve alone                 |       1,033,789 |       1,032,945 |       2,196,476 |
+| adaptation block            |       1,547,232 |       1,550,968 |       2,686,207 |
+| solve alone                 |         942,351 |         942,098 |       1,957,412 |
 | expansion alone             |          88,363 |          82,772 |         108,798 |
-| peak check alone            |       1,398,633 |       1,394,690 |       1,661,522 |
-| table write over the bus    |          13,164 |          13,222 |          17,689 |
-| block and table write       |       2,537,955 |       2,500,573 |       3,995,670 |
+| peak check alone            |         512,741 |         513,037 |         607,947 |
+| table write over the bus    |          13,273 |          13,287 |          17,698 |
+| block and table write       |       1,560,505 |       1,564,255 |       2,703,905 |
 
 ## Four-tap block budget
 
@@ -138,31 +140,33 @@ table below gives the four-tap block after each change.
 | loaded values from a register (3a08542)     |             5,514,039 |
 | firmware multiply (40168d4)                 |             4,227,533 |
 | table addresses kept by sample (cbdff92)    |             3,977,981 |
+| shared solver and peak check of main        |             2,686,207 |
 
-The four-tap block and its table write now take 79.9 ms, and all three
-cases run in CI. Every result word still equals the host's. An addition
+The last row is the merge of main (742e467), whose `dsp_solve` forms the
+weighted row of L once and whose peak check bounds the gains without a
+square root and addresses each sample once. The four-tap block and its table
+write now take 54.1 ms, and all three cases run in CI. Every result word still equals the host's. An addition
 written the same way was not faster than that of libgcc, with the four-tap
 solve at 2,272,818 cycles against 2,196,476, and was not kept.
 
 The 100 ms of the budget are for the firmware alone here. The adaptation
 specification adds 0.8 ms of capture and 31.9 ms of correlation at four
-taps, which with 79.9 ms makes 112.6 ms, and 0.8 ms and 18.8 ms at three
-taps, which make 69.6 ms.
+taps, which with 54.1 ms makes 86.8 ms, and 0.8 ms and 18.8 ms at three
+taps, which with 31.3 ms make 50.9 ms.
 
 ## Behind the register bus
 
 `make core-bus` puts the wrapper behind `register_bus` of the control unit,
 as master 0 with its control block as slave 0 at `0x050000`, and the
 testbench's host as master 1. Every program run there passes, and so does
-block 2, whose block took 2,681,122 cycles with the bus's own wait states
-before the table addresses were kept.
+block 2, whose block takes 1,571,326 cycles with the bus's own wait states.
 The first run fails because the bus takes a request while `reset_ctl` is
 asserted, which the interface forbids:
 
 ```
 FAIL bus/reset-offer: block request taken during reset_ctl (cycle 1)
 ...
-PASS block_2/on-bus (10150704 cycles)
+PASS block_2/on-bus (7895896 cycles)
 core-bus: 10 passed, 1 failed
 ```
 
