@@ -261,10 +261,9 @@ Stack, deepest call chain       about 3,000   data
 
 The adaptation block of ``firmware/dsp`` keeps its matrix, its table and its
 power table in memory, which makes 24.3 KB of static data, and the firmware
-adds 768 bytes. That does not fit
-in 16 KB of data memory, and the code does not fit in 16 KB either, so both
-memories are 32 KB. This takes 32 DP16KD blocks instead of the 16 of the
-resource estimate.
+adds 768 bytes. That does not fit in 16 KB of data memory, and the code does
+not fit in 16 KB either, so both memories are 32 KB. This takes 32 DP16KD
+blocks instead of the 16 of the resource estimate.
 
 Adaptation block
 ----------------
