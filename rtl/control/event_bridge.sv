@@ -275,8 +275,11 @@ module event_bridge #(
     assign timed_due = timed_head_valid && sample_strobe && !elapsed[47];
     assign asap_due  = asap_head_valid && sample_strobe && !timed_due;
     assign due       = timed_due || asap_due;
-    assign timed_pop = timed_valid && timed_alive[3] && ctl_alive[3] && (!timed_head_valid || timed_due);
-    assign asap_pop  = asap_valid && ctl_alive[3] && (!asap_head_valid || asap_due);
+    // A head is refilled in the cycle after it is applied, which keeps the
+    // count comparison off the queue pointers and still fills it before the
+    // next strobe.
+    assign timed_pop = timed_valid && timed_alive[3] && ctl_alive[3] && !timed_head_valid;
+    assign asap_pop  = asap_valid && ctl_alive[3] && !asap_head_valid;
 
     assign {head_kind, head_path, head_address, head_data} = timed_due ? timed_fields : asap_head;
 
