@@ -59,34 +59,46 @@ scheduler, because the line it changed is gone.
 ## Out of context
 
 `make control-timing` with seeds 1 and 2, at 66.7 MHz for `clk_ctl` and
-106.7 MHz for `clk_sample`:
+106.7 MHz for `clk_sample`. The first runs after the fixes passed, but after
+the event time was split into words (the same logic) seed 2 missed:
 
 ```
-Info: Max frequency for clock 'clk_sample': 108.11 MHz (PASS at 106.70 MHz)
-Info: Max frequency for clock    'clk_ctl': 88.53 MHz (PASS at 66.70 MHz)
-Info: Max delay posedge clk_ctl    -> posedge clk_sample: 1.64 ns
-Info: Max delay posedge clk_sample -> posedge clk_ctl   : 1.89 ns
+ERROR: Max frequency for clock 'clk_sample': 105.33 MHz (FAIL at 106.70 MHz)
 ```
 
-The table compares the run of `runs/control-timing` with this one.
+The path ran from the timed head through the 48-bit count comparison to the
+pop of the timed queue, its read pointer increment and Gray code. Each head
+is now refilled in the cycle after it is applied instead of the same cycle.
+A strobe comes only every second cycle, so the next write is still in the
+head by the next strobe, and the 118 checks pass unchanged. The final runs:
+
+```
+seed 1: Max frequency for clock 'clk_sample': 109.54 MHz (PASS at 106.70 MHz)
+seed 1: Max frequency for clock    'clk_ctl': 80.26 MHz (PASS at 66.70 MHz)
+seed 2: Max frequency for clock 'clk_sample': 121.49 MHz (PASS at 106.70 MHz)
+seed 2: Max frequency for clock    'clk_ctl': 80.83 MHz (PASS at 66.70 MHz)
+```
+
+The table compares the last run of `runs/control-timing` with the final
+run.
 
 | Figure                     | Before        | After         |
 |----------------------------|--------------:|--------------:|
-| clk_sample, seed 1         | 122.28 MHz    | 112.47 MHz    |
-| clk_sample, seed 2         | 122.37 MHz    | 108.11 MHz    |
-| clk_ctl, seed 1            | 110.71 MHz    | 89.92 MHz     |
-| clk_ctl, seed 2            | 105.97 MHz    | 88.53 MHz     |
-| ctl to sample, worst seed  | 1.64 ns       | 1.77 ns       |
-| sample to ctl, worst seed  | 1.62 ns       | 1.89 ns       |
+| clk_sample, seed 1         | 122.28 MHz    | 109.54 MHz    |
+| clk_sample, seed 2         | 122.37 MHz    | 121.49 MHz    |
+| clk_ctl, seed 1            | 110.71 MHz    | 80.26 MHz     |
+| clk_ctl, seed 2            | 105.97 MHz    | 80.83 MHz     |
+| ctl to sample, worst seed  | 1.64 ns       | 1.61 ns       |
+| sample to ctl, worst seed  | 1.62 ns       | 1.70 ns       |
 | TRELLIS_FF                 | 2434          | 3043          |
-| TRELLIS_COMB               | 3390          | 3859          |
+| TRELLIS_COMB               | 3390          | 3845          |
 | TRELLIS_RAMW               | 56            | 42            |
 | DP16KD                     | 0             | 3             |
 
-The clk_sample path runs from the timed head through the 48-bit count
-comparison to the pop of the timed queue and its Gray pointer, 9.25 ns on
-seed 2, which leaves 1.3% over the out-of-context target. The clk_ctl path
-runs from the event time of the owner through the horizon subtraction.
+The clk_sample path of seed 1 now runs from the timed head through the
+count comparison to the swap record held in the log collector, which leaves
+2.7% over the out-of-context target. The clk_ctl path runs from the event
+time of the owner through the horizon subtraction.
 
 ## Other checks on this branch
 
