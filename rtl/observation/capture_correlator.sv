@@ -8,6 +8,11 @@ module capture_correlator #(
 ) (
     input  logic        clk_sample,
     input  logic        reset_sample,
+    input  logic        sample_strobe,
+
+    input  logic        coupler_changed,
+    input  logic        observation_valid,
+    input  logic        observation_slip,
 
     input  logic        aligned_valid,
     input  logic [17:0] aligned_u_i,
@@ -50,12 +55,16 @@ module capture_correlator #(
     localparam logic [15:0] ADDRESS_POWER_HIGH  = 16'h0024;
     localparam logic [15:0] ADDRESS_WINDOW      = 16'h0028;
     localparam logic [15:0] ADDRESS_SIZE        = 16'h002C;
+    localparam logic [15:0] ADDRESS_SETTLE      = 16'h0030;
+
+    localparam logic [23:0] SETTLE_RESET        = 24'd1024;
 
     logic        capture_request;
     logic        correlate_request;
     logic        clear_request;
     logic        status_clear;
     logic [1:0]  window;
+    logic [23:0] settle_time;
 
     logic        register_write;
     logic        capture_event;
@@ -66,9 +75,13 @@ module capture_correlator #(
 
     always_ff @(posedge clk_sample) begin
         if (reset_sample) begin
-            window <= '0;
-        end else if (register_write && shadow_address == ADDRESS_WINDOW) begin
-            window <= shadow_data[1:0] == 2'd3 ? 2'd2 : shadow_data[1:0];
+            window      <= '0;
+            settle_time <= SETTLE_RESET;
+        end else if (register_write) begin
+            if (shadow_address == ADDRESS_WINDOW)
+                window <= shadow_data[1:0] == 2'd3 ? 2'd2 : shadow_data[1:0];
+            if (shadow_address == ADDRESS_SETTLE)
+                settle_time <= shadow_data[23:0];
         end
     end
 
@@ -151,6 +164,42 @@ module capture_correlator #(
             if (status_clear)
                 refused <= 1'b0;
         end
+    end
+
+    // ========================================================================
+    // Capture validity
+    // ========================================================================
+
+    logic [23:0] settle_count;
+    logic        settling;
+    logic        capture_accepted;
+    logic        capture_accumulates;
+    logic        capture_disturbed;
+    logic        capture_invalid;
+
+    // Strobes since the last coupler switch, and since reset_sample, which
+    // also empties the reference line
+    always_ff @(posedge clk_sample) begin
+        if (reset_sample || coupler_changed)
+            settle_count <= '0;
+        else if (sample_strobe && settle_count != '1)
+            settle_count <= settle_count + 1'b1;
+    end
+
+    assign settling            = settle_count < settle_time;
+    assign capture_accepted    = capture_request && !correlator_busy && !correlator_start;
+    assign capture_accumulates = shadow_data[0] && !shadow_data[1];
+    assign capture_disturbed   = coupler_changed || !observation_valid || observation_slip;
+
+    // A start that adds to the sums of earlier captures keeps the bit, so it
+    // covers every capture in the sums
+    always_ff @(posedge clk_sample) begin
+        if (reset_sample)
+            capture_invalid <= 1'b0;
+        else if (capture_accepted)
+            capture_invalid <= (capture_accumulates && capture_invalid) || settling || capture_disturbed;
+        else if (capturing && capture_disturbed)
+            capture_invalid <= 1'b1;
     end
 
     // Buffers: one write port for the capture, one read port shared by the
@@ -250,8 +299,8 @@ module capture_correlator #(
 
             case (shadow_read_address)
                 ADDRESS_CAPTURE:    register_value <= {30'd0, clear_after, correlate_after};
-                ADDRESS_STATUS:     register_value <= {27'd0, refused, correlated, correlator_busy,
-                                                       captured, capturing};
+                ADDRESS_STATUS:     register_value <= {26'd0, capture_invalid, refused, correlated,
+                                                       correlator_busy, captured, capturing};
                 ADDRESS_CAPTURES:   register_value <= {16'd0, captures};
                 ADDRESS_CYCLES:     register_value <= {12'd0, run_cycles};
                 ADDRESS_PEAK:       register_value <= {24'd0, peak_entry};
@@ -261,6 +310,7 @@ module capture_correlator #(
                 ADDRESS_POWER_HIGH: register_value <= high_word(reference_energy[55:32]);
                 ADDRESS_WINDOW:     register_value <= {30'd0, window};
                 ADDRESS_SIZE:       register_value <= {16'(SUMS), 8'(FUNCTIONS), 8'(TAPS)};
+                ADDRESS_SETTLE:     register_value <= {8'd0, settle_time};
                 default:            register_value <= '0;
             endcase
         end

@@ -16,6 +16,11 @@ module observation_path #(
     input  logic [3:0]       observation_count,
     input  logic             observation_restart,
 
+    // Capture validity; the defaults leave only the settling check
+    input  logic             coupler_changed   = 1'b0,
+    input  logic             observation_valid = 1'b1,
+    input  logic             observation_slip  = 1'b0,
+
     // Predistorter input u and output x of each transmit path
     input  logic [1:0]       reference_valid,
     input  logic [1:0][17:0] reference_u_i,
@@ -176,6 +181,10 @@ module observation_path #(
     capture_correlator #(.TAPS(TAPS)) capture (
         .clk_sample          (clk_sample),
         .reset_sample        (reset_sample),
+        .sample_strobe       (sample_strobe),
+        .coupler_changed     (coupler_changed),
+        .observation_valid   (observation_valid),
+        .observation_slip    (observation_slip || observation_restart),
         .aligned_valid       (aligned_valid),
         .aligned_u_i         (aligned_u_i),
         .aligned_u_q         (aligned_u_q),

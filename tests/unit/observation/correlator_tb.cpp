@@ -40,6 +40,7 @@ constexpr uint32_t kAddressError   = 0x0018;
 constexpr uint32_t kAddressPower   = 0x0020;
 constexpr uint32_t kAddressWindow  = 0x0028;
 constexpr uint32_t kAddressSize    = 0x002C;
+constexpr uint32_t kAddressSettle  = 0x0030;
 constexpr uint32_t kAddressSums    = 0x1000;
 constexpr uint32_t kAddressBuffer  = 0x8000;
 constexpr int      kKindCapture    = 4;
@@ -60,6 +61,7 @@ struct Bench {
 
     void tick() {
         const bool strobe = (cycle % 2) == 0;
+        dut->sample_strobe = strobe;
         if (source && strobe) {
             const size_t n = next % source->u.size();
             dut->aligned_valid = 1;
@@ -79,6 +81,7 @@ struct Bench {
         dut->eval();
         dut->shadow_write = 0;
         dut->shadow_read = 0;
+        dut->coupler_changed = 0;
         ++cycle;
     }
 
@@ -156,6 +159,41 @@ Capture make_capture(uint32_t seed) {
 
 uint8_t sample_address(const Sample& u) { return TransmitPath::address(u.i, u.q); }
 
+constexpr uint32_t kInvalid = 0x20;
+
+// One capture without correlation. A coupler pulse, or a loss of the
+// observation or a slip for one cycle, is placed at sample disturb_at
+// when it is not negative.
+enum class Disturbance { Coupler, Lost, Slip };
+
+uint32_t capture_with(Bench& bench, const Capture& capture, uint32_t start, int disturb_at,
+                      Disturbance kind = Disturbance::Coupler) {
+    while (bench.cycle % 2 != 1) bench.tick();
+    bench.source = &capture;
+    bench.next = 0;
+    bench.write(kAddressCapture, start, kKindCapture);
+    while (bench.next < size_t(Capture::kLength) + 2) {
+        if (disturb_at >= 0 && bench.next == size_t(disturb_at) && bench.cycle % 2 == 0) {
+            if (kind == Disturbance::Coupler) bench.dut->coupler_changed = 1;
+            if (kind == Disturbance::Lost) bench.dut->observation_valid = 0;
+            if (kind == Disturbance::Slip) bench.dut->observation_slip = 1;
+            bench.tick();
+            bench.dut->observation_valid = 1;
+            bench.dut->observation_slip = 0;
+        } else {
+            bench.tick();
+        }
+    }
+    bench.source = nullptr;
+    uint64_t waited = 0;
+    while (bench.busy() && waited < 2000000) ++waited;
+    return bench.read(kAddressStatus);
+}
+
+void settle(Bench& bench, int samples) {
+    for (int k = 0; k < 2 * samples; ++k) bench.tick();
+}
+
 // Captures one buffer, correlates it and returns the start-to-done cycles
 uint32_t capture_and_correlate(Bench& bench, const Capture& capture, bool clear) {
     while (bench.cycle % 2 != 1) bench.tick();
@@ -211,6 +249,7 @@ int main(int argc, char** argv) {
     Correlator model(taps, &sample_address, magnitude.data());
 
     Bench bench;
+    bench.dut->observation_valid = 1;
     bench.reset(4);
 
     const uint32_t size = bench.read(kAddressSize);
@@ -285,6 +324,54 @@ int main(int argc, char** argv) {
     model.accumulate(third, expected);
     capture_and_correlate(bench, third, true);
     compare(bench, expected, taps, "capture after reset");
+
+    // Capture validity. A capture is 4096 samples (102.4 us), so 40 us is
+    // sample 1600, and the settling time after reset is 1024 samples.
+    check(bench.read(kAddressSettle) == 1024, "settling time resets to 1024 samples", bench.read(kAddressSettle));
+    settle(bench, 1100);
+    uint32_t valid_status = capture_with(bench, first, 0, -1);
+    check((valid_status & kInvalid) == 0, "clean capture leaves capture_invalid clear", valid_status);
+
+    valid_status = capture_with(bench, first, 0, 1600);
+    check((valid_status & kInvalid) != 0, "coupler pulse 40 us into a capture sets capture_invalid", valid_status);
+    bench.tick();
+    check((bench.read(kAddressStatus) & kInvalid) != 0, "capture_invalid stays set after the capture",
+          bench.read(kAddressStatus));
+
+    settle(bench, 1100);
+    valid_status = capture_with(bench, first, 0, -1);
+    check((valid_status & kInvalid) == 0, "next settled capture start clears capture_invalid", valid_status);
+
+    bench.dut->coupler_changed = 1;
+    bench.tick();
+    settle(bench, 500);
+    valid_status = capture_with(bench, first, 0, -1);
+    check((valid_status & kInvalid) != 0, "capture started 500 samples after a switch sets it", valid_status);
+
+    bench.dut->coupler_changed = 1;
+    bench.tick();
+    settle(bench, 1030);
+    valid_status = capture_with(bench, first, 0, -1);
+    check((valid_status & kInvalid) == 0, "capture started 1030 samples after a switch is clean", valid_status);
+
+    bench.write(kAddressSettle, 0);
+    check(bench.read(kAddressSettle) == 0, "settling time reads back", bench.read(kAddressSettle));
+    bench.dut->coupler_changed = 1;
+    bench.tick();
+    valid_status = capture_with(bench, first, 0, -1);
+    check((valid_status & kInvalid) == 0, "no settling check with a settling time of 0", valid_status);
+    bench.write(kAddressSettle, 1024);
+
+    valid_status = capture_with(bench, first, 0, 3000, Disturbance::Lost);
+    check((valid_status & kInvalid) != 0, "loss of observation_valid during a capture sets it", valid_status);
+    valid_status = capture_with(bench, first, 0, 2000, Disturbance::Slip);
+    check((valid_status & kInvalid) != 0, "slip during a capture sets it", valid_status);
+
+    // A start that adds to the sums keeps the bit; one with clear drops it
+    valid_status = capture_with(bench, first, 1, -1);
+    check((valid_status & kInvalid) != 0, "capture added to the sums keeps capture_invalid", valid_status);
+    valid_status = capture_with(bench, first, 3, -1);
+    check((valid_status & kInvalid) == 0, "capture that clears the sums clears capture_invalid", valid_status);
 
 #if VM_COVERAGE
     bench.context->coveragep()->write("coverage.dat");

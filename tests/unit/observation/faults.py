@@ -26,6 +26,13 @@ FAULTS = [
      "6:       return 18'sd84;", "6:       return 18'sd85;", "chain"),
     ("cleared line emulation", "rtl/observation/alignment.sv",
      "12'(REFERENCE_LEAD) >= read_written", "12'(REFERENCE_LEAD) > read_written", "chain"),
+    ("coupler switch ignored in a capture", "rtl/observation/capture_correlator.sv",
+     "capture_disturbed   = coupler_changed || ", "capture_disturbed   = ", "correlator"),
+    ("settling not checked at start", "rtl/observation/capture_correlator.sv",
+     "capture_invalid) || settling || capture_disturbed", "capture_invalid) || capture_disturbed",
+     "correlator"),
+    ("accumulating start clears the invalid bit", "rtl/observation/capture_correlator.sv",
+     "(capture_accumulates && capture_invalid) ||", "1'b0 ||", "correlator"),
 ]
 
 
