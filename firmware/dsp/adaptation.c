@@ -26,6 +26,17 @@ static int roll_back(dsp_adaptation *state, dsp_block_action *action)
     return DSP_REASON_UNCONFIRMED;
 }
 
+/* The margin alone would let each bank lose up to 6 dB on the one before,
+ * so a worse bank must also stay under the ceiling. A bank that beats the
+ * last good bank, or lands below the floor where the residual follows the
+ * data more than the table, is always kept. */
+static int confirms(const dsp_adaptation_settings *settings, double measured, double good)
+{
+    if (measured <= settings->confirm_floor || measured <= good)
+        return 1;
+    return measured <= settings->confirm_margin * good && measured <= settings->confirm_ceiling;
+}
+
 int dsp_adaptation_observation_lost(dsp_adaptation *state, dsp_block_action *action)
 {
     action->write = 0;
@@ -66,14 +77,11 @@ int dsp_adaptation_block(dsp_adaptation *state, const dsp_adaptation_settings *s
     state->last_residual = measured;
 
     /* Confirm or reject the bank swapped in after the previous block */
+    if (state->pending && !confirms(settings, measured, state->good_residual)) {
+        roll_back(state, action);
+        return state->last_reason = DSP_REASON_UNCONFIRMED;
+    }
     if (state->pending) {
-        /* Near the floor the residual moves with the data more than with the
-         * table, so a bank below the floor is always kept */
-        if (!(measured <= settings->confirm_margin * state->good_residual) &&
-            !(measured <= settings->confirm_floor)) {
-            roll_back(state, action);
-            return state->last_reason = DSP_REASON_UNCONFIRMED;
-        }
         state->good_bank = state->active_bank;
         state->pending = 0;
         ++state->confirmed;

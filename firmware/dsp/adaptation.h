@@ -16,6 +16,7 @@ extern "C" {
 typedef struct {
     dsp_solver_settings solver;
     double   confirm_margin;    /* new bank kept while residual <= margin x good residual */
+    double   confirm_ceiling;   /* and residual <= this ceiling */
     double   confirm_floor;     /* or while residual <= this floor */
     uint32_t entry_margin;      /* entries expanded above the highest peak entry */
     uint32_t output_limit;      /* largest accepted replayed output part, 16-bit LSBs */
@@ -29,7 +30,7 @@ enum {
     DSP_REASON_GAIN,             /* a table part would saturate */
     DSP_REASON_PEAK,             /* output bound above DAC full scale */
     DSP_REASON_RESIDUAL,         /* predicted residual above the measured one */
-    DSP_REASON_UNCONFIRMED       /* new bank did worse than the last good bank */
+    DSP_REASON_UNCONFIRMED       /* new bank failed its confirmation */
 };
 
 typedef struct {

@@ -22,6 +22,8 @@ dsp_adaptation_settings ClosedLoopConfig::default_adaptation() {
     settings.solver.leakage = 1.0e-3;
     settings.solver.pivot_floor = 1.0e-9;
     settings.confirm_margin = 4.0;
+    // 2 dB under the -40 dB NMSE target
+    settings.confirm_ceiling = 6.31e-5;
     settings.confirm_floor = 3.16e-5;
     settings.entry_margin = 8;
     // A tenth below full scale, for peaks that the capture did not hold

@@ -10,6 +10,7 @@
 #include <cstdlib>
 
 #include "adaptation.h"
+#include "flagtail/closed_loop.hpp"
 #include "flagtail/correlator.hpp"
 #include "flagtail/transmit_path.hpp"
 
@@ -240,7 +241,7 @@ int main() {
         dsp_block_inputs inputs{&correlator.powers(), magnitude.data(),
                                 reinterpret_cast<const int32_t(*)[2]>(input.data()), int(input.size()),
                                 &TransmitPath::address};
-        dsp_adaptation_settings adaptation{{1e-6, 0.8, 0.0, 1e-9}, 4.0, 0.0, 8, 29490};
+        dsp_adaptation_settings adaptation{{1e-6, 0.8, 0.0, 1e-9}, 4.0, 1.0, 0.0, 8, 29490};
         dsp_adaptation state;
         dsp_adaptation_start(&state, 3);
         dsp_block_action action;
@@ -272,6 +273,83 @@ int main() {
         reason = dsp_adaptation_block(&state, &tight, &small_error, 1, &inputs, &action);
         check(reason == DSP_REASON_PEAK && !action.write && state.rejected == 1, "output above the limit is refused",
               state.last_peak);
+    }
+
+    // Confirmation of a chain of slightly worse banks. Each block below is
+    // 3.5 to 5.6 dB worse than the one before, inside the 6 dB margin, so
+    // without a ceiling every bank is confirmed and the path ends above
+    // the -40 dB target.
+    {
+        Correlator correlator(3, &sample_address, magnitude.data());
+        std::vector<std::complex<double>> increment(DSP_MAX_FUNCTIONS, 0.0);
+        increment[DSP_FUNCTION(0, 2)] = {0.001, 0.0};
+        dsp_statistics base;
+        correlator.clear(base);
+        const Capture capture = polynomial_capture(correlator, increment, 23);
+        correlator.accumulate(capture, base);
+        std::vector<std::array<int32_t, 2>> input;
+        for (const Sample& u : capture.u) input.push_back({u.i, u.q});
+        dsp_block_inputs inputs{&correlator.powers(), magnitude.data(),
+                                reinterpret_cast<const int32_t(*)[2]>(input.data()), int(input.size()),
+                                &TransmitPath::address};
+        auto block_at = [&](double residual_db) {
+            dsp_statistics statistics = base;
+            statistics.error_energy =
+                int64_t(std::llround(double(base.reference_energy) * std::pow(10.0, residual_db / 10.0)));
+            return statistics;
+        };
+
+        const dsp_adaptation_settings fixed = ClosedLoopConfig::default_adaptation();
+        dsp_adaptation_settings unbounded = fixed;
+        unbounded.confirm_ceiling = 1e9;
+
+        dsp_adaptation state;
+        dsp_block_action action;
+        const std::vector<double> chain{-46.3, -40.7, -35.2};
+
+        dsp_adaptation_start(&state, 3);
+        int swaps = 0;
+        for (double residual : chain) {
+            const dsp_statistics statistics = block_at(residual);
+            dsp_adaptation_block(&state, &unbounded, &statistics, 1, &inputs, &action);
+            swaps += action.write ? 1 : 0;
+        }
+        const dsp_statistics last = block_at(-35.2);
+        dsp_adaptation_block(&state, &unbounded, &last, 1, &inputs, &action);
+        check(swaps == 3 && state.confirmed == 3 && state.rolled_back == 0,
+              "no ceiling: -46.3, -40.7, -35.2 dB are each confirmed", state.confirmed);
+
+        dsp_adaptation_start(&state, 3);
+        dsp_statistics statistics = block_at(-46.3);
+        int reason = dsp_adaptation_block(&state, &fixed, &statistics, 1, &inputs, &action);
+        check(reason == DSP_REASON_NONE && action.swap && state.pending, "-46.3 dB block swaps in a new bank",
+              reason);
+        statistics = block_at(-40.7);
+        reason = dsp_adaptation_block(&state, &fixed, &statistics, 1, &inputs, &action);
+        check(reason == DSP_REASON_UNCONFIRMED && action.swap && action.bank == 0 && state.confirmed == 0,
+              "ceiling: the -40.7 dB bank is rolled back", 10.0 * std::log10(state.last_residual));
+
+        // A worse bank under the ceiling is kept, one above it is not
+        statistics = block_at(-46.0);
+        dsp_adaptation_block(&state, &fixed, &statistics, 1, &inputs, &action);
+        statistics = block_at(-43.5);
+        reason = dsp_adaptation_block(&state, &fixed, &statistics, 1, &inputs, &action);
+        check(reason == DSP_REASON_NONE && state.confirmed == 1, "a -43.5 dB bank after -46.0 dB is confirmed",
+              state.confirmed);
+        statistics = block_at(-41.5);
+        reason = dsp_adaptation_block(&state, &fixed, &statistics, 1, &inputs, &action);
+        check(reason == DSP_REASON_UNCONFIRMED && state.confirmed == 1, "a -41.5 dB bank after -43.5 dB is not",
+              state.rolled_back);
+
+        // Above the ceiling a bank that beats the good bank is still kept,
+        // so adaptation follows an amplifier that has moved
+        dsp_adaptation_start(&state, 3);
+        statistics = block_at(-30.0);
+        dsp_adaptation_block(&state, &fixed, &statistics, 1, &inputs, &action);
+        statistics = block_at(-36.0);
+        reason = dsp_adaptation_block(&state, &fixed, &statistics, 1, &inputs, &action);
+        check(reason == DSP_REASON_NONE && state.confirmed == 1, "above the ceiling a better bank is confirmed",
+              state.confirmed);
     }
 
     // Operation counts for the time budget
