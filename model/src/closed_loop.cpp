@@ -128,6 +128,7 @@ ClosedLoop::ClosedLoop(const ClosedLoopConfig& config)
         dsp_alignment_default(&alignment_[path]);
         dsp_adaptation_start(&firmware_[path], config.taps);
     }
+    validity_.set_settle_time(config.settle_time);
 
     // The baseband plays from the first slot boundary after its drain
     run_unobserved(kStartSamples);
@@ -153,6 +154,7 @@ void ClosedLoop::select(int path) {
     if (path != selected_) {
         observation_.select(path);
         selected_ = path;
+        validity_.coupler_changed(transmit_[path]->sample_count());
     }
     load_settings(path);
 }
@@ -186,9 +188,27 @@ void ClosedLoop::simulate(int path, int samples, Capture* capture, Window* windo
         channel_[path].step(words.word[0], words.word[1], amplified);
         reference_[path].step(Complex(u.i, u.q) / 131072.0, reference);
 
+        // Selector write by another master in mid-capture
+        if (n == switch_at_) {
+            switch_at_ = -1;
+            observation_.select(1 - path);
+            selected_ = 1 - path;
+            validity_.coupler_changed(transmit.sample_count());
+            validity_.disturb();
+        }
+
+        // Coupler on the other path: y comes from its amplifier
+        Complex observed[2] = {amplified[0], amplified[1]};
+        if (selected_ != path) {
+            TransmitPath& other = *transmit_[1 - path];
+            while (other.sample_count() + 1 < transmit.sample_count()) other.step();
+            const DacWords other_words = other.step();
+            channel_[1 - path].step(other_words.word[0], other_words.word[1], observed);
+        }
+
         for (int phase = 0; phase < 2; ++phase) {
             AdcWord word;
-            observation_.step(amplified[phase], word.value, word.count);
+            observation_.step(observed[phase], word.value, word.count);
 
             Sample corrected;
             if (receiver_.step(word, cycle_ % 2 == 0, corrected)) corrected_ = corrected;
@@ -379,8 +399,10 @@ BlockRecord ClosedLoop::run_block(int path, int block) {
         run_unobserved(transmit_[path]->sample_count() + gap);
         simulate(path, config_.warm_up, nullptr, nullptr);
         Capture capture;
+        validity_.start(transmit_[path]->sample_count(), c > 0);
+        if (selector_write_[0] == block && selector_write_[1] == c) switch_at_ = selector_write_[2];
         simulate(path, Capture::kLength, &capture, &window);
-        valid = valid && !receiver_.slipped();
+        valid = valid && !receiver_.slipped() && !validity_.invalid();
         if (config_.indirect) {
             // Post-inverse fit: basis of the observation, target the
             // predistorter output in input units, as error y - (y - 4x)
@@ -470,6 +492,10 @@ BlockRecord ClosedLoop::run_block(int path, int block) {
     record.active_bank = firmware_[path].active_bank;
     record.largest_gain = largest_table_part(path);
     return record;
+}
+
+void ClosedLoop::schedule_selector_write(int block, int capture, int sample) {
+    selector_write_ = {block, capture, sample};
 }
 
 double ClosedLoop::largest_table_part(int path) const {

@@ -136,4 +136,22 @@ AlignedSample Alignment::step(const Sample& u, const Sample& x, const Sample& co
     return result;
 }
 
+// ----------------------------------------------------------------------------
+// Capture validity
+// ----------------------------------------------------------------------------
+
+void CaptureValidity::reset(uint64_t sample_count) {
+    changed_at_ = sample_count;
+    invalid_ = false;
+}
+
+void CaptureValidity::coupler_changed(uint64_t sample_count) {
+    changed_at_ = sample_count;
+}
+
+void CaptureValidity::start(uint64_t sample_count, bool accumulate) {
+    const bool settling = sample_count - changed_at_ < settle_time_;
+    invalid_ = (accumulate && invalid_) || settling;
+}
+
 }  // namespace flagtail

@@ -98,6 +98,21 @@ int main() {
         check(last.nmse_db <= -40.0, "NMSE at or below -40 dB after five blocks", last.nmse_db);
         check(loop.adaptation(0).rejected == 0, "no rejected solve", double(loop.adaptation(0).rejected));
         check(last.largest_gain < 1.5, "largest table part below 1.5", last.largest_gain);
+
+        // Another master switches the coupler 40 us into capture 3: the
+        // rest of the block observes path 1, and the block must not be solved
+        const unsigned long solves = loop.adaptation(0).solves;
+        const unsigned long invalid = loop.adaptation(0).invalid_blocks;
+        loop.schedule_selector_write(5, 3, 1600);
+        const BlockRecord hit = loop.run_block(0, 5);
+        check(!hit.valid && hit.reason == DSP_REASON_INVALID, "selector write 40 us into a capture invalidates the block",
+              hit.reason);
+        check(loop.adaptation(0).solves == solves && loop.adaptation(0).invalid_blocks == invalid + 1,
+              "the invalid block is not solved", double(loop.adaptation(0).solves - solves));
+        check(hit.residual_db > last.residual_db + 20.0, "its sums hold the other path's signal", hit.residual_db);
+        const BlockRecord after = loop.run_block(0, 6);
+        check(after.valid && after.nmse_db <= -40.0, "the next block selects path 0 again and is valid",
+              after.nmse_db);
     }
 
     std::printf("closed loop: %d failures\n", failures);

@@ -35,6 +35,7 @@ struct ClosedLoopConfig {
     bool        indirect = false;             // diagnostic: indirect learning instead of direct
     bool        realign = true;               // re-estimate alignment after a crossing restart
     int         refine_after = 4;             // block before which delay and image are fitted again
+    uint32_t    settle_time = CaptureValidity::kSettleReset;    // strobes after a coupler switch
     ObservationChannelSettings channel;
     dsp_adaptation_settings    adaptation = default_adaptation();
 
@@ -93,6 +94,11 @@ public:
     // bank pending confirmation is rolled back
     void restart_crossing(int shift);
 
+    // Coupler selector write by another master, sample strobes into one
+    // capture of one block; the coupler then stays on the other path until
+    // the next block selects its own
+    void schedule_selector_write(int block, int capture, int sample);
+
     // Long run of one path; with a prefix, dumps u, amplifier output and symbols
     Evaluation evaluate(int path, uint64_t samples, const std::string& prefix);
 
@@ -136,6 +142,9 @@ private:
     std::vector<Complex>                               amplified_history_;
     std::array<int, kPaths>                            indirect_bank_{};
     std::array<bool, kPaths>                           aligned_{};
+    CaptureValidity                                    validity_;
+    std::array<int, 3>                                 selector_write_{-1, 0, 0};
+    int                                                switch_at_ = -1;
 
 };
 

@@ -133,4 +133,31 @@ struct Capture {
     std::vector<Sample> u, x, y;
 };
 
+// Sticky capture_invalid bit of the capture status. Counts are sample_count
+// values; the hardware counts strobes from the coupler pulse, which reaches
+// clk_sample a few cycles after the selector write.
+class CaptureValidity {
+public:
+    static constexpr uint32_t kSettleReset = 1024;
+
+    void set_settle_time(uint32_t strobes) { settle_time_ = strobes; }
+    uint32_t settle_time() const { return settle_time_; }
+
+    void reset(uint64_t sample_count);
+    void coupler_changed(uint64_t sample_count);
+
+    // A start that adds to the sums of earlier captures keeps the bit
+    void start(uint64_t sample_count, bool accumulate);
+
+    // Switch, slip or loss of the observation during a capture
+    void disturb() { invalid_ = true; }
+
+    bool invalid() const { return invalid_; }
+
+private:
+    uint32_t settle_time_ = kSettleReset;
+    uint64_t changed_at_ = 0;
+    bool     invalid_ = false;
+};
+
 }  // namespace flagtail
