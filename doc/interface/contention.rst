@@ -82,11 +82,14 @@ A capture start against a selector write
 ----------------------------------------
 
 The capture start is a staged write, applied at its recorded count in
-``clk_sample``. The coupler selector is a system register in ``clk_ctl``,
-which takes effect when it is taken and marks the current adaptation block
-invalid. Their order in time therefore follows the counts and the moment
-the selector write is taken, not the bus order. A selector write taken at
-any time from the staging of a capture start to the end of that capture
-makes its block invalid, and an invalid block is never solved, so the
-outcome is the same in either order. The settling time after a switch is
-checked by the capture logic, as given in the adaptation specification.
+``clk_sample``. The coupler selector is a system register in ``clk_ctl``.
+It takes effect when it is taken, and its ``coupler_changed`` pulse reaches
+the capture block two to four ``clk_sample`` cycles later. Their order in
+time therefore follows the counts and the moment the selector write is
+taken, not the bus order. A pulse that arrives while the capture runs sets
+``capture_invalid``. A pulse that arrives before the capture start, less
+than ``settle_time`` strobes before it, sets the bit at the start. A
+selector write taken at any time from the staging of a capture start to the
+end of that capture therefore marks the capture, provided ``settle_time``
+is not 0, and an invalid block is never solved. The outcome is the same in
+either order.

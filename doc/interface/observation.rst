@@ -51,7 +51,7 @@ Address     Name                   Access  Reset   Contents
                                                    1 clear the sums first
 0x040008    ``status``             RW      0       0 capturing, 1 capture held, 2 correlator
                                                    busy, 3 sums complete, 4 start refused
-                                                   (write 1 to clear)
+                                                   (write 1 to clear), 5 ``capture_invalid``
 0x04000C    ``captures``           R       0       15:0 captures accumulated since the last
                                                    clear
 0x040010    ``correlator_cycles``  R       0       19:0 start-to-done cycles of the last run
@@ -63,6 +63,8 @@ Address     Name                   Access  Reset   Contents
 0x040028    ``window``             RW      0       1:0 buffer in the window: 0 u, 1 x, 2 y
                                                    (3 is stored as 2)
 0x04002C    ``size``               R       \-      7:0 taps, 15:8 functions, 31:16 sums
+0x040030    ``settle_time``        RW      1024    23:0 ``sample_strobe`` cycles after a
+                                                   coupler switch before a capture may start
 0x041000    sums                   R       \-      16 bytes per sum, listed below
 0x048000    window                 R       \-      8 bytes per sample, listed below
 ==========  =====================  ======  ======  =============================================
@@ -70,6 +72,24 @@ Address     Name                   Access  Reset   Contents
 A start is refused, and sets the refused bit, when a capture start arrives
 while the correlator runs, or a ``correlate`` write arrives while a capture
 or a correlation runs. A capture start during a capture restarts it.
+
+The sticky bit ``capture_invalid`` marks data that must not be solved. It
+is set by any of the events below, and a refused start leaves it
+unchanged.
+
+* A capture start while fewer than ``settle_time`` strobes have passed
+  since the last ``coupler_changed`` pulse or since ``reset_sample``.
+* A ``coupler_changed`` pulse, a cycle with ``observation_valid`` low, or a
+  slip or restart of the crossing, in the cycle of an accepted capture start
+  or while a capture runs.
+
+An accepted capture start clears the bit before these rules apply, except
+a start that adds to the earlier sums (bit 0 set, bit 1 clear), which keeps
+it. The bit therefore covers every capture whose products are in the sums,
+and the firmware reads it once per adaptation block. The default of 1024
+strobes (25.6 us) covers a full reference line of 1023 samples. The switch
+itself is assumed to settle well within that time, a figure the board must
+confirm.
 
 Sum s is at ``0x041000 + 16 s``, for s from 0 to the sum count less one.
 Sums 0 to G - 1 are the Gram entries in the packed order of
@@ -106,6 +126,10 @@ Port                         Width   Meaning
 ``observation_sample``       14      crossing word, two's complement
 ``observation_count``        4       carried write-side count of the word
 ``observation_restart``      1       crossing restarted, one cycle before its first word
+``coupler_changed``          1       one-cycle pulse per write of ``coupler``, carried
+                                     from ``clk_ctl``; 0 when unconnected
+``observation_valid``        1       crossing running without a slip; 1 when unconnected
+``observation_slip``         1       slip strobe of the crossing; 0 when unconnected
 ``reference_valid``          2       u and x of path p valid, bit p
 ``reference_u_i``, ``_q``    2 x 18  predistorter input of each path
 ``reference_x_i``, ``_q``    2 x 16  predistorter output of each path

@@ -112,9 +112,11 @@ not fitted there.
 Swap checks and bank sequence
 -----------------------------
 
-A block whose sticky invalid bit is set (coupler switch, settling
-violation, slip or clock fault) is never solved. Otherwise the firmware
-applies the checks below to the new table before it writes anything.
+A block whose ``capture_invalid`` bit is set after its last capture
+(coupler switch, settling violation, slip or loss of the observation) is
+never solved. The rules that set the bit are given in the interface
+description, section "Capture block". Otherwise the firmware applies the
+checks below to the new table before it writes anything.
 
 =======================  ==========================================================
 Check                    Rule
@@ -133,12 +135,31 @@ bound exceeds the limit are replayed, because the bound already covers the
 others. The tenth of headroom covers peaks that the capture did not hold. A table that
 passes is written to the inactive bank and swapped in at a recorded
 ``sample_count``, and it is pending until the next valid block. That block
-confirms it when its measured residual is at most 4 times (6 dB above) the
-residual of the last good bank, or below 3.16e-5 (-45 dB), where the
-residual follows the data more than the table. Otherwise the last good bank
-is swapped back. An invalid block, or a loss of the observation, while a
-bank is pending also swaps the last good bank back. The sequence is
-``dsp_adaptation_block`` in ``firmware/dsp/adaptation.c``.
+measures the new bank and compares its residual r with the residual g that
+the last good bank measured in the block before the swap. The new bank is
+confirmed in the cases below, and otherwise the last good bank is swapped
+back.
+
+=========================  ==================================================
+Case                       Rule
+=========================  ==================================================
+Floor                      r at most 3.16e-5 (-45 dB), where the residual
+                           follows the data more than the table
+Better bank                r at most g
+Slightly worse bank        r at most 4 g (6 dB) and at most the ceiling of
+                           6.31e-5 (-42 dB)
+=========================  ==================================================
+
+The ceiling sits 2 dB under the -40 dB target. Without it, each
+confirmation could lose up to 6 dB against the bank before, and a chain of
+banks at -46.3, -40.7 and -35.2 dB was confirmed step by step
+(``model/tests/test_solver.cpp``). With it, a confirmed bank above -42 dB
+must beat the bank that it replaces, so confirmations alone never take a
+path from below the target to above it. A bank that beats the good bank is
+kept even above the ceiling, so that adaptation still follows an amplifier
+whose residual has risen with every bank. An invalid block, or a loss of the
+observation, while a bank is pending also swaps the last good bank back.
+The sequence is ``dsp_adaptation_block`` in ``firmware/dsp/adaptation.c``.
 
 Alignment and I/Q estimate
 --------------------------

@@ -117,6 +117,17 @@ start while the correlator runs is refused and sets ``refused`` in the
 status register. A capture start during a capture restarts it from the
 first entry.
 
+A counter of ``sample_strobe`` cycles restarts at every ``coupler_changed``
+pulse and at ``reset_sample``, and stops at its largest value. A capture
+start while the counter is below ``settle_time`` sets ``capture_invalid``,
+as does a coupler pulse, a cycle without ``observation_valid`` or a slip
+strobe while the capture runs. ``observation_path`` combines the slip strobe
+with ``observation_restart``. The three inputs have default values, so a
+level above that leaves them unconnected gets the settling check alone. The
+model of the bit is ``flagtail::CaptureValidity``, which follows the sample
+counts of ``ClosedLoop`` to within a strobe and is not compared with the
+hardware cycle for cycle.
+
 Correlator
 ----------
 
@@ -193,7 +204,9 @@ A reset of ``clk_sample`` alone empties every pipeline, clears the
 half-band line, and makes the reference line read as cleared. It stops a
 capture or correlation in progress and clears the status, the capture
 count, the energies and the peak entry. Every register of block
-``0x030000`` returns to its reset value, and the window select to u. The
+``0x030000`` returns to its reset value, the window select to u and
+``settle_time`` to 1024. The settling count restarts, so a capture started
+within 1024 strobes of the reset is marked invalid. The
 buffers and the accumulator RAMs keep their contents, so a run cut by a
 reset leaves partial sums, and the next run must set ``clear``. A register
 access in the first cycle after the reset ends is served normally.
@@ -219,14 +232,19 @@ Testbench                      Coverage
 ``observation-correlator-4``   a refused capture start, a reset in
                                mid-correlation with a read and a write in
                                the first cycle after it, and a capture after
-                               the reset, all sums against the model
+                               the reset, all sums against the model, then
+                               ``capture_invalid`` after a clean capture, a
+                               coupler pulse at sample 1600 (40 us), starts
+                               500 and 1030 samples after a switch, a
+                               settling time of 0, a lost observation, a
+                               slip, and starts that add to or clear the sums
 ``observation-path``           the whole path through its registers, with
                                path 1 observed and settings changed during
                                the capture, every captured sample and sum
                                against the model
 ``observation-xcheck``         four-state run of ``observation_path`` after
                                reset (Icarus), control bits and register reads
-``observation-faults``         four planted faults, each caught by a testbench
+``observation-faults``         seven planted faults, each caught by a testbench
 ``observation-coverage``       line coverage of each testbench, 94% to 99%
 =============================  ===============================================
 
