@@ -9,6 +9,9 @@ IVERILOG       := iverilog -g2012
 TOP_UNIT_RTL := rtl/common/*.sv rtl/io/*.sv rtl/system/*.sv rtl/transmit/dac_interface.sv \
                 rtl/transmit/carrier_settings.sv
 
+TRANSMIT_UNIT_RTL := rtl/common/*.sv rtl/timebase/timebase.sv rtl/transmit/*.sv rtl/baseband/*.sv \
+                     rtl/cfr/*.sv rtl/dpd/*.sv rtl/io/ddr_out.sv
+
 # ----------------------------------------------------------------------------
 # Unit tests
 # ----------------------------------------------------------------------------
@@ -26,6 +29,9 @@ unit-top:
 	    echo "ADC delay $$delay ns, frame phase $$phase"; \
 	    vvp -n $(TOP_UNIT_BUILD)/tb_observation | grep -E 'PASSED|FAILED|slip:'; \
 	done; done
+	$(IVERILOG) -DFLAGTAIL_SIM -o $(TOP_UNIT_BUILD)/tb_transmit_registers $(TRANSMIT_UNIT_RTL) \
+	    tests/unit/top/tb_transmit_registers.sv
+	vvp -n $(TOP_UNIT_BUILD)/tb_transmit_registers | grep -E 'PASSED|FAILED|expected'
 	@echo "Planted fault: occupancy check disabled, the missed ADC edge must be reported"
 	$(IVERILOG) -Ptb_observation.SLIP_THRESHOLD=4096 -o $(TOP_UNIT_BUILD)/tb_observation_planted \
 	    $(TOP_UNIT_RTL) tests/unit/top/tb_observation.sv

@@ -6,6 +6,7 @@
 module carrier_settings (
     input  logic           clk_sample,
     input  logic           reset_sample,
+    input  logic           slot_boundary,
 
     input  logic           shadow_write,
     input  logic [2:0]     shadow_kind,
@@ -35,31 +36,103 @@ module carrier_settings (
     assign in_region = shadow_write && shadow_kind == KIND_CARRIER && shadow_address[15:7] == '0;
     assign carrier   = shadow_address[6:4];
 
-    // A control word write commits the carrier's staged frequency and gain,
-    // so the shaping bank never takes a half-written set at a boundary
+    // ------------------------------------------------------------------------
+    // Staging set
+    // ------------------------------------------------------------------------
+
+    logic [31:0] staged_frequency [8];
+    logic [15:0] staged_gain      [8];
+
+    always_ff @(posedge clk_sample) begin
+        if (reset_sample) begin
+            for (int c = 0; c < 8; c++) begin
+                staged_frequency[c] <= '0;
+                staged_gain[c]      <= '0;
+            end
+        end else if (in_region) begin
+            case (shadow_address[3:0])
+                FREQUENCY: staged_frequency[carrier] <= shadow_data;
+                GAIN:      staged_gain[carrier]      <= shadow_data[15:0];
+                default: ;
+            endcase
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Committed set
+    // ------------------------------------------------------------------------
+
+    // The shaping bank samples carrier_pending at the boundary tick and
+    // latches the committed set three cycles later. A control write for a
+    // pending carrier in that window is parked and committed when
+    // carrier_taken arrives, so the boundary keeps the set it sampled.
+    logic [7:0]  commit;
+    logic [7:0]  taking;
+    logic [7:0]  parked;
+    logic [7:0]  parked_enable;
+    logic [31:0] parked_frequency [8];
+    logic [15:0] parked_gain      [8];
+
+    always_comb begin
+        for (int c = 0; c < 8; c++)
+            commit[c] = in_region && shadow_address[3:0] == CONTROL && carrier == 3'(c);
+    end
+
     always_ff @(posedge clk_sample) begin
         if (reset_sample) begin
             carrier_pending   <= '0;
             carrier_enable    <= '0;
             carrier_frequency <= '0;
             carrier_gain      <= '0;
+            taking            <= '0;
+            parked            <= '0;
+            parked_enable     <= '0;
+            for (int c = 0; c < 8; c++) begin
+                parked_frequency[c] <= '0;
+                parked_gain[c]      <= '0;
+            end
         end else begin
-            carrier_pending <= carrier_pending & ~carrier_taken;
-            if (in_region) begin
-                case (shadow_address[3:0])
-                    CONTROL: begin
-                        carrier_enable[carrier]  <= shadow_data[0];
-                        carrier_pending[carrier] <= 1'b1;
+            for (int c = 0; c < 8; c++) begin
+                if (slot_boundary && carrier_pending[c])
+                    taking[c] <= 1'b1;
+                else if (carrier_taken[c])
+                    taking[c] <= 1'b0;
+
+                if (carrier_taken[c])
+                    carrier_pending[c] <= 1'b0;
+
+                // Parked set follows the boundary that was in progress
+                if (carrier_taken[c] && parked[c]) begin
+                    carrier_pending[c]            <= 1'b1;
+                    carrier_enable[c]             <= parked_enable[c];
+                    carrier_frequency[32*c +: 32] <= parked_frequency[c];
+                    carrier_gain[16*c +: 16]      <= parked_gain[c];
+                    parked[c]                     <= 1'b0;
+                end
+
+                if (commit[c]) begin
+                    if ((slot_boundary && carrier_pending[c]) || (taking[c] && !carrier_taken[c])) begin
+                        parked[c]           <= 1'b1;
+                        parked_enable[c]    <= shadow_data[0];
+                        parked_frequency[c] <= staged_frequency[c];
+                        parked_gain[c]      <= staged_gain[c];
+                    end else begin
+                        carrier_pending[c]            <= 1'b1;
+                        carrier_enable[c]             <= shadow_data[0];
+                        carrier_frequency[32*c +: 32] <= staged_frequency[c];
+                        carrier_gain[16*c +: 16]      <= staged_gain[c];
                     end
-                    FREQUENCY: carrier_frequency[32*carrier +: 32] <= shadow_data;
-                    GAIN:      carrier_gain[16*carrier +: 16]      <= shadow_data[15:0];
-                    default: ;
-                endcase
+                end
             end
         end
     end
 
-    // Read back one cycle after the request
+    // ------------------------------------------------------------------------
+    // Read back
+    // ------------------------------------------------------------------------
+
+    // Bit 1 counts a parked set as waiting, and frequency and gain read the
+    // staging set
     logic [2:0] read_carrier;
 
     assign read_carrier = shadow_read_address[6:4];
@@ -68,9 +141,12 @@ module carrier_settings (
         shadow_read_data <= '0;
         if (shadow_read && shadow_read_address[15:7] == '0) begin
             case (shadow_read_address[3:0])
-                CONTROL:   shadow_read_data <= {30'd0, carrier_pending[read_carrier], carrier_enable[read_carrier]};
-                FREQUENCY: shadow_read_data <= carrier_frequency[32*read_carrier +: 32];
-                GAIN:      shadow_read_data <= {16'd0, carrier_gain[16*read_carrier +: 16]};
+                CONTROL:   shadow_read_data <= {30'd0,
+                                                carrier_pending[read_carrier] || parked[read_carrier],
+                                                parked[read_carrier] ? parked_enable[read_carrier]
+                                                                     : carrier_enable[read_carrier]};
+                FREQUENCY: shadow_read_data <= staged_frequency[read_carrier];
+                GAIN:      shadow_read_data <= {16'd0, staged_gain[read_carrier]};
                 default: ;
             endcase
         end

@@ -103,6 +103,7 @@ module transmit_path #(
     carrier_settings carriers (
         .clk_sample          (clk_sample),
         .reset_sample        (reset_sample),
+        .slot_boundary       (slot_boundary),
         .shadow_write        (shadow_write),
         .shadow_kind         (shadow_kind),
         .shadow_address      (shadow_address),
@@ -151,19 +152,24 @@ module transmit_path #(
     // ------------------------------------------------------------------------
 
     // Peak cancellation region of the path block
-    localparam logic [15:0] THRESHOLD_OFFSET = 16'h0400;
-    localparam logic [15:0] PEAKS_OFFSET     = 16'h0404;
-    localparam logic [15:0] DROPPED_OFFSET   = 16'h0408;
-    localparam logic [15:0] BANK_OFFSET      = 16'h040C;
+    localparam logic [15:0] THRESHOLD_OFFSET  = 16'h0400;
+    localparam logic [15:0] PULSE_BANK_OFFSET = 16'h0404;
+    localparam logic [15:0] CONFIG_OFFSET     = 16'h0408;
+    localparam logic [15:0] PEAKS_OFFSET      = 16'h040C;
+    localparam logic [15:0] DROPPED_OFFSET    = 16'h0410;
+
+    localparam int PULSE_LENGTH = 128;
+    localparam int GENERATORS   = 4;
 
     logic [16:0] threshold;
     logic [1:0]  pulse_bank_in_use;
     logic        peak_detected;
     logic        peak_dropped;
 
+    // Zero turns detection off until the host sets a threshold
     always_ff @(posedge clk_sample) begin
         if (reset_sample)
-            threshold <= '1;
+            threshold <= '0;
         else if (shadow_write && shadow_address[15:0] == THRESHOLD_OFFSET)
             threshold <= shadow_data[16:0];
     end
@@ -172,15 +178,21 @@ module transmit_path #(
     logic [31:0] peak_count;
     logic [31:0] dropped_count;
     logic [31:0] cancellation_read_data;
+    logic        pulse_swap_draining;
+
+    // The old bank still feeding a generator is the swap not yet drained
+    assign pulse_swap_draining = pulse_bank_in_use[!pulse_bank_select];
 
     always_ff @(posedge clk_sample) begin
         cancellation_read_data <= '0;
         if (shadow_read) begin
             case (shadow_read_address)
-                THRESHOLD_OFFSET: cancellation_read_data <= {15'd0, threshold};
-                PEAKS_OFFSET:     cancellation_read_data <= peak_count;
-                DROPPED_OFFSET:   cancellation_read_data <= dropped_count;
-                BANK_OFFSET:      cancellation_read_data <= {30'd0, pulse_bank_in_use};
+                THRESHOLD_OFFSET:  cancellation_read_data <= {15'd0, threshold};
+                PULSE_BANK_OFFSET: cancellation_read_data <= {28'd0, pulse_bank_in_use,
+                                                              pulse_swap_draining, pulse_bank_select};
+                CONFIG_OFFSET:     cancellation_read_data <= {12'd0, 4'(GENERATORS), 5'd0, 11'(PULSE_LENGTH)};
+                PEAKS_OFFSET:      cancellation_read_data <= peak_count;
+                DROPPED_OFFSET:    cancellation_read_data <= dropped_count;
                 default: ;
             endcase
         end
@@ -192,7 +204,10 @@ module transmit_path #(
     logic [17:0] clipped_i;
     logic [17:0] clipped_q;
 
-    peak_cancellation cancellation (
+    peak_cancellation #(
+        .PULSE_LENGTH (PULSE_LENGTH),
+        .GENERATORS   (GENERATORS)
+    ) cancellation (
         .clk_sample        (clk_sample),
         .reset_sample      (reset_sample),
         .in_valid          (composite_valid),
