@@ -100,26 +100,25 @@ Each ``transmit_path`` chains ``baseband_path``, ``peak_cancellation``,
 ``predistorter`` and ``dac_interface`` in ``clk_sample``, with no
 back-pressure between them, so its latency is the sum of the unit
 latencies. It also holds the shadow registers of its path that the units
-read. The control unit writes and reads them through its shadow bus at the
-path offsets below, and a read returns one cycle after the request. All of
-them return to zero at ``reset_sample``, except the threshold, which returns
-to its maximum so that nothing is cancelled until it is written.
+read. The control unit writes and reads them through its shadow bus, and a
+read returns one cycle after the request. Their offsets, fields and reset
+values are those of the interface description, sections "Carrier settings"
+and "Peak cancellation" of the transmit path registers. Carrier writes are
+accepted only with the carrier event kind of the shadow bus.
 
-===============  =================  ==============================================
-Offset           Name               Contents
-===============  =================  ==============================================
-0x0000 + 16c     carrier c control  bit 0 enable; bit 1 reads 1 while the settings
-                                    wait for a slot boundary
-0x0004 + 16c     carrier c freq     32-bit frequency word
-0x0008 + 16c     carrier c gain     16-bit gain, unity 0x8000
-0x0400           threshold          17-bit peak cancellation threshold
-0x0404           peaks              peaks detected since reset, read only
-0x0408           peaks dropped      peaks with no free generator, read only
-0x040C           pulse bank         pulse bank in use, read only
-===============  =================  ==============================================
+Each carrier has a staging set (frequency and gain) and a committed set
+(enable, frequency and gain) in ``carrier_settings``. The shaping bank
+samples ``carrier_pending`` in the slot-boundary cycle and latches the
+committed set three cycles later. A control write for a pending carrier
+that lands from the boundary cycle up to the cycle before
+``carrier_taken`` is parked in a third copy and committed when
+``carrier_taken`` arrives, so the boundary takes the set that it sampled
+and the parked set waits for the next one. The unit test
+``tb_carrier_settings`` covers every cycle of that window.
 
-Writes to the carrier words are accepted only with the carrier event kind
-of the shadow bus. A write of the control word commits the frequency and
-gain written before it, and the shaping bank takes the three together at
-the next slot boundary. Frequency or gain written without a following
-control word is never applied.
+The threshold returns to 0 at ``reset_sample``, which turns detection off
+until the host writes it. The peak and dropped counts are the totals since
+that reset. Bit 1 of ``cfr_pulse_bank`` is derived in the sample domain as
+the in-use bit of the bank that is not selected, so it reads 1 from the
+bank select change until the old bank has drained. A swap that is staged
+but not yet applied shows only in ``bank_status``.
