@@ -16,7 +16,8 @@ TRANSMIT_UNIT_RTL := rtl/common/*.sv rtl/timebase/timebase.sv rtl/transmit/*.sv 
 # Unit tests
 # ----------------------------------------------------------------------------
 
-# tb_observation runs at four ADC clock phases and both frame phases
+# tb_observation runs at four ADC clock phases and both frame phases, then
+# with the ADC clock swept at 1 ps/us through each of the two sampling instants
 unit-top:
 	@mkdir -p $(TOP_UNIT_BUILD)
 	set -e; for bench in tb_cdc tb_clock_monitor tb_dac_interface tb_spi_master tb_carrier_settings; do \
@@ -32,11 +33,22 @@ unit-top:
 	$(IVERILOG) -DFLAGTAIL_SIM -o $(TOP_UNIT_BUILD)/tb_transmit_registers $(TRANSMIT_UNIT_RTL) \
 	    tests/unit/top/tb_transmit_registers.sv
 	vvp -n $(TOP_UNIT_BUILD)/tb_transmit_registers | grep -E 'PASSED|FAILED|expected'
-	@echo "Planted fault: occupancy check disabled, the missed ADC edge must be reported"
+	set -e; for start in 5.75 12.0; do \
+	    $(IVERILOG) -Ptb_observation.ADC_DELAY=$$start -Ptb_observation.SWEEP=1 \
+	        -o $(TOP_UNIT_BUILD)/tb_observation_sweep $(TOP_UNIT_RTL) tests/unit/top/tb_observation.sv; \
+	    echo "ADC clock swept from $$start ns through a sampling instant"; \
+	    vvp -n $(TOP_UNIT_BUILD)/tb_observation_sweep | grep -E 'PASSED|FAILED|slip'; \
+	done
+	@echo "Planted fault: threshold 4096, which the 12-bit sum truncates to 0, so every window slips"
 	$(IVERILOG) -Ptb_observation.SLIP_THRESHOLD=4096 -o $(TOP_UNIT_BUILD)/tb_observation_planted \
 	    $(TOP_UNIT_RTL) tests/unit/top/tb_observation.sv
 	! vvp -n $(TOP_UNIT_BUILD)/tb_observation_planted > $(TOP_UNIT_BUILD)/tb_observation_planted.log
-	@echo "unit-top: all benches passed, planted fault caught"
+	@echo "Planted fault: threshold 2047, occupancy check disabled, the missed ADC edge must be reported"
+	$(IVERILOG) -Ptb_observation.SLIP_THRESHOLD=2047 -o $(TOP_UNIT_BUILD)/tb_observation_disabled \
+	    $(TOP_UNIT_RTL) tests/unit/top/tb_observation.sv
+	! vvp -n $(TOP_UNIT_BUILD)/tb_observation_disabled > $(TOP_UNIT_BUILD)/tb_observation_disabled.log
+	grep -q "after a missed edge: 1 restarts, 0 slips" $(TOP_UNIT_BUILD)/tb_observation_disabled.log
+	@echo "unit-top: all benches passed, both planted faults caught"
 
 # ----------------------------------------------------------------------------
 # Pin plan

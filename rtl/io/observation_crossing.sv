@@ -90,6 +90,24 @@ module observation_crossing #(
 
     assign write_binary_synced = to_binary(write_gray_synced);
 
+    // A second sampler on the falling edge, half a period from the first.
+    // Phase wander carries the write-pointer change across one sampling
+    // instant at a time, while a missed or extra ADC edge moves both.
+    (* async_reg = "true" *) logic [POINTER_BITS-1:0] falling_first;
+    (* async_reg = "true" *) logic [POINTER_BITS-1:0] falling_second;
+    logic [POINTER_BITS-1:0] falling_gray;
+    logic [POINTER_BITS-1:0] falling_binary;
+
+    always_ff @(negedge clk_sample) begin
+        falling_first  <= write_gray;
+        falling_second <= falling_first;
+    end
+
+    always_ff @(posedge clk_sample)
+        falling_gray <= falling_second;
+
+    assign falling_binary = to_binary(falling_gray);
+
     // ------------------------------------------------------------------------
     // Read side, clk_sample
     // ------------------------------------------------------------------------
@@ -159,44 +177,68 @@ module observation_crossing #(
     // Occupancy average
     // ------------------------------------------------------------------------
 
-    // The synchronized pointer jitters by one entry with the clock phase, so
-    // the occupancy is summed over 2^AVERAGE_LOG2 cycles and compared with
-    // the first sum after the start. A change must last two windows.
+    // The occupancy seen through each sampler is summed over 2^AVERAGE_LOG2
+    // cycles and compared with its own reference, the first sum after the
+    // start. A slip needs both samplers outside the threshold in two windows
+    // in a row. One sampler outside alone for two windows is phase wander
+    // across its sampling instant, and its reference moves to the new sum.
     localparam int SUM_BITS = POINTER_BITS + AVERAGE_LOG2 + 1;
 
-    logic [AVERAGE_LOG2-1:0]  average_cycle;
-    logic signed [SUM_BITS-1:0] occupancy_sum;
-    logic signed [SUM_BITS-1:0] reference_sum;
-    logic signed [SUM_BITS-1:0] deviation;
-    logic                     reference_known;
-    logic                     deviation_seen;
-    logic                     outside;
+    logic [AVERAGE_LOG2-1:0]    average_cycle;
+    logic [POINTER_BITS-1:0]    falling_occupancy;
+    logic signed [SUM_BITS-1:0] occupancy_sum  [2];
+    logic signed [SUM_BITS-1:0] reference_sum  [2];
+    logic signed [SUM_BITS-1:0] deviation      [2];
+    logic [1:0]                 outside;
+    logic [1:0]                 wander_seen;
+    logic                       reference_known;
+    logic                       deviation_seen;
+    logic                       both_outside;
 
-    assign deviation = occupancy_sum - reference_sum;
-    assign outside   = deviation >= SUM_BITS'(SLIP_THRESHOLD) || deviation <= -SUM_BITS'(SLIP_THRESHOLD);
+    assign falling_occupancy = falling_binary - read_binary;
+
+    always_comb begin
+        for (int k = 0; k < 2; k++) begin
+            deviation[k] = occupancy_sum[k] - reference_sum[k];
+            outside[k]   = deviation[k] >= SUM_BITS'(SLIP_THRESHOLD) || deviation[k] <= -SUM_BITS'(SLIP_THRESHOLD);
+        end
+    end
+
+    assign both_outside = outside == 2'b11;
 
     always_ff @(posedge clk_sample) begin
         occupancy_slip <= 1'b0;
 
         if (reset_sample || !running) begin
             average_cycle   <= '0;
-            occupancy_sum   <= '0;
-            reference_sum   <= '0;
+            occupancy_sum[0] <= '0;
+            occupancy_sum[1] <= '0;
+            reference_sum[0] <= '0;
+            reference_sum[1] <= '0;
             reference_known <= 1'b0;
             deviation_seen  <= 1'b0;
+            wander_seen     <= '0;
         end else begin
             average_cycle <= average_cycle + 1'b1;
             if (average_cycle == '1) begin
-                occupancy_sum <= SUM_BITS'(occupancy);
+                occupancy_sum[0] <= SUM_BITS'(occupancy);
+                occupancy_sum[1] <= SUM_BITS'(falling_occupancy);
                 if (!reference_known) begin
-                    reference_sum   <= occupancy_sum + SUM_BITS'(occupancy);
-                    reference_known <= 1'b1;
+                    reference_sum[0] <= occupancy_sum[0] + SUM_BITS'(occupancy);
+                    reference_sum[1] <= occupancy_sum[1] + SUM_BITS'(falling_occupancy);
+                    reference_known  <= 1'b1;
                 end else begin
-                    deviation_seen <= outside;
-                    occupancy_slip <= outside && deviation_seen;
+                    deviation_seen <= both_outside;
+                    occupancy_slip <= both_outside && deviation_seen;
+                    for (int k = 0; k < 2; k++) begin
+                        wander_seen[k] <= outside[k] && !both_outside;
+                        if (outside[k] && !both_outside && wander_seen[k])
+                            reference_sum[k] <= occupancy_sum[k];
+                    end
                 end
             end else begin
-                occupancy_sum <= occupancy_sum + SUM_BITS'(occupancy);
+                occupancy_sum[0] <= occupancy_sum[0] + SUM_BITS'(occupancy);
+                occupancy_sum[1] <= occupancy_sum[1] + SUM_BITS'(falling_occupancy);
             end
         end
     end

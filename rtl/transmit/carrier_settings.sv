@@ -73,9 +73,8 @@ module carrier_settings (
     logic [31:0] parked_frequency [8];
     logic [15:0] parked_gain      [8];
 
-    always_comb begin
-        for (int c = 0; c < 8; c++)
-            commit[c] = in_region && shadow_address[3:0] == CONTROL && carrier == 3'(c);
+    for (genvar c = 0; c < 8; c++) begin : commit_decode
+        assign commit[c] = in_region && shadow_address[3:0] == CONTROL && carrier == 3'(c);
     end
 
     always_ff @(posedge clk_sample) begin

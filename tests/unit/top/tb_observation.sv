@@ -10,6 +10,7 @@ module tb_observation;
     parameter bit  FRAME_PHASE = 0;
     parameter real ADC_DELAY   = 3.7;
     parameter int  SLIP_THRESHOLD = 32;
+    parameter bit  SWEEP = 0;
 
     logic clk_sample = 0;
     logic reset_sample = 1;
@@ -23,6 +24,9 @@ module tb_observation;
     // ------------------------------------------------------------------------
 
     bit        drop_edge = 0;
+    int        drift = 0;
+    int        drift_cycle = 0;
+    int        drift_total = 0;
     logic [6:0] adc_data = 0;
     logic       adc_frame = 0;
     logic [13:0] adc_word = 0;
@@ -36,7 +40,15 @@ module tb_observation;
             end
             adc_clock = 1;
             #6.25 adc_clock = 0;
-            #6.25;
+
+            // Drift moves the ADC clock by 1 ps in every 80 cycles (1 ps/us)
+            if (drift != 0 && ++drift_cycle == 80) begin
+                drift_cycle = 0;
+                drift_total += drift;
+                #(6.25 + 0.001 * drift);
+            end else begin
+                #6.25;
+            end
         end
     end
 
@@ -116,6 +128,19 @@ module tb_observation;
         #30000;
         $display("phase %0d: %0d samples, %0d restarts, %0d slips, valid %0d", FRAME_PHASE, samples, restarts, slips, observation_valid);
         if (!observation_valid || slips != 0 || restarts != 1 || samples < 2000) errors++;
+
+        // Slow sweep up through the sampling instant and back onto it
+        if (SWEEP) begin
+            drift = 1;
+            #1000000;
+            drift = -1;
+            #500000;
+            drift = 0;
+            #20000;
+            $display("after the sweep, ADC clock %0d ps after its start: %0d restarts, %0d slips, valid %0d",
+                     drift_total, restarts, slips, observation_valid);
+            if (slips != 0 || restarts != 1 || !observation_valid) errors++;
+        end
 
         // One missed ADC clock edge: counts stay consistent, occupancy drops
         drop_edge = 1;
