@@ -159,6 +159,8 @@ PLL lock outputs       ``clk_ctl``            sample and Ethernet lock          
 every domain           ``clk_ctl``            reset status                                 ``cdc_sync``
 ``clk_ctl``, pads      every domain           reset requests                               ``reset_sync``
 ``clk_adc``            ``clk_sample``         observation words, 5-bit write pointer       Gray pointer, ``cdc_sync``
+``clk_adc``            ``clk_sample``         write pointer for the falling-edge check     Gray pointer, two falling-edge
+                                                                                           flip-flops
 ``clk_adc``            ``clk_sample``         frame alignment, ``reset_adc``               ``cdc_sync``
 ``clk_adc``            ``clk_ctl``            frame error strobe                           ``cdc_pulse``
 ``clk_sample``         ``clk_ctl``            crossing valid and fault                     ``cdc_sync``
@@ -209,12 +211,34 @@ Two checks report a slip:
 * The difference between the carried count and the reader's own cycle count
   is recorded at the first read. Any later change is a slip. This catches a
   read of an empty ring.
-* The occupancy seen by the reader (synchronized write pointer minus read
-  pointer) is summed over 64 cycles. The first sum after a start is the
-  reference. A sum that differs from it by 32 or more (half an entry) in two
-  windows in a row is a slip. This catches a missed or extra ADC clock edge,
-  after which the writer's counts pause with the writes and the count check
-  stays silent while the latency changes by one sample.
+* The occupancy (synchronized write pointer minus read pointer) is watched
+  through two samplers of the Gray write pointer, one on the rising and one
+  on the falling edge of ``clk_sample``. Each occupancy is summed over 64
+  cycles, and the first pair of sums after a start is the reference. A sum
+  that differs from its reference by 32 or more (half an entry) is outside.
+  A slip is reported when both sums are outside in two windows in a row.
+  This catches a missed or extra ADC clock edge, after which the writer's
+  counts pause with the writes and the count check stays silent while the
+  latency changes by one sample.
+
+The two samplers are there because the ADC clock phase drifts against
+``clk_sample`` by some hundreds of picoseconds over temperature. When the
+write-pointer change drifts across the sampling instant of one sampler,
+that sampler sees every write one cycle earlier or later and its sum moves
+by a whole entry (64), although the read pointer and so the data latency
+have not moved. The two instants are 6.25 ns apart, so a drift of well
+under a nanosecond reaches at most one of them, while a missed or extra ADC
+edge shifts the write pointer against both. A sum that is outside alone in
+two windows in a row is therefore taken as wander, and its reference is
+moved to the new sum. This rule was preferred to choosing one sampling edge
+at start from the dither, because a deterministic simulation shows no
+dither, and because a chosen edge still needs a rule for the drift that
+reaches it.
+
+The falling-edge sampler uses two falling-edge flip-flops and one
+rising-edge register, so its last path is a half-period path inside
+``clk_sample`` that nextpnr times. It feeds only the check, never the read
+pointer, so the latency below is unchanged.
 
 A slip stops the reader, which then restarts as above. In ``clk_ctl`` the
 control unit receives the crossing's valid level, ANDed with the presence of
@@ -252,4 +276,18 @@ drifted by five, and the occupancy check reports a drift of one.
 ``tb_observation`` runs the crossing at four ADC clock phases and both frame
 phases. In each case a missed ADC clock edge was reported by the occupancy
 check 1.6 us after the edge, with no count slip, and the crossing restarted.
-With the occupancy check disabled the same testbench fails.
+Two further runs start 500 ps before the rising and the falling sampling
+instant, sweep the ADC clock at 1 ps/us to 500 ps past it and back to
+within 2 ps of it (1.5 ms), and then miss one ADC edge. Both runs must
+report no slip during the sweep and one slip for the missed edge. The
+rising-edge run fails on the crossing with a single sampler, which reported
+two slips during the sweep. With the threshold set to 2047, which disables
+the occupancy check, the missed edge is not reported and the testbench
+fails.
+
+The rule cannot tell a wander step of one sampler from a missed edge that
+falls within the same two windows as a wander step of the other sampler in
+the opposite direction, and then no slip is reported. In hardware a sampler
+dithers for some tens of microseconds while the change crosses its instant,
+and a missed edge inside that time can be lost in the same way. This
+exposure is not measured.
