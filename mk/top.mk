@@ -7,7 +7,7 @@ TOP_UNIT_BUILD := $(BUILD)/unit/top
 IVERILOG       := iverilog -g2012
 
 TOP_UNIT_RTL := rtl/common/*.sv rtl/io/*.sv rtl/system/*.sv rtl/transmit/dac_interface.sv \
-                rtl/transmit/carrier_settings.sv
+                rtl/transmit/carrier_settings.sv rtl/clocking/reset_controller.sv
 
 TRANSMIT_UNIT_RTL := rtl/common/*.sv rtl/timebase/timebase.sv rtl/transmit/*.sv rtl/baseband/*.sv \
                      rtl/cfr/*.sv rtl/dpd/*.sv rtl/io/ddr_out.sv
@@ -16,15 +16,16 @@ TRANSMIT_UNIT_RTL := rtl/common/*.sv rtl/timebase/timebase.sv rtl/transmit/*.sv 
 # Unit tests
 # ----------------------------------------------------------------------------
 
+# A bench that stops with $fatal fails the target through pipefail.
 # tb_observation runs at four ADC clock phases and both frame phases, then
 # with the ADC clock swept at 1 ps/us through each of the two sampling instants
 unit-top:
 	@mkdir -p $(TOP_UNIT_BUILD)
-	set -e; for bench in tb_cdc tb_clock_monitor tb_dac_interface tb_spi_master tb_carrier_settings; do \
+	set -eo pipefail; for bench in tb_cdc tb_clock_monitor tb_dac_interface tb_spi_master tb_carrier_settings tb_system_reset; do \
 	    $(IVERILOG) -o $(TOP_UNIT_BUILD)/$$bench $(TOP_UNIT_RTL) tests/unit/top/$$bench.sv; \
-	    vvp -n $(TOP_UNIT_BUILD)/$$bench | grep -E 'PASSED|FAILED|us|checked|counts|sent|slow'; \
+	    vvp -n $(TOP_UNIT_BUILD)/$$bench | grep -E 'PASSED|FAILED|failed|us|checked|counts|sent|slow|pulse'; \
 	done
-	set -e; for delay in 0.0 3.7 6.2 12.45; do for phase in 0 1; do \
+	set -eo pipefail; for delay in 0.0 3.7 6.2 12.45; do for phase in 0 1; do \
 	    $(IVERILOG) -Ptb_observation.ADC_DELAY=$$delay -Ptb_observation.FRAME_PHASE=$$phase \
 	        -o $(TOP_UNIT_BUILD)/tb_observation $(TOP_UNIT_RTL) tests/unit/top/tb_observation.sv; \
 	    echo "ADC delay $$delay ns, frame phase $$phase"; \
@@ -32,8 +33,8 @@ unit-top:
 	done; done
 	$(IVERILOG) -DFLAGTAIL_SIM -o $(TOP_UNIT_BUILD)/tb_transmit_registers $(TRANSMIT_UNIT_RTL) \
 	    tests/unit/top/tb_transmit_registers.sv
-	vvp -n $(TOP_UNIT_BUILD)/tb_transmit_registers | grep -E 'PASSED|FAILED|expected'
-	set -e; for start in 5.75 12.0; do \
+	set -o pipefail; vvp -n $(TOP_UNIT_BUILD)/tb_transmit_registers | grep -E 'PASSED|FAILED|expected'
+	set -eo pipefail; for start in 5.75 12.0; do \
 	    $(IVERILOG) -Ptb_observation.ADC_DELAY=$$start -Ptb_observation.SWEEP=1 \
 	        -o $(TOP_UNIT_BUILD)/tb_observation_sweep $(TOP_UNIT_RTL) tests/unit/top/tb_observation.sv; \
 	    echo "ADC clock swept from $$start ns through a sampling instant"; \

@@ -15,6 +15,7 @@ module reset_controller (
     input  logic hold_adc,
     input  logic hold_eth,
     input  logic hold_eth_rx,
+    input  logic hold_ctl,
 
     input  logic clk_sample,
     input  logic clk_adc,
@@ -56,11 +57,12 @@ module reset_controller (
         .reset_out (reset_eth_rx)
     );
 
-    // clk_ctl is reset only by the board and its own PLL, so that the
-    // monitors and the state held for the sample domain survive the others
+    // clk_ctl is reset only by the board, its own PLL and its timed
+    // request, so that the monitors and the state held for the sample
+    // domain survive the others
     reset_sync ctl_reset_sync (
         .clk       (clk_ctl),
-        .reset_in  (board_reset || !eth_pll_locked),
+        .reset_in  (board_reset || !eth_pll_locked || hold_ctl),
         .reset_out (reset_ctl)
     );
 

@@ -27,6 +27,7 @@ module system_registers #(
     output logic        hold_adc,
     output logic        hold_eth,
     output logic        hold_eth_rx,
+    output logic        control_reset_request,
 
     output logic        coupler_select,
     output logic        coupler_changed,
@@ -60,6 +61,13 @@ module system_registers #(
 );
 
     localparam logic [31:0] IDENTITY = 32'h4654_4450;
+
+    // Timed resets start after the write response has left through the
+    // Ethernet transmit side, then last a fixed time, because the bridge
+    // that would clear a level hold is itself in reset
+    localparam int RESET_DELAY = 1024;
+    localparam int RESET_PULSE = 64;
+    localparam int TIMER_BITS  = $clog2(RESET_DELAY + RESET_PULSE + 1);
 
     // ------------------------------------------------------------------------
     // Status gathering
@@ -97,7 +105,11 @@ module system_registers #(
 
     logic        accepted;
     logic [31:0] scratch;
-    logic [3:0]  hold;
+    logic [1:0]  hold;
+    logic [2:0]  timed_request;
+    logic [TIMER_BITS-1:0] reset_timer;
+    logic        timed_running;
+    logic        timed_write;
     logic [31:0] read_value;
     logic        read_error;
     logic        write_error;
@@ -112,7 +124,9 @@ module system_registers #(
     assign requested_clear  = request_data[13:0];
     assign request_ready    = !response_valid;
     assign accepted         = request_valid && request_ready;
-    assign {hold_eth_rx, hold_eth, hold_adc, hold_sample} = hold;
+    assign {hold_adc, hold_sample} = hold;
+    assign timed_running    = reset_timer != '0;
+    assign timed_write      = request_data[4:2] != '0;
 
     always_comb begin
         read_value   = '0;
@@ -125,7 +139,10 @@ module system_registers #(
             24'h000000: begin read_value = IDENTITY;                 write_error = 1'b1; end
             24'h000004: begin read_value = VERSION;                  write_error = 1'b1; end
             24'h000008: begin read_value = scratch;                                      end
-            24'h00000C: begin read_value = {28'd0, hold};                                end
+            24'h00000C: begin
+                read_value  = {27'd0, timed_running ? timed_request : 3'd0, hold};
+                write_error = timed_running && timed_write;
+            end
             24'h000010: begin read_value = {28'd0, reset_synced};    write_error = 1'b1; end
             24'h000014: begin read_value = {31'd0, coupler_select};                      end
             24'h000100: begin
@@ -158,6 +175,11 @@ module system_registers #(
             response_error    <= 1'b0;
             scratch           <= '0;
             hold              <= '0;
+            timed_request     <= '0;
+            reset_timer       <= '0;
+            hold_eth          <= 1'b0;
+            hold_eth_rx       <= 1'b0;
+            control_reset_request <= 1'b0;
             coupler_select    <= 1'b0;
             transmit_enable   <= '0;
             sticky            <= '0;
@@ -179,7 +201,13 @@ module system_registers #(
             if (accepted && request_write && !write_error) begin
                 case (request_address)
                     24'h000008: scratch <= request_data;
-                    24'h00000C: hold    <= request_data[3:0];
+                    24'h00000C: begin
+                        hold <= request_data[1:0];
+                        if (timed_write) begin
+                            timed_request <= request_data[4:2];
+                            reset_timer   <= TIMER_BITS'(RESET_DELAY + RESET_PULSE);
+                        end
+                    end
                     24'h000014: begin
                         coupler_select  <= request_data[0];
                         coupler_changed <= 1'b1;
@@ -189,6 +217,13 @@ module system_registers #(
                 if (enable_write)
                     transmit_enable <= request_data[1:0];
             end
+
+            // Timed resets, registered because they assert resets asynchronously
+            if (timed_running)
+                reset_timer <= reset_timer - 1'b1;
+            hold_eth              <= timed_request[0] && timed_running && reset_timer <= TIMER_BITS'(RESET_PULSE);
+            hold_eth_rx           <= timed_request[1] && timed_running && reset_timer <= TIMER_BITS'(RESET_PULSE);
+            control_reset_request <= timed_request[2] && timed_running && reset_timer <= TIMER_BITS'(RESET_PULSE);
 
             // Mute wins over any write in the same cycle
             if (mute || sample_in_reset)

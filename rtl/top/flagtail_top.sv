@@ -97,6 +97,8 @@ module flagtail_top #(
     logic hold_adc;
     logic hold_eth;
     logic hold_eth_rx;
+    logic hold_ctl;
+    logic control_reset_request;
 
     reset_controller resets (
         .board_reset_n     (board_reset_n),
@@ -108,6 +110,7 @@ module flagtail_top #(
         .hold_adc          (hold_adc),
         .hold_eth          (hold_eth),
         .hold_eth_rx       (hold_eth_rx),
+        .hold_ctl          (hold_ctl),
         .clk_sample        (clk_sample),
         .clk_adc           (clk_adc),
         .clk_eth           (clk_eth),
@@ -118,6 +121,13 @@ module flagtail_top #(
         .reset_eth         (reset_eth),
         .reset_eth_rx      (reset_eth_rx),
         .reset_ctl         (reset_ctl)
+    );
+
+    control_reset_request control_reset (
+        .clk_eth  (clk_eth),
+        .reset_in (!board_reset_n || !eth_pll_locked),
+        .request  (control_reset_request),
+        .hold_ctl (hold_ctl)
     );
 
     // ========================================================================
@@ -385,6 +395,7 @@ module flagtail_top #(
         .hold_adc               (hold_adc),
         .hold_eth               (hold_eth),
         .hold_eth_rx            (hold_eth_rx),
+        .control_reset_request  (control_reset_request),
         .coupler_select         (coupler_select),
         .coupler_changed        (coupler_changed),
         .reference_present      (reference_present),
