@@ -24,11 +24,41 @@ Address     Name          Access  Reset        Contents
 0x000000    identity      R       0x46544450   ASCII "FTDP"
 0x000004    version       R       0x00010000   major version in bits 31:16, minor in 15:0
 0x000008    scratch       RW      0            no effect on the design
-0x00000C    reset_hold    RW      0            bit 0 sample, 1 ADC, 2 Ethernet, 3 Ethernet
-                                               receive; 1 holds that domain in reset
+0x00000C    reset_hold    RW      0            bit 0 sample, 1 ADC, each 1 holds that
+                                               domain in reset; bits 2 Ethernet,
+                                               3 Ethernet receive, 4 ``clk_ctl``, each 1
+                                               requests a timed reset
 0x000010    reset_state   R       \-           same bits, 1 while that reset is asserted
 0x000014    coupler       RW      0            bit 0 drives ``coupler_select``, 0 = path 0
 ==========  ============  ======  ===========  ==============================================
+
+Bits 0 and 1 of ``reset_hold`` are levels, held until written with 0.
+Bits 2 to 4 request a timed reset, because the Ethernet bridge and the
+register bus that would clear a level are themselves in that reset. The
+write is answered first. The reset starts 1024 ``clk_ctl`` cycles
+(20.48 us) after the write, so that the response can leave through the
+Ethernet transmit side, and then lasts the time below. The bit reads 1
+from the write until the reset has been requested to end. A write that
+sets any of bits 2 to 4 while a timed reset is still counting responds with
+an error and changes nothing.
+
+=====  ==================  ============================================  ==================
+Bit    Reset               Length                                        Counted in
+=====  ==================  ============================================  ==================
+2      ``reset_eth``       64 cycles (1.28 us), then two ``clk_eth``     ``clk_ctl``
+                           edges to release
+3      ``reset_eth_rx``    64 cycles (1.28 us), then two                 ``clk_ctl``
+                           ``clk_eth_rx`` edges to release
+4      ``reset_ctl``       160 cycles (1.28 us), then two ``clk_ctl``    ``clk_eth``
+                           edges to release
+=====  ==================  ============================================  ==================
+
+A ``clk_ctl`` reset returns every register of the system block to its reset
+value, so bit 4 and every other bit of ``reset_hold`` read 0 afterwards and
+both transmit enables are cleared. Its pulse is stretched in ``clk_eth``,
+which that reset does not touch, and a request of bits 2 and 4 together
+still gives the full ``clk_ctl`` pulse. A host that requests a timed reset
+should wait at least 22 us after the response before its next request.
 
 A write to ``coupler`` also pulses ``coupler_changed`` for one cycle, even if
 the value is unchanged, so that the adaptation logic marks the current block

@@ -58,11 +58,12 @@ Reset               Sources                               Effect of this reset a
                     hold bit 1                            crossing reports a fault, then restarts,
                                                           so both paths' alignment is invalid.
 ``reset_eth``       board reset, Ethernet PLL unlocked,   Ethernet transmit side and the write side
-                    hold bit 2                            of the carrier FIFOs, as specified in the
+                    timed request bit 2                   of the carrier FIFOs, as specified in the
                                                           Ethernet section.
-``reset_eth_rx``    board reset, hold bit 3               RGMII receive registers and the receive
+``reset_eth_rx``    board reset, timed request bit 3      RGMII receive registers and the receive
                                                           elastic buffer.
-``reset_ctl``       board reset, Ethernet PLL unlocked    Monitors restart and report no frequency
+``reset_ctl``       board reset, Ethernet PLL unlocked,   Monitors restart and report no frequency
+                    timed request bit 4
                                                           result for the first 100 us. Registers of
                                                           the system block return to their reset
                                                           values, which clears both transmit enables
@@ -74,6 +75,29 @@ The reference fault is the OR of the reference presence and frequency
 faults of the monitor below. The sample reset is therefore held from the
 first missing window until a full 100 us window has measured the reference
 within its limits again, and its PLL has locked.
+
+The hold bits for the sample and ADC domains are levels. The requests for
+the two Ethernet domains and for ``clk_ctl`` are timed, because a level
+hold of the Ethernet side or of the register bus cuts off the access that
+would release it. Their delay and lengths are given in the interface
+description, section "System block". The ``clk_ctl`` request leaves
+``system_registers`` as a registered level and is stretched by
+``control_reset_request`` in ``clk_eth``. That module has its own
+``reset_sync`` from the board reset and the Ethernet PLL lock only, so a
+hold of ``reset_eth`` in the same write cannot cut the pulse short. It
+starts one pulse at the rising edge of the synchronized request, and the
+``clk_ctl`` reset clears the request, so exactly one pulse follows each
+write. The unit test ``tb_system_reset`` measured the three pulses below,
+with no other reset asserted and a scratch read accepted and answered in
+the first ``clk_ctl`` cycle after ``reset_ctl`` was released.
+
+=================  ===============================  =============
+Reset              Start after the write response   Asserted for
+=================  ===============================  =============
+``reset_eth``      20.48 us                         1.29 us
+``reset_eth_rx``   20.48 us                         1.29 us
+``reset_ctl``      20.51 us                         1.31 us
+=================  ===============================  =============
 
 A reset of ``clk_ctl`` never resets another domain. Its monitors start with
 every clock reported present and in range, and they correct that after the
@@ -158,6 +182,7 @@ PLL lock outputs       ``clk_ctl``            sample and Ethernet lock          
 ``spi_miso`` pad       ``clk_ctl``            SPI read data                                ``cdc_sync``
 every domain           ``clk_ctl``            reset status                                 ``cdc_sync``
 ``clk_ctl``, pads      every domain           reset requests                               ``reset_sync``
+``clk_ctl``            ``clk_eth``            timed ``clk_ctl`` reset request              ``cdc_sync``
 ``clk_adc``            ``clk_sample``         observation words, 5-bit write pointer       Gray pointer, ``cdc_sync``
 ``clk_adc``            ``clk_sample``         write pointer for the falling-edge check     Gray pointer, two falling-edge
                                                                                            flip-flops
