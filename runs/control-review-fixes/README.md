@@ -53,7 +53,7 @@ control mutants: 20 passed, 0 failed
 ```
 
 Mutant 18 also fails `first strobe: a threshold staged for S is in use
-from S + 1`. The row `stated count ignored` was rewritten for the new
+from S + 1`. The same 20 of 20 were caught again on the final RTL. The row `stated count ignored` was rewritten for the new
 scheduler, because the line it changed is gone.
 
 ## Out of context
@@ -105,8 +105,8 @@ time of the owner through the horizon subtraction.
 `make lint` is clean in both builds. `make model` still gives the expected
 verdict on all nine Murphi models, and the bank protocol is unchanged,
 because a pulse confirm issued as soon as the swap drains is one of the
-confirms the message model already allows. `make tb-top` (built with
-`TB_JOBS=2`) ends with `15 passed, 0 failed`.
+confirms the message model already allows. `make tb-top` ends with
+`15 passed, 0 failed`, before and after the refill change.
 
 A change of `carrier_settings` with a staging set and a set frozen from the
 boundary tick to `carrier_taken` was tried outside the repository against
