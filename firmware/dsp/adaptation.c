@@ -28,8 +28,8 @@ static int roll_back(dsp_adaptation *state, dsp_block_action *action)
 
 /* The margin alone would let each bank lose up to 6 dB on the one before,
  * so a worse bank must also stay under the ceiling. A bank that beats the
- * last good bank, or lands below the floor where the residual follows the
- * data more than the table, is always kept. */
+ * good bank's confirmed residual, or lands below the floor where the
+ * residual follows the data more than the table, is always kept. */
 static int confirms(const dsp_adaptation_settings *settings, double measured, double good)
 {
     if (measured <= settings->confirm_floor || measured <= good)
@@ -81,12 +81,18 @@ int dsp_adaptation_block(dsp_adaptation *state, const dsp_adaptation_settings *s
         roll_back(state, action);
         return state->last_reason = DSP_REASON_UNCONFIRMED;
     }
+    /* The reference is the residual that the good bank had when it was
+     * confirmed. Measuring it again after a rollback does not move the
+     * reference, so a bank that only looks better on drifted data is not
+     * confirmed. */
     if (state->pending) {
         state->good_bank = state->active_bank;
         state->pending = 0;
         ++state->confirmed;
+        state->good_residual = measured;
+    } else if (state->confirmed == 0) {
+        state->good_residual = measured;
     }
-    state->good_residual = measured;
 
     /* Solve from the active set */
     ++state->solves;

@@ -40,7 +40,7 @@ typedef struct {
     int         pending;         /* active bank awaits confirmation */
     dsp_complex coefficients[2][DSP_MAX_FUNCTIONS];
     uint32_t    highest_entry;   /* largest peak entry seen since the start */
-    double      good_residual;
+    double      good_residual;   /* residual of the good bank when it was confirmed */
     double      last_residual;
     unsigned long blocks;
     unsigned long invalid_blocks;

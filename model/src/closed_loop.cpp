@@ -498,6 +498,10 @@ void ClosedLoop::schedule_selector_write(int block, int capture, int sample) {
     selector_write_ = {block, capture, sample};
 }
 
+void ClosedLoop::shift_alignment(int path, double samples) {
+    dsp_alignment_adjust_delay(&alignment_[path], -samples);
+}
+
 double ClosedLoop::largest_table_part(int path) const {
     const TransmitPath& transmit = *transmit_[path];
     const Predistorter& predistorter = transmit.predistorter();

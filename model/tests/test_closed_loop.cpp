@@ -2,6 +2,7 @@
 // test_closed_loop.cpp
 // Event replay, determinism and a short closed loop
 // ============================================================================
+#include <algorithm>
 #include <cmath>
 #include <cstdio>
 #include <vector>
@@ -113,6 +114,29 @@ int main() {
         const BlockRecord after = loop.run_block(0, 6);
         check(after.valid && after.nmse_db <= -40.0, "the next block selects path 0 again and is valid",
               after.nmse_db);
+    }
+
+    // The observation drifts 0.1 sample after every swap, so each new bank
+    // looks better in its own block than it does in the next. No bank may
+    // be confirmed on such data, and the good bank stays on the air.
+    {
+        ClosedLoopConfig loop_config;
+        loop_config.image_captures = 8;
+        ClosedLoop loop(loop_config);
+        loop.align(0);
+        BlockRecord record;
+        for (int block = 0; block < 5; ++block) record = loop.run_block(0, block);
+        const unsigned long confirmed = loop.adaptation(0).confirmed;
+        double worst_good = -1e9;
+        for (int block = 5; block < 16; ++block) {
+            const bool swapped = record.reason == DSP_REASON_NONE;
+            if (swapped) loop.shift_alignment(0, 0.1);
+            record = loop.run_block(0, block);
+            if (!swapped) worst_good = std::max(worst_good, record.nmse_db);
+        }
+        check(loop.adaptation(0).confirmed == confirmed, "drifting observation: no bank confirmed in 11 blocks",
+              double(loop.adaptation(0).confirmed - confirmed));
+        check(worst_good <= -45.0, "drifting observation: good bank NMSE stays below -45 dB", worst_good);
     }
 
     std::printf("closed loop: %d failures\n", failures);

@@ -99,6 +99,10 @@ public:
     // the next block selects its own
     void schedule_selector_write(int block, int capture, int sample);
 
+    // Moves the stored reference delay of a path by samples, as an
+    // alignment that has drifted since it was estimated
+    void shift_alignment(int path, double samples);
+
     // Long run of one path; with a prefix, dumps u, amplifier output and symbols
     Evaluation evaluate(int path, uint64_t samples, const std::string& prefix);
 
