@@ -136,9 +136,9 @@ others. The tenth of headroom covers peaks that the capture did not hold. A tabl
 passes is written to the inactive bank and swapped in at a recorded
 ``sample_count``, and it is pending until the next valid block. That block
 measures the new bank and compares its residual r with the residual g that
-the last good bank measured in the block before the swap. The new bank is
-confirmed in the cases below, and otherwise the last good bank is swapped
-back.
+the last good bank had when it was confirmed. Until the first confirmation,
+g is the latest residual of the starting tables. The new bank is confirmed
+in the cases below, and otherwise the last good bank is swapped back.
 
 =========================  ==================================================
 Case                       Rule
@@ -155,9 +155,21 @@ confirmation could lose up to 6 dB against the bank before, and a chain of
 banks at -46.3, -40.7 and -35.2 dB was confirmed step by step
 (``model/tests/test_solver.cpp``). With it, a confirmed bank above -42 dB
 must beat the bank that it replaces, so confirmations alone never take a
-path from below the target to above it. A bank that beats the good bank is
-kept even above the ceiling, so that adaptation still follows an amplifier
-whose residual has risen with every bank. An invalid block, or a loss of the
+path from below the target to above it. Measuring the good bank again after
+a rollback does not move g. When the observation drifts, each new bank
+looks better in its own block than it does in the next, and a reference
+that followed the latest measurement confirmed such banks one after the
+other. In the closed-loop test with a drift of 0.1 sample after every swap,
+the earlier rule confirmed 6 banks in 11 blocks and left the good bank at
+-39.9 dB NMSE, and this rule confirmed none and kept it at -48.4 dB.
+
+Each refused bank is on the air for one block before it is swapped back.
+In that test the refused banks reached -34 dB NMSE for their block, because
+nothing stops the firmware from solving again on drifted data. If the
+amplifier itself moves, so that the good bank measures above the ceiling,
+a new bank is confirmed only when it beats g or reaches the floor, and
+until then the path stays on the last good set. Neither a rollback nor a new
+alignment resets g, only ``dsp_adaptation_start``. An invalid block, or a loss of the
 observation, while a bank is pending also swaps the last good bank back.
 The sequence is ``dsp_adaptation_block`` in ``firmware/dsp/adaptation.c``.
 
