@@ -85,7 +85,8 @@ Signal                Width  Definition
 ``sample_strobe``     1      high on every second cycle, first in the cycle
                              after reset release
 ``sample_count``      48     number of ``sample_strobe`` cycles seen
-``shape_strobe``      1      ``sample_strobe`` where ``sample_count`` mod 200 = 0
+``shape_strobe``      1      every 200th ``sample_strobe`` from a free-running
+                             counter, the first at ``sample_count`` = 0
 ``shape_phase``       7      polyphase phase, 9 k mod 100 at the k-th
                              ``shape_strobe``
 ``symbol_tick``       1      ``shape_strobe`` where ``shape_phase`` wraps, so
@@ -97,8 +98,9 @@ Signal                Width  Definition
                              held in ``clk_ctl`` so that it survives the reset
 ====================  =====  ===================================================
 
-Every event applied in the sample domain is applied at the ``sample_strobe``
-of a stated ``sample_count`` and recorded with that count, so that the
+The wrap of each count is given in the specification, section "Counter
+wraps". Every event applied in the sample domain is applied at the
+``sample_strobe`` of a stated ``sample_count`` and recorded with that count, so that the
 reference model can replay it. The events are a carrier change, a gain-table
 bank swap, a pulse bank swap, a capture start and a write to any sample-domain
 control register.

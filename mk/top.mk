@@ -82,7 +82,10 @@ xcheck-top:
 	@mkdir -p $(TOP_UNIT_BUILD)
 	$(IVERILOG) -DFLAGTAIL_SIM -o $(TOP_UNIT_BUILD)/tb_top_reset \
 	    $(RTL_PACKAGES) $(RTL_SOURCES) tests/unit/top/tb_top_reset.sv
-	vvp -n $(TOP_UNIT_BUILD)/tb_top_reset | grep -E 'unknown|control outputs|PASSED|FAILED'
+	vvp -n $(TOP_UNIT_BUILD)/tb_top_reset > $(TOP_UNIT_BUILD)/tb_top_reset.log
+	grep -E 'unknown|control outputs|PASSED|FAILED' $(TOP_UNIT_BUILD)/tb_top_reset.log
+	! grep -q FAILED $(TOP_UNIT_BUILD)/tb_top_reset.log
+	grep -q PASSED $(TOP_UNIT_BUILD)/tb_top_reset.log
 
 RELEASE_RUNS += xcheck-top
 

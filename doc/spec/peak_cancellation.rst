@@ -99,8 +99,8 @@ The threshold is a 17-bit unsigned magnitude in the LSBs of the input
 sample. The value for a ratio of r dB above the composite rms is
 round(131071 10^((r-14)/20)) at the interface level of -14 dBFS rms. Zero
 turns detection off, so the unit becomes a pure delay. The smallest useful
-non-zero value is 16. A new value is used for peak candidates from the first
-sample that enters the unit at or after the event that changed it.
+non-zero value is 16. A new value applied at count S is used for peak candidates from
+the sample that enters the unit at S + 1.
 
 Pulse
 -----
@@ -108,8 +108,8 @@ Pulse
 Each tap is a pair of 18-bit two's complement parts with 16 fractional bits,
 so the centre tap of one is 65536. The RAM has two banks. The bank read for
 a peak is the value of ``pulse_bank_select`` when the peak sample entered the
-unit, and a generator keeps that bank for its whole pulse. A swap takes
-effect on the first sample at the unit input at or after the event.
+unit, and a generator keeps that bank for its whole pulse. A swap applied at count S
+takes effect on the sample that enters the unit at S + 1.
 
 The pulse is computed by ``cfr_pulse_compute`` in ``firmware/dsp/cfr_pulse.c``
 with integer arithmetic only. For carriers at offsets f_k with amplitudes

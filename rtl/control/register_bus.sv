@@ -74,7 +74,7 @@ module register_bus #(
 
     always_comb begin
         master_request_ready = '0;
-        if (state == IDLE && grant_valid)
+        if (state == IDLE && grant_valid && !reset_ctl)
             master_request_ready[grant] = 1'b1;
     end
 
