@@ -15,12 +15,13 @@ Findings on the architecture
 The architecture was read against the requirements by reviewers with no part
 in it, who worked concrete cases through it and reported only faults they
 could show. The table below keeps each failing case, its severity, the fix
-now in the design and the test or run that covers it. A cover marked
-"planned" has no test in the repository yet.
+now in the design and the test or run that covers it. Targets named in
+capitals are make targets, and ``top_`` names are cases of the top-level
+testbench.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 8 30 22
+   :widths: 6 30 7 30 27
 
    * - ID
      - Failing case
@@ -31,102 +32,116 @@ now in the design and the test or run that covers it. A cover marked
      - Cancellation noise of a wide pulse lands in the 25 kHz neighbours, so
        a low threshold alone breaks the leakage target.
      - high
-     - Threshold, pulse and generator count set in the model so that the
-       cancellation leaks at least 6 dB under the leakage target.
-     - planned
+     - Threshold, pulse and generator count set in the model. A 128-tap
+       Blackman pulse at 9.0 dB leaks -62.1 dBc on the worst carrier, under
+       the -59 dBc limit. A 1024-tap pulse leaks -48.4 dBc and was dropped.
+     - CFR-LEAKAGE-CHECK (CI), CFR-LEAKAGE (release), runs/cfr-leakage
    * - DR-2
      - An 8-symbol RRC span leaks -51.6 dBc for one carrier, above the
        leakage target.
      - high
-     - Windowed span of at least 16 symbols, CIC droop folded into the
-       coefficients.
-     - planned
+     - 16-symbol Kaiser-windowed span with an ISI correction and the CIC
+       droop folded in, -79.1 dBc and 0.066% EVM for one carrier.
+     - test_baseband in REFMODEL-TEST (CI), runs/baseband-dr2
    * - DR-3
      - The unregularized solve drifts for adjacent carriers, with a Gram
        condition number beyond double precision.
      - high
      - Double-precision solve with column normalization, diagonal loading
-       and coefficient leakage.
-     - planned
+       and coefficient leakage, direct learning.
+     - SYSTEM-SMOKE (CI), SYSTEM-DR3-3 and SYSTEM-DR3-4 (release),
+       runs/closed-loop-release, runs/dr3-adjacent-to-spread
    * - DR-4
      - Firmware values and register writes reach the datapath on cycles the
        model cannot know, so DAC words differ.
      - medium
      - Shared C for every firmware value that reaches the datapath, and
-       sample-domain shadows loaded on recorded sample counts.
-     - planned
+       sample-domain shadows applied at recorded sample counts and replayed
+       from the event log.
+     - ``top_bank_swap_drift`` and ``top_carrier_traffic`` in TB-TOP (CI),
+       CONTROL-TEST (CI)
    * - DR-5
      - A sample reset alone returns the bank select to 0 and puts a
        half-written bank on air.
      - high
      - Bank state held in ``clk_ctl`` and loaded during the sample reset,
-       writes to the active bank refused.
-     - planned
+       writes to the active, pending and last-good banks refused.
+     - MODEL (Murphi, runs/murphi-bank-swap), CONTROL-TEST (CI),
+       ``top_control_reset_write`` (CI). ``top_reference_drop_write`` fails,
+       see the known issues of the README.
    * - DR-6
      - A restart of the observation crossing comes up one sample off, and a
        one-entry slip passes a detector with jitter allowance.
      - high
-     - Write-side count carried with each entry, strict check, every restart
-       or slip invalidates both paths' alignment.
-     - planned
+     - Write-side count carried with each entry, strict count check and an
+       occupancy check, every restart or slip invalidates both paths'
+       alignment.
+     - ``tb_observation`` in UNIT-TOP (CI) at four ADC phases,
+       ``top_adc_slip``, runs/crossing-restart (model)
    * - DR-7
      - A solve from a capture spoiled by a selector write is swapped in and
        frozen on air by a later clock loss.
      - high
-     - Sticky invalid bit per block, checks before each swap, confirmation
-       by the next valid block, rollback to the last good bank.
-     - planned
+     - Sticky ``capture_invalid`` bit and ``settle_time`` register in the
+       capture block, checks before each swap, confirmation by the next
+       valid block, rollback to the last good bank.
+     - OBSERVATION-CORRELATOR-3 and -4 (CI), test_closed_loop in
+       REFMODEL-TEST (CI), runs/review-adaptation-fixes. No top-level case.
    * - DR-8
      - After a lost frame the next block plays on arrival, off the slot
        grid, and a one-sided reset replays stale symbols.
      - medium
      - Placement by stamp, zeros for gaps, late blocks dropped, FCS checked
        before commit, flush handshake on a one-sided reset.
-     - planned
+     - ETHERNET-UNIT (CI), ``top_fifo_faults`` (CI), Murphi model
+       carrier_flush (runs/carrier-flush-model)
    * - DR-9
      - Without a frame signal the DAC pairs Q(n) with I(n+1) after a sample
        reset in half the cases.
      - high
      - Frame pin per DAC, high during the I word, with the data's output
        timing.
-     - planned
+     - ``tb_dac_interface`` in UNIT-TOP (CI), ``top_sample_reset_alone`` and
+       ``top_dac_latency`` (CI)
    * - DR-10
      - A divide-by-eight toggle in 1 us windows misses a reference up to
        20% off frequency.
      - medium
      - Presence in 1 us windows, frequency over 100 us windows at 1%
        resolution.
-     - planned
+     - ``tb_clock_monitor`` in UNIT-TOP (CI), ``top_reference_loss``,
+       ``top_reference_3_percent``, ``top_reference_half_percent`` (CI)
    * - DR-11
      - A fourth tap with its own RAM pair and multipliers grows the
        predistorter by far more than a tenth.
      - high
-     - Tap count a parameter, the fourth tap in the spare RAM slot, resource
-       growth reported at three and four taps.
-     - planned
+     - Three-product complex multiplication at both tap counts, the fourth
+       tap in a spare slot. Growth is 0.4% of logic and nothing else.
+     - DPD-SYNTH (CI), DPD-OOC (release), runs/predistorter-ooc
    * - DR-12
      - Soft-double solve and expansion take 56 to 93 ms of a 100 ms block.
      - medium
-     - Double arithmetic for the solve only, integer table expansion, step
-       times tabulated.
-     - planned
+     - Double arithmetic for the solve only, integer table expansion, a
+       faster double multiply. The block takes 31.3 ms at three taps and
+       54.1 ms at four on the core.
+     - CORE-ADAPTATION (CI), runs/core-unit, runs/block-time
    * - DR-13
      - One accumulator RAM pair gives 23.6 ms per capture, and a
        three-multiplier product needs a 19-bit pre-sum.
      - medium
      - Three complex lanes of four multipliers, accumulators circulating in
-       block RAM lanes.
-     - planned
+       block RAM lanes. A capture takes 315,479 cycles at four taps.
+     - OBSERVATION-CORRELATOR-4 (CI), runs/observation-unit
 
-Findings of the second review
-=============================
+Findings of the second review of the architecture
+=================================================
 
 A second reading of the architecture reported the cases below. Each is
 entered with the rule now in the specification and its cover.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 8 30 22
+   :widths: 6 30 7 30 27
 
    * - ID
      - Failing case
@@ -139,32 +154,142 @@ entered with the rule now in the specification and its cover.
      - high
      - Crossing occupancy compared with its value at alignment, a lasting
        change counted as a slip.
-     - planned
+     - ``tb_observation`` in UNIT-TOP (CI), with a planted fault that
+       disables the check
    * - SR-2
      - A block stamped far ahead, or from before a sample reset, aliases
        into the carrier FIFO and airs in the wrong timeslot.
      - high
      - Blocks whose last symbol is 2048 or more ahead are dropped, and every
        block carries the sample epoch.
-     - planned
+     - test_carrier_fifo in REFMODEL-TEST, ETHERNET-UNIT, ``top_fifo_faults``
+       (all CI)
    * - SR-3
      - A carrier change retunes old-slot symbols still in the shaping
        filter.
      - medium
-     - Zero symbols under the old settings until the filter drains, then the
-       new settings.
-     - planned
+     - Zero symbols under the old settings until the filters drain, then the
+       new settings, new symbols from the next slot boundary.
+     - test_baseband in REFMODEL-TEST (CI), BASEBAND-UNIT (CI),
+       runs/baseband-dr2
    * - SR-4
      - A ``clk_ctl`` reset reloads a stale last-good mark and a later
        rollback airs a half-written bank.
      - high
      - Last-good mark mirrored in the sample domain through an acknowledged
-       update, no write to the other bank until it is acknowledged.
-     - planned
+       update. The command registers are kept through a ``clk_ctl`` reset,
+       because the model showed that a reload can take an echo about to
+       change.
+     - MODEL (a Murphi variant with the first plan's reload must fail),
+       CONTROL-TEST (CI)
    * - SR-5
      - The four-tap predistorter was planned to exceed the growth limit,
        though fourteen products fit seven multipliers.
      - medium
-     - Four taps with three-product complex multiplication on the same
-       seven multipliers.
-     - planned
+     - Three-product complex multiplication on the same seven multipliers at
+       both tap counts.
+     - DPD-SYNTH (CI), runs/predistorter-ooc
+
+Findings on the specification
+=============================
+
+The specification and interface description, which depart from the
+architecture in several places, were read as the plan by a reviewer with no
+part in them. The cases below were reported, each with a worked failing
+case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SP-1
+     - A FREQUENCY write after the control write replaces the pending
+       carrier set, so a carrier airs on an unplanned channel.
+     - high
+     - Staging set written by FREQUENCY and GAIN, committed set copied by
+       the control write, the slot boundary takes only the committed set.
+     - ``tb_carrier_settings`` in UNIT-TOP (CI)
+   * - SP-2
+     - The DR-7 fix had no register, so a capture spoiled by a selector
+       write is solved.
+     - high
+     - ``capture_invalid`` and ``settle_time`` in the capture block.
+     - OBSERVATION-CORRELATOR-3 and -4 (CI)
+   * - SP-3
+     - Both bus masters share one event time, flag and I-word latch, so a
+       timed carrier change can be applied a slot early.
+     - high
+     - Event time, flag and I word held per master.
+     - CONTROL-TEST (CI)
+   * - SP-4
+     - One future-dated write blocks every sample-domain write, with no
+       cancel.
+     - medium
+     - Separate queue for as-soon-as-possible writes, counts more than
+       114.7 ms ahead or from before the last sample reset refused, flush
+       register.
+     - CONTROL-TEST (CI)
+   * - SP-5
+     - The occupancy slip check reports slow ADC clock phase drift as a
+       slip.
+     - medium
+     - See the clocks section of the specification.
+     - ``tb_observation_sweep`` in UNIT-TOP (CI)
+   * - SP-6
+     - The 16-record event log overflows on ordinary configuration, and
+       clearing it needs a muting reset.
+     - medium
+     - 513 records, write-1-to-clear overflow flag, lost-record counter.
+     - CONTROL-TEST (CI)
+   * - SP-7
+     - Peak-cancellation register offsets and the threshold reset value
+       contradict each other.
+     - medium
+     - One register map, threshold reset to 0 (detection off).
+     - ``tb_transmit_registers`` in UNIT-TOP (CI), ``top_cfr_registers``
+   * - SP-8
+     - The control-core block at 0x050000 is not decoded, so no firmware
+       can be loaded.
+     - medium
+     - Tenth slave of the register bus.
+     - CONTROL-TEST (CI)
+   * - SP-9
+     - Pulse-bank write rules contradict, and nothing confirms a pulse
+       bank.
+     - medium
+     - A pulse pair confirms itself once its swap drains, and a confirm
+       command to it is refused.
+     - CONTROL-TEST (CI)
+   * - SP-10
+     - A chain of slightly worse banks is each confirmed and walks the NMSE
+       past the target.
+     - medium
+     - A new bank is confirmed only if it is no worse than the last
+       confirmed bank's residual, or within 6 dB of it and under -42 dB, or
+       under -45 dB.
+     - test_solver and test_closed_loop in REFMODEL-TEST (CI),
+       runs/review-adaptation-fixes
+   * - SP-11
+     - An Ethernet-domain reset requested over the network is never
+       released, and nothing resets ``clk_ctl`` alone.
+     - medium
+     - See the clocks section of the specification.
+     - UNIT-TOP (CI)
+   * - SP-12
+     - A threshold or bank change takes effect at S in one document and
+       S + 1 in another.
+     - low
+     - S + 1, stated once in the events section.
+     - CONTROL-TEST (CI)
+   * - SP-13
+     - Counter wraps are unspecified, so the slot phase moves at the symbol
+       count wrap.
+     - low
+     - Wraps specified, slots counted by the timebase, ``slot_count``
+       register.
+     - No simulation across the wrap, see the known issues of the README
