@@ -19,6 +19,7 @@ TRANSMIT_UNIT_RTL := rtl/common/*.sv rtl/timebase/timebase.sv rtl/transmit/*.sv 
 # A bench that stops with $fatal fails the target through pipefail.
 # tb_observation runs at four ADC clock phases and both frame phases, then
 # with the ADC clock swept at 1 ps/us through each of the two sampling instants
+# and with the ADC clock 10 ppm fast
 unit-top:
 	@mkdir -p $(TOP_UNIT_BUILD)
 	set -eo pipefail; for bench in tb_cdc tb_clock_monitor tb_dac_interface tb_spi_master tb_carrier_settings tb_system_reset; do \
@@ -39,6 +40,12 @@ unit-top:
 	        -o $(TOP_UNIT_BUILD)/tb_observation_sweep $(TOP_UNIT_RTL) tests/unit/top/tb_observation.sv; \
 	    echo "ADC clock swept from $$start ns through a sampling instant"; \
 	    vvp -n $(TOP_UNIT_BUILD)/tb_observation_sweep | grep -E 'PASSED|FAILED|slip'; \
+	done
+	set -eo pipefail; for delay in 3.7 9.0; do \
+	    $(IVERILOG) -Ptb_observation.ADC_DELAY=$$delay -Ptb_observation.FAST_ADC=1 \
+	        -o $(TOP_UNIT_BUILD)/tb_observation_fast $(TOP_UNIT_RTL) tests/unit/top/tb_observation.sv; \
+	    echo "ADC clock 10 ppm fast from $$delay ns"; \
+	    vvp -n $(TOP_UNIT_BUILD)/tb_observation_fast | grep -E 'PASSED|FAILED|ppm'; \
 	done
 	@echo "Planted fault: threshold 4096, which the 12-bit sum truncates to 0, so every window slips"
 	$(IVERILOG) -Ptb_observation.SLIP_THRESHOLD=4096 -o $(TOP_UNIT_BUILD)/tb_observation_planted \

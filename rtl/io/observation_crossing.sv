@@ -179,9 +179,12 @@ module observation_crossing #(
 
     // The occupancy seen through each sampler is summed over 2^AVERAGE_LOG2
     // cycles and compared with its own reference, the first sum after the
-    // start. A slip needs both samplers outside the threshold in two windows
-    // in a row. One sampler outside alone for two windows is phase wander
-    // across its sampling instant, and its reference moves to the new sum.
+    // start. One sampler outside the threshold alone for two windows is a
+    // step of the write-pointer change across its sampling instant. Its
+    // reference moves to the new sum and the step is counted with its sign.
+    // Bounded phase wander steps one sampler only, while a missed edge or a
+    // frequency offset steps both the same way, at once or 6.25 ns of drift
+    // apart. Both outside together for two windows is also a slip.
     localparam int SUM_BITS = POINTER_BITS + AVERAGE_LOG2 + 1;
 
     logic [AVERAGE_LOG2-1:0]    average_cycle;
@@ -189,35 +192,52 @@ module observation_crossing #(
     logic signed [SUM_BITS-1:0] occupancy_sum  [2];
     logic signed [SUM_BITS-1:0] reference_sum  [2];
     logic signed [SUM_BITS-1:0] deviation      [2];
+    logic signed [2:0]          step_count     [2];
+    logic signed [2:0]          step_next      [2];
     logic [1:0]                 outside;
+    logic [1:0]                 stepped;
     logic [1:0]                 wander_seen;
     logic                       reference_known;
     logic                       deviation_seen;
     logic                       both_outside;
+    logic                       both_stepped;
 
     assign falling_occupancy = falling_binary - read_binary;
 
+    for (genvar k = 0; k < 2; k++) begin : sampler_deviation
+        assign deviation[k] = occupancy_sum[k] - reference_sum[k];
+        assign outside[k]   = deviation[k] >= SUM_BITS'(SLIP_THRESHOLD) ||
+                              deviation[k] <= -SUM_BITS'(SLIP_THRESHOLD);
+    end
+
     always_comb begin
         for (int k = 0; k < 2; k++) begin
-            deviation[k] = occupancy_sum[k] - reference_sum[k];
-            outside[k]   = deviation[k] >= SUM_BITS'(SLIP_THRESHOLD) || deviation[k] <= -SUM_BITS'(SLIP_THRESHOLD);
+            stepped[k]   = outside[k] && !both_outside && wander_seen[k];
+            step_next[k] = step_count[k];
+            if (stepped[k] && deviation[k] < 0 && step_count[k] != -3'sd4)
+                step_next[k] = step_count[k] - 3'sd1;
+            else if (stepped[k] && deviation[k] > 0 && step_count[k] != 3'sd3)
+                step_next[k] = step_count[k] + 3'sd1;
         end
     end
 
     assign both_outside = outside == 2'b11;
+    assign both_stepped = step_next[0] != '0 && step_next[1] != '0 && step_next[0][2] == step_next[1][2];
 
     always_ff @(posedge clk_sample) begin
         occupancy_slip <= 1'b0;
 
         if (reset_sample || !running) begin
-            average_cycle   <= '0;
+            average_cycle    <= '0;
             occupancy_sum[0] <= '0;
             occupancy_sum[1] <= '0;
             reference_sum[0] <= '0;
             reference_sum[1] <= '0;
-            reference_known <= 1'b0;
-            deviation_seen  <= 1'b0;
-            wander_seen     <= '0;
+            step_count[0]    <= '0;
+            step_count[1]    <= '0;
+            reference_known  <= 1'b0;
+            deviation_seen   <= 1'b0;
+            wander_seen      <= '0;
         end else begin
             average_cycle <= average_cycle + 1'b1;
             if (average_cycle == '1) begin
@@ -229,10 +249,11 @@ module observation_crossing #(
                     reference_known  <= 1'b1;
                 end else begin
                     deviation_seen <= both_outside;
-                    occupancy_slip <= both_outside && deviation_seen;
+                    occupancy_slip <= (both_outside && deviation_seen) || both_stepped;
                     for (int k = 0; k < 2; k++) begin
                         wander_seen[k] <= outside[k] && !both_outside;
-                        if (outside[k] && !both_outside && wander_seen[k])
+                        step_count[k]  <= step_next[k];
+                        if (stepped[k])
                             reference_sum[k] <= occupancy_sum[k];
                     end
                 end

@@ -11,6 +11,7 @@ module tb_observation;
     parameter real ADC_DELAY   = 3.7;
     parameter int  SLIP_THRESHOLD = 32;
     parameter bit  SWEEP = 0;
+    parameter bit  FAST_ADC = 0;
 
     logic clk_sample = 0;
     logic reset_sample = 1;
@@ -26,6 +27,7 @@ module tb_observation;
     bit        drop_edge = 0;
     int        drift = 0;
     int        drift_cycle = 0;
+    int        drift_period = 80;
     int        drift_total = 0;
     logic [6:0] adc_data = 0;
     logic       adc_frame = 0;
@@ -42,7 +44,8 @@ module tb_observation;
             #6.25 adc_clock = 0;
 
             // Drift moves the ADC clock by 1 ps in every 80 cycles (1 ps/us)
-            if (drift != 0 && ++drift_cycle == 80) begin
+            // or every 8 cycles (10 ppm)
+            if (drift != 0 && ++drift_cycle >= drift_period) begin
                 drift_cycle = 0;
                 drift_total += drift;
                 #(6.25 + 0.001 * drift);
@@ -99,6 +102,7 @@ module tb_observation;
     logic [13:0] previous;
     bit          count_slip_before = 0;
     bit          occupancy_slip_before = 0;
+    realtime     start;
 
     always @(posedge clk_sample) begin
         if (observation_restart) begin
@@ -128,6 +132,19 @@ module tb_observation;
         #30000;
         $display("phase %0d: %0d samples, %0d restarts, %0d slips, valid %0d", FRAME_PHASE, samples, restarts, slips, observation_valid);
         if (!observation_valid || slips != 0 || restarts != 1 || samples < 2000) errors++;
+
+        // ADC clock 10 ppm fast, one entry of drift every 1.25 ms
+        if (FAST_ADC) begin
+            drift_period = 8;
+            drift = -1;
+            start = $realtime;
+            wait (slips != 0 || $realtime - start > 1600000.0);
+            $display("10 ppm fast: first slip %0.1f us into the drift, ADC clock %0d ps", ($realtime - start) / 1000.0,
+                     drift_total);
+            if (slips == 0) $fatal(1, "tb_observation FAILED: no slip within 1.6 ms at 10 ppm");
+            $display("tb_observation PASSED");
+            $finish;
+        end
 
         // Slow sweep up through the sampling instant and back onto it
         if (SWEEP) begin
