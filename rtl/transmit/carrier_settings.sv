@@ -130,15 +130,17 @@ module carrier_settings (
     // Read back
     // ------------------------------------------------------------------------
 
-    // Bit 1 counts a parked set as waiting, and frequency and gain read the
-    // staging set
+    // Held until the next read, because the read bridge takes the answer a
+    // cycle after it appears. Bit 1 counts a parked set as waiting, and
+    // frequency and gain read the staging set.
     logic [2:0] read_carrier;
 
     assign read_carrier = shadow_read_address[6:4];
 
     always_ff @(posedge clk_sample) begin
-        shadow_read_data <= '0;
-        if (shadow_read && shadow_read_address[15:7] == '0) begin
+        if (reset_sample || shadow_read)
+            shadow_read_data <= '0;
+        if (!reset_sample && shadow_read && shadow_read_address[15:7] == '0) begin
             case (shadow_read_address[3:0])
                 CONTROL:   shadow_read_data <= {30'd0,
                                                 carrier_pending[read_carrier] || parked[read_carrier],

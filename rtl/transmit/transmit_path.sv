@@ -174,7 +174,8 @@ module transmit_path #(
             threshold <= shadow_data[16:0];
     end
 
-    // Read back one cycle after the request
+    // Read back one cycle after the request and held until the next one,
+    // because the read bridge takes the answer a cycle later still
     logic [31:0] peak_count;
     logic [31:0] dropped_count;
     logic [31:0] cancellation_read_data;
@@ -184,8 +185,10 @@ module transmit_path #(
     assign pulse_swap_draining = pulse_bank_in_use[!pulse_bank_select];
 
     always_ff @(posedge clk_sample) begin
-        cancellation_read_data <= '0;
-        if (shadow_read) begin
+        if (reset_sample) begin
+            cancellation_read_data <= '0;
+        end else if (shadow_read) begin
+            cancellation_read_data <= '0;
             case (shadow_read_address)
                 THRESHOLD_OFFSET:  cancellation_read_data <= {15'd0, threshold};
                 PULSE_BANK_OFFSET: cancellation_read_data <= {28'd0, pulse_bank_in_use,
