@@ -241,23 +241,30 @@ Two checks report a slip:
   on the falling edge of ``clk_sample``. Each occupancy is summed over 64
   cycles, and the first pair of sums after a start is the reference. A sum
   that differs from its reference by 32 or more (half an entry) is outside.
-  A slip is reported when both sums are outside in two windows in a row.
   This catches a missed or extra ADC clock edge, after which the writer's
   counts pause with the writes and the count check stays silent while the
-  latency changes by one sample.
+  latency changes by one sample, and a frequency offset of the ADC clock.
 
 The two samplers are there because the ADC clock phase drifts against
 ``clk_sample`` by some hundreds of picoseconds over temperature. When the
 write-pointer change drifts across the sampling instant of one sampler,
 that sampler sees every write one cycle earlier or later and its sum moves
 by a whole entry (64), although the read pointer and so the data latency
-have not moved. The two instants are 6.25 ns apart, so a drift of well
-under a nanosecond reaches at most one of them, while a missed or extra ADC
-edge shifts the write pointer against both. A sum that is outside alone in
-two windows in a row is therefore taken as wander, and its reference is
-moved to the new sum. This rule was preferred to choosing one sampling edge
-at start from the dither, because a deterministic simulation shows no
-dither, and because a chosen edge still needs a rule for the drift that
+have not moved. The two instants are 6.25 ns apart, so a bounded drift of
+well under a nanosecond can step only one of them, back and forth. A missed
+or extra ADC edge steps both at once, and a frequency offset steps both in
+the same direction, the second one after at most 12.5 ns of accumulated
+drift. The rules are therefore as follows:
+
+* A sum that is outside alone in two windows in a row is a step of that
+  sampler. Its reference moves to the new sum, and the step is added with
+  its sign to the sampler's own step count.
+* A slip is reported when both step counts are non-zero with the same sign,
+  or when both sums are outside together in two windows in a row.
+
+Choosing one sampling edge at start from the dither, as was also
+considered, was not used, because a deterministic simulation shows no
+dither and because a chosen edge still needs a rule for the drift that
 reaches it.
 
 The falling-edge sampler uses two falling-edge flip-flops and one
@@ -301,18 +308,29 @@ drifted by five, and the occupancy check reports a drift of one.
 ``tb_observation`` runs the crossing at four ADC clock phases and both frame
 phases. In each case a missed ADC clock edge was reported by the occupancy
 check 1.6 us after the edge, with no count slip, and the crossing restarted.
-Two further runs start 500 ps before the rising and the falling sampling
-instant, sweep the ADC clock at 1 ps/us to 500 ps past it and back to
-within 2 ps of it (1.5 ms), and then miss one ADC edge. Both runs must
-report no slip during the sweep and one slip for the missed edge. The
-rising-edge run fails on the crossing with a single sampler, which reported
-two slips during the sweep. With the threshold set to 2047, which disables
-the occupancy check, the missed edge is not reported and the testbench
-fails.
+The further runs below are part of ``make unit-top``.
 
-The rule cannot tell a wander step of one sampler from a missed edge that
-falls within the same two windows as a wander step of the other sampler in
-the opposite direction, and then no slip is reported. In hardware a sampler
-dithers for some tens of microseconds while the change crosses its instant,
-and a missed edge inside that time can be lost in the same way. This
-exposure is not measured.
+========================================  =================================  ==================
+Run                                       Required                           Seen
+========================================  =================================  ==================
+ADC clock from 5.75 ns, swept at 1 ps/us  no slip during the sweep, one      0 slips, then 1
+to +500 ps and back onto the rising       slip for a missed edge at the
+instant (1.5 ms)                          instant
+Same from 12.0 ns, falling instant        same                               0 slips, then 1
+ADC clock 10 ppm fast from 3.7 ns         a slip within 1.6 ms               slip after 997 us
+ADC clock 10 ppm fast from 9.0 ns         a slip within 1.6 ms               slip after 902 us
+Threshold 2047, check disabled            the bench fails                    fails, edge missed
+========================================  =================================  ==================
+
+The rising-instant sweep fails on the crossing with a single sampler, which
+reported two slips during the sweep. The 10 ppm runs pass on both designs.
+With the two samplers the slip is reported once both have stepped, which
+takes at most 1.25 ms at 10 ppm and is later than the single sampler at
+some phases (902 us against 277 us from 9.0 ns).
+
+The rules cannot tell a step of one sampler from a missed edge that falls
+within the same two windows as a step of the other sampler in the opposite
+direction. That missed edge is reported only if the sampler whose step hid
+it later steps back. In hardware a sampler dithers for some tens of microseconds
+while the change crosses its instant, and a missed edge inside that time
+can be delayed in the same way. This exposure is not measured.

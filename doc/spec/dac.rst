@@ -100,8 +100,10 @@ Each ``transmit_path`` chains ``baseband_path``, ``peak_cancellation``,
 ``predistorter`` and ``dac_interface`` in ``clk_sample``, with no
 back-pressure between them, so its latency is the sum of the unit
 latencies. It also holds the shadow registers of its path that the units
-read. The control unit writes and reads them through its shadow bus, and a
-read returns one cycle after the request. Their offsets, fields and reset
+read. The control unit writes and reads them through its shadow bus. A read
+returns one cycle after the request and is held until the next read,
+because the read bridge of the control unit takes the answer one cycle
+later again. Their offsets, fields and reset
 values are those of the interface description, sections "Carrier settings"
 and "Peak cancellation" of the transmit path registers. Carrier writes are
 accepted only with the carrier event kind of the shadow bus.
