@@ -89,7 +89,7 @@ xcheck-top:
 	@mkdir -p $(TOP_UNIT_BUILD)
 	$(IVERILOG) -DFLAGTAIL_SIM -o $(TOP_UNIT_BUILD)/tb_top_reset \
 	    $(RTL_PACKAGES) $(RTL_SOURCES) tests/unit/top/tb_top_reset.sv
-	vvp -n $(TOP_UNIT_BUILD)/tb_top_reset | grep -E 'unknown|control outputs|PASSED|FAILED'
+	set -o pipefail; vvp -n $(TOP_UNIT_BUILD)/tb_top_reset | grep -E 'unknown|control outputs|PASSED|FAILED'
 
 RELEASE_RUNS += xcheck-top
 

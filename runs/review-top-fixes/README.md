@@ -111,6 +111,17 @@ sampler was not taken from a place and route run. A missed ADC edge that
 coincides with an opposite wander step of the other sampler is reported
 late or not at all, and its exposure in hardware was not measured.
 
+Out of context, Yosys maps `carrier_settings` to 2030 LUT4 and 1224
+flip-flops per path, against 540 and 432 before, because every carrier now
+holds three sets. `observation_crossing` grows from 91 to 164 LUT4 and from
+119 to 166 flip-flops. No full-device synthesis or place and route was run
+on this branch.
+
+`make xcheck-top` still fails because `dac0_data` or `dac1_data` is unknown
+20 us after reset, as on the base commit, with no unknown control output.
+It now returns that failure, because its `vvp` pipeline also has
+`pipefail`.
+
 Until this branch, `unit-top` piped each bench into `grep` without
 `pipefail`, so a bench that stopped with `$fatal` still passed the target.
 The old `SLIP_THRESHOLD=4096` plant was caught only because the 12-bit sum
