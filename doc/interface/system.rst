@@ -57,7 +57,9 @@ A ``clk_ctl`` reset returns every register of the system block to its reset
 value, so bit 4 and every other bit of ``reset_hold`` read 0 afterwards and
 both transmit enables are cleared. Its pulse is stretched in ``clk_eth``,
 which that reset does not touch, and a request of bits 2 and 4 together
-still gives the full ``clk_ctl`` pulse. A host that requests a timed reset
+still gives the full ``clk_ctl`` pulse. The Ethernet pulse of such a write
+is cut short by the ``clk_ctl`` reset, to a few ``clk_eth`` cycles, so bit 4
+should be requested alone. A host that requests a timed reset
 should wait at least 22 us after the response before its next request.
 
 A write to ``coupler`` also pulses ``coupler_changed`` for one cycle, even if
