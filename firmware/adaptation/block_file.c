@@ -97,6 +97,7 @@ void block_put_case(block_writer *out, const dsp_adaptation_settings *settings,
     put_double(out, settings->solver.leakage);
     put_double(out, settings->solver.pivot_floor);
     put_double(out, settings->confirm_margin);
+    put_double(out, settings->confirm_ceiling);
     put_double(out, settings->confirm_floor);
     put_u32(out, settings->entry_margin);
     put_u32(out, settings->output_limit);
@@ -148,6 +149,7 @@ int block_take_case(block_reader *in, dsp_adaptation_settings *settings, dsp_ada
     settings->solver.leakage = take_double(in);
     settings->solver.pivot_floor = take_double(in);
     settings->confirm_margin = take_double(in);
+    settings->confirm_ceiling = take_double(in);
     settings->confirm_floor = take_double(in);
     settings->entry_margin = take_u32(in);
     settings->output_limit = take_u32(in);

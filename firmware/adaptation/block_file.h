@@ -38,7 +38,7 @@ void block_put_result(block_writer *out, int reason, const dsp_block_action *act
                       const dsp_adaptation *state);
 
 /* Words of a case header before its capture, and of a result */
-#define BLOCK_CASE_HEADER_WORDS  (1 + 2 * 6 + 2 + 4 + 4 * DSP_MAX_FUNCTIONS * 2 + 1 + 2 * 2 + 7 + 1 \
+#define BLOCK_CASE_HEADER_WORDS  (1 + 2 * 7 + 2 + 4 + 4 * DSP_MAX_FUNCTIONS * 2 + 1 + 2 * 2 + 7 + 1 \
                                   + 3 + 4 * DSP_MAX_GRAM + 4 * DSP_MAX_FUNCTIONS + 4 + 1 + 1)
 #define BLOCK_RESULT_WORDS       (1 + 5 + DSP_MAX_TAPS * DSP_ENTRIES * 2 + 3 + 4 * DSP_MAX_FUNCTIONS * 2 \
                                   + 1 + 2 * 2 + 7 + 2 * 3 + 2 + 1 + 2)

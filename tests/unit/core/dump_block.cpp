@@ -30,6 +30,7 @@ bool                  captured = false;
 bool                  inputs_match = true;
 std::vector<uint32_t> case_words;
 std::vector<uint32_t> model_result;
+dsp_adaptation_settings model_settings;
 
 std::vector<uint32_t> write_result(int reason, const dsp_block_action& action, const dsp_adaptation& state) {
     std::vector<uint32_t> words(BLOCK_RESULT_WORDS + 16, 0);
@@ -66,6 +67,7 @@ extern "C" int __wrap_dsp_adaptation_block(dsp_adaptation* state, const dsp_adap
         block_writer writer{case_words.data()};
         block_put_case(&writer, settings, state, valid, statistics, inputs->capture, inputs->capture_length);
         case_words.resize(size_t(writer.word - case_words.data()));
+        model_settings = *settings;
         compare_inputs(inputs);
     }
     const int reason = __real_dsp_adaptation_block(state, settings, statistics, valid, inputs, action);
@@ -127,11 +129,23 @@ int main(int argc, char** argv) {
     const int reason = __real_dsp_adaptation_block(&state, &settings, &statistics, valid, &inputs, &action);
     const bool same = write_result(reason, action, state) == model_result;
 
-    std::printf("case: %zu words, pending %u, valid %d, reason %d\n", case_words.size(), case_words[1 + 14 + 3],
+    // Settings that the block did not need would not show in the result
+    const bool settings_match = settings.solver.loading == model_settings.solver.loading &&
+                                settings.solver.step == model_settings.solver.step &&
+                                settings.solver.leakage == model_settings.solver.leakage &&
+                                settings.solver.pivot_floor == model_settings.solver.pivot_floor &&
+                                settings.confirm_margin == model_settings.confirm_margin &&
+                                settings.confirm_ceiling == model_settings.confirm_ceiling &&
+                                settings.confirm_floor == model_settings.confirm_floor &&
+                                settings.entry_margin == model_settings.entry_margin &&
+                                settings.output_limit == model_settings.output_limit;
+
+    std::printf("case: %zu words, pending %u, valid %d, reason %d\n", case_words.size(), case_words[1 + 2 * 7 + 2 + 3],
                 valid, reason);
     std::printf("%s firmware tables and address ROM equal the model's\n", inputs_match ? "pass" : "FAIL");
     std::printf("%s case read back gives the model's result\n", same ? "pass" : "FAIL");
-    if (!inputs_match || !same) return 1;
+    std::printf("%s case read back gives the model's settings\n", settings_match ? "pass" : "FAIL");
+    if (!inputs_match || !same || !settings_match) return 1;
 
     FILE* file = std::fopen(output.c_str(), "w");
     if (!file) return 1;
