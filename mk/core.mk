@@ -50,16 +50,25 @@ $(CORE_BUILD)/%.bin: $(CORE_BUILD)/%.elf
 # ----------------------------------------------------------------------------
 
 CORE_DSP      := $(wildcard firmware/dsp/*.c)
-CORE_FIRMWARE := firmware/runtime/start.S firmware/runtime/double_multiply.c $(CORE_DSP) \
-                 $(wildcard firmware/adaptation/*.c)
+CORE_RUNTIME  := firmware/runtime/start.S firmware/runtime/double_multiply.c $(CORE_DSP) \
+                 firmware/adaptation/table_address.c
 CORE_HEADERS  := $(wildcard firmware/dsp/*.h firmware/adaptation/*.h firmware/runtime/*.h)
+
+# Replay of one stored block, and the production loop
+CORE_FIRMWARE := $(CORE_RUNTIME) firmware/adaptation/main.c firmware/adaptation/block_file.c
+CORE_LOOP     := $(CORE_RUNTIME) firmware/adaptation/loop.c
 
 $(CORE_BUILD)/firmware/adaptation.elf: $(CORE_FIRMWARE) $(CORE_HEADERS) $(CORE_LINK) mk/core.mk
 	@mkdir -p $(dir $@)
 	$(RISCV)gcc $(CORE_CFLAGS) $(CORE_LDFLAGS) $(CORE_FIRMWARE) -lm -Wl,-Map=$(@:.elf=.map) -o $@
 	$(RISCV)size $@
 
-core-firmware: $(CORE_BUILD)/firmware/adaptation.bin
+$(CORE_BUILD)/firmware/loop.elf: $(CORE_LOOP) $(CORE_HEADERS) $(CORE_LINK) mk/core.mk
+	@mkdir -p $(dir $@)
+	$(RISCV)gcc $(CORE_CFLAGS) $(CORE_LDFLAGS) $(CORE_LOOP) -lm -Wl,-Map=$(@:.elf=.map) -o $@
+	$(RISCV)size $@
+
+core-firmware: $(CORE_BUILD)/firmware/adaptation.bin $(CORE_BUILD)/firmware/loop.bin
 
 # The multiply of the firmware against the host's IEEE products
 $(CORE_BUILD)/host/test_double_multiply: tests/unit/core/test_double_multiply.c firmware/runtime/double_multiply.c
@@ -140,6 +149,7 @@ core-case: $(CORE_BUILD)/host/dump_block
 	$(CORE_BUILD)/host/dump_block 3 0 tests/cases/core_adaptation/block_0.hex
 	$(CORE_BUILD)/host/dump_block 3 2 tests/cases/core_adaptation/block_2.hex
 	$(CORE_BUILD)/host/dump_block 4 2 tests/cases/core_adaptation/block_2_taps_4.hex
+	$(CORE_BUILD)/host/dump_block 4 0 tests/cases/core_adaptation/block_0_taps_4.hex
 
 # Bit-exact comparison of the result words, then the time budget
 core-adaptation: core-tools $(CORE_BUILD)/tb/Vcontrol_core $(CORE_BUILD)/firmware/adaptation.bin \
@@ -150,6 +160,41 @@ core-adaptation: core-tools $(CORE_BUILD)/tb/Vcontrol_core $(CORE_BUILD)/firmwar
 CHECKS += core-adaptation
 
 .PHONY: core-case core-adaptation
+
+# ----------------------------------------------------------------------------
+# Adaptation loop on the core against a bus model
+# ----------------------------------------------------------------------------
+
+CORE_HOST_OBJECTS := $(patsubst %.c,$(CORE_BUILD)/host/objects/%.o,$(notdir $(CORE_REPLAY_C) $(CORE_DSP)))
+
+$(CORE_BUILD)/host/objects/%.o: firmware/dsp/%.c $(CORE_HEADERS)
+	@mkdir -p $(dir $@)
+	gcc $(HOST_CFLAGS) -c $< -o $@
+
+$(CORE_BUILD)/host/objects/%.o: firmware/adaptation/%.c $(CORE_HEADERS)
+	@mkdir -p $(dir $@)
+	gcc $(HOST_CFLAGS) -c $< -o $@
+
+$(CORE_BUILD)/host/libfirmware.a: $(CORE_HOST_OBJECTS)
+	rm -f $@
+	ar rcs $@ $^
+
+$(CORE_BUILD)/loop/Vcontrol_core: $(CORE_RTL) tests/unit/core/tb_loop.cpp $(CORE_BUILD)/host/libfirmware.a
+	@mkdir -p $(dir $@)
+	verilator --cc --exe --build -j 2 -Wall -O2 --top-module control_core \
+	    --Mdir $(CORE_BUILD)/loop $(CORE_RTL) $(abspath tests/unit/core/tb_loop.cpp) \
+	    $(CORE_BUILD)/host/libfirmware.a \
+	    -CFLAGS "-O1 -std=c++17 -I$(abspath firmware/dsp) -I$(abspath firmware/adaptation)" \
+	    > $(CORE_BUILD)/loop/build.log
+
+# Three blocks per run: a swap, a confirm and a swap, and a rollback after an invalid block
+core-loop: core-tools $(CORE_BUILD)/loop/Vcontrol_core $(CORE_BUILD)/firmware/loop.bin $(CORE_BUILD)/host/replay_host
+	tests/unit/core/run_loop.sh $(CORE_BUILD)/loop/Vcontrol_core $(CORE_BUILD)/firmware/loop.bin \
+	    $(CORE_BUILD)/host/replay_host $(CORE_BUILD)/loop
+
+CHECKS += core-loop
+
+.PHONY: core-loop
 
 # ----------------------------------------------------------------------------
 # Out-of-context timing, outside CI

@@ -6,6 +6,7 @@
 
 #include "adaptation.h"
 #include "block_file.h"
+#include "cycle_counter.h"
 #include "table_address.h"
 
 /* ----------------------------------------------------------------------------
@@ -42,15 +43,6 @@ static dsp_block_action        action;
 static dsp_power_table         powers;
 static uint32_t                magnitude[DSP_ENTRIES] __attribute__((section(".imem_bss")));
 
-/* rdcycle, written as a raw encoding so that the C build needs no Zicsr */
-static uint32_t cycles(void)
-{
-    uint32_t value;
-
-    __asm__ volatile(".insn i 0x73, 2, %0, x0, -1024" : "=r"(value));
-    return value;
-}
-
 static void finish(uint32_t code)
 {
     *(volatile uint32_t *)DONE_ADDRESS = code;
@@ -75,19 +67,19 @@ int main(void)
     uint32_t start;
 
     /* Tables fixed by the address mapping */
-    start = cycles();
+    start = cycle_counter();
     table_address_build(magnitude);
     dsp_power_table_build(magnitude, &powers);
-    times[TIME_BOOT] = cycles() - start;
+    times[TIME_BOOT] = cycle_counter() - start;
 
     /* One block as the firmware runs it */
-    start = cycles();
+    start = cycle_counter();
     reader.word = (const volatile uint32_t *)CASE_ADDRESS;
     if (!block_take_case(&reader, &settings, &state, &valid, &statistics, &capture_length)) {
         finish(1);
         return 0;
     }
-    times[TIME_READ] = cycles() - start;
+    times[TIME_READ] = cycle_counter() - start;
 
     inputs.powers = &powers;
     inputs.magnitude = magnitude;
@@ -95,43 +87,43 @@ int main(void)
     inputs.capture_length = capture_length;
     inputs.address = table_address;
 
-    start = cycles();
+    start = cycle_counter();
     reason = dsp_adaptation_block(&state, &settings, &statistics, valid, &inputs, &action);
-    times[TIME_BLOCK] = cycles() - start;
+    times[TIME_BLOCK] = cycle_counter() - start;
     times[TIME_REASON] = (uint32_t)reason;
 
-    start = cycles();
+    start = cycle_counter();
     writer.word = (volatile uint32_t *)RESULT_ADDRESS;
     block_put_result(&writer, reason, &action, &state);
-    times[TIME_RESULT] = cycles() - start;
+    times[TIME_RESULT] = cycle_counter() - start;
 
     /* The same steps alone, from the state before the block */
     reader.word = (const volatile uint32_t *)CASE_ADDRESS;
     block_take_case(&reader, &settings, &state, &valid, &statistics, &capture_length);
 
-    start = cycles();
+    start = cycle_counter();
     dsp_solve(&statistics, &settings.solver, state.coefficients[state.active_bank], next, &report);
-    times[TIME_SOLVE] = cycles() - start;
+    times[TIME_SOLVE] = cycle_counter() - start;
 
-    start = cycles();
+    start = cycle_counter();
     dsp_table_expand(state.taps, next, &powers, statistics.peak_entry + settings.entry_margin, &action.table,
                      &table_report);
-    times[TIME_EXPANSION] = cycles() - start;
+    times[TIME_EXPANSION] = cycle_counter() - start;
 
-    start = cycles();
+    start = cycle_counter();
     dsp_table_replay_peak(&action.table, inputs.capture, capture_length, magnitude, settings.output_limit,
                           table_address, &replay);
-    times[TIME_CHECK] = cycles() - start;
+    times[TIME_CHECK] = cycle_counter() - start;
 
     /* I then Q of every entry, as the gain table window takes them */
-    start = cycles();
+    start = cycle_counter();
     for (m = 0; m < state.taps; ++m) {
         for (e = 0; e < DSP_ENTRIES; ++e) {
             *window++ = (uint32_t)action.table.gain[m][e][0];
             *window++ = (uint32_t)action.table.gain[m][e][1];
         }
     }
-    times[TIME_TABLE_WRITE] = cycles() - start;
+    times[TIME_TABLE_WRITE] = cycle_counter() - start;
 
     /* Any failed bus access spoils the replay */
     finish(*(volatile uint32_t *)BUS_ERROR ? 2u : 0u);

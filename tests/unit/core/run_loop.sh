@@ -1,0 +1,34 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run_loop.sh
+# Runs the adaptation loop on the core against the bus model
+# ============================================================================
+set -u
+
+bench=$1
+image=$2
+host=$3
+build=$4
+
+passed=0
+failed=0
+mkdir -p "$build"
+
+# name, case, correlator cycles per capture in clk_ctl
+while read -r name case correlate; do
+    echo "== $name"
+    if "$host" "$case" "$build/$name.host.bin" &&
+       timeout 300 "$bench" --name "$name" --program "$image" --case "$case" --expect "$build/$name.host.bin" \
+           --blocks 3 --invalid 3 --correlate-cycles "$correlate" --stall 10
+    then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+    fi
+done <<'RUNS'
+loop_3_taps tests/cases/core_adaptation/block_0.hex 117760
+loop_4_taps tests/cases/core_adaptation/block_0_taps_4.hex 100000
+RUNS
+
+echo "core-loop: $passed passed, $failed failed"
+test "$failed" -eq 0 && test "$passed" -gt 0
