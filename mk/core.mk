@@ -187,7 +187,8 @@ $(CORE_BUILD)/loop/Vcontrol_core: $(CORE_RTL) tests/unit/core/tb_loop.cpp $(CORE
 	    -CFLAGS "-O1 -std=c++17 -I$(abspath firmware/dsp) -I$(abspath firmware/adaptation)" \
 	    > $(CORE_BUILD)/loop/build.log
 
-# Three blocks per run: a swap, a confirm and a swap, and a rollback after an invalid block
+# Three blocks per run: a swap, a confirm and a swap, then a rollback after a
+# coupler switch or by the hardware after a loss of the observation
 core-loop: core-tools $(CORE_BUILD)/loop/Vcontrol_core $(CORE_BUILD)/firmware/loop.bin $(CORE_BUILD)/host/replay_host
 	tests/unit/core/run_loop.sh $(CORE_BUILD)/loop/Vcontrol_core $(CORE_BUILD)/firmware/loop.bin \
 	    $(CORE_BUILD)/host/replay_host $(CORE_BUILD)/loop

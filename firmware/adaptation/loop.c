@@ -214,6 +214,15 @@ static int apply_action(int confirm, int reason)
             return 0;
     }
 
+    /* The hardware rolls back by itself when the observation is lost in the
+     * block. A swap sent after that would select the refused bank again. */
+    if (action.swap && !action.write) {
+        if (!wait_bank(BANK_SWAP_PENDING, 0u))
+            return 0;
+        if ((bank_status() & (BANK_CONFIRMED | BANK_ACTIVE)) == (BANK_CONFIRMED | (uint32_t)action.bank))
+            action.swap = 0;
+    }
+
     if (action.swap) {
         BUS(path + TABLE_BANK_CONTROL) = BANK_SWAP;
         if (bus_failed() || !wait_bank(BANK_SWAP_PENDING | BANK_ACTIVE, (uint32_t)action.bank))

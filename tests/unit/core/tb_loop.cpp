@@ -61,6 +61,7 @@ constexpr uint64_t kStageCycles      = 24;
 constexpr int      kSampleReadDelay  = 12;
 constexpr uint64_t kSwapCycles       = 40;
 constexpr uint64_t kMarkCycles       = 30;
+constexpr uint64_t kLostCycles       = 2000;
 
 // The correlator start is registered after the capture ends, so for a cycle
 // or two the status shows neither capture nor correlation, and the sums of
@@ -74,6 +75,7 @@ struct Options {
     std::string expect;
     int         blocks = 3;
     std::set<int> invalid_blocks;
+    std::set<int> lost_blocks;
     uint64_t    correlate_cycles = 117760;
     uint64_t    max_cycles = 40000000;
     uint32_t    seed = 1;
@@ -111,6 +113,8 @@ struct BlockRecord {
     std::vector<int> swaps;              // bank made active by each request
     int      entries = 0;
     int      refused = 0;
+    int      hardware_rollbacks = 0;
+    int      active_after = -1;
     std::vector<uint32_t> table;         // I and Q of every entry written
     std::vector<int> written;
     uint64_t start = 0;
@@ -251,7 +255,7 @@ private:
             if (write) event_asap_ = data & 1u;
             else response_data_ = event_asap_;
         } else if (address == kObservation && !write) {
-            response_data_ = 0x9;    // observation valid, banks ready
+            response_data_ = observation_lost() ? 0x0 : 0x9;    // observation valid, banks ready
         } else {
             unexpected(write, address, "events block");
         }
@@ -310,6 +314,7 @@ private:
     }
 
     bool capturing() const { return capture_pending_; }
+    bool observation_lost() const { return lost_until_ > cycle_; }
     bool correlated() const { return correlation_started_ && correlator_until_ <= cycle_; }
 
     // Staged writes reach the capture block in the order they were taken
@@ -332,8 +337,12 @@ private:
             capture_pending_ = true;
             ++captures_in_block_;
 
-            // A coupler switch in the middle of the fourth capture of an invalid block
+            // A coupler switch, or a loss of the observation, in the fourth capture
             if (options_.invalid_blocks.count(block_) && captures_in_block_ == 4) invalid_ = true;
+            if (options_.lost_blocks.count(block_) && captures_in_block_ == 4) {
+                invalid_ = true;
+                lost_until_ = cycle_ + kLostCycles;
+            }
         } else if (address == kCorrelate) {
             fail("correlate write from the loop");
         }
@@ -364,6 +373,14 @@ private:
             if (block_ >= 1) record().swap_done = cycle_;
         }
         if (mark_pending_ && mark_until_ <= cycle_) mark_pending_ = false;
+
+        // The pair freezes while the observation is lost and rolls back once no swap is pending
+        if (observation_lost() && !swap_pending_ && active_ != good_) {
+            swap_target_ = good_;
+            swap_pending_ = true;
+            swap_until_ = cycle_ + kSwapCycles;
+            if (block_ >= 1) ++record().hardware_rollbacks;
+        }
     }
 
     // ------------------------------------------------------------------------
@@ -375,7 +392,7 @@ private:
     uint32_t bank_status() const {
         return uint32_t(active_) | uint32_t(good_) << 1 | (active_ == good_ ? 4u : 0u) |
                (swap_pending_ ? 8u : 0u) | (mark_pending_ ? 16u : 0u) | (writable() ? 32u : 0u) |
-               uint32_t(1 - active_) << 6 | (freeze_ ? 256u : 0u);
+               uint32_t(1 - active_) << 6 | (freeze_ || observation_lost() ? 256u : 0u);
     }
 
     void path_access(bool write, uint32_t offset, uint32_t data) {
@@ -415,7 +432,7 @@ private:
 
     void command(uint32_t data) {
         if (block_ >= 1 && record().first_command == 0) record().first_command = cycle_;
-        const bool busy = swap_pending_ || mark_pending_ || freeze_;
+        const bool busy = swap_pending_ || mark_pending_ || freeze_ || observation_lost();
         if (data == 1 && !busy) {
             swap_target_ = active_ == good_ ? 1 - active_ : good_;
             swap_pending_ = true;
@@ -479,6 +496,7 @@ private:
     // ------------------------------------------------------------------------
 
     void begin_block() {
+        if (block_ >= 1) record().active_after = active_;
         ++block_;
         captures_in_block_ = 0;
         if (block_ > options_.blocks) return;
@@ -487,7 +505,7 @@ private:
         block.table.assign(size_t(taps_) * DSP_ENTRIES * 2, 0);
         block.written.assign(size_t(taps_) * DSP_ENTRIES, 0);
         records_.push_back(block);
-        expected_.push_back(decide(!options_.invalid_blocks.count(block_)));
+        expected_.push_back(decide(!options_.invalid_blocks.count(block_) && !options_.lost_blocks.count(block_)));
     }
 
     BlockRecord& record() {
@@ -576,6 +594,7 @@ private:
     bool                           mark_pending_ = false;
     uint64_t                       mark_until_ = 0;
     uint32_t                       freeze_ = 0;
+    uint64_t                       lost_until_ = 0;
     uint32_t                       held_i_ = 0;
     bool                           held_ = false;
     std::vector<std::vector<uint32_t>> tables_;
@@ -669,10 +688,16 @@ void Bench::check_block(int number) {
         check(block.entries == 0, text);
     }
 
-    const size_t swaps = action.swap ? 1 : 0;
-    std::snprintf(text, sizeof text, "block %d: %zu swap request%s, host %zu to bank %d (reason %d)", number,
-                  block.swaps.size(), block.swaps.size() == 1 ? "" : "s", swaps, action.bank, expected.reason);
+    // A rollback that the hardware made needs no request
+    const size_t swaps = action.swap && !block.hardware_rollbacks ? 1 : 0;
+    std::snprintf(text, sizeof text, "block %d: %zu swap request%s, host %d to bank %d (reason %d), %d by hardware",
+                  number, block.swaps.size(), block.swaps.size() == 1 ? "" : "s", action.swap, action.bank,
+                  expected.reason, block.hardware_rollbacks);
     check(block.swaps.size() == swaps && (swaps == 0 || block.swaps[0] == action.bank), text);
+
+    std::snprintf(text, sizeof text, "block %d: bank %d active at its end, host %d", number, block.active_after,
+                  action.bank);
+    check(block.active_after == action.bank, text);
 
     std::snprintf(text, sizeof text, "block %d: %d refused bank or window accesses", number, block.refused);
     check(block.refused == 0, text);
@@ -735,14 +760,16 @@ int Bench::run() {
             const BlockRecord& block = records_[size_t(number - 1)];
             uint64_t decided = block.first_command;
             if (block.first_entry && (decided == 0 || block.first_entry < decided)) decided = block.first_entry;
-            const uint64_t end = block.swap_done ? block.swap_done : (decided ? decided : block.window_set);
-            if (decided == 0) decided = end;
+            const bool swapped = block.swap_request && block.swap_done > block.swap_request;
+            const uint64_t end = swapped ? block.swap_done : (decided ? decided : block.window_set);
+
+            // A block that sends no command shows no end of its decision on the bus
             std::printf("     %5d  %8llu  %9llu  %8llu  %11llu  %7llu  %8llu\n", number,
                         (unsigned long long)(block.sums_ready - block.start),
                         (unsigned long long)(block.window_set - block.sums_ready),
-                        (unsigned long long)(decided - block.window_set),
+                        (unsigned long long)(decided ? decided - block.window_set : 0),
                         (unsigned long long)(block.entries ? block.last_entry - block.first_entry : 0),
-                        (unsigned long long)(block.swap_done ? block.swap_done - block.swap_request : 0),
+                        (unsigned long long)(swapped ? block.swap_done - block.swap_request : 0),
                         (unsigned long long)(end - block.start));
         }
     }
@@ -776,6 +803,7 @@ int main(int argc, char** argv) {
         else if (arg == "--expect") options.expect = value();
         else if (arg == "--blocks") options.blocks = std::stoi(value());
         else if (arg == "--invalid") options.invalid_blocks.insert(std::stoi(value()));
+        else if (arg == "--lose") options.lost_blocks.insert(std::stoi(value()));
         else if (arg == "--correlate-cycles") options.correlate_cycles = std::stoull(value());
         else if (arg == "--max-cycles") options.max_cycles = std::stoull(value());
         else if (arg == "--seed") options.seed = uint32_t(std::stoul(value()));
