@@ -14,21 +14,22 @@ passed=0
 failed=0
 mkdir -p "$build"
 
-# name, case, correlator cycles per capture in clk_ctl, fault in block 3
-while read -r name case correlate fault; do
+# name, case, correlator cycles per capture in clk_ctl, faults
+while read -r name case correlate faults; do
     echo "== $name"
     if "$host" "$case" "$build/$name.host.bin" &&
        timeout 300 "$bench" --name "$name" --program "$image" --case "$case" --expect "$build/$name.host.bin" \
-           --blocks 3 "$fault" 3 --correlate-cycles "$correlate" --stall 10
+           --blocks 3 $faults --correlate-cycles "$correlate" --stall 10
     then
         passed=$((passed + 1))
     else
         failed=$((failed + 1))
     fi
 done <<'RUNS'
-loop_3_taps tests/cases/core_adaptation/block_0.hex 117760 --invalid
-loop_4_taps tests/cases/core_adaptation/block_0_taps_4.hex 100000 --invalid
-loop_3_taps_lost tests/cases/core_adaptation/block_0.hex 117760 --lose
+loop_3_taps tests/cases/core_adaptation/block_0.hex 117760 --invalid 3
+loop_4_taps tests/cases/core_adaptation/block_0_taps_4.hex 100000 --invalid 3
+loop_3_taps_lost tests/cases/core_adaptation/block_0.hex 117760 --lose 3
+loop_3_taps_empty tests/cases/core_adaptation/block_0.hex 117760 --empty 2
 RUNS
 
 echo "core-loop: $passed passed, $failed failed"

@@ -76,6 +76,7 @@ struct Options {
     int         blocks = 3;
     std::set<int> invalid_blocks;
     std::set<int> lost_blocks;
+    std::set<int> empty_blocks;
     uint64_t    correlate_cycles = 117760;
     uint64_t    max_cycles = 40000000;
     uint32_t    seed = 1;
@@ -114,6 +115,7 @@ struct BlockRecord {
     int      entries = 0;
     int      refused = 0;
     int      hardware_rollbacks = 0;
+    int      freezes = 0;
     int      active_after = -1;
     std::vector<uint32_t> table;         // I and Q of every entry written
     std::vector<int> written;
@@ -168,9 +170,21 @@ private:
         tables_.assign(2, std::vector<uint32_t>(size_t(taps_) * DSP_ENTRIES * 2, 0));
     }
 
+    // Sums of a block in which the correlator saw nothing
+    static void empty_statistics(dsp_statistics* statistics) {
+        std::memset(statistics->gram_re, 0, sizeof statistics->gram_re);
+        std::memset(statistics->gram_im, 0, sizeof statistics->gram_im);
+        std::memset(statistics->cross_re, 0, sizeof statistics->cross_re);
+        std::memset(statistics->cross_im, 0, sizeof statistics->cross_im);
+        statistics->error_energy = 0;
+        statistics->reference_energy = 0;
+    }
+
     // The host build of the same C decides each block from the same sums
-    Expected decide(bool valid) {
+    Expected decide(bool valid, bool empty) {
         Expected expected;
+        dsp_statistics statistics = statistics_;
+        if (empty) empty_statistics(&statistics);
         dsp_block_inputs inputs;
         inputs.powers = &powers_;
         inputs.magnitude = magnitude_;
@@ -178,7 +192,7 @@ private:
         inputs.capture_length = capture_length_;
         inputs.address = table_address;
         const unsigned long confirmed = reference_.confirmed;
-        expected.reason = dsp_adaptation_block(&reference_, &settings_, &statistics_, valid, &inputs,
+        expected.reason = dsp_adaptation_block(&reference_, &settings_, &statistics, valid, &inputs,
                                                &expected.action);
         expected.confirm = reference_.confirmed != confirmed;
         return expected;
@@ -282,6 +296,9 @@ private:
             if (!busy && window_ == 0) response_data_ = uint32_t(capture_[sample][(address >> 2) & 1]);
             return;
         }
+        const bool empty = options_.empty_blocks.count(block_) != 0;
+        if (empty && ((address >= kSums && address < kSamples) || (address >= kErrorLow && address <= kPowerHigh)))
+            return;
         if (address >= kSums && address < kSums + 16 * uint32_t(gram_ + statistics_.functions)) {
             const int sum = int((address - kSums) / 16);
             const int part = int((address >> 2) & 3);
@@ -421,8 +438,12 @@ private:
             response_data_ = bank_status();
             return;
         case kTableBank + 0x10:
-            if (write) freeze_ = data & 1u;
-            else response_data_ = freeze_;
+            if (write) {
+                freeze_ = data & 1u;
+                if (block_ >= 1 && freeze_) ++record().freezes;
+            } else {
+                response_data_ = freeze_;
+            }
             return;
         default:
             break;
@@ -505,7 +526,8 @@ private:
         block.table.assign(size_t(taps_) * DSP_ENTRIES * 2, 0);
         block.written.assign(size_t(taps_) * DSP_ENTRIES, 0);
         records_.push_back(block);
-        expected_.push_back(decide(!options_.invalid_blocks.count(block_) && !options_.lost_blocks.count(block_)));
+        expected_.push_back(decide(!options_.invalid_blocks.count(block_) && !options_.lost_blocks.count(block_),
+                                   options_.empty_blocks.count(block_) != 0));
     }
 
     BlockRecord& record() {
@@ -699,6 +721,11 @@ void Bench::check_block(int number) {
                   action.bank);
     check(block.active_after == action.bank, text);
 
+    const bool rejected = expected.reason >= DSP_REASON_EMPTY && expected.reason <= DSP_REASON_RESIDUAL;
+    std::snprintf(text, sizeof text, "block %d: %d freeze writes, host %s the solve", number, block.freezes,
+                  rejected ? "rejects" : "does not reject");
+    check(block.freezes == (rejected ? 1 : 0), text);
+
     std::snprintf(text, sizeof text, "block %d: %d refused bank or window accesses", number, block.refused);
     check(block.refused == 0, text);
 }
@@ -804,6 +831,7 @@ int main(int argc, char** argv) {
         else if (arg == "--blocks") options.blocks = std::stoi(value());
         else if (arg == "--invalid") options.invalid_blocks.insert(std::stoi(value()));
         else if (arg == "--lose") options.lost_blocks.insert(std::stoi(value()));
+        else if (arg == "--empty") options.empty_blocks.insert(std::stoi(value()));
         else if (arg == "--correlate-cycles") options.correlate_cycles = std::stoull(value());
         else if (arg == "--max-cycles") options.max_cycles = std::stoull(value());
         else if (arg == "--seed") options.seed = uint32_t(std::stoul(value()));
