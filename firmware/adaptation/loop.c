@@ -15,9 +15,9 @@
 
 #define CAPTURES_PER_BLOCK  8
 
-/* Waits in clk_ctl cycles. A capture with its correlation takes 2.4 ms. */
+/* Waits in clk_ctl cycles. A capture with its correlation takes 4 ms at most. */
 #define CAPTURE_TIMEOUT     1250000u
-#define BANK_TIMEOUT        50000u
+#define REGISTER_TIMEOUT    50000u
 
 /* ----------------------------------------------------------------------------
  * Working set
@@ -71,7 +71,7 @@ static int wait_bank(uint32_t mask, uint32_t value)
     const uint32_t start = cycle_counter();
 
     while ((bank_status() & mask) != value) {
-        if (cycle_counter() - start > BANK_TIMEOUT)
+        if (cycle_counter() - start > REGISTER_TIMEOUT)
             return 0;
     }
     return 1;
@@ -165,7 +165,7 @@ static int read_statistics(void)
     /* The peak check reads u through the window */
     BUS(CAPTURE_WINDOW) = WINDOW_U;
     while (BUS(CAPTURE_WINDOW) != WINDOW_U) {
-        if (cycle_counter() - start > BANK_TIMEOUT)
+        if (cycle_counter() - start > REGISTER_TIMEOUT)
             return 0;
     }
     return !bus_failed();
@@ -229,7 +229,7 @@ static int apply_action(int confirm, int reason)
             return 0;
     }
 
-    /* A failed solve freezes the pair until the next swap */
+    /* A failed solve freezes the pair until the next confirm or swap */
     if (reason == DSP_REASON_PIVOT || reason == DSP_REASON_EMPTY || reason == DSP_REASON_GAIN ||
         reason == DSP_REASON_PEAK || reason == DSP_REASON_RESIDUAL) {
         BUS(path + TABLE_BANK_FREEZE) = 1u;

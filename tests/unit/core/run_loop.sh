@@ -14,7 +14,9 @@ passed=0
 failed=0
 mkdir -p "$build"
 
-# name, case, correlator cycles per capture in clk_ctl, faults
+# name, case, correlator cycles per capture in clk_ctl, faults. The
+# correlator figures are the RTL's start-to-done counts, 184,375 and 315,479
+# clk_sample cycles at three and four taps, scaled to clk_ctl.
 while read -r name case correlate faults; do
     echo "== $name"
     if "$host" "$case" "$build/$name.host.bin" &&
@@ -26,10 +28,10 @@ while read -r name case correlate faults; do
         failed=$((failed + 1))
     fi
 done <<'RUNS'
-loop_3_taps tests/cases/core_adaptation/block_0.hex 117760 --invalid 3
-loop_4_taps tests/cases/core_adaptation/block_0_taps_4.hex 100000 --invalid 3
-loop_3_taps_lost tests/cases/core_adaptation/block_0.hex 117760 --lose 3
-loop_3_taps_empty tests/cases/core_adaptation/block_0.hex 117760 --empty 2
+loop_3_taps tests/cases/core_adaptation/block_0.hex 115234 --invalid 3
+loop_4_taps tests/cases/core_adaptation/block_0_taps_4.hex 197174 --invalid 3
+loop_3_taps_lost tests/cases/core_adaptation/block_0.hex 115234 --lose 3
+loop_3_taps_empty tests/cases/core_adaptation/block_0.hex 115234 --empty 2
 RUNS
 
 echo "core-loop: $passed passed, $failed failed"

@@ -62,6 +62,7 @@ constexpr int      kSampleReadDelay  = 12;
 constexpr uint64_t kSwapCycles       = 40;
 constexpr uint64_t kMarkCycles       = 30;
 constexpr uint64_t kLostCycles       = 2000;
+constexpr uint64_t kBlockBudget      = 5000000;
 
 // The correlator start is registered after the capture ends, so for a cycle
 // or two the status shows neither capture nor correlation, and the sums of
@@ -728,6 +729,12 @@ void Bench::check_block(int number) {
 
     std::snprintf(text, sizeof text, "block %d: %d refused bank or window accesses", number, block.refused);
     check(block.refused == 0, text);
+
+    // From the first capture start to the swap, or to the last command
+    const uint64_t end = std::max({block.swap_done, block.last_entry, block.first_command, block.window_set});
+    std::snprintf(text, sizeof text, "block %d: %llu cycles, budget %llu", number,
+                  (unsigned long long)(end - block.start), (unsigned long long)kBlockBudget);
+    check(end - block.start < kBlockBudget, text);
 }
 
 // The first table against replay_host, from a separate process
