@@ -265,6 +265,9 @@ adds 768 bytes. That does not fit in 16 KB of data memory, and the code does
 not fit in 16 KB either, so both memories are 32 KB. This takes 32 DP16KD
 blocks instead of the 16 of the resource estimate.
 
+The adaptation loop has 25,124 bytes of code, 420 of constants and 25,744 of
+static data, which leaves 7,024 bytes of the data memory for the stack.
+
 Adaptation block
 ----------------
 
@@ -285,27 +288,125 @@ whole capture. The last 64 results are kept by sample value, because a peak
 check may ask for one sample once per tap.
 
 The step times of block 2 of the closed loop are listed below, from
-``runs/core-unit``, at three taps and at four. The block and its table
+``runs/core-loop``, at three taps and at four. The block and its table
 write must finish within 5 million cycles, or 100 ms.
 
 ===================================  ============  ============
 Step                                 3 taps        4 taps
 ===================================  ============  ============
-Adaptation block, whole              1,550,968     2,686,207
-Solve alone                          942,098       1,957,412
+Adaptation block, whole              1,550,847     2,685,468
+Solve alone                          942,103       1,956,664
 Table expansion alone                82,772        108,798
-Peak check alone                     513,037       607,947
-Table write over the bus             13,287        17,698
-Block and table write                1,564,255     2,703,905
+Peak check alone                     513,060       608,133
+Table write over the bus             13,301        17,692
+Block and table write                1,564,148     2,703,160
 Start-up tables, once after reset    4,666,370     4,666,370
 ===================================  ============  ============
 
 The block and its table write take 31.3 ms at three taps and 54.1 ms at
 four.
 
-The production loop, which reads the sums from the correlator and writes the
-gain table window and the swap request of a transmit path, is not written
-yet.
+The case file carries every setting of ``dsp_adaptation_settings``, with
+``confirm_ceiling`` between ``confirm_margin`` and ``confirm_floor``.
+``dump_block`` compares the settings read back from the case with the
+model's, because a setting that the block does not reach would not show in
+the result.
+
+Adaptation loop
+---------------
+
+The production firmware ``firmware/adaptation/loop.c`` adapts the gain
+tables of one transmit path, ``LOOP_PATH`` (0 unless defined otherwise), in
+an endless sequence of adaptation blocks. ``make core-firmware`` builds it as
+``loop.bin`` from the same start-up code, shared C and address ROM as the
+replay. At start it builds the address ROM and the power table, writes its
+own ``event_control`` to 1 so that its capture starts and swaps are applied
+as soon as possible, reads the tap count from the ``size`` register of the
+capture block, and takes the bank state of the path from ``bank_status``.
+The coefficients of both banks start as the identity, so the active bank
+must hold the identity table when the core is released.
+
+Each block runs the steps below. The registers are those of the interface
+description.
+
+==================  =========================================  ===================================
+Step                Registers                                  Action
+==================  =========================================  ===================================
+Observation         ``observation`` of the events block        no block while the observation is
+                                                               lost, a slip is seen or the sample
+                                                               domain is in reset
+Captures            ``capture_start``, ``status``,             eight captures, the first with bit 1
+                    ``captures``                               set to clear the sums, each started
+                                                               once the sums of the one before are
+                                                               complete
+Sums                ``size``, sums, ``error_energy``,          Gram and cross sums, energies and
+                    ``power``, ``peak_entry``                  peak entry into ``dsp_statistics``
+Window              ``window``                                 u selected and read back
+Decision            ``status`` bit 5, sample window            ``dsp_adaptation_block``, whose peak
+                                                               check reads u through the window
+Confirm             ``bank_control`` = 2, ``bank_status``      when the block confirmed the pending
+                                                               bank, then a wait for the mirror
+Table write         gain-table window                          I then Q of every entry of every
+                                                               tap, once ``bank_status`` shows the
+                                                               window writable
+Swap                ``bank_control`` = 1, ``bank_status``      new bank or rollback, then a wait
+                                                               until the bank is active
+Freeze              ``bank_freeze``                            set after a refused solve, cleared
+                                                               before the next confirm or swap
+==================  =========================================  ===================================
+
+The loop never addresses the pulse banks, so it sends no confirm to a pulse
+pair. Every wait is bounded, at 1,250,000 cycles for a capture and its
+correlation and 50,000 for a bank or register state. A block whose wait
+runs out, or whose bus accesses see an error, is abandoned without a
+command, and the next block starts with a clearing capture. After a
+refused or unfinished bank command the firmware takes the active bank, the
+good bank and the pending state from ``bank_status``.
+
+A capture start is staged, so a status read just after the write can still
+show the sums of the capture before as complete. The loop therefore waits
+first until the capture or the correlator runs or the sums read as
+incomplete. Between the end of a capture and the registered correlator
+start the status shows for a cycle or two neither capture nor correlation
+and the earlier sums as complete, and a start in that gap is refused. The
+loop reads ``captures``, which steps with the correlator start, before
+``status``, and takes the sums as complete only when the count is that of
+the capture just started.
+
+When the observation is lost or a slip is seen, the bank pairs freeze and
+roll back in hardware. A block during which this happens is invalid and
+``dsp_adaptation_block`` asks for a rollback, but the pair may already be on
+its good bank, where a swap would select the refused bank again. The loop
+therefore sends a rollback only when ``bank_status`` does not already show
+the good bank active and confirmed. A loss seen at the start of a block
+rolls the firmware state back with ``dsp_adaptation_observation_lost``, and
+the loop starts no capture until the observation is valid and the slip bit
+has been cleared.
+
+The settings are compiled in and equal those of the model. The loop does
+not estimate the alignment or the I/Q correction, switch the coupler or
+alternate between the two paths. Those steps, and the clearing of the slip
+bit after a new alignment, are left to the host.
+
+The cycles of each step of a block are listed below, from ``runs/core-loop``,
+with the bus model of ``make core-loop`` (section Verification). The
+correlation time is the start-to-done count of the correlator RTL at each
+tap count.
+
+=================================  ============  ============
+Step                               3 taps        4 taps
+=================================  ============  ============
+Captures and correlation, 8        963,465       1,619,000
+Sums read                          9,981         16,870
+Decision                           1,642,368     2,771,717
+Table write                        12,442        16,654
+Block, first start to swap         2,628,325     4,424,310
+=================================  ============  ============
+
+A three-tap block takes 52.6 ms and a four-tap block 88.5 ms, of which
+31.5 ms is the correlation. The decision takes about 95,000 cycles more
+than the replay of the same block, because each sample read by the peak
+check crosses into ``clk_sample``.
 
 Verification
 ------------
@@ -363,10 +464,43 @@ the illegal all-zero word. ``make core-adaptation`` runs the replay
 firmware on each case in ``tests/cases/core_adaptation`` and compares its
 2240 result words with ``replay_host``, the host build of the same C. The
 cases are blocks 0 and 2 of path 0 of the closed-loop model with its default
-settings at three taps and block 2 at four taps, written by ``dump_block``,
-which also checks that each case read back gives the model's own result. The
-same run checks the budget of each block. The figures are recorded in
-``runs/core-unit``.
+settings at three and at four taps, written by ``make core-case`` with
+``dump_block``, which also checks that each case read back gives the model's
+own result and settings. The same run checks the budget of each block. The
+figures are recorded in ``runs/core-unit`` and ``runs/core-loop``.
+
+``make core-loop`` runs the adaptation loop with the testbench ``tb_loop``,
+which serves the master port with a model of the events block, the capture
+block and the gain-table bank pair of path 0. The capture block presents
+the sums and the capture of u of a stored block 0 case, takes 5,120 cycles
+per capture and the correlator RTL's start-to-done count per correlation,
+and leaves the two-cycle gap before the correlator start. Staged writes are
+applied 24 cycles after they are taken, and reads of the sample-domain
+blocks answer 12 cycles later than the others. The bank pair follows the
+bank protocol with a swap drain of 40 cycles and a mirror of 30, refuses
+commands and window writes as the interface states, and freezes and rolls
+back while the observation is lost. Alongside, the testbench runs
+``dsp_adaptation_block`` of the host build on the same sums for every
+block. Each run has three blocks, and every block must match the host in
+its eight capture starts, its confirm, every table word written once, its
+swap request and the bank active at its end, with no refused access, a
+freeze write only after a refused solve, and the whole block under 5
+million cycles. The first table must also equal the result of
+``replay_host`` for the case. The runs are listed below.
+
+=====================  ======  ===================================================
+Run                    Taps    Blocks
+=====================  ======  ===================================================
+``loop_3_taps``        3       swap, confirm and swap, rollback after a coupler
+                               switch in the fourth capture
+``loop_4_taps``        4       the same
+``loop_3_taps_lost``   3       swap, confirm and swap, rollback by the hardware
+                               after a loss of the observation in the fourth
+                               capture
+``loop_3_taps_empty``  3       swap, confirm of it and a solve refused on empty
+                               sums with a freeze, swap after the freeze is
+                               cleared
+=====================  ======  ===================================================
 
 Timing and resources
 --------------------
