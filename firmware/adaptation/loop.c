@@ -77,10 +77,14 @@ static int wait_bank(uint32_t mask, uint32_t value)
     return 1;
 }
 
-/* The firmware follows the hardware after any refused or lost command */
+/* The firmware follows the hardware after any refused or lost command,
+ * once a rollback in progress has settled */
 static void take_bank_state(void)
 {
-    const uint32_t status = bank_status();
+    uint32_t status;
+
+    wait_bank(BANK_SWAP_PENDING | BANK_MARK_PENDING, 0u);
+    status = bank_status();
 
     state.active_bank = (int)(status & BANK_ACTIVE);
     state.good_bank = (int)((status & BANK_GOOD) >> 1);
@@ -225,7 +229,9 @@ static int apply_action(int confirm, int reason)
 
     if (action.swap) {
         BUS(path + TABLE_BANK_CONTROL) = BANK_SWAP;
-        if (bus_failed() || !wait_bank(BANK_SWAP_PENDING | BANK_ACTIVE, (uint32_t)action.bank))
+        if (bus_failed() || !wait_bank(BANK_SWAP_PENDING, 0u))
+            return 0;
+        if ((bank_status() & BANK_ACTIVE) != (uint32_t)action.bank)
             return 0;
     }
 
@@ -261,8 +267,6 @@ static void run_block(void)
         return;
     }
     if (observation_lost) {
-        if (!wait_bank(BANK_SWAP_PENDING | BANK_MARK_PENDING, 0u))
-            return;
         take_bank_state();
         observation_lost = 0;
     }

@@ -30,7 +30,7 @@ while read -r name case correlate faults; do
 done <<'RUNS'
 loop_3_taps tests/cases/core_adaptation/block_0.hex 115234 --invalid 3
 loop_4_taps tests/cases/core_adaptation/block_0_taps_4.hex 197174 --invalid 3
-loop_3_taps_lost tests/cases/core_adaptation/block_0.hex 115234 --lose 3
+loop_3_taps_lost tests/cases/core_adaptation/block_0.hex 115234 --lose-after-swap 1 --lose 3
 loop_3_taps_empty tests/cases/core_adaptation/block_0.hex 115234 --empty 2
 RUNS
 

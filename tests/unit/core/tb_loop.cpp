@@ -62,6 +62,7 @@ constexpr int      kSampleReadDelay  = 12;
 constexpr uint64_t kSwapCycles       = 40;
 constexpr uint64_t kMarkCycles       = 30;
 constexpr uint64_t kLostCycles       = 2000;
+constexpr uint64_t kLostAfterSwapCycles = 20000;
 constexpr uint64_t kBlockBudget      = 5000000;
 
 // The correlator start is registered after the capture ends, so for a cycle
@@ -78,6 +79,7 @@ struct Options {
     std::set<int> invalid_blocks;
     std::set<int> lost_blocks;
     std::set<int> empty_blocks;
+    std::set<int> lost_after_swap;
     uint64_t    correlate_cycles = 117760;
     uint64_t    max_cycles = 40000000;
     uint32_t    seed = 1;
@@ -133,6 +135,7 @@ struct BlockRecord {
 struct Expected {
     int reason = 0;
     bool confirm = false;
+    int final_bank = 0;
     dsp_block_action action;
 };
 
@@ -196,6 +199,7 @@ private:
         expected.reason = dsp_adaptation_block(&reference_, &settings_, &statistics, valid, &inputs,
                                                &expected.action);
         expected.confirm = reference_.confirmed != confirmed;
+        expected.final_bank = expected.action.bank;
         return expected;
     }
 
@@ -463,6 +467,14 @@ private:
                 record().swaps.push_back(swap_target_);
                 record().swap_request = cycle_;
             }
+
+            // A loss of the observation while the new bank drains
+            if (options_.lost_after_swap.count(block_) && block_ <= int(expected_.size())) {
+                lost_until_ = cycle_ + kLostAfterSwapCycles;
+                dsp_block_action rollback;
+                dsp_adaptation_observation_lost(&reference_, &rollback);
+                expected_[size_t(block_ - 1)].final_bank = reference_.active_bank;
+            }
         } else if (data == 2 && !busy && active_ != good_) {
             good_ = active_;
             mark_pending_ = true;
@@ -712,15 +724,15 @@ void Bench::check_block(int number) {
     }
 
     // A rollback that the hardware made needs no request
-    const size_t swaps = action.swap && !block.hardware_rollbacks ? 1 : 0;
+    const size_t swaps = action.swap && !(block.hardware_rollbacks && !action.write) ? 1 : 0;
     std::snprintf(text, sizeof text, "block %d: %zu swap request%s, host %d to bank %d (reason %d), %d by hardware",
                   number, block.swaps.size(), block.swaps.size() == 1 ? "" : "s", action.swap, action.bank,
                   expected.reason, block.hardware_rollbacks);
     check(block.swaps.size() == swaps && (swaps == 0 || block.swaps[0] == action.bank), text);
 
     std::snprintf(text, sizeof text, "block %d: bank %d active at its end, host %d", number, block.active_after,
-                  action.bank);
-    check(block.active_after == action.bank, text);
+                  expected.final_bank);
+    check(block.active_after == expected.final_bank, text);
 
     const bool rejected = expected.reason >= DSP_REASON_EMPTY && expected.reason <= DSP_REASON_RESIDUAL;
     std::snprintf(text, sizeof text, "block %d: %d freeze writes, host %s the solve", number, block.freezes,
@@ -839,6 +851,7 @@ int main(int argc, char** argv) {
         else if (arg == "--invalid") options.invalid_blocks.insert(std::stoi(value()));
         else if (arg == "--lose") options.lost_blocks.insert(std::stoi(value()));
         else if (arg == "--empty") options.empty_blocks.insert(std::stoi(value()));
+        else if (arg == "--lose-after-swap") options.lost_after_swap.insert(std::stoi(value()));
         else if (arg == "--correlate-cycles") options.correlate_cycles = std::stoull(value());
         else if (arg == "--max-cycles") options.max_cycles = std::stoull(value());
         else if (arg == "--seed") options.seed = uint32_t(std::stoul(value()));
