@@ -381,7 +381,9 @@ therefore sends a rollback only when ``bank_status`` does not already show
 the good bank active and confirmed. A loss seen at the start of a block
 rolls the firmware state back with ``dsp_adaptation_observation_lost``, and
 the loop starts no capture until the observation is valid and the slip bit
-has been cleared.
+has been cleared. A swap whose drain ends on another bank, because the
+hardware rolled it back at once, ends the block, and the loop takes the bank
+state once the rollback has settled.
 
 The settings are compiled in and equal those of the model. The loop does
 not estimate the alignment or the I/Q correction, switch the coupler or
@@ -494,9 +496,10 @@ Run                    Taps    Blocks
 ``loop_3_taps``        3       swap, confirm and swap, rollback after a coupler
                                switch in the fourth capture
 ``loop_4_taps``        4       the same
-``loop_3_taps_lost``   3       swap, confirm and swap, rollback by the hardware
-                               after a loss of the observation in the fourth
-                               capture
+``loop_3_taps_lost``   3       swap rolled back by the hardware after a loss of
+                               the observation while the bank drains, the same
+                               swap again, rollback by the hardware after a loss
+                               in the fourth capture
 ``loop_3_taps_empty``  3       swap, confirm of it and a solve refused on empty
                                sums with a freeze, swap after the freeze is
                                cleared
