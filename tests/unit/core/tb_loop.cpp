@@ -49,7 +49,6 @@ constexpr uint32_t kSettleTime       = 0x040030;
 constexpr uint32_t kSums             = 0x041000;
 constexpr uint32_t kSamples          = 0x048000;
 constexpr uint32_t kPath0            = 0x010000;
-constexpr uint32_t kPath1            = 0x020000;
 constexpr uint32_t kPulseBank        = 0x0480;
 constexpr uint32_t kPulseWindow      = 0x4000;
 constexpr uint32_t kTableBank        = 0x0880;
@@ -256,7 +255,7 @@ private:
     // ------------------------------------------------------------------------
 
     void access(bool write, uint32_t address, uint32_t data) {
-        if (address >= 0x030000 && address < 0x050000) delay_ += kSampleReadDelay;
+        if (!write && address >= 0x030000 && address < 0x050000) delay_ += kSampleReadDelay;
         if ((address & 0xFF0000) == 0x040000)
             capture_access(write, address, data);
         else if ((address & 0xFF0000) == kPath0)
@@ -543,6 +542,7 @@ private:
                                    options_.empty_blocks.count(block_) != 0));
     }
 
+    // Accesses before the first block or after the last land in a spare record
     BlockRecord& record() {
         static BlockRecord spare;
         if (block_ < 1 || block_ > int(records_.size())) return spare;
