@@ -398,11 +398,11 @@ tap count.
 =================================  ============  ============
 Step                               3 taps        4 taps
 =================================  ============  ============
-Captures and correlation, 8        963,465       1,619,000
-Sums read                          9,981         16,870
-Decision                           1,642,368     2,771,717
-Table write                        12,442        16,654
-Block, first start to swap         2,628,325     4,424,310
+Captures and correlation, 8        963,444       1,618,999
+Sums read                          10,009         16,915
+Decision                           1,642,345     2,771,736
+Table write                        12,431        16,630
+Block, first start to swap         2,628,297     4,424,347
 =================================  ============  ============
 
 A three-tap block takes 52.6 ms and a four-tap block 88.5 ms, of which

@@ -68,11 +68,11 @@ is the RTL's start-to-done count from `runs/observation-unit` (184,375 and
 
 | Step | 3 taps | 4 taps |
 |---|---:|---:|
-| captures and correlation, 8 | 963,465 | 1,619,000 |
-| sums read | 9,981 | 16,870 |
-| decision (`dsp_adaptation_block`) | 1,642,368 | 2,771,717 |
-| table write | 12,442 | 16,654 |
-| block, first start to swap | 2,628,325 (52.6 ms) | 4,424,310 (88.5 ms) |
+| captures and correlation, 8 | 963,444 | 1,618,999 |
+| sums read | 10,009 | 16,915 |
+| decision (`dsp_adaptation_block`) | 1,642,345 | 2,771,736 |
+| table write | 12,431 | 16,630 |
+| block, first start to swap | 2,628,297 (52.6 ms) | 4,424,347 (88.5 ms) |
 
 ## Faults found by the bench
 
