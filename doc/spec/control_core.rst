@@ -388,7 +388,9 @@ state once the rollback has settled.
 The settings are compiled in and equal those of the model. The loop does
 not estimate the alignment or the I/Q correction, switch the coupler or
 alternate between the two paths. Those steps, and the clearing of the slip
-bit after a new alignment, are left to the host.
+bit after a new alignment, are left to the host, which must not start a
+capture, a correlation or a window change while the loop runs, because the
+loop takes every sum it reads as its own.
 
 The cycles of each step of a block are listed below, from ``runs/core-loop``,
 with the bus model of ``make core-loop`` (section Verification). The
@@ -399,7 +401,7 @@ tap count.
 Step                               3 taps        4 taps
 =================================  ============  ============
 Captures and correlation, 8        963,444       1,618,999
-Sums read                          10,009         16,915
+Sums read                          10,009        16,915
 Decision                           1,642,345     2,771,736
 Table write                        12,431        16,630
 Block, first start to swap         2,628,297     4,424,347
