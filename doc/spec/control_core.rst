@@ -359,7 +359,8 @@ The loop never addresses the pulse banks, so it sends no confirm to a pulse
 pair. Every wait is bounded, at 1,250,000 cycles for a capture and its
 correlation and 50,000 for a bank or register state. A block whose wait
 runs out, or whose bus accesses see an error, is abandoned without a
-command, and the next block starts with a clearing capture. After a
+command, and the next block starts with a clearing capture, after the
+refused bit of the capture block has been cleared and read back clear. After a
 refused or unfinished bank command the firmware takes the active bank, the
 good bank and the pending state from ``bank_status``.
 
@@ -400,11 +401,11 @@ tap count.
 =================================  ============  ============
 Step                               3 taps        4 taps
 =================================  ============  ============
-Captures and correlation, 8        963,444       1,618,999
-Sums read                          10,009        16,915
-Decision                           1,642,345     2,771,736
+Captures and correlation, 8        963,416       1,618,971
+Sums read                          10,010        16,916
+Decision                           1,642,344     2,771,748
 Table write                        12,431        16,630
-Block, first start to swap         2,628,297     4,424,347
+Block, first start to swap         2,628,269     4,424,332
 =================================  ============  ============
 
 A three-tap block takes 52.6 ms and a four-tap block 88.5 ms, of which
@@ -485,7 +486,7 @@ bank protocol with a swap drain of 40 cycles and a mirror of 30, refuses
 commands and window writes as the interface states, and freezes and rolls
 back while the observation is lost. Alongside, the testbench runs
 ``dsp_adaptation_block`` of the host build on the same sums for every
-block. Each run has three blocks, and every block must match the host in
+block. Each run has three or four blocks, and every block must match the host in
 its eight capture starts, its confirm, every table word written once, its
 swap request and the bank active at its end, with no refused access, a
 freeze write only after a refused solve, and the whole block under 5
@@ -495,9 +496,11 @@ million cycles. The first table must also equal the result of
 =====================  ======  ===================================================
 Run                    Taps    Blocks
 =====================  ======  ===================================================
-``loop_3_taps``        3       swap, confirm and swap, rollback after a coupler
+``loop_3_taps``        3       swap, a block abandoned on a refused fourth
+                               capture start, confirm and swap, rollback after
+                               a coupler switch in the fourth capture
+``loop_4_taps``        4       swap, confirm and swap, rollback after a coupler
                                switch in the fourth capture
-``loop_4_taps``        4       the same
 ``loop_3_taps_lost``   3       swap rolled back by the hardware after a loss of
                                the observation while the bank drains, the same
                                swap again, rollback by the hardware after a loss

@@ -127,8 +127,17 @@ static int capture_block(void)
 {
     int capture;
 
-    if (BUS(CAPTURE_STATUS) & STATUS_REFUSED)
+    /* The clear is staged like the start, so it is awaited before the first
+     * wait could read the old bit */
+    if (BUS(CAPTURE_STATUS) & STATUS_REFUSED) {
+        const uint32_t start = cycle_counter();
+
         BUS(CAPTURE_STATUS) = STATUS_REFUSED;
+        while (BUS(CAPTURE_STATUS) & STATUS_REFUSED) {
+            if (cycle_counter() - start > REGISTER_TIMEOUT)
+                return 0;
+        }
+    }
 
     for (capture = 0; capture < CAPTURES_PER_BLOCK; ++capture) {
         BUS(CAPTURE_START) = capture == 0 ? START_CORRELATE | START_CLEAR : START_CORRELATE;

@@ -21,17 +21,17 @@ while read -r name case correlate faults; do
     echo "== $name"
     if "$host" "$case" "$build/$name.host.bin" &&
        timeout 300 "$bench" --name "$name" --program "$image" --case "$case" --expect "$build/$name.host.bin" \
-           --blocks 3 $faults --correlate-cycles "$correlate" --stall 10
+           $faults --correlate-cycles "$correlate" --stall 10
     then
         passed=$((passed + 1))
     else
         failed=$((failed + 1))
     fi
 done <<'RUNS'
-loop_3_taps tests/cases/core_adaptation/block_0.hex 115234 --invalid 3
-loop_4_taps tests/cases/core_adaptation/block_0_taps_4.hex 197174 --invalid 3
-loop_3_taps_lost tests/cases/core_adaptation/block_0.hex 115234 --lose-after-swap 1 --lose 3
-loop_3_taps_empty tests/cases/core_adaptation/block_0.hex 115234 --empty 2
+loop_3_taps tests/cases/core_adaptation/block_0.hex 115234 --blocks 4 --refuse 2 --invalid 4
+loop_4_taps tests/cases/core_adaptation/block_0_taps_4.hex 197174 --blocks 3 --invalid 3
+loop_3_taps_lost tests/cases/core_adaptation/block_0.hex 115234 --blocks 3 --lose-after-swap 1 --lose 3
+loop_3_taps_empty tests/cases/core_adaptation/block_0.hex 115234 --blocks 3 --empty 2
 RUNS
 
 echo "core-loop: $passed passed, $failed failed"

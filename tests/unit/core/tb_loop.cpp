@@ -79,6 +79,7 @@ struct Options {
     std::set<int> lost_blocks;
     std::set<int> empty_blocks;
     std::set<int> lost_after_swap;
+    std::set<int> refused_blocks;
     uint64_t    correlate_cycles = 117760;
     uint64_t    max_cycles = 40000000;
     uint32_t    seed = 1;
@@ -132,6 +133,7 @@ struct BlockRecord {
 };
 
 struct Expected {
+    bool abandoned = false;
     int reason = 0;
     bool confirm = false;
     int final_bank = 0;
@@ -345,7 +347,9 @@ private:
         } else if (address == kWindow) {
             window_ = std::min<uint32_t>(data & 3u, 2u);
         } else if (address == kCaptureStart) {
-            if (correlator_until_ > cycle_ || start_pending_) {
+            // The fourth start of a refused block arrives as if the host had started the correlator
+            const bool host_busy = options_.refused_blocks.count(block_) && captures_in_block_ == 3;
+            if (correlator_until_ > cycle_ || start_pending_ || host_busy) {
                 refused_ = true;
                 return;
             }
@@ -538,8 +542,16 @@ private:
         block.table.assign(size_t(taps_) * DSP_ENTRIES * 2, 0);
         block.written.assign(size_t(taps_) * DSP_ENTRIES, 0);
         records_.push_back(block);
-        expected_.push_back(decide(!options_.invalid_blocks.count(block_) && !options_.lost_blocks.count(block_),
-                                   options_.empty_blocks.count(block_) != 0));
+
+        // A block whose capture start is refused is left without a decision
+        Expected expected;
+        expected.abandoned = options_.refused_blocks.count(block_) != 0;
+        if (!expected.abandoned)
+            expected = decide(!options_.invalid_blocks.count(block_) && !options_.lost_blocks.count(block_),
+                              options_.empty_blocks.count(block_) != 0);
+        else
+            expected.final_bank = active_;
+        expected_.push_back(expected);
     }
 
     // Accesses before the first block or after the last land in a spare record
@@ -695,6 +707,16 @@ void Bench::check_block(int number) {
     const dsp_block_action& action = expected.action;
     char text[160];
 
+    if (expected.abandoned) {
+        std::snprintf(text, sizeof text,
+                      "block %d: abandoned after %d capture starts with %d confirms, %zu swaps, %d entries", number,
+                      block.starts, block.confirms, block.swaps.size(), block.entries);
+        check(block.starts == 4 && block.confirms == 0 && block.swaps.empty() && block.entries == 0 &&
+                  block.freezes == 0 && block.active_after == expected.final_bank,
+              text);
+        return;
+    }
+
     std::snprintf(text, sizeof text, "block %d: %d capture starts, one clearing the sums", number, block.starts);
     check(block.starts == 8, text);
 
@@ -804,6 +826,10 @@ int Bench::run() {
         std::printf("     block  captures  sums read  decision  table write     swap     block\n");
         for (int number = 1; number <= options_.blocks; ++number) {
             const BlockRecord& block = records_[size_t(number - 1)];
+            if (expected_[size_t(number - 1)].abandoned) {
+                std::printf("     %5d  abandoned\n", number);
+                continue;
+            }
             uint64_t decided = block.first_command;
             if (block.first_entry && (decided == 0 || block.first_entry < decided)) decided = block.first_entry;
             const bool swapped = block.swap_request && block.swap_done > block.swap_request;
@@ -852,6 +878,7 @@ int main(int argc, char** argv) {
         else if (arg == "--lose") options.lost_blocks.insert(std::stoi(value()));
         else if (arg == "--empty") options.empty_blocks.insert(std::stoi(value()));
         else if (arg == "--lose-after-swap") options.lost_after_swap.insert(std::stoi(value()));
+        else if (arg == "--refuse") options.refused_blocks.insert(std::stoi(value()));
         else if (arg == "--correlate-cycles") options.correlate_cycles = std::stoull(value());
         else if (arg == "--max-cycles") options.max_cycles = std::stoull(value());
         else if (arg == "--seed") options.seed = uint32_t(std::stoul(value()));

@@ -49,7 +49,8 @@ the cycles below.
 confirm, table write and swap for path 0 without end. `tb_loop` runs it on
 the core against a C++ model of the events block, the capture block and the
 gain-table bank pair, with the host build of the same C deciding each block
-alongside. Every run has three blocks. All four runs pass, 100 checks in
+alongside. Every run has three blocks, and `loop_3_taps` a fourth after a
+block abandoned on a refused capture start. All four runs pass, 101 checks in
 all, in about 40 seconds including the build. The whole CI set of the core
 took 1 min 19 s from an empty build folder with two jobs.
 
@@ -62,17 +63,18 @@ pass block 1: table words equal replay_host's result, 0 differ
 core-loop: 4 passed, 0 failed
 ```
 
-The cycles of each step of block 1 are listed below. The correlation time
+The cycles of each step of block 1 are listed below. They vary by some tens
+of cycles with the random stalls of the bus model. The correlation time
 is the RTL's start-to-done count from `runs/observation-unit` (184,375 and
 315,479 `clk_sample` cycles), and the swap drain is the model's 40 cycles.
 
 | Step | 3 taps | 4 taps |
 |---|---:|---:|
-| captures and correlation, 8 | 963,444 | 1,618,999 |
-| sums read | 10,009 | 16,915 |
-| decision (`dsp_adaptation_block`) | 1,642,345 | 2,771,736 |
+| captures and correlation, 8 | 963,416 | 1,618,971 |
+| sums read | 10,010 | 16,916 |
+| decision (`dsp_adaptation_block`) | 1,642,344 | 2,771,748 |
 | table write | 12,431 | 16,630 |
-| block, first start to swap | 2,628,297 (52.6 ms) | 4,424,347 (88.5 ms) |
+| block, first start to swap | 2,628,269 (52.6 ms) | 4,424,332 (88.5 ms) |
 
 ## Faults found by the bench
 
@@ -103,11 +105,23 @@ FAIL block 3: bank 0 active at its end, host 1
 The loop now sends a rollback only when `bank_status` does not already show
 the good bank active and confirmed.
 
+After a refused capture start the loop clears the refused bit, but that
+write is staged too. The first status read of the next block could still
+see the bit and abandon that block as well:
+
+```
+pass block 2: abandoned after 4 capture starts with 0 confirms, 0 swaps, 0 entries
+FAIL block 3: 1 capture starts, one clearing the sums
+```
+
+The loop now reads the bit back clear before its first start.
+
 | Case | Before | After |
 |---|---|---|
 | ceiling on the core | read as 0 | 6.31e-5 |
 | capture wait in the gap | start refused, block lost | 8 starts per block |
 | rollback after a lost observation | refused bank active | good bank active |
+| block after a refused start | abandoned too | 8 starts, confirm and swap |
 
 ## Checks seen to fail
 
@@ -123,6 +137,5 @@ The loop was not run on the real capture block, bank logic or top level,
 only on the C++ model, whose latencies of 24 cycles for a staged write and
 12 for a sample-domain read are assumed. Path 1, the alignment, the I/Q
 estimate, the coupler and the slip bit are not handled by the loop and were
-not run. A capture start that the hardware refuses and the wait time-outs
-were not exercised. `core-mutants` and `core-coverage` were not repeated,
+not run. The wait time-outs were not exercised. `core-mutants` and `core-coverage` were not repeated,
 because the RTL did not change.
