@@ -125,7 +125,7 @@ The loop now reads the bit back clear before its first start.
 
 ## Checks seen to fail
 
-Besides the two firmware faults above, a copy of the loop without the
+Besides the firmware faults above, a copy of the loop without the
 freeze release failed `loop_3_taps_empty` (swap refused, bank 1 active
 instead of 0, one refused access), and the first-block comparison failed
 with the result of `block_2` given in place of `block_0`
