@@ -1,0 +1,38 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run_loop.sh
+# Runs the adaptation loop on the core against the bus model
+# ============================================================================
+set -u
+
+bench=$1
+image=$2
+host=$3
+build=$4
+
+passed=0
+failed=0
+mkdir -p "$build"
+
+# name, case, correlator cycles per capture in clk_ctl, faults. The
+# correlator figures are the RTL's start-to-done counts, 184,375 and 315,479
+# clk_sample cycles at three and four taps, scaled to clk_ctl.
+while read -r name case correlate faults; do
+    echo "== $name"
+    if "$host" "$case" "$build/$name.host.bin" &&
+       timeout 300 "$bench" --name "$name" --program "$image" --case "$case" --expect "$build/$name.host.bin" \
+           $faults --correlate-cycles "$correlate" --stall 10
+    then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+    fi
+done <<'RUNS'
+loop_3_taps tests/cases/core_adaptation/block_0.hex 115234 --blocks 4 --refuse 2 --invalid 4
+loop_4_taps tests/cases/core_adaptation/block_0_taps_4.hex 197174 --blocks 3 --invalid 3
+loop_3_taps_lost tests/cases/core_adaptation/block_0.hex 115234 --blocks 3 --lose-after-swap 1 --lose 3
+loop_3_taps_empty tests/cases/core_adaptation/block_0.hex 115234 --blocks 3 --empty 2
+RUNS
+
+echo "core-loop: $passed passed, $failed failed"
+test "$failed" -eq 0 && test "$passed" -gt 0
