@@ -101,6 +101,31 @@ void Bench::settle() {
         }
     }
 
+    // Releases of reset_ctl, judged on the values before each clk_ctl edge
+    if (probe.valid && pins.sim_clk_ctl && !clk_ctl_before_) {
+        if (control_before_.reset_ctl) {
+            control_in_reset_ = true;
+        } else {
+            if (control_in_reset_) {
+                control_releases_.push_back(ControlRelease{now, -1, -1});
+                control_cycles_ = 0;
+                control_in_reset_ = false;
+            }
+            ++control_cycles_;
+            ControlRelease& last = control_releases_.back();
+            if (last.first_bridge_offer < 0 && control_before_.bridge_request_valid && control_cycles_ < 100000)
+                last.first_bridge_offer = control_cycles_;
+            if (last.first_bridge_request < 0 && control_before_.bridge_request_taken && control_cycles_ < 100000)
+                last.first_bridge_request = control_cycles_;
+        }
+    }
+    clk_ctl_before_ = pins.sim_clk_ctl;
+    if (probe.valid) {
+        control_before_ = probe;
+        if (probe.reset_eth && !reset_eth_) ++eth_resets_;
+        reset_eth_ = probe.reset_eth;
+    }
+
     // DAC pins and setup check
     for (int path = 0; path < 2; ++path) {
         if (pins.dac_clock[path] == before_.dac_clock[path]) continue;

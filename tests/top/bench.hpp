@@ -78,6 +78,17 @@ public:
         uint64_t counter[2] = {0, 0};
     };
     const std::vector<Release>& sample_releases() const { return sample_releases_; }
+
+    // Releases of reset_ctl, each with the clk_ctl cycles after it in which
+    // the Ethernet bridge first offered a request and the bus first took one
+    // (1 is the first cycle)
+    struct ControlRelease {
+        Time time = 0;
+        int first_bridge_offer = -1;
+        int first_bridge_request = -1;
+    };
+    const std::vector<ControlRelease>& control_releases() const { return control_releases_; }
+    uint64_t eth_resets() const { return eth_resets_; }
     bool probed() const { return probed_; }
     uint64_t dac_setup_violations(int path) const { return dac_setup_violations_[path]; }
     uint64_t spi_stray_edges() const { return spi_stray_edges_; }
@@ -122,6 +133,13 @@ private:
     std::array<uint64_t, 2> dac_setup_violations_{};
     uint64_t spi_stray_edges_ = 0;
     std::vector<Release> sample_releases_;
+    std::vector<ControlRelease> control_releases_;
+    Probe control_before_;
+    bool clk_ctl_before_ = false;
+    bool control_in_reset_ = true;
+    int control_cycles_ = 0;
+    bool reset_eth_ = true;
+    uint64_t eth_resets_ = 0;
     bool probed_ = false;
     bool reset_sample_ = true;
 };

@@ -4,6 +4,7 @@
 // ============================================================================
 #include "cases.hpp"
 
+#include <algorithm>
 #include <cstdio>
 
 #include "registers.hpp"
@@ -149,6 +150,29 @@ void register_access(Checks& checks, const RunOptions&) {
         ordered = (*answers)[n].address == batch[n].address &&
                   (*answers)[n].data == (n % 2 ? registers::identity_value : registers::version_value);
     checks.expect(ordered && answers->back().status != status_done, "batch of 17 answered in order");
+
+    // Four-word program through the core loader: addi, addi, nop, ebreak
+    const uint32_t program[4] = {0x00100093, 0x00208113, 0x00000013, 0x00100073};
+    const auto unheld = must_write(rig, checks, registers::core_imem_data, program[0]);
+    checks.expect(unheld && unheld->status != status_done, "loader refused while the core runs");
+    std::vector<RegisterOperation> load = {{command_write, registers::core_control, registers::core_hold, 0},
+                                           {command_read, registers::core_status, 0, 0},
+                                           {command_write, registers::core_imem_address, 0, 0}};
+    for (uint32_t word : program) load.push_back({command_write, registers::core_imem_data, word, 0});
+    load.push_back({command_write, registers::core_imem_address, 0, 0});
+    for (int n = 0; n < 4; ++n) load.push_back({command_read, registers::core_imem_data, 0, 0});
+    const auto loaded = rig.host.transact(load);
+    bool same = loaded.has_value() && loaded->size() == load.size();
+    for (size_t n = 0; same && n < 8; ++n) same = (*loaded)[n].status == status_done;
+    for (size_t n = 0; same && n < 4; ++n) same = (*loaded)[8 + n].status == status_done && (*loaded)[8 + n].data == program[n];
+    checks.expect(same && ((*loaded)[1].data & registers::core_hold), "program loaded and read back with the core held",
+                  loaded ? "status " + hex((*loaded)[1].data) : "");
+    must_write(rig, checks, registers::core_control, 0);
+    rig.bench.run_for(microseconds(2));
+    const auto halted = must_read(rig, checks, registers::core_status);
+    checks.expect(halted && halted->status == status_done && halted->data == (registers::core_halted | (1u << 8)),
+                  "core released, halted on ebreak with cause 1", halted ? hex(halted->data) : "");
+
     checks.expect(rig.host.bad_frames() == 0, "every response frame has a good FCS",
                   std::to_string(rig.host.bad_frames()) + " bad");
 }
@@ -550,43 +574,133 @@ void ethernet_reset_alone(Checks& checks, uint32_t hold, const std::string& name
     checks.expect(rig.host.bad_frames() == 0, "no bad frame from the FPGA", std::to_string(rig.host.bad_frames()));
 }
 
-// The bridge is in clk_eth, so a hold of clk_eth from the network cuts the
-// request that sets it and nothing on the network can release it. Only the
-// board reset brings the link back, while the sample domain runs on.
-void eth_hold_from_network(Checks& checks, const RunOptions&) {
+// A timed reset of clk_eth requested over the network
+void eth_reset_from_network(Checks& checks, const RunOptions&) {
     Rig rig(BenchConfig{});
     Bench& bench = rig.bench;
-    if (!bring_up(rig, checks)) return;
+    if (!bring_up(rig, checks) || !enable_transmit(rig, checks)) return;
     bench.run_for(microseconds(20));
 
     const size_t stretches = bench.dac[0].framing().size();
     const size_t releases = bench.sample_releases().size();
-    const auto cut = rig.host.transact({{command_write, registers::reset_hold, registers::hold_eth, 0},
-                                        {command_write, registers::reset_hold, 0, 0}},
-                                       microseconds(100));
-    const auto after = rig.host.read(registers::identity, microseconds(100));
-    checks.expect(!cut && !after, "request cut and the link silent while clk_eth is held");
+    const uint64_t resets = bench.eth_resets();
+    const Time start = bench.now();
+    const auto request = rig.host.transact({{command_write, registers::reset_hold, registers::hold_eth, 0},
+                                            {command_write, registers::reset_hold, registers::hold_eth, 0},
+                                            {command_read, registers::reset_hold, 0, 0}});
+    checks.expect(request && (*request)[0].status == status_done && (*request)[1].status != status_done &&
+                      ((*request)[2].data & registers::hold_eth),
+                  "request answered, a second one refused while it counts",
+                  request ? hex((*request)[2].data) : "no answer");
+
+    // Reset, then the link back without a board reset
+    bench.scheduler.run_while([&] { return bench.eth_resets() == resets; }, bench.now() + microseconds(40));
+    const Time asserted = bench.now();
+    bench.scheduler.run_while([&] { return bench.device.probe().reset_eth; }, bench.now() + microseconds(10));
+    const Time released = bench.now();
+    checks.expect(bench.eth_resets() == resets + 1 && released > asserted,
+                  "one reset_eth pulse about 20.5 us after the request",
+                  microseconds_text(asserted - start) + " after the request, " + microseconds_text(released - asserted) +
+                      " long");
+    int answered = 0;
+    for (int n = 0; n < 6; ++n) {
+        const auto identity = rig.host.read(registers::identity, microseconds(30));
+        if (identity && identity->status == status_done && identity->data == registers::identity_value) ++answered;
+    }
+    checks.expect(answered == 6, "requests after the reset answered", std::to_string(answered) + " of 6");
+    const auto state = rig.host.transact({{command_read, registers::reset_hold, 0, 0},
+                                          {command_read, registers::reset_state, 0, 0},
+                                          {command_read, registers::transmit_enable, 0, 0}});
+    checks.expect(state && ((*state)[0].data & registers::hold_eth) == 0 && ((*state)[1].data & registers::hold_eth) == 0,
+                  "request bit and reset state clear afterwards", state ? hex((*state)[0].data) : "");
+    checks.expect(state && (*state)[2].data == 3 && !bench.enables.dropped_between(start, bench.now()),
+                  "transmit enables kept");
     checks.expect(bench.dac[0].framing().size() == stretches && bench.sample_releases().size() == releases,
                   "sample domain runs on", std::to_string(bench.dac[0].framing().size() - stretches) +
                                                " new framing stretches, " +
                                                std::to_string(bench.sample_releases().size() - releases) +
                                                " sample releases");
-
-    bench.set_board_reset(true);
-    bench.run_for(microseconds(1));
-    bench.set_board_reset(false);
-    bench.scheduler.run_while([&] { return !bench.pins.phy_reset_n; }, bench.now() + microseconds(100));
-    bool answered = false;
-    for (int attempt = 0; attempt < 6 && !answered; ++attempt) {
-        const auto identity = rig.host.read(registers::identity, microseconds(30));
-        answered = identity && identity->status == status_done && identity->data == registers::identity_value;
-    }
-    const auto state = must_read(rig, checks, registers::reset_state);
-    checks.expect(answered && state && (state->data & registers::hold_eth) == 0, "link back after the board reset");
 }
 
-CaseRegistration eth_reset_case({"top_eth_hold_from_network", "reset of clk_eth alone, held from the network", true,
-                                 eth_hold_from_network});
+CaseRegistration eth_reset_case({"top_eth_reset_from_network", "timed reset of clk_eth alone from the network", true,
+                                 eth_reset_from_network});
+
+// A timed reset of clk_ctl alone, with requests queued across it
+void ctl_reset_alone(Checks& checks, const RunOptions&) {
+    Rig rig(BenchConfig{});
+    Bench& bench = rig.bench;
+    if (!bring_up(rig, checks) || !enable_transmit(rig, checks)) return;
+    must_write(rig, checks, registers::scratch, 0x600DF00D);
+    const auto epoch = must_read(rig, checks, registers::epoch_register);
+    bench.run_for(microseconds(20));
+
+    const size_t stretches = bench.dac[0].framing().size();
+    const size_t releases = bench.sample_releases().size();
+    const size_t control = bench.control_releases().size();
+    const auto request = must_write(rig, checks, registers::reset_hold, registers::hold_ctl);
+    const Time answered = bench.now();
+    checks.expect(request && request->status == status_done, "clk_ctl reset request answered");
+
+    // Scratch reads back to back across the reset
+    std::vector<std::vector<RegisterOperation>> frames;
+    for (int frame = 0; frame < 6; ++frame)
+        frames.push_back(std::vector<RegisterOperation>(64, RegisterOperation{command_read, registers::scratch, 0, 0}));
+    const auto answers = rig.host.pipeline(frames, SendOptions{}, microseconds(300));
+    int before = 0;
+    int cut = 0;
+    int after = 0;
+    bool ordered = true;
+    for (const auto& frame : answers) {
+        if (!frame) {
+            ++cut;
+            continue;
+        }
+        for (const RegisterOperation& read : *frame) {
+            const bool old_value = read.status == status_done && read.data == 0x600DF00D;
+            const bool new_value = read.status == status_done && read.data == 0;
+            if (old_value) {
+                ordered = ordered && cut == 0 && after == 0;
+                ++before;
+            } else if (new_value) {
+                ++after;
+            } else {
+                ordered = ordered && after == 0;
+                ++cut;
+            }
+        }
+    }
+    checks.expect(ordered && before > 0 && after > 0,
+                  "old scratch, then errors, then the reset value, never out of order",
+                  std::to_string(before) + " old, " + std::to_string(cut) + " cut or refused, " + std::to_string(after) +
+                      " reset value");
+
+    if (!checks.expect(bench.control_releases().size() == control + 1, "one release of reset_ctl",
+                       std::to_string(bench.control_releases().size() - control)))
+        return;
+    const Bench::ControlRelease& release = bench.control_releases().back();
+    checks.expect(release.time - answered > microseconds(20) && release.time - answered < microseconds(23),
+                  "reset ends 20.5 us plus its length after the response",
+                  microseconds_text(release.time - answered));
+    checks.expect(release.first_bridge_offer > 0 && release.first_bridge_request == release.first_bridge_offer,
+                  "first bridge request after the release taken in the cycle it is offered",
+                  "offered in cycle " + std::to_string(release.first_bridge_offer) + ", taken in cycle " +
+                      std::to_string(release.first_bridge_request));
+
+    // Other domains ran on, system block at reset values
+    checks.expect(bench.dac[0].framing().size() == stretches && bench.sample_releases().size() == releases,
+                  "sample domain runs on, DAC framing unbroken");
+    const auto state = rig.host.transact({{command_read, registers::transmit_enable, 0, 0},
+                                          {command_read, registers::reset_hold, 0, 0},
+                                          {command_read, registers::epoch_register, 0, 0}});
+    checks.expect(state && (*state)[0].data == 0 && (*state)[1].data == 0, "enables and hold bits at reset values",
+                  state ? hex((*state)[0].data) + ", " + hex((*state)[1].data) : "");
+    checks.expect(state && epoch && (*state)[2].data == epoch->data, "sample_epoch kept",
+                  state ? std::to_string((*state)[2].data) : "");
+    checks.expect(bench.enables.dropped_between(answered, bench.now()), "transmit enables cleared by the reset");
+}
+
+CaseRegistration ctl_reset_case({"top_ctl_reset_alone", "timed reset of clk_ctl alone, first access after it", true,
+                                 ctl_reset_alone});
 
 CaseRegistration eth_rx_reset_case({"top_eth_rx_reset_alone", "reset of clk_eth_rx alone", true,
                                     [](Checks& checks, const RunOptions&) {
@@ -651,6 +765,40 @@ void adc_phases(Checks& checks, const RunOptions& options) {
 }
 
 CaseRegistration adc_phases_case({"top_adc_phases", "DR-6, restarts at four ADC clock phases", true, adc_phases});
+
+// ADC clock swept slowly through each sampling instant and back
+void adc_wander(Checks& checks, const RunOptions& options) {
+    const Time leg = microseconds(options.full ? 600 : 400);
+    for (double instant : {0.0, 0.5}) {
+        BenchConfig config;
+        config.adc_locked_to_reference = false;
+        config.adc_phase = instant + 0.5 * static_cast<double>(leg / microseconds(1)) / 12500.0;
+        Rig rig(config);
+        Bench& bench = rig.bench;
+        const std::string label = instant == 0.0 ? " through the rising instant" : " through the falling instant";
+        if (!bring_up(rig, checks)) return;
+        bench.run_for(microseconds(100));
+        const auto start = must_read(rig, checks, registers::observation_register);
+        checks.expect(start && (start->data & 1), "observation valid before the sweep" + label);
+
+        // 1 ps/us earlier, then back
+        must_write(rig, checks, registers::observation_register, 2);
+        const Time from = std::max(bench.now(), bench.adc_free.horizon() + 1);
+        bench.adc_free.set_offset(from, 1.0);
+        bench.adc_free.set_offset(from + leg, -1.0);
+        bench.adc_free.set_offset(from + 2 * leg, 0.0);
+        Time slip = never;
+        while (bench.now() < from + 2 * leg + microseconds(50) && slip == never) {
+            bench.run_for(microseconds(50));
+            const auto observation = rig.host.read(registers::observation_register);
+            if (observation && observation->status == status_done && (observation->data & 2)) slip = bench.now() - from;
+        }
+        checks.expect(slip == never, "no slip while the ADC clock wanders" + label, microseconds_text(slip));
+    }
+}
+
+CaseRegistration adc_wander_case({"top_adc_wander", "ADC clock phase swept through both sampling instants", true,
+                                  adc_wander});
 
 // Oscillator stop, resetting clk_ctl and clk_eth
 void oscillator_loss(Checks& checks, const RunOptions&) {

@@ -171,6 +171,33 @@ bool load_pulse(Rig& rig, Checks& checks, int path, flagtail::PeakCancellation& 
 // Common traffic set-up
 // ----------------------------------------------------------------------------
 
+// All 48 carrier writes in one frame, then the log read back against them
+bool configure_carriers(Rig& rig, Checks& checks, Traffic& traffic) {
+    std::array<std::array<double, 8>, 2> frequency{};
+    for (int path = 0; path < 2; ++path)
+        for (int carrier = 0; carrier < 8; ++carrier) frequency[path][carrier] = carrier_frequency(path, carrier);
+    const size_t before = traffic.records().size();
+    if (!traffic.configure_all(checks, frequency, unity_gain)) return false;
+    rig.bench.run_for(microseconds(2));
+    if (!traffic.drain_log(checks)) return false;
+
+    const std::vector<RegisterOperation>& written = traffic.configured();
+    std::vector<LogRecord> logged;
+    for (size_t n = before; n < traffic.records().size(); ++n)
+        if (traffic.records()[n].kind == 1) logged.push_back(traffic.records()[n]);
+    size_t same = 0;
+    bool ordered = true;
+    for (size_t n = 0; n < logged.size() && n < written.size(); ++n) {
+        const int path = written[n].address >= registers::path_base[1] ? 1 : 0;
+        same += logged[n].address == written[n].address && logged[n].data == written[n].data &&
+                logged[n].path == path && !logged[n].late;
+        ordered = ordered && (n == 0 || logged[n].count >= logged[n - 1].count);
+    }
+    return checks.expect(logged.size() == written.size() && same == written.size() && ordered,
+                         "log holds the 48 carrier writes in order with their data",
+                         std::to_string(logged.size()) + " records, " + std::to_string(same) + " equal");
+}
+
 struct Setup {
     std::array<flagtail::Predistorter, 2> tables = {flagtail::Predistorter(table_taps),
                                                     flagtail::Predistorter(table_taps)};
@@ -213,13 +240,7 @@ bool set_up_traffic(Rig& rig, Checks& checks, Traffic& traffic, Setup& setup) {
         if (!load_pulse(rig, checks, path, setup.pulses[path], setup.pulse_active[path])) return false;
     }
     if (!traffic.drain_log(checks)) return false;
-
-    // The log holds 16 records, so it is read after every carrier
-    for (int path = 0; path < 2; ++path)
-        for (int carrier = 0; carrier < 8; ++carrier)
-            if (!traffic.configure(checks, path, carrier, carrier_frequency(path, carrier), unity_gain) ||
-                !traffic.drain_log(checks))
-                return false;
+    if (!configure_carriers(rig, checks, traffic)) return false;
 
     // Muted slot, then play
     setup.play = (traffic.symbol_count() / slot_symbols + 2) * slot_symbols;
@@ -491,11 +512,7 @@ void reference_drop_write(Checks& checks, const RunOptions&) {
 
     // Carriers again after the resets
     if (!enable_transmit(rig, checks)) return;
-    for (int path = 0; path < 2; ++path)
-        for (int carrier = 0; carrier < 8; ++carrier)
-            if (!traffic.configure(checks, path, carrier, carrier_frequency(path, carrier), unity_gain) ||
-                !traffic.drain_log(checks))
-                return;
+    if (!configure_carriers(rig, checks, traffic)) return;
     const uint32_t play = (traffic.symbol_count() / slot_symbols + 2) * slot_symbols;
     const uint16_t epoch = traffic.epoch();
     for (int path = 0; path < 2; ++path)
@@ -584,11 +601,7 @@ void sample_reset_traffic(Checks& checks, const RunOptions&) {
     // Carriers again, one block of the old epoch
     must_write(rig, checks, registers::observation_register, 2);
     if (!enable_transmit(rig, checks) || !traffic.drain_log(checks)) return;
-    for (int path = 0; path < 2; ++path)
-        for (int carrier = 0; carrier < 8; ++carrier)
-            if (!traffic.configure(checks, path, carrier, carrier_frequency(path, carrier), unity_gain) ||
-                !traffic.drain_log(checks))
-                return;
+    if (!configure_carriers(rig, checks, traffic)) return;
     const uint32_t play = (traffic.symbol_count() / slot_symbols + 2) * slot_symbols;
     traffic.send(traffic.block(0, 5, play, 16, epoch));
     checks.expect(traffic.blocks().back().verdict == flagtail::BlockVerdict::OldEpoch, "block of the old epoch sent");
@@ -658,6 +671,179 @@ void cfr_registers(Checks& checks, const RunOptions&) {
 
 CaseRegistration cfr_registers_case({"top_cfr_registers", "peak-cancellation registers during traffic", false,
                                      cfr_registers});
+
+// Frequency and gain staged after a commit wait for the next commit
+void carrier_staging(Checks& checks, const RunOptions&) {
+    Rig rig(BenchConfig{});
+    Traffic traffic(rig);
+    Setup setup;
+    if (!set_up_traffic(rig, checks, traffic, setup)) return;
+
+    // Control of path 0 carrier 3 written again, then a new frequency and gain
+    const uint32_t base = registers::path_base[0] + registers::carrier_settings + 3 * registers::carrier_stride;
+    const uint32_t moved = flagtail::frequency_word(carrier_frequency(0, 3) + 150e3);
+    const auto answers = rig.host.transact({{command_write, base + 0x0, 0x1, 0},
+                                            {command_write, base + 0x4, moved, 0},
+                                            {command_write, base + 0x8, 0x4000, 0},
+                                            {command_read, base + 0x0, 0, 0},
+                                            {command_read, base + 0x4, 0, 0}});
+    const uint32_t boundary = (traffic.symbol_count() / slot_symbols + 1) * slot_symbols;
+    checks.expect(boundary == setup.play - slot_symbols, "staged before the boundary that takes the set",
+                  std::to_string(traffic.symbol_count()) + " of " + std::to_string(boundary));
+    bool taken = answers.has_value();
+    for (size_t n = 0; taken && n < 3; ++n) taken = (*answers)[n].status == status_done;
+    checks.expect(taken, "commit, frequency and gain writes taken");
+    rig.bench.run_for(microseconds(5));
+    const auto waiting = must_read(rig, checks, base + 0x0);
+    const auto staged = must_read(rig, checks, base + 0x4);
+    checks.expect(waiting && waiting->status == status_done && waiting->data == 0x3,
+                  "control reads enabled with a set waiting", waiting ? hex(waiting->data) : "");
+    checks.expect(staged && staged->status == status_done && staged->data == moved,
+                  "frequency reads the staging set", staged ? hex(staged->data) : "");
+
+    const uint16_t epoch = traffic.epoch();
+    for (int path = 0; path < 2; ++path)
+        for (int carrier = 0; carrier < 8; ++carrier) traffic.send(traffic.block(path, carrier, setup.play, 24, epoch));
+    if (!run_to_symbol(rig, checks, traffic, setup.play + 48)) return;
+    const auto after = must_read(rig, checks, base + 0x0);
+    checks.expect(after && after->status == status_done && after->data == 0x1, "no set waiting after the boundary",
+                  after ? hex(after->data) : "");
+    compare_paths(rig, checks, traffic, setup, setup.play);
+}
+
+CaseRegistration carrier_staging_case({"top_carrier_staging", "committed set taken, later staging kept apart", true,
+                                       carrier_staging});
+
+// Threshold applied at count S, with a peak at the input of count S
+void threshold_at_count(Checks& checks, const RunOptions&) {
+    Rig rig(BenchConfig{});
+    Traffic traffic(rig);
+    Setup setup;
+    if (!set_up_traffic(rig, checks, traffic, setup)) return;
+
+    const uint16_t epoch = traffic.epoch();
+    for (int path = 0; path < 2; ++path)
+        for (int carrier = 0; carrier < 8; ++carrier) traffic.send(traffic.block(path, carrier, setup.play, 40, epoch));
+    if (!traffic.drain_log(checks)) return;
+
+    // First peak well inside the blocks
+    constexpr uint32_t threshold = 40000;
+    const uint64_t play_count = (uint64_t{setup.play} * 20000 + 8) / 9;
+    const uint64_t horizon = play_count + 40 * 20000 / 9;
+    traffic.assumed = {{1, play_count, threshold, false}};
+    traffic.expected(horizon, setup.tables, setup.pulses);
+    uint64_t detected = 0;
+    for (uint64_t count : traffic.model_detections()[1])
+        if (count > play_count + 4000) {
+            detected = count;
+            break;
+        }
+    if (!checks.expect(detected > 0, "peak found in the model blocks")) return;
+
+    // Count whose own input is the peak
+    uint64_t chosen = 0;
+    for (uint64_t candidate = detected - 4; candidate <= detected && !chosen; ++candidate) {
+        traffic.assumed = {{1, candidate, threshold, false}};
+        const auto later = traffic.expected(detected + 400, setup.tables, setup.pulses);
+        traffic.assumed = {{1, candidate, threshold, true}};
+        const auto early = traffic.expected(detected + 400, setup.tables, setup.pulses);
+        bool differ = false;
+        for (size_t n = 0; n < later[1].size() && n < early[1].size(); ++n)
+            differ = differ || later[1][n].i != early[1][n].i || later[1][n].q != early[1][n].q;
+        if (differ) chosen = candidate;
+    }
+    traffic.assumed.clear();
+    if (!checks.expect(chosen > 0, "count at which S and S + 1 differ",
+                       "detection at " + std::to_string(detected)))
+        return;
+    const uint64_t now = rig.bench.device.probe().sample_count;
+    if (!checks.expect(chosen > now + 2000, "count still ahead", std::to_string(chosen) + " against " +
+                                                                     std::to_string(now)))
+        return;
+
+    // Timed threshold write
+    const auto staged = rig.host.transact({{command_write, registers::event_time_low, static_cast<uint32_t>(chosen), 0},
+                                           {command_write, registers::event_time_high, static_cast<uint32_t>(chosen >> 32), 0},
+                                           {command_write, registers::event_control, 0, 0},
+                                           {command_write, registers::path_base[1] + registers::cfr_threshold, threshold, 0},
+                                           {command_write, registers::event_control, 1, 0}});
+    checks.expect(staged && (*staged)[3].status == status_done, "threshold staged for count " + std::to_string(chosen));
+
+    if (!run_to_symbol(rig, checks, traffic, setup.play + 60)) return;
+    compare_paths(rig, checks, traffic, setup, setup.play);
+    bool logged = false;
+    for (const LogRecord& record : traffic.records())
+        logged = logged || (record.kind == 5 && record.count == chosen && !record.late &&
+                            record.address == registers::path_base[1] + registers::cfr_threshold);
+    checks.expect(logged, "threshold recorded at the stated count, not late");
+}
+
+CaseRegistration threshold_at_count_case({"top_threshold_at_count", "first input after a threshold write is S + 1",
+                                          true, threshold_at_count});
+
+// More records than the log holds, overflow cleared by writing, set again
+void event_log_overflow(Checks& checks, const RunOptions&) {
+    Rig rig(BenchConfig{});
+    Traffic traffic(rig);
+    if (!bring_up(rig, checks)) return;
+    rig.bench.run_for(microseconds(20));
+    if (!traffic.drain_log(checks)) return;
+    const size_t startup = traffic.records().size();
+
+    // 520 staged threshold writes in five frames
+    const uint32_t threshold = registers::path_base[0] + registers::cfr_threshold;
+    constexpr uint32_t writes = 520;
+    bool taken = true;
+    for (uint32_t first = 0; first < writes; first += 104) {
+        std::vector<RegisterOperation> batch;
+        for (uint32_t n = first; n < first + 104; ++n) batch.push_back({command_write, threshold, 1000 + n, 0});
+        const auto answers = rig.host.transact(batch, microseconds(400));
+        taken = taken && answers.has_value();
+        for (size_t n = 0; taken && n < answers->size(); ++n) taken = (*answers)[n].status == status_done;
+    }
+    checks.expect(taken, "520 staged writes taken");
+    rig.bench.run_for(microseconds(5));
+
+    const auto full = rig.host.transact({{command_read, registers::log_status, 0, 0},
+                                         {command_read, registers::log_lost, 0, 0}});
+    const uint32_t lost = writes - registers::log_records;
+    checks.expect(full && ((*full)[0].data & registers::log_overflow) && (*full)[1].data == lost,
+                  "overflow set with " + std::to_string(lost) + " records lost",
+                  full ? hex((*full)[0].data) + ", " + std::to_string((*full)[1].data) + " lost" : "");
+
+    // Cleared by writing 1, with the log still full
+    const auto cleared = rig.host.transact({{command_write, registers::log_status, registers::log_overflow, 0},
+                                            {command_read, registers::log_status, 0, 0},
+                                            {command_read, registers::log_lost, 0, 0}});
+    checks.expect(cleared && (*cleared)[0].status == status_done && (*cleared)[1].data == registers::log_available &&
+                      (*cleared)[2].data == 0,
+                  "overflow and lost count cleared by writing 1",
+                  cleared ? hex((*cleared)[1].data) + ", " + std::to_string((*cleared)[2].data) + " lost" : "");
+
+    // One more record sets it again
+    must_write(rig, checks, threshold, 5000);
+    rig.bench.run_for(microseconds(2));
+    const auto again = rig.host.transact({{command_read, registers::log_status, 0, 0},
+                                          {command_read, registers::log_lost, 0, 0}});
+    checks.expect(again && ((*again)[0].data & registers::log_overflow) && (*again)[1].data == 1,
+                  "overflow set again by the next record",
+                  again ? hex((*again)[0].data) + ", " + std::to_string((*again)[1].data) + " lost" : "");
+
+    // The first 513 writes, in order
+    if (!traffic.drain_log(checks, false)) return;
+    const size_t read = traffic.records().size() - startup;
+    size_t same = 0;
+    for (size_t n = 0; n < read && n < registers::log_records; ++n) {
+        const LogRecord& record = traffic.records()[startup + n];
+        same += record.kind == 5 && record.address == threshold && record.data == 1000 + n;
+    }
+    checks.expect(read == registers::log_records && same == registers::log_records,
+                  "513 records read back, the first writes in order",
+                  std::to_string(read) + " read, " + std::to_string(same) + " equal");
+}
+
+CaseRegistration event_log_overflow_case({"top_event_log_overflow", "513-record log, overflow cleared and set again",
+                                          true, event_log_overflow});
 
 }  // namespace
 

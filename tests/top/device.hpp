@@ -19,6 +19,10 @@ struct Probe {
     uint64_t sample_count = 0;
     uint32_t symbol_count = 0;
     uint16_t sample_epoch = 0;
+    bool reset_ctl = false;
+    bool reset_eth = false;
+    bool bridge_request_valid = false;  // master 1 request offered
+    bool bridge_request_taken = false;  // and accepted
 };
 
 class Device {

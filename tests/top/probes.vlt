@@ -8,3 +8,7 @@ public_flat_rd -module "flagtail_top" -var "reset_sample"
 public_flat_rd -module "flagtail_top" -var "sample_count"
 public_flat_rd -module "flagtail_top" -var "symbol_count"
 public_flat_rd -module "flagtail_top" -var "sample_epoch"
+public_flat_rd -module "flagtail_top" -var "reset_ctl"
+public_flat_rd -module "flagtail_top" -var "reset_eth"
+public_flat_rd -module "flagtail_top" -var "master_request_valid"
+public_flat_rd -module "flagtail_top" -var "master_request_ready"

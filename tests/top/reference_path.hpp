@@ -37,9 +37,10 @@ public:
     flagtail::PeakCancellation& cancellation() { return cancellation_; }
     flagtail::Predistorter& predistorter() { return predistorter_; }
 
-    // Sample-domain events at their recorded sample_count
-    void threshold_event(uint64_t count, uint32_t threshold) { thresholds_[count] = threshold; }
-    void pulse_swap_event(uint64_t count, int bank) { pulse_banks_[count] = bank; }
+    // Sample-domain events at their recorded sample_count S, used from the
+    // input at S + 1
+    void threshold_event(uint64_t count, uint32_t threshold) { thresholds_[count + 1] = threshold; }
+    void pulse_swap_event(uint64_t count, int bank) { pulse_banks_[count + 1] = bank; }
     void table_swap_event(uint64_t count, int bank) { table_banks_[count + 1] = bank; }
     void set_table_bank(int bank) { table_bank_ = bank; }
     void set_pulse_bank(int bank) { pulse_bank_ = bank; }

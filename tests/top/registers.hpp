@@ -21,6 +21,7 @@ constexpr uint32_t events_base = 0x002000;
 constexpr uint32_t path_base[2] = {0x010000, 0x020000};
 constexpr uint32_t observation_base = 0x030000;
 constexpr uint32_t capture_base = 0x040000;
+constexpr uint32_t core_base = 0x050000;
 
 // ----------------------------------------------------------------------------
 // System block
@@ -41,6 +42,7 @@ constexpr uint32_t hold_sample = 1u << 0;
 constexpr uint32_t hold_adc = 1u << 1;
 constexpr uint32_t hold_eth = 1u << 2;
 constexpr uint32_t hold_eth_rx = 1u << 3;
+constexpr uint32_t hold_ctl = 1u << 4;
 
 // ----------------------------------------------------------------------------
 // Clock monitor block
@@ -74,8 +76,28 @@ constexpr uint32_t spi_status = 0x00020C;
 constexpr uint32_t event_time_low = 0x002000;
 constexpr uint32_t event_time_high = 0x002004;
 constexpr uint32_t event_control = 0x002008;
+constexpr uint32_t event_flush = 0x00200C;
+constexpr uint32_t log_status = 0x002010;
+constexpr uint32_t log_count_low = 0x002014;
+constexpr uint32_t log_count_high = 0x002018;
+constexpr uint32_t log_address = 0x00201C;
+constexpr uint32_t log_data = 0x002020;
+constexpr uint32_t log_lost = 0x002024;
+constexpr uint32_t log_available = 1u << 0;
+constexpr uint32_t log_overflow = 1u << 1;
+constexpr uint32_t log_records = 513;
 constexpr uint32_t epoch_register = 0x002030;
 constexpr uint32_t observation_register = 0x002034;
+
+// ----------------------------------------------------------------------------
+// Core control block
+// ----------------------------------------------------------------------------
+constexpr uint32_t core_control = 0x050000;
+constexpr uint32_t core_status = 0x050004;
+constexpr uint32_t core_imem_address = 0x050010;
+constexpr uint32_t core_imem_data = 0x050014;
+constexpr uint32_t core_hold = 1u << 0;
+constexpr uint32_t core_halted = 1u << 1;
 
 // ----------------------------------------------------------------------------
 // Transmit path layout, offsets from the path base

@@ -23,9 +23,26 @@ bool Traffic::configure(Checks& checks, int path, int carrier, double frequency_
     return checks.expect(good, "settings of path " + std::to_string(path) + " carrier " + std::to_string(carrier));
 }
 
-bool Traffic::drain_log(Checks& checks) {
+bool Traffic::configure_all(Checks& checks, const std::array<std::array<double, 8>, 2>& frequency_hz, uint16_t gain) {
+    configured_.clear();
+    for (int path = 0; path < 2; ++path)
+        for (int carrier = 0; carrier < 8; ++carrier) {
+            const uint32_t base = registers::path_base[path] + registers::carrier_settings +
+                                  registers::carrier_stride * static_cast<uint32_t>(carrier);
+            configured_.push_back({command_write, base + 0x4, flagtail::frequency_word(frequency_hz[path][carrier]), 0});
+            configured_.push_back({command_write, base + 0x8, gain, 0});
+            configured_.push_back({command_write, base + 0x0, 0x1, 0});
+        }
+    const auto answers = rig_.host.transact(configured_);
+    bool good = answers.has_value() && answers->size() == configured_.size();
+    for (size_t n = 0; good && n < answers->size(); ++n) good = (*answers)[n].status == status_done;
+    return checks.expect(good, "48 carrier writes of both paths taken in one frame");
+}
+
+// The log holds 513 records, and each round reads up to 8
+bool Traffic::drain_log(Checks& checks, bool refuse_overflow) {
     constexpr uint32_t events = registers::events_base;
-    for (int round = 0; round < 64; ++round) {
+    for (int round = 0; round < 72; ++round) {
         std::vector<RegisterOperation> batch;
         for (int n = 0; n < 8; ++n) {
             batch.push_back({command_read, events + 0x10, 0, 0});
@@ -38,7 +55,7 @@ bool Traffic::drain_log(Checks& checks) {
         if (!answers) return checks.expect(false, "event log read");
         for (size_t n = 0; n < answers->size(); n += 5) {
             const uint32_t status = (*answers)[n].data;
-            if (status & 2)
+            if ((status & 2) && refuse_overflow)
                 return checks.expect(false, "event log without overflow",
                                      std::to_string(records_.size()) + " records read before");
             if (!(status & 1)) return true;
@@ -130,6 +147,11 @@ std::array<std::vector<ExpectedSample>, 2> Traffic::expected(
             paths[path].threshold_event(record.count, record.data & 0x1FFFF);
         }
     }
+    for (const AssumedThreshold& write : assumed)
+        paths[write.path].threshold_event(write.at_count && write.count > 0 ? write.count - 1 : write.count,
+                                          write.value & 0x1FFFF);
+    std::array<uint64_t, 2> detected{};
+    for (int path = 0; path < 2; ++path) model_detections_[path].clear();
 
     flagtail::CarrierFifo fifo;
     const uint16_t epoch_now = epoch();
@@ -173,6 +195,10 @@ std::array<std::vector<ExpectedSample>, 2> Traffic::expected(
             }
             const auto output = paths[path].step(input);
             if (output) streams[path].push_back(*output);
+            if (paths[path].cancellation().counts().detected != detected[path]) {
+                detected[path] = paths[path].cancellation().counts().detected;
+                model_detections_[path].push_back(sample);
+            }
         }
     }
     for (int path = 0; path < 2; ++path) model_peaks_[path] = paths[path].cancellation().counts().detected;

@@ -43,8 +43,12 @@ public:
     // Carrier registers: frequency and gain first, then the control word
     bool configure(Checks& checks, int path, int carrier, double frequency_hz, uint16_t gain);
 
+    // Every carrier of both paths in one request frame of 48 writes
+    bool configure_all(Checks& checks, const std::array<std::array<double, 8>, 2>& frequency_hz, uint16_t gain);
+    const std::vector<RegisterOperation>& configured() const { return configured_; }
+
     // Reads the event log until it is empty; false on an overflow or a bad read
-    bool drain_log(Checks& checks);
+    bool drain_log(Checks& checks, bool refuse_overflow = true);
     const std::vector<LogRecord>& records() const { return records_; }
 
     // Sends one block and waits until its last byte has crossed the PHY
@@ -62,8 +66,20 @@ public:
     // expected word, "late-swap" applies every table swap a sample late
     std::string plant;
 
-    // Peaks detected by the peak-cancellation model in the last expected() run
+    // Peaks detected by the peak-cancellation model in the last expected() run,
+    // and the sample counts at which each was detected
     std::array<uint64_t, 2> model_peaks() const { return model_peaks_; }
+    const std::array<std::vector<uint64_t>, 2>& model_detections() const { return model_detections_; }
+
+    // Threshold writes that the log does not hold yet, for choosing a count
+    // ahead; at_count applies one from the input at its own count
+    struct AssumedThreshold {
+        int path = 0;
+        uint64_t count = 0;
+        uint32_t value = 0;
+        bool at_count = false;
+    };
+    std::vector<AssumedThreshold> assumed;
 
     // DAC samples expected from the last release of reset_sample, one stream
     // per path, replaying the blocks sent and the event log read since then
@@ -75,7 +91,9 @@ private:
     Rig& rig_;
     std::vector<SentBlock> blocks_;
     std::vector<LogRecord> records_;
+    std::vector<RegisterOperation> configured_;
     mutable std::array<uint64_t, 2> model_peaks_{};
+    mutable std::array<std::vector<uint64_t>, 2> model_detections_;
     std::mt19937 random_{12345};
 };
 

@@ -49,6 +49,11 @@ Probe VerilatedTop::probe() const {
     probe.sample_count = top_->rootp->flagtail_top__DOT__sample_count;
     probe.symbol_count = top_->rootp->flagtail_top__DOT__symbol_count;
     probe.sample_epoch = top_->rootp->flagtail_top__DOT__sample_epoch;
+    probe.reset_ctl = top_->rootp->flagtail_top__DOT__reset_ctl;
+    probe.reset_eth = top_->rootp->flagtail_top__DOT__reset_eth;
+    probe.bridge_request_valid = (top_->rootp->flagtail_top__DOT__master_request_valid >> 1) & 1;
+    probe.bridge_request_taken = (top_->rootp->flagtail_top__DOT__master_request_valid >> 1) &
+                                 (top_->rootp->flagtail_top__DOT__master_request_ready >> 1) & 1;
     return probe;
 }
 

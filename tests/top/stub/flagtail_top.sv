@@ -54,6 +54,14 @@ module flagtail_top (
     logic [47:0] sample_count;
     logic [31:0] symbol_count;
     logic [15:0] sample_epoch;
+    logic        reset_ctl;
+    logic        reset_eth;
+    logic [1:0]  master_request_valid;
+    logic [1:0]  master_request_ready;
+    assign reset_ctl            = 1'b1;
+    assign reset_eth            = 1'b1;
+    assign master_request_valid = '0;
+    assign master_request_ready = '0;
     assign reset_sample = 1'b1;
     assign sample_count = '0;
     assign symbol_count = '0;
