@@ -97,7 +97,8 @@ tb-top-coverage: $(TB_COVERAGE)/tb_top
 # Faults planted in the reference must fail the traffic cases against the design
 tb-top-planted: $(TB_BUILD)/design/tb_top
 	@caught=0; missed=0; \
-	for plant in "model-word top_carrier_traffic" "late-swap top_bank_swap_drift"; do \
+	for plant in "model-word top_carrier_traffic" "late-swap top_bank_swap_drift" \
+	             "early-threshold top_threshold_at_count"; do \
 	    set -- $$plant; \
 	    timeout 1200 $< --plant $$1 $$2 > $(TB_BUILD)/design/planted-$$1.log; \
 	    grep -E 'FAIL  path' $(TB_BUILD)/design/planted-$$1.log; \

@@ -715,9 +715,10 @@ CaseRegistration carrier_staging_case({"top_carrier_staging", "committed set tak
                                        carrier_staging});
 
 // Threshold applied at count S, with a peak at the input of count S
-void threshold_at_count(Checks& checks, const RunOptions&) {
+void threshold_at_count(Checks& checks, const RunOptions& options) {
     Rig rig(BenchConfig{});
     Traffic traffic(rig);
+    traffic.plant = options.plant;
     Setup setup;
     if (!set_up_traffic(rig, checks, traffic, setup)) return;
 
@@ -844,6 +845,83 @@ void event_log_overflow(Checks& checks, const RunOptions&) {
 
 CaseRegistration event_log_overflow_case({"top_event_log_overflow", "513-record log, overflow cleared and set again",
                                           true, event_log_overflow});
+
+// Records of one threshold value since a point in the log
+const LogRecord* find_record(const Traffic& traffic, size_t from, uint32_t address, uint32_t data) {
+    for (size_t n = from; n < traffic.records().size(); ++n)
+        if (traffic.records()[n].address == address && traffic.records()[n].data == data) return &traffic.records()[n];
+    return nullptr;
+}
+
+// Horizon, passing, flush and the event time after a sample reset
+void event_queue(Checks& checks, const RunOptions&) {
+    Rig rig(BenchConfig{});
+    Bench& bench = rig.bench;
+    Traffic traffic(rig);
+    if (!bring_up(rig, checks)) return;
+    bench.run_for(microseconds(20));
+    if (!traffic.drain_log(checks)) return;
+    const size_t start = traffic.records().size();
+    const uint32_t threshold[2] = {registers::path_base[0] + registers::cfr_threshold,
+                                   registers::path_base[1] + registers::cfr_threshold};
+
+    auto timed_write = [&](uint64_t count, uint32_t address, uint32_t data) {
+        const auto answers = rig.host.transact({{command_write, registers::event_time_low, static_cast<uint32_t>(count), 0},
+                                                {command_write, registers::event_time_high, static_cast<uint32_t>(count >> 32), 0},
+                                                {command_write, registers::event_control, 0, 0},
+                                                {command_write, address, data, 0},
+                                                {command_write, registers::event_control, 1, 0}});
+        return answers ? (*answers)[3].status : status_timeout;
+    };
+
+    // One second ahead is beyond the horizon
+    const uint64_t now = bench.device.probe().sample_count;
+    checks.expect(timed_write(now + 40000000, threshold[0], 111) != status_done, "write 1 s ahead refused at staging");
+
+    // A waiting timed write is passed by an as-soon-as-possible one
+    const uint64_t ahead = bench.device.probe().sample_count + 40000;
+    checks.expect(timed_write(ahead, threshold[0], 222) == status_done, "write 1 ms ahead staged");
+    must_write(rig, checks, threshold[1], 333);
+    bench.run_for(microseconds(5));
+    if (!traffic.drain_log(checks)) return;
+    const LogRecord* passed = find_record(traffic, start, threshold[1], 333);
+    checks.expect(passed && passed->count < ahead && !find_record(traffic, start, threshold[0], 222),
+                  "as-soon-as-possible write applied ahead of the waiting one",
+                  passed ? "at " + std::to_string(passed->count) + " against " + std::to_string(ahead) : "no record");
+
+    // Flush drops the waiting write
+    const auto flush = must_write(rig, checks, registers::event_flush, 1);
+    bool flushed = false;
+    for (int poll = 0; poll < 20 && !flushed; ++poll) {
+        const auto state = rig.host.read(registers::event_flush);
+        flushed = state && state->status == status_done && state->data == 0;
+    }
+    checks.expect(flush && flush->status == status_done && flushed, "flush taken and finished");
+    while (bench.device.probe().sample_count < ahead + 2000) bench.run_for(microseconds(50));
+    if (!traffic.drain_log(checks)) return;
+    checks.expect(!find_record(traffic, start, threshold[0], 222), "flushed write never applied");
+
+    // After a sample reset the event time must be written again
+    must_write(rig, checks, registers::reset_hold, registers::hold_sample);
+    must_write(rig, checks, registers::reset_hold, 0);
+    bench.run_for(microseconds(5));
+    if (!traffic.drain_log(checks)) return;
+    const auto stale = rig.host.transact({{command_write, registers::event_control, 0, 0},
+                                          {command_write, threshold[0], 444, 0},
+                                          {command_write, registers::event_control, 1, 0}});
+    checks.expect(stale && (*stale)[1].status != status_done, "timed write refused until the event time is written");
+    const uint64_t fresh = bench.device.probe().sample_count + 4000;
+    checks.expect(timed_write(fresh, threshold[0], 555) == status_done, "timed write staged after a new event time");
+    bench.run_for(microseconds(150));
+    if (!traffic.drain_log(checks)) return;
+    const LogRecord* applied = find_record(traffic, start, threshold[0], 555);
+    checks.expect(applied && applied->count == fresh && !applied->late && !find_record(traffic, start, threshold[0], 444),
+                  "applied at its count, the refused one never",
+                  applied ? std::to_string(applied->count) + " against " + std::to_string(fresh) : "no record");
+}
+
+CaseRegistration event_queue_case({"top_event_queue", "horizon, passing, flush, event time after a reset", true,
+                                   event_queue});
 
 }  // namespace
 

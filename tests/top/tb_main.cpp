@@ -36,7 +36,7 @@ int main(int argc, char** argv) {
         } else if (argument.rfind("--", 0) != 0) {
             selected.push_back(argument);
         } else {
-            std::fprintf(stderr, "usage: %s [--ci] [--full] [--seed N] [--plant model-word|late-swap] [--list] [case ...]\n", argv[0]);
+            std::fprintf(stderr, "usage: %s [--ci] [--full] [--seed N] [--plant model-word|late-swap|early-threshold] [--list] [case ...]\n", argv[0]);
             return 2;
         }
     }

@@ -144,7 +144,8 @@ std::array<std::vector<ExpectedSample>, 2> Traffic::expected(
             else
                 paths[path].pulse_swap_event(record.count, static_cast<int>(record.data & 1));
         } else if (record.kind == 5 && offset == registers::cfr_threshold) {
-            paths[path].threshold_event(record.count, record.data & 0x1FFFF);
+            paths[path].threshold_event(record.count - (plant == "early-threshold" && record.count > 0 ? 1 : 0),
+                                        record.data & 0x1FFFF);
         }
     }
     for (const AssumedThreshold& write : assumed)

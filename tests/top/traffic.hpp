@@ -63,7 +63,8 @@ public:
     const std::vector<SentBlock>& blocks() const { return blocks_; }
 
     // Planted fault of the reference: "model-word" flips one bit of one
-    // expected word, "late-swap" applies every table swap a sample late
+    // expected word, "late-swap" applies every table swap a sample late,
+    // "early-threshold" applies every threshold from the input at its own count
     std::string plant;
 
     // Peaks detected by the peak-cancellation model in the last expected() run,
