@@ -105,18 +105,25 @@ low together.
 Probes
 ------
 
-Four signals of ``flagtail_top`` are read through a Verilator configuration
-file (``tests/top/probes.vlt``). Their names are those of the interface
-description.
+The signals of ``flagtail_top`` below are read through a Verilator
+configuration file (``tests/top/probes.vlt``). The first four are named in
+the interface description.
 
-==================  =====  ====================================================
-Signal              Width  Use in the bench
-==================  =====  ====================================================
-``reset_sample``    1      DAC word counter at each release
-``sample_count``    48     reference timeline
-``symbol_count``    32     stamps of symbol blocks, FIFO verdicts
-``sample_epoch``    16     epoch of symbol blocks
-==================  =====  ====================================================
+==========================  =====  ==============================================
+Signal                      Width  Use in the bench
+==========================  =====  ==============================================
+``reset_sample``            1      DAC word counter at each release
+``sample_count``            48     reference timeline
+``symbol_count``            32     stamps of symbol blocks, FIFO verdicts
+``sample_epoch``            16     epoch of symbol blocks
+``reset_ctl``               1      ``clk_ctl`` cycles counted from each release
+``reset_eth``               1      pulses of the timed Ethernet reset
+``master_request_valid``    2      first bridge request offered after a release
+``master_request_ready``    2      first bridge request taken after a release
+==========================  =====  ==============================================
+
+The last two are judged on their values before each ``clk_ctl`` rising
+edge, so cycle 1 is the first edge at which ``reset_ctl`` was seen low.
 
 Scoreboard
 ----------
@@ -127,13 +134,13 @@ library built from the same checkout. The symbols are those that
 ``flagtail::CarrierFifo`` places from the blocks sent, with the verdict
 taken at the symbol count probed when the last byte of each block crossed
 the PHY. Carrier settings, bank swaps and staged writes are replayed from
-the event log, which the bench reads after every carrier it configures,
-because the log holds 16 records. A set committed at count C is given to
-the baseband model before the sample after C, so it is taken at the first
-slot boundary after C. A threshold or pulse swap at count S applies from
-the input at count S, and a table swap at count S from the input at count
-S + 1. The gain tables and pulses are the values written, and each table is
-read back through its window before it is swapped in.
+the event log. A frequency or gain record changes the staging set of its
+carrier, and a control record copies that set into the committed set. A set
+committed at count C is given to the baseband model before the sample after
+C, so it is taken at the first slot boundary after C. A threshold write, a
+pulse swap or a table swap applied at count S is used from the input at
+count S + 1. The gain tables and pulses are the values written, and each
+table is read back through its window before it is swapped in.
 
 The baseband and peak-cancellation models are aligned with
 ``sample_count``, with the cancellation delay inside its model, so DAC
@@ -166,9 +173,12 @@ observation status is cleared, because a restart of the observation
 crossing freezes the tables. Each path then gets a unity table on tap 0 in
 its inactive bank, read back, swapped in and confirmed, and a Hann pulse of
 128 taps with a centre tap of one, swapped in. Eight carriers per path are
-set 600 kHz apart from -2.1 MHz at unity gain. They are taken at the next
-slot boundary, stay muted for that slot and play from the slot after, about
-28 ms after the set-up, which is where the blocks are stamped.
+set 600 kHz apart from -2.1 MHz at unity gain, with all 48 writes
+(frequency, gain and control of each carrier) in one request frame. The log
+is then read, and its 48 carrier records must hold the addresses and data
+of the writes in order, none of them late. The carriers are taken at the
+next slot boundary, stay muted for that slot and play from the slot after,
+about 28 ms after the set-up, which is where the blocks are stamped.
 
 Test cases
 ----------
@@ -193,10 +203,14 @@ results are those of ``runs/tb-top-release``.
    * - top_register_access
      - Identity, version, five scratch patterns each written and read in one
        frame, a write to a read-only register, an unlisted and an unmapped
-       read, a batch of 17. The PHY clock is at +100 ppm and the oscillator
-       at -50 ppm drifting 5 ppm/ms.
+       read, a batch of 17. A 4-word program (two ``addi``, ``nop``,
+       ``ebreak``) loaded through ``imem_data`` with ``hold`` set, read back,
+       and the core released. The PHY clock is at +100 ppm and the
+       oscillator at -50 ppm drifting 5 ppm/ms.
      - Values as listed in the system block, errors with zero data for the
-       refused and unmapped accesses, answers in order, every FCS good.
+       refused and unmapped accesses, answers in order, every FCS good. A
+       loader write without ``hold`` refused, the program read back equal,
+       ``status`` 0x102 (halted, cause 1) after the release.
      - --
      - yes
    * - top_ethernet_errors
@@ -266,19 +280,30 @@ results are those of ``runs/tb-top-release``.
        never the reverse, the write taken and read back.
      - --
      - no
-   * - top_eth_hold_from_network
-     - ``reset_hold`` bit 2 set and cleared inside one request frame, then
-       a board reset.
-     - No answer to that request or to the next, since the bridge is in
-       ``clk_eth``, the sample domain running on, the link back after the
-       board reset with the hold released.
+   * - top_eth_reset_from_network
+     - ``reset_hold`` bit 2 written over the network with the transmit
+       enables set, and written again in the same frame.
+     - The first write answered and the second refused, one ``reset_eth``
+       pulse, six requests answered after it without a board reset, bit 2
+       of ``reset_hold`` and ``reset_state`` clear, enables kept, the sample
+       domain running on.
+     - --
+     - yes
+   * - top_ctl_reset_alone
+     - ``reset_hold`` bit 4 written with the enables set, then six frames of
+       64 scratch reads back to back across the reset.
+     - Reads answer the old scratch value, then errors or time-outs, then
+       the reset value, never out of order. One release of ``reset_ctl``
+       20 to 23 us after the response, the first bridge request after it
+       taken in the cycle it is offered, the sample domain running on,
+       ``sample_epoch`` kept, enables and hold bits cleared.
      - --
      - yes
    * - top_eth_rx_reset_alone
-     - ``reset_hold`` bit 3 set and cleared inside one request frame, six
-       requests behind it, the PHY clock at -70 ppm.
-     - The frame answered, five of the six following requests answered,
-       no bad frame.
+     - ``reset_hold`` bit 3 written, then one request every 5 us for 40 us,
+       the PHY clock at -70 ppm.
+     - The request shown in ``reset_state``, seven of the eight requests
+       answered, the bit clear afterwards, no bad frame.
      - --
      - yes
    * - top_adc_slip
@@ -294,6 +319,13 @@ results are those of ``runs/tb-top-release``.
        full run).
      - DR-6
      - yes
+   * - top_adc_wander
+     - ADC clock free-running, started 200 ps after the rising sampling
+       instant and swept 1 ps/us earlier for 400 us and back (300 ps and
+       600 us in the full run), then the same about the falling instant.
+     - No slip during either sweep.
+     - --
+     - yes
    * - top_oscillator_loss
      - Oscillator stopped for 3 us, which unlocks the Ethernet PLL and
        resets ``clk_ctl`` with ``clk_eth``.
@@ -302,12 +334,29 @@ results are those of ``runs/tb-top-release``.
      - --
      - yes
    * - top_carrier_traffic
-     - Traffic set-up, one block of 16 symbols (255 in the full run) per
-       carrier on both paths. Oscillator +30 ppm drifting 2 ppm/ms, PHY
-       clock +60 ppm.
-     - Every block on time, DAC words of both paths equal to the reference
-       over the whole timeline, more than 1000 nonzero samples.
+     - Traffic set-up with the 48 carrier writes in one frame, one block of
+       16 symbols (255 in the full run) per carrier on both paths.
+       Oscillator +30 ppm drifting 2 ppm/ms, PHY clock +60 ppm.
+     - The 48 records equal to the writes, every block on time, DAC words
+       of both paths equal to the reference over the whole timeline, more
+       than 1000 nonzero samples.
      - DR-9
+     - yes
+   * - top_carrier_staging
+     - After the set-up, the control word of path 0 carrier 3 written
+       again, then its frequency moved by 150 kHz and its gain halved, all
+       before the boundary that takes the set.
+     - Control reads 3 (set waiting) and frequency the new staging value
+       before the boundary, control reads 1 after it, DAC words of both
+       paths equal to the reference, which keeps the committed set.
+     - --
+     - yes
+   * - top_threshold_at_count
+     - During traffic, a threshold of 40000 staged on path 1 for a count S
+       chosen from the model so that the input at S is a peak.
+     - The record at S and not late, DAC words of both paths equal to the
+       reference, in which the threshold is used from S + 1.
+     - --
      - yes
    * - top_fifo_faults
      - On path 0, a block lost to its FCS between two good ones, a block
@@ -364,6 +413,23 @@ results are those of ``runs/tb-top-release``.
        the epoch in use.
      - --
      - yes
+   * - top_event_log_overflow
+     - 520 staged threshold writes in five frames with the log empty, a
+       write of 1 to ``log_overflow``, one more write, then the log read.
+     - Overflow set with ``log_lost`` 7, both cleared by the write, set
+       again with ``log_lost`` 1, then 513 records equal to the first 513
+       writes in order.
+     - --
+     - yes
+   * - top_event_queue
+     - A timed write 1 s ahead, a timed write 1 ms ahead passed by an
+       as-soon-as-possible write, a flush, then after a sample reset a timed
+       write before and after ``event_time`` is written.
+     - The 1 s write refused, the other applied first, the flushed write
+       never applied, the write without a new ``event_time`` refused and the
+       next one applied at its count.
+     - --
+     - yes
 
 Not covered
 -----------
@@ -376,12 +442,21 @@ reason.
   words through the channel model and the firmware running. The ADC model
   sends mid-scale only, so the bench checks the slip flag and the freeze
   and no adaptation.
-* A reset of ``clk_ctl`` alone. The oscillator stop resets ``clk_ctl``
-  together with ``clk_eth``, because the documents give no way to reset
-  ``clk_ctl`` alone.
-* An access in the first cycle after a reset of ``clk_eth`` alone. The
-  bridge is in ``clk_eth``, so a hold set from the network is released only
-  by the board reset.
+* An access in the first ``clk_ctl`` cycle after a reset of ``clk_ctl``
+  alone. Both masters are cleared by that reset, and the bridge offers its
+  next request in cycle 3, after its crossing has seen the release, so
+  ``top_ctl_reset_alone`` checks that this request is taken in the cycle
+  it is offered. The first cycle itself is covered by the unit testbench
+  ``tb_system_reset``.
+* An access in the first cycle after a reset of ``clk_eth`` or
+  ``clk_eth_rx`` alone. Requests arrive in frames from the PHY model, so
+  the bench cannot place one on a given cycle. The Ethernet unit testbench
+  covers it.
+* The per-master ``event_time``. Only the bridge issues requests, because
+  a core program that stages writes would need the firmware build.
+* A missed or extra ADC clock edge. The ADC model has no way to drop an
+  edge, so the top level sees only the 10 ppm drift, and the missed edge is
+  covered by ``tb_observation``.
 * The per-carrier gap counters of the carrier FIFO reader.
 
 Checkers on bad input
@@ -411,7 +486,24 @@ reference, in ``make tb-top-planted`` (``runs/tb-top-planted``). A flipped
 LSB in one expected word failed ``top_carrier_traffic`` with one of
 1,221,574 samples mismatched. Every table swap replayed one sample late
 failed ``top_bank_swap_drift`` with one sample mismatched, the one whose
-newest input enters at the swap.
+newest input enters at the swap. Every threshold replayed from its own
+count instead of the next failed ``top_threshold_at_count`` with 123 of
+1,266,412 samples mismatched on path 1 (``runs/tb-top-release``).
+
+The cases written for the reviewed documents were also run against the RTL
+before the review fixes, and against copies with a fault planted in the
+events block, as listed below (``runs/tb-top-release``).
+
+==============================  ========================================  ==============================================
+Case                            Bad design                                Result
+==============================  ========================================  ==============================================
+``top_eth_reset_from_network``  level Ethernet hold                       request unanswered, 0 of 6 answered after it
+``top_ctl_reset_alone``         no ``clk_ctl`` request bit                no release of ``reset_ctl``, 384 old values
+``top_adc_wander``              single-sampler occupancy check            slip 208.5 us into the rising-instant sweep
+``top_carrier_staging``         frequency write reaches the pending set   83,561 of 1,239,518 samples mismatched
+``top_event_log_overflow``      ``log_overflow`` clear disabled           overflow and 7 lost still read after the clear
+``top_event_queue``             flush request disabled                    flushed write applied
+==============================  ========================================  ==============================================
 
 Make targets
 ------------

@@ -468,7 +468,7 @@ void dac_latency(Checks& checks, const RunOptions&) {
                   std::to_string(measured) + " cycles");
 }
 
-CaseRegistration dac_latency_case({"top_dac_latency", "latency from reset release to the DAC", false, dac_latency});
+CaseRegistration dac_latency_case({"top_dac_latency", "latency from reset release to the DAC", true, dac_latency});
 
 // ADC reset alone
 void adc_reset_alone(Checks& checks, const RunOptions&) {
@@ -544,33 +544,36 @@ void sample_first_access(Checks& checks, const RunOptions&) {
 }
 
 CaseRegistration sample_first_access_case({"top_sample_first_access", "access in the first cycles after reset_sample",
-                                           false, sample_first_access});
+                                           true, sample_first_access});
 
-// Ethernet receive hold inside one request
-void ethernet_reset_alone(Checks& checks, uint32_t hold, const std::string& name) {
+// Timed reset of clk_eth_rx with requests spread across it
+void eth_rx_reset_alone(Checks& checks, const RunOptions&) {
     BenchConfig config;
     config.eth_rx_ppm = -70.0;
     Rig rig(config);
     if (!bring_up(rig, checks)) return;
 
-    std::vector<RegisterOperation> batch = {{command_write, registers::reset_hold, hold, 0}};
-    for (int n = 0; n < 6; ++n) batch.push_back({command_read, registers::version, 0, 0});
-    batch.push_back({command_write, registers::reset_hold, 0, 0});
-    batch.push_back({command_read, registers::identity, 0, 0});
-    const auto answers = rig.host.transact(batch, microseconds(200));
-    bool good = answers.has_value();
-    for (size_t n = 1; good && n < 7; ++n) good = (*answers)[n].data == registers::version_value;
-    checks.expect(good, name + " held and released inside one request, all answered");
+    const auto request = rig.host.transact({{command_write, registers::reset_hold, registers::hold_eth_rx, 0},
+                                            {command_read, registers::reset_hold, 0, 0}});
+    checks.expect(request && (*request)[0].status == status_done && ((*request)[1].data & registers::hold_eth_rx),
+                  "clk_eth_rx reset requested and its bit reading 1", request ? hex((*request)[1].data) : "no answer");
 
-    // Requests behind the release
+    // One request every 5 us for 40 us, so that one meets the reset
     int answered = 0;
-    for (int n = 0; n < 6; ++n) {
-        const auto read = rig.host.read(registers::identity, microseconds(30));
+    for (int n = 0; n < 8; ++n) {
+        const Time next = rig.bench.now() + microseconds(5);
+        const auto read = rig.host.read(registers::identity, microseconds(5));
         if (read && read->status == status_done && read->data == registers::identity_value) ++answered;
+        if (rig.bench.now() < next) rig.bench.run_until(next);
     }
-    checks.expect(answered >= 5, "requests after the release answered", std::to_string(answered) + " of 6");
-    const auto state = must_read(rig, checks, registers::reset_state);
-    checks.expect(state && (state->data & hold) == 0, name + " out of reset");
+    checks.expect(answered >= 7, "requests across the reset answered but the one it cut",
+                  std::to_string(answered) + " of 8");
+    const auto state = rig.host.transact({{command_read, registers::reset_hold, 0, 0},
+                                          {command_read, registers::reset_state, 0, 0}});
+    checks.expect(state && ((*state)[0].data & registers::hold_eth_rx) == 0 &&
+                      ((*state)[1].data & registers::hold_eth_rx) == 0,
+                  "request bit and reset state clear afterwards",
+                  state ? hex((*state)[0].data) + ", " + hex((*state)[1].data) : "");
     checks.expect(rig.host.bad_frames() == 0, "no bad frame from the FPGA", std::to_string(rig.host.bad_frames()));
 }
 
@@ -702,10 +705,8 @@ void ctl_reset_alone(Checks& checks, const RunOptions&) {
 CaseRegistration ctl_reset_case({"top_ctl_reset_alone", "timed reset of clk_ctl alone, first access after it", true,
                                  ctl_reset_alone});
 
-CaseRegistration eth_rx_reset_case({"top_eth_rx_reset_alone", "reset of clk_eth_rx alone", true,
-                                    [](Checks& checks, const RunOptions&) {
-                                        ethernet_reset_alone(checks, registers::hold_eth_rx, "clk_eth_rx");
-                                    }});
+CaseRegistration eth_rx_reset_case({"top_eth_rx_reset_alone", "timed reset of clk_eth_rx alone", true,
+                                    eth_rx_reset_alone});
 
 // ============================================================================
 // Observation crossing slips

@@ -524,8 +524,8 @@ void reference_drop_write(Checks& checks, const RunOptions&) {
 CaseRegistration reference_drop_case({"top_reference_drop_write", "DR-5, reference lost during a table write", false,
                                       reference_drop_write});
 
-// Control reset during a table write
-void control_reset_write(Checks& checks, const RunOptions&) {
+// Control reset during a table write, from the oscillator or alone
+void control_reset_write(Checks& checks, bool alone) {
     Rig rig(BenchConfig{});
     Bench& bench = rig.bench;
     Traffic traffic(rig);
@@ -542,13 +542,23 @@ void control_reset_write(Checks& checks, const RunOptions&) {
     const int live = setup.active[0];
     const size_t releases = bench.sample_releases().size();
     const size_t stretches = bench.dac[0].framing().size();
-    write_table_through_fault(rig, 0, 1, [&] {
+    const size_t control = bench.control_releases().size();
+    const int refused = write_table_through_fault(rig, 0, 1, [&] {
+        if (alone) {
+            rig.host.write(registers::reset_hold, registers::hold_ctl);
+            return;
+        }
         const Time stop = bench.now() + microseconds(1);
         bench.oscillator.stop(stop, stop + microseconds(3));
     });
     bench.run_for(microseconds(300));
     checks.expect(bench.sample_releases().size() == releases && bench.dac[0].framing().size() == stretches,
                   "sample domain ran on through the control reset");
+    if (alone)
+        checks.expect(bench.control_releases().size() == control + 1 && refused > 0,
+                      "one reset of clk_ctl alone, cutting the table write",
+                      std::to_string(bench.control_releases().size() - control) + " releases, " +
+                          std::to_string(refused) + " batches refused");
 
     bool answered = false;
     for (int attempt = 0; attempt < 10 && !answered; ++attempt) answered = rig.host.read(registers::identity).has_value();
@@ -567,7 +577,11 @@ void control_reset_write(Checks& checks, const RunOptions&) {
 }
 
 CaseRegistration control_reset_case({"top_control_reset_write", "DR-5, clk_ctl reset during a table write", true,
-                                     control_reset_write});
+                                     [](Checks& checks, const RunOptions&) { control_reset_write(checks, false); }});
+
+CaseRegistration ctl_reset_write_case({"top_ctl_reset_write", "DR-5, timed clk_ctl reset alone during a table write",
+                                       false,
+                                       [](Checks& checks, const RunOptions&) { control_reset_write(checks, true); }});
 
 // Sample reset in mid-traffic
 void sample_reset_traffic(Checks& checks, const RunOptions&) {
@@ -669,7 +683,7 @@ void cfr_registers(Checks& checks, const RunOptions&) {
     }
 }
 
-CaseRegistration cfr_registers_case({"top_cfr_registers", "peak-cancellation registers during traffic", false,
+CaseRegistration cfr_registers_case({"top_cfr_registers", "peak-cancellation registers during traffic", true,
                                      cfr_registers});
 
 // Frequency and gain staged after a commit wait for the next commit

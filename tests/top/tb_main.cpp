@@ -17,6 +17,8 @@ int main(int argc, char** argv) {
     RunOptions options;
     std::vector<std::string> selected;
     bool ci_only = false;
+    int shard = 0;
+    int shards = 1;
 
     for (int n = 1; n < argc; ++n) {
         const std::string argument = argv[n];
@@ -24,6 +26,11 @@ int main(int argc, char** argv) {
             options.full = true;
         } else if (argument == "--ci") {
             ci_only = true;
+        } else if (argument == "--shard" && n + 1 < argc) {
+            if (std::sscanf(argv[++n], "%d/%d", &shard, &shards) != 2 || shards < 1 || shard < 0 || shard >= shards) {
+                std::fprintf(stderr, "--shard takes k/n with 0 <= k < n\n");
+                return 2;
+            }
         } else if (argument == "--plant" && n + 1 < argc) {
             options.plant = argv[++n];
         } else if (argument == "--seed" && n + 1 < argc) {
@@ -36,7 +43,7 @@ int main(int argc, char** argv) {
         } else if (argument.rfind("--", 0) != 0) {
             selected.push_back(argument);
         } else {
-            std::fprintf(stderr, "usage: %s [--ci] [--full] [--seed N] [--plant model-word|late-swap|early-threshold] [--list] [case ...]\n", argv[0]);
+            std::fprintf(stderr, "usage: %s [--ci] [--full] [--shard k/n] [--seed N] [--plant model-word|late-swap|early-threshold] [--list] [case ...]\n", argv[0]);
             return 2;
         }
     }
@@ -53,10 +60,12 @@ int main(int argc, char** argv) {
         }
     }
 
+    // Every n-th wanted case from k, so that shards can run side by side
+    int position = 0;
     for (const Case& entry : case_registry()) {
         bool wanted = selected.empty() ? (!ci_only || entry.ci) : false;
         for (const std::string& name : selected) wanted = wanted || name == entry.name;
-        if (!wanted) continue;
+        if (!wanted || position++ % shards != shard) continue;
 
         std::printf("case %s (%s)\n", entry.name.c_str(), entry.covers.c_str());
         std::fflush(stdout);
