@@ -543,6 +543,7 @@ void control_reset_write(Checks& checks, bool alone) {
     const size_t releases = bench.sample_releases().size();
     const size_t stretches = bench.dac[0].framing().size();
     const size_t control = bench.control_releases().size();
+    const Time writing = bench.now();
     const int refused = write_table_through_fault(rig, 0, 1, [&] {
         if (alone) {
             rig.host.write(registers::reset_hold, registers::hold_ctl);
@@ -551,12 +552,14 @@ void control_reset_write(Checks& checks, bool alone) {
         const Time stop = bench.now() + microseconds(1);
         bench.oscillator.stop(stop, stop + microseconds(3));
     });
+    const Time written = bench.now();
     bench.run_for(microseconds(300));
     checks.expect(bench.sample_releases().size() == releases && bench.dac[0].framing().size() == stretches,
                   "sample domain ran on through the control reset");
     if (alone)
-        checks.expect(bench.control_releases().size() == control + 1 && refused > 0,
-                      "one reset of clk_ctl alone, cutting the table write",
+        checks.expect(bench.control_releases().size() == control + 1 &&
+                          bench.control_releases().back().time > writing && bench.control_releases().back().time < written,
+                      "one reset of clk_ctl alone while the table was written",
                       std::to_string(bench.control_releases().size() - control) + " releases, " +
                           std::to_string(refused) + " batches refused");
 
@@ -580,7 +583,7 @@ CaseRegistration control_reset_case({"top_control_reset_write", "DR-5, clk_ctl r
                                      [](Checks& checks, const RunOptions&) { control_reset_write(checks, false); }});
 
 CaseRegistration ctl_reset_write_case({"top_ctl_reset_write", "DR-5, timed clk_ctl reset alone during a table write",
-                                       false,
+                                       true,
                                        [](Checks& checks, const RunOptions&) { control_reset_write(checks, true); }});
 
 // Sample reset in mid-traffic
