@@ -267,7 +267,7 @@ results are those of ``runs/tb-top-release``.
        ``cfr_config``.
      - First I word D cycles after the release.
      - DR-9
-     - no
+     - yes
    * - top_adc_reset_alone
      - ``reset_hold`` bit 1 for 5 us.
      - Reset state shown and cleared, DAC framing unbroken, enables kept.
@@ -279,7 +279,7 @@ results are those of ``runs/tb-top-release``.
      - Errors during the reset, errors then answers behind the release and
        never the reverse, the write taken and read back.
      - --
-     - no
+     - yes
    * - top_eth_reset_from_network
      - ``reset_hold`` bit 2 written over the network with the transmit
        enables set, and written again in the same frame.
@@ -381,7 +381,7 @@ results are those of ``runs/tb-top-release``.
      - ``cfr_config``, ``cfr_threshold`` and ``cfr_peaks`` as in the model,
        DAC words equal to the reference.
      - --
-     - no
+     - yes
    * - top_reference_drop_write
      - Reference lost for 5 us during a table write on path 0, once with
        each bank live, then the table finished, swapped and confirmed, then
@@ -396,6 +396,12 @@ results are those of ``runs/tb-top-release``.
        play, then new blocks.
      - Sample domain unbroken, the live bank kept with no rollback, DAC words
        of both paths equal to the reference.
+     - DR-5
+     - yes
+   * - top_ctl_reset_write
+     - As above with ``reset_hold`` bit 4 written in place of the
+       oscillator stop.
+     - As above, with one release of ``reset_ctl`` inside the table write.
      - DR-5
      - yes
    * - top_sample_reset_traffic
@@ -516,43 +522,47 @@ one for the runs.
 =====================  ====================================================  ==============
 Target                 Contents                                              Time
 =====================  ====================================================  ==============
-``tb-bfm``             board models and checkers against C++ stand-ins       under 1 s
+``tb-bfm``             board models and checkers against C++ stand-ins       about 20 s
 ``tb-stub``            bench built against a port-list stand-in of the       about 40 s
                        top, every case required to fail
-``tb-top``             the CI cases against the design, with the build       about 4.5 min
-``tb-top-full``        every case, long blocks and windows                   about 6 min
-``tb-top-coverage``    every case with line coverage, floor of 90%           about 8 min
-``tb-top-planted``     two reference faults, each must fail its case         about 2 min
+``tb-top``             the CI cases against the design in two shards side    about 4.5 min
+                       by side, with the build
+``tb-top-full``        every case, long blocks and windows                   about 9 min
+``tb-top-coverage``    every case with line coverage, floor of 90%           about 14 min
+``tb-top-planted``     three reference faults, each must fail its case       about 2.5 min
 =====================  ====================================================  ==============
 
 ``tb-bfm``, ``tb-stub`` and ``tb-top`` are CI checks. ``tb-top-full``,
 ``tb-top-coverage`` and ``tb-top-planted`` are release runs. The last run of
-``tb-top-coverage`` reached 94.00% of the lines of the instantiated RTL
-(``runs/tb-top-release``). The control core and the observation receiver
-are not yet instantiated in ``flagtail_top``, hold no coverage point and are
-not in that figure.
+``tb-top-coverage`` reached 90.92% of the lines of the RTL (6968 of 7664,
+``runs/tb-top-release``), close to the floor. The control core and the
+observation receiver are now instantiated and count, and the core runs only
+the 4-word program of ``top_register_access``, so ``core_cpu`` alone misses
+171 lines. Every make invocation rebuilds the Verilator
+model, because the model library is a phony prerequisite, so two targets
+must not be started side by side on one build folder.
 
 Known misses
 ------------
 
-The misses below were found in ``runs/tb-top-main`` and are unchanged in
-``runs/tb-top-release``. The cases that find them stay as written and are
-kept out of ``make tb-top``. The failure of
-``top_eth_reset_alone`` in that run came from the case, which expected the
-bridge to survive a reset of ``clk_eth``. The Ethernet section clears the
-bridge, and the case was rewritten as ``top_eth_hold_from_network``.
+The miss below was found in ``runs/tb-top-main`` and is unchanged in
+``runs/tb-top-release``. The case that finds it stays as written and is
+kept out of ``make tb-top``.
 
-* After a reference drop of 5 us, ``reset_sample`` is released 6.3 us after
-  the drop, when the sample PLL has relocked, and asserted again when the
-  100 us window that contains the drop reports the error. The clock section
-  holds the reset until a full window has measured the reference within its
-  limits. ``top_reference_drop_write`` fails on it.
-* The peak-cancellation registers read zero (``cfr_config``,
-  ``cfr_threshold`` and ``cfr_peaks``), although the threshold written takes
-  effect, since the DAC words equal the model with peaks cut.
-  ``top_dac_latency``, ``top_sample_first_access`` and
-  ``top_cfr_registers`` fail on it. The latency measured (172 cycles) equals
-  the specified one for the pulse length of 128.
+* After a reference drop of 5 us, ``reset_sample`` is released about 6 us
+  after the drop, when the sample PLL has relocked, and asserted again when
+  the 100 us window that contains the drop reports the fault. The clock
+  section holds the reset until a full window has measured the reference
+  within its limits. ``top_reference_drop_write`` fails on it.
+
+The three peak-cancellation cases that failed on registers reading zero
+pass since the path holds its read answer, and are back in ``make tb-top``.
+``top_adc_slip`` failed on the first two-sampler crossing, which treated
+every lone sampler step as wander and so never flagged a 10 ppm drift. It
+passes on the crossing with step counts. The case
+``top_eth_hold_from_network`` expected a level hold of ``clk_eth`` to cut
+the link until a board reset. The system registers now make that request
+a timed reset, and the case was replaced by ``top_eth_reset_from_network``.
 
 The bench has these limits:
 

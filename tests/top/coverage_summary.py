@@ -13,7 +13,10 @@ annotated, summary, floor, merged, rtl = sys.argv[1], sys.argv[2], float(sys.arg
 match = re.search(r"Total coverage \((\d+)/(\d+)\) ([\d.]+)%", open(summary).read())
 if not match:
     sys.exit("coverage_summary: no total in " + summary)
-covered, points, percent = int(match.group(1)), int(match.group(2)), float(match.group(3))
+# verilator_coverage rounds its percentage down to a whole number, so the
+# figure is taken from the counts
+covered, points = int(match.group(1)), int(match.group(2))
+percent = 100.0 * covered / points if points else 0.0
 
 # Files with missed points, most missed first
 rows = []
