@@ -65,9 +65,14 @@ $(TB_BUILD)/stub/tb_top: $(TB_SOURCES) $(TB_HEADERS) $(TB_DIR)/stub/flagtail_top
 # Runs
 # ----------------------------------------------------------------------------
 
-# Short cases for CI
+# Short cases for CI, in two shards side by side
 tb-top: $(TB_BUILD)/design/tb_top
-	timeout 1200 $< --ci
+	@for shard in 0 1; do timeout 1200 $< --ci --shard $$shard/2 > $(TB_BUILD)/design/ci-$$shard.log 2>&1 & done; wait
+	@cat $(TB_BUILD)/design/ci-0.log $(TB_BUILD)/design/ci-1.log | grep -v '^[0-9]* passed, [0-9]* failed$$'
+	@cat $(TB_BUILD)/design/ci-0.log $(TB_BUILD)/design/ci-1.log | awk \
+	    '/^[0-9]+ passed, [0-9]+ failed$$/ { shards++; passed += $$1; failed += $$3 } \
+	     END { if (shards != 2) { print "tb-top: a shard did not finish"; failed++ } \
+	           printf "%d passed, %d failed\n", passed, failed; exit failed != 0 || passed == 0 }'
 
 # Every case, with long frames and windows
 tb-top-full: $(TB_BUILD)/design/tb_top
@@ -97,7 +102,8 @@ tb-top-coverage: $(TB_COVERAGE)/tb_top
 # Faults planted in the reference must fail the traffic cases against the design
 tb-top-planted: $(TB_BUILD)/design/tb_top
 	@caught=0; missed=0; \
-	for plant in "model-word top_carrier_traffic" "late-swap top_bank_swap_drift"; do \
+	for plant in "model-word top_carrier_traffic" "late-swap top_bank_swap_drift" \
+	             "early-threshold top_threshold_at_count"; do \
 	    set -- $$plant; \
 	    timeout 1200 $< --plant $$1 $$2 > $(TB_BUILD)/design/planted-$$1.log; \
 	    grep -E 'FAIL  path' $(TB_BUILD)/design/planted-$$1.log; \
