@@ -33,6 +33,8 @@ module correlator #(
     localparam int PRODUCTS   = GRAM + FUNCTIONS;
     localparam int LANES      = 3;
     localparam int CYCLES     = (PRODUCTS + LANES - 1) / LANES;
+    localparam int STEPS      = 16;
+    localparam int STRIDE     = TAPS >= 4 ? 2 : 1;
     localparam int SAMPLES    = 4096;
     localparam int SLOTS      = 5;
     localparam int ERROR_K    = 5;
@@ -101,7 +103,13 @@ module correlator #(
     // ========================================================================
 
     // Period p computes the basis of sample p and runs the lanes on sample
-    // p - 1, so there is one period more than samples
+    // p - 1, so there is one period more than samples. A period without lane
+    // work lasts only the STEPS cycles of the basis, because every sample
+    // still enters the tap history when the stride skips it.
+    function automatic logic correlated(input logic [12:0] sample);
+        return sample >= 13'(TAPS - 1) && (STRIDE == 1 || sample[0] == 1'((TAPS - 1) % 2));
+    endfunction
+
     logic        running;
     logic        clear_pending;
     logic [12:0] period;
@@ -109,12 +117,14 @@ module correlator #(
     logic        period_end;
     logic [2:0]  front_slot;
     logic [2:0]  lane_slot;
+    logic        lane_period;
     logic        lanes_active;
     logic        lanes_first;
     logic [3:0]  drain;
 
-    assign period_end   = running && cycle == 7'(CYCLES - 1);
-    assign lanes_active = running && period >= 13'(TAPS) && period <= 13'(SAMPLES);
+    assign lane_period  = period >= 13'(TAPS) && period <= 13'(SAMPLES) && correlated(period - 1'b1);
+    assign period_end   = running && cycle == (lane_period ? 7'(CYCLES - 1) : 7'(STEPS - 1));
+    assign lanes_active = running && lane_period;
     assign lanes_first  = clear_pending && period == 13'(TAPS);
 
     always_ff @(posedge clk) begin
@@ -175,15 +185,13 @@ module correlator #(
     // ========================================================================
 
     // at[k] is high in cycle k of a period in which the basis is formed
-    localparam int STEPS = 16;
-
     logic [STEPS-1:0] at;
     logic [STEPS-1:1] at_later;
     logic             front_active;
     logic             front_counts;
 
     assign front_active = running && period < 13'(SAMPLES);
-    assign front_counts = period >= 13'(TAPS - 1);
+    assign front_counts = correlated(period);
     assign at           = {at_later, front_active && cycle == '0};
 
     always_ff @(posedge clk) begin

@@ -159,6 +159,17 @@ Capture make_capture(uint32_t seed) {
 
 uint8_t sample_address(const Sample& u) { return TransmitPath::address(u.i, u.q); }
 
+// Periods that correlate a sample take one cycle per three products, the
+// others only the 16 cycles of the basis, and 10 cycles of pipeline follow
+uint32_t expected_cycles(int taps, int stride) {
+    const int functions = 5 * taps;
+    const int products = functions * (functions + 1) / 2 + functions;
+    const int per_sample = (products + 2) / 3;
+    const int periods = Capture::kLength + 1;
+    const int correlated = (Capture::kLength - taps) / stride + 1;
+    return uint32_t(correlated * per_sample + (periods - correlated) * 16 + 10);
+}
+
 constexpr uint32_t kInvalid = 0x20;
 
 // One capture without correlation. A coupler pulse, or a loss of the
@@ -242,11 +253,12 @@ void compare(Bench& bench, const dsp_statistics& expected, int taps, const char*
 int main(int argc, char** argv) {
     Verilated::commandArgs(argc, argv);
     const int taps = TAPS;
-    std::printf("correlator with %d taps\n", taps);
+    const int stride = taps >= 4 ? 2 : 1;
+    std::printf("correlator with %d taps, stride %d\n", taps, stride);
 
     std::vector<uint32_t> magnitude(DSP_ENTRIES);
     for (int e = 0; e < DSP_ENTRIES; ++e) magnitude[e] = TransmitPath::magnitude(e);
-    Correlator model(taps, &sample_address, magnitude.data());
+    Correlator model(taps, &sample_address, magnitude.data(), stride);
 
     Bench bench;
     bench.dut->observation_valid = 1;
@@ -263,6 +275,7 @@ int main(int argc, char** argv) {
     model.accumulate(first, expected);
     const uint32_t cycles = capture_and_correlate(bench, first, true);
     check(cycles > 0 && cycles < kCycleLimit, "start to done under 320k clk_sample cycles", cycles);
+    check(cycles == expected_cycles(taps, stride), "start to done equals the period count", expected_cycles(taps, stride));
     compare(bench, expected, taps, "first capture");
 
     // Buffer window: u, x and y read back at a few indices
