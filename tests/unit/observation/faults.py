@@ -33,14 +33,21 @@ FAULTS = [
      "correlator"),
     ("accumulating start clears the invalid bit", "rtl/observation/capture_correlator.sv",
      "(capture_accumulates && capture_invalid) ||", "1'b0 ||", "correlator"),
+    ("odd samples taken at four taps", "rtl/observation/correlator.sv",
+     "sample[0] == 1'((TAPS - 1) % 2)", "sample[0] != 1'((TAPS - 1) % 2)", "correlator4"),
+    ("no stride at four taps", "rtl/observation/correlator.sv",
+     "STRIDE     = TAPS >= 4 ? 2 : 1;", "STRIDE     = 1;", "correlator4"),
+    ("energies over every sample", "rtl/observation/correlator.sv",
+     "front_counts = correlated(period);", "front_counts = period >= 13'(TAPS - 1);", "correlator4"),
 ]
 
 
 def build_bench(bench, sources, work, library, flags):
     obj = work / "obj"
-    if bench == "correlator":
-        top, harness, defines = "capture_correlator", "correlator_tb.cpp", "-DTAPS=3"
-        extra = ["-GTAPS=3"]
+    if bench.startswith("correlator"):
+        taps = 4 if bench == "correlator4" else 3
+        top, harness, defines = "capture_correlator", "correlator_tb.cpp", f"-DTAPS={taps}"
+        extra = [f"-GTAPS={taps}"]
     else:
         top, harness, defines = "observation_chain_unit", "chain_tb.cpp", ""
         extra = []
@@ -69,7 +76,7 @@ def main():
         shutil.rmtree(work, ignore_errors=True)
         work.mkdir(parents=True)
         sources = []
-        for source in (CAPTURE if bench == "correlator" else CHAIN):
+        for source in (CAPTURE if bench.startswith("correlator") else CHAIN):
             copy = work / Path(source).name
             shutil.copy(ROOT / source, copy)
             sources.append(copy)
