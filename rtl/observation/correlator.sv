@@ -27,19 +27,21 @@ module correlator #(
     output logic [19:0] run_cycles
 );
 
-    localparam int ORDERS     = 5;
-    localparam int FUNCTIONS  = ORDERS * TAPS;
-    localparam int GRAM       = FUNCTIONS * (FUNCTIONS + 1) / 2;
-    localparam int PRODUCTS   = GRAM + FUNCTIONS;
-    localparam int LANES      = 3;
-    localparam int CYCLES     = (PRODUCTS + LANES - 1) / LANES;
-    localparam int STEPS      = 16;
-    localparam int STRIDE     = TAPS >= 4 ? 2 : 1;
-    localparam int SAMPLES    = 4096;
-    localparam int SLOTS      = 5;
-    localparam int ERROR_K    = 5;
-    localparam int DRAIN      = 9;
-    localparam int CYCLE_BITS = $clog2(CYCLES);
+    localparam int ORDERS       = 5;
+    localparam int FUNCTIONS    = ORDERS * TAPS;
+    localparam int GRAM         = FUNCTIONS * (FUNCTIONS + 1) / 2;
+    localparam int PRODUCTS     = GRAM + FUNCTIONS;
+    localparam int LANES        = 3;
+    localparam int CYCLES       = (PRODUCTS + LANES - 1) / LANES;
+    localparam int STEPS        = 16;
+    localparam int STRIDE       = TAPS >= 4 ? 2 : 1;
+    localparam int SAMPLES      = 4096;
+    localparam int SLOTS        = STRIDE == 2 ? 6 : 5;
+    localparam int OPERANDS     = 6 * SLOTS;
+    localparam int OPERAND_BITS = $clog2(OPERANDS);
+    localparam int ERROR_K      = 5;
+    localparam int DRAIN        = 9;
+    localparam int CYCLE_BITS   = $clog2(CYCLES);
 
     // ========================================================================
     // Product schedule
@@ -71,23 +73,24 @@ module correlator #(
 
     // First operand RAM entry of a slot, as a table to keep the constant
     // multiply out of the DSP blocks
-    function automatic logic [4:0] slot_base(input logic [2:0] slot);
+    function automatic logic [5:0] slot_base(input logic [2:0] slot);
         case (slot)
-            3'd0:    return 5'd0;
-            3'd1:    return 5'd6;
-            3'd2:    return 5'd12;
-            3'd3:    return 5'd18;
-            default: return 5'd24;
+            3'd0:    return 6'd0;
+            3'd1:    return 6'd6;
+            3'd2:    return 6'd12;
+            3'd3:    return 6'd18;
+            3'd4:    return 6'd24;
+            default: return 6'd30;
         endcase
     endfunction
 
     // Operand RAM address of tap m and order k when the newest sample is in
     // the given slot
-    function automatic logic [4:0] operand_address(input logic [2:0] slot, input logic [1:0] tap,
+    function automatic logic [5:0] operand_address(input logic [2:0] slot, input logic [1:0] tap,
                                                    input logic [2:0] order);
         logic [2:0] tap_slot;
         tap_slot = slot >= 3'(tap) ? slot - 3'(tap) : slot + 3'(SLOTS) - 3'(tap);
-        return slot_base(tap_slot) + 5'(order);
+        return slot_base(tap_slot) + 6'(order);
     endfunction
 
     logic [10:0] schedule [LANES][CYCLES];
@@ -102,13 +105,17 @@ module correlator #(
     // Sequencing
     // ========================================================================
 
-    // Period p computes the basis of sample p and runs the lanes on sample
-    // p - 1, so there is one period more than samples. A period without lane
-    // work lasts only the STEPS cycles of the basis, because every sample
-    // still enters the tap history when the stride skips it.
+    // Period p forms the basis of samples S p to S p + S - 1, one every
+    // STEPS cycles, and runs the lanes on sample S p - 1, with S the stride.
+    // Every sample enters the tap history, so the basis of a skipped sample
+    // is formed as well. At stride 2 this needs a sixth operand slot. A
+    // period without lane work lasts only S STEPS cycles.
     function automatic logic correlated(input logic [12:0] sample);
         return sample >= 13'(TAPS - 1) && (STRIDE == 1 || sample[0] == 1'((TAPS - 1) % 2));
     endfunction
+
+    localparam int PERIODS = SAMPLES / STRIDE + 1;
+    localparam int FIRST   = (TAPS + STRIDE - 1) / STRIDE;
 
     logic        running;
     logic        clear_pending;
@@ -117,15 +124,18 @@ module correlator #(
     logic        period_end;
     logic [2:0]  front_slot;
     logic [2:0]  lane_slot;
+    logic [12:0] period_first;
     logic        lane_period;
     logic        lanes_active;
     logic        lanes_first;
+    logic        front_end;
     logic [3:0]  drain;
 
-    assign lane_period  = period >= 13'(TAPS) && period <= 13'(SAMPLES) && correlated(period - 1'b1);
-    assign period_end   = running && cycle == (lane_period ? 7'(CYCLES - 1) : 7'(STEPS - 1));
+    assign period_first = STRIDE == 2 ? {period[11:0], 1'b0} : period;
+    assign lane_period  = period >= 13'(FIRST) && correlated(period_first - 1'b1);
+    assign period_end   = running && cycle == (lane_period ? 7'(CYCLES - 1) : 7'(STRIDE * STEPS - 1));
     assign lanes_active = running && lane_period;
-    assign lanes_first  = clear_pending && period == 13'(TAPS);
+    assign lanes_first  = clear_pending && period == 13'(FIRST);
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -155,11 +165,14 @@ module correlator #(
                 run_cycles <= run_cycles + 1'b1;
             end
 
-            if (period_end) begin
-                cycle      <= '0;
+            if (front_end)
                 front_slot <= front_slot == 3'(SLOTS - 1) ? '0 : front_slot + 1'b1;
-                lane_slot  <= lane_slot == 3'(SLOTS - 1) ? '0 : lane_slot + 1'b1;
-                if (period == 13'(SAMPLES)) begin
+
+            if (period_end) begin
+                cycle     <= '0;
+                lane_slot <= lane_slot >= 3'(SLOTS - STRIDE) ? lane_slot - 3'(SLOTS - STRIDE)
+                                                              : lane_slot + 3'(STRIDE);
+                if (period == 13'(PERIODS - 1)) begin
                     running <= 1'b0;
                     drain   <= 4'(DRAIN);
                 end else begin
@@ -184,15 +197,21 @@ module correlator #(
     // Basis of the newest sample
     // ========================================================================
 
-    // at[k] is high in cycle k of a period in which the basis is formed
+    // at[k] is high k cycles after the basis of a sample is started
     logic [STEPS-1:0] at;
     logic [STEPS-1:1] at_later;
-    logic             front_active;
+    logic             front_second;
+    logic [12:0]      front_sample;
+    logic             front_start;
     logic             front_counts;
 
-    assign front_active = running && period < 13'(SAMPLES);
-    assign front_counts = correlated(period);
-    assign at           = {at_later, front_active && cycle == '0};
+    assign front_second = STRIDE == 2 && cycle >= 7'(STEPS);
+    assign front_sample = period_first + 13'(front_second);
+    assign front_start  = running && front_sample < 13'(SAMPLES) &&
+                          (cycle == '0 || (STRIDE == 2 && cycle == 7'(STEPS)));
+    assign front_counts = correlated(front_sample);
+    assign front_end    = at[STEPS-1];
+    assign at           = {at_later, front_start};
 
     always_ff @(posedge clk) begin
         if (reset)
@@ -201,7 +220,7 @@ module correlator #(
             at_later <= at[STEPS-2:0];
     end
 
-    assign buffer_address = period[11:0];
+    assign buffer_address = front_sample[11:0];
 
     // Sample and error
     logic signed [17:0] front_u_i;
@@ -401,10 +420,10 @@ module correlator #(
     // Operand RAM
     // ========================================================================
 
-    // Five slots of six entries: the basis of one sample and its error. The
-    // lanes read up to four slots while the basis of the next sample is
-    // written into the fifth.
-    logic [35:0] operands [32];
+    // A slot of six entries holds the basis of one sample and its error. The
+    // lanes read up to four slots while the basis of the next one or two
+    // samples is written into the others.
+    logic [35:0] operands [OPERANDS];
     logic        operand_write;
     logic [2:0]  operand_order;
     logic [35:0] operand_data;
@@ -434,7 +453,7 @@ module correlator #(
 
     always_ff @(posedge clk) begin
         if (operand_write)
-            operands[slot_base(front_slot) + 5'(operand_order)] <= operand_data;
+            operands[OPERAND_BITS'(slot_base(front_slot) + 6'(operand_order))] <= operand_data;
     end
 
     // ========================================================================
@@ -472,15 +491,15 @@ module correlator #(
                 s1_valid <= 1'b0;
         end
 
-        logic [4:0] s2_address_a;
-        logic [4:0] s2_address_b;
+        logic [OPERAND_BITS-1:0] s2_address_a;
+        logic [OPERAND_BITS-1:0] s2_address_b;
         logic       s2_valid;
         logic       s2_first;
         logic [6:0] s2_cycle;
 
         always_ff @(posedge clk) begin
-            s2_address_a <= operand_address(s1_slot, s1_entry[9:8], s1_entry[7:5]);
-            s2_address_b <= operand_address(s1_slot, s1_entry[4:3], s1_entry[2:0]);
+            s2_address_a <= OPERAND_BITS'(operand_address(s1_slot, s1_entry[9:8], s1_entry[7:5]));
+            s2_address_b <= OPERAND_BITS'(operand_address(s1_slot, s1_entry[4:3], s1_entry[2:0]));
             s2_valid     <= s1_valid && !reset;
             s2_first     <= s1_first;
             s2_cycle     <= s1_cycle;

@@ -159,15 +159,16 @@ Capture make_capture(uint32_t seed) {
 
 uint8_t sample_address(const Sample& u) { return TransmitPath::address(u.i, u.q); }
 
-// Periods that correlate a sample take one cycle per three products, the
-// others only the 16 cycles of the basis, and 10 cycles of pipeline follow
+// A period forms the basis of stride samples. One that correlates a sample
+// takes one cycle per three products, the others 16 cycles per basis, and
+// 10 cycles of pipeline follow.
 uint32_t expected_cycles(int taps, int stride) {
     const int functions = 5 * taps;
     const int products = functions * (functions + 1) / 2 + functions;
     const int per_sample = (products + 2) / 3;
-    const int periods = Capture::kLength + 1;
+    const int periods = Capture::kLength / stride + 1;
     const int correlated = (Capture::kLength - taps) / stride + 1;
-    return uint32_t(correlated * per_sample + (periods - correlated) * 16 + 10);
+    return uint32_t(correlated * per_sample + (periods - correlated) * 16 * stride + 10);
 }
 
 constexpr uint32_t kInvalid = 0x20;
