@@ -132,11 +132,16 @@ Correlator
 ----------
 
 The correlator walks the capture once. For every sample it forms the five
-basis values of the newest input and its error, then accumulates the Gram
-entries and cross products of the sample in three complex lanes. Product p
-of a sample, in the packed order of ``dsp_gram_index`` followed by the
-cross products, goes to lane p mod 3 in cycle p / 3 of the sample period.
-The derived sizes are listed below.
+basis values of the input and its error, and for every correlated sample it
+accumulates the Gram entries and cross products in three complex lanes. At
+three taps every sample from n = 2 on is correlated. At four taps only the
+samples n = 3 + 2j are correlated (stride S = 2), as in
+``flagtail::Correlator`` built with a stride of 2, but the basis of every
+sample still enters the tap history. The error and reference energies and
+the peak entry are taken over the correlated samples only. Product p of a
+sample, in the packed order of ``dsp_gram_index`` followed by the cross
+products, goes to lane p mod 3 in cycle p / 3 of the period. The derived
+sizes are listed below.
 
 ==============================  ===========  ===========
 Figure                          3 taps       4 taps
@@ -144,15 +149,20 @@ Figure                          3 taps       4 taps
 Basis functions F               15           20
 Gram entries F(F + 1) / 2       120          210
 Products per sample P           135          230
-Cycles per sample C = P / 3     45           77 (one idle)
-Periods per capture             4097         4097
-Start to done, from testbench   184,375      315,479
-Time at 80 MHz                  2.30 ms      3.94 ms
+Cycles per lane period C        45           77 (one idle)
+Stride S                        1            2
+Periods 4096 / S + 1            4097         2049
+Periods with lane work          4094         2047
+Start to done, from testbench   184,288      157,693
+Time at 80 MHz                  2.30 ms      1.97 ms
 ==============================  ===========  ===========
 
-A period computes the basis of sample n and runs the lanes on sample n - 1,
-so a capture takes 4097 periods plus 10 cycles of pipeline. At four taps
-this is 1.4% under the limit of 320,000 cycles.
+Period p forms the basis of samples S p to S p + S - 1, one every 16
+cycles, and runs the lanes on sample S p - 1 when that sample is
+correlated. A period with lane work lasts C cycles and one without lasts
+16 S cycles, and 10 cycles of pipeline follow the last period. At four taps
+a capture takes 49% of the limit of 320,000 cycles, and the eight captures
+of an adaptation block take 15.8 ms.
 
 The basis front end shares two multipliers over the period. It forms the
 squared magnitude of the 17-bit operand, maps it to the table entry through
@@ -161,8 +171,11 @@ r^1 to r^4 of the entry from ``correlator_power_rom``, and multiplies u by
 each. A power can reach 2^18 - 1, so its top bit is added as a shift of u
 beside the multiplier. The same two multipliers form the error and
 reference energies. The basis values and the error are written into an
-operand RAM of five slots of six entries, in LUT RAM with six read ports.
-The lanes read up to four slots while the front end writes the fifth.
+operand RAM of six entries per slot, in LUT RAM with six read ports. The
+lanes read up to four slots while the front end writes the next one or two
+samples. There are five slots at three taps and six at four, because the
+second basis of a four-tap period would otherwise overwrite the oldest tap
+of the sample in the lanes.
 
 Each lane multiplies its operands with four multipliers and keeps its sums
 in a RAM of 128 entries of 112 bits (4 DP16KD), one read-modify-write per
@@ -228,8 +241,10 @@ Testbench                      Coverage
                                24,000 random samples with delays 0 to 1023,
                                fractions 0 to 65535, saturating gains and a
                                reset in mid-stream
-``observation-correlator-3``   two captures accumulated, buffer read-back,
-``observation-correlator-4``   a refused capture start, a reset in
+``observation-correlator-3``   model with stride 1 at three taps and 2 at
+``observation-correlator-4``   four, start-to-done count equal to the period
+                               count, two captures accumulated, buffer
+                               read-back, a refused capture start, a reset in
                                mid-correlation with a read and a write in
                                the first cycle after it, and a capture after
                                the reset, all sums against the model, then
@@ -244,7 +259,7 @@ Testbench                      Coverage
                                against the model
 ``observation-xcheck``         four-state run of ``observation_path`` after
                                reset (Icarus), control bits and register reads
-``observation-faults``         seven planted faults, each caught by a testbench
+``observation-faults``         ten planted faults, each caught by a testbench
 ``observation-coverage``       line coverage of each testbench, 94% to 99%
 =============================  ===============================================
 

@@ -36,7 +36,7 @@ FAULTS = [
     ("odd samples taken at four taps", "rtl/observation/correlator.sv",
      "sample[0] == 1'((TAPS - 1) % 2)", "sample[0] != 1'((TAPS - 1) % 2)", "correlator4"),
     ("no stride at four taps", "rtl/observation/correlator.sv",
-     "STRIDE     = TAPS >= 4 ? 2 : 1;", "STRIDE     = 1;", "correlator4"),
+     "STRIDE       = TAPS >= 4 ? 2 : 1;", "STRIDE       = 1;", "correlator4"),
     ("energies over every sample", "rtl/observation/correlator.sv",
      "front_counts = correlated(period);", "front_counts = period >= 13'(TAPS - 1);", "correlator4"),
 ]
