@@ -423,6 +423,10 @@ module correlator #(
     // A slot of six entries holds the basis of one sample and its error. The
     // lanes read up to four slots while the basis of the next one or two
     // samples is written into the others.
+    //
+    // Yosys puts the 36 entries of six slots in block RAM, whose slow output
+    // then feeds the lane multipliers, so LUT RAM is asked for.
+    (* ram_style = "distributed" *)
     logic [35:0] operands [OPERANDS];
     logic        operand_write;
     logic [2:0]  operand_order;

@@ -68,3 +68,51 @@ of full scale (added after the coverage run). Not run: channel words from
 the model's transmit path and amplifier, the top-level testbench, and the chain at four taps through
 `observation_path` (the path testbench runs three taps, the correlator testbench
 both).
+
+## Stride 2 at four taps
+
+The adaptation section correlates only every second sample at four taps
+(n = 3 + 2j), and `flagtail::Correlator` takes a stride for it, but the
+correlator summed every sample and its four-tap testbench built the model
+with stride 1. The correlator now takes its stride from `TAPS` (1 at three
+taps, 2 at four, the model's rule). The basis of a skipped sample is still
+formed, so the tap history is the model's, and the energies and peak entry
+are taken over the correlated samples only. A period forms the basis of
+both samples of a stride and runs the lanes on one, which needs a sixth
+operand slot at four taps. Periods without lane work are cut to 16 cycles
+per basis, which also takes 87 cycles off the three-tap count.
+
+The testbench builds the model with the same stride and asserts the
+start-to-done count exactly, as the period count below plus 10 cycles of
+pipeline.
+
+| Taps | Stride | Lane periods x cycles | Other periods x cycles | Before | After |
+|---:|---:|---:|---:|---:|---:|
+| 3 | 1 | 4094 x 45 | 3 x 16 | 184,375 | 184,288 |
+| 4 | 2 | 2047 x 77 | 2 x 32 | 315,479 | 157,693 |
+
+A first version kept one basis per period and gave 190,429 cycles at four
+taps (commit 4d7c27b), which is 19.0 ms for the eight captures of a block
+against the 16.0 ms of the block time budget. The final version gives
+15.8 ms.
+
+```
+correlator with 4 taps, stride 2
+pass   start to done under 320k clk_sample cycles                             157693
+pass   start to done equals the period count                                  157693
+pass   first capture: 230 Gram and cross sums equal the model                      0
+pass   capture after reset: 230 Gram and cross sums equal the model                0
+```
+
+The new testbench was run once on the correlator of main before the change
+(stride 1), built by hand from a copy of `correlator.sv`. It fails 10
+checks, every sum, both energies and the cycle count (the value printed is
+the expected count, the RTL took 315,479):
+
+```
+FAIL   start to done equals the period count                                  157693
+       sum 0: rtl (11073205355504, 0) model (5710440039272, 0)
+FAIL   first capture: 230 Gram and cross sums equal the model                    230
+FAIL   first capture: error energy equals the model                    1400557176001
+FAILED: 10 failure(s)
+```
