@@ -38,7 +38,7 @@ FAULTS = [
     ("no stride at four taps", "rtl/observation/correlator.sv",
      "STRIDE       = TAPS >= 4 ? 2 : 1;", "STRIDE       = 1;", "correlator4"),
     ("energies over every sample", "rtl/observation/correlator.sv",
-     "front_counts = correlated(period);", "front_counts = period >= 13'(TAPS - 1);", "correlator4"),
+     "front_counts = correlated(front_sample);", "front_counts = front_sample >= 13'(TAPS - 1);", "correlator4"),
 ]
 
 

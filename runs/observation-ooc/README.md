@@ -117,3 +117,37 @@ multipliers. The fourth tap adds 82 logic cells and 10 flip-flops.
 
 Not checked: hold time, which these runs do not report; seeds 2 to 4 of the
 whole path; the units inside the full device.
+
+## Correlator with a stride of 2
+
+The correlator was re-timed on seed 1 at both tap counts after it took
+every second sample at four taps. A period now forms the basis of two
+samples at four taps, so the operand RAM has six slots (36 entries) instead
+of five. The first four-tap run (commit a68e981) missed at 75.37 MHz,
+because Yosys had mapped the 36 entries to six DP16KD, and their
+clock-to-output fed the lane multipliers through one LUT:
+
+```
+Info:   clk-to-q  5.05  5.05 Source sums.operands.2.0.DOB9
+Info:      setup  0.00 13.27 Source sums.gen_lane[0].s4_iq_TRELLIS_FF_Q_24.M
+ERROR: Max frequency for clock 'clk_sample': 75.37 MHz (FAIL at 107.00 MHz)
+```
+
+The operand RAM now carries `ram_style = "distributed"` and is placed in
+162 `TRELLIS_RAMW` (commit d6e8502). The worst four-tap path is the period
+compare into the drain counter enable, and at three taps it is the capture
+buffer output into the basis front end as before.
+
+| Unit | Seed | Fmax (MHz) | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | DP16KD | MULT18X18D |
+|---|---:|---:|---:|---:|---:|---:|---:|
+| correlator, 3 taps, before | 1 | 129.12 | 4230 | 3650 | 108 | 38 | 14 |
+| correlator, 3 taps, after | 1 | 121.65 | 4340 | 3699 | 108 | 38 | 14 |
+| correlator, 4 taps, before | 1 | 129.25 | 4312 | 3660 | 108 | 38 | 14 |
+| correlator, 4 taps, first run | 1 | 75.37 | 3924 | 3584 | 0 | 44 | 14 |
+| correlator, 4 taps, after | 1 | 124.50 | 5048 | 3715 | 162 | 38 | 14 |
+
+The fourth tap now adds 708 logic cells, most of them the third bank of
+LUT RAM and the wider read multiplexers of the six read ports. The
+capture and correlator stay within the estimate of 7,000 LUTs.
+
+Not run on the new netlist: seeds 2 to 4 of either tap count.
