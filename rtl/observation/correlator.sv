@@ -424,8 +424,8 @@ module correlator #(
     // lanes read up to four slots while the basis of the next one or two
     // samples is written into the others.
     //
-    // Yosys puts the 36 entries of six slots in block RAM, whose slow output
-    // then feeds the lane multipliers, so LUT RAM is asked for.
+    // LUT RAM is asked for, because Yosys otherwise places the 36 entries of
+    // six slots in block RAM, whose slow output misses the lane multipliers.
     (* ram_style = "distributed" *)
     logic [35:0] operands [OPERANDS];
     logic        operand_write;
@@ -497,9 +497,9 @@ module correlator #(
 
         logic [OPERAND_BITS-1:0] s2_address_a;
         logic [OPERAND_BITS-1:0] s2_address_b;
-        logic       s2_valid;
-        logic       s2_first;
-        logic [6:0] s2_cycle;
+        logic                    s2_valid;
+        logic                    s2_first;
+        logic [6:0]              s2_cycle;
 
         always_ff @(posedge clk) begin
             s2_address_a <= OPERAND_BITS'(operand_address(s1_slot, s1_entry[9:8], s1_entry[7:5]));

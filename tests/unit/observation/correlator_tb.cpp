@@ -276,7 +276,8 @@ int main(int argc, char** argv) {
     model.accumulate(first, expected);
     const uint32_t cycles = capture_and_correlate(bench, first, true);
     check(cycles > 0 && cycles < kCycleLimit, "start to done under 320k clk_sample cycles", cycles);
-    check(cycles == expected_cycles(taps, stride), "start to done equals the period count", expected_cycles(taps, stride));
+    std::printf("       start to done expected from the periods: %u\n", expected_cycles(taps, stride));
+    check(cycles == expected_cycles(taps, stride), "start to done equals the period count", cycles);
     compare(bench, expected, taps, "first capture");
 
     // Buffer window: u, x and y read back at a few indices

@@ -99,6 +99,7 @@ against the 16.0 ms of the block time budget. The final version gives
 ```
 correlator with 4 taps, stride 2
 pass   start to done under 320k clk_sample cycles                             157693
+       start to done expected from the periods: 157693
 pass   start to done equals the period count                                  157693
 pass   first capture: 230 Gram and cross sums equal the model                      0
 pass   capture after reset: 230 Gram and cross sums equal the model                0
@@ -106,11 +107,12 @@ pass   capture after reset: 230 Gram and cross sums equal the model             
 
 The new testbench was run once on the correlator of main before the change
 (stride 1), built by hand from a copy of `correlator.sv`. It fails 10
-checks, every sum, both energies and the cycle count (the value printed is
-the expected count, the RTL took 315,479):
+checks, the cycle count and, in each of the three compared runs, the sums
+and both energies:
 
 ```
-FAIL   start to done equals the period count                                  157693
+       start to done expected from the periods: 157693
+FAIL   start to done equals the period count                                  315479
        sum 0: rtl (11073205355504, 0) model (5710440039272, 0)
 FAIL   first capture: 230 Gram and cross sums equal the model                    230
 FAIL   first capture: error energy equals the model                    1400557176001
