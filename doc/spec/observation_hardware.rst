@@ -192,15 +192,18 @@ The figures below are from the out-of-context runs of
 ``runs/observation-ooc``, with the requirement estimates of LUTs, block RAMs
 and multipliers beside them. The receiver and alignment were placed without
 the register block and setting holds of ``observation_path``, which was
-placed whole on one seed. All four seeds of every unit met 107 MHz, the
-slowest at 128.1 MHz, and the whole path reached 126.8 MHz.
+placed whole on one seed. The receiver and alignment met 107 MHz on all
+four seeds, the slowest at 138.7 MHz. The correlator with the stride was
+placed on seed 1 only and reached 121.7 MHz at three taps and 124.5 MHz at
+four. The ``observation_path`` rows are from the netlist before the stride,
+which reached 126.8 MHz.
 
 ==========================  ========  ========  ======  =========  ===================
 Unit                        LUTs      FFs       RAMs    MULT       Estimate
 ==========================  ========  ========  ======  =========  ===================
 Receiver and alignment      2,911     4,687     8       14         5,000, 8, 14
-Capture and correlator, 3   4,230     3,650     38      14         7,000, 24, 14
-Capture and correlator, 4   4,312     3,660     38      14         7,000, 24, 14
+Capture and correlator, 3   4,340     3,699     38      14         7,000, 24, 14
+Capture and correlator, 4   5,048     3,715     38      14         7,000, 24, 14
 ``observation_path``, 3     7,344     8,925     46      28         12,000, 32, 28
 ``observation_path``, 4     7,484     8,935     46      28         12,000, 32, 28
 ==========================  ========  ========  ======  =========  ===================
@@ -208,7 +211,7 @@ Capture and correlator, 4   4,312     3,660     38      14         7,000, 24, 14
 The correlator uses 38 block RAMs against an estimate of 24, as planned
 after DR-13. The capture buffers take 24, the accumulator lanes 12 and the
 two ROMs one each. The LUT count includes the operand RAM (108
-``TRELLIS_RAMW``).
+``TRELLIS_RAMW`` at three taps and 162 at four).
 
 Resets
 ------
