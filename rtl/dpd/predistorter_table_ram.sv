@@ -17,6 +17,12 @@ module predistorter_table_ram (
 
     logic [17:0] contents [1024];
 
+    // Zero, as the block RAM comes out of configuration, so that an unwritten
+    // bank gives a known zero output in four-state simulation
+    initial
+        for (int entry = 0; entry < 1024; entry++)
+            contents[entry] = '0;
+
     always_ff @(posedge clk_sample)
         read_data <= contents[read_address];
 
