@@ -45,8 +45,17 @@ The placement estimates printed before routing, in MHz, were as follows.
 | 4 | 52.23 | 102.65 | 57.30 |
 
 A second run of seed 1 with router2 was started after the router1 seeds
-stalled. Seeds 2 and 4 of router1 were then stopped, seed 2 with 84,930
-arcs left and seed 4 with 70,507.
+stalled, and seeds 2 and 4 of router1 were then stopped, seed 2 with 84,930
+arcs left and seed 4 with 70,507. router2 did not converge either. Its
+overuse fell from 3,567 wires at iteration 8 to 1,377 at iteration 43 and
+rose again to 3,797 at iteration 56, when the runs were stopped at the
+deadline together with router1 seed 1 (49,992 arcs left after 56 minutes of
+routing).
+
+```
+Info:     iter=43 wires=995654 overused=1377 overuse=1381 archfail=NA
+Info:     iter=56 wires=1011220 overused=3797 overuse=3830 archfail=NA
+```
 
 ## Causes
 
@@ -55,7 +64,12 @@ Against the design without the observation path and the core
 placement estimate of `clk_sample` fell from about 88 MHz to about 52 MHz,
 and the design grew by about 10,900 LUT4, 81 DP16KD and 32 multipliers.
 The critical paths are reported only after routing, so the paths behind the
-drop are not known from this run.
+drop are not known from this run. Both routers stall on congestion, which
+was not seen before the observation path and the core were added. The
+path-half floorplan holds each transmit path to its half while those units
+fill the rest of the device, and it may itself be part of the cause. The
+next runs to make are the same seeds with `FLOORPLAN=0`, and regions sized
+for the observation path and the core.
 
 ## Not checked
 
