@@ -278,11 +278,6 @@ and the rule for a control write while a set is pending are given in the
 interface description, section "Transmit path registers". A write of the
 control word raises ``carrier_pending[c]``.
 
-The register logic (``carrier_settings``) does not yet follow this rule. It
-has no staging set, so a frequency or gain write still changes the pending
-set, and it does not hold back a control write that lands between the
-boundary tick and ``carrier_taken[c]``. No test covers the rule yet.
-
 Ports
 -----
 

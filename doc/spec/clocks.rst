@@ -58,11 +58,12 @@ Reset               Sources                               Effect of this reset a
                     hold bit 1                            crossing reports a fault, then restarts,
                                                           so both paths' alignment is invalid.
 ``reset_eth``       board reset, Ethernet PLL unlocked,   Ethernet transmit side and the write side
-                    hold bit 2                            of the carrier FIFOs, as specified in the
+                    timed request bit 2                   of the carrier FIFOs, as specified in the
                                                           Ethernet section.
-``reset_eth_rx``    board reset, hold bit 3               RGMII receive registers and the receive
+``reset_eth_rx``    board reset, timed request bit 3      RGMII receive registers and the receive
                                                           elastic buffer.
-``reset_ctl``       board reset, Ethernet PLL unlocked    Monitors restart and report no frequency
+``reset_ctl``       board reset, Ethernet PLL unlocked,   Monitors restart and report no frequency
+                    timed request bit 4
                                                           result for the first 100 us. Registers of
                                                           the system block return to their reset
                                                           values, which clears both transmit enables
@@ -74,6 +75,29 @@ The reference fault is the OR of the reference presence and frequency
 faults of the monitor below. The sample reset is therefore held from the
 first missing window until a full 100 us window has measured the reference
 within its limits again, and its PLL has locked.
+
+The hold bits for the sample and ADC domains are levels. The requests for
+the two Ethernet domains and for ``clk_ctl`` are timed, because a level
+hold of the Ethernet side or of the register bus cuts off the access that
+would release it. Their delay and lengths are given in the interface
+description, section "System block". The ``clk_ctl`` request leaves
+``system_registers`` as a registered level and is stretched by
+``control_reset_request`` in ``clk_eth``. That module has its own
+``reset_sync`` from the board reset and the Ethernet PLL lock only, so a
+hold of ``reset_eth`` in the same write cannot cut the pulse short. It
+starts one pulse at the rising edge of the synchronized request, and the
+``clk_ctl`` reset clears the request, so exactly one pulse follows each
+write. The unit test ``tb_system_reset`` measured the three pulses below,
+with no other reset asserted and a scratch read accepted and answered in
+the first ``clk_ctl`` cycle after ``reset_ctl`` was released.
+
+=================  ===============================  =============
+Reset              Start after the write response   Asserted for
+=================  ===============================  =============
+``reset_eth``      20.48 us                         1.29 us
+``reset_eth_rx``   20.48 us                         1.29 us
+``reset_ctl``      20.51 us                         1.31 us
+=================  ===============================  =============
 
 A reset of ``clk_ctl`` never resets another domain. Its monitors start with
 every clock reported present and in range, and they correct that after the
@@ -158,7 +182,10 @@ PLL lock outputs       ``clk_ctl``            sample and Ethernet lock          
 ``spi_miso`` pad       ``clk_ctl``            SPI read data                                ``cdc_sync``
 every domain           ``clk_ctl``            reset status                                 ``cdc_sync``
 ``clk_ctl``, pads      every domain           reset requests                               ``reset_sync``
+``clk_ctl``            ``clk_eth``            timed ``clk_ctl`` reset request              ``cdc_sync``
 ``clk_adc``            ``clk_sample``         observation words, 5-bit write pointer       Gray pointer, ``cdc_sync``
+``clk_adc``            ``clk_sample``         write pointer for the falling-edge check     Gray pointer, two falling-edge
+                                                                                           flip-flops
 ``clk_adc``            ``clk_sample``         frame alignment, ``reset_adc``               ``cdc_sync``
 ``clk_adc``            ``clk_ctl``            frame error strobe                           ``cdc_pulse``
 ``clk_sample``         ``clk_ctl``            crossing valid and fault                     ``cdc_sync``
@@ -209,12 +236,41 @@ Two checks report a slip:
 * The difference between the carried count and the reader's own cycle count
   is recorded at the first read. Any later change is a slip. This catches a
   read of an empty ring.
-* The occupancy seen by the reader (synchronized write pointer minus read
-  pointer) is summed over 64 cycles. The first sum after a start is the
-  reference. A sum that differs from it by 32 or more (half an entry) in two
-  windows in a row is a slip. This catches a missed or extra ADC clock edge,
-  after which the writer's counts pause with the writes and the count check
-  stays silent while the latency changes by one sample.
+* The occupancy (synchronized write pointer minus read pointer) is watched
+  through two samplers of the Gray write pointer, one on the rising and one
+  on the falling edge of ``clk_sample``. Each occupancy is summed over 64
+  cycles, and the first pair of sums after a start is the reference. A sum
+  that differs from its reference by 32 or more (half an entry) is outside.
+  This catches a missed or extra ADC clock edge, after which the writer's
+  counts pause with the writes and the count check stays silent while the
+  latency changes by one sample, and a frequency offset of the ADC clock.
+
+The two samplers are there because the ADC clock phase drifts against
+``clk_sample`` by some hundreds of picoseconds over temperature. When the
+write-pointer change drifts across the sampling instant of one sampler,
+that sampler sees every write one cycle earlier or later and its sum moves
+by a whole entry (64), although the read pointer and so the data latency
+have not moved. The two instants are 6.25 ns apart, so a bounded drift of
+well under a nanosecond can step only one of them, back and forth. A missed
+or extra ADC edge steps both at once, and a frequency offset steps both in
+the same direction, the second one after at most 12.5 ns of accumulated
+drift. The rules are therefore as follows:
+
+* A sum that is outside alone in two windows in a row is a step of that
+  sampler. Its reference moves to the new sum, and the step is added with
+  its sign to the sampler's own step count.
+* A slip is reported when both step counts are non-zero with the same sign,
+  or when both sums are outside together in two windows in a row.
+
+Choosing one sampling edge at start from the dither, as was also
+considered, was not used, because a deterministic simulation shows no
+dither and because a chosen edge still needs a rule for the drift that
+reaches it.
+
+The falling-edge sampler uses two falling-edge flip-flops and one
+rising-edge register, so its last path is a half-period path inside
+``clk_sample`` that nextpnr times. It feeds only the check, never the read
+pointer, so the latency below is unchanged.
 
 A slip stops the reader, which then restarts as above. In ``clk_ctl`` the
 control unit receives the crossing's valid level, ANDed with the presence of
@@ -252,4 +308,29 @@ drifted by five, and the occupancy check reports a drift of one.
 ``tb_observation`` runs the crossing at four ADC clock phases and both frame
 phases. In each case a missed ADC clock edge was reported by the occupancy
 check 1.6 us after the edge, with no count slip, and the crossing restarted.
-With the occupancy check disabled the same testbench fails.
+The further runs below are part of ``make unit-top``.
+
+========================================  =================================  ==================
+Run                                       Required                           Seen
+========================================  =================================  ==================
+ADC clock from 5.75 ns, swept at 1 ps/us  no slip during the sweep, one      0 slips, then 1
+to +500 ps and back onto the rising       slip for a missed edge at the
+instant (1.5 ms)                          instant
+Same from 12.0 ns, falling instant        same                               0 slips, then 1
+ADC clock 10 ppm fast from 3.7 ns         a slip within 1.6 ms               slip after 997 us
+ADC clock 10 ppm fast from 9.0 ns         a slip within 1.6 ms               slip after 902 us
+Threshold 2047, check disabled            the bench fails                    fails, edge missed
+========================================  =================================  ==================
+
+The rising-instant sweep fails on the crossing with a single sampler, which
+reported two slips during the sweep. The 10 ppm runs pass on both designs.
+With the two samplers the slip is reported once both have stepped, which
+takes at most 1.25 ms at 10 ppm and is later than the single sampler at
+some phases (902 us against 277 us from 9.0 ns).
+
+The rules cannot tell a step of one sampler from a missed edge that falls
+within the same two windows as a step of the other sampler in the opposite
+direction. That missed edge is reported only if the sampler whose step hid
+it later steps back. In hardware a sampler dithers for some tens of microseconds
+while the change crosses its instant, and a missed edge inside that time
+can be delayed in the same way. This exposure is not measured.

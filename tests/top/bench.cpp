@@ -101,6 +101,31 @@ void Bench::settle() {
         }
     }
 
+    // Releases of reset_ctl, judged on the values before each clk_ctl edge
+    if (probe.valid && pins.sim_clk_ctl && !clk_ctl_before_) {
+        if (control_before_.reset_ctl) {
+            control_in_reset_ = true;
+        } else {
+            if (control_in_reset_) {
+                control_releases_.push_back(ControlRelease{now, -1, -1});
+                control_cycles_ = 0;
+                control_in_reset_ = false;
+            }
+            ++control_cycles_;
+            ControlRelease& last = control_releases_.back();
+            if (last.first_bridge_offer < 0 && control_before_.bridge_request_valid && control_cycles_ < 100000)
+                last.first_bridge_offer = control_cycles_;
+            if (last.first_bridge_request < 0 && control_before_.bridge_request_taken && control_cycles_ < 100000)
+                last.first_bridge_request = control_cycles_;
+        }
+    }
+    clk_ctl_before_ = pins.sim_clk_ctl;
+    if (probe.valid) {
+        control_before_ = probe;
+        if (probe.reset_eth && !reset_eth_) ++eth_resets_;
+        reset_eth_ = probe.reset_eth;
+    }
+
     // DAC pins and setup check
     for (int path = 0; path < 2; ++path) {
         if (pins.dac_clock[path] == before_.dac_clock[path]) continue;
@@ -117,6 +142,20 @@ void Bench::settle() {
             phy_sink.sample(rising, pins.rgmii_tx_data, pins.rgmii_tx_control, scheduler.now());
         });
     }
+
+    // SPI devices, the clock edge seen by the selected one
+    const uint8_t selects[3] = {pins.dac_spi_select_n[0], pins.dac_spi_select_n[1], pins.adc_spi_select_n};
+    const uint8_t selects_before[3] = {before_.dac_spi_select_n[0], before_.dac_spi_select_n[1],
+                                       before_.adc_spi_select_n};
+    bool selected = false;
+    for (int device = 0; device < 3; ++device) {
+        if (selects[device] != selects_before[device]) spi[device].select(!selects[device], pins.spi_miso);
+        if (pins.spi_clock != before_.spi_clock && spi[device].selected()) {
+            spi[device].clock_edge(pins.spi_clock, pins.spi_mosi, pins.spi_miso);
+            selected = true;
+        }
+    }
+    if (pins.spi_clock != before_.spi_clock && !selected) ++spi_stray_edges_;
 
     enables.observe(0, pins.dac_transmit_enable[0], now);
     enables.observe(1, pins.dac_transmit_enable[1], now);

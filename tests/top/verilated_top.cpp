@@ -16,12 +16,13 @@
 
 namespace tb {
 
-// Registers and memories start random unless TB_RAND_RESET says otherwise
+// Registers and memories start random, with seed 1 unless TB_SEED says otherwise,
+// because seed 0 would take a new seed from the clock on every run
 VerilatedTop::VerilatedTop() : context_(std::make_unique<VerilatedContext>()) {
     const char* mode = std::getenv("TB_RAND_RESET");
     context_->randReset(mode ? std::atoi(mode) : 2);
     const char* seed = std::getenv("TB_SEED");
-    if (seed) context_->randSeed(std::atoi(seed));
+    context_->randSeed(seed ? std::atoi(seed) : 1);
     top_ = std::make_unique<Vflagtail_top>(context_.get(), "flagtail_top");
 }
 
@@ -48,6 +49,11 @@ Probe VerilatedTop::probe() const {
     probe.sample_count = top_->rootp->flagtail_top__DOT__sample_count;
     probe.symbol_count = top_->rootp->flagtail_top__DOT__symbol_count;
     probe.sample_epoch = top_->rootp->flagtail_top__DOT__sample_epoch;
+    probe.reset_ctl = top_->rootp->flagtail_top__DOT__reset_ctl;
+    probe.reset_eth = top_->rootp->flagtail_top__DOT__reset_eth;
+    probe.bridge_request_valid = (top_->rootp->flagtail_top__DOT__master_request_valid >> 1) & 1;
+    probe.bridge_request_taken = (top_->rootp->flagtail_top__DOT__master_request_valid >> 1) &
+                                 (top_->rootp->flagtail_top__DOT__master_request_ready >> 1) & 1;
     return probe;
 }
 

@@ -12,6 +12,7 @@
 #include "Vobservation_chain_unit.h"
 #include "verilated.h"
 
+#include "flagtail/channel.hpp"
 #include "flagtail/observation.hpp"
 
 using namespace flagtail;
@@ -88,9 +89,12 @@ void set_iq(Bench& bench, ObservationReceiver& model, const Sample& direct, cons
 // Receiver
 // ----------------------------------------------------------------------------
 
-void test_receiver() {
+// Words of a synthetic IF, or of the model's observation channel driven by
+// eight tones of an amplifier output at half of full scale
+void test_receiver(bool from_channel) {
     Bench bench;
     ObservationReceiver model;
+    ObservationChannel channel;
     uint32_t state = 77;
 
     bench.dut->reset_sample = 1;
@@ -107,13 +111,14 @@ void test_receiver() {
     uint64_t misses = 0;
     uint64_t misplaced = 0;
     uint64_t skip_until = 0;
+    uint64_t saturated = 0;
 
     for (uint64_t t = 0; t < cycles; ++t) {
         const bool strobe = t % 2 == 0;
 
         // Settings change in the cycle after a strobe, as the event bridge does
         if (t == 8001) set_iq(bench, model, Sample{63012, -2411}, Sample{-1502, 933});
-        if (t == 15001) set_iq(bench, model, Sample{131071, 131071}, Sample{-131072, 131071});
+        if (t == 15001) set_iq(bench, model, Sample{131071, 131071}, Sample{131071, -131072});
         if (t == 15601) set_iq(bench, model, Sample{64411, 380}, Sample{211, -77});
 
         // Crossing restart: the model drops its crossing, the unit sees no
@@ -124,11 +129,26 @@ void test_receiver() {
         }
 
         AdcWord word;
-        word.value = if_word(t, state);
-        word.count = uint8_t(t & 15);
+        if (from_channel) {
+            Complex output = 0.0;
+            for (int tone = 0; tone < 8; ++tone)
+                output += std::polar(0.0625, 2.0 * M_PI * (0.0031 * (tone - 3.5) * double(t) + 0.7 * tone));
+            int32_t value = 0;
+            uint8_t count = 0;
+            channel.step(output, value, count);
+            word.value = value;
+            word.count = count;
+        } else {
+            word.value = if_word(t, state);
+            word.count = uint8_t(t & 15);
+        }
         words.push_back(word);
         Sample corrected;
-        if (model.step(word, strobe, corrected)) expected.push_back(corrected);
+        if (model.step(word, strobe, corrected)) {
+            expected.push_back(corrected);
+            if (corrected.i == 32767 || corrected.i == -32768 || corrected.q == 32767 || corrected.q == -32768)
+                ++saturated;
+        }
 
         const bool crossing_live = t >= uint64_t(kCrossingLatency) && (t < restart_at || t >= skip_until);
         bench.dut->word_valid = crossing_live;
@@ -160,9 +180,18 @@ void test_receiver() {
             }
         }
     }
-    check(compared > 19000, "receiver outputs compared", double(compared));
-    check(misses == 0, "receiver output equals the model, with settings changes and a restart", double(misses));
-    check(misplaced == 0, "receiver output in phase with sample_strobe", double(misplaced));
+    const char* source = from_channel ? "channel words" : "synthetic IF";
+    char what[120];
+    std::snprintf(what, sizeof what, "%s: receiver outputs compared", source);
+    check(compared > 19000, what, double(compared));
+    std::snprintf(what, sizeof what, "%s: output equals the model, settings changes, restart", source);
+    check(misses == 0, what, double(misses));
+    std::snprintf(what, sizeof what, "%s: output in phase with sample_strobe", source);
+    check(misplaced == 0, what, double(misplaced));
+    if (!from_channel) check(saturated > 0, "synthetic IF: I/Q correction saturates on some outputs", double(saturated));
+#if VM_COVERAGE
+    bench.context->coveragep()->write(from_channel ? "coverage_channel.dat" : "coverage_receiver.dat");
+#endif
 }
 
 // ----------------------------------------------------------------------------
@@ -269,13 +298,17 @@ void test_alignment() {
     // The last output seen left the input 28 cycles before the final edge
     check(expected.size() == kAlignmentLatency / 2 - 1, "alignment latency 28 cycles", double(expected.size()));
     check(misplaced == 0, "alignment output in phase with its input strobe", double(misplaced));
+#if VM_COVERAGE
+    bench.context->coveragep()->write("coverage_alignment.dat");
+#endif
 }
 
 }  // namespace
 
 int main(int argc, char** argv) {
     Verilated::commandArgs(argc, argv);
-    test_receiver();
+    test_receiver(false);
+    test_receiver(true);
     test_alignment();
     std::printf("%s: %d failure(s)\n", failures ? "FAILED" : "passed", failures);
     return failures ? 1 : 0;

@@ -10,6 +10,8 @@ module tb_observation;
     parameter bit  FRAME_PHASE = 0;
     parameter real ADC_DELAY   = 3.7;
     parameter int  SLIP_THRESHOLD = 32;
+    parameter bit  SWEEP = 0;
+    parameter bit  FAST_ADC = 0;
 
     logic clk_sample = 0;
     logic reset_sample = 1;
@@ -23,6 +25,10 @@ module tb_observation;
     // ------------------------------------------------------------------------
 
     bit        drop_edge = 0;
+    int        drift = 0;
+    int        drift_cycle = 0;
+    int        drift_period = 80;
+    int        drift_total = 0;
     logic [6:0] adc_data = 0;
     logic       adc_frame = 0;
     logic [13:0] adc_word = 0;
@@ -36,7 +42,16 @@ module tb_observation;
             end
             adc_clock = 1;
             #6.25 adc_clock = 0;
-            #6.25;
+
+            // Drift moves the ADC clock by 1 ps in every 80 cycles (1 ps/us)
+            // or every 8 cycles (10 ppm)
+            if (drift != 0 && ++drift_cycle >= drift_period) begin
+                drift_cycle = 0;
+                drift_total += drift;
+                #(6.25 + 0.001 * drift);
+            end else begin
+                #6.25;
+            end
         end
     end
 
@@ -87,6 +102,7 @@ module tb_observation;
     logic [13:0] previous;
     bit          count_slip_before = 0;
     bit          occupancy_slip_before = 0;
+    realtime     start;
 
     always @(posedge clk_sample) begin
         if (observation_restart) begin
@@ -116,6 +132,32 @@ module tb_observation;
         #30000;
         $display("phase %0d: %0d samples, %0d restarts, %0d slips, valid %0d", FRAME_PHASE, samples, restarts, slips, observation_valid);
         if (!observation_valid || slips != 0 || restarts != 1 || samples < 2000) errors++;
+
+        // ADC clock 10 ppm fast, one entry of drift every 1.25 ms
+        if (FAST_ADC) begin
+            drift_period = 8;
+            drift = -1;
+            start = $realtime;
+            wait (slips != 0 || $realtime - start > 1600000.0);
+            $display("10 ppm fast: first slip %0.1f us into the drift, ADC clock %0d ps", ($realtime - start) / 1000.0,
+                     drift_total);
+            if (slips == 0) $fatal(1, "tb_observation FAILED: no slip within 1.6 ms at 10 ppm");
+            $display("tb_observation PASSED");
+            $finish;
+        end
+
+        // Slow sweep up through the sampling instant and back onto it
+        if (SWEEP) begin
+            drift = 1;
+            #1000000;
+            drift = -1;
+            #500000;
+            drift = 0;
+            #20000;
+            $display("after the sweep, ADC clock %0d ps after its start: %0d restarts, %0d slips, valid %0d",
+                     drift_total, restarts, slips, observation_valid);
+            if (slips != 0 || restarts != 1 || !observation_valid) errors++;
+        end
 
         // One missed ADC clock edge: counts stay consistent, occupancy drops
         drop_edge = 1;
