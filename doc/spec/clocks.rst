@@ -190,6 +190,7 @@ every domain           ``clk_ctl``            reset status                      
 ``clk_adc``            ``clk_ctl``            frame error strobe                           ``cdc_pulse``
 ``clk_sample``         ``clk_ctl``            crossing valid and fault                     ``cdc_sync``
 ``clk_sample``         ``clk_ctl``            slip and restart strobes                     ``cdc_pulse``
+``clk_ctl``            ``clk_sample``         coupler switch strobe                        ``cdc_pulse``
 ``clk_ctl``            ``clk_sample``         staged shadow writes and events              ``cdc_fifo``
 ``clk_sample``         ``clk_ctl``            event log records                            ``cdc_fifo``
 ``clk_sample``         ``clk_ctl``            event log overflow                           ``cdc_sync``

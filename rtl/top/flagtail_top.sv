@@ -363,11 +363,7 @@ module flagtail_top #(
     logic        system_block;
     logic [1:0]  transmit_enable;
 
-    // Meant for the adaptation block's invalid flag, which this release
-    // does not contain
-    /* verilator lint_off UNUSEDSIGNAL */
     logic        coupler_changed;
-    /* verilator lint_on UNUSEDSIGNAL */
 
     assign system_request_valid = block_request_valid[0] || block_request_valid[1];
 
@@ -683,6 +679,17 @@ module flagtail_top #(
     // ------------------------------------------------------------------------
 
     logic [31:0] observation_read_data;
+    logic        coupler_changed_sample;
+
+    // Coupler switch into the capture block
+    cdc_pulse coupler_changed_crossing (
+        .source_clk   (clk_ctl),
+        .source_reset (reset_ctl),
+        .source_pulse (coupler_changed),
+        .dest_clk     (clk_sample),
+        .dest_reset   (reset_sample),
+        .dest_pulse   (coupler_changed_sample)
+    );
 
     observation_path #(.TAPS(TAPS)) observation (
         .clk_sample          (clk_sample),
@@ -692,6 +699,9 @@ module flagtail_top #(
         .observation_sample  (observation_sample),
         .observation_count   (observation_count),
         .observation_restart (observation_restart),
+        .coupler_changed     (coupler_changed_sample),
+        .observation_valid   (observation_valid),
+        .observation_slip    (observation_slip),
         .reference_valid     (reference_valid),
         .reference_u_i       (reference_u_i),
         .reference_u_q       (reference_u_q),

@@ -86,4 +86,77 @@ The Murphi models of the bank swap and carrier FIFO flush protocols run with
 
 ## Known issues
 
-KNOWN_ISSUES
+Each item below is a missed target, a failing or missing check, or a
+weakness found by a review, a probe or a run. Each names its cause.
+
+Timing and resources
+
+- Full-device timing is not met. With every unit present, router1 did not
+  finish routing on any of four seeds, and the placement estimates were
+  49.9 to 54.3 MHz for `clk_sample` and 100 to 119 MHz for `clk_eth`
+  (`runs/release-1`). Without the observation path and the control core the
+  estimate was about 88 MHz (`runs/branches-1`). Every unit meets its
+  out-of-context target of about 107 MHz (167 MHz for the MAC) alone, so the
+  loss lies in the integration and its critical paths are not yet known.
+  PNR_NOTE
+- No bitstream of a timing-clean design exists, so the release items that
+  depend on it (routed delays of every crossing, hold on a complete routing,
+  the bitstream) are open.
+- The Ethernet MAC meets 167 MHz out of context on one seed of four
+  (164.4 to 164.7 MHz on the others), limited by a block RAM without its
+  output register (`runs/ethernet-timing`).
+- Block RAM use exceeds the estimates in some units: correlator 38 against
+  24, control core 32 against 16 (its memories are 32 KB each, because the
+  shared firmware needs 25.3 KB of code and 24.3 KB of data), and logic
+  exceeds them in the baseband path (6,112 cells per path against 2,450),
+  the Ethernet and FIFO block and the control block. The estimates were
+  neither padded nor cut.
+- The carrier settings block grew from 540 to 2,030 LUT4 per path when it
+  gained the staging and committed sets (`runs/review-top-fixes`).
+
+Verification
+
+- `top_reference_drop_write` fails: after a 5 us reference drop
+  `reset_sample` is released about 6.3 us after the stop, then asserted
+  again, where the clocks section says it stays held until a full good
+  100 us window (`runs/tb-top-release`).
+- The top-level testbench does not yet cover DR-7 (a selector write during a
+  capture) at the top level, nor the firmware loop on the real top level.
+  The loop was tested on the core against a C++ model of the register
+  blocks (`runs/core-loop`).
+- The 94% line coverage of the top-level testbench was taken before the
+  control core and the observation path were instantiated.
+- The closed-loop figures were run with 0 ppm ADC clock offset. No slip or
+  restart happened inside a capture in any closed-loop run.
+- Only one seed was run for the adjacent and clustered carrier sets.
+- The symbol count wrap (2.76 days) and the sample count wrap (81 days) are
+  specified but not simulated.
+- The Murphi models of the carrier FIFO flush were written after its RTL,
+  where the requirements ask for them first.
+
+Function
+
+- The fourth predistorter tap gives no measurable gain with the frozen
+  amplifier, whose memory spans two samples.
+- The smallest leakage improvement is bounded by the leakage of peak
+  cancellation itself, which moved between -63 and -76 dBc from record to
+  record. Peak cancellation reduces the peak-to-average ratio by just under
+  1 dB at the 9.0 dB threshold that the leakage limit allows.
+- A carrier change mutes the carrier for one slot (14.17 ms) while the
+  filters drain, so the first slot after every reset is silent.
+- The production firmware loop adapts path 0 only, and does no alignment,
+  I/Q estimate or coupler switching. Those are left to the host. The active
+  bank must hold a table before the core is released.
+- The four-tap adaptation block takes 88.5 ms of its 100 ms budget
+  (`runs/core-loop`).
+- After repeated rollbacks the firmware does not stop solving or re-align,
+  and a refused bank is on air for one block before it is rolled back.
+- The occupancy slip check can report a missed ADC edge late, or miss it,
+  if it falls in the same two windows as an opposite phase step of the other
+  sampler (`runs/review-top-fixes`).
+- MDIO is not built, and its pins are tied off.
+- The RGMII receive timing budget is not computed, because the clock
+  insertion figures of the device are not available here. Every pin timing
+  figure of the interface budgets is assumed.
+- The settling time default of 25.6 us assumes that the coupler switch
+  settles well within it, which the board must confirm.
