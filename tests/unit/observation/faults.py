@@ -33,7 +33,7 @@ FAULTS = [
      "correlator"),
     ("accumulating start clears the invalid bit", "rtl/observation/capture_correlator.sv",
      "(capture_accumulates && capture_invalid) ||", "1'b0 ||", "correlator"),
-    ("odd samples taken at four taps", "rtl/observation/correlator.sv",
+    ("stride parity inverted", "rtl/observation/correlator.sv",
      "sample[0] == 1'((TAPS - 1) % 2)", "sample[0] != 1'((TAPS - 1) % 2)", "correlator4"),
     ("no stride at four taps", "rtl/observation/correlator.sv",
      "STRIDE       = TAPS >= 4 ? 2 : 1;", "STRIDE       = 1;", "correlator4"),
