@@ -195,8 +195,8 @@ the register block and setting holds of ``observation_path``, which was
 placed whole on one seed. The receiver and alignment met 107 MHz on all
 four seeds, the slowest at 138.7 MHz. The correlator with the stride was
 placed on seed 1 only and reached 121.7 MHz at three taps and 124.5 MHz at
-four. The ``observation_path`` rows are from the netlist before the stride,
-which reached 126.8 MHz.
+four. The whole path reached 120.2 MHz at four taps with the stride. Its
+three-tap row is from the netlist before the stride, which reached 126.8 MHz.
 
 ==========================  ========  ========  ======  =========  ===================
 Unit                        LUTs      FFs       RAMs    MULT       Estimate
@@ -205,7 +205,7 @@ Receiver and alignment      2,911     4,687     8       14         5,000, 8, 14
 Capture and correlator, 3   4,340     3,699     38      14         7,000, 24, 14
 Capture and correlator, 4   5,048     3,715     38      14         7,000, 24, 14
 ``observation_path``, 3     7,344     8,925     46      28         12,000, 32, 28
-``observation_path``, 4     7,484     8,935     46      28         12,000, 32, 28
+``observation_path``, 4     8,196     8,990     46      28         12,000, 32, 28
 ==========================  ========  ========  ======  =========  ===================
 
 The correlator uses 38 block RAMs against an estimate of 24, as planned

@@ -150,4 +150,13 @@ The fourth tap now adds 708 logic cells, most of them the third bank of
 LUT RAM and the wider read multiplexers of the six read ports. The
 capture and correlator stay within the estimate of 7,000 LUTs.
 
-Not run on the new netlist: seeds 2 to 4 of either tap count.
+`observation_path` was placed again at four taps on seed 1. Its worst path
+is the capture buffer output into the basis front end.
+
+| Unit | Seed | Fmax (MHz) | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | DP16KD | MULT18X18D |
+|---|---:|---:|---:|---:|---:|---:|---:|
+| path, 4 taps, before | 1 | 128.88 | 7484 | 8935 | 108 | 46 | 28 |
+| path, 4 taps, after | 1 | 120.15 | 8196 | 8990 | 162 | 46 | 28 |
+
+Not run on the new netlist: seeds 2 to 4 of the correlator at either tap
+count, and the whole path at three taps.
