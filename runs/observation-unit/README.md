@@ -118,3 +118,24 @@ FAIL   first capture: 230 Gram and cross sums equal the model                   
 FAIL   first capture: error energy equals the model                    1400557176001
 FAILED: 10 failure(s)
 ```
+
+`make observation-faults` now plants ten faults, three of them in the
+stride at four taps. All ten were caught (7 min 37 s with one compile job):
+
+```
+caught stride parity inverted: FAIL   start to done equals the period count                                   65578
+caught no stride at four taps: FAIL   start to done equals the period count                                  315235
+caught energies over every sample: FAIL   first capture: error energy equals the model                    1400557176001
+10 of 10 planted faults caught
+```
+
+With the stride, `make observation-correlator-3 observation-correlator-4`
+took 35 s with three compile jobs, and `observation-lint`,
+`observation-xcheck`, `observation-path`, `observation-chain`,
+`observation-rom-check`, `lint` and `docs` passed. The path testbench still
+runs three taps only, so the four-tap stride is checked through
+`capture_correlator` and not through `observation_path`.
+
+`make observation-coverage` gives 99% for the correlator testbench at four
+taps (3434 of 3463 lines), 94% for the chain and 97% for the path (1 min
+31 s).
