@@ -130,7 +130,8 @@ testbench.
        three-multiplier product needs a 19-bit pre-sum.
      - medium
      - Three complex lanes of four multipliers, accumulators circulating in
-       block RAM lanes. A capture takes 315,479 cycles at four taps.
+       block RAM lanes, every second sample correlated at four taps. A
+       capture takes 157,693 cycles at four taps.
      - OBSERVATION-CORRELATOR-4 (CI), runs/observation-unit
 
 Findings of the second review of the architecture
