@@ -65,13 +65,15 @@ $(TB_BUILD)/stub/tb_top: $(TB_SOURCES) $(TB_HEADERS) $(TB_DIR)/stub/flagtail_top
 # Runs
 # ----------------------------------------------------------------------------
 
-# Short cases for CI, in two shards side by side
+# Short cases for CI, in three shards side by side
+TB_SHARDS := 0 1 2
+
 tb-top: $(TB_BUILD)/design/tb_top
-	@for shard in 0 1; do timeout 1200 $< --ci --shard $$shard/2 > $(TB_BUILD)/design/ci-$$shard.log 2>&1 & done; wait
-	@cat $(TB_BUILD)/design/ci-0.log $(TB_BUILD)/design/ci-1.log | grep -v '^[0-9]* passed, [0-9]* failed$$'
-	@cat $(TB_BUILD)/design/ci-0.log $(TB_BUILD)/design/ci-1.log | awk \
+	@for shard in $(TB_SHARDS); do timeout 1200 $< --ci --shard $$shard/3 > $(TB_BUILD)/design/ci-$$shard.log 2>&1 & done; wait
+	@cat $(patsubst %,$(TB_BUILD)/design/ci-%.log,$(TB_SHARDS)) | grep -v '^[0-9]* passed, [0-9]* failed$$'
+	@cat $(patsubst %,$(TB_BUILD)/design/ci-%.log,$(TB_SHARDS)) | awk \
 	    '/^[0-9]+ passed, [0-9]+ failed$$/ { shards++; passed += $$1; failed += $$3 } \
-	     END { if (shards != 2) { print "tb-top: a shard did not finish"; failed++ } \
+	     END { if (shards != 3) { print "tb-top: a shard did not finish"; failed++ } \
 	           printf "%d passed, %d failed\n", passed, failed; exit failed != 0 || passed == 0 }'
 
 # Every case, with long frames and windows

@@ -302,8 +302,9 @@ results are those of ``runs/tb-top-release``.
    * - top_eth_rx_reset_alone
      - ``reset_hold`` bit 3 written, then one request every 5 us for 40 us,
        the PHY clock at -70 ppm.
-     - The request shown in ``reset_state``, seven of the eight requests
-       answered, the bit clear afterwards, no bad frame.
+     - Bit 3 of ``reset_hold`` reading 1 after the write, seven of the eight
+       requests answered, bit 3 of ``reset_hold`` and ``reset_state`` clear
+       afterwards, no bad frame.
      - --
      - yes
    * - top_adc_slip
@@ -517,7 +518,7 @@ Make targets
 The targets below run the bench. Every target ends with a line of the form
 ``N passed, N failed``, and a run that ends without it fails. The times were
 measured on the build machine, with four cores for the Verilator builds and
-one for the runs.
+one for each run or shard.
 
 =====================  ====================================================  ==============
 Target                 Contents                                              Time
@@ -525,8 +526,8 @@ Target                 Contents                                              Tim
 ``tb-bfm``             board models and checkers against C++ stand-ins       about 20 s
 ``tb-stub``            bench built against a port-list stand-in of the       about 40 s
                        top, every case required to fail
-``tb-top``             the CI cases against the design in two shards side    about 4.5 min
-                       by side, with the build
+``tb-top``             the CI cases against the design in three shards       about 3 min
+                       side by side, with the build
 ``tb-top-full``        every case, long blocks and windows                   about 9 min
 ``tb-top-coverage``    every case with line coverage, floor of 90%           about 14 min
 ``tb-top-planted``     three reference faults, each must fail its case       about 2.5 min

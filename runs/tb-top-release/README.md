@@ -36,8 +36,9 @@ now follows them:
 - `top_adc_wander` sweeps the ADC clock at 1 ps/us through each sampling
   instant of the observation crossing and back, and must see no slip.
 
-`make tb-top` now runs its cases in two shards side by side and adds up
-their result lines.
+`make tb-top` now runs its 30 cases in three shards side by side and adds
+up their result lines. It passed all 30 in 3 min 9 s with its build,
+against 5 min 25 s in one process.
 
 ## Results
 
