@@ -38,7 +38,7 @@ now follows them:
 
 `make tb-top` now runs its 30 cases in three shards side by side and adds
 up their result lines. It passed all 30 in 3 min 9 s with its build,
-against 5 min 25 s in one process.
+against 5 min 25 s in two shards.
 
 ## Results
 
