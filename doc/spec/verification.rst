@@ -528,14 +528,14 @@ Target                 Contents                                              Tim
                        top, every case required to fail
 ``tb-top``             the CI cases against the design in three shards       about 3 min
                        side by side, with the build
-``tb-top-full``        every case, long blocks and windows                   about 9 min
+``tb-top-full``        every case, long blocks and windows                   about 8.5 min
 ``tb-top-coverage``    every case with line coverage, floor of 90%           about 14 min
 ``tb-top-planted``     three reference faults, each must fail its case       about 2.5 min
 =====================  ====================================================  ==============
 
 ``tb-bfm``, ``tb-stub`` and ``tb-top`` are CI checks. ``tb-top-full``,
 ``tb-top-coverage`` and ``tb-top-planted`` are release runs. The last run of
-``tb-top-coverage`` reached 90.92% of the lines of the RTL (6968 of 7664,
+``tb-top-coverage`` reached 90.88% of the lines of the RTL (6973 of 7673,
 ``runs/tb-top-release``), close to the floor. The control core and the
 observation receiver are now instantiated and count, and the core runs only
 the 4-word program of ``top_register_access``, so ``core_cpu`` alone misses

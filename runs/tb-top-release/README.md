@@ -1,13 +1,14 @@
 # tb-top-full and tb-top-coverage after the review fixes
 
-Both release targets were run on the sources of commit d5f0b8f of the
-verif2 branch, which holds main at 429d2ab with the review fixes of the
+Both release targets were run on the sources of commit 8cdc240 of the
+verif2 branch, which holds main at 5275cb8 with the review fixes of the
 carrier settings, the observation crossing and the timed resets. `make
-tb-top-full` ran 31 cases in 8 min 45 s with its build. Thirty passed, and
+tb-top-full` ran 31 cases in 8 min 25 s with its build. Thirty passed, and
 `top_reference_drop_write` failed as in the previous record. `make
-tb-top-coverage` ran the same cases again with line coverage in 14 min
-19 s, with the same result, and reached 90.92% of the lines (6968 of 7664)
-against the floor of 90%.
+tb-top-coverage` ran the same cases again with line coverage in 13 min
+52 s, with the same result, and reached 90.88% of the lines (6973 of 7673)
+against the floor of 90%. The same figures, with 90.92% of 7664 lines,
+came from an earlier run at main 429d2ab.
 
 ## What changed in the bench
 
@@ -60,7 +61,7 @@ The table compares this run with the previous record of this file (main at
 | top_carrier_staging | not written | pass |
 | top_threshold_at_count | not written | pass, S = 1151133 |
 | top_event_log_overflow, top_event_queue | not written | pass |
-| Line coverage | 94.51% of 5282 lines, printed as 94.00% | 90.92% of 7664 lines |
+| Line coverage | 94.51% of 5282 lines, printed as 94.00% | 90.88% of 7673 lines |
 
 Lines from the full run:
 
@@ -78,15 +79,14 @@ are now instantiated in `flagtail_top`, and the bench drives them little.
 The core runs only the 4-word program, and the correlator sees mid-scale
 ADC words. The summary script took its percentage from
 `verilator_coverage`, which rounds it down to a whole number, so the
-earlier record read 94.00% for 4992 of 5282 lines, and this run first
-printed 90.00%. The script now divides the counts, and the figure below was
-taken by running it again on the data of this run.
+earlier record read 94.00% for 4992 of 5282 lines, and the run at 429d2ab
+printed 90.00%. The script now divides the counts.
 
 ```
 core_cpu.sv                                  171     163
+correlator.sv                                 79     162
 capture_correlator.sv                         78      38
-correlator.sv                                 77     160
-line coverage 6968/7664 = 90.92%, floor 90%
+line coverage 6973/7673 = 90.88%, floor 90%
 ```
 
 ## Checks seen to fail
