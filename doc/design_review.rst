@@ -67,8 +67,9 @@ testbench.
      - Bank state held in ``clk_ctl`` and loaded during the sample reset,
        writes to the active, pending and last-good banks refused.
      - MODEL (Murphi, runs/murphi-bank-swap), CONTROL-TEST (CI),
-       ``top_control_reset_write`` (CI). ``top_reference_drop_write`` fails,
-       see the known issues of the README.
+       ``top_control_reset_write`` and ``top_ctl_reset_write`` (CI).
+       ``top_reference_drop_write`` fails, see the known issues of the
+       README.
    * - DR-6
      - A restart of the observation crossing comes up one sample off, and a
        one-entry slip passes a detector with jitter allowance.
@@ -124,7 +125,8 @@ testbench.
      - Double arithmetic for the solve only, integer table expansion, a
        faster double multiply. The block takes 31.3 ms at three taps and
        54.1 ms at four on the core.
-     - CORE-ADAPTATION (CI), runs/core-unit, runs/block-time
+     - CORE-ADAPTATION and CORE-LOOP (CI), runs/core-unit, runs/core-loop,
+       runs/block-time
    * - DR-13
      - One accumulator RAM pair gives 23.6 ms per capture, and a
        three-multiplier product needs a 19-bit pre-sum.
@@ -214,7 +216,8 @@ case.
      - high
      - Staging set written by FREQUENCY and GAIN, committed set copied by
        the control write, the slot boundary takes only the committed set.
-     - ``tb_carrier_settings`` in UNIT-TOP (CI)
+     - ``tb_carrier_settings`` in UNIT-TOP (CI), ``top_carrier_staging``
+       (CI)
    * - SP-2
      - The DR-7 fix had no register, so a capture spoiled by a selector
        write is solved.
@@ -226,7 +229,8 @@ case.
        timed carrier change can be applied a slot early.
      - high
      - Event time, flag and I word held per master.
-     - CONTROL-TEST (CI)
+     - CONTROL-TEST (CI). Only the bridge is a master in the top-level
+       cases.
    * - SP-4
      - One future-dated write blocks every sample-domain write, with no
        cancel.
@@ -234,31 +238,33 @@ case.
      - Separate queue for as-soon-as-possible writes, counts more than
        114.7 ms ahead or from before the last sample reset refused, flush
        register.
-     - CONTROL-TEST (CI)
+     - CONTROL-TEST (CI), ``top_event_queue`` (CI)
    * - SP-5
      - The occupancy slip check reports slow ADC clock phase drift as a
        slip.
      - medium
-     - See the clocks section of the specification.
-     - ``tb_observation_sweep`` in UNIT-TOP (CI)
+     - The Gray pointer is sampled on both ``clk_sample`` edges, and a slip
+       needs both samplers to step the same way.
+     - ``tb_observation`` sweeps in UNIT-TOP (CI), ``top_adc_wander`` and
+       ``top_adc_slip`` (CI)
    * - SP-6
      - The 16-record event log overflows on ordinary configuration, and
        clearing it needs a muting reset.
      - medium
      - 513 records, write-1-to-clear overflow flag, lost-record counter.
-     - CONTROL-TEST (CI)
+     - CONTROL-TEST (CI), ``top_event_log_overflow`` (CI)
    * - SP-7
      - Peak-cancellation register offsets and the threshold reset value
        contradict each other.
      - medium
      - One register map, threshold reset to 0 (detection off).
-     - ``tb_transmit_registers`` in UNIT-TOP (CI), ``top_cfr_registers``
+     - ``tb_transmit_registers`` in UNIT-TOP (CI), ``top_cfr_registers`` (CI)
    * - SP-8
      - The control-core block at 0x050000 is not decoded, so no firmware
        can be loaded.
      - medium
      - Tenth slave of the register bus.
-     - CONTROL-TEST (CI)
+     - CONTROL-TEST (CI), ``top_register_access`` loads a program (CI)
    * - SP-9
      - Pulse-bank write rules contradict, and nothing confirms a pulse
        bank.
@@ -279,14 +285,15 @@ case.
      - An Ethernet-domain reset requested over the network is never
        released, and nothing resets ``clk_ctl`` alone.
      - medium
-     - See the clocks section of the specification.
-     - UNIT-TOP (CI)
+     - Timed Ethernet reset pulses, and a timed ``clk_ctl`` reset request.
+     - ``tb_system_reset`` in UNIT-TOP (CI), ``top_eth_reset_from_network``,
+       ``top_ctl_reset_alone`` and ``top_ctl_reset_write`` (CI)
    * - SP-12
      - A threshold or bank change takes effect at S in one document and
        S + 1 in another.
      - low
      - S + 1, stated once in the events section.
-     - CONTROL-TEST (CI)
+     - CONTROL-TEST (CI), ``top_threshold_at_count`` (CI)
    * - SP-13
      - Counter wraps are unspecified, so the slot phase moves at the symbol
        count wrap.
