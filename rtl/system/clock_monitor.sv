@@ -121,13 +121,41 @@ module clock_monitor #(
     // Faults
     // ------------------------------------------------------------------------
 
+    // A reference that went missing stays at fault until one whole 100 us
+    // window has been present and within limits, because presence returns
+    // within 1 us while the frequency window that saw the gap ends later.
+    logic window_end_delayed;
+    logic measure_end_delayed;
+    logic reference_settling;
+    logic reference_window_clean;
+
+    always_ff @(posedge clk_ctl) begin
+        window_end_delayed  <= window_end;
+        measure_end_delayed <= measure_end;
+
+        if (reset_ctl) begin
+            reference_settling     <= 1'b0;
+            reference_window_clean <= 1'b1;
+        end else begin
+            if (window_end_delayed && !reference_present) begin
+                reference_settling     <= 1'b1;
+                reference_window_clean <= 1'b0;
+            end
+            if (measure_end_delayed) begin
+                if (reference_window_clean && reference_present && reference_frequency_ok)
+                    reference_settling <= 1'b0;
+                reference_window_clean <= 1'b1;
+            end
+        end
+    end
+
     always_ff @(posedge clk_ctl) begin
         if (reset_ctl) begin
             reference_fault <= 1'b0;
             adc_clock_fault <= 1'b0;
             mute            <= 1'b1;
         end else begin
-            reference_fault <= !reference_present || !reference_frequency_ok;
+            reference_fault <= !reference_present || !reference_frequency_ok || reference_settling;
             adc_clock_fault <= !adc_present;
             mute            <= !reference_present || !reference_frequency_ok
                             || !sample_pll_locked_synced || !sample_present;

@@ -24,7 +24,12 @@ behavioral amplifier and channel, the firmware calculations in shared C in
 
 ## Status
 
-FIGURES_COMMIT
+Each figure below names the run record that made it, and each record
+gives the commit it ran on. The model figures come from commit 72f10bb
+(`runs/closed-loop-release`, re-run unchanged after the confirmation rule
+change in `runs/review-adaptation-fixes`), the top-level testbench figures
+from main at 5275cb8 (`runs/tb-top-release`), and the full-device figures
+from main at 5ede9ac (`runs/release-1`).
 
 The table below gives each target of the requirements, its state and the run
 that shows it.
@@ -36,14 +41,14 @@ that shows it.
 | Leakage at least 15 dB better than without predistortion, equal power | met in the model | smallest improvement 23.2 dB | `runs/closed-loop-release` |
 | Convergence within 20 blocks | met in the model | block 2 in every run | `runs/closed-loop-release` |
 | Amplifier without predistortion no better than -25 dB NMSE at rated output | met, frozen in its own commit | -24.2 to -24.7 dB | `runs/amplifier-freeze` |
-| RTL bit-exact with the model, both paths | met in simulation for the transmit path | 1.2 M DAC words per path per case, 0 mismatches | `runs/tb-top-release` |
-| Table contents bit-exact | met at unit level | predistorter bench, table reads compared | `runs/predistorter-ooc` |
+| RTL bit-exact with the model, both paths | met in simulation | DAC words of both paths in every traffic case, 0 mismatches; every unit against its model | `runs/tb-top-release`, unit records |
+| Table contents bit-exact | met | predistorter bench compares every table read; the core's table words equal the host build | `runs/predistorter-ooc`, `runs/core-loop` |
 | Fourth tap grows the predistorter by no more than a tenth | met | +0.4% logic, no RAM or multiplier | `runs/predistorter-ooc` |
-| Every clock met on the device at 80 MHz | NOT MET | see known issues | PNR_RUN |
-| Reference loss mutes both DACs within 10 us | met in simulation | 1.5 us | `runs/tb-top-release` |
-| Equal, fixed latency from FIFO to DAC | met in simulation | checked after every reset case | `runs/tb-top-release` |
-| Correlator capture within 320k cycles (4 taps) | met | 315,479 cycles | `runs/observation-unit` |
-| Adaptation block under 100 ms | met, firmware measured on the core | 54.1 ms firmware at 4 taps, 86.8 ms with capture and correlation estimated | `runs/core-unit` |
+| Every clock met on the device at 80 MHz | NOT MET | `clk_sample` placement estimate 49.9 to 54.3 MHz, no seed routed | `runs/release-1` |
+| Reference loss mutes both DACs within 10 us | met in simulation | 0.022 us with the PLL unlock, 0.782 us by the clock monitor alone | `runs/tb-top-main` |
+| Equal, fixed latency from FIFO to DAC | met in simulation | 30 of 31 top-level cases pass, each reset case checks the latency on both DACs | `runs/tb-top-release` |
+| Correlator capture within 320k cycles (4 taps) | met | 157,693 cycles | `runs/observation-unit` |
+| Adaptation block under 100 ms | met on the core against register models | 52.6 ms at 3 taps, 88.5 ms at 4 taps with the stride-1 correlator count | `runs/core-loop` |
 
 ## Running
 
@@ -59,7 +64,7 @@ unit testbenches against the model bit for bit, the top-level testbench with
 short frames, resets and drifting clocks, the planted-fault table
 (`tests/mutations.tsv`), the document build, synthesizes the whole design with
 Yosys and packs it for the device with nextpnr. It ends with one line
-`make test: N passed, 0 failed`, and takes about CI_TIME on 15 cores.
+`make test: N passed, 0 failed`, and CI_FIG
 
 The full-size runs are `make release`, outside CI: closed-loop figures for
 every carrier set and tap count, the design-review model runs, out-of-context
