@@ -67,9 +67,8 @@ testbench.
      - Bank state held in ``clk_ctl`` and loaded during the sample reset,
        writes to the active, pending and last-good banks refused.
      - MODEL (Murphi, runs/murphi-bank-swap), CONTROL-TEST (CI),
-       ``top_control_reset_write`` and ``top_ctl_reset_write`` (CI).
-       ``top_reference_drop_write`` fails, see the known issues of the
-       README.
+       ``top_control_reset_write`` and ``top_ctl_reset_write`` (CI),
+       ``top_reference_drop_write`` (release)
    * - DR-6
      - A restart of the observation crossing comes up one sample off, and a
        one-entry slip passes a detector with jitter allowance.

@@ -28,7 +28,7 @@ Each figure below names the run record that made it, and each record
 gives the commit it ran on. The model figures come from commit 72f10bb
 (`runs/closed-loop-release`, re-run unchanged after the confirmation rule
 change in `runs/review-adaptation-fixes`), the top-level testbench figures
-from main at 5275cb8 (`runs/tb-top-release`), and the full-device figures
+from main at 5275cb8 and 1330f5a (`runs/tb-top-release`), and the full-device figures
 from main at 5ede9ac (`runs/release-1`).
 
 The table below gives each target of the requirements, its state and the run
@@ -44,9 +44,9 @@ that shows it.
 | RTL bit-exact with the model, both paths | met in simulation | DAC words of both paths in every traffic case, 0 mismatches; every unit against its model | `runs/tb-top-release`, unit records |
 | Table contents bit-exact | met | predistorter bench compares every table read; the core's table words equal the host build | `runs/predistorter-ooc`, `runs/core-loop` |
 | Fourth tap grows the predistorter by no more than a tenth | met | +0.4% logic, no RAM or multiplier | `runs/predistorter-ooc` |
-| Every clock met on the device at 80 MHz | NOT MET | `clk_sample` placement estimate 49.9 to 54.3 MHz, no seed routed | `runs/release-1` |
+| Every clock met on the device at 80 MHz | NOT MET | `clk_sample` placement estimate 49.9 to 54.3 MHz, no seed routed | `runs/release-1`, `runs/integration-analysis` |
 | Reference loss mutes both DACs within 10 us | met in simulation | 0.022 us with the PLL unlock, 0.782 us by the clock monitor alone | `runs/tb-top-main` |
-| Equal, fixed latency from FIFO to DAC | met in simulation | 30 of 31 top-level cases pass, each reset case checks the latency on both DACs | `runs/tb-top-release` |
+| Equal, fixed latency from FIFO to DAC | met in simulation | 31 of 31 top-level cases pass, each reset case checks the latency on both DACs | `runs/tb-top-release` |
 | Correlator capture within 320k cycles (4 taps) | met | 157,693 cycles | `runs/observation-unit` |
 | Adaptation block under 100 ms | met on the core against register models | 52.6 ms at 3 taps, 88.5 ms at 4 taps with the stride-1 correlator count | `runs/core-loop` |
 
@@ -103,7 +103,10 @@ Timing and resources
   estimate was about 88 MHz (`runs/branches-1`). Every unit meets its
   out-of-context target of about 107 MHz (167 MHz for the MAC) alone, so the
   loss lies in the integration and its critical paths are not yet known.
-  PNR_NOTE
+  Without the floorplan the placement estimate is the same and router2
+  levels off at about 5,500 overused wires (`runs/integration-analysis`),
+  so the congestion comes from the units added last, which hold 81 block
+  RAMs and 32 multipliers in the few RAM and multiplier rows.
 - No bitstream of a timing-clean design exists, so the release items that
   depend on it (routed delays of every crossing, hold on a complete routing,
   the bitstream) are open.
@@ -121,10 +124,6 @@ Timing and resources
 
 Verification
 
-- `top_reference_drop_write` fails: after a 5 us reference drop
-  `reset_sample` is released about 6.3 us after the stop, then asserted
-  again, where the clocks section says it stays held until a full good
-  100 us window (`runs/tb-top-release`).
 - The top-level testbench does not yet cover DR-7 (a selector write during a
   capture) at the top level, nor the firmware loop on the real top level.
   The loop was tested on the core against a C++ model of the register
@@ -152,8 +151,10 @@ Function
 - The production firmware loop adapts path 0 only, and does no alignment,
   I/Q estimate or coupler switching. Those are left to the host. The active
   bank must hold a table before the core is released.
-- The four-tap adaptation block takes 88.5 ms of its 100 ms budget
-  (`runs/core-loop`).
+- The four-tap adaptation block takes 88.5 ms of its 100 ms budget in
+  `runs/core-loop`, which still uses the correlator count of every sample
+  (315,479 cycles). The stride-2 correlator takes 157,693 cycles, so the
+  block should be about 16 ms shorter, which was not re-measured.
 - After repeated rollbacks the firmware does not stop solving or re-align,
   and a refused bank is on air for one block before it is rolled back.
 - The occupancy slip check can report a missed ADC edge late, or miss it,

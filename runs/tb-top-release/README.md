@@ -133,3 +133,12 @@ after the release is offered in cycle 3, so no access in the first cycle
 was made here. Per-master `event_time`, a missed ADC clock edge and an
 access in the first cycle after an Ethernet reset are not covered by this
 bench, as listed in the test plan.
+
+## After the reference-fault fix
+
+`top_reference_drop_write` failed because the monitor's presence check
+recovered within 1 us of the reference returning, while the frequency
+window that contained the gap closed up to 100 us later. The reference fault
+now stays asserted until one whole 100 us window has been present and
+within limits. `tb_top --full` on main at 1330f5a then ran 31 cases with
+31 passed and 0 failed, the drop case with 43 checks passed.
