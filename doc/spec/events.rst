@@ -284,7 +284,7 @@ timed writes (108 bits)                     ctl to sample   ``cdc_fifo``, 16 ent
 as-soon-as-possible writes (60 bits)        ctl to sample   ``cdc_fifo``, 16 entries
 flush request and its return                both            ``cdc_sync``, one bit each way
 ``sample_count[47:16]`` (32 bits)           sample to ctl   Gray code, ``cdc_sync``
-event log records (108 bits)                sample to ctl   ``log_fifo``, 512 entries, Gray pointers
+event log records (108 bits)                sample to ctl   ``cdc_fifo``, 512 entries, registered read
 lost record count (16 bits)                 sample to ctl   Gray code, ``cdc_sync``
 ``slot_count`` (48 bits)                    sample to ctl   held, qualified by a toggle in ``cdc_sync``
 read request and answer                     both            ``cdc_handshake``, one each way

@@ -4,8 +4,9 @@
 // ============================================================================
 
 module cdc_fifo #(
-    parameter int WIDTH      = 8,
-    parameter int DEPTH_LOG2 = 4
+    parameter int WIDTH           = 8,
+    parameter int DEPTH_LOG2      = 4,
+    parameter bit REGISTERED_READ = 1'b0
 ) (
     input  logic             write_clk,
     input  logic             write_reset,
@@ -74,7 +75,8 @@ module cdc_fifo #(
     logic [DEPTH_LOG2:0] read_binary;
     logic [DEPTH_LOG2:0] write_gray_synced;
     logic [DEPTH_LOG2:0] read_binary_next;
-    logic                read_enable;
+    logic                read_advance;
+    logic                not_empty;
 
     cdc_sync #(.WIDTH(DEPTH_LOG2 + 1)) write_pointer_sync (
         .clk (read_clk),
@@ -82,13 +84,8 @@ module cdc_fifo #(
         .out (write_gray_synced)
     );
 
-    assign read_valid       = !read_reset && read_gray != write_gray_synced;
-    assign read_enable      = read_valid && read_ready;
-    assign read_binary_next = read_binary + (DEPTH_LOG2 + 1)'(read_enable);
-
-    // The word is read without a register. It was written at least two
-    // read_clk edges before its pointer arrived, so it is stable.
-    assign read_data = memory[read_binary[DEPTH_LOG2-1:0]];
+    assign not_empty        = !read_reset && read_gray != write_gray_synced;
+    assign read_binary_next = read_binary + (DEPTH_LOG2 + 1)'(read_advance);
 
     always_ff @(posedge read_clk) begin
         if (read_reset) begin
@@ -99,5 +96,34 @@ module cdc_fifo #(
             read_gray   <= to_gray(read_binary_next);
         end
     end
+
+    generate
+        if (REGISTERED_READ) begin : registered
+            // The RAM output register holds the head, so a word is fetched as
+            // soon as the register is free and the head falls through. This
+            // form lets a deep FIFO map onto block RAM.
+            assign read_advance = not_empty && (!read_valid || read_ready);
+
+            always_ff @(posedge read_clk) begin
+                if (read_reset)
+                    read_valid <= 1'b0;
+                else if (read_advance)
+                    read_valid <= 1'b1;
+                else if (read_ready)
+                    read_valid <= 1'b0;
+            end
+
+            always_ff @(posedge read_clk)
+                if (read_advance)
+                    read_data <= memory[read_binary[DEPTH_LOG2-1:0]];
+        end else begin : combinational
+            assign read_valid   = not_empty;
+            assign read_advance = read_valid && read_ready;
+
+            // The word is read without a register. It was written at least two
+            // read_clk edges before its pointer arrived, so it is stable.
+            assign read_data = memory[read_binary[DEPTH_LOG2-1:0]];
+        end
+    endgenerate
 
 endmodule

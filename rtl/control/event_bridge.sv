@@ -401,7 +401,7 @@ module event_bridge #(
     logic         log_head;
     logic [107:0] log_word;
 
-    log_fifo #(.WIDTH(108), .DEPTH_LOG2(LOG_LOG2)) log_queue (
+    cdc_fifo #(.WIDTH(108), .DEPTH_LOG2(LOG_LOG2), .REGISTERED_READ(1'b1)) log_queue (
         .write_clk   (clk_sample),
         .write_reset (queue_reset_sample),
         .write_valid (record_valid),
