@@ -102,3 +102,6 @@ control-timing: $(CONTROL_BUILD)/control.json
 RELEASE_RUNS += control-timing
 
 .PHONY: control-timing
+
+# Protocol models belong to the full-size runs
+RELEASE_RUNS += model

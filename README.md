@@ -29,7 +29,8 @@ gives the commit it ran on. The model figures come from commit 72f10bb
 (`runs/closed-loop-release`, re-run unchanged after the confirmation rule
 change in `runs/review-adaptation-fixes`), the top-level testbench figures
 from main at 5275cb8 and 1330f5a (`runs/tb-top-release`), and the full-device figures
-from main at 5ede9ac (`runs/release-1`).
+from main at 5ede9ac (`runs/release-1`) and 429d2ab
+(`runs/integration-analysis`).
 
 The table below gives each target of the requirements, its state and the run
 that shows it.
@@ -64,14 +65,15 @@ unit testbenches against the model bit for bit, the top-level testbench with
 short frames, resets and drifting clocks, the planted-fault table
 (`tests/mutations.tsv`), the document build, synthesizes the whole design with
 Yosys and packs it for the device with nextpnr. It ends with one line
-`make test: N passed, 0 failed`, and CI_FIG
+`make test: N passed, 0 failed`. `.ci/run` took 8 min 20 s on 15 cores in
+a clean clone with an empty HOME at main 9f497d0, with 53 check targets.
 
 The full-size runs are `make release`, outside CI: closed-loop figures for
 every carrier set and tap count, the design-review model runs, out-of-context
 timing of every unit on several seeds, full place and route on four seeds,
 the bitstream, the long top-level testbench, coverage and four-state runs.
 The Murphi models of the bank swap and carrier FIFO flush protocols run with
-`make model` (Debian package rumur).
+`make model`, which `make release` includes (Debian package rumur).
 
 `build/` holds every output and is never committed.
 
@@ -116,7 +118,7 @@ Timing and resources
 - Block RAM use exceeds the estimates in some units: correlator 38 against
   24, control core 32 against 16 (its memories are 32 KB each, because the
   shared firmware needs 25.3 KB of code and 24.3 KB of data), and logic
-  exceeds them in the baseband path (6,112 cells per path against 2,450),
+  exceeds them in the baseband path (6,112 cells per path against 4,900),
   the Ethernet and FIFO block and the control block. The estimates were
   neither padded nor cut.
 - The carrier settings block grew from 540 to 2,030 LUT4 per path when it
@@ -128,8 +130,18 @@ Verification
   capture) at the top level, nor the firmware loop on the real top level.
   The loop was tested on the core against a C++ model of the register
   blocks (`runs/core-loop`).
-- The 94% line coverage of the top-level testbench was taken before the
-  control core and the observation path were instantiated.
+- The top-level testbench covers 90.88% of the lines against a floor of
+  90% (`runs/tb-top-release`). The control core and the observation path
+  are exercised little there (`core_cpu.sv` alone misses 171 lines).
+- At the top level only the Ethernet bridge issues requests, so the
+  per-master event time is checked in the control unit bench only. The
+  time-out of an operation cut by a `clk_ctl` reset was never exercised,
+  and no top-level case makes an access in the first cycle after an
+  Ethernet reset.
+- `cdc_handshake` can deliver a value twice if its destination is reset
+  during the return phase, which no document states yet.
+- The routed hold check uses nextpnr's clock model, which has no skew on
+  the global clocks.
 - The closed-loop figures were run with 0 ppm ADC clock offset. No slip or
   restart happened inside a capture in any closed-loop run.
 - Only one seed was run for the adjacent and clustered carrier sets.
