@@ -299,8 +299,7 @@ void carrier_traffic(Checks& checks, const RunOptions& options) {
 
     const int length = options.full ? 255 : 16;
     const uint16_t epoch = traffic.epoch();
-    for (int path = 0; path < 2; ++path)
-        for (int carrier = 0; carrier < 8; ++carrier) traffic.send(traffic.block(path, carrier, setup.play, length, epoch));
+    traffic.send_every_carrier(setup.play, length, epoch);
     bool decided = true;
     for (const SentBlock& sent : traffic.blocks())
         decided = decided && !sent.ambiguous && sent.verdict == flagtail::BlockVerdict::Written;
@@ -391,8 +390,7 @@ void bank_swap_drift(Checks& checks, const RunOptions& options) {
     if (!set_up_traffic(rig, checks, traffic, setup)) return;
 
     const uint16_t epoch = traffic.epoch();
-    for (int path = 0; path < 2; ++path)
-        for (int carrier = 0; carrier < 8; ++carrier) traffic.send(traffic.block(path, carrier, setup.play, 80, epoch));
+    traffic.send_every_carrier(setup.play, 80, epoch);
     if (!run_to_symbol(rig, checks, traffic, setup.play + 4)) return;
 
     // Second table on path 0
@@ -515,8 +513,7 @@ void reference_drop_write(Checks& checks, const RunOptions&) {
     if (!configure_carriers(rig, checks, traffic)) return;
     const uint32_t play = (traffic.symbol_count() / slot_symbols + 2) * slot_symbols;
     const uint16_t epoch = traffic.epoch();
-    for (int path = 0; path < 2; ++path)
-        for (int carrier = 0; carrier < 8; ++carrier) traffic.send(traffic.block(path, carrier, play, 16, epoch));
+    traffic.send_every_carrier(play, 16, epoch);
     if (!run_to_symbol(rig, checks, traffic, play + 40)) return;
     compare_paths(rig, checks, traffic, setup, play);
 }
@@ -535,8 +532,7 @@ void control_reset_write(Checks& checks, bool alone) {
     // The Ethernet reset flushes the carrier FIFOs, so the first blocks have
     // played out and their filters drained before it
     const uint16_t epoch = traffic.epoch();
-    for (int path = 0; path < 2; ++path)
-        for (int carrier = 0; carrier < 8; ++carrier) traffic.send(traffic.block(path, carrier, setup.play, 8, epoch));
+    traffic.send_every_carrier(setup.play, 8, epoch);
     if (!run_to_symbol(rig, checks, traffic, setup.play + 32)) return;
 
     const int live = setup.active[0];
@@ -573,8 +569,7 @@ void control_reset_write(Checks& checks, bool alone) {
 
     // New blocks after the reset
     const uint32_t again = traffic.symbol_count() + 12;
-    for (int path = 0; path < 2; ++path)
-        for (int carrier = 0; carrier < 8; ++carrier) traffic.send(traffic.block(path, carrier, again, 16, epoch));
+    traffic.send_every_carrier(again, 16, epoch);
     if (!run_to_symbol(rig, checks, traffic, again + 40)) return;
     compare_paths(rig, checks, traffic, setup, setup.play);
 }
@@ -595,8 +590,7 @@ void sample_reset_traffic(Checks& checks, const RunOptions&) {
     if (!set_up_traffic(rig, checks, traffic, setup)) return;
 
     const uint16_t epoch = traffic.epoch();
-    for (int path = 0; path < 2; ++path)
-        for (int carrier = 0; carrier < 8; ++carrier) traffic.send(traffic.block(path, carrier, setup.play, 60, epoch));
+    traffic.send_every_carrier(setup.play, 60, epoch);
     if (!run_to_symbol(rig, checks, traffic, setup.play + 20)) return;
     compare_paths(rig, checks, traffic, setup, setup.play);
 
@@ -719,8 +713,7 @@ void carrier_staging(Checks& checks, const RunOptions&) {
                   "frequency reads the staging set", staged ? hex(staged->data) : "");
 
     const uint16_t epoch = traffic.epoch();
-    for (int path = 0; path < 2; ++path)
-        for (int carrier = 0; carrier < 8; ++carrier) traffic.send(traffic.block(path, carrier, setup.play, 24, epoch));
+    traffic.send_every_carrier(setup.play, 24, epoch);
     if (!run_to_symbol(rig, checks, traffic, setup.play + 48)) return;
     const auto after = must_read(rig, checks, base + 0x0);
     checks.expect(after && after->status == status_done && after->data == 0x1, "no set waiting after the boundary",
@@ -740,8 +733,7 @@ void threshold_at_count(Checks& checks, const RunOptions& options) {
     if (!set_up_traffic(rig, checks, traffic, setup)) return;
 
     const uint16_t epoch = traffic.epoch();
-    for (int path = 0; path < 2; ++path)
-        for (int carrier = 0; carrier < 8; ++carrier) traffic.send(traffic.block(path, carrier, setup.play, 40, epoch));
+    traffic.send_every_carrier(setup.play, 40, epoch);
     if (!traffic.drain_log(checks)) return;
 
     // First peak well inside the blocks

@@ -85,6 +85,11 @@ SymbolBlock Traffic::block(int path, int carrier, uint32_t stamp, size_t length,
     return block;
 }
 
+void Traffic::send_every_carrier(uint32_t stamp, size_t length, uint16_t epoch) {
+    for (int path = 0; path < 2; ++path)
+        for (int carrier = 0; carrier < 8; ++carrier) send(block(path, carrier, stamp, length, epoch));
+}
+
 void Traffic::send(const SymbolBlock& block, bool corrupt) {
     Bench& bench = rig_.bench;
     const uint64_t sent_before = bench.phy_source.frames_sent();

@@ -54,6 +54,9 @@ public:
     // Sends one block and waits until its last byte has crossed the PHY
     void send(const SymbolBlock& block, bool corrupt = false);
 
+    // One block for every carrier of both paths, path 0 first
+    void send_every_carrier(uint32_t stamp, size_t length, uint16_t epoch);
+
     // Random dibits for a block of one carrier
     SymbolBlock block(int path, int carrier, uint32_t stamp, size_t length, uint16_t epoch);
 
