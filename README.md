@@ -176,5 +176,12 @@ Function
 - The RGMII receive timing budget is not computed, because the clock
   insertion figures of the device are not available here. Every pin timing
   figure of the interface budgets is assumed.
+- Peak-cancellation leakage was measured in the 25 kHz neighbours only, not
+  at 50 kHz and beyond, and with equal carrier levels (`runs/cfr-leakage`).
+- A register operation cut short by a `clk_ctl` reset is answered over
+  Ethernet as "outcome unknown", and a table write in the cycle that
+  `reset_ctl` asserts may or may not land.
+- The out-of-context unit runs report setup only, so hold was checked only
+  on the routed transmit-path runs of `runs/branches-1`.
 - The settling time default of 25.6 us assumes that the coupler switch
   settles well within it, which the board must confirm.
