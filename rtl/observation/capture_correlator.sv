@@ -202,6 +202,18 @@ module capture_correlator #(
             capture_invalid <= 1'b1;
     end
 
+    // A read request is registered here first, so the buffer and accumulator
+    // addresses start from flip-flops of this block. The sum index goes to
+    // the correlator unregistered, which registers its row and lane itself.
+    logic        request_valid;
+    logic [15:0] request_address;
+
+    always_ff @(posedge clk_sample) begin
+        request_valid <= shadow_read && !reset_sample;
+        if (shadow_read)
+            request_address <= shadow_read_address;
+    end
+
     // Buffers: one write port for the capture, one read port shared by the
     // correlator and the register bus
     logic [35:0] buffer_u [LENGTH];
@@ -221,7 +233,7 @@ module capture_correlator #(
         end
     end
 
-    assign read_index = correlator_busy ? correlator_index : shadow_read_address[14:3];
+    assign read_index = correlator_busy ? correlator_index : request_address[14:3];
 
     always_ff @(posedge clk_sample) begin
         read_u <= buffer_u[read_index];
@@ -266,57 +278,71 @@ module capture_correlator #(
     // Register reads
     // ========================================================================
 
-    // Buffer and sum reads see the RAM output of the next cycle, so the
-    // decode is registered with the request and applied then
+    // A read is answered four cycles after its strobe. Cycle 1 holds the
+    // registered request, which addresses the buffers, while the correlator
+    // registers the sum row; cycle 2 the buffer outputs and the decode;
+    // cycle 3 the selected buffer word and the registered accumulator word;
+    // the answer register is loaded at the end of cycle 3 and held until the
+    // next read. Whether the correlator runs is taken in cycle 1, when it
+    // decides which address the read ports see.
     typedef enum logic [1:0] {
         READ_REGISTER,
         READ_BUFFER,
         READ_SUM
     } read_kind_t;
 
-    read_kind_t  read_kind;
-    logic [31:0] register_value;
-    logic [1:0]  read_word;
-    logic        read_busy;
+    read_kind_t  read_kind [2];
+    logic [31:0] register_value [2];
+    logic [1:0]  read_word [2];
+    logic        read_busy [2];
     logic [1:0]  read_window;
+    logic [2:1]  read_stage;
 
     function automatic logic [31:0] high_word(input logic [23:0] value);
         return 32'(signed'(value));
     endfunction
 
     always_ff @(posedge clk_sample) begin
-        if (shadow_read) begin
-            read_word      <= shadow_read_address[3:2];
-            read_busy      <= correlator_busy;
-            read_window    <= window;
-            register_value <= '0;
-            if (shadow_read_address[15])
-                read_kind <= READ_BUFFER;
-            else if (shadow_read_address[15:12] == 4'h1 && 32'(shadow_read_address[11:4]) < SUMS)
-                read_kind <= READ_SUM;
-            else
-                read_kind <= READ_REGISTER;
+        if (reset_sample)
+            read_stage <= '0;
+        else
+            read_stage <= {read_stage[1], request_valid};
+    end
 
-            case (shadow_read_address)
-                ADDRESS_CAPTURE:    register_value <= {30'd0, clear_after, correlate_after};
-                ADDRESS_STATUS:     register_value <= {26'd0, capture_invalid, refused, correlated,
-                                                       correlator_busy, captured, capturing};
-                ADDRESS_CAPTURES:   register_value <= {16'd0, captures};
-                ADDRESS_CYCLES:     register_value <= {12'd0, run_cycles};
-                ADDRESS_PEAK:       register_value <= {24'd0, peak_entry};
-                ADDRESS_ERROR_LOW:  register_value <= error_energy[31:0];
-                ADDRESS_ERROR_HIGH: register_value <= high_word(error_energy[55:32]);
-                ADDRESS_POWER_LOW:  register_value <= reference_energy[31:0];
-                ADDRESS_POWER_HIGH: register_value <= high_word(reference_energy[55:32]);
-                ADDRESS_WINDOW:     register_value <= {30'd0, window};
-                ADDRESS_SIZE:       register_value <= {16'(SUMS), 8'(FUNCTIONS), 8'(TAPS)};
-                ADDRESS_SETTLE:     register_value <= {8'd0, settle_time};
-                default:            register_value <= '0;
+    always_ff @(posedge clk_sample) begin
+        if (request_valid) begin
+            read_word[0]      <= request_address[3:2];
+            read_busy[0]      <= correlator_busy;
+            read_window       <= window;
+            register_value[0] <= '0;
+            if (request_address[15])
+                read_kind[0] <= READ_BUFFER;
+            else if (request_address[15:12] == 4'h1 && 32'(request_address[11:4]) < SUMS)
+                read_kind[0] <= READ_SUM;
+            else
+                read_kind[0] <= READ_REGISTER;
+
+            case (request_address)
+                ADDRESS_CAPTURE:    register_value[0] <= {30'd0, clear_after, correlate_after};
+                ADDRESS_STATUS:     register_value[0] <= {26'd0, capture_invalid, refused, correlated,
+                                                          correlator_busy, captured, capturing};
+                ADDRESS_CAPTURES:   register_value[0] <= {16'd0, captures};
+                ADDRESS_CYCLES:     register_value[0] <= {12'd0, run_cycles};
+                ADDRESS_PEAK:       register_value[0] <= {24'd0, peak_entry};
+                ADDRESS_ERROR_LOW:  register_value[0] <= error_energy[31:0];
+                ADDRESS_ERROR_HIGH: register_value[0] <= high_word(error_energy[55:32]);
+                ADDRESS_POWER_LOW:  register_value[0] <= reference_energy[31:0];
+                ADDRESS_POWER_HIGH: register_value[0] <= high_word(reference_energy[55:32]);
+                ADDRESS_WINDOW:     register_value[0] <= {30'd0, window};
+                ADDRESS_SIZE:       register_value[0] <= {16'(SUMS), 8'(FUNCTIONS), 8'(TAPS)};
+                ADDRESS_SETTLE:     register_value[0] <= {8'd0, settle_time};
+                default:            register_value[0] <= '0;
             endcase
         end
     end
 
     logic [35:0] window_sample;
+    logic [31:0] buffer_answer;
 
     always_comb begin
         case (read_window)
@@ -326,24 +352,30 @@ module capture_correlator #(
         endcase
     end
 
-    // The answer is registered once more, because it starts at block RAM
-    // outputs and their word select. The read bridge waits for it.
+    always_ff @(posedge clk_sample) begin
+        if (read_stage[1]) begin
+            read_kind[1]      <= read_kind[0];
+            register_value[1] <= register_value[0];
+            read_word[1]      <= read_word[0];
+            read_busy[1]      <= read_busy[0];
+            if (read_word[0][0])
+                buffer_answer <= 32'(signed'(window_sample[17:0]));
+            else
+                buffer_answer <= 32'(signed'(window_sample[35:18]));
+        end
+    end
+
     logic [31:0] read_answer;
 
     always_comb begin
-        read_answer = register_value;
-        if (read_kind == READ_BUFFER) begin
-            if (read_busy)
-                read_answer = '0;
-            else if (read_word[0])
-                read_answer = 32'(signed'(window_sample[17:0]));
-            else
-                read_answer = 32'(signed'(window_sample[35:18]));
-        end else if (read_kind == READ_SUM) begin
-            if (read_busy)
+        read_answer = register_value[1];
+        if (read_kind[1] == READ_BUFFER) begin
+            read_answer = read_busy[1] ? '0 : buffer_answer;
+        end else if (read_kind[1] == READ_SUM) begin
+            if (read_busy[1])
                 read_answer = '0;
             else begin
-                case (read_word)
+                case (read_word[1])
                     2'd0:    read_answer = sum_re[31:0];
                     2'd1:    read_answer = high_word(sum_re[55:32]);
                     2'd2:    read_answer = sum_im[31:0];
@@ -354,6 +386,7 @@ module capture_correlator #(
     end
 
     always_ff @(posedge clk_sample)
-        shadow_read_data <= read_answer;
+        if (read_stage[2])
+            shadow_read_data <= read_answer;
 
 endmodule

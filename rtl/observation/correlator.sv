@@ -479,17 +479,25 @@ module correlator #(
     // ========================================================================
 
     // Row of a sum in its lane, sum_index / 3 as sum_index 171 / 512, exact
-    // for 0 to 255. Shifts keep the constant multiplies out of the DSPs.
+    // for 0 to 255. Shifts keep the constant multiplies out of the DSPs. The
+    // row and lane are registered before the accumulator address, and the
+    // sum is taken from the registered read word, so a sum read takes three
+    // cycles from sum_index to sum_re and sum_im.
     logic [15:0] sum_scaled;
     logic [6:0]  sum_row;
+    logic [1:0]  sum_lane;
 
     assign sum_scaled = (16'(sum_index) << 7) + (16'(sum_index) << 5) + (16'(sum_index) << 3) +
                         (16'(sum_index) << 1) + 16'(sum_index);
-    assign sum_row    = 7'(sum_scaled >> 9);
+
+    always_ff @(posedge clk) begin
+        sum_row  <= 7'(sum_scaled >> 9);
+        sum_lane <= 2'(sum_index - (8'(sum_scaled >> 9) << 1) - 8'(sum_scaled >> 9));
+    end
 
     logic [55:0] lane_re [LANES];
     logic [55:0] lane_im [LANES];
-    logic [1:0]  read_lane;
+    logic [1:0]  lane_delay [2];
 
     for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
         // Schedule and operand addresses
@@ -644,18 +652,21 @@ module correlator #(
                 accumulators[s7_cycle] <= s7_word;
         end
 
-        assign lane_re[lane] = read_word[111:56];
-        assign lane_im[lane] = read_word[55:0];
+        assign lane_re[lane] = s5_word[111:56];
+        assign lane_im[lane] = s5_word[55:0];
     end
 
     // ========================================================================
     // Sum read port
     // ========================================================================
 
-    always_ff @(posedge clk)
-        read_lane <= 2'(sum_index - (8'(sum_row) << 1) - 8'(sum_row));
+    // The lane follows the row through the accumulator read and its register
+    always_ff @(posedge clk) begin
+        lane_delay[0] <= sum_lane;
+        lane_delay[1] <= lane_delay[0];
+    end
 
-    assign sum_re = lane_re[read_lane];
-    assign sum_im = lane_im[read_lane];
+    assign sum_re = lane_re[lane_delay[1]];
+    assign sum_im = lane_im[lane_delay[1]];
 
 endmodule

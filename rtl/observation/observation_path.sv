@@ -205,19 +205,31 @@ module observation_path #(
     // Register reads
     // ========================================================================
 
+    // The request is registered before its decode, so the decode starts from
+    // flip-flops of this unit. These registers answer two cycles after the
+    // strobe and the capture block four, and the top level takes every answer
+    // at the latest of them.
     logic [31:0] observation_read_data;
     logic        read_capture;
+    logic        request_valid;
+    logic [23:0] request_address;
+
+    always_ff @(posedge clk_sample) begin
+        request_valid <= shadow_read && !reset_sample;
+        if (shadow_read)
+            request_address <= shadow_read_address;
+    end
 
     function automatic logic [31:0] extend_18(input logic [17:0] value);
         return 32'(signed'(value));
     endfunction
 
     always_ff @(posedge clk_sample) begin
-        if (shadow_read) begin
-            read_capture          <= shadow_read_address[23:16] == BLOCK_CAPTURE;
+        if (request_valid) begin
+            read_capture          <= request_address[23:16] == BLOCK_CAPTURE;
             observation_read_data <= '0;
-            if (shadow_read_address[23:16] == BLOCK_OBSERVATION) begin
-                case (shadow_read_address[15:0])
+            if (request_address[23:16] == BLOCK_OBSERVATION) begin
+                case (request_address[15:0])
                     ADDRESS_DIRECT_I: observation_read_data <= extend_18(iq_direct_i);
                     ADDRESS_DIRECT_Q: observation_read_data <= extend_18(iq_direct_q);
                     ADDRESS_IMAGE_I:  observation_read_data <= extend_18(iq_image_i);

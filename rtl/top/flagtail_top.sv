@@ -333,7 +333,7 @@ module flagtail_top #(
     logic [2:0]        loop_guard;
     logic              loop_guard_refused;
 
-    control #(.TAPS(TAPS), .BLOCKS(5), .SHADOW_READ_LATENCY(6)) control_unit (
+    control #(.TAPS(TAPS), .BLOCKS(5), .SHADOW_READ_LATENCY(8)) control_unit (
         .clk_ctl                (clk_ctl),
         .reset_ctl              (reset_ctl),
         .master_request_valid   (master_request_valid),
@@ -909,12 +909,13 @@ module flagtail_top #(
         .shadow_read_data    (observation_read_data)
     );
 
-    // Shadow reads answer six cycles later from the observation path and
+    // Shadow reads answer eight cycles later from the observation path and
     // three from a transmit path. The request is registered beside each unit,
-    // twice for the observation path, which also registers its answer inside
-    // and once more beside it, and every answer is registered here on the way
-    // back to the read bridge, whose read latency allows for the longest. The
-    // units hold their answer until the next read.
+    // twice for the observation path, whose capture block answers four cycles
+    // after its strobe, and whose answer is registered once more beside it;
+    // every answer is registered here on the way back to the read bridge,
+    // whose read latency allows for the longest. The units hold their answer
+    // until the next read.
     logic [31:0] observation_read_held;
 
     (* keep *) always_ff @(posedge clk_sample)

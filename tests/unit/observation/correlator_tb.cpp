@@ -99,14 +99,14 @@ struct Bench {
         tick();
     }
 
-    // The answer is taken two cycles after the strobe, as the capture block
-    // registers its answer once more
+    // The answer is taken four cycles after the strobe, the read latency of
+    // the capture block
     uint32_t read(uint32_t address) {
         dut->shadow_read = 1;
         dut->shadow_read_address = address;
         tick();
         dut->shadow_read = 0;
-        tick();
+        for (int k = 1; k < 4; ++k) tick();
         dut->eval();
         return dut->shadow_read_data;
     }

@@ -76,7 +76,8 @@ module observation_xcheck;
             shadow_read_address = read_addresses[k];
             @(negedge clk_sample);
             shadow_read = 1'b0;
-            @(negedge clk_sample);
+            // The capture block answers four cycles after the strobe
+            repeat (3) @(negedge clk_sample);
             if ($isunknown(shadow_read_data))
                 unknown_reads++;
         end

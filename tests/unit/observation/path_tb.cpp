@@ -83,7 +83,8 @@ struct Bench {
         dut->shadow_read_address = address;
         tick();
         dut->shadow_read = 0;
-        tick();
+        // The capture block answers four cycles after the strobe
+        for (int k = 1; k < 4; ++k) tick();
         dut->eval();
         return dut->shadow_read_data;
     }
