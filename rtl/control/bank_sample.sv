@@ -46,11 +46,27 @@ module bank_sample #(
     logic                   due;
     swap_state_t            state;
 
-    // Due when the count has reached the requested time, modulo 2^48
+    // Due when the count has reached the requested time, modulo 2^48. The
+    // strobe is high every other cycle and the count steps after it, so in
+    // the cycle before a strobe the count already holds the value of that
+    // strobe. The comparison is made there, against the time that the
+    // strobe will see, and registered, which keeps the 48-bit subtraction
+    // out of the cycle that applies the swap.
+    logic        load;
+    logic [47:0] time_next;
+    /* verilator lint_off UNUSEDSIGNAL */
     logic [47:0] difference;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic        reached;
 
-    assign difference = sample_count - time_held;
-    assign due        = sample_strobe && (asap_held || $signed(difference) >= 0);
+    assign load       = state == IDLE && want_select_synced != select_register;
+    assign time_next  = load ? swap_time : time_held;
+    assign difference = sample_count - time_next;
+
+    always_ff @(posedge clk_sample)
+        reached <= !difference[47];
+
+    assign due = sample_strobe && (asap_held || reached);
 
     cdc_sync #(.WIDTH(2)) command_sync (
         .clk (clk_sample),
@@ -121,7 +137,7 @@ module bank_sample #(
             end
 
             case (state)
-                IDLE: if (want_select_synced != select_register) begin
+                IDLE: if (load) begin
                     time_held <= swap_time;
                     asap_held <= swap_asap;
                     state     <= SCHEDULED;

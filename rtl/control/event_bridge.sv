@@ -283,11 +283,29 @@ module event_bridge #(
     // sample_count already holds the count of that strobe. The write then
     // passes two registers and still reaches the units in the cycle after the
     // strobe, which leaves a whole cycle for the route to the far units.
-    logic examine;
+    //
+    // The strobe is high every other cycle, so each examination follows a
+    // strobe cycle, in which the count is one less than at the examination.
+    // The comparison is made in that strobe cycle, from count_ahead (the
+    // count plus one, registered) and the head time of the next cycle, and
+    // registered, so the examination starts from flip-flops.
+    logic        examine;
+    logic [47:0] count_ahead;
+    logic [47:0] head_time_next;
+    logic        reached;
+    logic        elapsed_nonzero;
+
+    assign head_time_next = timed_pop ? timed_word[TIMED_WIDTH-1 -: 48] : head_time;
+    assign elapsed        = count_ahead - head_time_next;
+
+    always_ff @(posedge clk_sample) begin
+        count_ahead     <= sample_count + 48'd1;
+        reached         <= !elapsed[47];
+        elapsed_nonzero <= elapsed != '0;
+    end
 
     assign examine   = !sample_strobe;
-    assign elapsed   = sample_count - head_time;
-    assign timed_due = timed_head_valid && examine && !elapsed[47];
+    assign timed_due = timed_head_valid && examine && reached;
     assign asap_due  = asap_head_valid && examine && !timed_due;
     assign due       = timed_due || asap_due;
     // A head is refilled in the cycle after it is applied, which keeps the
@@ -330,7 +348,7 @@ module event_bridge #(
             head_seen <= 1'b0;
         end else if (timed_head_valid && examine && !head_seen) begin
             head_seen <= 1'b1;
-            head_late <= !elapsed[47] && elapsed != '0;
+            head_late <= reached && elapsed_nonzero;
         end
     end
 
@@ -393,7 +411,7 @@ module event_bridge #(
     assign swap_address = {4'h0, swap_pick[0] ? 4'h2 : 4'h1,
                            swap_pick[1] ? 16'h0480 : 16'h0880};
 
-    assign late_now = timed_due && (head_seen ? head_late : !elapsed[47] && elapsed != '0);
+    assign late_now = timed_due && (head_seen ? head_late : reached && elapsed_nonzero);
 
     always_ff @(posedge clk_sample) begin
         if (reset_sample) begin
