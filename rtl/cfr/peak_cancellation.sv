@@ -445,15 +445,24 @@ module peak_cancellation #(
     // Complex products, real part then imaginary part on one multiplier pair
     // ------------------------------------------------------------------------
 
+    // Each product is kept as its bits 36:16 and its rounding bit 15, since
+    // (x + 2^15) >>> 16 equals (x >>> 16) + x[15]. The rounding bit is added
+    // in the cancellation sum, which leaves one carry chain after the
+    // multiplier blocks. The sum of two products of 18 by 18 bits stays
+    // below 2^36 in magnitude, so the 21-bit result never wraps either way.
     logic signed [20:0] product_real [GENERATORS];
     logic signed [20:0] product_imag [GENERATORS];
+    logic               round_real   [GENERATORS];
+    logic               round_imag   [GENERATORS];
 
     for (genvar index = 0; index < GENERATORS; index++) begin : product
         logic signed [17:0] excess_i_delay [2];
         logic signed [17:0] excess_q_delay [2];
         logic signed [17:0] tap_first, tap_second;
         logic signed [35:0] multiply_first, multiply_second;
+        /* verilator lint_off UNUSEDSIGNAL */
         logic signed [36:0] combined;
+        /* verilator lint_on UNUSEDSIGNAL */
 
         // The excess lags the generator by three cycles to meet its own taps,
         // the last of them in the multiplier block
@@ -483,8 +492,14 @@ module peak_cancellation #(
                                     : 37'(multiply_first) + 37'(multiply_second);
 
         always_ff @(posedge clk_sample) begin
-            if (valid[19]) product_real[index] <= 21'((combined + 37'sd32768) >>> 16);
-            if (valid[20]) product_imag[index] <= 21'((combined + 37'sd32768) >>> 16);
+            if (valid[19]) begin
+                product_real[index] <= combined[36:16];
+                round_real[index]   <= combined[15];
+            end
+            if (valid[20]) begin
+                product_imag[index] <= combined[36:16];
+                round_imag[index]   <= combined[15];
+            end
         end
     end
 
@@ -501,14 +516,21 @@ module peak_cancellation #(
     always_ff @(posedge clk_sample) begin
         for (int half = 0; half < 2; half++) begin
             logic signed [22:0] sum_i, sum_q;
-            sum_i = '0;
-            sum_q = '0;
+            logic        [2:0]  rounds_i, rounds_q;
+            sum_i    = '0;
+            sum_q    = '0;
+            rounds_i = '0;
+            rounds_q = '0;
             for (int index = 0; index < GENERATORS; index++) begin
                 if (index / HALF == half) begin
-                    sum_i = sum_i + 23'(product_real[index]);
-                    sum_q = sum_q + 23'(product_imag[index]);
+                    sum_i    = sum_i + 23'(product_real[index]);
+                    sum_q    = sum_q + 23'(product_imag[index]);
+                    rounds_i = rounds_i + 3'(round_real[index]);
+                    rounds_q = rounds_q + 3'(round_imag[index]);
                 end
             end
+            sum_i = sum_i + 23'(rounds_i);
+            sum_q = sum_q + 23'(rounds_q);
             partial_i[half] <= sum_i;
             partial_q[half] <= sum_q;
         end
