@@ -77,6 +77,7 @@ module ethernet_subsystem
     logic reset_crossing;
     logic reset_registers;
     logic reset_fifo;
+    logic reset_fifo_registers;
 
     reset_leaf #(.STAGES(1)) receive_reset      (.clk(clk_eth), .reset_in(reset_eth), .reset_out(reset_receive));
     reset_leaf #(.STAGES(1)) mac_receive_reset  (.clk(clk_eth), .reset_in(reset_eth), .reset_out(reset_mac_receive));
@@ -86,6 +87,7 @@ module ethernet_subsystem
     reset_leaf #(.STAGES(1)) crossing_reset     (.clk(clk_eth), .reset_in(reset_eth), .reset_out(reset_crossing));
     reset_leaf #(.STAGES(1)) registers_reset    (.clk(clk_eth), .reset_in(reset_eth), .reset_out(reset_registers));
     reset_leaf #(.STAGES(1)) fifo_reset         (.clk(clk_eth), .reset_in(reset_eth), .reset_out(reset_fifo));
+    reset_leaf #(.STAGES(1)) fifo_register_reset (.clk(clk_eth), .reset_in(reset_eth), .reset_out(reset_fifo_registers));
 
     // ------------------------------------------------------------------------
     // Receive
@@ -307,36 +309,37 @@ module ethernet_subsystem
     // ------------------------------------------------------------------------
 
     carrier_fifo fifo (
-        .clk_eth         (clk_eth),
-        .reset_eth       (reset_fifo),
-        .block_valid     (block_valid),
-        .block_ready     (block_ready),
-        .block_path      (block_path),
-        .block_carrier   (block_carrier),
-        .block_epoch     (block_epoch),
-        .block_stamp     (block_stamp),
-        .block_count     (block_count),
-        .dibit_valid     (dibit_valid),
-        .dibit_ready     (dibit_ready),
-        .dibit_value     (dibit_value),
-        .clk_sample      (clk_sample),
-        .reset_sample    (reset_sample),
-        .symbol_tick     (symbol_tick),
-        .symbol_count    (symbol_count),
-        .symbol_valid    (symbol_valid),
-        .symbol_dibit    (symbol_dibit),
-        .symbol_present  (symbol_present),
-        .clk_ctl         (clk_ctl),
-        .reset_ctl       (reset_ctl),
-        .sample_epoch    (sample_epoch),
-        .request_valid   (fifo_request_valid),
-        .request_ready   (fifo_request_ready),
-        .request_write   (fifo_request_write),
-        .request_address (fifo_request_address),
-        .request_data    (fifo_request_data),
-        .response_valid  (fifo_response_valid),
-        .response_data   (fifo_response_data),
-        .response_error  (fifo_response_error)
+        .clk_eth             (clk_eth),
+        .reset_eth           (reset_fifo),
+        .reset_eth_registers (reset_fifo_registers),
+        .block_valid         (block_valid),
+        .block_ready         (block_ready),
+        .block_path          (block_path),
+        .block_carrier       (block_carrier),
+        .block_epoch         (block_epoch),
+        .block_stamp         (block_stamp),
+        .block_count         (block_count),
+        .dibit_valid         (dibit_valid),
+        .dibit_ready         (dibit_ready),
+        .dibit_value         (dibit_value),
+        .clk_sample          (clk_sample),
+        .reset_sample        (reset_sample),
+        .symbol_tick         (symbol_tick),
+        .symbol_count        (symbol_count),
+        .symbol_valid        (symbol_valid),
+        .symbol_dibit        (symbol_dibit),
+        .symbol_present      (symbol_present),
+        .clk_ctl             (clk_ctl),
+        .reset_ctl           (reset_ctl),
+        .sample_epoch        (sample_epoch),
+        .request_valid       (fifo_request_valid),
+        .request_ready       (fifo_request_ready),
+        .request_write       (fifo_request_write),
+        .request_address     (fifo_request_address),
+        .request_data        (fifo_request_data),
+        .response_valid      (fifo_response_valid),
+        .response_data       (fifo_response_data),
+        .response_error      (fifo_response_error)
     );
 
 endmodule

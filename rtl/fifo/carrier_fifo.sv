@@ -9,6 +9,9 @@ module carrier_fifo #(
     // Symbol blocks from the frame parser
     input  logic                  clk_eth,
     input  logic                  reset_eth,
+    // A copy of reset_eth, released in the same cycle, for the register
+    // crossing, so that neither copy drives the whole write side
+    input  logic                  reset_eth_registers,
     input  logic                  block_valid,
     output logic                  block_ready,
     input  logic                  block_path,
@@ -180,10 +183,19 @@ module carrier_fifo #(
         .out (position_gray_eth)
     );
 
-    always_ff @(posedge clk_eth) begin
-        for (int bit_index = 0; bit_index < 32; bit_index++)
-            position_eth[bit_index] <= ^(position_gray_eth >> bit_index);
+    // Gray to binary: bit b is the XOR of Gray bits 31 down to b. Written as
+    // a prefix network of five XOR levels, because the per-bit form
+    // synthesizes to a chain of one LUT per bit down the word.
+    logic [31:0] position_prefix [6];
+
+    always_comb begin
+        position_prefix[0] = position_gray_eth;
+        for (int level = 0; level < 5; level++)
+            position_prefix[level + 1] = position_prefix[level] ^ (position_prefix[level] >> (1 << level));
     end
+
+    always_ff @(posedge clk_eth)
+        position_eth <= position_prefix[5];
 
     cdc_sync request_sync (
         .clk (clk_eth),
@@ -464,7 +476,7 @@ module carrier_fifo #(
         .response_data   (eth_response_data),
         .response_error  (eth_response_error),
         .clk_local       (clk_eth),
-        .reset_local     (reset_eth),
+        .reset_local     (reset_eth_registers),
         .local_valid     (eth_local_valid),
         .local_write     (eth_local_write),
         .local_address   (eth_local_address),
