@@ -46,6 +46,27 @@ module bank_sample #(
     logic                   due;
     swap_state_t            state;
 
+    cdc_sync #(.WIDTH(2)) command_sync (
+        .clk (clk_sample),
+        .in  ({want_select, want_good}),
+        .out ({want_select_synced, want_good_synced})
+    );
+
+    // Kept through reset_sample and loaded from the commands during it
+    logic select_register;
+    logic echo_register;
+    logic mirror_register;
+
+    initial begin
+        select_register = 1'b0;
+        echo_register   = 1'b0;
+        mirror_register = 1'b0;
+    end
+
+    assign bank_select = select_register;
+    assign echo_select = echo_register;
+    assign echo_good   = mirror_register;
+
     // Due when the count has reached the requested time, modulo 2^48. The
     // strobe is high every other cycle and the count steps after it, so in
     // the cycle before a strobe the count already holds the value of that
@@ -67,27 +88,6 @@ module bank_sample #(
         reached <= !difference[47];
 
     assign due = sample_strobe && (asap_held || reached);
-
-    cdc_sync #(.WIDTH(2)) command_sync (
-        .clk (clk_sample),
-        .in  ({want_select, want_good}),
-        .out ({want_select_synced, want_good_synced})
-    );
-
-    // Kept through reset_sample and loaded from the commands during it
-    logic select_register;
-    logic echo_register;
-    logic mirror_register;
-
-    initial begin
-        select_register = 1'b0;
-        echo_register   = 1'b0;
-        mirror_register = 1'b0;
-    end
-
-    assign bank_select = select_register;
-    assign echo_select = echo_register;
-    assign echo_good   = mirror_register;
 
     // ------------------------------------------------------------------------
     // Load, schedule, apply and drain
