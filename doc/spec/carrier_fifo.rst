@@ -84,7 +84,8 @@ Read position in ``clk_eth``
 ----------------------------
 
 The read position crosses into ``clk_eth`` as a 32-bit Gray code through two
-synchronizer flops, and is converted back to binary in one more register. It
+synchronizer flops, and is converted back to binary in one more register,
+through a prefix network of five XOR levels. It
 changes by one per tick, so the code changes in one bit at a time. Its age
 when the writer uses it is at most 3 ``clk_sample`` cycles for the publishing
 and 3 ``clk_eth`` cycles for the crossing, 62 ns, plus the routed delay of

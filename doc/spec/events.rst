@@ -95,7 +95,11 @@ timed write whose count has come.
 
 The heads are examined in the cycle before each strobe, in which
 ``sample_count`` already holds the count of that strobe, and the write then
-passes two registers. The first is in the event bridge. The second is the
+passes two registers. The comparison itself is made one cycle earlier, in
+the strobe cycle before the examination, from a register holding the count
+plus one and from the head time of the next cycle, and is registered. This
+is exact because ``sample_strobe`` is high every other cycle. ``bank_sample``
+compares its swap time the same way, in the cycle before each strobe. The first is in the event bridge. The second is the
 shadow register itself, and a copy of it (``shadow_copy``) is placed beside
 each transmit path and the observation path, so that the long route to a
 distant unit has a whole cycle. The timing seen by the units is the one
@@ -220,10 +224,10 @@ handshake. ``shadow_read`` is a one-cycle strobe with
 ``shadow_read_address``, and the unit returns ``shadow_read_data`` in the
 next cycle and holds it until the next read. The top level registers the
 request once beside each transmit path and twice on its way to the
-observation path, whose capture block registers its answer once more and
-whose answer is registered once beside it, and every answer once more on
-its way back, so the read bridge takes the answer six cycles after its
-strobe. The value read is the value in use, not a write still in a
+observation path, whose capture block answers four cycles after its own
+strobe and whose answer is registered once beside it, and every answer once
+more on its way back, so the read bridge takes the answer eight cycles after
+its strobe. The value read is the value in use, not a write still in a
 queue. The source of each handshake is also reset while the other domain is,
 and each read carries a 4-bit tag, so an answer to a read abandoned by a
 reset is never taken for the next one. A read responds with an error while

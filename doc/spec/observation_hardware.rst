@@ -109,10 +109,12 @@ bits) in 24 block RAMs. The capture write port stores every aligned sample
 while a capture runs. One read port per buffer is shared by the correlator
 and the register bus. A bus read of a buffer or of a sum while the
 correlator runs returns zero, because the read port belongs to the
-correlator then. The capture block answers a shadow read two cycles after
-its strobe, one cycle later than the other blocks, because the answer
-starts at the block RAM outputs and their word select and is registered
-once more before it leaves the block.
+correlator then. The capture block answers a shadow read four cycles after
+its strobe, and the other registers of the observation path two. The
+capture block registers the request before it addresses the buffers, the
+correlator registers the row and lane of a sum before the accumulator
+address and takes the sum from the registered accumulator word, and the
+selected buffer word and the answer are registered again.
 
 A capture start event with bit 0 of its data set starts the correlator
 when the capture is complete, and bit 1 clears the sums first. A capture

@@ -220,7 +220,10 @@ Sizes
 The resources follow from the operating point. Two generators share one pulse
 RAM, reading on the two cycles of a sample, and one multiplier pair forms the
 real part of a complex product in the first cycle and the imaginary part in
-the second.
+the second. Each part is registered as its bits 36 to 16 and its rounding bit
+15, and the rounding bits are added in the cancellation sum, which gives the
+same result as adding half before the shift with one carry chain after the
+multiplier blocks.
 
 ===================  ===========================================  =======
 Item                 Arithmetic                                   Count

@@ -126,13 +126,5 @@ The parameters are ``TAPS`` (3 or 4), ``TABLE_READ_LATENCY`` (2),
 ``SHADOW_READ_LATENCY`` (1) and ``BLOCKS`` (4 or 5). The ``slot_boundary``
 input gives the count read as ``slot_count`` in the events block.
 
-Known issues
-------------
-
-The top level does not yet instantiate the control core. Its master port is
-tied off and ``control`` is built with ``BLOCKS`` at 4, so the core control
-block answers with an error and no firmware can be loaded. The production
-loop of the firmware, which reads the correlator sums and writes the gain
-tables, is not written either. The unit testbench connects a stand-in at
-block port 4 and checks that it is reached, and nothing else checks the
-path.
+The top level builds ``control`` with ``BLOCKS`` at 5 and
+``SHADOW_READ_LATENCY`` at 8, the latency of the observation path.
