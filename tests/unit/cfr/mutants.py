@@ -20,8 +20,8 @@ SOURCE = ROOT / "rtl/cfr/peak_cancellation.sv"
 
 FAULTS = [
     ("real part rounding dropped",
-     "if (valid[19]) product_real[index] <= 21'((combined + 37'sd32768) >>> 16);",
-     "if (valid[19]) product_real[index] <= 21'((combined + 37'sd0) >>> 16);"),
+     "round_real[index]   <= combined[15];",
+     "round_real[index]   <= 1'b0;"),
     ("finishing generator not reused",
      "generator_free[index] = !generator_busy[index] ||",
      "generator_free[index] = !generator_busy[index] &&"),
