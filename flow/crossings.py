@@ -19,8 +19,32 @@ CLOCK_PINS = {"CLK", "WCK", "SCLK", "ECLK", "CLKA", "CLKB", "CLK0", "CLK1", "CLK
               "CLKI", "CLKFB", "CLKOP", "CLKOS", "CLKOS2", "CLKOS3"}
 
 COMBINATIONAL = {"LUT4", "LUT2", "INV", "CCU2C", "PFUMX", "L6MUX21", "TRELLIS_RAMW", "DELAYG",
-                 "DELAYF", "VLO", "VHI", "MULT18X18D", "ALU54B"}
+                 "DELAYF", "VLO", "VHI", "ALU54B"}
 IGNORED = {"$scopeinfo", "EHXPLLL", "DCCA", "GSR", "SGSR", "PUR"}
+
+# Nets that nextpnr ties unused pins to
+CONSTANT_NETS = {"$PACKER_GND_NET", "$PACKER_VCC_NET", "$PACKER_GND", "$PACKER_VCC"}
+
+# ----------------------------------------------------------------------------
+# MULT18X18D registers
+# ----------------------------------------------------------------------------
+
+# Each register of the block is clocked by the pin that its REG_<stage>_CLK
+# parameter names, or is bypassed when it names NONE
+BLOCK_INPUTS = {
+    "INPUTA": re.compile(r"A\d+|SIGNEDA|SOURCEA|SRIA\d+"),
+    "INPUTB": re.compile(r"B\d+|SIGNEDB|SOURCEB|SRIB\d+"),
+    "INPUTC": re.compile(r"C\d+"),
+}
+BLOCK_FEEDS = {"PIPELINE": ("INPUTA", "INPUTB"), "OUTPUT": ("PIPELINE",)}
+BLOCK_OUTPUTS = (
+    (re.compile(r"P\d+|SIGNEDP"), "OUTPUT"),
+    (re.compile(r"ROA\d+|SROA\d+"), "INPUTA"),
+    (re.compile(r"ROB\d+|SROB\d+"), "INPUTB"),
+    (re.compile(r"ROC\d+"), "INPUTC"),
+)
+BLOCK_STAGES = ("INPUTA", "INPUTB", "INPUTC", "PIPELINE", "OUTPUT")
+BLOCK_CONTROL = re.compile(r"(CLK|CE|RST)[0-3]")
 
 # Net names that synthesis made up from a cell and pin
 GENERATED = re.compile(r"_(LUT4|TRELLIS_FF|CCU2C|TRELLIS_DPR16X4|DP16KD|MULT18X18D)_")
@@ -147,9 +171,128 @@ class Netlist:
 
     def pin_clock(self, cell, pin):
         bits = self.cells[cell]["connections"].get(pin, [])
-        if not bits or not isinstance(bits[0], int):
+        if self.is_constant(bits):
             return None
         return self.clock(bits[0], cell)
+
+    def constant_value(self, cell, pin):
+        """Value of a tied pin, None if a signal drives it. nextpnr takes
+        constants off block RAM pins and leaves the pin open, which reads
+        as 1, or open and inverted by its MUX parameter."""
+        info = self.cells[cell]
+        bits = info["connections"].get(pin, ["0"])
+        if bits in (["0"], ["1"]):
+            return int(bits[0])
+        if bits and not self.is_constant(bits):
+            return None
+        names = set(self.names.get(bits[0], [])) if bits else set()
+        if names & {"$PACKER_GND_NET", "$PACKER_GND"}:
+            value = 0
+        elif names & {"$PACKER_VCC_NET", "$PACKER_VCC"} or f"{pin}MUX" in info["parameters"]:
+            value = 1
+        else:
+            fail(f"{cell}: cannot tell the level of open pin {pin}")
+        return value ^ (info["parameters"].get(f"{pin}MUX", pin).strip() == "INV")
+
+    def is_constant(self, bits):
+        if not bits or not isinstance(bits[0], int):
+            return True
+        return bits[0] not in self.driver and bool(CONSTANT_NETS & set(self.names.get(bits[0], [])))
+
+    # ------------------------------------------------------------------------
+    # Multiplier block
+    # ------------------------------------------------------------------------
+
+    def block_clock_pin(self, cell, stage):
+        """Clock pin of one register of a MULT18X18D, None if bypassed."""
+        parameters = self.cells[cell]["parameters"]
+        choice = parameters.get(f"REG_{stage}_CLK", "NONE").strip()
+        if choice == "NONE":
+            return None
+        if choice not in ("CLK0", "CLK1", "CLK2", "CLK3"):
+            fail(f"{cell}: REG_{stage}_CLK is '{choice}', not NONE or CLK0 to CLK3")
+        if self.is_constant(self.cells[cell]["connections"].get(choice, [])):
+            fail(f"{cell}: REG_{stage}_CLK selects {choice}, which is not connected to a clock")
+        return choice
+
+    def block_check(self, cell):
+        info = self.cells[cell]
+        parameters = info["parameters"]
+        if parameters.get("HIGHSPEED_CLK", "NONE").strip() != "NONE":
+            fail(f"{cell}: HIGHSPEED_CLK is not modelled here")
+        for name, value in parameters.items():
+            match = re.fullmatch(r"REG_(\w+)_CLK", name)
+            if match and match.group(1) not in BLOCK_STAGES and value.strip() != "NONE":
+                fail(f"{cell}: register {name} is not modelled here")
+        for pin, way in info["port_directions"].items():
+            if self.is_constant(info["connections"].get(pin, [])) or BLOCK_CONTROL.fullmatch(pin):
+                continue
+            if way == "input" and not any(pattern.fullmatch(pin) for pattern in BLOCK_INPUTS.values()):
+                fail(f"{cell}: input {pin} of MULT18X18D is not modelled here")
+            if way == "output" and not any(pattern.fullmatch(pin) for pattern, _ in BLOCK_OUTPUTS):
+                fail(f"{cell}: output {pin} of MULT18X18D is not modelled here")
+
+    def block_feeds(self, cell, stage):
+        """Input pins of the block that reach a stage through bypassed
+        registers, and the registered stages that feed it."""
+        if stage in BLOCK_INPUTS:
+            pins = [pin for pin in self.cells[cell]["connections"] if BLOCK_INPUTS[stage].fullmatch(pin)]
+            return pins, []
+        pins, registered = [], []
+        for upstream in BLOCK_FEEDS[stage]:
+            if self.block_clock_pin(cell, upstream):
+                registered.append(upstream)
+            else:
+                more_pins, more_registered = self.block_feeds(cell, upstream)
+                pins += more_pins
+                registered += more_registered
+        return pins, registered
+
+    def block_captures(self, cell):
+        self.block_check(cell)
+        parameters = self.cells[cell]["parameters"]
+        result = []
+        for stage in BLOCK_STAGES:
+            clock_pin = self.block_clock_pin(cell, stage)
+            if clock_pin is None:
+                continue
+            pins, registered = self.block_feeds(cell, stage)
+            # A register of the block that feeds another in a different clock
+            # is a crossing inside the block, which the list cannot name
+            for upstream in registered:
+                upstream_clock = self.pin_clock(cell, self.block_clock_pin(cell, upstream))
+                if upstream_clock != self.pin_clock(cell, clock_pin):
+                    fail(f"{cell}: REG_{upstream}_CLK and REG_{stage}_CLK are in different clocks")
+            for control in ("CE", "RST"):
+                choice = parameters.get(f"REG_{stage}_{control}", f"{control}0").strip()
+                if not re.fullmatch(rf"{control}[0-3]", choice):
+                    fail(f"{cell}: REG_{stage}_{control} is '{choice}'")
+                pins.append(choice)
+            result.append((pins, clock_pin))
+        return result
+
+    def block_stage_of(self, cell, pin):
+        stage = next((stage for pattern, stage in BLOCK_OUTPUTS if pattern.fullmatch(pin)), None)
+        if stage is None:
+            fail(f"{cell}: output {pin} of MULT18X18D is not modelled here")
+        return stage
+
+    def block_output_domains(self, cell, pin):
+        self.block_check(cell)
+        stage = self.block_stage_of(cell, pin)
+        clock_pin = self.block_clock_pin(cell, stage)
+        if clock_pin:
+            return frozenset([self.pin_clock(cell, clock_pin)])
+        pins, registered = self.block_feeds(cell, stage)
+        found = {self.pin_clock(cell, self.block_clock_pin(cell, upstream)) for upstream in registered}
+        for input_pin in pins:
+            found |= self.bits_domains(self.cells[cell]["connections"].get(input_pin, []))
+        return frozenset(found)
+
+    def alu_check(self, cell):
+        for name, value in self.cells[cell]["parameters"].items():
+            if re.fullmatch(r"REG_\w+_CLK", name) and value.strip() != "NONE":
+                fail(f"{cell}: registered ALU54B ({name} = {value.strip()}) is not modelled here")
 
     def register_names(self, cell):
         """Every name of the register's output, its own name first."""
@@ -161,6 +304,10 @@ class Netlist:
                 plain = [name for name in names if not GENERATED.search(name)] or names
                 own = re.sub(r"_TRELLIS_FF_Q(_\d+)?$", "", cell)
                 plain.sort(key=lambda name: (re.sub(r"\[\d+\]$", "", name) != own, -name.count("."), len(name)))
+                # After packing the output net can carry a name made up from
+                # its loads only, so the register's own name leads
+                if own != cell and not any(re.sub(r"\[\d+\]$", "", name) == own for name in plain):
+                    plain.insert(0, own)
                 return plain + [name for name in names if name not in plain]
         return [cell]
 
@@ -197,6 +344,11 @@ class Netlist:
         if kind == "TRELLIS_COMB" and self.is_storage(cell):
             return [([pin for pin in pins if pin.startswith(("WD", "WAD", "WRE"))], "WCK")]
         if kind == "DP16KD":
+            # The output register, where there is one, is on the clock of its own port
+            for port in "AB":
+                mode = info["parameters"].get(f"REGMODE_{port}", "NOREG").strip()
+                if mode not in ("NOREG", "OUTREG"):
+                    fail(f"{cell}: REGMODE_{port} is '{mode}', not NOREG or OUTREG")
             port_a = [pin for pin in pins if pin.endswith("A") or pin[:3] in ("DIA", "ADA", "CSA")]
             port_b = [pin for pin in pins if pin.endswith("B") or pin[:3] in ("DIB", "ADB", "CSB")]
             if self.wide_ram(cell):
@@ -206,15 +358,23 @@ class Netlist:
         if kind in ("IDDRX1F", "ODDRX1F", "IOLOGIC", "SIOLOGIC"):
             clock_pin = "SCLK" if "SCLK" in info["port_directions"] else "CLK"
             return [(pins, clock_pin)]
+        if kind == "MULT18X18D":
+            return self.block_captures(cell)
         return []
 
     def output_domains(self, cell, pin):
         info = self.cells[cell]
         kind = info["type"]
-        if kind == "TRELLIS_FF":
-            return frozenset([self.pin_clock(cell, "CLK")])
-        if kind == "DP16KD":
-            return frozenset([self.pin_clock(cell, self.ram_read_clock(cell, pin))])
+        if kind in ("TRELLIS_FF", "DP16KD"):
+            clock_pin = "CLK" if kind == "TRELLIS_FF" else self.ram_read_clock(cell, pin)
+            clock = self.pin_clock(cell, clock_pin)
+            if clock is None:
+                fail(f"{cell}: {pin} is read in {clock_pin}, which is not connected to a clock")
+            return frozenset([clock])
+        if kind == "MULT18X18D":
+            return self.block_output_domains(cell, pin)
+        if kind == "ALU54B":
+            self.alu_check(cell)
         if kind in ("IDDRX1F", "ODDRX1F", "IOLOGIC", "SIOLOGIC"):
             return frozenset([self.pin_clock(cell, "SCLK" if "SCLK" in info["port_directions"] else "CLK")])
         if kind == "EHXPLLL":
@@ -236,10 +396,6 @@ class Netlist:
             for other, way in info["port_directions"].items():
                 if way == "input" and other not in CLOCK_PINS:
                     found |= self.bits_domains(info["connections"].get(other, []))
-                elif way == "input" and kind in ("MULT18X18D", "ALU54B"):
-                    clock = self.pin_clock(cell, other)
-                    if clock:
-                        found.add(clock)
             return frozenset(found)
         fail(f"cell {cell} of type {kind} has no timing model here")
 
@@ -276,10 +432,12 @@ class Netlist:
         found = []
         for cell, info in self.cells.items():
             kind = info["type"]
+            if kind == "ALU54B":
+                self.alu_check(cell)
             if kind in IGNORED or kind in COMBINATIONAL or kind == "$_TBUF_":
                 continue
-            if kind not in ("TRELLIS_FF", "TRELLIS_DPR16X4", "TRELLIS_COMB", "DP16KD", "IDDRX1F",
-                            "ODDRX1F", "IOLOGIC", "SIOLOGIC", "TRELLIS_IO"):
+            if kind not in ("TRELLIS_FF", "TRELLIS_DPR16X4", "TRELLIS_COMB", "DP16KD", "MULT18X18D",
+                            "IDDRX1F", "ODDRX1F", "IOLOGIC", "SIOLOGIC", "TRELLIS_IO"):
                 fail(f"cell {cell} of type {kind} has no timing model here")
             for pins, clock_pin in self.captures(cell):
                 dest = self.pin_clock(cell, clock_pin)
@@ -302,16 +460,16 @@ class Netlist:
         return found
 
     def ram_crossings(self, cell):
-        """A block RAM written in one clock and read in the other."""
-        connections = self.cells[cell]["connections"]
+        """A block RAM written in one clock and read in the other, timed
+        at the pins of its write port."""
         clocks = {port: self.pin_clock(cell, "CLK" + port) for port in "AB"}
+        write_pins = dict(zip("AB", (pins for pins, _ in self.captures(cell))))
         result = []
         for writer, reader in (("A", "B"), ("B", "A")):
-            write_enable = connections.get("WE" + writer, ["0"])
-            if write_enable == ["0"] or (self.wide_ram(cell) and writer == "B"):
+            if self.constant_value(cell, "WE" + writer) == 0 or (self.wide_ram(cell) and writer == "B"):
                 continue
             if clocks[writer] and clocks[reader] and clocks[writer] != clocks[reader]:
-                result.append((clocks[writer], clocks[reader], cell, ["WE" + writer]))
+                result.append((clocks[writer], clocks[reader], cell, write_pins[writer]))
         return result
 
 
@@ -402,6 +560,40 @@ class Timer:
         self.interconnect = interconnect
         self.paths = paths
         self.memo = {}
+        self.ends = {}
+        for (cell, start, end), delay in paths.items():
+            self.ends.setdefault((cell, end), {})[start] = delay
+
+    def clock_to_output(self, cell, pin):
+        # nextpnr times every register of a MULT18X18D from CLK0, whichever
+        # pin clocks it, so the worst arc from any clock pin is taken
+        delays = [delay for start, delay in self.ends.get((cell, pin), {}).items() if start in CLOCK_PINS]
+        if not delays:
+            fail(f"no clock-to-output delay of {cell}/{pin} in the SDF")
+        return max(delays)
+
+    def block_arrival(self, cell, pin, domain):
+        netlist = self.netlist
+        stage = netlist.block_stage_of(cell, pin)
+        if netlist.block_clock_pin(cell, stage):
+            pins, registered = [], [stage]
+        else:
+            pins, registered = netlist.block_feeds(cell, stage)
+        result = None
+        for upstream in registered:
+            if netlist.pin_clock(cell, netlist.block_clock_pin(cell, upstream)) == domain:
+                result = self.clock_to_output(cell, pin)
+        for input_pin in pins:
+            for bit in netlist.cells[cell]["connections"].get(input_pin, []):
+                start = self.arrival(bit, domain)
+                if start is None:
+                    continue
+                through = self.paths.get((cell, input_pin, pin))
+                if through is None:
+                    fail(f"no delay from {input_pin} to {pin} of {cell} in the SDF")
+                total = start + self.wire(bit, cell, input_pin) + through
+                result = total if result is None else max(result, total)
+        return result
 
     def wire(self, bit, cell, pin):
         # Out of context, a port has no buffer and no routed wire
@@ -437,11 +629,12 @@ class Timer:
             result = 0.0 if domain == PAD else None
         elif kind == "EHXPLLL":
             result = 0.0 if domain == LOCK and pin in ("LOCK", "INTLOCK") else None
+        elif kind == "MULT18X18D":
+            result = self.block_arrival(cell, pin, domain)
         elif kind in ("DP16KD", "IOLOGIC", "SIOLOGIC"):
             clock_pin = self.netlist.ram_read_clock(cell, pin) if kind == "DP16KD" else "CLK"
             if self.netlist.pin_clock(cell, clock_pin) == domain:
-                result = max([delay for (name, start, end), delay in self.paths.items()
-                              if name == cell and end == pin] or [0.0])
+                result = max(self.ends.get((cell, pin), {}).values(), default=0.0)
         else:
             storage = self.netlist.is_storage(cell)
             if storage and self.netlist.pin_clock(cell, "WCK") + RAM == domain:
