@@ -121,7 +121,10 @@ class Netlist:
         self.clocks = clocks
 
         self.names = {}
+        self.constants = {}
         for name, net in module["netnames"].items():
+            if name in CONSTANT_NETS:
+                self.constants.update((bit, int("VCC" in name)) for bit in net["bits"] if isinstance(bit, int))
             if net.get("hide_name"):
                 continue
             width = len(net["bits"])
@@ -185,19 +188,16 @@ class Netlist:
             return int(bits[0])
         if bits and not self.is_constant(bits):
             return None
-        names = set(self.names.get(bits[0], [])) if bits else set()
-        if names & {"$PACKER_GND_NET", "$PACKER_GND"}:
-            value = 0
-        elif names & {"$PACKER_VCC_NET", "$PACKER_VCC"} or f"{pin}MUX" in info["parameters"]:
+        if bits:
+            value = self.constants[bits[0]]
+        elif f"{pin}MUX" in info["parameters"]:
             value = 1
         else:
             fail(f"{cell}: cannot tell the level of open pin {pin}")
         return value ^ (info["parameters"].get(f"{pin}MUX", pin).strip() == "INV")
 
     def is_constant(self, bits):
-        if not bits or not isinstance(bits[0], int):
-            return True
-        return bits[0] not in self.driver and bool(CONSTANT_NETS & set(self.names.get(bits[0], [])))
+        return not bits or not isinstance(bits[0], int) or bits[0] in self.constants
 
     # ------------------------------------------------------------------------
     # Multiplier block

@@ -62,7 +62,9 @@ RELEASE_RUNS += netlist-smoke
 CROSSING_BUILD  := $(BUILD)/crossings
 CROSSING_LIST   := flow/crossings.tsv
 CROSSING_SAMPLE := tests/cases/crossings/crossing_sample
-CROSSING_COMMON := rtl/common/cdc_sync.sv rtl/common/cdc_pulse.sv rtl/common/cdc_fifo.sv rtl/common/reset_sync.sv
+CROSSING_COMMON := rtl/common/cdc_sync.sv rtl/common/cdc_pulse.sv rtl/common/cdc_fifo.sv rtl/common/reset_sync.sv \
+                   rtl/common/multiplier_registered.sv
+CROSSING_READ   := read_slang -D SYNTHESIS $(NETLIST_CELLS)/ecp5/cells_bb.v
 
 # Every register that samples another clock must be in the list, and the
 # committed table must be what the list gives
@@ -83,12 +85,13 @@ crossings-routed:
 
 # The checker on a small design routed out of context and on its pins,
 # then on a planted raw crossing, a listed crossing that is not there, a
-# bound that the route exceeds and a run without its SDF
+# bound that the route exceeds, a run without its SDF and a multiplier
+# block whose registers are bypassed or clocked from a tied pin
 crossings-selftest: $(CROSSING_SAMPLE).sv $(CROSSING_SAMPLE).tsv $(CROSSING_SAMPLE).lpf $(CROSSING_COMMON)
 	@mkdir -p $(CROSSING_BUILD)/sample
-	yosys -q -p "read_slang $(CROSSING_SAMPLE).sv $(CROSSING_COMMON) --top crossing_sample" \
+	yosys -q -p "$(CROSSING_READ) $(CROSSING_SAMPLE).sv $(CROSSING_COMMON) --top crossing_sample" \
 	    -p "synth_ecp5 -nowidelut -top crossing_sample -json $(CROSSING_BUILD)/sample/sample.json"
-	yosys -q -p "read_slang -D PLANT_RAW $(CROSSING_SAMPLE).sv $(CROSSING_COMMON) --top crossing_sample" \
+	yosys -q -p "$(CROSSING_READ) -D PLANT_RAW $(CROSSING_SAMPLE).sv $(CROSSING_COMMON) --top crossing_sample" \
 	    -p "synth_ecp5 -nowidelut -top crossing_sample -json $(CROSSING_BUILD)/sample/planted.json"
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --seed 1 \
 	    --json $(CROSSING_BUILD)/sample/sample.json --pre-pack $(ROOT)/tests/cases/crossings/crossing_clocks.py \
@@ -118,7 +121,18 @@ crossings-selftest: $(CROSSING_SAMPLE).sv $(CROSSING_SAMPLE).tsv $(CROSSING_SAMP
 	rm -rf $(CROSSING_BUILD)/no_sdf && mkdir -p $(CROSSING_BUILD)/no_sdf
 	cp $(CROSSING_BUILD)/sample/routed.json $(CROSSING_BUILD)/no_sdf/
 	! python3 flow/crossings.py routed $(CROSSING_BUILD)/no_sdf --list $(CROSSING_SAMPLE).tsv 2> /dev/null
-	@echo "crossings-selftest: planted raw crossing, missing crossing, exceeded bound and missing SDF refused"
+	sed 's/"REG_\(INPUTA\|INPUTB\|OUTPUT\)_CLK": "CLK0"/"REG_\1_CLK": "NONE"/' $(CROSSING_BUILD)/sample/sample.json \
+	    > $(CROSSING_BUILD)/sample/bypassed.json
+	! python3 flow/crossings.py scan $(CROSSING_BUILD)/sample/bypassed.json --list $(CROSSING_SAMPLE).tsv \
+	    > $(CROSSING_BUILD)/sample/bypassed.log 2>&1
+	grep -q "UNLISTED clk_source -> clk_dest   raw_dest" $(CROSSING_BUILD)/sample/bypassed.log
+	sed 's/"REG_INPUTB_CLK": "CLK0"/"REG_INPUTB_CLK": "CLK1"/' $(CROSSING_BUILD)/sample/routed.json \
+	    > $(CROSSING_BUILD)/no_sdf/routed.json
+	cp $(CROSSING_BUILD)/sample/routed.sdf $(CROSSING_BUILD)/no_sdf/
+	! python3 flow/crossings.py routed $(CROSSING_BUILD)/no_sdf --list $(CROSSING_SAMPLE).tsv \
+	    > $(CROSSING_BUILD)/sample/tied.log 2>&1
+	grep -q "product.block: REG_INPUTB_CLK selects CLK1, which is not connected to a clock" $(CROSSING_BUILD)/sample/tied.log
+	@echo "crossings-selftest: planted raw crossing, missing crossing, exceeded bound, missing SDF and misclocked multiplier refused"
 
 CHECKS       += crossings-selftest crossings
 RELEASE_RUNS += crossings-routed

@@ -60,11 +60,23 @@ module crossing_sample (
     always_ff @(posedge clk_source)
         held_source <= value;
 
+    // Multiplier block on clk_dest with input and output registers
+    logic [7:0] product_dest;
+
+    multiplier_registered #(.A_WIDTH(4), .B_WIDTH(4), .SIGNED(1'b0)) product (
+        .clk         (clk_dest),
+        .enable      (1'b1),
+        .reset       (reset_dest),
+        .operand_a   (fifo_data),
+        .operand_b   (held_source),
+        .product_out (product_dest)
+    );
+
     always_ff @(posedge clk_dest)
 `ifdef PLANT_RAW
-        raw_dest <= fifo_data ^ held_source;
+        raw_dest <= fifo_data ^ held_source ^ product_dest[7:4];
 `else
-        raw_dest <= fifo_data ^ {3'b0, level_dest};
+        raw_dest <= fifo_data ^ {3'b0, level_dest} ^ product_dest[7:4];
 `endif
 
 endmodule
