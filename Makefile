@@ -12,6 +12,10 @@ export TMPDIR ?= /tmp
 CHECKS       :=
 RELEASE_RUNS :=
 
+# Set before the fragments, whose rules take them as prerequisites when read
+RTL_SOURCES  := $(sort $(shell find rtl -name '*.sv' -not -name '*_pkg.sv'))
+RTL_PACKAGES := $(sort $(shell find rtl -name '*_pkg.sv'))
+
 include $(sort $(wildcard mk/*.mk))
 
 # ----------------------------------------------------------------------------

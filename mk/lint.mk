@@ -3,8 +3,6 @@
 # Verilator lint of all RTL
 # ============================================================================
 
-RTL_SOURCES  = $(sort $(shell find rtl -name '*.sv' -not -name '*_pkg.sv'))
-RTL_PACKAGES = $(sort $(shell find rtl -name '*_pkg.sv'))
 LINT_FLAGS   = --lint-only -Wall --timing -Wno-MULTITOP
 
 # Simulation build first, then the synthesis build with the vendor cells.
