@@ -6,4 +6,4 @@
 `verilator_config
 
 lint_off -file "*/ecp5/cells_bb.v"
-lint_off -file "*/cells/dp16kd_bb.v"
+lint_off -file "*/cells/blackbox.v"

@@ -10,7 +10,7 @@ set top   $::env(FLOW_TOP)
 # from the build folder where mk/cells.mk takes it
 set cells [exec yosys-config --datdir]/ecp5/cells_bb.v
 
-yosys read_slang -D SYNTHESIS $cells $::env(CELLS_DP16KD) -f $build/sources.f --top $top
+yosys read_slang -D SYNTHESIS $cells $::env(CELLS_BLACKBOX) -f $build/sources.f --top $top
 yosys synth_ecp5 -top $top -nowidelut -json $build/$top.json
 yosys tee -q -o $build/synth_stat.txt stat
 yosys tee -q -o $build/synth_check.txt check

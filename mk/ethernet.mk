@@ -9,6 +9,7 @@ ETHERNET_RTL     := $(ETHERNET_SUPPORT)/common/cdc_sync.sv \
                     $(ETHERNET_SUPPORT)/common/cdc_handshake.sv \
                     $(ETHERNET_SUPPORT)/common/block_ram.sv \
                     $(ETHERNET_SUPPORT)/common/reset_leaf.sv \
+                    $(ETHERNET_SUPPORT)/common/gray_to_binary.sv \
                     $(ETHERNET_SUPPORT)/io/ddr_in.sv \
                     $(ETHERNET_SUPPORT)/io/ddr_out.sv \
                     rtl/ethernet/ethernet_pkg.sv \
@@ -125,10 +126,10 @@ ETHERNET_TIMING_RTL  := $(filter-out %/ddr_in.sv %/ddr_out.sv,$(ETHERNET_RTL)) \
                         tests/unit/ethernet/timing/ddr_fabric.sv
 ETHERNET_SEED        ?= 1
 
-$(ETHERNET_TIMING)/ethernet_subsystem.json: $(ETHERNET_TIMING_RTL) $(CELLS_DP16KD)
+$(ETHERNET_TIMING)/ethernet_subsystem.json: $(ETHERNET_TIMING_RTL) $(CELLS_BLACKBOX)
 	@mkdir -p $(ETHERNET_TIMING)
 	TMPDIR=/tmp yosys -q -l $(ETHERNET_TIMING)/synth.log -p \
-	    "read_slang -D SYNTHESIS $(YOSYS_SHARE)/ecp5/cells_bb.v $(CELLS_DP16KD) $(ETHERNET_TIMING_RTL) --top ethernet_subsystem; \
+	    "read_slang -D SYNTHESIS $(YOSYS_SHARE)/ecp5/cells_bb.v $(CELLS_BLACKBOX) $(ETHERNET_TIMING_RTL) --top ethernet_subsystem; \
 	     synth_ecp5 -top ethernet_subsystem -nowidelut -json $@; \
 	     tee -q -o $(ETHERNET_TIMING)/synth_stat.txt stat"
 

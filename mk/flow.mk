@@ -36,7 +36,7 @@ $(FLOW_BUILD)/sources.f: FORCE
 	@printf '%s\n' $(abspath $(RTL_PACKAGES) $(RTL_SOURCES)) > $@.new
 	@cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
 
-$(FLOW_BUILD)/$(FLOW_TOP).json: $(FLOW_BUILD)/sources.f $(RTL_PACKAGES) $(RTL_SOURCES) flow/synth.tcl $(CELLS_DP16KD)
+$(FLOW_BUILD)/$(FLOW_TOP).json: $(FLOW_BUILD)/sources.f $(RTL_PACKAGES) $(RTL_SOURCES) flow/synth.tcl $(CELLS_BLACKBOX)
 	TMPDIR=/tmp yosys -q -l $(FLOW_BUILD)/synth.log -c flow/synth.tcl
 	python3 flow/flow_report.py synth $(FLOW_BUILD)
 

@@ -123,3 +123,37 @@ primitive-outputs: $(FLOW_BUILD)/$(FLOW_TOP).json
 RELEASE_RUNS += primitive-outputs
 
 .PHONY: primitive-outputs
+
+# ----------------------------------------------------------------------------
+# Gray decode in LUT4 cells against its behavioural form
+# ----------------------------------------------------------------------------
+
+GRAY_BUILD  := $(PRIMITIVES_BUILD)/gray
+GRAY_SOURCE := rtl/common/gray_to_binary.sv
+
+# The LUT form is flattened through the LUT4 model of the cell library and
+# proved equal to the behavioural form for every input. A copy with one LUT
+# function changed must fail the same proof.
+define GRAY_PROOF
+	yosys -q -l $(GRAY_BUILD)/$(1).log \
+	    -p "read_slang -D SYNTHESIS -Wno-duplicate-definition $(PRIMITIVES_CELLS)/cells_bb.v $(PRIMITIVES_CELLS)/cells_sim.v $(2) --top gray_to_binary" \
+	    -p "hierarchy -top gray_to_binary; proc; flatten; opt_clean; rename gray_to_binary lut_form" \
+	    -p "read_rtlil $(GRAY_BUILD)/behaviour.il" \
+	    -p "miter -equiv -flatten -make_assert behaviour lut_form miter; hierarchy -top miter" \
+	    -p "sat -verify -prove-asserts miter"
+endef
+
+gray-decode-proof: $(GRAY_SOURCE)
+	@mkdir -p $(GRAY_BUILD)
+	yosys -q -p "read_slang -U SYNTHESIS $(GRAY_SOURCE) --top gray_to_binary" \
+	    -p "proc; opt_clean; rename gray_to_binary behaviour; write_rtlil $(GRAY_BUILD)/behaviour.il"
+	$(call GRAY_PROOF,proof,$(GRAY_SOURCE))
+	sed 's/16.h6996/16'"'"'h6997/' $(GRAY_SOURCE) > $(GRAY_BUILD)/planted.sv
+	! grep -q "16'h6996" $(GRAY_BUILD)/planted.sv
+	! $(call GRAY_PROOF,planted,$(GRAY_BUILD)/planted.sv) > /dev/null 2>&1
+	grep -q "proof did fail" $(GRAY_BUILD)/planted.log
+	@echo "gray-decode-proof: LUT form equal to the behaviour for every input, planted LUT function refused"
+
+CHECKS += gray-decode-proof
+
+.PHONY: gray-decode-proof

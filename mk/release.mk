@@ -18,10 +18,10 @@ NETLIST_CELLS := $(shell yosys-config --datdir)
 NETLIST_PROBES := reset_sample sample_count symbol_count sample_epoch reset_ctl reset_eth \
                   master_request_valid master_request_ready
 
-$(NETLIST_BUILD)/flagtail_top.v: $(FLOW_BUILD)/sources.f $(RTL_PACKAGES) $(RTL_SOURCES)
+$(NETLIST_BUILD)/flagtail_top.v: $(FLOW_BUILD)/sources.f $(RTL_PACKAGES) $(RTL_SOURCES) $(CELLS_BLACKBOX)
 	@mkdir -p $(NETLIST_BUILD)
 	TMPDIR=/tmp yosys -q -l $(NETLIST_BUILD)/synth.log \
-	    -p "read_slang -D SYNTHESIS -D FLAGTAIL_SIM $(NETLIST_CELLS)/ecp5/cells_bb.v -f $(FLOW_BUILD)/sources.f --top flagtail_top" \
+	    -p "read_slang -D SYNTHESIS -D FLAGTAIL_SIM $(NETLIST_CELLS)/ecp5/cells_bb.v $(CELLS_BLACKBOX) -f $(FLOW_BUILD)/sources.f --top flagtail_top" \
 	    -p "setattr -set keep 1 $(addprefix flagtail_top/,$(NETLIST_PROBES))" \
 	    -p "synth_ecp5 -top flagtail_top -nowidelut" \
 	    -p "tee -q -o $(NETLIST_BUILD)/synth_stat.txt stat" \

@@ -11,7 +11,7 @@ set output     $::env(CFR_OOC)
 # installed Yosys and the DP16KD taken out by mk/cells.mk
 set cells [exec yosys-config --datdir]/ecp5/cells_bb.v
 
-yosys read_slang -D SYNTHESIS $cells $::env(CELLS_DP16KD) \
+yosys read_slang -D SYNTHESIS $cells $::env(CELLS_BLACKBOX) \
     -G PULSE_LENGTH=$length -G GENERATORS=$generators --top peak_cancellation \
     rtl/cfr/peak_cancellation.sv rtl/cfr/peak_cancellation_rsqrt.sv rtl/common/multiplier_registered.sv \
     rtl/common/ram_dual_port_registered.sv

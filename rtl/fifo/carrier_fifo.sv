@@ -183,19 +183,15 @@ module carrier_fifo #(
         .out (position_gray_eth)
     );
 
-    // Gray to binary: bit b is the XOR of Gray bits 31 down to b. Written as
-    // a prefix network of five XOR levels, because the per-bit form
-    // synthesizes to a chain of one LUT per bit down the word.
-    logic [31:0] position_prefix [6];
+    logic [31:0] position_decoded;
 
-    always_comb begin
-        position_prefix[0] = position_gray_eth;
-        for (int level = 0; level < 5; level++)
-            position_prefix[level + 1] = position_prefix[level] ^ (position_prefix[level] >> (1 << level));
-    end
+    gray_to_binary position_decode (
+        .gray   (position_gray_eth),
+        .binary (position_decoded)
+    );
 
     always_ff @(posedge clk_eth)
-        position_eth <= position_prefix[5];
+        position_eth <= position_decoded;
 
     cdc_sync request_sync (
         .clk (clk_eth),
