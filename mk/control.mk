@@ -68,6 +68,33 @@ CHECKS += control-test
 
 .PHONY: control-lint control-test
 
+# ----------------------------------------------------------------------------
+# Proofs of the count comparisons made a cycle ahead
+# ----------------------------------------------------------------------------
+
+CONTROL_FORMAL := tests/unit/control/formal
+FORMAL_BUILD   := $(CONTROL_BUILD)/formal
+FORMAL_CHECK   := $(CONTROL_FORMAL)/check.sh
+
+# Each planted fault must give a counterexample, or the proof checks nothing
+control-formal: $(CONTROL_RTL) $(CONTROL_COMMON) rtl/timebase/timebase.sv $(wildcard $(CONTROL_FORMAL)/*)
+	$(FORMAL_CHECK) $(CONTROL_FORMAL)/bank_sample.sby prove pass $(FORMAL_BUILD)/bank_sample
+	$(FORMAL_CHECK) $(CONTROL_FORMAL)/bank_sample.sby cover pass $(FORMAL_BUILD)/bank_sample
+	$(FORMAL_CHECK) $(CONTROL_FORMAL)/bank_sample.sby timebase pass $(FORMAL_BUILD)/bank_sample
+	$(FORMAL_CHECK) $(CONTROL_FORMAL)/event_bridge.sby prove pass $(FORMAL_BUILD)/event_bridge
+	$(FORMAL_CHECK) $(CONTROL_FORMAL)/event_bridge.sby cover pass $(FORMAL_BUILD)/event_bridge
+	$(FORMAL_CHECK) $(CONTROL_FORMAL)/event_bridge.sby timebase pass $(FORMAL_BUILD)/event_bridge
+	$(FORMAL_CHECK) $(CONTROL_FORMAL)/bank_sample.sby prove fail $(FORMAL_BUILD)/planted_held_time \
+	    rtl/control/bank_sample.sv 's/assign difference = sample_count - time_next;/assign difference = sample_count - time_held;/'
+	$(FORMAL_CHECK) $(CONTROL_FORMAL)/event_bridge.sby prove fail $(FORMAL_BUILD)/planted_head_time \
+	    rtl/control/event_bridge.sv 's/assign elapsed        = count_ahead - head_time_next;/assign elapsed        = count_ahead - head_time;/'
+	$(FORMAL_CHECK) $(CONTROL_FORMAL)/event_bridge.sby prove fail $(FORMAL_BUILD)/planted_count_ahead \
+	    rtl/control/event_bridge.sv 's/count_ahead     <= sample_count + 48.d1;/count_ahead     <= sample_count;/'
+
+CHECKS += control-formal
+
+.PHONY: control-formal
+
 # Planted faults in copies of the RTL, each of which the testbench must catch
 control-mutants:
 	tests/unit/control/mutants.sh tests/unit/control/mutants.txt $(CONTROL_BUILD)/mutants $(COMMON_RTL)
