@@ -105,6 +105,14 @@ each transmit path and the observation path, so that the long route to a
 distant unit has a whole cycle. The timing seen by the units is the one
 below.
 
+The count comparison of an examination is made one cycle earlier, in the
+strobe cycle, against the head that the examination will see, and
+registered. The same is done for the swap time in ``bank_sample``, in the
+cycle before each strobe. Both rely on ``sample_strobe`` alternating from
+the first cycle after a reset, and ``make control-formal`` proves by
+induction that each registered result equals the direct comparison in every
+cycle that uses it.
+
 The first sample to use a staged write or a swap applied at count S is the
 sample of count S + 1. The shadow write strobe ``shadow_write`` is high in
 the cycle after the strobe of count S, so a shadow register loaded from it

@@ -20,10 +20,12 @@ module bank_sample_formal (
     // Asserted in the first cycle and, as reset_leaf gives it, at least two
     // cycles long. Later resets may come at any time.
     logic       started = 1'b0;
+    logic       reset_past;
     logic [1:0] reset_length = 2'd0;
 
     always_ff @(posedge clk) begin
         started      <= 1'b1;
+        reset_past   <= reset;
         reset_length <= !reset ? 2'd0 : reset_length == 2'd2 ? 2'd2 : reset_length + 2'd1;
     end
 
@@ -60,10 +62,7 @@ module bank_sample_formal (
     // count (restart_count) and holds it, where the timebase loads zero.
     // Every count is then a possible first count, so the wrap of the count
     // modulo 2^48 lies within a few cycles of a reset.
-    logic reset_past;
-
     always_ff @(posedge clk) begin
-        reset_past <= reset;
         if (reset) begin
             sample_strobe <= 1'b1;
             if (!reset_past)
@@ -113,6 +112,12 @@ module bank_sample_formal (
     always_comb
         if (started && sample_strobe && scheduled)
             reached_direct: assert (unit.reached == !difference[47]);
+
+    // The result also holds in every strobe that does not follow a reset
+    // cycle, which does not depend on the state encoding above
+    always_comb
+        if (started && sample_strobe && !reset_past)
+            reached_any_state: assert (unit.reached == !difference[47]);
 
     // Both outcomes across the wrap of the count must be reachable, or the
     // proof holds vacuously

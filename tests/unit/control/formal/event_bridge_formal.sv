@@ -31,10 +31,12 @@ module event_bridge_formal (
     // Asserted in the first cycle and, as reset_leaf gives it, at least two
     // cycles long. Later resets may come at any time.
     logic       started = 1'b0;
+    logic       reset_past;
     logic [1:0] reset_length = 2'd0;
 
     always_ff @(posedge clk) begin
         started      <= 1'b1;
+        reset_past   <= reset;
         reset_length <= !reset ? 2'd0 : reset_length == 2'd2 ? 2'd2 : reset_length + 2'd1;
     end
 
@@ -71,10 +73,7 @@ module event_bridge_formal (
     // count (restart_count) and holds it, where the timebase loads zero.
     // Every count is then a possible first count, so the wrap of the count
     // modulo 2^48 lies within a few cycles of a reset.
-    logic reset_past;
-
     always_ff @(posedge clk) begin
-        reset_past <= reset;
         if (reset) begin
             sample_strobe <= 1'b1;
             if (!reset_past)
