@@ -95,23 +95,19 @@ timed write whose count has come.
 
 The heads are examined in the cycle before each strobe, in which
 ``sample_count`` already holds the count of that strobe, and the write then
-passes two registers. The comparison itself is made one cycle earlier, in
-the strobe cycle before the examination, from a register holding the count
-plus one and from the head time of the next cycle, and is registered. This
-is exact because ``sample_strobe`` is high every other cycle. ``bank_sample``
-compares its swap time the same way, in the cycle before each strobe. The first is in the event bridge. The second is the
+passes two registers. The first is in the event bridge. The second is the
 shadow register itself, and a copy of it (``shadow_copy``) is placed beside
 each transmit path and the observation path, so that the long route to a
-distant unit has a whole cycle. The timing seen by the units is the one
-below.
+distant unit has a whole cycle.
 
-The count comparison of an examination is made one cycle earlier, in the
-strobe cycle, against the head that the examination will see, and
-registered. The same is done for the swap time in ``bank_sample``, in the
-cycle before each strobe. Both rely on ``sample_strobe`` alternating from
-the first cycle after a reset, and ``make control-formal`` proves by
-induction that each registered result equals the direct comparison in every
-cycle that uses it.
+The comparison itself is made one cycle earlier, in the strobe cycle before
+the examination, from a register holding the count plus one and from the
+head time of the next cycle, and is registered. This is exact because
+``sample_strobe`` is high every other cycle from the first cycle after a
+reset. ``bank_sample`` compares its swap time the same way, in the cycle
+before each strobe. ``make control-formal`` proves by induction that each
+registered result equals the direct comparison in every cycle that uses it.
+The timing seen by the units is the one below.
 
 The first sample to use a staged write or a swap applied at count S is the
 sample of count S + 1. The shadow write strobe ``shadow_write`` is high in
