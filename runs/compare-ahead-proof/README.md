@@ -1,8 +1,8 @@
 # Proofs of the count comparisons made a cycle ahead
 
-`make control-formal` at commit 216b490, SBY v0.68 with Yosys 0.69 (its
+`make control-formal` at commit 2a86f4a, SBY v0.68 with Yosys 0.69 (its
 built-in `read_slang`) and the smtbmc engine on Yices 2.7.0. The target took
-15.9 s in all, every SymbiYosys task 1 s or less.
+10.0 s in all, every SymbiYosys task 1 s or less.
 
 ## Cause
 
@@ -107,8 +107,15 @@ match the RTL.
 
 The proofs cover the equality of the registered and direct comparisons only.
 What the unit does with `due`, the order of the queues and the late mark are
-checked by `make control-test` (119 passed on this RTL, which is unchanged
-from eec0843), not formally. The
-bridge parameters other than the defaults, and `bank_sample` with the pulse
-drain of 3200 cycles, were not run, since neither the comparison nor its
-registers depend on them.
+checked by `make control-test` (119 passed, on RTL unchanged since eec0843),
+not formally. The bridge parameters other than the defaults, and
+`bank_sample` with the pulse drain of 3200 cycles, were not run, since
+neither the comparison nor its registers depend on them.
+
+The harnesses have one clock. `swap_time` and the timed queue word come from
+`clk_ctl`, and in the model both registers that read them (`time_held` and
+`reached`, or `timed_head` and `reached` with `elapsed_nonzero`) take the
+same value at the same edge. On the device this holds only because the value
+is stable whenever it is selected, after the command or the queue pointer
+has crossed. That is the qualification given for the `bank_swap_time` and
+`event_words` crossings, and no proof covers it.
