@@ -91,11 +91,11 @@ event_bridge_cover: 3 cover statements reached
 Each fault is planted by `sed` in a copy of the RTL in the build folder, and
 the target fails unless the proof gives a counterexample from reset.
 
-| Fault                                                                        | Failing assertions                    | Step |
-|------------------------------------------------------------------------------|---------------------------------------|------|
-| `bank_sample` compares with `time_held` instead of `time_next`               | `reached_direct`, `reached_any_state` | 4    |
-| `event_bridge` compares with `head_time` instead of `head_time_next`         | `reached_direct`                      | 7    |
-| `event_bridge` registers `sample_count` without the step into `count_ahead`  | `reached_direct`                      | 7    |
+| Fault                                                                        | Failing assertions                    | Counterexample step |
+|------------------------------------------------------------------------------|---------------------------------------|---------------------|
+| `bank_sample` compares with `time_held` instead of `time_next`               | `reached_direct`, `reached_any_state` | 4                   |
+| `event_bridge` compares with `head_time` instead of `head_time_next`         | `reached_direct`                      | 7                   |
+| `event_bridge` registers `sample_count` without the step into `count_ahead`  | `reached_direct`                      | 7                   |
 
 The check itself was seen to fail on three bad inputs: with `sby` removed
 from `PATH` (`FAIL nosby_prove: sby is not installed`), with the induction
