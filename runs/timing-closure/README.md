@@ -13,6 +13,7 @@ relaxed target.
 | 3 | c95c8df | as 2, with registered multipliers and block RAM outputs in the DSP units and the baseband delay lines in LUT RAM | every seed routed, `clk_sample` and `clk_eth` missed |
 | 4 | a7ddffb | as 3, with the observation read answer and request registered once more and a timebase copy for the control unit | every seed routed, `clk_sample` 69.2 to 72.1 MHz, `clk_eth` missed on the Gray decode |
 | 5 | 62dc736 | as 4, with the carrier register strobes decoded a cycle ahead | every seed routed, `clk_sample` 64.4 to 71.4 MHz, `clk_eth` 112.1 to 123.6 MHz |
+| 6 | eec0843 | as 5, with the correlator read pipelined, the count comparisons made a cycle ahead, one carry chain in the peak-cancellation products and a prefix Gray decode | `clk_sample` met on every seed (82.3 to 86.2 MHz), `clk_eth` 108.7 to 116.6 MHz on the Gray decode |
 
 ## Attempt 2
 
@@ -161,6 +162,70 @@ seed 4  -1.51 ns  observation.capture.sums (DOB) -> observation.capture.shadow_r
 seed 3  -1.10 ns  control_timing.sample_count -> control_unit.path[0].kind[0] (swap time compare)
 seed 4  -0.94 ns  gen_path[1].chain.cancellation -> gen_path[1].chain.cancellation
 ```
+
+## Changes for attempt 6
+
+- The capture block registers a read request before it addresses the
+  buffers, and the correlator registers the row and lane of a sum before the
+  accumulator address and answers from the registered accumulator word. The
+  capture block answers in four cycles and the read bridge waits eight.
+- The swap time of each bank and the head time of the event queue are
+  compared with the count in the strobe cycle before they are used, and the
+  result is registered. The strobe alternates, so this is exact; the
+  comparisons are proved equal to the direct ones by k-induction
+  (`runs/compare-ahead-proof`).
+- Each peak-cancellation product is kept as bits 36 to 16 and its rounding
+  bit, which is added in the cancellation sum, leaving one carry chain after
+  the multiplier blocks. The unit testbench is bit-exact as before.
+- The Gray decode of the carrier FIFO read position is written as a prefix
+  network of five XOR levels, and the FIFO register crossing has its own
+  reset copy.
+
+## Attempt 6
+
+Synthesis gave 22,503 LUT4, 6,084 CCU2C, 32,280 flip-flops, 704
+TRELLIS_DPR16X4, 132 DP16KD and 92 MULT18X18D; the placed design used
+41,074 TRELLIS_COMB. router2 converged on every seed after 50 to 86
+iterations, in 4.5 to 6.3 minutes. The routed figures in MHz, hold met on
+every clock of every seed:
+
+| Seed | clk_sample (80) | clk_eth (125) | clk_ctl (50) | clk_adc (80) | clk_eth_rx (125) |
+|---|---|---|---|---|---|
+| 1 | 82.30 met | 112.98 FAILED | 61.77 met | 194.86 met | 177.68 met |
+| 2 | 85.46 met | 108.72 FAILED | 56.55 met | 191.09 met | 159.49 met |
+| 3 | 86.22 met | 116.59 FAILED | 59.57 met | 140.88 met | 174.46 met |
+| 4 | 85.31 met | 115.93 FAILED | 61.46 met | 152.11 met | 178.13 met |
+
+`clk_sample` met 80 MHz on every seed for the first time. Its worst path
+(seed 1, slack 0.35 ns) is now the registered comparison of the event
+bridge itself, from the queue head valid bit through the pop decision, the
+head time select and the 48-bit subtraction to `elapsed_nonzero`. Seeds 2
+to 4 have no `clk_sample` endpoint within 0.7 ns of its limit.
+
+Every failing `clk_eth` endpoint is still the Gray decode (seed 2, 1.20 ns
+short). The prefix network did not survive synthesis: in the full design
+abc9 maps every cone against the delay of the longest path of the whole
+netlist, and it rebuilt the decode as a chain of 11 LUTs, where the same
+code alone maps to 4 levels.
+
+```
+  0.46  ethernet.fifo.position_sync.second_stage_TRELLIS_FF_Q_30/Q
+  1.43  ethernet.fifo.position_prefix_LUT4_Z_26/F
+  2.36  ethernet.fifo.position_prefix_LUT4_Z_25/F
+  ...   eleven LUTs in series
+  8.85  ethernet.fifo.position_eth_TRELLIS_FF_Q_3/DI
+```
+
+The next `clk_eth` paths have 0.28 ns (seed 2, MAC address register after
+its crossing) and 0.44 ns (seed 1, FIFO register crossing reset) to spare.
+
+## Changes for attempt 7
+
+- The Gray decode is made of LUT4 cells in three levels (XOR of 4, of 16,
+  then of 32 bits) behind a black box of the LUT4 ports, so synthesis keeps
+  them. `make gray-decode-proof` proves the LUT form equal to the
+  behavioural decode for every input, and refuses a copy with one LUT
+  function changed.
 
 ## What limits the design now
 
