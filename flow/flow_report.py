@@ -165,7 +165,22 @@ def pnr(build, diagnosis=False):
         fail("timing not met: " + ", ".join(failures))
 
 
+def seed_closed(folder):
+    """A seed closes when nextpnr met every clock, the summary shows no
+    missed clock or crossing, and the hold check of its SDF passed."""
+    try:
+        status = (folder / "nextpnr_status").read_text().strip()
+        summary = (folder / "pnr_summary.txt").read_text()
+        hold = (folder / "hold_summary.txt").read_text()
+    except OSError:
+        return False
+    return (status == "0" and not summary.startswith("DIAGNOSIS") and "FAILED" not in summary
+            and "EXCEEDS" not in summary and hold.strip() != "" and "FAILED" not in hold)
+
+
 def seeds(build, seed_list):
+    """One line per seed; the first seed is the committed one. Closure needs
+    the committed seed and at least one other."""
     lines = []
     for seed in seed_list:
         summary = build / f"seed{seed}" / "pnr_summary.txt"
@@ -176,8 +191,16 @@ def seeds(build, seed_list):
         clocks = [line for line in text.splitlines() if line.endswith(("met", "FAILED"))]
         marker = "DIAGNOSIS, " if text.startswith("DIAGNOSIS") else ""
         lines.append(f"seed {seed}: {marker}" + "; ".join(" ".join(line.split()[:3:2] + line.split()[3:]) for line in clocks))
+    committed, others = seed_list[0], seed_list[1:]
+    closed_others = [seed for seed in others if seed_closed(build / f"seed{seed}")]
+    committed_closed = seed_closed(build / f"seed{committed}")
+    lines.append(f"closure: committed seed {committed} {'closed' if committed_closed else 'NOT closed'}, "
+                 f"{len(closed_others)} of {len(others)} other seeds closed"
+                 + (f" ({', '.join(closed_others)})" if closed_others else ""))
     (build / "seeds_summary.txt").write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
+    if not committed_closed or not closed_others:
+        fail("closure bar not met: the committed seed and at least one other must close")
 
 
 def main():

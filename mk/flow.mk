@@ -72,20 +72,28 @@ pnr: $(FLOW_BUILD)/$(FLOW_TOP).json
 	$(call run_pnr,$(PNR_SEED))
 
 # The committed seed and three others side by side, one core each
+# Every seed is run and reported; the result is the closure bar, the
+# committed seed and at least one other closed
 pnr-seeds: $(FLOW_BUILD)/$(FLOW_TOP).json
 	$(MAKE) -k -j4 $(addprefix pnr-seed-,$(PNR_SEEDS)); \
-	status=$$?; python3 flow/flow_report.py seeds $(FLOW_BUILD) $(PNR_SEEDS); exit $$status
+	python3 flow/flow_report.py seeds $(FLOW_BUILD) $(PNR_SEED) $(filter-out $(PNR_SEED),$(PNR_SEEDS))
 
 pnr-seed-%:
 	$(call run_pnr,$*)
 
 # Both use the run of the committed seed, which must have been made first
 bitstream:
+	test "$$(cat $(FLOW_BUILD)/seed$(PNR_SEED)/nextpnr_status)" = 0
 	ecppack --compress $(FLOW_BUILD)/seed$(PNR_SEED)/flagtail.config $(FLOW_BUILD)/flagtail.bit
 	@ls -l $(FLOW_BUILD)/flagtail.bit
 
 placement:
 	python3 flow/placement.py $(FLOW_BUILD)/seed$(PNR_SEED)/routed.json $(FLOW_BUILD)/placement.png
+
+# In a release run they wait for the seeds, and are not made below the bar
+ifneq ($(filter release,$(MAKECMDGOALS)),)
+bitstream placement crossings-routed: | pnr-seeds
+endif
 
 # ----------------------------------------------------------------------------
 # Flow checkers on bad input
@@ -101,7 +109,20 @@ flow-selftest:
 	rm -rf $(FLOW_BUILD)/selftest_met && cp -r tests/cases/pnr_timing_met $(FLOW_BUILD)/selftest_met
 	python3 flow/flow_report.py pnr $(FLOW_BUILD)/selftest_met
 	! python3 flow/flow_report.py pnr $(FLOW_BUILD)/selftest_met diagnosis
-	@echo "flow-selftest: hold violation, missed clock, missing report and diagnosis run all refused"
+	rm -rf $(FLOW_BUILD)/selftest_seeds && mkdir -p $(FLOW_BUILD)/selftest_seeds
+	for seed in 1 2 3; do \
+	    cp -r tests/cases/pnr_timing_met $(FLOW_BUILD)/selftest_seeds/seed$$seed && \
+	    python3 flow/flow_report.py pnr $(FLOW_BUILD)/selftest_seeds/seed$$seed > /dev/null && \
+	    echo 0 > $(FLOW_BUILD)/selftest_seeds/seed$$seed/nextpnr_status && \
+	    echo "clk_sample 1 checks worst hold slack 0.100 ns at x met" \
+	        > $(FLOW_BUILD)/selftest_seeds/seed$$seed/hold_summary.txt || exit 1; \
+	done
+	python3 flow/flow_report.py seeds $(FLOW_BUILD)/selftest_seeds 1 2 3
+	echo "clk_sample 1 checks worst hold slack -0.100 ns at x FAILED" > $(FLOW_BUILD)/selftest_seeds/seed2/hold_summary.txt
+	echo 1 > $(FLOW_BUILD)/selftest_seeds/seed3/nextpnr_status
+	! python3 flow/flow_report.py seeds $(FLOW_BUILD)/selftest_seeds 1 2 3
+	python3 flow/flow_report.py seeds $(FLOW_BUILD)/selftest_seeds 2 1 3 | grep -q "committed seed 2 NOT closed"
+	@echo "flow-selftest: hold violation, missed clock, missing report, diagnosis run and a seed set below the closure bar all refused"
 
 CHECKS       += flow-selftest synth pack
 RELEASE_RUNS += pnr-seeds bitstream placement
