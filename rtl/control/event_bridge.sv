@@ -264,7 +264,9 @@ module event_bridge #(
     logic [ASAP_WIDTH-1:0]  asap_head;
     logic [47:0]            head_time;
     logic [ASAP_WIDTH-1:0]  timed_fields;
+    /* verilator lint_off UNUSEDSIGNAL */
     logic [47:0]            elapsed;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic                   timed_due;
     logic                   asap_due;
     logic                   due;
@@ -301,7 +303,7 @@ module event_bridge #(
     always_ff @(posedge clk_sample) begin
         count_ahead     <= sample_count + 48'd1;
         reached         <= !elapsed[47];
-        elapsed_nonzero <= elapsed != '0;
+        elapsed_nonzero <= count_ahead != head_time_next;
     end
 
     assign examine   = !sample_strobe;

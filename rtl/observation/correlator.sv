@@ -367,13 +367,13 @@ module correlator #(
         basis_sum_q <= 38'(product[1]) + (power_high_delayed ? 38'(front_u_q) <<< 17 : 38'sd0) + 38'sd32768;
     end
 
+    // Out of range exactly when bits 21:17 are not all equal, which avoids
+    // two comparators in front of the operand RAM
     function automatic logic signed [17:0] basis_part(input logic signed [37:0] sum);
         logic signed [21:0] rounded;
         rounded = 22'(sum >>> 16);
-        if (rounded > 22'sd131071)
-            return 18'sd131071;
-        if (rounded < -22'sd131072)
-            return -18'sd131072;
+        if (rounded[21:17] != {5{rounded[21]}})
+            return rounded[21] ? -18'sd131072 : 18'sd131071;
         return rounded[17:0];
     endfunction
 
