@@ -469,9 +469,23 @@ module correlator #(
         end
     end
 
+    // The write is registered before the RAM, whose write ports are spread
+    // over many slices. A slot written in the last cycle of a period is then
+    // written in the first cycle of the next, and the lanes first read it in
+    // the third.
+    logic                    write_held;
+    logic [OPERAND_BITS-1:0] write_address;
+    logic [35:0]             write_data;
+
     always_ff @(posedge clk) begin
-        if (operand_write)
-            operands[OPERAND_BITS'(slot_base(front_slot) + 6'(operand_order))] <= operand_data;
+        write_held    <= operand_write && !reset;
+        write_address <= OPERAND_BITS'(slot_base(front_slot) + 6'(operand_order));
+        write_data    <= operand_data;
+    end
+
+    always_ff @(posedge clk) begin
+        if (write_held)
+            operands[write_address] <= write_data;
     end
 
     // ========================================================================
