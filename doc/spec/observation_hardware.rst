@@ -178,7 +178,9 @@ beside the multiplier. The same two multipliers form the error and
 reference energies. The basis values and the error are written into an
 operand RAM of six entries per slot, in LUT RAM with six read ports. The
 lanes read up to four slots while the front end writes the next one or two
-samples. There are five slots at three taps and six at four, because the
+samples. Each write is registered once before the RAM, so the last entry of
+a slot is written in the first cycle of the next period, and the lanes
+first read that slot in its third cycle. There are five slots at three taps and six at four, because the
 second basis of a four-tap period would otherwise overwrite the oldest tap
 of the sample in the lanes.
 

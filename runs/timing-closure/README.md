@@ -14,6 +14,7 @@ relaxed target.
 | 4 | a7ddffb | as 3, with the observation read answer and request registered once more and a timebase copy for the control unit | every seed routed, `clk_sample` 69.2 to 72.1 MHz, `clk_eth` missed on the Gray decode |
 | 5 | 62dc736 | as 4, with the carrier register strobes decoded a cycle ahead | every seed routed, `clk_sample` 64.4 to 71.4 MHz, `clk_eth` 112.1 to 123.6 MHz |
 | 6 | eec0843 | as 5, with the correlator read pipelined, the count comparisons made a cycle ahead, one carry chain in the peak-cancellation products and a prefix Gray decode | `clk_sample` met on every seed (82.3 to 86.2 MHz), `clk_eth` 108.7 to 116.6 MHz on the Gray decode |
+| 7 | 8f6a90b | as 6, with the Gray decode in LUT4 cells | `clk_eth` met on every seed (133.6 to 142.7 MHz); seed 1 met every clock and hold, seeds 2 to 4 missed `clk_sample` (73.0 to 77.2 MHz) |
 
 ## Attempt 2
 
@@ -226,6 +227,50 @@ its crossing) and 0.44 ns (seed 1, FIFO register crossing reset) to spare.
   them. `make gray-decode-proof` proves the LUT form equal to the
   behavioural decode for every input, and refuses a copy with one LUT
   function changed.
+
+## Attempt 7
+
+The LUT4 decode took 96 LUT4 cells, and synthesis gave 22,621 LUT4 and
+6,124 CCU2C; the placed design used 41,288 TRELLIS_COMB. router2 converged
+on every seed after 72 to 99 iterations, in 6 to 7.3 minutes. The routed
+figures in MHz:
+
+| Seed | clk_sample (80) | clk_eth (125) | clk_ctl (50) | clk_adc (80) | clk_eth_rx (125) | Hold |
+|---|---|---|---|---|---|---|
+| 1 | 81.26 met | 140.08 met | 56.81 met | 176.52 met | 158.48 met | met, worst 0.394 ns |
+| 2 | 74.95 FAILED | 142.65 met | 51.61 met | 199.28 met | 160.59 met | not run |
+| 3 | 77.23 FAILED | 133.94 met | 57.76 met | 202.35 met | 163.03 met | not run |
+| 4 | 73.00 FAILED | 133.56 met | 53.93 met | 221.48 met | 185.60 met | not run |
+
+Seed 1 was the first routing of the complete design to meet every clock
+and hold. The flow runs the hold check only after a seed meets setup, so
+seeds 2 to 4 have no hold summary. The other seeds missed `clk_sample` in
+two places of which seed 1 of attempt 6 had already shown the first:
+
+```
+seed 4  -1.20 ns  control_unit.bridge.timed_queue -> control_unit.bridge.elapsed_nonzero
+seed 2  -0.84 ns  observation.capture.sums.basis_sum_q -> operands (LUT RAM write data)
+seed 4  -0.83 ns  observation.capture.sums.at_later -> operands (LUT RAM write address)
+```
+
+The first runs from the queue pointers through the pop decision, the head
+time select and the 48-bit subtraction, and then a 48-input reduction for
+the nonzero test. The second and third end at the write ports of the
+correlator operand RAM, 27 LUT RAM slices that the placer spreads out: the
+basis part passes two comparators of its saturation before the RAM, and the
+write address reached its slices after 8.4 ns of routing on seed 4.
+
+## Changes for attempt 8
+
+- The nonzero test of the event bridge compares the count and the head time
+  for equality beside the subtraction, not after it.
+- The correlator saturates a basis part by testing bits 21 to 17 for
+  equality instead of two comparators.
+- The write of the correlator operand RAM (enable, address and data) is
+  registered before the RAM. The last entry of a slot is then written in the
+  first cycle of the next period, and the lanes first read it in the third.
+  The correlator testbenches at three and four taps are bit-exact with the
+  model as before.
 
 ## What limits the design now
 
