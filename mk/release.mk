@@ -35,7 +35,7 @@ netlist-synth: $(NETLIST_BUILD)/flagtail_top.v
 # The yosys library models LUTs, flip-flops, carries and LUT RAM. Block RAMs,
 # multipliers and I/O registers come from the models written here, read
 # first because the library also declares an empty DP16KD.
-NETLIST_MODELS := tests/unit/dpd/dp16kd_sim.sv tests/unit/dpd/mult18x18d_sim.sv tests/top/netlist/io_cells.sv
+NETLIST_MODELS := tests/unit/dpd/dp16kd_sim.sv tests/unit/common/mult18x18d_model.sv tests/top/netlist/io_cells.sv
 
 $(NETLIST_BUILD)/tb/tb_top: $(NETLIST_BUILD)/flagtail_top.v $(NETLIST_MODELS) $(TB_SOURCES) $(TB_HEADERS) tb-model
 	@mkdir -p $(dir $@)
