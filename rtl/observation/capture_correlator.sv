@@ -281,7 +281,7 @@ module capture_correlator #(
     // A read is answered four cycles after its strobe. Cycle 1 holds the
     // registered request, which addresses the buffers, while the correlator
     // registers the sum row; cycle 2 the buffer outputs and the decode;
-    // cycle 3 the selected buffer word and the registered accumulator word;
+    // cycle 3 the registered buffer outputs and accumulator word;
     // the answer register is loaded at the end of cycle 3 and held until the
     // next read. Whether the correlator runs is taken in cycle 1, when it
     // decides which address the read ports see.
@@ -341,16 +341,13 @@ module capture_correlator #(
         end
     end
 
+    // The buffer outputs are registered as they leave the block RAMs, which
+    // have no output register, and the window and word are selected after
+    logic [35:0] held_u;
+    logic [31:0] held_x;
+    logic [35:0] held_y;
     logic [35:0] window_sample;
     logic [31:0] buffer_answer;
-
-    always_comb begin
-        case (read_window)
-            2'd0:    window_sample = read_u;
-            2'd1:    window_sample = {{2{read_x[31]}}, read_x[31:16], {2{read_x[15]}}, read_x[15:0]};
-            default: window_sample = read_y;
-        endcase
-    end
 
     always_ff @(posedge clk_sample) begin
         if (read_stage[1]) begin
@@ -358,11 +355,22 @@ module capture_correlator #(
             register_value[1] <= register_value[0];
             read_word[1]      <= read_word[0];
             read_busy[1]      <= read_busy[0];
-            if (read_word[0][0])
-                buffer_answer <= 32'(signed'(window_sample[17:0]));
-            else
-                buffer_answer <= 32'(signed'(window_sample[35:18]));
+            held_u            <= read_u;
+            held_x            <= read_x;
+            held_y            <= read_y;
         end
+    end
+
+    always_comb begin
+        case (read_window)
+            2'd0:    window_sample = held_u;
+            2'd1:    window_sample = {{2{held_x[31]}}, held_x[31:16], {2{held_x[15]}}, held_x[15:0]};
+            default: window_sample = held_y;
+        endcase
+        if (read_word[1][0])
+            buffer_answer = 32'(signed'(window_sample[17:0]));
+        else
+            buffer_answer = 32'(signed'(window_sample[35:18]));
     end
 
     logic [31:0] read_answer;
