@@ -76,3 +76,14 @@ module DELAYG #(
     assign Z = A;
 
 endmodule
+
+// Tri-state buffer that synthesis leaves on the MDIO data pin
+module \$_TBUF_ (
+    input  logic A,
+    input  logic E,
+    output logic Y
+);
+
+    assign Y = E ? A : 1'bz;
+
+endmodule
