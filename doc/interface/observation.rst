@@ -137,7 +137,7 @@ Port                         Width   Meaning
 ``shadow_kind``,                     timebase"
 ``shadow_address``,
 ``shadow_data``
-``shadow_read``,             \-      reads of ``0x03xxxx`` and ``0x04xxxx``, data one cycle
-``shadow_read_address``,             after the strobe, zero for other blocks
+``shadow_read``,             \-      reads of ``0x03xxxx`` and ``0x04xxxx``, data four
+``shadow_read_address``,             cycles after the strobe and held, zero for other blocks
 ``shadow_read_data``
 ===========================  ======  ======================================================
