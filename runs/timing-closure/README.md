@@ -15,6 +15,7 @@ relaxed target.
 | 5 | 62dc736 | as 4, with the carrier register strobes decoded a cycle ahead | every seed routed, `clk_sample` 64.4 to 71.4 MHz, `clk_eth` 112.1 to 123.6 MHz |
 | 6 | eec0843 | as 5, with the correlator read pipelined, the count comparisons made a cycle ahead, one carry chain in the peak-cancellation products and a prefix Gray decode | `clk_sample` met on every seed (82.3 to 86.2 MHz), `clk_eth` 108.7 to 116.6 MHz on the Gray decode |
 | 7 | 8f6a90b | as 6, with the Gray decode in LUT4 cells | `clk_eth` met on every seed (133.6 to 142.7 MHz); seed 1 met every clock and hold, seeds 2 to 4 missed `clk_sample` (73.0 to 77.2 MHz) |
+| 8 | 3ad3b9b | as 7, with the bridge nonzero test by equality, the basis saturation by a bit test and the operand RAM write registered | seeds 2 and 4 met every clock and hold (`clk_sample` 81.9 and 81.8 MHz); seed 1 missed `clk_sample` (77.6 MHz), seed 3 `clk_sample` and `clk_eth` |
 
 ## Attempt 2
 
@@ -271,6 +272,51 @@ write address reached its slices after 8.4 ns of routing on seed 4.
   first cycle of the next period, and the lanes first read it in the third.
   The correlator testbenches at three and four taps are bit-exact with the
   model as before.
+
+## Attempt 8
+
+Synthesis gave 22,640 LUT4, 6,085 CCU2C and 32,322 flip-flops; the placed
+design used 41,209 TRELLIS_COMB. router2 converged on every seed after 77
+to 132 iterations. Placement took longer than before because the machine
+was shared with other runs. The routed figures in MHz:
+
+| Seed | clk_sample (80) | clk_eth (125) | clk_ctl (50) | clk_adc (80) | clk_eth_rx (125) | Hold |
+|---|---|---|---|---|---|---|
+| 1 | 77.57 FAILED | 133.80 met | 62.43 met | 165.29 met | 174.28 met | not run |
+| 2 | 81.93 met | 137.34 met | 58.47 met | 234.58 met | 166.58 met | met, worst 0.394 ns |
+| 3 | 78.98 FAILED | 103.80 FAILED | 59.81 met | 214.55 met | 177.24 met | not run |
+| 4 | 81.83 met | 138.81 met | 61.68 met | 199.60 met | 180.67 met | met, worst 0.394 ns |
+
+Two seeds of four met every clock and hold. The misses:
+
+```
+seed 3  -1.63 ns  ethernet.mac_crossing.to_control.acknowledge_sync -> ethernet.mac_crossing.to_control.hold (CE)
+seed 1  -0.39 ns  control_timing.reset -> control_unit.bridge.elapsed_nonzero
+seed 3  -0.16 ns  gen_path[0].chain.baseband -> gen_path[0].chain.baseband
+```
+
+Synthesis built the 48-bit equality as a carry chain as well, so the nonzero
+test gained little, and the pop decision of the queue head (queue pointers,
+reset views and the flush) still came before the subtraction. The `clk_eth`
+miss of seed 3 is a route of 6.1 ns from the answer decode of the MAC
+register crossing to the clock enables of its 40 held answer bits, which no
+other seed of attempts 6 to 8 showed.
+
+The release run started on 20e6ebb (the design of attempt 7) found the
+capture block below its out-of-context target: 94.1 to 98.5 MHz against
+107 MHz on six runs, on the path from the buffer block RAM outputs through
+the window and word select of a read.
+
+## Changes for attempts 9 and 10
+
+- Attempt 9 (2060726): the capture buffer outputs are registered before
+  the window and word select of a read, with the same four-cycle answer.
+  The correlator at four taps then reached 118.6 MHz out of context
+  (seed 1).
+- Attempt 10 (e4654b1): as 9, and the event bridge compares the count with
+  the held head and with the queue word side by side, the pop decision
+  selecting between the two results. The comparison proofs pass on this
+  form (`runs/compare-ahead-proof`).
 
 ## What limits the design now
 
