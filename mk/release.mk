@@ -14,7 +14,10 @@ NETLIST_CELLS := $(shell yosys-config --datdir)
 # bench probes kept, so that the bench drives it as it drives the RTL.
 # Yosys turns an undriven mdio_data into an input; it is made an inout
 # again, driven high-impedance, so that Verilator gives it the enable
-# signals that the bench drives. A driven mdio_data is left as it is.
+# signals that the bench drives. A driven mdio_data is left as it is. The
+# block RAM pin-routing parameters that leave a pin as it is are dropped, as
+# in the predistorter netlist, because the block RAM model does not take
+# them.
 NETLIST_PROBES := reset_sample sample_count symbol_count sample_epoch reset_ctl reset_eth \
                   master_request_valid master_request_ready
 
@@ -28,6 +31,7 @@ $(NETLIST_BUILD)/flagtail_top.v: $(FLOW_BUILD)/sources.f $(RTL_PACKAGES) $(RTL_S
 	    -p "write_verilog -noattr $@.partial"
 	sed -i 's/^  input mdio_data;$$/  inout mdio_data;\n  assign mdio_data = 1'"'"'bz;/' $@.partial
 	grep -q "^  inout mdio_data;$$" $@.partial
+	sed -i -E '/^ *\.([A-Z]+[AB][0-9]*)MUX\("\1"\),?$$/d; /^ *\.INIT_DATA\("STATIC"\),?$$/d' $@.partial
 	mv $@.partial $@
 
 netlist-synth: $(NETLIST_BUILD)/flagtail_top.v
