@@ -290,26 +290,20 @@ module event_bridge #(
     // strobe cycle, in which the count is one less than at the examination.
     // The comparison is made in that strobe cycle, from count_ahead (the
     // count plus one, registered) and the head time of the next cycle, and
-    // registered, so the examination starts from flip-flops. The held head
-    // and the queue word are compared side by side and the pop decision
-    // only selects between the results, because it comes late.
+    // registered, so the examination starts from flip-flops.
     logic        examine;
     logic [47:0] count_ahead;
-    logic [47:0] queue_time;
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [47:0] elapsed_queue;
-    /* verilator lint_on UNUSEDSIGNAL */
+    logic [47:0] head_time_next;
     logic        reached;
     logic        elapsed_nonzero;
 
-    assign queue_time    = timed_word[TIMED_WIDTH-1 -: 48];
-    assign elapsed       = count_ahead - head_time;
-    assign elapsed_queue = count_ahead - queue_time;
+    assign head_time_next = timed_pop ? timed_word[TIMED_WIDTH-1 -: 48] : head_time;
+    assign elapsed        = count_ahead - head_time_next;
 
     always_ff @(posedge clk_sample) begin
         count_ahead     <= sample_count + 48'd1;
-        reached         <= timed_pop ? !elapsed_queue[47] : !elapsed[47];
-        elapsed_nonzero <= timed_pop ? count_ahead != queue_time : count_ahead != head_time;
+        reached         <= !elapsed[47];
+        elapsed_nonzero <= count_ahead != head_time_next;
     end
 
     assign examine   = !sample_strobe;
