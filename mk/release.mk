@@ -65,6 +65,7 @@ RELEASE_RUNS += netlist-smoke
 
 CROSSING_BUILD  := $(BUILD)/crossings
 CROSSING_LIST   := flow/crossings.tsv
+CROSSING_ROUTED := doc/interface/crossings_routed.txt
 CROSSING_SAMPLE := tests/cases/crossings/crossing_sample
 CROSSING_COMMON := rtl/common/cdc_sync.sv rtl/common/cdc_pulse.sv rtl/common/cdc_fifo.sv rtl/common/reset_sync.sv \
                    rtl/common/multiplier_registered.sv
@@ -75,7 +76,8 @@ CROSSING_READ   := read_slang -D SYNTHESIS $(NETLIST_CELLS)/ecp5/cells_bb.v
 crossings: $(FLOW_BUILD)/$(FLOW_TOP).json
 	@mkdir -p $(CROSSING_BUILD)
 	python3 flow/crossings.py scan $< --list $(CROSSING_LIST)
-	python3 flow/crossings.py table $(CROSSING_BUILD)/crossings_table.rst --list $(CROSSING_LIST)
+	python3 flow/crossings.py table $(CROSSING_BUILD)/crossings_table.rst --list $(CROSSING_LIST) \
+	    --delays $(CROSSING_ROUTED)
 	diff -u doc/interface/crossings_table.rst $(CROSSING_BUILD)/crossings_table.rst
 	@echo "Planted fault: the coupler switch crossing left out of the list must show as unlisted"
 	grep -v "^crossing	coupler_switch	" $(CROSSING_LIST) > $(CROSSING_BUILD)/planted.tsv
@@ -84,8 +86,11 @@ crossings: $(FLOW_BUILD)/$(FLOW_TOP).json
 	    $(CROSSING_BUILD)/planted.log
 
 # Worst routed delay of each crossing on the committed seed, after make pnr
+# The committed delays are those of the committed seed, copied from its
+# crossings.txt when the design changes
 crossings-routed:
 	python3 flow/crossings.py routed $(FLOW_BUILD)/seed$(PNR_SEED) --list $(CROSSING_LIST)
+	diff -u $(CROSSING_ROUTED) $(FLOW_BUILD)/seed$(PNR_SEED)/crossings.txt
 
 # The checker on a small design routed out of context and on its pins,
 # then on a planted raw crossing, a listed crossing that is not there, a

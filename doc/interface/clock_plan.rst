@@ -118,8 +118,12 @@ the routed delay from the launching register to the sampling register,
 which bounds the skew of a Gray pointer and the age of a qualified word to
 one cycle. ``make crossings-routed`` reads the routed netlist and SDF of the
 committed seed and gives the worst routed delay of each row. It fails if a
-row has no register in the routed netlist or exceeds its bound. The Routed
-column is filled from that run with ``flow/crossings.py table --delays``. No
-seed of the full design has been routed yet, so the column is empty.
+row has no register in the routed netlist or exceeds its bound, or if its
+delays differ from the committed copy in ``doc/interface/crossings_routed.txt``,
+from which the Routed column below is generated. The figures are those of
+the committed seed 1 of the closing run (``runs/timing-closure``, attempt 9).
+The largest is 9.55 ns, for the event log records into ``clk_ctl``, against
+12.50 ns. Each delay is measured to the pin of the sampling register and
+includes no setup time.
 
 .. include:: crossings_table.rst
