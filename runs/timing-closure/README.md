@@ -16,6 +16,8 @@ relaxed target.
 | 6 | eec0843 | as 5, with the correlator read pipelined, the count comparisons made a cycle ahead, one carry chain in the peak-cancellation products and a prefix Gray decode | `clk_sample` met on every seed (82.3 to 86.2 MHz), `clk_eth` 108.7 to 116.6 MHz on the Gray decode |
 | 7 | 8f6a90b | as 6, with the Gray decode in LUT4 cells | `clk_eth` met on every seed (133.6 to 142.7 MHz); seed 1 met every clock and hold, seeds 2 to 4 missed `clk_sample` (73.0 to 77.2 MHz) |
 | 8 | 3ad3b9b | as 7, with the bridge nonzero test by equality, the basis saturation by a bit test and the operand RAM write registered | seeds 2 and 4 met every clock and hold (`clk_sample` 81.9 and 81.8 MHz); seed 1 missed `clk_sample` (77.6 MHz), seed 3 `clk_sample` and `clk_eth` |
+| 9 | 2060726 | as 8, with the capture buffer outputs registered before the read select | every clock and hold met on all four seeds, `clk_sample` 85.1 to 91.7 MHz, `clk_eth` 131.5 to 141.7 MHz |
+| 10 | e4654b1 | as 9, with the event bridge comparisons side by side | stopped during placement when attempt 9 closed, not adopted |
 
 ## Attempt 2
 
@@ -318,28 +320,69 @@ the window and word select of a read.
   selecting between the two results. The comparison proofs pass on this
   form (`runs/compare-ahead-proof`).
 
-## What limits the design now
+## Attempt 9, the closing run
 
-After five attempts the best seed reaches 72.5 MHz for `clk_sample`
-(attempt 3, seed 1) and 123.6 MHz for `clk_eth` (attempt 5, seed 4). What
-remains is in a few places, each needing a change of a unit:
+Synthesis gave 22,622 LUT4, 6,095 CCU2C, 32,408 flip-flops, 704
+TRELLIS_DPR16X4, 132 DP16KD and 92 MULT18X18D. The placed design used
+41,211 of 83,640 TRELLIS_COMB, 32,408 TRELLIS_FF, 704 TRELLIS_RAMW, 132 of
+208 DP16KD and 92 of 156 MULT18X18D. router2 converged on every seed after 52
+to 73 iterations, in 4.9 to 5.7 minutes. The routed figures in MHz:
 
-- The read path of the correlator accumulators, from the read address copy
-  into the block RAM address and from its 5.05 ns clock-to-output through
-  the lane word select: an output register on those block RAMs, with the
-  correlator's own read one cycle earlier, or the sums read through a
-  separate registered port.
-- The swap time compare of the bank registers against the 48-bit sample
-  count: the same early examination as the event bridge.
-- The generator allocation control of peak cancellation and the Gray decode
-  of the carrier FIFO read position (`clk_eth`).
+| Seed | clk_sample (80) | clk_eth (125) | clk_ctl (50) | clk_adc (80) | clk_eth_rx (125) | Hold |
+|---|---|---|---|---|---|---|
+| 1 (committed) | 85.14 met | 136.63 met | 58.76 met | 205.17 met | 158.40 met | met, worst 0.394 ns |
+| 2 | 88.46 met | 141.66 met | 58.59 met | 187.23 met | 167.93 met | met, worst 0.394 ns |
+| 3 | 86.08 met | 131.53 met | 60.43 met | 207.90 met | 167.67 met | met, worst 0.394 ns |
+| 4 | 91.73 met | 139.92 met | 63.04 met | 217.96 met | 157.88 met | met, worst 0.394 ns |
+
+`make pnr-seeds` ends with
+
+```
+closure: committed seed 1 closed, 3 of 3 other seeds closed (2, 3, 4)
+```
+
+`clk_dac` is the forwarded DAC clock from the same PLL as `clk_sample`; its
+output registers are I/O cells and its budget is in the I/O timing section
+of the interface description. The worst paths of the committed seed, from
+its summary:
+
+```
+worst clk_sample  11.75 ns, 35 steps, ends at control_unit.bridge.log_queue.write_gray
+worst clk_eth      7.32 ns, 13 steps, ends at ethernet.parser.own_low
+worst clk_ctl     17.02 ns, 91 steps, ends at core.cpu.redirect_pending_target
+```
+
+Every crossing is within its bound on every seed. The routed delay of each
+listed crossing on seed 1 is in the crossing table of the interface
+description (`make crossings-routed`, largest 9.55 ns for the event log
+records into `clk_ctl`, against 12.50 ns).
+
+The release run (`runs/release-checks`) places and routes the same netlist
+on the same seeds from its own clean build folder.
+
+## Margins and what limits them
+
+The closing seeds leave 0.75 to 1.60 ns on `clk_sample` and 0.40 to 0.94
+ns on `clk_eth`. Attempts 7 and 8 showed that a change anywhere in the design
+moves the placement enough to lose a seed on paths that pass elsewhere:
+
+- the registered count comparison of the event bridge, whose pop decision
+  comes before the 48-bit subtraction (attempt 10 split it, not adopted);
+- the 6.1 ns route to the clock enables of the MAC register crossing answer
+  seen on one seed of attempt 8;
+- the baseband halfband and shaping stages, the worst paths of seeds 2 and
+  3 (1.20 and 0.88 ns to spare).
+
+abc9 maps every cone against the delay of the longest path of the whole
+netlist, so cones of a fast clock can be mapped deeper than needed, as the
+Gray decode was. Only the Gray decode is protected by placed LUT4 cells.
 
 ## Not checked
 
-No seed met every clock, so no bitstream was packed and `make
-crossings-routed` was not run on a closing seed. `flow/crossings.py routed`
-stops on the registered multipliers, whose clock pin it does not yet read.
+The flow runs the hold check only for a seed that meets setup, so seeds
+that missed setup in attempts 6 to 8 have no hold figure. Attempt 10 was
+not routed.
 
-`placement.png` is seed 4 of attempt 5 from `make placement`: path 0 red,
-path 1 green, observation blue, Ethernet orange, control unit purple,
-control core cyan.
+`placement.png` is the committed seed 1 of attempt 9 from `make placement`:
+path 0 red, path 1 green, observation blue, Ethernet orange, control unit
+purple, control core cyan.
