@@ -132,15 +132,19 @@ GRAY_BUILD  := $(PRIMITIVES_BUILD)/gray
 GRAY_SOURCE := rtl/common/gray_to_binary.sv
 
 # The LUT form is flattened through the LUT4 model of the cell library and
-# proved equal to the behavioural form for every input. A copy with one LUT
-# function changed must fail the same proof.
+# put in a miter with the behavioural form, ports matched by name. ABC
+# proves the miter output never true for any input (iprove, UNSATISFIABLE);
+# the SAT solver of Yosys did not finish on this parity miter in 6 minutes.
+# A copy with one LUT function changed must give a counterexample.
 define GRAY_PROOF
 	yosys -q -l $(GRAY_BUILD)/$(1).log \
 	    -p "read_slang -D SYNTHESIS -Wno-duplicate-definition $(PRIMITIVES_CELLS)/cells_bb.v $(PRIMITIVES_CELLS)/cells_sim.v $(2) --top gray_to_binary" \
 	    -p "hierarchy -top gray_to_binary; proc; flatten; opt_clean; rename gray_to_binary lut_form" \
 	    -p "read_rtlil $(GRAY_BUILD)/behaviour.il" \
-	    -p "miter -equiv -flatten -make_assert behaviour lut_form miter; hierarchy -top miter" \
-	    -p "sat -verify -prove-asserts miter"
+	    -p "miter -equiv -flatten behaviour lut_form miter; hierarchy -top miter" \
+	    -p "techmap; opt; aigmap; write_aiger -zinit $(GRAY_BUILD)/$(1).aig"
+	timeout 120 yosys-abc -c "read $(GRAY_BUILD)/$(1).aig; strash; print_stats; iprove" > $(GRAY_BUILD)/$(1).abc 2>&1
+	grep -q "i/o = *32/ *1 " $(GRAY_BUILD)/$(1).abc
 endef
 
 gray-decode-proof: $(GRAY_SOURCE)
@@ -148,10 +152,11 @@ gray-decode-proof: $(GRAY_SOURCE)
 	yosys -q -p "read_slang -U SYNTHESIS $(GRAY_SOURCE) --top gray_to_binary" \
 	    -p "proc; opt_clean; rename gray_to_binary behaviour; write_rtlil $(GRAY_BUILD)/behaviour.il"
 	$(call GRAY_PROOF,proof,$(GRAY_SOURCE))
+	grep -q "^UNSATISFIABLE" $(GRAY_BUILD)/proof.abc
 	sed 's/16.h6996/16'"'"'h6997/' $(GRAY_SOURCE) > $(GRAY_BUILD)/planted.sv
 	! grep -q "16'h6996" $(GRAY_BUILD)/planted.sv
-	! $(call GRAY_PROOF,planted,$(GRAY_BUILD)/planted.sv) > /dev/null 2>&1
-	grep -q "proof did fail" $(GRAY_BUILD)/planted.log
+	$(call GRAY_PROOF,planted,$(GRAY_BUILD)/planted.sv)
+	grep -q "^SATISFIABLE" $(GRAY_BUILD)/planted.abc
 	@echo "gray-decode-proof: LUT form equal to the behaviour for every input, planted LUT function refused"
 
 CHECKS += gray-decode-proof
