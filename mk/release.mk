@@ -18,8 +18,8 @@ NETLIST_CELLS := $(shell yosys-config --datdir)
 # block RAM pin-routing parameters that leave a pin as it is are dropped, as
 # in the predistorter netlist, because the block RAM model does not take
 # them.
-NETLIST_PROBES := reset_sample sample_count symbol_count sample_epoch reset_ctl reset_eth \
-                  master_request_valid master_request_ready
+NETLIST_PROBES := reset_sample reset_sample_timing sample_count symbol_count sample_epoch reset_ctl \
+                  reset_eth master_request_valid master_request_ready
 
 $(NETLIST_BUILD)/flagtail_top.v: $(FLOW_BUILD)/sources.f $(RTL_PACKAGES) $(RTL_SOURCES) $(CELLS_BLACKBOX)
 	@mkdir -p $(NETLIST_BUILD)
@@ -43,7 +43,7 @@ NETLIST_MODELS := tests/unit/dpd/dp16kd_sim.sv tests/unit/common/mult18x18d_mode
 
 $(NETLIST_BUILD)/tb/tb_top: $(NETLIST_BUILD)/flagtail_top.v $(NETLIST_MODELS) $(TB_SOURCES) $(TB_HEADERS) tb-model
 	@mkdir -p $(dir $@)
-	$(VERILATOR_TB) -Wno-MULTIDRIVEN -Wno-MODDUP -I$(NETLIST_CELLS)/lattice --Mdir $(dir $@) \
+	$(VERILATOR_TB) -CFLAGS -DFLAGTAIL_NETLIST -Wno-MULTIDRIVEN -Wno-MODDUP -I$(NETLIST_CELLS)/lattice --Mdir $(dir $@) \
 	    $(abspath $(NETLIST_MODELS)) $< $(NETLIST_CELLS)/lattice/cells_sim_ecp5.v $(TB_SOURCES) \
 	    > $(dir $@)/verilator.log 2>&1 || { tail -40 $(dir $@)/verilator.log; exit 1; }
 

@@ -41,6 +41,32 @@ void VerilatedTop::close() {
     top_.reset();
 }
 
+#ifdef FLAGTAIL_NETLIST
+
+// The synthesized netlist keeps only the nets that its synthesis rule names,
+// so the other probes read as zero, the timebase cannot be preset and the
+// loop probe is not available
+Probe VerilatedTop::probe() const {
+    Probe probe;
+    probe.valid = true;
+    probe.reset_sample = top_->rootp->flagtail_top__DOT__reset_sample_timing;
+    probe.sample_count = top_->rootp->flagtail_top__DOT__sample_count;
+    probe.symbol_count = top_->rootp->flagtail_top__DOT__symbol_count;
+    probe.sample_epoch = top_->rootp->flagtail_top__DOT__sample_epoch;
+    probe.reset_ctl = top_->rootp->flagtail_top__DOT__reset_ctl;
+    probe.reset_eth = top_->rootp->flagtail_top__DOT__reset_eth;
+    probe.bridge_request_valid = (top_->rootp->flagtail_top__DOT__master_request_valid >> 1) & 1;
+    probe.bridge_request_taken = (top_->rootp->flagtail_top__DOT__master_request_valid >> 1) &
+                                 (top_->rootp->flagtail_top__DOT__master_request_ready >> 1) & 1;
+    return probe;
+}
+
+bool VerilatedTop::preset_timebase(uint64_t, uint32_t, uint8_t) { return false; }
+
+LoopProbe VerilatedTop::loop_probe() const { return LoopProbe{}; }
+
+#else
+
 // Probed signals
 Probe VerilatedTop::probe() const {
     Probe probe;
@@ -115,6 +141,8 @@ LoopProbe VerilatedTop::loop_probe() const {
     probe.core_request_data = static_cast<uint32_t>(root.flagtail_top__DOT__master_request_data & 0xFFFFFFFF);
     return probe;
 }
+
+#endif
 
 void VerilatedTop::evaluate(TopPins& pins, Time now) {
     Vflagtail_top& top = *top_;
