@@ -24,43 +24,48 @@ behavioral amplifier and channel, the firmware calculations in shared C in
 
 ## Status
 
-This state is the candidate for release 1.0. It does not meet `clk_sample`
-and `clk_eth` on the device after five recorded attempts, and `make
-release` has not been run from a clean checkout, so release 1.0 is not
-named yet. Every figure below names the run record that made it, and each
-record gives the commit it ran on. The README figures come from main up to
-commit b0f1fd0: the model figures from 72f10bb (`runs/closed-loop-release`)
-and the runs of the ADC clock in operation (`runs/closed-loop-clock`), the
-top-level loop from 934e90a and fdc1eef (`runs/tb-loop`), and the place
-and route from c95c8df, a7ddffb and 62dc736 (`runs/timing-closure`).
+This is release 1.0. Its design is that of commit 2060726, which met every
+clock and hold on all four seeds of the closing place-and-route run
+(`runs/timing-closure`, attempt 9), and `make release` was run once from a
+clean checkout of 59b00ed, whose design and flow inputs are the same
+(`runs/release-1.0`). Every figure below names the run record that made
+it, and each record gives the commit it ran on. The README figures come
+from main up to commit RELEASE_COMMIT: the model figures from 72f10bb
+(`runs/closed-loop-release`) and the runs of the ADC clock in operation
+(`runs/closed-loop-clock`), the top-level loop from 934e90a and fdc1eef
+(`runs/tb-loop`), the place and route from 2060726 (`runs/timing-closure`)
+and the release run from 59b00ed (`runs/release-1.0`). Two targets are open:
+the leakage improvement on some records of the spread carrier set, and the
+loop at a 10 ppm ADC clock offset, which the specification excludes by
+assuming a frequency-locked ADC clock; both are in the known issues.
 
 The table below gives each target of the requirements, its state and the run
 that shows it.
 
 | Target | State | Figure | Run |
 |---|---|---|---|
-| Per-carrier EVM at most 2% rms, loop closed, 8 carriers per path | met in the model and in the RTL loop | model worst 0.13% (still ADC clock) and 0.38% (clock as in operation, 36 paths); RTL loop worst 0.096% | `runs/closed-loop-release`, `runs/closed-loop-clock`, `runs/tb-loop` |
-| NMSE at most -40 dB | met in the model and in the RTL loop | model -44.8 to -65.1 dB; RTL loop -48.3 to -48.4 dB on both paths | same |
-| Leakage at least 15 dB better than without predistortion, equal power | NOT MET on some records | model: 34 of 36 paths meet, spread set seed 1 path 0 at 12.0 dB; RTL loop: 30.1 and 32.3 dB in one release run, 11.8 dB on path 0 in the next. Peak cancellation at its 9.0 dB threshold leaks above -56 dBc in about one 10 ms record in eight on the spread set | `runs/closed-loop-clock`, `runs/leakage-stretch`, `runs/tb-loop` |
+| Per-carrier EVM at most 2% rms, loop closed, 8 carriers per path | met in the model and in the RTL loop | model worst 0.13% (still ADC clock) and 0.38% (clock as in operation, 36 paths); RTL loop worst 0.096%, and 0.127% in the release run | `runs/closed-loop-release`, `runs/closed-loop-clock`, `runs/tb-loop`, `runs/release-1.0` |
+| NMSE at most -40 dB | met in the model and in the RTL loop | model -44.8 to -65.1 dB; RTL loop -48.3 to -48.4 dB on both paths, -48.24 and -48.03 dB in the release run | same |
+| Leakage at least 15 dB better than without predistortion, equal power | NOT MET on some records | model: 34 of 36 paths meet, spread set seed 1 path 0 at 12.0 dB; RTL loop: 30.1 and 32.3 dB in one release run, 11.8 dB on path 0 in the next, 27.1 to 30.6 dB on every carrier in the release run of release 1.0. Peak cancellation at its 9.0 dB threshold leaks above -56 dBc in about one 10 ms record in eight on the spread set | `runs/closed-loop-clock`, `runs/leakage-stretch`, `runs/tb-loop`, `runs/release-1.0` |
 | Convergence within 20 blocks | met | model block 5 at the latest; RTL loop block 2 on both paths | same |
 | Amplifier without predistortion no better than -25 dB NMSE at rated output | met, frozen in its own commit | -24.2 to -24.7 dB | `runs/amplifier-freeze` |
 | RTL bit-exact with the model, both paths and table contents | met in simulation | top-level loop through the frozen amplifier with the two-path production firmware: every DAC word, u and x, ADC crossing word and table word equal, 0 mismatches; every unit against its model | `runs/tb-loop`, unit records |
 | Linearizes both amplifiers with no host action after start-up | met in simulation | two-path firmware with the alignment on the core, 5.30 and 5.36 s per path, bit-exact with the model's alignment | `runs/fw-two-paths` |
 | Fourth tap grows the predistorter by no more than a tenth | met | 3-tap build 36 cells larger than the 4-tap build after the registered multipliers, no RAM or multiplier added | `runs/predistorter-ooc` |
-| Every clock met on the device at 80 MHz, hold too, two seeds of four | NOT MET | best routed seeds: `clk_sample` 72.47 MHz, `clk_eth` 123.56 MHz; `clk_ctl`, `clk_adc` and `clk_eth_rx` met and hold met on every seed | `runs/timing-closure` |
+| Every clock met on the device at 80 MHz, hold too, two seeds of four | met | all four seeds: `clk_sample` 85.14 to 91.73 MHz, `clk_eth` 131.53 to 141.66 MHz, `clk_ctl` 58.59 to 63.04 MHz, `clk_adc` and `clk_eth_rx` above 157 MHz, worst hold slack 0.394 ns; committed seed 1 | `runs/timing-closure` |
 | Reference loss mutes both DACs within 10 us | met in simulation | 0.022 us with the PLL unlock, 0.782 us by the clock monitor alone | `runs/tb-top-main` |
 | Equal, fixed latency from FIFO to DAC | met in simulation | 38 of 38 top-level CI cases pass, each reset case checks the latency on both DACs | `runs/verif-open-items` |
 | Correlator capture within 320k cycles (4 taps) | met | 157,693 cycles | `runs/observation-unit` |
 | Adaptation block under 100 ms | met on the core against register models | 53.0 ms at 3 taps, 73.2 ms at 4 taps | `runs/fw-two-paths` |
-| Top-level line coverage at least 90% | met | 95.19% with the loop in (one-path firmware, b276e71) | `runs/tb-loop` |
+| Top-level line coverage at least 90% | met | 95.15% with the two-path firmware (release run) | `runs/release-1.0` |
 
-Resources of the best routed run (attempt 3, seed 1, c95c8df) beside the
-estimates of the requirements:
+Resources of the committed seed of the closing run (attempt 9, seed 1,
+2060726) beside the estimates of the requirements:
 
 | Resource | Routed | Estimate |
 |---|---|---|
-| LUT4 (TRELLIS_COMB, of 83,640) | 41,016 cells, 22,221 LUT4 and 6,182 CCU2C from synthesis | 52,300 |
-| Flip-flops | 31,970 | - |
+| LUT4 (TRELLIS_COMB, of 83,640) | 41,211 cells, 22,622 LUT4 and 6,095 CCU2C from synthesis | 52,300 |
+| Flip-flops | 32,408 | - |
 | LUT RAM (TRELLIS_DPR16X4) | 704 | - |
 | Block RAM (DP16KD, of 208) | 132 | 134 |
 | Multipliers (MULT18X18D, of 156) | 92 | 112 |
@@ -81,14 +86,17 @@ short frames, resets and drifting clocks, the planted-fault table
 Yosys and packs it for the device with nextpnr. It also runs one adaptation
 block of the production firmware on the real top level through the frozen
 amplifier (`tb-loop`). It ends with one line `make test: N passed, 0
-failed`. `.ci/run` took 18 min on 15 cores in a clean clone with an empty
-HOME at b0f1fd0, with 64 check targets, while four place-and-route runs
-shared the machine.
+failed`. `.ci/run` took 9 min 55 s on 15 cores in a clean clone with an
+empty HOME at 86e4375, with 66 check targets, while a release run shared
+the machine.
 
 The full-size runs are `make release`, outside CI: closed-loop figures for
 every carrier set and tap count, the design-review model runs, out-of-context
-timing of every unit on several seeds, full place and route on four seeds,
-the bitstream, the long top-level testbench, coverage and four-state runs.
+timing of every unit on several seeds, full place and route on four seeds
+judged by the closure bar, the bitstream of the committed seed, the routed
+delay of every crossing, the smoke test on the synthesized netlist, the long
+top-level testbench, coverage and four-state runs. It took about
+82 minutes with `make -k -j8 release` (`runs/release-1.0`).
 The Murphi models of the bank swap and carrier FIFO flush protocols run with
 `make model`, which `make release` includes (Debian package rumur).
 
@@ -115,26 +123,22 @@ weakness found by a review, a probe or a run. Each names its cause.
 
 Timing and resources
 
-- Full-device timing is not met. Every seed routes since the multipliers
-  took their registers into the blocks and the baseband delay lines moved
-  into LUT RAM (`runs/timing-closure`, attempts 3 to 5), and `clk_ctl`,
-  `clk_adc`, `clk_eth_rx` and hold are met on every seed. The best seeds reach 72.5 MHz for
-  `clk_sample` and 123.6 MHz for `clk_eth`, and every seed of the last
-  attempt 64.4 to 71.4 MHz and 112.1 to 123.6 MHz. Five attempts are
-  recorded, so the target stays listed with these figures.
-  The paths that limit `clk_sample` are the shadow read answer of the
-  capture block, which starts at the 5.05 ns clock-to-output of the
-  accumulator block RAMs (no output register) and passes their word select
-  before its register, the register read decode of the observation path,
-  the bank swap time compare of the control unit, and paths inside peak
-  cancellation and the correlator. `clk_eth` is limited by the
-  Gray-to-binary decode of the carrier FIFO read position, which synthesis
-  builds as a chain of one LUT per bit; a decode over two cycles would change
-  the uncertainty window of that position, which the model and testbench
-  use.
-- No bitstream of a timing-clean design exists, so the routed delays of
-  the crossings (`make crossings-routed`), hold on a complete routing and
-  the bitstream are open.
+- Timing is met on every seed of the closing run with 0.75 to 1.60 ns to
+  spare on `clk_sample` and 0.40 to 0.94 ns on `clk_eth`
+  (`runs/timing-closure`, attempt 9). Attempts 7 and 8 lost seeds after
+  changes elsewhere in the design, on the registered count comparison of
+  the event bridge (its queue pop decision comes before the 48-bit
+  subtraction), on a 6.1 ns route to the answer enables of the MAC register
+  crossing, and the baseband halfband and shaping stages are the worst
+  paths of two closing seeds. A design change must be closed again on four
+  seeds.
+- abc9 maps every cone against the delay of the longest path of the whole
+  netlist, so the cones of a fast clock can be mapped deeper than they need
+  be; it rebuilt the Gray decode of the carrier FIFO read position as a
+  chain of 11 LUTs. Only that decode is protected, by LUT4 cells behind a
+  port black box (`gray-decode-proof`).
+- The flow runs the hold check only for a seed that meets setup, so the
+  seeds that missed setup in attempts 6 to 8 have no hold figure.
 - nextpnr does not time the path inside a MULT18X18D from its input to its
   output registers (`runs/primitive-modes`). It is 3.5 ns through the
   combinational block against the 12.5 ns period, which is the argument for
@@ -159,16 +163,23 @@ Timing and resources
   `ram_dual_port_registered` in the DSP units. The DP16KD declaration is
   taken from the installed Yosys cell library into `build/` at build time.
 - Memories still without an output register: the capture buffers and the
-  correlator accumulators (they feed logic, one of the limiting paths), the
-  correlator and predistorter address ROMs, the peak-cancellation pulse
+  correlator accumulators (their outputs are registered in the fabric
+  before any logic), the correlator and predistorter address ROMs, the peak-cancellation pulse
   RAMs, the shaping coefficients and the reciprocal square-root ROM. Moving
   the shaping coefficient table onto the registered wrapper left the static
   placer at a 33% block RAM overlap, so it was reverted; the cause was not
   found.
-- The correlator (117.5 MHz) and the baseband path (126.4 MHz) got slower
-  out of context with the registered multipliers, though both keep the third
-  over 80 MHz. The tightest Ethernet seed out of context has 3.6% over
-  167 MHz.
+- Out of context, some seeds of the release run fall short of a third over
+  their clock (`runs/release-1.0`): the control unit reaches 99.8 MHz on
+  seed 2 of 2 against 106.7 MHz, on the registered count comparison of the
+  event bridge after its queue pop decision; the Ethernet subsystem reaches
+  158.7 MHz for `clk_eth` on seed 1 of 4 against 167 MHz, at the clock
+  enables of the parser read address; the control core reaches 66.4 MHz on
+  seed 1 of 4 against 67 MHz, the first place and route of its 64 KB
+  instruction memory. The comparison of the event bridge can be split into
+  two made side by side with the pop decision selecting the result, which
+  the comparison proofs pass on; it was not adopted for release 1.0,
+  because it changes the design that closed.
 
 Function and figures of merit
 
@@ -235,16 +246,20 @@ Interfaces
 
 Verification
 
-- `make release` has not been run in full from a clean checkout. Its parts
-  were run on their branches and on the integration branch (the records in
-  `runs/` name them), and four of its targets fail by design as listed
-  misses: the three `system-offset-*` runs at a 10 ppm ADC clock offset and
-  the peak-cancellation leakage with one carrier 10 dB low. The leakage
-  figure of `tb-loop-release` depends on the 10 ms window evaluated and
-  failed in one of its two runs.
-- CI took 18 minutes on a shared machine, close to its twenty-minute aim;
-  `tb-top` (38 cases in three shards), `tb-loop` and `core-loop` take the
-  longest.
+- `make release` was run once from a clean checkout (`runs/release-1.0`)
+  and stopped on listed misses: the three `system-offset-*` runs at a 10
+  ppm ADC clock offset, the peak-cancellation leakage with one carrier 10 dB
+  low, `top_capture_timed_selector` in `tb-top-full`, and the out-of-context
+  seeds of the control unit, Ethernet subsystem and control core named
+  under timing. The correlator at seed 2 stopped at the 30-minute limit of
+  the static placer at three and at four taps. The netlist smoke test
+  stopped in the release run on its bench, which read nets that the netlist
+  does not keep; it was mended in the bench alone and run again on the same
+  design (NETLIST_FIGURE). The leakage figure of `tb-loop-release` depends on
+  the 10 ms window evaluated; it passed in the release run and failed in one
+  of two earlier runs.
+- CI takes about 10 minutes; `tb-top` (38 cases in three shards), `tb-loop`
+  and `core-loop` take the longest.
 - The top-level loop runs a test build of the production firmware
   (`LOOP_ALIGNMENT_FROM_HOST`) that takes each alignment and refinement from
   the host through `scratch` instead of the 5.3 s estimate on the core, which
@@ -257,8 +272,6 @@ Verification
   re-alignment, held or no-signal state or coupler switch during a capture
   happened in it (`runs/tb-loop`). The loop's start-up takes about 94 ms of
   the 172 ms CI run.
-- Line coverage of 95.19% was measured with the earlier one-path firmware;
-  `tb-top-coverage` was not re-run with the two-path firmware.
 - `top_capture_timed_selector` fails: the interface description says that a
   selector write taken at any time between the staging of a capture start
   and the end of that capture marks it invalid, but for a start staged 1 ms
@@ -267,7 +280,19 @@ Verification
   changes; neither was done (`runs/verif-open-items`).
 - The crossing check matches crossings by instance names, so a new raw path
   into a register of an already listed synchronizer from the same source
-  clock would not be flagged. Multipliers count as combinational there.
+  clock would not be flagged.
+- The routed crossing delays stop at the pin of the sampling register and
+  include no setup time. A LUT RAM word is timed from the RAM output, not
+  from its write clock, a block RAM crossing by the write-port path inside
+  the writing clock, and the clock-to-output of a multiplier register comes
+  from nextpnr's model of CLK0 whichever pin clocks it. A registered
+  ALU54B, which the design does not use, is refused by the check.
+- The proofs of the count comparisons made a cycle ahead
+  (`runs/compare-ahead-proof`) run in one clock, with the `clk_ctl` side
+  and the FIFOs of the event bridge cut to free values, so the
+  qualification of the swap time and of the queue word by their crossings
+  is taken as given there. Only the comparisons are proved; what the units
+  do with them is checked in simulation.
 - `core-loop` runs the firmware against register models written with it,
   so it is not an independent test, and in CI it uses a build with two
   captures per fit and lags 0 to 63. The full production image is compared
