@@ -28,9 +28,10 @@ This is release 1.0. Its design is that of commit 2060726, which met every
 clock and hold on all four seeds of the closing place-and-route run
 (`runs/timing-closure`, attempt 9), and `make release` was run once from a
 clean checkout of 59b00ed, whose design and flow inputs are the same
-(`runs/release-1.0`). Every figure below names the run record that made
-it, and each record gives the commit it ran on. The README figures come
-from main up to commit RELEASE_COMMIT: the model figures from 72f10bb
+(`runs/release-1.0`). The commits after 2060726 change the benches, the
+flow checks and the documents, not the design. Every figure below names the
+run record that made it, and each record gives the commit it ran on. The
+README figures come from main up to commit 26978e1: the model figures from 72f10bb
 (`runs/closed-loop-release`) and the runs of the ADC clock in operation
 (`runs/closed-loop-clock`), the top-level loop from 934e90a and fdc1eef
 (`runs/tb-loop`), the place and route from 2060726 (`runs/timing-closure`)
@@ -160,8 +161,9 @@ Timing and resources
   multiplier and block RAM wrappers come from the cell declarations, not
   from the vendor's models or silicon. Two block RAM wrappers remain:
   `block_ram` in the Ethernet unit (two write ports, 2048 x 9 columns) and
-  `ram_dual_port_registered` in the DSP units. The DP16KD declaration is
-  taken from the installed Yosys cell library into `build/` at build time.
+  `ram_dual_port_registered` in the DSP units. The DP16KD declaration and the
+  ports of LUT4 are taken from the installed Yosys cell library into
+  `build/` at build time.
 - Memories still without an output register: the capture buffers and the
   correlator accumulators (their outputs are registered in the fabric
   before any logic), the correlator and predistorter address ROMs, the peak-cancellation pulse
