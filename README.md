@@ -35,7 +35,8 @@ README figures come from main up to commit 26978e1: the model figures from 72f10
 (`runs/closed-loop-release`) and the runs of the ADC clock in operation
 (`runs/closed-loop-clock`), the top-level loop from 934e90a and fdc1eef
 (`runs/tb-loop`), the place and route from 2060726 (`runs/timing-closure`)
-and the release run from 59b00ed (`runs/release-1.0`). Two targets are open:
+the release run from 59b00ed and the netlist smoke test from 26978e1
+(`runs/release-1.0`). Two targets are open:
 the leakage improvement on some records of the spread carrier set, and the
 loop at a 10 ppm ADC clock offset, which the specification excludes by
 assuming a frequency-locked ADC clock; both are in the known issues.
@@ -87,9 +88,8 @@ short frames, resets and drifting clocks, the planted-fault table
 Yosys and packs it for the device with nextpnr. It also runs one adaptation
 block of the production firmware on the real top level through the frozen
 amplifier (`tb-loop`). It ends with one line `make test: N passed, 0
-failed`. `.ci/run` took 9 min 55 s on 15 cores in a clean clone with an
-empty HOME at 86e4375, with 66 check targets, while a release run shared
-the machine.
+failed`. `.ci/run` took 8 min 5 s on 15 cores in a clean clone with an
+empty HOME at 260ce71, with 66 check targets.
 
 The full-size runs are `make release`, outside CI: closed-loop figures for
 every carrier set and tap count, the design-review model runs, out-of-context
@@ -257,10 +257,10 @@ Verification
   the static placer at three and at four taps. The netlist smoke test
   stopped in the release run on its bench, which read nets that the netlist
   does not keep; it was mended in the bench alone and run again on the same
-  design (NETLIST_FIGURE). The leakage figure of `tb-loop-release` depends on
+  design (4 of 4 cases, `runs/release-1.0`). The leakage figure of `tb-loop-release` depends on
   the 10 ms window evaluated; it passed in the release run and failed in one
   of two earlier runs.
-- CI takes about 10 minutes; `tb-top` (38 cases in three shards), `tb-loop`
+- CI takes 8 to 10 minutes; `tb-top` (38 cases in three shards), `tb-loop`
   and `core-loop` take the longest.
 - The top-level loop runs a test build of the production firmware
   (`LOOP_ALIGNMENT_FROM_HOST`) that takes each alignment and refinement from
@@ -303,8 +303,8 @@ Verification
   was compared across a wrap.
 - The routed hold check uses nextpnr's clock model, which has no skew on
   the global clocks. The out-of-context unit runs report setup only.
-- The netlist smoke test has no planted fault, because each build takes
-  about 75 minutes.
+- The netlist smoke test has no planted fault, because each run takes
+  about 50 minutes.
 - The peak-cancellation bench holds its input for two cycles, so it cannot
   catch a one-cycle misalignment of the per-cycle pipes.
 - The Murphi models of the carrier FIFO flush were written after its RTL,

@@ -19,7 +19,7 @@ others.
 | `ethernet-timing-seeds` | `clk_eth` 158.73 MHz on seed 1 against 167 MHz; seeds 2 to 4 185.87, 183.22 and 185.84 MHz | clock enables of the parser read address |
 | `core-ooc` | 66.36, 67.98, 71.92 and 71.79 MHz against 67 MHz | the first place and route of the 64 KB instruction memory; seed 1 is 1% short |
 | `observation-timing-all` | every finished seed passes; seed 2 of the correlator at three and at four taps stopped at the 30-minute limit of the static placer | the placer circles on that seed, as recorded before |
-| `netlist-smoke` | Verilator build stopped | the bench read nets of the RTL that the netlist does not keep |
+| `netlist-smoke` | Verilator build stopped; passed 4 of 4 when run again on the mended bench | the bench read nets of the RTL that the netlist does not keep |
 
 The netlist smoke test was mended in the bench alone (26978e1 gives the
 netlist build its own probe set and keeps `reset_sample_timing` in the
@@ -75,7 +75,23 @@ after three blocks.
 
 ## Netlist smoke test
 
-NETLIST_RESULT
+`make netlist-smoke` was run on main at 26978e1, whose design is that of
+the release, from a newly synthesized netlist (22,708 LUT4 and 32,456
+flip-flops, with the probe nets kept). It took 49.5 minutes, 18.6 of them
+for the Verilator build, and passed every case:
+
+```
+case top_register_access: pass, 12 checks passed, 0 failed
+case top_spi_transfers: pass, 17 checks passed, 0 failed
+case top_dac_latency: pass, 6 checks passed, 0 failed
+  pass  path 0 DAC words equal the model: 1222139 compared, 0 mismatched, 0 missing, 67314 nonzero
+  pass  path 1 DAC words equal the model: 1222139 compared, 0 mismatched, 0 missing, 67245 nonzero
+case top_carrier_traffic: pass, 25 checks passed, 0 failed
+4 passed, 0 failed
+```
+
+The netlist keeps one more probe net than the synthesized netlist of the
+flow, so its cell counts differ slightly from those of the closing run.
 
 ## Not run
 
