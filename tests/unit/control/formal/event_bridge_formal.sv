@@ -25,66 +25,23 @@ module event_bridge_formal (
 );
 
     // ------------------------------------------------------------------------
-    // Reset
+    // Reset and timebase
     // ------------------------------------------------------------------------
 
-    // Asserted in the first cycle and, as reset_leaf gives it, at least two
-    // cycles long. Later resets may come at any time.
-    logic       started = 1'b0;
-    logic       reset_past;
-    logic [1:0] reset_length = 2'd0;
-
-    always_ff @(posedge clk) begin
-        started      <= 1'b1;
-        reset_past   <= reset;
-        reset_length <= !reset ? 2'd0 : reset_length == 2'd2 ? 2'd2 : reset_length + 2'd1;
-    end
-
-    always_comb begin
-        if (!started)
-            assume (reset);
-        if (!reset && reset_length != 2'd0)
-            assume (reset_length == 2'd2);
-    end
-
-    // ------------------------------------------------------------------------
-    // Timebase
-    // ------------------------------------------------------------------------
-
+    logic        started;
+    logic        reset_past;
     logic        sample_strobe;
     logic [47:0] sample_count;
 
-`ifdef REAL_TIMEBASE
-    /* verilator lint_off PINCONNECTEMPTY */
-    timebase timing (
+    formal_timebase timing (
         .clk           (clk),
         .reset         (reset),
+        .restart_count (restart_count),
+        .started       (started),
+        .reset_past    (reset_past),
         .sample_strobe (sample_strobe),
-        .sample_count  (sample_count),
-        .shape_strobe  (),
-        .shape_phase   (),
-        .symbol_tick   (),
-        .symbol_count  (),
-        .slot_boundary ()
+        .sample_count  (sample_count)
     );
-    /* verilator lint_on PINCONNECTEMPTY */
-`else
-    // The strobe and count of the timebase, except that a reset loads any
-    // count (restart_count) and holds it, where the timebase loads zero.
-    // Every count is then a possible first count, so the wrap of the count
-    // modulo 2^48 lies within a few cycles of a reset.
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            sample_strobe <= 1'b1;
-            if (!reset_past)
-                sample_count <= restart_count;
-        end else begin
-            sample_strobe <= !sample_strobe;
-            if (sample_strobe)
-                sample_count <= sample_count + 48'd1;
-        end
-    end
-`endif
 
     // ------------------------------------------------------------------------
     // Unit

@@ -119,3 +119,7 @@ same value at the same edge. On the device this holds only because the value
 is stable whenever it is selected, after the command or the queue pointer
 has crossed. That is the qualification given for the `bank_swap_time` and
 `event_words` crossings, and no proof covers it.
+
+Both harnesses later took their reset and timebase model from one module,
+`formal_timebase`, in place of two identical copies. Every task and planted
+fault was run again with the same results (faults at steps 4, 7 and 7).
