@@ -41,11 +41,9 @@ void VerilatedTop::close() {
     top_.reset();
 }
 
-#ifdef FLAGTAIL_NETLIST
-
-// The synthesized netlist keeps only the nets that its synthesis rule names,
-// so the other probes read as zero, the timebase cannot be preset and the
-// loop probe is not available
+// Probed signals. The synthesized netlist keeps only the nets that its
+// synthesis rule names, so in its build the RTL-only probes read as zero, the
+// timebase cannot be preset and the loop probe is not available.
 Probe VerilatedTop::probe() const {
     Probe probe;
     probe.valid = true;
@@ -58,37 +56,25 @@ Probe VerilatedTop::probe() const {
     probe.bridge_request_valid = (top_->rootp->flagtail_top__DOT__master_request_valid >> 1) & 1;
     probe.bridge_request_taken = (top_->rootp->flagtail_top__DOT__master_request_valid >> 1) &
                                  (top_->rootp->flagtail_top__DOT__master_request_ready >> 1) & 1;
-    return probe;
-}
-
-bool VerilatedTop::preset_timebase(uint64_t, uint32_t, uint8_t) { return false; }
-
-LoopProbe VerilatedTop::loop_probe() const { return LoopProbe{}; }
-
-#else
-
-// Probed signals
-Probe VerilatedTop::probe() const {
-    Probe probe;
-    probe.valid = true;
-    probe.reset_sample = top_->rootp->flagtail_top__DOT__reset_sample_timing;
-    probe.sample_count = top_->rootp->flagtail_top__DOT__sample_count;
-    probe.symbol_count = top_->rootp->flagtail_top__DOT__symbol_count;
-    probe.sample_epoch = top_->rootp->flagtail_top__DOT__sample_epoch;
-    probe.reset_ctl = top_->rootp->flagtail_top__DOT__reset_ctl;
-    probe.reset_eth = top_->rootp->flagtail_top__DOT__reset_eth;
+#ifndef FLAGTAIL_NETLIST
     probe.reset_eth_rx = top_->rootp->flagtail_top__DOT__reset_eth_rx;
-    probe.bridge_request_valid = (top_->rootp->flagtail_top__DOT__master_request_valid >> 1) & 1;
-    probe.bridge_request_taken = (top_->rootp->flagtail_top__DOT__master_request_valid >> 1) &
-                                 (top_->rootp->flagtail_top__DOT__master_request_ready >> 1) & 1;
     probe.mac_in_reset = top_->rootp->flagtail_top__DOT__ethernet__DOT__mac_crossing__DOT__local_in_reset;
     probe.mac_request_taken = (top_->rootp->flagtail_top__DOT__block_request_valid >> 3) &
                               (top_->rootp->flagtail_top__DOT__block_request_ready >> 3) & 1;
     probe.mac_response = (top_->rootp->flagtail_top__DOT__block_response_valid >> 3) & 1;
     probe.mac_response_error = (top_->rootp->flagtail_top__DOT__block_response_error >> 3) & 1;
     probe.mac_response_data = top_->rootp->flagtail_top__DOT__block_response_data[3];
+#endif
     return probe;
 }
+
+#ifdef FLAGTAIL_NETLIST
+
+bool VerilatedTop::preset_timebase(uint64_t, uint32_t, uint8_t) { return false; }
+
+LoopProbe VerilatedTop::loop_probe() const { return LoopProbe{}; }
+
+#else
 
 // Registers of the timebase, taken up by the next clk_sample edge
 bool VerilatedTop::preset_timebase(uint64_t sample_count, uint32_t symbol_count, uint8_t slot_position) {
