@@ -25,6 +25,12 @@ $(CELLS_BLACKBOX): $(YOSYS_SHARE)/ecp5/cells_sim.v $(YOSYS_SHARE)/ecp5/common_si
 	test $$(grep -c '^endmodule' $@.new) -eq 2
 	mv $@.new $@
 
+# sed expressions that drop the DP16KD pin-routing parameters which leave a
+# port A or B pin as it is, because the block RAM netlist models do not take
+# them. They must not match CEMUX("CE") of a TRELLIS_FF, whose default would
+# then ignore the clock enable.
+CELLS_PARAMETER_STRIP = -E '/^ *\.([A-Z]+[AB][0-9]*)MUX\("\1"\),?$$/d; /^ *\.INIT_DATA\("STATIC"\),?$$/d'
+
 # ----------------------------------------------------------------------------
 # Unit synthesis
 # ----------------------------------------------------------------------------

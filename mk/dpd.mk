@@ -90,10 +90,8 @@ dpd-coverage: $(DPD_BUILD)/coverage/predistorter_tb
 # Synthesis at three and four taps
 # ----------------------------------------------------------------------------
 
-# The DP16KD declaration gives every block its pin-routing parameters, which
-# the netlist models do not take, so those that leave a port A or B pin as it
-# is are dropped from the netlist. The pattern must not take CEMUX("CE") of a
-# TRELLIS_FF, whose default would then ignore the clock enable.
+# The netlist keeps the DP16KD pin-routing parameters that the block RAM
+# model takes, as the other netlist rules do
 $(DPD_BUILD)/synth/predistorter_t%.json $(DPD_BUILD)/synth/predistorter_t%.v: $(DPD_RTL) | unit-cells
 	@mkdir -p $(dir $@)
 	yosys -q -l $(DPD_BUILD)/synth/synth_t$*.log \
@@ -102,7 +100,7 @@ $(DPD_BUILD)/synth/predistorter_t%.json $(DPD_BUILD)/synth/predistorter_t%.v: $(
 	    -p "tee -q -o $(DPD_BUILD)/synth/stat_t$*.json stat -json" \
 	    -p "$(UNIT_ALL_REGISTERS)" \
 	    -p "write_verilog -noattr $(DPD_BUILD)/synth/predistorter_t$*.v.raw"
-	sed -E '/^ *\.([A-Z]+[AB][0-9]*)MUX\("\1"\),?$$/d; /^ *\.INIT_DATA\("STATIC"\),?$$/d' \
+	sed $(CELLS_PARAMETER_STRIP) \
 	    $(DPD_BUILD)/synth/predistorter_t$*.v.raw > $(DPD_BUILD)/synth/predistorter_t$*.v
 
 # Kept after the run, because make would delete them as intermediate files

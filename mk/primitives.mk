@@ -65,7 +65,7 @@ define PRIMITIVES_FORM
 	    -p "$(PRIMITIVES_SLANG) $(PRIMITIVES_SOURCES) --top $$module -G CONFIGURATION=$$number" \
 	    -p "$(1)" -p "rename $$module $(basename $(notdir $@))" \
 	    -p "write_verilog -noattr $@.raw"
-	sed -E '/^ *\.([A-Z]+[AB][0-9]*)MUX\("\1"\),?$$/d; /^ *\.INIT_DATA\("STATIC"\),?$$/d' $@.raw > $@
+	sed $(CELLS_PARAMETER_STRIP) $@.raw > $@
 	rm $@.raw
 endef
 

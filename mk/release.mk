@@ -31,7 +31,7 @@ $(NETLIST_BUILD)/flagtail_top.v: $(FLOW_BUILD)/sources.f $(RTL_PACKAGES) $(RTL_S
 	    -p "write_verilog -noattr $@.partial"
 	sed -i 's/^  input mdio_data;$$/  inout mdio_data;\n  assign mdio_data = 1'"'"'bz;/' $@.partial
 	grep -q "^  inout mdio_data;$$" $@.partial
-	sed -i -E '/^ *\.([A-Z]+[AB][0-9]*)MUX\("\1"\),?$$/d; /^ *\.INIT_DATA\("STATIC"\),?$$/d' $@.partial
+	sed -i $(CELLS_PARAMETER_STRIP) $@.partial
 	mv $@.partial $@
 
 netlist-synth: $(NETLIST_BUILD)/flagtail_top.v
