@@ -71,9 +71,9 @@ endef
 pnr: $(FLOW_BUILD)/$(FLOW_TOP).json
 	$(call run_pnr,$(PNR_SEED))
 
-# The committed seed and three others side by side, one core each
-# Every seed is run and reported; the result is the closure bar, the
-# committed seed and at least one other closed
+# The committed seed and three others side by side, one core each. Every
+# seed is reported, and the result is the closure bar: the committed seed
+# and at least one other closed.
 pnr-seeds: $(FLOW_BUILD)/$(FLOW_TOP).json
 	$(MAKE) -k -j4 $(addprefix pnr-seed-,$(PNR_SEEDS)); \
 	python3 flow/flow_report.py seeds $(FLOW_BUILD) $(PNR_SEED) $(filter-out $(PNR_SEED),$(PNR_SEEDS))

@@ -138,7 +138,7 @@ GRAY_SOURCE := rtl/common/gray_to_binary.sv
 # A copy with one LUT function changed must give a counterexample.
 define GRAY_PROOF
 	yosys -q -l $(GRAY_BUILD)/$(1).log \
-	    -p "read_slang -D SYNTHESIS -Wno-duplicate-definition $(PRIMITIVES_CELLS)/cells_bb.v $(PRIMITIVES_CELLS)/cells_sim.v $(2) --top gray_to_binary" \
+	    -p "$(PRIMITIVES_SLANG) $(2) --top gray_to_binary" \
 	    -p "hierarchy -top gray_to_binary; proc; flatten; opt_clean; rename gray_to_binary lut_form" \
 	    -p "read_rtlil $(GRAY_BUILD)/behaviour.il" \
 	    -p "miter -equiv -flatten behaviour lut_form miter; hierarchy -top miter" \
