@@ -257,7 +257,8 @@ Verification
   the static placer at three and at four taps. The netlist smoke test
   stopped in the release run on its bench, which read nets that the netlist
   does not keep; it was mended in the bench alone and run again on the same
-  design (4 of 4 cases, `runs/release-1.0`). The leakage figure of `tb-loop-release` depends on
+  design (4 of 4 cases, `runs/release-1.0`); the bench's probe function
+  was merged afterwards and its netlist build only compiled, not run. The leakage figure of `tb-loop-release` depends on
   the 10 ms window evaluated; it passed in the release run and failed in one
   of two earlier runs.
 - CI takes 8 to 10 minutes; `tb-top` (38 cases in three shards), `tb-loop`

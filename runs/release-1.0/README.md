@@ -99,3 +99,9 @@ The loop figures of the model (`system-*` runs other than the offsets) were
 made in this run, but their tables were not compared with those of
 `runs/closed-loop-release` and `runs/closed-loop-clock` line by line; the
 README keeps the figures of those records.
+
+After this run the two probe functions of the bench were merged into one,
+with the probes the netlist does not keep left out of its build (0d3f2a1).
+The RTL build passed `tb-top` (38 of 38); the netlist build of the file was
+compiled against the generated headers of the netlist, but the smoke test
+was not run again.
