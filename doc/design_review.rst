@@ -77,7 +77,7 @@ testbench.
        writes to the active, pending and last-good banks refused.
      - MODEL (Murphi, runs/murphi-bank-swap), CONTROL-TEST (CI),
        ``top_control_reset_write`` and ``top_ctl_reset_write`` (CI),
-       ``top_reference_drop_write`` (release)
+       ``top_reference_drop_write`` (CI)
    * - DR-6
      - A restart of the observation crossing comes up one sample off, and a
        one-entry slip passes a detector with jitter allowance.

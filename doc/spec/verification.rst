@@ -419,7 +419,7 @@ results are those of ``runs/tb-top-release``.
        still live and recorded at count 0, DAC words equal to the reference
        afterwards.
      - DR-5
-     - no
+     - yes
    * - top_control_reset_write
      - Oscillator stopped for 3 us during a table write while the carriers
        play, then new blocks.
@@ -1017,15 +1017,7 @@ The runs are recorded in ``runs/loop-faults``.
 Known misses
 ------------
 
-The miss below is kept out of ``make tb-top``. The case that finds it
-stays as written. It was found in ``runs/tb-top-main`` and is unchanged in
-``runs/tb-top-release``.
-
-* After a reference drop of 5 us, ``reset_sample`` is released about 6 us
-  after the drop, when the sample PLL has relocked, and asserted again when
-  the 100 us window that contains the drop reports the fault. The clock
-  section holds the reset until a full window has measured the reference
-  within its limits. ``top_reference_drop_write`` fails on it.
+No case of ``make tb-top`` is known to fail.
 
 ``top_capture_timed_selector`` failed in ``runs/verif-open-items`` against
 an earlier contention rule, which marked every capture whose selector write

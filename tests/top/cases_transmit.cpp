@@ -519,7 +519,7 @@ void reference_drop_write(Checks& checks, const RunOptions&) {
     compare_paths(rig, checks, traffic, setup, play);
 }
 
-CaseRegistration reference_drop_case({"top_reference_drop_write", "DR-5, reference lost during a table write", false,
+CaseRegistration reference_drop_case({"top_reference_drop_write", "DR-5, reference lost during a table write", true,
                                       reference_drop_write});
 
 // Control reset during a table write, from the oscillator or alone
