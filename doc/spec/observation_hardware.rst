@@ -57,8 +57,9 @@ written on every strobe of the observed path. It is read when the
 observation of the same sample reaches the output of the Farrow stage,
 26 cycles after the observation strobe and 20 reference samples after the
 write. The read address is the head less ``delay`` less 7, the receiver
-latency in samples, so u and x of the sample with count k are paired with
-the observation of strobe k. The depth of 2048 keeps 1023 samples plus the
+latency in samples. With ``delay`` 0, the x that leaves the predistorter
+at strobe k and its input u (count k - 8) are therefore paired with the
+observation of strobe k. The depth of 2048 keeps 1023 samples plus the
 samples written meanwhile. ``Alignment::reset`` clears the line, and the
 hardware gives the same result by counting the samples written since
 ``reset_sample`` and returning zero for any entry older than that count.
@@ -87,10 +88,11 @@ capture start                          stores aligned samples N - 20 to
                                        N + 4075
 =====================================  ======================================
 
-Aligned sample k holds u and x of the observed path at ``sample_count``
-k - ``delay``, and y formed from the crossing word of strobe k and the 30
-before it. The alignment settings are held for the 7 samples of the
-receiver latency, so that every setting of the table starts at the same
+Aligned sample k holds the x of the observed path that leaves the
+predistorter at the strobe of ``sample_count`` k - ``delay`` and its input u
+(count k - ``delay`` - 8), and y formed from the crossing word of strobe k
+and the 30 before it. The alignment settings are held for the 7 samples of
+the receiver latency, so that every setting of the table starts at the same
 sample. This is the order of ``ClosedLoop::simulate``, in which each sample
 steps the receiver twice and then the alignment once, with settings set
 after the step of sample N. The model also clears its alignment line in
