@@ -146,9 +146,12 @@ Power p          ROM index              Bin width    Entries
 16384 to 65535   1024 + p / 64          64           128 to 255
 ===============  =====================  ===========  ===========
 
-Each ROM word is the integer square root of the lower middle of its bin.
-Below power 256 the address is exact, and above it an entry boundary is
-misplaced by at most 0.11 of an entry. Unused ROM words are zero.
+Each ROM word is the integer square root of the lower middle of its bin,
+which is its first power plus (width - 1) / 2, truncated. Below power 256
+the address is exact. Above it, an entry boundary is misplaced by at most
+0.1175 of an entry, measured at the first power p that the ROM maps to each
+entry e as :math:`|\sqrt{p} - e|` (largest at entry 68). Unused ROM words
+are zero.
 
 The mapping is defined once, in ``firmware/dsp/lut_address.c``, which is
 compiled into both the model and the firmware. The ROM contents in
@@ -169,8 +172,10 @@ Function                   Result
 =========================  ===================================================
 
 The representative magnitude is the middle of the entry's magnitude range,
-:math:`256(\sqrt{p_{first}} + \sqrt{p_{last}})` in input LSBs with each
-root truncated. It lies within 42 LSBs of 512e + 256 for every entry.
+:math:`\lfloor 256\sqrt{p_{first}} \rfloor + \lfloor 256\sqrt{p_{last}} \rfloor`
+in input LSBs, with :math:`p_{first}` and :math:`p_{last}` the first
+powers of the entry and of the next entry (65,536 for entry 255). It lies
+within 42 LSBs of 512e + 256 for every entry.
 
 Latency and schedule
 --------------------
