@@ -128,8 +128,12 @@ Offset     Name                 Access  Reset           Meaning
                                                         body
 ``0x05C``  ``symbol_blocks``    RO      0               symbol blocks handed to the carrier
                                                         FIFOs
-``0x060``  ``requests``         RO      0               register requests executed
-``0x064``  ``status_requests``  RO      0               status requests answered
+``0x060``  ``requests``         RO      0               register requests executed, each counted
+                                                        before its operations run, so a read in
+                                                        the request includes it
+``0x064``  ``status_requests``  RO      0               status requests answered, each counted
+                                                        before its report is built, so the
+                                                        report includes it
 ``0x068``  ``frames_sent``      RO      0               responses and reports sent
 =========  ===================  ======  ==============  ========================================
 
