@@ -45,10 +45,11 @@ sums. Its registers are listed below.
 ==========  =====================  ======  ======  =============================================
 Address     Name                   Access  Reset   Contents
 ==========  =====================  ======  ======  =============================================
-0x040000    ``capture_start``      RW      0       0 correlate when the capture is complete,
-                                                   1 clear the sums first
-0x040004    ``correlate``          W       \-      0 start the correlator on the held capture,
-                                                   1 clear the sums first
+0x040000    ``capture_start``      RW      0       bit 0 correlate when the capture is
+                                                   complete, bit 1 clear the sums first
+0x040004    ``correlate``          W       \-      bit 0 start the correlator on the held
+                                                   capture, bit 1 clear the sums first. A
+                                                   write without bit 0 does nothing
 0x040008    ``status``             RW      0       0 capturing, 1 capture held, 2 correlator
                                                    busy, 3 sums complete, 4 start refused
                                                    (write 1 to clear), 5 ``capture_invalid``
