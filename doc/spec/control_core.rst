@@ -173,7 +173,9 @@ Address       Name               Access  Reset  Contents
 0x050000      ``control``        RW      0      bit 0 ``hold``, 1 holds the core in reset
 0x050004      ``status``         R       0      bit 0 held, bit 1 halted, bit 2
                                                 ``bus_error``, bits 11:8 halt cause
-0x050008      ``halt_pc``        R       0      PC of the instruction that halted the core
+0x050008      ``halt_pc``        R       0      PC of the instruction that halted the core,
+                                                or the address fetched for a fetch outside
+                                                the instruction memory
 0x05000C      ``error_address``  R       0      copy of the local ``error_address``
 0x050010      ``imem_address``   RW      0      byte address of the next loader access,
                                                 bits 15:2
@@ -202,7 +204,10 @@ Cause  Event
 3      illegal instruction
 4      jump or taken branch to a target with bit 1 set
 5      misaligned load or store
-6      access outside the memory map, fetch or data
+6      fetch outside the instruction memory, load or store outside
+       the memory map, byte or half access to the bus window or the
+       local registers, or an offset that carries the address across
+       bit 31
 =====  =============================================================
 
 Both memories are zero after configuration, so a core without firmware
