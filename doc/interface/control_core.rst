@@ -31,7 +31,8 @@ Address                         Name                 Access  Reset     Contents
 0x050028 + 16 p                 ``adapt_rollbacks``  R       0         15:0 rollbacks sent by the loop,
                                                                        31:16 alignments completed
 0x05002C + 16 p                 ``adapt_residual``   R       0x8000    15:0 residual of the last valid block,
-                                                                       signed, 0.01 dB, 0x8000 before the first
+                                                                       signed, 0.01 dB, 0x8000 before the first,
+                                                                       31:16 read zero
 ==============================  ===================  ======  ========  ============================================
 
 Either master may write ``adapt_control``. The counts of
