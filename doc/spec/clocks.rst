@@ -308,15 +308,19 @@ Signal                    Width  Meaning
 ``observation_fault``     1      writer not aligned or in reset
 ========================  =====  ================================================
 
-The latency from an ADC sample at the pins to ``observation_strobe`` is
-three ``clk_adc`` cycles (input register, word register, ring write) plus
-eleven or twelve ``clk_sample`` cycles (two synchronizer stages, which may
-take a third edge depending on the phase between the clocks, eight entries
-of occupancy and the output register). It is fixed while the crossing runs
-and can differ by one cycle between starts. The bound holds only while the
-routed delay from the write pointer register to the first synchronizer
-stage is less than one period, which the route report checks (2.17 ns
-against 12.5 ns in ``runs/branches-1``).
+The latency of a word to ``observation_strobe`` is counted from the
+``clk_adc`` edge that captures its first half. In frame phase 0 that is a
+rising edge, and the latency is three ``clk_adc`` cycles (input register,
+word register, ring write) plus eleven or twelve ``clk_sample`` cycles
+(two synchronizer stages, which may take a third edge depending on the
+phase between the clocks, eight entries of occupancy and the output
+register), counted in rising edges of ``clk_sample`` after the ring write.
+In frame phase 1 the first half is captured on a falling edge, so the
+``clk_adc`` part is three and a half cycles. The latency is fixed while the
+crossing runs and can differ by one cycle between starts. The bound holds
+only while the routed delay from the write pointer register to the first
+synchronizer stage is less than one period, which the route report checks
+(2.17 ns against 12.5 ns in ``runs/branches-1``).
 
 The writer has no full flag. About eleven entries are in use while it runs,
 so a word would overwrite an unread entry only after the occupancy had
