@@ -34,8 +34,10 @@ their own clock. ``clk_dac`` drives only output registers and shares
 specification, section "Clocks and resets".
 
 No port accepts a transfer while the logic behind it is in reset. A register
-request into a domain that is in reset completes at once with an error
-response.
+request to a block whose own domain is in reset completes at once with an
+error response. A request from Ethernet that reaches the register bridge
+while ``clk_ctl`` is in reset waits for the release (specification, section
+"Ethernet subsystem").
 
 Stream ports
 ============

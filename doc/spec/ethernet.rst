@@ -152,8 +152,10 @@ holds ``request_valid`` until ``request_ready``, and returns the response
 and its tag through a second ``cdc_handshake``. An answer whose tag differs
 from the operation waited for is discarded. When no answer arrives within
 65,536 ``clk_eth`` cycles (524 us) the operation completes with status
-timeout. This happens when ``clk_ctl`` is reset while it holds the
-operation, and then the operation may or may not have reached its register.
+timeout. An operation that reaches the bridge while ``reset_ctl`` is
+asserted waits and is executed after the release. One held by the
+``clk_ctl`` side when the reset asserts ends with status timeout, and it
+may or may not have reached its register.
 An operation that arrives while the ``clk_ctl`` side is still busy with an
 abandoned one is not taken, and it times out as well.
 
