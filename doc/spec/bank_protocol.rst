@@ -134,6 +134,12 @@ the count of an earlier swap may lie ahead of a timebase restarted since.
 The pulse banks have their own freeze bit and are not frozen or rolled back
 by the observation, because the pulse depends only on the carrier set.
 
+The gain tables are zero after configuration, and with no valid observation
+since then every gain-table swap is refused. A path therefore sends zero
+words until ``observation_valid`` has risen and a table has been swapped in.
+The firmware swaps in the identity at its first visit of the path after
+that (section "Control core").
+
 Resets
 ------
 
