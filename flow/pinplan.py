@@ -86,6 +86,14 @@ INPUT_CLOCKS = [
 # pull-up, so its own pull must not oppose it.
 PULL_MODES = {"mdio_data": "UP"}
 
+# LVDS inputs are terminated by the 100-ohm differential resistor of their
+# own input buffer, so the board fits no resistor at the receiver
+DIFFERENTIAL_TERMINATION = "100"
+
+
+def termination(direction, standard):
+    return DIFFERENTIAL_TERMINATION if standard == "LVDS" and direction == "in" else None
+
 # Interface of each port, for the constraint sections
 GROUPS = {}
 for _group, _ports in [
@@ -221,7 +229,9 @@ def write_lpf(plan, path):
         name = port_name(port, bit)
         lines.append(f'LOCATE COMP {quote(name):24} SITE {quote(pin)};')
         pull = f" PULLMODE={PULL_MODES[port]}" if port in PULL_MODES else ""
-        lines.append(f'IOBUF  PORT {quote(name):24} IO_TYPE={standard}{pull};')
+        resistor = termination(direction, standard)
+        resistor = f" DIFFRESISTOR={resistor}" if resistor else ""
+        lines.append(f'IOBUF  PORT {quote(name):24} IO_TYPE={standard}{pull}{resistor};')
     path.write_text("\n".join(lines) + "\n")
 
 
@@ -237,9 +247,10 @@ def write_table(plan, package, metadata, site_pins, path):
         complement = ""
         if standard == "LVDS":
             complement = site_pins[(site["row"], site["col"], "B")]
+        resistor = termination(direction, standard)
         rows.append((port_name(port, bit), pin, complement or "-", str(info["bank"]),
-                     direction, standard, info.get("function", "-")))
-    header = ("Port", "Pin", "N pin", "Bank", "Dir", "Standard", "Pin function")
+                     direction, standard, f"{resistor} ohm" if resistor else "-", info.get("function", "-")))
+    header = ("Port", "Pin", "N pin", "Bank", "Dir", "Standard", "Termination", "Pin function")
     widths = [max(len(r[i]) for r in rows + [header]) + 2 for i in range(len(header))]
     rule_line = "  ".join("=" * w for w in widths)
 

@@ -3,8 +3,9 @@
 # ports.py
 # Port pins and standards of the packed design, bank table
 # ============================================================================
-"""Checks the pin and I/O standard of every port of the packed design and
-writes the bank table."""
+"""Checks the pin, I/O standard and differential termination of every port
+of the packed design and of the routed configuration, and writes the bank
+table."""
 
 import argparse
 import json
@@ -37,8 +38,8 @@ def check(path):
             for bit in cell["connections"].get("B", []):
                 cells[bit] = (name, cell)
 
-    planned = {pinplan.port_name(port, bit): (pin, standard)
-               for port, bit, pin, _, standard, _ in pinplan.PLAN}
+    planned = {pinplan.port_name(port, bit): (pin, standard, pinplan.termination(direction, standard))
+               for port, bit, pin, direction, standard, _ in pinplan.PLAN}
     problems = []
     seen = set()
     for port, info in sorted(module["ports"].items()):
@@ -53,17 +54,21 @@ def check(path):
                 problems.append(f"{name}: no I/O cell")
                 continue
             attributes = cells[bit][1]["attributes"]
-            pin, standard = planned[name]
+            pin, standard, resistor = planned[name]
             location = attributes.get("LOC")
             io_type = attributes.get("IO_TYPE")
+            # nextpnr marks a string attribute with a trailing space
+            termination = attributes.get("DIFFRESISTOR", "").strip() or None
             if location != pin:
                 problems.append(f"{name}: on pin {location or 'none'}, planned {pin}")
             if io_type != standard:
                 problems.append(f"{name}: standard {io_type or 'none'}, planned {standard}")
+            if termination != resistor:
+                problems.append(f"{name}: DIFFRESISTOR {termination or 'none'}, planned {resistor or 'none'}")
             if not attributes.get("BEL"):
                 problems.append(f"{name}: I/O cell not placed")
-            if location == pin and io_type == standard:
-                print(f"{name:24} {location:5} {io_type}")
+            if location == pin and io_type == standard and termination == resistor:
+                print(f"{name:24} {location:5} {io_type:9} {termination or '-'}")
     for name in sorted(set(planned) - seen):
         problems.append(f"{name}: planned but not a port of the design")
 
@@ -71,7 +76,52 @@ def check(path):
         print(f"ports: {problem}", file=sys.stderr)
     if problems:
         fail(f"{len(problems)} port bits off their plan")
-    print(f"ports: {len(seen)} port bits on their planned pins and standards")
+    print(f"ports: {len(seen)} port bits on their planned pins, standards and terminations")
+
+# ----------------------------------------------------------------------------
+# Termination in the routed configuration
+# ----------------------------------------------------------------------------
+
+def config(path):
+    if not path.is_file():
+        fail(f"missing configuration {path}")
+    tiles = {}
+    tile = None
+    for line in path.read_text().splitlines():
+        if line.startswith(".tile "):
+            tile = tiles.setdefault(line.split()[1].split(":")[0], {})
+        elif line.startswith("enum: ") and tile is not None:
+            _, setting, value = line.split()
+            tile[setting] = value
+
+    # nextpnr writes the buffer settings of the A pin of a left or right
+    # pair into the tile one row below the pin
+    package, _, _ = pinplan.load_database()
+    planned = 0
+    problems = []
+    for port, bit, pin, direction, standard, _ in pinplan.PLAN:
+        resistor = pinplan.termination(direction, standard)
+        if resistor is None:
+            continue
+        planned += 1
+        site = package[pin]
+        name = f"MIB_R{site['row'] + 1}C{site['col']}"
+        value = tiles.get(name, {}).get(f"PIO{site['pio']}.DIFFRESISTOR")
+        if value != resistor:
+            problems.append(f"{pinplan.port_name(port, bit)}: {name} PIO{site['pio']}.DIFFRESISTOR "
+                            f"{value or 'not set'}, planned {resistor}")
+        else:
+            print(f"{pinplan.port_name(port, bit):24} {pin:5} {name} PIO{site['pio']}.DIFFRESISTOR {value}")
+    enabled = sum(1 for settings in tiles.values() for setting, value in settings.items()
+                  if setting.endswith(".DIFFRESISTOR") and value != "OFF")
+    if enabled != planned:
+        problems.append(f"{enabled} buffers with a differential resistor, {planned} planned")
+
+    for problem in problems:
+        print(f"ports: {problem}", file=sys.stderr)
+    if problems:
+        fail(f"{len(problems)} terminations off their plan in {path}")
+    print(f"ports: {planned} differential inputs terminated in the configuration, no others")
 
 # ----------------------------------------------------------------------------
 # Bank table
@@ -118,11 +168,13 @@ def banks(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("stage", choices=("check", "banks"))
+    parser.add_argument("stage", choices=("check", "config", "banks"))
     parser.add_argument("path", type=Path)
     arguments = parser.parse_args()
     if arguments.stage == "check":
         check(arguments.path)
+    elif arguments.stage == "config":
+        config(arguments.path)
     else:
         banks(arguments.path)
 

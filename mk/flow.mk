@@ -89,9 +89,17 @@ pnr-seeds: $(FLOW_BUILD)/$(FLOW_TOP).json
 pnr-seed-%:
 	$(call run_pnr,$*)
 
-# Both use the run of the committed seed, which must have been made first
+# Both use the run of the committed seed, which must have been made first.
+# The configuration must terminate exactly the ADC pairs, and a copy with
+# one resistor taken out must be refused.
 bitstream:
 	test "$$(cat $(FLOW_BUILD)/seed$(PNR_SEED)/nextpnr_status)" = 0
+	python3 flow/ports.py config $(FLOW_BUILD)/seed$(PNR_SEED)/flagtail.config > $(FLOW_BUILD)/termination.txt
+	tail -1 $(FLOW_BUILD)/termination.txt
+	sed '0,/^enum: PIOA.DIFFRESISTOR 100$$/{//d}' $(FLOW_BUILD)/seed$(PNR_SEED)/flagtail.config \
+	    > $(FLOW_BUILD)/unterminated.config
+	! python3 flow/ports.py config $(FLOW_BUILD)/unterminated.config > /dev/null 2> $(FLOW_BUILD)/unterminated.log
+	grep -q "DIFFRESISTOR not set, planned 100" $(FLOW_BUILD)/unterminated.log
 	ecppack --compress $(FLOW_BUILD)/seed$(PNR_SEED)/flagtail.config $(FLOW_BUILD)/flagtail.bit
 	@ls -l $(FLOW_BUILD)/flagtail.bit
 

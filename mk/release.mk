@@ -154,8 +154,9 @@ RELEASE_RUNS += crossings-routed
 
 PORTS_BUILD := $(BUILD)/ports
 
-# Every port bit on its planned pin and standard in the packed design; a
-# copy with one standard changed must be refused
+# Every port bit on its planned pin, standard and termination in the packed
+# design; a copy with one standard changed and a copy with one ADC pair
+# unterminated must be refused
 ports: $(FLOW_BUILD)/$(FLOW_TOP).json
 	@mkdir -p $(PORTS_BUILD)
 	$(NEXTPNR) --json $< --pack-only --write $(PORTS_BUILD)/packed.json --log $(PORTS_BUILD)/pack.log > /dev/null
@@ -164,6 +165,9 @@ ports: $(FLOW_BUILD)/$(FLOW_TOP).json
 	sed '0,/"IO_TYPE": "LVDS"/s//"IO_TYPE": "LVCMOS25"/' $(PORTS_BUILD)/packed.json > $(PORTS_BUILD)/planted.json
 	! python3 flow/ports.py check $(PORTS_BUILD)/planted.json > /dev/null 2> $(PORTS_BUILD)/planted.log
 	grep -q "standard LVCMOS25, planned LVDS" $(PORTS_BUILD)/planted.log
+	sed '0,/"DIFFRESISTOR": "100 *",/{/"DIFFRESISTOR"/d}' $(PORTS_BUILD)/packed.json > $(PORTS_BUILD)/unterminated.json
+	! python3 flow/ports.py check $(PORTS_BUILD)/unterminated.json > /dev/null 2> $(PORTS_BUILD)/unterminated.log
+	grep -q "adc_.*: DIFFRESISTOR none, planned 100" $(PORTS_BUILD)/unterminated.log
 	python3 flow/ports.py banks $(PORTS_BUILD)/banks_table.rst
 	diff -u doc/interface/banks_table.rst $(PORTS_BUILD)/banks_table.rst
 

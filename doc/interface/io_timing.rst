@@ -131,7 +131,10 @@ ADC data port
 -------------
 
 The ADC forwards its clock centred on its data. Seven data pairs and the
-frame pair run at 160 Mb/s into ``IDDRX1F`` registers in ``clk_adc``. The
+frame pair run at 160 Mb/s into ``IDDRX1F`` registers in ``clk_adc``. Every
+pair, the clock included, is terminated on die with 100 ohms at the FPGA
+input buffer, and the board fits no resistor, so the budget assumes the
+edges of a terminated line. The
 clock enters on the primary clock pin PCLKT3_1 and reaches the registers
 through the global network. Every data and frame input passes a ``DELAYG``
 in ``SCLK_CENTERED`` mode, which delays the data by the insertion delay of

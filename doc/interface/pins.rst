@@ -37,6 +37,12 @@ DAC output pairs use 10 and 8 of them. The ADC pairs are placed on A/B pairs
 of bank 3, away from its VREF pin. The single-ended DAC pins use the C and
 D pins of the same banks.
 
+The nine ADC input pairs (``adc_clock``, ``adc_frame`` and ``adc_data``) are
+terminated on die by the 100-ohm differential resistor of their input
+buffers (``DIFFRESISTOR=100``), and the board fits no termination resistor
+at these pairs. The DAC output pairs carry no resistor in the FPGA, because an
+LVDS line is terminated at its receiver.
+
 The plan is generated and checked by ``flow/pinplan.py`` against the Trellis
 pin database of the device. It refuses a pin that is not bonded, is in the
 wrong bank, is a VREF pin or is used twice, an LVDS port that is not on the
@@ -45,8 +51,10 @@ its PLL or primary clock input, and a port bit that is missing. ``make pins``
 checks the committed files against it and shows each case of
 ``tests/cases/pinplan_bad.txt`` refused. ``make ports`` packs the
 synthesized design and checks that every port bit sits in an I/O cell on
-its planned pin with its planned standard, and that no port is missing from
-the plan or added to the design.
+its planned pin with its planned standard and termination, and that no port
+is missing from the plan or added to the design. ``make bitstream`` checks
+that the routed configuration sets the resistor on exactly the nine ADC
+pairs.
 
 Pin table
 ---------
