@@ -353,7 +353,12 @@ Verification
   captures per fit and lags 0 to 63. The full production image is compared
   with the model only in `core-alignment`, outside CI.
 - The routed hold check uses nextpnr's clock model, which has no skew on
-  the global clocks. The out-of-context unit runs report setup only.
+  the global clocks. It times every register input that has a hold check
+  in the SDF (flip-flops, LUT RAM, block RAM ports, multiplier registers
+  and I/O registers) against the paths launched from registers in the same
+  clock, and it fails on a hold check or launch whose clock pin has no net.
+  Paths between two clocks are not hold-checked. The out-of-context unit
+  runs report setup only.
 - The netlist smoke test has no planted fault, because each run takes
   about 50 minutes.
 - The peak-cancellation bench holds its input for two cycles, so it cannot
