@@ -93,10 +93,13 @@ def main():
     if not hold_checks or not clock_to_out:
         sys.exit("hold_check: no register timing found in the SDF")
 
-    # A check or launch on a clock pin without a net cannot be given a clock
+    # A check on a clock pin without a net cannot be given a clock. nextpnr
+    # also writes clock-to-output paths for the unused port of a block RAM,
+    # whose clock pin has no net, and those are dropped only when their
+    # outputs drive nothing.
     unattributed = sorted({clock_pin for _, clock_pin, _ in hold_checks if clock_pin not in drivers})
-    unattributed += sorted({clock_pin for _, clock_pin, _ in clock_to_out if clock_pin not in drivers}
-                           - set(unattributed))
+    idle = [launch for launch in clock_to_out if launch[1] not in drivers]
+    unattributed += sorted({clock_pin for output, clock_pin, _ in idle if output in edges} - set(unattributed))
     if unattributed:
         for clock_pin in unattributed:
             print(f"hold_check: no clock net on {clock_pin} ({cell_types.get(cell_of(clock_pin))})",
@@ -107,6 +110,8 @@ def main():
     # Launch points grouped by clock, with their arrival time
     launches = defaultdict(list)
     for output, clock_pin, delay in clock_to_out:
+        if clock_pin not in drivers:
+            continue
         source, clock_delay = drivers[clock_pin]
         launches[source].append((output, clock_delay + delay))
 
@@ -155,6 +160,8 @@ def main():
 
     # Worst endpoint of each cell type, for the record
     print()
+    if idle:
+        print(f"{len(idle)} clock-to-output paths on clock pins without a net, driving nothing, dropped")
     for cell_type, (checked, (slack, data_pin, clock)) in sorted(worst_by_type.items()):
         print(f"{cell_type:12} {checked:7} checks  worst hold slack {slack / 1000:6.3f} ns at {data_pin} ({clock})")
     if failures:

@@ -133,13 +133,18 @@ flow-selftest:
 	! python3 flow/hold_check.py tests/cases/hold_violation.sdf $(FLOW_BUILD)/hold_violation.txt
 
 # A block RAM write enable short of its hold beside a flip-flop pair that
-# meets it, and the same RAM with no net on its clock pin
+# meets it, the same RAM with no net on its clock pin, and a launching
+# flip-flop with no net on its clock pin that drives both
 	! python3 flow/hold_check.py tests/cases/hold_block_ram.sdf $(FLOW_BUILD)/hold_block_ram.txt
 	grep -q "3 checks  worst hold slack -0.057 ns at memory/WEB  FAILED$$" $(FLOW_BUILD)/hold_block_ram.txt
 	grep -v " memory/CLKB " tests/cases/hold_block_ram.sdf > $(FLOW_BUILD)/hold_unattributed.sdf
 	! python3 flow/hold_check.py $(FLOW_BUILD)/hold_unattributed.sdf $(FLOW_BUILD)/hold_unattributed.txt \
 	    2> $(FLOW_BUILD)/hold_unattributed.log
 	grep -q "no clock net on memory/CLKB (DP16KD)" $(FLOW_BUILD)/hold_unattributed.log
+	grep -v " launch/CLK \|SETUPHOLD (posedge DI)" tests/cases/hold_block_ram.sdf > $(FLOW_BUILD)/hold_unclocked.sdf
+	! python3 flow/hold_check.py $(FLOW_BUILD)/hold_unclocked.sdf $(FLOW_BUILD)/hold_unclocked.txt \
+	    2> $(FLOW_BUILD)/hold_unclocked.log
+	grep -q "no clock net on launch/CLK (TRELLIS_FF)" $(FLOW_BUILD)/hold_unclocked.log
 
 # A delay cell whose numeric DEL_VALUE would replace its mode
 	rm -rf $(FLOW_BUILD)/selftest_delay && cp -r tests/cases/synth_delay_value $(FLOW_BUILD)/selftest_delay
@@ -200,7 +205,7 @@ flow-selftest:
 	rm $(FLOW_BUILD)/selftest_seeds/seed1/hold_summary.txt
 	! python3 flow/flow_report.py seeds $(FLOW_BUILD)/selftest_seeds 1 2 3
 	grep -q "^seed 1: .*hold NOT CHECKED, no hold summary$$" $(FLOW_BUILD)/selftest_seeds/seeds_summary.txt
-	@echo "flow-selftest: delay mode replaced by DEL_VALUE, hold violation, block RAM hold miss, hold check on an unattributed clock pin, pin delays of a missing port or an SDF without I/O cells, missed clock, missing report, diagnosis run, hold of a seed that missed setup, a hold miss alone and seed sets below the closure bar all refused"
+	@echo "flow-selftest: delay mode replaced by DEL_VALUE, hold violation, block RAM hold miss, hold check and driving launch on a clock pin without a net, pin delays of a missing port or an SDF without I/O cells, missed clock, missing report, diagnosis run, hold of a seed that missed setup, a hold miss alone and seed sets below the closure bar all refused"
 
 CHECKS       += flow-selftest synth pack
 RELEASE_RUNS += pnr-seeds bitstream placement io-delays

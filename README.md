@@ -356,9 +356,9 @@ Verification
   the global clocks. It times every register input that has a hold check
   in the SDF (flip-flops, LUT RAM, block RAM ports, multiplier registers
   and I/O registers) against the paths launched from registers in the same
-  clock, and it fails on a hold check or launch whose clock pin has no net.
-  Paths between two clocks are not hold-checked. The out-of-context unit
-  runs report setup only.
+  clock. It fails when a hold check, or a register output that drives a
+  net, has no net on its clock pin. Paths between two clocks are not
+  hold-checked. The out-of-context unit runs report setup only.
 - The netlist smoke test has no planted fault, because each run takes
   about 50 minutes.
 - The peak-cancellation bench holds its input for two cycles, so it cannot
