@@ -18,6 +18,9 @@ ETHERNET_RTL     := $(ETHERNET_SUPPORT)/common/cdc_sync.sv \
 ETHERNET_MODEL   := model/src/frames.cpp model/src/carrier_fifo.cpp
 ETHERNET_BENCH   := tests/unit/ethernet/ethernet_testbench.cpp
 
+# The PHY reset after power-up lasts 1 us in the unit benches in place of 10 ms
+ETHERNET_PARAMETERS := -GPHY_RESET_CYCLES=125
+
 # ----------------------------------------------------------------------------
 # Unit testbench
 # ----------------------------------------------------------------------------
@@ -25,7 +28,7 @@ ETHERNET_BENCH   := tests/unit/ethernet/ethernet_testbench.cpp
 $(ETHERNET_BUILD)/bench/Vethernet_subsystem: $(ETHERNET_RTL) $(ETHERNET_BENCH) $(ETHERNET_MODEL) \
         $(wildcard model/include/flagtail/*.hpp)
 	@mkdir -p $(ETHERNET_BUILD)/bench
-	verilator --cc --exe --build -j 2 -Wall --top-module ethernet_subsystem \
+	verilator --cc --exe --build -j 2 -Wall --top-module ethernet_subsystem $(ETHERNET_PARAMETERS) \
 	    --Mdir $(ETHERNET_BUILD)/bench -o Vethernet_subsystem \
 	    -CFLAGS "-std=c++17 -O1 -ffp-contract=off -I$(ROOT)/model/include" \
 	    $(ETHERNET_RTL) $(abspath $(ETHERNET_BENCH) $(ETHERNET_MODEL)) > $(ETHERNET_BUILD)/bench/build.log 2>&1 \
@@ -37,7 +40,7 @@ ethernet-unit: $(ETHERNET_BUILD)/bench/Vethernet_subsystem
 # Line coverage of the RTL by the unit testbench, at least 90 %
 ethernet-coverage: $(ETHERNET_RTL) $(ETHERNET_BENCH) $(ETHERNET_MODEL)
 	@mkdir -p $(ETHERNET_BUILD)/coverage
-	verilator --cc --exe --build -j 2 -Wall --coverage-line --top-module ethernet_subsystem \
+	verilator --cc --exe --build -j 2 -Wall --coverage-line --top-module ethernet_subsystem $(ETHERNET_PARAMETERS) \
 	    --Mdir $(ETHERNET_BUILD)/coverage -o bench \
 	    -CFLAGS "-std=c++17 -O1 -ffp-contract=off -I$(ROOT)/model/include" \
 	    $(ETHERNET_RTL) $(abspath $(ETHERNET_BENCH) $(ETHERNET_MODEL)) > $(ETHERNET_BUILD)/coverage/build.log 2>&1 \
@@ -62,7 +65,7 @@ ethernet-xcheck:
 # Planted faults in copies of the RTL, each of which the testbench must catch
 ethernet-faults:
 	python3 tests/unit/ethernet/faults.py --build $(ETHERNET_BUILD)/faults --bench $(ETHERNET_BENCH) \
-	    --model $(ETHERNET_MODEL) --include $(ROOT)/model/include $(ETHERNET_RTL)
+	    --model $(ETHERNET_MODEL) --include $(ROOT)/model/include --parameters="$(ETHERNET_PARAMETERS)" $(ETHERNET_RTL)
 
 # The timing check must refuse a report that lacks a clock or misses one
 ethernet-timing-check:

@@ -5,7 +5,9 @@
 
 module ethernet_subsystem
     import ethernet_pkg::*;
-(
+#(
+    parameter int PHY_RESET_CYCLES = 1_250_000
+) (
     // RGMII
     input  logic                 clk_eth_rx,
     input  logic                 reset_eth_rx,
@@ -16,6 +18,7 @@ module ethernet_subsystem
     output logic                 rgmii_tx_clock,
     output logic                 rgmii_tx_control,
     output logic [3:0]           rgmii_tx_data,
+    input  logic                 reset_phy,
     output logic                 phy_reset_n,
 
     // Symbols to the transmit paths
@@ -98,6 +101,7 @@ module ethernet_subsystem
     logic        rx_last;
     logic        rx_error;
     logic        rx_abort;
+    logic        rx_cut;
 
     rgmii_receive receive_pins (
         .clk_eth_rx       (clk_eth_rx),
@@ -110,7 +114,8 @@ module ethernet_subsystem
         .rx_data          (rx_data),
         .rx_last          (rx_last),
         .rx_error         (rx_error),
-        .rx_abort         (rx_abort)
+        .rx_abort         (rx_abort),
+        .rx_cut           (rx_cut)
     );
 
     logic        frame_available;
@@ -129,6 +134,7 @@ module ethernet_subsystem
         .rx_last         (rx_last),
         .rx_error        (rx_error),
         .rx_abort        (rx_abort),
+        .rx_cut          (rx_cut),
         .frame_available (frame_available),
         .frame_length    (frame_length),
         .frame_base      (frame_base),
@@ -302,7 +308,12 @@ module ethernet_subsystem
         .phy_reset       (phy_reset)
     );
 
-    assign phy_reset_n = !(reset_eth || phy_reset);
+    phy_reset_timer #(.PULSE_CYCLES(PHY_RESET_CYCLES)) phy_reset_pin (
+        .clk_eth     (clk_eth),
+        .reset_phy   (reset_phy),
+        .phy_reset   (phy_reset),
+        .phy_reset_n (phy_reset_n)
+    );
 
     // ------------------------------------------------------------------------
     // Carrier FIFOs

@@ -14,6 +14,7 @@ module mac_receive
     input  logic        rx_last,
     input  logic        rx_error,
     input  logic        rx_abort,
+    input  logic        rx_cut,
 
     output logic        frame_available,
     output logic [10:0] frame_length,
@@ -123,6 +124,12 @@ module mac_receive
     logic        oversize;
     logic        bad_fcs;
     logic        lost;
+    logic        open;
+    logic        abort;
+
+    // A frame that has delivered its last byte keeps its verdict, so the
+    // rewind waits for the verdict to pass
+    assign abort = rx_abort && !ending && !judging;
 
     // Full is judged from free space measured two cycles earlier, so it
     // leaves room for the two bytes that may arrive meanwhile
@@ -138,18 +145,21 @@ module mac_receive
             ending        <= 1'b0;
             full          <= 1'b0;
             free_space    <= '1;
+            open          <= 1'b0;
         end else begin
             free_space <= release_pointer - write_pointer - 12'd1;
             full       <= free_space <= 12'd4;
             ending <= rx_valid && rx_last && !rx_abort;
 
-            if (rx_abort) begin
+            if (abort) begin
                 write_pointer <= commit_pointer;
                 crc           <= '1;
                 length        <= '0;
                 overflow      <= 1'b0;
                 broken        <= 1'b0;
+                open          <= 1'b0;
             end else if (rx_valid) begin
+                open     <= !rx_last;
                 crc      <= crc_byte(crc, rx_data);
                 length   <= length == '1 ? length : length + 11'd1;
                 overflow <= overflow || full;
@@ -176,6 +186,15 @@ module mac_receive
 
     // Taken two cycles after the last byte. The next frame cannot start
     // sooner because of its preamble and the inter-frame gap.
+    //
+    // A frame cut by the receive reset is seen here from its bytes, from
+    // the receive side, or from both, in any order within the reset, and is
+    // counted once as dropped.
+    logic cut;
+    logic cut_counted;
+
+    assign cut = (abort && (open || rx_valid)) || rx_cut;
+
     always_ff @(posedge clk_eth) begin
         count_good     <= 1'b0;
         count_fcs      <= 1'b0;
@@ -185,6 +204,7 @@ module mac_receive
         if (reset_eth) begin
             judging        <= 1'b0;
             commit_pointer <= '0;
+            cut_counted    <= 1'b0;
         end else begin
             judging  <= ending;
             lost     <= broken || overflow || descriptor_full;
@@ -199,7 +219,12 @@ module mac_receive
                 count_runt     <= !lost && runt;
                 count_oversize <= !lost && !runt && oversize;
                 count_fcs      <= !lost && !runt && !oversize && bad_fcs;
+            end else if (cut && !cut_counted) begin
+                count_dropped <= 1'b1;
+                cut_counted   <= 1'b1;
             end
+            if (!rx_abort && !rx_cut)
+                cut_counted <= 1'b0;
         end
     end
 

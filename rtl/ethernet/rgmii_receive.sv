@@ -15,7 +15,8 @@ module rgmii_receive (
     output logic [7:0] rx_data,
     output logic       rx_last,
     output logic       rx_error,
-    output logic       rx_abort
+    output logic       rx_abort,
+    output logic       rx_cut
 );
 
     // ------------------------------------------------------------------------
@@ -136,6 +137,29 @@ module rgmii_receive (
             endcase
         end
     end
+
+    // ------------------------------------------------------------------------
+    // Frame cut by the receive reset
+    // ------------------------------------------------------------------------
+
+    // Set when the reset finds a frame past its start delimiter and held
+    // until the reset ends. Bytes of that frame may still sit in the elastic
+    // buffer, which the reset empties, so clk_eth cannot tell from the bytes
+    // alone that a frame had begun.
+    logic cut;
+
+    always_ff @(posedge clk_eth_rx) begin
+        if (eth_reset_in_rx)
+            cut <= 1'b0;
+        else
+            cut <= reset_eth_rx && (cut || state == DATA);
+    end
+
+    cdc_sync cut_sync (
+        .clk (clk_eth),
+        .in  (cut),
+        .out (rx_cut)
+    );
 
     // ------------------------------------------------------------------------
     // Elastic buffer

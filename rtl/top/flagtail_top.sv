@@ -144,6 +144,23 @@ module flagtail_top #(
     reset_leaf sample_slip_reset        (.clk(clk_sample), .reset_in(reset_sample), .reset_out(reset_sample_slip));
     reset_leaf #(.STAGES(1)) eth_ethernet_reset (.clk(clk_eth), .reset_in(reset_eth), .reset_out(reset_eth_ethernet));
 
+    // PHY reset from the board and the Ethernet PLL alone. The bench-clocked
+    // build holds it for 10 us in place of 10 ms, to keep every case's
+    // bring-up short.
+    logic reset_phy;
+
+    reset_sync phy_reset_sync (
+        .clk       (clk_eth),
+        .reset_in  (!board_reset_n || !eth_pll_locked),
+        .reset_out (reset_phy)
+    );
+
+`ifdef FLAGTAIL_SIM
+    localparam int PHY_RESET_CYCLES = 1_250;
+`else
+    localparam int PHY_RESET_CYCLES = 1_250_000;
+`endif
+
     control_reset_request control_reset (
         .clk_eth  (clk_eth),
         .reset_in (!board_reset_n || !eth_pll_locked),
@@ -611,7 +628,7 @@ module flagtail_top #(
     assign fifo_response_data     = {2{carrier_response_data}};
     assign fifo_response_error    = {2{carrier_response_error}};
 
-    ethernet_subsystem ethernet (
+    ethernet_subsystem #(.PHY_RESET_CYCLES(PHY_RESET_CYCLES)) ethernet (
         .clk_eth_rx             (clk_eth_rx),
         .reset_eth_rx           (reset_eth_rx),
         .rgmii_rx_control       (rgmii_rx_control),
@@ -621,6 +638,7 @@ module flagtail_top #(
         .rgmii_tx_clock         (rgmii_tx_clock),
         .rgmii_tx_control       (rgmii_tx_control),
         .rgmii_tx_data          (rgmii_tx_data),
+        .reset_phy              (reset_phy),
         .phy_reset_n            (phy_reset_n),
         .clk_sample             (clk_sample),
         .reset_sample           (reset_sample_ethernet),

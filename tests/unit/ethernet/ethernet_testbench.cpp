@@ -93,6 +93,7 @@ public:
     Bench() {
         context = new VerilatedContext;
         dut = new Vethernet_subsystem{context};
+        dut->reset_phy = 1;
         dut->reset_eth = 1;
         dut->reset_eth_rx = 1;
         dut->reset_sample = 1;
@@ -100,6 +101,7 @@ public:
         dut->sample_epoch = epoch;
         dut->eval();
         run_ns(200);
+        dut->reset_phy = 0;
         dut->reset_eth = 0;
         dut->reset_eth_rx = 0;
         dut->reset_ctl = 0;
@@ -811,10 +813,17 @@ static void scenario_resets(Bench& bench, std::mt19937& random) {
     bench.wait_for([&] { return bench.dut->symbol_valid; }, 10000);
     bench.run_ns(1000);
     bench.model.flush();
-    reset_domain(bench, bench.dut->reset_eth, 300);
+    bool phy_kept = true;
+    bench.dut->reset_eth = 1;
+    for (int step = 0; step < 30; ++step) {
+        bench.run_ns(10);
+        phy_kept = phy_kept && bench.dut->phy_reset_n;
+    }
+    bench.dut->reset_eth = 0;
     const PortResult first = bench.direct(false, PortRequest{false, 0x001000, 0});
     check(first.done && (first.error || first.data == 0x0246),
           "MAC register access right after the clk_eth reset completes");
+    check(phy_kept && bench.dut->phy_reset_n, "phy_reset_n stays high through the clk_eth reset");
     // A block arriving while the store is swept is refused
     bench.queue_block(random_block(random, 1, 1, bench.epoch, bench.position() + 100, 10), false);
     bench.run_ns(40000);
@@ -907,6 +916,7 @@ static void scenario_resets(Bench& bench, std::mt19937& random) {
     check(parsed, "operation cut by the clk_ctl reset times out, the next one completes");
 
     // clk_eth_rx alone in the middle of a frame
+    const uint32_t dropped_before = mac_counter(bench, 4);
     const uint32_t good_before = mac_counter(bench, 0);
     bench.queue_frame(ethernet_frame(mac_default, host_mac, ethertype_flagtail,
                                      register_request_payload({{command_read, 0x000100, 0, 0}}, 500)));
@@ -918,7 +928,9 @@ static void scenario_resets(Bench& bench, std::mt19937& random) {
     bench.wait_rx_idle();
     bench.run_ns(20000);
     const uint32_t good_after = mac_counter(bench, 0);
+    const uint32_t dropped_after = mac_counter(bench, 4);
     check(good_after == good_before + 2, "frame cut by the clk_eth_rx reset lost, the next one received");
+    check(dropped_after == dropped_before + 1, "frame cut by the clk_eth_rx reset counted once as dropped");
 }
 
 // ============================================================================

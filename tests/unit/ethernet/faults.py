@@ -31,6 +31,7 @@ def main():
     parser.add_argument("--bench", required=True, help="testbench source")
     parser.add_argument("--model", nargs="+", required=True, help="model sources")
     parser.add_argument("--include", required=True, help="model include folder")
+    parser.add_argument("--parameters", default="", help="Verilator parameter options of the bench")
     parser.add_argument("rtl", nargs="+", help="RTL sources in build order")
     arguments = parser.parse_args()
 
@@ -62,7 +63,7 @@ def main():
             return 1
 
         command = ["verilator", "--cc", "--exe", "--build", "-j", "2", "-Wno-fatal",
-                   "--top-module", "ethernet_subsystem", "--Mdir", str(folder / "obj"),
+                   "--top-module", "ethernet_subsystem", *arguments.parameters.split(), "--Mdir", str(folder / "obj"),
                    "-o", "bench", "-CFLAGS", f"-std=c++17 -O1 -ffp-contract=off -I{arguments.include}"]
         command += sources + [str(pathlib.Path(p).resolve()) for p in [arguments.bench] + arguments.model]
         built = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)

@@ -54,6 +54,7 @@ module tb_ethernet_reset;
         .rgmii_tx_clock         (rgmii_tx_clock),
         .rgmii_tx_control       (rgmii_tx_control),
         .rgmii_tx_data          (rgmii_tx_data),
+        .reset_phy              (reset_eth),
         .phy_reset_n            (phy_reset_n),
         .clk_sample             (clk_sample),
         .reset_sample           (reset_sample),
