@@ -96,8 +96,9 @@ Reset             Clock            Sources
                                    stretched request of bit 4 (``clk_eth``)
 ================  ===============  ===============================================
 
-``control_reset_request`` has a ``reset_sync`` of its own in ``clk_eth``,
-from the board reset and the Ethernet PLL lock only. Where a unit needs to
+``control_reset_request`` and the PHY reset timer each have a
+``reset_sync`` of their own in ``clk_eth``, from the board reset and the
+Ethernet PLL lock only. Where a unit needs to
 know that the other side of a crossing is in reset, it takes a view of that
 reset through its own ``reset_sync`` or ``cdc_sync``. These views are part
 of the crossing list below.

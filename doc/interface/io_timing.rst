@@ -390,8 +390,9 @@ Static and asynchronous pins
 ----------------------------
 
 ``board_reset_n`` enters through the reset synchronizers, and the transmit
-enables, SPI selects, ``coupler_select`` and ``phy_reset_n`` are levels
-driven from ``clk_ctl`` registers. None of them has a timing budget. Their
+enables, SPI selects and ``coupler_select`` are levels driven from
+``clk_ctl`` registers. ``phy_reset_n`` is a level driven from a ``clk_eth``
+register. None of them has a timing budget. Their
 crossings are listed in the section "Clock and reset plan", and the mute
 time of the transmit enables is given in the specification, section
 "Transmit mute".

@@ -241,8 +241,8 @@ following effects:
   bits that follow, which read as 1. The write can therefore land with wrong
   data, or in register 31 of PHY 31 if it was cut in the addresses.
 
-The board reset and the unlock of the Ethernet PLL also assert
-``reset_eth``, which holds ``phy_reset_n`` low and resets the PHY. Only the
+The board reset and the unlock of the Ethernet PLL also hold
+``phy_reset_n`` low and reset the PHY. Only the
 timed ``clk_ctl`` reset (``reset_hold`` bit 4) can therefore cut a frame
 while the PHY keeps running, and a host must wait for ``busy`` to read 0
 before requesting it.

@@ -67,7 +67,7 @@ Reset               Sources                               Effect of this reset a
                                                           so both paths' alignment is invalid.
 ``reset_eth``       board reset, Ethernet PLL unlocked,   Ethernet transmit side and the write side
                     timed request bit 2                   of the carrier FIFOs, as specified in the
-                                                          Ethernet section.
+                                                          Ethernet section. The PHY is not reset.
 ``reset_eth_rx``    board reset, timed request bit 3      RGMII receive registers and the receive
                                                           elastic buffer.
 ``reset_ctl``       board reset, Ethernet PLL unlocked,   Monitors restart and report no frequency

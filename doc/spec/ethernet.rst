@@ -46,7 +46,8 @@ Port                                         Dir     Width  Clock           Mean
 ``rgmii_rx_control``, ``rgmii_rx_data``      in      1, 4   ``clk_eth_rx``  RGMII receive pins
 ``rgmii_tx_clock``                           out     1      ``clk_eth``     forwarded transmit clock
 ``rgmii_tx_control``, ``rgmii_tx_data``      out     1, 4   ``clk_eth``     RGMII transmit pins
-``phy_reset_n``                              out     1      ``clk_eth``     low in ``reset_eth`` or with ``phy_control`` bit 0
+``reset_phy``                                in      1      ``clk_eth``     board reset or Ethernet PLL unlocked, set asynchronously
+``phy_reset_n``                              out     1      ``clk_eth``     PHY hardware reset, see "Resets"
 ``symbol_tick``, ``symbol_count``            in      1, 32  ``clk_sample``  from the timebase
 ``symbol_valid``                             out     1      ``clk_sample``  3 cycles after ``symbol_tick``
 ``symbol_dibit``                             out     2x8x2  ``clk_sample``  ``[path][carrier]``, zero when absent
@@ -192,7 +193,10 @@ Reset               Effect
 ==================  ==========================================================
 ``reset_eth_rx``    The input registers and the write side of the elastic
                     buffer are cleared and its read side is held with them.
-                    A frame being received is counted as dropped, and later
+                    A frame cut by the reset after its start delimiter is
+                    counted once as dropped. A frame cut before its start
+                    delimiter, or one that starts while the reset is
+                    asserted, is not received and is not counted. Later
                     frames are received normally.
 ``reset_eth``       The ring, descriptors, parser, bridge, transmitter,
                     registers and counters are cleared, and the own address
@@ -200,12 +204,31 @@ Reset               Effect
                     lost. The elastic buffer is held on both sides. The
                     carrier FIFOs are flushed as given in "Carrier FIFOs".
                     Register reads of the MAC block answer with an error.
+                    ``phy_control`` returns to 0, and the PHY is not reset.
 ``reset_ctl``       The ``clk_ctl`` sides of the bridge and crossings are
                     cleared. An operation held there ends with status
                     timeout, and the next operation runs normally. Frames
                     and symbols continue.
 ``reset_sample``    See "Carrier FIFOs". Frames continue.
 ==================  ==========================================================
+
+The cut is seen in ``clk_eth`` in two ways, because the reset empties the
+elastic buffer and may discard the first bytes of the frame or its last one.
+``rgmii_receive`` holds a flag through the reset when the reset finds it past
+the start delimiter, and ``mac_receive`` sees the bytes of an unfinished frame
+when ``rx_abort`` arrives. Either gives one count per reset. A frame whose last
+byte has reached ``mac_receive`` keeps its verdict, and the abort waits the two
+cycles until it is taken.
+
+``phy_reset_n`` leaves a flip-flop in ``phy_reset_timer``. ``reset_phy`` sets
+it low asynchronously, so the pin falls even while ``clk_eth`` is stopped, and
+it stays low for a fixed count of ``clk_eth`` cycles after ``reset_phy`` is
+released, then follows ``phy_control`` bit 0. The count and the pulse lengths
+are given in the interface description, section "MAC registers".
+``reset_phy`` comes from a ``reset_sync`` of its own, so ``reset_eth`` never
+reaches the timer or the pin. A hardware reset of the PHY restarts
+auto-negotiation, which takes seconds at 1000BASE-T, and the timed
+``clk_eth`` reset is meant to recover the Ethernet domain over the link.
 
 Clock crossings
 ---------------
@@ -231,7 +254,10 @@ local resets                     eth, sample to ctl  ``cdc_sync``               
 read position                    sample to eth       Gray, 32 bits, ``cdc_sync``  1.4 ns
 flush request, acknowledge       sample, eth         ``cdc_sync`` levels          1.9 ns
 carrier store                    eth, sample         dual-port RAM, see below     none
+frame cut flag                   rx to eth           ``cdc_sync``                 -
 ===============================  ==================  ===========================  ======
+
+No routed figure exists for the frame cut flag, which is not in that run.
 
 The carrier store is a true dual-port RAM with one port in each clock. The
 placement rules keep the two ports off one address, as derived in "Carrier
@@ -318,14 +344,15 @@ latency                                ``symbol_valid`` exactly 3 cycles after e
 counters                               block and gap counters read over Ethernet
 ``reset_eth`` in traffic               flush, a register access in the first cycle after
                                        the reset, a block during the sweep refused,
-                                       writer ready again
+                                       writer ready again, ``phy_reset_n`` high throughout
 ``reset_sample`` in traffic            a tick in the first cycle after the reset, new
                                        epoch, old-epoch block dropped
 ``reset_sample`` during the sweep      one-cycle reset while the writer sweeps after a
                                        ``reset_eth``: new epoch taken, old one dropped
 ``reset_ctl`` during an operation      timeout for the cut operation, the next completes,
                                        an access in the first cycle after the reset
-``reset_eth_rx`` in a frame            the frame lost, the next received
+``reset_eth_rx`` in a frame            the frame lost and counted once as dropped, the
+                                       next received
 =====================================  ==================================================
 
 ``make ethernet-coverage`` (about 25 s, in CI) builds the same testbench
