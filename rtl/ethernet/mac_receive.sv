@@ -127,10 +127,6 @@ module mac_receive
     logic        open;
     logic        abort;
 
-    // A frame that has delivered its last byte keeps its verdict, so the
-    // rewind waits for the verdict to pass
-    assign abort = rx_abort && !ending && !judging;
-
     // Full is judged from free space measured two cycles earlier, so it
     // leaves room for the two bytes that may arrive meanwhile
     assign store = rx_valid && !full && !overflow;
@@ -146,10 +142,17 @@ module mac_receive
             full          <= 1'b0;
             free_space    <= '1;
             open          <= 1'b0;
+            abort         <= 1'b0;
         end else begin
             free_space <= release_pointer - write_pointer - 12'd1;
             full       <= free_space <= 12'd4;
             ending <= rx_valid && rx_last && !rx_abort;
+
+            // Rewind one cycle after rx_abort, which keeps it off the CRC
+            // path. A frame that has delivered its last byte keeps its
+            // verdict, so the rewind waits for the verdict to pass, and a
+            // last byte that arrives with rx_abort leaves the frame open.
+            abort <= rx_abort && !ending && !judging;
 
             if (abort) begin
                 write_pointer <= commit_pointer;
@@ -159,7 +162,7 @@ module mac_receive
                 broken        <= 1'b0;
                 open          <= 1'b0;
             end else if (rx_valid) begin
-                open     <= !rx_last;
+                open     <= !rx_last || rx_abort;
                 crc      <= crc_byte(crc, rx_data);
                 length   <= length == '1 ? length : length + 11'd1;
                 overflow <= overflow || full;
@@ -193,7 +196,7 @@ module mac_receive
     logic cut;
     logic cut_counted;
 
-    assign cut = (abort && (open || rx_valid)) || rx_cut;
+    assign cut = (abort && open) || rx_cut;
 
     always_ff @(posedge clk_eth) begin
         count_good     <= 1'b0;
@@ -223,7 +226,7 @@ module mac_receive
                 count_dropped <= 1'b1;
                 cut_counted   <= 1'b1;
             end
-            if (!rx_abort && !rx_cut)
+            if (!rx_abort && !abort && !rx_cut)
                 cut_counted <= 1'b0;
         end
     end
