@@ -62,6 +62,21 @@ ethernet-xcheck:
 	vvp -n $(ETHERNET_BUILD)/xcheck.vvp | tee $(ETHERNET_BUILD)/xcheck.log
 	grep -q "no unknown control output" $(ETHERNET_BUILD)/xcheck.log
 
+# The PHY reset pulse at its production length, which no other bench runs.
+# Two cycles short of it must fail.
+ethernet-phy-reset:
+	@mkdir -p $(ETHERNET_BUILD)
+	iverilog -g2012 -o $(ETHERNET_BUILD)/phy_reset.vvp -s tb_phy_reset_timer rtl/ethernet/ethernet_pkg.sv \
+	    rtl/ethernet/phy_reset_timer.sv tests/unit/ethernet/tb_phy_reset_timer.sv
+	vvp -n $(ETHERNET_BUILD)/phy_reset.vvp | tee $(ETHERNET_BUILD)/phy_reset.log
+	grep -q "tb_phy_reset_timer: PASSED" $(ETHERNET_BUILD)/phy_reset.log
+	iverilog -g2012 -Ptb_phy_reset_timer.PULSE_CYCLES=1249998 -o $(ETHERNET_BUILD)/phy_reset_short.vvp \
+	    -s tb_phy_reset_timer rtl/ethernet/ethernet_pkg.sv rtl/ethernet/phy_reset_timer.sv \
+	    tests/unit/ethernet/tb_phy_reset_timer.sv
+	vvp -n $(ETHERNET_BUILD)/phy_reset_short.vvp > $(ETHERNET_BUILD)/phy_reset_short.log
+	grep -q "FAIL  power-up pulse" $(ETHERNET_BUILD)/phy_reset_short.log
+	@echo "ethernet-phy-reset: passed, and the pulse two cycles short was caught"
+
 # Planted faults in copies of the RTL, each of which the testbench must catch
 ethernet-faults:
 	python3 tests/unit/ethernet/faults.py --build $(ETHERNET_BUILD)/faults --bench $(ETHERNET_BENCH) \
@@ -114,11 +129,11 @@ ethernet-ram: $(ETHERNET_RAM)/behavioral/bench $(ETHERNET_RAM)/cells/bench $(ETH
 	grep -q "block_ram: FAIL" $(ETHERNET_RAM)/planted.log
 	@echo "block_ram: the copy without the port A output register fails"
 
-CHECKS += ethernet-lint ethernet-unit ethernet-coverage ethernet-xcheck ethernet-faults ethernet-timing-check \
-          ethernet-ram
+CHECKS += ethernet-lint ethernet-unit ethernet-coverage ethernet-xcheck ethernet-phy-reset ethernet-faults \
+          ethernet-timing-check ethernet-ram
 
 .PHONY: ethernet-unit ethernet-coverage ethernet-lint ethernet-xcheck ethernet-faults ethernet-timing-check \
-        ethernet-ram
+        ethernet-ram ethernet-phy-reset
 
 # ----------------------------------------------------------------------------
 # Out-of-context timing

@@ -372,6 +372,13 @@ of each strobe, or the request and response strobes of the register ports.
 With the reset of ``enable_out`` removed from a copy it reports
 ``rgmii_tx_control`` unknown and fails.
 
+``make ethernet-phy-reset`` (about 5 s, in CI) runs ``phy_reset_timer``
+in Icarus at its production count, which no other bench uses. The pulse
+after the release of ``reset_phy`` must last 10 ms to 10 ms + 100 ns, both
+at power-up and after a PLL loss with ``clk_eth`` stopped, and the pin must
+follow ``phy_control`` bit 0 one cycle late. A count two cycles short of
+the production value fails.
+
 ``make ethernet-ram`` (about 25 s, in CI) runs one self-checking bench on
 ``block_ram`` in both forms, the behavioral model and the DP16KD cells with
 the netlist model ``tests/unit/dpd/dp16kd_sim.sv``. Two shapes (4096 words

@@ -30,6 +30,9 @@ package ethernet_pkg;
 
     localparam logic [47:0] MAC_DEFAULT       = 48'h02_46_4C_54_44_00;
 
+    // PHY hardware reset after power-up, 10 ms of clk_eth
+    localparam int          PHY_RESET_PULSE_CYCLES = 1_250_000;
+
     // Counters in register and status-report order
     localparam int          COUNTERS          = 11;
     localparam int          COUNT_GOOD        = 0;

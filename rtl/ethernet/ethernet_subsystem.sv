@@ -6,7 +6,7 @@
 module ethernet_subsystem
     import ethernet_pkg::*;
 #(
-    parameter int PHY_RESET_CYCLES = 1_250_000
+    parameter int PHY_RESET_CYCLES = ethernet_pkg::PHY_RESET_PULSE_CYCLES
 ) (
     // RGMII
     input  logic                 clk_eth_rx,

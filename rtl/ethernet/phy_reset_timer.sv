@@ -4,7 +4,7 @@
 // ============================================================================
 
 module phy_reset_timer #(
-    parameter int PULSE_CYCLES = 1_250_000
+    parameter int PULSE_CYCLES = ethernet_pkg::PHY_RESET_PULSE_CYCLES
 ) (
     input  logic clk_eth,
     /* verilator lint_off SYNCASYNCNET */

@@ -158,7 +158,7 @@ module flagtail_top #(
 `ifdef FLAGTAIL_SIM
     localparam int PHY_RESET_CYCLES = 1_250;
 `else
-    localparam int PHY_RESET_CYCLES = 1_250_000;
+    localparam int PHY_RESET_CYCLES = ethernet_pkg::PHY_RESET_PULSE_CYCLES;
 `endif
 
     control_reset_request control_reset (
