@@ -33,7 +33,7 @@ CHECKS += tb-bfm
 # Verilator bench around flagtail_top
 # ----------------------------------------------------------------------------
 
-TB_CASES    := cases cases_transmit cases_capture cases_reset_access cases_wrap cases_wrap_traffic cases_mdio cases_loop cases_ctl_reset cases_loop_faults loop_bench loop_model traffic
+TB_CASES    := cases cases_transmit cases_capture cases_reset_access cases_wrap cases_wrap_traffic cases_mdio cases_loop cases_ctl_reset cases_loop_faults cases_reset_scope loop_bench loop_model traffic
 TB_SOURCES  := $(abspath $(patsubst %,$(TB_DIR)/%.cpp,tb_main verilated_top reference_path $(TB_CASES) $(TB_HARNESS)))
 TB_MODEL    := $(BUILD)/model/libflagtail.a
 TB_RTL      = $(sort $(shell find rtl -name '*_pkg.sv')) $(sort $(shell find rtl -name '*.sv' -not -name '*_pkg.sv'))

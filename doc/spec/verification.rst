@@ -307,6 +307,18 @@ results are those of ``runs/tb-top-release``.
        domain running on.
      - --
      - yes
+   * - top_eth_reset_keeps_phy
+     - Power-up through the board reset, a PHY register written over MDIO,
+       then ``reset_hold`` bit 2 written. Afterwards ``phy_control`` bit 0
+       set and cleared. The RGMII side of the PHY model keeps its link
+       while ``phy_reset_n`` is low.
+     - ``phy_reset_n`` low from power-up until after the Ethernet PLL lock
+       and for at least 10 ms after the board reset. One ``reset_eth``
+       pulse with ``phy_reset_n`` high throughout and after it, six requests
+       answered, the PHY register kept. ``phy_reset_n`` low while the bit
+       is set and high again after it, the PHY answering MDIO.
+     - --
+     - yes
    * - top_ctl_reset_alone
      - ``reset_hold`` bit 4 written with the enables set, then six frames of
        64 scratch reads back to back across the reset.
@@ -323,6 +335,20 @@ results are those of ``runs/tb-top-release``.
      - Bit 3 of ``reset_hold`` reading 1 after the write, seven of the eight
        requests answered, bit 3 of ``reset_hold`` and ``reset_state`` clear
        afterwards, no bad frame.
+     - --
+     - yes
+   * - top_eth_rx_reset_cut_frame
+     - ``reset_hold`` bit 3 written. From 14 us after the response, two
+       64-byte frames, a frame with a 1,400-byte payload and three more
+       64-byte frames back to back, all to the own address with EtherType
+       0x0800, so that the reset falls inside the long frame. Then the
+       reset again over twelve 64-byte frames back to back, placed so that
+       it falls 350 ns after the SFD of the seventh.
+     - Each frame classed from the probed reset and the frame starts on the
+       pins: cut after its SFD, whole, or started in the reset. Every cut
+       frame counted once in ``dropped``, every whole frame in ``ignored``,
+       no other error counter moved. A frame within 100 ns of a reset edge
+       widens the bounds of both counts instead.
      - --
      - yes
    * - top_adc_slip
@@ -404,6 +430,21 @@ results are those of ``runs/tb-top-release``.
      - Swap at the stated count in the status, the count register and the
        log, peaks cut, DAC words of both paths equal to the reference.
      - DR-4
+     - yes
+   * - top_bank_commands_keep_enables
+     - Unity tables loaded, swapped in and confirmed on both paths with the
+       observation valid and no slip, and both enables set. Then a gain-table
+       swap on path 0 as soon as possible, its confirm, a pulse swap on
+       path 1, and a gain-table swap on path 1 staged 40,000 counts ahead,
+       each judged alone. Last, a sample reset with a write of 3 during it,
+       and 24 writes of 3 queued behind the release.
+     - Both enable pins high throughout each command and
+       ``transmit_enable`` reading 3 after it, the staged swap applied at
+       its count. The write during the reset refused and both pins low, no
+       write refused behind the release after one is taken, the pins low
+       until ``reset_sample`` is released and high after it, four bank
+       records at count 0.
+     - --
      - yes
    * - top_cfr_registers
      - Thresholds on both paths during traffic.
