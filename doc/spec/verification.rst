@@ -312,8 +312,10 @@ results are those of ``runs/tb-top-release``.
        then ``reset_hold`` bit 2 written. Afterwards ``phy_control`` bit 0
        set and cleared. The RGMII side of the PHY model keeps its link
        while ``phy_reset_n`` is low.
-     - ``phy_reset_n`` low from power-up until after the Ethernet PLL lock
-       and for at least 10 ms after the board reset. One ``reset_eth``
+     - ``phy_reset_n`` low from power-up until 10 to 10.2 us after the
+       Ethernet PLL lock (the bench-clocked count of 1,250 cycles; the
+       10 ms of the production count is run by ``ethernet-phy-reset``).
+       One ``reset_eth``
        pulse with ``phy_reset_n`` high throughout and after it, six requests
        answered, the PHY register kept. ``phy_reset_n`` low while the bit
        is set and high again after it, the PHY answering MDIO.

@@ -446,8 +446,11 @@ constexpr uint32_t mdio_command = 0x000288;
 constexpr uint32_t mdio_read_data = 0x00028C;
 constexpr uint32_t mdio_status = 0x000290;
 
-// Minimum power-up pulse of phy_reset_n after the board reset
-constexpr Time phy_pulse_minimum = milliseconds(10);
+// Power-up pulse of phy_reset_n after the Ethernet PLL lock in the
+// bench-clocked build, 1,250 clk_eth cycles after the two synchronizer edges;
+// ethernet-phy-reset runs the 10 ms of the production count
+constexpr Time phy_pulse_minimum = microseconds(10);
+constexpr Time phy_pulse_maximum = microseconds(10.2);
 
 // One clause 22 frame to PHY 1: the data read, or 0 for a write, once busy
 // has fallen without a turnaround error
@@ -514,9 +517,10 @@ void eth_reset_keeps_phy(Checks& checks, const RunOptions&) {
     checks.expect(phy.low_at_start && phy.lock != never && phy.first_rise > phy.lock && phy.first_rise > release,
                   "phy_reset_n low from power-up until after the Ethernet PLL lock",
                   "lock at " + microseconds_text(phy.lock) + ", rise at " + microseconds_text(phy.first_rise));
-    checks.expect(phy.first_rise != never && phy.first_rise - release >= phy_pulse_minimum,
-                  "phy_reset_n low for at least 10 ms after the board reset",
-                  microseconds_text(phy.first_rise - release));
+    checks.expect(phy.first_rise != never && phy.lock != never && phy.first_rise - phy.lock >= phy_pulse_minimum &&
+                      phy.first_rise - phy.lock <= phy_pulse_maximum,
+                  "phy_reset_n low for 10 to 10.2 us after the Ethernet PLL lock (bench-clocked count)",
+                  microseconds_text(phy.first_rise - phy.lock));
     if (!up) {
         bench.monitor = nullptr;
         return;
