@@ -40,7 +40,8 @@ Address     Name                    Access  Reset  Contents
 0x002030    ``sample_epoch``        R       \-     15:0 epoch of the sample timebase
 0x002034    ``observation``         RW      \-     0 ``observation_valid`` (R), 1 slip seen
                                                    (write 1 to clear), 2 sample domain in
-                                                   reset (R), 3 ``bank_ready`` (R)
+                                                   reset (R), 3 ``bank_ready``, banks
+                                                   loaded since the last reset (R)
 ==========  ======================  ======  =====  ===============================================
 
 Each master of the register bus reads and writes its own copy of
@@ -58,6 +59,14 @@ and address first and ``log_data`` last, because that read removes it. The
 kinds are those of the model's event type: 1 carrier change, 2 gain-table
 swap, 3 pulse swap, 4 capture start, 5 register write. The log holds 513
 records and must be drained at least once per second.
+
+Bit 3 of ``observation`` reads 0 from ``reset_ctl`` or the start of
+``reset_sample`` until the sample domain has loaded the gain-table and pulse
+bank pairs of both paths, that is until every pair's echoes equal its
+commands, and 1 from then until the next such reset. Swaps, confirms and
+rollbacks never change it, so it stays 1 while a swap or mark is pending,
+which each path's ``bank_status`` shows. It is the bank condition of
+``transmit_enable`` in the clock monitor block.
 
 ``sample_epoch`` is not cleared by ``reset_ctl``, and the slip bit,
 ``log_overflow``, ``log_lost`` and ``slot_count`` are. ``log_overflow`` and

@@ -91,12 +91,13 @@ Address     Name             Access  Reset  Contents
 ==========  ===============  ======  =====  ================================================
 
 ``transmit_enable`` is cleared by hardware while the mute condition of the
-specification holds, while ``reset_sample`` is asserted, and until the
-control unit reports the table and pulse banks of the sample domain loaded
-(``bank_ready``). A write that sets
-either bit during that time responds with an error and leaves both bits at
-zero. A write of zero is always accepted. When a clear by hardware and a
-write fall in the same cycle, the clear wins.
+specification holds, while ``reset_sample`` is asserted, and after a reset
+until the control unit reports the table and pulse banks of the sample
+domain loaded (``bank_ready``, bit 3 of the events block's ``observation``).
+A write that sets either bit during that time responds with an error and
+leaves both bits at zero. A write of zero is always accepted. When a clear
+by hardware and a write fall in the same cycle, the clear wins. Bank swaps,
+confirms and rollbacks neither clear the register nor refuse a write to it.
 
 The bits of ``clock_status`` and ``clock_faults`` are given below. A status
 bit of 1 means the condition holds now. A fault bit is set in every cycle in

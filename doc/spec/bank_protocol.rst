@@ -164,9 +164,15 @@ reload can take an echo that is about to change, and then either changes the
 command under a swap in progress or lets a write reach the bank that the
 datapath is about to read.
 
-``bank_ready`` is high when the sample domain is out of reset and every
-bank pair has its echoes equal to its commands and is not reloading. It is given to the system block so that the
-transmit enables return only after the sample domain has loaded the banks.
+Each bank pair has a ``loaded`` bit in ``clk_ctl``. It is cleared by
+``reset_ctl`` and while ``reset_sample`` is seen, and set once the pair's
+echoes equal its commands after that. Swaps, confirms and rollbacks never
+change it. ``bank_ready`` is the AND of the ``loaded`` bits of all four
+pairs, registered. It is given to the system block so that the transmit
+enables can be set only once the sample domain has loaded the banks, and a
+bank command never mutes the transmitter. A swap or mark pending in a pair is
+shown in that pair's status and refuses further commands to it, but leaves
+``bank_ready`` high.
 
 Model checking
 --------------

@@ -151,8 +151,11 @@ one is refused, while any of the following holds:
 * the sample PLL is unlocked,
 * ``clk_sample`` is missing,
 * ``reset_sample`` is asserted,
-* the control unit has not yet loaded the bank state of the sample domain
-  (``bank_ready`` low).
+* the sample domain has not yet loaded every bank pair since the last
+  ``reset_ctl`` or ``reset_sample`` (``bank_ready`` low).
+
+Bank swaps, confirms and rollbacks are not mute conditions and leave the
+register as it is.
 
 A reference that stops during a window can still reach the presence
 minimum in that window, so the fault is seen at the end of the next one. The

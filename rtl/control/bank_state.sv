@@ -30,6 +30,7 @@ module bank_state (
 
     // Status
     output logic        ready,
+    output logic        loaded,
     output logic        writable,
     output logic        write_bank,
     output logic        active,
@@ -79,6 +80,19 @@ module bank_state (
             if (active != echo_select || reloading)
                 swap_count <= echo_count;
         end
+    end
+
+    // ------------------------------------------------------------------------
+    // Loaded since the last reset, for the transmit enables
+    // ------------------------------------------------------------------------
+
+    // Swaps and confirms leave this set, because a bank command is not a
+    // reason to mute.
+    always_ff @(posedge clk_ctl) begin
+        if (reset_ctl || sample_in_reset)
+            loaded <= 1'b0;
+        else if (settled)
+            loaded <= 1'b1;
     end
 
     // ------------------------------------------------------------------------

@@ -249,7 +249,9 @@ module control #(
         .sample_epoch      (sample_epoch)
     );
 
-    assign bank_ready = &path_bank_ready;
+    // Banks loaded since the last reset, for the transmit enables
+    always_ff @(posedge clk_ctl)
+        bank_ready <= !reset_ctl && &path_bank_ready;
 
     // ------------------------------------------------------------------------
     // Transmit path blocks

@@ -117,6 +117,7 @@ module path_registers #(
     logic [1:0]        rollback;
     logic [1:0]        solve_freeze;
     logic [1:0]        kind_ready;
+    logic [1:0]        kind_loaded;
     logic [1:0]        writable;
     logic [1:0]        write_bank;
     logic [1:0]        active;
@@ -144,6 +145,7 @@ module path_registers #(
         .want_select      (want_select[TABLE]),
         .want_good        (want_good[TABLE]),
         .ready            (kind_ready[TABLE]),
+        .loaded           (kind_loaded[TABLE]),
         .writable         (writable[TABLE]),
         .write_bank       (write_bank[TABLE]),
         .active           (active[TABLE]),
@@ -175,6 +177,7 @@ module path_registers #(
         .want_select      (want_select[PULSE]),
         .want_good        (want_good[PULSE]),
         .ready            (kind_ready[PULSE]),
+        .loaded           (kind_loaded[PULSE]),
         .writable         (writable[PULSE]),
         .write_bank       (write_bank[PULSE]),
         .active           (active[PULSE]),
@@ -205,7 +208,7 @@ module path_registers #(
         swap_asap = 2'b11;
     end
 
-    assign bank_ready = &kind_ready;
+    assign bank_ready = &kind_loaded;
 
     // ------------------------------------------------------------------------
     // Decode
