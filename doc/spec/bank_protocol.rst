@@ -168,10 +168,10 @@ Each bank pair has a ``loaded`` bit in ``clk_ctl``. It is cleared by
 ``reset_ctl`` and while ``reset_sample`` is seen, and set once the pair's
 echoes equal its commands after that. Swaps, confirms and rollbacks never
 change it. ``bank_ready`` is the AND of the ``loaded`` bits of all four
-pairs, registered. It is given to the system block so that the transmit
-enables can be set only once the sample domain has loaded the banks, and a
-bank command never mutes the transmitter. A swap or mark pending in a pair is
-shown in that pair's status and refuses further commands to it, but leaves
+pairs. It is given to the system block so that the transmit enables can be
+set only once the sample domain has loaded the banks, and a bank command
+never mutes the transmitter. A swap or mark pending in a pair is shown in
+that pair's status and refuses further commands to it, but leaves
 ``bank_ready`` high.
 
 Model checking

@@ -114,7 +114,7 @@ Ports                         Width       Meaning
 ``slip``                      1           observation slip seen, level or strobe
 ``sample_epoch``              16          to the carrier FIFOs
 ``bank_ready``                1           every bank pair loaded since the last reset,
-                                          registered, to the transmit enables
+                                          to the transmit enables
 ``table_write``, ``table_*``  per path    predistorter table port, data held with the strobe
 ``table_read``                per path    read strobe, data expected 2 cycles later on
                                           ``table_read_i`` and ``table_read_q``

@@ -250,8 +250,7 @@ module control #(
     );
 
     // Banks loaded since the last reset, for the transmit enables
-    always_ff @(posedge clk_ctl)
-        bank_ready <= !reset_ctl && &path_bank_ready;
+    assign bank_ready = &path_bank_ready;
 
     // ------------------------------------------------------------------------
     // Transmit path blocks
