@@ -267,6 +267,9 @@ first cycle after ``reset_sample``               a staged write is refused or ap
 two pulse swaps one slot apart                   the first confirms itself once drained, the
                                                  next pulse is written at once, and the
                                                  second swap selects it
+``bank_ready`` through bank commands and         falls only with a reset, stays high
+``reset_sample``                                 while swaps and marks are pending, and is
+                                                 low during the sample reset
 ===============================================  ==========================================
 
 The ownership monitor counts every table or pulse write to a bank that is

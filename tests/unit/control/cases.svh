@@ -228,6 +228,8 @@
         write(PATH1 | PULSE_CONTROL, 32'd1, error);
         write(PATH1 | PULSE_WINDOW | 24'h4, 32'd12, error);
         check(error, "pulse: write refused while the swap drains");
+        status(OBSERVATION, value);
+        check(value[3], "pulse: banks still reported loaded while the swap drains");
         settle(PATH1 | PULSE_STATUS);
         status(PATH1 | PULSE_STATUS, value);
         check(value[ACTIVE] == 1 && pulse_bank_select[1] == 1, "pulse: swap applied after the drain");
@@ -279,6 +281,8 @@
 
         check(ownership_errors == 0, "no RAM write to a bank the datapath reads");
         check(next_mismatches == 0, "shadow write one cycle ahead equals the shadow registers");
+        check(bank_ready_drops == 0 && ready_with_pending > 0,
+              "bank_ready kept through every swap, confirm and rollback");
         $display("control unit tests: %0d passed, %0d failed", passed, failed);
         if (failed != 0)
             $fatal(1, "control unit tests failed");

@@ -112,6 +112,8 @@
                 check(error, "sample reset: staged write refused while clk_sample is in reset");
                 fill_table(PATH0, 1, 1400, refused);
                 check(refused == 2, "sample reset: table write refused while clk_sample is in reset");
+                status(OBSERVATION, value);
+                check(!value[3] && !bank_ready, "sample reset: banks not reported loaded during the reset");
             end
             #5us;
         join
@@ -129,6 +131,8 @@
         settle(PATH1 | TABLE_STATUS);
         status(PATH1 | TABLE_STATUS, value);
         check(value[ACTIVE] == !other[ACTIVE] && !value[CONFIRMED], "sample reset: swap completed through the reset");
+        status(OBSERVATION, value);
+        check(value[3] && bank_ready, "sample reset: banks reported loaded again after the reset");
         status(SAMPLE_EPOCH, value);
         check(value[15:0] == epoch_before + 1, "sample reset: epoch incremented once");
         write(PATH1 | TABLE_CONTROL, 32'd2, error);

@@ -319,6 +319,26 @@ module tb_control;
         end
     end
 
+    // bank_ready may fall only with reset_ctl or a sample reset, one cycle
+    // after it through the per-pair register, so a window of four cycles is
+    // allowed.
+    int         bank_ready_drops   = 0;
+    int         ready_with_pending = 0;
+    logic       bank_ready_previous = 1'b0;
+    logic [3:0] reset_recent        = '1;
+
+    always_ff @(posedge clk_ctl) begin
+        bank_ready_previous <= bank_ready;
+        reset_recent        <= {reset_recent[2:0], reset_ctl || dut.sample_in_reset};
+        if (bank_ready_previous && !bank_ready && reset_recent == '0) begin
+            bank_ready_drops++;
+            $display("ERROR bank_ready fell outside a reset at %0t", $time);
+        end
+        if (bank_ready && (|dut.path[0].registers.swap_pending || |dut.path[1].registers.swap_pending
+                           || |dut.path[0].registers.mark_pending || |dut.path[1].registers.mark_pending))
+            ready_with_pending++;
+    end
+
     // ------------------------------------------------------------------------
     // Event monitor
     // ------------------------------------------------------------------------
