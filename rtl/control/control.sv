@@ -249,6 +249,7 @@ module control #(
         .sample_epoch      (sample_epoch)
     );
 
+    // Banks loaded since the last reset, for the transmit enables
     assign bank_ready = &path_bank_ready;
 
     // ------------------------------------------------------------------------
