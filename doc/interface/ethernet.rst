@@ -144,7 +144,8 @@ FCS error. A frame cut by a ``clk_eth_rx`` reset after its start delimiter
 adds exactly 1 to ``dropped``, however long the reset lasts. A frame whose
 last byte has been received before the reset is counted by its verdict. A
 frame cut before its start delimiter, or whose start delimiter arrives while
-the reset is asserted, is in no counter. Counters are 32 bits wide, wrap, and are cleared by ``reset_eth``.
+the reset is asserted, is in no counter. Counters are 32 bits wide, wrap,
+and are cleared by ``reset_eth``.
 A write to a read-only register or to an unlisted offset responds with an
 error and changes nothing. A new address applies to frames decided after the
 write, so the response to the request that writes it leaves from the new
@@ -159,9 +160,9 @@ to 10 ms after their supplies and clock are stable, and it must be checked
 against the data sheet of the PHY fitted. After that, ``phy_reset_n`` is low
 while ``phy_control`` bit 0 is 1, from one ``clk_eth`` cycle after the
 register takes the write to one cycle after it is cleared, so the host sets
-the length of such a pulse. While the PHY is held, no frame passes it, so the bit
-can only be cleared by a master that does not use the link or by a reset of
-the Ethernet domain. The timed ``clk_eth`` reset (``reset_hold`` bit 2)
+the length of such a pulse. While the PHY is held, no frame passes it, so
+the bit can only be cleared by a master that does not use the link or by
+a reset of the Ethernet domain. The timed ``clk_eth`` reset (``reset_hold`` bit 2)
 leaves the PHY alone. ``phy_reset_n`` stays high through it, and it returns
 ``phy_control`` to 0. The bench-clocked build (``FLAGTAIL_SIM``) counts 1,250
 cycles (10 us) in place of 1,250,000, and the Ethernet unit testbench 125.

@@ -315,10 +315,10 @@ results are those of ``runs/tb-top-release``.
      - ``phy_reset_n`` low from power-up until 10 to 10.2 us after the
        Ethernet PLL lock (the bench-clocked count of 1,250 cycles; the
        10 ms of the production count is run by ``ethernet-phy-reset``).
-       One ``reset_eth``
-       pulse with ``phy_reset_n`` high throughout and after it, six requests
-       answered, the PHY register kept. ``phy_reset_n`` low while the bit
-       is set and high again after it, the PHY answering MDIO.
+       One ``reset_eth`` pulse with ``phy_reset_n`` high throughout and
+       after it, six requests answered, the PHY register kept.
+       ``phy_reset_n`` low while the bit is set and high again after it,
+       the PHY answering MDIO.
      - --
      - yes
    * - top_ctl_reset_alone
