@@ -627,3 +627,77 @@ entered with the fix now in the design and its cover.
        would change the unit's memory, multipliers and latency.
      - SYSTEM-RECORDS (records), CFR-TRAINS (study, fails on the EVM),
        runs/closed-loop-records, runs/cfr-operating-point, runs/cfr-trains
+
+Findings of release 2.0
+=======================
+
+The faults below were found in release 2.0, each on a stated input at the
+pins or in a flow report. They are entered with the fix now in the design
+and the test that fails on release 2.0 and passes on the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR3-1
+     - Every gain-table or pulse swap and every confirm cleared both
+       transmit enables, because the system block muted while
+       ``bank_ready`` was low, and that signal fell whenever a swap or mark
+       was pending. The first table update of the loop switched both
+       amplifiers off.
+     - high
+     - Each bank pair has a ``loaded`` bit that falls only at ``reset_ctl``
+       and during ``reset_sample`` and rises once the pair has settled.
+       ``bank_ready`` is the AND of these bits, and bank commands never
+       touch it.
+     - ``top_bank_commands_keep_enables`` in TB-TOP (CI), CONTROL-TEST (CI)
+       with two planted faults in CONTROL-MUTANTS
+   * - SR3-2
+     - A frame cut by ``reset_eth_rx`` after its start delimiter was
+       rewound by the receive MAC and counted nowhere, against the rule
+       that every received frame is counted once.
+     - medium
+     - The receive side holds a cut flag through the reset when it finds a
+       frame past its delimiter, and the receive MAC also takes the bytes
+       of an unfinished frame at the abort. Either gives one ``dropped``
+       count per reset.
+     - ``top_eth_rx_reset_cut_frame`` in TB-TOP (CI), ETHERNET-UNIT (CI)
+   * - SR3-3
+     - The timed ``clk_eth`` reset also pulled ``phy_reset_n`` low for
+       1.28 us, which restarts the PHY's auto-negotiation or leaves it
+       half reset, so the recovery over the network could drop the link.
+     - high
+     - ``phy_reset_n`` comes from a timer that only the board reset and the
+       Ethernet PLL lock restart, 10 ms long, and from ``phy_control``.
+     - ``top_eth_reset_keeps_phy`` in TB-TOP (CI), ETHERNET-PHY-RESET (CI)
+       at the production count
+   * - SR3-4
+     - The nine ADC LVDS input pairs had no termination, on die or on the
+       board.
+     - medium
+     - ``DIFFRESISTOR=100`` on the nine pairs from the pin-plan generator,
+       checked in the packed netlist and in the routed configuration.
+     - PORTS (CI) and BITSTREAM (release), each with a planted copy
+       without one resistor
+   * - SR3-5
+     - The routed hold check took clock pins only from flip-flops and LUT
+       RAM and dropped every other hold check, so block RAM and multiplier
+       registers went unchecked.
+     - medium
+     - Every clock pin of every cell is attributed to its net, paths
+       launched from block RAM, multiplier and I/O registers are timed, and
+       a hold check on a pin without a clock net fails.
+     - FLOW-SELFTEST (CI) with a planted block RAM hold miss and two
+       unattributed clock pins, PNR-SEEDS (release)
+   * - SR3-6
+     - ``top_reference_drop_write`` was kept out of CI under a miss that no
+       longer held, so the settling after a short reference drop was
+       checked only at a release.
+     - low
+     - The case runs in CI.
+     - ``top_reference_drop_write`` in TB-TOP (CI)
