@@ -143,8 +143,9 @@ counted as a runt, a runt not as oversize, and an oversize frame not as an
 FCS error. A frame cut by a ``clk_eth_rx`` reset after its start delimiter
 adds exactly 1 to ``dropped``, however long the reset lasts. A frame whose
 last byte has been received before the reset is counted by its verdict. A
-frame cut before its start delimiter, or whose start delimiter arrives while
-the reset is asserted, is in no counter. Counters are 32 bits wide, wrap,
+frame whose start delimiter arrives while the reset is asserted is in no
+counter, and one whose preamble alone the reset cuts is received when a
+preamble byte and its delimiter follow the release. Counters are 32 bits wide, wrap,
 and are cleared by ``reset_eth``.
 A write to a read-only register or to an unlisted offset responds with an
 error and changes nothing. A new address applies to frames decided after the

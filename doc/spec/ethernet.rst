@@ -196,10 +196,12 @@ Reset               Effect
 ``reset_eth_rx``    The input registers and the write side of the elastic
                     buffer are cleared and its read side is held with them.
                     A frame cut by the reset after its start delimiter is
-                    counted once as dropped. A frame cut before its start
-                    delimiter, or one that starts while the reset is
-                    asserted, is not received and is not counted. Later
-                    frames are received normally.
+                    counted once as dropped. A frame whose start delimiter
+                    arrives while the reset is asserted is not received and
+                    is not counted. A frame whose preamble the reset cuts is
+                    received normally when at least one preamble byte and
+                    its delimiter follow the release. Later frames are
+                    received normally.
 ``reset_eth``       The ring, descriptors, parser, bridge, transmitter,
                     registers and counters are cleared, and the own address
                     returns to its reset value. Frames not yet handled are
