@@ -588,11 +588,11 @@ entered with the fix now in the design and its cover.
        seed 2 of the four-tap device ``clk_sample`` missed at 68.64 MHz on
        13.69 ns of routing into one of them.
      - high
-     - Open. Enables registered in the cycle before the symbol step were
-       built and proved equal to the decoded form, but the full device
-       with them closed one seed of four, so they were taken out of
-       release 2.0.
-     - runs/shaping-enables, runs/timing-closure-2
+     - The take and apply enables are registered in the cycle before the
+       symbol step and proved equal to the decoded form. With the router's
+       timing-driven rip-up the full device closes all four seeds.
+     - BASEBAND-EQUIVALENCE (release), BASEBAND-UNIT (CI),
+       runs/shaping-enables, runs/timing-closure-3
    * - SR2-15
      - The writes of ``own_mac`` and ``phy_reset`` decoded the crossing
        strobe, the write bit and the address into the enables of 49
@@ -601,8 +601,8 @@ entered with the fix now in the design and its cover.
      - medium
      - Open. Registered write strobes, with the transmit MAC deciding its
        last indices a cycle ahead, were built and checked on the unit
-       bench, but taken out of release 2.0 with the settings enables
-       (SR2-14).
+       bench but are not in the image. ``clk_eth`` meets on every seed
+       without them (148.15 to 154.89 MHz in runs/timing-closure-3).
      - runs/ethernet-register-writes, runs/timing-closure-2
    * - SR2-16
      - At four taps the table write and read-back take a third longer, and

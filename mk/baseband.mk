@@ -87,6 +87,45 @@ CHECKS += baseband-lint baseband-coefficients-check baseband-unit baseband-xchec
 .PHONY: baseband-lint baseband-coefficients-check baseband-unit baseband-xcheck baseband-coverage
 
 # ----------------------------------------------------------------------------
+# Settings enables of carrier_shaping against the decoded form, outside CI
+# ----------------------------------------------------------------------------
+SHAPING_FORMAL := tests/unit/baseband/formal
+SHAPING_PROOF  := $(BASEBAND_BUILD)/equivalence
+SHAPING_PLANT  := s/take_step  <= symbol_ahead ? take/take_step  <= symbol_step ? take/
+
+# Matched state equal for three cycles stays equal, given the period schedule
+shaping_induction = yosys -l $(2) -p "read_slang -U SYNTHESIS rtl/common/multiplier_registered.sv \
+    rtl/baseband/baseband_coefficients.sv rtl/baseband/baseband_round.sv $(1) \
+    $(SHAPING_FORMAL)/carrier_shaping_reference.sv $(SHAPING_FORMAL)/shaping_equivalence.sv \
+    --top shaping_reference --top shaping_retimed; \
+    proc; chformal -lower; memory -nomap; memory_map; opt_clean; setundef -zero -undriven; \
+    equiv_make shaping_reference shaping_retimed equivalence; hierarchy -top equivalence; \
+    opt_merge; opt_clean; equiv_simple -seq 2 -set-assumes; equiv_induct -seq 3 -set-assumes; \
+    equiv_status -assert" > /dev/null
+
+baseband-equivalence: $(BASEBAND_RTL) $(wildcard $(SHAPING_FORMAL)/*)
+	@mkdir -p $(SHAPING_PROOF)/planted
+	@command -v sby > /dev/null || { echo "FAIL baseband-equivalence: sby is not installed"; exit 1; }
+	$(call shaping_induction,rtl/baseband/carrier_shaping.sv,$(SHAPING_PROOF)/induction.log)
+	grep "Equivalence successfully proven" $(SHAPING_PROOF)/induction.log
+	rm -rf $(SHAPING_PROOF)/shaping_equivalence_base
+	timeout 300 sby -f --prefix $(SHAPING_PROOF)/shaping_equivalence $(SHAPING_FORMAL)/shaping_equivalence.sby \
+	    base > $(SHAPING_PROOF)/base.log 2>&1 || true
+	@grep -q "^PASS" $(SHAPING_PROOF)/shaping_equivalence_base/status || \
+	    { echo "FAIL baseband-equivalence: first cycles not shown equal, see $(SHAPING_PROOF)/base.log"; exit 1; }
+	@echo "ok   shaping_equivalence_base: bounded run of 5 cycles passes"
+	sed -e "$(SHAPING_PLANT)" rtl/baseband/carrier_shaping.sv > $(SHAPING_PROOF)/planted/carrier_shaping.sv
+	! cmp -s rtl/baseband/carrier_shaping.sv $(SHAPING_PROOF)/planted/carrier_shaping.sv
+	! $(call shaping_induction,$(SHAPING_PROOF)/planted/carrier_shaping.sv,$(SHAPING_PROOF)/planted.log)
+	@grep "unproven \$$equiv cells in 'equiv_status -assert'" $(SHAPING_PROOF)/planted.log || \
+	    { echo "FAIL baseband-equivalence: planted enable one cycle late not refused"; exit 1; }
+	@echo "ok   baseband-equivalence: proof holds and refuses the late enable"
+
+RELEASE_RUNS += baseband-equivalence
+
+.PHONY: baseband-equivalence
+
+# ----------------------------------------------------------------------------
 # Out-of-context timing of one path, a third above 80 MHz
 # ----------------------------------------------------------------------------
 BASEBAND_TIMING = $(BASEBAND_BUILD)/timing-seed$(BASEBAND_SEED)

@@ -14,8 +14,11 @@ NEXTPNR     := nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf flow/flagta
 FLOORPLAN   ?= 1
 PNR_REGIONS := $(if $(filter 1,$(FLOORPLAN)),--pre-place flow/floorplan.py)
 
-# router2 converges on congested designs where router1 stalls
+# router2 converges on congested designs where router1 stalls. Its
+# timing-driven rip-up reroutes the nets of failing paths, whose delay is
+# mostly one long route (runs/timing-closure-3).
 PNR_ROUTER  ?= router2
+PNR_RIPUP   ?= --tmg-ripup
 
 # A run that has not finished in this time is stopped and reported as failed
 PNR_TIMEOUT ?= 7200
@@ -65,7 +68,7 @@ define run_pnr
 	mkdir -p $(FLOW_BUILD)/seed$(1)
 	rm -f $(addprefix $(FLOW_BUILD)/seed$(1)/,nextpnr_status report.json routed.sdf pnr_summary.txt hold_summary.txt)
 	timeout $(PNR_TIMEOUT) $(NEXTPNR) --json $(FLOW_BUILD)/$(FLOW_TOP).json $(PNR_REGIONS) \
-	    --placer static --router $(PNR_ROUTER) \
+	    --placer static --router $(PNR_ROUTER) $(PNR_RIPUP) \
 	    --seed $(1) --freq 80 $(PNR_ALLOW) \
 	    --report $(FLOW_BUILD)/seed$(1)/report.json \
 	    --write $(FLOW_BUILD)/seed$(1)/routed.json \

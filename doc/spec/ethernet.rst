@@ -256,10 +256,11 @@ local resets                     eth, sample to ctl  ``cdc_sync``               
 read position                    sample to eth       Gray, 32 bits, ``cdc_sync``  1.4 ns
 flush request, acknowledge       sample, eth         ``cdc_sync`` levels          1.9 ns
 carrier store                    eth, sample         dual-port RAM, see below     none
-frame cut flag                   rx to eth           ``cdc_sync``                 -
+frame cut flag                   rx to eth           ``cdc_sync``                 1.1 ns
 ===============================  ==================  ===========================  ======
 
-No routed figure exists for the frame cut flag, which is not in that run.
+The frame cut flag is not in that run. Its figure is the routed delay on
+the committed seed of the full device in ``runs/timing-closure-3``.
 
 The carrier store is a true dual-port RAM with one port in each clock. The
 placement rules keep the two ports off one address, as derived in "Carrier

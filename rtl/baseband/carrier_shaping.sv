@@ -59,12 +59,13 @@ module carrier_shaping (
     end
 
     logic symbol_step;
+    wire  symbol_ahead = tick_seen && cycle == 9'(SYMBOL_CYCLE - 1);
 
     always_ff @(posedge clk) begin
         if (reset)
             symbol_step <= 1'b0;
         else
-            symbol_step <= tick_seen && cycle == 9'(SYMBOL_CYCLE - 1);
+            symbol_step <= symbol_ahead;
     end
 
     // ------------------------------------------------------------------------
@@ -102,6 +103,24 @@ module carrier_shaping (
         end
     end
 
+    // Settings enables a cycle ahead
+    // The take and apply decodes reach every settings register, so they are
+    // registered in the cycle before symbol_step. Their inputs cannot change
+    // over that edge, since the tick capture loads only on a shape strobe,
+    // which comes with cycle 0, and armed and slot_position move only on
+    // symbol_step.
+    logic [7:0] take_step, apply_step;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            take_step  <= '0;
+            apply_step <= '0;
+        end else begin
+            take_step  <= symbol_ahead ? take : '0;
+            apply_step <= symbol_ahead ? apply : '0;
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (reset) begin
             slot_position <= '0;
@@ -125,26 +144,29 @@ module carrier_shaping (
             if (symbol_step) begin
                 slot_position <= position_now + 8'd1;
                 for (int c = 0; c < 8; c++) begin
-                    // Settings are latched at the boundary, then applied once drained
-                    if (take[c]) begin
-                        next_enable[c]    <= carrier_enable[c];
-                        next_frequency[c] <= carrier_frequency[32*c +: 32];
-                        next_gain[c]      <= carrier_gain[16*c +: 16];
-                        carrier_taken[c]  <= 1'b1;
-                        armed[c]          <= 1'b1;
-                    end
                     play_mode[c] <= mode_now[c];
-
-                    if (apply[c]) begin
-                        active_enable[c]             <= next_enable[c];
-                        active_frequency[32*c +: 32] <= next_frequency[c];
-                        active_gain[c]               <= next_gain[c];
-                        armed[c]                     <= 1'b0;
-                        restart_armed[c]             <= 1'b1;
-                        symbol_phase[c]              <= '0;
-                    end else if (play[c]) begin
+                    if (!apply_step[c] && play[c])
                         symbol_phase[c] <= advanced[c];
-                    end
+                end
+            end
+
+            // Settings are latched at the boundary, then applied once drained
+            for (int c = 0; c < 8; c++) begin
+                if (take_step[c]) begin
+                    next_enable[c]    <= carrier_enable[c];
+                    next_frequency[c] <= carrier_frequency[32*c +: 32];
+                    next_gain[c]      <= carrier_gain[16*c +: 16];
+                    carrier_taken[c]  <= 1'b1;
+                    armed[c]          <= 1'b1;
+                end
+
+                if (apply_step[c]) begin
+                    active_enable[c]             <= next_enable[c];
+                    active_frequency[32*c +: 32] <= next_frequency[c];
+                    active_gain[c]               <= next_gain[c];
+                    armed[c]                     <= 1'b0;
+                    restart_armed[c]             <= 1'b1;
+                    symbol_phase[c]              <= '0;
                 end
             end
 

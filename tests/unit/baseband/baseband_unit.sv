@@ -86,6 +86,22 @@ module baseband_unit (
         end
     end
 
+    // ------------------------------------------------------------------------
+    // Period schedule of the shaping bank
+    // ------------------------------------------------------------------------
+    // carrier_shaping registers its settings enables a cycle before the
+    // symbol step, which is exact only while a shape strobe comes with cycle 0
+    // and the symbol cycle never lasts two cycles
+    logic symbol_cycle_past;
+
+    always @(posedge clk) begin
+        symbol_cycle_past <= path.period_cycle == 9'd2;
+        if (!reset && path.shape_strobe && path.period_cycle != 9'd0)
+            $error("baseband_unit: shape strobe away from cycle 0");
+        if (!reset && symbol_cycle_past && path.period_cycle == 9'd2)
+            $error("baseband_unit: symbol cycle held for two cycles");
+    end
+
 endmodule
 
 `default_nettype wire

@@ -123,3 +123,11 @@ seeds 1, 3 and 4, so the change was reverted for release 2.0 and the
 enables are decoded in the cycle of use again. The change, its proof and
 its bench assertions stay in the history (6ea094a, 00d1304), ready for the
 next closing round.
+
+## Back in the image
+
+With the repairs of release 2.0 the same decode failed `clk_sample` on
+seeds 1 and 2 of the full device again. The change was put back unaltered
+and, with the router's timing-driven rip-up, closed all four seeds
+(attempt 3 of `runs/timing-closure-3`). `make baseband-equivalence` is in
+the release run again.
