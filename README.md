@@ -24,58 +24,64 @@ behavioral amplifier and channel, the firmware calculations in shared C in
 
 ## Status
 
-This is release 2.0, the image with four predistorter taps. Its design is
-that of commit 7970bfe, which met every clock and hold on the committed
-seed 1 and on seeds 3 and 4 of its closing run (`runs/timing-closure-2`,
-attempt 2), and `make release` was run once from a clean checkout of
-e63ae8f, whose design and flow inputs are the same (`runs/release-2.0`).
-The commits after e63ae8f change the run records and the documents, mend
-the fabric stand-in of the out-of-context Ethernet run and add a model
-study of peak trains (`runs/cfr-trains`), not the design. Every figure below names the run record that
-made it, and each record gives the commit it ran on. The README figures
-come from main up to commit f69481c: the model figures from dadcb7c
+This is release 2.1, the four-tap image of release 2.0 with five repairs:
+bank swaps and confirms no longer clear the transmit enables, a frame cut
+by the receive reset is counted as dropped, the timed `clk_eth` reset no
+longer resets the PHY, the ADC inputs are terminated on die, and the routed
+hold check covers block RAM, multiplier and I/O registers
+(`runs/reset-repairs`). To close timing, the carrier settings enables are
+registered a cycle ahead and the router's timing-driven rip-up is on. The
+design is that of commit 4fa1a72, which met every clock and hold on all
+four seeds (`runs/timing-closure-3`), and `make release` was run once from
+a clean checkout of 4fa1a72 (`runs/release-2.1`). The commits after
+4fa1a72 change the documents, the run records and the generated crossing
+table, not the design. Every figure below names the run record that made
+it, and each record gives the commit it ran on. The README figures come
+from main up to commit aede89d: the model figures from dadcb7c
 (`runs/cfr-operating-point`, all 36 closed-loop paths at the 9.75 dB
 operating point) and ed455f2 (`runs/closed-loop-records`, every 10 ms
-record of 700 ms), the top-level loop, coverage and unit timing from the
-release run at e63ae8f, and the place and route from 3b58672 and the
-release run. Two targets are open: the leakage improvement on 5 of 2,100
-records of 10 ms of the closed loop, where peak cancellation leaks, and the
-loop at a 10 ppm ADC clock offset, which the specification excludes by
-assuming a frequency-locked ADC clock. Both are in the known issues with
-the weaker points of this release.
+record of 700 ms), and the place and route, top-level loop, coverage and
+unit timing from the release run at 4fa1a72. Since ed455f2 the model and
+firmware have changed only by the refusal of a block without reference
+energy (fc12ba4), which those runs, with every carrier on, do not reach.
+Two targets are open: the leakage improvement on 5
+of 2,100 records of 10 ms of the closed loop, where peak cancellation
+leaks, and the loop at a 10 ppm ADC clock offset, which the specification
+excludes by assuming a frequency-locked ADC clock. Both are in the known
+issues with the weaker points of this release.
 
 The table below gives each target of the requirements, its state and the run
 that shows it.
 
 | Target | State | Figure | Run |
 |---|---|---|---|
-| Per-carrier EVM at most 2% rms, loop closed, 8 carriers per path | met in the model and in the RTL loop | model worst 0.153% over 36 paths (ADC clock as in operation); records runs worst 0.46% over 2,100 records of 10 ms; RTL loop worst 0.101% on the spread and clustered sets at four taps | `runs/cfr-operating-point`, `runs/closed-loop-records`, `runs/release-2.0` |
+| Per-carrier EVM at most 2% rms, loop closed, 8 carriers per path | met in the model and in the RTL loop | model worst 0.153% over 36 paths (ADC clock as in operation); records runs worst 0.46% over 2,100 records of 10 ms; RTL loop worst 0.101% on the spread and clustered sets at four taps | `runs/cfr-operating-point`, `runs/closed-loop-records`, `runs/release-2.1` |
 | NMSE at most -40 dB | met in the model and in the RTL loop | model -47.27 to -60.59 dB over 36 paths, worst -46.2 dB over 2,100 records; RTL loop -47.72 to -48.05 dB (spread) and -52.88 to -53.37 dB (clustered) at four taps | same |
 | Leakage at least 15 dB better than without predistortion, equal power | NOT MET on 5 of 2,100 records of 10 ms | model: smallest improvement 22.50 dB over 36 paths of one 10 ms record each; records runs: 25 of 30 paths meet it on all 70 records; three records improve by only 10.87 to 13.56 dB and two leak -58.5 dBc at the predistorter input; RTL loop 27.96 to 31.35 dB (spread) and 34.50 to 40.63 dB (clustered) on every carrier of one 10 ms record a path | same |
 | Convergence within 20 blocks | met | model block 18 at the latest (spread seed 3 path 1, see the known issues); RTL loop block 2 on both paths of both sets | same |
 | Amplifier without predistortion no better than -25 dB NMSE at rated output | met, frozen in its own commit | -24.2 to -24.7 dB | `runs/amplifier-freeze` |
-| RTL bit-exact with the model, both paths and table contents | met in simulation | top-level loop at four taps through the frozen amplifier with the two-path production firmware, on the spread and clustered sets, with a `clk_ctl` reset, four loop faults and the counter wraps: every DAC word, u and x, ADC crossing word and table word equal; every unit against its model | `runs/release-2.0`, `runs/ctl-reset-resume`, `runs/loop-faults`, `runs/wrap-traffic` |
+| RTL bit-exact with the model, both paths and table contents | met in simulation | top-level loop at four taps through the frozen amplifier with the two-path production firmware, on the spread and clustered sets, with a `clk_ctl` reset, four loop faults and the counter wraps: every DAC word, u and x, ADC crossing word and table word equal; every unit against its model | `runs/release-2.1`, `runs/ctl-reset-resume`, `runs/loop-faults`, `runs/wrap-traffic` |
 | Linearizes both amplifiers with no host action after start-up | met in simulation | two-path firmware with the alignment on the core, 5.30 and 5.36 s per path, bit-exact with the model's alignment; a `clk_ctl` reset resumes each path from its checked record | `runs/fw-two-paths`, `runs/ctl-reset-resume` |
 | Loss of the observation clock or a failed solve freezes the tables while transmission continues | met in simulation | ADC clock stopped inside a capture, solve refused with the carriers off, bank refused after a 6 dB coupler drop, each through the top-level loop | `runs/loop-faults` |
 | Fourth tap grows the predistorter by no more than a tenth | met | one predistorter 288 LUT4 at four taps against 325 at three, equal CCU2C, flip-flops, LUT RAM, block RAM and multipliers | `runs/four-taps` |
-| Every clock met on the device at 80 MHz, hold too, two seeds of four | met | committed seed 1 and seeds 3 and 4: `clk_sample` 80.89 to 86.71 MHz, `clk_eth` 126.47 to 154.08 MHz, `clk_ctl` 54.88 to 61.34 MHz, worst hold slack 0.394 ns; seed 2 missed `clk_eth` (99.84 MHz); the release run reproduced these figures exactly | `runs/timing-closure-2`, `runs/release-2.0` |
+| Every clock met on the device at 80 MHz, hold too, two seeds of four | met | all four seeds: `clk_sample` 80.03 to 83.42 MHz, `clk_eth` 148.15 to 154.89 MHz, `clk_ctl` 57.90 to 60.28 MHz, worst hold slack 0.228 ns with block RAM and multiplier registers checked; the release run reproduced these figures exactly | `runs/timing-closure-3`, `runs/release-2.1` |
 | Reference loss mutes both DACs within 10 us | met in simulation | 0.022 us with the PLL unlock, 0.782 us by the clock monitor alone | `runs/tb-top-main` |
-| Equal, fixed latency from FIFO to DAC | met in simulation | 40 of 40 top-level CI cases pass, each reset case checks the latency on both DACs, and the latency holds across the counter wraps | `runs/wrap-traffic` |
+| Equal, fixed latency from FIFO to DAC | met in simulation | 44 of 44 top-level CI cases pass, each reset case checks the latency on both DACs, and the latency holds across the counter wraps | `runs/wrap-traffic`, `runs/release-2.1` |
 | Correlator capture within 320k cycles (4 taps) | met | 157,693 cycles | `runs/observation-unit` |
 | Adaptation block under 100 ms | met on the core against register models | 73.2 ms at 4 taps, 74.9 ms with the resume record | `runs/fw-two-paths`, `runs/ctl-reset-resume` |
-| Top-level line coverage at least 90% | met | 95.16% with the two-path firmware (release run) | `runs/release-2.0` |
+| Top-level line coverage at least 90% | met | 95.28% with the two-path firmware (release run) | `runs/release-2.1` |
 
-Resources of the committed seed of the closing run (attempt 2, seed 1,
-3b58672, the design of release 2.0) beside the estimates of the
-requirements and release 1.0:
+Resources of the committed seed of the closing run (attempt 3, seed 1,
+4fa1a72, the design of release 2.1) beside the estimates of the
+requirements and releases 2.0 and 1.0:
 
-| Resource | Release 2.0 | Release 1.0 | Estimate |
-|---|---|---|---|
-| LUT4 (TRELLIS_COMB, of 83,640) | 41,778 cells, 22,751 LUT4 and 6,136 CCU2C from synthesis | 41,211 cells, 22,622 LUT4 and 6,095 CCU2C | 52,300 |
-| Flip-flops | 32,449 | 32,408 | - |
-| LUT RAM (TRELLIS_DPR16X4) | 758 | 704 | - |
-| Block RAM (DP16KD, of 208) | 134 | 132 | 134 |
-| Multipliers (MULT18X18D, of 156) | 92 | 92 | 112 |
+| Resource | Release 2.1 | Release 2.0 | Release 1.0 | Estimate |
+|---|---|---|---|---|
+| LUT4 (TRELLIS_COMB, of 83,640) | 41,847 cells, 22,764 LUT4 and 6,160 CCU2C from synthesis | 41,778 cells, 22,751 LUT4 and 6,136 CCU2C | 41,211 cells, 22,622 LUT4 and 6,095 CCU2C | 52,300 |
+| Flip-flops | 32,514 | 32,449 | 32,408 | - |
+| LUT RAM (TRELLIS_DPR16X4) | 758 | 758 | 704 | - |
+| Block RAM (DP16KD, of 208) | 134 | 134 | 132 | 134 |
+| Multipliers (MULT18X18D, of 156) | 92 | 92 | 92 | 112 |
 
 ## Running
 
@@ -94,8 +100,8 @@ Yosys and packs it for the device with nextpnr. It also runs one adaptation
 block of the production firmware on the real top level through the frozen
 amplifier (`tb-loop`), and the loop with a host coupler write inside a
 capture (`tb-loop-faults`). It ends with one line `make test: N passed, 0
-failed`. `.ci/run` took 13 min 1 s on 15 cores in a clean clone with an
-empty HOME at f69481c, with 70 check targets.
+failed`. `.ci/run` took 6 min 42 s on 15 cores in a clean clone with an
+empty HOME at aa52e30, with 71 check targets, beside the release run.
 
 The full-size runs are `make release`, outside CI: closed-loop figures for
 every carrier set and tap count, the design-review model runs, out-of-context
@@ -103,8 +109,8 @@ timing of every unit on several seeds, full place and route on four seeds
 judged by the closure bar, the bitstream of the committed seed, the routed
 delay of every crossing, the smoke test on the synthesized netlist, the long
 top-level testbench with the loop fault, reset and wrap runs, coverage,
-and four-state runs. It took 106 minutes with `make -k -j8
-release` (`runs/release-2.0`). `make records` runs the closed loop with
+and four-state runs. It took 44 minutes with `make -k -j8
+release` (`runs/release-2.1`). `make records` runs the closed loop with
 every 10 ms record of 700 ms judged, for every carrier set, tap count and
 seed, about 90 minutes a run, and `make results` runs both and the
 model study of peak trains (`make cfr-trains`).
@@ -134,17 +140,17 @@ weakness found by a review, a probe or a run. Each names its cause.
 
 Timing and resources
 
-- The image closed on three seeds of four in its closing run and in the
-  release run, with thin margins: `clk_eth` 126.47 MHz on the committed
-  seed 1 and `clk_sample` 80.89 MHz on seed 4 (`runs/timing-closure-2`).
-  Seed 2 misses `clk_eth` at 99.84 MHz on the write decode of the MAC
-  registers after the register crossing. Each design change moves the
-  whole placement: with the MAC register writes and the carrier settings
-  enables registered at their cause (`runs/ethernet-register-writes`,
-  `runs/shaping-enables`), only one seed closed, on three long routes in
-  other units, so both changes were taken out of release 2.0 (SR2-14 and
-  SR2-15 in the design review record are open). A design change must be
-  closed again on four seeds.
+- The image closes on all four seeds (`runs/timing-closure-3`), but
+  `clk_sample` only by 0.03 to 3.42 MHz (80.03 MHz on seed 2, 80.97 MHz on
+  the committed seed 1), against 0.89 to 7.18 MHz in release 2.0. The paths
+  near the limit are single long routes in units that no recent change
+  touched, and closure needed the router's timing-driven rip-up
+  (`--tmg-ripup`), which nextpnr calls experimental. Without it the same
+  netlist missed `clk_sample` on seed 1 at 77.40 MHz. Each design change
+  moves the whole placement, so a change must be closed again on four
+  seeds. The registered MAC register writes (SR2-15 in the design review
+  record) are not in the image, because `clk_eth` meets on every seed
+  without them.
 - abc9 maps every cone against the delay of the longest path of the whole
   netlist, so the cones of a fast clock can be mapped deeper than they need
   be; it rebuilt the Gray decode of the carrier FIFO read position as a
@@ -183,9 +189,8 @@ Timing and resources
   placer at a 33% block RAM overlap, so it was reverted; the cause was not
   found.
 - Out of context every unit met a third over its clock on every seed of
-  its target in the release run, but two only just: the control core at
-  67.79 MHz against 67 MHz (seed 1) and the control unit's `clk_sample` at
-  109.69 MHz against 106.7 MHz (seed 4) (`runs/release-2.0`).
+  its target in the release run, but the control core only just, at
+  67.79 MHz against 67 MHz (seed 1) (`runs/release-2.1`).
 
 Function and figures of merit
 
@@ -272,6 +277,12 @@ Function and figures of merit
 - The peak-cancellation specification says that the control core computes
   the pulse, while the control core and the loop bench have the host write
   it, so the per-carrier weights are the host's to set.
+- When `reset_eth_rx` clears the write pointer of the elastic buffer, the
+  read side could take stale entries if that change crosses into `clk_eth`
+  before `rx_abort`. The margin is about one cycle of `clk_eth` and was
+  reasoned, not simulated at every phase. A byte pair `55 D5` inside a frame
+  right after the release could also start a false frame, which its FCS
+  then rejects and counts.
 
 Interfaces
 
@@ -286,29 +297,36 @@ Interfaces
   budgeted, not built. No PHY is named.
 - The release 1.0 bitstream set all eight ADC input delays to 0 taps,
   because nextpnr took the numeric default DEL_VALUE in place of the tap
-  count of the centred mode. Release 2.0 sets 39 taps. No hardware was
-  measured with either.
+  count of the centred mode. Releases 2.0 and 2.1 set 39 taps. No hardware
+  was measured with either.
 - The DAC frame pin is single-ended and arrives about 0.83 ns after the
   LVDS clock pair, with 1.19 ns of setup margin on assumed figures.
 - Inputs other than `mdio_data` keep the device's weak pull-down, which was
   not reviewed against the board.
+- The PHY reset pulse of 10 ms after power-up or a lock of the Ethernet
+  PLL is an assumed figure, to be checked against the PHY fitted. A host
+  that sets `phy_control` bit 0 over Ethernet cuts its own link and cannot
+  clear the bit over it; only another bus master, the board reset or a
+  loss of the Ethernet PLL can. No document asks the board for a pull-down
+  on `phy_reset_n` while the FPGA configures.
+- The ADC pairs are terminated by the on-die 100-ohm resistors, and the
+  board fits none. No hardware was measured with them.
+- The I/O timing text describes the transmit-enable pins as levels from
+  `clk_ctl` registers, but each is gated by the Ethernet PLL lock outside
+  any register.
 
 Verification
 
-- `make release` was run once from a clean checkout (`runs/release-2.0`)
-  and stopped on listed misses: the three `system-offset-*` runs at a 10
-  ppm ADC clock offset, seed 2 of `pnr-seeds` (`clk_eth` 99.84 MHz), the
-  routed crossing delays against the committed copy of release 1.0, which
-  were then replaced, and `ethernet-timing-seeds`, whose fabric stand-in
-  of the DDR input cell lacked a parameter that the RGMII receive inputs
-  now set. The stand-in was mended and the four Ethernet seeds run again
-  in a clean checkout (a86024e), outside the release run.
+- `make release` was run once from a clean checkout (`runs/release-2.1`)
+  and stopped only on the listed misses: the three `system-offset-*` runs
+  at a 10 ppm ADC clock offset.
 - `make records` (every 10 ms record of 700 ms) ran at four taps only. It
   is kept out of `make release` because each of its 30 runs takes about 90
   minutes.
-- CI takes 13 minutes on an idle machine and 21 beside a place and route;
-  `tb-top` (40 cases in three shards), `tb-loop`, `tb-loop-faults` and
-  `core-loop` take the longest.
+- CI took 5 min 5 s in a clean clone at 70ed6ab and 6 min 42 s beside the
+  release run at aa52e30. Earlier runs on another machine of 15 cores took
+  13 to 21 minutes. `tb-top` (44 cases in three shards), `tb-loop`,
+  `tb-loop-faults` and `core-loop` take the longest.
 - The top-level loop runs a test build of the production firmware
   (`LOOP_ALIGNMENT_FROM_HOST`) that takes each alignment and refinement from
   the host through `scratch` instead of the 5.3 s estimate on the core, which
@@ -358,7 +376,17 @@ Verification
   and I/O registers) against the paths launched from registers in the same
   clock. It fails when a hold check, or a register output that drives a
   net, has no net on its clock pin. Paths between two clocks are not
-  hold-checked. The out-of-context unit runs report setup only.
+  hold-checked. A clock is known by the pin that drives it, so one clock
+  reaching registers through two buffers would be taken as two. The I/O
+  register figures (0.600 ns at worst) come from nextpnr's fixed model of
+  the delay cell and input register, not from a routed path. The
+  out-of-context unit runs report setup only.
+- The top-level bench and the netlist smoke test run the PHY reset count of
+  the bench-clocked build (1,250 cycles, 10 us). The production count of
+  10 ms runs only in `ethernet-phy-reset`, on the timer alone.
+- No run sweeps the receive reset across every byte of a frame. The cut
+  frame cases keep every frame 100 ns or more from a reset edge, and the
+  edges at the start delimiter and the verdict were reasoned cycle by cycle.
 - The netlist smoke test has no planted fault, because each run takes
   about 50 minutes.
 - The peak-cancellation bench holds its input for two cycles, so it cannot

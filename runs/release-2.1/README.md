@@ -115,7 +115,9 @@ The control core is the closest, at 1.2% over its target on seed 1.
 
 ## Not run or not checked
 
-- `make records` was not part of this run. The model has not changed since
-  the records runs of `runs/closed-loop-records`.
+- `make records` was not part of this run. The model and firmware differ
+  from those of the records runs in `runs/closed-loop-records` only by the
+  refusal of a block without reference energy (fc12ba4), which those runs
+  do not reach.
 - The baseband path was timed on seed 1 only, as its target does.
 - No hardware was run.
