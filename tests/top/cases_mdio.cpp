@@ -14,13 +14,13 @@ namespace {
 // ----------------------------------------------------------------------------
 // MDIO master registers
 // ----------------------------------------------------------------------------
-constexpr uint32_t mdio_address = 0x000280;
-constexpr uint32_t mdio_write_data = 0x000284;
-constexpr uint32_t mdio_command = 0x000288;
-constexpr uint32_t mdio_read_data = 0x00028C;
-constexpr uint32_t mdio_status = 0x000290;
-constexpr uint32_t mdio_unlisted = 0x000294;
-constexpr uint32_t phy_control = 0x001008;
+using registers::mdio_address;
+using registers::mdio_command;
+using registers::mdio_read_data;
+using registers::mdio_status;
+using registers::mdio_unlisted;
+using registers::mdio_write_data;
+using registers::phy_control;
 
 constexpr uint32_t status_busy = 1u << 0;
 constexpr uint32_t status_turnaround_error = 1u << 1;

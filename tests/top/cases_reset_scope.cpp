@@ -14,8 +14,6 @@ namespace tb {
 
 namespace {
 
-constexpr Time milliseconds(double value) { return static_cast<Time>(value * 1e9); }
-
 // ============================================================================
 // Transmit enables across bank commands
 // ============================================================================
@@ -439,12 +437,12 @@ CaseRegistration eth_rx_cut_case({"top_eth_rx_reset_cut_frame", "frames cut by r
 // PHY reset against the timed clk_eth reset
 // ============================================================================
 
-constexpr uint32_t phy_control = registers::ethernet_base + 0x008;
-constexpr uint32_t mdio_address = 0x000280;
-constexpr uint32_t mdio_write_data = 0x000284;
-constexpr uint32_t mdio_command = 0x000288;
-constexpr uint32_t mdio_read_data = 0x00028C;
-constexpr uint32_t mdio_status = 0x000290;
+using registers::mdio_address;
+using registers::mdio_command;
+using registers::mdio_read_data;
+using registers::mdio_status;
+using registers::mdio_write_data;
+using registers::phy_control;
 
 // Power-up pulse of phy_reset_n after the Ethernet PLL lock in the
 // bench-clocked build, 1,250 clk_eth cycles after the two synchronizer edges;

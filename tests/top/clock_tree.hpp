@@ -16,6 +16,7 @@ using Time = int64_t;  // picoseconds
 constexpr Time never = std::numeric_limits<Time>::max();
 constexpr Time nanoseconds(double value) { return static_cast<Time>(value * 1e3); }
 constexpr Time microseconds(double value) { return static_cast<Time>(value * 1e6); }
+constexpr Time milliseconds(double value) { return static_cast<Time>(value * 1e9); }
 
 // ----------------------------------------------------------------------------
 // Clock: one signal that toggles at scheduled times

@@ -71,6 +71,17 @@ constexpr uint32_t spi_receive = 0x000208;
 constexpr uint32_t spi_status = 0x00020C;
 
 // ----------------------------------------------------------------------------
+// MDIO master and PHY control
+// ----------------------------------------------------------------------------
+constexpr uint32_t mdio_address = 0x000280;
+constexpr uint32_t mdio_write_data = 0x000284;
+constexpr uint32_t mdio_command = 0x000288;
+constexpr uint32_t mdio_read_data = 0x00028C;
+constexpr uint32_t mdio_status = 0x000290;
+constexpr uint32_t mdio_unlisted = 0x000294;
+constexpr uint32_t phy_control = 0x001008;
+
+// ----------------------------------------------------------------------------
 // Events block
 // ----------------------------------------------------------------------------
 constexpr uint32_t event_time_low = 0x002000;
