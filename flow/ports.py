@@ -22,6 +22,13 @@ SIDES = {0: "top", 1: "top", 2: "right", 3: "right", 4: "bottom", 5: "bottom", 6
 def fail(message):
     sys.exit(f"ports: {message}")
 
+
+def fail_on(problems, message):
+    for problem in problems:
+        print(f"ports: {problem}", file=sys.stderr)
+    if problems:
+        fail(f"{len(problems)} {message}")
+
 # ----------------------------------------------------------------------------
 # Packed design against the plan
 # ----------------------------------------------------------------------------
@@ -72,10 +79,7 @@ def check(path):
     for name in sorted(set(planned) - seen):
         problems.append(f"{name}: planned but not a port of the design")
 
-    for problem in problems:
-        print(f"ports: {problem}", file=sys.stderr)
-    if problems:
-        fail(f"{len(problems)} port bits off their plan")
+    fail_on(problems, "port bits off their plan")
     print(f"ports: {len(seen)} port bits on their planned pins, standards and terminations")
 
 # ----------------------------------------------------------------------------
@@ -117,10 +121,7 @@ def config(path):
     if enabled != planned:
         problems.append(f"{enabled} buffers with a differential resistor, {planned} planned")
 
-    for problem in problems:
-        print(f"ports: {problem}", file=sys.stderr)
-    if problems:
-        fail(f"{len(problems)} terminations off their plan in {path}")
+    fail_on(problems, f"terminations off their plan in {path}")
     print(f"ports: {planned} differential inputs terminated in the configuration, no others")
 
 # ----------------------------------------------------------------------------
