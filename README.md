@@ -101,7 +101,8 @@ block of the production firmware on the real top level through the frozen
 amplifier (`tb-loop`), and the loop with a host coupler write inside a
 capture (`tb-loop-faults`). It ends with one line `make test: N passed, 0
 failed`. `.ci/run` took 6 min 42 s on 15 cores in a clean clone with an
-empty HOME at aa52e30, with 71 check targets, beside the release run.
+empty HOME at aa52e30, with 71 check targets, beside the release run
+(`runs/release-2.1`).
 
 The full-size runs are `make release`, outside CI: closed-loop figures for
 every carrier set and tap count, the design-review model runs, out-of-context
@@ -324,7 +325,7 @@ Verification
   is kept out of `make release` because each of its 30 runs takes about 90
   minutes.
 - CI took 5 min 5 s in a clean clone at 70ed6ab and 6 min 42 s beside the
-  release run at aa52e30. Earlier runs on another machine of 15 cores took
+  release run at aa52e30 (`runs/release-2.1`). Earlier runs on another machine of 15 cores took
   13 to 21 minutes. `tb-top` (44 cases in three shards), `tb-loop`,
   `tb-loop-faults` and `core-loop` take the longest.
 - The top-level loop runs a test build of the production firmware

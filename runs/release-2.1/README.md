@@ -113,6 +113,16 @@ its target, in MHz (routed, slowest and fastest seed):
 
 The control core is the closest, at 1.2% over its target on seed 1.
 
+## CI beside the run
+
+`.ci/run` in a clean clone with an empty HOME, on the same machine:
+
+| Commit | Result | Wall time |
+|---|---|---|
+| 70ed6ab | `make test: 71 passed, 0 failed` | 5 min 5 s, idle machine |
+| 4fa1a72 | `crossings` failed: the crossing table was made from the routed delays of release 2.0 | stopped after 5 min 45 s |
+| aa52e30 | `make test: 71 passed, 0 failed`, the table regenerated | 6 min 42 s, beside this run |
+
 ## Not run or not checked
 
 - `make records` was not part of this run. The model and firmware differ
